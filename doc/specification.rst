@@ -1,0 +1,373 @@
+.. ==========================================================================
+.. specification.rst : carrier channelizing router specification
+.. ==========================================================================
+
+=======================================
+Carrier channelizing router (``carrier_router``)
+=======================================
+
+1 Design
+========
+
+The carrier channelizing router sits in the DAS hub chip between the link
+deframer (north) and the converter interface (south). It takes four wideband
+streams, splits each into 16 channels with a 2x oversampled polyphase
+analysis bank, moves the 64 carrier slots (four streams of 16 channels) by a
+map that software writes over APB, and rebuilds four wideband streams with a
+polyphase synthesis bank. A carrier taken from channel ``m_in`` of one input
+stream leaves on channel ``m_out`` of any output stream, so the map sets both
+its output stream and its new frequency.
+
+All streams carry one complex sample every 40 core cycles (3.4375 MS/s at
+137.5 MHz). A *frame* is eight consecutive samples of every stream, and a
+*period* is the 320 core cycles in which one frame arrives.
+
+The block is one flat sign-off level, ``carrier_router``, in IHP SG13G2 on the
+approved cell list. It contains about 33,000 standard cells and ten SRAM
+macros.
+
+2 Data formats
+==============
+
+Every sample, coefficient and internal word is a signed two's complement
+fixed-point number. The table below lists the formats.
+
+=====================  =======  ========  ==========================================
+Quantity               Bits     Format    Where
+=====================  =======  ========  ==========================================
+Sample component       16       Q1.15     ports, delay lines, routing buffer
+Packed sample          32       I, Q      I in bits 15:0, Q in bits 31:16
+Prototype coefficient  16       Q1.15     coefficient memory
+Twiddle component      16       Q1.15     constant table (section 3.4)
+Product                32       Q2.30     lane multiplier
+Accumulator            40       Q10.30    lane accumulator
+Transform word         16 + 16  Q1.15     transform registers, I and Q
+Butterfly sum          19       Q4.15     inside a radix-4 butterfly only
+=====================  =======  ========  ==========================================
+
+Two operators fix every rounding point.
+
+* ``rnd(a, s)`` is ``(a + 2**(s-1)) >> s`` with an arithmetic shift, which
+  rounds half up.
+* ``sat(a)`` clamps ``a`` to the range -32768 to 32767.
+
+The accumulator never overflows, because no sum has more than 16 products.
+
+3 Function
+==========
+
+In the formulas below ``x_s[n]`` is sample ``n`` of input stream ``s``,
+counted from the first sample of frame 0, and ``x_s[n] = 0`` for ``n < 0``.
+``h[l]`` and ``g[l]`` (l = 0 to 127) are the analysis and synthesis
+prototypes. Complex values are multiplied component by component as written,
+with the I and Q parts rounded separately.
+
+3.1 Analysis filter
+-------------------
+
+For frame ``k`` of stream ``s`` the analysis filter computes 16 branch
+values, each the sum of eight taps:
+
+.. code-block:: text
+
+   acc      = sum over t = 0..7 of  h[p + 16t] * x_s[8k - 120 + p + 16t]
+   u_k[p]   = sat(rnd(acc, 15))                  p = 0..15, I and Q apart
+
+The branches are computed in the order p = 0, 4, 8, 12, 1, 5, 9, 13, 2, 6,
+10, 14, 3, 7, 11, 15, so that each group of four is ready for the first
+butterfly stage as soon as it completes. Within a branch the taps run from
+t = 0 to 7.
+
+3.2 Forward transform
+---------------------
+
+The analysis bank takes a 16-point radix-4 decimation-in-frequency transform
+of ``u_k``, with ``W = exp(-j 2 pi / 16)``:
+
+.. code-block:: text
+
+   stage 1   b[n1][k1] = bfly4(u[n1], u[n1+4], u[n1+8], u[n1+12])[k1]
+   twiddle   c[n1][k1] = twiddle(b[n1][k1], n1 * k1)
+   stage 2   X_k[k1 + 4 k2] = bfly4(c[0][k1], c[1][k1], c[2][k1], c[3][k1])[k2]
+
+for n1, k1 and k2 from 0 to 3. The forward butterfly on inputs a0 to a3 is
+
+.. code-block:: text
+
+   y0 = a0 + a1 + a2 + a3
+   y1 = a0 - j a1 - a2 + j a3
+   y2 = a0 - a1 + a2 - a3
+   y3 = a0 + j a1 - a2 - j a3
+
+with each component of each output summed exactly in 19 bits and then
+rounded as ``sat(rnd(sum, 2))``. Multiplying by ``-j`` takes (re, im) to
+(im, -re), and by ``j`` to (-im, re), without rounding.
+
+The overall scale is 1/16 of the DFT, so no stage grows the signal.
+
+3.3 Twiddle step
+----------------
+
+``twiddle(a, e)`` multiplies ``a`` by ``W^e``.
+
+* ``e = 0`` passes ``a`` unchanged.
+* ``e = 4`` multiplies by ``-j`` exactly: (re, im) becomes (im, sat(-re)).
+* Every other exponent (1, 2, 3, 6, 9) is a complex multiply in the lanes:
+
+.. code-block:: text
+
+   re = sat(rnd(a.re * w.re - a.im * w.im, 15))
+   im = sat(rnd(a.re * w.im + a.im * w.re, 15))
+
+where ``w`` is the table entry of section 3.4. The lanes take two cycles for
+each multiply. In the first cycle the real part ``w.re`` is broadcast and the
+I lane adds ``a.re * w.re`` while the Q lane adds ``a.im * w.re``. In the
+second cycle ``w.im`` is broadcast, the I lane subtracts ``a.im * w.im`` and
+the Q lane adds ``a.re * w.im``.
+
+3.4 Twiddle table
+-----------------
+
+Each entry is ``round(32768 cos)`` and ``round(32768 sin)`` of the angle
+``2 pi e / 16``. The forward transform uses ``w = (cos, -sin)`` and the
+inverse transform ``w = (cos, +sin)``.
+
+=====  ======  ======
+e      cos     sin
+=====  ======  ======
+1      30274   12540
+2      23170   23170
+3      12540   30274
+6      -23170  23170
+9      -30274  -12540
+=====  ======  ======
+
+3.5 Routing
+-----------
+
+The 64 analysis outputs of frame ``k`` form the input slots
+``i = 16 s + m`` (stream ``s``, channel ``m``). Output slot
+``o = 16 s' + m'`` takes input slot ``map[o]``:
+
+.. code-block:: text
+
+   Y_k[o] = neg(X_k[map[o]])   if (m_in - m') is odd and k is odd
+   Y_k[o] = X_k[map[o]]        otherwise
+
+where ``m_in = map[o] mod 16`` and ``neg`` negates each component with
+saturation (-32768 becomes 32767). The sign restores the factor
+``(-1)^(m k)`` that the 2x oversampled analysis bank leaves on channel
+``m``, so a carrier keeps its phase when it moves between odd and even
+channels. Any number of output slots may take the same input slot.
+
+The map in force for frame ``k`` is the active map at the start of period
+``k + 2`` (section 5).
+
+3.6 Inverse transform
+---------------------
+
+The synthesis bank takes the inverse transform of ``Y_k`` for each output
+stream, with the same structure as section 3.2, ``W^-1`` in place of ``W``
+and the inverse butterfly:
+
+.. code-block:: text
+
+   y1 = a0 + j a1 - a2 - j a3
+   y3 = a0 - j a1 - a2 + j a3
+
+(``y0`` and ``y2`` are unchanged). The twiddle for ``e = 4`` is ``+j``:
+(re, im) becomes (sat(-im), re). The result ``v_k[p]``, p = 0 to 15, is
+1/16 of the inverse DFT, rounded at the same three points.
+
+3.7 Synthesis filter
+--------------------
+
+Output sample ``n = 8J + r`` (r = 0 to 7) of output stream ``s'`` is
+
+.. code-block:: text
+
+   acc        = sum over i = 0..15 of  g[r + 8i] * v_(J-i)[(r + 8i) mod 16]
+   z_s'[n]    = sat(rnd(acc, 11))
+
+with ``v_k = 0`` for ``k < 0``. The shift of 11 rather than 15 gives the
+synthesis bank a gain of 16, which restores the 1/256 of the two scaled
+transforms for a prototype whose branch sums are near 1.
+
+The first output sample is ``z[0]``, from frame 0. Output streams carry
+nothing before it.
+
+4 Memories
+==========
+
+The ten macros are the kit's SRAMs, each behind a wrapper that registers the
+request next to the macro and the read data after it. A read presented to a
+wrapper in cycle ``c`` returns data in cycle ``c + 3``. ``A_DLY`` and
+``B_DLY`` are tied to 1, the BIST inputs are tied inactive and the bit masks
+are all ones.
+
+=======================  ==============================  ==================================================
+Instance                 Macro                           Content and address
+=======================  ==============================  ==================================================
+``u_analysis_line0..3``  RM_IHPSG13_1P_256x32_c2_bm_bist  sample ``n`` of stream ``s`` at address ``n mod 256``
+``u_synthesis_line0..3`` RM_IHPSG13_1P_256x32_c2_bm_bist  ``v_k[p]`` of stream ``s'`` at ``16 (k mod 16) + p``
+``u_routing_buffer``     RM_IHPSG13_2P_256x32_c2_bm_bist  ``X_k[i]`` at ``64 (k mod 2) + i``; words 128 to 255 unused
+``u_coefficients``       RM_IHPSG13_1P_256x16_c2_bm_bist  ``h[l]`` at ``l``, ``g[l]`` at ``128 + l``
+=======================  ==============================  ==================================================
+
+Port A of the routing buffer only writes and port B only reads. The two
+ports never reach the same page in one period, so no read meets a write at
+one address.
+
+5 Frame schedule
+================
+
+The frame sequencer counts periods ``P`` from 0 and cycles 0 to 319 within a
+period. In period ``P`` the inputs of frame ``P`` arrive, the analysis bank
+processes frame ``P - 1``, and the synthesis bank processes frame ``P - 2``.
+The table gives the plan at eight lanes. The RTL may move an internal step by
+a few cycles; the cycles that are seen at the ports are those of section 6.
+
+=============  ==================================================  ==================================================
+Cycles         Lanes                                               Memories
+=============  ==================================================  ==================================================
+0 to 146       analysis filter of frame P-1 (128 tap cycles, idle  routing buffer port B reads frame P-2 by the map
+               in the three input write slots), with the 16        (cycles 0 to 63); synthesis lines take the 16
+               synthesis twiddle cycles of frame P-2 near cycle 72  IFFT outputs of frame P-2 after its second stage
+147 to 162     analysis twiddles of frame P-1
+163 to 290     synthesis filter of frame P-2 (8 outputs of 16      routing buffer port A writes the 64 outputs of
+               taps each)                                          frame P-1 (about cycles 168 to 231)
+291 to 319     idle, pipeline drain
+=============  ==================================================  ==================================================
+
+Every analysis line has one write slot in each 40-cycle sample period, at
+cycles 39, 79 and so on up to 319. The lanes are busy for 288 of the 320
+cycles. Lane ``2s + c`` takes stream ``s``, component ``c`` (0 for I, 1 for
+Q), in every phase, and the coefficient or twiddle is broadcast to all
+eight lanes.
+
+5.1 Start, clear pass and stop
+------------------------------
+
+The sequencer leaves reset stopped. A START command (section 7) begins a
+clear pass of 256 cycles that writes zeros to every word of the eight delay
+lines and of the routing buffer. Period 0 starts in the cycle after the clear
+pass. The coefficient memory is not cleared.
+
+A STOP command takes effect at the next period boundary. The sequencer then
+stops, every ``in*_tready`` falls and no new output sample is produced.
+Samples already in the output FIFOs are still delivered. A later START runs
+the clear pass again and restarts from period 0 with empty skid buffers and
+FIFOs.
+
+6 Streams
+=========
+
+6.1 Input streams
+-----------------
+
+Each input stream has a two-entry skid buffer behind its pin registers.
+``in*_tready`` is high while the sequencer runs and the buffer has room for
+another sample, and it is low while the sequencer is stopped or clearing.
+``in*_tready`` rises in the first cycle of period 0. Sample ``n = 8P + q``
+is taken from the skid buffer in its write slot, cycle ``40 q + 39`` of
+period ``P``. A sample must be accepted at the port at least four cycles
+before its write slot to be written in it. When the buffer is empty in a write slot, zero is written for
+that sample and the underrun flag of the stream is set.
+
+6.2 Output streams
+------------------
+
+Each output stream has an eight-entry FIFO and an output register, and
+presents at most one sample in each 40-cycle slot. The slots of every output
+stream start at cycle 0 of each period. At each slot boundary, one credit
+is added (up to eight) if the FIFO or the output register holds a sample,
+and each sample that leaves uses one credit. A sample is presented when it
+is in the output register and a credit is left. A slot missed while
+``out*_tready`` is low is therefore kept as credit, and the stream catches
+up at up to one sample per cycle once ``out*_tready`` is high again.
+
+The output register loads when ``out*_tvalid`` is low or ``out*_tready`` is
+high, so a sample is never repeated or withdrawn once presented. A sample
+from the synthesis filter that finds the FIFO full is dropped, and the
+overrun flag of the stream is set.
+
+6.3 Latency and throughput
+--------------------------
+
+The last input sample of frame ``k`` is written at cycle 319 of period
+``k``. The first output sample that depends on it, ``z[8k]``, is produced by
+the synthesis filter of period ``k + 2`` and leaves in the first slot after
+that, about 500 to 590 cycles later. The specification's limit is 700
+cycles, excluding filter group delay. In steady state each output stream
+carries one sample every 40 cycles.
+
+7 Registers
+===========
+
+The register file is in the ``clk`` domain and is reached from APB through a
+four-phase request and acknowledge handshake. ``doc/interface.rst`` gives the
+map, each field and the outcome of every access that can meet another.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The table lists the two clock domains.
+
+=====  =====  =================  ============  ====================================
+Clock  Port   Functional period  Shift period  Serves
+=====  =====  =================  ============  ====================================
+clk    clk    7.2727 ns          40 ns         datapath, memories, sequencer, registers
+pclk   pclk   20 ns (async)      40 ns         APB slave and its side of the handshake
+=====  =====  =================  ============  ====================================
+
+8.2 Core reset
+--------------
+
+``rst_n`` resets the ``clk`` domain. Its assertion and release are both
+synchronized to ``clk``. Two ``clk`` edges after ``rst_n`` falls, a
+synchronous clear stops every SRAM enable, every ``in*_tready`` and every
+``out*_tvalid``. Two edges later the asynchronous reset of every other
+``clk`` flop asserts. A write to a macro can therefore not be cut in the
+middle of its cycle, and the neighbours see the stream handshakes end on a
+clock edge. Release follows the same two steps in the same order.
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles and 4 ``pclk`` cycles,
+whichever is longer (80 ns in ``func``). ``clk`` must run during the reset.
+
+A core reset alone stops the sequencer, sets both maps to the identity
+(``map[o] = o``), clears the flags and the period counters, empties the skid
+buffers and FIFOs, and leaves the coefficient memory and the delay lines
+unchanged. The APB slave keeps running and answers as ``doc/interface.rst``
+states.
+
+8.3 APB reset
+-------------
+
+``presetn`` resets the ``pclk`` domain, asserted asynchronously and released
+through a two-stage synchronizer. ``PREADY`` is low while it is asserted.
+The handshake leaves reset busy, and becomes idle only once the synchronized
+acknowledge is seen low, so a request that the ``clk`` domain is still
+taking completes with the address and data it was given.
+
+The minimum length of ``presetn`` is 4 ``pclk`` cycles (80 ns). An APB reset
+alone leaves the datapath running and the maps, flags and coefficients
+unchanged.
+
+8.4 Modes
+---------
+
+=====  ==========  ============  ==================================================
+Mode   test_mode   scan_en       Use
+=====  ==========  ============  ==================================================
+func   0           0             normal operation
+shift  1           timed input   scan shift and capture, both clocks at 40 ns
+=====  ==========  ============  ==================================================
+
+Every flop is a scan flop, stitched by placement into eight chains of equal
+length. The ``pclk`` flops lead chain 0, followed by a lockup latch. Clock
+gates (``clock_gate`` on ``sg13g2_slgcp_1``) take ``scan_en`` as their test
+enable. In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n``
+and ``presetn`` reach the flops from their ports.

@@ -42,7 +42,7 @@ Twiddle component      16       Q1.15     constant table (section 3.4)
 Product                32       Q2.30     lane multiplier
 Accumulator            40       Q10.30    lane accumulator
 Transform word         16 + 16  Q1.15     transform registers, I and Q
-Butterfly sum          19       Q4.15     inside a radix-4 butterfly only
+Butterfly sum          18       Q3.15     inside a radix-4 butterfly only
 =====================  =======  ========  ==========================================
 
 Two operators fix every rounding point.
@@ -99,7 +99,7 @@ for n1, k1 and k2 from 0 to 3. The forward butterfly on inputs a0 to a3 is
    y2 = a0 - a1 + a2 - a3
    y3 = a0 + j a1 - a2 - j a3
 
-with each component of each output summed exactly in 19 bits and then
+with each component of each output summed exactly in 18 bits and then
 rounded as ``sat(rnd(sum, 2))``. Multiplying by ``-j`` takes (re, im) to
 (im, -re), and by ``j`` to (-im, re), without rounding.
 

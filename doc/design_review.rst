@@ -1,0 +1,121 @@
+.. ==========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ==========================================================================
+
+=============================
+Design review of the plan
+=============================
+
+1 Findings
+==========
+
+The plan was read against the requirements before design work, with each
+case worked by hand. Findings R1 to R11 came from the first reading and R12
+and R13 from a later one. Every finding below held for the plan and was
+fixed in it. The last column names the test or run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``out*_tready`` captured in a pin register, a sample taken in
+       cycle t is presented again in t+1, so it is taken twice or
+       ``tvalid`` is withdrawn.
+     - serious
+     - ``out*_tready`` drives the output register's load enable directly.
+       Only ``in*_tdata`` and ``in*_tvalid`` have pin registers.
+     - bench protocol checks on every output in every run; runs
+       ``workload`` and ``stalls``
+   * - R2
+     - ``presetn`` during a map write clears the held address and data
+       while the ``clk`` side already holds the request, so a wrong entry
+       is written.
+     - serious
+     - The request's address, data and direction registers have no reset
+       and load only while the handshake is idle.
+     - bench run ``reset_in_write``
+   * - R3
+     - ``rst_n`` during a coefficient write returns PSLVERR although the
+       write took effect, and an asynchronous clear of an SRAM enable can
+       corrupt a word.
+     - serious
+     - An access in flight at a reset may or may not take effect. SRAM
+       enables are cleared synchronously.
+     - bench run ``reset_in_coef``
+   * - R4
+     - The first APB access after ``presetn`` is lost, and the PSLVERR
+       window after ``rst_n`` is undefined.
+     - serious
+     - ``PREADY`` is low in reset and a request starts from any idle cycle
+       with ``PSEL`` and ``PENABLE`` high. The window is stated in pclk
+       cycles.
+     - bench runs ``core_reset`` and ``apb_reset``
+   * - R5
+     - A paced output never recovers from back-pressure, so latency grows
+       by 40 cycles for each missed slot and later stalls drop samples.
+     - serious
+     - Missed slots are kept as credit, up to the FIFO depth.
+     - bench run ``stalls``
+   * - R6
+     - The four-lane build misses the throughput and latency limits.
+     - serious
+     - ``LANES`` is 8. Four lanes is a trial synthesis only.
+     - FIGURE lines of run ``workload``; cell counts in runs/
+   * - R7
+     - The specification's ``cells`` of 66,000 lets a netlist of 99,000
+       cells pass the size check.
+     - serious
+     - None to the limit. The project tracks the 33,000 estimate with its
+       own count.
+     - cell counts in runs/ at first synthesis and at RTL freeze
+   * - R8
+     - Scan chains tied to slices cannot be balanced, because the centre's
+       flops land on four chains.
+     - minor
+     - Eight equal chains cut from one placement-ordered path.
+     - floorplan and scan check in CI
+   * - R9
+     - The SRAM timing margins were optimistic.
+     - minor
+     - The plan quotes the figures per macro.
+     - placed timing at the slow corner
+   * - R10
+     - ``clk`` and ``rst_n`` sat over the coefficient memory and stream pins
+       over a slice's macro, far from their registers.
+     - minor
+     - These pins sit in the free edge beside the macros.
+     - pin-side check of the floorplan script
+   * - R11
+     - The sequencer ran after reset on the power-up contents of the
+       coefficient memory.
+     - minor
+     - The sequencer leaves reset stopped and starts on a command.
+     - gate-level simulation from random starts; run ``registers``
+   * - R12
+     - ``rst_n`` falls 3 ns after an edge that set up a coefficient write.
+       The address flops clear at once while the synchronously cleared
+       enable is still 1 at the next edge, so word 0 is overwritten.
+       Asynchronous clears also move the enable flop's input inside its
+       setup window and drop the stream handshakes mid-cycle.
+     - serious
+     - The assertion of ``rst_n`` is synchronized too. SRAM enables, every
+       ``in*_tready`` and every ``out*_tvalid`` clear synchronously first,
+       and the asynchronous reset of the other flops follows two edges
+       later. The minimum reset length includes both steps.
+     - bench run ``reset_in_coef``
+   * - R13
+     - ``presetn`` clears the request while the first ``clk`` synchronizer
+       stage already holds it. The handshake then looks idle and the
+       unreset request registers can reload from a master that was just
+       reset, so the ``clk`` side writes mixed address and data.
+     - serious
+     - The handshake leaves reset busy and turns idle only once
+       ``presetn`` is released and the synchronized acknowledge is seen
+       low.
+     - bench run ``reset_in_write``

@@ -48,11 +48,12 @@ accepts a transfer while the logic behind it is in reset.
 2 APB access
 ============
 
-The slave follows APB3. Every access has at least one wait state, because
-it crosses to the ``clk`` domain and back: a typical access takes five to
-seven ``pclk`` cycles from its setup phase. The slave starts a request from
-any cycle in which ``PSEL`` and ``PENABLE`` are high and the handshake is
-idle, so an access whose setup phase fell in an APB reset is still served.
+The slave follows APB3. Every access has wait states, because it crosses
+to the ``clk`` domain and back. A register access takes seven ``pclk``
+cycles from its setup phase, and a coefficient access eight. The slave
+starts a request from any cycle in which ``PSEL`` and ``PENABLE`` are high
+and the handshake is idle, so an access whose setup phase fell in an APB
+reset is still served.
 ``PREADY`` is low while ``presetn`` is asserted.
 
 An access completes with ``PSLVERR`` high, no effect and ``PRDATA`` of zero
@@ -132,12 +133,13 @@ COEF access while running or clearing          PSLVERR, no effect; the sequencer
 Two output slots map one input slot            allowed; both carry the carrier
 Access when the ``clk`` domain is in reset     PSLVERR, no effect
 Access in flight when ``rst_n`` asserts        may or may not take effect, whatever its response; no other
-                                               register or coefficient word changes
+                                               register or coefficient word changes; it is never served
+                                               after the reset
 Access in flight when ``presetn`` asserts      may or may not take effect; if it does, with its own address
                                                and data; no other register or coefficient word changes
 First access after ``presetn`` rises           served normally
-Access after ``rst_n`` rises                   may return PSLVERR if its setup phase begins within 6 ``pclk``
-                                               cycles of the rise; served normally from the seventh cycle on
+Access after ``rst_n`` rises                   may return PSLVERR if its setup phase begins within 4 ``pclk``
+                                               cycles of the rise; served normally from the fifth cycle on
 Input sample missing in its write slot         zero is written, UNDERRUN of the stream is set
 Output sample finds the FIFO full              the sample is dropped, OVERRUN of the stream is set
 ``out*_tready`` low for one or more slots      slots are kept as credit, up to eight; no sample is lost

@@ -257,7 +257,8 @@ A STOP command takes effect at the next period boundary. The sequencer then
 stops, every ``in*_tready`` falls and no new output sample is produced.
 Samples already in the output FIFOs are still delivered. A later START runs
 the clear pass again and restarts from period 0 with empty skid buffers and
-FIFOs.
+FIFOs. A sample already presented on an output stays there until it is
+taken, because AXI4-Stream forbids withdrawing it.
 
 6 Streams
 =========

@@ -1,0 +1,72 @@
+// ============================================================================
+// sram_1p_256x16.sv : single-port 256x16 SRAM with registered ports
+// ============================================================================
+
+module sram_1p_256x16 (
+  input  logic        clk,
+  input  logic        clear,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [15:0] write_data,
+  output logic [15:0] read_data
+);
+
+  logic        memory_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [7:0]  address_pin;
+  logic [15:0] write_data_pin;
+  logic [15:0] data_out;
+
+  // ==========================================================================
+  // Request registers
+  // ==========================================================================
+  // The enables take the synchronous clear only, so a reset asserting near an
+  // edge cannot leave a write half done.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      memory_enable <= 1'b0;
+      write_enable  <= 1'b0;
+      read_enable   <= 1'b0;
+    end else begin
+      memory_enable <= enable;
+      write_enable  <= enable & write;
+      read_enable   <= enable & ~write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_pin    <= address;
+    write_data_pin <= write_data;
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address_pin),
+    .A_DIN       (write_data_pin),
+    .A_DLY       (1'b1),
+    .A_DOUT      (data_out),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  ({16{1'b0}}),
+    .A_BIST_BM   ({16{1'b0}})
+  );
+
+  // Read data register
+  always_ff @(posedge clk) begin
+    read_data <= data_out;
+  end
+
+endmodule

@@ -1,0 +1,117 @@
+// ============================================================================
+// stream_out.sv : paced output FIFO and output register
+// ============================================================================
+
+module stream_out (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        clear,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic        slot,
+  input  logic        push,
+  input  logic [31:0] push_data,
+  output logic        overrun,
+  output logic [31:0] out_tdata,
+  output logic        out_tvalid,
+  input  logic        out_tready
+);
+
+  localparam int DEPTH        = 8;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS:0]   write_pointer;
+  logic [POINTER_BITS:0]   read_pointer;
+  logic                    empty;
+  logic                    full;
+  logic                    store;
+  logic [31:0]             word [DEPTH];
+  logic [DEPTH-1:0]        word_clock;
+  logic [POINTER_BITS:0]   credits;
+  logic                    credit_add;
+  logic                    load_enable;
+  logic                    load;
+
+  // ==========================================================================
+  // FIFO
+  // ==========================================================================
+  assign empty   = write_pointer == read_pointer;
+  assign full    = write_pointer == {~read_pointer[POINTER_BITS], read_pointer[POINTER_BITS-1:0]};
+  assign store   = push & ~full;
+  assign overrun = push & full;
+
+  // One clock gate per word
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (store & (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock[i])
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge word_clock[i]) begin
+      stored <= push_data;
+    end
+
+    assign word[i] = stored;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else if (flush) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      write_pointer <= write_pointer + (POINTER_BITS+1)'(store);
+      read_pointer  <= read_pointer + (POINTER_BITS+1)'(load);
+    end
+  end
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+  // A sample takes its credit when it enters the output register, so a
+  // presented sample has always been paid for. The cap of DEPTH counts that
+  // sample as well.
+  assign credit_add = slot & (~empty | out_tvalid)
+                    & ((credits + (POINTER_BITS+1)'(out_tvalid)) < (POINTER_BITS+1)'(DEPTH));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      credits <= '0;
+    end else if (flush) begin
+      credits <= '0;
+    end else begin
+      credits <= credits + (POINTER_BITS+1)'(credit_add) - (POINTER_BITS+1)'(load);
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  // out_tready reaches the load enable without a register so that a sample
+  // taken in one cycle is replaced in the next and never shown twice.
+  assign load_enable = ~out_tvalid | out_tready;
+  assign load        = load_enable & ~empty & (credits != '0) & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (load_enable) begin
+      out_tdata <= word[read_pointer[POINTER_BITS-1:0]];
+    end
+  end
+
+  // A flush keeps a sample that is already presented, because AXI4-Stream
+  // does not allow it to be withdrawn.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      out_tvalid <= 1'b0;
+    end else begin
+      out_tvalid <= load | (out_tvalid & ~out_tready);
+    end
+  end
+
+endmodule

@@ -1,0 +1,136 @@
+# ============================================================================
+# Makefile : carrier_router build targets
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT     := $(abspath .)
+BUILD       := $(PROJECT)/build
+DESIGN      := carrier_router
+THREADS     := 4
+PYTHON      ?= python3
+
+# ============================================================================
+# Kit
+# ============================================================================
+PLATFORM     := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEFS    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SRAM_SLOW    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# ============================================================================
+# Sources
+# ============================================================================
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_SDC  := constraints/carrier_router.sdc
+
+ifeq ($(strip $(RTL_FILES)),)
+  $(warning design.json lists no RTL files, so synthesis cannot run)
+endif
+
+# ============================================================================
+# Approved list
+# ============================================================================
+CELLS_DIR := $(BUILD)/cells
+AUDIT_DIR := $(BUILD)/audit
+
+.PHONY: cells
+cells: $(CELLS_DIR)/cells.mk
+
+$(CELLS_DIR)/cells.mk: scripts/approved_list.py $(SLOW_LIBERTY)
+	$(PYTHON) scripts/approved_list.py list --liberty $(SLOW_LIBERTY) --out $(CELLS_DIR)
+
+AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist $(1) \
+          --report $(AUDIT_DIR)/$(notdir $(1)).rpt
+
+include tools/flow.mk
+
+# ============================================================================
+# Synthesis and layout
+# ============================================================================
+.PHONY: synth synth-trial floorplan place
+synth: $(SYNTH_NETLIST)
+	$(call AUDIT,$(SYNTH_NETLIST))
+	cat $(SYNTH_DIR)/summary.txt
+
+# Trial count at four lanes
+synth-trial: $(SYNTH_TRIAL)
+	cat $(SYNTH_DIR)/lanes4/summary.txt
+
+floorplan: $(FLOW_DEF_FLOORPLAN)
+	$(call AUDIT,$(FLOW_DEF_FLOORPLAN))
+
+place: $(FLOW_DEF_PLACE) $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_REPORTS)/3_place_check.rpt
+	$(call AUDIT,$(FLOW_DEF_PLACE))
+
+# Picture of the placed strip for the documents
+doc/layout.png: $(FLOW_DEF_PLACE) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_DEF_PLACE) \
+	IMAGE_WIDTH=1000 IMAGE_FILE=$(PROJECT)/$@ openroad -exit flow/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
+
+# ============================================================================
+# Audit
+# ============================================================================
+# One report per netlist, from synthesis to the placed design
+.PHONY: audit
+audit: $(CELLS_DIR)/cells.mk
+	@status=0; $(foreach netlist,$(wildcard $(SYNTH_NETLIST) $(FLOW_DEFS)),$(call AUDIT,$(netlist)) || status=1;) \
+	exit $$status
+
+# An excluded cell and a drive-1 clock buffer planted in copies of the
+# synthesized netlist must each fail the audit.
+.PHONY: audit-fault
+audit-fault: $(CELLS_DIR)/cells.mk $(SYNTH_NETLIST)
+	@mkdir -p $(AUDIT_DIR)/fault
+	sed '0,/sg13g2_nand3_1 /s//sg13g2_nand4_1 /' $(SYNTH_NETLIST) > $(AUDIT_DIR)/fault/excluded_cell.v
+	sed 's/^endmodule/  sg13g2_buf_1 planted_clock_buffer (.A(clk), .X(planted_clock));\nendmodule/' \
+	  $(SYNTH_NETLIST) > $(AUDIT_DIR)/fault/clock_buffer.v
+	@for planted in excluded_cell:excluded clock_buffer:clock; do \
+	  file=$${planted%%:*}; kind=$${planted##*:}; \
+	  if $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist $(AUDIT_DIR)/fault/$$file.v \
+	       --report $(AUDIT_DIR)/fault/$$file.rpt; then \
+	    echo "audit-fault: $$file.v passed the audit"; exit 1; \
+	  fi; \
+	  grep -q "^  $$kind " $(AUDIT_DIR)/fault/$$file.rpt || { echo "audit-fault: $$file.v failed for another reason"; exit 1; }; \
+	  echo "audit-fault: $$file.v fails as expected"; \
+	done
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+CHECK_ARGS = --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_DEF_FLOORPLAN) \
+             --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
+	  --placed $(FLOW_DEF_PLACE) --report $(BUILD)/check/floorplan.rpt
+
+# A macro turned over and a flow that routes on TopMetal2, each planted in a
+# copy, must fail the check.
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
+	@mkdir -p $(BUILD)/check/fault
+	sed -E '/u_analysis_line0[./]u_sram /s/\) N ;/) S ;/' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/turned_macro.def
+	sed -E 's/^(export MAX_ROUTING_LAYER *= *).*/\1TopMetal2/' flow/config.mk > $(BUILD)/check/fault/top_layer.mk
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
+	     --placed $(BUILD)/check/fault/turned_macro.def > $(BUILD)/check/fault/turned_macro.rpt; then \
+	  echo "check-floorplan-fault: the turned macro passed"; exit 1; fi
+	grep '^FAIL  u_analysis_line0 place' $(BUILD)/check/fault/turned_macro.rpt
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config $(BUILD)/check/fault/top_layer.mk \
+	     --placed $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/top_layer.rpt; then \
+	  echo "check-floorplan-fault: routing on TopMetal2 passed"; exit 1; fi
+	grep '^FAIL  routing layers setting' $(BUILD)/check/fault/top_layer.rpt
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check

@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : floorplan, pin and scan targets of the placed strip
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_PCT = 52.0
+UTILIZATION_BAND_PCT = 1.0
+ASPECT = 4.0
+ASPECT_BAND = 0.02
+HALO_UM = 40.0
+SIGNAL_LAYERS = ['Metal2', 'Metal3', 'Metal4', 'Metal5']
+SUPPLY_PIN_LAYER = 'TopMetal1'
+CHIP_LAYER = 'TopMetal2'
+SCAN_CHAINS = 8
+SCAN_FLOP = re.compile(r'^sg13g2_sdf')
+PLAIN_FLOP = re.compile(r'^sg13g2_df')
+
+NORTH_ROW = ['u_analysis_line0', 'u_analysis_line1', 'u_coefficients', 'u_analysis_line2', 'u_analysis_line3']
+SOUTH_ROW = ['u_synthesis_line0', 'u_synthesis_line1', 'u_routing_buffer', 'u_synthesis_line2',
+             'u_synthesis_line3']
+MASTERS = {
+    'u_analysis_line': 'RM_IHPSG13_1P_256x32_c2_bm_bist',
+    'u_synthesis_line': 'RM_IHPSG13_1P_256x32_c2_bm_bist',
+    'u_routing_buffer': 'RM_IHPSG13_2P_256x32_c2_bm_bist',
+    'u_coefficients': 'RM_IHPSG13_1P_256x16_c2_bm_bist',
+}
+
+
+# ============================================================================
+# Readers
+# ============================================================================
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r'\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$', line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r'^MACRO\s+(\S+)(.*?)^END\s+\1', text, flags=re.MULTILINE | re.DOTALL):
+            size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)), 'CLASS BLOCK' in body)
+    if not sizes:
+        raise SystemExit('no LEF macro sizes read')
+    return sizes
+
+
+def section(text, name, path):
+    match = re.search(r'^' + name + r'\s+\d+\s*;(.*?)^END ' + name, text, flags=re.DOTALL | re.MULTILINE)
+    if not match:
+        raise SystemExit(f'{path}: no {name} section')
+    return match.group(1)
+
+
+def records(body):
+    return [record.strip() for record in re.split(r';\s*\n', body) if record.strip()]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+)', text, flags=re.MULTILINE).group(1))
+    die = [int(value) / units for value in
+           re.search(r'^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text, flags=re.MULTILINE).groups()]
+    design = {'units': units, 'die': die, 'rows': [], 'components': {}, 'pins': {}, 'blockages': [],
+              'nets': {}, 'special_layers': set(), 'wire_layers': set(), 'unplaced': []}
+
+    for row in re.findall(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', text,
+                          flags=re.MULTILINE):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row)
+        design['rows'].append((x / units, y / units, (x + count_x * step_x) / units))
+
+    for record in records(section(text, 'COMPONENTS', path)):
+        fields = record.split()
+        placed = re.search(r'\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)', record)
+        if not placed:
+            design['unplaced'].append(fields[1])
+            continue
+        design['components'][fields[1]] = {
+            'master': fields[2], 'status': placed.group(1),
+            'x': int(placed.group(2)) / units, 'y': int(placed.group(3)) / units, 'orient': placed.group(4)}
+
+    for record in records(section(text, 'PINS', path)):
+        name = record.split()[1]
+        net = re.search(r'\+ NET (\S+)', record).group(1)
+        layers = re.findall(r'\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', record)
+        placed = re.search(r'\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)', record)
+        design['pins'][name] = {
+            'net': net, 'special': '+ SPECIAL' in record, 'layers': {layer[0] for layer in layers},
+            'x': int(placed.group(2)) / units if placed else None,
+            'y': int(placed.group(3)) / units if placed else None}
+
+    if re.search(r'^BLOCKAGES', text, flags=re.MULTILINE):
+        for record in records(section(text, 'BLOCKAGES', path)):
+            rect = re.search(r'RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', record)
+            if record.startswith('- PLACEMENT') and rect and '+ SOFT' not in record and '+ PARTIAL' not in record:
+                design['blockages'].append([int(value) / units for value in rect.groups()])
+
+    special = section(text, 'SPECIALNETS', path) if re.search(r'^SPECIALNETS', text, flags=re.MULTILINE) else ''
+    design['special_layers'] = set(re.findall(r'(?:ROUTED|NEW) (\S+) \d+', special))
+
+    for record in records(section(text, 'NETS', path)):
+        name = record.split()[1]
+        design['nets'][name] = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', record)
+        design['wire_layers'] |= set(re.findall(r'(?:ROUTED|NEW) (\S+) ', record))
+    return design
+
+
+def read_netlist_masters(path):
+    text = re.sub(r'//[^\n]*', '', Path(path).read_text())
+    masters = []
+    for statement in text.split(';'):
+        match = re.match(r'\s*(\\?\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', statement)
+        if match and match.group(1) not in ('module', 'input', 'output', 'wire', 'assign', 'inout'):
+            masters.append(match.group(1))
+    if not masters:
+        raise SystemExit(f'{path}: no instances')
+    return masters
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Findings:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def check(self, name, passed, detail):
+        self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name:24s} {detail}")
+        if not passed:
+            self.failed += 1
+
+    def skip(self, name, detail):
+        self.lines.append(f"SKIP  {name:24s} {detail}")
+
+
+def core_box(design):
+    rows = design['rows']
+    if not rows:
+        raise SystemExit('no rows in the floorplan')
+    row_height = min(abs(a[1] - b[1]) for a, b in zip(rows, rows[1:]) if a[1] != b[1])
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + row_height)
+
+
+def macro_role(name):
+    match = re.search(r'(?:^|[./])(u_analysis_line\d|u_synthesis_line\d|u_routing_buffer|u_coefficients)(?:[./]|$)',
+                      name)
+    return match.group(1) if match else None
+
+
+def check_settings(findings, settings):
+    findings.check('utilization setting', float(settings.get('CORE_UTILIZATION', 0)) == UTILIZATION_PCT,
+                   f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')} (target {UTILIZATION_PCT:g})")
+    aspect = float(settings.get('CORE_ASPECT_RATIO', 0))
+    findings.check('aspect setting', aspect > 0 and abs(1 / aspect - ASPECT) < 1e-6,
+                   f"CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')} (target 1/{ASPECT:g})")
+    halo = settings.get('MACRO_PLACE_HALO', '').split()
+    findings.check('halo setting', halo == [f'{HALO_UM:g}', f'{HALO_UM:g}'],
+                   f"MACRO_PLACE_HALO {' '.join(halo)} (target {HALO_UM:g} um)")
+    layers = (settings.get('MIN_ROUTING_LAYER'), settings.get('MAX_ROUTING_LAYER'))
+    findings.check('routing layers setting', layers == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
+                   f"{layers[0]} to {layers[1]} (target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]})")
+
+
+def check_utilization(findings, floorplan, masters, sizes):
+    lx, ly, ux, uy = core_box(floorplan)
+    core_area = (ux - lx) * (uy - ly)
+    cell_area = macro_area = 0.0
+    missing = set()
+    for master in masters:
+        if PLAIN_FLOP.match(master):
+            master = 'sg13g2_s' + master[len('sg13g2_'):]
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height, block = sizes[master]
+        if block:
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    findings.check('netlist cells in LEF', not missing, ', '.join(sorted(missing)) or 'all found')
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    findings.check('start utilization',
+                   UTILIZATION_PCT - UTILIZATION_BAND_PCT <= utilization <= UTILIZATION_PCT,
+                   f"{utilization:.2f} % of {core_area / 1e6:.4f} mm2 ({cell_area / 1e6:.4f} mm2 scan-mapped "
+                   f"cells, {macro_area / 1e6:.4f} mm2 macros)")
+    aspect = (ux - lx) / (uy - ly)
+    findings.check('outline', abs(aspect - ASPECT) <= ASPECT * ASPECT_BAND,
+                   f"core {ux - lx:.2f} x {uy - ly:.2f} um, {aspect:.3f}:1")
+
+
+def check_macros(findings, placed, sizes):
+    findings.check('cells placed', not placed['unplaced'],
+                   f"{len(placed['components'])} placed, {len(placed['unplaced'])} unplaced")
+    lx, ly, ux, uy = core_box(placed)
+    macros = {}
+    for name, component in placed['components'].items():
+        role = macro_role(name)
+        if role and component['master'].startswith('RM_IHPSG13'):
+            width, height, _ = sizes[component['master']]
+            macros[role] = dict(component, name=name, width=width, height=height)
+    expected = NORTH_ROW + SOUTH_ROW
+    findings.check('macros found', sorted(macros) == sorted(expected),
+                   f"{len(macros)} of {len(expected)}" + (
+                       f", missing {' '.join(sorted(set(expected) - set(macros)))}"
+                       if set(expected) - set(macros) else ''))
+    for role, macro in sorted(macros.items()):
+        wanted = MASTERS[re.sub(r'\d$', '', role)]
+        findings.check(f'master {role}', macro['master'] == wanted, macro['master'])
+
+    for row, names, orient, edge in (('north', NORTH_ROW, 'N', 'top'), ('south', SOUTH_ROW, 'FS', 'bottom')):
+        present = [name for name in names if name in macros]
+        order = sorted(present, key=lambda name: macros[name]['x'])
+        findings.check(f'{row} row order', order == present, ' '.join(order))
+        for name in present:
+            macro = macros[name]
+            flush = abs(macro['y'] + macro['height'] - uy) < 0.01 if edge == 'top' else abs(macro['y'] - ly) < 0.01
+            findings.check(f'{name} place', macro['orient'] == orient and flush and macro['status'] == 'FIXED',
+                           f"{macro['orient']} {macro['status']} at ({macro['x']:.2f}, {macro['y']:.2f}), "
+                           f"{'flush with' if flush else 'off'} the core's {edge} edge")
+
+    # keep-outs: a hard blockage over each halo, and no cell inside one
+    for role, macro in sorted(macros.items()):
+        halo = (max(lx, macro['x'] - HALO_UM), max(ly, macro['y'] - HALO_UM),
+                min(ux, macro['x'] + macro['width'] + HALO_UM), min(uy, macro['y'] + macro['height'] + HALO_UM))
+        covered = any(b[0] <= halo[0] + 0.01 and b[1] <= halo[1] + 0.01 and b[2] >= halo[2] - 0.01
+                      and b[3] >= halo[3] - 0.01 for b in placed['blockages'])
+        intruders = []
+        for name, component in placed['components'].items():
+            if component['master'].startswith('RM_IHPSG13') or component['master'] not in sizes:
+                continue
+            width, height, _ = sizes[component['master']]
+            if component['x'] < halo[2] and component['x'] + width > halo[0] \
+                    and component['y'] < halo[3] and component['y'] + height > halo[1]:
+                intruders.append(name)
+        findings.check(f'keep-out {role}', covered and not intruders,
+                       f"{'blockage' if covered else 'no blockage'} over the {HALO_UM:g} um halo, "
+                       f"{len(intruders)} cells inside" + (f" (such as {intruders[0]})" if intruders else ''))
+    return macros
+
+
+def pin_edge(pin, die):
+    distances = {'west': pin['x'] - die[0], 'south': pin['y'] - die[1],
+                 'east': die[2] - pin['x'], 'north': die[3] - pin['y']}
+    return min(distances, key=distances.get)
+
+
+def check_pins(findings, placed, macros):
+    die = placed['die']
+    signal_pins = {name: pin for name, pin in placed['pins'].items() if not pin['special']}
+    unplaced = [name for name, pin in signal_pins.items() if pin['x'] is None]
+    findings.check('pins placed', not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)}")
+
+    interfaces = [
+        ('input streams', r'^in\d_', 'north'),
+        ('output streams', r'^out\d_', 'south'),
+        ('APB', r'^(pclk|presetn|psel|penable|pwrite|paddr|pwdata|prdata|pready|pslverr)\b', 'west'),
+        ('test', r'^(test_mode|scan_en|scan_in|scan_out)\b', 'west'),
+        ('core clock and reset', r'^(clk|rst_n)$', 'north'),
+    ]
+    claimed = set()
+    for interface, pattern, edge in interfaces:
+        pins = {name: pin for name, pin in signal_pins.items() if re.match(pattern, name) and pin['x'] is not None}
+        claimed |= set(pins)
+        wrong = sorted(name for name, pin in pins.items() if pin_edge(pin, die) != edge)
+        findings.check(f'{interface} side', pins and not wrong,
+                       f"{len(pins)} pins on the {edge} edge" + (f", {len(wrong)} elsewhere ({wrong[0]})" if wrong else ''))
+    findings.check('pins in an interface', set(signal_pins) <= claimed,
+                   ' '.join(sorted(set(signal_pins) - claimed)) or 'all')
+
+    # in the free edge of their own slice, never over a macro
+    if 'u_routing_buffer' not in macros:
+        return
+    lx, ly, ux, uy = core_box(placed)
+    centre = macros['u_routing_buffer']['width'] + 2 * HALO_UM
+    slice_width = (ux - lx - centre) / 4.0
+    slices = [(lx, lx + slice_width), (lx + slice_width, lx + 2 * slice_width),
+              (ux - 2 * slice_width, ux - slice_width), (ux - slice_width, ux)]
+    for prefix, row, anchor in (('in', NORTH_ROW, 'u_analysis_line'), ('out', SOUTH_ROW, 'u_synthesis_line')):
+        present = [name for name in row if name in macros]
+        for stream in range(4):
+            pins = {name: pin for name, pin in signal_pins.items()
+                    if name.startswith(f'{prefix}{stream}_') and pin['x'] is not None}
+            over = [name for name, pin in pins.items()
+                    if any(macros[m]['x'] <= pin['x'] <= macros[m]['x'] + macros[m]['width'] for m in present)]
+            low, high = slices[stream]
+            astray = [name for name, pin in pins.items() if not low <= pin['x'] <= high]
+            findings.check(f'{prefix}{stream} beside {anchor}{stream}', pins and not over and not astray,
+                           f"{len(pins)} pins, {len(over)} over a macro, {len(astray)} outside slice {stream} "
+                           f"({low:.1f} to {high:.1f} um)")
+    coefficients = macros.get('u_coefficients')
+    if coefficients:
+        pins = {name: signal_pins[name] for name in ('clk', 'rst_n') if name in signal_pins}
+        gaps = [min(abs(pin['x'] - coefficients['x']), abs(pin['x'] - coefficients['x'] - coefficients['width']))
+                for pin in pins.values()]
+        over = [name for name, pin in pins.items()
+                if coefficients['x'] <= pin['x'] <= coefficients['x'] + coefficients['width']]
+        findings.check('clk, rst_n beside coefficients', len(pins) == 2 and not over and max(gaps) <= HALO_UM,
+                       ', '.join(f"{name} {gap:.1f} um from it" for name, gap in zip(pins, gaps)))
+
+
+def check_layers(findings, placed):
+    pin_layers = set()
+    supply_layers = set()
+    for pin in placed['pins'].values():
+        (supply_layers if pin['special'] else pin_layers).update(pin['layers'])
+    findings.check('signal pin layers', pin_layers <= set(SIGNAL_LAYERS), ' '.join(sorted(pin_layers)))
+    findings.check('supply pins', supply_layers == {SUPPLY_PIN_LAYER}, ' '.join(sorted(supply_layers)) or 'none')
+    findings.check('signal wire layers', placed['wire_layers'] <= set(SIGNAL_LAYERS),
+                   ' '.join(sorted(placed['wire_layers'])) or 'no signal wires yet')
+    used = pin_layers | supply_layers | placed['special_layers'] | placed['wire_layers']
+    findings.check(f'{CHIP_LAYER} empty', CHIP_LAYER not in used, f"layers in use: {' '.join(sorted(used))}")
+
+
+def check_scan(findings, placed):
+    components = placed['components']
+    scan = [name for name, c in components.items() if SCAN_FLOP.match(c['master'])]
+    plain = [name for name, c in components.items() if PLAIN_FLOP.match(c['master'])]
+    findings.check('scan flops', scan and not plain,
+                   f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f" ({plain[0]})" if plain else ''))
+
+    # net of each pin, and the scan flops that read each net on SCD
+    pin_net = {}
+    for net, pins in placed['nets'].items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+    readers = {}
+    for name in scan:
+        net = pin_net.get((name, 'SCD'))
+        if net is not None:
+            readers.setdefault(net, []).append(name)
+    ports = sorted(name for name in placed['pins'] if re.match(r'^scan_in\[\d+\]$', name))
+    heads = {port: readers.get(placed['pins'][port]['net'], []) for port in ports}
+    if not any(heads.values()):
+        findings.skip('scan chains', f"not stitched yet: no scan_in port reaches an SCD pin, lengths unchecked")
+        return
+
+    lengths = []
+    broken = []
+    for port in ports:
+        length = 0
+        net = placed['pins'][port]['net']
+        seen = set()
+        while True:
+            following = [name for name in readers.get(net, []) if name not in seen]
+            if len(following) != 1:
+                break
+            flop = following[0]
+            seen.add(flop)
+            length += 1
+            net = pin_net.get((flop, 'Q'))
+        ends = [name for name, pin in placed['pins'].items() if pin['net'] == net and name.startswith('scan_out')]
+        if not ends:
+            broken.append(port)
+        lengths.append(length)
+    findings.check('scan chains', len(ports) == SCAN_CHAINS and not broken,
+                   f"{len(ports)} chains (target {SCAN_CHAINS})" + (f", broken at {' '.join(broken)}" if broken else ''))
+    findings.check('scan chain lengths', lengths and max(lengths) - min(lengths) <= 1 and sum(lengths) == len(scan),
+                   f"{min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(scan)} on a chain")
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description='Floorplan, pin and scan targets of the placed strip.')
+    parser.add_argument('--config', required=True, help='flow settings (config.mk)')
+    parser.add_argument('--netlist', required=True, help='synthesized netlist')
+    parser.add_argument('--floorplan', required=True, help='floorplan DEF')
+    parser.add_argument('--placed', required=True, help='placed DEF')
+    parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--report')
+    arguments = parser.parse_args()
+
+    settings = read_config(arguments.config)
+    sizes = read_lef_sizes(arguments.lef)
+    floorplan = read_def(arguments.floorplan)
+    placed = read_def(arguments.placed)
+    masters = read_netlist_masters(arguments.netlist)
+
+    findings = Findings()
+    check_settings(findings, settings)
+    check_utilization(findings, floorplan, masters, sizes)
+    macros = check_macros(findings, placed, sizes)
+    check_pins(findings, placed, macros)
+    check_layers(findings, placed)
+    check_scan(findings, placed)
+
+    verdict = 'FLOORPLAN CHECK FAIL' if findings.failed else 'FLOORPLAN CHECK PASS'
+    text = '\n'.join([f'placed design  {arguments.placed}', f'settings       {arguments.config}', '']
+                     + findings.lines + ['', f'{findings.failed} failed', verdict]) + '\n'
+    if arguments.report:
+        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.report).write_text(text)
+    print(text, end='')
+    return 1 if findings.failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

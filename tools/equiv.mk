@@ -1,0 +1,110 @@
+# ============================================================================
+# equiv.mk : eqcheck proofs of the flow's netlists against the RTL
+# ============================================================================
+ifndef FLOW_RESULTS
+  $(error tools/equiv.mk reads the layout paths of tools/flow.mk, so include it after that file)
+endif
+
+EQCHECK := eqcheck
+
+EQUIV_DIR       := $(BUILD)/equiv
+EQUIV_REFERENCE := $(EQUIV_DIR)/reference/$(DESIGN).v
+EQUIV_LIBERTY   := $(SLOW_LIBERTY) $(SRAM_SLOW)
+EQUIV_LAYOUT_DB := $(FLOW_RESULTS)/3_place.odb
+EQUIV_LAYOUT_V  := $(EQUIV_DIR)/layout/$(DESIGN).v
+
+# ============================================================================
+# Functional mode
+# ============================================================================
+# Scan is held off by its own inputs. scan_out is tied low in the RTL and
+# driven by the chains in layout, so it leaves both sides of the proof.
+EQUIV_CLOCKS        := $(shell $(PYTHON) -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
+EQUIV_HOLD          := scan_en=0 test_mode=0
+EQUIV_REMOVED_PORTS := scan_out
+
+# ============================================================================
+# Budgets
+# ============================================================================
+# The tool's own budget ends an undecided search with exit 2. The timeout
+# only catches a run that hangs outside that budget.
+EQUIV_WALL_S    := 300
+EQUIV_TIMEOUT_S := 600
+EQUIV_MEMORY_GB := 8
+
+# ============================================================================
+# Reference
+# ============================================================================
+$(EQUIV_REFERENCE): $(RTL_FILES) design.json tools/equiv.mk
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top $(DESIGN) $(foreach liberty,$(EQUIV_LIBERTY),--lib $(liberty)) \
+	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --threads $(THREADS) \
+	  --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1
+	@grep -v -E '^(wire|memory|module|file|box) |generated-by' $(@D)/findings.txt || true
+
+# ============================================================================
+# Proof runs
+# ============================================================================
+# $(1) run folder, $(2) netlist. Leaves the exit code in status and the
+# tool's verdict in verdict, for the recipe that follows.
+define eqcheck_run
+	$(PYTHON) tools/equiv_job.py --folder $(1) --top $(DESIGN) \
+	  --reference $(EQUIV_REFERENCE) --netlist $(2) --hints $(SYNTH_DIR)/stages \
+	  $(foreach liberty,$(EQUIV_LIBERTY),--liberty $(liberty)) \
+	  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) \
+	  $(foreach held,$(EQUIV_HOLD),--hold $(held)) \
+	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+	  --threads $(THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)
+	@start=$$SECONDS; status=0; \
+	( cd $$(realpath $(1)) && timeout $(EQUIV_TIMEOUT_S) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) || status=$$?; \
+	verdict=$$(grep -h -o 'Verdict: .*' $(1)/eqcheck.out | tail -1 | cut -d' ' -f2- || true); \
+	echo "equiv $(notdir $(1)): exit $$status after $$((SECONDS - start)) s, $${verdict:-no verdict}"; \
+	echo "$$verdict" > $(1)/verdict.tmp;
+endef
+
+# Only exit 0 with a verdict of EQUIVALENT passes; a difference, an
+# undecided point, a refused input or a time-out fails.
+define prove
+	$(call eqcheck_run,$(1),$(2)) \
+	if [ $$status -ne 0 ] || ! grep -q '^EQUIVALENT' $(1)/verdict.tmp; then \
+	  grep -h 'diagnosis' $(1)/eqcheck.out | head -20; exit 1; \
+	fi; \
+	mv $(1)/verdict.tmp $@
+endef
+
+$(EQUIV_DIR)/synth/verdict.txt: $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py tools/equiv.mk
+	$(call prove,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST))
+
+$(EQUIV_LAYOUT_V): $(EQUIV_LAYOUT_DB) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(LAYPNR) -exit flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(EQUIV_DIR)/place/verdict.txt: $(EQUIV_LAYOUT_V) $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py tools/equiv.mk
+	$(call prove,$(EQUIV_DIR)/place,$(EQUIV_LAYOUT_V))
+
+.PHONY: equiv equiv-synth equiv-place
+equiv: equiv-synth equiv-place
+
+equiv-synth: $(EQUIV_DIR)/synth/verdict.txt
+	@echo "synthesized netlist: $$(cat $<)"
+
+equiv-place: $(EQUIV_DIR)/place/verdict.txt
+	@echo "placed netlist: $$(cat $<)"
+
+# ============================================================================
+# Altered netlist
+# ============================================================================
+# One NAND2 turned into a NOR2 in a copy of the synthesized netlist must end
+# as a difference (exit 1), not as a pass or an undecided run.
+.PHONY: equiv-fault
+equiv-fault: $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py
+	@mkdir -p $(EQUIV_DIR)/altered
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(SYNTH_NETLIST) > $(EQUIV_DIR)/altered/$(DESIGN).v
+	@if cmp -s $(SYNTH_NETLIST) $(EQUIV_DIR)/altered/$(DESIGN).v; then \
+	  echo "equiv-fault: the netlist holds no sg13g2_nand2_1 to alter"; exit 1; \
+	fi
+	$(call eqcheck_run,$(EQUIV_DIR)/fault,$(EQUIV_DIR)/altered/$(DESIGN).v) \
+	if [ $$status -ne 1 ] || ! grep -q '^NOT-EQUIVALENT' $(EQUIV_DIR)/fault/verdict.tmp; then \
+	  echo "equiv-fault: the altered netlist did not fail as a difference"; exit 1; \
+	fi; \
+	grep -h 'suspect' $(EQUIV_DIR)/fault/eqcheck.out; \
+	echo "equiv-fault: the altered netlist fails as expected"

@@ -9,6 +9,8 @@ PROJECT     := $(abspath .)
 BUILD       := $(PROJECT)/build
 DESIGN      := carrier_router
 THREADS     := 4
+# Clock tree, routing and the final stage
+LAYOUT_THREADS := 8
 PYTHON      ?= python3
 
 # ============================================================================
@@ -52,6 +54,7 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
           --report $(AUDIT_DIR)/$(notdir $(1)).rpt
 
 include tools/flow.mk
+include tools/equiv.mk
 
 # ============================================================================
 # Synthesis and layout
@@ -71,6 +74,20 @@ floorplan: $(FLOW_DEF_FLOORPLAN)
 place: $(FLOW_DEF_PLACE) $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_REPORTS)/3_place_check.rpt
 	$(call AUDIT,$(FLOW_DEF_PLACE))
 
+# Clock tree and repair, global route, detailed route with fill, final
+.PHONY: cts grt route finish
+cts: $(FLOW_DEF_CTS)
+	$(call AUDIT,$(FLOW_DEF_CTS))
+
+grt: $(FLOW_DEF_GRT)
+	$(call AUDIT,$(FLOW_DEF_GRT))
+
+route: $(FLOW_NETLIST_ROUTE)
+	$(call AUDIT,$(FLOW_NETLIST_ROUTE))
+
+finish: $(FLOW_NETLIST_FINAL) $(FLOW_DEF_FINAL)
+	$(call AUDIT,$(FLOW_NETLIST_FINAL))
+
 # Picture of the placed strip for the documents
 doc/layout.png: $(FLOW_DEF_PLACE) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_DEF_PLACE) \
@@ -79,10 +96,13 @@ doc/layout.png: $(FLOW_DEF_PLACE) flow/layout_image.tcl
 # ============================================================================
 # Audit
 # ============================================================================
-# One report per netlist, from synthesis to the placed design
+# One report per netlist, from synthesis to the final route; each stage
+# that is not built yet is built first
+AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
+
 .PHONY: audit
-audit: $(CELLS_DIR)/cells.mk
-	@status=0; $(foreach netlist,$(wildcard $(SYNTH_NETLIST) $(FLOW_DEFS)),$(call AUDIT,$(netlist)) || status=1;) \
+audit: $(CELLS_DIR)/cells.mk $(AUDITED)
+	@status=0; $(foreach netlist,$(AUDITED),$(call AUDIT,$(netlist)) || status=1;) \
 	exit $$status
 
 # An excluded cell and a drive-1 clock buffer planted in copies of the

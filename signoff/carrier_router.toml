@@ -40,3 +40,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The window leaves out the coefficient load over APB and the clear pass.
+[power]
+workload = "test=workload"
+from_ns  = "traffic_from_ns"
+to_ns    = "traffic_to_ns"

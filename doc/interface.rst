@@ -110,6 +110,12 @@ frame ``COMMIT_PERIOD - 2``. A commit while the sequencer is stopped is
 applied in the next cycle, and one during the clear pass at the start of
 period 0. Both record a COMMIT_PERIOD of zero.
 
+The boundary cycle is the last cycle of a period or of the clear pass, and
+the copy is made at the clock edge that ends it. A commit still pending
+when the sequencer stops is applied in the next cycle, with a
+COMMIT_PERIOD of zero. After a STOP, PERIOD holds the last period that ran
+until START begins the next clear pass.
+
 START is ignored while the sequencer runs or clears. STOP is ignored while
 it is stopped. A STOP during the clear pass takes effect at its end, so
 period 0 does not start. COEF reads return the value sign-extended to 32

@@ -224,24 +224,31 @@ one address.
 The frame sequencer counts periods ``P`` from 0 and cycles 0 to 319 within a
 period. In period ``P`` the inputs of frame ``P`` arrive, the analysis bank
 processes frame ``P - 1``, and the synthesis bank processes frame ``P - 2``.
-The table gives the plan at eight lanes. The RTL may move an internal step by
-a few cycles; the cycles that are seen at the ports are those of section 6.
+The table gives the schedule as built at eight lanes. Only the cycles of
+section 6 are seen at the ports.
 
 =============  ==================================================  ==================================================
-Cycles         Lanes                                               Memories
+Cycles         Lanes                                               Memories and transforms
 =============  ==================================================  ==================================================
-0 to 146       analysis filter of frame P-1 (128 tap cycles, idle  routing buffer port B reads frame P-2 by the map
-               in the three input write slots), with the 16        (cycles 0 to 63); synthesis lines take the 16
-               synthesis twiddle cycles of frame P-2 near cycle 72  IFFT outputs of frame P-2 after its second stage
-147 to 162     analysis twiddles of frame P-1
-163 to 290     synthesis filter of frame P-2 (8 outputs of 16      routing buffer port A writes the 64 outputs of
-               taps each)                                          frame P-1 (about cycles 168 to 231)
-291 to 319     idle, pipeline drain
+0 to 145       analysis filter of frame P-1 (128 tap cycles, idle  routing buffer port B reads frame P-2 by the map
+               in write slots 39 and 119)                          (cycles 1 to 64); synthesis first stage 19 to 73
+65 to 80       synthesis twiddles of frame P-2, covering write     synthesis second stage 83 to 143; synthesis lines
+               slot 79                                             take the IFFT outputs of frame P-2, 98 to 149
+150 to 165     analysis twiddles of frame P-1                      analysis first stage of the last group 155 to 158
+166 to 293     synthesis filter of frame P-2 (8 outputs of 16      analysis second stage 168 to 234; routing buffer
+               taps each, pushed at cycles 189 + 16 r)             port A writes frame P-1, 236 to 299
+294 to 319     idle, pipeline drain
 =============  ==================================================  ==================================================
+
+Each stream has its own transform register and radix-4 butterfly in each
+bank. The first stage takes its inputs as they arrive, from the lanes in
+the analysis bank and from the routed slots in the synthesis bank, and the
+twiddles and the second stage work in place on the register.
 
 Every analysis line has one write slot in each 40-cycle sample period, at
 cycles 39, 79 and so on up to 319. The lanes are busy for 288 of the 320
-cycles. Lane ``2s + c`` takes stream ``s``, component ``c`` (0 for I, 1 for
+cycles. Periods 0 and 1 compute frames -2 and -1 from the cleared memories
+and push no output, so ``z[0]`` is the first sample out. Lane ``2s + c`` takes stream ``s``, component ``c`` (0 for I, 1 for
 Q), in every phase, and the coefficient or twiddle is broadcast to all
 eight lanes.
 
@@ -255,7 +262,9 @@ pass. The coefficient memory is not cleared.
 
 A STOP command takes effect at the next period boundary. The sequencer then
 stops, every ``in*_tready`` falls and no new output sample is produced.
-Samples already in the output FIFOs are still delivered. A later START runs
+Samples already in the output FIFOs are still delivered, because the
+output slots go on while the sequencer is stopped. They pause during the
+clear pass. A later START runs
 the clear pass again and restarts from period 0 with empty skid buffers and
 FIFOs. A sample already presented on an output stays there until it is
 taken, because AXI4-Stream forbids withdrawing it.

@@ -154,3 +154,36 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check
+
+# ============================================================================
+# Model, bench and sign-off
+# ============================================================================
+SIGNOFF_CONFIG := signoff/carrier_router.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.PHONY: model cases bench
+model:
+	$(PYTHON) model/check_model.py
+
+# Vector sets, regenerated from the model
+cases:
+	$(PYTHON) model/make_cases.py
+
+bench:
+	tb/run.sh
+
+# Function checks of the sign-off on the RTL alone
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints of the placed design in every mode and corner
+.PHONY: signoff-early
+signoff-early: $(FLOW_DEF_PLACE)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci: model signoff-function place audit audit-fault check-floorplan check-floorplan-fault equiv equiv-fault signoff-early

@@ -49,3 +49,62 @@ reason = "scan chains are stitched by placement after global placement"
 workload = "test=workload"
 from_ns  = "traffic_from_ns"
 to_ns    = "traffic_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup"]
+reason = "lockup latch between the pclk and clk parts of scan chain 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB addresses are word aligned and no register holds more than 16 written bits"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# In shift both clock ports come from one tester source, and the shift SDC
+# times the paths between them, so these are not crossings there.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "u_apb_slave.request", "u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write", "u_register_file.acknowledge", "u_register_file.response_data", "u_register_file.response_error"]
+reason = "shift mode drives clk and pclk from one source and times these paths"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.g_sync_assert.input_stage_n"]
+reason = "core reset port, assertion and release synchronized to clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_slave.u_reset_sync.g_async_assert.release_done", "u_apb_slave.u_reset_sync.g_async_assert.release_stage"]
+reason = "APB reset port, asserted at once and released through two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset.g_sync_assert.reset_done_n"]
+reason = "core reset state into the pclk synchronizer that lets the APB side see the clk domain in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request", "u_register_file.acknowledge"]
+reason = "four-phase request and acknowledge, two flops on each side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_write", "u_apb_slave.request_data", "u_apb_slave.request_address"]
+reason = "request registers load only while the handshake is idle and are taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.response_error", "u_register_file.response_data"]
+reason = "response registers hold while the acknowledge is high and are taken after the synchronized acknowledge"

@@ -50,15 +50,31 @@ FLOW_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
 
 FLOW_DEF_FLOORPLAN := $(FLOW_RESULTS)/2_floorplan.def
 FLOW_DEF_PLACE     := $(FLOW_RESULTS)/3_place.def
-FLOW_DEFS          := $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
+FLOW_DEF_CTS       := $(FLOW_RESULTS)/4_cts.def
+FLOW_DEF_GRT       := $(FLOW_RESULTS)/5_1_grt.def
+FLOW_DEF_FINAL     := $(FLOW_RESULTS)/6_final.def
+FLOW_DEFS          := $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE) $(FLOW_DEF_CTS) $(FLOW_DEF_GRT)
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
-        WORK_HOME=$(FLOW_WORK) \
-        OPENROAD_EXE=$(LAYPNR) \
-        NUM_CORES=$(THREADS) \
-        -o $(FLOW_RESULTS)/1_2_yosys.v \
-        -o $(FLOW_RESULTS)/1_2_yosys.sdc
+# Routed stages are audited from their Verilog, since the audit reads no
+# wiring in a DEF
+FLOW_NETLIST_ROUTE := $(FLOW_RESULTS)/5_route.v
+FLOW_NETLIST_FINAL := $(FLOW_RESULTS)/6_final.v
+FLOW_NETLISTS      := $(FLOW_NETLIST_ROUTE) $(FLOW_NETLIST_FINAL)
+
+ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+            WORK_HOME=$(FLOW_WORK) \
+            OPENROAD_EXE=$(LAYPNR) \
+            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+            -o $(FLOW_RESULTS)/1_2_yosys.v \
+            -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+ORFS        = $(ORFS_CALL) NUM_CORES=$(THREADS)
+ORFS_LAYOUT = $(ORFS_CALL) NUM_CORES=$(LAYOUT_THREADS)
+
+# The tree builder's own bound on skew, with its reserve for routing: it
+# otherwise spends skew on the data paths beyond the specification's 0.6 ns.
+CTS_TOOL_ARGS := -max_skew 0.30
 
 # A new netlist or SDC restarts the flow at its first stage
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -83,19 +99,56 @@ $(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl
 	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	touch $@
 
+$(FLOW_WORK)/place.inputs: flow/scan_stitch.tcl flow/scan_cells.tcl
+	@mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
+	touch $@
+
 FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
                $(FLOW_WORK)/floorplan.inputs $(FLOW_WORK)/macro.inputs
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) flow/pdn.tcl
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	$(ORFS) place
+
+$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/modes.tcl
+	@mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(FLOW_WORK)/grt.inputs: flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl
+	@mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.inputs
+	$(ORFS_LAYOUT) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/grt.inputs
+	$(ORFS_LAYOUT) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_LAYOUT) route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_LAYOUT) finish
+
+$(foreach kind,def v gds spef sdc,$(FLOW_RESULTS)/6_final.$(kind)): $(FLOW_RESULTS)/6_final.odb
+	@test -f $@
+
+# Elapsed time of every stage, from the flow's logs
+$(FLOW_REPORTS)/elapsed.rpt: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS_LAYOUT) elapsed > $@
 
 # The router's databases are read back only by the router, so every stage
 # that other tools read is also written as DEF.
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/write_def.tcl
 	DEF_ODB=$< DEF_OUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
+
+$(FLOW_NETLIST_ROUTE): $(FLOW_RESULTS)/5_route.odb flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(LAYPNR) -exit flow/write_netlist.tcl > $(FLOW_LOGS)/5_route_netlist.log 2>&1
 
 # Worst paths by unit at the slow corner, func constraints
 $(FLOW_REPORTS)/3_place_timing.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl $(wildcard constraints/*.sdc)
@@ -108,3 +161,43 @@ $(FLOW_REPORTS)/3_place_check.rpt: $(FLOW_RESULTS)/3_place.odb flow/check_place.
 	CHECK_ODB=$< CHECK_REPORT=$@ CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc \
 	CHECK_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" \
 	$(LAYPNR) -threads $(THREADS) -exit flow/check_place.tcl > $(FLOW_LOGS)/3_place_check.log 2>&1
+
+# ============================================================================
+# Final timing and project figures
+# ============================================================================
+FIGURE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+CORNER_LIBERTY_slow := $(SLOW_LIBERTY) $(SRAM_SLOW)
+CORNER_LIBERTY_fast := $(FAST_LIBERTY) $(SRAM_FAST)
+
+$(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef flow/report_final.tcl \
+                         $(wildcard constraints/*.sdc)
+	REPORT_LEFS="$(FIGURE_LEFS)" REPORT_DEF=$< REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	REPORT_SLOW_LIBERTY="$(CORNER_LIBERTY_slow)" REPORT_FAST_LIBERTY="$(CORNER_LIBERTY_fast)" \
+	REPORT_FUNC_SDC=constraints/func.sdc REPORT_SHIFT_SDC=constraints/shift.sdc REPORT_FILE=$@ \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/report_final.tcl > $(@:.rpt=.log) 2>&1
+
+$(FINAL_DIR)/clock_skew_%.rpt: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef scripts/clock_skew.tcl \
+                               $(wildcard constraints/*.sdc)
+	SKEW_LEFS="$(FIGURE_LEFS)" SKEW_LIBERTY="$(CORNER_LIBERTY_$*)" SKEW_CORNER=$* SKEW_DEF=$< \
+	SKEW_SPEF=$(FINAL_DIR)/$(DESIGN).spef SKEW_RC=$(PLATFORM_DIR)/setRC.tcl SKEW_SDC=constraints/func.sdc \
+	SKEW_REPORT=$@ $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/clock_skew.tcl > $(@:.rpt=.log) 2>&1
+
+$(FINAL_DIR)/hold_share.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/hold_share.tcl
+	HOLD_LEFS="$(FIGURE_LEFS)" HOLD_DEF=$< HOLD_REPORT=$@ \
+	$(LAYPNR) -exit scripts/hold_share.tcl > $(@:.rpt=.log) 2>&1
+
+$(FINAL_DIR)/utilization.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/utilization.tcl
+	UTIL_LEFS="$(FIGURE_LEFS)" UTIL_DEF=$< UTIL_REPORT=$@ \
+	$(LAYPNR) -exit scripts/utilization.tcl > $(@:.rpt=.log) 2>&1
+
+# Planted faults: each check must fail on its copy
+$(FAULT_DIR)/clock_skew.rpt: $(FAULT_DIR)/skewed.def scripts/clock_skew.tcl
+	if SKEW_LEFS="$(FIGURE_LEFS)" SKEW_LIBERTY="$(CORNER_LIBERTY_slow)" SKEW_CORNER=slow SKEW_DEF=$< SKEW_SPEF= \
+	   SKEW_RC=$(PLATFORM_DIR)/setRC.tcl SKEW_SDC=constraints/func.sdc SKEW_REPORT=$@ \
+	   $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/clock_skew.tcl > $(@:.rpt=.log) 2>&1; then \
+	  echo "figures-fault: the skewed clock passed"; exit 1; fi
+
+$(FAULT_DIR)/hold_share.rpt: $(FAULT_DIR)/hold_named.def scripts/hold_share.tcl
+	if HOLD_LEFS="$(FIGURE_LEFS)" HOLD_DEF=$< HOLD_REPORT=$@ \
+	   $(LAYPNR) -exit scripts/hold_share.tcl > $(@:.rpt=.log) 2>&1; then \
+	  echo "figures-fault: the renamed cells passed"; exit 1; fi

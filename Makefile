@@ -27,6 +27,8 @@ SRAMS        := RM_IHPSG13_1P_256x32_c2_bm_bist \
                 RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAM_LEFS    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_SLOW    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # ============================================================================
 # Sources
@@ -43,6 +45,8 @@ endif
 # ============================================================================
 CELLS_DIR := $(BUILD)/cells
 AUDIT_DIR := $(BUILD)/audit
+FINAL_DIR := $(BUILD)/final
+FAULT_DIR := $(FINAL_DIR)/fault
 
 .PHONY: cells
 cells: $(CELLS_DIR)/cells.mk
@@ -55,6 +59,7 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 # ============================================================================
 # Synthesis and layout
@@ -88,6 +93,58 @@ route: $(FLOW_NETLIST_ROUTE)
 finish: $(FLOW_NETLIST_FINAL) $(FLOW_DEF_FINAL)
 	$(call AUDIT,$(FLOW_NETLIST_FINAL))
 
+# ============================================================================
+# Final layout and its figures
+# ============================================================================
+# The layout, netlist, parasitics and scan chain order that sign-off and the
+# scan shift simulation read. The netlist is the final stage's, which finish
+# audits.
+FINAL_FILES := $(foreach kind,def gds v spef sdc,$(FINAL_DIR)/$(DESIGN).$(kind)) $(FINAL_DIR)/scan_chains.txt
+FIGURES     := $(FINAL_DIR)/timing.rpt $(FINAL_DIR)/clock_skew_slow.rpt $(FINAL_DIR)/clock_skew_fast.rpt \
+               $(FINAL_DIR)/hold_share.rpt $(FINAL_DIR)/utilization.rpt
+
+$(FINAL_DIR)/$(DESIGN).%: $(FLOW_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL_DIR)/scan_chains.txt: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/scan_chains.txt $@
+
+.PHONY: final figures elapsed
+final: $(FINAL_FILES)
+
+# A report that fails stays for reading, and fails this target on every call
+.PRECIOUS: $(FIGURES)
+
+figures: $(FIGURES)
+	@grep -hE '^(slow|fast|shift_slow|shift_fast) |  skew  |^share|^utilization|PASS$$|FAIL' $(FIGURES)
+	@! grep -l FAIL $(FIGURES)
+
+elapsed: $(FLOW_REPORTS)/elapsed.rpt
+	@grep -E '^(Log|[0-9]_|Total)' $<
+
+# A register and an SRAM clock pin moved to the root of the clk tree, in a
+# copy of the final DEF, must fail the skew check. Logic cells renamed as
+# hold cells in another copy must fail the hold-buffer share.
+$(FAULT_DIR)/skewed.def: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	register=$$(awk '$$3 == "clk" && $$4 == "flop" && $$5 !~ /[][]/ {print $$5; exit}' $(FINAL_DIR)/scan_chains.txt); \
+	sed -e "s/ ( $$register CLK )//" -e 's/ ( u_coefficients.u_sram A_CLK )//' \
+	    -e "s/^\( *- clknet_0_clk \)/\1( $$register CLK ) ( u_coefficients.u_sram A_CLK ) /" $< > $@; \
+	test $$(grep -c -F "( $$register CLK )" $@) -eq 1
+
+$(FAULT_DIR)/hold_named.def: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(@D)
+	sed -E 's/(^| |\()_([0-9]+_)/\1hold_\2/g' $< > $@
+
+.PHONY: figures-fault
+figures-fault: $(FAULT_DIR)/clock_skew.rpt $(FAULT_DIR)/hold_share.rpt
+	grep -E '^  skew .*FAIL$$' $(FAULT_DIR)/clock_skew.rpt
+	grep -E '^  u_coefficients.u_sram/A_CLK .*FAIL$$' $(FAULT_DIR)/clock_skew.rpt
+	grep -E '^share .*FAIL$$' $(FAULT_DIR)/hold_share.rpt
+	@echo "figures-fault: the planted skew and hold cells fail as expected"
+
 # Picture of the placed strip for the documents
 doc/layout.png: $(FLOW_DEF_PLACE) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_DEF_PLACE) \
@@ -103,6 +160,14 @@ AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
 .PHONY: audit
 audit: $(CELLS_DIR)/cells.mk $(AUDITED)
 	@status=0; $(foreach netlist,$(AUDITED),$(call AUDIT,$(netlist)) || status=1;) \
+	exit $$status
+
+# The netlists that CI builds, synthesis to placement
+AUDITED_PLACE := $(SYNTH_NETLIST) $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
+
+.PHONY: audit-place
+audit-place: $(CELLS_DIR)/cells.mk $(AUDITED_PLACE)
+	@status=0; $(foreach netlist,$(AUDITED_PLACE),$(call AUDIT,$(netlist)) || status=1;) \
 	exit $$status
 
 # An excluded cell and a drive-1 clock buffer planted in copies of the
@@ -153,7 +218,7 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check
+	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check $(FINAL_DIR)
 
 # ============================================================================
 # Model, bench and sign-off
@@ -186,4 +251,4 @@ signoff-early: $(FLOW_DEF_PLACE)
 # Continuous integration
 # ============================================================================
 .PHONY: ci
-ci: model signoff-function place audit audit-fault check-floorplan check-floorplan-fault equiv equiv-fault signoff-early
+ci: model signoff-function place audit-place audit-fault check-floorplan check-floorplan-fault equiv equiv-fault signoff-early

@@ -64,8 +64,40 @@ export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Chains are stitched on the global placement, before repair buffers them
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Leaves drive eight sinks at most, the Liberty fanout limit, which binds
+# clocks too. CTS_ARGS replaces the flow's separate tree options, so they
+# are all given here. The router spaces the tree's cells by itself on this
+# kit, and its bound on skew comes from the tools' make include.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS         = -buf_list {$(CTS_BUF_LIST)} -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL      = $(FLOW_SETTINGS_DIR)/cts.tcl
+export POST_CTS_TCL     = $(FLOW_SETTINGS_DIR)/post_cts.tcl
+
+# Repair after the tree runs in POST_CTS_TCL on constraints read again,
+# since the port budgets count from the built tree. The flow drops SDC_FILE
+# by then, so the hooks take the file under a name of their own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+# Hold repair keeps 0.1 ns in hand, which hold into the SRAMs needs
+export HOLD_SLACK_MARGIN = 0.1
+
 # ============================================================================
 # Routing
 # ============================================================================
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SETTINGS_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS_DIR)/post_global_route.tcl
+
+# ============================================================================
+# Fill and final
+# ============================================================================
+# Fill cells alone: the kit's decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -199,8 +199,8 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
 	  --placed $(FLOW_DEF_PLACE) --report $(BUILD)/check/floorplan.rpt
 
-# A macro turned over and a flow that routes on TopMetal2, each planted in a
-# copy, must fail the check.
+# A macro turned over, a flow that routes on TopMetal2 and a scan chain cut
+# at one flop, each planted in a copy, must fail the check.
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
@@ -215,6 +215,11 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	     --placed $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/top_layer.rpt; then \
 	  echo "check-floorplan-fault: routing on TopMetal2 passed"; exit 1; fi
 	grep '^FAIL  routing layers setting' $(BUILD)/check/fault/top_layer.rpt
+	sed -E '0,/\( [^ ]+ SCD \)/s///' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/cut_chain.def
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
+	     --placed $(BUILD)/check/fault/cut_chain.def > $(BUILD)/check/fault/cut_chain.rpt; then \
+	  echo "check-floorplan-fault: the cut chain passed"; exit 1; fi
+	grep '^FAIL  scan chain' $(BUILD)/check/fault/cut_chain.rpt
 
 .PHONY: clean-flow
 clean-flow:

@@ -17,6 +17,12 @@ SIGNAL_LAYERS = ['Metal2', 'Metal3', 'Metal4', 'Metal5']
 SUPPLY_PIN_LAYER = 'TopMetal1'
 CHIP_LAYER = 'TopMetal2'
 SCAN_CHAINS = 8
+PASS_DEPTH  = 12
+# Cells that carry a chain from one element to the next: input and output pin
+PASS_CELLS  = {
+    re.compile(r'^sg13g2_(buf|dlygate)'): ('A', 'X'),
+    re.compile(r'^sg13g2_dllrq'):         ('D', 'Q'),
+}
 SCAN_FLOP = re.compile(r'^sg13g2_sdf')
 PLAIN_FLOP = re.compile(r'^sg13g2_df')
 
@@ -342,10 +348,32 @@ def check_scan(findings, placed):
     for name in scan:
         net = pin_net.get((name, 'SCD'))
         if net is not None:
-            readers.setdefault(net, []).append(name)
+            readers.setdefault(net, []).append((name, 'Q', True))
+
+    # Port buffers, hold cells and the lockup latch pass the chain on
+    for name, component in components.items():
+        for master, (data_in, data_out) in PASS_CELLS.items():
+            if master.match(component['master']):
+                net = pin_net.get((name, data_in))
+                if net is not None:
+                    readers.setdefault(net, []).append((name, data_out, False))
+    outputs = {pin['net']: name for name, pin in placed['pins'].items() if name.startswith('scan_out')}
     ports = sorted(name for name in placed['pins'] if re.match(r'^scan_in\[\d+\]$', name))
-    heads = {port: readers.get(placed['pins'][port]['net'], []) for port in ports}
-    if not any(heads.values()):
+
+    # Next chain element behind a net: a scan flop's SCD or a scan_out port,
+    # through any number of pass cells; functional fanout ends nowhere.
+    def next_stops(net, depth=0):
+        stops = []
+        if net in outputs:
+            stops.append((outputs[net], False))
+        for name, data_out, is_flop in readers.get(net, []):
+            if is_flop:
+                stops.append((name, True))
+            elif depth < PASS_DEPTH:
+                stops += next_stops(pin_net.get((name, data_out)), depth + 1)
+        return stops
+
+    if not any(stop[1] for port in ports for stop in next_stops(placed['pins'][port]['net'])):
         findings.skip('scan chains', f"not stitched yet: no scan_in port reaches an SCD pin, lengths unchecked")
         return
 
@@ -355,16 +383,19 @@ def check_scan(findings, placed):
         length = 0
         net = placed['pins'][port]['net']
         seen = set()
+        ended = False
         while True:
-            following = [name for name in readers.get(net, []) if name not in seen]
-            if len(following) != 1:
+            stops = [stop for stop in next_stops(net) if stop[0] not in seen]
+            if len(stops) != 1:
                 break
-            flop = following[0]
-            seen.add(flop)
+            name, is_flop = stops[0]
+            if not is_flop:
+                ended = True
+                break
+            seen.add(name)
             length += 1
-            net = pin_net.get((flop, 'Q'))
-        ends = [name for name, pin in placed['pins'].items() if pin['net'] == net and name.startswith('scan_out')]
-        if not ends:
+            net = pin_net.get((name, 'Q'))
+        if not ended:
             broken.append(port)
         lengths.append(length)
     findings.check('scan chains', len(ports) == SCAN_CHAINS and not broken,

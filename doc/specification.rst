@@ -381,3 +381,75 @@ length. The ``pclk`` flops lead chain 0, followed by a lockup latch. Clock
 gates (``clock_gate`` on ``sg13g2_slgcp_1``) take ``scan_en`` as their test
 enable. In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n``
 and ``presetn`` reach the flops from their ports.
+
+9 Floorplan
+===========
+
+The block is a strip four times wider than it is high, between the link
+deframer to the north and the converter interface to the south. Its core
+area is the scan-mapped standard-cell area plus the macro area, divided by
+the starting utilization of 52%. At the first synthesis (record S1 in
+``runs/``) that gives the outline below.
+
+======================  ======================================
+Item                    Value
+======================  ======================================
+Scan-mapped cells       1.0159 mm2
+Macros                  0.5203 mm2
+Core                    3437.76 x 861.84 um (3.99:1)
+Die                     3457.92 x 884.52 um, 10 um margin
+Starting utilization    51.85%
+======================  ======================================
+
+The core is cut into a centre column, as wide as the routing buffer and its
+two halos, and four stream slices that share the rest, from west to east
+slice 0, slice 1, centre, slice 2 and slice 3. Each slice holds its
+stream's analysis line on the north edge, its synthesis line on the south
+edge and, between them, its two lanes, transform registers and
+butterflies. The macros of slices 0 and 1 sit on the west side of their
+slices and those of slices 2 and 3 on the east side, so the stream pins lie
+between a macro and the centre. The centre holds the coefficient memory
+(north), the routing buffer (south), the sequencer, the map and the
+register file. Every macro sits flush with the core's north or south edge
+with a 40 um halo, north macros in R0 and south macros in MX, so that
+their pins face the logic.
+
+The pins are placed by a table in ``flow/pins.tcl``. Each input stream's 34
+pins sit on the north edge beside its analysis line, each output stream's
+34 pins on the south edge beside its synthesis line, ``clk`` and
+``rst_n`` on the north edge beside the coefficient memory, and APB and
+test pins on the west edge.
+
+10 Clock tree
+=============
+
+The ``clk`` tree is built from the approved list (``sg13g2_buf_2`` to
+``sg13g2_buf_16``) with eight sinks per cluster and a skew bound of
+0.30 ns, half the specification's 0.6 ns, which leaves the rest for
+routing. The SRAM clock pins are taken off the tree before it is built and
+each gets its own buffer, fed two or three levels above its wrapper's
+register leaf, so that every macro is clocked 0.1 to 0.4 ns before its
+registers. The early macro clock adds to the read path's slack and to the
+hold margin at the macro inputs. The ``pclk`` tree serves 68 flops.
+
+11 Power grid
+=============
+
+Metal1 rails follow the rows and connect through via stacks to TopMetal1
+straps of 3.2 um at a 75.6 um pitch, which are the block's supply pins.
+Metal5 straps of 2 um at a 12 um pitch cross each macro and take its
+Metal4 supply pins up to TopMetal1. Metal5 runs parallel to the rails, so
+Metal5 straps over the rows would either cut the rails beneath them off
+from TopMetal1 or join them with via walls along the whole strap, which
+close Metal2 to Metal4. The rows therefore have no Metal5 straps.
+TopMetal2 is left to the chip.
+
+12 Modes and scan in the layout
+===============================
+
+The eight scan chains are cut from one path that runs in 20 um columns
+from west to east across the strip, with the 68 ``pclk`` flops at the head
+of chain 0 followed by a lockup latch (``sg13g2_dllrq_1``, open while
+``pclk`` is low). Each chain holds 1,397 or 1,398 flops. The scan ports and
+``scan_en`` have their own buffers. No chain ends on the first stage of a
+synchronizer.

@@ -74,7 +74,8 @@
       "+test=reset_in_write",
       "+test=reset_in_coef",
       "+test=underrun_overrun",
-      "+test=registers"
+      "+test=registers",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/specification.rst",

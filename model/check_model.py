@@ -324,6 +324,37 @@ def check_synthesis_saturation():
 
 
 # ----------------------------------------------------------------------------
+# Full-scale case
+# ----------------------------------------------------------------------------
+
+FULLSCALE_MIN_CLAMPS = 10
+
+# The W^4 step negates output 2 of a first-stage butterfly, and that output
+# is never below -32767, so its saturation cannot be reached.
+UNREACHABLE_POINTS = ("forward twiddle W^4", "inverse twiddle W^4")
+
+
+def judge_saturation(counts):
+    short = [point for point in make_cases.SATURATION_POINTS
+             if point not in UNREACHABLE_POINTS and counts[point] < FULLSCALE_MIN_CLAMPS]
+    reached = [point for point in UNREACHABLE_POINTS if counts[point]]
+    low = (-32768, -32768)
+    high = (32767, 32767)
+    floor = [model.bfly4(low, high, low, high, inverse)[2] for inverse in (False, True)]
+    ok = not short and not reached and floor == [(-32767, -32767)] * 2
+    fewest = min(counts[point] for point in make_cases.SATURATION_POINTS if point not in UNREACHABLE_POINTS)
+    return ok, (f"fewest clamps {fewest} (at least {FULLSCALE_MIN_CLAMPS}), below that {short}, "
+                f"W^4 clamps {[counts[point] for point in UNREACHABLE_POINTS]}, butterfly output 2 floor {floor[0]}")
+
+
+@check("fullscale reaches every saturation point")
+def check_fullscale_saturation():
+    coefficients, inputs, slot_map = make_cases.fullscale_case()
+    counts = make_cases.saturation_counts(coefficients, inputs, {0: slot_map}, make_cases.FULLSCALE_FRAMES)
+    return judge_saturation(counts)
+
+
+# ----------------------------------------------------------------------------
 # Map schedule and vectors
 # ----------------------------------------------------------------------------
 
@@ -363,7 +394,8 @@ EXPECTED_LINES = {"coefficients.hex": 256, "map_first.hex": 64, "map_second.hex"
 def check_vectors():
     frames = {"impulse": make_cases.IMPULSE_FRAMES,
               "workload": make_cases.WORKLOAD_FRAMES,
-              "underrun": make_cases.WORKLOAD_FRAMES}
+              "underrun": make_cases.WORKLOAD_FRAMES,
+              "fullscale": make_cases.FULLSCALE_FRAMES}
     stale = []
     total = 0
     for case, files in make_cases.build_cases().items():

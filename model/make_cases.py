@@ -125,6 +125,241 @@ def second_map():
 
 
 # ----------------------------------------------------------------------------
+# Full-scale case
+# ----------------------------------------------------------------------------
+
+FULLSCALE_SEED   = 20
+FULLSCALE_FRAMES = 32
+FULL_HIGH        = model.SAMPLE_MAX
+FULL_LOW         = model.SAMPLE_MIN
+
+# Constant inputs of streams 0 and 3, and the input slots that carry them
+HIGH_CONSTANT = (FULL_HIGH, FULL_HIGH)
+LOW_CONSTANT  = (FULL_LOW, FULL_LOW)
+HIGH_SLOT     = slot(0, 0)
+LOW_SLOT      = slot(3, 0)
+
+# Segments of each input stream: (samples, content), where content is
+# "random", a square tone channel or a constant word
+FULLSCALE_SEGMENTS = (
+    ((48, 2),        (48, "random"), (160, HIGH_CONSTANT)),
+    ((48, "random"), (48, 4),        (48, 8),  (48, "random"), (48, 15), (16, "random")),
+    ((48, 1),        (48, "random"), (48, 12), (48, 2),        (64, "random")),
+    ((48, 15),       (48, "random"), (160, LOW_CONSTANT)),
+)
+
+# Output groups (stream, first channel) filled from the constant slots, H for
+# HIGH_SLOT and L for LOW_SLOT at channels c, c + 4, c + 8 and c + 12
+FULLSCALE_PATTERNS = (
+    (2, 0, "HHHH"), (2, 1, "LLLL"), (2, 2, "HHHH"), (2, 3, "LLLL"),
+    (0, 3, "HLHL"), (1, 2, "HHLL"), (3, 2, "HLLH"),
+)
+
+# Input slots that carry the saturated first-stage outputs of the tones on
+# streams 0 and 3 (channels 2 and 15)
+FULLSCALE_TONE_SLOTS = tuple(slot(0, c) for c in (2, 6, 10, 14)) + tuple(slot(3, c) for c in (3, 7, 11, 15))
+
+
+def full_scale_value(rng):
+    draw = rng.random()
+    if draw < 0.3:
+        return FULL_HIGH
+    if draw < 0.6:
+        return FULL_LOW
+    return rng.randint(FULL_LOW, FULL_HIGH)
+
+
+def fullscale_coefficients(rng):
+    """Large prototypes that drive the filters into saturation.
+
+    The two newest taps of every analysis branch (t = 6 and 7) lie between
+    24576 and 32767 and the older ones within 2048 of zero, so a full-scale
+    constant or square tone whose period divides 16 saturates every branch
+    once 32 of its samples are in the delay line. Synthesis taps of the even
+    output phases are full scale and those of the odd phases within 6000,
+    so part of the outputs stays below full scale and shows an error.
+    """
+    h = []
+    for l in range(model.TAPS):
+        if l >= 96:
+            h.append(FULL_HIGH if rng.random() < 0.25 else rng.randint(24576, FULL_HIGH))
+        else:
+            h.append(rng.randint(-2048, 2047))
+
+    g = []
+    for l in range(model.TAPS):
+        if l % 2 == 0:
+            g.append(FULL_LOW if rng.random() < 0.1 else rng.randint(FULL_LOW + 1, FULL_HIGH - 1))
+        else:
+            g.append(rng.randint(-6000, 5999))
+    return h + g
+
+
+def square_tone(channel, n):
+    # The phase offset of pi/16 keeps both components off zero.
+    angle = 2 * math.pi * channel * n / model.CHANNELS + math.pi / 16
+    return (FULL_HIGH if math.cos(angle) > 0 else FULL_LOW,
+            FULL_HIGH if math.sin(angle) > 0 else FULL_LOW)
+
+
+def fullscale_inputs(rng):
+    streams = []
+    for segments in FULLSCALE_SEGMENTS:
+        samples = []
+        for length, content in segments:
+            for _ in range(length):
+                if content == "random":
+                    samples.append((full_scale_value(rng), full_scale_value(rng)))
+                elif isinstance(content, tuple):
+                    samples.append(content)
+                else:
+                    samples.append(square_tone(content, len(samples)))
+        if len(samples) != model.FRAME_SAMPLES * FULLSCALE_FRAMES:
+            raise ValueError(f"full-scale segments give {len(samples)} samples")
+        streams.append(samples)
+    return streams
+
+
+def fullscale_map(rng):
+    """Map that saturates the inverse butterflies and the routing negation.
+
+    A group of output channels c, c + 4, c + 8 and c + 12 that takes
+    HIGH_SLOT and LOW_SLOT as H L H L, H H L L or H L L H saturates
+    first-stage outputs of the inverse butterfly in both components, and
+    output stream 2, whose groups take one slot each, saturates the second
+    stage. An odd channel takes the negation of a constant slot in odd
+    frames, which saturates neg(-32768) and breaks the pattern for that
+    frame. The other output slots take the tone slots of streams 0 and 3 and
+    28 slots of streams 1 and 2, in random order.
+    """
+    slots = [None] * model.SLOTS
+    for stream, channel, pattern in FULLSCALE_PATTERNS:
+        for i, letter in enumerate(pattern):
+            slots[slot(stream, channel + 4 * i)] = HIGH_SLOT if letter == "H" else LOW_SLOT
+
+    free = [o for o in range(model.SLOTS) if slots[o] is None]
+    others = list(range(slot(1, 0), slot(3, 0)))
+    rng.shuffle(others)
+    sources = list(FULLSCALE_TONE_SLOTS) + others[:len(free) - len(FULLSCALE_TONE_SLOTS)]
+    rng.shuffle(sources)
+    for o, i in zip(free, sources):
+        slots[o] = i
+    return slots
+
+
+# ----------------------------------------------------------------------------
+# Saturation counts
+# ----------------------------------------------------------------------------
+
+SATURATION_POINTS = (
+    "analysis filter",
+    "forward butterfly stage 1",
+    "forward twiddle multiply",
+    "forward twiddle W^4",
+    "forward butterfly stage 2",
+    "routing negation",
+    "inverse butterfly stage 1",
+    "inverse twiddle multiply",
+    "inverse twiddle W^4",
+    "inverse butterfly stage 2",
+    "synthesis filter",
+)
+
+
+def components(value):
+    if isinstance(value, int):
+        return [value]
+    flat = []
+    for item in value:
+        flat.extend(components(item))
+    return flat
+
+
+def clamped(function, *args):
+    """Number of components that sat() changes in one step of the model."""
+    result = function(*args)
+    saved = model.sat
+    model.sat = lambda a: a
+    try:
+        raw = function(*args)
+    finally:
+        model.sat = saved
+    changed = sum(a != b for a, b in zip(components(result), components(raw)))
+    return result, changed
+
+
+def counted_transform(a, inverse, counts):
+    side = "inverse" if inverse else "forward"
+
+    b = []
+    for n1 in range(4):
+        y, changed = clamped(model.bfly4, a[n1], a[n1 + 4], a[n1 + 8], a[n1 + 12], inverse)
+        counts[f"{side} butterfly stage 1"] += changed
+        b.append(y)
+
+    c = [[None] * 4 for _ in range(4)]
+    for n1 in range(4):
+        for k1 in range(4):
+            e = n1 * k1
+            c[n1][k1], changed = clamped(model.twiddle, b[n1][k1], e, inverse)
+            if e == 4:
+                counts[f"{side} twiddle W^4"] += changed
+            elif e:
+                counts[f"{side} twiddle multiply"] += changed
+
+    result = [None] * model.CHANNELS
+    for k1 in range(4):
+        y, changed = clamped(model.bfly4, c[0][k1], c[1][k1], c[2][k1], c[3][k1], inverse)
+        counts[f"{side} butterfly stage 2"] += changed
+        for k2 in range(4):
+            result[k1 + 4 * k2] = y[k2]
+    return result
+
+
+def saturation_counts(coefficients, inputs, active_maps, frames):
+    """Count the components clamped at every saturation point of a run.
+
+    The walk takes the steps of model.run in the same order and is checked
+    against it, so the counts belong to exactly the outputs of the case.
+    """
+    h = coefficients[:model.TAPS]
+    g = coefficients[model.TAPS:2 * model.TAPS]
+    counts = {point: 0 for point in SATURATION_POINTS}
+    v = [[] for _ in range(model.STREAMS)]
+    z = [[] for _ in range(model.STREAMS)]
+
+    for k in range(frames):
+        x_slots = []
+        for s in range(model.STREAMS):
+            u, changed = clamped(model.analysis_filter, h, inputs[s], k)
+            counts["analysis filter"] += changed
+            x_slots.extend(counted_transform(u, False, counts))
+
+        slot_map = model.map_for_frame(active_maps, k)
+        y, changed = clamped(model.route, x_slots, slot_map, k)
+        counts["routing negation"] += changed
+
+        for s in range(model.STREAMS):
+            v[s].append(counted_transform(y[model.CHANNELS * s:model.CHANNELS * (s + 1)], True, counts))
+            for r in range(model.FRAME_SAMPLES):
+                word, changed = clamped(model.synthesis_filter, g, v[s], k, r)
+                counts["synthesis filter"] += changed
+                z[s].append(word)
+
+    if z != model.run(coefficients, inputs, active_maps, frames):
+        raise RuntimeError("saturation walk departs from model.run")
+    return counts
+
+
+def fullscale_case():
+    rng = random.Random(FULLSCALE_SEED)
+    coefficients = fullscale_coefficients(rng)
+    inputs = fullscale_inputs(rng)
+    slot_map = fullscale_map(rng)
+    return coefficients, inputs, slot_map
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -180,6 +415,15 @@ def build_cases():
     files.update(stream_files("output", outputs))
     cases["underrun"] = files
 
+    # fullscale, one map for the whole run
+    coefficients, inputs, slot_map = fullscale_case()
+    outputs = model.run(coefficients, inputs, {0: slot_map}, FULLSCALE_FRAMES)
+    files = {"coefficients.hex": [f"{word & 0xFFFF:04x}" for word in coefficients],
+             "map_first.hex": [f"{o:02x}" for o in slot_map]}
+    files.update(stream_files("input", inputs))
+    files.update(stream_files("output", outputs))
+    cases["fullscale"] = files
+
     return cases
 
 
@@ -225,6 +469,9 @@ workload   32      three or four carriers at channel centres per stream with noi
                    (output*.hex) or from frame 17 (output*_late.hex)
 underrun   32      workload inputs and map_first, with the samples of missing.txt
                    absent at their write slots; input*.hex still holds their values
+fullscale  32      large prototypes, random full-scale samples and square tones at
+                   full scale, with streams 0 and 3 held at full scale from sample
+                   96, and a map that drives every reachable saturation point
 =========  ======  ==================================================================
 
 Outputs z[0 .. 8*FRAMES-1] depend on input frames 0 to FRAMES-1 only. The
@@ -243,6 +490,12 @@ def main():
         for name, lines in files.items():
             (folder / name).write_text(file_text(name, lines))
         print(f"{case:10s} {len(files):3d} files in {folder.relative_to(ROOT)}")
+
+    coefficients, inputs, slot_map = fullscale_case()
+    counts = saturation_counts(coefficients, inputs, {0: slot_map}, FULLSCALE_FRAMES)
+    print("fullscale saturation counts (components clamped)")
+    for point in SATURATION_POINTS:
+        print(f"  {point:28s} {counts[point]:6d}")
     return 0
 
 

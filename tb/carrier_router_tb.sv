@@ -146,6 +146,7 @@ module carrier_router_tb;
     bit streams_on       = 0;
     bit source_random    = 0;
     int source_percent   = 3;
+    bit source_burst     = 0;
     int source_limit     = 1 << 30;
     bit skip_enable      = 0;
     int sink_percent     = 100;
@@ -278,6 +279,7 @@ module carrier_router_tb;
 
     int          source_index  [STREAMS];
     wire  [31:0] source_sample [STREAMS];
+    wire  [31:0] source_next   [STREAMS];
     wire         source_skip   [STREAMS];
     bit          sink_hold     [STREAMS];
     int          sink_ready    [STREAMS];
@@ -296,6 +298,7 @@ module carrier_router_tb;
     for (genvar s = 0; s < STREAMS; s++) begin : g_stream
 
         assign source_sample[s] = (source_index[s] < compare_count) ? input_table[s][source_index[s]] : 32'h0;
+        assign source_next[s]   = (source_index[s] + 1 < compare_count) ? input_table[s][source_index[s] + 1] : 32'h0;
         assign source_skip[s]   = skip_enable && source_index[s] < MAX_SAMPLES && missing[s][source_index[s]];
 
         stream_source #(.STREAM(s)) u_source (
@@ -306,8 +309,10 @@ module carrier_router_tb;
             .limit          (source_limit),
             .random_mode    (source_random),
             .random_percent (source_percent),
+            .burst_mode     (source_burst),
             .index          (source_index[s]),
             .sample         (source_sample[s]),
+            .next_sample    (source_next[s]),
             .skip           (source_skip[s]),
             .tvalid         (in_tvalid[s]),
             .tdata          (in_tdata[s]),
@@ -369,7 +374,7 @@ module carrier_router_tb;
             end else if (arm_origin && in_tready != 4'h0)
                 fail($sformatf("in*_tready = %b in cycle %0d: the four streams did not start together", in_tready, cycle));
 
-            if (ready_low_from >= 0 && cycle == ready_low_from - 1 && in_tready != 4'hF)
+            if (ready_low_from >= 0 && cycle == ready_low_from - 1 && in_tready != 4'hF && !source_burst)
                 fail($sformatf("in*_tready = %b in cycle %0d, before the period boundary of the STOP", in_tready, cycle));
             if (ready_low_from >= 0 && cycle >= ready_low_from && in_tready != 4'h0)
                 fail($sformatf("in*_tready = %b in cycle %0d after the STOP took effect in cycle %0d",
@@ -382,6 +387,56 @@ module carrier_router_tb;
         for (int s = 0; s < STREAMS; s++)
             if (judge && rst_n && in_tvalid[s] && in_tready[s] && !source_random && source_index[s] < MAX_SAMPLES)
                 in_cycle[s][source_index[s]] <= cycle;
+    end
+
+    // Samples held at the input, accepted and not yet written, while the
+    // sources run ahead. The pin register and the two-entry skid buffer take
+    // three, and in*_tready must be high again soon after one is left.
+    int held_samples [STREAMS];
+    int most_held    [STREAMS];
+    int ready_low    [STREAMS];
+    int room_wait    [STREAMS];
+
+    function automatic int written_samples(input int at_cycle);
+        if (origin < 0 || at_cycle < origin + SLOT - 1)
+            return 0;
+        return (at_cycle - origin - SLOT + 1) / SLOT + 1;
+    endfunction
+
+    task automatic reset_burst_counts();
+        for (int s = 0; s < STREAMS; s++) begin
+            held_samples[s] = 0;
+            most_held[s]    = 0;
+            ready_low[s]    = 0;
+            room_wait[s]    = 0;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        int accepted;
+        int held;
+        for (int s = 0; s < STREAMS; s++) begin
+            if (judge && rst_n && source_burst && streams_on && origin >= 0 && ready_low_from < 0) begin
+                accepted = source_index[s] + ((in_tvalid[s] && in_tready[s]) ? 1 : 0);
+                held     = accepted - written_samples(cycle);
+                if (held > 3)
+                    fail($sformatf("in%0d holds %0d samples after cycle %0d, more than its pin register and two-entry skid buffer",
+                                   s, held, cycle));
+                if (held > most_held[s])
+                    most_held[s] = held;
+                if (in_tready[s]) begin
+                    room_wait[s] = 0;
+                end else begin
+                    ready_low[s]++;
+                    if (held_samples[s] <= 1)
+                        room_wait[s]++;
+                end
+                if (room_wait[s] > 2)
+                    fail($sformatf("in%0d_tready low in cycle %0d with %0d sample held for %0d cycles",
+                                   s, cycle, held_samples[s], room_wait[s]));
+                held_samples[s] = held;
+            end
+        end
     end
 
     // output scoreboard
@@ -979,6 +1034,31 @@ module carrier_router_tb;
         wait_outputs(compare_count, boundary(frames + 5));
         expect_register(FLAGS, 32'h0, "FLAGS after the stalls");
 
+        // Each missed slot is a credit, so once out*_tready is high again the
+        // backlog of a stall of several slots leaves in consecutive cycles.
+        for (int i = 0; i < 12; i++) begin
+            int s        = plan[i][0];
+            int slots    = plan[i][3];
+            int released = boundary(plan[i][1]) + SLOT * (plan[i][2] + slots);
+            int first    = -1;
+            int run      = 0;
+            for (int n = 0; n < compare_count; n++)
+                if (first < 0 && out_cycle[s][n] >= released)
+                    first = n;
+            if (first < 0) begin
+                fail($sformatf("out%0d sent nothing after its stall ended in cycle %0d", s, released));
+                continue;
+            end
+            while (first + run < compare_count && out_cycle[s][first + run] == released + run)
+                run++;
+            if (run < slots)
+                fail($sformatf("out%0d sent %0d samples back to back from cycle %0d after a stall of %0d slots, z[%0d] followed in cycle %0d",
+                               s, run, released, slots, first + run,
+                               (first + run < compare_count) ? out_cycle[s][first + run] : -1));
+            $display("note: out%0d caught up %0d samples in consecutive cycles after a stall of %0d slots",
+                     s, run, slots);
+        end
+
         // Credits let a stream catch up completely, so one frame after a
         // stall its latency is back at the undisturbed value of frame 0.
         for (int s = 0; s < STREAMS; s++) begin
@@ -1043,6 +1123,61 @@ module carrier_router_tb;
         expect_reset_state("rst_n");
     endtask
 
+    // rst_n at its minimum length in each clk cycle of a MAP_SHADOW write.
+    // The reset sets the map to the identity and the write is never served
+    // after it, so the entry must read its own index afterwards.
+    task automatic shadow_write_cut_by_core_reset();
+        logic [31:0] value;
+        int          target;
+        logic [5:0]  new_value;
+        int          released_at;
+        int          length;
+        int          refused = 0;
+        int          points  = 0;
+
+        write_register(map_address(MAP_SHADOW, 0), 32'h0, "MAP_SHADOW[0]");
+        length = apb_end - apb_start + 3;
+
+        for (int pass = 0; pass < 2; pass++) begin
+            if (pass == 1)
+                shift_pclk(6.1);
+            for (int k = 0; k <= length; k++) begin
+                target    = (11 * k + 3 + pass) % 64;
+                new_value = 6'(target) ^ 6'h2A;
+
+                fork
+                    apb_access(1, map_address(MAP_SHADOW, target), {26'($urandom), new_value});
+                    begin
+                        @(posedge pclk);
+                        @(posedge clk);
+                        repeat (k) @(posedge clk);
+                        #(clk_period * (k % 3) / 4.0 + 0.4);
+                        core_reset_begins();
+                        #(core_min_ns);
+                        rst_n = 1'b1;
+                        released_at = pclk_edges;
+                    end
+                join
+                if (!apb_done)
+                    fail($sformatf("MAP_SHADOW[%0d] write cut by rst_n in cycle %0d did not complete", target, k));
+                if (apb_error)
+                    refused++;
+
+                wait (rst_n === 1'b1);
+                do
+                    @(posedge pclk);
+                while (pclk_edges - released_at + 1 < 7);
+                read_register(map_address(MAP_SHADOW, target), value, $sformatf("MAP_SHADOW[%0d]", target));
+                if (value !== 32'(target))
+                    fail($sformatf("MAP_SHADOW[%0d] = %08h after rst_n in cycle %0d of a write of %02h, expected its reset value %02h",
+                                   target, value, k, new_value, target));
+                points++;
+            end
+        end
+        $display("note: %0d MAP_SHADOW writes cut by rst_n, %0d returned PSLVERR", points, refused);
+        expect_reset_state("rst_n in MAP_SHADOW writes");
+    endtask
+
     task automatic test_core_reset();
         load_case("workload");
         bring_up();
@@ -1055,6 +1190,8 @@ module carrier_router_tb;
         wait_cycle(boundary(4) + 201);
         core_reset_in_traffic(4.6);
         restart_and_compare(48);
+
+        shadow_write_cut_by_core_reset();
     endtask
 
     // ========================================================================
@@ -1607,6 +1744,61 @@ module carrier_router_tb;
     endtask
 
     // ========================================================================
+    // Run: fullscale
+    // ========================================================================
+
+    // Full-scale vectors with the sources running ahead of the write slots,
+    // then a STOP that leaves a sample in every skid buffer and a START that
+    // must begin period 0 with the buffers empty.
+    task automatic test_fullscale();
+        int stop_period;
+
+        load_case("fullscale");
+        source_burst = 1;
+        reset_burst_counts();
+        bring_up();
+
+        wait_outputs(compare_count, boundary(frames + 4));
+        expect_register(FLAGS, 32'h0, "FLAGS after the full-scale frames");
+        for (int s = 0; s < STREAMS; s++) begin
+            $display("note: in%0d held up to %0d samples, in%0d_tready low in %0d cycles",
+                     s, most_held[s], s, ready_low[s]);
+            if (most_held[s] < 3 || ready_low[s] == 0)
+                fail($sformatf("in%0d never filled its pin register and skid buffer", s));
+        end
+
+        // STOP with the sources one sample ahead
+        stop_period = period_of(cycle) + 2;
+        wait_cycle(boundary(stop_period - 1) + 100);
+        source_limit   = 8 * stop_period + 1;
+        ready_low_from = boundary(stop_period);
+        write_register(CONTROL, STOP, "CONTROL.STOP");
+        wait_cycle(boundary(stop_period) + 60);
+        expect_register(STATUS, 32'h0, "STATUS after the stop");
+        for (int s = 0; s < STREAMS; s++)
+            if (source_index[s] != source_limit)
+                fail($sformatf("in%0d accepted %0d samples by the stop at period %0d, %0d expected with room in its skid buffer",
+                               s, source_index[s], stop_period, source_limit));
+        wait_cycle(ready_low_from + 12 * SLOT);
+        outputs_quiet = 1;
+        for (int s = 0; s < STREAMS; s++)
+            if (transfers[s] != 8 * (stop_period - 2))
+                fail($sformatf("out%0d delivered %0d samples in all, %0d were produced before the stop",
+                               s, transfers[s], 8 * (stop_period - 2)));
+        streams_on       = 0;
+        expect_ready_low = 1;
+        ready_low_from   = -1;
+        source_limit     = 1 << 30;
+
+        // sample 8 * stop_period is still in the skid buffers
+        reset_scoreboard();
+        reset_burst_counts();
+        start_sequencer();
+        wait_outputs(48, boundary(9));
+        expect_register(FLAGS, 32'h0, "FLAGS after the restart");
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
 
@@ -1647,6 +1839,7 @@ module carrier_router_tb;
             "reset_in_coef":    test_reset_in_coef();
             "underrun_overrun": test_underrun_overrun();
             "registers":        test_registers();
+            "fullscale":        test_fullscale();
             default:            fail({"unknown run ", test_name});
         endcase
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// stream_source.sv : input stream driver paced by the write slots
+// stream_source.sv : input stream driver, paced or running ahead
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -14,8 +14,10 @@ module stream_source #(
     input  int          limit,
     input  bit          random_mode,
     input  int          random_percent,
+    input  bit          burst_mode,
     output int          index,
     input  logic [31:0] sample,
+    input  logic [31:0] next_sample,
     input  bit          skip,
     output logic        tvalid,
     output logic [31:0] tdata,
@@ -52,6 +54,23 @@ module stream_source #(
             end
             if (tvalid && tready)
                 index <= index + 1;
+
+        end else if (burst_mode) begin
+
+            // samples back to back, as far ahead as tready lets them
+            if (tvalid && tready) begin
+                index  <= index + 1;
+                tvalid <= (index + 1 < limit);
+                tdata  <= next_sample;
+            end else if (!tvalid && index < limit) begin
+                tvalid <= 1'b1;
+                tdata  <= sample;
+            end
+            if (tvalid && !tready && cycle == write_slot(index) - DEADLINE) begin
+                errors <= errors + 1;
+                $display("BENCH FAIL: in%0d sample %0d not accepted %0d cycles before its write slot (cycle %0d), in%0d_tready low",
+                         STREAM, index, DEADLINE, write_slot(index), STREAM);
+            end
 
         end else if (tvalid && tready) begin
             tvalid <= 1'b0;

@@ -21,6 +21,7 @@ S1     8f21aba   synthesis, 8 lanes      -         -         -          -       
 S2     8f21aba   synthesis, 4 lanes      -         -         -          -         -      33,213 cells, 1.277 mm2
 P1     8f21aba   detailed placement      +1.142    0.000     -0.554     -         -      51.85 % of 2.963 mm2 core
 B1     8f21aba   bench and mutants       -         -         -          -         -      -
+B2     2bd3596   bench and mutants       -         -         -          -         -      -
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 Hold at P1 is read before the clock tree and hold repair, with ideal
@@ -31,4 +32,4 @@ clocks. The records below give the reports behind each line.
 
 * ``s1_first_synthesis.rst`` covers S1 and S2.
 * ``p1_first_placement.rst`` covers P1.
-* ``b1_bench_and_mutants.rst`` covers B1.
+* ``b1_bench_and_mutants.rst`` covers B1 and B2.

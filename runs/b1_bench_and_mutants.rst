@@ -46,5 +46,36 @@ No.    Mutant                                        Cause
 106    sequencer register not reset                  not reached from the bench's start states
 =====  ============================================  ==============================================
 
-The next step is a full-scale vector set, a timed catch-up check, a core
-reset across a map write and bursty input traffic.
+3 Fix and run B2
+================
+
+The design was left as it was and the bench gained the tests that these
+cases call for. A full-scale vector set (``fullscale``) clamps every
+reachable saturation point at least 16 times, and its run drives the
+inputs back to back so that the skid buffers fill. The stalls run now
+requires the backlog to leave in consecutive cycles, and the core reset run
+asserts ``rst_n`` in every cycle of a map write and requires the entry to
+read its identity afterwards. Run B2 (commit 2bd3596, eleven bench runs)
+gave the following.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           all: 28 of 30 caught; control: 19 of 20 caught
+
+Mutants 4, 28, 91, 97 and 99 fall to ``fullscale`` and mutant 9 to
+``stalls``. Three survivors remain, none of which the ports can show.
+
+=====  ================================================================
+No.    Why no test at the ports can catch it
+=====  ================================================================
+18     The extra read enable only copies a written word into the
+       macro's read register. A COEF write returns zero and every COEF
+       read issues its own read, so the copy is never seen.
+19     The synchronizer stage follows ``request`` during a core reset
+       instead of holding 1. It can differ at release only while
+       ``request`` is low, and the APB side starts no request until it
+       has seen the clk domain out of reset.
+106    The register's input is already 0 throughout a reset, because
+       the staged clear stops the sequencer two edges earlier.
+=====  ================================================================

@@ -256,4 +256,14 @@ signoff-early: $(FLOW_DEF_PLACE)
 # Continuous integration
 # ============================================================================
 .PHONY: ci
-ci: model signoff-function place audit-place audit-fault check-floorplan check-floorplan-fault equiv equiv-fault signoff-early
+ci: model signoff-function reset-state reset-state-fault place audit-place audit-fault check-floorplan \
+    check-floorplan-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# From a clean checkout: every stage to the GDS, the project's own checks,
+# then the sign-off command on the final layout.
+.PHONY: signoff
+signoff: final figures audit check-floorplan equiv simulations
+	signoff run $(SIGNOFF_CONFIG) -j 8

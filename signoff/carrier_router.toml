@@ -53,6 +53,14 @@ stage  = "layout"
 reason = "scan chains are stitched by placement after global placement"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The window leaves out the coefficient load over APB and the clear pass.

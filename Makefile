@@ -242,10 +242,10 @@ cases:
 bench:
 	tb/run.sh
 
-# Function checks of the sign-off on the RTL alone
+# Function checks of the sign-off on the RTL alone, coverage from the RTL freeze on
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints of the placed design in every mode and corner
 .PHONY: signoff-early

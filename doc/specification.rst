@@ -453,3 +453,23 @@ of chain 0 followed by a lockup latch (``sg13g2_dllrq_1``, open while
 ``pclk`` is low). Each chain holds 1,397 or 1,398 flops. The scan ports and
 ``scan_en`` have their own buffers. No chain ends on the first stage of a
 synchronizer.
+
+13 RTL freeze
+=============
+
+The RTL is frozen. Its last change is commit 7ccf437, and the whole
+sign-off run F1 in ``runs/`` called for no further change. The outline that
+52% utilization of the synthesized, scan-mapped netlist plus the macros
+gives is frozen with it.
+
+==================  ==============================
+Item                Frozen value
+==================  ==============================
+Die                 3457.92 x 884.52 um
+Core                3437.76 x 861.84 um
+die_area_um2        3,058,599
+core_area_um2       2,962,799
+==================  ==============================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and coverage is part of every CI run from the freeze on.

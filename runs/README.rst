@@ -22,10 +22,16 @@ S2     8f21aba   synthesis, 4 lanes      -         -         -          -       
 P1     8f21aba   detailed placement      +1.142    0.000     -0.554     -         -      51.85 % of 2.963 mm2 core
 B1     8f21aba   bench and mutants       -         -         -          -         -      -
 B2     2bd3596   bench and mutants       -         -         -          -         -      -
+F1     120b6ac   whole sign-off          +0.778    0.000     +0.054     1         -      55.8 %, 1.133 mm2 cells
+F2     2c84975   whole sign-off, PASS    +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 Hold at P1 is read before the clock tree and hold repair, with ideal
-clocks. The records below give the reports behind each line.
+clocks. F1 and F2 give sign-off's own figures on the extracted layout, hold
+at the fast corner. Their overflow is the number of gcell edges over the
+adjusted capacity at the end of global routing (one edge, by one track,
+which still has free tracks), and their DRC count is that of the kit's
+deck. The records below give the reports behind each line.
 
 2 Records
 =========
@@ -33,3 +39,8 @@ clocks. The records below give the reports behind each line.
 * ``s1_first_synthesis.rst`` covers S1 and S2.
 * ``p1_first_placement.rst`` covers P1.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
+* ``f1_first_signoff.rst`` covers F1.
+* ``f2_signoff_pass.rst`` covers F2.
+
+``signoff.csv`` holds the figures that run F2 recorded, against which
+every later run is compared.

@@ -8,48 +8,63 @@ an inverse FFT and a polyphase synthesis bank. Eight 16x16 multiply-accumulate
 lanes run a fixed 320-cycle frame schedule at 137.5 MHz. The block is one flat
 level in IHP SG13G2, on the fab's approved cell list, with ten SRAM macros.
 
-![Placed layout, run P1](doc/layout.png)
+![Routed layout with its clock wiring, run F2](doc/layout.png)
 
-The picture shows the placed strip of run P1: analysis lines and the
-coefficient memory along the north edge, synthesis lines and the routing
-buffer along the south edge, stream pins north and south, APB and test pins
-on the west edge.
+The picture shows the routed strip of run F2 with the supply and signal
+wiring hidden: analysis lines and the coefficient memory along the north
+edge, synthesis lines and the routing buffer along the south edge, and the
+clock tree spread over the cell rows between them.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-to detailed placement are complete; clock tree, routing, GDS and the whole
-sign-off run are the next work. The figures below come from commit 8f21aba;
-each names the run in [runs/](runs/README.rst) that produced it.
+The block is **signed off**: the whole sign-off run F2 gave SIGNOFF PASS on
+commit 2c84975, with every check of both modes at the slow, typical and
+fast corners, and the project's own checks passed on the same layout. The
+RTL is frozen (specification section 13). The figures below come from that
+commit; each names the run in [runs/](runs/README.rst) that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample period per stream | at most 40 cycles | 40 cycles | B1 |
-| Latency, last input to first dependent output | at most 700 cycles | 529 cycles | B1 |
-| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.142 ns, ideal clocks, placed | P1 |
-| Hold, slow and fast | no negative slack | not yet measured (no clock tree) | |
-| Core clock skew | 0.6 ns | not yet measured | |
-| Starting utilization | 52% | 51.85% | P1 |
-| Static IR drop | 3% per rail | not yet measured | |
-| Hold buffers | under 8% of cell area | not yet measured | |
-| Cells outside the approved list | zero in every netlist | zero in synthesis, floorplan and placement | S1, P1 |
-| Size | about 33,000 cells | 40,574 cells (33,213 at four lanes) | S1, S2 |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | B1 |
+| Sample period per stream | at most 40 cycles | 40 cycles | F2 |
+| Latency, last input to first dependent output | at most 700 cycles | 529 cycles | F2 |
+| Setup, slow corner, func and shift, 5% OCV, 220 ps | no negative slack | +0.778 ns func, +19.357 ns shift | F2 |
+| Hold, slow and fast, 50 ps | no negative slack | +0.190 ns slow, +0.054 ns fast | F2 |
+| Core clock skew | 0.6 ns | 0.155 ns (sign-off), 0.165 ns (own script) | F2 |
+| Starting utilization | 52% | 51.85% (55.8% after the tree and repair) | P1, F2 |
+| Static IR drop | 3% per rail | 0.06% (0.72 mV), fed at the TopMetal1 straps | F2 |
+| Hold buffers | under 8% of cell area | 1.81% | F2 |
+| Cells outside the approved list | zero in every netlist | zero in all 7 netlists, synthesis to final route | F2 |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean | F2 |
+| Size | about 33,000 cells | 40,564 cells (33,213 at four lanes) | F2, S2 |
+| Mutants caught | 85% and 70% | 93.3% and 95% | F2 |
+| Line and branch coverage | 90% | 100% and 99.1% | F2 |
+
+No check stands open, so the project has no `signoff/pending` file. The
+points below are known and written down.
+
+- The design is 23% over the planned 33,000 cells, because the transform
+  registers (2,048 bits a bank) do not fit the plan's bank estimate
+  (record S1). It lies within the specification's `cells` limit.
+- The DRC of run F2 used the kit's main rules, which a release of this size
+  also uses. The extra rules were still running in run F1 when F2 passed.
+- The IR drop is fed at every TopMetal1 strap of the block. The chip's grid
+  drop adds to it within the 3%.
+- The rows have no Metal5 straps (specification section 11).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench, ten runs |
+| `tb/` | self-checking top-level testbench (eleven runs), scan shift and four-state reset benches |
 | `model/` | bit-exact reference model, its check and the vector generator |
 | `tests/cases/` | vector sets written by the model |
 | `constraints/` | SDC for the layout flow and for the modes `func` and `shift` |
-| `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, placement |
-| `scripts/` | approved cell list and audit, floorplan and scan check |
+| `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, clock tree, repair, routing |
+| `scripts/` | approved cell list and audit, floorplan and scan check, skew, hold share, utilization, chain trace |
 | `tools/` | the tool layer: synthesis script, make includes, versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table and records of the implementation runs |
 
 ## Tools
@@ -66,8 +81,12 @@ simulation and equivalence.
 make ci
 ```
 
-It runs the model check, the sign-off function checks (lock, design, bench
-and mutants), the flow through detailed placement with the approved-list
-audit and the floorplan and scan check (each also shown failing on a planted
+It runs the model check, the sign-off function checks (lock, design, bench,
+mutants and coverage), the four-state reset simulation, the flow through
+detailed placement with the approved-list audit, the floorplan and scan
+check and the scan shift simulation (each also shown failing on a planted
 fault), the equivalence proofs of the synthesized and placed netlists, and
-the early sign-off run on the placed design.
+the early sign-off run on the placed design. It takes about six minutes.
+
+`make signoff` rebuilds every stage from a clean checkout to the GDS, runs
+the project's own checks and then the whole sign-off.

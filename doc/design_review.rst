@@ -79,12 +79,13 @@ fixed in it. The last column names the test or run that shows the fix.
        flops land on four chains.
      - minor
      - Eight equal chains cut from one placement-ordered path.
-     - floorplan and scan check in CI
+     - floorplan and scan check in CI; scan shift simulation
    * - R9
      - The SRAM timing margins were optimistic.
      - minor
      - The plan quotes the figures per macro.
-     - placed timing at the slow corner
+     - placed timing at the slow corner (run P1) and sign-off slack (run
+       F2)
    * - R10
      - ``clk`` and ``rst_n`` sat over the coefficient memory and stream pins
        over a slice's macro, far from their registers.
@@ -96,7 +97,8 @@ fixed in it. The last column names the test or run that shows the fix.
        coefficient memory.
      - minor
      - The sequencer leaves reset stopped and starts on a command.
-     - gate-level simulation from random starts; run ``registers``
+     - gate-level simulation from random starts (sign-off gatesim, run
+       F2); bench run ``registers``
    * - R12
      - ``rst_n`` falls 3 ns after an edge that set up a coefficient write.
        The address flops clear at once while the synchronously cleared
@@ -108,7 +110,8 @@ fixed in it. The last column names the test or run that shows the fix.
        ``in*_tready`` and every ``out*_tvalid`` clear synchronously first,
        and the asynchronous reset of the other flops follows two edges
        later. The minimum reset length includes both steps.
-     - bench run ``reset_in_coef``
+     - bench runs ``reset_in_coef`` and ``core_reset`` (handshakes low
+       from the fourth edge); four-state reset simulation
    * - R13
      - ``presetn`` clears the request while the first ``clk`` synchronizer
        stage already holds it. The handshake then looks idle and the

@@ -22,7 +22,7 @@ S2     8f21aba   synthesis, 4 lanes      -         -         -          -       
 P1     8f21aba   detailed placement      +1.142    0.000     -0.554     -         -      51.85 % of 2.963 mm2 core
 B1     8f21aba   bench and mutants       -         -         -          -         -      -
 B2     2bd3596   bench and mutants       -         -         -          -         -      -
-F1     120b6ac   whole sign-off          +0.778    0.000     +0.054     1         -      55.8 %, 1.133 mm2 cells
+F1     120b6ac   whole sign-off          +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 F2     2c84975   whole sign-off, PASS    +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 

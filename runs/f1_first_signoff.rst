@@ -18,7 +18,7 @@ extra DRC rules.
 2 Failures
 ==========
 
-Every check passed but three. The report gave these lines.
+Every check passed but four. The report gave these lines.
 
 .. code-block:: text
 
@@ -31,6 +31,14 @@ Every check passed but three. The report gave these lines.
              g_stream[0].u_stream_out.credits[0], ... and 3554 more
    FAIL  mutants      1 of 2 items passed
            fail all: 83.333 % (at least 85), 25 of 30 caught
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for carrier_router
+
+The DRC with the kit's main and extra rules passed, after 50 minutes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2985 s
 
 3 Diagnosis and fixes
 =====================
@@ -57,13 +65,15 @@ check proved all 11,187 registers' next states.
 **mutants.** The bench of this commit still had the survivors of run B1.
 The tests of run B2 (commit 2bd3596) catch them.
 
+**record.** No figures had been recorded yet. Run F2 records them.
+
 4 Figures and what is missing
 =============================
 
 F1 and F2 read the same final DEF (equal SHA-256), so the slack, skew and
-area figures of the table of runs are the same for both. The DRC of F1,
-with the kit's extra rules on one core, had not ended when F2 passed, so
-the table gives no DRC count for F1.
+area figures of the table of runs are the same for both. F1's DRC ran the
+kit's extra rules as well as its main rules, on a GDS streamed from that
+same DEF, and found no marker.
 
 5 Not changed
 =============

@@ -46,7 +46,8 @@ points below are known and written down.
   registers (2,048 bits a bank) do not fit the plan's bank estimate
   (record S1). It lies within the specification's `cells` limit.
 - The DRC of run F2 used the kit's main rules, which a release of this size
-  also uses. The extra rules were still running in run F1 when F2 passed.
+  also uses. Run F1, on the same DEF, also ran the extra rules and found no
+  marker.
 - The IR drop is fed at every TopMetal1 strap of the block. The chip's grid
   drop adds to it within the 3%.
 - The rows have no Metal5 straps (specification section 11).

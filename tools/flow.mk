@@ -162,6 +162,18 @@ $(FLOW_REPORTS)/3_place_check.rpt: $(FLOW_RESULTS)/3_place.odb flow/check_place.
 	CHECK_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" \
 	$(LAYPNR) -threads $(THREADS) -exit flow/check_place.tcl > $(FLOW_LOGS)/3_place_check.log 2>&1
 
+# The placed-design check must fail on constraints without input delays
+.PHONY: check-place-fault
+check-place-fault: $(FLOW_RESULTS)/3_place.odb flow/check_place.tcl
+	@mkdir -p $(FLOW_WORK)/fault
+	sed '/set_input_delay/d' $(FLOW_RESULTS)/3_place.sdc > $(FLOW_WORK)/fault/no_input_delay.sdc
+	@if CHECK_ODB=$< CHECK_REPORT=$(FLOW_WORK)/fault/3_place_check.rpt CHECK_SDC=$(FLOW_WORK)/fault/no_input_delay.sdc \
+	     CHECK_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" \
+	     $(LAYPNR) -threads $(THREADS) -exit flow/check_place.tcl > $(FLOW_WORK)/fault/3_place_check.log 2>&1; then \
+	  echo "check-place-fault: constraints without input delays passed"; exit 1; fi
+	grep '^constraints: FAIL' $(FLOW_WORK)/fault/3_place_check.rpt
+	@echo "check-place-fault: the unconstrained inputs fail as expected"
+
 # ============================================================================
 # Final timing and project figures
 # ============================================================================

@@ -257,7 +257,7 @@ signoff-early: $(FLOW_DEF_PLACE)
 # ============================================================================
 .PHONY: ci
 ci: model signoff-function reset-state reset-state-fault place audit-place audit-fault check-floorplan \
-    check-floorplan-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
+    check-floorplan-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
 
 # ============================================================================
 # Whole sign-off

@@ -1,0 +1,68 @@
+# ============================================================================
+# views.mk : hand-off views written by laypnr
+# ============================================================================
+ifndef FLOW_RESULTS
+  $(error tools/views.mk reads the layout paths of tools/flow.mk, so include it after that file)
+endif
+
+VIEWS_DIR    := $(BUILD)/views
+VIEWS_LOGS   := $(VIEWS_DIR)/logs
+VIEWS_ODB    := $(FLOW_RESULTS)/6_final.odb
+VIEW_CORNERS := slow typical fast
+
+# ============================================================================
+# Corners
+# ============================================================================
+TYPICAL_LIBERTY        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYPICAL           := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+CORNER_LIBERTY_typical := $(TYPICAL_LIBERTY) $(SRAM_TYPICAL)
+
+# Condition of each corner, in the name of its timing model
+VIEW_CONDITION_slow    := slow_1p08V_125C
+VIEW_CONDITION_typical := typ_1p20V_25C
+VIEW_CONDITION_fast    := fast_1p32V_m40C
+
+# The platform's extraction rules hold one model, the flow's own, so every
+# corner is extracted with it and the corners differ in their Liberty alone.
+VIEW_RULES_slow    := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_RULES_typical := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_RULES_fast    := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ============================================================================
+# Abstract and parasitics
+# ============================================================================
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_ODB) flow/write_abstract.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) flow/extract_corner.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	EXTRACT_ODB=$< EXTRACT_RULES=$(VIEW_RULES_$*) EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/extract_corner.tcl > $(VIEWS_LOGS)/extract_$*.log 2>&1
+
+# ============================================================================
+# Constraints and timing models
+# ============================================================================
+$(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/write_view_sdc.tcl \
+                            $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_LOGS)
+	VIEW_LIBERTY="$(CORNER_LIBERTY_slow)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef \
+	VIEW_MODE_SDC=constraints/func.sdc VIEW_SHIFT_SDC=constraints/shift.sdc VIEW_SDC=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_view_sdc.tcl > $(VIEWS_LOGS)/sdc.log 2>&1
+
+# The models read the view's constraints without the driving cells, which
+# name the slow library and would enter every arc.
+$(VIEWS_DIR)/model/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN).sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -E '^[^#].*(set_driving_cell|$(VIEW_CONDITION_slow))' $@
+
+# One session for each corner, with only that corner's Liberty loaded
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/model/$(DESIGN).sdc \
+                              flow/write_timing_view.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	VIEW_LIBERTY="$(CORNER_LIBERTY_$*)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef \
+	VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN).sdc VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_$*) VIEW_CELL=$(DESIGN) \
+	VIEW_LIBERTY_OUT=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1

@@ -150,6 +150,47 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def \
 	IMAGE_WIDTH=1000 IMAGE_FILE=$(PROJECT)/$@ openroad -exit flow/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+include tools/views.mk
+
+VIEW_FILES := $(foreach kind,gds v lef sdc,$(VIEWS_DIR)/$(DESIGN).$(kind)) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+
+# The final GDS and netlist go over unchanged
+$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv &: $(FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $< --doc doc/pin_order.rst --csv $(VIEWS_DIR)/pin_order.csv
+
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --design design.json --def $(FINAL_DIR)/$(DESIGN).def \
+               --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check
+
+.PHONY: views views-fault
+views: $(VIEW_FILES) doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv
+	$(VIEW_CHECK) --report $(VIEWS_DIR)/check.rpt
+
+# A LEF without one pin, and the slow model given as the fast one, each in
+# a copy, must fail the check.
+VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
+
+views-fault: $(VIEW_FILES)
+	@mkdir -p $(VIEW_FAULT_DIR)
+	awk '/^  PIN in0_tvalid$$/ {skip = 1} !skip {print} /^  END in0_tvalid$$/ {skip = 0}' \
+	  $(VIEWS_DIR)/$(DESIGN).lef > $(VIEW_FAULT_DIR)/missing_pin.lef
+	test $$(grep -c '^  PIN ' $(VIEW_FAULT_DIR)/missing_pin.lef) -eq $$(( $$(grep -c '^  PIN ' $(VIEWS_DIR)/$(DESIGN).lef) - 1 ))
+	@if $(VIEW_CHECK) --lef $(VIEW_FAULT_DIR)/missing_pin.lef --report $(VIEW_FAULT_DIR)/missing_pin.rpt > /dev/null; then \
+	  echo "views-fault: the LEF without in0_tvalid passed"; exit 1; fi
+	grep '^FAIL  lef pins .*missing (in0_tvalid)' $(VIEW_FAULT_DIR)/missing_pin.rpt
+	@if $(VIEW_CHECK) --liberty fast=$(VIEWS_DIR)/$(DESIGN)_slow.lib --report $(VIEW_FAULT_DIR)/slow_as_fast.rpt > /dev/null; then \
+	  echo "views-fault: the slow model passed as the fast one"; exit 1; fi
+	grep '^FAIL  clock-to-output clk max' $(VIEW_FAULT_DIR)/slow_as_fast.rpt
+	@echo "views-fault: the missing pin and the slow model fail as expected"
+
 # ============================================================================
 # Audit
 # ============================================================================
@@ -223,7 +264,7 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check $(FINAL_DIR)
+	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check $(BUILD)/views $(FINAL_DIR)
 
 # ============================================================================
 # Model, bench and sign-off
@@ -265,5 +306,5 @@ ci: model signoff-function reset-state reset-state-fault place audit-place audit
 # From a clean checkout: every stage to the GDS, the project's own checks,
 # then the sign-off command on the final layout.
 .PHONY: signoff
-signoff: final figures audit check-floorplan equiv simulations
+signoff: final figures audit check-floorplan equiv simulations views views-fault
 	signoff run $(SIGNOFF_CONFIG) -j 8

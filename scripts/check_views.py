@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_views.py : hand-off views against the layout and the RTL
+# ============================================================================
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+from pin_order import Failure, read_def_pins
+
+CORNERS = ['slow', 'typical', 'fast']
+
+# corner    voltage  temperature, as the view's library must state them
+CONDITIONS = {
+    'slow':    (1.08, 125.0),
+    'typical': (1.20, 25.0),
+    'fast':    (1.32, -40.0),
+}
+CLOCKS = ['clk', 'pclk']
+SUPPLY_LAYER = 'TopMetal1'
+SUPPLY_PINS = {'VDD': 'POWER', 'VSS': 'GROUND'}
+# A pin must stay clear of obstructions this far in from the die edge, so
+# that the chip can reach it.
+PIN_ACCESS_UM = 0.2
+# Loose period for the clock-to-output harness, in ns
+HARNESS_PERIOD_NS = 100.0
+DIRECTIONS = {'INPUT': 'input', 'OUTPUT': 'output', 'INOUT': 'inout', 'I': 'input', 'O': 'output', 'B': 'inout'}
+
+
+# ============================================================================
+# Ports of the RTL top
+# ============================================================================
+
+PORT_LINE = re.compile(r'^(input|output|inout)\s+(?:(?:wire|logic|reg)\s+)?(?:signed\s+)?'
+                       r'(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_]\w*)\s*,?$')
+
+
+def expand(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = 1 if int(lsb) >= int(msb) else -1
+    return [f'{name}[{bit}]' for bit in range(int(msb), int(lsb) + step, step)]
+
+
+def read_rtl_ports(design_path):
+    design = json.loads(Path(design_path).read_text())
+    top = design['top']
+    for name in design['files']:
+        text = Path(design_path).parent.joinpath(name).read_text()
+        header = re.search(r'^module\s+' + re.escape(top) + r'\b(.*?)\);', text, flags=re.DOTALL | re.MULTILINE)
+        if header:
+            break
+    else:
+        raise Failure(f'no file of {design_path} holds module {top}')
+
+    ports = {}
+    for line in header.group(1).splitlines():
+        line = re.sub(r'//.*', '', line).strip()
+        if not re.match(r'(input|output|inout)\b', line):
+            continue
+        match = PORT_LINE.match(line)
+        if not match:
+            raise Failure(f'{name}: unread port declaration "{line}"')
+        direction, msb, lsb, port = match.groups()
+        for bit in expand(port, msb, lsb):
+            ports[bit] = direction
+    if not ports:
+        raise Failure(f'{name}: no ports read for {top}')
+    return top, ports
+
+
+# ============================================================================
+# Readers
+# ============================================================================
+
+def existing(path):
+    if not Path(path).is_file() or Path(path).stat().st_size == 0:
+        raise Failure(f'missing or empty file {path}')
+    return Path(path)
+
+
+def rects(body, units):
+    """(layer, x1, y1, x2, y2) in database units, from LEF LAYER and RECT lines."""
+    shapes = set()
+    layer = None
+    for line in body.splitlines():
+        fields = line.replace(';', ' ').split()
+        if not fields:
+            continue
+        if fields[0] == 'LAYER':
+            layer = fields[1]
+        elif fields[0] == 'RECT':
+            x1, y1, x2, y2 = (round(float(value) * units) for value in fields[1:5])
+            shapes.add((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif fields[0] in ('POLYGON', 'VIA', 'PATH'):
+            raise Failure(f'LEF shape {fields[0]} is not read')
+    return shapes
+
+
+def read_lef(path):
+    text = existing(path).read_text()
+    units = re.search(r'DATABASE MICRONS (\d+)', text)
+    macro = re.search(r'^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\s*$', text, flags=re.DOTALL | re.MULTILINE)
+    if not units or not macro:
+        raise Failure(f'{path}: no units or no MACRO')
+    units = int(units.group(1))
+    body = macro.group(2)
+    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', body, flags=re.MULTILINE)
+    origin = re.search(r'^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;', body, flags=re.MULTILINE)
+    obstruction = re.search(r'^  OBS\s*\n(.*?)^  END\s*$', body, flags=re.DOTALL | re.MULTILINE)
+    lef = {
+        'name': macro.group(1),
+        'class': (re.search(r'^\s*CLASS\s+(\S+)', body, flags=re.MULTILINE) or [None, None])[1],
+        'size': tuple(round(float(value) * units) for value in size.groups()) if size else None,
+        'origin': tuple(round(float(value) * units) for value in origin.groups()) if origin else (0, 0),
+        'units': units,
+        'pins': {},
+        'obstructions': rects(obstruction.group(1), units) if obstruction else set(),
+    }
+    for name, pin in re.findall(r'^  PIN\s+(\S+)\s*\n(.*?)^  END\s+\1\s*$', body, flags=re.DOTALL | re.MULTILINE):
+        direction = re.search(r'^\s*DIRECTION\s+(\S+)\s*;', pin, flags=re.MULTILINE)
+        use = re.search(r'^\s*USE\s+(\S+)\s*;', pin, flags=re.MULTILINE)
+        ports = re.findall(r'^\s*PORT\s*\n(.*?)^\s*END\s*$', pin, flags=re.DOTALL | re.MULTILINE)
+        shapes = set()
+        for port in ports:
+            shapes |= rects(port, units)
+        lef['pins'][name] = {'direction': direction.group(1) if direction else None,
+                             'use': use.group(1) if use else 'SIGNAL', 'shapes': shapes}
+    declared = len(re.findall(r'^  PIN\s', body, flags=re.MULTILINE))
+    if declared != len(lef['pins']):
+        raise Failure(f'{path}: {declared} PIN statements, {len(lef["pins"])} read')
+    return lef
+
+
+def read_netlist_ports(path, top):
+    text = re.sub(r'//[^\n]*', '', existing(path).read_text())
+    module = re.search(r'^module\s+' + re.escape(top) + r'\s*\((.*?)\);(.*?)^endmodule', text,
+                       flags=re.DOTALL | re.MULTILINE)
+    if not module:
+        raise Failure(f'{path}: no module {top}')
+    listed = [name.strip() for name in module.group(1).split(',') if name.strip()]
+    ports = {}
+    for statement in module.group(2).split(';'):
+        statement = ' '.join(statement.split())
+        match = re.match(r'^(input|output|inout) (?:\[(\d+):(\d+)\] )?(\S+)$', statement)
+        if match:
+            direction, msb, lsb, name = match.groups()
+            for bit in expand(name, msb, lsb):
+                ports[bit] = direction
+    declared = {re.sub(r'\[\d+\]$', '', name) for name in ports}
+    if sorted(declared) != sorted(set(listed)):
+        raise Failure(f'{path}: the port list and the declarations of {top} differ')
+    return ports
+
+
+def read_spef_ports(path):
+    names = {}
+    ports = {}
+    design = None
+    nets = 0
+    section = None
+    with open(existing(path)) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == '*DESIGN':
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif fields[0] in ('*NAME_MAP', '*PORTS'):
+                section = fields[0]
+            elif fields[0] == '*D_NET':
+                section = None
+                nets += 1
+            elif section == '*NAME_MAP' and re.match(r'^\*\d+$', fields[0]):
+                names[fields[0]] = fields[1]
+            elif section == '*PORTS' and len(fields) >= 2 and fields[1] in DIRECTIONS:
+                ports[names.get(fields[0], fields[0])] = DIRECTIONS[fields[1]]
+            elif fields[0].startswith('*'):
+                section = None
+    return design, ports, nets
+
+
+def read_liberty_header(path):
+    text = existing(path).read_text()
+    library = re.search(r'^library\s*\(\s*"?([^")\s]+)"?\s*\)', text, flags=re.MULTILINE)
+    voltage = re.search(r'^\s*nom_voltage\s*:\s*(\S+)\s*;', text, flags=re.MULTILINE)
+    temperature = re.search(r'^\s*nom_temperature\s*:\s*(\S+)\s*;', text, flags=re.MULTILINE)
+    if not library or not voltage or not temperature:
+        raise Failure(f'{path}: no library name, nom_voltage or nom_temperature')
+
+    # Least period of each clock pin, from its minimum_period arc
+    periods = {}
+    pin = None
+    waiting = False
+    for line in text.splitlines():
+        named = re.match(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+        if named:
+            pin = named.group(1)
+        elif re.match(r'^\s*timing_type\s*:\s*minimum_period\s*;', line):
+            waiting = True
+        elif waiting and 'values' in line:
+            periods[pin] = float(re.search(r'values\s*\(\s*"([^"]+)"', line).group(1))
+            waiting = False
+    return library.group(1), float(voltage.group(1)), float(temperature.group(1)), periods
+
+
+# ============================================================================
+# Timing models in OpenSTA
+# ============================================================================
+
+def harness(top, ports):
+    names = []
+    for bit in ports:
+        base = re.sub(r'\[\d+\]$', '', bit)
+        if base not in names:
+            names.append(base)
+    declarations = []
+    for base in names:
+        bits = [int(re.search(r'\[(\d+)\]$', bit).group(1)) for bit in ports if re.match(re.escape(base) + r'\[', bit)]
+        direction = ports[f'{base}[{bits[0]}]'] if bits else ports[base]
+        width = f' [{max(bits)}:{min(bits)}]' if bits else ''
+        declarations.append(f'  {direction}{width} {base}')
+    connections = ',\n'.join(f'    .{base}({base})' for base in names)
+    return (f'module view_harness (\n' + ',\n'.join(declarations) + '\n);\n'
+            f'  {top} u_block (\n{connections}\n  );\nendmodule\n')
+
+
+STA_SCRIPT = '''\
+read_liberty {liberty}
+read_verilog {harness}
+link_design view_harness
+foreach pin [get_pins u_block/*] {{
+  puts "PORT [string range [get_full_name $pin] 8 end] [get_property $pin direction]"
+}}
+foreach clock {{{clocks}}} {{
+  create_clock -name $clock -period {period} [get_ports $clock]
+}}
+set_propagated_clock [all_clocks]
+set_output_delay 0 -clock [lindex [all_clocks] 0] [all_outputs]
+foreach clock {{{clocks}}} {{
+  foreach side {{max min}} {{
+    foreach end [find_timing_paths -from [get_clocks $clock] -path_delay $side -group_path_count 1] {{
+      puts "SLACK $clock $side [get_full_name [get_property $end endpoint]] [get_property $end slack]"
+    }}
+  }}
+}}
+puts "END"
+'''
+
+
+def time_liberty(sta, liberty, top, ports, work, corner):
+    work.mkdir(parents=True, exist_ok=True)
+    harness_path = work / 'view_harness.v'
+    harness_path.write_text(harness(top, ports))
+    script = work / f'liberty_{corner}.tcl'
+    script.write_text(STA_SCRIPT.format(liberty=Path(liberty).resolve(), harness=harness_path.resolve(),
+                                        clocks=' '.join(CLOCKS), period=HARNESS_PERIOD_NS))
+    try:
+        run = subprocess.run([sta, '-no_init', '-no_splash', '-exit', str(script)], capture_output=True, text=True,
+                             timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Failure(f'OpenSTA did not run on {liberty}: {error}')
+    output = run.stdout + run.stderr
+    (work / f'liberty_{corner}.log').write_text(output)
+    errors = [line for line in output.splitlines() if line.startswith('Error')]
+    if run.returncode or errors or 'END' not in output.splitlines():
+        raise Failure(f'OpenSTA stopped on {liberty}: {(errors or ["exit " + str(run.returncode)])[0]}')
+
+    pins = {}
+    arrivals = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if fields[:1] == ['PORT']:
+            pins[fields[1]] = fields[2]
+        elif fields[:1] == ['SLACK']:
+            clock, side, slack = fields[1], fields[2], float(fields[4])
+            arrivals[(clock, side)] = HARNESS_PERIOD_NS - slack if side == 'max' else slack
+    return pins, arrivals
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Findings:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def check(self, name, passed, detail):
+        self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name:28s} {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def compare_ports(findings, name, found, reference, what):
+    missing = sorted(set(reference) - set(found))
+    extra = sorted(set(found) - set(reference))
+    turned = sorted(port for port in set(found) & set(reference) if found[port] != reference[port])
+    detail = f'{len(found)} ports against {len(reference)} of {what}'
+    for label, names in (('missing', missing), ('extra', extra), ('wrong direction', turned)):
+        if names:
+            detail += f', {len(names)} {label} ({names[0]})'
+    findings.check(name, not missing and not extra and not turned, detail)
+
+
+def overlaps(a, b):
+    return a[0] == b[0] and a[1] < b[3] and b[1] < a[3] and a[2] < b[4] and b[2] < a[4]
+
+
+def check_lef(findings, lef, top, die, def_pins, rtl_ports):
+    width, height = die[2] - die[0], die[3] - die[1]
+    units = lef['units']
+    findings.check('lef macro', lef['name'] == top and lef['class'] == 'BLOCK',
+                   f"MACRO {lef['name']} CLASS {lef['class']}")
+    findings.check('lef size', lef['size'] == (width, height) and lef['origin'] == (0, 0),
+                   f"{lef['size'][0] / units:.3f} x {lef['size'][1] / units:.3f} um against the die "
+                   f"{width / units:.3f} x {height / units:.3f} um" if lef['size'] else 'no SIZE')
+
+    # same pins, directions and shapes as the DEF
+    missing = sorted(set(def_pins) - set(lef['pins']))
+    extra = sorted(set(lef['pins']) - set(def_pins))
+    turned = sorted(name for name in set(def_pins) & set(lef['pins'])
+                    if lef['pins'][name]['direction'] != def_pins[name]['direction'])
+    moved = sorted(name for name in set(def_pins) & set(lef['pins'])
+                   if lef['pins'][name]['shapes'] != def_pins[name]['shapes'])
+    detail = f"{len(lef['pins'])} pins against {len(def_pins)} in the DEF"
+    for label, names in (('missing', missing), ('extra', extra), ('wrong direction', turned),
+                         ('other shapes', moved)):
+        if names:
+            detail += f', {len(names)} {label} ({names[0]})'
+    findings.check('lef pins', not missing and not extra and not turned and not moved, detail)
+
+    signals = {name: DIRECTIONS[pin['direction']] for name, pin in lef['pins'].items()
+               if pin['use'] not in SUPPLY_PINS.values() and pin['direction'] in DIRECTIONS}
+    compare_ports(findings, 'lef signal pins', signals, rtl_ports, 'the RTL')
+
+    for name, use in SUPPLY_PINS.items():
+        pin = lef['pins'].get(name)
+        layers = sorted({shape[0] for shape in pin['shapes']}) if pin else []
+        findings.check(f'lef supply {name}', pin is not None and pin['use'] == use and layers == [SUPPLY_LAYER],
+                       f"USE {pin['use']} on {' '.join(layers)}, {len(pin['shapes'])} shapes" if pin else 'no pin')
+
+    layers = sorted({shape[0] for shape in lef['obstructions']})
+    findings.check('lef obstructions', bool(layers),
+                   f"{len(lef['obstructions'])} rectangles on {' '.join(layers) or 'no layer'}")
+
+    # Each signal pin keeps its outer end clear, where the chip's wire lands
+    access = round(PIN_ACCESS_UM * units)
+    blocked = []
+    for name, pin in lef['pins'].items():
+        if pin['use'] in SUPPLY_PINS.values():
+            continue
+        for layer, x1, y1, x2, y2 in pin['shapes']:
+            ends = {'west': (x1, y1, x1 + access, y2), 'east': (x2 - access, y1, x2, y2),
+                    'south': (x1, y1, x2, y1 + access), 'north': (x1, y2 - access, x2, y2)}
+            edge = {'west': x1 == 0, 'east': x2 == width, 'south': y1 == 0, 'north': y2 == height}
+            for side, outer in ends.items():
+                if edge[side] and any(overlaps((layer, *outer), shape) for shape in lef['obstructions']):
+                    blocked.append(name)
+    findings.check('lef pin access', not blocked,
+                   f"{len(blocked)} signal pins covered within {PIN_ACCESS_UM} um of the die edge"
+                   + (f' ({sorted(blocked)[0]})' if blocked else ''))
+
+
+def check_gds(findings, path, top, die, units):
+    try:
+        import klayout.db
+    except ImportError:
+        findings.check('gds', False, 'the klayout module is not found, so the GDS is unread')
+        return
+    layout = klayout.db.Layout()
+    layout.read(str(existing(path)))
+    tops = [cell.name for cell in layout.top_cells()]
+    box = layout.top_cell().bbox() if len(tops) == 1 else None
+    scale = layout.dbu * units
+    extent = tuple(round(value * scale) for value in (box.left, box.bottom, box.right, box.top)) if box else None
+    findings.check('gds top cell', tops == [top], ' '.join(tops) or 'none')
+    findings.check('gds extent', extent == die,
+                   f"{extent} against the die {die}, database units" if extent else 'not one top cell')
+
+
+def check_sdc(findings, path):
+    text = existing(path).read_text()
+    periods = dict(re.findall(r'^create_clock -name (\S+) -period (\S+)', text, flags=re.MULTILINE))
+    cases = dict((port, value) for value, port in
+                 re.findall(r'^set_case_analysis (\S+) \[get_ports \{?([^}\]]+)\}?\]', text, flags=re.MULTILINE))
+    sources = re.findall(r'^\s*source\s', text, flags=re.MULTILINE)
+    findings.check('sdc clocks', {clock: float(periods.get(clock, 0)) for clock in CLOCKS} ==
+                   {'clk': 7.2727, 'pclk': 20.0}, ', '.join(f'{name} {period} ns' for name, period in periods.items()))
+    findings.check('sdc mode func', cases == {'scan_en': '0', 'test_mode': '0'},
+                   ', '.join(f'{port} {value}' for port, value in sorted(cases.items())) or 'no case analysis')
+    findings.check('sdc stands alone', not sources and 'shift.sdc' in text,
+                   f"{len(sources)} source commands, {'a' if 'shift.sdc' in text else 'no'} note of the shift file")
+
+
+def check_spef(findings, path, corner, top, rtl_ports):
+    design, ports, nets = read_spef_ports(path)
+    findings.check(f'spef {corner} design', design == top and nets > 0, f'{design}, {nets} nets')
+    compare_ports(findings, f'spef {corner} ports', ports, rtl_ports, 'the RTL')
+
+
+def check_views(args):
+    findings = Findings()
+    views = Path(args.views)
+    paths = {
+        'lef': args.lef or views / f'{args.name}.lef',
+        'netlist': args.netlist or views / f'{args.name}.v',
+        'gds': args.gds or views / f'{args.name}.gds',
+        'sdc': args.sdc or views / f'{args.name}.sdc',
+    }
+    liberty = {corner: views / f'{args.name}_{corner}.lib' for corner in CORNERS}
+    for item in args.liberty:
+        corner, _, path = item.partition('=')
+        if corner not in liberty or not path:
+            raise Failure(f'--liberty {item}: give one of {", ".join(CORNERS)} and a file')
+        liberty[corner] = path
+    spef = {corner: views / f'{args.name}_{corner}.spef' for corner in CORNERS}
+
+    top, rtl_ports = read_rtl_ports(args.design)
+    units, die, def_pins = read_def_pins(args.def_path)
+    def_signals = {name: DIRECTIONS[pin['direction']] for name, pin in def_pins.items()
+                   if pin['use'] not in SUPPLY_PINS.values()}
+    compare_ports(findings, 'def pins', def_signals, rtl_ports, 'the RTL')
+
+    steps = [
+        ('lef', lambda: check_lef(findings, read_lef(paths['lef']), top, die, def_pins, rtl_ports)),
+        ('netlist', lambda: compare_ports(findings, 'netlist ports', read_netlist_ports(paths['netlist'], top),
+                                          rtl_ports, 'the RTL')),
+        ('gds', lambda: check_gds(findings, paths['gds'], top, die, units)),
+        ('sdc', lambda: check_sdc(findings, paths['sdc'])),
+    ]
+    for corner in CORNERS:
+        steps.append((f'spef {corner}', lambda corner=corner: check_spef(findings, spef[corner], corner, top,
+                                                                         rtl_ports)))
+
+    arrivals = {}
+    periods = {}
+    for corner in CORNERS:
+        def liberty_step(corner=corner):
+            library, voltage, temperature, periods[corner] = read_liberty_header(liberty[corner])
+            findings.check(f'liberty {corner} corner', (voltage, temperature) == CONDITIONS[corner],
+                           f'{library}, {voltage:g} V, {temperature:g} C')
+            pins, arrivals[corner] = time_liberty(args.sta, liberty[corner], top, rtl_ports, Path(args.work), corner)
+            compare_ports(findings, f'liberty {corner} ports', pins, rtl_ports, 'the RTL')
+        steps.append((f'liberty {corner}', liberty_step))
+
+    for name, step in steps:
+        try:
+            step()
+        except (Failure, OSError) as failure:
+            findings.check(name, False, str(failure))
+
+    # Clock-to-output and the least period fall from slow through typical to
+    # fast on every clock
+    for clock in CLOCKS:
+        times = [periods.get(corner, {}).get(clock) for corner in CORNERS]
+        findings.check(f'minimum period {clock}', None not in times and times[0] > times[1] > times[2],
+                       'slow / typical / fast: '
+                       + ' / '.join('none' if time is None else f'{time:.3f}' for time in times) + ' ns')
+        for side, label in (('max', 'latest'), ('min', 'earliest')):
+            times = [arrivals.get(corner, {}).get((clock, side)) for corner in CORNERS]
+            ordered = None not in times and times[0] > times[1] > times[2]
+            findings.check(f'clock-to-output {clock} {side}', ordered,
+                           f'{label} output after {clock}, slow / typical / fast: '
+                           + ' / '.join('none' if time is None else f'{time:.3f}' for time in times) + ' ns')
+    return findings
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Hand-off views against the layout and the RTL.')
+    parser.add_argument('--design', required=True, help='design.json, for the RTL top and its files')
+    parser.add_argument('--def', dest='def_path', required=True, help='final DEF')
+    parser.add_argument('--views', required=True, help='folder of the views')
+    parser.add_argument('--name', default='carrier_router', help='file name stem of the views')
+    parser.add_argument('--lef', help='LEF in place of the one in the folder')
+    parser.add_argument('--netlist', help='netlist in place of the one in the folder')
+    parser.add_argument('--gds', help='GDS in place of the one in the folder')
+    parser.add_argument('--sdc', help='SDC in place of the one in the folder')
+    parser.add_argument('--liberty', action='append', default=[], metavar='CORNER=FILE',
+                        help='Liberty of one corner in place of the one in the folder')
+    parser.add_argument('--sta', default='sta', help='OpenSTA executable')
+    parser.add_argument('--work', required=True, help='folder for the timing harness and its logs')
+    parser.add_argument('--report', required=True)
+    args = parser.parse_args()
+
+    try:
+        findings = check_views(args)
+    except Failure as failure:
+        findings = Findings()
+        findings.check('inputs', False, str(failure))
+    verdict = 'FAIL' if findings.failed else 'PASS'
+    summary = f'{verdict}: {len(findings.lines) - findings.failed} passed, {findings.failed} failed'
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text('\n'.join(findings.lines + ['', summary]) + '\n')
+    print('\n'.join(findings.lines + ['', summary]))
+    return 1 if findings.failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

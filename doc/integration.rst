@@ -54,7 +54,9 @@ west      ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pready``,
 ========  ==========================================================================
 
 North and south orders run from west to east, and the west order from north
-to south. The coordinates of every pin are in the final DEF.
+to south. ``doc/pin_order.rst`` gives every pin with its layer and centre,
+generated from the final DEF, and ``make views`` writes the same list as
+``build/views/pin_order.csv``.
 
 4 Clocks and constraints
 ========================
@@ -75,3 +77,30 @@ with its clock running. In ``shift`` mode ``test_mode`` is 1, the reset
 synchronizers are bypassed, and eight scan chains of 1,397 or 1,398 flops
 run from ``scan_in[i]`` to ``scan_out[i]``. The chain order is written by
 the flow into ``build/final/scan_chains.txt``.
+
+6 Views
+=======
+
+``make views`` builds the hand-off views from the final layout into
+``build/views/`` and checks them against the DEF and the RTL. The table
+lists them.
+
+================================  ==================================================
+View                              Content
+================================  ==================================================
+``carrier_router.gds``            routed layout, the final GDS of the flow
+``carrier_router.lef``            abstract with pins, obstructions and supply straps
+``carrier_router.v``              final netlist
+``carrier_router.sdc``            func constraints written on the final layout
+``carrier_router_<corner>.lib``   timing model at slow, typical and fast
+``carrier_router_<corner>.spef``  parasitics at slow, typical and fast
+================================  ==================================================
+
+The models are in ``func`` mode and carry no derate, so the chip applies
+its own on-chip variation. Each model was written in a session with only
+its corner loaded. The platform has one set of extraction rules, so the
+three parasitic files hold the same nominal RC, and the slow model is
+somewhat more optimistic than the block's sign-off, which scales
+capacitance for its corners. The netlist has no supply ports, and the
+SDC's port delays refer to a register clock pin of the block's own
+netlist.

@@ -90,4 +90,8 @@ fault), the equivalence proofs of the synthesized and placed netlists, and
 the early sign-off run on the placed design. It takes about six minutes.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS, runs
-the project's own checks and then the whole sign-off.
+the project's own checks, builds and checks the hand-off views, and then
+runs the whole sign-off. `make views` alone builds the views for chip
+integration (GDS, LEF, netlist, SDC, and Liberty and SPEF at three
+corners), described in [doc/integration.rst](doc/integration.rst) with the
+pin order in [doc/pin_order.rst](doc/pin_order.rst).

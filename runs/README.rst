@@ -24,6 +24,7 @@ B1     8f21aba   bench and mutants       -         -         -          -       
 B2     2bd3596   bench and mutants       -         -         -          -         -      -
 F1     120b6ac   whole sign-off          +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 F2     2c84975   whole sign-off, PASS    +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
+F3     ae77248   make signoff, PASS      +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 Hold at P1 is read before the clock tree and hold repair, with ideal
@@ -40,7 +41,7 @@ deck. The records below give the reports behind each line.
 * ``p1_first_placement.rst`` covers P1.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
 * ``f1_first_signoff.rst`` covers F1.
-* ``f2_signoff_pass.rst`` covers F2.
+* ``f2_signoff_pass.rst`` covers F2 and F3.
 
 ``signoff.csv`` holds the figures that run F2 recorded, against which
 every later run is compared.

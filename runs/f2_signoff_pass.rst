@@ -84,3 +84,20 @@ Utilization (own script)               55.79%
 The project's skew script counts late arrivals at one corner over the
 edge-triggered clk registers, with macros and clock gates left out, so it
 reads 10 ps above the sign-off figure.
+
+4 Repeat from a clean checkout (F3)
+===================================
+
+``make signoff`` ran on commit ae77248 in a fresh clone: every stage from
+the RTL to the GDS, the project's checks, the hand-off views with their
+check, and the whole sign-off run, in 15.5 minutes on eight threads. The
+final DEF was the same as in F1 and F2 (equal SHA-256), and the run
+compared its figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS: 33 passed, 0 failed                       (views check)
+   views-fault: the missing pin and the slow model fail as expected
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS carrier_router: 30 passed; not applicable: frozen, rebuilt,
+     levels, faults

@@ -19,7 +19,9 @@ clock tree spread over the cell rows between them.
 
 The block is **signed off**: the whole sign-off run F2 gave SIGNOFF PASS on
 commit 2c84975, with every check of both modes at the slow, typical and
-fast corners, and the project's own checks passed on the same layout. The
+fast corners, and the project's own checks passed on the same layout.
+`make signoff` from a clean checkout of commit ae77248 (run F3) rebuilt the
+same layout and passed again, the recorded figures included. The
 RTL is frozen (specification section 13). The figures below come from that
 commit; each names the run in [runs/](runs/README.rst) that produced it.
 

@@ -69,3 +69,8 @@ max = 40
 [[goal]]
 figure = "bench_latency_cycles"
 max = 700
+
+# Outline frozen at RTL freeze: die 3457.92 x 884.52 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3058600

@@ -22,11 +22,17 @@ VIEW_CONDITION_slow    := slow_1p08V_125C
 VIEW_CONDITION_typical := typ_1p20V_25C
 VIEW_CONDITION_fast    := fast_1p32V_m40C
 
-# The platform's extraction rules hold one model, the flow's own, so every
-# corner is extracted with it and the corners differ in their Liberty alone.
-VIEW_RULES_slow    := $(PLATFORM_DIR)/rcx_patterns.rules
-VIEW_RULES_typical := $(PLATFORM_DIR)/rcx_patterns.rules
-VIEW_RULES_fast    := $(PLATFORM_DIR)/rcx_patterns.rules
+# The platform's extraction rules hold one model, the nominal one. The
+# corners scale it as sign-off does: run C1's parasitics carry the nominal
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, with
+# resistance unchanged.
+VIEW_RULES           := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_TECH_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEW_CAPACITANCE_slow    := 1.12
+VIEW_CAPACITANCE_typical := 1.00
+VIEW_CAPACITANCE_fast    := 0.88
+VIEW_RESISTANCE          := 1.00
+VIEW_SPREAD_SOURCE       := spread of the sign-off parasitics of run C1
 
 # ============================================================================
 # Abstract and parasitics
@@ -36,10 +42,14 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_ODB) flow/write_abstract.tcl
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ \
 	$(LAYPNR) -threads $(THREADS) -exit flow/write_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1
 
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) flow/extract_corner.tcl
-	@mkdir -p $(VIEWS_LOGS)
-	EXTRACT_ODB=$< EXTRACT_RULES=$(VIEW_RULES_$*) EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/extract_corner.tcl > $(VIEWS_LOGS)/extract_$*.log 2>&1
+$(VIEWS_DIR)/nominal/$(DESIGN).spef: $(VIEWS_ODB) flow/extract_corner.tcl
+	@mkdir -p $(VIEWS_LOGS) $(@D)
+	EXTRACT_ODB=$< EXTRACT_RULES=$(VIEW_RULES) EXTRACT_TECH_LEF=$(VIEW_TECH_LEF) EXTRACT_SPEF=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/extract_corner.tcl > $(VIEWS_LOGS)/extract.log 2>&1
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/nominal/$(DESIGN).spef scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py $< $@ --capacitance $(VIEW_CAPACITANCE_$*) --resistance $(VIEW_RESISTANCE) \
+	  --source "$(VIEW_SPREAD_SOURCE)"
 
 # ============================================================================
 # Constraints and timing models
@@ -66,3 +76,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS
 	VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN).sdc VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_$*) VIEW_CELL=$(DESIGN) \
 	VIEW_LIBERTY_OUT=$@ \
 	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1
+
+# Slow model from the nominal parasitics, which the views check must refuse
+$(VIEWS_DIR)/fault/nominal_slow.lib: $(VIEWS_ODB) $(VIEWS_DIR)/nominal/$(DESIGN).spef $(VIEWS_DIR)/model/$(DESIGN).sdc \
+                                     flow/write_timing_view.tcl
+	@mkdir -p $(VIEWS_LOGS) $(@D)
+	VIEW_LIBERTY="$(CORNER_LIBERTY_slow)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/nominal/$(DESIGN).spef \
+	VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN).sdc VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_slow) VIEW_CELL=$(DESIGN) \
+	VIEW_LIBERTY_OUT=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/model_nominal_slow.log 2>&1

@@ -61,6 +61,8 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 
+AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
+
 # ============================================================================
 # Synthesis and layout
 # ============================================================================
@@ -167,18 +169,45 @@ $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(FINAL_DIR
 doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv &: $(FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $< --doc doc/pin_order.rst --csv $(VIEWS_DIR)/pin_order.csv
 
+# Approved list and one audit report per netlist, synthesis to the final
+# route and the hand-off netlist
+VIEW_AUDIT_DIR := $(VIEWS_DIR)/audit
+
+VIEW_AUDITS := synthesis:$(SYNTH_NETLIST) floorplan:$(FLOW_DEF_FLOORPLAN) place:$(FLOW_DEF_PLACE) \
+               cts:$(FLOW_DEF_CTS) global_route:$(FLOW_DEF_GRT) route:$(FLOW_NETLIST_ROUTE) \
+               final:$(FLOW_NETLIST_FINAL) handoff:$(VIEWS_DIR)/$(DESIGN).v
+
+$(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(DESIGN).v
+	@mkdir -p $(@D)
+	cp $(CELLS_DIR)/approved.txt $(CELLS_DIR)/excluded.txt $(@D)/
+	printf '%-14s %-18s %10s %10s\n' stage netlist instances violations > $@.tmp
+	@status=0; for pair in $(VIEW_AUDITS); do \
+	  stage=$${pair%%:*}; netlist=$${pair#*:}; report=$(@D)/$$stage.rpt; \
+	  $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist $$netlist --report $$report > /dev/null \
+	    || status=1; \
+	  awk -v stage=$$stage -v name=$$(basename $$netlist) '/^instances /{count = $$2} /^violations /{bad = $$2} \
+	    END {if (count == "" || bad == "") exit 1; printf "%-14s %-18s %10s %10s\n", stage, name, count, bad}' \
+	    $$report >> $@.tmp || { echo "no instance or violation count in $$report"; exit 1; }; \
+	done; exit $$status
+	mv $@.tmp $@
+
+# The models are compared with the last whole sign-off run on this layout
+SIGNOFF_RUN ?= $(BUILD)/signoff/carrier_router
+
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --design design.json --def $(FINAL_DIR)/$(DESIGN).def \
-               --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check
+               --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check --signoff $(SIGNOFF_RUN) \
+               --cells slow=$(SLOW_LIBERTY) --cells typical=$(TYPICAL_LIBERTY) --cells fast=$(FAST_LIBERTY)
 
 .PHONY: views views-fault
-views: $(VIEW_FILES) doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv
+views: $(VIEW_FILES) doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv $(VIEW_AUDIT_DIR)/summary.txt
+	cat $(VIEW_AUDIT_DIR)/summary.txt
 	$(VIEW_CHECK) --report $(VIEWS_DIR)/check.rpt
 
-# A LEF without one pin, and the slow model given as the fast one, each in
-# a copy, must fail the check.
+# A LEF without one pin, the slow model given as the fast one, and a slow
+# model from nominal parasitics, each in a copy, must fail the check.
 VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
 
-views-fault: $(VIEW_FILES)
+views-fault: $(VIEW_FILES) $(VIEW_FAULT_DIR)/nominal_slow.lib
 	@mkdir -p $(VIEW_FAULT_DIR)
 	awk '/^  PIN in0_tvalid$$/ {skip = 1} !skip {print} /^  END in0_tvalid$$/ {skip = 0}' \
 	  $(VIEWS_DIR)/$(DESIGN).lef > $(VIEW_FAULT_DIR)/missing_pin.lef
@@ -189,15 +218,16 @@ views-fault: $(VIEW_FILES)
 	@if $(VIEW_CHECK) --liberty fast=$(VIEWS_DIR)/$(DESIGN)_slow.lib --report $(VIEW_FAULT_DIR)/slow_as_fast.rpt > /dev/null; then \
 	  echo "views-fault: the slow model passed as the fast one"; exit 1; fi
 	grep '^FAIL  clock-to-output clk max' $(VIEW_FAULT_DIR)/slow_as_fast.rpt
-	@echo "views-fault: the missing pin and the slow model fail as expected"
+	@if $(VIEW_CHECK) --liberty slow=$(VIEW_FAULT_DIR)/nominal_slow.lib --report $(VIEW_FAULT_DIR)/nominal_slow.rpt > /dev/null; then \
+	  echo "views-fault: the slow model from nominal parasitics passed"; exit 1; fi
+	grep '^FAIL  model slow ' $(VIEW_FAULT_DIR)/nominal_slow.rpt
+	@echo "views-fault: the missing pin, the slow model as the fast one and the nominal model fail as expected"
 
 # ============================================================================
 # Audit
 # ============================================================================
 # One report per netlist, from synthesis to the final route; each stage
 # that is not built yet is built first
-AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
-
 .PHONY: audit
 audit: $(CELLS_DIR)/cells.mk $(AUDITED)
 	@status=0; $(foreach netlist,$(AUDITED),$(call AUDIT,$(netlist)) || status=1;) \
@@ -306,5 +336,6 @@ ci: model signoff-function reset-state reset-state-fault place audit-place audit
 # From a clean checkout: every stage to the GDS, the project's own checks,
 # then the sign-off command on the final layout.
 .PHONY: signoff
-signoff: final figures audit check-floorplan equiv simulations views views-fault
-	signoff run $(SIGNOFF_CONFIG) -j 8
+signoff: final figures audit check-floorplan equiv simulations
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_RUN)
+	$(MAKE) views views-fault

@@ -28,6 +28,31 @@ SUPPLY_PINS = {'VDD': 'POWER', 'VSS': 'GROUND'}
 PIN_ACCESS_UM = 0.2
 # Loose period for the clock-to-output harness, in ns
 HARNESS_PERIOD_NS = 100.0
+# Sign-off's folder of each corner, and the port groups whose worst path
+# the models must give within the tolerance of sign-off's
+SIGNOFF_CORNERS = {'slow': 'slow_1p08V_125C', 'typical': 'typ_1p20V_25C', 'fast': 'fast_1p32V_m40C'}
+PORT_GROUPS = [
+    ('input streams',  'clk',  r'in\d+_t(data|valid|ready)(\[\d+\])?'),
+    ('output streams', 'clk',  r'out\d+_t(data|valid|ready)(\[\d+\])?'),
+    ('apb',            'pclk', r'p(sel|enable|write|addr|wdata|rdata|ready|slverr)(\[\d+\])?'),
+    ('scan',           'clk',  r'scan_(in|out)(\[\d+\])?'),
+]
+
+# A model arc is one number, late-derated on delay arcs and not derated on
+# checks, where sign-off derates the launch and the capture side of each
+# path by 5% apart. The two can differ by 5% of the clock arrival plus 5% of
+# the path inside the block, which at the ports is shorter than the clock
+# arrival. 10 ps more covers the table interpolation.
+DERATE = 0.05
+INTERPOLATION_NS = 0.010
+
+
+def model_tolerance(reference_arrival):
+    return 2 * DERATE * reference_arrival + INTERPOLATION_NS
+
+# Sign-off writes its constraints with loads in fF. The project's SDC sets
+# 0.020 pF on every output.
+SIGNOFF_LOAD_FF = 20.0
 DIRECTIONS = {'INPUT': 'input', 'OUTPUT': 'output', 'INOUT': 'inout', 'I': 'input', 'O': 'output', 'B': 'inout'}
 
 
@@ -283,6 +308,156 @@ def time_liberty(sta, liberty, top, ports, work, corner):
 
 
 # ============================================================================
+# Models against sign-off's port paths
+# ============================================================================
+
+DELAY_LINE = re.compile(r'^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\]((?: -(?:min|max|add_delay|rise|fall))*)'
+                        r' -reference_pin \[get_pins \{[^}]+\}\] \[get_ports \{([^}]+)\}\]$')
+PASSED_COMMANDS = ('create_clock', 'set_clock_uncertainty', 'set_propagated_clock', 'set_case_analysis', 'set_load',
+                   'set_driving_cell', 'set_max_delay', 'set_false_path')
+
+
+def read_signoff_corner(folder):
+    """Reference arrival of each clock, and each port's worst slack by side, from sign-off's timing facts."""
+    facts = existing(Path(folder) / 'sta.tsv')
+    references = {}
+    slacks = {}
+    kinds = {'max': ('setup', 'output setup'), 'min': ('hold', 'output hold')}
+    with open(facts) as handle:
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'reference':
+                if len(fields) != 4:
+                    raise Failure(f'{facts}: unread reference line')
+                references[fields[1]] = float(fields[3])
+            elif fields[0] == 'slack':
+                if len(fields) != 7:
+                    raise Failure(f'{facts}: unread slack line')
+                side, kind, slack, end, start = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
+                if kind not in kinds.get(side, ()):
+                    continue
+                port = end if kind.startswith('output') else start
+                slacks[(port, side)] = min(slack, slacks.get((port, side), slack))
+    if not references:
+        raise Failure(f'{facts}: no reference arrival of any clock')
+    return references, slacks
+
+
+def model_constraints(effective, references, derate):
+    """The sign-off constraints with each reference pin replaced by its clock's arrival there."""
+    statements = ['set_cmd_units -capacitance fF']
+    pending = ''
+    for line in existing(effective).read_text().splitlines():
+        if line.endswith('\\'):
+            pending += line[:-1] + ' '
+            continue
+        line, pending = ' '.join((pending + line).split()), ''
+        if not line or line.startswith('#') or line.startswith('current_design'):
+            continue
+        command = line.split()[0]
+        if command in ('set_input_delay', 'set_output_delay'):
+            match = DELAY_LINE.match(line)
+            if not match or match.group(3) not in references:
+                raise Failure(f'{effective}: unread port delay "{line[:80]}"')
+            direction, value, clock, flags, port = match.groups()
+            shift = references[clock] if direction == 'input' else -references[clock]
+            statements.append(f'set_{direction}_delay {float(value) + shift:.6f} -clock {clock}{flags} '
+                              f'[get_ports {{{port}}}]')
+        elif command == 'set_timing_derate':
+            if derate:
+                statements.append(line)
+        elif command == 'set_load':
+            match = re.match(r'^set_load -pin_load (\S+) \[get_ports \{[^}]+\}\]$', line)
+            if not match or float(match.group(1)) != SIGNOFF_LOAD_FF:
+                raise Failure(f'{effective}: load "{line[:80]}" is not {SIGNOFF_LOAD_FF:g} fF on one port')
+            statements.append(line)
+        elif command in PASSED_COMMANDS:
+            statements.append(line)
+        else:
+            raise Failure(f'{effective}: unread command "{command}"')
+    return '\n'.join(statements) + '\n'
+
+
+PORT_SCRIPT = '''\
+read_liberty {cells}
+read_liberty {liberty}
+read_verilog {harness}
+link_design view_harness
+read_sdc {sdc}
+foreach port [get_ports *] {{
+  set name [get_full_name $port]
+  foreach side {{max min}} {{
+    if {{[get_property $port direction] eq "input"}} {{
+      set paths [find_timing_paths -from $port -path_delay $side]
+    }} else {{
+      set paths [find_timing_paths -to $port -path_delay $side]
+    }}
+    foreach path $paths {{
+      puts "PORTSLACK $name $side [get_property $path slack]"
+    }}
+  }}
+}}
+puts "END"
+'''
+
+
+def time_model_ports(sta, cells, liberty, top, ports, constraints, work, corner):
+    work.mkdir(parents=True, exist_ok=True)
+    harness_path = work / 'view_harness.v'
+    harness_path.write_text(harness(top, ports))
+    sdc_path = work / f'ports_{corner}.sdc'
+    sdc_path.write_text(constraints)
+    script = work / f'ports_{corner}.tcl'
+    script.write_text(PORT_SCRIPT.format(cells=Path(cells).resolve(), liberty=Path(liberty).resolve(),
+                                         harness=harness_path.resolve(), sdc=sdc_path.resolve()))
+    try:
+        run = subprocess.run([sta, '-no_init', '-no_splash', '-exit', str(script)], capture_output=True, text=True,
+                             timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Failure(f'OpenSTA did not time the ports of {liberty}: {error}')
+    output = run.stdout + run.stderr
+    (work / f'ports_{corner}.log').write_text(output)
+    errors = [line for line in output.splitlines() if line.startswith('Error')]
+    if run.returncode or errors or 'END' not in output.splitlines():
+        raise Failure(f'OpenSTA stopped on the ports of {liberty}: {(errors or ["exit " + str(run.returncode)])[0]}')
+    slacks = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if fields[:1] == ['PORTSLACK']:
+            key = (fields[1], fields[2])
+            slacks[key] = min(float(fields[3]), slacks.get(key, float(fields[3])))
+    return slacks
+
+
+def compare_groups(findings, corner, model, signoff, references, ports):
+    """Worst slack of each port group and side, model against sign-off."""
+    for group, clock, pattern in PORT_GROUPS:
+        tolerance = model_tolerance(references[clock])
+        members = [port for port in ports if re.fullmatch(pattern, port)]
+        if not members:
+            findings.check(f'model {corner} {group}', False, 'no port of the RTL is in the group')
+            continue
+        for side, label in (('max', 'setup'), ('min', 'hold')):
+            worst = {}
+            for source, slacks in (('model', model), ('signoff', signoff)):
+                found = [(slacks[(port, side)], port) for port in members if (port, side) in slacks]
+                worst[source] = min(found) if found else None
+            name = f'model {corner} {group} {label}'
+            if worst['model'] is None and worst['signoff'] is None:
+                findings.check(name, True, f'no {label} path in the model or in sign-off, {len(members)} ports')
+                continue
+            if worst['model'] is None or worst['signoff'] is None:
+                missing = 'model' if worst['model'] is None else 'sign-off'
+                findings.check(name, False, f'no {label} path in the {missing}')
+                continue
+            difference = worst['model'][0] - worst['signoff'][0]
+            findings.check(name, abs(difference) <= tolerance,
+                           f"worst slack {worst['model'][0]:+.3f} ns ({worst['model'][1]}) against sign-off "
+                           f"{worst['signoff'][0]:+.3f} ns ({worst['signoff'][1]}), {difference * 1000:+.1f} ps "
+                           f"within {tolerance * 1000:.0f} ps")
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -420,6 +595,12 @@ def check_views(args):
             raise Failure(f'--liberty {item}: give one of {", ".join(CORNERS)} and a file')
         liberty[corner] = path
     spef = {corner: views / f'{args.name}_{corner}.spef' for corner in CORNERS}
+    cells = {}
+    for item in args.cells:
+        corner, _, path = item.partition('=')
+        if corner not in CORNERS or not path:
+            raise Failure(f'--cells {item}: give one of {", ".join(CORNERS)} and a file')
+        cells[corner] = path
 
     top, rtl_ports = read_rtl_ports(args.design)
     units, die, def_pins = read_def_pins(args.def_path)
@@ -448,6 +629,20 @@ def check_views(args):
             pins, arrivals[corner] = time_liberty(args.sta, liberty[corner], top, rtl_ports, Path(args.work), corner)
             compare_ports(findings, f'liberty {corner} ports', pins, rtl_ports, 'the RTL')
         steps.append((f'liberty {corner}', liberty_step))
+
+    for corner in CORNERS:
+        def signoff_step(corner=corner):
+            if not args.signoff:
+                raise Failure('no sign-off run given (--signoff), so the model is not compared with it')
+            if corner not in cells:
+                raise Failure(f'no cell Liberty given for the {corner} corner (--cells)')
+            folder = Path(args.signoff) / 'timing' / 'func' / SIGNOFF_CORNERS[corner]
+            references, signoff = read_signoff_corner(folder)
+            constraints = model_constraints(folder / 'effective.sdc', references, derate=False)
+            model = time_model_ports(args.sta, cells[corner], liberty[corner], top, rtl_ports, constraints,
+                                     Path(args.work), corner)
+            compare_groups(findings, corner, model, signoff, references, rtl_ports)
+        steps.append((f'model {corner} against sign-off', signoff_step))
 
     for name, step in steps:
         try:
@@ -483,6 +678,9 @@ def main():
     parser.add_argument('--sdc', help='SDC in place of the one in the folder')
     parser.add_argument('--liberty', action='append', default=[], metavar='CORNER=FILE',
                         help='Liberty of one corner in place of the one in the folder')
+    parser.add_argument('--cells', action='append', default=[], metavar='CORNER=FILE',
+                        help='cell Liberty of one corner, for the drivers of the port timing')
+    parser.add_argument('--signoff', help='folder of a sign-off run on the same layout, to compare the models with')
     parser.add_argument('--sta', default='sta', help='OpenSTA executable')
     parser.add_argument('--work', required=True, help='folder for the timing harness and its logs')
     parser.add_argument('--report', required=True)

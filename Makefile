@@ -224,6 +224,30 @@ views-fault: $(VIEW_FILES) $(VIEW_FAULT_DIR)/nominal_slow.lib
 	@echo "views-fault: the missing pin, the slow model as the fast one and the nominal model fail as expected"
 
 # ============================================================================
+# Worst paths for the run record
+# ============================================================================
+# Sign-off's parasitics and constraints as read, of the last whole run, on the
+# final netlist: setup at slow in func, hold at fast in func and in shift
+PATHS_DIR := $(BUILD)/paths
+PATHS     := func_slow_setup func_fast_hold shift_fast_hold func_slow_hold
+
+PATHS_CORNER_slow := slow_1p08V_125C
+PATHS_CORNER_fast := fast_1p32V_m40C
+
+.PHONY: paths
+paths: $(foreach run,$(PATHS),$(PATHS_DIR)/$(run).rpt)
+
+$(PATHS_DIR)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl
+	@mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); kind=$(word 3,$(subst _, ,$*)); \
+	folder=$$(echo $(PATHS_CORNER_slow) $(PATHS_CORNER_fast) | tr ' ' '\n' | grep "^$$corner"); \
+	PATHS_LIBERTY="$$( [ $$corner = slow ] && echo $(CORNER_LIBERTY_slow) || echo $(CORNER_LIBERTY_fast) )" \
+	PATHS_NETLIST=$< PATHS_TOP=$(DESIGN) PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$$folder.spef \
+	PATHS_SDC=$(SIGNOFF_RUN)/timing/$$mode/$$folder/effective.sdc PATHS_KIND=$$kind PATHS_REPORT=$@ \
+	sta -no_init -no_splash -exit scripts/path_excerpts.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); exit 1; }
+	@grep -q '^paths written' $(@:.rpt=.log) || { tail -5 $(@:.rpt=.log); exit 1; }
+
+# ============================================================================
 # Audit
 # ============================================================================
 # One report per netlist, from synthesis to the final route; each stage

@@ -54,16 +54,16 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/nominal/$(DESIGN).spef scripts/spef_
 # ============================================================================
 # Constraints and timing models
 # ============================================================================
-$(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/write_view_sdc.tcl \
-                            $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/write_view_sdc.tcl \
+                              $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS_LOGS)
 	VIEW_LIBERTY="$(CORNER_LIBERTY_slow)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef \
-	VIEW_MODE_SDC=constraints/func.sdc VIEW_SHIFT_SDC=constraints/shift.sdc VIEW_SDC=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/write_view_sdc.tcl > $(VIEWS_LOGS)/sdc.log 2>&1
+	VIEW_MODE=$* VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_view_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1
 
 # The models read the view's constraints without the driving cells, which
 # name the slow library and would enter every arc.
-$(VIEWS_DIR)/model/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN).sdc
+$(VIEWS_DIR)/model/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	! grep -E '^[^#].*(set_driving_cell|$(VIEW_CONDITION_slow))' $@

@@ -158,8 +158,15 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 # ============================================================================
 include tools/views.mk
 
-VIEW_FILES := $(foreach kind,gds v lef sdc,$(VIEWS_DIR)/$(DESIGN).$(kind)) \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_FILES := $(foreach kind,gds v lef,$(VIEWS_DIR)/$(DESIGN).$(kind)) \
+              $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+              $(VIEWS_DIR)/scan_chains.txt
+
+# The scan chain order goes over as the flow wrote it
+$(VIEWS_DIR)/scan_chains.txt: $(FINAL_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The final GDS and netlist go over unchanged
 $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(FINAL_DIR)/%

@@ -559,24 +559,60 @@ def check_gds(findings, path, top, die, units):
                    f"{extent} against the die {die}, database units" if extent else 'not one top cell')
 
 
-def check_sdc(findings, path):
+# mode    clock periods in ns              case analysis
+SDC_MODES = {
+    'func':  ({'clk': 7.2727, 'pclk': 20.0}, {'scan_en': '0', 'test_mode': '0'}),
+    'shift': ({'clk': 40.0, 'pclk': 40.0},   {'test_mode': '1'}),
+}
+
+
+def check_sdc(findings, path, mode):
     text = existing(path).read_text()
     periods = dict(re.findall(r'^create_clock -name (\S+) -period (\S+)', text, flags=re.MULTILINE))
     cases = dict((port, value) for value, port in
                  re.findall(r'^set_case_analysis (\S+) \[get_ports \{?([^}\]]+)\}?\]', text, flags=re.MULTILINE))
     sources = re.findall(r'^\s*source\s', text, flags=re.MULTILINE)
-    findings.check('sdc clocks', {clock: float(periods.get(clock, 0)) for clock in CLOCKS} ==
-                   {'clk': 7.2727, 'pclk': 20.0}, ', '.join(f'{name} {period} ns' for name, period in periods.items()))
-    findings.check('sdc mode func', cases == {'scan_en': '0', 'test_mode': '0'},
+    expected_periods, expected_cases = SDC_MODES[mode]
+    findings.check(f'sdc {mode} clocks', {clock: float(periods.get(clock, 0)) for clock in CLOCKS} == expected_periods,
+                   ', '.join(f'{name} {period} ns' for name, period in periods.items()) or 'no clock')
+    findings.check(f'sdc {mode} case analysis', cases == expected_cases,
                    ', '.join(f'{port} {value}' for port, value in sorted(cases.items())) or 'no case analysis')
-    findings.check('sdc stands alone', not sources and 'shift.sdc' in text,
-                   f"{len(sources)} source commands, {'a' if 'shift.sdc' in text else 'no'} note of the shift file")
+    findings.check(f'sdc {mode} stands alone', not sources and f'(mode {mode})' in text,
+                   f"{len(sources)} source commands, {'a' if f'(mode {mode})' in text else 'no'} note of the mode")
 
 
 def check_spef(findings, path, corner, top, rtl_ports):
     design, ports, nets = read_spef_ports(path)
     findings.check(f'spef {corner} design', design == top and nets > 0, f'{design}, {nets} nets')
     compare_ports(findings, f'spef {corner} ports', ports, rtl_ports, 'the RTL')
+
+
+def check_scan_chains(findings, path, def_path):
+    chains = {}
+    for number, line in enumerate(existing(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith('#'):
+            continue
+        fields = line.split()
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise Failure(f'{path}:{number}: unread chain line')
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[4]))
+    components = set()
+    inside = False
+    with open(existing(def_path)) as handle:
+        for line in handle:
+            if line.startswith('COMPONENTS'):
+                inside = True
+            elif line.startswith('END COMPONENTS'):
+                break
+            elif inside and line.lstrip().startswith('- '):
+                components.add(line.split()[1].replace('\\', ''))
+    ordered = all(sorted(position for position, _ in members) == list(range(len(members)))
+                  for members in chains.values())
+    missing = sorted(instance for members in chains.values() for _, instance in members if instance not in components)
+    lengths = ', '.join(str(len(chains[chain])) for chain in sorted(chains))
+    findings.check('scan chain order', sorted(chains) == list(range(8)) and ordered and not missing,
+                   f'{len(chains)} chains of {lengths} cells, {len(missing)} not in the DEF'
+                   + (f' ({missing[0]})' if missing else ''))
 
 
 def check_views(args):
@@ -586,7 +622,8 @@ def check_views(args):
         'lef': args.lef or views / f'{args.name}.lef',
         'netlist': args.netlist or views / f'{args.name}.v',
         'gds': args.gds or views / f'{args.name}.gds',
-        'sdc': args.sdc or views / f'{args.name}.sdc',
+        'sdc func': args.sdc or views / f'{args.name}_func.sdc',
+        'sdc shift': views / f'{args.name}_shift.sdc',
     }
     liberty = {corner: views / f'{args.name}_{corner}.lib' for corner in CORNERS}
     for item in args.liberty:
@@ -613,7 +650,9 @@ def check_views(args):
         ('netlist', lambda: compare_ports(findings, 'netlist ports', read_netlist_ports(paths['netlist'], top),
                                           rtl_ports, 'the RTL')),
         ('gds', lambda: check_gds(findings, paths['gds'], top, die, units)),
-        ('sdc', lambda: check_sdc(findings, paths['sdc'])),
+        ('sdc func', lambda: check_sdc(findings, paths['sdc func'], 'func')),
+        ('sdc shift', lambda: check_sdc(findings, paths['sdc shift'], 'shift')),
+        ('scan chains', lambda: check_scan_chains(findings, views / 'scan_chains.txt', args.def_path)),
     ]
     for corner in CORNERS:
         steps.append((f'spef {corner}', lambda corner=corner: check_spef(findings, spef[corner], corner, top,
@@ -675,7 +714,7 @@ def main():
     parser.add_argument('--lef', help='LEF in place of the one in the folder')
     parser.add_argument('--netlist', help='netlist in place of the one in the folder')
     parser.add_argument('--gds', help='GDS in place of the one in the folder')
-    parser.add_argument('--sdc', help='SDC in place of the one in the folder')
+    parser.add_argument('--sdc', help='func SDC in place of the one in the folder')
     parser.add_argument('--liberty', action='append', default=[], metavar='CORNER=FILE',
                         help='Liberty of one corner in place of the one in the folder')
     parser.add_argument('--cells', action='append', default=[], metavar='CORNER=FILE',

@@ -369,4 +369,11 @@ ci: model signoff-function reset-state reset-state-fault place audit-place audit
 .PHONY: signoff
 signoff: final figures audit check-floorplan equiv simulations
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_RUN)
-	$(MAKE) views views-fault
+	$(MAKE) views views-fault paths
+
+# The same from a clean checkout, with the release bars, under which nothing
+# may stand open
+.PHONY: release
+release: final figures audit check-floorplan equiv simulations
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(SIGNOFF_RUN)
+	$(MAKE) views views-fault paths

@@ -11,8 +11,9 @@ Design review of the plan
 
 The plan was read against the requirements before design work, with each
 case worked by hand. Findings R1 to R11 came from the first reading and R12
-and R13 from a later one. Every finding below held for the plan and was
-fixed in it. The last column names the test or run that shows the fix.
+and R13 from a later one. R14 came from reading the signed-off layout
+against the plan. Every finding below held for the plan and was fixed in
+it. The last column names the test or run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,13 @@ fixed in it. The last column names the test or run that shows the fix.
        ``presetn`` is released and the synchronized acknowledge is seen
        low.
      - bench run ``reset_in_write``
+   * - R14
+     - The floorplan section says that each slice holds its stream's lanes,
+       transform registers and butterflies, but nothing places them there.
+       In the signed-off layout the eight transforms lie between slice 1
+       and slice 2, lanes 4 and 5 in slice 3, and the APB slave, register
+       file and map at the west end beside the APB pins.
+     - minor
+     - The specification describes the slices as a frame for the macros
+       and pins, and the logic as placed.
+     - unit placement measured on the final DEF (run V2)

@@ -404,15 +404,22 @@ Starting utilization    51.85%
 The core is cut into a centre column, as wide as the routing buffer and its
 two halos, and four stream slices that share the rest, from west to east
 slice 0, slice 1, centre, slice 2 and slice 3. Each slice holds its
-stream's analysis line on the north edge, its synthesis line on the south
-edge and, between them, its two lanes, transform registers and
-butterflies. The macros of slices 0 and 1 sit on the west side of their
-slices and those of slices 2 and 3 on the east side, so the stream pins lie
-between a macro and the centre. The centre holds the coefficient memory
-(north), the routing buffer (south), the sequencer, the map and the
-register file. Every macro sits flush with the core's north or south edge
-with a 40 um halo, north macros in R0 and south macros in MX, so that
-their pins face the logic.
+stream's analysis line on the north edge and its synthesis line on the
+south edge, and the centre holds the coefficient memory (north) and the
+routing buffer (south). The macros of slices 0 and 1 sit on the west side
+of their slices and those of slices 2 and 3 on the east side, so the
+stream pins lie between a macro and the centre. Every macro sits flush
+with the core's north or south edge with a 40 um halo, north macros in R0
+and south macros in MX, so that their pins face the logic.
+
+The logic is placed by the placer alone, with no region or guide. In the
+signed-off layout (run V2 in ``runs/``) the stream ports and the delay-line
+wrappers lie in their own slices, and the lanes of streams 0, 1 and 3
+mostly in theirs. The eight transform units, which share the sequencer's
+read-word decode and exchange data with the routing buffer, lie between
+slice 1 and slice 2, and the lanes of stream 2 lie in slice 3. The APB
+slave, the register file and the map sit together at the west end of
+slice 0 beside the APB pins, and the sequencer sits in slice 1.
 
 The pins are placed by a table in ``flow/pins.tcl``. Each input stream's 34
 pins sit on the north edge beside its analysis line, each output stream's

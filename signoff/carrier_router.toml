@@ -142,4 +142,4 @@ registers = ["g_stream*.u_stream_out.credits*", "g_stream*.u_stream_out.out_tval
              "u_analysis_bank.g_stream*.u_transform.u_butterfly.turn*", "u_analysis_bank.g_stream*.u_transform.u_butterfly.update*",
              "u_frame_sequencer.stage_valid*", "u_frame_sequencer.stage_last*",
              "u_register_file.response_data*", "u_register_file.overrun_flags*"]
-reason = "control registers that the induction cannot pair, proved equal by the equivalence run"
+reason = "kept by synthesis under their own names, next states simplified with states that reset never reaches (credits above the FIFO depth, butterfly turn off its update count); covered by make equiv and the equiv and gatesim checks (run C1)"

@@ -12,7 +12,8 @@ Integration of the router block
 ``carrier_router`` is one hard block, placed in the chip between the link
 deframer to the north and the converter interface to the south. Its
 function, ports and registers are those of ``doc/specification.rst`` and
-``doc/interface.rst``.
+``doc/interface.rst``. The figures below come from the whole sign-off run
+named beside them (records in ``runs/``).
 
 2 Outline and layers
 ====================
@@ -22,16 +23,12 @@ The outline and layer use are given below.
 ======================  ==================================================
 Item                    Value
 ======================  ==================================================
-Die                     3457.92 x 884.52 um
+Die                     3457.92 x 884.52 um (3,058,599 um2)
 Core                    3437.76 x 861.84 um, 10 um inside the die
 Signal routing          Metal2 to Metal5
-Supply pins             VDD and VSS straps on TopMetal1, 3.2 um wide
+Supply pins             VDD and VSS straps on TopMetal1
 Free for the chip       TopMetal2, over the whole block
 ======================  ==================================================
-
-The chip joins the block's supplies from TopMetal2 onto its TopMetal1
-straps. The static IR drop limit of 3% per rail is shared between the block
-and the chip grid, because their drops add.
 
 3 Pins
 ======
@@ -54,53 +51,156 @@ west      ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pready``,
 ========  ==========================================================================
 
 North and south orders run from west to east, and the west order from north
-to south. ``doc/pin_order.rst`` gives every pin with its layer and centre,
-generated from the final DEF, and ``make views`` writes the same list as
-``build/views/pin_order.csv``.
+to south. The north edge faces the link deframer and the south edge the
+converter interface. ``doc/pin_order.rst`` gives every pin with its layer
+and centre, generated from the final DEF, and ``make views`` writes the
+same list as ``pin_order.csv``.
 
-4 Clocks and constraints
-========================
+4 Clocks and resets
+===================
 
-``clk`` runs at 137.5 MHz and ``pclk`` at 50 MHz, asynchronous to each
-other. In scan shift both are driven from one 40 ns source. The block's
-constraints for the two modes are ``constraints/func.sdc`` and
-``constraints/shift.sdc``. Stream ports are budgeted 3.3 ns in and 2.9 ns
-out of the 7.27 ns period, and APB ports 9 ns in and 8 ns out of 20 ns,
-counted from the mean clock arrival at the block's registers.
+``clk`` runs at 137.5 MHz (7.2727 ns) and ``pclk`` at 50 MHz (20 ns),
+asynchronous to each other. In scan shift both run at 25 MHz (40 ns). Each
+clock has its own tree inside the block. Sign-off timed every input with a
+``sg13g2_buf_4`` driver (``clk`` and ``pclk`` with ``sg13g2_buf_8``) and
+every output with a 20 fF load, with 220 ps of setup and 50 ps of hold
+uncertainty on both clocks.
 
-5 Resets and test
-=================
+``rst_n`` and ``presetn`` are asynchronous and active low. Both are
+synchronized inside the block, so the chip can assert and release them at
+any time. ``rst_n`` must be held for at least 8 ``clk`` cycles and 4
+``pclk`` cycles, whichever is longer, with ``clk`` running; ``presetn``
+for at least 4 ``pclk`` cycles (specification section 8). In ``test_mode``
+the synchronizers are bypassed and both resets reach the flops from the
+ports.
 
-``rst_n`` and ``presetn`` are asynchronous and active low, and each must be
-held for the minimum length that ``doc/specification.rst`` section 8 gives,
-with its clock running. In ``shift`` mode ``test_mode`` is 1, the reset
-synchronizers are bypassed, and eight scan chains of 1,397 or 1,398 flops
-run from ``scan_in[i]`` to ``scan_out[i]``. The chain order is written by
-the flow into ``build/final/scan_chains.txt``.
+5 Port budgets
+==============
 
-6 Views
+Every port budget counts from the mean clock arrival at the block's
+registers, which the view SDC expresses as a reference pin of the block's
+netlist. The table gives the budgets, which the chip's own paths to and
+from the block must meet.
+
+===================================================  ==========  ==========  ===========
+Ports                                                Clock       Input ns    Output ns
+===================================================  ==========  ==========  ===========
+``in*_tdata``, ``in*_tvalid``, ``out*_tready``       clk         3.3         -
+``out*_tdata``, ``out*_tvalid``, ``in*_tready``      clk         -           2.9
+``psel``, ``penable``, ``pwrite``, ``paddr``,        pclk        9.0         -
+``pwdata``
+``prdata``, ``pready``, ``pslverr``                  pclk        -           8.0
+``test_mode``, ``scan_en``, ``scan_in``,             clk         2.18        2.18
+``scan_out`` (func)
+every port in ``shift``                              clk, pclk   12.0        12.0
+===================================================  ==========  ==========  ===========
+
+Hold budgets are 0 ns on every port. The mean clock arrival from the clock
+port to the registers, in run C1, is the following. The chip's tree must
+deliver its own clocks to the neighbours' registers at the same time, or
+add the difference to the budgets above.
+
+=====  ========  ===========  ========
+Clock  Slow ns   Typical ns   Fast ns
+=====  ========  ===========  ========
+clk    1.602     1.035        0.711
+pclk   0.306     0.195        0.133
+=====  ========  ===========  ========
+
+6 Supply
+========
+
+Each rail has 46 TopMetal1 straps over the full height of the die, 3.20 um
+wide at a pitch of 75.60 um. The first VSS strap spans x = 22.08 to
+25.28 um and the first VDD strap x = 28.48 to 31.68 um from the die's lower
+left corner. The chip must feed every strap from its TopMetal2 grid.
+
+The static IR drop limit is 3% per rail for block and chip grid together.
+Fed ideally at its TopMetal1 straps, the block drops 0.719 mV (0.060%) on
+VDD and on VSS at 60.3 mW of workload power (run C1), so 35.3 mV (2.94%)
+of each rail is left to the chip's grid up to the straps.
+
+7 Scan
+======
+
+Scan is entered with ``test_mode`` = 1, which bypasses the reset
+synchronizers. ``scan_en`` = 1 shifts and 0 captures. Both clocks are
+driven from one 40 ns source in shift. There are eight chains, from
+``scan_in[i]`` to ``scan_out[i]``, of 1,397 to 1,399 cells. Chain 0 starts
+with the 68 ``pclk`` flops, followed by a lockup latch (``sg13g2_dllrq_1``,
+open while ``pclk`` is low) and then ``clk`` flops. The order of every
+chain is in the ``scan_chains.txt`` view. The clock gates take ``scan_en``
+as their test enable, so every flop shifts.
+
+8 Views
 =======
 
 ``make views`` builds the hand-off views from the final layout into
-``build/views/`` and checks them against the DEF and the RTL. The table
-lists them.
+``build/views/`` and checks them (``check.rpt``). ``make release`` builds
+them the same way from a clean checkout after the whole sign-off run. The
+table lists each view and what it is checked against.
 
-================================  ==================================================
-View                              Content
-================================  ==================================================
-``carrier_router.gds``            routed layout, the final GDS of the flow
-``carrier_router.lef``            abstract with pins, obstructions and supply straps
-``carrier_router.v``              final netlist
-``carrier_router.sdc``            func constraints written on the final layout
-``carrier_router_<corner>.lib``   timing model at slow, typical and fast
-``carrier_router_<corner>.spef``  parasitics at slow, typical and fast
-================================  ==================================================
+===================================  ======================================  ===============================================
+View                                 Content                                 Checked against
+===================================  ======================================  ===============================================
+``carrier_router.gds``               routed layout, the final GDS            the DEF's die; sign-off's drc and lvs
+``carrier_router.lef``               abstract: pins, obstructions, straps    the DEF's pins, shapes and die; the RTL's ports
+``carrier_router.v``                 final netlist                           the RTL's ports; audit against the cell list
+``carrier_router_func.sdc``          func constraints on the final layout    clocks 7.2727 and 20 ns, case analysis
+``carrier_router_shift.sdc``         shift constraints on the final layout   clocks 40 ns, ``test_mode`` 1
+``carrier_router_<corner>.lib``      timing model, slow, typical and fast    corner, ports, ordering; sign-off's port paths
+``carrier_router_<corner>.spef``     parasitics, slow, typical and fast      the RTL's ports
+``pin_order.csv``                    pin order of every edge                 the final DEF (``doc/pin_order.rst`` as text)
+``scan_chains.txt``                  order of every scan chain               the DEF's instances
+``audit/``                           approved and excluded cells, one audit  every netlist from synthesis to the hand-off
+                                     report per netlist
+===================================  ======================================  ===============================================
 
-The models are in ``func`` mode and carry no derate, so the chip applies
-its own on-chip variation. Each model was written in a session with only
-its corner loaded. The platform has one set of extraction rules, so the
-three parasitic files hold the same nominal RC, and the slow model is
-somewhat more optimistic than the block's sign-off, which scales
-capacitance for its corners. The netlist has no supply ports, and the
-SDC's port delays refer to a register clock pin of the block's own
-netlist.
+The slow SPEF carries the nominal extraction with capacitance times 1.12,
+the fast one times 0.88 and the typical one the nominal, as sign-off's
+corners do. Each timing model is written in ``func`` mode from its own
+corner's SPEF, in a session with only that corner loaded, and from
+constraints without driving cells. The netlist has no supply ports.
+
+9 Timing models against sign-off
+================================
+
+The views check times each model under sign-off's port constraints and
+compares the worst slack of each port group with the block's own sign-off
+at the same corner (run C1). The models are optimistic by the amounts
+below, in ps, because a Liberty arc holds one number: it carries the late
+derate on delay arcs and none on setup and hold checks, where sign-off
+derates the launch and the capture side of each path by 5% apart.
+
+==============  ======  ======  =======  ======
+Port group      Side    Slow    Typical  Fast
+==============  ======  ======  =======  ======
+input streams   setup   99      67       46
+input streams   hold    63      38       25
+output streams  setup   63      46       34
+output streams  hold    50      41       27
+APB             setup   8       9        9
+APB             hold    10      2        0
+scan            setup   87      54       35
+scan            hold    55      33       22
+==============  ======  ======  =======  ======
+
+The chip should time the block's check arcs with a 5% derate on them
+(``set_timing_derate -cell_check``) or keep the margins above on its paths
+into and out of the block. Hold into the input streams is the closest
+case: sign-off leaves +0.079 ns at the fast corner on ``in0_tvalid``, and
+the fast model shows +0.104 ns.
+
+10 Known weaknesses
+===================
+
+* The design has 40,564 cells, 23% over the planned 33,000 (record S1),
+  within the specification's cell limit.
+* The placer packs the eight transforms between slice 1 and slice 2 and
+  the APB block at the west end (run V2). The worst setup path, +0.778 ns,
+  is a shared select from the sequencer to the stream 3 butterfly.
+* The rows have no Metal5 straps (specification section 11). The IR figure
+  assumes every TopMetal1 strap held at the supply.
+* The timing models carry the derate difference of section 9.
+* The final DRC used the kit's main rules, as a release of this size does;
+  the extra rules passed on the same DEF in run F1.

@@ -25,10 +25,12 @@ B2     2bd3596   bench and mutants       -         -         -          -       
 F1     120b6ac   whole sign-off          +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 F2     2c84975   whole sign-off, PASS    +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 F3     ae77248   make signoff, PASS      +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
+V2     2823607   unit placement on DEF   -         -         -          -         -      -
+C1     fd3959d   sign-off, release bars  +0.778    0.000     +0.054     1         0      3,058,599 um2 die
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 Hold at P1 is read before the clock tree and hold repair, with ideal
-clocks. F1 and F2 give sign-off's own figures on the extracted layout, hold
+clocks. F1, F2 and C1 give sign-off's own figures on the extracted layout, hold
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
 which still has free tracks), and their DRC count is that of the kit's
@@ -42,6 +44,8 @@ deck. The records below give the reports behind each line.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
 * ``f1_first_signoff.rst`` covers F1.
 * ``f2_signoff_pass.rst`` covers F2 and F3.
+* ``v2_unit_placement.rst`` covers V2.
+* ``c1_closure_signoff.rst`` covers C1.
 
 ``signoff.csv`` holds the figures that run F2 recorded, against which
 every later run is compared.

@@ -17,29 +17,30 @@ clock tree spread over the cell rows between them.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run F2 gave SIGNOFF PASS on
-commit 2c84975, with every check of both modes at the slow, typical and
-fast corners, and the project's own checks passed on the same layout.
-`make signoff` from a clean checkout of commit ae77248 (run F3) rebuilt the
-same layout and passed again, the recorded figures included. The
-RTL is frozen (specification section 13). The figures below come from that
-commit; each names the run in [runs/](runs/README.rst) that produced it.
+The block is **signed off**: the whole sign-off run C1 gave SIGNOFF PASS with
+the release bars on commit fd3959d, whose specification limits hold the
+frozen outline, with every check of both modes at the slow, typical and
+fast corners, and the project's own checks passed on the same layout. The
+layout is the one of runs F2 and F3, unchanged. The RTL is frozen
+(specification section 13). Each figure below names the run in
+[runs/](runs/README.rst) that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample period per stream | at most 40 cycles | 40 cycles | F2 |
-| Latency, last input to first dependent output | at most 700 cycles | 529 cycles | F2 |
-| Setup, slow corner, func and shift, 5% OCV, 220 ps | no negative slack | +0.778 ns func, +19.357 ns shift | F2 |
-| Hold, slow and fast, 50 ps | no negative slack | +0.190 ns slow, +0.054 ns fast | F2 |
-| Core clock skew | 0.6 ns | 0.155 ns (sign-off), 0.165 ns (own script) | F2 |
+| Die outline | at most 3,058,600 um2 | 3,058,599 um2 (3457.92 x 884.52 um) | C1 |
+| Sample period per stream | at most 40 cycles | 40 cycles | C1 |
+| Latency, last input to first dependent output | at most 700 cycles | 529 cycles | C1 |
+| Setup, slow corner, func and shift, 5% OCV, 220 ps | no negative slack | +0.778 ns func, +19.357 ns shift | C1 |
+| Hold, slow and fast, 50 ps | no negative slack | +0.190 ns slow, +0.054 ns fast | C1 |
+| Core clock skew | 0.6 ns | 0.155 ns (sign-off), 0.165 ns (own script) | C1, F2 |
 | Starting utilization | 52% | 51.85% (55.8% after the tree and repair) | P1, F2 |
-| Static IR drop | 3% per rail | 0.06% (0.72 mV), fed at the TopMetal1 straps | F2 |
+| Static IR drop | 3% per rail | 0.06% (0.72 mV) in the block, fed at its TopMetal1 straps; 2.94% left to the chip | C1 |
 | Hold buffers | under 8% of cell area | 1.81% | F2 |
-| Cells outside the approved list | zero in every netlist | zero in all 7 netlists, synthesis to final route | F2 |
-| DRC and LVS | clean | 0 markers (main rules), LVS clean | F2 |
+| Cells outside the approved list | zero in every netlist | zero in all 8 netlists, synthesis to the hand-off netlist | C1 |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean | C1 |
 | Size | about 33,000 cells | 40,564 cells (33,213 at four lanes) | F2, S2 |
-| Mutants caught | 85% and 70% | 93.3% and 95% | F2 |
-| Line and branch coverage | 90% | 100% and 99.1% | F2 |
+| Mutants caught | 85% and 70% | 93.3% and 95% | C1 |
+| Line and branch coverage | 90% | 100% and 99.1% | C1 |
 
 No check stands open, so the project has no `signoff/pending` file. The
 points below are known and written down.
@@ -47,12 +48,19 @@ points below are known and written down.
 - The design is 23% over the planned 33,000 cells, because the transform
   registers (2,048 bits a bank) do not fit the plan's bank estimate
   (record S1). It lies within the specification's `cells` limit.
-- The DRC of run F2 used the kit's main rules, which a release of this size
-  also uses. Run F1, on the same DEF, also ran the extra rules and found no
-  marker.
+- The DRC of runs F2 and C1 used the kit's main rules, which a release of
+  this size uses. Run F1, on the same DEF, also ran the extra rules and
+  found no marker.
 - The IR drop is fed at every TopMetal1 strap of the block. The chip's grid
-  drop adds to it within the 3%.
+  drop adds to it within the 3% (doc/integration.rst, section 6).
 - The rows have no Metal5 straps (specification section 11).
+- The placer packs the eight transforms between slices 1 and 2 (run V2);
+  the specification describes the layout as placed.
+- The timing models are optimistic against sign-off by up to 99 ps at the
+  slow corner, because a Liberty check arc carries no derate
+  (doc/integration.rst, section 9).
+- The retimed registers' unreachable start states are argued from the RTL,
+  not shown by a counterexample (record C1).
 
 ## Layout of the repository
 
@@ -92,8 +100,10 @@ fault), the equivalence proofs of the synthesized and placed netlists, and
 the early sign-off run on the placed design. It takes about six minutes.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS, runs
-the project's own checks, builds and checks the hand-off views, and then
-runs the whole sign-off. `make views` alone builds the views for chip
-integration (GDS, LEF, netlist, SDC, and Liberty and SPEF at three
-corners), described in [doc/integration.rst](doc/integration.rst) with the
-pin order in [doc/pin_order.rst](doc/pin_order.rst).
+the project's own checks and the whole sign-off, and then builds and checks
+the hand-off views against the DEF, the RTL and that sign-off run. `make
+release` does the same with the release bars. `make views` alone builds the
+views for chip integration (GDS, LEF, netlist, SDC for both modes, Liberty
+and SPEF at three corners, pin order, scan chain order and the audit of
+every netlist), described in [doc/integration.rst](doc/integration.rst)
+with the pin order in [doc/pin_order.rst](doc/pin_order.rst).

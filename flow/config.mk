@@ -67,6 +67,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched on the global placement, before repair buffers them
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 
+# Trial only, off in the signed-off flow: SLICE_REGIONS=1 fences each
+# stream's units into its slice for global placement and releases the
+# fences before the chains are stitched
+ifeq ($(SLICE_REGIONS),1)
+  export POST_MACRO_PLACE_TCL  = $(FLOW_SETTINGS_DIR)/slice_regions.tcl
+  export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/slice_regions_release.tcl
+endif
+
 # ============================================================================
 # Clock tree
 # ============================================================================

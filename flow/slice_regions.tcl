@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] pins.tcl]
 # ============================================================================
 # Units of each stream
 # ============================================================================
-# The router fences every region, whatever its type, so a cell left out of
+# The placer fences every region, whatever its type, so a cell left out of
 # the groups cannot stand in a slice. Each group therefore takes the logic
 # of its units as well as their named cells.
 set unit_patterns {

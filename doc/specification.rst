@@ -2,9 +2,9 @@
 .. specification.rst : carrier channelizing router specification
 .. ==========================================================================
 
-=======================================
+================================================
 Carrier channelizing router (``carrier_router``)
-=======================================
+================================================
 
 1 Design
 ========
@@ -205,14 +205,14 @@ wrapper in cycle ``c`` returns data in cycle ``c + 3``. ``A_DLY`` and
 ``B_DLY`` are tied to 1, the BIST inputs are tied inactive and the bit masks
 are all ones.
 
-=======================  ==============================  ==================================================
-Instance                 Macro                           Content and address
-=======================  ==============================  ==================================================
-``u_analysis_line0..3``  RM_IHPSG13_1P_256x32_c2_bm_bist  sample ``n`` of stream ``s`` at address ``n mod 256``
-``u_synthesis_line0..3`` RM_IHPSG13_1P_256x32_c2_bm_bist  ``v_k[p]`` of stream ``s'`` at ``16 (k mod 16) + p``
-``u_routing_buffer``     RM_IHPSG13_2P_256x32_c2_bm_bist  ``X_k[i]`` at ``64 (k mod 2) + i``; words 128 to 255 unused
-``u_coefficients``       RM_IHPSG13_1P_256x16_c2_bm_bist  ``h[l]`` at ``l``, ``g[l]`` at ``128 + l``
-=======================  ==============================  ==================================================
+========================  ================================  ==================================================
+Instance                  Macro                             Content and address
+========================  ================================  ==================================================
+``u_analysis_line0..3``   RM_IHPSG13_1P_256x32_c2_bm_bist   sample ``n`` of stream ``s`` at address ``n mod 256``
+``u_synthesis_line0..3``  RM_IHPSG13_1P_256x32_c2_bm_bist   ``v_k[p]`` of stream ``s'`` at ``16 (k mod 16) + p``
+``u_routing_buffer``      RM_IHPSG13_2P_256x32_c2_bm_bist   ``X_k[i]`` at ``64 (k mod 2) + i``; words 128 to 255 unused
+``u_coefficients``        RM_IHPSG13_1P_256x16_c2_bm_bist   ``h[l]`` at ``l``, ``g[l]`` at ``128 + l``
+========================  ================================  ==================================================
 
 Port A of the routing buffer only writes and port B only reads. The two
 ports never reach the same page in one period, so no read meets a write at

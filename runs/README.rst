@@ -27,9 +27,11 @@ F2     2c84975   whole sign-off, PASS    +0.778    0.000     +0.054     1       
 F3     ae77248   make signoff, PASS      +0.778    0.000     +0.054     1         0      55.8 %, 1.133 mm2 cells
 V2     2823607   unit placement on DEF   -         -         -          -         -      -
 C1     fd3959d   sign-off, release bars  +0.778    0.000     +0.054     1         0      3,058,599 um2 die
+G1     fd2cb01   global route, regions   +0.945    0.000     +0.226     1         -      4.577 m wire, baseline 4.536
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
-Hold at P1 is read before the clock tree and hold repair, with ideal
+G1 gives the flow's figures at global route for refinement R, hold at the
+slow corner. Hold at P1 is read before the clock tree and hold repair, with ideal
 clocks. F1, F2 and C1 give sign-off's own figures on the extracted layout, hold
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
@@ -46,6 +48,7 @@ deck. The records below give the reports behind each line.
 * ``f2_signoff_pass.rst`` covers F2 and F3.
 * ``v2_unit_placement.rst`` covers V2.
 * ``c1_closure_signoff.rst`` covers C1.
+* ``g1_slice_regions.rst`` covers G1.
 
 ``signoff.csv`` holds the figures that run F2 recorded, against which
 every later run is compared.

@@ -2,9 +2,9 @@
 .. c1_closure_signoff.rst : whole sign-off on the limits with the outline
 .. ==========================================================================
 
-=====================================================
+======================================================
 C1: whole sign-off at the frozen outline, SIGNOFF PASS
-=====================================================
+======================================================
 
 1 Run
 =====

@@ -31,14 +31,14 @@ The eight-lane design is 23% over the plan's estimate of 33,000. The
 estimate per unit below comes from the trial syntheses of each unit and
 is not an exact split of S1.
 
-=========================  ===========  ==========
-Unit                       Plan         Synthesis
-=========================  ===========  ==========
-Lanes (8)                  13,600       about 14,000
-Transform registers (8)    within banks about 9,500
-Butterflies (8)            within banks about 6,400
-Routing stage              2,000        about 2,600
-=========================  ===========  ==========
+=========================  ============  ============
+Unit                       Plan          Synthesis
+=========================  ============  ============
+Lanes (8)                  13,600        about 14,000
+Transform registers (8)    within banks  about 9,500
+Butterflies (8)            within banks  about 6,400
+Routing stage              2,000         about 2,600
+=========================  ============  ============
 
 The plan's 5,500 cells per bank cannot hold the 16 words of 32 bits for each
 of its four streams (2,048 register bits per bank) together with their

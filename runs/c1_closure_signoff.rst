@@ -191,7 +191,7 @@ Register                                            Invariant from reset
 ==================================================  ==================================================================
 
 Three proofs cover the groups. ``make equiv`` proves the synthesized and
-the placed netlists equal to the RTL in eqcheck's replace mode (each
+the placed netlists equal to the RTL in the equivalence checker's replace mode (each
 power-up of the netlist acts as one of the RTL, registers free, with
 ``scan_en`` and ``test_mode`` at 0). Sign-off's equiv check proves the final
 netlist equal to the synthesized one register by register. Sign-off's

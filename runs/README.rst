@@ -28,11 +28,12 @@ F3     ae77248   make signoff, PASS      +0.778    0.000     +0.054     1       
 V2     2823607   unit placement on DEF   -         -         -          -         -      -
 C1     fd3959d   sign-off, release bars  +0.778    0.000     +0.054     1         0      3,058,599 um2 die
 G1     fd2cb01   global route, regions   +0.945    0.000     +0.226     1         -      4.577 m wire, baseline 4.536
+R1     e5c667b   make release, PASS      +0.778    0.000     +0.054     1         0      3,058,599 um2 die
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
 slow corner. Hold at P1 is read before the clock tree and hold repair, with ideal
-clocks. F1, F2 and C1 give sign-off's own figures on the extracted layout, hold
+clocks. F1, F2, C1 and R1 give sign-off's own figures on the extracted layout, hold
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
 which still has free tracks), and their DRC count is that of the kit's
@@ -49,6 +50,7 @@ deck. The records below give the reports behind each line.
 * ``v2_unit_placement.rst`` covers V2.
 * ``c1_closure_signoff.rst`` covers C1.
 * ``g1_slice_regions.rst`` covers G1.
+* ``r1_release.rst`` covers R1, the release run of version 1.0.
 
 ``signoff.csv`` holds the figures that run F2 recorded, against which
 every later run is compared.

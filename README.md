@@ -62,6 +62,27 @@ points below are known and written down.
 - The retimed registers' unreachable start states are argued from the RTL,
   not shown by a counterexample (record C1).
 
+## Release 1.0
+
+Release 1.0 is commit e5c667b. Its release run R1 ([record](runs/r1_release.rst))
+rebuilt the block from a clean checkout with `make release` in 13.6 minutes
+and gave SIGNOFF PASS under the release bars (30 checks passed, 4 with
+nothing to judge), then built the hand-off set and passed its check.
+
+Closed in this release: the whole sign-off at the frozen outline (runs C1
+and R1); parasitic and timing views true to each corner and compared with
+sign-off port group by port group; the constraints of both modes, the scan
+chain order and an audit of every netlist in the hand-off set; the worst
+paths of the signed-off layout (record C1); the unit placement, measured
+and written into the specification (run V2), and slice regions tried and
+not taken (run G1); the IR share and straps for the chip
+([integration notes](doc/integration.rst)).
+
+Open, and written down: the cell count over the estimate, the rows
+without Metal5 straps, the model optimism of integration section 9, and
+the retimed registers' start states argued rather than shown (list above).
+No check stands open and there is no `signoff/pending` file.
+
 ## Layout of the repository
 
 | Folder | Content |

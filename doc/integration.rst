@@ -185,11 +185,13 @@ scan            setup   87      54       35
 scan            hold    55      33       22
 ==============  ======  ======  =======  ======
 
-The chip should time the block's check arcs with a 5% derate on them
-(``set_timing_derate -cell_check``) or keep the margins above on its paths
-into and out of the block. Hold into the input streams is the closest
-case: sign-off leaves +0.079 ns at the fast corner on ``in0_tvalid``, and
-the fast model shows +0.104 ns.
+A derate that the chip applies to the model's arcs does not recover these
+amounts, because a check arc lumps the block's clock latency and data path
+into one number. The chip should keep the margins above on its own paths
+into and out of the block, for example as extra uncertainty on those
+paths. Hold into the input streams is the closest case: sign-off leaves
++0.079 ns at the fast corner on ``in0_tvalid``, and the fast model shows
++0.104 ns.
 
 10 Known weaknesses
 ===================

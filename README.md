@@ -17,11 +17,13 @@ clock tree spread over the cell rows between them.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run C1 gave SIGNOFF PASS with
-the release bars on commit fd3959d, whose specification limits hold the
-frozen outline, with every check of both modes at the slow, typical and
-fast corners, and the project's own checks passed on the same layout. The
-layout is the one of runs F2 and F3, unchanged. The RTL is frozen
+The block is **signed off** and released as 1.0: the whole sign-off run C1
+gave SIGNOFF PASS with the release bars on commit fd3959d, whose
+specification limits hold the frozen outline, with every check of both
+modes at the slow, typical and fast corners, and the project's own checks
+passed on the same layout. The release run R1 rebuilt that layout from a
+clean checkout of commit e5c667b and passed again. The layout is the one
+of runs F2 and F3, unchanged. The RTL is frozen
 (specification section 13). Each figure below names the run in
 [runs/](runs/README.rst) that produced it.
 

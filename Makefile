@@ -13,6 +13,10 @@ THREADS     := 4
 LAYOUT_THREADS := 8
 PYTHON      ?= python3
 
+# The layout is built at the 160 MHz grade's period, and every tool that the
+# build runs reads the constraints at it. Sign-off sets each grade's own.
+export CLK_PERIOD_NS := 6.25
+
 # ============================================================================
 # Kit
 # ============================================================================

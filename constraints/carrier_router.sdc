@@ -17,11 +17,27 @@ if {$sdc_mode ni {func shift flow}} {
 # ============================================================================
 # In shift both clock ports come from one tester source, so clk and pclk share
 # one waveform and the paths between them are timed as synchronous.
+#
+# The clk period of the speed grade comes from CLK_PERIOD_NS, a Tcl or
+# environment variable: each sign-off configuration sets it for its modes
+# (7.2727 ns for 137.5 MHz, 6.25 ns for 160 MHz), and the build sets the
+# layout's 6.25 ns.
+if {[info exists ::CLK_PERIOD_NS]} {
+  set grade_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+  set grade_period $::env(CLK_PERIOD_NS)
+} else {
+  error "carrier_router.sdc: CLK_PERIOD_NS is not set"
+}
+if {![string is double -strict $grade_period] || $grade_period <= 0} {
+  error "carrier_router.sdc: CLK_PERIOD_NS '$grade_period' is not a period"
+}
+
 if {$sdc_mode eq "shift"} {
   set clk_period  40.0
   set pclk_period 40.0
 } else {
-  set clk_period  7.2727
+  set clk_period  $grade_period
   set pclk_period 20.0
 }
 
@@ -30,6 +46,14 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ============================================================================
+# Transition limit
+# ============================================================================
+# One limit on every net, set ahead of the mode branches so that the flow's
+# own mode, func and shift all read it: the scan enable tree and the chain
+# stitches switch only in shift, and repair works to it in every mode.
+set_max_transition 1.0 [current_design]
 
 # ============================================================================
 # Mode

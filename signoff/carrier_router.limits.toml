@@ -74,3 +74,14 @@ max = 700
 [[goal]]
 figure = "die_area_um2"
 max = 3058600
+
+# The chip's floorplan holds this outline
+[[goal]]
+figure = "die_width_um"
+min = 3457.91
+max = 3457.93
+
+[[goal]]
+figure = "die_height_um"
+min = 884.51
+max = 884.53

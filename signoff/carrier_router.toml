@@ -24,13 +24,16 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# The constraints take the clk period of the grade from CLK_PERIOD_NS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "7.2727" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "7.2727" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

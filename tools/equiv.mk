@@ -34,21 +34,28 @@ EQUIV_MEMORY_GB := 8
 # ============================================================================
 # Reference
 # ============================================================================
-$(EQUIV_REFERENCE): $(RTL_FILES) design.json tools/equiv.mk
+# $(1) sources
+define reference
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(foreach liberty,$(EQUIV_LIBERTY),--lib $(liberty)) \
 	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --threads $(THREADS) \
-	  --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1
+	  --findings $(@D)/findings.txt -o $@ $(1) > $(@D)/reference.log 2>&1
 	@grep -v -E '^(wire|memory|module|file|box) |generated-by' $(@D)/findings.txt || true
+endef
+
+$(EQUIV_REFERENCE): $(RTL_FILES) design.json tools/equiv.mk
+	$(call reference,$(RTL_FILES))
 
 # ============================================================================
 # Proof runs
 # ============================================================================
-# $(1) run folder, $(2) netlist. Leaves the exit code in status and the
-# tool's verdict in verdict, for the recipe that follows.
+# $(1) run folder, $(2) netlist, $(3) reference if not the current RTL's,
+# $(4) synthesis stages for hints if not the design's.
+# Leaves the exit code in status and the tool's verdict in verdict, for the
+# recipe that follows.
 define eqcheck_run
 	$(PYTHON) tools/equiv_job.py --folder $(1) --top $(DESIGN) \
-	  --reference $(EQUIV_REFERENCE) --netlist $(2) --hints $(SYNTH_DIR)/stages \
+	  --reference $(or $(3),$(EQUIV_REFERENCE)) --netlist $(2) --hints $(or $(4),$(SYNTH_DIR)/stages) \
 	  $(foreach liberty,$(EQUIV_LIBERTY),--liberty $(liberty)) \
 	  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) \
 	  $(foreach held,$(EQUIV_HOLD),--hold $(held)) \
@@ -64,7 +71,7 @@ endef
 # Only exit 0 with a verdict of EQUIVALENT passes; a difference, an
 # undecided point, a refused input or a time-out fails.
 define prove
-	$(call eqcheck_run,$(1),$(2)) \
+	$(call eqcheck_run,$(1),$(2),$(3),$(4)) \
 	if [ $$status -ne 0 ] || ! grep -q '^EQUIVALENT' $(1)/verdict.tmp; then \
 	  grep -h 'diagnosis' $(1)/eqcheck.out | head -20; exit 1; \
 	fi; \
@@ -108,3 +115,64 @@ equiv-fault: $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py
 	fi; \
 	grep -h 'suspect' $(EQUIV_DIR)/fault/eqcheck.out; \
 	echo "equiv-fault: the altered netlist fails as expected"
+
+# ============================================================================
+# Release 1.0
+# ============================================================================
+# The reference is built from the RTL of the release commit as git holds it.
+# The implementation is the current RTL synthesized with the files that
+# retime registers taken from the release, since eqcheck proves no register
+# that the new RTL adds or moves; the bench judges those files. Every other
+# change is proved here.
+EQUIV_RELEASE           := e5c667b
+EQUIV_RELEASE_RTL       := $(EQUIV_DIR)/release_rtl/$(EQUIV_RELEASE)
+EQUIV_RELEASE_REFERENCE := $(EQUIV_DIR)/release_reference/$(DESIGN).v
+EQUIV_RELEASE_RETIMED   := rtl/radix4_butterfly.sv
+EQUIV_HYBRID_NETLIST    := $(EQUIV_DIR)/release_hybrid/$(DESIGN).v
+EQUIV_HYBRID_FILES       = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(EQUIV_RELEASE_RETIMED)),$(EQUIV_RELEASE_RTL)/$(file),$(file)))
+
+$(EQUIV_RELEASE_RTL)/files.txt: tools/release_rtl.py tools/equiv.mk
+	$(PYTHON) tools/release_rtl.py --commit $(EQUIV_RELEASE) --out $(@D)
+
+$(EQUIV_RELEASE_REFERENCE): $(EQUIV_RELEASE_RTL)/files.txt
+	$(call reference,$$(sed 's|^|$(EQUIV_RELEASE_RTL)/|' $<))
+
+$(EQUIV_HYBRID_NETLIST): $(SYNTH_INPUTS) $(EQUIV_RELEASE_RTL)/files.txt
+	$(call synthesize,8,$(EQUIV_HYBRID_FILES))
+
+$(EQUIV_DIR)/release/verdict.txt: $(EQUIV_HYBRID_NETLIST) $(EQUIV_RELEASE_REFERENCE) tools/equiv_job.py tools/equiv.mk
+	$(call prove,$(EQUIV_DIR)/release,$(EQUIV_HYBRID_NETLIST),$(EQUIV_RELEASE_REFERENCE),$(EQUIV_DIR)/release_hybrid/stages)
+
+.PHONY: equiv-release
+equiv-release: $(EQUIV_DIR)/release/verdict.txt
+	@echo "RTL with release $(EQUIV_RELEASE)'s $(notdir $(EQUIV_RELEASE_RETIMED)) against release $(EQUIV_RELEASE): $$(cat $<)"
+
+# ============================================================================
+# Altered release RTL
+# ============================================================================
+# The APB slave's finish term turned from an AND into an OR, in a copy of the
+# release RTL, must end as a difference (exit 1) against the unchanged
+# hybrid netlist. A carry-in planted in the accumulator adder also ends as a
+# difference, but its search takes most of the budget, so the shallower
+# change is used.
+EQUIV_RELEASE_FAULT := $(EQUIV_DIR)/release_fault
+EQUIV_ALTERED_SLAVE := $(EQUIV_RELEASE_FAULT)/rtl/rtl/apb_slave.sv
+
+$(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v: $(EQUIV_RELEASE_RTL)/files.txt tools/equiv.mk
+	rm -rf $(EQUIV_RELEASE_FAULT)/rtl
+	@mkdir -p $(EQUIV_RELEASE_FAULT)
+	cp -r $(EQUIV_RELEASE_RTL) $(EQUIV_RELEASE_FAULT)/rtl
+	sed -i 's/\(assign finish *= request\) & \(acknowledge_synced;\)/\1 | \2/' $(EQUIV_ALTERED_SLAVE)
+	@if cmp -s $(EQUIV_RELEASE_RTL)/rtl/apb_slave.sv $(EQUIV_ALTERED_SLAVE); then \
+	  echo "equiv-release-fault: the release APB slave holds no finish term to alter"; exit 1; \
+	fi
+	$(call reference,$$(sed 's|^|$(EQUIV_RELEASE_FAULT)/rtl/|' $<))
+
+.PHONY: equiv-release-fault
+equiv-release-fault: $(EQUIV_HYBRID_NETLIST) $(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v tools/equiv_job.py
+	$(call eqcheck_run,$(EQUIV_DIR)/release_altered,$(EQUIV_HYBRID_NETLIST),$(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v,$(EQUIV_DIR)/release_hybrid/stages) \
+	if [ $$status -ne 1 ] || ! grep -q '^NOT-EQUIVALENT' $(EQUIV_DIR)/release_altered/verdict.tmp; then \
+	  echo "equiv-release-fault: the altered release RTL did not fail as a difference"; exit 1; \
+	fi; \
+	grep -h 'suspect' $(EQUIV_DIR)/release_altered/eqcheck.out; \
+	echo "equiv-release-fault: the altered release RTL fails as expected"

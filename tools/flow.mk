@@ -12,12 +12,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_TRIAL   := $(SYNTH_DIR)/lanes4/$(DESIGN).v
 SYNTH_INPUTS  := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(CELLS_DIR)/cells.mk
 
-# The standard cells' slow Liberty comes first, since it sets the units
+# $(1) lanes, $(2) sources if not the design's. The standard cells' slow
+# Liberty comes first, since it sets the units.
 define synthesize
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN) \
 	SYNTH_LANES=$(1) \
-	SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_FILES="$(or $(2),$(RTL_FILES))" \
 	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" \
 	SYNTH_DONT_USE=$(CELLS_DIR)/dont_use.txt \
 	SYNTH_SDC=$(FLOW_SDC) \
@@ -94,7 +95,7 @@ $(FLOW_WORK)/floorplan.inputs: flow/config.mk flow/floorplan.tcl flow/tracks.tcl
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl
+$(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl flow/sram_reads.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	touch $@

@@ -4,6 +4,9 @@
 ifndef FLOW_RESULTS
   $(error tools/views.mk reads the layout paths of tools/flow.mk, so include it after that file)
 endif
+ifndef VIEW_MODEL_GRADE
+  $(error tools/views.mk reads the speed grades of the Makefile, so include it after they are set)
+endif
 
 VIEWS_DIR    := $(BUILD)/views
 VIEWS_LOGS   := $(VIEWS_DIR)/logs
@@ -54,34 +57,54 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/nominal/$(DESIGN).spef scripts/spef_
 # ============================================================================
 # Constraints and timing models
 # ============================================================================
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/write_view_sdc.tcl \
-                              $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEWS_LOGS)
-	VIEW_LIBERTY="$(CORNER_LIBERTY_slow)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef \
-	VIEW_MODE=$* VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/write_view_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1
+# VIEW_PERIOD_NS sets the clk period of the grade explicitly, ahead of the
+# period that the build exports for the layout.
+define write_view_sdc
+	@mkdir -p $(VIEWS_LOGS) $(@D)
+	VIEW_LIBERTY="$(CORNER_LIBERTY_slow)" VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef \
+	VIEW_MODE=$(1) VIEW_MODE_SDC=constraints/$(1).sdc VIEW_PERIOD_NS=$(call grade_period,$(2)) VIEW_SDC=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_view_sdc.tcl > $(VIEWS_LOGS)/sdc_$(1)_$(2).log 2>&1
+endef
 
-# The models read the view's constraints without the driving cells, which
-# name the slow library and would enter every arc.
-$(VIEWS_DIR)/model/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+VIEW_SDC_INPUTS := $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/write_view_sdc.tcl $(wildcard constraints/*.sdc)
+
+# func constraints of each grade
+$(VIEWS_DIR)/%_func.sdc: $(VIEW_SDC_INPUTS)
+	$(call write_view_sdc,func,$*)
+
+# shift constraints written at each grade's period, to be compared
+$(VIEWS_DIR)/shift/%.sdc: $(VIEW_SDC_INPUTS)
+	$(call write_view_sdc,shift,$*)
+
+# The models read a grade's func constraints without the driving cells,
+# which name the slow library and would enter every arc.
+$(VIEWS_DIR)/model/%.sdc: $(VIEWS_DIR)/%_func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	! grep -E '^[^#].*(set_driving_cell|$(VIEW_CONDITION_slow))' $@
 
 # One session for each corner, with only that corner's Liberty loaded
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/model/$(DESIGN).sdc \
-                              flow/write_timing_view.tcl
-	@mkdir -p $(VIEWS_LOGS)
-	VIEW_LIBERTY="$(CORNER_LIBERTY_$*)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef \
-	VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN).sdc VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_$*) VIEW_CELL=$(DESIGN) \
-	VIEW_LIBERTY_OUT=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1
+define write_timing_view
+	@mkdir -p $(VIEWS_LOGS) $(@D)
+	VIEW_LIBERTY="$(CORNER_LIBERTY_$(1))" VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(2) VIEW_SDC=$(3) \
+	VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_$(1)) VIEW_CELL=$(DESIGN) VIEW_LIBERTY_OUT=$@ \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/$(4).log 2>&1
+endef
+
+VIEW_MODEL_INPUTS := $(VIEWS_ODB) flow/write_timing_view.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc
+	$(call write_timing_view,$*,$(VIEWS_DIR)/$(DESIGN)_$*.spef,$(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc,model_$*)
+
+# The same models from the constraints of another grade, which the views
+# check compares with those handed over
+define grade_model_rule
+$(VIEWS_DIR)/model/%_$(1).lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_DIR)/model/%.sdc
+	$$(call write_timing_view,$(1),$(VIEWS_DIR)/$(DESIGN)_$(1).spef,$(VIEWS_DIR)/model/$$*.sdc,model_$$*_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_model_rule,$(corner))))
 
 # Slow model from the nominal parasitics, which the views check must refuse
-$(VIEWS_DIR)/fault/nominal_slow.lib: $(VIEWS_ODB) $(VIEWS_DIR)/nominal/$(DESIGN).spef $(VIEWS_DIR)/model/$(DESIGN).sdc \
-                                     flow/write_timing_view.tcl
-	@mkdir -p $(VIEWS_LOGS) $(@D)
-	VIEW_LIBERTY="$(CORNER_LIBERTY_slow)" VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/nominal/$(DESIGN).spef \
-	VIEW_SDC=$(VIEWS_DIR)/model/$(DESIGN).sdc VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_slow) VIEW_CELL=$(DESIGN) \
-	VIEW_LIBERTY_OUT=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/model_nominal_slow.log 2>&1
+$(VIEWS_DIR)/fault/nominal_slow.lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/nominal/$(DESIGN).spef \
+                                     $(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc
+	$(call write_timing_view,slow,$(VIEWS_DIR)/nominal/$(DESIGN).spef,$(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc,model_nominal_slow)

@@ -146,25 +146,61 @@ module mac_lane (
   // Result stage
   // ==========================================================================
 
-  // Rounding adds the bit below the shift to the shifted sum. The shifted
-  // sum keeps one bit above the accumulator, so the increment cannot wrap.
+  // Rounding adds the bit below the shift to the 16-bit window that the gain
+  // selects. The sum saturates unless the sign (bit 39), the accumulator bits
+  // from the top of the window to bit 38 and the carry out of the window's
+  // bit 14 all agree, so the overflow tests need no wider sum.
 
   logic        result_clk;
-  logic [29:0] scaled;
+  logic [15:0] window;
   logic        round_bit;
-  logic [29:0] rounded;
+  logic        upper_any;
+  logic        upper_all;
+  logic [15:0] increment;
+  logic        overflow_carry;
+  logic [15:0] rounded;
   logic        positive_overflow;
   logic        negative_overflow;
   logic [15:0] saturated;
 
-  // Shift and round
-  assign scaled    = accumulator_high_gain ? {accumulator[39], accumulator[39:11]} : {{5{accumulator[39]}}, accumulator[39:15]};
+  // Gain select
+  assign window    = accumulator_high_gain ? accumulator[26:11] : accumulator[30:15];
   assign round_bit = accumulator_high_gain ? accumulator[10] : accumulator[14];
-  assign rounded   = scaled + {29'b0, round_bit};
+  assign upper_any = accumulator_high_gain ? (|accumulator[38:26]) : (|accumulator[38:30]);
+  assign upper_all = accumulator_high_gain ? (&accumulator[38:27]) : (&accumulator[38:31]);
+
+  // Round increment
+  // The group terms are kept. Synthesis otherwise chains the increment to
+  // save area, by a layout estimate that the placed lane does not meet.
+  (* keep *) logic [3:0] group_ones;
+  (* keep *) logic [3:0] group_carry;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    localparam int LOW  = 4 * group;
+    localparam int HIGH = (group == 3) ? 14 : LOW + 3;
+
+    assign group_ones[group] = &window[HIGH:LOW];
+  end
+
+  assign group_carry[0] = round_bit;
+  assign group_carry[1] = round_bit & group_ones[0];
+  assign group_carry[2] = round_bit & (group_ones[0] & group_ones[1]);
+  assign group_carry[3] = group_carry[2] & group_ones[2];
+
+  for (genvar i = 0; i < 16; i++) begin : g_increment
+    if (i % 4 == 0) begin : g_group_start
+      assign increment[i] = group_carry[i / 4];
+    end else begin : g_group_next
+      assign increment[i] = increment[i-1] & window[i-1];
+    end
+  end
+
+  assign overflow_carry = group_carry[3] & group_ones[3];
+  assign rounded        = window ^ increment;
 
   // Saturation
-  assign positive_overflow = ~rounded[29] & (|rounded[28:15]);
-  assign negative_overflow = rounded[29] & ~(&rounded[28:15]);
+  assign positive_overflow = ~accumulator[39] & (upper_any | overflow_carry);
+  assign negative_overflow = accumulator[39] & ~(upper_all & (window[15] | overflow_carry));
 
   always_comb begin
     if (positive_overflow) begin
@@ -172,7 +208,7 @@ module mac_lane (
     end else if (negative_overflow) begin
       saturated = 16'h8000;
     end else begin
-      saturated = rounded[15:0];
+      saturated = rounded;
     end
   end
 

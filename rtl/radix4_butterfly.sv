@@ -91,8 +91,8 @@ module radix4_butterfly #(
   // butterfly. The first input loads the sum, plus the rounding constant.
   logic signed [SUM_BITS-1:0] sum_re [4];
   logic signed [SUM_BITS-1:0] sum_im [4];
-  logic signed [SUM_BITS-1:0] read_re;
-  logic signed [SUM_BITS-1:0] read_im;
+  logic signed [SUM_BITS-1:0] load_re [4];
+  logic signed [SUM_BITS-1:0] load_im [4];
   logic signed [15:0]         term_re;
   logic signed [15:0]         term_im;
   logic                       negate_re;
@@ -101,36 +101,52 @@ module radix4_butterfly #(
   logic signed [SUM_BITS-1:0] base_im;
   logic signed [SUM_BITS-1:0] next_re;
   logic signed [SUM_BITS-1:0] next_im;
-
-  assign read_re = sum_re[update_index];
-  assign read_im = sum_im[update_index];
+  logic                       sum_clk;
 
   assign term_re   = turn[0] ? held_im : held_re;
   assign term_im   = turn[0] ? held_re : held_im;
   assign negate_re = turn[1];
   assign negate_im = turn[1] ^ turn[0];
 
-  assign base_re = (held_index == 2'd0) ? SUM_BITS'(2) : read_re;
-  assign base_im = (held_index == 2'd0) ? SUM_BITS'(2) : read_im;
+  assign base_re = (held_index == 2'd0) ? SUM_BITS'(2) : sum_re[0];
+  assign base_im = (held_index == 2'd0) ? SUM_BITS'(2) : sum_im[0];
 
   assign next_re = base_re + (SUM_BITS'(term_re) ^ {SUM_BITS{negate_re}}) + SUM_BITS'(negate_re);
   assign next_im = base_im + (SUM_BITS'(term_im) ^ {SUM_BITS{negate_im}}) + SUM_BITS'(negate_im);
 
+  // Sum rotation
+  // The four sums move down one place at every update, so the sum being
+  // updated is always read from place 0 and written to place 3, and no read
+  // multiplexer sits ahead of the adders. Place k holds y_k again once an
+  // input has had its four updates, which inputs at least four cycles apart
+  // always get. A reset in the middle of the updates leaves the places
+  // turned, and the next group's first input, which reads no sum, lines them
+  // up again. One gate clocks all four places to keep the skew between them,
+  // and so their hold repair, small.
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  assign load_re[0] = sum_re[1];
+  assign load_re[1] = sum_re[2];
+  assign load_re[2] = sum_re[3];
+  assign load_re[3] = next_re;
+
+  assign load_im[0] = sum_im[1];
+  assign load_im[1] = sum_im[2];
+  assign load_im[2] = sum_im[3];
+  assign load_im[3] = next_im;
+
   for (genvar k = 0; k < 4; k++) begin : g_sum
-    logic                       sum_clk;
     logic signed [SUM_BITS-1:0] stored_re;
     logic signed [SUM_BITS-1:0] stored_im;
 
-    clock_gate u_sum_gate (
-      .clk         (clk),
-      .enable      (update & (update_index == 2'(k))),
-      .test_enable (scan_en),
-      .gated_clk   (sum_clk)
-    );
-
     always_ff @(posedge sum_clk) begin
-      stored_re <= next_re;
-      stored_im <= next_im;
+      stored_re <= load_re[k];
+      stored_im <= load_im[k];
     end
 
     assign sum_re[k] = stored_re;

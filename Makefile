@@ -160,12 +160,43 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 # ============================================================================
 # Hand-off views
 # ============================================================================
+# One layout serves both speed grades. A grade is named after its sign-off
+# configuration, whose func mode sets the grade's clk period and whose design
+# description the views check reads. The timing models are written once from
+# the first grade's constraints, because their arcs do not depend on the clk
+# period, and the check holds them equal to models written at every other
+# grade.
+VIEW_GRADES      := carrier_router carrier_router_160
+VIEW_MODEL_GRADE := carrier_router
+
+grade_setting = $(shell $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+                  func = [mode for mode in config["mode"] if mode["name"] == "func"]; \
+                  print(func[0]["vars"]["CLK_PERIOD_NS"] if sys.argv[2] == "period" else config["design"])' \
+                  signoff/$(1).toml $(2) 2>/dev/null)
+grade_period  = $(call grade_setting,$(1),period)
+grade_design  = $(call grade_setting,$(1),design)
+grade_suffix  = $(patsubst $(DESIGN)%,%,$(1))
+
 include tools/views.mk
 
 VIEW_FILES := $(foreach kind,gds v lef,$(VIEWS_DIR)/$(DESIGN).$(kind)) \
-              $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+              $(foreach grade,$(VIEW_GRADES),$(VIEWS_DIR)/$(grade)_func.sdc) $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
               $(VIEWS_DIR)/scan_chains.txt
+
+# Models written from the other grades' constraints, for the check only.
+# The constraints they read are kept for reading.
+VIEW_GRADE_MODELS := $(foreach grade,$(filter-out $(VIEW_MODEL_GRADE),$(VIEW_GRADES)), \
+                       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model/$(grade)_$(corner).lib))
+.SECONDARY: $(foreach grade,$(VIEW_GRADES),$(VIEWS_DIR)/model/$(grade).sdc)
+
+# The shift constraints read no grade's period, so every grade must write
+# the same file. The view keeps the first with a note that they agree.
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(foreach grade,$(VIEW_GRADES),$(VIEWS_DIR)/shift/$(grade).sdc)
+	for written in $(wordlist 2,$(words $^),$^); do \
+	  cmp <(tail -n +2 $<) <(tail -n +2 $$written) || { echo "$$written differs from $<"; exit 1; }; \
+	done
+	sed '1s/, CLK_PERIOD_NS [0-9.]*)/, equal at every grade)/' $< > $@
 
 # The scan chain order goes over as the flow wrote it
 $(VIEWS_DIR)/scan_chains.txt: $(FINAL_DIR)/scan_chains.txt
@@ -202,61 +233,113 @@ $(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(D
 	done; exit $$status
 	mv $@.tmp $@
 
-# The models are compared with the last whole sign-off run on this layout
-SIGNOFF_RUN ?= $(BUILD)/signoff/carrier_router
+# Each grade's models and func constraints are compared with the last sign-off
+# run of that grade on this layout
+SIGNOFF_RUN     ?= $(BUILD)/signoff/carrier_router
+SIGNOFF_RUN_160 ?= $(BUILD)/signoff/carrier_router_160
 
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --design design.json --def $(FINAL_DIR)/$(DESIGN).def \
-               --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check --signoff $(SIGNOFF_RUN) \
+VIEW_RUN_carrier_router     = $(SIGNOFF_RUN)
+VIEW_RUN_carrier_router_160 = $(SIGNOFF_RUN_160)
+
+view_report = $(VIEWS_DIR)/check$(call grade_suffix,$(1)).rpt
+
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --design $(call grade_design,$(1)) --def $(FINAL_DIR)/$(DESIGN).def \
+               --views $(VIEWS_DIR) --sdc $(VIEWS_DIR)/$(1)_func.sdc --signoff $(VIEW_RUN_$(1)) \
+               --work $(VIEWS_DIR)/check$(call grade_suffix,$(1)) \
+               $(foreach corner,$(VIEW_CORNERS),$(if $(filter $(1),$(VIEW_MODEL_GRADE)),, \
+                 --grade-liberty $(corner)=$(VIEWS_DIR)/model/$(1)_$(corner).lib)) \
                --cells slow=$(SLOW_LIBERTY) --cells typical=$(TYPICAL_LIBERTY) --cells fast=$(FAST_LIBERTY)
 
+# Both grades are checked, and either failing fails the target
 .PHONY: views views-fault
-views: $(VIEW_FILES) doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv $(VIEW_AUDIT_DIR)/summary.txt
+views: $(VIEW_FILES) $(VIEW_GRADE_MODELS) doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv $(VIEW_AUDIT_DIR)/summary.txt
 	cat $(VIEW_AUDIT_DIR)/summary.txt
-	$(VIEW_CHECK) --report $(VIEWS_DIR)/check.rpt
+	@status=0; $(foreach grade,$(VIEW_GRADES), \
+	  echo "==== views of grade $(grade) against $(VIEW_RUN_$(grade))"; \
+	  $(call VIEW_CHECK,$(grade)) --report $(call view_report,$(grade)) || status=1;) \
+	exit $$status
 
-# A LEF without one pin, the slow model given as the fast one, and a slow
-# model from nominal parasitics, each in a copy, must fail the check.
+# At every grade, a LEF without one pin, the slow model given as the fast
+# one, a slow model from nominal parasitics, the other grade's func
+# constraints and a slow model with one arc changed, each in a copy, must
+# fail the check.
 VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
+VIEW_FAULTS    := $(addprefix views-fault-,$(VIEW_GRADES))
 
-views-fault: $(VIEW_FILES) $(VIEW_FAULT_DIR)/nominal_slow.lib
-	@mkdir -p $(VIEW_FAULT_DIR)
-	awk '/^  PIN in0_tvalid$$/ {skip = 1} !skip {print} /^  END in0_tvalid$$/ {skip = 0}' \
-	  $(VIEWS_DIR)/$(DESIGN).lef > $(VIEW_FAULT_DIR)/missing_pin.lef
-	test $$(grep -c '^  PIN ' $(VIEW_FAULT_DIR)/missing_pin.lef) -eq $$(( $$(grep -c '^  PIN ' $(VIEWS_DIR)/$(DESIGN).lef) - 1 ))
-	@if $(VIEW_CHECK) --lef $(VIEW_FAULT_DIR)/missing_pin.lef --report $(VIEW_FAULT_DIR)/missing_pin.rpt > /dev/null; then \
-	  echo "views-fault: the LEF without in0_tvalid passed"; exit 1; fi
-	grep '^FAIL  lef pins .*missing (in0_tvalid)' $(VIEW_FAULT_DIR)/missing_pin.rpt
-	@if $(VIEW_CHECK) --liberty fast=$(VIEWS_DIR)/$(DESIGN)_slow.lib --report $(VIEW_FAULT_DIR)/slow_as_fast.rpt > /dev/null; then \
-	  echo "views-fault: the slow model passed as the fast one"; exit 1; fi
-	grep '^FAIL  clock-to-output clk max' $(VIEW_FAULT_DIR)/slow_as_fast.rpt
-	@if $(VIEW_CHECK) --liberty slow=$(VIEW_FAULT_DIR)/nominal_slow.lib --report $(VIEW_FAULT_DIR)/nominal_slow.rpt > /dev/null; then \
-	  echo "views-fault: the slow model from nominal parasitics passed"; exit 1; fi
-	grep '^FAIL  model slow ' $(VIEW_FAULT_DIR)/nominal_slow.rpt
-	@echo "views-fault: the missing pin, the slow model as the fast one and the nominal model fail as expected"
+$(VIEW_FAULT_DIR)/missing_pin.lef: $(VIEWS_DIR)/$(DESIGN).lef
+	@mkdir -p $(@D)
+	awk '/^  PIN in0_tvalid$$/ {skip = 1} !skip {print} /^  END in0_tvalid$$/ {skip = 0}' $< > $@
+	test $$(grep -c '^  PIN ' $@) -eq $$(( $$(grep -c '^  PIN ' $<) - 1 ))
+
+# The minimum period of the first clock pin gains 10 ns
+$(VIEW_FAULT_DIR)/changed_slow.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : minimum_period;/ && !done {found = 1} \
+	     found && !done && sub(/values\("/, "values(\"1") {done = 1} {print}' $< > $@
+	! cmp -s $< $@
+
+.PHONY: $(VIEW_FAULTS)
+views-fault: $(VIEW_FAULTS)
+	@echo "views-fault: every planted fault fails at every grade as expected"
+
+$(VIEW_FAULTS): views-fault-%: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(VIEW_FAULT_DIR)/nominal_slow.lib \
+                               $(VIEW_FAULT_DIR)/missing_pin.lef $(VIEW_FAULT_DIR)/changed_slow.lib
+	@mkdir -p $(VIEW_FAULT_DIR)/$*
+	@if $(call VIEW_CHECK,$*) --lef $(VIEW_FAULT_DIR)/missing_pin.lef \
+	     --report $(VIEW_FAULT_DIR)/$*/missing_pin.rpt > /dev/null; then \
+	  echo "views-fault: the LEF without in0_tvalid passed at $*"; exit 1; fi
+	grep '^FAIL  lef pins .*missing (in0_tvalid)' $(VIEW_FAULT_DIR)/$*/missing_pin.rpt
+	@if $(call VIEW_CHECK,$*) --liberty fast=$(VIEWS_DIR)/$(DESIGN)_slow.lib \
+	     --report $(VIEW_FAULT_DIR)/$*/slow_as_fast.rpt > /dev/null; then \
+	  echo "views-fault: the slow model passed as the fast one at $*"; exit 1; fi
+	grep '^FAIL  clock-to-output clk max' $(VIEW_FAULT_DIR)/$*/slow_as_fast.rpt
+	@if $(call VIEW_CHECK,$*) --liberty slow=$(VIEW_FAULT_DIR)/nominal_slow.lib \
+	     --report $(VIEW_FAULT_DIR)/$*/nominal_slow.rpt > /dev/null; then \
+	  echo "views-fault: the slow model from nominal parasitics passed at $*"; exit 1; fi
+	grep '^FAIL  model slow ' $(VIEW_FAULT_DIR)/$*/nominal_slow.rpt
+	@if $(call VIEW_CHECK,$*) --sdc $(VIEWS_DIR)/$(firstword $(filter-out $*,$(VIEW_GRADES)))_func.sdc \
+	     --report $(VIEW_FAULT_DIR)/$*/other_grade_sdc.rpt > /dev/null; then \
+	  echo "views-fault: the other grade's func constraints passed at $*"; exit 1; fi
+	grep '^FAIL  sdc func clocks' $(VIEW_FAULT_DIR)/$*/other_grade_sdc.rpt
+	grep '^FAIL  sdc func against sign-off' $(VIEW_FAULT_DIR)/$*/other_grade_sdc.rpt
+	@if $(call VIEW_CHECK,$*) --grade-liberty slow=$(VIEW_FAULT_DIR)/changed_slow.lib \
+	     --report $(VIEW_FAULT_DIR)/$*/changed_slow.rpt > /dev/null; then \
+	  echo "views-fault: the slow model with a changed arc passed at $*"; exit 1; fi
+	grep '^FAIL  liberty slow at this grade' $(VIEW_FAULT_DIR)/$*/changed_slow.rpt
+	@echo "views-fault: the planted faults fail as expected at $*"
 
 # ============================================================================
 # Worst paths for the run record
 # ============================================================================
-# Sign-off's parasitics and constraints as read, of the last whole run, on the
-# final netlist: setup at slow in func, hold at fast in func and in shift
-PATHS_DIR := $(BUILD)/paths
-PATHS     := func_slow_setup func_fast_hold shift_fast_hold func_slow_hold
+# Sign-off's parasitics and constraints as read, of each grade's last run, on
+# the final netlist: setup at slow in func, hold at fast in func and in shift
+PATHS_DIR     := $(BUILD)/paths
+PATHS_DIR_160 := $(BUILD)/paths_160
+PATHS         := func_slow_setup func_fast_hold shift_fast_hold func_slow_hold
 
 PATHS_CORNER_slow := slow_1p08V_125C
 PATHS_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: paths
-paths: $(foreach run,$(PATHS),$(PATHS_DIR)/$(run).rpt)
+paths: $(foreach run,$(PATHS),$(PATHS_DIR)/$(run).rpt $(PATHS_DIR_160)/$(run).rpt)
 
-$(PATHS_DIR)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl
+# A new sign-off run rewrites its report.json, so the excerpts follow it
+define path_excerpts
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); kind=$(word 3,$(subst _, ,$*)); \
 	folder=$$(echo $(PATHS_CORNER_slow) $(PATHS_CORNER_fast) | tr ' ' '\n' | grep "^$$corner"); \
 	PATHS_LIBERTY="$$( [ $$corner = slow ] && echo $(CORNER_LIBERTY_slow) || echo $(CORNER_LIBERTY_fast) )" \
-	PATHS_NETLIST=$< PATHS_TOP=$(DESIGN) PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$$folder.spef \
-	PATHS_SDC=$(SIGNOFF_RUN)/timing/$$mode/$$folder/effective.sdc PATHS_KIND=$$kind PATHS_REPORT=$@ \
+	PATHS_NETLIST=$< PATHS_TOP=$(DESIGN) PATHS_SPEF=$(1)/parasitics/$$folder.spef \
+	PATHS_SDC=$(1)/timing/$$mode/$$folder/effective.sdc PATHS_KIND=$$kind PATHS_REPORT=$@ \
 	sta -no_init -no_splash -exit scripts/path_excerpts.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); exit 1; }
 	@grep -q '^paths written' $(@:.rpt=.log) || { tail -5 $(@:.rpt=.log); exit 1; }
+endef
+
+$(PATHS_DIR)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl $(SIGNOFF_RUN)/report.json
+	$(call path_excerpts,$(SIGNOFF_RUN))
+
+$(PATHS_DIR_160)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl $(SIGNOFF_RUN_160)/report.json
+	$(call path_excerpts,$(SIGNOFF_RUN_160))
 
 # ============================================================================
 # Audit
@@ -305,8 +388,9 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
 	  --placed $(FLOW_DEF_PLACE) --report $(BUILD)/check/floorplan.rpt
 
-# A macro turned over, a flow that routes on TopMetal2 and a scan chain cut
-# at one flop, each planted in a copy, must fail the check.
+# A macro turned over, a flow that routes on TopMetal2, a scan chain cut at
+# one flop and a second load on an SRAM read net, each planted in a copy,
+# must fail the check.
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
@@ -326,6 +410,12 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	     --placed $(BUILD)/check/fault/cut_chain.def > $(BUILD)/check/fault/cut_chain.rpt; then \
 	  echo "check-floorplan-fault: the cut chain passed"; exit 1; fi
 	grep '^FAIL  scan chain' $(BUILD)/check/fault/cut_chain.rpt
+	sed -E 's/(\( u_coefficients\.u_sram A_DOUT\[3\] \))/\1 ( u_coefficients.u_sram A_ADDR[0] )/' \
+	  $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/read_load.def
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
+	     --placed $(BUILD)/check/fault/read_load.def > $(BUILD)/check/fault/read_load.rpt; then \
+	  echo "check-floorplan-fault: the second load on an SRAM read net passed"; exit 1; fi
+	grep '^FAIL  sram read nets' $(BUILD)/check/fault/read_load.rpt
 
 .PHONY: clean-flow
 clean-flow:
@@ -334,8 +424,10 @@ clean-flow:
 # ============================================================================
 # Model, bench and sign-off
 # ============================================================================
-SIGNOFF_CONFIG := signoff/carrier_router.toml
-SIGNOFF_OUT    := $(BUILD)/signoff
+# One configuration for each speed grade, on the same layout
+SIGNOFF_CONFIG     := signoff/carrier_router.toml
+SIGNOFF_CONFIG_160 := signoff/carrier_router_160.toml
+SIGNOFF_OUT        := $(BUILD)/signoff
 
 .PHONY: model cases bench
 model:
@@ -348,15 +440,18 @@ cases:
 bench:
 	tb/run.sh
 
-# Function checks of the sign-off on the RTL alone, coverage from the RTL freeze on
+# Function checks of the sign-off on the RTL alone, coverage from the RTL
+# freeze on. The 160 MHz grade runs the same bench at its own period.
 .PHONY: signoff-function
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
 
-# Constraints of the placed design in every mode and corner
+# Constraints of the placed design in every mode and corner, for each grade
 .PHONY: signoff-early
 signoff-early: $(FLOW_DEF_PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG_160) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early_160
 
 # ============================================================================
 # Continuous integration
@@ -369,15 +464,25 @@ ci: model signoff-function reset-state reset-state-fault place audit-place audit
 # Whole sign-off
 # ============================================================================
 # From a clean checkout: every stage to the GDS, the project's own checks,
-# then the sign-off command on the final layout.
+# then the sign-off command on the final layout for each speed grade. Both
+# grades are run even where the first fails, and either failing fails the
+# target.
+SIGNOFF_CHECKS := final figures audit check-floorplan equiv equiv-release simulations
+
+define signoff_grades
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(1) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_160) -j 8 $(1) --out $(SIGNOFF_RUN_160) || status=1; \
+	$(MAKE) views views-fault paths || status=1; \
+	exit $$status
+endef
+
 .PHONY: signoff
-signoff: final figures audit check-floorplan equiv simulations
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_RUN)
-	$(MAKE) views views-fault paths
+signoff: $(SIGNOFF_CHECKS)
+	$(call signoff_grades,)
 
 # The same from a clean checkout, with the release bars, under which nothing
 # may stand open
 .PHONY: release
-release: final figures audit check-floorplan equiv simulations
-	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(SIGNOFF_RUN)
-	$(MAKE) views views-fault paths
+release: $(SIGNOFF_CHECKS)
+	$(call signoff_grades,--release)

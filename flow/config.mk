@@ -43,10 +43,10 @@ export CORNERS = slow fast
 # ============================================================================
 # Floorplan
 # ============================================================================
-# floorplan.tcl sizes the core from these on the scan-mapped cell area, so
-# that the flow's own sizing from CORE_UTILIZATION never runs.
+# floorplan.tcl sets the frozen outline and reports the scan-mapped cell
+# area's starting utilization in it against CORE_UTILIZATION, so the flow's
+# own sizing never runs.
 export CORE_UTILIZATION   = 52
-export CORE_ASPECT_RATIO  = 0.25
 export CORE_MARGIN        = 10
 export PRE_FLOORPLAN_TCL  = $(FLOW_SETTINGS_DIR)/floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_SETTINGS_DIR)/tracks.tcl
@@ -95,6 +95,12 @@ export BLOCK_SDC_FILE         = $(SDC_FILE)
 
 # Hold repair keeps 0.1 ns in hand, which hold into the SRAMs needs
 export HOLD_SLACK_MARGIN = 0.1
+
+# Setup repair keeps 0.20 ns in hand, the difference between global-route
+# and sign-off timing in release 1.0 (0.961 against 0.778 ns), and slew
+# repair aims 10% under the 1.0 ns limit for the same reason.
+export SETUP_SLACK_MARGIN = 0.20
+export SLEW_MARGIN        = 10
 
 # ============================================================================
 # Routing

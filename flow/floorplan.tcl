@@ -1,8 +1,8 @@
 # ============================================================================
-# floorplan.tcl : strip outline from the scan-mapped cell area
+# floorplan.tcl : frozen strip outline and its starting utilization
 # ============================================================================
-# The core is sized from the cells as they will be after the scan swap, so
-# every flop counts at the area of its scan twin.
+# The starting utilization counts the cells as they will be after the scan
+# swap, so every flop counts at the area of its scan twin.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Outline
 # ============================================================================
+# The die is the one frozen at release 1.0, 3457.92 x 884.52 um, which the
+# chip's floorplan holds for both speed grades. Its core was sized from the
+# 1.0 netlist at 52% starting utilization, and the utilization of this
+# netlist in it is reported, not used to size it.
 foreach lib [$db getLibs] {
   if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -41,28 +45,23 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth]  / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
+set die_width   3457.92
+set die_height  884.52
 set margin      $::env(CORE_MARGIN)
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-
-# Whole sites across and whole rows up, rounded up so the utilization stays
-# at or below the target
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin_x    [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($margin / $row_height) * $row_height}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+foreach {size step name} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    utl::error FLW 901 "floorplan: $name $size um is not a whole number of sites or rows"
+  }
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-unset ::env(CORE_UTILIZATION)
 
 set outline [open $::env(REPORTS_DIR)/outline.rpt w]
 puts $outline [format "flops           %10d" $flops]
@@ -70,7 +69,8 @@ puts $outline [format "cell area       %10.1f um2 (scan-mapped)" $cell_area]
 puts $outline [format "macro area      %10.1f um2" $macro_area]
 puts $outline [format "core            %10.3f x %.3f um" $core_width $core_height]
 puts $outline [format "die             %10.3f x %.3f um" $die_width $die_height]
-puts $outline [format "utilization     %10.2f %%" \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $outline [format "utilization     %10.2f %% (target %s %%)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 close $outline
 puts "outline: core $core_width x $core_height um, die $::env(DIE_AREA)"
+unset ::env(CORE_UTILIZATION)

@@ -132,3 +132,5 @@ if {$placed != $ports} {
   utl::error FLW 921 "pins: the table places $placed of $ports ports"
 }
 utl::info FLW 922 "pins: $placed ports placed by the pin order"
+
+source [file join [file dirname [info script]] sram_reads.tcl]

@@ -3,17 +3,25 @@
 # ============================================================================
 # Each SRAM clock pin gets a buffer of its own, fed from a level above the
 # leaf of the wrapper register nearest the pin, or else from a tree net near
-# by, so that the macro is clocked 0 to 0.4 ns ahead of its wrapper's
-# registers. The early clock gives the read data more time and the macro
-# inputs more hold, and the address has time to spare.
+# by, so that the macro is clocked ahead of its wrapper's registers. The
+# early clock gives the read data more time and the macro inputs more hold,
+# and the inputs, which come straight from the wrapper's registers, have
+# time to spare. A first pass hangs every pin at a common aim. The read
+# slack that the pin would have at no offset then sets its own aim, enough
+# to leave the read path its target, within 0.6 ns. The aim is 0.15 ns at
+# least, because the macro inputs' hold needs it: the coefficient memory,
+# clocked 0.017 ns ahead, missed hold at its write enable by 3 ps at the
+# fast corner.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set early_aim     0.20
 set aim_window    0.06
-set early_limit   0.40
+set early_limit   0.60
 set early_guard   0.05
+set early_floor   0.15
+set read_target   0.35
 set reach         200.0
 set nearby_tries  8
 set max_fanout    8
@@ -195,15 +203,47 @@ dict for {name flag} $tree_nets {
   }
 }
 
+# Worst setup slack of the paths from or to a set of macro pins
+proc macro_slack {direction pins} {
+  set paths [find_timing_paths -path_delay max $direction $pins -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set report [open $::env(REPORTS_DIR)/sram_clocks.rpt w]
 puts $report "SRAM clock pins against the mean late arrival of their wrapper's registers, slow corner, placement parasitics"
-puts $report [format "%-44s %-6s %9s %9s %6s  %-24s %-13s %-7s %s" macro pin registers arrival early "feed net" \
-  buffer buffers feed]
+puts $report "aim: the offset that leaves the pin's read path $read_target ns at this stage, within $early_floor to [expr {$early_limit - $early_guard}] ns"
+puts $report [format "%-44s %-6s %9s %9s %6s %6s %7s %7s  %-24s %-13s %-7s %s" macro pin registers arrival early aim \
+  "read 0" "inputs" "feed net" buffer buffers feed]
 set outside 0
+set aims {}
+set achieved {}
+foreach pass {common derived} {
+if {$pass eq "derived"} {
+  # Each pin's read slack at no offset sets its aim
+  estimate_parasitics -placement
+  foreach item $hung {
+    lassign $item macro_name pin_name
+    set port  [string index $pin_name 0]
+    set reads [get_pins -quiet $macro_name/${port}_DOUT*]
+    set slack [macro_slack -from $reads]
+    if {$slack eq ""} {
+      # A port that only writes keeps the common aim
+      dict set aims $macro_name/$pin_name [list $early_aim -]
+      continue
+    }
+    set read_zero [expr {$slack - [dict get $achieved $macro_name/$pin_name]}]
+    set aim [expr {min(max($read_target - $read_zero, $early_floor), $early_limit - $early_guard)}]
+    dict set aims $macro_name/$pin_name [list $aim [format %.3f $read_zero]]
+  }
+}
 foreach item $hung {
   lassign $item macro_name pin_name buffer lead middle mean branch
   set pin   [sta::db_to_sta_pin [[$block findInst $macro_name] findITerm $pin_name]]
-  set aimed [expr {$mean - $early_aim}]
+  set aim   [expr {$pass eq "common" ? $early_aim : [lindex [dict get $aims $macro_name/$pin_name] 0]}]
+  set aimed [expr {$mean - $aim}]
   lassign [pin_point [$buffer findITerm A] $dbu] buffer_x buffer_y
 
   set leaf_delay [expr {[rise_arrival $pin] - [lindex [dict get $tree_drivers [[lindex $branch 0] getName]] 2]}]
@@ -281,19 +321,33 @@ foreach item $hung {
 
   lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $trials]] 0] band error arrival feed how size stages
   feed_pin $buffer $lead $middle $feed $size $stages
+  set early [expr {$mean - $arrival}]
+  dict set achieved $macro_name/$pin_name $early
+  if {$pass eq "common"} {
+    continue
+  }
   if {$stages == 1} {
     odb::dbInst_destroy $lead
     odb::dbNet_destroy $middle
   }
 
-  set early [expr {$mean - $arrival}]
   set note ""
   if {$early < 0 || $early > $early_limit} {
     set note "  outside 0 to $early_limit ns"
     incr outside
   }
-  puts $report [format "%-44s %-6s %9.3f %9.3f %6.3f  %-24s %-13s %-7d %s%s" $macro_name $pin_name $mean $arrival \
-    $early [$feed getName] $size $stages $how $note]
+  set port   [string index $pin_name 0]
+  set inputs {}
+  foreach input [get_pins -quiet $macro_name/${port}_* -filter "direction == input"] {
+    if {![regexp {_(CLK|DLY|BIST_[A-Z]+)(\[[0-9]+\])?$} [get_full_name $input]]} {
+      lappend inputs $input
+    }
+  }
+  set input_slack [macro_slack -to $inputs]
+  set input_slack [expr {$input_slack eq "" ? "-" : [format %.3f $input_slack]}]
+  puts $report [format "%-44s %-6s %9.3f %9.3f %6.3f %6.3f %7s %7s  %-24s %-13s %-7d %s%s" $macro_name $pin_name $mean \
+    $arrival $early $aim [lindex [dict get $aims $macro_name/$pin_name] 1] $input_slack [$feed getName] $size $stages $how $note]
+}
 }
 close $report
 detailed_placement

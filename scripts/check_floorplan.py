@@ -10,8 +10,10 @@ from pathlib import Path
 
 UTILIZATION_PCT = 52.0
 UTILIZATION_BAND_PCT = 1.0
-ASPECT = 4.0
-ASPECT_BAND = 0.02
+DIE_UM = (3457.92, 884.52)
+FLOP_MASTER = re.compile(r'^sg13g2_s?dfrbp')
+SRAM_READ_REACH_UM = 75.0
+DIE_BAND_UM = 0.01
 HALO_UM = 40.0
 SIGNAL_LAYERS = ['Metal2', 'Metal3', 'Metal4', 'Metal5']
 SUPPLY_PIN_LAYER = 'TopMetal1'
@@ -171,9 +173,6 @@ def macro_role(name):
 def check_settings(findings, settings):
     findings.check('utilization setting', float(settings.get('CORE_UTILIZATION', 0)) == UTILIZATION_PCT,
                    f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')} (target {UTILIZATION_PCT:g})")
-    aspect = float(settings.get('CORE_ASPECT_RATIO', 0))
-    findings.check('aspect setting', aspect > 0 and abs(1 / aspect - ASPECT) < 1e-6,
-                   f"CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')} (target 1/{ASPECT:g})")
     halo = settings.get('MACRO_PLACE_HALO', '').split()
     findings.check('halo setting', halo == [f'{HALO_UM:g}', f'{HALO_UM:g}'],
                    f"MACRO_PLACE_HALO {' '.join(halo)} (target {HALO_UM:g} um)")
@@ -204,9 +203,11 @@ def check_utilization(findings, floorplan, masters, sizes):
                    UTILIZATION_PCT - UTILIZATION_BAND_PCT <= utilization <= UTILIZATION_PCT,
                    f"{utilization:.2f} % of {core_area / 1e6:.4f} mm2 ({cell_area / 1e6:.4f} mm2 scan-mapped "
                    f"cells, {macro_area / 1e6:.4f} mm2 macros)")
-    aspect = (ux - lx) / (uy - ly)
-    findings.check('outline', abs(aspect - ASPECT) <= ASPECT * ASPECT_BAND,
-                   f"core {ux - lx:.2f} x {uy - ly:.2f} um, {aspect:.3f}:1")
+    die_lx, die_ly, die_ux, die_uy = floorplan['die']
+    width, height = die_ux - die_lx, die_uy - die_ly
+    findings.check('outline', abs(width - DIE_UM[0]) <= DIE_BAND_UM and abs(height - DIE_UM[1]) <= DIE_BAND_UM,
+                   f"die {width:.2f} x {height:.2f} um (frozen {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f}), "
+                   f"core {ux - lx:.2f} x {uy - ly:.2f} um")
 
 
 def check_macros(findings, placed, sizes):
@@ -404,6 +405,40 @@ def check_scan(findings, placed):
                    f"{min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(scan)} on a chain")
 
 
+def check_sram_reads(findings, placed, sizes):
+    """Each macro's read data goes to one register D pin, near the macro."""
+    components = placed['components']
+    macros = {name: c for name, c in components.items() if c['master'].startswith('RM_IHPSG13')}
+    nets = kept = 0
+    faults = []
+    farthest = 0.0
+    for net, pins in placed['nets'].items():
+        reads = [(inst, pin) for inst, pin in pins if inst in macros and re.match(r'[AB]_DOUT', pin)]
+        if not reads:
+            continue
+        others = [(inst, pin) for inst, pin in pins if (inst, pin) not in reads]
+        if len(reads) == 1 and not others:
+            continue
+        nets += 1
+        if len(reads) != 1 or len(others) != 1 or others[0][1] != 'D' \
+                or not FLOP_MASTER.match(components.get(others[0][0], {}).get('master', '')):
+            faults.append(f"{net}: {' '.join(f'{inst}/{pin}' for inst, pin in others) or 'no load'}")
+            continue
+        macro = macros[reads[0][0]]
+        width, height, _ = sizes[macro['master']]
+        register = components[others[0][0]]
+        dx = max(macro['x'] - register['x'], 0.0, register['x'] - (macro['x'] + width))
+        dy = max(macro['y'] - register['y'], 0.0, register['y'] - (macro['y'] + height))
+        farthest = max(farthest, dx + dy)
+        if dx + dy > SRAM_READ_REACH_UM:
+            faults.append(f"{net}: register {others[0][0]} {dx + dy:.1f} um from the macro")
+            continue
+        kept += 1
+    findings.check('sram read nets', nets > 0 and not faults,
+                   f"{kept} of {nets} straight to a register within {SRAM_READ_REACH_UM:g} um "
+                   f"(farthest {farthest:.1f} um)" + (f"; {'; '.join(faults[:4])}" if faults else ''))
+
+
 # ============================================================================
 # Command line
 # ============================================================================
@@ -431,6 +466,7 @@ def main():
     check_pins(findings, placed, macros)
     check_layers(findings, placed)
     check_scan(findings, placed)
+    check_sram_reads(findings, placed, sizes)
 
     verdict = 'FLOORPLAN CHECK FAIL' if findings.failed else 'FLOORPLAN CHECK PASS'
     text = '\n'.join([f'placed design  {arguments.placed}', f'settings       {arguments.config}', '']

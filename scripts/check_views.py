@@ -314,7 +314,7 @@ def time_liberty(sta, liberty, top, ports, work, corner):
 DELAY_LINE = re.compile(r'^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\]((?: -(?:min|max|add_delay|rise|fall))*)'
                         r' -reference_pin \[get_pins \{[^}]+\}\] \[get_ports \{([^}]+)\}\]$')
 PASSED_COMMANDS = ('create_clock', 'set_clock_uncertainty', 'set_propagated_clock', 'set_case_analysis', 'set_load',
-                   'set_driving_cell', 'set_max_delay', 'set_false_path')
+                   'set_driving_cell', 'set_max_delay', 'set_false_path', 'set_max_transition')
 
 
 def read_signoff_corner(folder):
@@ -559,26 +559,121 @@ def check_gds(findings, path, top, die, units):
                    f"{extent} against the die {die}, database units" if extent else 'not one top cell')
 
 
-# mode    clock periods in ns              case analysis
+# The func clock periods are those of the grade's design description.
+# mode    clock periods in ns            case analysis
 SDC_MODES = {
-    'func':  ({'clk': 7.2727, 'pclk': 20.0}, {'scan_en': '0', 'test_mode': '0'}),
+    'func':  (None,                          {'scan_en': '0', 'test_mode': '0'}),
     'shift': ({'clk': 40.0, 'pclk': 40.0},   {'test_mode': '1'}),
 }
 
 
-def check_sdc(findings, path, mode):
+def read_design_periods(design_path):
+    """Period of each clock in the grade's design description, which sets func."""
+    clocks = json.loads(existing(design_path).read_text()).get('clocks', [])
+    periods = {clock.get('port'): clock.get('period_ns') for clock in clocks}
+    if sorted(periods) != sorted(CLOCKS) or None in periods.values():
+        raise Failure(f'{design_path}: no period for each of {", ".join(CLOCKS)}')
+    return {clock: float(period) for clock, period in periods.items()}
+
+
+def check_sdc(findings, path, mode, func_periods):
     text = existing(path).read_text()
     periods = dict(re.findall(r'^create_clock -name (\S+) -period (\S+)', text, flags=re.MULTILINE))
     cases = dict((port, value) for value, port in
                  re.findall(r'^set_case_analysis (\S+) \[get_ports \{?([^}\]]+)\}?\]', text, flags=re.MULTILINE))
     sources = re.findall(r'^\s*source\s', text, flags=re.MULTILINE)
+    noted = re.search(r'\(mode ' + mode + r'[,)]', text) is not None
     expected_periods, expected_cases = SDC_MODES[mode]
+    expected_periods = expected_periods or func_periods
     findings.check(f'sdc {mode} clocks', {clock: float(periods.get(clock, 0)) for clock in CLOCKS} == expected_periods,
-                   ', '.join(f'{name} {period} ns' for name, period in periods.items()) or 'no clock')
+                   ', '.join(f'{name} {period} ns' for name, period in periods.items()) + ' against '
+                   + ', '.join(f'{name} {period:g} ns' for name, period in expected_periods.items()))
     findings.check(f'sdc {mode} case analysis', cases == expected_cases,
                    ', '.join(f'{port} {value}' for port, value in sorted(cases.items())) or 'no case analysis')
-    findings.check(f'sdc {mode} stands alone', not sources and f'(mode {mode})' in text,
-                   f"{len(sources)} source commands, {'a' if f'(mode {mode})' in text else 'no'} note of the mode")
+    findings.check(f'sdc {mode} stands alone', not sources and noted,
+                   f"{len(sources)} source commands, {'a' if noted else 'no'} note of the mode")
+
+
+# Statements of the view's func constraints that must equal sign-off's, with
+# reference pins left out, since each session finds its own pin at the mean
+# arrival. Design rules are not compared.
+COMPARED_COMMANDS = ('create_clock', 'set_clock_uncertainty', 'set_propagated_clock', 'set_input_delay',
+                     'set_output_delay', 'set_load', 'set_driving_cell', 'set_max_delay', 'set_false_path',
+                     'set_case_analysis', 'set_timing_derate')
+
+
+def sdc_statements(path, load_scale):
+    """Compared statements of a written SDC, numbers rounded to 0.1 ps and loads in fF."""
+    statements = set()
+    pending = ''
+    for line in existing(path).read_text().splitlines():
+        if line.endswith('\\'):
+            pending += line[:-1] + ' '
+            continue
+        line, pending = ' '.join((pending + line).split()), ''
+        if not line or line.startswith('#') or line.split()[0] not in COMPARED_COMMANDS:
+            continue
+        line = re.sub(r' -reference_pin \[get_pins \{[^}]+\}\]', '', line)
+        fields = line.split()
+        scale = load_scale if fields[0] == 'set_load' else 1.0
+        for index, field in enumerate(fields):
+            try:
+                fields[index] = f'{float(field) * scale:.4f}'
+            except ValueError:
+                pass
+        statements.add(' '.join(fields))
+    if not statements:
+        raise Failure(f'{path}: no timing statement read')
+    return statements
+
+
+def check_sdc_signoff(findings, path, signoff):
+    """The view's func constraints against those that the grade's sign-off run read at the slow corner."""
+    if not signoff:
+        raise Failure('no sign-off run given (--signoff), so the func SDC is not compared with it')
+    effective = Path(signoff) / 'timing' / 'func' / SIGNOFF_CORNERS['slow'] / 'effective.sdc'
+    view = sdc_statements(path, 1000.0)
+    read = sdc_statements(effective, 1.0)
+    detail = f'{len(view & read)} timing statements equal'
+    for label, names in (('only in the view', sorted(view - read)), ('only in sign-off', sorted(read - view))):
+        if names:
+            detail += f', {len(names)} {label} ("{names[0][:90]}")'
+    findings.check('sdc func against sign-off', view == read, detail + f', {effective}')
+
+
+# A model written at another clk period may differ in the last printed
+# digit where the tool derives a value through the period (seen on one
+# min_pulse_width entry of the typical model, 0.33188 against 0.33187 ns).
+GRADE_MODEL_RELATIVE = 1e-4
+NUMBER = re.compile(r'(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)')
+
+
+def check_grade_model(findings, corner, handed, written):
+    """The handed-over model against the one written from this grade's own func constraints."""
+    handed_lines = existing(handed).read_text().splitlines()
+    written_lines = existing(written).read_text().splitlines()
+    name = f'liberty {corner} at this grade'
+    if len(handed_lines) != len(written_lines):
+        findings.check(name, False, f'{len(written_lines)} lines against {len(handed_lines)} in {Path(handed).name}')
+        return
+    largest, where = 0.0, None
+    for number, (a, b) in enumerate(zip(handed_lines, written_lines), 1):
+        if a == b:
+            continue
+        a_parts, b_parts = NUMBER.split(a), NUMBER.split(b)
+        pairs = [(float(x), float(y)) for x, y in zip(a_parts[1::2], b_parts[1::2])]
+        within = (len(a_parts) == len(b_parts) and a_parts[0::2] == b_parts[0::2]
+                  and all(abs(x - y) <= GRADE_MODEL_RELATIVE * max(abs(x), abs(y)) for x, y in pairs))
+        if not within:
+            findings.check(name, False, f'the model written from this grade\'s func constraints differs from '
+                                        f'{Path(handed).name} at line {number}')
+            return
+        difference = max(abs(x - y) for x, y in pairs)
+        if where is None or difference > largest:
+            largest, where = difference, number
+    findings.check(name, True, f'the model written from this grade\'s func constraints equals {Path(handed).name}'
+                   + (f' within {GRADE_MODEL_RELATIVE:.2%} (largest difference {largest:.5f} at line {where})'
+                      if where else ''))
 
 
 def check_spef(findings, path, corner, top, rtl_ports):
@@ -632,6 +727,12 @@ def check_views(args):
             raise Failure(f'--liberty {item}: give one of {", ".join(CORNERS)} and a file')
         liberty[corner] = path
     spef = {corner: views / f'{args.name}_{corner}.spef' for corner in CORNERS}
+    grade_liberty = {}
+    for item in args.grade_liberty:
+        corner, _, path = item.partition('=')
+        if corner not in CORNERS or not path:
+            raise Failure(f'--grade-liberty {item}: give one of {", ".join(CORNERS)} and a file')
+        grade_liberty[corner] = path
     cells = {}
     for item in args.cells:
         corner, _, path = item.partition('=')
@@ -650,8 +751,9 @@ def check_views(args):
         ('netlist', lambda: compare_ports(findings, 'netlist ports', read_netlist_ports(paths['netlist'], top),
                                           rtl_ports, 'the RTL')),
         ('gds', lambda: check_gds(findings, paths['gds'], top, die, units)),
-        ('sdc func', lambda: check_sdc(findings, paths['sdc func'], 'func')),
-        ('sdc shift', lambda: check_sdc(findings, paths['sdc shift'], 'shift')),
+        ('sdc func', lambda: check_sdc(findings, paths['sdc func'], 'func', read_design_periods(args.design))),
+        ('sdc func against sign-off', lambda: check_sdc_signoff(findings, paths['sdc func'], args.signoff)),
+        ('sdc shift', lambda: check_sdc(findings, paths['sdc shift'], 'shift', None)),
         ('scan chains', lambda: check_scan_chains(findings, views / 'scan_chains.txt', args.def_path)),
     ]
     for corner in CORNERS:
@@ -668,6 +770,10 @@ def check_views(args):
             pins, arrivals[corner] = time_liberty(args.sta, liberty[corner], top, rtl_ports, Path(args.work), corner)
             compare_ports(findings, f'liberty {corner} ports', pins, rtl_ports, 'the RTL')
         steps.append((f'liberty {corner}', liberty_step))
+        if corner in grade_liberty:
+            steps.append((f'liberty {corner} at this grade',
+                          lambda corner=corner: check_grade_model(findings, corner, liberty[corner],
+                                                                  grade_liberty[corner])))
 
     for corner in CORNERS:
         def signoff_step(corner=corner):
@@ -707,7 +813,8 @@ def check_views(args):
 
 def main():
     parser = argparse.ArgumentParser(description='Hand-off views against the layout and the RTL.')
-    parser.add_argument('--design', required=True, help='design.json, for the RTL top and its files')
+    parser.add_argument('--design', required=True,
+                        help='design description of the grade, for the RTL top, its files and the clock periods')
     parser.add_argument('--def', dest='def_path', required=True, help='final DEF')
     parser.add_argument('--views', required=True, help='folder of the views')
     parser.add_argument('--name', default='carrier_router', help='file name stem of the views')
@@ -717,9 +824,13 @@ def main():
     parser.add_argument('--sdc', help='func SDC in place of the one in the folder')
     parser.add_argument('--liberty', action='append', default=[], metavar='CORNER=FILE',
                         help='Liberty of one corner in place of the one in the folder')
+    parser.add_argument('--grade-liberty', action='append', default=[], metavar='CORNER=FILE',
+                        help='model of one corner written from this grade\'s func constraints, which must equal '
+                             'the one handed over')
     parser.add_argument('--cells', action='append', default=[], metavar='CORNER=FILE',
                         help='cell Liberty of one corner, for the drivers of the port timing')
-    parser.add_argument('--signoff', help='folder of a sign-off run on the same layout, to compare the models with')
+    parser.add_argument('--signoff', help='folder of the grade\'s sign-off run on the same layout, to compare '
+                                           'the func SDC and the models with')
     parser.add_argument('--sta', default='sta', help='OpenSTA executable')
     parser.add_argument('--work', required=True, help='folder for the timing harness and its logs')
     parser.add_argument('--report', required=True)

@@ -4,9 +4,9 @@
 # The skew of a clock is the spread of the late rising arrival over its
 # edge-triggered registers at one corner. SRAM clock pins are no registers of
 # the tree: each is reported against the mean of its wrapper's registers,
-# which it should lead by 0 to 0.4 ns. Run with one corner's libraries.
+# which it should lead by 0 to 0.6 ns. Run with one corner's libraries.
 set skew_limit   0.60
-set early_limit  0.40
+set early_limit  0.60
 
 foreach lef $::env(SKEW_LEFS) {
   read_lef $lef

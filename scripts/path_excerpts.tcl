@@ -41,7 +41,13 @@ proc section {title args} {
   file delete $report.part
 }
 
-close [open $report w]
+# Run and period ahead of the excerpts, since each grade has its own run
+set channel [open $report w]
+puts $channel "constraints $::env(PATHS_SDC)"
+puts $channel "parasitics  $::env(PATHS_SPEF)"
+puts $channel "clk period  [get_property [get_clocks clk] period] ns"
+close $channel
+
 switch $::env(PATHS_KIND) {
   setup {
     section "five worst setup endpoints, clock clk" -path_delay max -path_group clk -group_path_count 5 -endpoint_path_count 1 -format end

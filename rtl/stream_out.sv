@@ -29,8 +29,13 @@ module stream_out (
   logic [DEPTH-1:0]        word_clock;
   logic [POINTER_BITS:0]   credits;
   logic                    credit_add;
+  logic [POINTER_BITS:0]   credits_ready;
+  logic [POINTER_BITS:0]   credits_held;
   logic                    load_enable;
+  logic                    load_ready;
+  logic                    load_held;
   logic                    load;
+  logic [POINTER_BITS:0]   read_pointer_step;
 
   // ==========================================================================
   // FIFO
@@ -40,6 +45,8 @@ module stream_out (
   assign store   = push & ~full;
   assign overrun = push & full;
 
+  // The load comes late from out_tready, so the step is formed ahead
+  assign read_pointer_step = read_pointer + 1'b1;
   // One clock gate per word
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     clock_gate u_word_gate (
@@ -67,7 +74,9 @@ module stream_out (
       read_pointer  <= '0;
     end else begin
       write_pointer <= write_pointer + (POINTER_BITS+1)'(store);
-      read_pointer  <= read_pointer + (POINTER_BITS+1)'(load);
+      if (load) begin
+        read_pointer <= read_pointer_step;
+      end
     end
   end
 
@@ -80,13 +89,20 @@ module stream_out (
   assign credit_add = slot & (~empty | out_tvalid)
                     & ((credits + (POINTER_BITS+1)'(out_tvalid)) < (POINTER_BITS+1)'(DEPTH));
 
+  // Both counts are formed ahead of out_tready, which arrives late from the
+  // port and only selects between them.
+  assign credits_ready = credits + (POINTER_BITS+1)'(credit_add) - (POINTER_BITS+1)'(load_ready);
+  assign credits_held  = credits + (POINTER_BITS+1)'(credit_add) - (POINTER_BITS+1)'(load_held);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       credits <= '0;
     end else if (flush) begin
       credits <= '0;
+    end else if (out_tready) begin
+      credits <= credits_ready;
     end else begin
-      credits <= credits + (POINTER_BITS+1)'(credit_add) - (POINTER_BITS+1)'(load);
+      credits <= credits_held;
     end
   end
 
@@ -94,9 +110,12 @@ module stream_out (
   // Output register
   // ==========================================================================
   // out_tready reaches the load enable without a register so that a sample
-  // taken in one cycle is replaced in the next and never shown twice.
+  // taken in one cycle is replaced in the next and never shown twice. The
+  // load is formed for either level of out_tready.
   assign load_enable = ~out_tvalid | out_tready;
-  assign load        = load_enable & ~empty & (credits != '0) & ~flush;
+  assign load_ready  = ~empty & (credits != '0) & ~flush;
+  assign load_held   = ~out_tvalid & load_ready;
+  assign load        = out_tready ? load_ready : load_held;
 
   always_ff @(posedge clk) begin
     if (load_enable) begin
@@ -110,7 +129,7 @@ module stream_out (
     if (clear) begin
       out_tvalid <= 1'b0;
     end else begin
-      out_tvalid <= load | (out_tvalid & ~out_tready);
+      out_tvalid <= out_tready ? load_ready : (load_held | out_tvalid);
     end
   end
 

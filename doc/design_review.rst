@@ -133,3 +133,105 @@ it. The last column names the test or run that shows the fix.
      - The specification describes the slices as a frame for the macros
        and pins, and the logic as placed.
      - unit placement measured on the final DEF (run V2)
+
+2 Speed grade at 160 MHz
+========================
+
+The plan for the 160 MHz grade (``clk`` at 6.25 ns on the same die) was
+read against the 1.0 run records before the grade was built, in two
+readings (S1 to S7), and the landed 1.0 files were read once more (W1 and
+W2). Each row below names the fix and the run that shows it. S1 was partly
+wrong, and the row says where.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The constraints set no transition limit, so the Liberty table edge
+       of 2.51 ns was the only one. The worst path of 1.0 carried a
+       1.81 ns edge (``sg13g2_nand2_2`` driving 375 fF to the stream 3
+       butterfly).
+     - moderate
+     - One ``set_max_transition 1.0`` ahead of the mode branches, read by
+       the flow's mode, ``func`` and ``shift``. Slew repair aims 10% under
+       it.
+     - sign-off electrical check of both configurations (run A2: 19 of 19
+       each, no net above 1.0 ns); worst transition per mode in the
+       closure record
+   * - W2
+     - Release 1.0 was also named by a tag, which a clone of the landed
+       repository does not have.
+     - minor
+     - Releases are named by commit in the README, each with how to
+       rebuild it.
+     - README release sections
+   * - S1
+     - The SRAM read path was thought to have no margin at 6.25 ns, with
+       ``read_data[26]`` at +0.93 ns in C1 becoming -0.09 ns, and the
+       macro clock offsets were capped at 0.4 ns.
+     - serious
+     - Each macro's clock offset is derived from its own read slack at the
+       tree, within 0.15 to 0.55 ns, the limit of the specification and
+       the skew script is 0.6 ns, and no cell may sit on a read data net.
+       The case itself overstated the risk: C1 had the routing buffer's
+       read path at +1.237 ns, and run T1 at 6.25 ns gave +0.215 ns.
+     - run T1; the floorplan check's SRAM read nets item; the 160 MHz
+       sign-off's SRAM read paths (closure record)
+   * - S2
+     - Register copies of the sequencer's selects would move the long wire
+       to their shared next-state net.
+     - moderate
+     - The worst broadcast path of 1.0 was set by one slow edge, not by
+       the wire. With the transition limit in repair the sequencer's
+       broadcast endpoints have +0.79 ns at 6.25 ns, so no copy was
+       needed for them.
+     - run T1 and the 160 MHz sign-off, class sequencer broadcast
+       (closure record)
+   * - S3
+     - The causes came from five endpoints only. The lane accumulators and
+       butterfly sums would land near zero at 6.25 ns.
+     - serious
+     - Run T1 timed every endpoint of the 1.0 layout at 6.25 ns by class.
+       The lane add and result stage were restructured, and the butterfly
+       sums retimed.
+     - run T1 by class; RTL record T2
+   * - S4
+     - A transition limit in the ``func`` branch alone would miss the
+       flow's own mode and the shift-only nets (``scan_en`` and the chain
+       stitches).
+     - moderate
+     - The limit is set once ahead of the mode branches.
+     - sign-off electrical check in both modes of both configurations
+   * - S5
+     - One design description cannot serve both sign-offs, since the bench
+       and the power workload run at its period, and the 1.0 scan-port
+       budget of 2.182 ns exceeds 30% of 6.25 ns.
+     - serious
+     - The 160 MHz configuration has its own design description
+       (``clk`` period and target 6.25 ns, the same runs, lengths and
+       seeds) and its own scan-port entry at 1.875 ns.
+     - power and sdc checks of both configurations
+   * - S6
+     - The fixed die leaves about 4,455 um2 of cell area below 52%
+       starting utilization, while copies, precomputed logic and synthesis
+       for 6.25 ns all add area.
+     - moderate
+     - The RTL additions were held to that budget, and the butterfly
+       rotation removed the read multiplexers. The starting utilization of
+       the 1.1 netlist is measured in the fixed outline.
+     - the floorplan check's start utilization item (closure record)
+   * - S7
+     - The die-area goal caps the outline but does not fix it, so a
+       smaller or reshaped die would pass.
+     - moderate
+     - Goals on ``die_width_um`` and ``die_height_um`` within 0.01 um in
+       both grades' limits, and the floorplan script sets the frozen
+       outline instead of sizing one.
+     - goals check of both configurations; the floorplan check's outline
+       item

@@ -16,7 +16,7 @@ registers.
 ==================  =====  =====  =====  ============================================  ==============
 Port                Dir    Width  Clock  Function                                      Budget
 ==================  =====  =====  =====  ============================================  ==============
-clk                 in     1             core clock, 137.5 MHz
+clk                 in     1             core clock, 137.5 or 160 MHz
 rst_n               in     1             core reset, active low, asynchronous
 in0_tdata..in3      in     32     clk    input sample, I in 15:0, Q in 31:16           3.3 ns in
 in0_tvalid..in3     in     1      clk    input sample valid                            3.3 ns in

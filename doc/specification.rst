@@ -18,12 +18,23 @@ polyphase synthesis bank. A carrier taken from channel ``m_in`` of one input
 stream leaves on channel ``m_out`` of any output stream, so the map sets both
 its output stream and its new frequency.
 
-All streams carry one complex sample every 40 core cycles (3.4375 MS/s at
-137.5 MHz). A *frame* is eight consecutive samples of every stream, and a
-*period* is the 320 core cycles in which one frame arrives.
+All streams carry one complex sample every 40 core cycles. A *frame* is
+eight consecutive samples of every stream, and a *period* is the 320 core
+cycles in which one frame arrives.
 
 The block is one flat sign-off level, ``carrier_router``, in IHP SG13G2 on the
-approved cell list. It contains about 33,000 standard cells and ten SRAM
+approved cell list. One die serves two speed grades, which differ only in
+the ``clk`` period.
+
+=====  ==========  ===========  ==============  ===========================
+Grade  clk period  Sample rate  Release         Sign-off configuration
+=====  ==========  ===========  ==============  ===========================
+137.5  7.2727 ns   3.4375 MS/s  1.0 and 1.1     ``carrier_router``
+160    6.25 ns     4.0 MS/s     1.1             ``carrier_router_160``
+=====  ==========  ===========  ==============  ===========================
+
+The plan estimated about 33,000 standard cells. The 1.1 netlist holds
+39,294 cells at synthesis (11,178 registers), and the block has ten SRAM
 macros.
 
 2 Data formats
@@ -329,7 +340,7 @@ The table lists the two clock domains.
 =====  =====  =================  ============  ====================================
 Clock  Port   Functional period  Shift period  Serves
 =====  =====  =================  ============  ====================================
-clk    clk    7.2727 ns          40 ns         datapath, memories, sequencer, registers
+clk    clk    6.25 or 7.2727 ns  40 ns         datapath, memories, sequencer, registers
 pclk   pclk   20 ns (async)      40 ns         APB slave and its side of the handshake
 =====  =====  =================  ============  ====================================
 

@@ -21,7 +21,7 @@ set aim_window    0.06
 set early_limit   0.60
 set early_guard   0.05
 set early_floor   0.15
-set read_target   0.35
+set read_target   0.45
 set reach         200.0
 set nearby_tries  8
 set max_fanout    8

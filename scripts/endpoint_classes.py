@@ -24,6 +24,7 @@ CLASSES = [
     ("sequencer broadcast", lambda end, start: start.startswith("u_frame_sequencer.")),
     ("butterfly sums", lambda end, start: re.search(r"u_butterfly\.", end)),
     ("butterfly to transform register", lambda end, start: re.search(r"u_butterfly\.", start)),
+    ("other register paths", lambda end, start: "/" in start and "/" in end),
 ]
 
 

@@ -312,10 +312,11 @@ $(VIEW_FAULTS): views-fault-%: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(VIEW_FAULT_D
 # Worst paths for the run record
 # ============================================================================
 # Sign-off's parasitics and constraints as read, of each grade's last run, on
-# the final netlist: setup at slow in func, hold at fast in func and in shift
+# the final netlist: setup at slow in func and in shift, hold at fast in func
+# and in shift, each with the worst transition of its mode
 PATHS_DIR     := $(BUILD)/paths
 PATHS_DIR_160 := $(BUILD)/paths_160
-PATHS         := func_slow_setup func_fast_hold shift_fast_hold func_slow_hold
+PATHS         := func_slow_setup shift_slow_setup func_fast_hold shift_fast_hold func_slow_hold
 
 PATHS_CORNER_slow := slow_1p08V_125C
 PATHS_CORNER_fast := fast_1p32V_m40C

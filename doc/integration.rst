@@ -15,6 +15,23 @@ function, ports and registers are those of ``doc/specification.rst`` and
 ``doc/interface.rst``. The figures below come from the whole sign-off run
 named beside them (records in ``runs/``).
 
+One layout serves two speed grades, which differ only in the ``clk``
+period. Both grades were signed off on the same final layout in run C2.
+
+======================  =============================  ===============================
+Item                    137.5 MHz grade                160 MHz grade
+======================  =============================  ===============================
+Sign-off configuration  ``carrier_router``             ``carrier_router_160``
+clk period              7.2727 ns                      6.25 ns
+Sample rate per stream  3.4375 MS/s                    4.0 MS/s
+Func constraints view   ``carrier_router_func.sdc``    ``carrier_router_160_func.sdc``
+Scan ports in func      2.182 ns                       1.875 ns
+Setup, slow corner      +1.258 ns                      +0.235 ns
+Hold, fast corner       +0.047 ns                      +0.047 ns
+Workload power          62.1 mW                        72.3 mW
+IR drop per rail        0.052% (0.622 mV)              0.060% (0.724 mV)
+======================  =============================  ===============================
+
 2 Outline and layers
 ====================
 
@@ -59,7 +76,8 @@ same list as ``pin_order.csv``.
 4 Clocks and resets
 ===================
 
-``clk`` runs at 137.5 MHz (7.2727 ns) and ``pclk`` at 50 MHz (20 ns),
+``clk`` runs at 137.5 MHz (7.2727 ns) or, in the 160 MHz grade, at 6.25 ns,
+and ``pclk`` at 50 MHz (20 ns),
 asynchronous to each other. In scan shift both run at 25 MHz (40 ns). Each
 clock has its own tree inside the block. Sign-off timed every input with a
 ``sg13g2_buf_4`` driver (``clk`` and ``pclk`` with ``sg13g2_buf_8``) and
@@ -90,21 +108,23 @@ Ports                                                Clock       Input ns    Out
 ``psel``, ``penable``, ``pwrite``, ``paddr``,        pclk        9.0         -
 ``pwdata``
 ``prdata``, ``pready``, ``pslverr``                  pclk        -           8.0
-``test_mode``, ``scan_en``, ``scan_in``,             clk         2.18        2.18
-``scan_out`` (func)
+``test_mode``, ``scan_en``, ``scan_in``,             clk         2.182       2.182
+``scan_out`` (func, 137.5 MHz)
+the same (func, 160 MHz)                             clk         1.875       1.875
 every port in ``shift``                              clk, pclk   12.0        12.0
 ===================================================  ==========  ==========  ===========
 
-Hold budgets are 0 ns on every port. The mean clock arrival from the clock
-port to the registers, in run C1, is the following. The chip's tree must
+Hold budgets are 0 ns on every port. The stream budgets are the same in
+absolute time at both grades. The mean clock arrival from the clock port
+to the registers, in run C2 (the same at both grades), is the following. The chip's tree must
 deliver its own clocks to the neighbours' registers at the same time, or
 add the difference to the budgets above.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.602     1.035        0.711
-pclk   0.306     0.195        0.133
+clk    1.642     1.035        0.692
+pclk   0.394     0.253        0.176
 =====  ========  ===========  ========
 
 6 Supply
@@ -117,8 +137,10 @@ left corner. The chip must feed every strap from its TopMetal2 grid.
 
 The static IR drop limit is 3% per rail for block and chip grid together.
 Fed ideally at its TopMetal1 straps, the block drops 0.719 mV (0.060%) on
-VDD and on VSS at 60.3 mW of workload power (run C1), so 35.3 mV (2.94%)
-of each rail is left to the chip's grid up to the straps.
+VDD and on VSS at 60.3 mW of workload power in release 1.0 (run C1). The
+1.1 layout drops 0.724 mV (0.060%) at the 160 MHz grade's 72.3 mW and
+0.622 mV (0.052%) at 137.5 MHz (run C2), so 35.3 mV (2.94%) of each rail
+is left to the chip's grid up to the straps at the faster grade.
 
 7 Scan
 ======
@@ -136,7 +158,8 @@ as their test enable, so every flop shifts.
 =======
 
 ``make views`` builds the hand-off views from the final layout into
-``build/views/`` and checks them (``check.rpt``). ``make release`` builds
+``build/views/`` and checks them against each grade's own sign-off run
+(``check.rpt`` for 137.5 MHz, ``check_160.rpt`` for 160 MHz). ``make release`` builds
 them the same way from a clean checkout after the whole sign-off run. The
 table lists each view and what it is checked against.
 
@@ -146,8 +169,9 @@ View                                 Content                                 Che
 ``carrier_router.gds``               routed layout, the final GDS            the DEF's die; sign-off's drc and lvs
 ``carrier_router.lef``               abstract: pins, obstructions, straps    the DEF's pins, shapes and die; the RTL's ports
 ``carrier_router.v``                 final netlist                           the RTL's ports; audit against the cell list
-``carrier_router_func.sdc``          func constraints on the final layout    clocks 7.2727 and 20 ns, case analysis
-``carrier_router_shift.sdc``         shift constraints on the final layout   clocks 40 ns, ``test_mode`` 1
+``carrier_router_func.sdc``          func constraints, 137.5 MHz grade       clocks 7.2727 and 20 ns; sign-off's constraints
+``carrier_router_160_func.sdc``      func constraints, 160 MHz grade         clocks 6.25 and 20 ns; sign-off's constraints
+``carrier_router_shift.sdc``         shift constraints, both grades          clocks 40 ns, ``test_mode`` 1; written at both
 ``carrier_router_<corner>.lib``      timing model, slow, typical and fast    corner, ports, ordering; sign-off's port paths
 ``carrier_router_<corner>.spef``     parasitics, slow, typical and fast      the RTL's ports
 ``pin_order.csv``                    pin order of every edge                 the final DEF (``doc/pin_order.rst`` as text)
@@ -160,29 +184,33 @@ The slow SPEF carries the nominal extraction with capacitance times 1.12,
 the fast one times 0.88 and the typical one the nominal, as sign-off's
 corners do. Each timing model is written in ``func`` mode from its own
 corner's SPEF, in a session with only that corner loaded, and from
-constraints without driving cells. The netlist has no supply ports.
+constraints without driving cells. One set of models serves both grades,
+because their arcs do not depend on the ``clk`` period. The check writes
+them again from the 160 MHz constraints and holds the two sets equal. The
+netlist has no supply ports.
 
 9 Timing models against sign-off
 ================================
 
 The views check times each model under sign-off's port constraints and
-compares the worst slack of each port group with the block's own sign-off
-at the same corner (run C1). The models are optimistic by the amounts
-below, in ps, because a Liberty arc holds one number: it carries the late
+compares the worst slack of each port group with each grade's own
+sign-off at the same corner (run C2). The port budgets are the same at
+both grades, and the models are equally optimistic at both. The amounts
+below, in ps, are those against the 160 MHz sign-off, because a Liberty arc holds one number: it carries the late
 derate on delay arcs and none on setup and hold checks, where sign-off
 derates the launch and the capture side of each path by 5% apart.
 
 ==============  ======  ======  =======  ======
 Port group      Side    Slow    Typical  Fast
 ==============  ======  ======  =======  ======
-input streams   setup   99      67       46
-input streams   hold    63      38       25
-output streams  setup   63      46       34
-output streams  hold    50      41       27
-APB             setup   8       9        9
-APB             hold    10      2        0
-scan            setup   87      54       35
-scan            hold    55      33       22
+input streams   setup   93      61       42
+input streams   hold    69      42       27
+output streams  setup   71      48       34
+output streams  hold    78      47       31
+APB             setup   8       8        7
+APB             hold    17      10       6
+scan            setup   81      49       35
+scan            hold    66      41       27
 ==============  ======  ======  =======  ======
 
 A derate that the chip applies to the model's arcs does not recover these
@@ -190,19 +218,19 @@ amounts, because a check arc lumps the block's clock latency and data path
 into one number. The chip should keep the margins above on its own paths
 into and out of the block, for example as extra uncertainty on those
 paths. Hold into the input streams is the closest case: sign-off leaves
-+0.079 ns at the fast corner on ``in0_tvalid``, and the fast model shows
-+0.104 ns.
++0.081 ns at the fast corner on ``in3_tvalid``, and the fast model shows
++0.108 ns.
 
 10 Known weaknesses
 ===================
 
-* The design has 40,564 cells, 23% over the planned 33,000 (record S1),
-  within the specification's cell limit.
-* The placer packs the eight transforms between slice 1 and slice 2 and
-  the APB block at the west end (run V2). The worst setup path, +0.778 ns,
-  is a shared select from the sequencer to the stream 3 butterfly.
+* The design has 39,358 cells at synthesis, 19% over the planned 33,000
+  (records S1 and T2), within the specification's cell limit.
+* The placer packs the transforms between the slices (run V2). The worst
+  setup path of the 160 MHz grade, +0.235 ns, is a butterfly sum of
+  stream 3's analysis transform (run C2).
 * The rows have no Metal5 straps (specification section 11). The IR figure
   assumes every TopMetal1 strap held at the supply.
 * The timing models carry the derate difference of section 9.
-* The final DRC used the kit's main rules, as a release of this size does;
-  the extra rules passed on the same DEF in run F1.
+* The final DRC used the kit's main rules, as a release of this size does.
+  The extra rules last ran in release 1.0 (run F1), not on this layout.

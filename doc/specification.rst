@@ -398,18 +398,19 @@ and ``presetn`` reach the flops from their ports.
 
 The block is a strip four times wider than it is high, between the link
 deframer to the north and the converter interface to the south. Its core
-area is the scan-mapped standard-cell area plus the macro area, divided by
-the starting utilization of 52%. At the first synthesis (record S1 in
-``runs/``) that gives the outline below.
+area was the scan-mapped standard-cell area of the 1.0 netlist plus the
+macro area, divided by the starting utilization of 52% (record S1 in
+``runs/``). The outline was frozen at release 1.0 and holds for both speed
+grades, so the 1.1 netlist is measured in it and does not size it.
 
 ======================  ======================================
 Item                    Value
 ======================  ======================================
-Scan-mapped cells       1.0159 mm2
-Macros                  0.5203 mm2
-Core                    3437.76 x 861.84 um (3.99:1)
 Die                     3457.92 x 884.52 um, 10 um margin
-Starting utilization    51.85%
+Core                    3437.76 x 861.84 um (3.99:1)
+Macros                  0.5203 mm2
+Scan-mapped cells, 1.0  1.0159 mm2, starting utilization 51.85%
+Scan-mapped cells, 1.1  1.0024 mm2, starting utilization 51.39%
 ======================  ======================================
 
 The core is cut into a centre column, as wide as the routing buffer and its
@@ -444,11 +445,34 @@ test pins on the west edge.
 The ``clk`` tree is built from the approved list (``sg13g2_buf_2`` to
 ``sg13g2_buf_16``) with eight sinks per cluster and a skew bound of
 0.30 ns, half the specification's 0.6 ns, which leaves the rest for
-routing. The SRAM clock pins are taken off the tree before it is built and
-each gets its own buffer, fed two or three levels above its wrapper's
-register leaf, so that every macro is clocked 0.1 to 0.4 ns before its
-registers. The early macro clock adds to the read path's slack and to the
-hold margin at the macro inputs. The ``pclk`` tree serves 68 flops.
+routing. The core clock skew is the spread of the late rising ``clk``
+arrival over every edge-triggered register of the ``clk`` tree (11,110
+flops), at the slow and at the fast corner, as in release 1.0. The SRAM
+clock pins are not in that population. Each is measured against the mean
+arrival of its own wrapper's registers, which it must lead by 0 to 0.6 ns.
+
+The SRAM clock pins are taken off the tree before it is built, and each
+gets its own buffer, fed from a level above its wrapper's register leaf.
+The offset of each pin is derived from its own read budget. A first pass
+hangs every pin 0.20 ns ahead, and the read path's slack with no offset
+then sets the pin's aim:
+
+    aim = 0.45 ns - read slack at no offset, within 0.15 to 0.55 ns
+
+The read target of 0.45 ns at the tree leaves the read path 0.40 ns or
+more at sign-off, where extraction and routing take about 0.05 ns. The read
+data goes from the macro pin straight to its read-data register, which is
+placed within 75 um of the macro; the flow keeps those nets from repair and
+the floorplan check fails on a cell between them.
+
+The earlier clock is paid for on the macro's input side. Address, data and
+enables come from the wrapper's own registers, a short wire away, so their
+setup at the macro had 3.7 to 4.8 ns to spare at the tree in the 1.1
+layout, against 0.55 ns of largest offset. Hold at the macro inputs, 0.85
+to 1.03 ns at the slow corner, gains the offset. The floor of 0.15 ns
+keeps that gain at every macro: the coefficient memory, clocked only
+0.017 ns ahead in a trial layout, missed hold at its write enable by 3 ps
+at the fast corner. The ``pclk`` tree serves 68 flops.
 
 11 Power grid
 =============
@@ -475,10 +499,8 @@ synchronizer.
 13 RTL freeze
 =============
 
-The RTL is frozen. Its last change is commit 7ccf437, and the whole
-sign-off run F1 in ``runs/`` called for no further change. The outline that
-52% utilization of the synthesized, scan-mapped netlist plus the macros
-gives is frozen with it.
+The RTL of release 1.0 was frozen at commit 7ccf437, and the outline with
+it. The die below holds for both speed grades.
 
 ==================  ==============================
 Item                Frozen value
@@ -489,5 +511,9 @@ die_area_um2        3,058,599
 core_area_um2       2,962,799
 ==================  ==============================
 
-A later change to the RTL needs a reason from a report, a review or a
-failing test, and coverage is part of every CI run from the freeze on.
+For the 160 MHz grade of release 1.1 the RTL changed without changing its
+function (record T2 in ``runs/``). The lane's accumulate add and result
+stage and the output stream's credit update were restructured, and the
+butterfly's stored sums were retimed into a rotation. The ports, the
+registers' values at the ports and the schedule in cycles are those of
+release 1.0.

@@ -29,10 +29,18 @@ V2     2823607   unit placement on DEF   -         -         -          -       
 C1     fd3959d   sign-off, release bars  +0.778    0.000     +0.054     1         0      3,058,599 um2 die
 G1     fd2cb01   global route, regions   +0.945    0.000     +0.226     1         -      4.577 m wire, baseline 4.536
 R1     e5c667b   make release, PASS      +0.778    0.000     +0.054     1         0      3,058,599 um2 die
+T1     923dd8b   1.0 layout at 6.25 ns   -0.245    -0.677    -          -         -      156 endpoints under 0.20 ns
+A1     923dd8b+  sign-off timing, 160    +0.288    0.000     -0.003     -         -      1.0 RTL at 6.25 ns
+A2     1fa1d4a   whole sign-off, 160     +0.276    0.000     +0.052     -         0      51.40 % start
+A3     1c946fc   sign-off timing, 160    +0.235    0.000     +0.047     1         -      51.39 % start
+C2     1c946fc   sign-off, both, PASS    +0.235    0.000     +0.047     1         0      137.5 MHz: +1.258 setup
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
-slow corner. Hold at P1 is read before the clock tree and hold repair, with ideal
+slow corner. T1 to C2 are the 160 MHz grade: T1 timed the 1.0 layout at
+6.25 ns on C1's parasitics (setup only), A1 to A3 are layouts at 6.25 ns
+judged by sign-off's timing checks, and C2 is the whole sign-off of A3 at
+both grades, whose WNS and hold columns give the 160 MHz figures. Hold at P1 is read before the clock tree and hold repair, with ideal
 clocks. F1, F2, C1 and R1 give sign-off's own figures on the extracted layout, hold
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
@@ -51,6 +59,9 @@ deck. The records below give the reports behind each line.
 * ``c1_closure_signoff.rst`` covers C1.
 * ``g1_slice_regions.rst`` covers G1.
 * ``r1_release.rst`` covers R1, the release run of version 1.0.
+* ``t1_baseline_160.rst`` covers T1.
+* ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
+* ``c2_closure_160.rst`` covers A1 to A3 and C2.
 
-``signoff.csv`` holds the figures that run F2 recorded, against which
-every later run is compared.
+``signoff.csv`` holds the figures that run C2 recorded for each grade,
+against which every later run is compared.

@@ -22,27 +22,26 @@ setting tried. The bench judges those files.
 
 The table lists the changes in the RTL of this commit.
 
-====================  ==========================================  ===========  ========  =======
-Unit                  Change, and the path that asked for it      Kind         Before    After
-====================  ==========================================  ===========  ========  =======
-``accumulator_adder`` The lane add (``product_first`` to          restructure  +0.748    +0.965
-                      ``accumulator[39]``, +0.007 ns in T1) is a
-                      two-level lookahead: 4-bit blocks under a
-                      Sklansky tree of block terms
-``mac_lane``          The result stage (``accumulator_high_gain`` restructure  +0.833    +1.985
-                      to ``result``, +0.121 ns) selects a 16-bit
-                      window, rounds it with a grouped increment
-                      and takes the overflow tests from the
-                      accumulator bits and the window's carry
-``radix4_butterfly``  The four stored sums rotate one place at    retime       +0.483    +0.599
-                      every update, so the adder reads place 0
-                      and no 4:1 read multiplexer precedes it
-                      (``update_index`` to ``stored_re``,
-                      -0.016 ns)
-``stream_out``        The credit count and the load are formed    restructure  +0.263    +1.292
-                      for both levels of ``out*_tready``, which
-                      then only selects (-0.025 ns)
-====================  ==========================================  ===========  ========  =======
+======================  ==============================================  ===========  =======  =======
+Unit                    Change, and the path that asked for it          Kind         Before   After
+======================  ==============================================  ===========  =======  =======
+``accumulator_adder``   The lane add (``product_first`` to              restructure  +0.748   +0.965
+                        ``accumulator[39]``, +0.007 ns in T1) is a
+                        two-level lookahead: 4-bit blocks under a
+                        Sklansky tree of block terms
+``mac_lane``            The result stage (``accumulator_high_gain`` to  restructure  +0.833   +1.985
+                        ``result``, +0.121 ns) selects a 16-bit
+                        window, rounds it with a grouped increment and
+                        takes the overflow tests from the accumulator
+                        bits and the window's carry
+``radix4_butterfly``    The four stored sums rotate one place at every  retime       +0.483   +0.599
+                        update, so the adder reads place 0 and no 4:1
+                        read multiplexer precedes it (``update_index``
+                        to ``stored_re``, -0.016 ns)
+``stream_out``          The credit count and the load are formed for    restructure  +0.263   +1.292
+                        both levels of ``out*_tready``, which then
+                        only selects (-0.025 ns)
+======================  ==============================================  ===========  =======  =======
 
 Synthesis rebuilt a faster form as a slower, smaller one wherever its own
 layout estimate showed time to spare, so the lookahead and increment terms

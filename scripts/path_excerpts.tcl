@@ -66,4 +66,10 @@ switch $::env(PATHS_KIND) {
     error "PATHS_KIND is setup or hold"
   }
 }
+# Worst transition of the mode and corner against its limit
+set channel [open $report a]
+puts $channel "\n==== worst transition"
+close $channel
+report_check_types -max_slew -digits 3 >> $report
+
 puts "paths written to $report"

@@ -161,7 +161,7 @@ wrong, and the row says where.
      - One ``set_max_transition 1.0`` ahead of the mode branches, read by
        the flow's mode, ``func`` and ``shift``. Slew repair aims 10% under
        it.
-     - sign-off electrical check of both configurations (run A2: 19 of 19
+     - sign-off electrical check of both configurations (run C2: 19 of 19
        each, no net above 1.0 ns); worst transition per mode in the
        closure record
    * - W2
@@ -189,7 +189,7 @@ wrong, and the row says where.
      - moderate
      - The worst broadcast path of 1.0 was set by one slow edge, not by
        the wire. With the transition limit in repair the sequencer's
-       broadcast endpoints have +0.79 ns at 6.25 ns, so no copy was
+       broadcast endpoints have +0.59 ns at 6.25 ns (run C2), so no copy was
        needed for them.
      - run T1 and the 160 MHz sign-off, class sequencer broadcast
        (closure record)

@@ -100,6 +100,24 @@ Cells outside the approved list                0 in every audited netlist
 3 Worst paths at 160 MHz
 ========================
 
+The endpoint classes of run T1 were counted again on C2's 160 MHz
+parasitics (``scripts/endpoint_classes.py`` on the run's endpoint list).
+No endpoint of any class is below the 0.20 ns margin, and the transition
+limit is met on every net.
+
+============================================  ===========  ===========
+Class                                         T1 worst ns  C2 worst ns
+============================================  ===========  ===========
+SRAM read                                     +0.215       +0.406
+Sequencer broadcast                           -0.245       +0.593
+Operand crossbar and coefficient broadcast    -0.040       +1.109
+Lane accumulate and multiply                  +0.007       +0.923
+Lane result                                   +0.121       +1.548
+Butterfly sums                                -0.016       +0.235
+Port paths                                    -0.025       +0.768
+Scan ports in ``func``                        >+0.3        +2.229
+============================================  ===========  ===========
+
 ``make paths`` read C2's parasitics and constraints of the 160 MHz run.
 The five worst setup endpoints are:
 

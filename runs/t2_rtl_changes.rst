@@ -67,7 +67,7 @@ placement (butterfly input hold +1.677 to +2.270 ns, transform
 ``read_data`` +0.828 to +1.192 ns, operand registers +1.130 to +1.482 ns),
 for 27 more flops and +1,673 um2. They were not taken. The cause of the
 broadcast misses in T1 was the 1.81 ns edge of one undersized driver, and
-with the 1.0 ns transition limit in repair the class has +0.79 ns at
+with the 1.0 ns transition limit in repair the class has +0.59 ns at
 6.25 ns on the signed-off layout without copies (closure record). The
 copies also cannot be proved equal to release 1.0 by the equivalence
 checker, as said above.

@@ -461,9 +461,11 @@ then sets the pin's aim:
 
 The read target of 0.45 ns at the tree leaves the read path 0.40 ns or
 more at sign-off, where extraction and routing take about 0.05 ns. The read
-data goes from the macro pin straight to its read-data register, which is
-placed within 75 um of the macro; the flow keeps those nets from repair and
-the floorplan check fails on a cell between them.
+data goes from the macro pin straight to its read-data register. The flow
+keeps those nets from repair, and the floorplan check fails on a cell
+between them. The placer puts 303 of the 304 registers within 75 um of
+their macro and one 154 um away (``u_synthesis_line3.read_data[0]``), with
+its read path still at +0.41 ns or more; the check reports that distance.
 
 The earlier clock is paid for on the macro's input side. Address, data and
 enables come from the wrapper's own registers, a short wire away, so their

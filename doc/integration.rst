@@ -231,6 +231,8 @@ paths. Hold into the input streams is the closest case: sign-off leaves
   stream 3's analysis transform (run C2).
 * The rows have no Metal5 straps (specification section 11). The IR figure
   assumes every TopMetal1 strap held at the supply.
+* One SRAM read-data register lies 154 um from its macro, against the
+  plan's placement at the pins (record C2, section 4).
 * The timing models carry the derate difference of section 9.
 * The final DRC used the kit's main rules, as a release of this size does.
   The extra rules last ran in release 1.0 (run F1), not on this layout.

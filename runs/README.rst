@@ -34,13 +34,19 @@ A1     923dd8b+  sign-off timing, 160    +0.288    0.000     -0.003     -       
 A2     1fa1d4a   whole sign-off, 160     +0.276    0.000     +0.052     -         0      51.40 % start
 A3     1c946fc   sign-off timing, 160    +0.235    0.000     +0.047     1         -      51.39 % start
 C2     1c946fc   sign-off, both, PASS    +0.235    0.000     +0.047     1         0      137.5 MHz: +1.258 setup
+A4     1c946fc+  sign-off timing, 160    +0.295    0.000     +0.020     -         -      2 nets over 1.0 ns, not taken
+A5     1c946fc+  sign-off timing, 160    +0.418    0.000     +0.036     -         -      6 pins over 1.0 ns, not taken
+A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -         -      4 pins over 1.0 ns, not taken
+A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
 slow corner. T1 to C2 are the 160 MHz grade: T1 timed the 1.0 layout at
 6.25 ns on C1's parasitics (setup only), A1 to A3 are layouts at 6.25 ns
 judged by sign-off's timing checks, and C2 is the whole sign-off of A3 at
-both grades, whose WNS and hold columns give the 160 MHz figures. Hold at P1 is read before the clock tree and hold repair, with ideal
+both grades, whose WNS and hold columns give the 160 MHz figures. A4 to A7
+ran on 1c946fc with trial flow changes in the working tree that were not
+kept (record C2, section 4). Hold at P1 is read before the clock tree and hold repair, with ideal
 clocks. F1, F2, C1 and R1 give sign-off's own figures on the extracted layout, hold
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
@@ -61,7 +67,7 @@ deck. The records below give the reports behind each line.
 * ``r1_release.rst`` covers R1, the release run of version 1.0.
 * ``t1_baseline_160.rst`` covers T1.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
-* ``c2_closure_160.rst`` covers A1 to A3 and C2.
+* ``c2_closure_160.rst`` covers A1 to A7 and C2.
 
 ``signoff.csv`` holds the figures that run C2 recorded for each grade,
 against which every later run is compared.

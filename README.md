@@ -56,6 +56,11 @@ No check stands open, so the project has no `signoff/pending` file, and
 - The worst 160 MHz path is a butterfly sum whose 18-bit add synthesis
   built as a carry chain behind a swap select with a 32-load fan-out
   (record C2, section 3).
+- One SRAM read-data register lies 154 um from its macro, where the plan
+  puts them at the pins; no cell sits on any read data net. Four layouts
+  that moved the registers to the pins broke the 1.0 ns transition limit
+  or setup, and a scripted ECO on the routed database that would have
+  mended them was not built (record C2, section 4).
 - Register copies and retimed registers cannot be proved equal to release
   1.0 by the equivalence checker, so `make equiv-release` proves every
   other change and the bench judges the butterfly's rotation (record T2).

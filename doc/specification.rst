@@ -34,7 +34,7 @@ Grade  clk period  Sample rate  Release         Sign-off configuration
 =====  ==========  ===========  ==============  ===========================
 
 The plan estimated about 33,000 standard cells. The 1.1 netlist holds
-39,294 cells at synthesis (11,178 registers), and the block has ten SRAM
+39,358 cells at synthesis (11,178 registers), and the block has ten SRAM
 macros.
 
 2 Data formats

@@ -53,7 +53,8 @@ misaligned rotation planted in a copy failed 9 of the 11 runs.
 
 Synthesis area at 6.25 ns fell from 1,374,746 um2 (unchanged RTL) to
 1,360,247 um2 with all four changes, mostly from the butterflies' read
-multiplexers, and the cell count from 40,739 to 39,368. The starting
+multiplexers, and the cell count from 40,739 to 39,368 by synthesis's own count
+(sign-off's size check counts 39,358 in the same netlist). The starting
 utilization in the frozen outline is in the closure record.
 
 2 Changes built and not taken

@@ -38,6 +38,7 @@ A4     1c946fc+  sign-off timing, 160    +0.295    0.000     +0.020     -       
 A5     1c946fc+  sign-off timing, 160    +0.418    0.000     +0.036     -         -      6 pins over 1.0 ns, not taken
 A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -         -      4 pins over 1.0 ns, not taken
 A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
+R2     942f126   make release, both PASS +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -68,6 +69,7 @@ deck. The records below give the reports behind each line.
 * ``t1_baseline_160.rst`` covers T1.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
+* ``r2_release.rst`` covers R2, the release run of version 1.1.
 
 ``signoff.csv`` holds the figures that run C2 recorded for each grade,
 against which every later run is compared.

@@ -23,7 +23,8 @@ Both speed grades are **signed off** on one layout. The whole sign-off run
 C2 on commit 1c946fc gave SIGNOFF PASS for `signoff/carrier_router.toml`
 (137.5 MHz) and for `signoff/carrier_router_160.toml` (160 MHz), each with
 every check of both modes at the slow, typical and fast corners, and the
-project's own checks passed on the same layout. The figures below name the
+project's own checks passed on the same layout, rebuilt from a clean
+checkout of commit 942f126 in release run R2. The figures below name the
 run in [runs/](runs/README.rst) and the commit that produced them; where
 both grades share a figure it is given once.
 
@@ -77,10 +78,13 @@ No check stands open, so the project has no `signoff/pending` file, and
 
 ## Release 1.1
 
-Release 1.1 adds the 160 MHz grade on the die of release 1.0. Its sign-off
-run is C2 on commit 1c946fc ([record](runs/c2_closure_160.rst)); its
-release run, `make release` from a clean checkout with the release bars
-for both grades, is recorded in the runs table.
+Release 1.1 is commit 942f126. It adds the 160 MHz grade on the die of
+release 1.0. Rebuild it with `make release` in a checkout of that commit,
+with an empty `build/`. Its release run R2 ([record](runs/r2_release.rst))
+rebuilt the layout of sign-off run C2 ([record](runs/c2_closure_160.rst))
+in 27.7 minutes and gave SIGNOFF PASS under the release bars for both
+grades (30 checks passed, 4 with nothing to judge, in each), then built
+the hand-off set and passed its check at both grades.
 
 Closed in this release: the 1.0 layout timed at 6.25 ns by endpoint class
 (run T1); a 1.0 ns transition limit in every mode; function-preserving

@@ -38,7 +38,7 @@ A4     1c946fc+  sign-off timing, 160    +0.295    0.000     +0.020     -       
 A5     1c946fc+  sign-off timing, 160    +0.418    0.000     +0.036     -         -      6 pins over 1.0 ns, not taken
 A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -         -      4 pins over 1.0 ns, not taken
 A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
-R2     942f126   make release, both PASS +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
+R2     942f126   make release, PASS      +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the

@@ -42,6 +42,16 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$::env(SYNTH_FILES)
 link_design $top
 
+# Write data bits 31:16 stay in the clk-side capture register, and so in the
+# pclk-side one, although no register reads them yet: a metal-only revision
+# can then add a written field from spare cells.
+set kept_nets {}
+for {set bit 16} {$bit < 32} {incr bit} {
+  lappend kept_nets "u_register_file.data\[$bit\]"
+}
+set_dont_touch [get_nets $kept_nets]
+puts "write data bits kept: [llength [get_nets $kept_nets]]"
+
 # Clock gates are instantiated by hand and stay even where always enabled
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "clock gates kept: [llength $gates]"

@@ -82,8 +82,8 @@ reason = "lockup latch between the pclk and clk parts of scan chain 0"
 
 [[allow]]
 what   = "unread_input"
-names  = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "APB addresses are word aligned and no register holds more than 16 written bits"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word aligned"
 
 # ----------------------------------------------------------------------------
 # Crossings

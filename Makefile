@@ -107,7 +107,7 @@ finish: $(FLOW_NETLIST_FINAL) $(FLOW_DEF_FINAL)
 # audits.
 FINAL_FILES := $(foreach kind,def gds v spef sdc,$(FINAL_DIR)/$(DESIGN).$(kind)) $(FINAL_DIR)/scan_chains.txt
 FIGURES     := $(FINAL_DIR)/timing.rpt $(FINAL_DIR)/clock_skew_slow.rpt $(FINAL_DIR)/clock_skew_fast.rpt \
-               $(FINAL_DIR)/hold_share.rpt $(FINAL_DIR)/utilization.rpt
+               $(FINAL_DIR)/hold_share.rpt $(FINAL_DIR)/utilization.rpt $(FINAL_DIR)/spares.rpt
 
 $(FINAL_DIR)/$(DESIGN).%: $(FLOW_RESULTS)/6_final.%
 	@mkdir -p $(@D)
@@ -390,8 +390,8 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	  --placed $(FLOW_DEF_PLACE) --report $(BUILD)/check/floorplan.rpt
 
 # A macro turned over, a flow that routes on TopMetal2, a scan chain cut at
-# one flop and a second load on an SRAM read net, each planted in a copy,
-# must fail the check.
+# one flop, a second load on an SRAM read net and a read-data register moved
+# 100 um east, each planted in a copy, must fail the check.
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
@@ -417,6 +417,40 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	     --placed $(BUILD)/check/fault/read_load.def > $(BUILD)/check/fault/read_load.rpt; then \
 	  echo "check-floorplan-fault: the second load on an SRAM read net passed"; exit 1; fi
 	grep '^FAIL  sram read nets' $(BUILD)/check/fault/read_load.rpt
+	perl -pe 's/^(\s*- u_coefficients\.read_data\\\[3\\\]\$$_DFF_P_ \S+ .*?PLACED \( )(\d+)/$$1.($$2+100000)/e' \
+	  $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/read_far.def
+	! cmp -s $(FLOW_DEF_PLACE) $(BUILD)/check/fault/read_far.def
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
+	     --placed $(BUILD)/check/fault/read_far.def > $(BUILD)/check/fault/read_far.rpt; then \
+	  echo "check-floorplan-fault: a read-data register 100 um from its pin passed"; exit 1; fi
+	grep '^FAIL  sram read reach .*u_coefficients.read_data' $(BUILD)/check/fault/read_far.rpt
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Counted by cluster and function on the placed and on the final layout
+SPARE_CHECK = $(PYTHON) scripts/spare_cells.py --approved $(CELLS_DIR)/approved.txt --lef $(CELL_LEF)
+
+.PHONY: spares spares-fault
+spares: $(FLOW_DEF_PLACE) scripts/spare_cells.py
+	$(SPARE_CHECK) --def $(FLOW_DEF_PLACE) --report $(BUILD)/check/spares_place.rpt
+
+$(FINAL_DIR)/spares.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/spare_cells.py flow/spare_cells.tcl $(CELLS_DIR)/cells.mk
+	$(SPARE_CHECK) --def $< --report $@
+
+# A spare removed and a spare of a cell off the approved list, each planted
+# in a copy of the placed layout, must fail the count.
+spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
+	@mkdir -p $(BUILD)/check/fault
+	sed '/^ *- spare_c10_nand2_1 /d' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/spare_removed.def
+	sed 's/^\( *- spare_c10_nor2_0 \)sg13g2_nor2_2 /\1sg13g2_nor4_1 /' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/spare_off_list.def
+	@for planted in spare_removed:'spare_c10: 1 nand2' spare_off_list:'spare_c10_nor2_0: sg13g2_nor4_1 is not on the approved list'; do \
+	  file=$${planted%%:*}; says=$${planted#*:}; \
+	  if $(SPARE_CHECK) --def $(BUILD)/check/fault/$$file.def --report $(BUILD)/check/fault/$$file.rpt > /dev/null; then \
+	    echo "spares-fault: $$file.def passed the count"; exit 1; fi; \
+	  grep -F "FAIL  $$says" $(BUILD)/check/fault/$$file.rpt || { echo "spares-fault: $$file.def failed for another reason"; exit 1; }; \
+	done
+	@echo "spares-fault: the removed spare and the cell off the list fail as expected"
 
 .PHONY: clean-flow
 clean-flow:
@@ -459,7 +493,7 @@ signoff-early: $(FLOW_DEF_PLACE)
 # ============================================================================
 .PHONY: ci
 ci: model signoff-function reset-state reset-state-fault place audit-place audit-fault check-floorplan \
-    check-floorplan-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
+    check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
 
 # ============================================================================
 # Whole sign-off

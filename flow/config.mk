@@ -64,8 +64,10 @@ export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched on the global placement, before repair buffers them
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+# Read-data registers go to their macro pins and spare clusters are placed
+# on the global placement, and the chains, spare flops included, are
+# stitched on it before repair buffers them
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/post_global_place.tcl
 
 # Trial only, off in the signed-off flow: SLICE_REGIONS=1 fences each
 # stream's units into its slice for global placement and releases the

@@ -65,6 +65,21 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_read_pins(paths):
+    """Centre of each macro's read data pins, from the macro's origin."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r'^MACRO\s+(\S+)(.*?)^END\s+\1', text, flags=re.MULTILINE | re.DOTALL):
+            for pin, pin_body in re.findall(r'^\s*PIN\s+([AB]_DOUT\[\d+\])(.*?)^\s*END\s+\1', body,
+                                            flags=re.MULTILINE | re.DOTALL):
+                rect = re.search(r'RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)', pin_body)
+                if rect:
+                    lx, ly, ux, uy = (float(value) for value in rect.groups())
+                    pins.setdefault(name, {})[pin] = ((lx + ux) / 2, (ly + uy) / 2)
+    return pins
+
+
 def section(text, name, path):
     match = re.search(r'^' + name + r'\s+\d+\s*;(.*?)^END ' + name, text, flags=re.DOTALL | re.MULTILINE)
     if not match:
@@ -405,12 +420,14 @@ def check_scan(findings, placed):
                    f"{min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(scan)} on a chain")
 
 
-def check_sram_reads(findings, placed, sizes):
-    """Each macro's read data goes to one register D pin with no cell between."""
+def check_sram_reads(findings, placed, sizes, read_pins):
+    """Each macro's read data goes to one register D pin with no cell between,
+    and the register lies within reach of the pin."""
     components = placed['components']
     macros = {name: c for name, c in components.items() if c['master'].startswith('RM_IHPSG13')}
     nets = kept = 0
     faults = []
+    beyond = []
     farthest, farthest_register = 0.0, ''
     for net, pins in placed['nets'].items():
         reads = [(inst, pin) for inst, pin in pins if inst in macros and re.match(r'[AB]_DOUT', pin)]
@@ -425,23 +442,27 @@ def check_sram_reads(findings, placed, sizes):
             faults.append(f"{net}: {' '.join(f'{inst}/{pin}' for inst, pin in others) or 'no load'}")
             continue
         macro = macros[reads[0][0]]
-        width, height, _ = sizes[macro['master']]
+        _, height, _ = sizes[macro['master']]
+        pin_x, pin_y = read_pins.get(macro['master'], {}).get(reads[0][1], (None, None))
+        if pin_x is None:
+            faults.append(f"{net}: no LEF shape for {macro['master']} {reads[0][1]}")
+            continue
+        if macro['orient'] in ('FS', 'MX'):
+            pin_y = height - pin_y
         register = components[others[0][0]]
-        dx = max(macro['x'] - register['x'], 0.0, register['x'] - (macro['x'] + width))
-        dy = max(macro['y'] - register['y'], 0.0, register['y'] - (macro['y'] + height))
-        if dx + dy > farthest:
-            farthest, farthest_register = dx + dy, others[0][0]
+        register_width, register_height, _ = sizes[register['master']]
+        distance = abs(register['x'] + register_width / 2 - (macro['x'] + pin_x)) \
+            + abs(register['y'] + register_height / 2 - (macro['y'] + pin_y))
+        if distance > farthest:
+            farthest, farthest_register = distance, others[0][0]
+        if distance > SRAM_READ_REACH_UM:
+            beyond.append(f"{others[0][0]} {distance:.1f} um")
         kept += 1
     findings.check('sram read nets', nets > 0 and not faults,
                    f"{kept} of {nets} straight to a register" + (f"; {'; '.join(faults[:4])}" if faults else ''))
-    # The plan puts each read-data register at its macro's pins. The
-    # distance is reported and not judged: the layout has one register
-    # 154 um away, and moving the registers to the pins broke the
-    # transition limit and then setup (runs A4 to A7).
-    beyond = farthest > SRAM_READ_REACH_UM
-    findings.lines.append(f"NOTE  {'sram read reach':24s} farthest register {farthest:.1f} um from its macro"
-                          + (f" ({farthest_register}), over the plan's {SRAM_READ_REACH_UM:g} um" if beyond else
-                             f", within the plan's {SRAM_READ_REACH_UM:g} um"))
+    findings.check('sram read reach', nets > 0 and not beyond,
+                   f"farthest register {farthest:.1f} um from its data pin ({farthest_register}), "
+                   f"reach {SRAM_READ_REACH_UM:g} um" + (f"; {len(beyond)} beyond: {'; '.join(beyond[:4])}" if beyond else ''))
 
 
 # ============================================================================
@@ -460,6 +481,7 @@ def main():
 
     settings = read_config(arguments.config)
     sizes = read_lef_sizes(arguments.lef)
+    read_pins = read_lef_read_pins(arguments.lef)
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
     masters = read_netlist_masters(arguments.netlist)
@@ -471,7 +493,7 @@ def main():
     check_pins(findings, placed, macros)
     check_layers(findings, placed)
     check_scan(findings, placed)
-    check_sram_reads(findings, placed, sizes)
+    check_sram_reads(findings, placed, sizes, read_pins)
 
     verdict = 'FLOORPLAN CHECK FAIL' if findings.failed else 'FLOORPLAN CHECK PASS'
     text = '\n'.join([f'placed design  {arguments.placed}', f'settings       {arguments.config}', '']

@@ -1,0 +1,13 @@
+# ============================================================================
+# post_global_place.tcl : steps on the first global placement
+# ============================================================================
+set hook_dir [file dirname [info script]]
+
+# Read-data registers to their macro pins
+source [file join $hook_dir sram_read_place.tcl]
+
+# Spare clusters, whose flops join the chains
+source [file join $hook_dir spare_cells.tcl]
+
+# Scan chains by location
+source [file join $hook_dir scan_stitch.tcl]

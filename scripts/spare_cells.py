@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_cells.py : spare clusters counted by cluster and function
+# ============================================================================
+"""Count the spare cells of a layout by cluster and function.
+
+Reads the DEF's components and nets. Every cluster must hold the set that
+flow/spare_cells.tcl places, on the approved list, with the ties and clock
+that an unused spare has. A spare whose output drives a net, or whose inputs
+left the tie net, counts as used.
+"""
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
+OUTPUT_PINS = {"Y", "X", "Q", "L_LO", "L_HI"}
+
+
+def cluster_set(tcl_path):
+    """Function, master and count of each cluster, as the placement script has them."""
+    text = Path(tcl_path).read_text()
+    block = re.search(r"set spare_masters \{(.*?)\n\}", text, re.S)
+    if not block:
+        sys.exit(f"spare_cells: no spare_masters table in {tcl_path}")
+    table = {}
+    for line in block.group(1).strip().splitlines():
+        function, master, count = line.split()
+        table[function] = (master, int(count))
+    return table
+
+
+def read_def(def_path):
+    text = Path(def_path).read_text()
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        sys.exit(f"spare_cells: no COMPONENTS in {def_path}")
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(3))
+        location = (int(place.group(1)), int(place.group(2))) if place else None
+        components[name] = (match.group(2), location)
+
+    pins = defaultdict(dict)
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not section:
+        sys.exit(f"spare_cells: no NETS in {def_path}")
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        net = match.group(1).replace("\\", "")
+        head = match.group(2).split("+")[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            pins[inst.replace("\\", "")][pin] = net
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    return components, pins, int(units.group(1)) if units else 1000
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for lef in lef_paths:
+        for macro, width, height in re.findall(r"\nMACRO (\S+).*?\n\s*SIZE ([\d.]+) BY ([\d.]+)",
+                                               Path(lef).read_text(), re.S):
+            sizes[macro] = float(width) * float(height)
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--placement", default="flow/spare_cells.tcl")
+    parser.add_argument("--approved", required=True, help="approved cell list, one master a line")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    expected = cluster_set(args.placement)
+    approved = {line.split()[0] for line in Path(args.approved).read_text().splitlines()
+                if line.strip() and not line.startswith("#")}
+    components, pins, dbu = read_def(args.def_path)
+    sizes = read_sizes(args.lef)
+
+    clusters = defaultdict(lambda: defaultdict(list))
+    for name, (master, location) in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[int(match.group(1))][match.group(2)].append((name, master, location))
+
+    failures = []
+    lines = []
+    used_total = 0
+    spare_count = 0
+    spare_area = 0.0
+    functions = list(expected)
+    lines.append("cluster  x_um    y_um    " + " ".join(f"{function:>6s}" for function in functions) + "   used")
+
+    if not clusters:
+        failures.append("no spare cells in the layout")
+    for index in range(max(clusters) + 1 if clusters else 0):
+        cells = clusters.get(index)
+        label = f"spare_c{index:02d}"
+        if cells is None:
+            failures.append(f"{label}: cluster missing")
+            continue
+        low_net = f"{label}_low"
+        high_net = f"{label}_high"
+        counts = []
+        used = []
+        xs, ys = [], []
+        for function in functions:
+            master, count = expected[function]
+            present = cells.get(function, [])
+            free = 0
+            for name, placed_master, location in present:
+                spare_count += 1
+                spare_area += sizes.get(placed_master, 0.0)
+                if location:
+                    xs.append(location[0] / dbu)
+                    ys.append(location[1] / dbu)
+                if placed_master != master:
+                    failures.append(f"{name}: master {placed_master}, placement gives {master}")
+                if placed_master not in approved:
+                    failures.append(f"{name}: {placed_master} is not on the approved list")
+                if location is None:
+                    failures.append(f"{name}: not placed")
+                connections = pins.get(name, {})
+                if function == "tielo":
+                    is_used = connections.get("L_LO") != low_net
+                elif function == "tiehi":
+                    is_used = connections.get("L_HI") != high_net
+                elif function == "diode":
+                    is_used = bool(connections)
+                elif function == "flop":
+                    if "CLK" not in connections or "RESET_B" not in connections:
+                        failures.append(f"{name}: clock or reset pin unconnected")
+                    if "SCD" not in connections or "SCE" not in connections:
+                        failures.append(f"{name}: not in a scan chain")
+                    is_used = connections.get("D") != low_net
+                else:
+                    inputs = {pin: net for pin, net in connections.items() if pin not in OUTPUT_PINS}
+                    outputs = [pin for pin in connections if pin in OUTPUT_PINS]
+                    is_used = bool(outputs) or any(net != low_net for net in inputs.values())
+                    if not is_used and not inputs:
+                        failures.append(f"{name}: inputs not tied")
+                if is_used:
+                    used.append(name)
+                else:
+                    free += 1
+            if len(present) != count:
+                failures.append(f"{label}: {len(present)} {function}, the cluster set has {count}")
+            counts.append(f"{free}/{len(present)}")
+        used_total += len(used)
+        x = sum(xs) / len(xs) if xs else 0.0
+        y = sum(ys) / len(ys) if ys else 0.0
+        lines.append(f"{label}  {x:7.1f} {y:7.1f} " + " ".join(f"{count:>6s}" for count in counts)
+                     + f"   {len(used)}" + (f" ({' '.join(used)})" if used else ""))
+
+    cell_count = sum(1 for name, (master, _) in components.items()
+                     if not master.startswith("sg13g2_fill") and not master.startswith("sg13g2_decap"))
+    cell_area = sum(sizes.get(master, 0.0) for master, _ in components.values()
+                    if not master.startswith("RM_") and not master.startswith("sg13g2_fill")
+                    and not master.startswith("sg13g2_decap"))
+
+    with open(args.report, "w") as report:
+        report.write(f"# generated by scripts/spare_cells.py from {args.def_path}\n")
+        report.write("# free/placed spares of each function; used spares are named\n")
+        report.write("\n".join(lines) + "\n\n")
+        report.write(f"clusters        {len(clusters):8d}\n")
+        report.write(f"spare cells     {spare_count:8d}  {100.0 * spare_count / max(cell_count, 1):5.2f}% "
+                     f"of {cell_count} cells (fill aside)\n")
+        if sizes:
+            report.write(f"spare area      {spare_area:8.1f}  {100.0 * spare_area / max(cell_area, 1.0):5.2f}% "
+                         f"of {cell_area:.1f} um2 of standard cells (fill aside)\n")
+        report.write(f"spares used     {used_total:8d}\n")
+        for failure in failures:
+            report.write(f"FAIL  {failure}\n")
+        report.write("spares: FAIL\n" if failures else "spares: PASS\n")
+    print(Path(args.report).read_text(), end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

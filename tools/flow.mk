@@ -100,7 +100,8 @@ $(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl flow/sra
 	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	touch $@
 
-$(FLOW_WORK)/place.inputs: flow/scan_stitch.tcl flow/scan_cells.tcl
+$(FLOW_WORK)/place.inputs: flow/post_global_place.tcl flow/sram_read_place.tcl flow/spare_cells.tcl \
+                           flow/scan_stitch.tcl flow/scan_cells.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@

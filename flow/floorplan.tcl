@@ -74,3 +74,21 @@ puts $outline [format "utilization     %10.2f %% (target %s %%)" \
 close $outline
 puts "outline: core $core_width x $core_height um, die $::env(DIE_AREA)"
 unset ::env(CORE_UTILIZATION)
+
+# ============================================================================
+# Kept write data
+# ============================================================================
+# Write data bits 31:16 of the clk-side capture register have no reader yet.
+# They are kept from the dead-logic removal that follows this step, so that a
+# metal-only change can use them; the scan swap takes the mark off again.
+set kept_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_register_file\.data\\?\[(1[6-9]|2[0-9]|3[01])\\?\]} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_registers
+  }
+}
+if {$kept_registers != 16} {
+  utl::error FLW 904 "floorplan: $kept_registers of 16 kept write data registers found"
+}
+utl::info FLW 905 "floorplan: $kept_registers unread write data registers kept"

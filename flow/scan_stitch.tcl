@@ -87,6 +87,25 @@ proc is_first_stage {point patterns} {
   return 0
 }
 
+# The last pclk flop feeds the lockup latch, so it must not be a first stage
+# either. The nearest pclk flop before it that is no first stage takes its
+# place.
+set last_pclk_index [expr {$pclk_count - 1}]
+if {[is_first_stage [lindex $path $last_pclk_index] $first_stage_patterns]} {
+  for {set index [expr {$last_pclk_index - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_first_stage [lindex $path $index] $first_stage_patterns]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 935 "scan stitch: every pclk flop is a synchronizer first stage"
+  }
+  set moved [lindex $path $index]
+  set path  [lreplace $path $index $index]
+  set path  [linsert $path $last_pclk_index $moved]
+  utl::info FLW 936 "scan stitch: the lockup latch follows [[lindex $moved 2] getName] in place of a synchronizer first stage"
+}
+
 # A first stage at a chain's end trades places with the nearest flop before
 # it that is no first stage, within the same chain and clock.
 for {set chain 0} {$chain < $chain_count} {incr chain} {

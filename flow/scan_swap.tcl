@@ -42,6 +42,7 @@ foreach inst $flops {
       lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   set scan [odb::dbInst_create $block [$db findMaster $twin] $name]

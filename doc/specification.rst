@@ -461,11 +461,12 @@ then sets the pin's aim:
 
 The read target of 0.45 ns at the tree leaves the read path 0.40 ns or
 more at sign-off, where extraction and routing take about 0.05 ns. The read
-data goes from the macro pin straight to its read-data register. The flow
-keeps those nets from repair, and the floorplan check fails on a cell
-between them. The placer puts 303 of the 304 registers within 75 um of
-their macro and one 154 um away (``u_synthesis_line3.read_data[0]``), with
-its read path still at +0.41 ns or more; the check reports that distance.
+data goes from the macro pin straight to its read-data register. After
+global placement each of the 304 registers is moved to the edge of its
+macro's halo in line with its data pin, and the flow keeps the read nets
+from repair. The floorplan check fails on a cell between a macro and its
+register and on a register more than 75 um from its data pin (68.3 um at
+most in the A0 placement, run E1).
 
 The earlier clock is paid for on the macro's input side. Address, data and
 enables come from the wrapper's own registers, a short wire away, so their
@@ -519,3 +520,94 @@ stage and the output stream's credit update were restructured, and the
 butterfly's stored sums were retimed into a rotation. The ports, the
 registers' values at the ports and the schedule in cycles are those of
 release 1.0.
+
+14 Steppings
+============
+
+Release 1.2 has two steppings of the same die, pins, macros and power
+straps. Both are signed off at both speed grades.
+
+========  ===========  ==========  =====================================================
+Stepping  Masks        ID          Sign-off configurations
+========  ===========  ==========  =====================================================
+A0        all layers   0x43485201  ``carrier_router``, ``carrier_router_160``
+A1        metal only   0x43485202  ``carrier_router_a1``, ``carrier_router_160_a1``
+========  ===========  ==========  =====================================================
+
+A0 has the RTL and function of release 1.1. Its layout adds the spare
+clusters of section 15, places every SRAM read-data register at its
+macro's data pins, and ends with the ECO stage of section 16. Synthesis of
+A0 keeps write-data bits 31:16 of both request capture registers, which no
+register reads, so that a metal-only change can add a written field. They
+add 32 registers and raise the starting utilization, measured on the
+scan-mapped synthesized netlist as before, from 51.39% to 51.55%.
+
+A1 is A0's cells in A0's places. Its change (ID 0x43485202 and FLAGS bit 16
+COMMIT_APPLIED, doc/interface.rst) is wired from A0's spare cells, and its
+RTL and bench changes are patches in ``eco/`` that the build applies to a
+copy. A0's final database is kept under ``build/a0/`` as A1's start.
+
+15 Spare cells
+==============
+
+Spare clusters are placed after global placement and before the clock
+tree, on a grid over the logic band between the keep-outs of the north and
+south macro rows (188.3 to 714.4 um). The grid has two rows at a quarter
+and three quarters of the band's height and a cluster every 150 um along
+each row. Around the register file and map and around the sequencer a
+cluster also stands midway between each pair, which doubles the density
+there. Each of these zones spans its units' placed registers from the
+tenth to the ninetieth percentile in x, widened by 75 um.
+
+Each cluster holds the cells below, all on the approved list.
+
+==========  ======================  =====
+Function    Cell                    Count
+==========  ======================  =====
+NAND2       ``sg13g2_nand2_2``      2
+NOR2        ``sg13g2_nor2_2``       2
+AOI21       ``sg13g2_a21oi_2``      1
+OAI21       ``sg13g2_o21ai_1``      1
+MUX2        ``sg13g2_mux2_2``       1
+XOR2        ``sg13g2_xor2_1``       1
+Inverter    ``sg13g2_inv_2``        1
+Buffer      ``sg13g2_buf_2``        1
+Delay       ``sg13g2_dlygate4sd1_1``  1
+Diode       ``sg13g2_antennanp``    2
+Scan flop   ``sg13g2_sdfrbpq_1``    1
+Tie high    ``sg13g2_tiehi``        1
+Tie low     ``sg13g2_tielo``        1
+==========  ======================  =====
+
+Gate inputs are tied to the cluster's tie-low net, outputs are left open,
+and the gates and tie nets are marked dont_touch so that repair keeps
+them. The flop is not marked, because the tree builder stops on a flop
+under dont_touch. It is a sink of the ``clk`` tree, its reset is the core's
+synchronized reset, and it sits in a scan chain with D tied low, so that
+using it rewires only D and its functional loads.
+
+The count follows from the cones that a register change needs. A new or
+changed read value decodes its word address from the captured address
+register (about eight two-input gates for ten address bits, and three more
+for a second address that shares the upper bits), and needs one gate for
+each read-data bit that it changes. A new sticky bit adds one flop and
+three gates. Such a change is about 25 gates. The twelve clusters of the
+register zone hold 132 logic gates and twelve flops within reach of the
+register file, five such changes, and the other 46 clusters hold 506 more.
+
+The spacing follows from the weakest spare output at 6.25 ns. A drive-1
+output (``sg13g2_o21ai_1``, ``sg13g2_xor2_1``) reaches the 0.9 ns aim of
+the transition repair, 10% under the limit, at about 58 fF at the slow
+corner. Less two pin loads, that is about 250 um of signal wire at
+0.19 fF/um, the flow's wire estimate scaled by the slow corner's 1.12. No
+point of the band is more than 75 + 131.5 = 206.5 um from a cluster, so a
+spare of any cluster can drive a load anywhere in its cell of the grid. A
+path of six spare gates takes about 2 ns at the slow corner, well within
+the period, so the transition limit and not the delay sets the reach.
+
+In the A0 layout (run E1 in ``runs/``) the clusters hold 928 cells,
+2.35% of the 39,462 cells of the synthesized netlist, and 12,839 um2,
+1.12% of the standard-cell area. They count in the final utilization
+(56.27%) and in the base of the hold-buffer share (1.89%), not in the
+starting utilization. ``make spares`` counts them by cluster and function
+and fails on a missing spare or a cell off the approved list.

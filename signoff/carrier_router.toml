@@ -4,10 +4,15 @@
 include = "signoff/carrier_router.limits.toml"
 design  = "design.json"
 
+# The layout is the final one unless a run names another folder (the ECO
+# stage reads the routed layout before it with -D layout=FOLDER).
+[vars]
+layout = "build/final"
+
 [files]
 synth = "build/synth/carrier_router.v"
-def   = "build/final/carrier_router.def"
-gds   = "build/final/carrier_router.gds"
+def   = "$layout/carrier_router.def"
+gds   = "$layout/carrier_router.gds"
 
 # ----------------------------------------------------------------------------
 # Memories

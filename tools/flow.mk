@@ -215,3 +215,111 @@ $(FAULT_DIR)/hold_share.rpt: $(FAULT_DIR)/hold_named.def scripts/hold_share.tcl
 	if HOLD_LEFS="$(FIGURE_LEFS)" HOLD_DEF=$< HOLD_REPORT=$@ \
 	   $(LAYPNR) -exit scripts/hold_share.tcl > $(@:.rpt=.log) 2>&1; then \
 	  echo "figures-fault: the renamed cells passed"; exit 1; fi
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+# The stage starts from the routed layout of the base variant. Sign-off's
+# timing checks at the binding 160 MHz grade find what fails; the router
+# resizes and buffers those drivers, routes the touched nets again, repairs
+# antennas and fills, and writes 6_1_fill.odb of its own flow variant. The
+# stock flow's final report and GDS merge then make that variant's
+# 6_final files, which become the project's final layout.
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+ECO_WORK    := $(BUILD)/eco
+
+ECO_SIGNOFF_CONFIG := signoff/carrier_router_160.toml
+ECO_LAYOUT         := $(ECO_WORK)/layout
+ECO_RUN_BASE       := $(ECO_WORK)/signoff_base
+ECO_RUN_FINAL      := $(ECO_WORK)/signoff_eco
+
+ECO_ODB_EDIT  := $(ECO_RESULTS)/6_eco_1_edit.odb
+ECO_ODB_ROUTE := $(ECO_RESULTS)/6_eco_2_route.odb
+ECO_ODB_FILL  := $(ECO_RESULTS)/6_1_fill.odb
+ECO_ODB_FINAL := $(ECO_RESULTS)/6_final.odb
+ECO_REPORT    := $(ECO_REPORTS)/eco.rpt
+
+# Targets of an edit: setup slack in hand at every scene and slew 10% under
+# its limit, as the flow's repair keeps. The limit on sizing steps bounds
+# each item's loop.
+ECO_SETTINGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 ECO_SLEW_MARGIN=10 ECO_STEP_LIMIT=12 \
+               ECO_MODES="func shift" \
+               ECO_LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" ECO_LIBERTY_TYP="$(CORNER_LIBERTY_typical)" \
+               ECO_LIBERTY_FAST="$(CORNER_LIBERTY_fast)"
+
+# Fill cells and the diode as the flow and the approved list give them
+FLOW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
+
+# Sign-off leaves report.json and a verdict; FAIL is the run's answer, any
+# other end is an error. Every item that did not pass goes to items.tsv.
+define eco_signoff
+	@mkdir -p $(@D)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,electrical $(1) --out $(@D) > $(@D).log 2>&1 || true
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  checks = report["checks"]; \
+	  assert report["verdict"] in ("PARTIAL", "FAIL"), report["verdict"]; \
+	  assert all(checks[name]["status"] in ("pass", "fail") for name in ("slack", "electrical")); \
+	  print("verdict", report["verdict"], sep="\t"); \
+	  [print(name, item["name"], item["text"], sep="\t") for name in ("slack", "electrical") \
+	   for item in checks[name]["items"] if item["status"] != "pass"]' $(@D)/report.json > $(@D)/items.tsv \
+	  || { tail -5 $(@D).log; exit 1; }
+endef
+
+# The layout before the ECO, named as sign-off reads build/final
+$(ECO_LAYOUT)/$(DESIGN).%: $(FLOW_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RUN_BASE)/items.tsv: $(ECO_LAYOUT)/$(DESIGN).def $(ECO_LAYOUT)/$(DESIGN).gds $(ECO_SIGNOFF_CONFIG) \
+                           $(wildcard constraints/*.sdc)
+	$(call eco_signoff,-D layout=$(ECO_LAYOUT))
+
+$(ECO_ODB_EDIT): $(FLOW_RESULTS)/6_final.odb $(ECO_RUN_BASE)/items.tsv flow/eco_edit.tcl flow/eco_timing.tcl \
+                 $(CELLS_DIR)/cells.mk
+	@mkdir -p $(@D) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_SETTINGS) ECO_ODB=$< ECO_SIGNOFF_RUN=$(ECO_RUN_BASE) ECO_SIGNOFF_ITEMS=$(ECO_RUN_BASE)/items.tsv \
+	ECO_APPROVED=$(CELLS_DIR)/approved.txt ECO_DONT_USE="$$(sed -n 's/^APPROVED_DONT_USE *:= *//p' $(CELLS_DIR)/cells.mk)" \
+	ECO_MENDS=$(ECO_REPORTS)/eco_mends.tsv ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	ECO_EDIT_REPORT=$(ECO_REPORTS)/eco_edit.rpt ECO_OUT_ODB=$@ \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_edit.tcl > $(ECO_LOGS)/6_eco_1_edit.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/6_eco_1_edit.log; exit 1; }
+
+$(ECO_ODB_ROUTE): $(ECO_ODB_EDIT) flow/eco_route.tcl
+	$(ECO_SETTINGS) ECO_EDIT_ODB=$< ECO_FLOW_SDC=$(FLOW_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_REPORTS=$(ECO_REPORTS) ECO_NETS=$(ECO_REPORTS)/eco_nets.txt ECO_ROUTE_REPORT=$(ECO_REPORTS)/eco_route.rpt \
+	ECO_DIODE_CELL=$$(grep -m1 -x 'sg13g2_antenna.*' $(CELLS_DIR)/approved.txt) ECO_ROUTE_ODB=$@ \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_route.tcl > $(ECO_LOGS)/6_eco_2_route.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/6_eco_2_route.log; exit 1; }
+
+$(ECO_ODB_FILL): $(ECO_ODB_ROUTE) flow/eco_fill.tcl flow/config.mk
+	ECO_ROUTE_ODB=$< ECO_FILL_ODB=$@ FILL_CELLS="$(FLOW_FILL_CELLS)" \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_fill.tcl > $(ECO_LOGS)/6_1_fill.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/6_1_fill.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# The stock final report reads 6_1_fill.odb and .sdc of the variant
+$(ECO_ODB_FINAL): $(ECO_ODB_FILL)
+	$(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(foreach kind,def v gds spef sdc,$(ECO_RESULTS)/6_final.$(kind)): $(ECO_ODB_FINAL)
+	@test -f $@
+
+# Sign-off's timing checks on the final layout, and the stage's report
+# against the run before the ECO
+$(ECO_RUN_FINAL)/items.tsv: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(ECO_SIGNOFF_CONFIG) \
+                            $(wildcard constraints/*.sdc)
+	$(call eco_signoff,)
+
+$(ECO_REPORT): $(ECO_RUN_FINAL)/items.tsv $(ECO_ODB_FINAL) flow/eco_report.tcl flow/eco_timing.tcl
+	$(ECO_SETTINGS) ECO_ODB=$(ECO_ODB_FINAL) ECO_SIGNOFF_RUN=$(ECO_RUN_FINAL) ECO_BASE_RUN=$(ECO_RUN_BASE) \
+	ECO_MENDS=$(ECO_REPORTS)/eco_mends.tsv ECO_EDIT_REPORT=$(ECO_REPORTS)/eco_edit.rpt \
+	ECO_ROUTE_REPORT=$(ECO_REPORTS)/eco_route.rpt ECO_REPORT=$@ \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_report.tcl > $(ECO_LOGS)/6_eco_report.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/6_eco_report.log; exit 1; }
+
+# A failed report stays for reading, and fails the eco target on every call
+.PRECIOUS: $(ECO_REPORT)

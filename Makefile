@@ -65,7 +65,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
+AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 
 # ============================================================================
 # Synthesis and layout
@@ -103,13 +103,13 @@ finish: $(FLOW_NETLIST_FINAL) $(FLOW_DEF_FINAL)
 # Final layout and its figures
 # ============================================================================
 # The layout, netlist, parasitics and scan chain order that sign-off and the
-# scan shift simulation read. The netlist is the final stage's, which finish
-# audits.
+# scan shift simulation read. They come from the ECO on the routed database,
+# whose final netlist the audit reads beside the base flow's.
 FINAL_FILES := $(foreach kind,def gds v spef sdc,$(FINAL_DIR)/$(DESIGN).$(kind)) $(FINAL_DIR)/scan_chains.txt
 FIGURES     := $(FINAL_DIR)/timing.rpt $(FINAL_DIR)/clock_skew_slow.rpt $(FINAL_DIR)/clock_skew_fast.rpt \
                $(FINAL_DIR)/hold_share.rpt $(FINAL_DIR)/utilization.rpt $(FINAL_DIR)/spares.rpt
 
-$(FINAL_DIR)/$(DESIGN).%: $(FLOW_RESULTS)/6_final.%
+$(FINAL_DIR)/$(DESIGN).%: $(ECO_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -117,8 +117,14 @@ $(FINAL_DIR)/scan_chains.txt: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/scan_chains.txt $@
 
-.PHONY: final figures elapsed
+.PHONY: final figures elapsed eco
 final: $(FINAL_FILES)
+
+# The ECO stage's report on the final layout: every mended item, and sign-off's
+# timing checks at the 160 MHz grade before and after
+eco: $(ECO_REPORT)
+	@cat $<
+	@grep -q '^verdict  PASS$$' $<
 
 # A report that fails stays for reading, and fails this target on every call
 .PRECIOUS: $(FIGURES)
@@ -217,7 +223,7 @@ VIEW_AUDIT_DIR := $(VIEWS_DIR)/audit
 
 VIEW_AUDITS := synthesis:$(SYNTH_NETLIST) floorplan:$(FLOW_DEF_FLOORPLAN) place:$(FLOW_DEF_PLACE) \
                cts:$(FLOW_DEF_CTS) global_route:$(FLOW_DEF_GRT) route:$(FLOW_NETLIST_ROUTE) \
-               final:$(FLOW_NETLIST_FINAL) handoff:$(VIEWS_DIR)/$(DESIGN).v
+               final:$(FLOW_NETLIST_FINAL) eco:$(ECO_RESULTS)/6_final.v handoff:$(VIEWS_DIR)/$(DESIGN).v
 
 $(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(DESIGN).v
 	@mkdir -p $(@D)
@@ -454,7 +460,7 @@ spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check $(BUILD)/views $(FINAL_DIR)
+	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check $(BUILD)/views $(FINAL_DIR) $(ECO_WORK)
 
 # ============================================================================
 # Model, bench and sign-off
@@ -502,7 +508,7 @@ ci: model signoff-function reset-state reset-state-fault place audit-place audit
 # then the sign-off command on the final layout for each speed grade. Both
 # grades are run even where the first fails, and either failing fails the
 # target.
-SIGNOFF_CHECKS := final figures audit check-floorplan equiv equiv-release simulations
+SIGNOFF_CHECKS := final eco figures audit check-floorplan equiv equiv-release simulations
 
 define signoff_grades
 	status=0; \

@@ -157,13 +157,12 @@ proc mend {kind item measure before action} {
 # ============================================================================
 # Sign-off's failing checks
 # ============================================================================
-# One line per item that sign-off did not pass: check, item and its text
+# The run's verdict, then one line per item that sign-off did not pass:
+# check, item and its text
 set failing {}
 set channel [open $::env(ECO_SIGNOFF_ITEMS)]
-foreach line [split [read $channel] \n] {
-  if {$line ne ""} {
-    lappend failing [split $line \t]
-  }
+foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+  lappend failing [split $line \t]
 }
 close $channel
 puts "eco_edit: sign-off fails [llength $failing] items"

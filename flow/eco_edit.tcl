@@ -298,7 +298,7 @@ dict for {net_name violation} $electrical_before {
     resize $instance $larger
     incr steps
   }
-  set action "$instance $master -> [[master_of $instance] getName]"
+  set action [expr {$steps ? "$instance $master -> [[master_of $instance] getName]" : "$instance $master, no larger drive"}]
 
   # Where the largest drive is not enough, a strong buffer beside the driver
   # takes the wire

@@ -323,3 +323,22 @@ $(ECO_REPORT): $(ECO_RUN_FINAL)/items.tsv $(ECO_ODB_FINAL) flow/eco_report.tcl f
 
 # A failed report stays for reading, and fails the eco target on every call
 .PRECIOUS: $(ECO_REPORT)
+
+# A failing item planted in a copy of the final run's item list must fail
+# the stage's report
+ECO_FAULT_DIR := $(ECO_WORK)/fault
+
+.PHONY: eco-fault
+eco-fault: $(ECO_REPORT)
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)/run
+	ln -s $(ECO_RUN_FINAL)/parasitics $(ECO_RUN_FINAL)/timing $(ECO_FAULT_DIR)/run/
+	sed '1s/.*/verdict\tFAIL/' $(ECO_RUN_FINAL)/items.tsv > $(ECO_FAULT_DIR)/run/items.tsv
+	printf 'slack\tsetup/func/slow_1p08V_125C\t-0.010 ns (at least 0), planted\n' >> $(ECO_FAULT_DIR)/run/items.tsv
+	@if $(ECO_SETTINGS) ECO_ODB=$(ECO_ODB_FINAL) ECO_SIGNOFF_RUN=$(ECO_FAULT_DIR)/run ECO_BASE_RUN=$(ECO_RUN_BASE) \
+	     ECO_MENDS=$(ECO_REPORTS)/eco_mends.tsv ECO_EDIT_REPORT=$(ECO_REPORTS)/eco_edit.rpt \
+	     ECO_ROUTE_REPORT=$(ECO_REPORTS)/eco_route.rpt ECO_REPORT=$(ECO_FAULT_DIR)/eco.rpt \
+	     $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_report.tcl > $(ECO_FAULT_DIR)/eco_report.log 2>&1; then \
+	  echo "eco-fault: the planted setup miss passed"; exit 1; fi
+	grep -F 'miss  sign-off after the ECO: slack  setup/func/slow_1p08V_125C' $(ECO_FAULT_DIR)/eco.rpt
+	grep -x 'verdict  FAIL' $(ECO_FAULT_DIR)/eco.rpt
+	@echo "eco-fault: the planted setup miss fails as expected"

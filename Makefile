@@ -508,7 +508,7 @@ ci: model signoff-function reset-state reset-state-fault place audit-place audit
 # then the sign-off command on the final layout for each speed grade. Both
 # grades are run even where the first fails, and either failing fails the
 # target.
-SIGNOFF_CHECKS := final eco figures audit check-floorplan equiv equiv-release simulations
+SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan equiv equiv-release simulations
 
 define signoff_grades
 	status=0; \

@@ -39,6 +39,8 @@ A5     1c946fc+  sign-off timing, 160    +0.418    0.000     +0.036     -       
 A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -         -      4 pins over 1.0 ns, not taken
 A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
 R2     942f126   make release, PASS      +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
+M1     7bd5a1d   ECO on A7, timing, 160  +0.050    0.000     +0.055     -         -      19 cells resized, 55 nets
+M2     064cf3d   ECO on A0, timing, 160  +0.307    0.000     +0.055     -         -      12 cells resized, 43 nets
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -47,7 +49,8 @@ slow corner. T1 to C2 are the 160 MHz grade: T1 timed the 1.0 layout at
 judged by sign-off's timing checks, and C2 is the whole sign-off of A3 at
 both grades, whose WNS and hold columns give the 160 MHz figures. A4 to A7
 ran on 1c946fc with trial flow changes in the working tree that were not
-kept (record C2, section 4). Hold at P1 is read before the clock tree and hold repair, with ideal
+kept (record C2, section 4). M1 and M2 are the ECO stage on the routed
+database, with sign-off's timing checks at 160 MHz after it. Hold at P1 is read before the clock tree and hold repair, with ideal
 clocks. F1, F2, C1 and R1 give sign-off's own figures on the extracted layout, hold
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
@@ -70,6 +73,8 @@ deck. The records below give the reports behind each line.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.
+* ``a0_eco_stage.rst`` covers M1 and M2, the ECO stage on the routed
+  database.
 
 ``signoff.csv`` holds the figures that run C2 recorded for each grade,
 against which every later run is compared.

@@ -611,3 +611,30 @@ In the A0 layout (run E1 in ``runs/``) the clusters hold 928 cells,
 (56.27%) and in the base of the hold-buffer share (1.89%), not in the
 starting utilization. ``make spares`` counts them by cluster and function
 and fails on a missing spare or a cell off the approved list.
+
+16 ECO stage
+============
+
+A0's layout ends with an ECO on the routed database, after the base flow's
+detailed route and fill. Sign-off's timing checks at the 160 MHz grade
+(``--only slack,electrical``) judge the routed layout first, and the stage
+reads that run's parasitics and constraints for every mode and corner. It
+then edits the layout as follows:
+
+* The driver of each butterfly's ``turn[0]`` net, and of each buffer net
+  behind it, is sized from drive 1 to drive 2, in both banks.
+* The driver of each net over its slew or load limit is sized up until the
+  net is 10% under the limit, or given an ``sg13g2_buf_16`` beside it where
+  the largest drive of its function is not enough.
+* The longest stage of each setup miss's worst path is sized up, one drive
+  at a time, until the endpoint has 0.05 ns in hand.
+* Each hold miss gets ``sg13g2_dlygate4sd1_1`` cells in front of its
+  endpoint while its setup keeps 0.05 ns.
+
+Every cell comes from the approved list. No sizing may take hold below
+0.02 ns, and spare gates are never sized. Only the edited cells move in
+legalization. The nets on them are routed again incrementally, with up to
+three rounds of antenna repair, and the rows are filled again. Sign-off's
+timing checks then judge the final layout. The stage fails if a touched
+net is left unrouted, the router reports a violation, or the run after
+the ECO fails slack or electrical. Run M2 in ``runs/`` gives A0's figures.

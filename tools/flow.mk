@@ -257,7 +257,7 @@ FLOW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 # other end is an error. Every item that did not pass goes to items.tsv.
 define eco_signoff
 	@mkdir -p $(@D)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,electrical $(1) --out $(@D) > $(@D).log 2>&1 || true
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --only slack,electrical $(1) --out $(@D) > $(@D).log 2>&1 || true
 	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  checks = report["checks"]; \
 	  assert report["verdict"] in ("PARTIAL", "FAIL"), report["verdict"]; \

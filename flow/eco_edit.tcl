@@ -182,11 +182,9 @@ foreach entry $failing {
   lassign $entry check name text
   set parts [split $name /]
   set kind [lindex $parts 0]
-  set found [expr {$kind eq "port_buffers" ? 0 : -1}]
+  set found -1
   if {$check eq "electrical" && $kind in {slew capacitance fanout}} {
-    set found [llength [dict filter $electrical_before script {net data} {
-      expr {[lindex $data 0] eq $kind && [lindex $data 1] eq "[lindex $parts 1]_[lindex [split [lindex $parts 2] _] 0]"}
-    }]]
+    set found [llength [dict filter $electrical_before script {net data} { expr {[lindex $data 0] eq $kind} }]]
   } elseif {$check eq "slack" && $kind in {setup output_setup recovery gating_setup}} {
     set found [dict size $setup_before]
   } elseif {$check eq "slack" && $kind in {hold output_hold removal gating_hold}} {

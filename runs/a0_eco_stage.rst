@@ -73,8 +73,8 @@ final run's item list and sees the report fail.
 2 Run M1 on trial layout A7
 ===========================
 
-A7 is the 1.1 layout with the read-data registers at their pins and a
-buffer on every wire over 300 um. Its failures were in the scan ports'
+M1 ran on commit 7bd5a1d. A7 is the 1.1 layout with the read-data
+registers at their pins and a buffer on every wire over 300 um. Its failures were in the scan ports'
 ``func`` budget, on the long buffered wires of ``scan_in[7]`` and
 ``scan_out[6]``, ``scan_out[7]``:
 
@@ -108,9 +108,10 @@ corner, against +0.061 ns before.
 3 Run M2 on the A0 layout
 =========================
 
-M2 ran on the A0 layout of run E1, with 928 spare cells and every
-read-data register at its pins, built with the flow of commit 36993a9
-(base final DEF md5 384b39dc...). Sign-off found nothing failing there, so the stage sized only
+M2 ran on commit 2ffead5, on the A0 layout of run E1, with 928 spare cells
+and every read-data register at its pins. That checkout rebuilt the base
+layout from commit 36993a9's flow to the same final DEF (md5
+384b39dc...), and the ECO's final DEF has sha256 a77fa619.... Sign-off found nothing failing there, so the stage sized only
 the ``turn[0]`` drivers: the six registers of drive 1 (the other two already
 had drive 2) and six ``sg13g2_buf_1`` behind them. It added no cell and routed
 43 nets again, with no router violation and no antenna violation. Edit,

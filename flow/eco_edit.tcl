@@ -64,8 +64,17 @@ proc approved_cell {pattern} {
   error "eco_edit: no approved cell matches $pattern"
 }
 
+proc db_instance {instance} {
+  sta::sta_to_db_inst [get_cells $instance]
+}
+
 proc master_of {instance} {
-  [$::block findInst $instance] getMaster
+  [db_instance $instance] getMaster
+}
+
+# Nets under dont_touch, such as the SRAM read nets, take no new cell
+proc net_kept {net} {
+  [sta::sta_to_db_net $net] isDoNotTouch
 }
 
 set buffer_cell [approved_cell sg13g2_buf_16]
@@ -96,7 +105,7 @@ proc next_drive {instance} {
     return ""
   }
   set master [master_of $instance]
-  if {[$master isBlock] || [[$::block findInst $instance] isDoNotTouch]} {
+  if {[$master isBlock] || [[db_instance $instance] isDoNotTouch]} {
     return ""
   }
   lindex [larger_drives [$master getName]] 0
@@ -105,16 +114,9 @@ proc next_drive {instance} {
 proc pin_location {pin_name} {
   set pin [find_pin $pin_name]
   if {[get_property $pin is_port]} {
-    set bterm [$::block findBTerm [get_full_name $pin]]
-    set box [$bterm getBBox]
+    set box [[sta::sta_to_db_port $pin] getBBox]
   } else {
-    set iterm [$::block findITerm [string map {/ :} [get_full_name $pin]]]
-    if {$iterm eq "NULL"} {
-      set instance [$::block findInst [get_full_name [get_property $pin instance]]]
-      set box [$instance getBBox]
-    } else {
-      set box [$iterm getBBox]
-    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
   }
   set units [$::block getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
@@ -269,6 +271,10 @@ dict for {net_name violation} $electrical_before {
     mend electrical $net_name $kind $before "miss: driven by a port"
     continue
   }
+  if {[net_kept [get_nets $net_name]] && ($kind eq "fanout" || [next_drive [get_full_name [get_property $driver instance]]] eq "")} {
+    mend electrical $net_name $kind $before "miss: dont_touch net and no larger drive"
+    continue
+  }
   set instance [get_full_name [get_property $driver instance]]
   set master [[master_of $instance] getName]
 
@@ -300,7 +306,9 @@ dict for {net_name violation} $electrical_before {
 
   # Where the largest drive is not enough, a strong buffer beside the driver
   # takes the wire
-  if {[lindex [net_electrical $net_name] 0] > $limit_share} {
+  if {[lindex [net_electrical $net_name] 0] > $limit_share && [net_kept [get_nets $net_name]]} {
+    append action ", miss: dont_touch net"
+  } elseif {[lindex [net_electrical $net_name] 0] > $limit_share} {
     set buffer [add_buffer $::buffer_cell eco_buffer -net [get_nets $net_name] \
                   -location [pin_location [get_full_name $driver]]]
     append action ", $buffer $::buffer_cell"
@@ -352,20 +360,25 @@ dict for {endpoint violation} $setup_before {
 dict for {endpoint violation} $hold_before {
   lassign $violation slack scene
   set before [format "%.4f %s" $slack $scene]
-  set actions {}
+  set cells {}
+  set note ""
   for {set steps 0} {$steps < $step_limit} {incr steps} {
     if {[endpoint_slack $endpoint min] >= $hold_target} {
       break
     }
     set setup [endpoint_slack $endpoint max]
     if {$setup ne "" && $setup < $setup_target} {
-      lappend actions "no setup slack left"
+      set note ", no setup slack left"
       break
     }
     set pin [find_pin $endpoint]
-    lappend actions [add_buffer $::delay_cell eco_hold -load_pins [list $pin] -location [pin_location $endpoint]]
+    if {[net_kept [get_nets -of_objects $pin]]} {
+      set note ", miss: dont_touch net"
+      break
+    }
+    lappend cells [add_buffer $::delay_cell eco_hold -load_pins [list $pin] -location [pin_location $endpoint]]
   }
-  mend hold $endpoint slack $before "[llength $actions] $::delay_cell: [join $actions {, }]"
+  mend hold $endpoint slack $before "[llength $cells] $::delay_cell: [join $cells {, }]$note"
 }
 
 # ============================================================================
@@ -385,7 +398,7 @@ foreach instance [$block getInsts] {
 }
 set origins {}
 foreach name $edited {
-  set instance [$block findInst $name]
+  set instance [db_instance $name]
   dict set origins $name [$instance getLocation]
   $instance setPlacementStatus UNPLACED
 }
@@ -396,7 +409,7 @@ foreach instance $locked {
 check_placement
 set moved 0
 foreach name $edited {
-  if {[[$block findInst $name] getLocation] ne [dict get $origins $name]} {
+  if {[[db_instance $name] getLocation] ne [dict get $origins $name]} {
     incr moved
   }
 }
@@ -406,7 +419,7 @@ foreach name $edited {
 # ============================================================================
 set touched {}
 foreach name $edited {
-  foreach iterm [[$block findInst $name] getITerms] {
+  foreach iterm [[db_instance $name] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue

@@ -220,7 +220,7 @@ $(FAULT_DIR)/hold_share.rpt: $(FAULT_DIR)/hold_named.def scripts/hold_share.tcl
 # ECO on the routed database
 # ============================================================================
 # The stage starts from the routed layout of the base variant. Sign-off's
-# timing checks at the binding 160 MHz grade find what fails; the router
+# timing checks at the binding 160 MHz grade find what fails. The router
 # resizes and buffers those drivers, routes the touched nets again, repairs
 # antennas and fills, and writes 6_1_fill.odb of its own flow variant. The
 # stock flow's final report and GDS merge then make that variant's
@@ -250,7 +250,7 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 ECO_SLEW_MARGIN=10 ECO
                ECO_LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" ECO_LIBERTY_TYP="$(CORNER_LIBERTY_typical)" \
                ECO_LIBERTY_FAST="$(CORNER_LIBERTY_fast)"
 
-# Fill cells and the diode as the flow and the approved list give them
+# Fill cells as the flow sets them
 FLOW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 
 # Sign-off leaves report.json and a verdict; FAIL is the run's answer, any

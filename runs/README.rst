@@ -40,7 +40,7 @@ A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -       
 A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
 R2     942f126   make release, PASS      +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
 M1     7bd5a1d   ECO on A7, timing, 160  +0.050    0.000     +0.055     -         -      19 cells resized, 55 nets
-M2     2ffead5   ECO on A0, timing, 160  +0.307    0.000     +0.055     -         -      12 cells resized, 43 nets
+M2     461488c   ECO on A0, timing, 160  +0.307    0.000     +0.055     -         -      12 cells resized, 43 nets
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the

@@ -62,7 +62,9 @@ The edits come in this order:
 A sizing that takes hold through the cell under 0.02 ns is undone, and that
 cell is left alone. Cells come from the approved list less the flow's
 dont-use cells, and a larger drive must have the same name before the drive
-suffix and the same pins. Spare gates are dont-touch and never sized.
+suffix and the same pins. Spare gates are dont-touch and never sized, and
+a net under dont-touch (the SRAM read nets) takes no new cell, so a miss
+there stays listed.
 The edited cells are then legalized with every other cell locked, and each
 net on an edited cell loses its wire before the incremental global route.
 The stage fails when a touched net is left unrouted, the router ends with a
@@ -108,7 +110,7 @@ corner, against +0.061 ns before.
 3 Run M2 on the A0 layout
 =========================
 
-M2 ran on commit 2ffead5, on the A0 layout of run E1, with 928 spare cells
+M2 ran on commit 461488c, on the A0 layout of run E1, with 928 spare cells
 and every read-data register at its pins. That checkout rebuilt the base
 layout from commit 36993a9's flow to the same final DEF (md5
 384b39dc...), and the ECO's final DEF has sha256 a77fa619.... Sign-off found nothing failing there, so the stage sized only

@@ -632,7 +632,8 @@ then edits the layout as follows:
   endpoint while its setup keeps 0.05 ns.
 
 Every cell comes from the approved list. No sizing may take hold below
-0.02 ns, and spare gates are never sized. Only the edited cells move in
+0.02 ns, spare gates are never sized, and a net under dont_touch (the SRAM
+read nets) takes no new cell. Only the edited cells move in
 legalization. The nets on them are routed again incrementally, with up to
 three rounds of antenna repair, and the rows are filled again. Sign-off's
 timing checks then judge the final layout. The stage fails if a touched

@@ -136,6 +136,35 @@ figures: $(FIGURES)
 elapsed: $(FLOW_REPORTS)/elapsed.rpt
 	@grep -E '^(Log|[0-9]_|Total)' $<
 
+# ============================================================================
+# Stepping A0's kept database
+# ============================================================================
+# A0's final layout is kept under a folder of its own as the start that the
+# metal-only stepping A1 is built from and frozen against, so that no later
+# stage of either stepping can overwrite it.
+A0_DIR   := $(BUILD)/a0
+A0_FILES := $(A0_DIR)/$(DESIGN).odb $(foreach kind,def gds v spef sdc,$(A0_DIR)/$(DESIGN).$(kind)) \
+            $(A0_DIR)/scan_chains.txt $(A0_DIR)/spares.txt
+
+$(A0_DIR)/$(DESIGN).odb: $(ECO_ODB_FINAL)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A0_DIR)/$(DESIGN).%: $(FINAL_DIR)/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A0_DIR)/scan_chains.txt: $(FINAL_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A0_DIR)/spares.txt: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/spares.txt $@
+
+.PHONY: a0-keep
+a0-keep: $(A0_FILES)
+
 # A register and an SRAM clock pin moved to the root of the clk tree, in a
 # copy of the final DEF, must fail the skew check. Logic cells renamed as
 # hold cells in another copy must fail the hold-buffer share.

@@ -70,14 +70,19 @@ when it
 Addresses are byte offsets. Every register is 32 bits wide, and unused bits
 read as zero and are ignored on writes.
 
+Release 1.2 has two steppings of one die. Stepping A1 is a metal-only
+revision of A0 that adds the COMMIT_APPLIED flag. Software tells the
+steppings apart by ID. In stepping A0, FLAGS bit 16 is unused and reads as
+zero.
+
 ===========  ============  ======  ==============================================
 Offset       Name          Access  Content
 ===========  ============  ======  ==============================================
 0x000        CONTROL       W       commands, reads as zero
 0x004        STATUS        R       sequencer state
-0x008        FLAGS         R/W1C   sticky stream flags
+0x008        FLAGS         R/W1C   sticky stream and commit flags
 0x00C        FRAME         R       period counters
-0x010        ID            R       0x43485201
+0x010        ID            R       0x43485201 in A0, 0x43485202 in A1
 0x100-0x1FC  MAP_SHADOW    R/W     64 entries, entry ``o`` at ``0x100 + 4 o``
 0x200-0x2FC  MAP_ACTIVE    R       64 entries, entry ``o`` at ``0x200 + 4 o``
 0x400-0x7FC  COEF          R/W     256 entries, word ``l`` at ``0x400 + 4 l``
@@ -97,8 +102,10 @@ STATUS         2      COMMIT_PENDING     0      a commit waits for a period boun
 STATUS         3      STOP_PENDING       0      a stop waits for a period boundary
 FLAGS          3:0    UNDERRUN           0      input stream ``s`` had no sample in a write slot
 FLAGS          11:8   OVERRUN            0      output stream ``s`` dropped a sample at a full FIFO
+FLAGS          16     COMMIT_APPLIED     0      a commit copied MAP_SHADOW to MAP_ACTIVE (A1 only)
 FRAME          15:0   PERIOD             0      number of the current period, wraps at 65536
 FRAME          31:16  COMMIT_PERIOD      0      period at whose start the last commit was applied
+ID             31:0   ID                 fixed  0x43485201 in stepping A0, 0x43485202 in stepping A1
 MAP_SHADOW     5:0    SLOT               o      input slot for output slot ``o``, written by software
 MAP_ACTIVE     5:0    SLOT               o      input slot in force for output slot ``o``
 COEF           15:0   VALUE              none   ``h[l]`` for l below 128, ``g[l - 128]`` above
@@ -115,6 +122,13 @@ the copy is made at the clock edge that ends it. A commit still pending
 when the sequencer stops is applied in the next cycle, with a
 COMMIT_PERIOD of zero. After a STOP, PERIOD holds the last period that ran
 until START begins the next clear pass.
+
+COMMIT_APPLIED is set by the clock edge that makes the copy, at the boundary
+for a commit while running and in the next cycle for one while stopped. A
+boundary with no commit pending leaves it unchanged. Writing 1 to bit 16
+clears it, writing 0 leaves it, and ``rst_n`` clears it. Software that polls
+less often than once a period can read it instead of COMMIT_PENDING to learn
+that its map took effect.
 
 START is ignored while the sequencer runs or clears. STOP is ignored while
 it is stopped. A STOP during the clear pass takes effect at its end, so
@@ -134,7 +148,7 @@ Case                                           Outcome
 COMMIT taken in the boundary cycle             applied at the following boundary, one period later
 MAP_SHADOW write taken in the boundary cycle   not part of the copy made at that boundary
 MAP_SHADOW write while COMMIT_PENDING          included in the copy if taken before the boundary cycle
-Flag set and W1C clear in one cycle            the flag stays set
+Flag set and W1C clear in one cycle            the flag stays set, COMMIT_APPLIED included
 COEF access while running or clearing          PSLVERR, no effect; the sequencer's reads are unchanged
 Two output slots map one input slot            allowed; both carry the carrier
 Access when the ``clk`` domain is in reset     PSLVERR, no effect

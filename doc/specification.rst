@@ -329,6 +329,22 @@ The register file is in the ``clk`` domain and is reached from APB through a
 four-phase request and acknowledge handshake. ``doc/interface.rst`` gives the
 map, each field and the outcome of every access that can meet another.
 
+Release 1.2 has two steppings of one die, each with a sign-off
+configuration for both speed grades. Stepping A0 has the registers of
+release 1.1 and reads ID as 0x43485201. Stepping A1 is a metal-only
+revision, wired from A0's spare cells, that reads ID as 0x43485202 and adds
+FLAGS bit 16, COMMIT_APPLIED. The flag is sticky and write-one-to-clear like
+the stream flags. It is set in the cycle in which MAP_SHADOW is copied to
+MAP_ACTIVE, and a set in the cycle of a clear wins. Every other register,
+field and access outcome is the same in both steppings, which differ as below.
+
+=========  ==========  ================  ================================================
+Stepping   ID          FLAGS bit 16      Sign-off configurations
+=========  ==========  ================  ================================================
+A0         0x43485201  reads as zero     ``carrier_router``, ``carrier_router_160``
+A1         0x43485202  COMMIT_APPLIED    ``carrier_router_a1``, ``carrier_router_160_a1``
+=========  ==========  ================  ================================================
+
 8 Clocks, resets and modes
 ==========================
 

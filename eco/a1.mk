@@ -116,3 +116,37 @@ a1-rtl-difference-fault: $(A1_PATCH_LOG) $(RTL_FILES) scripts/rtl_difference.py
 	  grep '^FAIL  differs: ' $$folder/proof/report.txt; \
 	  echo "a1-rtl-difference-fault: $$name fails as expected"; \
 	done
+
+# ============================================================================
+# Flag faults in the bench
+# ============================================================================
+# Each fault is planted in a copy of the patched RTL, and the commit_applied
+# run must fail on it: the clear winning over a set in its cycle, a clear by
+# any FLAGS write, and the flag set when COMMIT is taken instead of when the
+# map is copied.
+A1_BENCH_FAULT_DIR := $(A1_DIR)/bench_fault
+A1_BENCH_FAULTS    := clear_wins any_write_clears set_at_commit
+
+A1_BENCH_FAULT_clear_wins       := s/(commit_applied & ~(flags_clear & data\[16\])) | map_copy;/(commit_applied | map_copy) \& ~(flags_clear \& data[16]);/
+A1_BENCH_FAULT_any_write_clears := s/~(flags_clear & data\[16\])/~flags_clear/
+A1_BENCH_FAULT_set_at_commit    := s/data\[16\])) | map_copy;/data[16])) | commit;/
+
+$(A1_BENCH_FAULT_DIR)/%/bench.out: $(A1_PATCH_LOG)
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r $(A1_SOURCE)/rtl $(A1_SOURCE)/tb $(A1_SOURCE)/tests $(A1_SOURCE)/design.json $(@D)/
+	sed -i '$(A1_BENCH_FAULT_$*)' $(@D)/rtl/register_file.sv
+	@if cmp -s $(@D)/rtl/register_file.sv $(A1_SOURCE)/rtl/register_file.sv; then \
+	  echo "a1-bench-fault: $* changed nothing in register_file.sv"; exit 1; fi
+	$(@D)/tb/run.sh > $@.tmp 2>&1 || true
+	mv $@.tmp $@
+
+.PHONY: a1-bench-fault
+a1-bench-fault: $(foreach fault,$(A1_BENCH_FAULTS),$(A1_BENCH_FAULT_DIR)/$(fault)/bench.out)
+	@for fault in $(A1_BENCH_FAULTS); do \
+	  result=$(A1_BENCH_FAULT_DIR)/$$fault/bench.out; \
+	  if ! grep -q -E '^commit_applied +FAIL' $$result; then \
+	    echo "a1-bench-fault: the commit_applied run did not fail on $$fault"; exit 1; fi; \
+	  echo "a1-bench-fault: $$fault fails the commit_applied run"; \
+	  grep -A 2 -E '^commit_applied +FAIL' $$result | tail -n +2; \
+	done

@@ -17,7 +17,7 @@ FLOP_FLAGS = ("CLK_POLARITY", "ARST_POLARITY", "ALOAD_POLARITY", "EN_POLARITY", 
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--reference", nargs="+", required=True, help="RTL files of the reference")
     parser.add_argument("--revised", nargs="+", required=True, help="RTL files of the revision")
@@ -95,7 +95,8 @@ def cut_registers(module, side):
     problems = []
     for cell_name, cell in list(module["cells"].items()):
         kind = cell["type"]
-        if "latch" in kind or kind in ("$dffsr", "$dffsre", "$sr") or (kind.startswith("$") and "ff" in kind and kind not in FLOP_TYPES):
+        unknown_flop = kind.startswith("$") and "ff" in kind and kind not in FLOP_TYPES
+        if "latch" in kind or kind == "$sr" or unknown_flop:
             problems.append(f"{side}: {cell_name} is a {kind}, which the proof does not cut")
             continue
         if kind not in FLOP_TYPES:
@@ -219,7 +220,6 @@ def main():
     widths = {side: port_widths(modules[side]) for side in modules}
     excluded_pins = {f"{name}.D" for name in arguments.excluded}
     compared = []
-    skipped = []
     for name, width in sorted(widths["reference"]["outputs"].items()):
         if name not in widths["revised"]["outputs"]:
             owner = name.rsplit(".", 1)[0]
@@ -229,11 +229,8 @@ def main():
         if widths["revised"]["outputs"][name] != width:
             failed.append(f"output {name} changes width")
             continue
-        for bit in range(width):
-            if name in excluded_pins:
-                skipped.append(name)
-            else:
-                compared.append((name, bit))
+        if name not in excluded_pins:
+            compared += [(name, bit) for bit in range(width)]
     for name in sorted(widths["revised"]["outputs"]):
         if name not in widths["reference"]["outputs"] and name.rsplit(".", 1)[0] not in new_bits:
             failed.append(f"output {name} is new in the revision")

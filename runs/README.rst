@@ -39,6 +39,7 @@ A5     1c946fc+  sign-off timing, 160    +0.418    0.000     +0.036     -       
 A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -         -      4 pins over 1.0 ns, not taken
 A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
 R2     942f126   make release, PASS      +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
+A1F    71f9a75   stepping A1 function    -         -         -          -         -      A1 synthesis 39,406 cells
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -70,6 +71,8 @@ deck. The records below give the reports behind each line.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.
+* ``a1_function.rst`` covers A1F, the bench, mutants, coverage and RTL proof
+  of stepping A1.
 
 ``signoff.csv`` holds the figures that run C2 recorded for each grade,
 against which every later run is compared.

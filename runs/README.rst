@@ -41,6 +41,7 @@ A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -       
 R2     942f126   make release, PASS      +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
 M1     7bd5a1d   ECO on A7, timing, 160  +0.050    0.000     +0.055     -         -      19 cells resized, 55 nets
 M2     461488c   ECO on A0, timing, 160  +0.307    0.000     +0.055     -         -      12 cells resized, 43 nets
+A1F    71f9a75   stepping A1 function    -         -         -          -         -      A1 synthesis 39,406 cells
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -75,6 +76,8 @@ deck. The records below give the reports behind each line.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.
 * ``a0_eco_stage.rst`` covers M1 and M2, the ECO stage on the routed
   database.
+* ``a1_function.rst`` covers A1F, the bench, mutants, coverage and RTL proof
+  of stepping A1.
 
 ``signoff.csv`` holds the figures that run C2 recorded for each grade,
 against which every later run is compared.

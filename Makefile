@@ -496,8 +496,10 @@ clean-flow:
 # Model, bench and sign-off
 # ============================================================================
 # One configuration for each speed grade, on the same layout
-SIGNOFF_CONFIG     := signoff/carrier_router.toml
-SIGNOFF_CONFIG_160 := signoff/carrier_router_160.toml
+SIGNOFF_CONFIG        := signoff/carrier_router.toml
+SIGNOFF_CONFIG_160    := signoff/carrier_router_160.toml
+SIGNOFF_CONFIG_A1     := signoff/carrier_router_a1.toml
+SIGNOFF_CONFIG_160_A1 := signoff/carrier_router_160_a1.toml
 SIGNOFF_OUT        := $(BUILD)/signoff
 
 .PHONY: model cases bench
@@ -513,10 +515,13 @@ bench:
 
 # Function checks of the sign-off on the RTL alone, coverage from the RTL
 # freeze on. The 160 MHz grade runs the same bench at its own period.
+# Stepping A1's configurations run the patched bench on the patched copy.
 .PHONY: signoff-function
-signoff-function:
+signoff-function: $(A1_PATCH_LOG)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
+	signoff run $(SIGNOFF_CONFIG_A1) --only lock,design,bench --out $(SIGNOFF_OUT)/function_a1
+	signoff run $(SIGNOFF_CONFIG_160_A1) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160_a1
 
 # Constraints of the placed design in every mode and corner, for each grade
 .PHONY: signoff-early
@@ -528,8 +533,8 @@ signoff-early: $(FLOW_DEF_PLACE)
 # Continuous integration
 # ============================================================================
 .PHONY: ci
-ci: model signoff-function reset-state reset-state-fault place audit-place audit-fault check-floorplan \
-    check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
+ci: model signoff-function a1-rtl-difference a1-rtl-difference-fault reset-state reset-state-fault place \
+    audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
 
 # ============================================================================
 # Whole sign-off

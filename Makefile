@@ -64,6 +64,8 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include eco/a1_layout.mk
+include tools/a1.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
 

@@ -1,0 +1,104 @@
+# ============================================================================
+# a1_layout.mk : stepping A1 metal-only layout from stepping A0
+# ============================================================================
+A1_DIR := $(BUILD)/a1
+
+# ============================================================================
+# Start
+# ============================================================================
+# Stepping A0's final layout, kept under its own name, with its spare list
+A0_DIR          ?= $(BUILD)/a0
+A1_START_DEF    := $(A0_DIR)/$(DESIGN).def
+A1_START_SDC    := $(A0_DIR)/$(DESIGN).sdc
+A1_START_SPARES := $(A0_DIR)/spares.txt
+
+# ============================================================================
+# Changed RTL
+# ============================================================================
+# The changed files stand in a copy of the RTL, and every other file is the
+# design's own.
+A1_RTL_DIR       ?= $(A1_DIR)/rtl
+A1_RTL_PATCHED   := rtl/register_file.sv rtl/routing_stage.sv rtl/carrier_router.sv
+A1_RTL_CHANGED   := $(addprefix $(A1_RTL_DIR)/,$(A1_RTL_PATCHED))
+A1_RTL_FILES      = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(A1_RTL_PATCHED)),$(A1_RTL_DIR)/$(file),$(file)))
+A1_SYNTH_NETLIST := $(A1_DIR)/synth/$(DESIGN).v
+
+.PHONY: a1-synth
+a1-synth: $(A1_SYNTH_NETLIST)
+
+# ============================================================================
+# Spare mapping
+# ============================================================================
+A1_PATCH    := eco/netlist.patch
+A1_MAP      := $(A1_DIR)/map
+A1_MAP_DEF  := $(A1_MAP)/$(DESIGN).def
+A1_REROUTED := $(A1_MAP)/rerouted_nets.txt
+A1_EXTENDED := $(A1_MAP)/extended_nets.txt
+
+# $(1) patch, $(2) output folder
+define spare_patch
+	@mkdir -p $(2)
+	$(PYTHON) scripts/spare_patch.py --patch $(1) --def $(A1_START_DEF) --spares $(A1_START_SPARES) \
+	  --out-def $(2)/$(DESIGN).def --rerouted-nets $(2)/rerouted_nets.txt --extended-nets $(2)/extended_nets.txt \
+	  --report $(2)/spares.rpt
+endef
+
+$(A1_MAP_DEF) $(A1_REROUTED) $(A1_EXTENDED) &: $(A1_PATCH) $(A1_START_DEF) $(A1_START_SPARES) scripts/spare_patch.py
+	$(call spare_patch,$(A1_PATCH),$(A1_MAP))
+
+.PHONY: a1-map
+a1-map: $(A1_MAP_DEF)
+	@sed -n '/^cells/,/^nets changed/p' $(A1_MAP)/spares.rpt
+
+# A patch that asks for one xor2 more than the spares hold, in a copy, must
+# fail the mapping for want of a free spare.
+A1_MAP_FAULT := $(A1_DIR)/map_fault
+
+.PHONY: a1-map-fault
+a1-map-fault: $(A1_PATCH) $(A1_START_DEF) $(A1_START_SPARES) scripts/spare_patch.py
+	@mkdir -p $(A1_MAP_FAULT)
+	cp $(A1_PATCH) $(A1_MAP_FAULT)/netlist.patch
+	count=$$(awk '!/^#/ && $$7 == "xor2"' $(A1_START_SPARES) | wc -l); \
+	for index in $$(seq 0 $$count); do \
+	  echo "planted_$$index xor2 q:u_register_file.address[1] q:u_register_file.address[2]" >> $(A1_MAP_FAULT)/netlist.patch; \
+	done
+	@if $(PYTHON) scripts/spare_patch.py --patch $(A1_MAP_FAULT)/netlist.patch --def $(A1_START_DEF) \
+	     --spares $(A1_START_SPARES) --out-def $(A1_MAP_FAULT)/$(DESIGN).def \
+	     --rerouted-nets $(A1_MAP_FAULT)/rerouted_nets.txt --extended-nets $(A1_MAP_FAULT)/extended_nets.txt \
+	     --report $(A1_MAP_FAULT)/spares.rpt > $(A1_MAP_FAULT)/map.log 2>&1; then \
+	  echo "a1-map-fault: the patch with one xor2 too many mapped"; exit 1; fi
+	grep 'no free xor2 spare left' $(A1_MAP_FAULT)/map.log
+	@echo "a1-map-fault: the patch with one xor2 too many fails as expected"
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+# The patch is routed below Metal5, so Metal5, the top metals and their cuts
+# keep stepping A0's masks.
+A1_ROUTE          := $(A1_DIR)/route
+A1_SCRATCH_DEF    := $(A1_ROUTE)/scratch.def
+A1_ROUTED_DEF     := $(A1_ROUTE)/routed.def
+A1_SPLICED_DEF    := $(A1_ROUTE)/$(DESIGN).def
+A1_ROUTE_LAYERS   := Metal2-Metal4
+A1_ROUTE_TOP      := Metal5
+A1_HELD_LAYERS    := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+A1_BLOCKAGE_UM    := 100
+
+$(A1_SPLICED_DEF): $(A1_MAP_DEF) $(A1_ROUTED_DEF) scripts/splice_nets.py
+	$(PYTHON) scripts/splice_nets.py --patched $(A1_MAP_DEF) --routed $(A1_ROUTED_DEF) \
+	  --rerouted-nets $(A1_REROUTED) --extended-nets $(A1_EXTENDED) --drc $(A1_ROUTE)/drc.rpt \
+	  --tech-lef $(TECH_LEF) --held-layers "$(A1_HELD_LAYERS)" --out $@ --report $(A1_ROUTE)/splice.rpt
+
+.PHONY: a1-route
+a1-route: $(A1_SPLICED_DEF)
+	@sed -n '/^nets spliced/,/^router violations/p' $(A1_ROUTE)/splice.rpt
+	@grep -E 'violations|ANT-000' $(A1_ROUTE)/route.log | tail -4
+
+# ============================================================================
+# Final files
+# ============================================================================
+A1_FINAL       := $(A1_DIR)/final
+A1_FINAL_FILES := $(foreach kind,def gds v spef sdc,$(A1_FINAL)/$(DESIGN).$(kind))
+
+.PHONY: a1-final
+a1-final: $(A1_FINAL_FILES)

@@ -15,16 +15,20 @@ A1_START_SPARES := $(A0_DIR)/spares.txt
 # ============================================================================
 # Changed RTL
 # ============================================================================
-# The changed files stand in a copy of the RTL, and every other file is the
-# design's own.
-A1_RTL_DIR       ?= $(A1_DIR)/rtl
-A1_RTL_PATCHED   := rtl/register_file.sv rtl/routing_stage.sv rtl/carrier_router.sv
-A1_RTL_CHANGED   := $(addprefix $(A1_RTL_DIR)/,$(A1_RTL_PATCHED))
-A1_RTL_FILES      = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(A1_RTL_PATCHED)),$(A1_RTL_DIR)/$(file),$(file)))
-A1_SYNTH_NETLIST := $(A1_DIR)/synth/$(DESIGN).v
+# eco/a1.mk, where it is included ahead of this file, patches the copy of
+# the sources and synthesizes it. Without it a copy of the changed files in
+# the same place stands in, with the other files taken from rtl/.
+ifndef A1_SYNTH_NETLIST
+  A1_SOURCE        := $(A1_DIR)/src
+  A1_RTL_PATCHED   := rtl/register_file.sv rtl/routing_stage.sv rtl/carrier_router.sv
+  A1_PATCH_LOG     := $(addprefix $(A1_SOURCE)/,$(A1_RTL_PATCHED))
+  A1_RTL_FILES      = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(A1_RTL_PATCHED)),$(A1_SOURCE)/$(file),$(file)))
+  A1_SYNTH_NETLIST := $(A1_DIR)/synth/$(DESIGN).v
+  A1_OWN_SYNTH     := 1
 
-.PHONY: a1-synth
-a1-synth: $(A1_SYNTH_NETLIST)
+  .PHONY: a1-synth
+  a1-synth: $(A1_SYNTH_NETLIST)
+endif
 
 # ============================================================================
 # Spare mapping

@@ -8,8 +8,10 @@ endif
 # ============================================================================
 # Synthesis of the changed RTL
 # ============================================================================
-$(A1_SYNTH_NETLIST): $(SYNTH_INPUTS) $(A1_RTL_CHANGED)
+ifdef A1_OWN_SYNTH
+$(A1_SYNTH_NETLIST): $(SYNTH_INPUTS) $(A1_PATCH_LOG)
 	$(call synthesize,8,$(A1_RTL_FILES))
+endif
 
 # ============================================================================
 # Scratch session
@@ -60,3 +62,32 @@ $(foreach kind,v gds spef,$(A1_FLOW_RESULTS)/6_final.$(kind)): $(A1_FLOW_RESULTS
 $(A1_FINAL)/$(DESIGN).%: $(A1_FLOW_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ============================================================================
+# Equivalence of the A1 layout
+# ============================================================================
+# The A1 layout netlist against the changed RTL, with the hints of its
+# synthesis and the scan constants of the A0 proofs
+A1_EQUIV_DIR       := $(A1_DIR)/equiv
+A1_EQUIV_REFERENCE := $(A1_EQUIV_DIR)/reference/$(DESIGN).v
+
+$(A1_EQUIV_REFERENCE): $(A1_PATCH_LOG) $(RTL_FILES) tools/a1.mk
+	$(call reference,$(A1_RTL_FILES))
+
+$(A1_EQUIV_DIR)/layout/verdict.txt: $(A1_FINAL)/$(DESIGN).v $(A1_SYNTH_NETLIST) $(A1_EQUIV_REFERENCE) tools/equiv_job.py
+	$(call prove,$(A1_EQUIV_DIR)/layout,$(A1_FINAL)/$(DESIGN).v,$(A1_EQUIV_REFERENCE),$(A1_DIR)/synth/stages)
+
+.PHONY: a1-equiv
+a1-equiv: $(A1_EQUIV_DIR)/layout/verdict.txt
+	@echo "A1 layout netlist against the changed RTL: $$(cat $<)"
+
+# A0's final netlist, which lacks the change, must end as a difference
+# (exit 1) against the changed RTL.
+.PHONY: a1-equiv-fault
+a1-equiv-fault: $(A0_DIR)/$(DESIGN).v $(A1_SYNTH_NETLIST) $(A1_EQUIV_REFERENCE) tools/equiv_job.py
+	$(call eqcheck_run,$(A1_EQUIV_DIR)/fault,$(A0_DIR)/$(DESIGN).v,$(A1_EQUIV_REFERENCE),$(A1_DIR)/synth/stages) \
+	if [ $$status -ne 1 ] || ! grep -q '^NOT-EQUIVALENT' $(A1_EQUIV_DIR)/fault/verdict.tmp; then \
+	  echo "a1-equiv-fault: A0's netlist did not fail as a difference against the changed RTL"; exit 1; \
+	fi; \
+	grep -h 'suspect' $(A1_EQUIV_DIR)/fault/eqcheck.out | head -5; \
+	echo "a1-equiv-fault: A0's netlist fails as expected"

@@ -106,3 +106,27 @@ A1_FINAL_FILES := $(foreach kind,def gds v spef sdc,$(A1_FINAL)/$(DESIGN).$(kind
 
 .PHONY: a1-final
 a1-final: $(A1_FINAL_FILES)
+
+# ============================================================================
+# Patch paths
+# ============================================================================
+# Setup and hold into the registers that the patch drives, on a sign-off
+# run's parasitics and constraints, at the slow and the fast corner
+A1_SIGNOFF_RUN ?= $(BUILD)/signoff/a1_timing
+A1_PATHS       := $(A1_DIR)/paths
+A1_PATH_NETS   := a1_read_bit_0 a1_read_bit_1 a1_read_bit_16 a1_applied_next
+A1_CORNER_slow := slow_1p08V_125C
+A1_CORNER_fast := fast_1p32V_m40C
+
+$(A1_PATHS)/%.rpt: $(A1_FINAL)/$(DESIGN).v eco/patch_paths.tcl $(A1_SIGNOFF_RUN)/report.json
+	@mkdir -p $(@D)
+	PATHS_LIBERTY="$(CORNER_LIBERTY_$*)" PATHS_NETLIST=$< PATHS_TOP=$(DESIGN) PATHS_CORNER=$(A1_CORNER_$*) \
+	PATHS_SPEF=$(A1_SIGNOFF_RUN)/parasitics/$(A1_CORNER_$*).spef \
+	PATHS_SDC=$(A1_SIGNOFF_RUN)/timing/func/$(A1_CORNER_$*)/effective.sdc \
+	PATHS_NETS="$(A1_PATH_NETS)" PATHS_REPORT=$@ \
+	sta -no_init -no_splash -exit eco/patch_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); exit 1; }
+	@grep -q '^paths written' $(@:.rpt=.log) || { tail -5 $(@:.rpt=.log); exit 1; }
+
+.PHONY: a1-paths
+a1-paths: $(A1_PATHS)/slow.rpt $(A1_PATHS)/fast.rpt
+	@for corner in slow fast; do sed -n '1,/^$$/d; /^$$/q; p' $(A1_PATHS)/$$corner.rpt | sed "s/^/$$corner  /"; done

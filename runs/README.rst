@@ -39,6 +39,7 @@ A5     1c946fc+  sign-off timing, 160    +0.418    0.000     +0.036     -       
 A6     1c946fc+  sign-off timing, 160    +0.410    0.000     +0.043     -         -      4 pins over 1.0 ns, not taken
 A7     1c946fc+  sign-off timing, 160    -0.255    -         +0.061     -         -      setup missed, not taken
 R2     942f126   make release, PASS      +0.235    0.000     +0.047     1         0      DEF as C2, 27.7 min
+M1     9eee849   A1 on A0, partial       +1.330    0.000     +0.055     -         0      26 spares, 51 nets, no cell
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -58,6 +59,7 @@ deck. The records below give the reports behind each line.
 =========
 
 * ``s1_first_synthesis.rst`` covers S1 and S2.
+* ``a1_metal_eco.rst`` covers M1, stepping A1 on the first A0 layout.
 * ``p1_first_placement.rst`` covers P1.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
 * ``f1_first_signoff.rst`` covers F1.

@@ -65,6 +65,8 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include eco/a1.mk
+include eco/a1_layout.mk
+include tools/a1.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 

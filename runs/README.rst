@@ -42,6 +42,7 @@ R2     942f126   make release, PASS      +0.235    0.000     +0.047     1       
 M1     7bd5a1d   ECO on A7, timing, 160  +0.050    0.000     +0.055     -         -      19 cells resized, 55 nets
 M2     461488c   ECO on A0, timing, 160  +0.307    0.000     +0.055     -         -      12 cells resized, 43 nets
 A1F    71f9a75   stepping A1 function    -         -         -          -         -      A1 synthesis 39,406 cells
+N1     9eee849   A1 on A0, partial       +1.330    0.000     +0.055     -         0      26 spares, 51 nets, no cell
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -62,6 +63,7 @@ deck. The records below give the reports behind each line.
 =========
 
 * ``s1_first_synthesis.rst`` covers S1 and S2.
+* ``a1_metal_eco.rst`` covers N1, stepping A1 on the first A0 layout.
 * ``p1_first_placement.rst`` covers P1.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
 * ``f1_first_signoff.rst`` covers F1.

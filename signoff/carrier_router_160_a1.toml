@@ -146,3 +146,35 @@ registers = ["g_stream*.u_stream_out.credits*", "g_stream*.u_stream_out.out_tval
              "u_frame_sequencer.stage_valid*", "u_frame_sequencer.stage_last*",
              "u_register_file.response_data*", "u_register_file.overrun_flags*"]
 reason = "kept by synthesis under their own names, next states simplified with states that reset never reaches (credits above the FIFO depth, butterfly turn off its update count); covered by make equiv and the equiv and gatesim checks (run C1)"
+
+# ----------------------------------------------------------------------------
+# Metal-only revision
+# ----------------------------------------------------------------------------
+# Stepping A0's final layout is the start. The patch is routed on Metal2 to
+# Metal4, so Via4 and every layer above keep A0's masks.
+[frozen]
+start  = "build/a0/carrier_router.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The nets of eco/netlist.patch as mapped: 34 routed anew (new, tie and cut
+# register input nets) and 17 taps extended
+[[goal]]
+figure = "nets_rerouted"
+max    = 51

@@ -10,7 +10,7 @@ endif
 
 VIEWS_DIR    := $(BUILD)/views
 VIEWS_LOGS   := $(VIEWS_DIR)/logs
-VIEWS_ODB    := $(FLOW_RESULTS)/6_final.odb
+VIEWS_ODB    ?= $(ECO_ODB_FINAL)
 VIEW_CORNERS := slow typical fast
 
 # ============================================================================

@@ -207,6 +207,10 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 VIEW_GRADES      := carrier_router carrier_router_160
 VIEW_MODEL_GRADE := carrier_router
 
+# The final layout that the views are written from. Stepping A1's views are
+# built by a second make call that names A1's layout and grades.
+VIEW_FINAL_DIR   := $(FINAL_DIR)
+
 grade_setting = $(shell $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
                   func = [mode for mode in config["mode"] if mode["name"] == "func"]; \
                   print(func[0]["vars"]["CLK_PERIOD_NS"] if sys.argv[2] == "period" else config["design"])' \
@@ -237,16 +241,16 @@ $(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(foreach grade,$(VIEW_GRADES),$(VIEWS_DIR)/sh
 	sed '1s/, CLK_PERIOD_NS [0-9.]*)/, equal at every grade)/' $< > $@
 
 # The scan chain order goes over as the flow wrote it
-$(VIEWS_DIR)/scan_chains.txt: $(FINAL_DIR)/scan_chains.txt
+$(VIEWS_DIR)/scan_chains.txt: $(VIEW_FINAL_DIR)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The final GDS and netlist go over unchanged
-$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(VIEW_FINAL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv &: $(FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
+doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv &: $(VIEW_FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $< --doc doc/pin_order.rst --csv $(VIEWS_DIR)/pin_order.csv
 
 # Approved list and one audit report per netlist, synthesis to the final
@@ -276,12 +280,17 @@ $(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(D
 SIGNOFF_RUN     ?= $(BUILD)/signoff/carrier_router
 SIGNOFF_RUN_160 ?= $(BUILD)/signoff/carrier_router_160
 
-VIEW_RUN_carrier_router     = $(SIGNOFF_RUN)
-VIEW_RUN_carrier_router_160 = $(SIGNOFF_RUN_160)
+SIGNOFF_RUN_A1     ?= $(BUILD)/signoff/carrier_router_a1
+SIGNOFF_RUN_160_A1 ?= $(BUILD)/signoff/carrier_router_160_a1
+
+VIEW_RUN_carrier_router        = $(SIGNOFF_RUN)
+VIEW_RUN_carrier_router_160    = $(SIGNOFF_RUN_160)
+VIEW_RUN_carrier_router_a1     = $(SIGNOFF_RUN_A1)
+VIEW_RUN_carrier_router_160_a1 = $(SIGNOFF_RUN_160_A1)
 
 view_report = $(VIEWS_DIR)/check$(call grade_suffix,$(1)).rpt
 
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --design $(call grade_design,$(1)) --def $(FINAL_DIR)/$(DESIGN).def \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --design $(call grade_design,$(1)) --def $(VIEW_FINAL_DIR)/$(DESIGN).def \
                --views $(VIEWS_DIR) --sdc $(VIEWS_DIR)/$(1)_func.sdc --signoff $(VIEW_RUN_$(1)) \
                --work $(VIEWS_DIR)/check$(call grade_suffix,$(1)) \
                $(foreach corner,$(VIEW_CORNERS),$(if $(filter $(1),$(VIEW_MODEL_GRADE)),, \
@@ -464,6 +473,16 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	grep '^FAIL  sram read reach .*u_coefficients.read_data' $(BUILD)/check/fault/read_far.rpt
 
 # ============================================================================
+# Stepping A1's simulations
+# ============================================================================
+# Scan shift through every chain and the four-state reset run on A1's layout
+# netlist, whose chains are A0's
+.PHONY: a1-simulations
+a1-simulations: $(A1_FINAL_FILES) $(A0_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift reset-state-layout SCAN_NETLIST=$(A1_FINAL)/$(DESIGN).v \
+	  SCAN_ORDER=$(A0_DIR)/scan_chains.txt SIM_DIR=$(A1_DIR)/scan_sim
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 # Counted by cluster and function on the placed and on the final layout
@@ -541,26 +560,49 @@ ci: model signoff-function a1-rtl-difference a1-rtl-difference-fault reset-state
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# From a clean checkout: every stage to the GDS, the project's own checks,
-# then the sign-off command on the final layout for each speed grade. Both
-# grades are run even where the first fails, and either failing fails the
-# target.
-SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan equiv equiv-release simulations
+# From a clean checkout: every stage of stepping A0 to the GDS with its ECO
+# stage, A0's kept database, stepping A1 wired from its spares, the
+# project's own checks of both steppings, then the sign-off command for each
+# stepping at each speed grade and both hand-off sets. Every run is made
+# even where one before it fails, and any failure fails the target.
+SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release simulations \
+                  a0-keep a1-final a1-map-fault a1-equiv a1-equiv-fault a1-rtl-difference \
+                  a1-rtl-difference-fault a1-bench-fault a1-simulations
 
-define signoff_grades
+define signoff_steppings
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(1) --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_160) -j 8 $(1) --out $(SIGNOFF_RUN_160) || status=1; \
-	$(MAKE) views views-fault paths || status=1; \
+	$(MAKE) --no-print-directory views views-fault paths || status=1; \
+	signoff run $(SIGNOFF_CONFIG_A1) -j 8 $(1) --out $(SIGNOFF_RUN_A1) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_160_A1) -j 8 $(1) --out $(SIGNOFF_RUN_160_A1) || status=1; \
+	$(MAKE) --no-print-directory a1-views a1-paths A1_SIGNOFF_RUN=$(SIGNOFF_RUN_160_A1) || status=1; \
 	exit $$status
 endef
 
 .PHONY: signoff
 signoff: $(SIGNOFF_CHECKS)
-	$(call signoff_grades,)
+	$(call signoff_steppings,)
 
 # The same from a clean checkout, with the release bars, under which nothing
 # may stand open
 .PHONY: release
 release: $(SIGNOFF_CHECKS)
-	$(call signoff_grades,--release)
+	$(call signoff_steppings,--release)
+
+# ============================================================================
+# Stepping A1's hand-off views
+# ============================================================================
+# The views of A0, written again from A1's layout at A1's grades and checked
+# against A1's sign-off runs. A1 keeps A0's pins and outline, so its LEF
+# must equal A0's.
+A1_VIEWS_DIR := $(A1_DIR)/views
+
+.PHONY: a1-views
+a1-views: $(A1_FINAL_FILES)
+	$(MAKE) --no-print-directory views views-fault VIEW_FINAL_DIR=$(A1_FINAL) VIEWS_DIR=$(A1_VIEWS_DIR) \
+	  VIEWS_ODB=$(A1_FLOW_RESULTS)/6_final.odb VIEW_GRADES="carrier_router_a1 carrier_router_160_a1" \
+	  VIEW_MODEL_GRADE=carrier_router_a1 \
+	  VIEW_AUDITS="synthesis:$(A1_SYNTH_NETLIST) final:$(A1_FINAL)/$(DESIGN).v handoff:$(A1_VIEWS_DIR)/$(DESIGN).v"
+	cmp $(A1_VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
+	@echo "a1-views: A1's LEF equals A0's"

@@ -64,6 +64,7 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include formal/butterfly.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS)
 

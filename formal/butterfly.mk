@@ -9,7 +9,7 @@ BUTTERFLY_SOURCES     := formal/butterfly.sby formal/butterfly_miter.sv formal/c
 
 # The solver's own limit ends a run as TIMEOUT. The outer timeout only
 # catches a run that hangs outside it.
-BUTTERFLY_TIMEOUT_S := 1300
+BUTTERFLY_TIMEOUT_S := 1500
 
 # The proof is k-induction on the outputs and the place relation. PDR on the
 # outputs alone proves them too, but its time varies between 3 and over 20

@@ -64,7 +64,9 @@ No check stands open, so the project has no `signoff/pending` file, and
   mended them was not built (record C2, section 4).
 - Register copies and retimed registers cannot be proved equal to release
   1.0 by the equivalence checker, so `make equiv-release` proves every
-  other change and the bench judges the butterfly's rotation (record T2).
+  other change, and `make equiv-butterfly` proves the butterfly's rotation
+  by a sequential proof of that unit, under the input rules that record T2
+  states (section 3).
 - The DRC of run C2 used the kit's main rules, which a release of this
   size uses. The extra rules last ran in release 1.0 (run F1).
 - The IR drop is fed at every TopMetal1 strap of the block. The chip's grid

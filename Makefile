@@ -67,6 +67,7 @@ include tools/sim.mk
 include eco/a1.mk
 include eco/a1_layout.mk
 include tools/a1.mk
+include formal/butterfly.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 
@@ -567,7 +568,7 @@ ci: model signoff-function a1-rtl-difference a1-rtl-difference-fault reset-state
 # even where one before it fails, and any failure fails the target.
 SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release simulations \
                   a0-keep a1-final a1-map-fault a1-equiv a1-equiv-fault a1-rtl-difference \
-                  a1-rtl-difference-fault a1-bench-fault a1-simulations
+                  a1-rtl-difference-fault a1-bench-fault a1-simulations equiv-butterfly equiv-butterfly-fault
 
 define signoff_steppings
 	status=0; \

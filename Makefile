@@ -477,11 +477,12 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 # Stepping A1's simulations
 # ============================================================================
 # Scan shift through every chain and the four-state reset run on A1's layout
-# netlist, whose chains are A0's
+# netlist, whose chains are A0's, the reset run with A1's patched bench
 .PHONY: a1-simulations
 a1-simulations: $(A1_FINAL_FILES) $(A0_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift reset-state-layout SCAN_NETLIST=$(A1_FINAL)/$(DESIGN).v \
-	  SCAN_ORDER=$(A0_DIR)/scan_chains.txt SIM_DIR=$(A1_DIR)/scan_sim
+	  SCAN_ORDER=$(A0_DIR)/scan_chains.txt SIM_DIR=$(A1_DIR)/scan_sim \
+	  RESET_BENCH="$(A1_SOURCE)/tb/apb_master.sv $(A1_SOURCE)/tb/reset_state_tb.sv"
 
 # ============================================================================
 # Spare cells

@@ -1,5 +1,5 @@
 # ============================================================================
-# bench.patch : stepping A1 testbench, new ID and COMMIT_APPLIED run
+# bench.patch : stepping A1 benches, new ID and COMMIT_APPLIED run
 # ============================================================================
 
 --- a/tb/carrier_router_tb.sv
@@ -280,3 +280,14 @@
  
  # ----------------------------------------------------------------------------
  # Sources
+--- a/tb/reset_state_tb.sv
++++ b/tb/reset_state_tb.sv
+@@ -38,7 +38,7 @@
+     localparam logic [11:0] ID         = 12'h010;
+     localparam logic [11:0] MAP_SHADOW = 12'h100;
+     localparam logic [11:0] MAP_ACTIVE = 12'h200;
+-    localparam logic [31:0] ID_VALUE   = 32'h4348_5201;
++    localparam logic [31:0] ID_VALUE   = 32'h4348_5202;
+ 
+     // ========================================================================
+     // Clocks and resets

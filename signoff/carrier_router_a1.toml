@@ -145,7 +145,7 @@ registers = ["g_stream*.u_stream_out.credits*", "g_stream*.u_stream_out.out_tval
              "u_analysis_bank.g_stream*.u_transform.u_butterfly.turn*", "u_analysis_bank.g_stream*.u_transform.u_butterfly.update*",
              "u_frame_sequencer.stage_valid*", "u_frame_sequencer.stage_last*",
              "u_register_file.response_data*", "u_register_file.overrun_flags*"]
-reason = "kept by synthesis under their own names, next states simplified with states that reset never reaches (credits above the FIFO depth, butterfly turn off its update count); covered by make equiv and the equiv and gatesim checks (run C1)"
+reason = "kept by synthesis under their own names, next states simplified with states that reset never reaches (credits above the FIFO depth, butterfly turn off its update count); covered for this stepping by the proof of its layout netlist against the changed RTL (make a1-equiv) and the equiv and gatesim checks"
 
 # ----------------------------------------------------------------------------
 # Metal-only revision

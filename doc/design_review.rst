@@ -235,3 +235,105 @@ wrong, and the row says where.
        outline instead of sizing one.
      - goals check of both configurations; the floorplan check's outline
        item
+
+3 Metal-only revision
+=====================
+
+The plan for release 1.2 (two steppings of one die, A0 with spare cells
+and an ECO stage, A1 wired from the spares in metal only) was read against
+the requirements, the sign-off command's notes on ECOs and the [frozen]
+check, and the landed release 1.1 (E1 to E5). The landed 1.1 files were
+read once more for X1 to X3, with no flow run for them. Each row below
+names the fix and the run or check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - After run A3 failed the floorplan check's 75 um reach for
+       read-data registers, the check was changed to report the distance
+       only, so a failing check no longer failed.
+     - moderate
+     - Every read-data register is moved to its macro's data pins after
+       global placement, and the check fails again on a register more
+       than 75 um from its data pin.
+     - floorplan check on the A0 placement (68.3 um at most, run E1); the
+       planted register 100 um east in ``make check-floorplan-fault``
+       (159.5 um, fails); the 1.1 placement fails at 158.7 um
+   * - X2
+     - No scripted ECO stage on the routed database existed, so the last
+       fixes of 1.1 were whole flow runs, and runs A4 to A7 were dropped
+       for want of one.
+     - moderate
+     - A scripted ECO stage after detailed routing, on sign-off's
+       parasitics and failing items, with incremental routing, antenna
+       rounds and fill, in a flow variant of its own. It always sizes the
+       butterflies' ``turn[0]`` drivers from drive 1.
+     - run M1 (A7: three setup misses from -0.255 to +0.084 ns at
+       sign-off) and run M2 (A0: 12 cells resized, 43 nets routed again,
+       no violation); ``make eco-fault``
+   * - X3
+     - The butterfly's rotation in 1.1 rested on the bench alone, because
+       the whole-design proof gives no answer on moved registers.
+     - minor
+     - A sequential proof of the unit alone, 1.0 against 1.1 from any
+       state through a reset, by k-induction with a proved relation
+       between the two sets of sum registers, for both parameter values.
+       It assumes inputs four cycles apart, which the bench asserts, and
+       an index of 0 on the first input after reset, which the RTL gives
+       and the bench does not assert.
+     - ``make equiv-butterfly`` and its planted fault (record T2, section
+       3)
+   * - E1
+     - Antenna repair after A1's reroute inserts diodes, so the frozen
+       placement and base-layer checks fail on added cells.
+     - serious
+     - Two antenna diodes in every spare cluster. A1 mends an antenna miss
+       by wiring a spare diode or by layer choice, and runs neither
+       antenna repair that inserts cells nor filler insertion.
+     - A1's frozen check with no cell added and its antenna check (run
+       N2; no diode was needed)
+   * - E2
+     - The [frozen] layers list named the layers that the ECO may change,
+       while the check holds the listed layers unchanged.
+     - moderate
+     - ``layers`` lists the layers that stay unchanged: Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2. The patch is routed on
+       Metal1 to Metal4.
+     - A1's frozen check (run N2)
+   * - E3
+     - Incremental rerouting moves untouched nets and clock trunks, and
+       hold at the fast corner has 0.05 ns in hand.
+     - serious
+     - A1's nets are routed in a scratch session from A0's DEF with
+       every other net, clocks included, held as special wiring, and only
+       their wiring is spliced in. Nets that only gain loads keep their
+       wires and are extended.
+     - frozen check's rerouted-net count against the patch's 51 nets, and
+       A1's hold at the fast corner (run N2)
+   * - E4
+     - Both steppings would read one RTL, bench and build path, so one
+       stepping's equivalence or ID check fails and the second build
+       overwrites the first.
+     - serious
+     - A0's RTL, bench and scripts stay as they are. A1's changes are
+       patches in ``eco/`` applied to a copy in ``build/a1/src``, with A1's
+       own design descriptions, configurations and build folder, and A0's
+       final database kept in ``build/a0``.
+     - the four sign-off runs of release run R3
+   * - E5
+     - Comparing two synthesized netlists flags whole read cones, over 250
+       cells, against about a dozen clusters near the register file.
+     - moderate
+     - The patch is written from the RTL difference at the changed
+       registers' inputs, 26 spare gates with a local decode of the ID and
+       FLAGS addresses, and the patched layout netlist is proved equal to
+       the changed RTL.
+     - the patch's gate count (record N1); ``make a1-equiv`` and its
+       fault; sign-off's equiv and rtl checks of A1 (run N2)

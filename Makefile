@@ -251,8 +251,11 @@ $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(VIEW_FINA
 	@mkdir -p $(@D)
 	cp $< $@
 
-doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv &: $(VIEW_FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
-	$(PYTHON) scripts/pin_order.py --def $< --doc doc/pin_order.rst --csv $(VIEWS_DIR)/pin_order.csv
+# A1's pin order goes to its own views folder and must equal A0's
+PIN_ORDER_DOC := doc/pin_order.rst
+
+$(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.csv &: $(VIEW_FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $< --doc $(PIN_ORDER_DOC) --csv $(VIEWS_DIR)/pin_order.csv
 
 # Approved list and one audit report per netlist, synthesis to the final
 # route and the hand-off netlist
@@ -300,7 +303,7 @@ VIEW_CHECK = $(PYTHON) scripts/check_views.py --design $(call grade_design,$(1))
 
 # Both grades are checked, and either failing fails the target
 .PHONY: views views-fault
-views: $(VIEW_FILES) $(VIEW_GRADE_MODELS) doc/pin_order.rst $(VIEWS_DIR)/pin_order.csv $(VIEW_AUDIT_DIR)/summary.txt
+views: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.csv $(VIEW_AUDIT_DIR)/summary.txt
 	cat $(VIEW_AUDIT_DIR)/summary.txt
 	@status=0; $(foreach grade,$(VIEW_GRADES), \
 	  echo "==== views of grade $(grade) against $(VIEW_RUN_$(grade))"; \
@@ -596,15 +599,25 @@ release: $(SIGNOFF_CHECKS)
 # Stepping A1's hand-off views
 # ============================================================================
 # The views of A0, written again from A1's layout at A1's grades and checked
-# against A1's sign-off runs. A1 keeps A0's pins and outline, so its LEF
-# must equal A0's.
-A1_VIEWS_DIR := $(A1_DIR)/views
+# against A1's sign-off runs. A1 keeps A0's pins, outline and upper layers,
+# so its abstract must equal A0's in size, pins and the obstructions of every
+# layer that the patch leaves alone, and its pin order must equal A0's. A
+# reference without one pin must fail the comparison.
+A1_VIEWS_DIR   := $(A1_DIR)/views
+A1_HELD_LEF    := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+A1_LEF_COMPARE = $(PYTHON) scripts/lef_compare.py --lef $(A1_VIEWS_DIR)/$(DESIGN).lef --held $(A1_HELD_LEF)
 
 .PHONY: a1-views
-a1-views: $(A1_FINAL_FILES)
+a1-views: $(A1_FINAL_FILES) $(A1_FINAL)/scan_chains.txt $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.csv \
+          $(VIEWS_DIR)/fault/missing_pin.lef
 	$(MAKE) --no-print-directory views views-fault VIEW_FINAL_DIR=$(A1_FINAL) VIEWS_DIR=$(A1_VIEWS_DIR) \
 	  VIEWS_ODB=$(A1_FLOW_RESULTS)/6_final.odb VIEW_GRADES="carrier_router_a1 carrier_router_160_a1" \
-	  VIEW_MODEL_GRADE=carrier_router_a1 \
+	  VIEW_MODEL_GRADE=carrier_router_a1 PIN_ORDER_DOC=$(A1_VIEWS_DIR)/pin_order.rst \
 	  VIEW_AUDITS="synthesis:$(A1_SYNTH_NETLIST) final:$(A1_FINAL)/$(DESIGN).v handoff:$(A1_VIEWS_DIR)/$(DESIGN).v"
-	cmp $(A1_VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
-	@echo "a1-views: A1's LEF equals A0's"
+	cmp $(A1_VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/pin_order.csv
+	$(A1_LEF_COMPARE) --reference $(VIEWS_DIR)/$(DESIGN).lef --report $(A1_VIEWS_DIR)/lef_compare.rpt
+	@if $(A1_LEF_COMPARE) --reference $(VIEWS_DIR)/fault/missing_pin.lef \
+	     --report $(A1_VIEWS_DIR)/fault/lef_compare.rpt > /dev/null; then \
+	  echo "a1-views: a reference without in0_tvalid passed the comparison"; exit 1; fi
+	grep '^FAIL  pins .*extra in0_tvalid' $(A1_VIEWS_DIR)/fault/lef_compare.rpt
+	@echo "a1-views: A1's abstract and pin order equal A0's, and the planted difference fails"

@@ -15,22 +15,28 @@ function, ports and registers are those of ``doc/specification.rst`` and
 ``doc/interface.rst``. The figures below come from the whole sign-off run
 named beside them (records in ``runs/``).
 
-One layout serves two speed grades, which differ only in the ``clk``
-period. Both grades were signed off on the same final layout in run C2.
+One die serves two speed grades, which differ only in the ``clk`` period,
+and comes in two steppings. Stepping A0 (all layers, ID 0x43485201) has
+release 1.1's function. Stepping A1 (metal only, ID 0x43485202) adds FLAGS
+bit 16 COMMIT_APPLIED (``doc/interface.rst``) and changes only Metal1 to
+Metal4 and Via1 to Via3. Both steppings have the same outline, pins, pin
+order, macros, straps and scan chains. Each stepping was signed off at
+both grades, A0 in run E2 and A1 in run N2.
 
-======================  =============================  ===============================
-Item                    137.5 MHz grade                160 MHz grade
-======================  =============================  ===============================
-Sign-off configuration  ``carrier_router``             ``carrier_router_160``
-clk period              7.2727 ns                      6.25 ns
-Sample rate per stream  3.4375 MS/s                    4.0 MS/s
-Func constraints view   ``carrier_router_func.sdc``    ``carrier_router_160_func.sdc``
-Scan ports in func      2.182 ns                       1.875 ns
-Setup, slow corner      +1.258 ns                      +0.235 ns
-Hold, fast corner       +0.047 ns                      +0.047 ns
-Workload power          62.1 mW                        72.3 mW
-IR drop per rail        0.052% (0.622 mV)              0.060% (0.724 mV)
-======================  =============================  ===============================
+======================  ===============================  ===============================
+Item                    137.5 MHz grade                  160 MHz grade
+======================  ===============================  ===============================
+A0 configuration        ``carrier_router``               ``carrier_router_160``
+A1 configuration        ``carrier_router_a1``            ``carrier_router_160_a1``
+clk period              7.2727 ns                        6.25 ns
+Sample rate per stream  3.4375 MS/s                      4.0 MS/s
+Func constraints view   ``<configuration>_func.sdc``     ``<configuration>_func.sdc``
+Scan ports in func      2.182 ns                         1.875 ns
+Setup, slow corner      +1.330 ns (A0 and A1)            +0.307 ns (A0 and A1)
+Hold, fast corner       +0.055 ns                        +0.055 ns
+Workload power          63.8 mW                          74.1 mW
+IR drop per rail        0.051% (0.615 mV)                0.060% (0.715 mV)
+======================  ===============================  ===============================
 
 2 Outline and layers
 ====================
@@ -116,15 +122,15 @@ every port in ``shift``                              clk, pclk   12.0        12.
 
 Hold budgets are 0 ns on every port. The stream budgets are the same in
 absolute time at both grades. The mean clock arrival from the clock port
-to the registers, in run C2 (the same at both grades), is the following. The chip's tree must
+to the registers, in run E2 (the same at both grades and in A1, run N2), is the following. The chip's tree must
 deliver its own clocks to the neighbours' registers at the same time, or
 add the difference to the budgets above.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.642     1.035        0.692
-pclk   0.394     0.253        0.176
+clk    1.574     1.011        0.693
+pclk   0.393     0.251        0.173
 =====  ========  ===========  ========
 
 6 Supply
@@ -136,11 +142,10 @@ wide at a pitch of 75.60 um. The first VSS strap spans x = 22.08 to
 left corner. The chip must feed every strap from its TopMetal2 grid.
 
 The static IR drop limit is 3% per rail for block and chip grid together.
-Fed ideally at its TopMetal1 straps, the block drops 0.719 mV (0.060%) on
-VDD and on VSS at 60.3 mW of workload power in release 1.0 (run C1). The
-1.1 layout drops 0.724 mV (0.060%) at the 160 MHz grade's 72.3 mW and
-0.622 mV (0.052%) at 137.5 MHz (run C2), so 35.3 mV (2.94%) of each rail
-is left to the chip's grid up to the straps at the faster grade.
+Fed ideally at its TopMetal1 straps, the block drops 0.715 mV (0.060%) at
+the 160 MHz grade's 74.1 mW of workload power and 0.615 mV (0.051%) at
+137.5 MHz, in both steppings (runs E2 and N2), so 35.3 mV (2.94%) of each
+rail is left to the chip's grid up to the straps at the faster grade.
 
 7 Scan
 ======
@@ -148,8 +153,9 @@ is left to the chip's grid up to the straps at the faster grade.
 Scan is entered with ``test_mode`` = 1, which bypasses the reset
 synchronizers. ``scan_en`` = 1 shifts and 0 captures. Both clocks are
 driven from one 40 ns source in shift. There are eight chains, from
-``scan_in[i]`` to ``scan_out[i]``, of 1,397 to 1,399 cells. Chain 0 starts
-with the 68 ``pclk`` flops, followed by a lockup latch (``sg13g2_dllrq_1``,
+``scan_in[i]`` to ``scan_out[i]``, of 1,408 to 1,409 flops, the 58 spare
+flops among them, plus the lockup latch in chain 0. Chain 0 starts with
+the ``pclk`` flops, followed by a lockup latch (``sg13g2_dllrq_1``,
 open while ``pclk`` is low) and then ``clk`` flops. The order of every
 chain is in the ``scan_chains.txt`` view. The clock gates take ``scan_en``
 as their test enable, so every flop shifts.
@@ -157,11 +163,14 @@ as their test enable, so every flop shifts.
 8 Views
 =======
 
-``make views`` builds the hand-off views from the final layout into
-``build/views/`` and checks them against each grade's own sign-off run
-(``check.rpt`` for 137.5 MHz, ``check_160.rpt`` for 160 MHz). ``make release`` builds
-them the same way from a clean checkout after the whole sign-off run. The
-table lists each view and what it is checked against.
+``make views`` builds stepping A0's hand-off views from its final layout
+into ``build/views/`` and checks them against each grade's own sign-off run
+(``check.rpt`` for 137.5 MHz, ``check_160.rpt`` for 160 MHz). ``make
+a1-views`` builds stepping A1's into ``build/a1/views/`` the same way,
+against A1's own runs (``check_a1.rpt``, ``check_160_a1.rpt``). ``make
+release`` builds both from a clean checkout after the four sign-off runs.
+The table lists each view and what it is checked against. A1's views have
+the same names.
 
 ===================================  ======================================  ===============================================
 View                                 Content                                 Checked against
@@ -194,45 +203,82 @@ netlist has no supply ports.
 
 The views check times each model under sign-off's port constraints and
 compares the worst slack of each port group with each grade's own
-sign-off at the same corner (run C2). The port budgets are the same at
-both grades, and the models are equally optimistic at both. The amounts
-below, in ps, are those against the 160 MHz sign-off, because a Liberty arc holds one number: it carries the late
-derate on delay arcs and none on setup and hold checks, where sign-off
-derates the launch and the capture side of each path by 5% apart.
+sign-off at the same corner (runs E2 and N2). The port budgets are the
+same at both grades and both steppings, and the models are equally
+optimistic at all four. The amounts below, in ps, are those of A0 against
+the 160 MHz sign-off, because a Liberty arc holds one number: it carries
+the late derate on delay arcs and none on setup and hold checks, where
+sign-off derates the launch and the capture side of each path by 5%
+apart.
 
 ==============  ======  ======  =======  ======
 Port group      Side    Slow    Typical  Fast
 ==============  ======  ======  =======  ======
-input streams   setup   93      61       42
-input streams   hold    69      42       27
-output streams  setup   71      48       34
-output streams  hold    78      47       31
-APB             setup   8       8        7
-APB             hold    17      10       6
-scan            setup   81      49       35
-scan            hold    66      41       27
+input streams   setup   102     68       47
+input streams   hold    62      39       26
+output streams  setup   68      50       37
+output streams  hold    51      34       22
+APB             setup   14      11       8
+APB             hold    13      8        6
+scan            setup   68      40       26
+scan            hold    58      35       23
 ==============  ======  ======  =======  ======
 
 A derate that the chip applies to the model's arcs does not recover these
 amounts, because a check arc lumps the block's clock latency and data path
 into one number. The chip should keep the margins above on its own paths
 into and out of the block, for example as extra uncertainty on those
-paths. Hold into the input streams is the closest case: sign-off leaves
-+0.081 ns at the fast corner on ``in3_tvalid``, and the fast model shows
-+0.108 ns.
+paths.
 
 10 Known weaknesses
 ===================
 
-* The design has 39,358 cells at synthesis, 19% over the planned 33,000
-  (records S1 and T2), within the specification's cell limit.
-* The placer packs the transforms between the slices (run V2). The worst
-  setup path of the 160 MHz grade, +0.235 ns, is a butterfly sum of
-  stream 3's analysis transform (run C2).
+* The design has 39,462 cells at synthesis (A0), 20% over the planned
+  33,000 (records S1 and T2), within the specification's cell limit.
 * The rows have no Metal5 straps (specification section 11). The IR figure
   assumes every TopMetal1 strap held at the supply.
-* One SRAM read-data register lies 154 um from its macro, against the
-  plan's placement at the pins (record C2, section 4).
 * The timing models carry the derate difference of section 9.
 * The final DRC used the kit's main rules, as a release of this size does.
   The extra rules last ran in release 1.0 (run F1), not on this layout.
+
+11 Stepping A1
+==============
+
+A1 is built from A0's final database (``build/a0/``) by ``eco/netlist.patch``,
+26 spare gates written from the RTL difference at the inputs of read data
+bits 0, 1 and 16 and of the new flag. Only the 51 nets of the patch were
+routed, in a session in which every other net was held, so the masks below
+change and every other mask is A0's.
+
+=================  ===========================================================
+Item               A1 against A0
+=================  ===========================================================
+Masks changed      Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+Masks kept         every base layer, Via4, Metal5, TopVia1, TopMetal1,
+                   TopVia2, TopMetal2
+Cells              none added, removed, moved or resized
+Nets rerouted      51 (34 routed anew, 17 extended)
+LEF                equal to A0's in size, pins and every kept layer; the
+                   obstructions of Metal3 and Metal4 differ over the patch
+Pin order          equal to A0's
+Scan chains        A0's (``scan_chains.txt``)
+=================  ===========================================================
+
+The patch used six clusters beside the register file. The table gives the
+spares of each function that are left and placed in those clusters after
+A1 (run N2); the other 52 clusters are untouched, so 902 of the 928 spare
+cells are left.
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Cluster     nand2  nor2   a21oi  o21ai  mux2   xor2   inv    flop   used
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+spare_c29   2/2    1/2    1/1    1/1    1/1    0/1    1/1    1/1    2
+spare_c30   0/2    0/2    1/1    1/1    1/1    1/1    1/1    1/1    4
+spare_c31   0/2    0/2    1/1    1/1    0/1    1/1    1/1    1/1    5
+spare_c32   0/2    0/2    1/1    0/1    0/1    1/1    0/1    1/1    7
+spare_c33   0/2    1/2    1/1    1/1    0/1    1/1    0/1    1/1    5
+spare_c34   2/2    2/2    0/1    1/1    1/1    1/1    0/1    0/1    3
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Every buffer, delay cell, diode and tie cell of these clusters is left.
+``scripts/spare_cells.py`` gives the table for any layout.

@@ -29,12 +29,15 @@ the ``clk`` period.
 =====  ==========  ===========  ==============  ===========================
 Grade  clk period  Sample rate  Release         Sign-off configuration
 =====  ==========  ===========  ==============  ===========================
-137.5  7.2727 ns   3.4375 MS/s  1.0 and 1.1     ``carrier_router``
-160    6.25 ns     4.0 MS/s     1.1             ``carrier_router_160``
+137.5  7.2727 ns   3.4375 MS/s  1.0 to 1.2      ``carrier_router``
+160    6.25 ns     4.0 MS/s     1.1 and 1.2     ``carrier_router_160``
 =====  ==========  ===========  ==============  ===========================
 
-The plan estimated about 33,000 standard cells. The 1.1 netlist holds
-39,358 cells at synthesis (11,178 registers), and the block has ten SRAM
+Release 1.2 has two steppings of the same die, A0 and A1, each signed off
+at both grades (section 14).
+
+The plan estimated about 33,000 standard cells. The A0 netlist holds
+39,462 cells at synthesis (11,210 registers), and the block has ten SRAM
 macros.
 
 2 Data formats

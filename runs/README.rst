@@ -43,6 +43,10 @@ M1     7bd5a1d   ECO on A7, timing, 160  +0.050    0.000     +0.055     -       
 M2     461488c   ECO on A0, timing, 160  +0.307    0.000     +0.055     -         -      12 cells resized, 43 nets
 A1F    71f9a75   stepping A1 function    -         -         -          -         -      A1 synthesis 39,406 cells
 N1     9eee849   A1 on A0, partial       +1.330    0.000     +0.055     -         0      26 spares, 51 nets, no cell
+E0     ab834be   sign-off, 160, FAIL     +0.377    0.000     +0.061     -         0      structure, crossings
+E1     36993a9   sign-off, 137.5         +1.330    0.000     +0.055     -         0      record only failed
+E2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -         0      A0, 137.5 MHz: +1.330 setup
+N2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -         0      A1, frozen passes, 51 nets
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -63,7 +67,8 @@ deck. The records below give the reports behind each line.
 =========
 
 * ``s1_first_synthesis.rst`` covers S1 and S2.
-* ``a1_metal_eco.rst`` covers N1, stepping A1 on the first A0 layout.
+* ``a1_metal_eco.rst`` covers N1 and N2, stepping A1.
+* ``e2_a0_signoff.rst`` covers E0 to E2, stepping A0.
 * ``p1_first_placement.rst`` covers P1.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
 * ``f1_first_signoff.rst`` covers F1.

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. a1_metal_eco.rst : stepping A1 metal-only layout, run N1
+.. a1_metal_eco.rst : stepping A1 metal-only layout, runs N1 and N2
 .. ==========================================================================
 
-N1: stepping A1 wired from A0's spare cells
-===========================================
+N1, N2: stepping A1 wired from A0's spare cells
+===============================================
 
 Stepping A1 changes two registers of the register file (ID reads
 0x43485202, FLAGS bit 16 holds COMMIT_APPLIED) on stepping A0's layout
@@ -171,23 +171,59 @@ multiplexer of c31 (6.973 ns arrival at slow, 137.5 MHz).
 5 Failed or unchecked
 =====================
 
-* The start is the first A0 layout of the main build, not a signed-off
-  A0. The A0 layout before it had dropped the unread write-data
+* N1's start was the first A0 layout of the main build, not a signed-off
+  A0 (run N2 rebuilt A1 on the signed-off one). The A0 layout before it had dropped the unread write-data
   registers, so ``data[16]`` was missing. Every stage reruns from a new
   A0 DEF and spare list in ``build/a0``.
 * The goals check fails in these partial runs only because the bench
   and outline figures are not measured without those checks; the five
   frozen goals pass.
-* Not run on A1: lock, design, bench, coverage, mutants, gatesim, size,
+* Not run on N1: lock, design, bench, coverage, mutants, gatesim, size,
   rtl, structure, crossings, placement, grid, power, ir, clocks, sdc,
-  constrained, exceptions, density, the kit's extra rules and the 160 MHz
-  equiv. The rtl check pairs registers by name and may not pair
-  ``u_register_file.commit_applied`` with ``spare_c34_flop_0``.
-* The scan shift simulation and the four-state reset run were not run on
-  the A1 netlist. The chains are unchanged in the DEF.
-* The changed RTL is ``eco/rtl.patch`` of the RTL change, which is not on
-  the main line yet, applied to a copy in ``build/a1/src``, and the A1
-  design descriptions were copied beside the configurations for the runs
-  and not committed.
+  constrained, exceptions and the 160 MHz equiv; all ran in N2. The
+  kit's extra rules and the density check ran in neither.
+* In N1 the scan shift simulation and the four-state reset run were not
+  run on the A1 netlist; they ran in N2.
 * A spare flop whose scan output has a hold buffer is not offered, which
   leaves three of the six nearby flops unused.
+
+6 Run N2: A1 on the signed-off A0
+=================================
+
+Run N2 rebuilt A1 from the A0 layout of run E2 (after its ECO stage,
+kept in ``build/a0``) with the merged make includes, the changed RTL from
+``eco/rtl.patch`` in ``build/a1/src``, and ran the whole sign-off of both
+A1 configurations with ``--record`` on commit db44f60. The mapping took the
+same 26 spares and changed the same 51 nets. Both gave SIGNOFF PASS with 30
+checks passed, frozen among them, and rebuilt, levels, faults and record
+not applicable.
+
+===============================  ======================  ======================
+Figure                           137.5 MHz               160 MHz
+===============================  ======================  ======================
+frozen                           13 of 13                13 of 13
+cells added/removed/moved/       0 / 0 / 0 / 0           0 / 0 / 0 / 0
+resized
+nets_rerouted (goal at most 51)  51                      51
+equiv, rtl                       PASS, PASS              PASS, PASS
+Setup, slow                      +1.330 ns               +0.307 ns
+Hold, fast / slow                +0.055 / +0.198 ns      +0.055 / +0.198 ns
+Bench (patched, 12 runs)         PASS                    PASS
+Mutants, all / control           93.3% / 95%             93.3% / 95%
+Coverage, lines / branches       100% / 99.1%            100% / 99.1%
+Power                            63.8 mW                 74.1 mW
+IR drop                          0.051%                  0.060%
+DRC, LVS, antenna                PASS                    PASS
+===============================  ======================  ======================
+
+The rtl and equiv checks paired the flag ``u_register_file.commit_applied``
+of the changed RTL with ``spare_c34_flop_0`` without a setting. Hold at the
+fast corner is A0's (+0.055 ns on an SRAM write-data path), so the held
+wiring kept every other path as it was. ``make a1-simulations`` passed the
+scan shift through all eight chains (A0's order file) and the four-state
+reset run with the patched reset bench, whose ID check expects 0x43485202.
+``make a1-views`` built A1's views, whose check passed 62 of 62 and 65 of
+65 against these runs. A1's abstract equals A0's in size, pins and every
+layer from Via4 up (``scripts/lef_compare.py``); Metal3 and Metal4
+obstructions differ over the patch. ``make a1-paths`` gives the patch
+paths on the 160 MHz run's parasitics.

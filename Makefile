@@ -607,6 +607,11 @@ A1_VIEWS_DIR   := $(A1_DIR)/views
 A1_HELD_LEF    := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 A1_LEF_COMPARE = $(PYTHON) scripts/lef_compare.py --lef $(A1_VIEWS_DIR)/$(DESIGN).lef --held $(A1_HELD_LEF)
 
+# A1's chains are A0's
+$(A1_FINAL)/scan_chains.txt: $(A0_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: a1-views
 a1-views: $(A1_FINAL_FILES) $(A1_FINAL)/scan_chains.txt $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.csv \
           $(VIEWS_DIR)/fault/missing_pin.lef

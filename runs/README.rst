@@ -48,6 +48,7 @@ E1     36993a9   sign-off, 137.5         +1.330    0.000     +0.055     -       
 E2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -         0      A0, 137.5 MHz: +1.330 setup
 N2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -         0      A1, frozen passes, 51 nets
 R3     d4186ee   make release, 4 PASS    +0.307    0.000     +0.055     -         0      A1 views step on 0d07689
+R4     d97e6ac   make release, 4 PASS    +0.307    0.000     +0.055     -         0      same DEFs, 76 min, exit 0
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -70,7 +71,7 @@ deck. The records below give the reports behind each line.
 * ``s1_first_synthesis.rst`` covers S1 and S2.
 * ``a1_metal_eco.rst`` covers N1 and N2, stepping A1.
 * ``e2_a0_signoff.rst`` covers E0 to E2, stepping A0.
-* ``r3_release.rst`` covers R3, the release run of version 1.2.
+* ``r3_release.rst`` covers R3 and R4, the release runs of version 1.2.
 * ``p1_first_placement.rst`` covers P1.
 * ``b1_bench_and_mutants.rst`` covers B1 and B2.
 * ``f1_first_signoff.rst`` covers F1.

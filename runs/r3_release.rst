@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. r3_release.rst : release run of version 1.2
+.. r3_release.rst : release runs of version 1.2
 .. ==========================================================================
 
 R3: release 1.2 from a clean checkout
@@ -18,7 +18,7 @@ views target was rewritten, and the main build still held the file from
 an earlier call, so the target had passed there. Commit 0d07689 puts the
 rule back. In the same clone, updated to 0d07689, ``make a1-views a1-paths``
 then finished the run's last step in 3.7 minutes with exit 0. A whole
-``make release`` of 0d07689 in another fresh clone is run R4.
+``make release`` of 0d07689 in another fresh clone is run R4 (below).
 
 The flow rebuilt both steppings exactly. The table gives the DEFs' md5
 against those of runs E2 and N2.
@@ -62,3 +62,44 @@ size, pins and every kept layer.
 Not run in R3: the kit's extra DRC rules (``[decks] extra_rules = false``),
 and a layout picture, which ``make release`` does not draw; the committed
 picture comes from the same DEF in run E2.
+
+R4: release 1.2 from a clean checkout, whole run
+================================================
+
+Run R4 was ``make release`` in a fresh clone of commit d97e6ac, whose
+design, flow, configurations and Makefile are those of release commit
+0d07689 (the commit after it changed only records and the README), with
+an empty ``build/``, 8 layout threads and an empty
+``HOME``. It ended with exit 0 after 76 minutes.
+
+The flow rebuilt both steppings to the same DEFs as runs E2, N2 and R3:
+
+=====================  ==================================  ============
+Layout                 md5                                 As before
+=====================  ==================================  ============
+A0 final (after ECO)   9ab779600bef8d12f87ffea52701d75c    E2, R3
+A0 kept (build/a0)     9ab779600bef8d12f87ffea52701d75c    E2, R3
+A1 final               ee90ed013992f2025e083bc983c44d61    N2, R3
+=====================  ==================================  ============
+
+The project's own checks named under R3 passed again, each planted fault
+failing as it should (ECO stage, reset state, A1's mapping, A1's
+equivalence, A1's RTL difference, the three bench faults of A1 and the
+butterfly's two proof faults). The four sign-off runs gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS carrier_router: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS carrier_router_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS carrier_router_a1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS carrier_router_160_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 20 of 20 figures in each run, A0's goals 7 of 7,
+A1's goals 12 of 12 and A1's frozen check 13 of 13 at each grade. The
+hand-off views passed 62 of 62 (137.5 MHz) and 65 of 65 (160 MHz) for
+each stepping, every planted view fault failed at every grade, and A1's
+abstract compare passed. The own clock skew figures were 0.336 ns slow
+and 0.129 ns fast, and the SRAM clocks came 0.177 to 0.479 ns ahead of
+their registers at the slow corner and 0.075 to 0.202 ns at the fast one.
+
+Not run in R4, as in R3: the kit's extra DRC rules and the layout picture.

@@ -27,33 +27,34 @@ the routed database. Stepping A1 (metal only, ID 0x43485202, FLAGS bit 16
 COMMIT_APPLIED) is wired from A0's spare cells without adding, removing,
 moving or resizing a cell. The whole sign-off runs E2 (A0) and N2 (A1) on
 commit db44f60 gave SIGNOFF PASS for all four configurations, and the
-release run R3 rebuilt both steppings from a clean checkout of d4186ee
+release runs R3 (d4186ee) and R4 (d97e6ac, the whole `make release`
+with exit 0) rebuilt both steppings from clean checkouts to the same DEFs
 and passed again with the release bars. The figures name the run in
 [runs/](runs/README.rst) and the commit; where both grades or both
 steppings share a figure it is given once.
 
 | Target | Limit | A0, 137.5 MHz | A0, 160 MHz | A1, 137.5 MHz | A1, 160 MHz | Run, commit |
 |---|---|---|---|---|---|---|
-| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | same | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Sample period per stream | at most 40 cycles | 40 | 40 | 40 | 40 | E2, N2 (db44f60); R3 (d4186ee) |
-| Latency | at most 700 cycles | 529 | 529 | 529 | 529 | E2, N2 (db44f60); R3 (d4186ee) |
-| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.330 ns | +0.307 ns | +1.330 ns | +0.307 ns | E2, N2 (db44f60); R3 (d4186ee) |
-| Setup, shift | no negative slack | +19.352 ns | same | same | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Hold, slow and fast, 50 ps | no negative slack | +0.198 ns slow, +0.055 ns fast | same | same | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Transition | 1.0 ns on every net | no pin over its limit | same | same | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Core clock skew | 0.6 ns | 0.299 ns (sign-off); 0.336 ns slow, 0.129 ns fast (own script) | same | same layout clocks | same | E2 (db44f60); R3 (d4186ee) |
-| SRAM clock offsets | 0 to 0.6 ns ahead | 0.18 to 0.48 ns | same | same | same | E2 (db44f60); R3 (d4186ee) |
-| Read-data register to its data pin | within 75 um | 68.3 um at most | same | same cells | same | E1 (36993a9); R3 (d4186ee) |
-| Starting utilization in the frozen outline | 52% | 51.55% (56.28% final, spares included) | same | same cells | same | E2 (db44f60); R3 (d4186ee) |
-| Spare cells | about 2% of the cells | 928 in 58 clusters (2.35% of 39,462), 12,839 um2 (1.12%) | same | 26 used | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Static IR drop | 3% per rail | 0.051% at 63.8 mW | 0.060% at 74.1 mW | 0.051% at 63.8 mW | 0.060% at 74.1 mW | E2, N2 (db44f60); R3 (d4186ee) |
-| Hold buffers | under 8% of cell area | 1.89% (spares in the base) | same | same cells | same | E2 (db44f60); R3 (d4186ee) |
-| Cells outside the approved list | zero in every netlist | zero | same | zero | same | E2, N2 (db44f60); R3 (d4186ee) |
-| DRC and LVS | clean | 0 markers (main rules), LVS clean | same | same | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Metal-only change | no cell added, removed, moved or resized; at most the patch's 51 nets rerouted | - | - | 0, 0, 0, 0; 51 nets; Via4 and above unchanged | same | N2 (db44f60); R3 (d4186ee) |
-| Size | about 33,000 cells | 39,462 cells at synthesis | same | 39,396 (A1's RTL) | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Mutants caught | 85% and 70% | 93.3% and 95% | same bench | 93.3% and 95% (A1 bench) | same | E2, N2 (db44f60); R3 (d4186ee) |
-| Line and branch coverage | 90% | 100% and 99.1% | same bench | 100% and 99.1% | same | E2, N2 (db44f60); R3 (d4186ee) |
+| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | same | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Sample period per stream | at most 40 cycles | 40 | 40 | 40 | 40 | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Latency | at most 700 cycles | 529 | 529 | 529 | 529 | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.330 ns | +0.307 ns | +1.330 ns | +0.307 ns | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Setup, shift | no negative slack | +19.352 ns | same | same | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Hold, slow and fast, 50 ps | no negative slack | +0.198 ns slow, +0.055 ns fast | same | same | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Transition | 1.0 ns on every net | no pin over its limit | same | same | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Core clock skew | 0.6 ns | 0.299 ns (sign-off); 0.336 ns slow, 0.129 ns fast (own script) | same | same layout clocks | same | E2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| SRAM clock offsets | 0 to 0.6 ns ahead | 0.18 to 0.48 ns | same | same | same | E2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Read-data register to its data pin | within 75 um | 68.3 um at most | same | same cells | same | E1 (36993a9); R3 (d4186ee), R4 (d97e6ac) |
+| Starting utilization in the frozen outline | 52% | 51.55% (56.28% final, spares included) | same | same cells | same | E2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Spare cells | about 2% of the cells | 928 in 58 clusters (2.35% of 39,462), 12,839 um2 (1.12%) | same | 26 used | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Static IR drop | 3% per rail | 0.051% at 63.8 mW | 0.060% at 74.1 mW | 0.051% at 63.8 mW | 0.060% at 74.1 mW | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Hold buffers | under 8% of cell area | 1.89% (spares in the base) | same | same cells | same | E2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Cells outside the approved list | zero in every netlist | zero | same | zero | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean | same | same | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Metal-only change | no cell added, removed, moved or resized; at most the patch's 51 nets rerouted | - | - | 0, 0, 0, 0; 51 nets; Via4 and above unchanged | same | N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Size | about 33,000 cells | 39,462 cells at synthesis | same | 39,396 (A1's RTL) | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Mutants caught | 85% and 70% | 93.3% and 95% | same bench | 93.3% and 95% (A1 bench) | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
+| Line and branch coverage | 90% | 100% and 99.1% | same bench | 100% and 99.1% | same | E2, N2 (db44f60); R3 (d4186ee), R4 (d97e6ac) |
 
 No check stands open, so the project has no `signoff/pending` file, and
 `tb/pending` lists nothing. The points below are known and written down.
@@ -100,9 +101,11 @@ steppings to the DEFs of runs E2 and N2 and gave SIGNOFF PASS under the
 release bars in all four configurations (30 checks passed for A0 and 31,
 frozen included, for A1, in each grade), then built and checked A0's
 views. It stopped at A1's views on a rule lost from the Makefile, which
-commit 0d07689 restores, and that step then passed in the same clone. A
-whole `make release` of 0d07689 in a fresh clone (run R4) had not ended
-when this was written.
+commit 0d07689 restores, and that step then passed in the same clone. Run R4,
+a whole `make release` in a fresh clone of d97e6ac (0d07689 with records
+and README only added), ended with exit 0 after 76 minutes: the same
+DEFs, SIGNOFF PASS under the release bars in all four configurations,
+and both steppings' views checked (record R4 in the same file).
 
 Closed in this release: spare clusters (specification section 15); the
 read-data registers at their pins with the floorplan check failing again

@@ -92,6 +92,7 @@ module carrier_router
   logic        stop_pending;
   logic [15:0] period;
   logic [15:0] commit_period;
+  logic        map_copy;
   logic [3:0]  underrun_event;
   logic [3:0]  overrun_event;
 
@@ -150,6 +151,7 @@ module carrier_router
     .stop_pending           (stop_pending),
     .period                 (period),
     .commit_period          (commit_period),
+    .map_copy               (map_copy),
     .underrun_event         (underrun_event),
     .overrun_event          (overrun_event),
     .map_write              (map_write),
@@ -415,6 +417,7 @@ module carrier_router
     .idle            (idle),
     .commit_pending  (commit_pending),
     .commit_period   (commit_period),
+    .map_copy        (map_copy),
     .export_enable   (export_enable),
     .export_zero     (export_zero),
     .export_address  (export_address),

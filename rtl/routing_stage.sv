@@ -24,6 +24,7 @@ module routing_stage
   input  logic               idle,
   output logic               commit_pending,
   output logic [15:0]        commit_period,
+  output logic               map_copy,
 
   // Writes of frame P - 1
   input  logic               export_enable,
@@ -54,6 +55,7 @@ module routing_stage
   // it stands in the boundary cycle, so a write taken in that cycle waits
   // for the next.
   assign copy = commit_pending & (boundary | idle);
+  assign map_copy = copy;
 
   clock_gate u_active_gate (
     .clk         (clk),

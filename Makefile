@@ -200,7 +200,7 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 # Hand-off views
 # ============================================================================
 # One layout serves both speed grades. A grade is named after its sign-off
-# configuration, whose func mode sets the grade's clk period and whose design
+# configuration, whose period variable sets the grade's clk period and whose design
 # description the views check reads. The timing models are written once from
 # the first grade's constraints, because their arcs do not depend on the clk
 # period, and the check holds them equal to models written at every other
@@ -213,8 +213,7 @@ VIEW_MODEL_GRADE := carrier_router
 VIEW_FINAL_DIR   := $(FINAL_DIR)
 
 grade_setting = $(shell $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
-                  func = [mode for mode in config["mode"] if mode["name"] == "func"]; \
-                  print(func[0]["vars"]["CLK_PERIOD_NS"] if sys.argv[2] == "period" else config["design"])' \
+                  print(config["vars"]["period"] if sys.argv[2] == "period" else config["design"])' \
                   signoff/$(1).toml $(2) 2>/dev/null)
 grade_period  = $(call grade_setting,$(1),period)
 grade_design  = $(call grade_setting,$(1),design)

@@ -1,0 +1,1123 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_analysis.py : power by group, unit and register of sign-off runs
+# ============================================================================
+
+import argparse
+import os
+import json
+import re
+import statistics
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import unit_placement  # noqa: E402
+
+FRAME_CYCLES = 320
+SUM_TOLERANCE = 0.01
+GROUPS = ['clock', 'sequential', 'combinational', 'macro']
+GROUP_TITLES = {'clock': 'Clock network', 'sequential': 'Registers', 'combinational': 'Combinational logic',
+                'macro': 'Macros', 'leakage': 'Leakage'}
+
+# Units of the power tables, first match on the unescaped instance name
+UNITS = [
+    ('lanes',      'Lanes (multiply-accumulate)',   r'u_mac_array\.g_slice\[\d+\]\.g_lane\[\d+\]\.u_lane\.'),
+    ('operands',   'Lane operands and broadcast',   r'u_mac_array\.'),
+    ('registers',  'Transform registers',           r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.u_register\.'),
+    ('butterfly',  'Butterflies and drain',         r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.'),
+    ('lines',      'Delay lines',                   r'u_(analysis|synthesis)_bank\.u_(analysis|synthesis)_line\d+\.'),
+    ('banks',      'Bank write and export paths',   r'u_(analysis|synthesis)_bank\.'),
+    ('routing',    'Routing stage',                 r'u_routing_stage\.'),
+    ('coefficients', 'Coefficient memory',          r'u_coefficients\.'),
+    ('streams',    'Stream interfaces',             r'g_stream\[\d+\]\.u_stream_(in|out)\.'),
+    ('control',    'Sequencer and register file',   r'(u_frame_sequencer|u_register_file|u_core_reset)\.'),
+    ('apb',        'APB slave',                     r'u_apb_slave\.'),
+    ('spares',     'Spare cells',                   r'spare_c\d+_'),
+    ('scan',       'Scan ports and lockup',         r'scan_(lockup|in_buffer|out_buffer)'),
+]
+OTHER_UNITS = [('unattributed', 'Unattributed'), ('filler', 'Fill and decap cells')]
+SCAN_PORTS = re.compile(r'^(scan_en|scan_in\[\d+\]|test_mode)$')
+REPAIR = re.compile(r'^(rebuffer|hold|fanout|load_slew|input|output|remap|split|wire)\d+$')
+HOLD = re.compile(r'^hold\d+$')
+GATE_MASTER = re.compile(r'^sg13g2_slgcp_')
+FLOP_MASTER = re.compile(r'^sg13g2_sdf')
+
+# Accesses per frame that the schedule needs (specification sections 3.1,
+# 3.7, 4 and 5): 16 branches of 8 taps per analysis line, 8 outputs of 16
+# taps per synthesis line, 8 samples written into each analysis line, 16
+# transform outputs into each synthesis line, 64 slots each way through the
+# routing buffer, and both prototypes read once per frame.
+NEEDED = [
+    (r'u_analysis_bank\.u_analysis_line\d+\.u_sram', {'A': (128, 8)}),
+    (r'u_synthesis_bank\.u_synthesis_line\d+\.u_sram', {'A': (128, 16)}),
+    (r'u_routing_stage\.u_routing_buffer\.u_sram', {'A': (0, 64), 'B': (64, 0)}),
+    (r'u_coefficients\.u_sram', {'A': (256, 0)}),
+]
+
+LANE_OPERAND = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.operand\[(\d+)\]\$')
+LANE_BOOTH_OPERAND = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.u_lane\.booth_operand\[(\d+)\]\$')
+SLICE_COEFFICIENT = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.coefficient\[(\d+)\]\$')
+LANE_BOOTH_COEFFICIENT = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.u_lane\.booth_coefficient\[(\d+)\]\$')
+BOOTH_GATE = 'u_mac_array.g_slice[{s}].g_lane[{c}].u_lane.u_booth_gate.u_cell'
+OPERAND_BITS = 16
+
+
+class Fail(Exception):
+    pass
+
+
+# ============================================================================
+# Run folder
+# ============================================================================
+
+def read_file(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise Fail(f'cannot read {path}: {error.strerror}')
+
+
+def read_report(folder):
+    path = folder / 'report.json'
+    try:
+        report = json.loads(read_file(path))
+    except json.JSONDecodeError as error:
+        raise Fail(f'{path}: not JSON ({error})')
+    power = report.get('checks', {}).get('power')
+    if not power:
+        raise Fail(f'{path}: no power check')
+    figures = {name: figure.get('value') for name, figure in power.get('figures', {}).items()}
+    for name in ['power_mw', 'workload_ns'] + [f'{group}_power_mw' for group in GROUPS + ['leakage']]:
+        if not isinstance(figures.get(name), (int, float)):
+            raise Fail(f'{path}: the power check has no figure {name}')
+    total = next((item['text'] for item in power.get('items', []) if item.get('name') == 'total'), '')
+    corner = re.search(r'mode (\S+), corner (\S+)', total)
+    if not corner:
+        raise Fail(f'{path}: the power check names no mode and corner')
+    def_hash = next((digest for name, digest in report.get('inputs', {}).items() if name.endswith('.def')), None)
+    return {'name': report.get('name'), 'verdict': report.get('verdict'), 'release': report.get('release'),
+            'status': power.get('status'), 'figures': figures, 'notes': power.get('notes', []),
+            'mode': corner.group(1), 'corner': corner.group(2), 'def_hash': def_hash}
+
+
+def read_instances(folder):
+    path = folder / 'power' / 'instances.tsv'
+    lines = read_file(path).splitlines()
+    header = 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w'
+    if not lines or lines[0] != header:
+        raise Fail(f'{path}:1: unexpected header')
+    instances = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split('\t')
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            internal, switching, leakage, total = (float(value) for value in fields[2:])
+        except ValueError:
+            raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+        if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * abs(total):
+            raise Fail(f'{path}:{number}: {fields[0]} total is not the sum of its parts')
+        if fields[0] in instances:
+            raise Fail(f'{path}:{number}: {fields[0]} listed twice')
+        instances[fields[0]] = {'cell': fields[1], 'internal': internal, 'switching': switching,
+                                'leakage': leakage, 'total': total}
+    if not instances:
+        raise Fail(f'{path}: no instances')
+    return instances
+
+
+def read_clock_log(folder):
+    path = folder / 'power' / 'clocks.log'
+    groups, clocks, warnings = {}, [], []
+    finished = False
+    for number, line in enumerate(read_file(path).splitlines(), 1):
+        if match := re.fullmatch(r'GROUP (\w+) (\S+)', line):
+            groups[match.group(2)] = match.group(1)
+        elif match := re.fullmatch(r'CLOCK (\S+) (\S+) (\d+)', line):
+            clocks.append((match.group(1), float(match.group(2)) * 1e9, int(match.group(3))))
+        elif line == 'SCRIPT FINISHED':
+            finished = True
+        elif re.match(r'(Warning|\[WARNING)', line):
+            warnings.append(line)
+        elif line.strip():
+            raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+    if not finished or not clocks:
+        raise Fail(f'{path}: no clocks, or the session did not finish')
+    return groups, clocks, warnings
+
+
+def read_power_log(folder):
+    path = folder / 'power' / 'power.log'
+    text = read_file(path)
+    pins = re.search(r'^PINS (\d+)$', text, re.M)
+    if not pins or not re.search(r'^SCRIPT FINISHED$', text, re.M):
+        raise Fail(f'{path}: the power session did not finish')
+    script = read_file(folder / 'power' / 'power.tcl')
+    spef = re.search(r'^set ::so::spef "([^"]*)"', script, re.M)
+    libraries = re.search(r'^set ::so::libs \[list (.*)\]$', script, re.M)
+    if not spef or not libraries:
+        raise Fail(f'{folder / "power" / "power.tcl"}: no parasitics or libraries')
+    return {'pins': int(pins.group(1)), 'spef': Path(spef.group(1)).name,
+            'libraries': [Path(name).name for name in re.findall(r'"([^"]+)"', libraries.group(1))]}
+
+
+def read_macro_libraries(folder):
+    # Energy of one access at each port's clock pin, from the when-conditions
+    macros = {}
+    paths = sorted((folder / 'power').glob('macro*.lib'))
+    if not paths:
+        raise Fail(f'{folder / "power"}: no macro Liberty')
+    for path in paths:
+        text = read_file(path)
+        cell = re.search(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+        capacitance = re.search(r'capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(ff|pf)\s*\)', text, re.I)
+        voltage = re.search(r'voltage_unit\s*:\s*"1(m?)V"', text)
+        if not cell or not capacitance or not voltage:
+            raise Fail(f'{path}: no cell, capacitance unit or voltage unit')
+        farad = float(capacitance.group(1)) * (1e-15 if capacitance.group(2).lower() == 'ff' else 1e-12)
+        joule = farad * (1e-3 if voltage.group(1) else 1.0) ** 2
+        ports = {}
+        for port, body in clock_pins(text, path):
+            energy = {}
+            for access, state in (('read', (1, 0, 1)), ('write', (1, 1, 0))):
+                values = [rise + fall for condition, rise, fall in body if holds(condition, port, state)]
+                if len(values) != 1:
+                    raise Fail(f'{path}: {port}_CLK has {len(values)} power entries for a {access}')
+                energy[access] = values[0] * joule
+            ports[port] = energy
+        if not ports:
+            raise Fail(f'{path}: {cell.group(1)} has no clock pin with access power')
+        macros[cell.group(1)] = ports
+    return macros
+
+
+def clock_pins(text, path):
+    for match in re.finditer(r'pin\s*\(\s*([A-Z])_CLK\s*\)\s*\{', text):
+        depth, index = 1, match.end()
+        while depth and index < len(text):
+            depth += {'{': 1, '}': -1}.get(text[index], 0)
+            index += 1
+        body = text[match.end():index]
+        entries = []
+        for block in re.findall(r'internal_power\s*\(\s*\)\s*\{(.*?when.*?fall_power.*?\}\s*)\}', body, re.S):
+            when = re.search(r'when\s*:\s*"([^"]*)"', block)
+            rise = re.search(r'rise_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([-\d.eE]+)"?\s*\)', block)
+            fall = re.search(r'fall_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([-\d.eE]+)"?\s*\)', block)
+            if not when or not rise or not fall:
+                raise Fail(f'{path}: unparsed internal power of {match.group(1)}_CLK')
+            entries.append((when.group(1), float(rise.group(1)), float(fall.group(1))))
+        if entries:
+            yield match.group(1), entries
+
+
+def holds(condition, port, state):
+    names = dict(zip((f'{port}_MEN', f'{port}_WEN', f'{port}_REN'), state))
+    expression = condition
+    for name in sorted(set(re.findall(r'[A-Za-z_]\w*', condition)), key=len, reverse=True):
+        if name not in names:
+            raise Fail(f'when-condition "{condition}" names {name}')
+        expression = re.sub(rf'\b{name}\b', str(names[name]), expression)
+    expression = expression.replace('!', ' not ').replace('&', ' and ').replace('|', ' or ')
+    if not re.fullmatch(r'[01 ()a-z]*', expression):
+        raise Fail(f'unparsed when-condition "{condition}"')
+    return bool(eval(expression))
+
+
+def read_activity(folder):
+    # Toggles per second and the share of time high, of every pin and port
+    path = folder / 'activity' / 'activity.tcl'
+    activity = {}
+    lines = read_file(path).splitlines()
+    setter = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+    for number, line in enumerate(lines, 1):
+        if line.startswith('foreach '):
+            # The loop that applies the table closes the file
+            break
+        match = setter.fullmatch(line)
+        try:
+            if not match:
+                raise ValueError
+            activity[match.group(1).replace('\\', '')] = (float(match.group(2)), float(match.group(3)))
+        except ValueError:
+            raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+    else:
+        raise Fail(f'{path}: no closing loop, the file may be cut')
+    if not activity:
+        raise Fail(f'{path}: no activity')
+    return activity
+
+
+def pin_activity(activity, name, pin=None):
+    key = name if pin is None else f'{name}.{pin}'
+    if key not in activity:
+        raise Fail(f'no activity for {key}')
+    return activity[key]
+
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+def read_layout(folder, masters):
+    path = folder / 'layout' / 'final.def'
+    try:
+        design = unit_placement.read_def(path)
+    except unit_placement.DefError as error:
+        raise Fail(str(error))
+    except SystemExit as error:
+        raise Fail(str(error.code))
+    return design
+
+
+def unit_patterns():
+    return [{'key': key, 'title': title, 'pattern': re.compile(pattern)} for key, title, pattern in UNITS]
+
+
+def attribute(design, masters):
+    netlist = unit_placement.Netlist(design, masters)
+    classes, named = unit_placement.classify(netlist, unit_patterns())
+    owner, rule = unit_placement.attribute(netlist, classes, named)
+    trees = unit_placement.port_trees(netlist)
+    names = [unit_placement.unescape(name) for name in netlist.names]
+
+    # Clock nets: driver and sinks
+    index = netlist.index
+    clock_sinks = defaultdict(list)
+    clock_driver = {}
+    clock_net_of = {}
+    for net_name, net in design['nets'].items():
+        if net['use'] != 'CLOCK':
+            continue
+        driver = None
+        sinks = []
+        for instance, pin in net['pins']:
+            if instance == 'PIN':
+                if design['pins'][pin]['direction'] == 'INPUT':
+                    driver = ('port', pin)
+                continue
+            cell = index[instance]
+            direction = masters[netlist.components[cell]['master']]['pins'][pin][0]
+            if direction == 'OUTPUT':
+                driver = ('cell', cell)
+            else:
+                sinks.append((cell, pin))
+                clock_net_of[cell] = net_name
+        clock_driver[net_name] = driver
+        if driver and driver[0] == 'cell':
+            clock_sinks[driver[1]].extend(sinks)
+
+    # Units of the cells, clock tree cells by the sinks they reach
+    unit = []
+    how = []
+    for cell, kind in enumerate(classes):
+        if kind == 'filler' or kind == 'tap':
+            unit.append('filler')
+            how.append('fill')
+        elif kind in ('named', 'macro'):
+            unit.append(named[cell])
+            how.append('named')
+        elif kind == 'unnamed' and owner[cell] is not None:
+            unit.append(owner[cell])
+            how.append(rule[cell])
+        elif kind == 'unnamed' and cell in trees and SCAN_PORTS.match(trees[cell]):
+            unit.append('scan')
+            how.append('scan tree')
+        elif kind == 'clock tree':
+            unit.append(None)
+            how.append('clock tree')
+        else:
+            unit.append('unattributed')
+            how.append(rule[cell] or 'no named cell')
+
+    reach = {}
+
+    def sinks_of(cell):
+        if cell not in reach:
+            found = Counter()
+            for sink, _ in clock_sinks.get(cell, []):
+                if classes[sink] == 'clock tree':
+                    found.update(sinks_of(sink))
+                else:
+                    found[unit[sink] or 'unattributed'] += 1
+            reach[cell] = found
+        return reach[cell]
+
+    split = {}
+    for cell, kind in enumerate(classes):
+        if kind == 'clock tree':
+            found = sinks_of(cell)
+            split[cell] = found if found else Counter({'unattributed': 1})
+
+    return {'netlist': netlist, 'names': names, 'classes': classes, 'unit': unit, 'how': how, 'split': split,
+            'clock_driver': clock_driver, 'clock_sinks': clock_sinks, 'clock_net_of': clock_net_of}
+
+
+def clock_path(layout, cell):
+    # Gates and tree cells between a clock sink and its port
+    netlist, classes = layout['netlist'], layout['classes']
+    gates, tree = [], []
+    seen = set()
+    while True:
+        net = layout['clock_net_of'].get(cell)
+        if net is None or net in seen:
+            return None, gates, tree
+        seen.add(net)
+        driver = layout['clock_driver'].get(net)
+        if driver is None:
+            return None, gates, tree
+        if driver[0] == 'port':
+            return driver[1], gates, tree
+        cell = driver[1]
+        master = netlist.components[cell]['master']
+        if GATE_MASTER.match(master):
+            gates.append(cell)
+        elif classes[cell] == 'clock tree':
+            tree.append(cell)
+        else:
+            return None, gates, tree
+
+
+def read_data_registers(layout, design, macros):
+    # Registers whose D takes a macro's read data with no cell between
+    netlist = layout['netlist']
+    found = {}
+    for net in design['nets'].values():
+        reads = [(instance, pin) for instance, pin in net['pins']
+                 if instance != 'PIN' and netlist.components[netlist.index[instance]]['master'] in macros
+                 and re.match(r'[A-Z]_DOUT\[', pin)]
+        if len(reads) != 1:
+            continue
+        for instance, pin in net['pins']:
+            cell = netlist.index.get(instance)
+            if cell is not None and pin == 'D' and FLOP_MASTER.match(netlist.components[cell]['master']):
+                found[cell] = (netlist.index[reads[0][0]], reads[0][1][0])
+    return found
+
+
+# ============================================================================
+# Analysis of one run
+# ============================================================================
+
+def analyse(folder, masters):
+    report = read_report(folder)
+    instances = read_instances(folder)
+    groups, clocks, warnings = read_clock_log(folder)
+    session = read_power_log(folder)
+    macro_energy = read_macro_libraries(folder)
+    activity = read_activity(folder)
+    design = read_layout(folder, masters)
+    layout = attribute(design, masters)
+    names = layout['names']
+    netlist = layout['netlist']
+
+    if set(names) != set(instances):
+        missing = sorted(set(names) - set(instances))[:3] + sorted(set(instances) - set(names))[:3]
+        raise Fail(f'{folder}: the DEF and instances.tsv name different instances ({" ".join(missing)})')
+
+    # Clock and window
+    main = max(clocks, key=lambda clock: clock[2])
+    period = main[1]
+    rate = pin_activity(activity, main[0])[0]
+    if abs(rate / 2 * period * 1e-9 - 1) > 0.01:
+        raise Fail(f'{folder}: {main[0]} toggles at {rate / 2 / 1e6:.4g} MHz against a {period:.4g} ns period')
+    window = report['figures']['workload_ns']
+    cycles = window / period
+    frames = cycles / FRAME_CYCLES
+    seconds = window * 1e-9
+
+    def per_cycle(name, pin=None):
+        return pin_activity(activity, name, pin)[0] * seconds / cycles
+
+    def duty(name, pin=None):
+        return pin_activity(activity, name, pin)[1]
+
+    # Groups
+    group_of = {}
+    for name, row in instances.items():
+        if row['cell'] in macro_energy:
+            group_of[name] = 'macro'
+        else:
+            group_of[name] = groups.get(name, 'combinational')
+    dynamic = Counter()
+    leakage = 0.0
+    for name, row in instances.items():
+        dynamic[group_of[name]] += row['internal'] + row['switching']
+        leakage += row['leakage']
+    group_sum = sum(dynamic.values()) + leakage
+    power = report['figures']['power_mw'] * 1e-3
+
+    # Units: each instance, clock tree cells split by their sinks
+    by_unit = defaultdict(Counter)
+    census = defaultdict(lambda: [0, 0.0])
+    repair = defaultdict(lambda: [0, 0.0])
+    for cell, name in enumerate(names):
+        row = instances[name]
+        group = group_of[name]
+        shares = layout['split'].get(cell) or Counter({layout['unit'][cell]: 1})
+        weight = sum(shares.values())
+        for unit, count in shares.items():
+            by_unit[unit][group] += (row['internal'] + row['switching']) * count / weight
+            by_unit[unit]['leakage'] += row['leakage'] * count / weight
+        census[layout['how'][cell]][0] += 1
+        census[layout['how'][cell]][1] += row['total']
+        if REPAIR.match(name):
+            kind = re.sub(r'\d+$', '', name)
+            repair[(kind, layout['how'][cell])][0] += 1
+            repair[(kind, layout['how'][cell])][1] += row['total']
+    unit_sum = sum(sum(parts.values()) for parts in by_unit.values())
+    if abs(unit_sum - group_sum) > 1e-9 * max(1.0, group_sum):
+        raise Fail(f'{folder}: units add up to {unit_sum * 1e3:.6f} mW, groups to {group_sum * 1e3:.6f} mW')
+
+    # Registers and their clocks
+    registers = {}
+    for cell, name in enumerate(names):
+        if group_of[name] != 'sequential':
+            continue
+        port, gates, tree = clock_path(layout, cell)
+        registers[cell] = {'name': name, 'port': port, 'gate': gates[0] if gates else None,
+                           'leaf': tree[0] if tree else (gates[0] if gates else None),
+                           'unit': layout['unit'][cell], 'power': instances[name]['total']}
+    unclocked = [data['name'] for data in registers.values() if data['port'] is None]
+    if unclocked:
+        raise Fail(f'{folder}: no clock port found behind {len(unclocked)} registers ({" ".join(unclocked[:3])})')
+
+    # Clock gates: enable duty, clock passes and registers behind
+    behind = Counter(data['gate'] for data in registers.values() if data['gate'] is not None)
+    clock_rate = pin_activity(activity, main[0])[0]
+    gates = {}
+    for cell, name in enumerate(names):
+        if GATE_MASTER.match(netlist.components[cell]['master']):
+            gates[cell] = {'name': name, 'unit': layout['unit'][cell], 'duty': duty(name, 'GATE'),
+                           'passes': pin_activity(activity, name, 'GCLK')[0] / clock_rate,
+                           'registers': behind.get(cell, 0), 'internal': instances[name]['internal']}
+
+    # Clock of an idle register, and the leaf share of each register's clock net
+    idle = []
+    for cell, data in registers.items():
+        master = netlist.components[cell]['master']
+        if data['gate'] is not None or not FLOP_MASTER.match(master):
+            continue
+        pins = [pin for pin, (direction, use) in masters[master]['pins'].items()
+                if use not in ('POWER', 'GROUND') and pin != 'CLK']
+        if all(f'{data["name"]}.{pin}' in activity and activity[f'{data["name"]}.{pin}'][0] == 0 for pin in pins):
+            idle.append(data['power'])
+    if len(idle) < 5:
+        raise Fail(f'{folder}: only {len(idle)} ungated registers hold still, too few for the idle clock power')
+    idle_power = statistics.median(idle)
+    sinks_on = Counter(layout['clock_net_of'][cell] for cell in range(len(names)) if cell in layout['clock_net_of'])
+    for cell, data in registers.items():
+        driver = data['leaf']
+        if driver is None or data['gate'] is not None:
+            data['leaf_power'] = 0.0
+            continue
+        net = layout['clock_net_of'][cell]
+        row = instances[names[driver]]
+        data['leaf_power'] = (row['internal'] + row['switching']) / sinks_on[net]
+
+    # New gate cost against enable duty, fitted over the existing gates
+    points = [(gate['duty'], gate['internal']) for gate in gates.values()]
+    if len({round(point[0], 3) for point in points}) >= 2:
+        mean_duty = statistics.mean(point[0] for point in points)
+        mean_power = statistics.mean(point[1] for point in points)
+        slope = sum((d - mean_duty) * (p - mean_power) for d, p in points) / \
+            sum((d - mean_duty) ** 2 for d, _ in points)
+        gate_cost = (mean_power - slope * mean_duty, slope)
+    else:
+        gate_cost = (statistics.mean(point[1] for point in points), 0.0) if points else (0.0, 0.0)
+
+    # Macro accesses per frame
+    accesses = []
+    for cell, name in enumerate(names):
+        cell_name = instances[name]['cell']
+        if cell_name not in macro_energy:
+            continue
+        needed = next((table for pattern, table in NEEDED if re.fullmatch(pattern, name)), None)
+        if needed is None:
+            raise Fail(f'{folder}: no schedule need is known for macro {name}')
+        for port, energy in macro_energy[cell_name].items():
+            reads = duty(name, f'{port}_REN') * cycles / frames
+            writes = duty(name, f'{port}_WEN') * cycles / frames
+            enabled = duty(name, f'{port}_MEN') * cycles / frames
+            need = needed.get(port, (0, 0))
+            estimate = (reads * energy['read'] + writes * energy['write']) * frames / seconds
+            accesses.append({'macro': name, 'port': port, 'reads': reads, 'writes': writes, 'enabled': enabled,
+                             'need_reads': need[0], 'need_writes': need[1], 'estimate': estimate,
+                             'read_energy': energy['read'], 'write_energy': energy['write']})
+    signoff_macro = {name: row['internal'] + row['switching'] + row['leakage'] for name, row in instances.items()
+                     if row['cell'] in macro_energy}
+
+    # Lane operands: toggles that reach the multiplier and those that do not
+    operand_bits = defaultdict(dict)
+    for cell, data in registers.items():
+        name = data['name']
+        for pattern, kind in ((LANE_OPERAND, 'operand'), (LANE_BOOTH_OPERAND, 'booth operand'),
+                              (LANE_BOOTH_COEFFICIENT, 'booth coefficient')):
+            if match := pattern.match(name):
+                operand_bits[(kind, int(match.group(1)), int(match.group(2)))][int(match.group(3))] = cell
+        if match := SLICE_COEFFICIENT.match(name):
+            operand_bits[('coefficient', int(match.group(1)), None)][int(match.group(2))] = cell
+    lanes = sorted({(key[1], key[2]) for key in operand_bits if key[0] == 'operand'})
+    if not lanes:
+        raise Fail(f'{folder}: no lane operand registers found')
+
+    def toggles(key):
+        bits = operand_bits.get(key, {})
+        if sorted(bits) != list(range(OPERAND_BITS)):
+            raise Fail(f'{folder}: {key[0]} registers of slice {key[1]} lane {key[2]}: {len(bits)} bits found')
+        return sum(per_cycle(names[cell], 'Q') for cell in bits.values()) * cycles / frames
+
+    operands = []
+    for stream, lane in lanes:
+        gate = BOOTH_GATE.format(s=stream, c=lane)
+        operands.append({'stream': stream, 'lane': lane, 'valid': duty(gate, 'GATE') * FRAME_CYCLES,
+                         'operand': toggles(('operand', stream, lane)),
+                         'used': toggles(('booth operand', stream, lane)),
+                         'cells': list(operand_bits[('operand', stream, lane)].values())})
+    coefficients = []
+    for stream in sorted({stream for stream, _ in lanes}):
+        first = min(lane for s, lane in lanes if s == stream)
+        gate = BOOTH_GATE.format(s=stream, c=first)
+        coefficients.append({'stream': stream, 'valid': duty(gate, 'GATE') * FRAME_CYCLES,
+                             'operand': toggles(('coefficient', stream, None)),
+                             'used': toggles(('booth coefficient', stream, first)),
+                             'cells': list(operand_bits[('coefficient', stream, None)].values())})
+
+    return {'folder': folder, 'report': report, 'session': session, 'warnings': warnings, 'period': period,
+            'window': window, 'cycles': cycles, 'frames': frames, 'seconds': seconds, 'instances': instances,
+            'group_of': group_of, 'dynamic': dynamic, 'leakage': leakage, 'group_sum': group_sum, 'power': power,
+            'by_unit': by_unit, 'census': census, 'repair': repair, 'registers': registers, 'gates': gates,
+            'idle_power': idle_power, 'idle_count': len(idle), 'gate_cost': gate_cost, 'accesses': accesses,
+            'signoff_macro': signoff_macro, 'operands': operands, 'coefficients': coefficients,
+            'layout': layout, 'design': design, 'activity': activity,
+            'per_cycle': per_cycle, 'duty': duty, 'macro_energy': macro_energy}
+
+
+# ============================================================================
+# Savings
+# ============================================================================
+
+# Ungated registers that a clock gate on a known enable could hold. Each
+# word gets one gate. The enable is the named pin's share of cycles high.
+WRAPPER = r'(?P<wrapper>u_(?:analysis|synthesis)_bank\.u_(?:analysis|synthesis)_line\d+|u_coefficients|u_routing_stage\.u_routing_buffer)'
+GATED = [
+    ('write data', 'SRAM write-data registers, gated by the write enable', 'RTL',
+     WRAPPER + r'\.write_data_pin\[\d+\]\$', lambda m: (m['wrapper'] + '.u_sram', 'A_WEN')),
+    ('address', 'SRAM address registers, gated by the memory enable', 'RTL',
+     WRAPPER + r'\.(?P<field>address_pin|write_address_pin|read_address_pin)\[\d+\]\$',
+     lambda m: (m['wrapper'] + '.u_sram', 'B_MEN' if m['field'] == 'read_address_pin' else 'A_MEN')),
+    ('stream in', 'Input pin and skid-buffer data, gated by the port valid', 'RTL, constraints',
+     r'g_stream\[(?P<stream>\d+)\]\.u_stream_in\.(?:pin_data|head_data|tail_data)\[\d+\]\$',
+     lambda m: (f'in{m["stream"]}_tvalid', None)),
+    ('stream out', 'Output register data, gated by a sample to present', 'RTL',
+     r'g_stream\[(?P<stream>\d+)\]\.u_stream_out\.out_tdata\[\d+\]\$',
+     lambda m: (f'out{m["stream"]}_tvalid', None)),
+]
+
+# Ungated registers whose enable is not known from the run: the share of
+# cycles in which a word changes gives a bound
+BOUNDED = [
+    ('transform read', 'Transform register read ports, gated by a read in use', 'RTL',
+     r'u_(?:analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.u_register\.read_data\[\d+\]\$'),
+    ('software', 'Register-file registers, gated by their write strobes', 'RTL', r'u_register_file\.(?!u_\w+_sync\.)'),
+]
+
+
+def word_of(name):
+    return re.sub(r'\[\d+\]\$.*$', '', name)
+
+
+def savings(run):
+    registers = run['registers']
+    idle = run['idle_power']
+    cost = lambda duty: run['gate_cost'][0] + run['gate_cost'][1] * duty
+    layout = run['layout']
+    ungated = {cell: data for cell, data in registers.items() if data['gate'] is None and data['port'] != 'pclk'}
+    rows = []
+    taken = set()
+
+    def clock_part(cells, duty_of):
+        return sum((1 - duty_of(cell)) * (idle + registers[cell]['leaf_power']) for cell in cells)
+
+    def add(key, title, kind, basis, cells, words, saving):
+        if not cells:
+            raise Fail(f'{run["folder"]}: no registers found for "{title}"')
+        taken.update(cells)
+        rows.append({'key': key, 'title': title, 'kind': kind, 'basis': basis, 'registers': len(cells),
+                     'gates': words, 'saving': saving})
+
+    # Known enables
+    for key, title, kind, pattern, enable in GATED:
+        cells, duties = [], {}
+        for cell, data in ungated.items():
+            if match := re.fullmatch(pattern + r'.*', data['name']):
+                name, pin = enable(match)
+                duties[word_of(data['name'])] = run['duty'](name, pin)
+                cells.append(cell)
+        words = {word_of(registers[cell]['name']) for cell in cells}
+        saving = clock_part(cells, lambda cell: duties[word_of(registers[cell]['name'])]) \
+            - sum(cost(duties[word]) for word in words)
+        add(key, title, kind, 'estimate', cells, len(words), saving)
+
+    # Read-data registers by the read enable of their port
+    reads = read_data_registers(layout, run['design'], run['macro_energy'])
+    cells = [cell for cell in reads if cell in ungated]
+    duty_of = {cell: run['duty'](run['layout']['names'][reads[cell][0]], f'{reads[cell][1]}_REN') for cell in cells}
+    words = {reads[cell] for cell in cells}
+    saving = clock_part(cells, duty_of.get) - sum(cost(duty_of[next(c for c in cells if reads[c] == word)])
+                                                  for word in words)
+    add('read data', 'SRAM read-data registers, gated by the read enable a cycle later', 'RTL, flow', 'estimate',
+        cells, len(words), saving)
+
+    # Lane operands, with the toggles in cycles whose product is not used
+    for key, title, entries in (('operands', 'Lane operand registers, gated by the lane valid a cycle ahead',
+                                 run['operands']),
+                                ('coefficients', 'Coefficient broadcast registers, gated by the lane valid',
+                                 run['coefficients'])):
+        cells = [cell for entry in entries for cell in entry['cells']]
+        duty_of = {cell: entry['valid'] / FRAME_CYCLES for entry in entries for cell in entry['cells']}
+        data = sum(max(0.0, registers[cell]['power'] - idle) * (1 - entry['used'] / entry['operand'])
+                   for entry in entries for cell in entry['cells'] if entry['operand'] > 0)
+        saving = clock_part(cells, duty_of.get) + data - sum(cost(entry['valid'] / FRAME_CYCLES) for entry in entries)
+        add(key, title, 'RTL', 'estimate', cells, len(entries), saving)
+
+    # Bounds from the toggles of each word
+    for key, title, kind, pattern in BOUNDED:
+        cells = [cell for cell, data in ungated.items() if re.match(pattern, data['name']) and cell not in taken]
+        change = defaultdict(float)
+        for cell in cells:
+            word = word_of(registers[cell]['name'])
+            change[word] = max(change[word], min(1.0, run['per_cycle'](registers[cell]['name'], 'Q')))
+        saving = clock_part(cells, lambda cell: change[word_of(registers[cell]['name'])])
+        add(key, title, kind, 'bound', cells, len(change), saving)
+
+    # Spare flops behind a gate per cluster, held off until a change uses one
+    cells = [cell for cell, data in ungated.items() if data['unit'] == 'spares']
+    clusters = {re.match(r'spare_c(\d+)_', registers[cell]['name']).group(1) for cell in cells}
+    saving = clock_part(cells, lambda cell: 0.0) - len(clusters) * cost(0.0)
+    add('spares', 'Spare flops behind a held gate per cluster', 'flow', 'estimate', cells, len(clusters), saving)
+
+    # Hold buffers, whose whole power bounds a smaller hold margin
+    hold = [name for name in run['instances'] if HOLD.match(name)]
+    if not hold:
+        raise Fail(f'{run["folder"]}: no hold buffers found')
+    rows.append({'key': 'hold', 'title': 'Hold buffers, fewer by a smaller hold margin', 'kind': 'constraints, flow',
+                 'basis': 'bound', 'registers': 0, 'gates': 0,
+                 'saving': sum(run['instances'][name]['total'] for name in hold), 'cells': len(hold)})
+
+    left = {cell: data for cell, data in ungated.items() if cell not in taken}
+    return rows, left
+
+
+# ============================================================================
+# Record
+# ============================================================================
+
+def mw(watts, digits=3):
+    return f'{watts * 1e3:.{digits}f}'
+
+
+def grade(run):
+    return f'{1e3 / run["period"]:.5g} MHz'
+
+
+def table(header, lines, intro):
+    return unit_placement.rst_table(header, lines, None) if intro is None else \
+        unit_placement.wrap(intro) + [''] + unit_placement.rst_table(header, lines, None)
+
+
+def heading(text, rule='='):
+    return [text, rule * len(text), '']
+
+
+def paragraph(text):
+    return unit_placement.wrap(text) + ['']
+
+
+def bullet(text):
+    lines = unit_placement.wrap(text, 74)
+    return ['* ' + lines[0]] + ['  ' + line for line in lines[1:]]
+
+
+def shown(path):
+    # Paths under the working folder or the kit's roots, as a reader types them
+    path = os.path.abspath(path)
+    for variable in ('FLOW_HOME', 'PDK_ROOT'):
+        root = os.environ.get(variable)
+        if root and path.startswith(os.path.abspath(root) + '/'):
+            return f'${variable}' + path[len(os.path.abspath(root)):]
+    here = os.getcwd() + '/'
+    return path[len(here):] if path.startswith(here) else path
+
+
+def write_record(path, runs, command, seconds_taken):
+    text = ['.. ' + '=' * 74, f'.. {Path(path).name} : power by group and unit of sign-off runs', '.. ' + '=' * 74,
+            '.. Written by scripts/power_analysis.py from the runs of section 1.', '']
+    title = 'Power analysis of ' + ' and '.join(run['report']['name'] for run in runs)
+    text += ['=' * len(title), title, '=' * len(title), '']
+    titles = dict((key, title) for key, title, _ in UNITS)
+    titles.update(OTHER_UNITS)
+    grades = [grade(run) for run in runs]
+
+    # Runs
+    text += heading('1 Runs')
+    text += paragraph('The script read each sign-off run folder below: the power check of report.json, '
+                      'power/instances.tsv, power/clocks.log, power/power.log and power.tcl, the macro Liberty '
+                      'copies in power/, activity/activity.tcl and layout/final.def, with the cell and SRAM LEFs. '
+                      'Power is sign-off\'s own: its workload window, corner, activity and parasitics. A frame '
+                      f'is {FRAME_CYCLES} cycles of clk.')
+    lines = [['Configuration'] + [run['report']['name'] for run in runs],
+             ['Folder'] + [shown(run['folder']) for run in runs],
+             ['Verdict'] + [f"{run['report']['verdict']}{' (release bars)' if run['report']['release'] else ''}"
+                            for run in runs],
+             ['Power check'] + [run['report']['status'] for run in runs],
+             ['Mode and corner'] + [f"{run['report']['mode']}, {run['report']['corner']}" for run in runs],
+             ['Parasitics'] + [run['session']['spef'] for run in runs],
+             ['clk period ns'] + [f"{run['period']:.4f}" for run in runs],
+             ['Window ns'] + [f"{run['window']:.0f}" for run in runs],
+             ['Window cycles, frames'] + [f"{run['cycles']:.0f}, {run['frames']:.2f}" for run in runs],
+             ['Pins annotated'] + [str(run['session']['pins']) for run in runs],
+             ['power_mw'] + [f"{run['report']['figures']['power_mw']:.3f}" for run in runs],
+             ['Layout DEF sha256'] + [(run['report']['def_hash'] or 'not listed')[:16] for run in runs]]
+    text += table(['Item'] + grades, lines, 'The runs and what the script took from them are the following.')
+    for run in runs:
+        for warning in run['warnings']:
+            text += paragraph(f"{run['folder']}/power/clocks.log carries a warning: {warning}")
+
+    # Groups
+    text += heading('2 Power by group')
+    text += paragraph('Each instance of instances.tsv takes the group of sign-off\'s own session '
+                      '(clocks.log): registers are the timer\'s registers, the clock network is every cell '
+                      'that drives a clock (tree buffers and clock gates), macros are the SRAMs, and the rest '
+                      'is combinational. The four groups hold the dynamic power (internal and switching), and '
+                      'leakage is summed apart, so the five add up to the total.')
+    lines = []
+    for group in GROUPS + ['leakage']:
+        cells = [GROUP_TITLES[group]]
+        for run in runs:
+            watts = run['leakage'] if group == 'leakage' else run['dynamic'][group]
+            cells += [mw(watts), f"{100 * watts / run['group_sum']:.1f}"]
+        lines.append(cells)
+    lines.append(['Sum'] + [value for run in runs for value in (mw(run['group_sum']), '100.0')])
+    lines.append(['Sign-off power_mw'] + [value for run in runs
+                                          for value in (f"{run['report']['figures']['power_mw']:.3f}", '')])
+    header = ['Group'] + [value for name in grades for value in (f'{name} mW', '%')]
+    text += table(header, lines, 'The groups at each grade are the following.')
+    for run in runs:
+        difference = 100 * (run['group_sum'] - run['power']) / run['power']
+        text += paragraph(f"At {grade(run)} the groups add up to {mw(run['group_sum'])} mW against sign-off's "
+                          f"{mw(run['power'])} mW ({difference:+.4f}%, within the {100 * SUM_TOLERANCE:g}% "
+                          f"that the script allows). Sign-off's own group figures, which carry each group's "
+                          f"leakage, are clock {run['report']['figures']['clock_power_mw']:.3f}, registers "
+                          f"{run['report']['figures']['sequential_power_mw']:.3f}, combinational "
+                          f"{run['report']['figures']['combinational_power_mw']:.3f} and macros "
+                          f"{run['report']['figures']['macro_power_mw']:.3f} mW.")
+
+    # Units
+    text += heading('3 Power by unit')
+    text += paragraph('Cells that carry a unit\'s hierarchy in their name (registers, clock gates, macros, '
+                      'ties and the cells that synthesis kept in a module) count in that unit. The flat '
+                      'combinational cells (_NNN_) and the repair buffers (rebuffer, hold, fanout, load_slew, '
+                      'input, output, remap) take the unit that their fan-out cone reaches first, or else '
+                      'their fan-in cone, by the rule of scripts/unit_placement.py (run V2): cell stages over '
+                      'signal nets, scan pins and clock nets left out, the unit with most named cells at the '
+                      'first depth that reaches any. Buffers that only the scan_en, scan_in and test_mode '
+                      'ports reach count as scan. Clock tree buffers are split over the units of the registers, '
+                      'clock gates and macros that their clock reaches, in proportion to their number, and '
+                      'keep their clock group. The lanes are the mac_lane instances, and the lane operands '
+                      'the rest of the multiply array (operand and coefficient registers and the operand '
+                      'select). The butterflies carry their transform unit\'s drain and write select, and the '
+                      'delay lines are the eight line wrappers with their macros.')
+    census_names = {'named': 'by name', 'forward': 'by fan-out cone', 'backward': 'by fan-in cone',
+                    'even, backward': 'fan-out split evenly, by fan-in cone', 'scan tree': 'scan port trees',
+                    'clock tree': 'clock tree, split by sinks', 'fill': 'fill and decap',
+                    'shared': 'split evenly both ways, unattributed', 'no named cell': 'no named cell, unattributed'}
+    keys = sorted({key for run in runs for key in run['census']}, key=lambda key: list(census_names).index(key)
+                  if key in census_names else len(census_names))
+    lines = [[census_names.get(key, key), str(runs[0]['census'][key][0])]
+             + [mw(run['census'][key][1]) for run in runs] for key in keys]
+    text += table(['Cells', 'Count'] + [f'{name} mW' for name in grades], lines,
+                  'The cells of the final DEF fall into these classes.')
+    kinds = sorted({key[0] for run in runs for key in run['repair']})
+    lines = []
+    for kind in kinds:
+        for how in sorted({key[1] for key in runs[0]['repair'] if key[0] == kind}):
+            lines.append([kind, census_names.get(how, how), str(runs[0]['repair'][(kind, how)][0])]
+                         + [mw(run['repair'][(kind, how)][1]) for run in runs])
+    text += table(['Repair buffers', 'Attributed', 'Count'] + [f'{name} mW' for name in grades], lines,
+                  'The repair buffers were attributed as follows.')
+    for run in runs:
+        order = sorted(run['by_unit'], key=lambda unit: -sum(run['by_unit'][unit].values()))
+        lines = []
+        for unit in order:
+            parts = run['by_unit'][unit]
+            total = sum(parts.values())
+            lines.append([titles.get(unit, str(unit))] + [mw(parts[group]) for group in GROUPS + ['leakage']]
+                         + [mw(total), f"{100 * total / run['group_sum']:.1f}"])
+        lines.append(['Sum'] + [mw(run['dynamic'][group]) for group in GROUPS] + [mw(run['leakage']),
+                                                                                   mw(run['group_sum']), '100.0'])
+        text += table(['Unit', 'Clock', 'Registers', 'Comb.', 'Macros', 'Leakage', 'Total mW', '%'], lines,
+                      f"The units at {grade(run)} are the following, in mW.")
+
+    # Clock gating
+    text += heading('4 Clock gating')
+    text += paragraph('A register is behind a clock gate when a clock gate lies on its clock path, traced '
+                      'in the final DEF through the clock nets and tree buffers to the clock port. A gate\'s '
+                      'enable duty is the share of the window in which its GATE pin is high, and its passes are '
+                      'the clock edges at GCLK per clk edge. Both are per cycle of clk, so they do not depend '
+                      'on the grade.')
+    run = runs[-1]
+    shares = defaultdict(lambda: [0, 0, 0.0, 0.0])
+    for data in run['registers'].values():
+        entry = shares[data['unit']]
+        entry[0] += 1
+        if data['gate'] is not None:
+            entry[1] += 1
+            entry[2] += data['power']
+        else:
+            entry[3] += data['power']
+    lines = []
+    for unit in sorted(shares, key=lambda unit: -shares[unit][0]):
+        count, gated, gated_power, open_power = shares[unit]
+        lines.append([titles.get(unit, str(unit)), str(count), str(gated), f'{100 * gated / count:.1f}',
+                      mw(gated_power), mw(open_power)])
+    count = sum(entry[0] for entry in shares.values())
+    gated = sum(entry[1] for entry in shares.values())
+    lines.append(['All', str(count), str(gated), f'{100 * gated / count:.1f}',
+                  mw(sum(entry[2] for entry in shares.values())), mw(sum(entry[3] for entry in shares.values()))])
+    text += table(['Unit', 'Registers', 'Behind a gate', '%', f'Gated mW', f'Ungated mW'], lines,
+                  f'The registers of each unit and the share behind a gate are given below, with the register '
+                  f'power at {grade(run)}.')
+    pclk = sum(1 for data in run['registers'].values() if data['port'] == 'pclk')
+    text += paragraph(f"{gated} of {count} registers ({100 * gated / count:.1f}%) are behind a clock gate. "
+                      f"The {pclk} registers on pclk have no gate. An ungated register that holds still costs "
+                      f"{run['idle_power'] * 1e6:.2f} uW at {grade(run)} (median of the {run['idle_count']} "
+                      f"ungated scan flops whose other pins do not toggle in the window).")
+    kinds = defaultdict(list)
+    for gate in run['gates'].values():
+        kinds[re.sub(r'\[\d+\]', '[*]', gate['name'])].append(gate)
+    lines = []
+    for kind in sorted(kinds, key=lambda kind: -sum(gate['registers'] for gate in kinds[kind])):
+        gates = kinds[kind]
+        duties = [gate['duty'] for gate in gates]
+        lines.append([kind.replace('.u_cell', ''), str(len(gates)), str(sum(gate['registers'] for gate in gates)),
+                      f'{min(duties):.4f}', f'{statistics.mean(duties):.4f}', f'{max(duties):.4f}',
+                      f"{statistics.mean(gate['passes'] for gate in gates):.4f}"])
+    text += table(['Gate', 'Gates', 'Registers', 'Duty min', 'Mean', 'Max', 'Passes'], lines,
+                  'The gates of each kind, with their enable duty, are the following. Appendix A lists '
+                  'every gate.')
+
+    # Macros
+    text += heading('5 SRAM accesses')
+    text += paragraph('Reads and writes per frame are the share of the window in which a port\'s read or '
+                      'write enable pin is high, times the cycles of the window, over its frames. The wrappers '
+                      'drive the memory enable as the sum of the two, so the enabled cycles check the count. '
+                      'The accesses that the schedule needs follow from the specification (sections 3.1, 3.7, '
+                      '4 and 5): an analysis line is read for 16 branches of 8 taps and written with the 8 '
+                      'samples of the frame, a synthesis line is read for 8 outputs of 16 taps and written '
+                      'with the 16 transform outputs, the routing buffer takes and gives the 64 slots, and the '
+                      'coefficient memory is read for both prototypes of 128 taps.')
+    lines = []
+    for access in run['accesses']:
+        lines.append([access['macro'].replace('.u_sram', ''), access['port'], f"{access['reads']:.2f}",
+                      str(access['need_reads']), f"{access['writes']:.2f}", str(access['need_writes']),
+                      f"{access['enabled']:.2f}"])
+    text += table(['Macro', 'Port', 'Reads', 'Needed', 'Writes', 'Needed', 'Enabled'], lines,
+                  'The accesses per frame of each macro port are the following (the same at both grades, '
+                  f'shown from the {grade(run)} run).')
+    extra = [access for access in run['accesses']
+             if abs(access['reads'] - access['need_reads']) > 0.5 or abs(access['writes'] - access['need_writes']) > 0.5]
+    text += paragraph('Every port makes the accesses that the schedule needs and no more.' if not extra else
+                      f'{len(extra)} ports differ from the schedule by more than half an access per frame: '
+                      + ', '.join(f"{access['macro']} {access['port']}" for access in extra) + '.')
+    uneven = [access for access in run['accesses']
+              if abs(access['enabled'] - access['reads'] - access['writes']) > 0.5]
+    text += paragraph('On every port the enabled cycles equal the reads and writes within half an access per '
+                      'frame.' if not uneven else
+                      f'{len(uneven)} ports are enabled in cycles that are neither a read nor a write: '
+                      + ', '.join(f"{access['macro']} {access['port']}" for access in uneven) + '.')
+    lines = []
+    for macro in sorted(run['signoff_macro']):
+        cells = [macro.replace('.u_sram', '')]
+        for each in runs:
+            estimate = sum(access['estimate'] for access in each['accesses'] if access['macro'] == macro)
+            cells += [mw(each['signoff_macro'][macro]), mw(estimate)]
+        lines.append(cells)
+    lines.append(['Sum'] + [value for each in runs for value in
+                            (mw(sum(each['signoff_macro'].values())),
+                             mw(sum(access['estimate'] for access in each['accesses'])))])
+    header = ['Macro'] + [value for name in grades for value in (f'{name} sign-off', 'From accesses')]
+    energy = run['accesses'][0]
+    text += table(header, lines,
+                  'Sign-off prices a macro\'s clock pin by Liberty\'s when-conditions on the enables, each '
+                  'taken from the enables\' duties as if they were independent. The enables are not '
+                  'independent (a read has the memory and read enables high together), so the table also '
+                  'gives each macro\'s power from its access counts and Liberty\'s energy per read and per '
+                  f"write at the run's corner ({energy['read_energy'] * 1e12:.2f} and "
+                  f"{energy['write_energy'] * 1e12:.2f} pJ for {energy['macro'].replace('.u_sram', '')}), "
+                  'in mW.')
+    for each in runs:
+        gap = sum(access['estimate'] for access in each['accesses']) - sum(each['signoff_macro'].values())
+        macro_gap = gap
+        text += paragraph(f"At {grade(each)} the accesses give {mw(gap)} mW more than sign-off's macro figure, "
+                          f"{100 * gap / each['power']:.1f}% of its power_mw. The clock pins' other inputs "
+                          f"(address, data and bit-mask pins) are priced by sign-off alone.")
+
+    # Lane operands
+    text += heading('6 Lane operands')
+    text += paragraph('Each lane takes its operand from an ungated register of the multiply array, and the '
+                      'coefficient or twiddle from a register per slice. The Booth stage behind them is gated '
+                      'by the lane valid, so it loads exactly the operands whose products are used, and the '
+                      'multiplier inputs stay still in every other cycle. The toggles of the operand register '
+                      'in cycles whose product is not used are therefore the register\'s Q toggles less those '
+                      'of the Booth register, which an enable on the operand register would remove. Figures '
+                      'are per frame, summed over the 16 bits.')
+    lines = []
+    for entry in run['operands']:
+        unused = entry['operand'] - entry['used']
+        lines.append([f"slice {entry['stream']} lane {entry['lane']}", f"{entry['valid']:.1f}",
+                      f"{entry['operand']:.1f}", f"{entry['used']:.1f}", f"{unused:.1f}",
+                      f"{100 * unused / entry['operand']:.2f}" if entry['operand'] else '-'])
+    for entry in run['coefficients']:
+        unused = entry['operand'] - entry['used']
+        lines.append([f"slice {entry['stream']} coefficient", f"{entry['valid']:.1f}", f"{entry['operand']:.1f}",
+                      f"{entry['used']:.1f}", f"{unused:.1f}",
+                      f"{100 * unused / entry['operand']:.2f}" if entry['operand'] else '-'])
+    total = sum(entry['operand'] for entry in run['operands'])
+    unused = total - sum(entry['used'] for entry in run['operands'])
+    lines.append(['All lane operands', '', f'{total:.1f}', f'{total - unused:.1f}', f'{unused:.1f}',
+                  f'{100 * unused / total:.2f}'])
+    text += table(['Register', 'Valid cycles', 'Toggles', 'Used', 'Not used', '%'], lines,
+                  f'The operand toggles per frame are the following ({grade(run)} run; the counts per frame '
+                  'are the same at the other grade).')
+
+    # Savings
+    text += heading('7 Savings')
+    text += paragraph('Each saving below is worked out from the run\'s own figures. Gating a group of ungated '
+                      'registers on an enable of duty d saves (1 - d) of their idle clock power and of their '
+                      'share of the clock net that feeds them (the driving buffer\'s power over its sinks), '
+                      'less one new gate per word, priced by a straight-line fit of the existing gates\' '
+                      'internal power against their duty. The enable duty is measured on the pin named in '
+                      'section 4 or 5 (write, memory and read enables, lane valid, port valid). The lane '
+                      'operands also lose their toggles in unused cycles (section 6). A bound takes each word\'s '
+                      'most active bit as its enable duty and counts no gate, so it is an upper limit. Data '
+                      'toggles of gated registers are kept, except for the lane operands.')
+    for each in runs:
+        text += paragraph(f"At {grade(each)} a new gate is priced at "
+                          f"{each['gate_cost'][0] * 1e6:.2f} + {each['gate_cost'][1] * 1e6:.2f} d uW "
+                          f"from the {len(each['gates'])} gates of the run, and an idle register's clock at "
+                          f"{each['idle_power'] * 1e6:.2f} uW.")
+    per_run = [savings(each) for each in runs]
+    order = sorted(range(len(per_run[0][0])), key=lambda index: -statistics.mean(rows[index]['saving']
+                                                                                  for rows, _ in per_run))
+    lines = []
+    for rank, index in enumerate(order, 1):
+        row = per_run[0][0][index]
+        lines.append([str(rank), row['title'], row['kind'], row['basis'],
+                      str(row['registers'] or row.get('cells', 0)), str(row['gates'])]
+                     + [mw(rows[index]['saving']) for rows, _ in per_run])
+    text += table(['Rank', 'Change', 'Kind', 'Basis', 'Cells', 'Gates'] + [f'{name} mW' for name in grades], lines,
+                  'The savings are ranked by their mean over the grades. Cells are the registers that the '
+                  'change gates, or the hold buffers.')
+    for (rows, left), each in zip(per_run, runs):
+        estimated = sum(row['saving'] for row in rows if row['basis'] == 'estimate')
+        bounded = sum(row['saving'] for row in rows if row['basis'] == 'bound')
+        text += paragraph(f"At {grade(each)} the estimates add up to {mw(estimated)} mW "
+                          f"({100 * estimated / each['power']:.1f}% of {mw(each['power'])} mW), so a target of "
+                          f"{mw(each['power'] - estimated, 1)} mW on sign-off's measure is in reach with these "
+                          f"changes, and the bounds add up to {mw(bounded)} mW more.")
+    rows, left = per_run[-1]
+    by_unit = defaultdict(lambda: [0, 0.0, 0.0])
+    for cell, data in left.items():
+        entry = by_unit[data['unit']]
+        entry[0] += 1
+        entry[1] += run['idle_power'] + data['leaf_power']
+        entry[2] += run['per_cycle'](data['name'], 'Q')
+    lines = [[titles.get(unit, str(unit)), str(entry[0]), mw(entry[1]), f'{entry[2] / entry[0]:.3f}']
+             for unit, entry in sorted(by_unit.items(), key=lambda item: -item[1][1])]
+    text += table(['Unit', 'Registers', 'Clock mW', 'Q toggles per cycle'], lines,
+                  f'The ungated clk registers that no change above takes are the following, with their idle '
+                  f'clock and leaf share at {grade(run)} and the mean toggles of their outputs. Counters and '
+                  f'control registers that change in most cycles are among them.')
+
+    # Limits
+    text += heading('8 Limits')
+    notes = sorted({note for each in runs for note in each['report']['notes']})
+    text += paragraph('The following is not measured or rests on assumptions.')
+    for note in notes:
+        text += bullet(f'Sign-off notes that {note}.')
+    text += bullet('The corner is sign-off\'s typical one. No figure is given at the slow or fast corner.')
+    text += bullet('Every saving is an estimate on this layout. A change moves the clock tree, the repair '
+                   'buffers and the placement, which no estimate follows.')
+    text += bullet('Unit attribution of unnamed cells rests on the cone rule. Clock tree buffers are split by '
+                   'the number of sinks, not by their load.')
+    text += bullet('The access-based macro power counts the clock pin\'s access energy only. It is '
+                   f"{mw(macro_gap)} mW above sign-off's macro figure at {grade(run)} (section 5), and a target "
+                   'set on sign-off\'s measure carries that difference.')
+    text += bullet('No saving is estimated for a different clock tree or for the repair buffers that carry '
+                   'timing, because these runs give no figure for either.')
+    text += ['']
+    text += paragraph(f'The script took {seconds_taken:.0f} s. The command was:')
+    text += ['.. code-block:: bash', '', f'   {command[0]} \\'] + [f'     {part} \\' for part in command[1:-1]] \
+        + [f'     {command[-1]}', '']
+
+    # Every gate
+    text += heading('Appendix A: clock gates', '=')
+    lines = []
+    for cell in sorted(runs[-1]['gates'], key=lambda cell: runs[-1]['gates'][cell]['name']):
+        gate = runs[-1]['gates'][cell]
+        lines.append([gate['name'].replace('.u_cell', ''), titles.get(gate['unit'], str(gate['unit'])),
+                      str(gate['registers'])] + [f"{each['gates'][cell]['duty']:.4f}" for each in runs])
+    text += table(['Gate', 'Unit', 'Registers'] + [f'Duty {name}' for name in grades], lines,
+                  'Every clock gate, the registers behind it and its enable duty at each grade are the following.')
+
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text('\n'.join(text).rstrip() + '\n')
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description='Power of sign-off runs by group, unit and register.')
+    parser.add_argument('--run', action='append', required=True, help='sign-off run folder, repeated per grade')
+    parser.add_argument('--lef', action='append', required=True, help='cell and macro LEF, repeated')
+    parser.add_argument('--record', required=True, help='reStructuredText record to write')
+    arguments = parser.parse_args()
+
+    import time
+    start = time.monotonic()
+    try:
+        masters = unit_placement.read_lef(arguments.lef)
+    except SystemExit as error:
+        print(f'FAIL  {error.code}')
+        return 1
+    runs = []
+    for folder in arguments.run:
+        try:
+            run = analyse(Path(folder), masters)
+        except Fail as error:
+            print(f'FAIL  {error}')
+            return 1
+        runs.append(run)
+        difference = (run['group_sum'] - run['power']) / run['power']
+        verdict = 'PASS' if abs(difference) <= SUM_TOLERANCE else 'FAIL'
+        print(f"{verdict}  groups of {folder} add up to {mw(run['group_sum'])} mW, sign-off power_mw "
+              f"{mw(run['power'])} mW ({100 * difference:+.4f}%, limit {100 * SUM_TOLERANCE:g}%)")
+        if verdict == 'FAIL':
+            return 1
+    command = ['$PYTHON_EXE scripts/power_analysis.py'] + [f'--run {shown(folder)}' for folder in arguments.run] \
+        + [f'--lef {shown(lef)}' for lef in arguments.lef] + [f'--record {shown(arguments.record)}']
+    try:
+        write_record(arguments.record, runs, command, time.monotonic() - start)
+    except Fail as error:
+        print(f'FAIL  {error}')
+        return 1
+    print(f'power_analysis: record in {arguments.record}')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,7 +1,9 @@
 # ============================================================================
-# analysis.mk : power analysis of sign-off runs
+# analysis.mk : power analysis of sign-off runs, placement picture
 # ============================================================================
 ANALYSIS_LEFS := $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+# The picture needs Python with the klayout module
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # ============================================================================
 # Power analysis
@@ -37,3 +39,13 @@ power-analysis-fault: scripts/power_analysis.py scripts/unit_placement.py $(firs
 	  echo "power-analysis-fault: the raised instance passed"; exit 1; fi
 	grep '^FAIL  groups of .* add up to' $(POWER_FAULT_DIR)/raised_instance.txt
 	@echo "power-analysis-fault: the raised instance fails as expected"
+
+# ============================================================================
+# Placement picture
+# ============================================================================
+# Units, spare cells and SRAM read-data registers of the final layout, beside
+# the routed picture
+PLACEMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+doc/placement.png: $(PLACEMENT_DEF) scripts/placement_picture.py scripts/unit_placement.py
+	$(PICTURE_PYTHON) scripts/placement_picture.py --def $(PLACEMENT_DEF) $(ANALYSIS_LEFS) --picture $@

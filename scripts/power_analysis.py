@@ -762,11 +762,11 @@ def write_record(path, runs, command, seconds_taken):
 
     # Runs
     text += heading('1 Runs')
-    text += paragraph('The script read each sign-off run folder below: the power check of report.json, '
-                      'power/instances.tsv, power/clocks.log, power/power.log and power.tcl, the macro Liberty '
-                      'copies in power/, activity/activity.tcl and layout/final.def, with the cell and SRAM LEFs. '
-                      'Power is sign-off\'s own: its workload window, corner, activity and parasitics. A frame '
-                      f'is {FRAME_CYCLES} cycles of clk.')
+    text += paragraph('The script read the power check of report.json, power/instances.tsv, power/clocks.log, '
+                      'power/power.log, power/power.tcl, the macro Liberty copies in power/, '
+                      'activity/activity.tcl and layout/final.def of each sign-off run below, with the cell and '
+                      'SRAM LEFs. Every figure rests on sign-off\'s own workload window, corner, activity and '
+                      f'parasitics. A frame is {FRAME_CYCLES} cycles of clk.')
     lines = [['Configuration'] + [run['report']['name'] for run in runs],
              ['Folder'] + [shown(run['folder']) for run in runs],
              ['Verdict'] + [f"{run['report']['verdict']}{' (release bars)' if run['report']['release'] else ''}"
@@ -787,8 +787,8 @@ def write_record(path, runs, command, seconds_taken):
 
     # Groups
     text += heading('2 Power by group')
-    text += paragraph('Each instance of instances.tsv takes the group of sign-off\'s own session '
-                      '(clocks.log): registers are the timer\'s registers, the clock network is every cell '
+    text += paragraph('Each instance of instances.tsv takes the group that sign-off\'s own session wrote '
+                      'into clocks.log. Registers are the timer\'s registers, the clock network is every cell '
                       'that drives a clock (tree buffers and clock gates), macros are the SRAMs, and the rest '
                       'is combinational. The four groups hold the dynamic power (internal and switching), and '
                       'leakage is summed apart, so the five add up to the total.')
@@ -820,9 +820,9 @@ def write_record(path, runs, command, seconds_taken):
                       'ties and the cells that synthesis kept in a module) count in that unit. The flat '
                       'combinational cells (_NNN_) and the repair buffers (rebuffer, hold, fanout, load_slew, '
                       'input, output, remap) take the unit that their fan-out cone reaches first, or else '
-                      'their fan-in cone, by the rule of scripts/unit_placement.py (run V2): cell stages over '
-                      'signal nets, scan pins and clock nets left out, the unit with most named cells at the '
-                      'first depth that reaches any. Buffers that only the scan_en, scan_in and test_mode '
+                      'their fan-in cone, by the rule of scripts/unit_placement.py (run V2). The cone is '
+                      'walked in cell stages over signal nets, with scan pins and clock nets left out, and the '
+                      'unit with most named cells at the first depth that reaches any is taken. Buffers that only the scan_en, scan_in and test_mode '
                       'ports reach count as scan. Clock tree buffers are split over the units of the registers, '
                       'clock gates and macros that their clock reaches, in proportion to their number, and '
                       'keep their clock group. The lanes are the mac_lane instances, and the lane operands '
@@ -914,7 +914,7 @@ def write_record(path, runs, command, seconds_taken):
                       'write enable pin is high, times the cycles of the window, over its frames. The wrappers '
                       'drive the memory enable as the sum of the two, so the enabled cycles check the count. '
                       'The accesses that the schedule needs follow from the specification (sections 3.1, 3.7, '
-                      '4 and 5): an analysis line is read for 16 branches of 8 taps and written with the 8 '
+                      '4 and 5). An analysis line is read for 16 branches of 8 taps and written with the 8 '
                       'samples of the frame, a synthesis line is read for 8 outputs of 16 taps and written '
                       'with the 16 transform outputs, the routing buffer takes and gives the 64 slots, and the '
                       'coefficient memory is read for both prototypes of 128 taps.')
@@ -989,8 +989,8 @@ def write_record(path, runs, command, seconds_taken):
     lines.append(['All lane operands', '', f'{total:.1f}', f'{total - unused:.1f}', f'{unused:.1f}',
                   f'{100 * unused / total:.2f}'])
     text += table(['Register', 'Valid cycles', 'Toggles', 'Used', 'Not used', '%'], lines,
-                  f'The operand toggles per frame are the following ({grade(run)} run; the counts per frame '
-                  'are the same at the other grade).')
+                  f'The operand toggles per frame of the {grade(run)} run are the following. The counts per '
+                  'frame are the same at the other grade.')
 
     # Savings
     text += heading('7 Savings')
@@ -1020,13 +1020,21 @@ def write_record(path, runs, command, seconds_taken):
     text += table(['Rank', 'Change', 'Kind', 'Basis', 'Cells', 'Gates'] + [f'{name} mW' for name in grades], lines,
                   'The savings are ranked by their mean over the grades. Cells are the registers that the '
                   'change gates, or the hold buffers.')
-    for (rows, left), each in zip(per_run, runs):
+    lines = []
+    for (rows, _), each in zip(per_run, runs):
         estimated = sum(row['saving'] for row in rows if row['basis'] == 'estimate')
         bounded = sum(row['saving'] for row in rows if row['basis'] == 'bound')
-        text += paragraph(f"At {grade(each)} the estimates add up to {mw(estimated)} mW "
-                          f"({100 * estimated / each['power']:.1f}% of {mw(each['power'])} mW), so a target of "
-                          f"{mw(each['power'] - estimated, 1)} mW on sign-off's measure is in reach with these "
-                          f"changes, and the bounds add up to {mw(bounded)} mW more.")
+        lines.append([grade(each), mw(each['power']), mw(estimated), f"{100 * estimated / each['power']:.1f}",
+                      mw(each['power'] - estimated, 1), mw(bounded)])
+    text += table(['Grade', 'power_mw', 'Estimates mW', '%', 'Target mW', 'Bounds mW'], lines,
+                  'The estimates add up as below. The target is sign-off\'s power less the estimates, on '
+                  'sign-off\'s measure and workload. The bounds could take up to their sum more.')
+    text += paragraph('The input pin registers take in*_tvalid from the port as their gate enable, so the '
+                      'port\'s input delay moves onto the gate\'s enable check in the constraints. A gate on '
+                      'the read-data registers changes their clock arrival against the macros\' early clocks, '
+                      'which the flow sets from each read budget. The spare flops keep their clock in shift, '
+                      'because a gate\'s test enable is scan_en, and a change that uses a spare flop ties its '
+                      'gate\'s enable high in metal.')
     rows, left = per_run[-1]
     by_unit = defaultdict(lambda: [0, 0.0, 0.0])
     for cell, data in left.items():

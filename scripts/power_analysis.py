@@ -25,7 +25,8 @@ GROUP_TITLES = {'clock': 'Clock network', 'sequential': 'Registers', 'combinatio
 UNITS = [
     ('lanes',      'Lanes (multiply-accumulate)',   r'u_mac_array\.g_slice\[\d+\]\.g_lane\[\d+\]\.u_lane\.'),
     ('operands',   'Lane operands and broadcast',   r'u_mac_array\.'),
-    ('registers',  'Transform registers',           r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.u_register\.'),
+    ('registers',  'Transform registers',
+     r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.u_register\.'),
     ('butterfly',  'Butterflies and drain',         r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.'),
     ('lines',      'Delay lines',                   r'u_(analysis|synthesis)_bank\.u_(analysis|synthesis)_line\d+\.'),
     ('banks',      'Bank write and export paths',   r'u_(analysis|synthesis)_bank\.'),
@@ -59,7 +60,8 @@ NEEDED = [
 LANE_OPERAND = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.operand\[(\d+)\]\$')
 LANE_BOOTH_OPERAND = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.u_lane\.booth_operand\[(\d+)\]\$')
 SLICE_COEFFICIENT = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.coefficient\[(\d+)\]\$')
-LANE_BOOTH_COEFFICIENT = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.u_lane\.booth_coefficient\[(\d+)\]\$')
+LANE_BOOTH_COEFFICIENT = re.compile(
+    r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.u_lane\.booth_coefficient\[(\d+)\]\$')
 BOOTH_GATE = 'u_mac_array.g_slice[{s}].g_lane[{c}].u_lane.u_booth_gate.u_cell'
 OPERAND_BITS = 16
 
@@ -590,7 +592,7 @@ def analyse(folder, masters):
             'by_unit': by_unit, 'census': census, 'repair': repair, 'registers': registers, 'gates': gates,
             'idle_power': idle_power, 'idle_count': len(idle), 'gate_cost': gate_cost, 'accesses': accesses,
             'signoff_macro': signoff_macro, 'operands': operands, 'coefficients': coefficients,
-            'layout': layout, 'design': design, 'activity': activity,
+            'layout': layout, 'design': design,
             'per_cycle': per_cycle, 'duty': duty, 'macro_energy': macro_energy}
 
 
@@ -600,7 +602,8 @@ def analyse(folder, masters):
 
 # Ungated registers that a clock gate on a known enable could hold. Each
 # word gets one gate. The enable is the named pin's share of cycles high.
-WRAPPER = r'(?P<wrapper>u_(?:analysis|synthesis)_bank\.u_(?:analysis|synthesis)_line\d+|u_coefficients|u_routing_stage\.u_routing_buffer)'
+WRAPPER = (r'(?P<wrapper>u_(?:analysis|synthesis)_bank\.u_(?:analysis|synthesis)_line\d+'
+           r'|u_coefficients|u_routing_stage\.u_routing_buffer)')
 GATED = [
     ('write data', 'SRAM write-data registers, gated by the write enable', 'RTL',
      WRAPPER + r'\.write_data_pin\[\d+\]\$', lambda m: (m['wrapper'] + '.u_sram', 'A_WEN')),
@@ -821,14 +824,15 @@ def write_record(path, runs, command, seconds_taken):
                       'combinational cells (_NNN_) and the repair buffers (rebuffer, hold, fanout, load_slew, '
                       'input, output, remap) take the unit that their fan-out cone reaches first, or else '
                       'their fan-in cone, by the rule of scripts/unit_placement.py (run V2). The cone is '
-                      'walked in cell stages over signal nets, with scan pins and clock nets left out, and the '
-                      'unit with most named cells at the first depth that reaches any is taken. Buffers that only the scan_en, scan_in and test_mode '
-                      'ports reach count as scan. Clock tree buffers are split over the units of the registers, '
-                      'clock gates and macros that their clock reaches, in proportion to their number, and '
-                      'keep their clock group. The lanes are the mac_lane instances, and the lane operands '
-                      'the rest of the multiply array (operand and coefficient registers and the operand '
-                      'select). The butterflies carry their transform unit\'s drain and write select, and the '
-                      'delay lines are the eight line wrappers with their macros.')
+                      'walked in cell stages over signal nets, with scan pins and clock nets left out, and '
+                      'the unit with most named cells at the first depth that reaches any is taken. Buffers '
+                      'that only the scan_en, scan_in and test_mode ports reach count as scan. Clock tree '
+                      'buffers are split over the units of the registers, clock gates and macros that their '
+                      'clock reaches, in proportion to their number, and keep their clock group. The lanes '
+                      'are the mac_lane instances, and the lane operands the rest of the multiply array '
+                      '(operand and coefficient registers and the operand select). The butterflies carry '
+                      'their transform unit\'s drain and write select, and the delay lines are the eight '
+                      'line wrappers with their macros.')
     census_names = {'named': 'by name', 'forward': 'by fan-out cone', 'backward': 'by fan-in cone',
                     'even, backward': 'fan-out split evenly, by fan-in cone', 'scan tree': 'scan port trees',
                     'clock tree': 'clock tree, split by sinks', 'fill': 'fill and decap',
@@ -927,7 +931,8 @@ def write_record(path, runs, command, seconds_taken):
                   'The accesses per frame of each macro port are the following (the same at both grades, '
                   f'shown from the {grade(run)} run).')
     extra = [access for access in run['accesses']
-             if abs(access['reads'] - access['need_reads']) > 0.5 or abs(access['writes'] - access['need_writes']) > 0.5]
+             if abs(access['reads'] - access['need_reads']) > 0.5
+             or abs(access['writes'] - access['need_writes']) > 0.5]
     text += paragraph('Every port makes the accesses that the schedule needs and no more.' if not extra else
                       f'{len(extra)} ports differ from the schedule by more than half an access per frame: '
                       + ', '.join(f"{access['macro']} {access['port']}" for access in extra) + '.')

@@ -100,6 +100,7 @@ def read_report(folder):
         raise Fail(f'{path}: the power check names no mode and corner')
     def_hash = next((digest for name, digest in report.get('inputs', {}).items() if name.endswith('.def')), None)
     return {'name': report.get('name'), 'verdict': report.get('verdict'), 'release': report.get('release'),
+            'version': report.get('version'),
             'status': power.get('status'), 'figures': figures, 'notes': power.get('notes', []),
             'mode': corner.group(1), 'corner': corner.group(2), 'def_hash': def_hash}
 
@@ -775,6 +776,7 @@ def write_record(path, runs, command, seconds_taken):
              ['Verdict'] + [f"{run['report']['verdict']}{' (release bars)' if run['report']['release'] else ''}"
                             for run in runs],
              ['Power check'] + [run['report']['status'] for run in runs],
+             ['Sign-off version'] + [str(run['report']['version']) for run in runs],
              ['Mode and corner'] + [f"{run['report']['mode']}, {run['report']['corner']}" for run in runs],
              ['Parasitics'] + [run['session']['spef'] for run in runs],
              ['clk period ns'] + [f"{run['period']:.4f}" for run in runs],
@@ -1060,6 +1062,8 @@ def write_record(path, runs, command, seconds_taken):
     text += paragraph('The following is not measured or rests on assumptions.')
     for note in notes:
         text += bullet(f'Sign-off notes that {note}.')
+    text += bullet('The script ran no simulation and no power session of its own. Every figure is read '
+                   'from the runs or worked out from what it read.')
     text += bullet('The corner is sign-off\'s typical one. No figure is given at the slow or fast corner.')
     text += bullet('Every saving is an estimate on this layout. A change moves the clock tree, the repair '
                    'buffers and the placement, which no estimate follows.')

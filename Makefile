@@ -68,6 +68,7 @@ include eco/a1.mk
 include eco/a1_layout.mk
 include tools/a1.mk
 include formal/butterfly.mk
+include scripts/analysis.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 

@@ -7,7 +7,8 @@
 Reads the DEF's components and nets. Every cluster must hold the set that
 flow/spare_cells.tcl places, on the approved list, with the ties and clock
 that an unused spare has. A spare whose output drives a net, or whose inputs
-left the tie net, counts as used.
+left the tie net, counts as used. A spare flop counts as used when its D left
+the tie net or its Q drives anything but the scan path.
 """
 import argparse
 import re
@@ -17,6 +18,35 @@ from pathlib import Path
 
 SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 OUTPUT_PINS = {"Y", "X", "Q", "L_LO", "L_HI"}
+
+# Cells that hold repair puts on a scan path, input A and output X
+PATH_BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+
+
+def scan_path(net, driver, members, master_of, output_net, depth=0):
+    """Buffers between a scan output and the one scan input that its net reaches.
+
+    Returns None when the net, or a net behind one of its buffers, has any
+    other load, so that a flop whose Q is such a net is in functional use.
+    """
+    buffers = []
+    ends = 0
+    for instance, pin in members(net):
+        if (instance, pin) == driver:
+            continue
+        if pin == "SCD" or (instance == "PIN" and pin.startswith("scan_out")):
+            ends += 1
+            continue
+        if pin != "A" or not PATH_BUFFER.match(master_of(instance) or "") or depth >= 16:
+            return None
+        behind = output_net(instance)
+        further = None if behind is None else scan_path(behind, (instance, "X"), members, master_of,
+                                                        output_net, depth + 1)
+        if further is None:
+            return None
+        buffers += [instance] + further
+        ends += 1
+    return buffers if ends == 1 else None
 
 
 def cluster_set(tcl_path):
@@ -48,6 +78,7 @@ def read_def(def_path):
         components[name] = (match.group(2), location)
 
     pins = defaultdict(dict)
+    members = defaultdict(list)
     section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     if not section:
         sys.exit(f"spare_cells: no NETS in {def_path}")
@@ -59,8 +90,9 @@ def read_def(def_path):
         head = match.group(2).split("+")[0]
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
             pins[inst.replace("\\", "")][pin] = net
+            members[net].append((inst.replace("\\", ""), pin))
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    return components, pins, int(units.group(1)) if units else 1000
+    return components, pins, members, int(units.group(1)) if units else 1000
 
 
 def read_sizes(lef_paths):
@@ -84,7 +116,7 @@ def main():
     expected = cluster_set(args.placement)
     approved = {line.split()[0] for line in Path(args.approved).read_text().splitlines()
                 if line.strip() and not line.startswith("#")}
-    components, pins, dbu = read_def(args.def_path)
+    components, pins, members, dbu = read_def(args.def_path)
     sizes = read_sizes(args.lef)
 
     clusters = defaultdict(lambda: defaultdict(list))
@@ -96,6 +128,7 @@ def main():
     failures = []
     lines = []
     used_total = 0
+    buffered = []
     spare_count = 0
     spare_area = 0.0
     functions = list(expected)
@@ -142,7 +175,13 @@ def main():
                         failures.append(f"{name}: clock or reset pin unconnected")
                     if "SCD" not in connections or "SCE" not in connections:
                         failures.append(f"{name}: not in a scan chain")
-                    is_used = connections.get("D") != low_net
+                    q_net = connections.get("Q")
+                    path = [] if q_net is None else scan_path(
+                        q_net, (name, "Q"), lambda net: members.get(net, []),
+                        lambda cell: components.get(cell, (None,))[0], lambda cell: pins.get(cell, {}).get("X"))
+                    is_used = connections.get("D") != low_net or path is None
+                    if path:
+                        buffered.append(f"{name} ({' '.join(path)})")
                 else:
                     inputs = {pin: net for pin, net in connections.items() if pin not in OUTPUT_PINS}
                     outputs = [pin for pin in connections if pin in OUTPUT_PINS]
@@ -179,6 +218,7 @@ def main():
             report.write(f"spare area      {spare_area:8.1f}  {100.0 * spare_area / max(cell_area, 1.0):5.2f}% "
                          f"of {cell_area:.1f} um2 of standard cells (fill aside)\n")
         report.write(f"spares used     {used_total:8d}\n")
+        report.write(f"flops buffered  {len(buffered):8d}" + "".join(f"\n  {entry}" for entry in buffered) + "\n")
         for failure in failures:
             report.write(f"FAIL  {failure}\n")
         report.write("spares: FAIL\n" if failures else "spares: PASS\n")

@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+from spare_cells import scan_path
+
 # Input pins of each spare function in the patch's order, and its output
 PINS = {
     "nand2": (["A", "B"], "Y"),
@@ -166,14 +168,17 @@ def read_spares(path, layout):
             if instance not in layout.places:
                 fail(f"{path}:{number}: spare {instance} is not placed in the DEF")
             spares.append({"cluster": cluster, "zone": zone, "instance": instance,
-                           "master": master, "function": function, "free": True, "used": False})
+                           "master": master, "function": function, "free": True, "used": False,
+                           "buffers": []})
     for spare in spares:
         spare["free"] = is_free(spare, layout)
     return spares
 
 
 # A spare is free while every input is on its cluster's tie-low net and its
-# output drives nothing but the scan path.
+# output is open. A flop's Q may carry the scan path, through the buffers
+# that hold repair put there, because using the flop adds loads to Q and
+# leaves that path as it is.
 def is_free(spare, layout):
     if spare["function"] not in PINS:
         return False
@@ -189,8 +194,15 @@ def is_free(spare, layout):
     net = layout.net_of(spare["instance"], output)
     if net is None:
         return True
-    loads = [pin for pin in layout.nets[net]["pins"] if pin != (spare["instance"], output)]
-    return all(pin == "SCD" for _, pin in loads)
+    driver = (spare["instance"], output)
+    if spare["function"] != "flop":
+        return all(pin == driver for pin in layout.nets[net]["pins"])
+    path = scan_path(net, driver, lambda name: layout.nets[name]["pins"] if name in layout.nets else [],
+                     layout.masters.get, lambda instance: layout.net_of(instance, "X"))
+    if path is None:
+        return False
+    spare["buffers"] = [unescape(instance) for instance in path]
+    return True
 
 
 # ============================================================================
@@ -268,6 +280,10 @@ def main():
 
     layout = Layout(arguments.layout)
     spares = read_spares(arguments.spares, layout)
+    free_before = {spare["function"]: 0 for spare in spares if spare["function"] in PINS}
+    for spare in spares:
+        if spare["free"]:
+            free_before[spare["function"]] += 1
     cells, connects = read_patch(arguments.patch)
     patch_nets = {cell["net"] for cell in cells}
 
@@ -399,6 +415,12 @@ def main():
     for function in sorted({cell["function"] for cell in cells}):
         lines.append(f"  {function:<6} {sum(cell['function'] == function for cell in cells):3d}")
     lines.append(f"nets changed {len(changed)}: {len(rerouted)} routed anew, {len(extended)} extended")
+    lines.append("")
+    lines.append("free spares before mapping")
+    lines.extend(f"  {function:<6} {count:3d}" for function, count in sorted(free_before.items()))
+    buffered = [spare for spare in spares if spare["buffers"]]
+    lines.append(f"free flops whose scan output passes a buffer {len(buffered)}")
+    lines.extend(f"  {spare['instance']:<22} {' '.join(spare['buffers'])}" for spare in buffered)
     lines.append("")
     lines.append(f"{'patch net':<16} {'function':<8} {'spare':<22} {'um from centroid':>16}")
     for cell in cells:

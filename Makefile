@@ -64,9 +64,8 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
-include eco/a1.mk
-include eco/a1_layout.mk
-include tools/a1.mk
+include eco/metal_only.mk
+include tools/metal_only.mk
 include formal/butterfly.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
@@ -141,34 +140,8 @@ elapsed: $(FLOW_REPORTS)/elapsed.rpt
 	@grep -E '^(Log|[0-9]_|Total)' $<
 
 # ============================================================================
-# Stepping A0's kept database
+# Figure faults and picture
 # ============================================================================
-# A0's final layout is kept under a folder of its own as the start that the
-# metal-only stepping A1 is built from and frozen against, so that no later
-# stage of either stepping can overwrite it.
-A0_DIR   := $(BUILD)/a0
-A0_FILES := $(A0_DIR)/$(DESIGN).odb $(foreach kind,def gds v spef sdc,$(A0_DIR)/$(DESIGN).$(kind)) \
-            $(A0_DIR)/scan_chains.txt $(A0_DIR)/spares.txt
-
-$(A0_DIR)/$(DESIGN).odb: $(ECO_ODB_FINAL)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(A0_DIR)/$(DESIGN).%: $(FINAL_DIR)/$(DESIGN).%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(A0_DIR)/scan_chains.txt: $(FINAL_DIR)/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(A0_DIR)/spares.txt: $(FLOW_RESULTS)/3_place.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/spares.txt $@
-
-.PHONY: a0-keep
-a0-keep: $(A0_FILES)
-
 # A register and an SRAM clock pin moved to the root of the clk tree, in a
 # copy of the final DEF, must fail the skew check. Logic cells renamed as
 # hold cells in another copy must fail the hold-buffer share.
@@ -208,8 +181,7 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 VIEW_GRADES      := carrier_router carrier_router_160
 VIEW_MODEL_GRADE := carrier_router
 
-# The final layout that the views are written from. Stepping A1's views are
-# built by a second make call that names A1's layout and grades.
+# The final layout that the views are written from
 VIEW_FINAL_DIR   := $(FINAL_DIR)
 
 grade_setting = $(shell $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
@@ -251,7 +223,6 @@ $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(VIEW_FINA
 	@mkdir -p $(@D)
 	cp $< $@
 
-# A1's pin order goes to its own views folder and must equal A0's
 PIN_ORDER_DOC := doc/pin_order.rst
 
 $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.csv &: $(VIEW_FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
@@ -284,13 +255,8 @@ $(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(D
 SIGNOFF_RUN     ?= $(BUILD)/signoff/carrier_router
 SIGNOFF_RUN_160 ?= $(BUILD)/signoff/carrier_router_160
 
-SIGNOFF_RUN_A1     ?= $(BUILD)/signoff/carrier_router_a1
-SIGNOFF_RUN_160_A1 ?= $(BUILD)/signoff/carrier_router_160_a1
-
-VIEW_RUN_carrier_router        = $(SIGNOFF_RUN)
-VIEW_RUN_carrier_router_160    = $(SIGNOFF_RUN_160)
-VIEW_RUN_carrier_router_a1     = $(SIGNOFF_RUN_A1)
-VIEW_RUN_carrier_router_160_a1 = $(SIGNOFF_RUN_160_A1)
+VIEW_RUN_carrier_router     = $(SIGNOFF_RUN)
+VIEW_RUN_carrier_router_160 = $(SIGNOFF_RUN_160)
 
 view_report = $(VIEWS_DIR)/check$(call grade_suffix,$(1)).rpt
 
@@ -477,17 +443,6 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	grep '^FAIL  sram read reach .*u_coefficients.read_data' $(BUILD)/check/fault/read_far.rpt
 
 # ============================================================================
-# Stepping A1's simulations
-# ============================================================================
-# Scan shift through every chain and the four-state reset run on A1's layout
-# netlist, whose chains are A0's, the reset run with A1's patched bench
-.PHONY: a1-simulations
-a1-simulations: $(A1_FINAL_FILES) $(A0_DIR)/scan_chains.txt
-	$(MAKE) --no-print-directory scan-shift reset-state-layout SCAN_NETLIST=$(A1_FINAL)/$(DESIGN).v \
-	  SCAN_ORDER=$(A0_DIR)/scan_chains.txt SIM_DIR=$(A1_DIR)/scan_sim \
-	  RESET_BENCH="$(A1_SOURCE)/tb/apb_master.sv $(A1_SOURCE)/tb/reset_state_tb.sv"
-
-# ============================================================================
 # Spare cells
 # ============================================================================
 # Counted by cluster and function on the placed and on the final layout
@@ -524,8 +479,6 @@ clean-flow:
 # One configuration for each speed grade, on the same layout
 SIGNOFF_CONFIG        := signoff/carrier_router.toml
 SIGNOFF_CONFIG_160    := signoff/carrier_router_160.toml
-SIGNOFF_CONFIG_A1     := signoff/carrier_router_a1.toml
-SIGNOFF_CONFIG_160_A1 := signoff/carrier_router_160_a1.toml
 SIGNOFF_OUT        := $(BUILD)/signoff
 
 .PHONY: model cases bench
@@ -541,13 +494,10 @@ bench:
 
 # Function checks of the sign-off on the RTL alone, coverage from the RTL
 # freeze on. The 160 MHz grade runs the same bench at its own period.
-# Stepping A1's configurations run the patched bench on the patched copy.
 .PHONY: signoff-function
-signoff-function: $(A1_PATCH_LOG)
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
-	signoff run $(SIGNOFF_CONFIG_A1) --only lock,design,bench --out $(SIGNOFF_OUT)/function_a1
-	signoff run $(SIGNOFF_CONFIG_160_A1) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160_a1
 
 # Constraints of the placed design in every mode and corner, for each grade
 .PHONY: signoff-early
@@ -559,70 +509,35 @@ signoff-early: $(FLOW_DEF_PLACE)
 # Continuous integration
 # ============================================================================
 .PHONY: ci
-ci: model signoff-function a1-rtl-difference a1-rtl-difference-fault reset-state reset-state-fault place \
+ci: model signoff-function reset-state reset-state-fault place \
     audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# From a clean checkout: every stage of stepping A0 to the GDS with its ECO
-# stage, A0's kept database, stepping A1 wired from its spares, the
-# project's own checks of both steppings, then the sign-off command for each
-# stepping at each speed grade and both hand-off sets. Every run is made
-# even where one before it fails, and any failure fails the target.
+# From a clean checkout: every stage of stepping B0 to the GDS with its ECO
+# stage, B0's kept database with the tests of the metal-only means on it,
+# the project's own checks, then the sign-off command at each speed grade
+# and the hand-off set. Every run is made even where one before it fails,
+# and any failure fails the target.
 SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release simulations \
-                  a0-keep a1-final a1-map-fault a1-equiv a1-equiv-fault a1-rtl-difference \
-                  a1-rtl-difference-fault a1-bench-fault a1-simulations equiv-butterfly equiv-butterfly-fault
+                  b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
+                  spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault
 
-define signoff_steppings
+define signoff_grades
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(1) --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_160) -j 8 $(1) --out $(SIGNOFF_RUN_160) || status=1; \
 	$(MAKE) --no-print-directory views views-fault paths || status=1; \
-	signoff run $(SIGNOFF_CONFIG_A1) -j 8 $(1) --out $(SIGNOFF_RUN_A1) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_160_A1) -j 8 $(1) --out $(SIGNOFF_RUN_160_A1) || status=1; \
-	$(MAKE) --no-print-directory a1-views a1-paths A1_SIGNOFF_RUN=$(SIGNOFF_RUN_160_A1) || status=1; \
 	exit $$status
 endef
 
 .PHONY: signoff
 signoff: $(SIGNOFF_CHECKS)
-	$(call signoff_steppings,)
+	$(call signoff_grades,)
 
 # The same from a clean checkout, with the release bars, under which nothing
 # may stand open
 .PHONY: release
 release: $(SIGNOFF_CHECKS)
-	$(call signoff_steppings,--release)
-
-# ============================================================================
-# Stepping A1's hand-off views
-# ============================================================================
-# The views of A0, written again from A1's layout at A1's grades and checked
-# against A1's sign-off runs. A1 keeps A0's pins, outline and upper layers,
-# so its abstract must equal A0's in size, pins and the obstructions of every
-# layer that the patch leaves alone, and its pin order must equal A0's. A
-# reference without one pin must fail the comparison.
-A1_VIEWS_DIR   := $(A1_DIR)/views
-A1_HELD_LEF    := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
-A1_LEF_COMPARE = $(PYTHON) scripts/lef_compare.py --lef $(A1_VIEWS_DIR)/$(DESIGN).lef --held $(A1_HELD_LEF)
-
-# A1's chains are A0's
-$(A1_FINAL)/scan_chains.txt: $(A0_DIR)/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-.PHONY: a1-views
-a1-views: $(A1_FINAL_FILES) $(A1_FINAL)/scan_chains.txt $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.csv \
-          $(VIEWS_DIR)/fault/missing_pin.lef
-	$(MAKE) --no-print-directory views views-fault VIEW_FINAL_DIR=$(A1_FINAL) VIEWS_DIR=$(A1_VIEWS_DIR) \
-	  VIEWS_ODB=$(A1_FLOW_RESULTS)/6_final.odb VIEW_GRADES="carrier_router_a1 carrier_router_160_a1" \
-	  VIEW_MODEL_GRADE=carrier_router_a1 PIN_ORDER_DOC=$(A1_VIEWS_DIR)/pin_order.rst \
-	  VIEW_AUDITS="synthesis:$(A1_SYNTH_NETLIST) final:$(A1_FINAL)/$(DESIGN).v handoff:$(A1_VIEWS_DIR)/$(DESIGN).v"
-	cmp $(A1_VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/pin_order.csv
-	$(A1_LEF_COMPARE) --reference $(VIEWS_DIR)/$(DESIGN).lef --report $(A1_VIEWS_DIR)/lef_compare.rpt
-	@if $(A1_LEF_COMPARE) --reference $(VIEWS_DIR)/fault/missing_pin.lef \
-	     --report $(A1_VIEWS_DIR)/fault/lef_compare.rpt > /dev/null; then \
-	  echo "a1-views: a reference without in0_tvalid passed the comparison"; exit 1; fi
-	grep '^FAIL  pins .*extra in0_tvalid' $(A1_VIEWS_DIR)/fault/lef_compare.rpt
-	@echo "a1-views: A1's abstract and pin order equal A0's, and the planted difference fails"
+	$(call signoff_grades,--release)

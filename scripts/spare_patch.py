@@ -23,8 +23,6 @@ PINS = {
     "diode": (["A"], None),
 }
 
-NET_PREFIX = "a1_"
-
 
 def fail(message):
     sys.exit(f"spare_patch: {message}")
@@ -275,6 +273,7 @@ def main():
     parser.add_argument("--out-def", required=True)
     parser.add_argument("--rerouted-nets", required=True)
     parser.add_argument("--extended-nets", required=True)
+    parser.add_argument("--net-prefix", required=True, help="start of the names of new nets")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -287,7 +286,7 @@ def main():
     cells, connects = read_patch(arguments.patch)
     patch_nets = {cell["net"] for cell in cells}
 
-    # References to the A0 netlist
+    # References to the kept netlist
     def resolve(reference):
         kind, _, name = reference.partition(":")
         if kind == "q":
@@ -377,7 +376,7 @@ def main():
         if cell["function"] == "flop":
             names[cell["net"]] = layout.net_of(spare["instance"], "Q") or (spare["cluster"] + "_flop_q")
         else:
-            names[cell["net"]] = NET_PREFIX + cell["net"]
+            names[cell["net"]] = arguments.net_prefix + cell["net"]
 
     def net_name(reference, spare):
         if reference in existing:

@@ -49,6 +49,7 @@ E2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -       
 N2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -         0      A1, frozen passes, 51 nets
 R3     d4186ee   make release, 4 PASS    +0.307    0.000     +0.055     -         0      A1 views step on 0d07689
 R4     d97e6ac   make release, 4 PASS    +0.307    0.000     +0.055     -         0      same DEFs, 76 min, exit 0
+D1     9ef8b9f   B0 drill and splice     -         -         -          -         -      15 spares, 38 nets, 0 moved
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -63,7 +64,9 @@ clocks. F1, F2, C1 and R1 give sign-off's own figures on the extracted layout, h
 at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
 which still has free tracks), and their DRC count is that of the kit's
-deck. The records below give the reports behind each line.
+deck. D1 maps, routes and splices a drill patch on B0's kept database,
+which no stepping takes. The records below give the reports behind each
+line.
 
 2 Records
 =========
@@ -88,6 +91,8 @@ deck. The records below give the reports behind each line.
   database.
 * ``a1_function.rst`` covers A1F, the bench, mutants, coverage and RTL proof
   of stepping A1.
+* ``d1_metal_drill.rst`` covers D1, the metal-only means on stepping B0's
+  kept database.
 
 ``signoff.csv`` holds the figures that run C2 recorded for each grade,
 against which every later run is compared.

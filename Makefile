@@ -450,6 +450,7 @@ SPARE_CHECK = $(PYTHON) scripts/spare_cells.py --approved $(CELLS_DIR)/approved.
 
 .PHONY: spares spares-fault
 spares: $(FLOW_DEF_PLACE) scripts/spare_cells.py
+	@mkdir -p $(BUILD)/check
 	$(SPARE_CHECK) --def $(FLOW_DEF_PLACE) --report $(BUILD)/check/spares_place.rpt
 
 $(FINAL_DIR)/spares.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/spare_cells.py flow/spare_cells.tcl $(CELLS_DIR)/cells.mk

@@ -518,18 +518,31 @@ ci: model signoff-function reset-state reset-state-fault place \
 # ============================================================================
 # From a clean checkout: every stage of stepping B0 to the GDS with its ECO
 # stage, B0's kept database with the tests of the metal-only means on it,
-# the project's own checks, then the sign-off command at each speed grade
-# and the hand-off set. Every run is made even where one before it fails,
-# and any failure fails the target.
+# the project's own checks, then the sign-off command at each speed grade,
+# the hand-off set and the power analysis. Every run is made even where one
+# before it fails, and any failure fails the target.
 SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release simulations \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
                   spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault
 
+# The kit's extra DRC rules take about an hour on one core, and a release
+# leaves them out, so they run from their own configuration beside the two
+# grades, on the same GDS. Both runs' records must name the same GDS.
+SIGNOFF_CONFIG_DRC := signoff/carrier_router_drc.toml
+SIGNOFF_RUN_DRC    ?= $(BUILD)/signoff/carrier_router_drc
+SIGNOFF_GDS        := build/final/$(DESIGN).gds
+
 define signoff_grades
-	status=0; \
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG_DRC) -j 4 --only drc --out $(SIGNOFF_RUN_DRC) > $(SIGNOFF_RUN_DRC).log 2>&1 & extra=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(1) --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_160) -j 8 $(1) --out $(SIGNOFF_RUN_160) || status=1; \
-	$(MAKE) --no-print-directory views views-fault paths || status=1; \
+	$(MAKE) --no-print-directory views views-fault paths power-analysis power-analysis-fault || status=1; \
+	wait $$extra || status=1; \
+	cat $(SIGNOFF_RUN_DRC).log; \
+	$(PYTHON) -c 'import json, sys; digests = [json.load(open(run + "/report.json"))["inputs"].get(sys.argv[1]) for run in sys.argv[2:]]; \
+	  print("GDS of the extra-rule run and of both grades:", *digests); sys.exit(not digests[0] or len(set(digests)) != 1)' \
+	  $(SIGNOFF_GDS) $(SIGNOFF_RUN_DRC) $(SIGNOFF_RUN) $(SIGNOFF_RUN_160) || status=1; \
 	exit $$status
 endef
 

@@ -75,7 +75,8 @@
       "+test=reset_in_coef",
       "+test=underrun_overrun",
       "+test=registers",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=commit_applied"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,7 @@ module reset_state_tb;
     localparam logic [11:0] ID         = 12'h010;
     localparam logic [11:0] MAP_SHADOW = 12'h100;
     localparam logic [11:0] MAP_ACTIVE = 12'h200;
-    localparam logic [31:0] ID_VALUE   = 32'h4348_5201;
+    localparam logic [31:0] ID_VALUE   = 32'h4348_5203;
 
     // ========================================================================
     // Clocks and resets

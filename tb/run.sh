@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 BUILD=build/bench
 PERIOD_NS=7.2727
 RUNS=(workload mapchange stalls core_reset apb_reset both_resets
-      reset_in_write reset_in_coef underrun_overrun registers fullscale)
+      reset_in_write reset_in_coef underrun_overrun registers fullscale
+      commit_applied)
 
 # ----------------------------------------------------------------------------
 # Sources

@@ -1805,62 +1805,99 @@ module carrier_router_tb;
     // Run: commit_applied
     // ========================================================================
 
-    localparam real PROBE_PHASE_NS = 1.5;
-    localparam int  PROBE_ENTRY    = 50;
-    localparam int  FIRST_OFFSET   = -16;
-    localparam int  LAST_OFFSET    = 2;
+    // A register write lands at the 4th or 5th clk edge after its request
+    // edge, the pclk edge that ends its first access cycle. The probes put
+    // the copy edge from the 2nd to the 6th clk edge after the request edge,
+    // one clk edge beyond that range on either side.
+    localparam int LANDING_FIRST  = 4;
+    localparam int LANDING_LAST   = 5;
+    localparam int DISTANCE_FIRST = LANDING_FIRST - 2;
+    localparam int DISTANCE_LAST  = LANDING_LAST + 1;
+    localparam int PROBE_ENTRY    = 50;
+    localparam int PROBE_STREAM   = 0;
+    localparam int MAP_LEAD       = 2;
 
-    // Places a pclk rising edge phase_ns after the clk edge that opens
-    // at_cycle, so that probes at different boundaries see one clock phase
-    // and their requests are taken a fixed number of cycles after the edge.
-    task automatic pclk_edge_at(input int at_cycle, input real phase_ns);
-        real first_edge;
-        real step;
-        real target;
+    // Time from the request edge to the next clk edge, in clk periods
+    real probe_leads [4] = '{0.04, 0.3, 0.55, 0.8};
 
-        wait_cycle(at_cycle - 12);
-        @(posedge clk);
-        first_edge = $realtime;
-        @(posedge clk);
-        step   = $realtime - first_edge;
-        target = $realtime + 10 * step + phase_ns;
+    // request edge of the last placed write
+    real probe_request_ns;
+    int  probe_request_cycle;
 
+    // Time of the clk edge that opens at_cycle. It is counted from an edge
+    // seen here, because the half periods are rounded to the time precision
+    // and an edge time worked out from time zero drifts.
+    task automatic clk_edge_time(input int at_cycle, output real edge_ns, output real step_ns);
+        real first;
+        @(negedge clk);
+        first = $realtime;
+        @(negedge clk);
+        step_ns = $realtime - first;
+        edge_ns = $realtime - step_ns / 2.0 + step_ns * (at_cycle - cycle);
+    endtask
+
+    // Stretches one low phase of pclk so that a rising edge falls at
+    // target_ns, and returns on that edge.
+    task automatic pclk_edge_at(input real target_ns);
         @(posedge pclk);
-        while (target - $realtime >= 2 * pclk_period)
+        while (target_ns - $realtime >= 2 * pclk_period)
             @(posedge pclk);
-        pclk_extra = target - $realtime - pclk_period;
+        if (target_ns - $realtime < pclk_period)
+            fail($sformatf("pclk edge wanted at %0.3f ns, %0.3f ns after the edge in hand", target_ns,
+                           target_ns - $realtime));
+        pclk_extra = target_ns - $realtime - pclk_period;
         @(posedge pclk);
     endtask
 
-    // COMMIT early in period_number - 1, then one write from a pclk edge
-    // placed offset cycles from the boundary. Returns the value of the
-    // probed register after the boundary.
-    task automatic probe_boundary(input  int          period_number,
-                                  input  int          offset,
-                                  input  logic [11:0] address,
-                                  input  logic [31:0] data,
-                                  input  logic [11:0] result_address,
-                                  output logic [31:0] result);
-        wait_cycle(boundary(period_number) - 150);
+    // COMMIT early in the period before, then one write whose request edge
+    // leads the copy edge of the boundary by distance clk edges, with the
+    // first of them lead clk periods after it.
+    task automatic place_write(input int          period_number,
+                               input int          distance,
+                               input real         lead,
+                               input logic [11:0] address,
+                               input logic [31:0] data);
+        real copy_ns;
+        real step_ns;
+
+        wait_cycle(boundary(period_number - 1) + 20);
         write_register(CONTROL, COMMIT, "CONTROL.COMMIT");
-        pclk_edge_at(boundary(period_number) + offset, PROBE_PHASE_NS);
-        apb_access(1, address, data, 1, 1);
+
+        wait_cycle(boundary(period_number) - 40);
+        clk_edge_time(boundary(period_number), copy_ns, step_ns);
+        pclk_edge_at(copy_ns - (distance - 1 + lead) * step_ns - 2 * pclk_period);
+        fork
+            apb_access(1, address, data, 1, 1);
+            begin
+                do
+                    @(posedge pclk);
+                while (psel !== 1'b1 || penable !== 1'b1);
+                probe_request_ns    = $realtime;
+                probe_request_cycle = cycle;
+            end
+        join
+
         if (!apb_done || apb_error)
-            fail($sformatf("probe write to 0x%03h at offset %0d of boundary %0d: done %0d, error %0d",
-                           address, offset, period_number, apb_done, apb_error));
-        wait_cycle(boundary(period_number) + 60);
-        read_register(result_address, result, "probed register");
+            fail($sformatf("write to 0x%03h before boundary %0d: done %0d, error %0d",
+                           address, period_number, apb_done, apb_error));
+        if (boundary(period_number) - probe_request_cycle != distance)
+            fail($sformatf("request edge in cycle %0d, %0d clk edges before boundary %0d, %0d wanted",
+                           probe_request_cycle, boundary(period_number) - probe_request_cycle,
+                           period_number, distance));
+        wait_cycle(boundary(period_number) + 20);
     endtask
 
     task automatic test_commit_applied();
         logic [31:0] shadow_value;
         logic [31:0] written;
         logic [31:0] value;
+        logic [31:0] cleared;
         int          period_number;
-        int          meeting = FIRST_OFFSET - 1;
+        int          copy;
+        int          first_landing;
+        int          last_landing;
         bit          included;
         string       outcome;
-        string       place;
 
         load_case("impulse");
 
@@ -1917,50 +1954,66 @@ module carrier_router_tb;
         wait_cycle(boundary(6) + 60);
         expect_register(FLAGS, 32'h0, "FLAGS after two boundaries with no commit");
 
-        // A MAP_SHADOW write is part of the copy only when taken before the
-        // boundary cycle. The first offset whose write misses the copy puts
-        // the request in the boundary cycle itself.
+        // Clears swept across the copy edge at four clk phases. The sample of
+        // the last write slot before each boundary is withheld, so UNDERRUN of
+        // the stream is set at the copy edge too and the one write clears
+        // both. Where the write lands cannot be seen from the ports, but both
+        // bits follow the same rule, so they must read alike at every offset.
+        skip_enable   = 1;
+        cleared       = COMMIT_APPLIED | (32'h1 << PROBE_STREAM);
         period_number = 7;
-        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET && meeting < FIRST_OFFSET; offset++) begin
+        foreach (probe_leads[i]) begin
+            for (int distance = DISTANCE_FIRST; distance <= DISTANCE_LAST; distance++) begin
+                missing[PROBE_STREAM][8 * period_number - 1] = 1;
+                place_write(period_number, distance, probe_leads[i], FLAGS, cleared);
+                read_register(FLAGS, value, "FLAGS after a clear near the copy");
+
+                copy          = boundary(period_number);
+                first_landing = probe_request_cycle + LANDING_FIRST;
+                last_landing  = probe_request_cycle + LANDING_LAST;
+                $display("note: clear %0d clk edges ahead of boundary %0d, lead %0.2f ns, leaves FLAGS at %08h",
+                         distance, period_number, probe_leads[i] * clk_period, value);
+                if ((value & ~cleared) !== '0)
+                    fail($sformatf("FLAGS = %08h after boundary %0d, only COMMIT_APPLIED and UNDERRUN[%0d] can be set",
+                                   value, period_number, PROBE_STREAM));
+                else if (value[16] !== value[PROBE_STREAM])
+                    fail($sformatf("FLAGS = %08h after a clear %0d clk edges ahead of boundary %0d: COMMIT_APPLIED and UNDERRUN[%0d] differ",
+                                   value, distance, period_number, PROBE_STREAM));
+                else if (last_landing <= copy && value[16] !== 1'b1)
+                    fail($sformatf("FLAGS = %08h after a clear %0d clk edges ahead of boundary %0d, which lands before the copy",
+                                   value, distance, period_number));
+                else if (first_landing > copy && value[16] !== 1'b0)
+                    fail($sformatf("FLAGS = %08h after a clear %0d clk edges ahead of boundary %0d, which lands after the copy",
+                                   value, distance, period_number));
+                period_number++;
+            end
+        end
+        skip_enable = 0;
+
+        // MAP_SHADOW writes swept across the copy edge. A write is part of
+        // the copy only when it lands before the copy edge.
+        for (int distance = DISTANCE_FIRST + 1; distance <= DISTANCE_LAST; distance++) begin
             read_register(map_address(MAP_SHADOW, PROBE_ENTRY), shadow_value, "MAP_SHADOW");
             written = shadow_value ^ 32'h2A;
-            probe_boundary(period_number, offset, map_address(MAP_SHADOW, PROBE_ENTRY), written,
-                           map_address(MAP_ACTIVE, PROBE_ENTRY), value);
-            if (value === written)
-                included = 1;
-            else if (value === shadow_value)
-                included = 0;
-            else
+            place_write(period_number, distance, probe_leads[MAP_LEAD], map_address(MAP_SHADOW, PROBE_ENTRY), written);
+            read_register(map_address(MAP_ACTIVE, PROBE_ENTRY), value, "MAP_ACTIVE");
+
+            copy          = boundary(period_number);
+            first_landing = probe_request_cycle + LANDING_FIRST;
+            last_landing  = probe_request_cycle + LANDING_LAST;
+            included      = (value === written);
+            outcome       = included ? "entered" : "missed";
+            $display("note: MAP_SHADOW write %0d clk edges ahead of boundary %0d %s the copy",
+                     distance, period_number, outcome);
+            if (!included && value !== shadow_value)
                 fail($sformatf("MAP_ACTIVE[%0d] = %08h after boundary %0d, expected %08h or %08h",
                                PROBE_ENTRY, value, period_number, shadow_value, written));
-            outcome = included ? "entered" : "missed";
-            $display("note: MAP_SHADOW write from offset %0d of boundary %0d %s the copy",
-                     offset, period_number, outcome);
-            if (!included && offset == FIRST_OFFSET)
-                fail($sformatf("MAP_SHADOW write from offset %0d already missed the copy", offset));
-            else if (!included)
-                meeting = offset;
-            period_number++;
-        end
-        if (meeting < FIRST_OFFSET) begin
-            fail($sformatf("no MAP_SHADOW write from offsets %0d to %0d missed the copy", FIRST_OFFSET, LAST_OFFSET));
-            return;
-        end
-
-        // The clear written from the same offset meets the set: the flag
-        // stays. One cycle earlier the set follows the clear, one cycle later
-        // the clear follows the set.
-        for (int step = -1; step <= 1; step++) begin
-            probe_boundary(period_number, meeting + step, FLAGS, COMMIT_APPLIED, FLAGS, value);
-            place = (step == 0) ? "in" : "before";
-            if (step <= 0 && value !== COMMIT_APPLIED)
-                fail($sformatf("FLAGS = %08h after a clear from offset %0d of boundary %0d, %s the copy cycle",
-                               value, meeting + step, period_number, place));
-            if (step > 0 && value !== 32'h0)
-                fail($sformatf("FLAGS = %08h after a clear from offset %0d of boundary %0d, after the copy cycle",
-                               value, meeting + step, period_number));
-            $display("note: clear from offset %0d of boundary %0d leaves FLAGS at %08h",
-                     meeting + step, period_number, value);
+            else if (last_landing < copy && !included)
+                fail($sformatf("MAP_SHADOW write %0d clk edges ahead of boundary %0d lands before the copy and missed it",
+                               distance, period_number));
+            else if (first_landing >= copy && included)
+                fail($sformatf("MAP_SHADOW write %0d clk edges ahead of boundary %0d lands in or after the copy cycle and entered it",
+                               distance, period_number));
             period_number++;
         end
         expect_register(STATUS, RUNNING, "STATUS after the probes");

@@ -6,10 +6,15 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=build/bench
-PERIOD_NS=7.2727
+PERIOD_NS=${PERIOD_NS:-7.2727}
 RUNS=(workload mapchange stalls core_reset apb_reset both_resets
       reset_in_write reset_in_coef underrun_overrun registers fullscale
       commit_applied)
+
+# Runs named on the command line replace the list
+if [ $# -gt 0 ]; then
+    RUNS=("$@")
+fi
 
 # ----------------------------------------------------------------------------
 # Sources

@@ -513,6 +513,30 @@ module carrier_router
       !(u_synthesis_bank.g_stream[s].u_transform.u_butterfly.input_valid
         & u_synthesis_bank.g_stream[s].u_transform.u_butterfly.update
         & (u_synthesis_bank.g_stream[s].u_transform.u_butterfly.update_index != 2'd3)));
+
+    // First input after a reset has index 0
+    // The simulators take no unbounded sequence, so a flag of its own marks
+    // the first input. Nothing in the design reads it, and synthesis drops it.
+    logic analysis_started;
+    logic synthesis_started;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        analysis_started  <= 1'b0;
+        synthesis_started <= 1'b0;
+      end else begin
+        analysis_started  <= analysis_started | u_analysis_bank.g_stream[s].u_transform.u_butterfly.input_valid;
+        synthesis_started <= synthesis_started | u_synthesis_bank.g_stream[s].u_transform.u_butterfly.input_valid;
+      end
+    end
+
+    analysis_first_index : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
+      !(u_analysis_bank.g_stream[s].u_transform.u_butterfly.input_valid & ~analysis_started
+        & (u_analysis_bank.g_stream[s].u_transform.u_butterfly.input_index != 2'd0)));
+
+    synthesis_first_index : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
+      !(u_synthesis_bank.g_stream[s].u_transform.u_butterfly.input_valid & ~synthesis_started
+        & (u_synthesis_bank.g_stream[s].u_transform.u_butterfly.input_index != 2'd0)));
   end
 
 endmodule

@@ -70,23 +70,23 @@ when it
 Addresses are byte offsets. Every register is 32 bits wide, and unused bits
 read as zero and are ignored on writes.
 
-Release 1.2 has two steppings of one die. Stepping A1 is a metal-only
-revision of A0 that adds the COMMIT_APPLIED flag. Software tells the
-steppings apart by ID. In stepping A0, FLAGS bit 16 is unused and reads as
-zero.
+Release 1.3 is stepping B0, which has the COMMIT_APPLIED flag in its RTL.
+Release 1.2 had two steppings of the same die, A0 and the metal-only
+revision A1, which added the flag. Software tells the steppings apart by
+ID. In stepping A0, FLAGS bit 16 is unused and reads as zero.
 
-===========  ============  ======  ==============================================
+===========  ============  ======  ====================================================
 Offset       Name          Access  Content
-===========  ============  ======  ==============================================
+===========  ============  ======  ====================================================
 0x000        CONTROL       W       commands, reads as zero
 0x004        STATUS        R       sequencer state
 0x008        FLAGS         R/W1C   sticky stream and commit flags
 0x00C        FRAME         R       period counters
-0x010        ID            R       0x43485201 in A0, 0x43485202 in A1
+0x010        ID            R       0x43485201 in A0, 0x43485202 in A1, 0x43485203 in B0
 0x100-0x1FC  MAP_SHADOW    R/W     64 entries, entry ``o`` at ``0x100 + 4 o``
 0x200-0x2FC  MAP_ACTIVE    R       64 entries, entry ``o`` at ``0x200 + 4 o``
 0x400-0x7FC  COEF          R/W     256 entries, word ``l`` at ``0x400 + 4 l``
-===========  ============  ======  ==============================================
+===========  ============  ======  ====================================================
 
 The fields are given below. Reset values are those after ``rst_n``.
 
@@ -102,10 +102,10 @@ STATUS         2      COMMIT_PENDING     0      a commit waits for a period boun
 STATUS         3      STOP_PENDING       0      a stop waits for a period boundary
 FLAGS          3:0    UNDERRUN           0      input stream ``s`` had no sample in a write slot
 FLAGS          11:8   OVERRUN            0      output stream ``s`` dropped a sample at a full FIFO
-FLAGS          16     COMMIT_APPLIED     0      a commit copied MAP_SHADOW to MAP_ACTIVE (A1 only)
+FLAGS          16     COMMIT_APPLIED     0      a commit copied MAP_SHADOW to MAP_ACTIVE (A1 and B0)
 FRAME          15:0   PERIOD             0      number of the current period, wraps at 65536
 FRAME          31:16  COMMIT_PERIOD      0      period at whose start the last commit was applied
-ID             31:0   ID                 fixed  0x43485201 in stepping A0, 0x43485202 in stepping A1
+ID             31:0   ID                 fixed  0x43485201 in A0, 0x43485202 in A1, 0x43485203 in B0
 MAP_SHADOW     5:0    SLOT               o      input slot for output slot ``o``, written by software
 MAP_ACTIVE     5:0    SLOT               o      input slot in force for output slot ``o``
 COEF           15:0   VALUE              none   ``h[l]`` for l below 128, ``g[l - 128]`` above
@@ -165,6 +165,25 @@ Output sample finds the FIFO full              the sample is dropped, OVERRUN of
 ``out*_tready`` low for one or more slots      slots are kept as credit, up to eight; no sample is lost
                                                while the FIFO has room
 =============================================  ================================================================
+
+A register write takes effect at the 4th or 5th ``clk`` edge after its
+request edge, the ``pclk`` edge that ends the first cycle of its access
+phase, when the previous access completed at least four ``pclk`` edges
+before that edge. The APB side cannot tell which of the two edges it is
+(the specification, section 7.1). The table gives the outcome of a write
+near a map copy, where the copy edge is the n-th ``clk`` edge after the
+write's request edge.
+
+======================  ====  ====================================================
+Write                   n     Outcome
+======================  ====  ====================================================
+FLAGS, bit 16 set       5+    clears before the copy sets it again, so reads 1
+FLAGS, bit 16 set       4     meets the set and reads 1, or follows it and reads 0
+FLAGS, bit 16 set       1-3   clears after the copy has set it, so reads 0
+MAP_SHADOW entry        6+    the new value is part of the copy
+MAP_SHADOW entry        5     the new value may or may not be part of it
+MAP_SHADOW entry        1-4   the new value waits for the next copy
+======================  ====  ====================================================
 
 Because the APB side cannot see in which ``clk`` cycle its request is taken,
 a COMMIT or MAP_SHADOW write issued near a boundary takes effect at that

@@ -332,21 +332,62 @@ The register file is in the ``clk`` domain and is reached from APB through a
 four-phase request and acknowledge handshake. ``doc/interface.rst`` gives the
 map, each field and the outcome of every access that can meet another.
 
-Release 1.2 has two steppings of one die, each with a sign-off
-configuration for both speed grades. Stepping A0 has the registers of
-release 1.1 and reads ID as 0x43485201. Stepping A1 is a metal-only
-revision, wired from A0's spare cells, that reads ID as 0x43485202 and adds
-FLAGS bit 16, COMMIT_APPLIED. The flag is sticky and write-one-to-clear like
-the stream flags. It is set in the cycle in which MAP_SHADOW is copied to
-MAP_ACTIVE, and a set in the cycle of a clear wins. Every other register,
-field and access outcome is the same in both steppings, which differ as below.
+FLAGS bit 16, COMMIT_APPLIED, is sticky and write-one-to-clear like the
+stream flags. It is set in the cycle in which MAP_SHADOW is copied to
+MAP_ACTIVE, and a set in the cycle of a clear wins. Stepping B0 of release
+1.3 has the flag in its RTL and reads ID as 0x43485203. In release 1.2 only
+stepping A1, a metal-only revision wired from A0's spare cells, had it.
+Every other register, field and access outcome is the same in the three
+steppings, which differ as below.
 
-=========  ==========  ================  ================================================
-Stepping   ID          FLAGS bit 16      Sign-off configurations
-=========  ==========  ================  ================================================
-A0         0x43485201  reads as zero     ``carrier_router``, ``carrier_router_160``
-A1         0x43485202  COMMIT_APPLIED    ``carrier_router_a1``, ``carrier_router_160_a1``
-=========  ==========  ================  ================================================
+=========  =======  ==========  ================  ================================================
+Stepping   Release  ID          FLAGS bit 16      Sign-off configurations
+=========  =======  ==========  ================  ================================================
+A0         1.2      0x43485201  reads as zero     ``carrier_router``, ``carrier_router_160``
+A1         1.2      0x43485202  COMMIT_APPLIED    ``carrier_router_a1``, ``carrier_router_160_a1``
+B0         1.3      0x43485203  COMMIT_APPLIED    ``carrier_router``, ``carrier_router_160``
+=========  =======  ==========  ================  ================================================
+
+7.1 When a write takes effect
+-----------------------------
+
+The APB slave raises its request at the ``pclk`` edge that ends the first
+cycle of the access phase, called the request edge here, when the handshake
+of the previous access has ended. The request passes two synchronizer flops
+in the ``clk`` domain, the register file takes it at the next ``clk`` edge
+and executes it in the cycle after, and a write takes effect at the edge
+that ends that cycle. The first flop takes the request at the first ``clk``
+edge after the request edge, or at the second when the request reaches it
+after, or too close to, the first. The constraints bound the request path
+by one ``clk`` period, so no later edge can take it. A register write
+therefore takes effect at the 4th or 5th ``clk`` edge after its request
+edge, and the APB side cannot tell which.
+
+The access phase begins one ``pclk`` period before the request edge, which
+holds 2 or 3 ``clk`` edges at 137.5 MHz and 3 or 4 at 160 MHz. Counted from
+the start of the access phase, a write takes effect as the table gives.
+
+=========  ===========  ======================  ==========================
+Grade      clk period   clk periods in 20 ns    Write takes effect at
+=========  ===========  ======================  ==========================
+137.5 MHz  7.2727 ns    2.75                    6th to 8th ``clk`` edge
+160 MHz    6.25 ns      3.2                     7th to 9th ``clk`` edge
+=========  ===========  ======================  ==========================
+
+The request falls one ``pclk`` edge before an access completes, the
+acknowledge falls at most four ``clk`` edges later, and the slave has seen
+it low by the fifth ``pclk`` edge after the request fell. The previous
+handshake has therefore always ended when that access completed at least
+four ``pclk`` edges before the request edge, that is with two idle ``pclk``
+cycles before the setup phase. An access that follows sooner may be
+started up to two ``pclk`` edges late.
+
+A clear of COMMIT_APPLIED that takes effect before the copy edge is
+followed by the set, one at the copy edge meets it and the flag stays set,
+and one after the copy edge clears the flag. With the copy edge as the
+n-th ``clk`` edge after the clear's request edge, the flag stays set for
+n of 5 or more, may read either way for n = 4, and is cleared for n of 3
+or less. ``doc/interface.rst`` gives the same rule for MAP_SHADOW writes.
 
 8 Clocks, resets and modes
 ==========================
@@ -543,15 +584,19 @@ release 1.0.
 14 Steppings
 ============
 
-Release 1.2 has two steppings of the same die, pins, macros and power
-straps. Both are signed off at both speed grades.
+Release 1.3 is stepping B0, on all layers, of the die, pins, macros and
+power straps of release 1.2. Its RTL is release 1.1's with A1's change
+written in, and it reads ID as 0x43485203. Release 1.2's two steppings
+remain below as history. Every stepping is signed off at both speed
+grades.
 
-========  ===========  ==========  =====================================================
-Stepping  Masks        ID          Sign-off configurations
-========  ===========  ==========  =====================================================
-A0        all layers   0x43485201  ``carrier_router``, ``carrier_router_160``
-A1        metal only   0x43485202  ``carrier_router_a1``, ``carrier_router_160_a1``
-========  ===========  ==========  =====================================================
+========  =======  ===========  ==========  =====================================================
+Stepping  Release  Masks        ID          Sign-off configurations
+========  =======  ===========  ==========  =====================================================
+A0        1.2      all layers   0x43485201  ``carrier_router``, ``carrier_router_160``
+A1        1.2      metal only   0x43485202  ``carrier_router_a1``, ``carrier_router_160_a1``
+B0        1.3      all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
+========  =======  ===========  ==========  =====================================================
 
 A0 has the RTL and function of release 1.1. Its layout adds the spare
 clusters of section 15, places every SRAM read-data register at its
@@ -565,6 +610,12 @@ A1 is A0's cells in A0's places. Its change (ID 0x43485202 and FLAGS bit 16
 COMMIT_APPLIED, doc/interface.rst) is wired from A0's spare cells, and its
 RTL and bench changes are patches in ``eco/`` that the build applies to a
 copy. A0's final database is kept under ``build/a0/`` as A1's start.
+
+B0 has A1's function in its own RTL and bench. FLAGS reads write-data bit
+16, and synthesis keeps bits 31:17 of both capture registers, 30 registers
+that no register reads, for a later metal-only change. The proof of
+``make rtl-difference`` shows B0's RTL equal to A1's everywhere but the next
+state of read data bit 0, where ID differs.
 
 15 Spare cells
 ==============

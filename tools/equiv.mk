@@ -88,6 +88,11 @@ $(EQUIV_LAYOUT_V): $(EQUIV_LAYOUT_DB) flow/write_netlist.tcl
 $(EQUIV_DIR)/place/verdict.txt: $(EQUIV_LAYOUT_V) $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py tools/equiv.mk
 	$(call prove,$(EQUIV_DIR)/place,$(EQUIV_LAYOUT_V))
 
+# Both netlists are proved against the current RTL, every output and every
+# register's function in func mode. Left out are shift mode and scan_out,
+# glitches on clocks and resets and the crossings (control_rule off), the
+# macros' insides (compared at their pins), and the RTL's assertions with
+# the registers that only they read.
 .PHONY: equiv equiv-synth equiv-place
 equiv: equiv-synth equiv-place
 
@@ -119,23 +124,33 @@ equiv-fault: $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py
 # ============================================================================
 # Release 1.0
 # ============================================================================
-# The reference is built from the RTL of the release commit as git holds it.
-# The implementation is the current RTL synthesized with the files that
-# retime registers taken from the release, since eqcheck proves no register
-# that the new RTL adds or moves; the bench judges those files. Every other
-# change is proved here.
+# The reference is built from the RTL of the release commit as git holds it,
+# with the three files of stepping B0's register change (ID 0x43485203 and
+# FLAGS bit 16) read from the current RTL, since that change is new function.
+# make rtl-difference proves it against stepping A1. The implementation is
+# the current RTL synthesized with the files that retime registers taken
+# from the release, since eqcheck proves no register that the new RTL adds
+# or moves; make equiv-butterfly proves the butterfly against the release
+# and the bench judges it. Every other change since the release, the lane,
+# accumulator and output stream restructuring of the 160 MHz grade, is
+# proved here.
 EQUIV_RELEASE           := e5c667b
 EQUIV_RELEASE_RTL       := $(EQUIV_DIR)/release_rtl/$(EQUIV_RELEASE)
 EQUIV_RELEASE_REFERENCE := $(EQUIV_DIR)/release_reference/$(DESIGN).v
 EQUIV_RELEASE_RETIMED   := rtl/radix4_butterfly.sv
+EQUIV_RELEASE_CHANGED   := rtl/register_file.sv rtl/routing_stage.sv rtl/carrier_router.sv
 EQUIV_HYBRID_NETLIST    := $(EQUIV_DIR)/release_hybrid/$(DESIGN).v
 EQUIV_HYBRID_FILES       = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(EQUIV_RELEASE_RETIMED)),$(EQUIV_RELEASE_RTL)/$(file),$(file)))
+
+# $(1) folder of the release files. The reference's sources, for the shell.
+release_reference_files = $$(for file in $$(cat $(1)/files.txt); do \
+  case " $(EQUIV_RELEASE_CHANGED) " in *" $$file "*) echo $$file ;; *) echo $(1)/$$file ;; esac; done)
 
 $(EQUIV_RELEASE_RTL)/files.txt: tools/release_rtl.py tools/equiv.mk
 	$(PYTHON) tools/release_rtl.py --commit $(EQUIV_RELEASE) --out $(@D)
 
-$(EQUIV_RELEASE_REFERENCE): $(EQUIV_RELEASE_RTL)/files.txt
-	$(call reference,$$(sed 's|^|$(EQUIV_RELEASE_RTL)/|' $<))
+$(EQUIV_RELEASE_REFERENCE): $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_RELEASE_CHANGED)
+	$(call reference,$(call release_reference_files,$(EQUIV_RELEASE_RTL)))
 
 $(EQUIV_HYBRID_NETLIST): $(SYNTH_INPUTS) $(EQUIV_RELEASE_RTL)/files.txt
 	$(call synthesize,8,$(EQUIV_HYBRID_FILES))
@@ -145,7 +160,7 @@ $(EQUIV_DIR)/release/verdict.txt: $(EQUIV_HYBRID_NETLIST) $(EQUIV_RELEASE_REFERE
 
 .PHONY: equiv-release
 equiv-release: $(EQUIV_DIR)/release/verdict.txt
-	@echo "RTL with release $(EQUIV_RELEASE)'s $(notdir $(EQUIV_RELEASE_RETIMED)) against release $(EQUIV_RELEASE): $$(cat $<)"
+	@echo "RTL with release $(EQUIV_RELEASE)'s $(notdir $(EQUIV_RELEASE_RETIMED)) against release $(EQUIV_RELEASE) with B0's $(notdir $(EQUIV_RELEASE_CHANGED)): $$(cat $<)"
 
 # ============================================================================
 # Altered release RTL
@@ -158,7 +173,7 @@ equiv-release: $(EQUIV_DIR)/release/verdict.txt
 EQUIV_RELEASE_FAULT := $(EQUIV_DIR)/release_fault
 EQUIV_ALTERED_SLAVE := $(EQUIV_RELEASE_FAULT)/rtl/rtl/apb_slave.sv
 
-$(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v: $(EQUIV_RELEASE_RTL)/files.txt tools/equiv.mk
+$(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v: $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_RELEASE_CHANGED) tools/equiv.mk
 	rm -rf $(EQUIV_RELEASE_FAULT)/rtl
 	@mkdir -p $(EQUIV_RELEASE_FAULT)
 	cp -r $(EQUIV_RELEASE_RTL) $(EQUIV_RELEASE_FAULT)/rtl
@@ -166,7 +181,7 @@ $(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v: $(EQUIV_RELEASE_RTL)/files.txt too
 	@if cmp -s $(EQUIV_RELEASE_RTL)/rtl/apb_slave.sv $(EQUIV_ALTERED_SLAVE); then \
 	  echo "equiv-release-fault: the release APB slave holds no finish term to alter"; exit 1; \
 	fi
-	$(call reference,$$(sed 's|^|$(EQUIV_RELEASE_FAULT)/rtl/|' $<))
+	$(call reference,$(call release_reference_files,$(EQUIV_RELEASE_FAULT)/rtl))
 
 .PHONY: equiv-release-fault
 equiv-release-fault: $(EQUIV_HYBRID_NETLIST) $(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v tools/equiv_job.py

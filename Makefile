@@ -64,10 +64,12 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/bench.mk
 include eco/a1.mk
 include eco/a1_layout.mk
 include tools/a1.mk
 include formal/butterfly.mk
+include formal/rtl_difference.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 

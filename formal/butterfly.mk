@@ -71,6 +71,13 @@ $(addprefix $(BUTTERFLY_DIR)/,$(addsuffix /exit.txt,$(BUTTERFLY_FAULTS))): \
 BUTTERFLY_REPORT = $(PYTHON) formal/proof_report.py --folder $(BUTTERFLY_DIR) --report $(BUTTERFLY_DIR)/$(1) \
                      --title $(2) $(foreach run,$(3),--expect $(run)=$(4))
 
+# The proofs cover radix4_butterfly alone, the current RTL against release
+# 1.0's, forward and inverse, unbounded, with scan off. They assume inputs
+# at least four cycles apart and index 0 for the first input after a reset.
+# The top level's spacing and first-index assertions check both in every
+# RTL run, but no proof shows that the sequencer keeps them. The transform
+# register, the drain and the banks around the butterfly are proved against
+# the release by make equiv-release, which takes the release's butterfly.
 .PHONY: equiv-butterfly equiv-butterfly-fault equiv-butterfly-pdr equiv-butterfly-induction
 equiv-butterfly: $(addprefix $(BUTTERFLY_DIR)/,$(addsuffix /exit.txt,$(BUTTERFLY_PROOFS))) formal/proof_report.py
 	$(call BUTTERFLY_REPORT,report.txt,"radix4_butterfly: release $(BUTTERFLY_RELEASE) against the current RTL",$(BUTTERFLY_PROOFS),PASS)

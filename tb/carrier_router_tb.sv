@@ -1820,9 +1820,8 @@ module carrier_router_tb;
     // Time from the request edge to the next clk edge, in clk periods
     real probe_leads [4] = '{0.04, 0.3, 0.55, 0.8};
 
-    // request edge of the last placed write
-    real probe_request_ns;
-    int  probe_request_cycle;
+    // cycle in which the last placed write had its request edge
+    int probe_request_cycle;
 
     // Time of the clk edge that opens at_cycle. It is counted from an edge
     // seen here, because the half periods are rounded to the time precision
@@ -1851,7 +1850,8 @@ module carrier_router_tb;
 
     // COMMIT early in the period before, then one write whose request edge
     // leads the copy edge of the boundary by distance clk edges, with the
-    // first of them lead clk periods after it.
+    // first of them lead clk periods after it. The COMMIT completes some 250
+    // cycles ahead, so the handshake is idle at the request edge.
     task automatic place_write(input int          period_number,
                                input int          distance,
                                input real         lead,
@@ -1872,7 +1872,6 @@ module carrier_router_tb;
                 do
                     @(posedge pclk);
                 while (psel !== 1'b1 || penable !== 1'b1);
-                probe_request_ns    = $realtime;
                 probe_request_cycle = cycle;
             end
         join

@@ -64,9 +64,11 @@ AUDIT = $(PYTHON) scripts/approved_list.py audit --cells $(CELLS_DIR) --netlist 
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/bench.mk
 include eco/metal_only.mk
 include tools/metal_only.mk
 include formal/butterfly.mk
+include formal/rtl_difference.mk
 include scripts/analysis.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
@@ -510,7 +512,8 @@ signoff-early: $(FLOW_DEF_PLACE)
 # Continuous integration
 # ============================================================================
 .PHONY: ci
-ci: model signoff-function reset-state reset-state-fault place \
+ci: model signoff-function rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
+    reset-state reset-state-fault place \
     audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
 
 # ============================================================================
@@ -521,7 +524,8 @@ ci: model signoff-function reset-state reset-state-fault place \
 # the project's own checks, then the sign-off command at each speed grade,
 # the hand-off set and the power analysis. Every run is made even where one
 # before it fails, and any failure fails the target.
-SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release simulations \
+SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release equiv-release-fault \
+                  simulations rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
                   spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault
 

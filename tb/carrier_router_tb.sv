@@ -29,7 +29,7 @@ module carrier_router_tb;
     localparam logic [11:0] MAP_ACTIVE = 12'h200;
     localparam logic [11:0] COEF       = 12'h400;
 
-    localparam logic [31:0] ID_VALUE = 32'h4348_5201;
+    localparam logic [31:0] ID_VALUE = 32'h4348_5203;
 
     localparam logic [31:0] START  = 32'h1;
     localparam logic [31:0] STOP   = 32'h2;
@@ -39,6 +39,8 @@ module carrier_router_tb;
     localparam logic [31:0] CLEARING       = 32'h2;
     localparam logic [31:0] COMMIT_PENDING = 32'h4;
     localparam logic [31:0] STOP_PENDING   = 32'h8;
+
+    localparam logic [31:0] COMMIT_APPLIED = 32'h1_0000;
 
     // ========================================================================
     // Run settings
@@ -896,7 +898,7 @@ module carrier_router_tb;
         commit_mid_period(17);
 
         wait_outputs(compare_count, boundary(frames + 4));
-        expect_register(FLAGS, 32'h0, "FLAGS after the workload");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after the workload");
         expect_register(STATUS, RUNNING, "STATUS after the workload");
         check_frame(18);
         report_figures();
@@ -1032,7 +1034,7 @@ module carrier_router_tb;
         commit_mid_period(17);
 
         wait_outputs(compare_count, boundary(frames + 5));
-        expect_register(FLAGS, 32'h0, "FLAGS after the stalls");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after the stalls");
 
         // Each missed slot is a credit, so once out*_tready is high again the
         // backlog of a stall of several slots leaves in consecutive cycles.
@@ -1263,7 +1265,7 @@ module carrier_router_tb;
             expect_register(map_address(MAP_SHADOW, o), {26'h0, shadow[o]}, $sformatf("MAP_SHADOW[%0d] after presetn", o));
         for (int o = 0; o < 64; o += 7)
             expect_register(map_address(MAP_ACTIVE, o), {26'h0, map_first[o]}, $sformatf("MAP_ACTIVE[%0d] after presetn", o));
-        expect_register(FLAGS, 32'h0, "FLAGS after presetn");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after presetn");
         expect_register(STATUS, RUNNING, "STATUS after presetn");
         check_frame(0);
 
@@ -1313,7 +1315,7 @@ module carrier_router_tb;
                 1: if (apb_error || apb_rdata[0] !== 1'b1 || apb_rdata[31:3] !== '0 || apb_rdata[1] !== 1'b0)
                        fail($sformatf("STATUS read %08h while running, error %0d", apb_rdata, apb_error));
                 2: begin
-                       if (apb_error || (apb_rdata & 32'hFFFF_F0F0) !== '0)
+                       if (apb_error || (apb_rdata & 32'hFFFE_F0F0) !== '0)
                            fail($sformatf("FLAGS read %08h, error %0d", apb_rdata, apb_error));
                        flags_seen |= apb_rdata;
                    end
@@ -1522,6 +1524,7 @@ module carrier_router_tb;
         skip_enable    = 1;
         gap_allowed[0] = 1;
         bring_up();
+        model_flags = COMMIT_APPLIED;
 
         // out0 held until its FIFO overflows
         add_stall(0, boundary(4), 2 * PERIOD / SLOT);
@@ -1547,8 +1550,8 @@ module carrier_router_tb;
             if (period_number == 14) begin
                 write_register(FLAGS, 32'h0, "FLAGS with no bit set");
                 expect_register(FLAGS, model_flags, "FLAGS after a write of zero");
-                write_register(FLAGS, model_flags, "FLAGS.UNDERRUN");
-                model_flags = '0;
+                write_register(FLAGS, model_flags & ~COMMIT_APPLIED, "FLAGS.UNDERRUN");
+                model_flags = COMMIT_APPLIED;
                 expect_register(FLAGS, model_flags, "FLAGS after clearing UNDERRUN");
             end
             if (period_number == 33) begin
@@ -1759,7 +1762,7 @@ module carrier_router_tb;
         bring_up();
 
         wait_outputs(compare_count, boundary(frames + 4));
-        expect_register(FLAGS, 32'h0, "FLAGS after the full-scale frames");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after the full-scale frames");
         for (int s = 0; s < STREAMS; s++) begin
             $display("note: in%0d held up to %0d samples, in%0d_tready low in %0d cycles",
                      s, most_held[s], s, ready_low[s]);
@@ -1795,7 +1798,224 @@ module carrier_router_tb;
         reset_burst_counts();
         start_sequencer();
         wait_outputs(48, boundary(9));
-        expect_register(FLAGS, 32'h0, "FLAGS after the restart");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after the restart");
+    endtask
+
+    // ========================================================================
+    // Run: commit_applied
+    // ========================================================================
+
+    // A register write lands at the 4th or 5th clk edge after its request
+    // edge, the pclk edge that ends its first access cycle. The probes put
+    // the copy edge from the 2nd to the 6th clk edge after the request edge,
+    // one clk edge beyond that range on either side.
+    localparam int LANDING_FIRST  = 4;
+    localparam int LANDING_LAST   = 5;
+    localparam int DISTANCE_FIRST = LANDING_FIRST - 2;
+    localparam int DISTANCE_LAST  = LANDING_LAST + 1;
+    localparam int PROBE_ENTRY    = 50;
+    localparam int PROBE_STREAM   = 0;
+    localparam int MAP_LEAD       = 2;
+
+    // Time from the request edge to the next clk edge, in clk periods
+    real probe_leads [4] = '{0.04, 0.3, 0.55, 0.8};
+
+    // cycle in which the last placed write had its request edge
+    int probe_request_cycle;
+
+    // Time of the clk edge that opens at_cycle. It is counted from an edge
+    // seen here, because the half periods are rounded to the time precision
+    // and an edge time worked out from time zero drifts.
+    task automatic clk_edge_time(input int at_cycle, output real edge_ns, output real step_ns);
+        real first;
+        @(negedge clk);
+        first = $realtime;
+        @(negedge clk);
+        step_ns = $realtime - first;
+        edge_ns = $realtime - step_ns / 2.0 + step_ns * (at_cycle - cycle);
+    endtask
+
+    // Stretches one low phase of pclk so that a rising edge falls at
+    // target_ns, and returns on that edge.
+    task automatic pclk_edge_at(input real target_ns);
+        @(posedge pclk);
+        while (target_ns - $realtime >= 2 * pclk_period)
+            @(posedge pclk);
+        if (target_ns - $realtime < pclk_period)
+            fail($sformatf("pclk edge wanted at %0.3f ns, %0.3f ns after the edge in hand", target_ns,
+                           target_ns - $realtime));
+        pclk_extra = target_ns - $realtime - pclk_period;
+        @(posedge pclk);
+    endtask
+
+    // COMMIT early in the period before, then one write whose request edge
+    // leads the copy edge of the boundary by distance clk edges, with the
+    // first of them lead clk periods after it. The COMMIT completes some 250
+    // cycles ahead, so the handshake is idle at the request edge.
+    task automatic place_write(input int          period_number,
+                               input int          distance,
+                               input real         lead,
+                               input logic [11:0] address,
+                               input logic [31:0] data);
+        real copy_ns;
+        real step_ns;
+
+        wait_cycle(boundary(period_number - 1) + 20);
+        write_register(CONTROL, COMMIT, "CONTROL.COMMIT");
+
+        wait_cycle(boundary(period_number) - 40);
+        clk_edge_time(boundary(period_number), copy_ns, step_ns);
+        pclk_edge_at(copy_ns - (distance - 1 + lead) * step_ns - 2 * pclk_period);
+        fork
+            apb_access(1, address, data, 1, 1);
+            begin
+                do
+                    @(posedge pclk);
+                while (psel !== 1'b1 || penable !== 1'b1);
+                probe_request_cycle = cycle;
+            end
+        join
+
+        if (!apb_done || apb_error)
+            fail($sformatf("write to 0x%03h before boundary %0d: done %0d, error %0d",
+                           address, period_number, apb_done, apb_error));
+        if (boundary(period_number) - probe_request_cycle != distance)
+            fail($sformatf("request edge in cycle %0d, %0d clk edges before boundary %0d, %0d wanted",
+                           probe_request_cycle, boundary(period_number) - probe_request_cycle,
+                           period_number, distance));
+        wait_cycle(boundary(period_number) + 20);
+    endtask
+
+    task automatic test_commit_applied();
+        logic [31:0] shadow_value;
+        logic [31:0] written;
+        logic [31:0] value;
+        logic [31:0] cleared;
+        int          period_number;
+        int          copy;
+        int          first_landing;
+        int          last_landing;
+        bit          included;
+        string       outcome;
+
+        load_case("impulse");
+
+        // reset value, and no flag from shadow writes alone
+        power_on_reset(0);
+        expect_register(FLAGS, 32'h0, "FLAGS after reset");
+        expect_register(ID, ID_VALUE, "ID");
+        write_coefficients();
+        write_map(map_first);
+        expect_register(FLAGS, 32'h0, "FLAGS after MAP_SHADOW writes");
+
+        // commit while stopped sets the flag at once
+        write_register(CONTROL, COMMIT, "CONTROL.COMMIT");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after COMMIT while stopped");
+        expect_register(STATUS, 32'h0, "STATUS after COMMIT while stopped");
+
+        // write one to clear, other bits and zero leave it
+        write_register(FLAGS, 32'h0, "FLAGS with no bit set");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after a write of zero");
+        write_register(FLAGS, ~COMMIT_APPLIED, "FLAGS with every other bit set");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after a write of every other bit");
+        write_register(FLAGS, COMMIT_APPLIED, "FLAGS.COMMIT_APPLIED");
+        expect_register(FLAGS, 32'h0, "FLAGS after clearing COMMIT_APPLIED");
+
+        // core reset clears a set flag
+        write_register(CONTROL, COMMIT, "CONTROL.COMMIT");
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after a second COMMIT while stopped");
+        core_reset_begins();
+        #(core_min_ns);
+        rst_n = 1'b1;
+        repeat (8) @(posedge pclk);
+        expect_register(FLAGS, 32'h0, "FLAGS after rst_n");
+        write_map(map_first);
+        commit_stopped(map_first);
+        write_register(FLAGS, COMMIT_APPLIED, "FLAGS.COMMIT_APPLIED");
+
+        // boundaries with no commit pending
+        start_sequencer();
+        wait_cycle(boundary(3) + 60);
+        expect_register(FLAGS, 32'h0, "FLAGS after three boundaries with no commit");
+
+        // commit while running: pending until the boundary, then set
+        wait_cycle(boundary(3) + 100);
+        write_register(CONTROL, COMMIT, "CONTROL.COMMIT");
+        expect_register(STATUS, RUNNING | COMMIT_PENDING, "STATUS with a commit pending");
+        expect_register(FLAGS, 32'h0, "FLAGS with a commit pending");
+        if (apb_end >= boundary(4))
+            fail("FLAGS read with a commit pending completed after the boundary");
+        wait_cycle(boundary(4) + 60);
+        expect_register(FLAGS, COMMIT_APPLIED, "FLAGS after the commit at boundary 4");
+        expect_register(STATUS, RUNNING, "STATUS after the commit");
+        check_frame(4);
+        write_register(FLAGS, COMMIT_APPLIED, "FLAGS.COMMIT_APPLIED");
+        wait_cycle(boundary(6) + 60);
+        expect_register(FLAGS, 32'h0, "FLAGS after two boundaries with no commit");
+
+        // Clears swept across the copy edge at four clk phases. The sample of
+        // the last write slot before each boundary is withheld, so UNDERRUN of
+        // the stream is set at the copy edge too and the one write clears
+        // both. Where the write lands cannot be seen from the ports, but both
+        // bits follow the same rule, so they must read alike at every offset.
+        skip_enable   = 1;
+        cleared       = COMMIT_APPLIED | (32'h1 << PROBE_STREAM);
+        period_number = 7;
+        foreach (probe_leads[i]) begin
+            for (int distance = DISTANCE_FIRST; distance <= DISTANCE_LAST; distance++) begin
+                missing[PROBE_STREAM][8 * period_number - 1] = 1;
+                place_write(period_number, distance, probe_leads[i], FLAGS, cleared);
+                read_register(FLAGS, value, "FLAGS after a clear near the copy");
+
+                copy          = boundary(period_number);
+                first_landing = probe_request_cycle + LANDING_FIRST;
+                last_landing  = probe_request_cycle + LANDING_LAST;
+                $display("note: clear %0d clk edges ahead of boundary %0d, lead %0.2f ns, leaves FLAGS at %08h",
+                         distance, period_number, probe_leads[i] * clk_period, value);
+                if ((value & ~cleared) !== '0)
+                    fail($sformatf("FLAGS = %08h after boundary %0d, only COMMIT_APPLIED and UNDERRUN[%0d] can be set",
+                                   value, period_number, PROBE_STREAM));
+                else if (value[16] !== value[PROBE_STREAM])
+                    fail($sformatf("FLAGS = %08h after a clear %0d clk edges ahead of boundary %0d: COMMIT_APPLIED and UNDERRUN[%0d] differ",
+                                   value, distance, period_number, PROBE_STREAM));
+                else if (last_landing <= copy && value[16] !== 1'b1)
+                    fail($sformatf("FLAGS = %08h after a clear %0d clk edges ahead of boundary %0d, which lands before the copy",
+                                   value, distance, period_number));
+                else if (first_landing > copy && value[16] !== 1'b0)
+                    fail($sformatf("FLAGS = %08h after a clear %0d clk edges ahead of boundary %0d, which lands after the copy",
+                                   value, distance, period_number));
+                period_number++;
+            end
+        end
+        skip_enable = 0;
+
+        // MAP_SHADOW writes swept across the copy edge. A write is part of
+        // the copy only when it lands before the copy edge.
+        for (int distance = DISTANCE_FIRST + 1; distance <= DISTANCE_LAST; distance++) begin
+            read_register(map_address(MAP_SHADOW, PROBE_ENTRY), shadow_value, "MAP_SHADOW");
+            written = shadow_value ^ 32'h2A;
+            place_write(period_number, distance, probe_leads[MAP_LEAD], map_address(MAP_SHADOW, PROBE_ENTRY), written);
+            read_register(map_address(MAP_ACTIVE, PROBE_ENTRY), value, "MAP_ACTIVE");
+
+            copy          = boundary(period_number);
+            first_landing = probe_request_cycle + LANDING_FIRST;
+            last_landing  = probe_request_cycle + LANDING_LAST;
+            included      = (value === written);
+            outcome       = included ? "entered" : "missed";
+            $display("note: MAP_SHADOW write %0d clk edges ahead of boundary %0d %s the copy",
+                     distance, period_number, outcome);
+            if (!included && value !== shadow_value)
+                fail($sformatf("MAP_ACTIVE[%0d] = %08h after boundary %0d, expected %08h or %08h",
+                               PROBE_ENTRY, value, period_number, shadow_value, written));
+            else if (last_landing < copy && !included)
+                fail($sformatf("MAP_SHADOW write %0d clk edges ahead of boundary %0d lands before the copy and missed it",
+                               distance, period_number));
+            else if (first_landing >= copy && included)
+                fail($sformatf("MAP_SHADOW write %0d clk edges ahead of boundary %0d lands in or after the copy cycle and entered it",
+                               distance, period_number));
+            period_number++;
+        end
+        expect_register(STATUS, RUNNING, "STATUS after the probes");
     endtask
 
     // ========================================================================
@@ -1840,6 +2060,7 @@ module carrier_router_tb;
             "underrun_overrun": test_underrun_overrun();
             "registers":        test_registers();
             "fullscale":        test_fullscale();
+            "commit_applied":   test_commit_applied();
             default:            fail({"unknown run ", test_name});
         endcase
 

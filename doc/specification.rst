@@ -522,11 +522,14 @@ then sets the pin's aim:
 The read target of 0.45 ns at the tree leaves the read path 0.40 ns or
 more at sign-off, where extraction and routing take about 0.05 ns. The read
 data goes from the macro pin straight to its read-data register. After
-global placement each of the 304 registers is moved to the edge of its
-macro's halo in line with its data pin, and the flow keeps the read nets
-from repair. The floorplan check fails on a cell between a macro and its
-register and on a register more than 75 um from its data pin (68.3 um at
-most in the A0 placement, run E1).
+global placement each of the 304 registers is placed in one of the two
+rows just beyond its macro's halo, in line with its data pin. The pins are
+11.24 um apart and a register is 16.8 um wide, so neighbouring registers
+take alternate rows. The registers stay fixed through legalization, which
+in the first B0 layout had pushed one two rows out to 77.4 um, and the
+flow keeps the read nets from repair. The floorplan check fails on a cell
+between a macro and its register and on a register more than 75 um from
+its data pin (50.5 um at most in the B0 placement, run L2).
 
 The earlier clock is paid for on the macro's input side. Address, data and
 enables come from the wrapper's own registers, a short wire away, so their

@@ -410,7 +410,8 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 
 # A macro turned over, a flow that routes on TopMetal2, a scan chain cut at
 # one flop, a second load on an SRAM read net and a read-data register moved
-# 100 um east, each planted in a copy, must fail the check.
+# 100 um east (fixed, as the flow leaves it), each planted in a copy, must
+# fail the check.
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
@@ -436,7 +437,7 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	     --placed $(BUILD)/check/fault/read_load.def > $(BUILD)/check/fault/read_load.rpt; then \
 	  echo "check-floorplan-fault: the second load on an SRAM read net passed"; exit 1; fi
 	grep '^FAIL  sram read nets' $(BUILD)/check/fault/read_load.rpt
-	perl -pe 's/^(\s*- u_coefficients\.read_data\\\[3\\\]\$$_DFF_P_ \S+ .*?PLACED \( )(\d+)/$$1.($$2+100000)/e' \
+	perl -pe 's/^(\s*- u_coefficients\.read_data\\\[3\\\]\$$_DFF_P_ \S+ .*?(?:PLACED|FIXED) \( )(\d+)/$$1.($$2+100000)/e' \
 	  $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/read_far.def
 	! cmp -s $(FLOW_DEF_PLACE) $(BUILD)/check/fault/read_far.def
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \

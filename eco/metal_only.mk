@@ -41,14 +41,16 @@ METAL_START_DEF   := $(B0_DIR)/$(DESIGN).def
 METAL_SPARES      := $(B0_DIR)/spares.txt
 METAL_MAP_SCRIPTS := scripts/spare_patch.py scripts/spare_cells.py
 
-# $(1) patch, $(2) output folder, $(3) start DEF, $(4) net prefix
+# $(1) patch, $(2) output folder, $(3) start DEF, $(4) net prefix, $(5) spares
+# left out (optional)
 SPARE_PATCH = mkdir -p $(2) && $(PYTHON) scripts/spare_patch.py --patch $(1) --def $(3) --spares $(METAL_SPARES) \
                 --net-prefix $(4) --out-def $(2)/$(DESIGN).def --rerouted-nets $(2)/rerouted_nets.txt \
-                --extended-nets $(2)/extended_nets.txt --report $(2)/spares.rpt
+                --extended-nets $(2)/extended_nets.txt --report $(2)/spares.rpt $(if $(5),--excluded $(5))
 
-$(METAL_DIR)/%/map/$(DESIGN).def $(METAL_DIR)/%/map/rerouted_nets.txt $(METAL_DIR)/%/map/extended_nets.txt: \
-    eco/%.patch $(METAL_START_DEF) $(METAL_SPARES) $(METAL_MAP_SCRIPTS)
-	$(call SPARE_PATCH,$<,$(@D),$(METAL_START_DEF),$*_)
+# A patch is mapped, held and routed in rounds by tools/metal_only.mk: a
+# spare whose pin the held wiring shuts in is left out, and the patch is
+# mapped again. map/excluded.txt lists those spares.
+METAL_ROUNDS := 5
 
 # ============================================================================
 # Routing of the changed nets
@@ -155,9 +157,9 @@ DRILL_SPLICE_FAULTS := held_moved:held_moved.def:drc.rpt:'held net .* differs be
 .PHONY: metal-drill-fault
 metal-drill-fault: $(DRILL_FAULT)/exact.patch $(DRILL_FAULT)/held_moved.def $(DRILL_FAULT)/held_layer.def \
                    $(DRILL_FAULT)/cell_moved.def $(DRILL_FAULT)/short.rpt $(DRILL_DEF)
-	$(call SPARE_PATCH,$(DRILL_FAULT)/exact.patch,$(DRILL_FAULT)/exact,$(METAL_START_DEF),drill_) > $(DRILL_FAULT)/exact.log 2>&1 \
+	$(call SPARE_PATCH,$(DRILL_FAULT)/exact.patch,$(DRILL_FAULT)/exact,$(METAL_START_DEF),drill_,$(DRILL_DIR)/map/excluded.txt) > $(DRILL_FAULT)/exact.log 2>&1 \
 	  || { cat $(DRILL_FAULT)/exact.log; echo "metal-drill-fault: the patch with exactly the free mux2 spares did not map"; exit 1; }
-	@if $(call SPARE_PATCH,$(DRILL_FAULT)/over.patch,$(DRILL_FAULT)/over,$(METAL_START_DEF),drill_) \
+	@if $(call SPARE_PATCH,$(DRILL_FAULT)/over.patch,$(DRILL_FAULT)/over,$(METAL_START_DEF),drill_,$(DRILL_DIR)/map/excluded.txt) \
 	     > $(DRILL_FAULT)/over.log 2>&1; then \
 	  echo "metal-drill-fault: the patch with one mux2 more than the free spares mapped"; exit 1; fi
 	grep 'no free mux2 spare left' $(DRILL_FAULT)/over.log

@@ -275,10 +275,24 @@ def main():
     parser.add_argument("--extended-nets", required=True)
     parser.add_argument("--net-prefix", required=True, help="start of the names of new nets")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--excluded", help="spares that the router found shut in, one a line")
     arguments = parser.parse_args()
 
     layout = Layout(arguments.layout)
     spares = read_spares(arguments.spares, layout)
+
+    # Spares whose pins the held wiring shuts in take no patch cell
+    excluded = []
+    if arguments.excluded:
+        with open(arguments.excluded) as handle:
+            excluded = [line.strip() for line in handle if line.strip()]
+    known = {spare["instance"] for spare in spares}
+    for name in excluded:
+        if name not in known:
+            fail(f"{arguments.excluded}: {name} is not a spare")
+    for spare in spares:
+        if spare["instance"] in excluded:
+            spare["free"] = False
     free_before = {spare["function"]: 0 for spare in spares if spare["function"] in PINS}
     for spare in spares:
         if spare["free"]:
@@ -418,6 +432,8 @@ def main():
     lines.append("free spares before mapping")
     lines.extend(f"  {function:<6} {count:3d}" for function, count in sorted(free_before.items()))
     buffered = [spare for spare in spares if spare["buffers"]]
+    lines.append(f"spares left out, shut in by held wiring {len(excluded)}")
+    lines.extend(f"  {name}" for name in excluded)
     lines.append(f"free flops whose scan output passes a buffer {len(buffered)}")
     lines.extend(f"  {spare['instance']:<22} {' '.join(spare['buffers'])}" for spare in buffered)
     lines.append("")

@@ -10,21 +10,38 @@ endif
 # ============================================================================
 METAL_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-$(METAL_DIR)/%/route/scratch.def: $(METAL_DIR)/%/map/$(DESIGN).def eco/hold_nets.tcl
-	@mkdir -p $(@D)
-	SCRATCH_LEFS="$(METAL_LEFS)" SCRATCH_INPUT_DEF=$< SCRATCH_ROUTED_NETS=$(<D)/rerouted_nets.txt \
-	SCRATCH_EXTENDED_NETS=$(<D)/extended_nets.txt SCRATCH_DEF=$@ \
-	$(LAYPNR) -exit eco/hold_nets.tcl > $(@D)/hold.log 2>&1 || { tail -5 $(@D)/hold.log; exit 1; }
-	@grep '^held nets' $(@D)/hold.log
+# Each round maps the patch, holds every other net and routes the changed
+# ones. When the router finds no access point on a spare's pin (DRT-0073),
+# that spare is left out of the next round's mapping.
+METAL_MAP    = $(METAL_DIR)/$*/map
+METAL_ROUTED = $(METAL_DIR)/$*/route
 
-# The router's antenna cure is left out, since it may add cells; the check
-# after routing reports what is left.
-$(METAL_DIR)/%/route/routed.def: $(METAL_DIR)/%/route/scratch.def eco/route_nets.tcl
-	SCRATCH_LEFS="$(METAL_LEFS)" SCRATCH_DEF=$< SCRATCH_ROUTED_NETS=$(METAL_DIR)/$*/map/rerouted_nets.txt \
-	SCRATCH_EXTENDED_NETS=$(METAL_DIR)/$*/map/extended_nets.txt SCRATCH_LAYERS=$(METAL_ROUTE_LAYERS) \
-	SCRATCH_TOP_LAYER=$(METAL_ROUTE_TOP) SCRATCH_BLOCKAGE_MARGIN_UM=$(METAL_BLOCKAGE_UM) \
-	SCRATCH_DRC=$(@D)/drc.rpt SCRATCH_ANTENNA=$(@D)/antenna.rpt SCRATCH_ROUTED_DEF=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit eco/route_nets.tcl > $(@D)/route.log 2>&1 || { tail -5 $(@D)/route.log; exit 1; }
+$(METAL_DIR)/%/route/routed.def $(METAL_DIR)/%/route/scratch.def $(METAL_DIR)/%/map/$(DESIGN).def \
+$(METAL_DIR)/%/map/rerouted_nets.txt $(METAL_DIR)/%/map/extended_nets.txt $(METAL_DIR)/%/map/excluded.txt: \
+    eco/%.patch $(METAL_START_DEF) $(METAL_SPARES) $(METAL_MAP_SCRIPTS) eco/hold_nets.tcl eco/route_nets.tcl
+	@mkdir -p $(METAL_MAP) $(METAL_ROUTED)
+	: > $(METAL_MAP)/excluded.txt
+	@for round in $$(seq 1 $(METAL_ROUNDS)); do \
+	  $(call SPARE_PATCH,$<,$(METAL_MAP),$(METAL_START_DEF),$*_,$(METAL_MAP)/excluded.txt) \
+	    > $(METAL_MAP)/map.log 2>&1 || { cat $(METAL_MAP)/map.log; exit 1; }; \
+	  SCRATCH_LEFS="$(METAL_LEFS)" SCRATCH_INPUT_DEF=$(METAL_MAP)/$(DESIGN).def \
+	  SCRATCH_ROUTED_NETS=$(METAL_MAP)/rerouted_nets.txt SCRATCH_EXTENDED_NETS=$(METAL_MAP)/extended_nets.txt \
+	  SCRATCH_DEF=$(METAL_ROUTED)/scratch.def \
+	  $(LAYPNR) -exit eco/hold_nets.tcl > $(METAL_ROUTED)/hold.log 2>&1 || { tail -5 $(METAL_ROUTED)/hold.log; exit 1; }; \
+	  grep '^held nets' $(METAL_ROUTED)/hold.log; \
+	  if SCRATCH_LEFS="$(METAL_LEFS)" SCRATCH_DEF=$(METAL_ROUTED)/scratch.def \
+	     SCRATCH_ROUTED_NETS=$(METAL_MAP)/rerouted_nets.txt SCRATCH_EXTENDED_NETS=$(METAL_MAP)/extended_nets.txt \
+	     SCRATCH_LAYERS=$(METAL_ROUTE_LAYERS) SCRATCH_TOP_LAYER=$(METAL_ROUTE_TOP) \
+	     SCRATCH_BLOCKAGE_MARGIN_UM=$(METAL_BLOCKAGE_UM) SCRATCH_DRC=$(METAL_ROUTED)/drc.rpt \
+	     SCRATCH_ANTENNA=$(METAL_ROUTED)/antenna.rpt SCRATCH_ROUTED_DEF=$(METAL_ROUTED)/routed.def \
+	     $(LAYPNR) -threads $(THREADS) -exit eco/route_nets.tcl > $(METAL_ROUTED)/route.log 2>&1; then \
+	    echo "round $$round routed, spares left out: $$(wc -l < $(METAL_MAP)/excluded.txt)"; exit 0; fi; \
+	  shut=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_c[0-9]*_[a-z0-9_]*\)\/.*/\1/p' $(METAL_ROUTED)/route.log); \
+	  if [ -z "$$shut" ]; then tail -5 $(METAL_ROUTED)/route.log; exit 1; fi; \
+	  echo "round $$round: $$shut has no pin access, mapped again without it"; \
+	  echo $$shut >> $(METAL_MAP)/excluded.txt; \
+	done; \
+	echo "no routing after $(METAL_ROUNDS) rounds"; exit 1
 
 # ============================================================================
 # Drill netlist against the drill's RTL

@@ -516,7 +516,10 @@ module carrier_router
 
     // First input after a reset has index 0
     // The simulators take no unbounded sequence, so a flag of its own marks
-    // the first input. Nothing in the design reads it, and synthesis drops it.
+    // the first input. It is built from the butterflies' input strobes at
+    // this level, because the RTL check elaborates every module apart and
+    // takes no hierarchical reference outside an assertion. Nothing in the
+    // design reads it, and synthesis drops it.
     logic analysis_started;
     logic synthesis_started;
 
@@ -525,8 +528,8 @@ module carrier_router
         analysis_started  <= 1'b0;
         synthesis_started <= 1'b0;
       end else begin
-        analysis_started  <= analysis_started | u_analysis_bank.g_stream[s].u_transform.u_butterfly.input_valid;
-        synthesis_started <= synthesis_started | u_synthesis_bank.g_stream[s].u_transform.u_butterfly.input_valid;
+        analysis_started  <= analysis_started | analysis_input_valid;
+        synthesis_started <= synthesis_started | synthesis_input_valid | routed_valid[s];
       end
     end
 

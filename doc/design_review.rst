@@ -337,3 +337,126 @@ names the fix and the run or check that shows it.
        the changed RTL.
      - the patch's gate count (record N1); ``make a1-equiv`` and its
        fault; sign-off's equiv and rtl checks of A1 (run N2)
+
+4 Stepping B0
+=============
+
+The plan for release 1.3 (stepping B0, with A1's change in the RTL and the
+hand-off's known weaknesses closed) was read against the requirements, the
+sign-off command's notes on benches, decks and the lock, A1's patches and
+the views check (K1 to K5). Release 1.2 as landed was read once more for
+Y1 to Y6, with no flow run for them. Each row below names the fix and the
+run or check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The timing models were up to 102 ps optimistic against sign-off at
+       the slow corner, and the notes asked the chip to carry the
+       difference.
+     - moderate
+     - See K5. ``doc/integration.rst`` section 9 gives the pessimism left
+       per port group and asks for no margin.
+     - the views check of both grades (run R5)
+   * - Y2
+     - The final GDS of A0 and A1 was never checked with the kit's extra
+       rules, which last ran in release 1.0.
+     - moderate
+     - See K4.
+     - the extra-rule run beside the release run (run R5)
+   * - Y3
+     - The butterfly proof's index-0 assumption was checked by no run.
+     - minor
+     - ``analysis_first_index`` and ``synthesis_first_index`` assert it
+       for every stream beside the spacing assertions in
+       ``rtl/carrier_router.sv``, so every RTL run checks it.
+     - every bench run; ``make first-index-fault`` (index bit 0 inverted
+       fires all eight assertions)
+   * - Y4
+     - A1's clear-meets-copy run placed the clear by assuming that every
+       APB write takes the same number of cycles.
+     - minor
+     - See K2.
+     - ``make bench-fault`` at both grades
+   * - Y5
+     - No committed picture showed where the spares and the read-data
+       registers are.
+     - minor
+     - ``doc/placement.png``, drawn from the final DEF by
+       ``scripts/placement_picture.py`` (``make doc/placement.png``),
+       shows the units, the 58 spare clusters and the 304 read-data
+       registers in colour beside the routed picture.
+     - the picture of run R5's layout
+   * - Y6
+     - Three spare flops counted as used in A1 because A0's hold repair
+       had buffered their scan outputs.
+     - minor
+     - A spare flop counts as free when its Q reaches exactly one scan
+       input through buffers or delay cells only. The spare mapping and
+       the spare count apply the same rule. The flow, the scan order and
+       the hold repair are unchanged.
+     - ``make spare-flops`` (all 58 spare flops map, record D1);
+       ``make spare-flops-fault`` (a load behind the buffer and one on Q
+       each make the flop count as used)
+   * - K1
+     - Checking the first butterfly index, or finding the map copy from an
+       internal probe, would make the bench reach inside ``dut``, which
+       the bench check forbids and the netlist runs cannot follow.
+     - serious
+     - The index-0 rule is an RTL assertion (Y3). The bench keeps to the
+       ports and APB, and takes the copy edge from its own count of the
+       period boundaries.
+     - sign-off's design, bench and gatesim checks at both grades (run
+       R5)
+   * - K2
+     - A frame counter does not remove A1's clear-meets-copy weakness,
+       because the unknown is the ``clk`` edge at which a FLAGS write
+       lands behind the synchronizers.
+     - serious
+     - Specification section 7.1 states that a write takes effect at the
+       4th or 5th ``clk`` edge after its request edge. The
+       ``commit_applied`` run sweeps the clear from 2 to 6 edges ahead of
+       the copy at four ``clk`` phases and checks the flag at every
+       offset against the rule, with UNDERRUN[0] set at the same edge and
+       cleared by the same write as a witness that needs no cycle count.
+     - ``make bench-fault``: the clear-wins mutant fails at the 4-edge
+       offset of every phase, at both grades
+   * - K3
+     - The locked bench and A1's two locked limits files would fail every
+       B0 landing, because B0 rewrites the bench and drops A1.
+     - serious
+     - The bench and A1's limits left the lock for this release; the
+       vectors and both grades' limits stay locked. B0's bench is to
+       return to the lock before any job that pushes speed, power or
+       area.
+     - ``signoff lock`` in CI (``make signoff-function``)
+   * - K4
+     - Extra-rule DRC markers cannot be listed, because the kit takes no
+       waiver and a release of this size leaves the extra rules out.
+     - serious
+     - ``signoff/carrier_router_drc.toml`` runs sign-off's own drc with
+       ``extra_rules = true``. The release run starts it on the final GDS
+       beside the two grades and fails unless all three records name the
+       same GDS. A marker would be fixed in the database, the GDS
+       streamed again and both runs repeated.
+     - the extra-rule run of release run R5 (no marker; also none on
+       run L1's GDS)
+   * - K5
+     - The views check compared each port group's worst slack, so an
+       optimistic arc at a port that is not its group's worst passed, and
+       one offset at sign-off's driver and load stays optimistic at slower
+       edges.
+     - moderate
+     - The derate difference goes into every index point of each arc's
+       table, and the check compares every port for setup and hold at
+       every corner and grade, failing a port optimistic by more than
+       1 ps.
+     - the views check of both grades (run R5); ``make views-fault``,
+       whose planted arc sits at a port that is not its group's worst

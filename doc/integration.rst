@@ -15,27 +15,25 @@ function, ports and registers are those of ``doc/specification.rst`` and
 ``doc/interface.rst``. The figures below come from the whole sign-off run
 named beside them (records in ``runs/``).
 
-One die serves two speed grades, which differ only in the ``clk`` period,
-and comes in two steppings. Stepping A0 (all layers, ID 0x43485201) has
-release 1.1's function. Stepping A1 (metal only, ID 0x43485202) adds FLAGS
-bit 16 COMMIT_APPLIED (``doc/interface.rst``) and changes only Metal1 to
-Metal4 and Via1 to Via3. Both steppings have the same outline, pins, pin
-order, macros, straps and scan chains. Each stepping was signed off at
-both grades, A0 in run E2 and A1 in run N2.
+One die serves two speed grades, which differ only in the ``clk`` period.
+This release is stepping B0 (all layers, ID 0x43485203), whose RTL holds
+FLAGS bit 16 COMMIT_APPLIED (``doc/interface.rst``), the change that
+release 1.2 carried as the metal-only stepping A1. B0 keeps the outline,
+pins, pin order, macros and straps of release 1.2. It was signed off at
+both grades in run W2 and in release run R5.
 
 ======================  ===============================  ===============================
 Item                    137.5 MHz grade                  160 MHz grade
 ======================  ===============================  ===============================
-A0 configuration        ``carrier_router``               ``carrier_router_160``
-A1 configuration        ``carrier_router_a1``            ``carrier_router_160_a1``
+Configuration           ``carrier_router``               ``carrier_router_160``
 clk period              7.2727 ns                        6.25 ns
 Sample rate per stream  3.4375 MS/s                      4.0 MS/s
 Func constraints view   ``<configuration>_func.sdc``     ``<configuration>_func.sdc``
 Scan ports in func      2.182 ns                         1.875 ns
-Setup, slow corner      +1.330 ns (A0 and A1)            +0.307 ns (A0 and A1)
-Hold, fast corner       +0.055 ns                        +0.055 ns
-Workload power          63.8 mW                          74.1 mW
-IR drop per rail        0.051% (0.615 mV)                0.060% (0.715 mV)
+Setup, slow corner      +1.374 ns                        +0.351 ns
+Hold, fast corner       +0.036 ns                        +0.036 ns
+Workload power          64.0 mW                          74.4 mW
+IR drop per rail        0.053% (0.641 mV)                0.062% (0.746 mV)
 ======================  ===============================  ===============================
 
 2 Outline and layers
@@ -122,15 +120,15 @@ every port in ``shift``                              clk, pclk   12.0        12.
 
 Hold budgets are 0 ns on every port. The stream budgets are the same in
 absolute time at both grades. The mean clock arrival from the clock port
-to the registers, in run E2 (the same at both grades and in A1, run N2), is the following. The chip's tree must
+to the registers, in run W2 (the same at both grades), is the following. The chip's tree must
 deliver its own clocks to the neighbours' registers at the same time, or
 add the difference to the budgets above.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.574     1.011        0.693
-pclk   0.393     0.251        0.173
+clk    1.640     1.054        0.718
+pclk   0.314     0.200        0.136
 =====  ========  ===========  ========
 
 6 Supply
@@ -142,10 +140,10 @@ wide at a pitch of 75.60 um. The first VSS strap spans x = 22.08 to
 left corner. The chip must feed every strap from its TopMetal2 grid.
 
 The static IR drop limit is 3% per rail for block and chip grid together.
-Fed ideally at its TopMetal1 straps, the block drops 0.715 mV (0.060%) at
-the 160 MHz grade's 74.1 mW of workload power and 0.615 mV (0.051%) at
-137.5 MHz, in both steppings (runs E2 and N2), so 35.3 mV (2.94%) of each
-rail is left to the chip's grid up to the straps at the faster grade.
+Fed ideally at its TopMetal1 straps, the block drops 0.746 mV (0.062%) at
+the 160 MHz grade's 74.4 mW of workload power and 0.641 mV (0.053%) at
+137.5 MHz (run W2), so 35.3 mV (2.94%) of each rail is left to the chip's
+grid up to the straps at the faster grade.
 
 7 Scan
 ======
@@ -163,19 +161,17 @@ as their test enable, so every flop shifts.
 8 Views
 =======
 
-``make views`` builds stepping A0's hand-off views from its final layout
-into ``build/views/`` and checks them against each grade's own sign-off run
+``make views`` builds the hand-off views from the final layout into
+``build/views/`` and checks them against each grade's own sign-off run
 (``check.rpt`` for 137.5 MHz, ``check_160.rpt`` for 160 MHz). ``make
-a1-views`` builds stepping A1's into ``build/a1/views/`` the same way,
-against A1's own runs (``check_a1.rpt``, ``check_160_a1.rpt``). ``make
-release`` builds both from a clean checkout after the four sign-off runs.
-The table lists each view and what it is checked against. A1's views have
-the same names.
+release`` builds them from a clean checkout after both sign-off runs. The
+table lists each view and what it is checked against.
 
 ===================================  ======================================  ===============================================
 View                                 Content                                 Checked against
 ===================================  ======================================  ===============================================
-``carrier_router.gds``               routed layout, the final GDS            the DEF's die; sign-off's drc and lvs
+``carrier_router.gds``               routed layout, the final GDS            the DEF's die; sign-off's drc (main and extra
+                                                                             rules, section 11) and lvs
 ``carrier_router.lef``               abstract: pins, obstructions, straps    the DEF's pins, shapes and die; the RTL's ports
 ``carrier_router.v``                 final netlist                           the RTL's ports; audit against the cell list
 ``carrier_router_func.sdc``          func constraints, 137.5 MHz grade       clocks 7.2727 and 20 ns; sign-off's constraints
@@ -233,52 +229,53 @@ paths.
 10 Known weaknesses
 ===================
 
-* The design has 39,462 cells at synthesis (A0), 20% over the planned
-  33,000 (records S1 and T2), within the specification's cell limit.
+* The design has 39,363 cells at synthesis, 19% over the planned 33,000
+  (records S1 and T2), within the specification's cell limit.
 * The rows have no Metal5 straps (specification section 11). The IR figure
   assumes every TopMetal1 strap held at the supply.
-* The timing models carry the derate difference of section 9.
-* The final DRC used the kit's main rules, as a release of this size does.
-  The extra rules last ran in release 1.0 (run F1), not on this layout.
+* Sign-off prices each SRAM's clock pin from the duties of its enables
+  taken as independent. Priced from the accesses per frame and Liberty's
+  energy per access, the ten macros would draw about 8.5 mW more at
+  137.5 MHz (power record P1). The IR drop would stay far within its
+  limit.
 
-11 Stepping A1
-==============
+11 DRC decks
+============
 
-A1 is built from A0's final database (``build/a0/``) by ``eco/netlist.patch``,
-26 spare gates written from the RTL difference at the inputs of read data
-bits 0, 1 and 16 and of the new flag. Only the 51 nets of the patch were
-routed, in a session in which every other net was held, so the masks below
-change and every other mask is A0's.
+Sign-off's drc runs the kit's main rules in every sign-off run. A release
+of this size leaves the kit's extra rules out, so the configuration
+``carrier_router_drc`` runs sign-off's drc with the extra rules alone, on
+the same final GDS, beside the two grades' runs of the release. The kit
+takes no waiver, and both decks must give no marker. The table gives the
+runs.
 
-=================  ===========================================================
-Item               A1 against A0
-=================  ===========================================================
-Masks changed      Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-Masks kept         every base layer, Via4, Metal5, TopVia1, TopMetal1,
-                   TopVia2, TopMetal2
-Cells              none added, removed, moved or resized
-Nets rerouted      51 (34 routed anew, 17 extended)
-LEF                equal to A0's in size, pins and every kept layer; the
-                   obstructions of Metal3 and Metal4 differ over the patch
-Pin order          equal to A0's
-Scan chains        A0's (``scan_chains.txt``)
-=================  ===========================================================
+==========================  ===================  ============================
+Deck                        Markers              Run
+==========================  ===================  ============================
+Main rules, both grades     0                    R5 (``--release``)
+Extra rules                 0                    R5 (same GDS), and L1
+==========================  ===================  ============================
 
-The patch used six clusters beside the register file. The table gives the
-spares of each function that are left and placed in those clusters after
-A1 (run N2); the other 52 clusters are untouched, so 902 of the 928 spare
-cells are left.
+Density was not checked by either deck.
 
-==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-Cluster     nand2  nor2   a21oi  o21ai  mux2   xor2   inv    flop   used
-==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-spare_c29   2/2    1/2    1/1    1/1    1/1    0/1    1/1    1/1    2
-spare_c30   0/2    0/2    1/1    1/1    1/1    1/1    1/1    1/1    4
-spare_c31   0/2    0/2    1/1    1/1    0/1    1/1    1/1    1/1    5
-spare_c32   0/2    0/2    1/1    0/1    0/1    1/1    0/1    1/1    7
-spare_c33   0/2    1/2    1/1    1/1    0/1    1/1    0/1    1/1    5
-spare_c34   2/2    2/2    0/1    1/1    1/1    1/1    0/1    0/1    3
-==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+12 Spare cells and later metal-only steppings
+=============================================
 
-Every buffer, delay cell, diode and tie cell of these clusters is left.
-``scripts/spare_cells.py`` gives the table for any layout.
+B0 holds 58 spare clusters (specification section 15), 928 cells, none of
+them used. Each cluster holds two NAND2, two NOR2, one each of AOI21,
+OAI21, MUX2, XOR2, inverter, buffer and delay cell, two antenna diodes, a
+scan flop and a tie pair. Every spare is free in the final layout (run
+W2), including the eight spare flops whose scan output passes a hold
+buffer, because a spare flop counts as free while its Q reaches only the
+next scan input. ``scripts/spare_cells.py`` gives the table per cluster
+for any layout.
+
+B0's final database is kept in ``build/b0/`` (database, DEF, GDS, netlist,
+SPEF, SDC, scan chain order and spare list) as the start of a later
+metal-only stepping. ``make metal-drill`` maps a drill patch (ID
+0x43485204) onto the kept layout's spares, routes its nets on Metal1 to
+Metal4 with every other net held, and splices the wiring in, so that
+Via4 and the layers above keep B0's masks. In run W1 the router found one
+spare inverter output shut in by held wiring. The mapping then leaves such
+a spare out and maps the patch again, so a later change should expect a
+few spares near dense wiring to be unusable (record D1).

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off views written by laypnr
+# views.mk : hand-off views written by laypnr and OpenROAD
 # ============================================================================
 ifndef FLOW_RESULTS
   $(error tools/views.mk reads the layout paths of tools/flow.mk, so include it after that file)
@@ -26,16 +26,16 @@ VIEW_CONDITION_typical := typ_1p20V_25C
 VIEW_CONDITION_fast    := fast_1p32V_m40C
 
 # The platform's extraction rules hold one model, the nominal one. The
-# corners scale it as sign-off does: run C1's parasitics carry the nominal
+# corners scale it as sign-off does: its parasitics carry the nominal
 # capacitance times 1.12 at the slow corner and 0.88 at the fast one, with
-# resistance unchanged.
+# resistance unchanged (*C_UNIT of run R4's SPEF files).
 VIEW_RULES           := $(PLATFORM_DIR)/rcx_patterns.rules
-VIEW_TECH_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEW_LEFS            := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 VIEW_CAPACITANCE_slow    := 1.12
 VIEW_CAPACITANCE_typical := 1.00
 VIEW_CAPACITANCE_fast    := 0.88
 VIEW_RESISTANCE          := 1.00
-VIEW_SPREAD_SOURCE       := spread of the sign-off parasitics of run C1
+VIEW_SPREAD_SOURCE       := spread of the sign-off parasitics of run R4
 
 # ============================================================================
 # Abstract and parasitics
@@ -45,10 +45,14 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_ODB) flow/write_abstract.tcl
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ \
 	$(LAYPNR) -threads $(THREADS) -exit flow/write_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1
 
-$(VIEWS_DIR)/nominal/$(DESIGN).spef: $(VIEWS_ODB) flow/extract_corner.tcl
+# Extracted by openroad from the final DEF, as sign-off extracts it: the
+# same layout extracted by laypnr carried a median 5% more capacitance than
+# sign-off's, and the slow models written on it were up to 12.5 ps
+# optimistic on hold.
+$(VIEWS_DIR)/nominal/$(DESIGN).spef: $(VIEW_FINAL_DIR)/$(DESIGN).def flow/extract_corner.tcl
 	@mkdir -p $(VIEWS_LOGS) $(@D)
-	EXTRACT_ODB=$< EXTRACT_RULES=$(VIEW_RULES) EXTRACT_TECH_LEF=$(VIEW_TECH_LEF) EXTRACT_SPEF=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/extract_corner.tcl > $(VIEWS_LOGS)/extract.log 2>&1
+	EXTRACT_LEFS="$(VIEW_LEFS)" EXTRACT_DEF=$< EXTRACT_RULES=$(VIEW_RULES) EXTRACT_SPEF=$@ \
+	openroad -threads $(THREADS) -exit flow/extract_corner.tcl > $(VIEWS_LOGS)/extract.log 2>&1
 
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/nominal/$(DESIGN).spef scripts/spef_corner.py
 	$(PYTHON) scripts/spef_corner.py $< $@ --capacitance $(VIEW_CAPACITANCE_$*) --resistance $(VIEW_RESISTANCE) \
@@ -83,28 +87,36 @@ $(VIEWS_DIR)/model/%.sdc: $(VIEWS_DIR)/%_func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 	! grep -E '^[^#].*(set_driving_cell|$(VIEW_CONDITION_slow))' $@
 
-# One session for each corner, with only that corner's Liberty loaded
+# One session for each corner, with only that corner's Liberty loaded. It
+# writes the models and the mean clock arrivals into a folder of their own,
+# from which view_derates.py finishes the model. The grade's func
+# constraints name the specified driver of each clock port.
 define write_timing_view
 	@mkdir -p $(VIEWS_LOGS) $(@D)
-	VIEW_LIBERTY="$(CORNER_LIBERTY_$(1))" VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(2) VIEW_SDC=$(3) \
-	VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_$(1)) VIEW_CELL=$(DESIGN) VIEW_LIBERTY_OUT=$@ \
-	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/$(4).log 2>&1
+	VIEW_LIBERTY="$(CORNER_LIBERTY_$(1))" VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(2) VIEW_SDC=$(3) VIEW_DRIVER_SDC=$(4) \
+	VIEW_LIBRARY=$(DESIGN)_$(VIEW_CONDITION_$(1)) VIEW_CELL=$(DESIGN) VIEW_WORK=$(VIEWS_DIR)/model/$(5) \
+	$(LAYPNR) -threads $(THREADS) -exit flow/write_timing_view.tcl > $(VIEWS_LOGS)/$(5).log 2>&1
+	$(PYTHON) scripts/view_derates.py $(VIEWS_DIR)/model/$(5)/propagated.lib $@ \
+	  --ideal $(VIEWS_DIR)/model/$(5)/ideal.lib --sdc $(3) --arrivals $(VIEWS_DIR)/model/$(5)/arrivals.tsv \
+	  --liberty $(CORNER_LIBERTY_$(1)) | tee -a $(VIEWS_LOGS)/$(5).log
 endef
 
-VIEW_MODEL_INPUTS := $(VIEWS_ODB) flow/write_timing_view.tcl
+VIEW_MODEL_INPUTS := $(VIEWS_ODB) flow/write_timing_view.tcl scripts/view_derates.py
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc
-	$(call write_timing_view,$*,$(VIEWS_DIR)/$(DESIGN)_$*.spef,$(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc,model_$*)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc \
+                              $(VIEWS_DIR)/$(VIEW_MODEL_GRADE)_func.sdc
+	$(call write_timing_view,$*,$(VIEWS_DIR)/$(DESIGN)_$*.spef,$(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc,$(VIEWS_DIR)/$(VIEW_MODEL_GRADE)_func.sdc,model_$*)
 
 # The same models from the constraints of another grade, which the views
 # check compares with those handed over
 define grade_model_rule
-$(VIEWS_DIR)/model/%_$(1).lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_DIR)/model/%.sdc
-	$$(call write_timing_view,$(1),$(VIEWS_DIR)/$(DESIGN)_$(1).spef,$(VIEWS_DIR)/model/$$*.sdc,model_$$*_$(1))
+$(VIEWS_DIR)/model/%_$(1).lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_DIR)/model/%.sdc \
+                               $(VIEWS_DIR)/%_func.sdc
+	$$(call write_timing_view,$(1),$(VIEWS_DIR)/$(DESIGN)_$(1).spef,$(VIEWS_DIR)/model/$$*.sdc,$(VIEWS_DIR)/$$*_func.sdc,model_$$*_$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_model_rule,$(corner))))
 
 # Slow model from the nominal parasitics, which the views check must refuse
 $(VIEWS_DIR)/fault/nominal_slow.lib: $(VIEW_MODEL_INPUTS) $(VIEWS_DIR)/nominal/$(DESIGN).spef \
-                                     $(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc
-	$(call write_timing_view,slow,$(VIEWS_DIR)/nominal/$(DESIGN).spef,$(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc,model_nominal_slow)
+                                     $(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc $(VIEWS_DIR)/$(VIEW_MODEL_GRADE)_func.sdc
+	$(call write_timing_view,slow,$(VIEWS_DIR)/nominal/$(DESIGN).spef,$(VIEWS_DIR)/model/$(VIEW_MODEL_GRADE).sdc,$(VIEWS_DIR)/$(VIEW_MODEL_GRADE)_func.sdc,model_nominal_slow)

@@ -296,24 +296,46 @@ view_report = $(VIEWS_DIR)/check$(call grade_suffix,$(1)).rpt
 
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --design $(call grade_design,$(1)) --def $(VIEW_FINAL_DIR)/$(DESIGN).def \
                --views $(VIEWS_DIR) --sdc $(VIEWS_DIR)/$(1)_func.sdc --signoff $(VIEW_RUN_$(1)) \
-               --work $(VIEWS_DIR)/check$(call grade_suffix,$(1)) \
+               --work $(or $(2),$(VIEWS_DIR)/check$(call grade_suffix,$(1))) \
                $(foreach corner,$(VIEW_CORNERS),$(if $(filter $(1),$(VIEW_MODEL_GRADE)),, \
                  --grade-liberty $(corner)=$(VIEWS_DIR)/model/$(1)_$(corner).lib)) \
-               --cells slow=$(SLOW_LIBERTY) --cells typical=$(TYPICAL_LIBERTY) --cells fast=$(FAST_LIBERTY)
+               $(foreach corner,$(VIEW_CORNERS),$(foreach liberty,$(CORNER_LIBERTY_$(corner)),--cells $(corner)=$(liberty)))
 
-# Both grades are checked, and either failing fails the target
-.PHONY: views views-fault
+# Both grades are checked, and either failing fails the target. The models
+# are then checked away from sign-off's drivers and loads, against sign-off's
+# layout timed again with the same changes: weaker input drivers with slower
+# edges, slower clock edges and heavier loads, and the strongest driver the
+# specification allows with a light load.
+VIEW_POINTS        := slower slowest middle strong
+VIEW_POINT_slower  := --driver sg13g2_buf_1/X --driver-slew 0.4 --clock-slew 0.5 --load 80
+VIEW_POINT_slowest := --driver sg13g2_buf_1/X --driver-slew 0.9 --clock-slew 0.9 --load 200
+VIEW_POINT_middle  := --driver sg13g2_buf_2/X --driver-slew 0.2 --clock-slew 0.25 --load 40
+VIEW_POINT_strong  := --driver sg13g2_buf_8/X --driver-slew 0 --clock-slew 0.1 --load 5
+
+define check_view_points
+	@status=0; $(foreach point,$(VIEW_POINTS), \
+	  echo "==== models of grade $(VIEW_MODEL_GRADE) at point $(point): $(VIEW_POINT_$(point))"; \
+	  $(call VIEW_CHECK,$(VIEW_MODEL_GRADE),$(VIEWS_DIR)/points/$(point)) $(VIEW_POINT_$(point)) \
+	    --report $(VIEWS_DIR)/points/$(point).rpt | grep -E '^(FAIL|PASS)(:|  model)' || status=1;) \
+	exit $$status
+endef
+
+.PHONY: views views-points views-fault
 views: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.csv $(VIEW_AUDIT_DIR)/summary.txt
 	cat $(VIEW_AUDIT_DIR)/summary.txt
 	@status=0; $(foreach grade,$(VIEW_GRADES), \
 	  echo "==== views of grade $(grade) against $(VIEW_RUN_$(grade))"; \
 	  $(call VIEW_CHECK,$(grade)) --report $(call view_report,$(grade)) || status=1;) \
 	exit $$status
+	$(check_view_points)
+
+views-points: $(VIEW_FILES)
+	$(check_view_points)
 
 # At every grade, a LEF without one pin, the slow model given as the fast
 # one, a slow model from nominal parasitics, the other grade's func
-# constraints and a slow model with one arc changed, each in a copy, must
-# fail the check.
+# constraints, a slow model with one arc changed and a slow model with one
+# port's setup arcs made optimistic, each in a copy, must fail the check.
 VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
 VIEW_FAULTS    := $(addprefix views-fault-,$(VIEW_GRADES))
 
@@ -329,12 +351,38 @@ $(VIEW_FAULT_DIR)/changed_slow.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 	     found && !done && sub(/values\("/, "values(\"1") {done = 1} {print}' $< > $@
 	! cmp -s $< $@
 
+# Every setup arc of one input stream port loses 20 ps. The port is not the
+# worst of its group, which the fault run confirms, so only a comparison
+# port by port finds it.
+VIEW_FAULT_PORT  := in1_tdata[5]
+VIEW_FAULT_GROUP := input streams
+
+$(VIEW_FAULT_DIR)/optimistic_slow.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+	@mkdir -p $(@D)
+	awk -v pin='$(VIEW_FAULT_PORT)' ' \
+	  /^    pin\(/ {inside = index($$0, "pin(\"" pin "\")") == 5; setup = 0} \
+	  inside && /timing\(\) \{/ {setup = 0} \
+	  inside && /timing_type : setup_rising;/ {setup = 1} \
+	  setup && /"/ { \
+	    count = split($$0, part, "\""); line = part[1]; \
+	    for (i = 2; i <= count; i++) { \
+	      if (i % 2 == 0) { \
+	        values = split(part[i], value, ","); part[i] = ""; \
+	        for (j = 1; j <= values; j++) part[i] = part[i] (j > 1 ? "," : "") sprintf("%.5f", value[j] - 0.020); \
+	      } \
+	      line = line "\"" part[i]; \
+	    } \
+	    $$0 = line; changed++} \
+	  {print} END {exit changed == 0}' $< > $@
+	! cmp -s $< $@
+
 .PHONY: $(VIEW_FAULTS)
 views-fault: $(VIEW_FAULTS)
 	@echo "views-fault: every planted fault fails at every grade as expected"
 
 $(VIEW_FAULTS): views-fault-%: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(VIEW_FAULT_DIR)/nominal_slow.lib \
-                               $(VIEW_FAULT_DIR)/missing_pin.lef $(VIEW_FAULT_DIR)/changed_slow.lib
+                               $(VIEW_FAULT_DIR)/missing_pin.lef $(VIEW_FAULT_DIR)/changed_slow.lib \
+                               $(VIEW_FAULT_DIR)/optimistic_slow.lib
 	@mkdir -p $(VIEW_FAULT_DIR)/$*
 	@if $(call VIEW_CHECK,$*) --lef $(VIEW_FAULT_DIR)/missing_pin.lef \
 	     --report $(VIEW_FAULT_DIR)/$*/missing_pin.rpt > /dev/null; then \
@@ -357,6 +405,16 @@ $(VIEW_FAULTS): views-fault-%: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(VIEW_FAULT_D
 	     --report $(VIEW_FAULT_DIR)/$*/changed_slow.rpt > /dev/null; then \
 	  echo "views-fault: the slow model with a changed arc passed at $*"; exit 1; fi
 	grep '^FAIL  liberty slow at this grade' $(VIEW_FAULT_DIR)/$*/changed_slow.rpt
+	@if $(call VIEW_CHECK,$*) --liberty slow=$(VIEW_FAULT_DIR)/optimistic_slow.lib \
+	     --report $(VIEW_FAULT_DIR)/$*/optimistic_slow.rpt > /dev/null; then \
+	  echo "views-fault: the slow model with optimistic arcs at $(VIEW_FAULT_PORT) passed at $*"; exit 1; fi
+	grep -F 'FAIL  model slow port $(VIEW_FAULT_PORT) setup optimistic' $(VIEW_FAULT_DIR)/$*/optimistic_slow.rpt
+	@awk -v port='$(VIEW_FAULT_PORT)' -v group='$(VIEW_FAULT_GROUP)' ' \
+	  $$1 == "slow" && $$(NF - 4) == "setup" && $$2 " " $$3 == group { \
+	    if (model == "" || $$(NF - 3) + 0 < model) {model = $$(NF - 3) + 0; model_port = $$(NF - 5)} \
+	    if (signoff == "" || $$(NF - 2) + 0 < signoff) {signoff = $$(NF - 2) + 0; signoff_port = $$(NF - 5)}} \
+	  END {print "worst setup of the group at slow: " model_port " in the model, " signoff_port " in sign-off"; \
+	       exit model == "" || model_port == port || signoff_port == port}' $(VIEW_FAULT_DIR)/$*/optimistic_slow.rpt
 	@echo "views-fault: the planted faults fail as expected at $*"
 
 # ============================================================================

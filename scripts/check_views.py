@@ -8,6 +8,7 @@ import json
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from pin_order import Failure, read_def_pins
@@ -28,27 +29,16 @@ SUPPLY_PINS = {'VDD': 'POWER', 'VSS': 'GROUND'}
 PIN_ACCESS_UM = 0.2
 # Loose period for the clock-to-output harness, in ns
 HARNESS_PERIOD_NS = 100.0
-# Sign-off's folder of each corner, and the port groups whose worst path
-# the models must give within the tolerance of sign-off's
+# Sign-off's folder of each corner, and the port groups of the comparison.
+# Every port with a timed path must be in a group.
 SIGNOFF_CORNERS = {'slow': 'slow_1p08V_125C', 'typical': 'typ_1p20V_25C', 'fast': 'fast_1p32V_m40C'}
 PORT_GROUPS = [
-    ('input streams',  'clk',  r'in\d+_t(data|valid|ready)(\[\d+\])?'),
-    ('output streams', 'clk',  r'out\d+_t(data|valid|ready)(\[\d+\])?'),
-    ('apb',            'pclk', r'p(sel|enable|write|addr|wdata|rdata|ready|slverr)(\[\d+\])?'),
-    ('scan',           'clk',  r'scan_(in|out)(\[\d+\])?'),
+    ('input streams',  r'in\d+_t(data|valid|ready)(\[\d+\])?'),
+    ('output streams', r'out\d+_t(data|valid|ready)(\[\d+\])?'),
+    ('apb',            r'p(sel|enable|write|addr|wdata|rdata|ready|slverr)(\[\d+\])?'),
+    ('scan',           r'scan_(in|out)(\[\d+\])?'),
+    ('resets',         r'rst_n|presetn'),
 ]
-
-# A model arc is one number, late-derated on delay arcs and not derated on
-# checks, where sign-off derates the launch and the capture side of each
-# path by 5% apart. The two can differ by 5% of the clock arrival plus 5% of
-# the path inside the block, which at the ports is shorter than the clock
-# arrival. 10 ps more covers the table interpolation.
-DERATE = 0.05
-INTERPOLATION_NS = 0.010
-
-
-def model_tolerance(reference_arrival):
-    return 2 * DERATE * reference_arrival + INTERPOLATION_NS
 
 # Sign-off writes its constraints with loads in fF. The project's SDC sets
 # 0.020 pF on every output.
@@ -313,12 +303,42 @@ def time_liberty(sta, liberty, top, ports, work, corner):
 
 DELAY_LINE = re.compile(r'^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\]((?: -(?:min|max|add_delay|rise|fall))*)'
                         r' -reference_pin \[get_pins \{[^}]+\}\] \[get_ports \{([^}]+)\}\]$')
+DERATE_LINE = re.compile(r'^set_timing_derate -(early|late) (\S+)$')
 PASSED_COMMANDS = ('create_clock', 'set_clock_uncertainty', 'set_propagated_clock', 'set_case_analysis', 'set_load',
                    'set_driving_cell', 'set_max_delay', 'set_false_path', 'set_max_transition')
+SIDES = {'max': 'setup', 'min': 'hold'}
+
+# A port's model may be this much more optimistic than sign-off, in ns
+OPTIMISM_LIMIT_NS = 0.001
+# Sign-off's own port slacks, timed again, must equal those of its facts
+SIGNOFF_AGREEMENT_NS = 0.0001
+
+
+def sdc_lines(path):
+    pending = ''
+    for line in existing(path).read_text().splitlines():
+        if line.endswith('\\'):
+            pending += line[:-1] + ' '
+            continue
+        line, pending = ' '.join((pending + line).split()), ''
+        if line and not line.startswith('#') and not line.startswith('current_design'):
+            yield line
+
+
+def reference_pins(effective):
+    """The reference pin of each clock's port delays."""
+    pins = {}
+    for line in sdc_lines(effective):
+        match = re.search(r' -clock \[get_clocks \{(\w+)\}\].* -reference_pin \[get_pins \{([^}]+)\}\]', line)
+        if match and pins.setdefault(match.group(1), match.group(2)) != match.group(2):
+            raise Failure(f'{effective}: clock {match.group(1)} has more than one reference pin')
+    if not pins:
+        raise Failure(f'{effective}: no reference pin')
+    return pins
 
 
 def read_signoff_corner(folder):
-    """Reference arrival of each clock, and each port's worst slack by side, from sign-off's timing facts."""
+    """Reference arrival of each clock, and the port slacks that sign-off's timing facts hold."""
     facts = existing(Path(folder) / 'sta.tsv')
     references = {}
     slacks = {}
@@ -343,17 +363,12 @@ def read_signoff_corner(folder):
     return references, slacks
 
 
-def model_constraints(effective, references, derate):
-    """The sign-off constraints with each reference pin replaced by its clock's arrival there."""
+def model_constraints(effective, references, undriven):
+    """Sign-off's constraints around the model, each reference pin replaced by its clock's mean arrival. Sign-off's
+    derates stay on the drivers, and the model, which carries its own, is taken out of them."""
     statements = ['set_cmd_units -capacitance fF']
-    pending = ''
-    for line in existing(effective).read_text().splitlines():
-        if line.endswith('\\'):
-            pending += line[:-1] + ' '
-            continue
-        line, pending = ' '.join((pending + line).split()), ''
-        if not line or line.startswith('#') or line.startswith('current_design'):
-            continue
+    derates = 0
+    for line in sdc_lines(effective):
         command = line.split()[0]
         if command in ('set_input_delay', 'set_output_delay'):
             match = DELAY_LINE.match(line)
@@ -364,30 +379,77 @@ def model_constraints(effective, references, derate):
             statements.append(f'set_{direction}_delay {float(value) + shift:.6f} -clock {clock}{flags} '
                               f'[get_ports {{{port}}}]')
         elif command == 'set_timing_derate':
-            if derate:
-                statements.append(line)
+            if not DERATE_LINE.match(line):
+                raise Failure(f'{effective}: unread derate "{line[:80]}"')
+            statements.append(line)
+            derates += 1
         elif command == 'set_load':
             match = re.match(r'^set_load -pin_load (\S+) \[get_ports \{[^}]+\}\]$', line)
             if not match or float(match.group(1)) != SIGNOFF_LOAD_FF:
                 raise Failure(f'{effective}: load "{line[:80]}" is not {SIGNOFF_LOAD_FF:g} fF on one port')
             statements.append(line)
+        elif command == 'set_driving_cell' and re.search(r'\[get_ports \{([^}]+)\}\]$', line).group(1) in undriven:
+            continue
         elif command in PASSED_COMMANDS:
             statements.append(line)
         else:
             raise Failure(f'{effective}: unread command "{command}"')
+    if derates != 2:
+        raise Failure(f'{effective}: {derates} derates, not one early and one late')
+    statements += ['set_timing_derate -early -cell_delay 1.0 [get_cells u_block]',
+                   'set_timing_derate -late -cell_delay 1.0 [get_cells u_block]']
     return '\n'.join(statements) + '\n'
 
 
+def environment(effective, driver, driver_slew, clock_slew, load_ff):
+    """Other drivers, input edges and output loads than sign-off's, each given, as SDC lines after its own. A clock
+    edge given replaces the clock's driver, so that the model's clock pin sees that edge itself."""
+    if not (driver or driver_slew is not None or clock_slew is not None or load_ff is not None):
+        return '', set()
+    clocks = set()
+    driven = {}
+    loaded = []
+    for line in sdc_lines(effective):
+        if line.startswith('create_clock'):
+            clocks.update(re.findall(r'\[get_ports \{?([^}\]]+)\}?\]', line))
+        elif line.startswith('set_driving_cell'):
+            match = re.match(r'^set_driving_cell -lib_cell (\S+) -pin \{?(\w+)\}? .* \[get_ports \{([^}]+)\}\]$', line)
+            if not match:
+                raise Failure(f'{effective}: unread driving cell "{line[:80]}"')
+            driven[match.group(3)] = f'{match.group(1)}/{match.group(2)}'
+        elif line.startswith('set_load'):
+            loaded.extend(re.findall(r'\[get_ports \{([^}]+)\}\]', line))
+    lines = []
+    for port, cell in sorted(driven.items()):
+        if port in clocks:
+            if clock_slew is not None:
+                lines.append(f'set_input_transition {clock_slew} [get_ports {{{port}}}]')
+            continue
+        if driver or driver_slew is not None:
+            name, _, pin = (driver or cell).partition('/')
+            slew = driver_slew or 0.0
+            lines.append(f'set_driving_cell -lib_cell {name} -pin {pin} -input_transition_rise {slew} '
+                         f'-input_transition_fall {slew} [get_ports {{{port}}}]')
+    if load_ff is not None:
+        lines += [f'set_load -pin_load {load_ff} [get_ports {{{port}}}]' for port in loaded]
+    undriven = clocks & set(driven) if clock_slew is not None else set()
+    return '\n'.join(lines) + '\n', undriven
+
+
 PORT_SCRIPT = '''\
-read_liberty {cells}
-read_liberty {liberty}
-read_verilog {harness}
-link_design view_harness
+foreach liberty {{{libraries}}} {{
+  read_liberty $liberty
+}}
+read_verilog {netlist}
+link_design {top}
+{parasitics}
 read_sdc {sdc}
 foreach port [get_ports *] {{
   set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {{$direction ni {{input output}}}} continue
   foreach side {{max min}} {{
-    if {{[get_property $port direction] eq "input"}} {{
+    if {{$direction eq "input"}} {{
       set paths [find_timing_paths -from $port -path_delay $side]
     }} else {{
       set paths [find_timing_paths -to $port -path_delay $side]
@@ -401,60 +463,182 @@ puts "END"
 '''
 
 
-def time_model_ports(sta, cells, liberty, top, ports, constraints, work, corner):
-    work.mkdir(parents=True, exist_ok=True)
-    harness_path = work / 'view_harness.v'
-    harness_path.write_text(harness(top, ports))
-    sdc_path = work / f'ports_{corner}.sdc'
-    sdc_path.write_text(constraints)
-    script = work / f'ports_{corner}.tcl'
-    script.write_text(PORT_SCRIPT.format(cells=Path(cells).resolve(), liberty=Path(liberty).resolve(),
-                                         harness=harness_path.resolve(), sdc=sdc_path.resolve()))
+def time_ports(sta, libraries, netlist, top, sdc, spef, work, name):
+    """Worst slack of every port and side in one OpenSTA session, and the clock arrivals that it prints."""
+    script = work / f'{name}.tcl'
+    parasitics = f'read_spef {Path(spef).resolve()}' if spef else ''
+    script.write_text(PORT_SCRIPT.format(libraries=' '.join(str(Path(path).resolve()) for path in libraries),
+                                         netlist=Path(netlist).resolve(), top=top, parasitics=parasitics,
+                                         sdc=Path(sdc).resolve()))
     try:
         run = subprocess.run([sta, '-no_init', '-no_splash', '-exit', str(script)], capture_output=True, text=True,
-                             timeout=900)
+                             timeout=1800)
     except (OSError, subprocess.TimeoutExpired) as error:
-        raise Failure(f'OpenSTA did not time the ports of {liberty}: {error}')
+        raise Failure(f'OpenSTA did not time the ports ({name}): {error}')
     output = run.stdout + run.stderr
-    (work / f'ports_{corner}.log').write_text(output)
+    (work / f'{name}.log').write_text(output)
     errors = [line for line in output.splitlines() if line.startswith('Error')]
     if run.returncode or errors or 'END' not in output.splitlines():
-        raise Failure(f'OpenSTA stopped on the ports of {liberty}: {(errors or ["exit " + str(run.returncode)])[0]}')
+        raise Failure(f'OpenSTA stopped timing the ports ({name}): {(errors or ["exit " + str(run.returncode)])[0]}')
     slacks = {}
+    arrivals = {}
     for line in output.splitlines():
         fields = line.split()
         if fields[:1] == ['PORTSLACK']:
             key = (fields[1], fields[2])
             slacks[key] = min(float(fields[3]), slacks.get(key, float(fields[3])))
-    return slacks
+        elif fields[:1] == ['ARRIVAL']:
+            arrivals[fields[1]] = float(fields[2])
+    return slacks, arrivals
 
 
-def compare_groups(findings, corner, model, signoff, references, ports):
-    """Worst slack of each port group and side, model against sign-off."""
-    for group, clock, pattern in PORT_GROUPS:
-        tolerance = model_tolerance(references[clock])
+def time_model_ports(sta, libraries, liberty, top, ports, effective, references, changes, undriven, work, corner):
+    work.mkdir(parents=True, exist_ok=True)
+    netlist = work / 'view_harness.v'
+    netlist.write_text(harness(top, ports))
+    sdc = work / f'ports_{corner}.sdc'
+    sdc.write_text(model_constraints(effective, references, undriven) + changes)
+    return time_ports(sta, list(libraries) + [liberty], netlist, 'view_harness', sdc, None, work, f'ports_{corner}')[0]
+
+
+# Under other clock edges the port budgets' reference registers see their
+# clock at another time, so the model's references are measured again on
+# sign-off's layout, midway between early and late as sign-off measures
+# them. The parasitics are read again after the changes, because a load set
+# after an arrival was asked for is timed wrongly until then.
+MOVED_ENVIRONMENT = '''\
+{changes}
+read_spef {spef}
+source /opt/signoff/sdc.tcl
+sta::worst_slack_cmd max
+foreach {{clock pin}} {{{references}}} {{
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  puts "ARRIVAL $clock [sta::time_sta_ui [lindex [dict get $found $clock] 1]]"
+}}
+'''
+
+
+def read_kept(path):
+    """Port slacks and clock arrivals of an earlier timing, or None for a file in another form."""
+    slacks = {}
+    arrivals = {}
+    for line in path.read_text().split('\n\n', 1)[1].splitlines():
+        fields = line.split()
+        if fields[:1] == ['arrival'] and len(fields) == 3:
+            arrivals[fields[1]] = float(fields[2])
+        elif fields[:1] == ['slack'] and len(fields) == 4:
+            slacks[(fields[1], fields[2])] = float(fields[3])
+        else:
+            return None, None
+    return (slacks, arrivals) if slacks else (None, None)
+
+
+def time_signoff_ports(sta, libraries, run, corner, top, outputs, changes, undriven, work, facts):
+    """Sign-off's slack of every port, timed again on its own netlist, parasitics and constraints as read. Each
+    slack that its timing facts hold must come out equal."""
+    work.mkdir(parents=True, exist_ok=True)
+    folder = SIGNOFF_CORNERS[corner]
+    netlist = existing(Path(run) / 'layout' / 'final.v')
+    spef = existing(Path(run) / 'parasitics' / f'{folder}.spef')
+    sdc = existing(Path(run) / 'timing' / 'func' / folder / 'effective.sdc')
+    # A grade's run is timed once for the check and its planted faults
+    inputs = '\n'.join([f'{Path(path).resolve()} {Path(path).stat().st_size} {Path(path).stat().st_mtime_ns}'
+                        for path in [netlist, spef, sdc, *libraries]] + changes.splitlines())
+    kept = work / f'signoff_{corner}.txt'
+    slacks = arrivals = None
+    if kept.is_file() and kept.read_text().split('\n\n')[0] == inputs:
+        slacks, arrivals = read_kept(kept)
+    if slacks is None:
+        if undriven:
+            kept_lines = [line for line in sdc_lines(sdc) if not (line.startswith('set_driving_cell') and re.search(
+                r'\[get_ports \{([^}]+)\}\]$', line).group(1) in undriven)]
+            sdc = work / f'signoff_{corner}_undriven.sdc'
+            sdc.write_text('\n'.join(kept_lines) + '\n')
+        wrapper = work / f'signoff_{corner}.sdc'
+        wrapper.write_text(f'set_cmd_units -capacitance fF\nread_sdc {sdc.resolve()}\n'
+                           + (MOVED_ENVIRONMENT.format(changes=changes, spef=spef.resolve(),
+                                                       references=' '.join(f'{clock} {{{pin}}}' for clock, pin in
+                                                                           reference_pins(sdc).items()))
+                              if changes else ''))
+        slacks, arrivals = time_ports(sta, libraries, netlist, top, wrapper, spef, work, f'signoff_{corner}')
+        kept.write_text(inputs + '\n\n'
+                        + ''.join(f'slack {port} {side} {slack!r}\n' for (port, side), slack in sorted(slacks.items()))
+                        + ''.join(f'arrival {clock} {arrival!r}\n' for clock, arrival in sorted(arrivals.items())))
+    if changes:
+        return slacks, arrivals
+    missing = sorted(key for key in facts if key not in slacks)
+    if missing:
+        raise Failure(f'timed again, sign-off has no {SIDES[missing[0][1]]} path at {missing[0][0]}, '
+                      f'which its facts hold')
+    # An input's facts hold the worst path of each register, which need not
+    # be the worst path of the port.
+    apart = sorted((slacks[key] - slack, key) for key, slack in facts.items()
+                   if slacks[key] - slack > SIGNOFF_AGREEMENT_NS
+                   or (key[0] in outputs and abs(slacks[key] - slack) > SIGNOFF_AGREEMENT_NS))
+    if apart:
+        difference, (port, side) = apart[-1]
+        raise Failure(f'timed again, sign-off\'s {SIDES[side]} slack at {port} differs from its facts by '
+                      f'{difference * 1000:+.2f} ps')
+    return slacks, arrivals
+
+
+# ============================================================================
+# Per-port comparison
+# ============================================================================
+
+def port_group(port):
+    for group, pattern in PORT_GROUPS:
+        if re.fullmatch(pattern, port):
+            return group
+    return None
+
+
+def compare_port_timing(findings, table, corner, model, signoff, ports):
+    """Every port and side, the model's slack against sign-off's. A port whose model is optimistic by more than
+    the limit fails."""
+    rows = {}
+    for key in sorted(set(model) | set(signoff)):
+        port, side = key
+        group = port_group(port)
+        if key not in model or key not in signoff:
+            where = 'the model' if key not in model else 'sign-off'
+            findings.check(f'model {corner} port {port} {SIDES[side]}', False, f'no {SIDES[side]} path in {where}')
+            table.append(f'{corner:8s} {group or "none":15s} {port:16s} {SIDES[side]:6s} '
+                         + (f'{model[key]:+10.4f}' if key in model else f'{"none":>10s}')
+                         + (f'{signoff[key]:+10.4f}' if key in signoff else f'{"none":>10s}') + '      FAIL')
+            continue
+        optimism = model[key] - signoff[key]
+        failed = optimism > OPTIMISM_LIMIT_NS or group is None
+        table.append(f'{corner:8s} {group or "none":15s} {port:16s} {SIDES[side]:6s} {model[key]:+10.4f}'
+                     f'{signoff[key]:+10.4f}{-optimism * 1000:+10.1f}  {"FAIL" if failed else "PASS"}')
+        if group is None:
+            findings.check(f'model {corner} port {port} {SIDES[side]}', False, 'the port is in no port group')
+        elif failed:
+            findings.check(f'model {corner} port {port} {SIDES[side]}', False,
+                           f'optimistic by {optimism * 1000:.1f} ps: model {model[key]:+.4f} ns, sign-off '
+                           f'{signoff[key]:+.4f} ns, limit {OPTIMISM_LIMIT_NS * 1000:g} ps')
+        if group is not None:
+            rows.setdefault((group, side), []).append((optimism, port, model[key], signoff[key]))
+
+    # Pessimism left in each group, and its worst port by sign-off
+    for group, pattern in PORT_GROUPS:
         members = [port for port in ports if re.fullmatch(pattern, port)]
         if not members:
             findings.check(f'model {corner} {group}', False, 'no port of the RTL is in the group')
             continue
-        for side, label in (('max', 'setup'), ('min', 'hold')):
-            worst = {}
-            for source, slacks in (('model', model), ('signoff', signoff)):
-                found = [(slacks[(port, side)], port) for port in members if (port, side) in slacks]
-                worst[source] = min(found) if found else None
-            name = f'model {corner} {group} {label}'
-            if worst['model'] is None and worst['signoff'] is None:
-                findings.check(name, True, f'no {label} path in the model or in sign-off, {len(members)} ports')
+        for side, label in SIDES.items():
+            found = rows.get((group, side), [])
+            if not found:
+                findings.check(f'model {corner} {group} {label}', True,
+                               f'no {label} path in the model or in sign-off, {len(members)} ports')
                 continue
-            if worst['model'] is None or worst['signoff'] is None:
-                missing = 'model' if worst['model'] is None else 'sign-off'
-                findings.check(name, False, f'no {label} path in the {missing}')
-                continue
-            difference = worst['model'][0] - worst['signoff'][0]
-            findings.check(name, abs(difference) <= tolerance,
-                           f"worst slack {worst['model'][0]:+.3f} ns ({worst['model'][1]}) against sign-off "
-                           f"{worst['signoff'][0]:+.3f} ns ({worst['signoff'][1]}), {difference * 1000:+.1f} ps "
-                           f"within {tolerance * 1000:.0f} ps")
+            optimistic = [row for row in found if row[0] > OPTIMISM_LIMIT_NS]
+            pessimism = sorted(-row[0] for row in found)
+            worst = min(found, key=lambda row: row[3])
+            findings.check(f'model {corner} {group} {label}', not optimistic,
+                           f'{len(found)} ports, {len(optimistic)} optimistic, pessimism '
+                           f'{pessimism[0] * 1000:+.1f} to {pessimism[-1] * 1000:+.1f} ps; '
+                           f'worst {worst[1]} at {worst[3]:+.3f} ns in sign-off, {worst[2]:+.3f} ns in the model')
 
 
 # ============================================================================
@@ -738,7 +922,7 @@ def check_views(args):
         corner, _, path = item.partition('=')
         if corner not in CORNERS or not path:
             raise Failure(f'--cells {item}: give one of {", ".join(CORNERS)} and a file')
-        cells[corner] = path
+        cells.setdefault(corner, []).append(path)
 
     top, rtl_ports = read_rtl_ports(args.design)
     units, die, def_pins = read_def_pins(args.def_path)
@@ -775,18 +959,45 @@ def check_views(args):
                           lambda corner=corner: check_grade_model(findings, corner, liberty[corner],
                                                                   grade_liberty[corner])))
 
+    # Sign-off's port slacks of the three corners are timed side by side
+    outputs = {port for port, direction in rtl_ports.items() if direction == 'output'}
+    timings = {}
+    pool = ThreadPoolExecutor(max_workers=len(CORNERS))
+    for corner in CORNERS:
+        if args.signoff and corner in cells:
+            folder = Path(args.signoff) / 'timing' / 'func' / SIGNOFF_CORNERS[corner]
+            try:
+                references, facts = read_signoff_corner(folder)
+                facts = {key: slack for key, slack in facts.items() if key[0] in rtl_ports}
+                changes, undriven = environment(folder / 'effective.sdc', args.driver, args.driver_slew,
+                                                args.clock_slew, args.load)
+            except (Failure, OSError) as failure:
+                timings[corner] = failure
+                continue
+            timings[corner] = (references, changes, undriven,
+                               pool.submit(time_signoff_ports, args.sta, cells[corner], args.signoff, corner, top,
+                                           outputs, changes, undriven, Path(args.work) / 'signoff', facts))
+
+    table = []
     for corner in CORNERS:
         def signoff_step(corner=corner):
             if not args.signoff:
                 raise Failure('no sign-off run given (--signoff), so the model is not compared with it')
             if corner not in cells:
                 raise Failure(f'no cell Liberty given for the {corner} corner (--cells)')
+            if isinstance(timings[corner], Exception):
+                raise timings[corner]
+            references, changes, undriven, timing = timings[corner]
+            signoff, arrivals = timing.result()
+            if changes:
+                missing = sorted(set(references) - set(arrivals))
+                if missing:
+                    raise Failure(f'no clock arrival of {missing[0]} measured under the changed drivers and loads')
+                references = {clock: arrivals[clock] for clock in references}
             folder = Path(args.signoff) / 'timing' / 'func' / SIGNOFF_CORNERS[corner]
-            references, signoff = read_signoff_corner(folder)
-            constraints = model_constraints(folder / 'effective.sdc', references, derate=False)
-            model = time_model_ports(args.sta, cells[corner], liberty[corner], top, rtl_ports, constraints,
-                                     Path(args.work), corner)
-            compare_groups(findings, corner, model, signoff, references, rtl_ports)
+            model = time_model_ports(args.sta, cells[corner], liberty[corner], top, rtl_ports,
+                                     folder / 'effective.sdc', references, changes, undriven, Path(args.work), corner)
+            compare_port_timing(findings, table, corner, model, signoff, rtl_ports)
         steps.append((f'model {corner} against sign-off', signoff_step))
 
     for name, step in steps:
@@ -808,7 +1019,8 @@ def check_views(args):
             findings.check(f'clock-to-output {clock} {side}', ordered,
                            f'{label} output after {clock}, slow / typical / fast: '
                            + ' / '.join('none' if time is None else f'{time:.3f}' for time in times) + ' ns')
-    return findings
+    pool.shutdown()
+    return findings, table
 
 
 def main():
@@ -828,24 +1040,36 @@ def main():
                         help='model of one corner written from this grade\'s func constraints, which must equal '
                              'the one handed over')
     parser.add_argument('--cells', action='append', default=[], metavar='CORNER=FILE',
-                        help='cell Liberty of one corner, for the drivers of the port timing')
+                        help='a Liberty file of one corner (cells and macros), for sign-off\'s port timing and the '
+                             'drivers of the model\'s; give each file of each corner')
     parser.add_argument('--signoff', help='folder of the grade\'s sign-off run on the same layout, to compare '
                                            'the func SDC and the models with')
+    parser.add_argument('--driver', metavar='CELL/PIN',
+                        help="driving cell of every input but the clocks, in place of sign-off's, in both timings")
+    parser.add_argument('--driver-slew', type=float, metavar='NS', help="input edge of those drivers, in place of 0")
+    parser.add_argument('--clock-slew', type=float, metavar='NS',
+                        help="edge at each clock port, in place of sign-off's clock driver")
+    parser.add_argument('--load', type=float, metavar='FF', help="load on every output, in place of sign-off's")
     parser.add_argument('--sta', default='sta', help='OpenSTA executable')
     parser.add_argument('--work', required=True, help='folder for the timing harness and its logs')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
 
     try:
-        findings = check_views(args)
+        findings, table = check_views(args)
     except Failure as failure:
-        findings = Findings()
+        findings, table = Findings(), []
         findings.check('inputs', False, str(failure))
     verdict = 'FAIL' if findings.failed else 'PASS'
     summary = f'{verdict}: {len(findings.lines) - findings.failed} passed, {findings.failed} failed'
+    ports = []
+    if table:
+        ports = ['', 'Slack of every port, model against sign-off (pessimism is sign-off less the model)', '',
+                 f'{"corner":8s} {"group":15s} {"port":16s} {"check":6s} {"model ns":>10s}{"sign-off":>10s}'
+                 f'{"pess. ps":>10s}  result'] + table
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.report).write_text('\n'.join(findings.lines + ['', summary]) + '\n')
-    print('\n'.join(findings.lines + ['', summary]))
+    Path(args.report).write_text('\n'.join(findings.lines + ports + ['', summary]) + '\n')
+    print('\n'.join(findings.lines + ['', f'per-port table in {args.report}', summary]))
     return 1 if findings.failed else 0
 
 

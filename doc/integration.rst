@@ -201,34 +201,91 @@ netlist has no supply ports.
 9 Timing models against sign-off
 ================================
 
-The views check times each model under sign-off's port constraints and
-compares the worst slack of each port group with each grade's own
-sign-off at the same corner (runs E2 and N2). The port budgets are the
-same at both grades and both steppings, and the models are equally
-optimistic at all four. The amounts below, in ps, are those of A0 against
-the 160 MHz sign-off, because a Liberty arc holds one number: it carries
-the late derate on delay arcs and none on setup and hold checks, where
-sign-off derates the launch and the capture side of each path by 5%
-apart.
+Each timing model is meant to be timed as it stands, without a derate of
+the chip's own on its arcs and without extra margin. Its arcs carry
+sign-off's 5% early and late derates at every point of every table, so that
+no port's model is more optimistic than sign-off's timing of that port. The
+chip's derates apply to the chip's cells and wires, and the block instance
+is left out of them (``set_timing_derate -cell_delay 1.0`` on the instance,
+early and late). Each point of a table moves as follows, at that point's
+own clock slew, input slew or load.
 
-==============  ======  ======  =======  ======
-Port group      Side    Slow    Typical  Fast
-==============  ======  ======  =======  ======
-input streams   setup   102     68       47
-input streams   hold    62      39       26
-output streams  setup   68      50       37
-output streams  hold    51      34       22
-APB             setup   14      11       8
-APB             hold    13      8        6
-scan            setup   68      40       26
-scan            hold    58      35       23
-==============  ======  ======  =======  ======
+==================  ==========================================================
+Arc                 What the point carries beyond the path without derates
+==================  ==========================================================
+Setup check         data late and capture clock early, plus 5% of the mean
+                    clock arrival at the registers behind the specified
+                    clock driver, plus the clock pin correction
+Hold check          data early and capture clock late, plus 5% of that mean
+                    arrival
+Clock to output,    the whole arc times 1.05, less 5% of the mean arrival
+late                without the driver
+Clock to output,    the whole arc times 0.95, plus 5% of the mean arrival
+early               without the driver, less the clock pin correction
+Every table         what linear interpolation between its points can miss,
+                    on the unsafe side
+==================  ==========================================================
 
-A derate that the chip applies to the model's arcs does not recover these
-amounts, because a check arc lumps the block's clock latency and data path
-into one number. The chip should keep the margins above on its own paths
-into and out of the block, for example as extra uncertainty on those
-paths.
+The 5% of the mean arrival is the derate that sign-off puts on the port
+budgets' reference, which it counts late where the reference launches and
+early where it captures. The clock pin correction covers the chip's driver
+seen as a lumped load on the clock pin, which places the clock later than
+the routed layout does behind the specified driver (``sg13g2_buf_8``): it
+is 14.6 ps on ``clk`` and 6.3 ps on ``pclk`` at the slow corner, 13.2 and
+4.9 ps at typical, and 9.1 and 3.5 ps at fast. The setup arcs of
+``rst_n``, ``presetn`` and the ports captured across ``clk`` and ``pclk``
+hold no clock latency, because their constraints ignore it, and those of
+``rst_n`` and ``presetn`` also cover their paths to pins that case analysis
+blocks.
+
+``make views`` compares every port, for setup and hold, at every corner and
+at each grade, with sign-off's own timing of that port: sign-off's netlist,
+parasitics and constraints as read, timed again and held to every port
+slack that sign-off's timing facts give, to 0.1 ps. A port whose model is
+more optimistic than sign-off by more than 1 ps fails. The table gives the
+pessimism left in each port group, from the least to the most of its ports,
+in ps (run R4's layout and its two sign-off runs; the 160 MHz grade gives
+the same figures to 0.1 ps). No port is optimistic.
+
+==============  ======  ============  ============  ============
+Port group      Check   Slow          Typical       Fast
+==============  ======  ============  ============  ============
+input streams   setup   1.0 to 20.0   2.1 to 16.5   0.9 to 12.0
+input streams   hold    2.9 to 16.8   3.7 to 14.4   1.9 to 10.8
+output streams  setup   3.2 to 20.1   3.2 to 16.7   1.4 to 12.3
+output streams  hold    2.9 to 14.9   3.5 to 13.6   1.7 to 10.3
+APB             setup   0.8 to 10.0   0.6 to 8.3    0.3 to 6.2
+APB             hold    1.6 to 7.3    1.4 to 6.3    0.8 to 4.9
+scan            setup   1.0 to 21.0   1.8 to 17.0   0.6 to 12.7
+scan            hold    3.1 to 16.9   3.9 to 14.3   2.2 to 11.0
+resets          setup   13.8 to 39.1  10.3 to 22.7  7.6 to 13.8
+==============  ======  ============  ============  ============
+
+The output stream group holds the ``out*_tready`` inputs, and the input
+stream group the ``in*_tready`` outputs. The resets have no hold check.
+
+The same comparison runs at four other points, each applied to sign-off's
+layout and to the model alike, which the table lists. At each, the least
+pessimism of any port was between -0.3 and +0.8 ps and the most 30 to
+40 ps (``make views-points``, same run).
+
+=========  ================  ==========  ==============  =========
+Point      Input driver      Input edge  Clock edge      Load
+=========  ================  ==========  ==============  =========
+slower     ``sg13g2_buf_1``  0.4 ns      0.5 ns at pin   80 fF
+slowest    ``sg13g2_buf_1``  0.9 ns      0.9 ns at pin   200 fF
+middle     ``sg13g2_buf_2``  0.2 ns      0.25 ns at pin  40 fF
+strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF
+=========  ================  ==========  ==============  =========
+
+The specified clock driver gives an edge of 0.083 ns at the clock pin. A
+sharper edge, 0.05 ns at the pin (the same check with ``--clock-slew
+0.05``), left the hold of ``out2_tready`` and ``out3_tready`` up to 1.3 ps
+optimistic: about 0.7 ps of it shows at the tables' own clock slews of
+0.0186 and 0.0966 ns too, and the rest is interpolation between them that
+the guard does not cover. A chip that drives a clock through a weaker
+buffer than the specified one pays 5% of that buffer's extra delay on the
+port budgets' reference, on the chip's own clock path.
 
 10 Known weaknesses
 ===================

@@ -28,14 +28,14 @@ VIEW_CONDITION_fast    := fast_1p32V_m40C
 # The platform's extraction rules hold one model, the nominal one. The
 # corners scale it as sign-off does: its parasitics carry the nominal
 # capacitance times 1.12 at the slow corner and 0.88 at the fast one, with
-# resistance unchanged (*C_UNIT of run R4's SPEF files).
+# resistance unchanged (*C_UNIT of the SPEF files of runs R4 and W2).
 VIEW_RULES           := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_LEFS            := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 VIEW_CAPACITANCE_slow    := 1.12
 VIEW_CAPACITANCE_typical := 1.00
 VIEW_CAPACITANCE_fast    := 0.88
 VIEW_RESISTANCE          := 1.00
-VIEW_SPREAD_SOURCE       := spread of the sign-off parasitics of run R4
+VIEW_SPREAD_SOURCE       := spread of the sign-off parasitics of runs R4 and W2
 
 # ============================================================================
 # Abstract and parasitics

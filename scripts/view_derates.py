@@ -323,6 +323,12 @@ def interpolation_guard(template, rows, sign, clock_axis=None, clock_gaps=None):
 # clock would credit it with the capture latency.
 
 CHECKS = {'setup_rising': 'setup', 'hold_rising': 'hold'}
+
+# Every point also carries a reserve on its unsafe side. The per-point
+# derates and the interpolation guard left a port up to 2.9 ps optimistic
+# at drivers and edges between the table points (make views-points on the
+# layout of run W2), so the reserve is 3 ps.
+RESERVE = 0.003
 CLOCK_AXES = ('related_pin_transition', 'input_net_transition')
 
 
@@ -384,7 +390,7 @@ def move_table(key, template, rows, clocks, derates, facts):
     for row_index, row in enumerate(rows):
         values = []
         for column_index, value in enumerate(row):
-            value += sign * guard[row_index][column_index]
+            value += sign * (guard[row_index][column_index] + RESERVE)
             slew = template[f'index_{axis + 1}'][row_index if axis == 0 else column_index]
             if own and not unlatched:
                 reference = clocks.reference(clock, slew, driven)

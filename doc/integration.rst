@@ -219,7 +219,7 @@ late                without the driver
 Clock to output,    the whole arc times 0.95, plus 5% of the mean arrival
 early               without the driver, less the clock pin correction
 Every table         what linear interpolation between its points can miss,
-                    on the unsafe side
+                    on the unsafe side, and a reserve of 3 ps
 ==================  ==========================================================
 
 The 5% of the mean arrival is the derate that sign-off puts on the port
@@ -240,30 +240,32 @@ parasitics and constraints as read, timed again and held to every port
 slack that sign-off's timing facts give, to 0.1 ps. A port whose model is
 more optimistic than sign-off by more than 1 ps fails. The table gives the
 pessimism left in each port group, from the least to the most of its ports,
-in ps (run R4's layout and its two sign-off runs; the 160 MHz grade gives
-the same figures to 0.1 ps). No port is optimistic.
+in ps (run W2's layout and its 137.5 MHz sign-off run; the 160 MHz run gives
++3.4 to +40.9 ps over all groups). No port is optimistic.
 
 ==============  ======  ============  ============  ============
 Port group      Check   Slow          Typical       Fast
 ==============  ======  ============  ============  ============
-input streams   setup   1.0 to 20.0   2.1 to 16.5   0.9 to 12.0
-input streams   hold    2.9 to 16.8   3.7 to 14.4   1.9 to 10.8
-output streams  setup   3.2 to 20.1   3.2 to 16.7   1.4 to 12.3
-output streams  hold    2.9 to 14.9   3.5 to 13.6   1.7 to 10.3
-APB             setup   0.8 to 10.0   0.6 to 8.3    0.3 to 6.2
-APB             hold    1.6 to 7.3    1.4 to 6.3    0.8 to 4.9
-scan            setup   1.0 to 21.0   1.8 to 17.0   0.6 to 12.7
-scan            hold    3.1 to 16.9   3.9 to 14.3   2.2 to 11.0
-resets          setup   13.8 to 39.1  10.3 to 22.7  7.6 to 13.8
+input streams   setup   3.4 to 37.2   4.8 to 25.6   4.8 to 19.1
+input streams   hold    5.3 to 31.6   6.3 to 23.7   5.3 to 17.6
+output streams  setup   5.9 to 37.5   6.6 to 25.6   5.5 to 19.1
+output streams  hold    5.3 to 29.5   5.7 to 21.9   5.2 to 17.0
+APB             setup   4.2 to 20.6   4.9 to 17.0   3.8 to 14.5
+APB             hold    5.8 to 16.5   5.4 to 15.2   4.0 to 13.2
+scan            setup   3.8 to 39.3   5.3 to 29.5   4.9 to 21.5
+scan            hold    5.6 to 31.3   6.9 to 23.0   6.1 to 17.7
+resets          setup   24.1 to 40.9  16.8 to 25.9  12.1 to 17.7
 ==============  ======  ============  ============  ============
 
 The output stream group holds the ``out*_tready`` inputs, and the input
 stream group the ``in*_tready`` outputs. The resets have no hold check.
 
 The same comparison runs at four other points, each applied to sign-off's
-layout and to the model alike, which the table lists. At each, the least
-pessimism of any port was between -0.3 and +0.8 ps and the most 30 to
-40 ps (``make views-points``, same run).
+layout and to the model alike, which the table lists. Before the reserve
+was added, ``out*_tready`` holds were up to 1.6 ps and the setup of
+``prdata[31]`` 2.9 ps optimistic at some of them. With it, the least
+pessimism of any port at any point is +0.2 ps and the most 42.3 ps
+(``make views-points``, run W2).
 
 =========  ================  ==========  ==============  =========
 Point      Input driver      Input edge  Clock edge      Load
@@ -276,12 +278,12 @@ strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF
 
 The specified clock driver gives an edge of 0.083 ns at the clock pin. A
 sharper edge, 0.05 ns at the pin (the same check with ``--clock-slew
-0.05``), left the hold of ``out2_tready`` and ``out3_tready`` up to 1.3 ps
-optimistic: about 0.7 ps of it shows at the tables' own clock slews of
-0.0186 and 0.0966 ns too, and the rest is interpolation between them that
-the guard does not cover. A chip that drives a clock through a weaker
-buffer than the specified one pays 5% of that buffer's extra delay on the
-port budgets' reference, on the chip's own clock path.
+0.05``, run by hand on run W2), leaves every port at least +0.1 ps
+pessimistic. The reserve and the interpolation guard are estimates from
+these points and the tables' own bends, not a proven bound. A chip that
+drives a clock through a weaker buffer than the specified one pays 5% of
+that buffer's extra delay on the port budgets' reference, on the chip's
+own clock path.
 
 10 Known weaknesses
 ===================

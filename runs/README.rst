@@ -50,6 +50,10 @@ N2     db44f60   sign-off, both, PASS    +0.307    0.000     +0.055     -       
 R3     d4186ee   make release, 4 PASS    +0.307    0.000     +0.055     -         0      A1 views step on 0d07689
 R4     d97e6ac   make release, 4 PASS    +0.307    0.000     +0.055     -         0      same DEFs, 76 min, exit 0
 D1     9ef8b9f   B0 drill and splice     -         -         -          -         -      15 spares, 38 nets, 0 moved
+L1     2e19a90   B0 layout checks, both  +0.091    0.000     +0.020     -         0      read reach 77.4 um, fails
+L2     069b53b   B0 layout checks, 160   +0.351    0.000     +0.036     -         0      read reach 50.5 um
+W1     6196cdb   make signoff, FAIL      +0.351    0.000     +0.036     -         0      rtl, record; extra rules 0
+W2     9d270f1   sign-off, both, PASS    +0.351    0.000     +0.036     -         0      B0 recorded; 137.5: +1.374
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -93,6 +97,10 @@ line.
   of stepping A1.
 * ``d1_metal_drill.rst`` covers D1, the metal-only means on stepping B0's
   kept database.
+* ``w2_b0_signoff.rst`` covers L1, L2, W1 and W2, stepping B0's layouts and
+  whole sign-off runs.
+* ``w2_power_analysis.rst`` is the power analysis of run W2, written by
+  ``scripts/power_analysis.py``.
 
-``signoff.csv`` holds the figures that run C2 recorded for each grade,
+``signoff.csv`` holds the figures that run W2 recorded for each grade,
 against which every later run is compared.

@@ -125,6 +125,11 @@ two minutes, so the whole set runs in about three minutes.
 * The held nets' special wiring is compared with itself before and after
   routing, not with their regular wiring in the patched DEF. The scratch
   copy of a patch odd in both directions is 5 nm wider by construction.
+* On the layout of run W1 the router found no access point on
+  ``spare_c32_inv_0/Y``, which held wiring shut in, and the drill stopped.
+  The drill is now mapped, held and routed in rounds, and a spare that the
+  router finds shut in is left out of the next mapping (record W2, section
+  3). D1's figures above are from the first B0 layout, before that change.
 * The targets need the routed, kept B0 database, which CI does not build,
   so they run in the whole sign-off and the release run and not in CI.
 * ``b0-keep`` was not run from an empty build in D1. The upstream stages

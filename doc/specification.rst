@@ -29,15 +29,16 @@ the ``clk`` period.
 =====  ==========  ===========  ==============  ===========================
 Grade  clk period  Sample rate  Release         Sign-off configuration
 =====  ==========  ===========  ==============  ===========================
-137.5  7.2727 ns   3.4375 MS/s  1.0 to 1.2      ``carrier_router``
-160    6.25 ns     4.0 MS/s     1.1 and 1.2     ``carrier_router_160``
+137.5  7.2727 ns   3.4375 MS/s  1.0 to 1.3      ``carrier_router``
+160    6.25 ns     4.0 MS/s     1.1 to 1.3      ``carrier_router_160``
 =====  ==========  ===========  ==============  ===========================
 
-Release 1.2 has two steppings of the same die, A0 and A1, each signed off
-at both grades (section 14).
+Release 1.3 is stepping B0 of the die of release 1.2, whose steppings A0
+and A1 remain as history (section 14). Every stepping is signed off at
+both grades.
 
-The plan estimated about 33,000 standard cells. The A0 netlist holds
-39,462 cells at synthesis (11,210 registers), and the block has ten SRAM
+The plan estimated about 33,000 standard cells. The B0 netlist holds
+39,363 cells at synthesis (11,211 registers), and the block has ten SRAM
 macros.
 
 2 Data formats
@@ -657,7 +658,11 @@ and the gates and tie nets are marked dont_touch so that repair keeps
 them. The flop is not marked, because the tree builder stops on a flop
 under dont_touch. It is a sink of the ``clk`` tree, its reset is the core's
 synchronized reset, and it sits in a scan chain with D tied low, so that
-using it rewires only D and its functional loads.
+using it rewires only D and its functional loads. Hold repair may put
+buffers on a spare flop's scan output. Such a flop still counts as free
+while its Q reaches only the next scan input, through buffers and delay
+cells, because using it adds loads to Q and leaves the scan path as it
+is.
 
 The count follows from the cones that a register change needs. A new or
 changed read value decodes its word address from the captured address
@@ -678,17 +683,17 @@ spare of any cluster can drive a load anywhere in its cell of the grid. A
 path of six spare gates takes about 2 ns at the slow corner, well within
 the period, so the transition limit and not the delay sets the reach.
 
-In the A0 layout (run E1 in ``runs/``) the clusters hold 928 cells,
-2.35% of the 39,462 cells of the synthesized netlist, and 12,839 um2,
-1.12% of the standard-cell area. They count in the final utilization
-(56.27%) and in the base of the hold-buffer share (1.89%), not in the
-starting utilization. ``make spares`` counts them by cluster and function
+In the B0 layout (run W2 in ``runs/``) the clusters hold 928 cells,
+2.36% of the 39,363 cells of the synthesized netlist, and 12,839 um2,
+1.11% of the standard-cell area. They count in the final utilization
+(56.44%) and in the base of the hold-buffer share (1.85%), not in the
+starting utilization (51.50%). ``make spares`` counts them by cluster and function
 and fails on a missing spare or a cell off the approved list.
 
 16 ECO stage
 ============
 
-A0's layout ends with an ECO on the routed database, after the base flow's
+The layout ends with an ECO on the routed database, after the base flow's
 detailed route and fill. Sign-off's timing checks at the 160 MHz grade
 (``--only slack,electrical``) judge the routed layout first, and the stage
 reads that run's parasitics and constraints for every mode and corner. It
@@ -712,3 +717,6 @@ three rounds of antenna repair, and the rows are filled again. Sign-off's
 timing checks then judge the final layout. The stage fails if a touched
 net is left unrouted, the router reports a violation, or the run after
 the ECO fails slack or electrical. Run M2 in ``runs/`` gives A0's figures.
+On B0's layout (runs L2 to W2) the stage sized the ``turn[0]`` drivers and
+put an ``sg13g2_buf_16`` beside a ``sg13g2_nand3_1`` whose net sign-off
+had at 1.092 ns.

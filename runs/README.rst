@@ -54,6 +54,7 @@ L1     2e19a90   B0 layout checks, both  +0.091    0.000     +0.020     -       
 L2     069b53b   B0 layout checks, 160   +0.351    0.000     +0.036     -         0      read reach 50.5 um
 W1     6196cdb   make signoff, FAIL      +0.351    0.000     +0.036     -         0      rtl, record; extra rules 0
 W2     9d270f1   sign-off, both, PASS    +0.351    0.000     +0.036     -         0      B0 recorded; 137.5: +1.374
+R5     8839849   make release, PASS      +0.351    0.000     +0.036     -         0      same DEF, extra rules 0, 81 min
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -101,6 +102,7 @@ line.
   whole sign-off runs.
 * ``w2_power_analysis.rst`` is the power analysis of run W2, written by
   ``scripts/power_analysis.py``.
+* ``r5_release.rst`` covers R5, the release run of version 1.3.
 
 ``signoff.csv`` holds the figures that run W2 recorded for each grade,
 against which every later run is compared.

@@ -312,7 +312,7 @@ runs.
 Deck                        Markers              Run
 ==========================  ===================  ============================
 Main rules, both grades     0                    R5 (``--release``)
-Extra rules                 0                    R5 (same GDS), and L1
+Extra rules                 0                    R5 (same GDS), W1 and L1
 ==========================  ===================  ============================
 
 Density was not checked by either deck.

@@ -35,39 +35,3 @@ carrier_router_160,setup_slack_ns,0.351153
 carrier_router_160,synth_cells,39363
 carrier_router_160,timed_endpoints,60885
 carrier_router_160,wire_length_um,3.44677e+06
-carrier_router_160_a1,bench_cycles,20265
-carrier_router_160_a1,bench_latency_cycles,529
-carrier_router_160_a1,bench_sample_period_cycles,40
-carrier_router_160_a1,bench_traffic_from_ns,61203
-carrier_router_160_a1,bench_traffic_to_ns,125203
-carrier_router_160_a1,cell_area_um2,1.14703e+06
-carrier_router_160_a1,core_area_um2,2.9628e+06
-carrier_router_160_a1,die_area_um2,3.0586e+06
-carrier_router_160_a1,excepted_endpoints,174
-carrier_router_160_a1,exceptions,11
-carrier_router_160_a1,hold_slack_ns,0.055078
-carrier_router_160_a1,max_delays_ns,26.25
-carrier_router_160_a1,period_ns,6.25
-carrier_router_160_a1,power_mw,74.1463
-carrier_router_160_a1,setup_slack_ns,0.30719
-carrier_router_160_a1,synth_cells,39396
-carrier_router_160_a1,timed_endpoints,60880
-carrier_router_160_a1,wire_length_um,3.36994e+06
-carrier_router_a1,bench_cycles,19282
-carrier_router_a1,bench_latency_cycles,529
-carrier_router_a1,bench_sample_period_cycles,40
-carrier_router_a1,bench_traffic_from_ns,64112
-carrier_router_a1,bench_traffic_to_ns,138584
-carrier_router_a1,cell_area_um2,1.14703e+06
-carrier_router_a1,core_area_um2,2.9628e+06
-carrier_router_a1,die_area_um2,3.0586e+06
-carrier_router_a1,excepted_endpoints,174
-carrier_router_a1,exceptions,11
-carrier_router_a1,hold_slack_ns,0.055078
-carrier_router_a1,max_delays_ns,27.2727
-carrier_router_a1,period_ns,7.2727
-carrier_router_a1,power_mw,63.7667
-carrier_router_a1,setup_slack_ns,1.32989
-carrier_router_a1,synth_cells,39396
-carrier_router_a1,timed_endpoints,60880
-carrier_router_a1,wire_length_um,3.36994e+06

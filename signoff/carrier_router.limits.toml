@@ -85,3 +85,8 @@ max = 3457.93
 figure = "die_height_um"
 min = 884.51
 max = 884.53
+
+# Workload power 10% under release 1.3 (run W2), on the same bench and window
+[[goal]]
+figure = "power_mw"
+max = 57.5

@@ -183,12 +183,17 @@ FIGURE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 CORNER_LIBERTY_slow := $(SLOW_LIBERTY) $(SRAM_SLOW)
 CORNER_LIBERTY_fast := $(FAST_LIBERTY) $(SRAM_FAST)
 
+# $(1) layout, $(2) report
+define final_timing
+	REPORT_LEFS="$(FIGURE_LEFS)" REPORT_DEF=$(1) REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	REPORT_SLOW_LIBERTY="$(CORNER_LIBERTY_slow)" REPORT_FAST_LIBERTY="$(CORNER_LIBERTY_fast)" \
+	REPORT_FUNC_SDC=constraints/func.sdc REPORT_SHIFT_SDC=constraints/shift.sdc REPORT_FILE=$(2) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/report_final.tcl > $(2:.rpt=.log) 2>&1
+endef
+
 $(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef flow/report_final.tcl \
                          $(wildcard constraints/*.sdc)
-	REPORT_LEFS="$(FIGURE_LEFS)" REPORT_DEF=$< REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
-	REPORT_SLOW_LIBERTY="$(CORNER_LIBERTY_slow)" REPORT_FAST_LIBERTY="$(CORNER_LIBERTY_fast)" \
-	REPORT_FUNC_SDC=constraints/func.sdc REPORT_SHIFT_SDC=constraints/shift.sdc REPORT_FILE=$@ \
-	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/report_final.tcl > $(@:.rpt=.log) 2>&1
+	$(call final_timing,$<,$@)
 
 $(FINAL_DIR)/clock_skew_%.rpt: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef scripts/clock_skew.tcl \
                                $(wildcard constraints/*.sdc)
@@ -205,6 +210,10 @@ $(FINAL_DIR)/utilization.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/utilization.tcl
 	$(LAYPNR) -exit scripts/utilization.tcl > $(@:.rpt=.log) 2>&1
 
 # Planted faults: each check must fail on its copy
+$(FAULT_DIR)/gate_timing.rpt: $(FAULT_DIR)/gate_open.def $(FINAL_DIR)/$(DESIGN).spef flow/report_final.tcl \
+                              $(wildcard constraints/*.sdc)
+	$(call final_timing,$<,$@)
+
 $(FAULT_DIR)/clock_skew.rpt: $(FAULT_DIR)/skewed.def scripts/clock_skew.tcl
 	if SKEW_LEFS="$(FIGURE_LEFS)" SKEW_LIBERTY="$(CORNER_LIBERTY_slow)" SKEW_CORNER=slow SKEW_DEF=$< SKEW_SPEF= \
 	   SKEW_RC=$(PLATFORM_DIR)/setRC.tcl SKEW_SDC=constraints/func.sdc SKEW_REPORT=$@ \

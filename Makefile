@@ -159,12 +159,20 @@ $(FAULT_DIR)/hold_named.def: $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(@D)
 	sed -E 's/(^| |\()_([0-9]+_)/\1hold_\2/g' $< > $@
 
+# The first clock gate's enable cut off its net in a third copy must fail the
+# timing report's enable check.
+$(FAULT_DIR)/gate_open.def: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(@D)
+	sed '0,/ ( \([^ ]*u_cell\) GATE )/s// /' $< > $@
+	test $$(grep -c ' GATE )' $@) -eq $$(( $$(grep -c ' GATE )' $<) - 1 ))
+
 .PHONY: figures-fault
-figures-fault: $(FAULT_DIR)/clock_skew.rpt $(FAULT_DIR)/hold_share.rpt
+figures-fault: $(FAULT_DIR)/clock_skew.rpt $(FAULT_DIR)/hold_share.rpt $(FAULT_DIR)/gate_timing.rpt
 	grep -E '^  skew .*FAIL$$' $(FAULT_DIR)/clock_skew.rpt
 	grep -E '^  u_coefficients.u_sram/A_CLK .*FAIL$$' $(FAULT_DIR)/clock_skew.rpt
 	grep -E '^share .*FAIL$$' $(FAULT_DIR)/hold_share.rpt
-	@echo "figures-fault: the planted skew and hold cells fail as expected"
+	grep -E '^FAIL  clock gate enables untimed' $(FAULT_DIR)/gate_timing.rpt
+	@echo "figures-fault: the planted skew, hold cells and open gate enable fail as expected"
 
 # Picture of the routed strip for the documents
 doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl

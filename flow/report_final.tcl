@@ -55,4 +55,41 @@ foreach {side scene} {max slow min slow min fast min shift_fast} {
   puts $report ""
   puts $report $paths
 }
+
+# ============================================================================
+# Clock gate enables
+# ============================================================================
+# Every clock gate's enable must be timed in both modes at both corners. An
+# enable from a port (in*_tvalid, out*_tready) is checked against the gate's
+# own clock arrival, which lies ahead of its registers' by the gated branch.
+set gate_pins [get_pins -hierarchical -filter "lib_pin_name == GATE"]
+set gate_count [llength $gate_pins]
+puts $report ""
+puts $report "clock gate enables: $gate_count gates"
+puts $report [format "%-12s %6s %10s %10s %6s" scene gates "setup WNS" "hold WNS" untimed]
+set untimed_total 0
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  set worst {}
+  foreach side {max min} {
+    with_output_to_variable table [list report_checks -path_delay $side -scenes $name -to $gate_pins \
+      -format end -group_path_count [expr {$gate_count + 10}] -endpoint_path_count 1]
+    set slacks {}
+    foreach line [split $table "\n"] {
+      if {[regexp {/GATE\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> slack]} {
+        lappend slacks $slack
+      }
+    }
+    lappend worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "nan"}] [llength $slacks]
+  }
+  lassign $worst setup_worst setup_count hold_worst hold_count
+  set untimed [expr {$gate_count - min($setup_count, $hold_count)}]
+  incr untimed_total $untimed
+  puts $report [format "%-12s %6d %10s %10s %6d" $name $gate_count $setup_worst $hold_worst $untimed]
+}
+if {$gate_count == 0 || $untimed_total > 0} {
+  puts $report "FAIL  clock gate enables untimed: $untimed_total of $gate_count gates over all scenes"
+} else {
+  puts $report "PASS  every clock gate enable is timed in every scene"
+}
 close $report

@@ -591,7 +591,7 @@ ci: model signoff-function rtl-difference rtl-difference-fault bench-sim bench-f
 # the project's own checks, then the sign-off command at each speed grade,
 # the hand-off set and the power analysis. Every run is made even where one
 # before it fails, and any failure fails the target.
-SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release equiv-release-fault \
+SIGNOFF_CHECKS := final eco eco-fault figures figures-fault audit check-floorplan spares equiv equiv-release equiv-release-fault \
                   simulations rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
                   spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault

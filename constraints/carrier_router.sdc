@@ -94,6 +94,9 @@ if {$sdc_mode eq "shift"} {
   set stream_out_ns 2.9
 }
 
+# in*_tvalid and out*_tready also enable the input pin and output register
+# clock gates. Their budget is checked at the gate's enable against the gate's
+# own clock arrival, which leads its registers' by the gated branch.
 set_input_delay  {*}$clk_outside -max $stream_in_ns  $stream_inputs
 set_input_delay  {*}$clk_outside -min 0.0            $stream_inputs
 set_output_delay {*}$clk_outside -max $stream_out_ns $stream_outputs

@@ -98,11 +98,73 @@ def read_report(folder):
     corner = re.search(r'mode (\S+), corner (\S+)', total)
     if not corner:
         raise Fail(f'{path}: the power check names no mode and corner')
+    workload = re.search(r'on the run (\S+),', total)
+    annotated = next((item['text'] for item in power.get('items', []) if item.get('name') == 'annotated'), '')
+    annotated = re.match(r'([\d.]+) %', annotated)
+    if not workload or not annotated:
+        raise Fail(f'{path}: the power check names no workload run or annotated share')
     def_hash = next((digest for name, digest in report.get('inputs', {}).items() if name.endswith('.def')), None)
+    wire_length = report.get('figures', {}).get('wire_length_um')
+    if not isinstance(wire_length, (int, float)) or wire_length <= 0:
+        raise Fail(f'{path}: no figure wire_length_um')
     return {'name': report.get('name'), 'verdict': report.get('verdict'), 'release': report.get('release'),
             'version': report.get('version'),
             'status': power.get('status'), 'figures': figures, 'notes': power.get('notes', []),
-            'mode': corner.group(1), 'corner': corner.group(2), 'def_hash': def_hash}
+            'mode': corner.group(1), 'corner': corner.group(2), 'workload': workload.group(1),
+            'annotated': float(annotated.group(1)), 'def_hash': def_hash, 'ir': read_ir(report, path),
+            'wire_length_um': wire_length}
+
+
+def read_ir(report, path):
+    # Static drop of each rail at sign-off's own power
+    check = report.get('checks', {}).get('ir')
+    if not check:
+        raise Fail(f'{path}: no IR check')
+    rails = {}
+    for item in check.get('items', []):
+        match = re.fullmatch(r'drop/(\w+)', item.get('name', ''))
+        if not match:
+            continue
+        figures = re.match(r'([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV', item.get('text', ''))
+        if not figures:
+            raise Fail(f'{path}: unparsed IR item {item.get("name")}: {item.get("text", "")[:80]}')
+        rails[match.group(1)] = {'percent': float(figures.group(1)), 'limit_percent': float(figures.group(2)),
+                                 'mv': float(figures.group(3))}
+    if not rails:
+        raise Fail(f'{path}: the IR check has no drop per rail')
+    return {'status': check.get('status'), 'rails': rails, 'notes': check.get('notes', [])}
+
+
+def read_measure(folder, report, session):
+    # Workload run, window, corner, activity source and parasitics of the power figure
+    command = read_file(folder / 'activity' / 'run.log.cmd')
+    log = read_file(folder / 'activity' / 'run.log')
+    arguments = dict(re.findall(r'\+(\w+)=(\S+)', command))
+    seed = re.search(r'seed\+(\d+)', command)
+    view = re.search(r'^SIGNOFF (netlist|rtl)\b', log, re.M)
+    window = next((re.fullmatch(r'activity is counted from ([\d.]+) to ([\d.]+) ns of the run\'s ([\d.]+)', note)
+                   for note in report['notes'] if note.startswith('activity is counted')), None)
+    delays = next((note for note in report['notes'] if note.startswith('activity comes from')), None)
+    missing = [name for name, found in (('test', 'test' in arguments), ('period_ns', 'period_ns' in arguments),
+                                        ('seed', seed), ('simulated view', view), ('window note', window),
+                                        ('delay note', delays)) if not found]
+    if missing:
+        raise Fail(f'{folder / "activity"}: the activity run gives no {", ".join(missing)}')
+    if f"test={arguments['test']}" != report['workload']:
+        raise Fail(f"{folder}: the power check names {report['workload']}, the activity run test={arguments['test']}")
+    start, end = float(window.group(1)), float(window.group(2))
+    if abs(end - start - report['figures']['workload_ns']) > 1.0:
+        raise Fail(f"{folder}: the window note gives {end - start:.0f} ns, workload_ns "
+                   f"{report['figures']['workload_ns']:.0f} ns")
+    corner = re.fullmatch(r'(\w+)\.spef', session['spef'])
+    if not corner:
+        raise Fail(f"{folder}: parasitics {session['spef']} name no corner")
+    return {'workload': f"{report['workload']}, seed {seed.group(1)}",
+            'window_ns': report['figures']['workload_ns'], 'from_ns': start, 'to_ns': end,
+            'period_ns': float(arguments['period_ns']), 'mode': report['mode'], 'corner': report['corner'],
+            'activity': f'{view.group(1)} simulation without cell delays' if 'without cell delays' in delays
+                        else f"{view.group(1)} simulation, {delays.replace('activity comes from ', '')}",
+            'parasitics': corner.group(1)}
 
 
 def read_instances(folder):
@@ -400,6 +462,216 @@ def read_data_registers(layout, design, macros):
 
 
 # ============================================================================
+# Long nets
+# ============================================================================
+
+LONG_NET_UM = 500.0
+ROUTING = re.compile(r'\+ (?:ROUTED|FIXED|COVER|NOSHIELD) |\n\s*NEW ')
+ROUTE_POINT = re.compile(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)')
+ROUTE_RECT = re.compile(r'RECT\s*\([^)]*\)')
+CORNER_VOLTAGE = re.compile(r'_(\d+)p(\d+)V_')
+
+
+def read_wiring(path):
+    # Routed length of every net, None where the net has no wiring
+    text = read_file(path)
+    units = re.search(r'^UNITS DISTANCE MICRONS (\d+) ;', text, re.M)
+    start = re.search(r'^NETS (\d+) ;$', text, re.M)
+    end = text.find('\nEND NETS', start.end()) if start else -1
+    if not units or not start or end < 0:
+        raise Fail(f'{path}: no UNITS or NETS section')
+    lengths = {}
+    for record in text[start.end():end].split(';\n'):
+        record = record.strip().rstrip(';').rstrip()
+        if not record:
+            continue
+        if not record.startswith('- '):
+            raise Fail(f'{path}: unparsed net record: {record[:80]}')
+        name = unit_placement.unescape(record.split(None, 2)[1])
+        statements = ROUTING.split(record)
+        if len(statements) == 1:
+            lengths[name] = None
+            continue
+        total = 0
+        for statement in statements[1:]:
+            x = y = None
+            for next_x, next_y in ROUTE_POINT.findall(ROUTE_RECT.sub('', statement)):
+                if x is None and '*' in (next_x, next_y):
+                    raise Fail(f'{path}: net {name} starts a wire with "*"')
+                next_x = x if next_x == '*' else int(next_x)
+                next_y = y if next_y == '*' else int(next_y)
+                if x is not None:
+                    total += abs(next_x - x) + abs(next_y - y)
+                x, y = next_x, next_y
+        lengths[name] = total / int(units.group(1))
+    if len(lengths) != int(start.group(1)):
+        raise Fail(f'{path}: NETS declares {start.group(1)} nets, {len(lengths)} read')
+    return lengths
+
+
+def read_wire_capacitance(path):
+    # Total wire capacitance of every net in farads; the file carries no pin capacitance
+    text = read_file(path)
+    unit = re.search(r'^\*C_UNIT\s+([\d.]+)\s+(PF|FF)\b', text, re.M)
+    if not unit or not re.search(r'^\*DESIGN_FLOW.*"PIN_CAP NONE"', text, re.M):
+        raise Fail(f'{path}: no capacitance unit, or pin capacitance is included')
+    scale = float(unit.group(1)) * (1e-12 if unit.group(2) == 'PF' else 1e-15)
+    body = text.find('\n*D_NET ')
+    names = {f'*{index}': unit_placement.unescape(name)
+             for index, name in re.findall(r'^\*(\d+) (\S+)$', text[:body], re.M)}
+    return {names.get(name, unit_placement.unescape(name)): float(value) * scale
+            for name, value in re.findall(r'^\*D_NET (\S+) (\S+)$', text[body:], re.M)}
+
+
+def cone_units(start, links, named, walkable, memo):
+    # Units of the named cells at the fewest cell stages from start
+    if start not in memo:
+        seen = {start}
+        frontier = [start]
+        found = set()
+        for _ in range(unit_placement.MAX_DEPTH):
+            following = []
+            for cell in frontier:
+                for other in links[cell]:
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    if named[other] is not None:
+                        found.add(named[other])
+                    elif walkable[other]:
+                        following.append(other)
+            if found or not following:
+                break
+            frontier = following
+        memo[start] = frozenset(found)
+    return memo[start]
+
+
+def long_nets(folder, layout, design, instances, activity, corner, wire_length):
+    netlist = layout['netlist']
+    names = layout['names']
+    wiring = read_wiring(folder / 'layout' / 'final.def')
+
+    # Length: routed wiring, or the pins' half-perimeter where a net has none
+    lengths = {}
+    unrouted = 0
+    for net_name, net in design['nets'].items():
+        name = unit_placement.unescape(net_name)
+        if name not in wiring:
+            raise Fail(f'{folder}: net {name} has no record in the DEF wiring')
+        if wiring[name] is not None:
+            lengths[net_name] = (wiring[name], True)
+            continue
+        points = []
+        for instance, pin in net['pins']:
+            if instance == 'PIN':
+                port = design['pins'][pin]
+                if port['x'] is not None:
+                    points.append((port['x'], port['y']))
+            else:
+                points.append(netlist.center(netlist.index[instance]))
+        span = (max(x for x, _ in points) - min(x for x, _ in points)
+                + max(y for _, y in points) - min(y for _, y in points)) if points else 0.0
+        lengths[net_name] = (span, False)
+        unrouted += 1
+    long = [name for name, (length, _) in lengths.items() if length > LONG_NET_UM
+            and design['nets'][name]['use'] not in ('POWER', 'GROUND')]
+    voltage = CORNER_VOLTAGE.search(f'_{corner}_')
+    if not voltage:
+        raise Fail(f'{folder}: corner {corner} names no supply voltage')
+    volts = float(f'{voltage.group(1)}.{voltage.group(2)}')
+    spef = folder / 'parasitics' / f'{corner}.spef'
+    capacitance = read_wire_capacitance(spef)
+    missing = [name for name in long if unit_placement.unescape(name) not in capacitance]
+    if missing:
+        raise Fail(f'{spef}: no parasitics for {len(missing)} long nets ({" ".join(missing[:3])})')
+
+    # Units of the placement picture, traced through unnamed cells to named ones
+    table = unit_placement.unit_table()
+    titles = {unit['key']: unit['title'] for unit in table}
+    classes, named = unit_placement.classify(netlist, table)
+    walkable = [kind == 'unnamed' for kind in classes]
+    trees = unit_placement.port_trees(netlist)
+    backward, forward = {}, {}
+
+    def port_label(port):
+        return 'Port ' + re.sub(r'\[\d+\]$', '', port)
+
+    def side(cell, links, memo):
+        if named[cell] is not None:
+            return {titles[named[cell]]}
+        found = cone_units(cell, links, named, walkable, memo)
+        if found:
+            return {titles[key] for key in found}
+        if cell in trees:
+            return {port_label(trees[cell])}
+        return {'Unattributed'}
+
+    outputs = defaultdict(list)
+    for net_name, (drivers, _) in netlist.signal_nets.items():
+        for driver, pin in drivers:
+            if driver != 'port':
+                outputs[driver].append((net_name, pin))
+
+    def wire_power(net_name, driver, pin):
+        name = unit_placement.unescape(net_name)
+        key = pin if driver == 'port' else f'{names[driver]}.{pin}'
+        rate = pin_activity(activity, key)[0]
+        return 0.5 * capacitance.get(name, 0.0) * volts ** 2 * rate
+
+    rows = []
+    clock = [0, 0.0, 0.0]
+    for net_name in long:
+        length, routed = lengths[net_name]
+        if design['nets'][net_name]['use'] == 'CLOCK':
+            clock[0] += 1
+            clock[1] += length
+            driver = layout['clock_driver'].get(net_name)
+            if driver and driver[0] == 'cell':
+                clock[2] += instances[names[driver[1]]]['switching']
+            continue
+        if net_name not in netlist.signal_nets:
+            raise Fail(f'{folder}: long net {net_name} is neither a signal nor a clock net')
+        drivers, sinks = netlist.signal_nets[net_name]
+        if len(drivers) != 1:
+            raise Fail(f'{folder}: long net {net_name} has {len(drivers)} drivers')
+        driver, pin = drivers[0]
+        wire = wire_power(net_name, driver, pin)
+        if driver == 'port':
+            source = {port_label(pin)}
+            switching = None
+        else:
+            source = side(driver, netlist.fanin, backward)
+            total = instances[names[driver]]['switching']
+            if len(outputs[driver]) == 1:
+                switching = total
+            else:
+                # Several output nets share the driver's switching power by their wire power
+                shares = [wire_power(other, driver, other_pin) for other, other_pin in outputs[driver]]
+                switching = total * wire / sum(shares) if sum(shares) > 0 else total / len(shares)
+            if wire > switching * 1.01 + 1e-12:
+                raise Fail(f'{folder}: net {net_name} charges more wire ({wire * 1e6:.3f} uW) than sign-off\'s '
+                           f'switching power of its driver ({switching * 1e6:.3f} uW)')
+        loads = set()
+        for cell, sink_pin in sinks:
+            if cell == 'port':
+                loads.add(port_label(sink_pin))
+            elif sink_pin in unit_placement.SCAN_PINS:
+                loads.add('Scan chain')
+            else:
+                loads |= side(cell, netlist.fanout, forward)
+        rows.append({'net': unit_placement.unescape(net_name), 'length': length, 'routed': routed,
+                     'driver': ' + '.join(sorted(source)), 'loads': ' + '.join(sorted(loads)),
+                     'switching': switching, 'wire': wire})
+    wire_um = sum(length for length, routed in lengths.values() if routed)
+    if abs(wire_um - wire_length) > 1e-3 * wire_length:
+        raise Fail(f'{folder}: the DEF wiring adds up to {wire_um:.0f} um, sign-off\'s wire_length_um to '
+                   f'{wire_length:.0f} um')
+    return {'rows': rows, 'clock': clock, 'unrouted': unrouted, 'nets': len(lengths), 'volts': volts,
+            'wire_um': wire_um, 'unrouted_long': sum(1 for name in long if not lengths[name][1])}
+
+
+# ============================================================================
 # Analysis of one run
 # ============================================================================
 
@@ -408,6 +680,7 @@ def analyse(folder, masters):
     instances = read_instances(folder)
     groups, clocks, warnings = read_clock_log(folder)
     session = read_power_log(folder)
+    measure = read_measure(folder, report, session)
     macro_energy = read_macro_libraries(folder)
     activity = read_activity(folder)
     design = read_layout(folder, masters)
@@ -429,6 +702,9 @@ def analyse(folder, masters):
     cycles = window / period
     frames = cycles / FRAME_CYCLES
     seconds = window * 1e-9
+    measure['cycles'] = round(cycles, 3)
+    if abs(measure['period_ns'] - period) > 0.001:
+        raise Fail(f"{folder}: the activity run's clk period {measure['period_ns']} ns is not the clock's {period:.4f}")
 
     def per_cycle(name, pin=None):
         return pin_activity(activity, name, pin)[0] * seconds / cycles
@@ -587,7 +863,19 @@ def analyse(folder, masters):
                              'used': toggles(('booth coefficient', stream, first)),
                              'cells': list(operand_bits[('coefficient', stream, None)].values())})
 
+    # Budget for the chip: sign-off's macro figure replaced by the access-priced one
+    access_total = sum(access['estimate'] for access in accesses)
+    signoff_total = report['figures']['macro_power_mw'] * 1e-3
+    budget = power - signoff_total + access_total
+    ir = {rail: {'mv': data['mv'], 'percent': data['percent'], 'limit_percent': data['limit_percent'],
+                 'budget_mv': data['mv'] * budget / power, 'budget_percent': data['percent'] * budget / power}
+          for rail, data in report['ir']['rails'].items()}
+
+    nets = long_nets(folder, layout, design, instances, activity, measure['parasitics'], report['wire_length_um'])
+
     return {'folder': folder, 'report': report, 'session': session, 'warnings': warnings, 'period': period,
+            'measure': measure, 'access_total': access_total, 'signoff_macro_total': signoff_total,
+            'budget': budget, 'ir': ir, 'long_nets': nets,
             'window': window, 'cycles': cycles, 'frames': frames, 'seconds': seconds, 'instances': instances,
             'group_of': group_of, 'dynamic': dynamic, 'leakage': leakage, 'group_sum': group_sum, 'power': power,
             'by_unit': by_unit, 'census': census, 'repair': repair, 'registers': registers, 'gates': gates,
@@ -715,11 +1003,230 @@ def savings(run):
 
 
 # ============================================================================
+# Release changes and the baseline
+# ============================================================================
+
+CHANGE_FIELDS = ['change', 'title', 'units', 'group', 'registers', 'estimates']
+MACRO_TOLERANCE = 1e-3
+
+
+def read_changes(path):
+    changes = []
+    header = None
+    units = {key for key, _, _ in UNITS} | {key for key, _ in OTHER_UNITS}
+    for number, line in enumerate(read_file(path).splitlines(), 1):
+        if not line.strip() or line.startswith('#'):
+            continue
+        fields = line.split('\t')
+        if header is None:
+            if fields != CHANGE_FIELDS:
+                raise Fail(f'{path}:{number}: header is not {" ".join(CHANGE_FIELDS)}')
+            header = fields
+            continue
+        if len(fields) != len(CHANGE_FIELDS):
+            raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+        change = dict(zip(CHANGE_FIELDS, fields))
+        change['units'] = change['units'].split(',')
+        change['estimates'] = change['estimates'].split(',')
+        unknown = [unit for unit in change['units'] if unit not in units]
+        if unknown or change['group'] not in GROUPS:
+            raise Fail(f'{path}:{number}: unknown unit or group: {" ".join(unknown) or change["group"]}')
+        try:
+            change['pattern'] = re.compile(change['registers'])
+        except re.error as error:
+            raise Fail(f'{path}:{number}: bad register pattern: {error}')
+        changes.append(change)
+    if not changes:
+        raise Fail(f'{path}: no changes listed')
+    return changes
+
+
+def changed_registers(run, changes):
+    found = {}
+    for change in changes:
+        cells = [data for data in run['registers'].values() if change['pattern'].search(data['name'])]
+        if not cells:
+            raise Fail(f"{run['folder']}: no register matches change {change['change']} ({change['registers']})")
+        found[change['change']] = {'registers': len(cells), 'power': sum(data['power'] for data in cells)}
+    return found
+
+
+def gate_kinds(run):
+    kinds = defaultdict(list)
+    for gate in run['gates'].values():
+        kinds[re.sub(r'\[\d+\]', '[*]', gate['name']).replace('.u_cell', '')].append(gate)
+    return {kind: {'gates': len(gates), 'registers': sum(gate['registers'] for gate in gates),
+                   'duty_min': min(gate['duty'] for gate in gates),
+                   'duty_mean': statistics.mean(gate['duty'] for gate in gates),
+                   'duty_max': max(gate['duty'] for gate in gates),
+                   'passes': statistics.mean(gate['passes'] for gate in gates)}
+            for kind, gates in kinds.items()}
+
+
+def unit_kind(label):
+    # Unit pair without the stream number, so that the four streams add up
+    parts = {re.sub(r' \d+(, \d+)?$', '', part) for part in label.split(' + ')}
+    return ' + '.join(sorted(parts))
+
+
+def net_pairs(rows, kind=False):
+    pairs = defaultdict(lambda: {'nets': 0, 'length': 0.0, 'longest': 0.0, 'switching': 0.0, 'wire': 0.0,
+                                 'unpriced': 0})
+    for row in rows:
+        key = (unit_kind(row['driver']), unit_kind(row['loads'])) if kind else (row['driver'], row['loads'])
+        pair = pairs[key]
+        pair['nets'] += 1
+        pair['length'] += row['length']
+        pair['longest'] = max(pair['longest'], row['length'])
+        pair['wire'] += row['wire']
+        if row['switching'] is None:
+            pair['unpriced'] += 1
+        else:
+            pair['switching'] += row['switching']
+    return pairs
+
+
+def transform_nets(rows):
+    # Nets between a transform unit and any other unit
+    found = []
+    for row in rows:
+        ends = set(row['driver'].split(' + ')) | set(row['loads'].split(' + '))
+        transforms = {end for end in ends if re.match(r'(Analysis|Synthesis) transform', end)}
+        if transforms and ends - transforms - {'Scan chain'}:
+            found.append(row)
+    return found
+
+
+def milliwatts(watts):
+    return round(watts * 1e3, 6)
+
+
+def summary(run):
+    units = {unit: {group: milliwatts(watts) for group, watts in parts.items()}
+             for unit, parts in sorted(run['by_unit'].items(), key=lambda item: str(item[0]))}
+    macros = {}
+    for macro, watts in sorted(run['signoff_macro'].items()):
+        macros[macro.replace('.u_sram', '')] = {
+            'signoff_mw': milliwatts(watts),
+            'accesses_mw': milliwatts(sum(access['estimate'] for access in run['accesses']
+                                          if access['macro'] == macro))}
+    pairs = net_pairs(run['long_nets']['rows'], kind=True)
+    return {
+        'period_ns': run['period'],
+        'measure': run['measure'],
+        'power_mw': milliwatts(run['power']),
+        'groups_mw': {group: milliwatts(run['leakage'] if group == 'leakage' else run['dynamic'][group])
+                      for group in GROUPS + ['leakage']},
+        'units_mw': units,
+        'changes': {key: {'registers': entry['registers'], 'mw': milliwatts(entry['power'])}
+                    for key, entry in run['changes'].items()},
+        'gate_kinds': {kind: {name: round(value, 6) for name, value in entry.items()}
+                       for kind, entry in sorted(gate_kinds(run).items())},
+        'accesses': [{'macro': access['macro'].replace('.u_sram', ''), 'port': access['port'],
+                      'reads': round(access['reads'], 3), 'writes': round(access['writes'], 3),
+                      'enabled': round(access['enabled'], 3), 'read_pj': round(access['read_energy'] * 1e12, 4),
+                      'write_pj': round(access['write_energy'] * 1e12, 4)} for access in run['accesses']],
+        'macros': macros,
+        'macro_signoff_mw': milliwatts(run['signoff_macro_total']),
+        'macro_accesses_mw': milliwatts(run['access_total']),
+        'savings_mw': {row['key']: milliwatts(row['saving']) for row in run['savings']},
+        'budget_mw': milliwatts(run['budget']),
+        'ir': {rail: {name: round(value, 6) for name, value in data.items()} for rail, data in run['ir'].items()},
+        'long_nets': {'nets': len(run['long_nets']['rows']),
+                      'switching_mw': milliwatts(sum(row['switching'] or 0.0 for row in run['long_nets']['rows'])),
+                      'wire_mw': milliwatts(sum(row['wire'] for row in run['long_nets']['rows'])),
+                      'pairs': [{'driver': driver, 'loads': loads, 'nets': pair['nets'],
+                                 'length_um': round(pair['length'], 1), 'switching_mw': milliwatts(pair['switching']),
+                                 'wire_mw': milliwatts(pair['wire'])}
+                                for (driver, loads), pair in sorted(pairs.items(),
+                                                                    key=lambda item: -item[1]['switching'])[:15]]},
+    }
+
+
+def write_baseline(path, runs, name, command):
+    names = ' and '.join(run['report']['name'] for run in runs)
+    data = {'generated': f'Generated by make power-baseline from sign-off runs {names} of run {name}, '
+                         f'with: {command}. Do not edit, generate it again.',
+            'run': name,
+            'configurations': {run['report']['name']: summary(run) for run in runs}}
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text(json.dumps(data, indent=1) + '\n')
+
+
+def read_baseline(path):
+    try:
+        data = json.loads(read_file(path))
+    except json.JSONDecodeError as error:
+        raise Fail(f'{path}: not JSON ({error})')
+    if not isinstance(data.get('configurations'), dict) or not data.get('run'):
+        raise Fail(f'{path}: no run or configurations')
+    return data
+
+
+MEASURE_ITEMS = [('Workload run', 'workload'), ('Window ns', 'window_ns'), ('Window from ns', 'from_ns'),
+                 ('Window to ns', 'to_ns'), ('Window cycles', 'cycles'), ('clk period ns', 'period_ns'),
+                 ('Mode', 'mode'), ('Corner', 'corner'), ('Activity source', 'activity'),
+                 ('Parasitics corner', 'parasitics')]
+
+
+def same(value, other):
+    if isinstance(value, (int, float)) and isinstance(other, (int, float)):
+        return abs(value - other) <= 1e-6 * max(abs(value), abs(other), 1.0)
+    return value == other
+
+
+def compare(run, baseline):
+    # Checks of one run against the baseline: (verdict, text)
+    name = run['report']['name']
+    base = baseline['configurations'].get(name)
+    label = baseline['run']
+    if base is None:
+        return [('FAIL', f'{name}: run {label} has no configuration of that name in the baseline')]
+    checks = []
+    differs = [f"{title} {run['measure'][key]} against {base['measure'].get(key)}" for title, key in MEASURE_ITEMS
+               if not same(run['measure'][key], base['measure'].get(key))]
+    checks.append(('FAIL' if differs else 'PASS',
+                   f'measure of {name} against run {label}: ' + ('; '.join(differs) if differs else
+                                                                  'the same workload run, window, corner, '
+                                                                  'activity source and parasitics')))
+    risen = []
+    for macro, entry in base['macros'].items():
+        new = sum(access['estimate'] for access in run['accesses'] if access['macro'].replace('.u_sram', '') == macro)
+        if new * 1e3 > entry['accesses_mw'] * (1 + MACRO_TOLERANCE) + 1e-6:
+            risen.append(f"{macro} {new * 1e3 - entry['accesses_mw']:+.3f} mW")
+    missing = sorted(set(base['macros']) - {access['macro'].replace('.u_sram', '') for access in run['accesses']})
+    total = run['access_total'] * 1e3
+    if total > base['macro_accesses_mw'] * (1 + MACRO_TOLERANCE) + 1e-6 and not risen:
+        risen.append('the sum')
+    checks.append(('FAIL' if risen or missing else 'PASS',
+                   f"macros of {name} priced from their accesses: {total:.3f} mW against run {label}'s "
+                   f"{base['macro_accesses_mw']:.3f} mW"
+                   + (f" (risen: {', '.join(risen)})" if risen else '')
+                   + (f" (missing: {' '.join(missing)})" if missing else '')))
+    return checks
+
+
+def schedule_check(run):
+    extra = [f"{access['macro'].replace('.u_sram', '')} {access['port']}" for access in run['accesses']
+             if abs(access['reads'] - access['need_reads']) > 0.5
+             or abs(access['writes'] - access['need_writes']) > 0.5]
+    return ('FAIL' if extra else 'PASS',
+            f"SRAM ports of {run['report']['name']}: " + (f"{len(extra)} differ from the schedule's accesses "
+                                                          f"({', '.join(extra)})" if extra else
+                                                          'every port makes exactly the accesses that the '
+                                                          'schedule needs'))
+
+
+# ============================================================================
 # Record
 # ============================================================================
 
 def mw(watts, digits=3):
     return f'{watts * 1e3:.{digits}f}'
+
+
+def signed(value):
+    return f'{value:+.3f}' if abs(value) >= 0.0005 else '+0.000'
 
 
 def grade(run):
@@ -755,7 +1262,258 @@ def shown(path):
     return path[len(here):] if path.startswith(here) else path
 
 
-def write_record(path, runs, command, seconds_taken):
+def budget_section(number, runs):
+    text = heading(f'{number} Budget figure for the chip')
+    text += paragraph('The budget figure is sign-off\'s power_mw with sign-off\'s macro figure replaced by the '
+                      'macros priced from their accesses (section 5). Sign-off\'s macro figure is almost all '
+                      'internal power of the macros, and the access price counts the clock pins\' access energy '
+                      'alone, so the budget leaves out the macros\' output switching, their leakage and the '
+                      'internal power of their address and data pins. The IR drop at the budget figure is '
+                      'sign-off\'s static drop of the same run, per rail, times the budget over power_mw. It '
+                      'is a linear scaling of a static drop, not a new analysis, and it spreads the added '
+                      'current as sign-off spread its own, although the added current is drawn at the ten '
+                      'macros.')
+    lines = [['Sign-off power_mw'] + [mw(run['power']) for run in runs],
+             ['Sign-off macro figure'] + [mw(run['signoff_macro_total']) for run in runs],
+             ['  of which output switching'] + [mw(sum(run['instances'][name]['switching']
+                                                       for name in run['signoff_macro'])) for run in runs],
+             ['Macros priced from their accesses'] + [mw(run['access_total']) for run in runs],
+             ['Budget figure'] + [mw(run['budget']) for run in runs],
+             ['Budget over power_mw'] + [f"{run['budget'] / run['power']:.4f}" for run in runs]]
+    for rail in sorted(runs[0]['ir']):
+        lines.append([f'{rail} drop at power_mw, mV (%)']
+                     + [f"{run['ir'][rail]['mv']:.3f} ({run['ir'][rail]['percent']:.3f})" for run in runs])
+        lines.append([f'{rail} drop at the budget, mV (%)']
+                     + [f"{run['ir'][rail]['budget_mv']:.3f} ({run['ir'][rail]['budget_percent']:.3f})"
+                        for run in runs])
+    text += table(['Item, mW unless stated'] + [grade(run) for run in runs], lines,
+                  'The budget figure and the IR drop at it are the following for each grade.')
+    limits = {data['limit_percent'] for run in runs for data in run['ir'].values()}
+    worst = max(data['budget_percent'] for run in runs for data in run['ir'].values())
+    text += paragraph(f"Scaled to the budget, the worst rail drops {worst:.3f}% against the specification's "
+                      f"{' and '.join(f'{limit:g}%' for limit in sorted(limits))} per rail for block and chip "
+                      'grid together.')
+    return text
+
+
+def long_net_section(number, runs):
+    text = heading(f'{number} Long nets')
+    first = runs[0]['long_nets']
+    text += paragraph(f'A long net is a signal net of the final DEF longer than {LONG_NET_UM:g} um. Its length '
+                      'is the sum of its routed wire segments in the DEF, or the half-perimeter of its pins '
+                      f"where it has no routing ({first['unrouted']} of the {first['nets']} nets, "
+                      f"{first['unrouted_long'] or 'none'} of them long). The routed lengths add up to "
+                      f"{first['wire_um'] / 1e3:.1f} mm, sign-off's own wire length. A net's switching "
+                      "power is sign-off's switching power of its driver, shared by wire power where a driver has "
+                      "several output nets. The wire part is 0.5 C V^2 times the driver's toggle rate, with C "
+                      f"the net's wire capacitance in the run's parasitics and V = {first['volts']:.2f} V, and "
+                      'it is the part that a shorter route can remove. The driver\'s unit and the loads\' units '
+                      'are those of the placement picture, traced through unnamed cells to the nearest named '
+                      'cells (the driver back through its fan-in, each load on through its fan-out). A load on '
+                      'a scan input counts as the scan chain. Clock nets are left out of the tables.')
+    grades = [grade(run) for run in runs]
+    rows = [run['long_nets']['rows'] for run in runs]
+    for kind, intro, limit in (
+            (True, 'By kind of unit, with the four streams added together, the fifteen pairs with most '
+                   'switching power in long nets are the following. Pairs are ranked by their mean over the '
+                   'grades.', 15),
+            (False, 'By unit, the fifteen pairs with most switching power in long nets are the following.', 15)):
+        per_run = [net_pairs(each, kind) for each in rows]
+        keys = sorted(set().union(*per_run),
+                      key=lambda key: -statistics.mean(pairs[key]['switching'] if key in pairs else 0.0
+                                                       for pairs in per_run))
+        lines = []
+        for rank, key in enumerate(keys[:limit], 1):
+            pair = per_run[0].get(key) or per_run[-1][key]
+            lines.append([str(rank), key[0], key[1], str(pair['nets']), f"{pair['length'] / 1e3:.2f}",
+                          f"{pair['longest']:.0f}"]
+                         + [value for pairs in per_run for value in
+                            ((mw(pairs[key]['switching']), mw(pairs[key]['wire'])) if key in pairs else ('-', '-'))])
+        if limit is not None and len(keys) > limit:
+            rest = [key for key in keys[limit:]]
+            lines.append(['', f'{len(rest)} other pairs', '', str(sum(per_run[0][key]['nets'] for key in rest
+                                                                      if key in per_run[0])), '', '']
+                         + [value for pairs in per_run for value in
+                            (mw(sum(pairs[key]['switching'] for key in rest if key in pairs)),
+                             mw(sum(pairs[key]['wire'] for key in rest if key in pairs)))])
+        lines.append(['', 'All long signal nets', '', str(len(rows[0])),
+                      f"{sum(row['length'] for row in rows[0]) / 1e3:.2f}", '']
+                     + [value for each in rows for value in
+                        (mw(sum(row['switching'] or 0.0 for row in each)), mw(sum(row['wire'] for row in each)))])
+        header = ['Rank', 'Driver', 'Loads', 'Nets', 'mm', 'Longest um'] \
+            + [value for name in grades for value in (f'{name} mW', 'Wire mW')]
+        text += table(header, lines, intro)
+    unpriced = sum(1 for row in rows[0] if row['switching'] is None)
+    if unpriced:
+        text += paragraph(f'{unpriced} long nets are driven by a port, which sign-off prices at no instance, so '
+                          'only their wire part is counted.')
+    clock = runs[0]['long_nets']['clock']
+    text += paragraph(f"{clock[0]} clock nets are longer than {LONG_NET_UM:g} um ({clock[1] / 1e3:.2f} mm), with "
+                      + ' and '.join(f"{mw(run['long_nets']['clock'][2])} mW at {grade(run)}" for run in runs)
+                      + ' of switching power. They belong to the clock tree and are not placed by region guides.')
+
+    # Region guides for the transforms
+    found = [transform_nets(each) for each in rows]
+    ranked = []
+    for run, each in zip(runs, found):
+        wire = sum(row['wire'] for row in each)
+        above = sum(1 for row in run['savings'] if row['saving'] > wire)
+        ranked.append((run, len(each), sum(row['length'] for row in each), sum(row['switching'] or 0.0
+                                                                                for row in each), wire, above))
+    lines_joined = [[row for row in each if re.search(r'(Analysis|Synthesis) line', row['driver'] + row['loads'])]
+                    for each in found]
+    text += paragraph('Region guides for the transforms would move the transform units towards the lines that '
+                      'they read and write, which shortens some of the nets between a transform unit and the '
+                      'other units and lengthens others. '
+                      + ' '.join(f"At {grade(run)} there are {count} such nets, {length / 1e3:.1f} mm in all, "
+                                 f"with {mw(switching)} mW of switching power, of which {mw(wire)} mW charges "
+                                 f"wire ({100 * wire / run['power']:.2f}% of power_mw)." for run, count, length,
+                                 switching, wire, _ in ranked)
+                      + f" Only {len(lines_joined[0])} of them join a transform to a delay line, with "
+                      + ' and '.join(f"{mw(sum(row['wire'] for row in each))} mW of wire power at {grade(run)}"
+                                     for run, each in zip(runs, lines_joined))
+                      + '. The others join the transforms to the lanes, the routing stage and the sequencer.'
+                      + ' A guide can save no more than the wire part, so even the whole of it would come after '
+                      + (f"{ranked[0][5]} of the {len(runs[0]['savings'])} savings of section 7 at every grade."
+                         if len({entry[5] for entry in ranked}) == 1 else
+                         ' and '.join(f"{above} of the {len(run['savings'])} savings of section 7 at {grade(run)}"
+                                      for run, _, _, _, _, above in ranked) + '.'))
+    return text
+
+
+def measure_section(number, runs, baseline, changes):
+    label = baseline['run']
+    text = heading(f'{number} Measure against run {label}')
+    text += paragraph(f'A saving counts only on the measure of run {label}: the same workload run, window, '
+                      'corner, activity source and parasitics corner. Each item below is read from the run '
+                      f'(report.json, activity/run.log and its command, power/power.tcl) and from the baseline '
+                      f'of run {label}, and any difference fails the script.')
+    lines = []
+    for title, key in MEASURE_ITEMS:
+        cells = [title]
+        for run in runs:
+            base = baseline['configurations'].get(run['report']['name'], {}).get('measure', {})
+            cells += [str(base.get(key, 'missing')), str(run['measure'][key]),
+                      'same' if same(run['measure'][key], base.get(key)) else 'DIFFERS']
+        lines.append(cells)
+    header = ['Item'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Verdict')]
+    text += table(header, lines, 'The measure of each grade is the following.')
+    return text
+
+
+def unit_difference(run, base, units, group):
+    new = sum(run['by_unit'].get(unit, {}).get(group, 0.0) for unit in units) * 1e3
+    old = sum(base['units_mw'].get(unit, {}).get(group, 0.0) for unit in units)
+    return old, new
+
+
+def comparison_section(number, runs, baseline, changes):
+    label = baseline['run']
+    text = heading(f'{number} Groups and units against run {label}')
+    titles = dict((key, title) for key, title, _ in UNITS)
+    titles.update(OTHER_UNITS)
+    bases = [baseline['configurations'][run['report']['name']] for run in runs]
+    header = ['Group'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Difference')]
+    lines = []
+    for group in GROUPS + ['leakage']:
+        cells = [GROUP_TITLES[group]]
+        for run, base in zip(runs, bases):
+            new = (run['leakage'] if group == 'leakage' else run['dynamic'][group]) * 1e3
+            cells += [f"{base['groups_mw'][group]:.3f}", f'{new:.3f}', signed(new - base['groups_mw'][group])]
+        lines.append(cells)
+    cells = ['Sign-off power_mw']
+    for run, base in zip(runs, bases):
+        cells += [f"{base['power_mw']:.3f}", f"{run['power'] * 1e3:.3f}", signed(run['power'] * 1e3 - base['power_mw'])]
+    lines.append(cells)
+    text += table(header, lines, f'Every group at both grades against run {label} is given below, in mW.')
+    units = [key for key, _, _ in UNITS] + [key for key, _ in OTHER_UNITS]
+    lines = []
+    for unit in units:
+        cells = [titles[unit]]
+        for run, base in zip(runs, bases):
+            old = sum(base['units_mw'].get(unit, {}).values())
+            new = sum(run['by_unit'].get(unit, {}).values()) * 1e3
+            cells += [f'{old:.3f}', f'{new:.3f}', signed(new - old)]
+        lines.append(cells)
+    text += table(['Unit'] + header[1:], lines,
+                  f'Every unit at both grades against run {label} is given below, in mW, with the units and '
+                  'attribution rules of section 3.')
+    return text
+
+
+def change_section(number, runs, baseline, changes):
+    label = baseline['run']
+    text = heading(f'{number} Where the savings were found')
+    text += paragraph('Each change of the release is listed with the units and group where it was made, from '
+                      'the project\'s table of changes (scripts/power_changes.tsv). The changed registers are '
+                      'the registers that the table\'s pattern matches, with their whole power. The unit '
+                      'difference is that of the change\'s group in its units, and the clock difference that '
+                      'of the clock group there, where new gates and the gated subtrees count. Several changes '
+                      'share a unit, so their unit differences are the same figure and are not to be added. '
+                      f'The estimate is that of run {label}\'s analysis for the change.')
+    titles = dict((key, title) for key, title, _ in UNITS)
+    for run in runs:
+        base = baseline['configurations'][run['report']['name']]
+        lines = []
+        for change in changes:
+            old = base['changes'].get(change['change'])
+            new = run['changes'][change['change']]
+            unit_old, unit_new = unit_difference(run, base, change['units'], change['group'])
+            clock_old, clock_new = unit_difference(run, base, change['units'], 'clock')
+            estimate = sum(base['savings_mw'].get(key, 0.0) for key in change['estimates'])
+            lines.append([change['title'], ', '.join(titles[unit] for unit in change['units']),
+                          GROUP_TITLES[change['group']],
+                          f"{old['registers'] if old else '-'} / {new['registers']}",
+                          f"{old['mw']:.3f}" if old else '-', mw(new['power']),
+                          signed(new['power'] * 1e3 - old['mw']) if old else '-',
+                          signed(unit_new - unit_old), signed(clock_new - clock_old), f'-{estimate:.3f}'])
+        text += table(['Change', 'Units', 'Group', 'Registers', f'{label} mW', 'This run mW', 'Difference',
+                       'Unit difference', 'Clock difference', 'Estimate'], lines,
+                      f'The changes at {grade(run)} are the following, in mW.')
+    return text
+
+
+def macro_section(number, runs, baseline, changes):
+    label = baseline['run']
+    text = heading(f'{number} Macros and clock gates against run {label}')
+    text += paragraph(f'The macros\' power from their accesses and Liberty\'s energies (section 5) must not '
+                      f'rise against run {label}. A macro more than {100 * MACRO_TOLERANCE:g}% above its figure '
+                      'in the baseline fails the script.')
+    bases = [baseline['configurations'][run['report']['name']] for run in runs]
+    lines = []
+    for macro in sorted(bases[0]['macros']):
+        cells = [macro]
+        for run, base in zip(runs, bases):
+            new = sum(access['estimate'] for access in run['accesses']
+                      if access['macro'].replace('.u_sram', '') == macro) * 1e3
+            old = base['macros'][macro]['accesses_mw']
+            cells += [f'{old:.3f}', f'{new:.3f}', signed(new - old)]
+        lines.append(cells)
+    cells = ['Sum']
+    for run, base in zip(runs, bases):
+        cells += [f"{base['macro_accesses_mw']:.3f}", f"{run['access_total'] * 1e3:.3f}",
+                  signed(run['access_total'] * 1e3 - base['macro_accesses_mw'])]
+    lines.append(cells)
+    text += table(['Macro'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run',
+                                                                      'Difference')], lines,
+                  'The macros priced from their accesses are the following, in mW.')
+    run, base = runs[-1], bases[-1]
+    kinds = gate_kinds(run)
+    lines = []
+    for kind in sorted(set(kinds) | set(base['gate_kinds']),
+                       key=lambda kind: -(kinds.get(kind) or base['gate_kinds'][kind])['registers']):
+        old, new = base['gate_kinds'].get(kind), kinds.get(kind)
+        lines.append([kind] + [str(entry['gates']) if entry else '-' for entry in (old, new)]
+                     + [str(entry['registers']) if entry else '-' for entry in (old, new)]
+                     + [f"{entry['duty_mean']:.4f}" if entry else '-' for entry in (old, new)])
+    text += table(['Gate', f'{label} gates', 'Gates', f'{label} registers', 'Registers', f'{label} duty',
+                   'Duty'], lines,
+                  f'The clock gates of each kind against run {label} are the following, with the mean enable '
+                  'duty.')
+    return text
+
+
+def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
     text = ['.. ' + '=' * 74, f'.. {Path(path).name} : power by group and unit of sign-off runs', '.. ' + '=' * 74,
             '.. Written by scripts/power_analysis.py from the runs of section 1.', '']
     title = 'Power analysis of ' + ' and '.join(run['report']['name'] for run in runs)
@@ -766,10 +1524,11 @@ def write_record(path, runs, command, seconds_taken):
 
     # Runs
     text += heading('1 Runs')
-    text += paragraph('The script read the power check of report.json, power/instances.tsv, power/clocks.log, '
-                      'power/power.log, power/power.tcl, the macro Liberty copies in power/, '
-                      'activity/activity.tcl and layout/final.def of each sign-off run below, with the cell and '
-                      'SRAM LEFs. Every figure rests on sign-off\'s own workload window, corner, activity and '
+    text += paragraph('The script read the power and IR checks of report.json, power/instances.tsv, '
+                      'power/clocks.log, power/power.log, power/power.tcl, the macro Liberty copies in power/, '
+                      'activity/activity.tcl, activity/run.log and its command, layout/final.def with its wiring '
+                      'and the parasitics of the power corner of each sign-off run below, with the cell and SRAM '
+                      'LEFs. Every figure rests on sign-off\'s own workload window, corner, activity and '
                       f'parasitics. A frame is {FRAME_CYCLES} cycles of clk.')
     lines = [['Configuration'] + [run['report']['name'] for run in runs],
              ['Folder'] + [shown(run['folder']) for run in runs],
@@ -900,16 +1659,12 @@ def write_record(path, runs, command, seconds_taken):
                       f"The {pclk} registers on pclk have no gate. An ungated register that holds still costs "
                       f"{run['idle_power'] * 1e6:.2f} uW at {grade(run)} (median of the {run['idle_count']} "
                       f"ungated scan flops whose other pins do not toggle in the window).")
-    kinds = defaultdict(list)
-    for gate in run['gates'].values():
-        kinds[re.sub(r'\[\d+\]', '[*]', gate['name'])].append(gate)
+    kinds = gate_kinds(run)
     lines = []
-    for kind in sorted(kinds, key=lambda kind: -sum(gate['registers'] for gate in kinds[kind])):
-        gates = kinds[kind]
-        duties = [gate['duty'] for gate in gates]
-        lines.append([kind.replace('.u_cell', ''), str(len(gates)), str(sum(gate['registers'] for gate in gates)),
-                      f'{min(duties):.4f}', f'{statistics.mean(duties):.4f}', f'{max(duties):.4f}',
-                      f"{statistics.mean(gate['passes'] for gate in gates):.4f}"])
+    for kind in sorted(kinds, key=lambda kind: -kinds[kind]['registers']):
+        entry = kinds[kind]
+        lines.append([kind, str(entry['gates']), str(entry['registers']), f"{entry['duty_min']:.4f}",
+                      f"{entry['duty_mean']:.4f}", f"{entry['duty_max']:.4f}", f"{entry['passes']:.4f}"])
     text += table(['Gate', 'Gates', 'Registers', 'Duty min', 'Mean', 'Max', 'Passes'], lines,
                   'The gates of each kind, with their enable duty, are the following. Appendix A lists '
                   'every gate.')
@@ -1015,7 +1770,7 @@ def write_record(path, runs, command, seconds_taken):
                           f"{each['gate_cost'][0] * 1e6:.2f} + {each['gate_cost'][1] * 1e6:.2f} d uW "
                           f"from the {len(each['gates'])} gates of the run, and an idle register's clock at "
                           f"{each['idle_power'] * 1e6:.2f} uW.")
-    per_run = [savings(each) for each in runs]
+    per_run = [(each['savings'], each['left']) for each in runs]
     order = sorted(range(len(per_run[0][0])), key=lambda index: -statistics.mean(rows[index]['saving']
                                                                                   for rows, _ in per_run))
     lines = []
@@ -1056,8 +1811,23 @@ def write_record(path, runs, command, seconds_taken):
                   f'clock and leaf share at {grade(run)} and the mean toggles of their outputs. Counters and '
                   f'control registers that change in most cycles are among them.')
 
+    number = 8
+    for section in (budget_section, long_net_section):
+        text += section(number, runs)
+        number += 1
+    if baseline is not None:
+        for section in (measure_section, comparison_section, change_section, macro_section):
+            text += section(number, runs, baseline, changes)
+            number += 1
+
+    # Checks
+    text += heading(f'{number} Checks')
+    text += table(['Verdict', 'Check'], [[verdict, line] for verdict, line in checks],
+                  'The script made the checks below, and it exits with an error when any of them fails.')
+    number += 1
+
     # Limits
-    text += heading('8 Limits')
+    text += heading(f'{number} Limits')
     notes = sorted({note for each in runs for note in each['report']['notes']})
     text += paragraph('The following is not measured or rests on assumptions.')
     for note in notes:
@@ -1074,6 +1844,14 @@ def write_record(path, runs, command, seconds_taken):
                    'set on sign-off\'s measure carries that difference.')
     text += bullet('No saving is estimated for a different clock tree or for the repair buffers that carry '
                    'timing, because these runs give no figure for either.')
+    text += bullet('The IR drop at the budget figure is a linear scaling of sign-off\'s static drop. No IR '
+                   'analysis was run at the budget figure.')
+    text += bullet('The wire part of a long net bounds what a shorter route could save on it. No placement '
+                   'with region guides was run, and the units of unnamed drivers and loads rest on the cone '
+                   'rule.')
+    if baseline is not None:
+        text += bullet(f"The figures of run {baseline['run']} are read from its baseline, not from its run "
+                       'folders.')
     text += ['']
     text += paragraph(f'The script took {seconds_taken:.0f} s. The command was:')
     text += ['.. code-block:: bash', '', f'   {command[0]} \\'] + [f'     {part} \\' for part in command[1:-1]] \
@@ -1102,7 +1880,14 @@ def main():
     parser.add_argument('--run', action='append', required=True, help='sign-off run folder, repeated per grade')
     parser.add_argument('--lef', action='append', required=True, help='cell and macro LEF, repeated')
     parser.add_argument('--record', required=True, help='reStructuredText record to write')
+    parser.add_argument('--changes', default=str(Path(__file__).resolve().parent / 'power_changes.tsv'),
+                        help='table of the release\'s changes by unit and group')
+    parser.add_argument('--baseline', help='baseline of an earlier run to compare with')
+    parser.add_argument('--write-baseline', help='baseline to write from these runs')
+    parser.add_argument('--baseline-name', help='name of the run that the written baseline holds')
     arguments = parser.parse_args()
+    if arguments.write_baseline and not arguments.baseline_name:
+        parser.error('--write-baseline needs --baseline-name')
 
     import time
     start = time.monotonic()
@@ -1111,28 +1896,59 @@ def main():
     except SystemExit as error:
         print(f'FAIL  {error.code}')
         return 1
+    checks = []
     runs = []
-    for folder in arguments.run:
-        try:
+    try:
+        changes = read_changes(arguments.changes)
+        baseline = read_baseline(arguments.baseline) if arguments.baseline else None
+        for folder in arguments.run:
             run = analyse(Path(folder), masters)
-        except Fail as error:
-            print(f'FAIL  {error}')
-            return 1
-        runs.append(run)
-        difference = (run['group_sum'] - run['power']) / run['power']
-        verdict = 'PASS' if abs(difference) <= SUM_TOLERANCE else 'FAIL'
-        print(f"{verdict}  groups of {folder} add up to {mw(run['group_sum'])} mW, sign-off power_mw "
-              f"{mw(run['power'])} mW ({100 * difference:+.4f}%, limit {100 * SUM_TOLERANCE:g}%)")
-        if verdict == 'FAIL':
-            return 1
+            runs.append(run)
+            difference = (run['group_sum'] - run['power']) / run['power']
+            verdict = 'PASS' if abs(difference) <= SUM_TOLERANCE else 'FAIL'
+            line = (f"groups of {shown(folder)} add up to {mw(run['group_sum'])} mW, sign-off power_mw "
+                    f"{mw(run['power'])} mW ({100 * difference:+.4f}%, limit {100 * SUM_TOLERANCE:g}%)")
+            print(f'{verdict}  {line}')
+            if verdict == 'FAIL':
+                return 1
+            checks.append((verdict, line))
+            listed = sum(run['signoff_macro'].values())
+            verdict = 'PASS' if abs(listed - run['signoff_macro_total']) <= 1e-3 * run['signoff_macro_total'] \
+                else 'FAIL'
+            checks.append((verdict, f"macros of {shown(folder)} in instances.tsv add up to {mw(listed)} mW, "
+                                    f"sign-off's macro_power_mw {mw(run['signoff_macro_total'])} mW"))
+            run['savings'], run['left'] = savings(run)
+            run['changes'] = changed_registers(run, changes)
+    except Fail as error:
+        print(f'FAIL  {error}')
+        return 1
+    for run in runs:
+        checks.append(schedule_check(run))
+        if baseline is not None:
+            checks.extend(compare(run, baseline))
+    for verdict, line in checks:
+        if not line.startswith('groups of '):
+            print(f'{verdict}  {line}')
+    failed = any(verdict != 'PASS' for verdict, _ in checks)
+
     command = ['$PYTHON_EXE scripts/power_analysis.py'] + [f'--run {shown(folder)}' for folder in arguments.run] \
         + [f'--lef {shown(lef)}' for lef in arguments.lef] + [f'--record {shown(arguments.record)}']
+    if arguments.baseline:
+        command.append(f'--baseline {shown(arguments.baseline)}')
+    if arguments.write_baseline:
+        command += [f'--write-baseline {shown(arguments.write_baseline)}', f'--baseline-name {arguments.baseline_name}']
     try:
-        write_record(arguments.record, runs, command, time.monotonic() - start)
+        write_record(arguments.record, runs, command, time.monotonic() - start, baseline, changes, checks)
     except Fail as error:
         print(f'FAIL  {error}')
         return 1
     print(f'power_analysis: record in {arguments.record}')
+    if failed:
+        return 1
+    if arguments.write_baseline:
+        write_baseline(arguments.write_baseline, runs, arguments.baseline_name,
+                       ' '.join(part.replace('$PYTHON_EXE ', '') for part in command))
+        print(f'power_analysis: baseline in {arguments.write_baseline}')
     return 0
 
 

@@ -8,37 +8,105 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # ============================================================================
 # Power analysis
 # ============================================================================
-# One sign-off run of each grade on the same layout. The record names the
-# runs that it read.
-POWER_DIR    := $(BUILD)/power
-POWER_RUNS   ?= $(BUILD)/signoff/carrier_router $(BUILD)/signoff/carrier_router_160
-POWER_RECORD ?= $(POWER_DIR)/power_analysis.rst
+# One sign-off run of each grade on the same layout, compared with run W2's
+# baseline. The record names the runs that it read.
+POWER_DIR      := $(BUILD)/power
+POWER_RUNS     ?= $(BUILD)/signoff/carrier_router $(BUILD)/signoff/carrier_router_160
+POWER_RECORD   ?= $(POWER_DIR)/power_analysis.rst
+POWER_BASELINE := runs/w2_power_baseline.json
+POWER_INPUTS   := scripts/power_analysis.py scripts/unit_placement.py scripts/power_changes.tsv
+POWER_ANALYSIS  = $(PYTHON) scripts/power_analysis.py $(ANALYSIS_LEFS)
 
-.PHONY: power-analysis power-analysis-fault
-power-analysis: scripts/power_analysis.py scripts/unit_placement.py $(addsuffix /report.json,$(POWER_RUNS))
-	$(PYTHON) scripts/power_analysis.py $(foreach run,$(POWER_RUNS),--run $(run)) $(ANALYSIS_LEFS) \
+.PHONY: power-analysis power-baseline
+power-analysis: $(POWER_INPUTS) $(POWER_BASELINE) $(addsuffix /report.json,$(POWER_RUNS))
+	$(POWER_ANALYSIS) $(foreach run,$(POWER_RUNS),--run $(run)) --baseline $(POWER_BASELINE) \
 	  --record $(POWER_RECORD)
 
-# A copy of the first run, whose instances.tsv gives the coefficient macro
-# 2 mW more, must fail the sum against sign-off's power_mw. Every other file
-# of the copy is a link into the run.
-POWER_FAULT_DIR := $(POWER_DIR)/fault
-POWER_FAULT_RUN := $(POWER_FAULT_DIR)/raised_instance
+# Run W2's record and the baseline that later runs are compared with, both
+# committed. W2's two sign-off runs stay in the build folder.
+W2_RUNS ?= $(BUILD)/w2/signoff/carrier_router $(BUILD)/w2/signoff/carrier_router_160
 
-power-analysis-fault: scripts/power_analysis.py scripts/unit_placement.py $(firstword $(POWER_RUNS))/report.json
-	rm -rf $(POWER_FAULT_RUN)
-	mkdir -p $(POWER_FAULT_RUN)/power
-	run=$(abspath $(firstword $(POWER_RUNS))); \
-	for entry in $$run/*; do [ "$${entry##*/}" = power ] || ln -s $$entry $(POWER_FAULT_RUN)/; done; \
-	for entry in $$run/power/*; do [ "$${entry##*/}" = instances.tsv ] || ln -s $$entry $(POWER_FAULT_RUN)/power/; done; \
+power-baseline: $(POWER_INPUTS) $(addsuffix /report.json,$(W2_RUNS))
+	$(POWER_ANALYSIS) $(foreach run,$(W2_RUNS),--run $(run)) --record runs/w2_power_analysis.rst \
+	  --write-baseline $(POWER_BASELINE) --baseline-name W2
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each fault is a copy of the first run made of links, with one file written
+# again. The analysis must fail on it with the named check.
+POWER_FAULT_DIR    := $(POWER_DIR)/fault
+POWER_FAULT_SOURCE := $(abspath $(firstword $(POWER_RUNS)))
+POWER_FAULTS       := power-sum-fault power-measure-fault power-macro-fault power-schedule-fault
+
+.PHONY: power-analysis-fault $(POWER_FAULTS)
+power-analysis-fault: $(POWER_FAULTS)
+
+# A fault copy of the first run, made of links, with one file ($(2)) to be
+# written again from the run's own
+define fault_copy
+	rm -rf $(POWER_FAULT_DIR)/$(1)
+	mkdir -p $(POWER_FAULT_DIR)
+	cp -rs $(POWER_FAULT_SOURCE) $(POWER_FAULT_DIR)/$(1)
+	rm $(POWER_FAULT_DIR)/$(1)/$(2)
+endef
+
+# The analysis must fail on the copy, with the line that the pattern matches
+define fault_expect
+	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_DIR)/$(1) --baseline $(POWER_BASELINE) \
+	     --record $(POWER_FAULT_DIR)/$(1).rst > $(POWER_FAULT_DIR)/$(1).txt; then \
+	  cat $(POWER_FAULT_DIR)/$(1).txt; echo "$@: the analysis passed"; exit 1; fi
+	grep '$(2)' $(POWER_FAULT_DIR)/$(1).txt
+	@echo "$@: fails as expected"
+endef
+
+FAULT_DEPENDENCIES = $(POWER_INPUTS) $(POWER_BASELINE) $(firstword $(POWER_RUNS))/report.json
+
+# The coefficient macro 2 mW higher in instances.tsv must fail the sum
+# against sign-off's power_mw.
+power-sum-fault: $(FAULT_DEPENDENCIES)
+	$(call fault_copy,raised_instance,power/instances.tsv)
 	awk -F '\t' -v OFS='\t' -v OFMT='%.15g' -v CONVFMT='%.15g' \
 	  '$$1 == "u_coefficients.u_sram" {$$3 += 0.002; $$6 += 0.002; found = 1} {print} END {exit !found}' \
-	  $$run/power/instances.tsv > $(POWER_FAULT_RUN)/power/instances.tsv
-	@if $(PYTHON) scripts/power_analysis.py --run $(POWER_FAULT_RUN) $(ANALYSIS_LEFS) \
-	     --record $(POWER_FAULT_DIR)/raised_instance.rst > $(POWER_FAULT_DIR)/raised_instance.txt; then \
-	  echo "power-analysis-fault: the raised instance passed"; exit 1; fi
-	grep '^FAIL  groups of .* add up to' $(POWER_FAULT_DIR)/raised_instance.txt
-	@echo "power-analysis-fault: the raised instance fails as expected"
+	  $(POWER_FAULT_SOURCE)/power/instances.tsv > $(POWER_FAULT_DIR)/raised_instance/power/instances.tsv
+	$(call fault_expect,raised_instance,^FAIL  groups of .* add up to)
+
+# A window one frame shorter, with the power check's note to match, must
+# fail the measure against W2.
+power-measure-fault: $(FAULT_DEPENDENCIES)
+	$(call fault_copy,short_window,report.json)
+	$(PYTHON) -c 'import json, re, sys; \
+	  report = json.load(open(sys.argv[1])); power = report["checks"]["power"]; \
+	  cut = 320 * report["figures"]["period_clk_ns"]; power["figures"]["workload_ns"]["value"] -= cut; \
+	  power["notes"] = [re.sub(r"to ([\d.]+) ns", lambda m: "to %.3f ns" % (float(m.group(1)) - cut), note) \
+	                    for note in power["notes"]]; \
+	  json.dump(report, open(sys.argv[2], "w"))' \
+	  $(POWER_FAULT_SOURCE)/report.json $(POWER_FAULT_DIR)/short_window/report.json
+	$(call fault_expect,short_window,^FAIL  measure of .* against run W2: Window ns)
+
+# The coefficient macro's read energy 10% higher in its Liberty copy must
+# fail the macros priced from their accesses, with the accesses unchanged.
+power-macro-fault: $(FAULT_DEPENDENCIES)
+	library=$$(grep -l 'cell *( *RM_IHPSG13_1P_256x16' $(POWER_FAULT_SOURCE)/power/macro*.lib) && \
+	  test -n "$$library" && echo "$${library##*/}" > $(POWER_DIR)/coefficient_library
+	$(call fault_copy,dearer_read,power/$$(cat $(POWER_DIR)/coefficient_library))
+	awk '/when *:/ {left = ($$0 ~ /"A_MEN *& *!A_WEN *& *A_REN"/) ? 2 : 0} \
+	     left && /values *\(/ {match($$0, /[0-9][0-9.]*([eE][-+]?[0-9]+)?/); \
+	       $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) * 1.1) substr($$0, RSTART + RLENGTH); \
+	       left--; found = 1} \
+	     {print} END {exit !found}' \
+	  $(POWER_FAULT_SOURCE)/power/$$(cat $(POWER_DIR)/coefficient_library) \
+	  > $(POWER_FAULT_DIR)/dearer_read/power/$$(cat $(POWER_DIR)/coefficient_library)
+	$(call fault_expect,dearer_read,^FAIL  macros of .* priced from their accesses: .*risen: u_coefficients)
+
+# The routing buffer's read port enabled in a quarter of the cycles (80
+# reads a frame against 64) must fail the accesses that the schedule needs.
+power-schedule-fault: $(FAULT_DEPENDENCIES)
+	$(call fault_copy,extra_reads,activity/activity.tcl)
+	awk '/u_routing_stage\.u_routing_buffer\.u_sram\.B_REN\)/ {sub(/ [0-9.e+-]+\}$$/, " 0.25}"); found = 1} \
+	     {print} END {exit !found}' \
+	  $(POWER_FAULT_SOURCE)/activity/activity.tcl > $(POWER_FAULT_DIR)/extra_reads/activity/activity.tcl
+	$(call fault_expect,extra_reads,^FAIL  SRAM ports of .*: 1 differ)
 
 # ============================================================================
 # Placement picture

@@ -932,9 +932,12 @@ def savings(run):
     def clock_part(cells, duty_of):
         return sum((1 - duty_of(cell)) * (idle + registers[cell]['leaf_power']) for cell in cells)
 
-    def add(key, title, kind, basis, cells, words, saving):
-        if not cells:
+    def add(key, title, kind, basis, cells, words, saving, present):
+        # A kind of register that is all behind gates already saves nothing more
+        if not present:
             raise Fail(f'{run["folder"]}: no registers found for "{title}"')
+        if not cells:
+            basis, words, saving = 'gated', 0, 0.0
         taken.update(cells)
         rows.append({'key': key, 'title': title, 'kind': kind, 'basis': basis, 'registers': len(cells),
                      'gates': words, 'saving': saving})
@@ -942,6 +945,7 @@ def savings(run):
     # Known enables
     for key, title, kind, pattern, enable in GATED:
         cells, duties = [], {}
+        present = [cell for cell, data in registers.items() if re.fullmatch(pattern + r'.*', data['name'])]
         for cell, data in ungated.items():
             if match := re.fullmatch(pattern + r'.*', data['name']):
                 name, pin = enable(match)
@@ -950,7 +954,7 @@ def savings(run):
         words = {word_of(registers[cell]['name']) for cell in cells}
         saving = clock_part(cells, lambda cell: duties[word_of(registers[cell]['name'])]) \
             - sum(cost(duties[word]) for word in words)
-        add(key, title, kind, 'estimate', cells, len(words), saving)
+        add(key, title, kind, 'estimate', cells, len(words), saving, present)
 
     # Read-data registers by the read enable of their port
     reads = read_data_registers(layout, run['design'], run['macro_energy'])
@@ -960,7 +964,7 @@ def savings(run):
     saving = clock_part(cells, duty_of.get) - sum(cost(duty_of[next(c for c in cells if reads[c] == word)])
                                                   for word in words)
     add('read data', 'SRAM read-data registers, gated by the read enable a cycle later', 'RTL, flow', 'estimate',
-        cells, len(words), saving)
+        cells, len(words), saving, reads)
 
     # Lane operands, with the toggles in cycles whose product is not used
     for key, title, entries in (('operands', 'Lane operand registers, gated by the lane valid a cycle ahead',
@@ -972,7 +976,7 @@ def savings(run):
         data = sum(max(0.0, registers[cell]['power'] - idle) * (1 - entry['used'] / entry['operand'])
                    for entry in entries for cell in entry['cells'] if entry['operand'] > 0)
         saving = clock_part(cells, duty_of.get) + data - sum(cost(entry['valid'] / FRAME_CYCLES) for entry in entries)
-        add(key, title, 'RTL', 'estimate', cells, len(entries), saving)
+        add(key, title, 'RTL', 'estimate', cells, len(entries), saving, cells)
 
     # Bounds from the toggles of each word
     for key, title, kind, pattern in BOUNDED:
@@ -982,13 +986,16 @@ def savings(run):
             word = word_of(registers[cell]['name'])
             change[word] = max(change[word], min(1.0, run['per_cycle'](registers[cell]['name'], 'Q')))
         saving = clock_part(cells, lambda cell: change[word_of(registers[cell]['name'])])
-        add(key, title, kind, 'bound', cells, len(change), saving)
+        present = [cell for cell, data in registers.items() if re.match(pattern, data['name'])]
+        add(key, title, kind, 'bound', cells, len(change), saving, present)
 
     # Spare flops behind a gate per cluster, held off until a change uses one
     cells = [cell for cell, data in ungated.items() if data['unit'] == 'spares']
     clusters = {re.match(r'spare_c(\d+)_', registers[cell]['name']).group(1) for cell in cells}
     saving = clock_part(cells, lambda cell: 0.0) - len(clusters) * cost(0.0)
-    add('spares', 'Spare flops behind a held gate per cluster', 'flow', 'estimate', cells, len(clusters), saving)
+    present = [cell for cell, data in registers.items() if data['unit'] == 'spares']
+    add('spares', 'Spare flops behind a held gate per cluster', 'flow', 'estimate', cells, len(clusters), saving,
+        present)
 
     # Hold buffers, whose whole power bounds a smaller hold margin
     hold = [name for name in run['instances'] if HOLD.match(name)]
@@ -1764,7 +1771,8 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
                       'section 4 or 5 (write, memory and read enables, lane valid, port valid). The lane '
                       'operands also lose their toggles in unused cycles (section 6). A bound takes each word\'s '
                       'most active bit as its enable duty and counts no gate, so it is an upper limit. Data '
-                      'toggles of gated registers are kept, except for the lane operands.')
+                      'toggles of gated registers are kept, except for the lane operands. A row whose registers '
+                      'are all behind a gate already is marked gated and saves nothing more.')
     for each in runs:
         text += paragraph(f"At {grade(each)} a new gate is priced at "
                           f"{each['gate_cost'][0] * 1e6:.2f} + {each['gate_cost'][1] * 1e6:.2f} d uW "

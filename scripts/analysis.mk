@@ -51,25 +51,26 @@ define fault_copy
 	rm $(POWER_FAULT_DIR)/$(1)/$(2)
 endef
 
-# The analysis must fail on the copy, with the line that the pattern matches
+# The analysis must fail on the copy, with a line for each pattern
 define fault_expect
 	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_DIR)/$(1) --baseline $(POWER_BASELINE) \
 	     --record $(POWER_FAULT_DIR)/$(1).rst > $(POWER_FAULT_DIR)/$(1).txt; then \
 	  cat $(POWER_FAULT_DIR)/$(1).txt; echo "$@: the analysis passed"; exit 1; fi
 	grep '$(2)' $(POWER_FAULT_DIR)/$(1).txt
+	$(if $(3),grep '$(3)' $(POWER_FAULT_DIR)/$(1).txt)
 	@echo "$@: fails as expected"
 endef
 
 FAULT_DEPENDENCIES = $(POWER_INPUTS) $(POWER_BASELINE) $(firstword $(POWER_RUNS))/report.json
 
 # The coefficient macro 2 mW higher in instances.tsv must fail the sum
-# against sign-off's power_mw.
+# against sign-off's power_mw and the macros against its macro_power_mw.
 power-sum-fault: $(FAULT_DEPENDENCIES)
 	$(call fault_copy,raised_instance,power/instances.tsv)
 	awk -F '\t' -v OFS='\t' -v OFMT='%.15g' -v CONVFMT='%.15g' \
 	  '$$1 == "u_coefficients.u_sram" {$$3 += 0.002; $$6 += 0.002; found = 1} {print} END {exit !found}' \
 	  $(POWER_FAULT_SOURCE)/power/instances.tsv > $(POWER_FAULT_DIR)/raised_instance/power/instances.tsv
-	$(call fault_expect,raised_instance,^FAIL  groups of .* add up to)
+	$(call fault_expect,raised_instance,^FAIL  groups of .* add up to,^FAIL  macros of .* in instances.tsv)
 
 # A window one frame shorter, with the power check's note to match, must
 # fail the measure against W2.

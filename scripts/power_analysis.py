@@ -1917,8 +1917,6 @@ def main():
             line = (f"groups of {shown(folder)} add up to {mw(run['group_sum'])} mW, sign-off power_mw "
                     f"{mw(run['power'])} mW ({100 * difference:+.4f}%, limit {100 * SUM_TOLERANCE:g}%)")
             print(f'{verdict}  {line}')
-            if verdict == 'FAIL':
-                return 1
             checks.append((verdict, line))
             listed = sum(run['signoff_macro'].values())
             verdict = 'PASS' if abs(listed - run['signoff_macro_total']) <= 1e-3 * run['signoff_macro_total'] \

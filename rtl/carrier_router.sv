@@ -338,6 +338,7 @@ module carrier_router
       .clk       (clk),
       .reset_n   (reset_n),
       .clear     (clear),
+      .scan_en   (scan_en),
       .in_tdata  (in_tdata[s]),
       .in_tvalid (in_tvalid[s]),
       .in_tready (in_tready[s]),

@@ -6,6 +6,7 @@ module stream_in (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic [31:0] in_tdata,
   input  logic        in_tvalid,
   output logic        in_tready,
@@ -30,16 +31,25 @@ module stream_in (
   logic        head_valid;
   logic        tail_valid;
   logic [1:0]  occupancy;
+  logic        pin_clock;
+  logic        head_clock;
+  logic        tail_clock;
 
   // ==========================================================================
   // Pin registers
   // ==========================================================================
   // The data register keeps a sample that the full buffer cannot take yet.
   // Ready is low in that cycle, so no new sample is lost.
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      pin_data <= in_tdata;
-    end
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (in_tvalid & ~hold),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  // Not loaded while in_tvalid is low, since pin_data is used only when pin_sample is high
+  always_ff @(posedge pin_clock) begin
+    pin_data <= in_tdata;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -94,18 +104,30 @@ module stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((pop & tail_valid) | (move & (pop | ~head_valid))),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (pop & tail_valid) begin
       head_data <= tail_data;
-    end else if (move & (pop | ~head_valid)) begin
+    end else begin
       head_data <= pin_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move & ((head_valid & ~pop) | tail_valid)) begin
-      tail_data <= pin_data;
-    end
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (move & ((head_valid & ~pop) | tail_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    tail_data <= pin_data;
   end
 
   // ==========================================================================

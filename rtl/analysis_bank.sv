@@ -46,6 +46,7 @@ module analysis_bank
   sram_1p_256x32 u_analysis_line0 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -56,6 +57,7 @@ module analysis_bank
   sram_1p_256x32 u_analysis_line1 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -66,6 +68,7 @@ module analysis_bank
   sram_1p_256x32 u_analysis_line2 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -76,6 +79,7 @@ module analysis_bank
   sram_1p_256x32 u_analysis_line3 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),

@@ -305,6 +305,7 @@ module carrier_router
   sram_1p_256x16 u_coefficients (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (coefficient_memory_enable),
     .write      (coefficient_memory_write),
     .address    (coefficient_memory_address),

@@ -174,6 +174,7 @@ module routing_stage
   sram_2p_256x32 u_routing_buffer (
     .clk           (clk),
     .clear         (clear),
+    .scan_en       (scan_en),
     .write_enable  (export_enable),
     .write_address (export_address),
     .write_data    (write_data),

@@ -5,6 +5,7 @@
 module sram_1p_256x32 (
   input  logic        clk,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -18,6 +19,8 @@ module sram_1p_256x32 (
   logic [7:0]  address_pin;
   logic [31:0] write_data_pin;
   logic [31:0] data_out;
+  logic        address_clock;
+  logic        write_data_clock;
 
   // ==========================================================================
   // Request registers
@@ -36,8 +39,27 @@ module sram_1p_256x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    address_pin    <= address;
+  // The macro samples address and data only with its enable pin high, so
+  // these registers load only in the cycle that sets that pin.
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    address_pin <= address;
+  end
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (enable & write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     write_data_pin <= write_data;
   end
 

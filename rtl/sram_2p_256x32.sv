@@ -5,6 +5,7 @@
 module sram_2p_256x32 (
   input  logic        clk,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -19,6 +20,8 @@ module sram_2p_256x32 (
   logic [31:0] write_data_pin;
   logic [7:0]  read_address_pin;
   logic [31:0] data_out;
+  logic        write_clock;
+  logic        read_address_clock;
 
   // ==========================================================================
   // Request registers
@@ -35,10 +38,29 @@ module sram_2p_256x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro samples address and data only with its enable pin high, so
+  // these registers load only in the cycle that sets that pin.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_address_pin <= write_address;
     write_data_pin    <= write_data;
-    read_address_pin  <= read_address;
+  end
+
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clock)
+  );
+
+  always_ff @(posedge read_address_clock) begin
+    read_address_pin <= read_address;
   end
 
   // ==========================================================================

@@ -80,6 +80,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line0 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -90,6 +91,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line1 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -100,6 +102,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line2 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -110,6 +113,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line3 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),

@@ -21,6 +21,8 @@ module sram_1p_256x16 (
   logic [15:0] data_out;
   logic        address_clock;
   logic        write_data_clock;
+  logic        access_done;
+  logic        read_data_clock;
 
   // ==========================================================================
   // Request registers
@@ -86,8 +88,28 @@ module sram_1p_256x16 (
     .A_BIST_BM   ({16{1'b0}})
   );
 
+  // ==========================================================================
   // Read data register
+  // ==========================================================================
+  // The macro changes data_out only on an edge with its enable pin high, so
+  // the register loads in the cycle after each access. A clear sets the flag
+  // because an access can still take place on the first edge of a clear.
   always_ff @(posedge clk) begin
+    if (clear) begin
+      access_done <= 1'b1;
+    end else begin
+      access_done <= memory_enable;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (access_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= data_out;
   end
 

@@ -22,6 +22,8 @@ module sram_2p_256x32 (
   logic [31:0] data_out;
   logic        write_clock;
   logic        read_address_clock;
+  logic        read_done;
+  logic        read_data_clock;
 
   // ==========================================================================
   // Request registers
@@ -104,8 +106,28 @@ module sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // ==========================================================================
   // Read data register
+  // ==========================================================================
+  // The macro changes data_out only on an edge with its enable pin high, so
+  // the register loads in the cycle after each read. A clear sets the flag
+  // because an access can still take place on the first edge of a clear.
   always_ff @(posedge clk) begin
+    if (clear) begin
+      read_done <= 1'b1;
+    end else begin
+      read_done <= read_enable_pin;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= data_out;
   end
 

@@ -4,6 +4,7 @@
 
 module transform_register (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        scan_en,
   input  logic        write,
   input  logic [3:0]  write_word,
@@ -13,6 +14,11 @@ module transform_register (
 );
 
   logic [31:0] word [16];
+  logic [3:0]  last_read_word;
+  logic        read_word_written;
+  logic        read_stale;
+  logic        read_load;
+  logic        read_clock;
 
   // ==========================================================================
   // Words
@@ -38,7 +44,31 @@ module transform_register (
   // ==========================================================================
   // Read port
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  // read_data loads only when the word it would take can differ from the
+  // one it holds: read_word has moved, the word read last was written at
+  // the last edge, or the register has not loaded since reset.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      last_read_word    <= 4'd0;
+      read_word_written <= 1'b1;
+      read_stale        <= 1'b1;
+    end else begin
+      last_read_word    <= read_word;
+      read_word_written <= write & (write_word == read_word);
+      read_stale        <= 1'b0;
+    end
+  end
+
+  assign read_load = read_stale | read_word_written | (read_word != last_read_word);
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_data <= word[read_word];
   end
 

@@ -89,6 +89,7 @@ module transform_unit #(
 
   transform_register u_register (
     .clk        (clk),
+    .reset_n    (reset_n),
     .scan_en    (scan_en),
     .write      (write),
     .write_word (write_word),

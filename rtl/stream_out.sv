@@ -36,6 +36,9 @@ module stream_out (
   logic                    load_held;
   logic                    load;
   logic [POINTER_BITS:0]   read_pointer_step;
+  logic                    read_word_store;
+  logic                    read_word_changed;
+  logic                    output_clock;
 
   // ==========================================================================
   // FIFO
@@ -117,10 +120,29 @@ module stream_out (
   assign load_held   = ~out_tvalid & load_ready;
   assign load        = out_tready ? load_ready : load_held;
 
-  always_ff @(posedge clk) begin
-    if (load_enable) begin
-      out_tdata <= word[read_pointer[POINTER_BITS-1:0]];
+  // out_tdata follows the word at the read pointer whenever load_enable is
+  // high, as in B0, but loads only after that word or the pointer has
+  // changed. The flag is set by a store into the word at the pointer, a
+  // pointer step, a flush or a reset, and cleared when out_tdata loads.
+  assign read_word_store = store & (write_pointer[POINTER_BITS-1:0] == read_pointer[POINTER_BITS-1:0]);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_word_changed <= 1'b1;
+    end else begin
+      read_word_changed <= read_word_store | load | flush | (read_word_changed & ~load_enable);
     end
+  end
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_enable & read_word_changed),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    out_tdata <= word[read_pointer[POINTER_BITS-1:0]];
   end
 
   // A flush keeps a sample that is already presented, because AXI4-Stream

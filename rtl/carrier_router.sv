@@ -135,6 +135,7 @@ module carrier_router
     .clk                    (clk),
     .reset_n                (reset_n),
     .clear                  (clear),
+    .scan_en                (scan_en),
     .request                (request),
     .request_write          (request_write),
     .request_address        (request_address),

@@ -6,6 +6,7 @@ module register_file (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        request_write,
   input  logic [9:0]  request_address,
@@ -57,6 +58,8 @@ module register_file (
   logic        write;
   logic [9:0]  address;
   logic [31:0] data;
+  logic        capture_clock;
+  logic        response_clock;
 
   logic        control_hit;
   logic        status_hit;
@@ -108,12 +111,17 @@ module register_file (
 
   // The request fields are held by the pclk side while request is high, so
   // they are captured here once, qualified by the synchronized request.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write   <= request_write;
-      address <= request_address;
-      data    <= request_data;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    write   <= request_write;
+    address <= request_address;
+    data    <= request_data;
   end
 
   // ==========================================================================
@@ -164,11 +172,16 @@ module register_file (
 
   // Held while acknowledge is high and through a core reset, because the
   // pclk side samples them on its own synchronized acknowledge.
-  always_ff @(posedge clk) begin
-    if (register_finish | coefficient_finish) begin
-      response_data  <= (write | access_error) ? 32'd0 : read_value;
-      response_error <= access_error;
-    end
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (register_finish | coefficient_finish),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_data  <= (write | access_error) ? 32'd0 : read_value;
+    response_error <= access_error;
   end
 
   // Commands

@@ -52,7 +52,8 @@ module synthesis_bank
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     transform_unit #(
       .INVERSE           (1'b1),
-      .FINAL_TO_REGISTER (1'b0)
+      .FINAL_TO_REGISTER (1'b0),
+      .READ_GATE         (1'b1)
     ) u_transform (
       .clk          (clk),
       .reset_n      (reset_n),

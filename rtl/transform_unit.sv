@@ -4,7 +4,8 @@
 
 module transform_unit #(
   parameter bit INVERSE           = 1'b0,
-  parameter bit FINAL_TO_REGISTER = 1'b1
+  parameter bit FINAL_TO_REGISTER = 1'b1,
+  parameter bit READ_GATE         = 1'b1
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -87,7 +88,9 @@ module transform_unit #(
   assign write_word = drain_write ? drain_word : result_word;
   assign write_data = drain_write ? output_data : result_data;
 
-  transform_register u_register (
+  transform_register #(
+    .READ_GATE (READ_GATE)
+  ) u_register (
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),

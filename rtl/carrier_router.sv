@@ -135,6 +135,7 @@ module carrier_router
     .clk                    (clk),
     .reset_n                (reset_n),
     .clear                  (clear),
+    .scan_en                (scan_en),
     .request                (request),
     .request_write          (request_write),
     .request_address        (request_address),
@@ -305,6 +306,7 @@ module carrier_router
   sram_1p_256x16 u_coefficients (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (coefficient_memory_enable),
     .write      (coefficient_memory_write),
     .address    (coefficient_memory_address),
@@ -338,6 +340,7 @@ module carrier_router
       .clk       (clk),
       .reset_n   (reset_n),
       .clear     (clear),
+      .scan_en   (scan_en),
       .in_tdata  (in_tdata[s]),
       .in_tvalid (in_tvalid[s]),
       .in_tready (in_tready[s]),

@@ -5,6 +5,7 @@
 module sram_1p_256x16 (
   input  logic        clk,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -18,6 +19,10 @@ module sram_1p_256x16 (
   logic [7:0]  address_pin;
   logic [15:0] write_data_pin;
   logic [15:0] data_out;
+  logic        address_clock;
+  logic        write_data_clock;
+  logic        access_done;
+  logic        read_data_clock;
 
   // ==========================================================================
   // Request registers
@@ -36,8 +41,27 @@ module sram_1p_256x16 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    address_pin    <= address;
+  // The macro samples address and data only with its enable pin high, so
+  // these registers load only in the cycle that sets that pin.
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    address_pin <= address;
+  end
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (enable & write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     write_data_pin <= write_data;
   end
 
@@ -64,8 +88,28 @@ module sram_1p_256x16 (
     .A_BIST_BM   ({16{1'b0}})
   );
 
+  // ==========================================================================
   // Read data register
+  // ==========================================================================
+  // The macro changes data_out only on an edge with its enable pin high, so
+  // the register loads in the cycle after each access. A clear sets the flag
+  // because an access can still take place on the first edge of a clear.
   always_ff @(posedge clk) begin
+    if (clear) begin
+      access_done <= 1'b1;
+    end else begin
+      access_done <= memory_enable;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (access_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= data_out;
   end
 

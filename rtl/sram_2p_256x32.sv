@@ -5,6 +5,7 @@
 module sram_2p_256x32 (
   input  logic        clk,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -19,6 +20,10 @@ module sram_2p_256x32 (
   logic [31:0] write_data_pin;
   logic [7:0]  read_address_pin;
   logic [31:0] data_out;
+  logic        write_clock;
+  logic        read_address_clock;
+  logic        read_done;
+  logic        read_data_clock;
 
   // ==========================================================================
   // Request registers
@@ -35,10 +40,29 @@ module sram_2p_256x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro samples address and data only with its enable pin high, so
+  // these registers load only in the cycle that sets that pin.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_address_pin <= write_address;
     write_data_pin    <= write_data;
-    read_address_pin  <= read_address;
+  end
+
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clock)
+  );
+
+  always_ff @(posedge read_address_clock) begin
+    read_address_pin <= read_address;
   end
 
   // ==========================================================================
@@ -82,8 +106,28 @@ module sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // ==========================================================================
   // Read data register
+  // ==========================================================================
+  // The macro changes data_out only on an edge with its enable pin high, so
+  // the register loads in the cycle after each read. A clear sets the flag
+  // because an access can still take place on the first edge of a clear.
   always_ff @(posedge clk) begin
+    if (clear) begin
+      read_done <= 1'b1;
+    end else begin
+      read_done <= read_enable_pin;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= data_out;
   end
 

@@ -52,7 +52,8 @@ module synthesis_bank
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     transform_unit #(
       .INVERSE           (1'b1),
-      .FINAL_TO_REGISTER (1'b0)
+      .FINAL_TO_REGISTER (1'b0),
+      .READ_GATE         (1'b1)
     ) u_transform (
       .clk          (clk),
       .reset_n      (reset_n),
@@ -80,6 +81,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line0 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -90,6 +92,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line1 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -100,6 +103,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line2 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
@@ -110,6 +114,7 @@ module synthesis_bank
   sram_1p_256x32 u_synthesis_line3 (
     .clk        (clk),
     .clear      (clear),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),

@@ -3,8 +3,10 @@
 # ============================================================================
 # The port budgets count from the built tree, so the constraints are read
 # again before repair.
-source [file join [file dirname [info script]] sram_clocks.tcl]
-source [file join [file dirname [info script]] modes.tcl]
+set hook_dir [file dirname [info script]]
+source [file join $hook_dir sram_clocks.tcl]
+source [file join $hook_dir modes.tcl]
+source [file join $hook_dir clock_gate_check.tcl]
 
 estimate_parasitics -placement
 report_scenes $::env(REPORTS_DIR)/4_cts_before_repair.rpt "tree built, before repair, placement parasitics"

@@ -9,5 +9,8 @@ source [file join $hook_dir sram_read_place.tcl]
 # Spare clusters, whose flops join the chains
 source [file join $hook_dir spare_cells.tcl]
 
+# Clock gates beside their registers
+source [file join $hook_dir clock_gate_place.tcl]
+
 # Scan chains by location
 source [file join $hook_dir scan_stitch.tcl]

@@ -203,64 +203,6 @@ global_route -start_incremental
 remove_fillers
 
 # ============================================================================
-# Butterfly swap selects
-# ============================================================================
-# The turn[0] register of each butterfly selects the swap of every sum
-# multiplexer. The drivers of its net and of the buffers behind it are
-# sized up from drive 1 whether or not they fail.
-set select_nets {}
-foreach pattern {u_analysis_bank.g_stream*.u_transform.u_butterfly.turn[0]
-                 u_synthesis_bank.g_stream*.u_transform.u_butterfly.turn[0]} {
-  set nets [get_nets -quiet $pattern]
-  if {![llength $nets]} {
-    error "eco_edit: no net matches $pattern"
-  }
-  foreach net $nets {
-    lappend select_nets [get_full_name $net]
-  }
-}
-
-set waiting $select_nets
-set select_tree {}
-while {[llength $waiting]} {
-  set waiting [lassign $waiting net_name]
-  if {$net_name in $select_tree} {
-    continue
-  }
-  lappend select_tree $net_name
-  foreach load [loads_of [get_nets $net_name]] {
-    set cell [get_property [get_property $load instance] liberty_cell]
-    if {$cell ne "NULL" && [$cell is_buffer]} {
-      foreach pin [get_pins -of_objects [get_property $load instance]] {
-        if {[get_property $pin direction] eq "output"} {
-          lappend waiting [get_full_name [get_nets -of_objects $pin]]
-        }
-      }
-    }
-  }
-}
-
-foreach net_name $select_tree {
-  set driver [driver_of [get_nets $net_name]]
-  if {$driver eq ""} {
-    continue
-  }
-  set instance [get_full_name [get_property $driver instance]]
-  set master [[master_of $instance] getName]
-  if {![regexp {_1$} $master]} {
-    continue
-  }
-  set larger [next_drive $instance]
-  if {$larger eq ""} {
-    continue
-  }
-  set before [format "%.4f" [slack_through $driver max]]
-  if {[resize_keeping_hold $instance $larger]} {
-    mend select $net_name setup $before "$instance $master -> $larger"
-  }
-}
-
-# ============================================================================
 # Slew, load and fanout
 # ============================================================================
 dict for {net_name violation} $electrical_before {

@@ -81,14 +81,6 @@ foreach line [lrange [read_lines $::env(ECO_MENDS)] 1 end] {
         lappend misses "$kind $item: $after"
       }
     }
-    select {
-      set driver [driver_of [get_nets $item]]
-      set after [format %.4f [slack_through $driver max]]
-      lassign [net_electrical $item] ratio slew
-      append after " ($slew)"
-      set signoff_before "-"
-      set signoff_after  "-"
-    }
   }
   lappend rows [list $kind $item $action $before $after $signoff_before $signoff_after]
 }

@@ -37,6 +37,9 @@ READ_DATA = 0xe41a1c
 # each shows at the picture's scale
 SPARE_SIZE_UM = 7.0
 READ_DATA_SIZE_UM = 12.0
+# Each transform's centroid is marked with its bank letter and stream
+TRANSFORM_MARKS = [('analysis', 'A', 0x08519c), ('synthesis', 'S', 0x006d2c)]
+MARK_SIZE_UM = 44.0
 MACRO_NAMES = [(r'u_analysis_bank\.u_analysis_line(\d)\.u_sram', 'analysis line {}'),
                (r'u_synthesis_bank\.u_synthesis_line(\d)\.u_sram', 'synthesis line {}'),
                (r'u_routing_stage\.u_routing_buffer\.u_sram', 'routing buffer'),
@@ -59,7 +62,22 @@ def read_data_registers(netlist, design):
     return found
 
 
-def draw(path, width, netlist, classes, owner, units, spares, reads, core):
+def transform_centroids(netlist, classes, owner):
+    # Mean cell centre of each stream's analysis and synthesis transform
+    sums = {}
+    for cell, kind in enumerate(classes):
+        key = owner[cell]
+        if kind not in ('named', 'unnamed') or key is None or key[0] not in ('analysis', 'synthesis'):
+            continue
+        x, y = netlist.center(cell)
+        total = sums.setdefault(key, [0.0, 0.0, 0])
+        total[0] += x
+        total[1] += y
+        total[2] += 1
+    return {key: (x / count, y / count) for key, (x, y, count) in sums.items()}
+
+
+def draw(path, width, netlist, classes, owner, units, spares, reads, core, centroids):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -106,6 +124,21 @@ def draw(path, width, netlist, classes, owner, units, spares, reads, core):
     for cell in sorted(reads):
         top.shapes(layer('read data', READ_DATA)).insert(marked(cell, READ_DATA_SIZE_UM))
 
+    # Transform centroids, a filled square in the bank's dark shade with a
+    # white label above every square
+    for kind, _, colour in TRANSFORM_MARKS:
+        layer(f'{kind} mark', colour)
+    layer('mark text', 0xffffff)
+    for kind, letter, colour in TRANSFORM_MARKS:
+        for (key_kind, stream), (x, y) in sorted(centroids.items()):
+            if key_kind != kind:
+                continue
+            half = MARK_SIZE_UM / 2
+            top.shapes(layer(f'{kind} mark', colour)).insert(box(x - half, y - half, x + half, y + half))
+            region = text_generator.text(f'{letter}{stream}', layout.dbu, 28)
+            moved = region.moved(round((x - region.bbox().width() / 2000.0) * 1000), round((y - 14) * 1000))
+            top.shapes(layer('mark text', 0xffffff)).insert(moved)
+
     # Core and macros with their names
     lx, ly, ux, uy = core
     outline = layer('outline', 0x000000, hollow=True)
@@ -126,7 +159,11 @@ def draw(path, width, netlist, classes, owner, units, spares, reads, core):
     column_width = 820
     entries = [(title, kind) for kind, title, _ in KINDS] + [('Clock tree and other cells', 'other'),
                                                              ('Spare cells', 'spare'),
-                                                             ('SRAM read-data registers', 'read data')]
+                                                             ('SRAM read-data registers', 'read data'),
+                                                             ('Analysis transform centroid, A0 to A3',
+                                                              'analysis mark'),
+                                                             ('Synthesis transform centroid, S0 to S3',
+                                                              'synthesis mark')]
     rows_per_column = 6
     legend_top = ly - 40
     for index, (title, key) in enumerate(entries):
@@ -194,12 +231,20 @@ def main():
               file=sys.stderr)
         return 1
 
-    draw(arguments.picture, arguments.width, netlist, classes, owner, units, spares, reads, core)
+    centroids = transform_centroids(netlist, classes, owner)
+    if len(centroids) != 2 * unit_placement.STREAMS:
+        print(f'placement_picture: {len(centroids)} transform centroids found, {2 * unit_placement.STREAMS} expected',
+              file=sys.stderr)
+        return 1
+
+    draw(arguments.picture, arguments.width, netlist, classes, owner, units, spares, reads, core, centroids)
     digest = hashlib.sha256(Path(arguments.def_path).read_bytes()).hexdigest()
     note_source(arguments.picture, f'Written by scripts/placement_picture.py from {Path(arguments.def_path).name} '
                                    f'(sha256 {digest})')
     print(f'placement_picture: {len(spares)} spare cells, {len(reads)} read-data registers, '
           f'picture in {arguments.picture}')
+    for (kind, stream), (x, y) in sorted(centroids.items()):
+        print(f'placement_picture: {kind} transform {stream} centroid at {x:.0f}, {y:.0f} um')
     return 0
 
 

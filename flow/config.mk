@@ -77,6 +77,20 @@ ifeq ($(SLICE_REGIONS),1)
   export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/slice_regions_release.tcl
 endif
 
+# Trial only, off in the signed-off flow (run H2): transform guides for
+# global placement alone. TRANSFORM_GUIDES=slices guides each stream's
+# analysis transform to the north edge of the logic band in its own slice
+# and its synthesis transform to the south edge, and bank guides each
+# bank's four transforms the same way across slices 1 to 2.
+# TRANSFORM_GUIDE_BANKS names the banks (both by default) and
+# TRANSFORM_GUIDE_FILL the share of a guide that its cells take (0.50).
+# A build folder must be fresh when these change, because the stage inputs
+# do not include them.
+export TRANSFORM_GUIDES ?= 0
+ifneq ($(TRANSFORM_GUIDES),0)
+  export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/transform_guides.tcl
+endif
+
 # ============================================================================
 # Clock tree
 # ============================================================================

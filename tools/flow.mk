@@ -101,7 +101,7 @@ $(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl flow/sra
 	touch $@
 
 $(FLOW_WORK)/place.inputs: flow/post_global_place.tcl flow/sram_read_place.tcl flow/spare_cells.tcl \
-                           flow/scan_stitch.tcl flow/scan_cells.tcl
+                           flow/clock_gate_place.tcl flow/clock_tree.tcl flow/scan_stitch.tcl flow/scan_cells.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
@@ -115,12 +115,13 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) flow/pdn.tcl
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	$(ORFS) place
 
-$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/modes.tcl
+$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/modes.tcl \
+                         flow/clock_gate_check.tcl flow/clock_tree.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(FLOW_WORK)/grt.inputs: flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl
+$(FLOW_WORK)/grt.inputs: flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl flow/select_drive.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
@@ -342,3 +343,49 @@ eco-fault: $(ECO_REPORT)
 	grep -F 'miss  sign-off after the ECO: slack  setup/func/slow_1p08V_125C' $(ECO_FAULT_DIR)/eco.rpt
 	grep -x 'verdict  FAIL' $(ECO_FAULT_DIR)/eco.rpt
 	@echo "eco-fault: the planted setup miss fails as expected"
+
+# ============================================================================
+# Butterfly swap selects and clock group
+# ============================================================================
+# Select trees and add paths at the slow corner, func constraints, after the
+# tree, after global routing and on the final layout's parasitics
+SELECT_REPORTS := $(foreach stage,4_cts 5_1_grt 6_final,$(FLOW_REPORTS)/selects_$(stage).rpt)
+
+$(FLOW_REPORTS)/selects_%.rpt: $(FLOW_RESULTS)/%.odb flow/report_selects.tcl $(wildcard constraints/*.sdc)
+	SELECT_ODB=$< SELECT_SPEF=$(if $(filter 6_final,$*),$(FLOW_RESULTS)/6_final.spef) SELECT_CLOCKS=propagated \
+	SELECT_SDC=constraints/func.sdc SELECT_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	SELECT_REPORT=$@ $(LAYPNR) -threads $(THREADS) -exit flow/report_selects.tcl > $(FLOW_LOGS)/selects_$*.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/selects_$*.log; exit 1; }
+
+.PHONY: selects
+selects: $(SELECT_REPORTS)
+	@tail -n 9 $^
+
+# Tree buffers, their load and the clock wire per layer of the final
+# layout, ungated and behind each gate
+CLOCK_GROUP_ODB    ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_GROUP_REPORT ?= $(FINAL_DIR)/clock_group.rpt
+CLOCK_GROUP_ROOTS  := clk pclk
+CLOCK_GROUP_RUN     = CLOCK_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" CLOCK_ROOTS="$(CLOCK_GROUP_ROOTS)" \
+                      $(LAYPNR) -exit scripts/clock_group.tcl
+
+.PHONY: clock-group clock-group-fault
+clock-group: $(CLOCK_GROUP_ODB) scripts/clock_group.tcl flow/clock_tree.tcl
+	@mkdir -p $(dir $(CLOCK_GROUP_REPORT))
+	CLOCK_ODB=$< CLOCK_REPORT=$(CLOCK_GROUP_REPORT) $(CLOCK_GROUP_RUN) > $(CLOCK_GROUP_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -5 $(CLOCK_GROUP_REPORT:.rpt=.log); exit 1; }
+	@sed -n '/^Clock clk/,/^all /p' $(CLOCK_GROUP_REPORT)
+
+# A buffer planted ahead of one gate, in a copy of the tree, must fail the
+# check
+CLOCK_GROUP_FAULT := $(FLOW_WORK)/fault/clock_group
+
+clock-group-fault: $(FLOW_RESULTS)/4_cts.odb scripts/clock_group.tcl scripts/clock_group_fault.tcl flow/clock_tree.tcl
+	@mkdir -p $(CLOCK_GROUP_FAULT)
+	CLOCK_LIBERTY="$(SLOW_LIBERTY) $(SRAM_SLOW)" CLOCK_ODB=$< CLOCK_FAULT_ODB=$(CLOCK_GROUP_FAULT)/planted.odb \
+	$(LAYPNR) -exit scripts/clock_group_fault.tcl > $(CLOCK_GROUP_FAULT)/plant.log 2>&1
+	@if CLOCK_ODB=$(CLOCK_GROUP_FAULT)/planted.odb CLOCK_REPORT=$(CLOCK_GROUP_FAULT)/clock_group.rpt \
+	     $(CLOCK_GROUP_RUN) > $(CLOCK_GROUP_FAULT)/clock_group.log 2>&1; then \
+	  echo "clock-group-fault: the planted buffer passed"; exit 1; fi
+	grep -A1 '^FAIL  1 ungated tree cells serve one clock gate alone' $(CLOCK_GROUP_FAULT)/clock_group.rpt
+	@echo "clock-group-fault: the planted buffer fails as expected"

@@ -135,11 +135,16 @@ Wire on Metal4, um                         126,246       129,303
 Wire on Metal5, um                         143,255       142,349
 Wire, ungated and gated, um                95,411 and    97,223 and
                                            259,390       258,336
+Skew at the registers, slow and fast, ns   0.187, 0.080  0.252, 0.095
 =========================================  ============  ============
 
 The tree lost 180 ungated buffers (28%), but their load fell by 1.2% only,
 since the buffers removed each drove a single gate pin. The wire is
-unchanged within 0.2%. On the gated side, each of the 64 map gates drives
+unchanged within 0.2%. The skew, from ``scripts/clock_skew.tcl`` on each
+final layout and its parasitics, grew by 65 ps at the slow corner, between
+an output stream register (earliest) and a routed word register of the
+routing stage (latest), well within the 0.6 ns limit. Its cause was not
+analysed. On the gated side, each of the 64 map gates drives
 its 6 registers through one buffer of its own, and the gates of 32
 registers drive them through 5 buffers (93 gates) or 6 (63 gates). That
 buffering is the tree builder's, and the flow does not change it.
@@ -181,8 +186,27 @@ select sizing resized 25 of 49 drivers. At global routing the flow timed
 setup at +0.406 ns and hold at +0.098 ns (fast corner), against +0.384 and
 +0.098 ns in H1.
 
-The table gives the clock group of that layout beside W2's. It holds the
-RTL change and the flow change together, and it is no release layout.
+A second trial merged the spare clusters' own clock gates (commits 983bf4f
+and 5952507, one gate per cluster) on top, and ran the flow to
+global routing (``trial14s``, on commit 63a052b). It had 393 gates, and the
+tree gave 18 of them an ungated buffer of their own: the product gates of
+seven lanes, the sum gates of six butterflies, the routing buffer's write
+gate, three transform word gates and the register file's capture gate. The
+check removed all 18 and found none left. Repair at the tree ended at
+-0.814 ns of setup in the flow's own timing, and repair at global routing
+reached +0.387 ns with hold at +0.099 ns. The project's skew script failed
+on that layout, because it finds no clock arrival at the spare flops
+behind their gates, whose enable is tied low:
+
+.. code-block:: text
+
+   FAIL  clk: no rising arrival at spare_c00_flop_0/CLK
+
+So the cost of the 18 earlier gate clocks to the skew is not known.
+
+The table gives the clock group of the first trial's final layout beside
+W2's. It holds the RTL change and the flow change together, and it is no
+release layout.
 
 =========================================  ============  ============
 Figure                                     W2            Trial

@@ -38,20 +38,20 @@ of A0 (run M2).
 The first trial sized the trees after the clock tree's repair. Repair at
 global routing then resized and buffered them again, and at the final
 stage 21 of their buffers and inverters were back at drive 1, with slews
-up to 0.339 ns.
-The sizing therefore runs in ``flow/post_global_route.tcl``, after that
+up to 0.339 ns (that build was not kept). The sizing therefore runs in ``flow/post_global_route.tcl``, after that
 repair and before detailed routing, on global-route parasitics, with
 incremental legalization and global routing of the touched cells. In H1
 it resized 25 of 55 drivers (18 ``inv_1`` and 5 ``buf_1`` to drive 2, two
 ``turn[0]`` registers from ``sdfrbpq_1`` to ``sdfrbpq_2``), and none was
 undone for hold.
 
-The table gives the worst slew on each select tree. At the tree the flows
-are alike, since neither has sized the selects yet. W2's final figure is
-after its ECO.
+The table gives the worst slew on each select tree in ns, after the clock
+tree's repair (tree), at the end of global routing (route) and on the
+final layout's parasitics (final). At the tree the flows are alike, since
+neither has sized the selects yet. W2's final figure is after its ECO.
 
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
-Butterfly    Tree W2 ns  Tree H1 ns  Route W2    Route H1    Final W2    Final H1
+Butterfly    Tree W2     Tree H1     Route W2    Route H1    Final W2    Final H1
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
 analysis 0   0.330       0.316       0.328       0.170       0.327       0.175
 analysis 1   0.293       0.339       0.295       0.172       0.300       0.175
@@ -63,12 +63,12 @@ synthesis 2  0.333       0.301       0.292       0.172       0.289       0.171
 synthesis 3  0.298       0.289       0.298       0.169       0.294       0.167
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The next table gives the worst setup slack of each butterfly's add paths
-(the 72 D pins of the last sum place and the output register) at the same
-stages.
+The next table gives the worst setup slack in ns of each butterfly's add
+paths (the 72 D pins of the last sum place and the output register) at the
+same stages.
 
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
-Butterfly    Tree W2 ns  Tree H1 ns  Route W2    Route H1    Final W2    Final H1
+Butterfly    Tree W2     Tree H1     Route W2    Route H1    Final W2    Final H1
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
 analysis 0   +0.571      +0.703      +0.617      +0.521      +0.634      +0.553
 analysis 1   +0.514      +0.617      +0.435      +0.478      +0.518      +0.594

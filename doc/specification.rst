@@ -720,3 +720,55 @@ the ECO fails slack or electrical. Run M2 in ``runs/`` gives A0's figures.
 On B0's layout (runs L2 to W2) the stage sized the ``turn[0]`` drivers and
 put an ``sg13g2_buf_16`` beside a ``sg13g2_nand3_1`` whose net sign-off
 had at 1.092 ns.
+
+17 Clock gating
+===============
+
+Every clock gate is ``clock_gate`` on the kit's integrated clock gate
+``sg13g2_slgcp_1``, with ``scan_en`` on its test enable, so that shift
+clocks every flop and the eight chains keep their flops. A gate's enable
+is its registers' own load term, narrowed only to the cycles in which the
+loaded value can differ from the held one. Every output port therefore
+keeps the value that release 1.3 gives it in every ``clk`` cycle, whether
+or not a sample is valid.
+
+Release 1.3 has 281 gates in front of the transform register words, the
+butterflies, the lanes, the routing map and the output FIFO words.
+Release 1.4 adds the gates below, whose enables come from a workload
+analysis of release 1.3 (run W2). The pin data register is the only one
+whose content differs from release 1.3's, in cycles in which nothing
+reads it, and the SRAM pin registers differ only while the macro does
+not sample them.
+
+=======================================  =====  ============================================================
+Registers                                Gates  Enable
+=======================================  =====  ============================================================
+Stream input ``pin_data``                4      ``in*_tvalid`` and not ``hold``
+Stream input head and tail data          8      their own move and pop terms
+SRAM address pins, single-port          9      the memory enable
+SRAM write-data pins, single-port        9      the write enable
+Routing buffer write address and data    1      the write enable
+Routing buffer read address              1      the read enable
+SRAM read-data registers                 10     an access of that port in the cycle before
+Synthesis transform read ports           4      read word moved, its word written, or first cycle after reset
+Output register ``out*_tdata``           4      load enable, once the word at the read pointer or the pointer has changed
+Register file request capture            1      ``take``
+Register file response                   1      the finish strobes
+Spare flops, one per cluster             58     tied low, tied high by a change that uses the flop
+=======================================  =====  ============================================================
+
+The SRAM read data changes only on a clock edge with the macro's enable
+high, so the read-data register takes it in the cycle after each access,
+read or write. The analysis transform keeps its read port ungated, because
+its read word moves in 97% of cycles and a gate there costs more than it
+saves. The output register's flag is set by a store into the word at the
+read pointer, by a pointer step, a flush or a reset, and cleared when the
+register loads. The FLAGS bits, the handshake state and the synchronizers
+stay ungated.
+
+The enables of the input pin and output register gates come from
+``in*_tvalid`` and ``out*_tready``. Their port budgets are checked at the
+gate's enable against the gate's own clock arrival, which leads its
+registers' by the gated branch. The final timing report lists every
+gate's enable slack in both modes at both corners and fails on an
+untimed enable.

@@ -62,10 +62,21 @@ foreach {side scene} {max slow min slow min fast min shift_fast} {
 # Every clock gate's enable must be timed in both modes at both corners. An
 # enable from a port (in*_tvalid, out*_tready) is checked against the gate's
 # own clock arrival, which lies ahead of its registers' by the gated branch.
-set gate_pins [get_pins -hierarchical -filter "lib_pin_name == GATE"]
+# A spare cluster's gate has its enable on a tie cell, which has no timing
+# until a metal change ties it high from the cluster's tie-high.
+set gate_pins {}
+set tied_count 0
+foreach pin [get_pins -hierarchical -filter "lib_pin_name == GATE"] {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr tied_count
+  } else {
+    lappend gate_pins $pin
+  }
+}
 set gate_count [llength $gate_pins]
 puts $report ""
-puts $report "clock gate enables: $gate_count gates"
+puts $report "clock gate enables: $gate_count gates timed, $tied_count tied to a constant"
 puts $report [format "%-12s %6s %10s %10s %6s" scene gates "setup WNS" "hold WNS" untimed]
 set untimed_total 0
 foreach scene [get_scenes] {

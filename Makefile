@@ -70,6 +70,7 @@ include tools/metal_only.mk
 include formal/butterfly.mk
 include formal/rtl_difference.mk
 include scripts/analysis.mk
+include scripts/place_power.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 

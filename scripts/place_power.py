@@ -1,0 +1,550 @@
+#!/usr/bin/env python3
+# ============================================================================
+# place_power.py : placed design's workload power by group and unit
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import power_analysis  # noqa: E402
+import unit_placement  # noqa: E402
+
+GROUPS = ['clock', 'sequential', 'combinational', 'macro', 'leakage']
+GROUP_TITLES = power_analysis.GROUP_TITLES
+TIMER_GROUPS = {'Sequential': 'sequential', 'Combinational': 'combinational', 'Clock': 'clock',
+                'Macro': 'macro', 'Pad': 'pad', 'Total': 'total'}
+UNIT_TITLES = dict([(key, title) for key, title, _ in power_analysis.UNITS] + power_analysis.OTHER_UNITS)
+UNIT_KEYS = list(UNIT_TITLES)
+
+# The instances' groups must add up to the timer's group table within this
+# share, and the window must match the bench's markers within one clk period.
+SUM_TOLERANCE = 0.001
+REPORT_END = 'end of report'
+
+
+class Fail(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise Fail(f'cannot read {path}: {error.strerror}')
+
+
+def mw(watts):
+    return f'{watts * 1e3:.3f}'
+
+
+# ============================================================================
+# Workload window
+# ============================================================================
+
+def bench_figures(path):
+    # The run must pass, and name its clk period and traffic window once
+    text = read_text(path)
+    lines = [line for line in text.splitlines() if not line.startswith('- ')]
+    if 'BENCH PASS' not in lines:
+        raise Fail(f'{path}: the workload run did not pass')
+    if any(line.startswith('BENCH FAIL') for line in lines):
+        raise Fail(f'{path}: the workload run reports a failure')
+    figures = {}
+    for name in ('traffic_from_ns', 'traffic_to_ns', 'sample_period_cycles', 'latency_cycles', 'cycles'):
+        found = re.findall(rf'^FIGURE {name} (\d+)$', text, re.M)
+        if len(found) != 1:
+            raise Fail(f'{path}: {len(found)} lines of FIGURE {name}')
+        figures[name] = int(found[0])
+    period = re.findall(r'^note: run workload, clk ([\d.]+) ns', text, re.M)
+    if len(period) != 1:
+        raise Fail(f'{path}: the run names no clk period')
+    figures['period_ns'] = float(period[0])
+    if figures['traffic_to_ns'] <= figures['traffic_from_ns']:
+        raise Fail(f'{path}: the traffic window is empty')
+    return figures
+
+
+def command_window(arguments):
+    figures = bench_figures(arguments.log)
+    if abs(figures['period_ns'] - arguments.period) > 1e-3:
+        raise Fail(f'{arguments.log}: clk period {figures["period_ns"]} ns, not {arguments.period} ns')
+    # The simulator counts in picoseconds, the bench's precision
+    Path(arguments.out).write_text(f'{figures["traffic_from_ns"] * 1000} {figures["traffic_to_ns"] * 1000}\n')
+    print(f'window {figures["traffic_from_ns"]} to {figures["traffic_to_ns"]} ns at {figures["period_ns"]} ns')
+
+
+# ============================================================================
+# Activity
+# ============================================================================
+
+SAIF_NET = re.compile(r'^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$')
+
+
+def read_saif(path):
+    text = read_text(path)
+    scale = re.search(r'^\(TIMESCALE 1 (ps|ns)\)$', text, re.M)
+    duration = re.search(r'^\(DURATION (\d+)\)$', text, re.M)
+    if not scale or not duration:
+        raise Fail(f'{path}: no TIMESCALE or DURATION')
+    unit_ns = {'ps': 1e-3, 'ns': 1.0}[scale.group(1)]
+    nets = {}
+    depth = 0
+    scopes = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if match := re.fullmatch(r'\(INSTANCE (\S+)', line):
+            scopes.append(match.group(1))
+            continue
+        if match := SAIF_NET.fullmatch(line):
+            if len(scopes) != 2:
+                raise Fail(f'{path}:{number}: a net outside the design scope')
+            name = match.group(1).replace('\\', '')
+            t0, t1, tx, tc = (int(value) for value in match.groups()[1:])
+            if name in nets:
+                raise Fail(f'{path}:{number}: {name} listed twice')
+            nets[name] = (t0, t1, tx, tc)
+            continue
+        if line in ('(NET', ')') or line.startswith(('(SAIFILE', '(SAIFVERSION', '(DIRECTION', '(DESIGN',
+                                                     '(PROGRAM_NAME', '(DIVIDER', '(TIMESCALE', '(DURATION')):
+            continue
+        raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+    if not nets:
+        raise Fail(f'{path}: no nets')
+    return int(duration.group(1)) * unit_ns, unit_ns, scopes, nets
+
+
+def pattern(name):
+    return re.sub(r'([\[\]*?\\])', r'\\\1', name)
+
+
+def command_activity(arguments):
+    duration, unit_ns, scopes, nets = read_saif(arguments.saif)
+    start, end = (int(value) / 1000 for value in read_text(arguments.window).split())
+    # The simulator stops at the last event before the window's end
+    if abs(duration - (end - start)) > arguments.period:
+        raise Fail(f'{arguments.saif}: {duration:.1f} ns of activity against the {end - start:.0f} ns window')
+    clock = nets.get('clk')
+    if clock is None:
+        raise Fail(f'{arguments.saif}: no clk net')
+    cycles = clock[3] / 2
+    if abs(cycles * arguments.period / duration - 1) > 0.001:
+        raise Fail(f'{arguments.saif}: clk toggles {clock[3]} times in {duration:.1f} ns')
+
+    unknown = 0
+    toggles = 0
+    with open(arguments.out, 'w') as table:
+        for name, (t0, t1, tx, tc) in sorted(nets.items()):
+            # A net unknown for the whole window (a register that the run
+            # never loads) has no toggles, and half its time high
+            known = t0 + t1
+            duty = t1 / known if known else 0.5
+            if tx:
+                unknown += 1
+            toggles += tc
+            table.write(f'{pattern(name)}\t{tc / duration:.9g}\t{duty:.6f}\n')
+    summary = {'window_from_ns': start, 'window_to_ns': end, 'duration_ns': duration, 'period_ns': arguments.period,
+               'cycles': cycles, 'nets': len(nets), 'unknown_nets': unknown, 'toggles': toggles,
+               'scope': '.'.join(scopes)}
+    Path(arguments.summary).write_text(json.dumps(summary, indent=1) + '\n')
+    print(f'activity: {len(nets)} nets, {duration:.1f} ns ({cycles:.0f} cycles), {unknown} with unknown time')
+
+
+# ============================================================================
+# Power of one grade
+# ============================================================================
+
+def read_session(path):
+    # Net count, the timer's group table and the end line of the session
+    text = read_text(path)
+    if not re.search(r'^POWER FINISHED$', text, re.M):
+        raise Fail(f'{path}: the power session did not finish')
+    counts = {}
+    for name in ('NETS', 'MISSING'):
+        found = re.findall(rf'^ACTIVITY {name} (\d+)$', text, re.M)
+        if len(found) != 1:
+            raise Fail(f'{path}: no ACTIVITY {name} line')
+        counts[name.lower()] = int(found[0])
+    timer = {}
+    number = r'(-?\d\.\d+e[-+]\d+)'
+    for title, group in TIMER_GROUPS.items():
+        found = re.findall(rf'^{title} +{number} +{number} +{number} +{number} ', text, re.M)
+        if len(found) != 1:
+            raise Fail(f'{path}: {len(found)} rows of {title} in the group table')
+        timer[group] = [float(value) for value in found[0]]
+    return counts, timer
+
+
+def read_instances(path):
+    lines = read_text(path).splitlines()
+    header = 'instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w'
+    if not lines or lines[0] != header:
+        raise Fail(f'{path}:1: unexpected header')
+    instances = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split('\t')
+        try:
+            if len(fields) != 7 or fields[2] not in GROUPS[:4]:
+                raise ValueError
+            internal, switching, leakage, total = (float(value) for value in fields[3:])
+        except ValueError:
+            raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+        if abs(internal + switching + leakage - total) > 1e-12 + 1e-6 * abs(total):
+            raise Fail(f'{path}:{number}: {fields[0]} total is not the sum of its parts')
+        if fields[0] in instances:
+            raise Fail(f'{path}:{number}: {fields[0]} listed twice')
+        instances[fields[0]] = {'cell': fields[1], 'group': fields[2], 'dynamic': internal + switching,
+                                'leakage': leakage, 'total': total}
+    if not instances:
+        raise Fail(f'{path}: no instances')
+    return instances
+
+
+def read_unannotated(path, ports, clocks):
+    # Only output ports and clock ports may lack an activity of their own
+    lines = read_text(path).splitlines()
+    if 'Unannotated pins:' not in lines:
+        raise Fail(f'{path}: no list of unannotated pins')
+    listed = [line.strip() for line in lines[lines.index('Unannotated pins:') + 1:] if line.strip()]
+    wrong = [name for name in listed if not (ports.get(name) == 'OUTPUT' or name in clocks)]
+    if wrong:
+        raise Fail(f'{path}: {len(wrong)} pins without activity that are not output or clock ports '
+                   f'({" ".join(wrong[:4])})')
+    return len(listed)
+
+
+def command_report(arguments):
+    figures = bench_figures(arguments.bench_log)
+    activity = json.loads(read_text(arguments.activity))
+    counts, timer = read_session(arguments.session)
+    instances = read_instances(arguments.instances)
+    if counts['missing']:
+        raise Fail(f'{arguments.session}: {counts["missing"]} nets of the activity are not in the design')
+    if counts['nets'] != activity['nets']:
+        raise Fail(f'{arguments.session}: {counts["nets"]} nets annotated of {activity["nets"]}')
+
+    try:
+        masters = unit_placement.read_lef(arguments.lef)
+        design = unit_placement.read_def(arguments.placed)
+    except (SystemExit, unit_placement.DefError) as error:
+        raise Fail(str(error.code if isinstance(error, SystemExit) else error))
+    clocks = [clock['port'] for clock in json.loads(read_text(arguments.design))['clocks']]
+    ports = {name: pin['direction'] for name, pin in design['pins'].items()}
+    unannotated = read_unannotated(arguments.unannotated, ports, clocks)
+    layout = power_analysis.attribute(design, masters)
+    if set(layout['names']) != set(instances):
+        missing = sorted(set(layout['names']) ^ set(instances))[:4]
+        raise Fail(f'{arguments.placed} and {arguments.instances} name different instances ({" ".join(missing)})')
+
+    # Groups: dynamic power of each, leakage apart, held to the timer's table
+    groups = Counter()
+    with_leakage = Counter()
+    for row in instances.values():
+        groups[row['group']] += row['dynamic']
+        groups['leakage'] += row['leakage']
+        with_leakage[row['group']] += row['total']
+    total = sum(row['total'] for row in instances.values())
+    for group in GROUPS[:4] + ['total']:
+        own = total if group == 'total' else with_leakage[group]
+        table = timer[group][3]
+        if abs(own - table) > 1e-9 + SUM_TOLERANCE * abs(table):
+            raise Fail(f'{arguments.instances}: {group} adds up to {own:.6e} W against the timer\'s {table:.6e} W')
+
+    # Units, with any clock tree cell split over the units of its sinks
+    units = defaultdict(Counter)
+    for cell, name in enumerate(layout['names']):
+        row = instances[name]
+        shares = layout['split'].get(cell) or Counter({layout['unit'][cell]: 1})
+        weight = sum(shares.values())
+        for unit, count in shares.items():
+            units[unit][row['group']] += row['dynamic'] * count / weight
+            units[unit]['leakage'] += row['leakage'] * count / weight
+    strange = sorted(set(units) - set(UNIT_KEYS), key=str)
+    if strange:
+        raise Fail(f'{arguments.placed}: cells of units without a title: {strange}')
+
+    width = max(len(key) for key in UNIT_KEYS)
+    lines = [f'placed power  {arguments.name}',
+             f'layout        {arguments.placed}',
+             f'bench log     {arguments.bench_log}',
+             f'corner        {arguments.corner}, placement parasitics, ideal clocks',
+             f'period ns     {figures["period_ns"]}',
+             f'window ns     {figures["traffic_from_ns"]} {figures["traffic_to_ns"]}',
+             f'activity ns   {activity["duration_ns"]:.3f}',
+             f'cycles        {activity["cycles"]:.0f}',
+             f'nets          {activity["nets"]} annotated, {activity["unknown_nets"]} unknown all window',
+             f'pins          {unannotated} without activity, output and clock ports',
+             f'instances     {len(instances)}',
+             f'workload      sample_period_cycles {figures["sample_period_cycles"]} '
+             f'latency_cycles {figures["latency_cycles"]}',
+             '']
+    lines.append(f'{"groups":<{width + 6}} {"mW":>12}')
+    for group in GROUPS:
+        lines.append(f'group {group:<{width}} {groups[group] * 1e3:12.6f}')
+    lines.append(f'total {"":<{width}} {total * 1e3:12.6f}')
+    lines.append('')
+    lines.append(f'{"units mW":<{width + 5}} ' + ' '.join(f'{group:>13}' for group in GROUPS) + f' {"total":>13}')
+    for unit in UNIT_KEYS:
+        figures_mw = [units[unit][group] * 1e3 for group in GROUPS]
+        lines.append(f'unit {unit:<{width}} ' + ' '.join(f'{value:13.6f}' for value in figures_mw)
+                     + f' {sum(figures_mw):13.6f}')
+    lines += ['', REPORT_END]
+    Path(arguments.out).write_text('\n'.join(lines) + '\n')
+    print(f'{arguments.name}: {total * 1e3:.3f} mW at placement, ' +
+          ', '.join(f'{GROUP_TITLES[group].lower()} {groups[group] * 1e3:.3f}' for group in GROUPS))
+
+
+# ============================================================================
+# Record of several commits
+# ============================================================================
+
+REPORT_HEADER = {'placed power': r'(\S+)', 'period ns': r'([\d.]+)', 'window ns': r'(\d+) (\d+)',
+                 'activity ns': r'([\d.]+)', 'cycles': r'(\d+)',
+                 'nets': r'(\d+) annotated, (\d+) unknown all window',
+                 'pins': r'(\d+) without activity, output and clock ports', 'instances': r'(\d+)',
+                 'workload': r'sample_period_cycles (\d+) latency_cycles (\d+)'}
+NUMBER = r'(-?\d+\.\d{6})'
+
+
+def read_report(path):
+    # Every figure that the record shows, held to the sums of the report
+    lines = read_text(path).splitlines()
+    if not lines or lines[-1] != REPORT_END:
+        raise Fail(f'{path}: no "{REPORT_END}" line, the report may be cut')
+    header, groups, units, total = {}, {}, {}, None
+    for number, line in enumerate(lines[:-1], 1):
+        key = next((key for key in REPORT_HEADER if line.startswith(key + ' ')), None)
+        if key and key not in header:
+            match = re.fullmatch(re.escape(key) + r' +' + REPORT_HEADER[key], line)
+            if not match:
+                raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+            header[key] = match.groups()
+        elif match := re.fullmatch(r'group (\w+) +' + NUMBER, line):
+            if match.group(1) not in GROUPS or match.group(1) in groups:
+                raise Fail(f'{path}:{number}: unexpected group line: {line[:80]}')
+            groups[match.group(1)] = float(match.group(2))
+        elif match := re.fullmatch(r'total +' + NUMBER, line):
+            total = float(match.group(1))
+        elif match := re.fullmatch(r'unit (\w+) +' + r' +'.join([NUMBER] * (len(GROUPS) + 1)), line):
+            if match.group(1) not in UNIT_KEYS or match.group(1) in units:
+                raise Fail(f'{path}:{number}: unexpected unit line: {line[:80]}')
+            values = [float(value) for value in match.groups()[1:]]
+            if abs(sum(values[:-1]) - values[-1]) > 1e-5:
+                raise Fail(f'{path}:{number}: {match.group(1)} does not add up to its total')
+            units[match.group(1)] = dict(zip(GROUPS + ['total'], values))
+        elif line.strip() and not line.startswith(('groups ', 'units ', 'layout ', 'bench log ', 'corner ')):
+            raise Fail(f'{path}:{number}: unparsed line: {line[:80]}')
+    missing = [key for key in REPORT_HEADER if key not in header] + \
+        [f'group {group}' for group in GROUPS if group not in groups] + \
+        [f'unit {unit}' for unit in UNIT_KEYS if unit not in units] + (['total'] if total is None else [])
+    if missing:
+        raise Fail(f'{path}: no figure for {", ".join(missing)}')
+    if abs(sum(groups.values()) - total) > 1e-4:
+        raise Fail(f'{path}: the groups add up to {sum(groups.values()):.6f} mW against a total of {total:.6f} mW')
+    if abs(sum(unit['total'] for unit in units.values()) - total) > 1e-4:
+        raise Fail(f'{path}: the units do not add up to the total of {total:.6f} mW')
+    return {'header': header, 'groups': groups, 'units': units, 'total': total}
+
+
+def read_variant(folder, grades):
+    folder = Path(folder)
+    try:
+        variant = json.loads(read_text(folder / 'variant.json'))
+    except json.JSONDecodeError as error:
+        raise Fail(f'{folder / "variant.json"}: not JSON ({error})')
+    for key in ('label', 'commit', 'subject', 'units'):
+        if key not in variant:
+            raise Fail(f'{folder / "variant.json"}: no {key}')
+    variant['folder'] = folder
+    variant['grades'] = {grade: read_report(folder / 'build' / 'placed_power' / grade / 'power.rpt')
+                         for grade in grades}
+    return variant
+
+
+def unit_sum(grade, keys):
+    return sum(grade['units'][key]['total'] for key in keys)
+
+
+def minutes(seconds):
+    return 'not recorded' if seconds is None else f'{seconds / 60:.1f}'
+
+
+def write_record(path, variants, grades, command):
+    table, heading, paragraph = power_analysis.table, power_analysis.heading, power_analysis.paragraph
+    main_grade = grades[0]
+    text = ['.. ' + '=' * 74, f'.. {Path(path).name} : placed workload power of each power change',
+            '.. ' + '=' * 74, f'.. Generated by {command}', '']
+    title = 'Placed power of the power changes'
+    text += ['=' * len(title), title, '=' * len(title), '']
+
+    base = variants[0]
+    first = base['grades'][main_grade]['header']
+    text += heading('1 Method')
+    text += paragraph(
+        'Each commit below is checked out into its own worktree with its own build folder, and its own flow '
+        'runs through placement (make place) on four threads, two commits at a time. make place-power then '
+        'writes the placed database as a netlist and runs the testbench\'s workload run on it without cell '
+        'delays, from an unknown start, at the clk period of each grade. The run\'s own FIGURE traffic_from_ns '
+        'and traffic_to_ns lines give the window, and a second run of the same netlist records the activity '
+        'of every net from the window\'s start until the simulator stops at its end. Every pin of a net takes '
+        'the net\'s toggle rate and duty, so nothing is propagated. Only output ports and the clock ports, '
+        'whose clocks set their rate, are left without an activity of their own.')
+    text += paragraph(
+        'Power is taken at the typical corner typ_1p20V_25C, from the typical Liberty of the cells and of the '
+        'three SRAMs, with placement parasitics (estimate_parasitics -placement) and the func constraints. '
+        'Groups are those of the timer: macros, then every cell that drives a clock (the clock gates at this '
+        'stage), then registers, then combinational cells. Leakage is summed apart, so the five groups add up '
+        'to the total, and each run\'s instances are held to the timer\'s own group table within 0.1%. Units '
+        'follow the rules of the power analysis of run W2 (scripts/power_analysis.py and '
+        'scripts/unit_placement.py).')
+    text += paragraph(
+        'The clock tree does not exist at placement. The clocks are ideal with a zero edge, so the registers\' '
+        'clock pins are priced at a sharper edge than a tree gives, and the clk and pclk nets from their ports '
+        'are not priced at all, because the timer charges a net\'s switching to the cell that drives it. The '
+        'clock network group therefore holds only the clock gates and their gated nets, and the figures lie '
+        'well under sign-off\'s (63.962 mW at 137.5 MHz in run W2). They compare commits on one footing, and '
+        'a gate\'s saving on its registers\' clock pins shows smaller here than it will after the tree is '
+        'built.')
+    text += paragraph(
+        f'The window at 137.5 MHz is {first["window ns"][0]} to {first["window ns"][1]} ns in every run below '
+        'unless the runs table says otherwise. The 160 MHz grade runs the bench again at 6.25 ns, with its own '
+        'window, on the same placed design.')
+
+    # Runs
+    text += heading('2 Runs')
+    lines = []
+    for variant in variants:
+        grade = variant['grades'][main_grade]['header']
+        times = variant.get('seconds', {})
+        lines.append([variant['label'], variant['commit'][:7], f'{grade["window ns"][0]}-{grade["window ns"][1]}',
+                      grade['cycles'][0], grade['instances'][0],
+                      f'{grade["workload"][0]}, {grade["workload"][1]}',
+                      minutes(times.get('place')), minutes(times.get('power'))])
+    text += table(['Change', 'Commit', 'Window ns', 'Cycles', 'Instances', 'Period, latency',
+                   'Place min', 'Power min'], lines,
+                  'The runs are the following, with the workload run\'s sample period and latency in cycles, '
+                  'and the wall time of make place and of make place-power (both grades).')
+    lines = [[variant['label'], variant['commit'][:7], variant['subject']] for variant in variants]
+    text += table(['Change', 'Commit', 'Subject'], lines, 'The commits carry these subjects.')
+
+    # Changes
+    text += heading(f'3 Changes at placement, {grade_title(main_grade)}')
+    lines = []
+    for before, after in zip(variants, variants[1:]):
+        old, new = before['grades'][main_grade], after['grades'][main_grade]
+        keys = after['units']
+        lines.append([after['label'], after['commit'][:7], ' + '.join(UNIT_TITLES[key] for key in keys),
+                      f'{old["total"]:.3f}', f'{new["total"]:.3f}', f'{new["total"] - old["total"]:+.3f}',
+                      f'{new["groups"]["sequential"] - old["groups"]["sequential"]:+.3f}',
+                      f'{new["groups"]["clock"] - old["groups"]["clock"]:+.3f}',
+                      f'{unit_sum(old, keys):.3f}', f'{unit_sum(new, keys):.3f}',
+                      f'{unit_sum(new, keys) - unit_sum(old, keys):+.3f}'])
+    intro = ('Each change is set against the commit before it, since they apply in order on top of B0 '
+             f'(commit {base["commit"][:7]}). Figures are mW. The registers and the clock network are the '
+             'groups in which a clock gate acts, and the unit columns hold the unit in which the change was '
+             'made.')
+    if lines:
+        text += table(['Change', 'Commit', 'Unit', 'Total before', 'Total after', 'Change', 'Registers',
+                       'Clock net.', 'Unit before', 'Unit after', 'Unit change'], lines, intro)
+        last = variants[-1]['grades'][main_grade]['total']
+        first_total = base['grades'][main_grade]['total']
+        text += paragraph(f'Over all {len(variants) - 1} changes the placed total moves from {first_total:.3f} '
+                          f'to {last:.3f} mW ({last - first_total:+.3f} mW, '
+                          f'{100 * (last - first_total) / first_total:+.1f}%).')
+    else:
+        text += paragraph('No change has been run yet, so only the baseline stands below.')
+
+    # Groups and units per commit, at each grade
+    for number, grade_name in enumerate(grades, 4):
+        text += heading(f'{number} Groups and units, {grade_title(grade_name)}')
+        labels = [variant['label'] for variant in variants]
+        lines = [[GROUP_TITLES[group]] + [f'{variant["grades"][grade_name]["groups"][group]:.3f}'
+                                          for variant in variants] for group in GROUPS]
+        lines.append(['Total'] + [f'{variant["grades"][grade_name]["total"]:.3f}' for variant in variants])
+        text += table(['Group mW'] + labels, lines, f'The groups at {grade_title(grade_name)} are the following.')
+        lines = [[UNIT_TITLES[unit]] + [f'{variant["grades"][grade_name]["units"][unit]["total"]:.3f}'
+                                        for variant in variants]
+                 for unit in UNIT_KEYS if any(variant['grades'][grade_name]['units'][unit]['total']
+                                              for variant in variants)]
+        text += table(['Unit mW'] + labels, lines,
+                      'The units are the following. Units with no power in any run are left out.')
+
+    number = 4 + len(grades)
+    text += heading(f'{number} Not measured')
+    text += paragraph(
+        'These figures stop at placement. The clock tree, repair after it, routing, the routed parasitics and '
+        'sign-off\'s own power check were not run for these commits, so neither the clock network group nor '
+        'the saving that a gate makes on its registers\' clock pins is measured here. The SRAMs are priced '
+        'by the kit\'s typical Liberty as the timer reads it, not from their accesses. The proofs, the mutants '
+        'and the testbench\'s other runs belong to each change\'s own commit and were not run here, apart from '
+        'the workload run on each placed netlist, which must pass for its figures to count.')
+    Path(path).write_text('\n'.join(text).rstrip() + '\n')
+
+
+def grade_title(grade):
+    return '160 MHz' if grade.endswith('_160') else '137.5 MHz'
+
+
+def command_record(arguments):
+    variants = [read_variant(folder, arguments.grade) for folder in arguments.variant]
+    write_record(arguments.record, variants, arguments.grade, arguments.generated_by)
+    print(f'record of {len(variants)} runs in {arguments.record}')
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description='Workload power of the placed design.')
+    commands = parser.add_subparsers(dest='command', required=True)
+
+    window = commands.add_parser('window', help='traffic window from the workload run')
+    window.add_argument('--log', required=True)
+    window.add_argument('--period', type=float, required=True)
+    window.add_argument('--out', required=True)
+
+    activity = commands.add_parser('activity', help='net activity table from the window run')
+    activity.add_argument('--saif', required=True)
+    activity.add_argument('--window', required=True)
+    activity.add_argument('--period', type=float, required=True)
+    activity.add_argument('--out', required=True)
+    activity.add_argument('--summary', required=True)
+
+    report = commands.add_parser('report', help='power by group and unit of one grade')
+    report.add_argument('--name', required=True, help='grade, as the report names it')
+    report.add_argument('--bench-log', required=True)
+    report.add_argument('--activity', required=True, help='activity summary')
+    report.add_argument('--session', required=True, help='log of the power session')
+    report.add_argument('--instances', required=True)
+    report.add_argument('--unannotated', required=True)
+    report.add_argument('--placed', required=True, help='placed DEF')
+    report.add_argument('--lef', action='append', required=True)
+    report.add_argument('--design', required=True, help='design description with the clock ports')
+    report.add_argument('--corner', required=True)
+    report.add_argument('--out', required=True)
+
+    record = commands.add_parser('record', help='record of the placed power of several commits')
+    record.add_argument('--variant', action='append', required=True,
+                        help='folder of one commit, baseline first, with variant.json and build/placed_power')
+    record.add_argument('--grade', action='append', required=True, help='grade folder, first the main grade')
+    record.add_argument('--record', required=True)
+    record.add_argument('--generated-by', required=True, help='command line that the record names')
+
+    arguments = parser.parse_args()
+    commands_run = {'window': command_window, 'activity': command_activity, 'report': command_report,
+                    'record': command_record}
+    try:
+        commands_run[arguments.command](arguments)
+    except Fail as error:
+        print(f'FAIL  {error}')
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -369,6 +369,40 @@ def unit_sum(grade, keys):
     return sum(grade['units'][key]['total'] for key in keys)
 
 
+def change_step(before, after, grade):
+    old, new = before['grades'][grade], after['grades'][grade]
+    keys = after['units']
+    others = [(new['units'][unit]['total'] - old['units'][unit]['total'], unit)
+              for unit in UNIT_KEYS if unit not in keys]
+    elsewhere = max(others, key=lambda other: abs(other[0]))
+    return {'label': after['label'], 'commit': after['commit'][:7],
+            'title': ' + '.join(UNIT_TITLES[key] for key in keys),
+            'before': old['total'], 'after': new['total'], 'total': new['total'] - old['total'],
+            **{group: new['groups'][group] - old['groups'][group] for group in GROUPS},
+            'unit_before': unit_sum(old, keys), 'unit_after': unit_sum(new, keys),
+            'unit': unit_sum(new, keys) - unit_sum(old, keys),
+            'unit_groups': {group: sum(new['units'][key][group] - old['units'][key][group] for key in keys)
+                            for group in GROUPS},
+            'elsewhere': elsewhere[0], 'elsewhere_unit': UNIT_TITLES[elsewhere[1]]}
+
+
+def reading(step):
+    verb = 'saves' if step['total'] < 0 else 'adds'
+    split = step['unit_groups']
+    text = (f'{step["label"]} {verb} {abs(step["total"]):.3f} mW of the placed total and moves '
+            f'{step["title"]} by {step["unit"]:+.3f} mW: its registers by {split["sequential"]:+.3f}, its clock '
+            f'gates by {split["clock"]:+.3f} and its combinational cells by {split["combinational"]:+.3f} mW.')
+    if abs(step['unit']) <= abs(step['elsewhere']):
+        text += (f' Its own unit moves no more than {step["elsewhere_unit"]} does '
+                 f'({step["elsewhere"]:+.3f} mW), so the placement cannot tell this change from scatter.')
+    if step['unit'] > 0:
+        text += ' Its own unit draws more than before.'
+    if abs(step['macro']) >= 0.001:
+        text += (f' The macros move by {step["macro"]:+.3f} mW, priced here from the toggles at their pins '
+                 'in the kit\'s Liberty and not from their accesses.')
+    return text
+
+
 def minutes(seconds):
     return 'not recorded' if seconds is None else f'{seconds / 60:.1f}'
 
@@ -433,28 +467,36 @@ def write_record(path, variants, grades, command):
 
     # Changes
     text += heading(f'3 Changes at placement, {grade_title(main_grade)}')
-    lines = []
-    for before, after in zip(variants, variants[1:]):
-        old, new = before['grades'][main_grade], after['grades'][main_grade]
-        keys = after['units']
-        lines.append([after['label'], after['commit'][:7], ' + '.join(UNIT_TITLES[key] for key in keys),
-                      f'{old["total"]:.3f}', f'{new["total"]:.3f}', f'{new["total"] - old["total"]:+.3f}',
-                      f'{new["groups"]["sequential"] - old["groups"]["sequential"]:+.3f}',
-                      f'{new["groups"]["clock"] - old["groups"]["clock"]:+.3f}',
-                      f'{unit_sum(old, keys):.3f}', f'{unit_sum(new, keys):.3f}',
-                      f'{unit_sum(new, keys) - unit_sum(old, keys):+.3f}'])
+    steps = [change_step(before, after, main_grade) for before, after in zip(variants, variants[1:])]
+    lines = [[step['label'], step['commit'], step['title'], f'{step["before"]:.3f}', f'{step["after"]:.3f}',
+              f'{step["total"]:+.3f}', f'{step["sequential"]:+.3f}', f'{step["clock"]:+.3f}',
+              f'{step["macro"]:+.3f}', f'{step["unit_before"]:.3f}', f'{step["unit_after"]:.3f}',
+              f'{step["unit"]:+.3f}', f'{step["elsewhere"]:+.3f}'] for step in steps]
     intro = ('Each change is set against the commit before it, since they apply in order on top of B0 '
-             f'(commit {base["commit"][:7]}). Figures are mW. The registers and the clock network are the '
-             'groups in which a clock gate acts, and the unit columns hold the unit in which the change was '
-             'made.')
-    if lines:
-        text += table(['Change', 'Commit', 'Unit', 'Total before', 'Total after', 'Change', 'Registers',
-                       'Clock net.', 'Unit before', 'Unit after', 'Unit change'], lines, intro)
+             f'(commit {base["commit"][:7]}). Figures are mW. The registers and the clock network, the groups '
+             'in which a clock gate acts, and the macros are given as differences. The unit columns hold the '
+             'unit in which the change was made, and the last column the largest move of any other unit.')
+    if steps:
+        text += table(['Change', 'Commit', 'Unit', 'Total before', 'Total after', 'Difference', 'Registers',
+                       'Clock network', 'Macros', 'Unit before', 'Unit after', 'Unit difference',
+                       'Largest elsewhere'], lines, intro)
         last = variants[-1]['grades'][main_grade]['total']
         first_total = base['grades'][main_grade]['total']
-        text += paragraph(f'Over all {len(variants) - 1} changes the placed total moves from {first_total:.3f} '
+        text += paragraph(f'Over all {len(steps)} changes the placed total moves from {first_total:.3f} '
                           f'to {last:.3f} mW ({last - first_total:+.3f} mW, '
                           f'{100 * (last - first_total) / first_total:+.1f}%).')
+        for grade_name in grades[1:]:
+            others = [change_step(before, after, grade_name) for before, after in zip(variants, variants[1:])]
+            lines = [[step['label'], step['commit'], f'{step["before"]:.3f}', f'{step["after"]:.3f}',
+                      f'{step["total"]:+.3f}', f'{step["unit"]:+.3f}'] for step in others]
+            text += table(['Change', 'Commit', 'Total before', 'Total after', 'Difference', 'Unit difference'],
+                          lines, f'At {grade_title(grade_name)}, from the bench run at that period, the same '
+                          'changes give the following, in mW.')
+        text += paragraph('The figures give the following reading of each change at placement. A unit that '
+                          'no change touched still moves between commits, because every commit is placed '
+                          'again, so a saving smaller than the largest move elsewhere is within that scatter.')
+        for step in steps:
+            text += power_analysis.bullet(reading(step)) + ['']
     else:
         text += paragraph('No change has been run yet, so only the baseline stands below.')
 

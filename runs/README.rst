@@ -55,6 +55,7 @@ L2     069b53b   B0 layout checks, 160   +0.351    0.000     +0.036     -       
 W1     6196cdb   make signoff, FAIL      +0.351    0.000     +0.036     -         0      rtl, record; extra rules 0
 W2     9d270f1   sign-off, both, PASS    +0.351    0.000     +0.036     -         0      B0 recorded; 137.5: +1.374
 R5     8839849   make release, PASS      +0.351    0.000     +0.036     -         0      same DEF, extra rules 0, 81 min
+Q1     9813508+  placed power, B0 to C7  -         -         -          -         -      42.322 to 38.729 mW placed
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -70,7 +71,9 @@ at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
 which still has free tracks), and their DRC count is that of the kit's
 deck. D1 maps, routes and splices a drill patch on B0's kept database,
-which no stepping takes. The records below give the reports behind each
+which no stepping takes. Q1 places B0 (9813508) and each power change on
+top of it, C1 to C7, and gives the workload power at 137.5 MHz at
+placement. The records below give the reports behind each
 line.
 
 2 Records
@@ -103,6 +106,8 @@ line.
 * ``w2_power_analysis.rst`` is the power analysis of run W2, written by
   ``scripts/power_analysis.py``.
 * ``r5_release.rst`` covers R5, the release run of version 1.3.
+* ``place_power.rst`` covers Q1, the placed power of B0 and of each power
+  change of release 1.4 in order, written by ``scripts/place_power_runs.py``.
 
 ``signoff.csv`` holds the figures that run W2 recorded for each grade,
 against which every later run is compared.

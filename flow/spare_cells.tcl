@@ -6,8 +6,8 @@
 # the band's height. Around the register file and map and around the
 # sequencer a cluster also stands midway between each pair, where control
 # changes land. Gate inputs sit on the cluster's tie-low net and outputs stay
-# open. The gates are kept from repair; the flop is not, because the tree
-# builder stops on a flop under dont_touch.
+# open. The logic spares are kept from repair; the flop and its clock gate
+# are not, since the tree builder must rewire their clock pins.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -24,6 +24,7 @@ set spare_masters {
   buf    sg13g2_buf_2          1
   delay  sg13g2_dlygate4sd1_1  1
   diode  sg13g2_antennanp      2
+  gate   sg13g2_slgcp_1        1
   flop   sg13g2_sdfrbpq_1      1
   tiehi  sg13g2_tiehi          1
   tielo  sg13g2_tielo          1
@@ -142,8 +143,9 @@ foreach row $rows {
   foreach column $columns {
     lassign $column x zone
     set prefix   [format "spare_c%02d" $cluster]
-    set low_net  [odb::dbNet_create $block ${prefix}_low]
-    set high_net [odb::dbNet_create $block ${prefix}_high]
+    set low_net   [odb::dbNet_create $block ${prefix}_low]
+    set high_net  [odb::dbNet_create $block ${prefix}_high]
+    set gated_net [odb::dbNet_create $block ${prefix}_clock]
 
     # Cells side by side over two rows about the grid point
     set cursor_x [expr {$x - 14.0}]
@@ -177,10 +179,19 @@ foreach row $rows {
           }
           diode {
           }
+          gate {
+            # The enable stays on tie-low until a change uses the flop, so
+            # the flop takes no clock in function. The test enable keeps
+            # it clocked in shift, so the chains keep their length.
+            spare_connect $inst CLK  $clock_net
+            spare_connect $inst SCE  $enable_net
+            spare_connect $inst GATE $low_net
+            spare_connect $inst GCLK $gated_net
+          }
           flop {
             set q_net [odb::dbNet_create $block ${prefix}_flop_q]
             spare_connect $inst D       $low_net
-            spare_connect $inst CLK     $clock_net
+            spare_connect $inst CLK     $gated_net
             spare_connect $inst RESET_B $core_reset
             spare_connect $inst SCE     $enable_net
             spare_connect $inst Q       $q_net
@@ -194,7 +205,7 @@ foreach row $rows {
             }
           }
         }
-        if {$function ne "flop"} {
+        if {$function ni {flop gate}} {
           $inst setDoNotTouch 1
         }
         puts $report [format "%s %-9s %8.2f %7.2f %-24s %-22s %s" $prefix $zone $x $row \

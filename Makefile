@@ -506,30 +506,45 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 # ============================================================================
 # Spare cells
 # ============================================================================
-# Counted by cluster and function on the placed and on the final layout
+# Counted by cluster and function on the placed and on the final layout,
+# where every spare and every cluster's clock gate must be free
 SPARE_CHECK = $(PYTHON) scripts/spare_cells.py --approved $(CELLS_DIR)/approved.txt --lef $(CELL_LEF)
 
 .PHONY: spares spares-fault
 spares: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 	@mkdir -p $(BUILD)/check
-	$(SPARE_CHECK) --def $(FLOW_DEF_PLACE) --report $(BUILD)/check/spares_place.rpt
+	$(SPARE_CHECK) --all-free --def $(FLOW_DEF_PLACE) --report $(BUILD)/check/spares_place.rpt
 
 $(FINAL_DIR)/spares.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/spare_cells.py flow/spare_cells.tcl $(CELLS_DIR)/cells.mk
-	$(SPARE_CHECK) --def $< --report $@
+	$(SPARE_CHECK) --all-free --def $< --report $@
 
-# A spare removed and a spare of a cell off the approved list, each planted
-# in a copy of the placed layout, must fail the count.
+# A spare removed, a spare of a cell off the approved list, a cluster's clock
+# gate removed and a gate tied on with its flop unused, each planted in a
+# copy of the placed layout, must fail the count.
+SPARE_GATE_ON := if (/^    - spare_c10_low /) {$$low = 1} \
+                 if ($$low && s/ \( spare_c10_gate_0 GATE \)//) {$$low = 0} \
+                 s/^(    - spare_c10_high )/$${1}( spare_c10_gate_0 GATE ) /
+
+SPARE_FAULTS := spare_removed:'spare_c10: 1 nand2' \
+                spare_off_list:'spare_c10_nor2_0: sg13g2_nor4_1 is not on the approved list' \
+                gate_removed:'spare_c10: 0 gate' \
+                gate_on:'spare_c10_gate_0: GATE tied on while the cluster'"'"'s flop is unused'
+
 spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 	@mkdir -p $(BUILD)/check/fault
 	sed '/^ *- spare_c10_nand2_1 /d' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/spare_removed.def
 	sed 's/^\( *- spare_c10_nor2_0 \)sg13g2_nor2_2 /\1sg13g2_nor4_1 /' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/spare_off_list.def
-	@for planted in spare_removed:'spare_c10: 1 nand2' spare_off_list:'spare_c10_nor2_0: sg13g2_nor4_1 is not on the approved list'; do \
+	sed '/^ *- spare_c10_gate_0 /d' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/gate_removed.def
+	perl -pe '$(SPARE_GATE_ON)' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/gate_on.def
+	test $$(grep -c -F '( spare_c10_gate_0 GATE )' $(BUILD)/check/fault/gate_on.def) -eq 1
+	grep -q -F -e '- spare_c10_high ( spare_c10_gate_0 GATE )' $(BUILD)/check/fault/gate_on.def
+	@for planted in $(SPARE_FAULTS); do \
 	  file=$${planted%%:*}; says=$${planted#*:}; \
-	  if $(SPARE_CHECK) --def $(BUILD)/check/fault/$$file.def --report $(BUILD)/check/fault/$$file.rpt > /dev/null; then \
+	  if $(SPARE_CHECK) --all-free --def $(BUILD)/check/fault/$$file.def --report $(BUILD)/check/fault/$$file.rpt > /dev/null; then \
 	    echo "spares-fault: $$file.def passed the count"; exit 1; fi; \
 	  grep -F "FAIL  $$says" $(BUILD)/check/fault/$$file.rpt || { echo "spares-fault: $$file.def failed for another reason"; exit 1; }; \
 	done
-	@echo "spares-fault: the removed spare and the cell off the list fail as expected"
+	@echo "spares-fault: the removed spare, the cell off the list, the removed gate and the gate tied on fail as expected"
 
 .PHONY: clean-flow
 clean-flow:

@@ -8,7 +8,9 @@ Reads the DEF's components and nets. Every cluster must hold the set that
 flow/spare_cells.tcl places, on the approved list, with the ties and clock
 that an unused spare has. A spare whose output drives a net, or whose inputs
 left the tie net, counts as used. A spare flop counts as used when its D left
-the tie net or its Q drives anything but the scan path.
+the tie net or its Q drives anything but the scan path. The cluster's clock
+gate is free while its enable is on the tie-low net and it clocks only the
+cluster's flop, and it must be tied high exactly when that flop is used.
 """
 import argparse
 import re
@@ -21,6 +23,30 @@ OUTPUT_PINS = {"Y", "X", "Q", "L_LO", "L_HI"}
 
 # Cells that hold repair puts on a scan path, input A and output X
 PATH_BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+
+# Cells that repair and the tree builder put on a clock or scan_en net, with
+# their output pin and whether they invert
+DRIVER_CELLS = [(re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$"), "X", False),
+                (re.compile(r"^sg13g2_inv_\d+$"), "Y", True)]
+
+
+def source_port(net, members, master_of, pins_of, depth=0):
+    """Port that drives a net through buffers and inverters, and its polarity."""
+    for instance, pin in members(net):
+        if instance == "PIN":
+            return pin, True
+    if depth >= 64:
+        return None, True
+    for instance, pin in members(net):
+        master = master_of(instance) or ""
+        for pattern, output, inverts in DRIVER_CELLS:
+            if pin == output and pattern.match(master):
+                behind = pins_of(instance).get("A")
+                if behind is None:
+                    return None, True
+                port, polarity = source_port(behind, members, master_of, pins_of, depth + 1)
+                return port, polarity != inverts
+    return None, True
 
 
 def scan_path(net, driver, members, master_of, output_net, depth=0):
@@ -47,6 +73,46 @@ def scan_path(net, driver, members, master_of, output_net, depth=0):
         buffers += [instance] + further
         ends += 1
     return buffers if ends == 1 else None
+
+
+def judge_gate(name, connections, low_net, flops, tie_high, components, pins, members):
+    """Whether a cluster's clock gate is used, and what is wrong with it.
+
+    The gate is free while GATE is on the tie-low net and GCLK clocks only
+    the cluster's flop. It must be tied high exactly when that flop is used.
+    """
+    failures = []
+    member_list = lambda net: members.get(net, [])
+    master_of = lambda cell: components.get(cell, (None,))[0]
+    for pin, port in [("CLK", "clk"), ("SCE", "scan_en")]:
+        source, polarity = (None, True) if pin not in connections else source_port(
+            connections[pin], member_list, master_of, lambda cell: pins.get(cell, {}))
+        if source != port or not polarity:
+            failures.append(f"{name}: {pin} is not driven from {port} through buffers")
+
+    clock_net = connections.get("GCLK")
+    own = {(flop, "CLK") for flop, _, _ in flops}
+    extra = [f"{instance}/{pin}" for instance, pin in member_list(clock_net)
+             if (instance, pin) != (name, "GCLK") and (instance, pin) not in own]
+    if clock_net is None:
+        failures.append(f"{name}: GCLK unconnected")
+    if extra:
+        failures.append(f"{name}: GCLK also clocks {' '.join(extra)}")
+    for flop, flop_clock, _ in flops:
+        if clock_net is None or flop_clock != clock_net:
+            failures.append(f"{flop}: clock {flop_clock} is not the GCLK of {name}")
+
+    gate_net = connections.get("GATE")
+    tied_on = gate_net is not None and any(pin == "L_HI" and master_of(instance) == tie_high
+                                           for instance, pin in member_list(gate_net))
+    flop_used = any(is_used for _, _, is_used in flops)
+    if gate_net != low_net and not tied_on:
+        failures.append(f"{name}: GATE on {gate_net}, neither the cluster's tie-low nor a tie-high")
+    elif tied_on and not flop_used:
+        failures.append(f"{name}: GATE tied on while the cluster's flop is unused")
+    elif flop_used and not tied_on:
+        failures.append(f"{name}: GATE not tied on while the cluster's flop is used")
+    return gate_net != low_net or bool(extra), failures
 
 
 def cluster_set(tcl_path):
@@ -111,7 +177,9 @@ def main():
     parser.add_argument("--approved", required=True, help="approved cell list, one master a line")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--all-free", action="store_true", help="fail on any used spare")
     args = parser.parse_args()
+    require_free = args.all_free
 
     expected = cluster_set(args.placement)
     approved = {line.split()[0] for line in Path(args.approved).read_text().splitlines()
@@ -144,10 +212,12 @@ def main():
             continue
         low_net = f"{label}_low"
         high_net = f"{label}_high"
-        counts = []
+        counts = {}
         used = []
         xs, ys = [], []
-        for function in functions:
+        flops = []
+        # The gate comes last, since it is judged by its cluster's flop
+        for function in sorted(functions, key=lambda function: function == "gate"):
             master, count = expected[function]
             present = cells.get(function, [])
             free = 0
@@ -170,6 +240,10 @@ def main():
                     is_used = connections.get("L_HI") != high_net
                 elif function == "diode":
                     is_used = bool(connections)
+                elif function == "gate":
+                    is_used, faults = judge_gate(name, connections, low_net, flops, expected["tiehi"][0],
+                                                 components, pins, members)
+                    failures += faults
                 elif function == "flop":
                     if "CLK" not in connections or "RESET_B" not in connections:
                         failures.append(f"{name}: clock or reset pin unconnected")
@@ -182,6 +256,7 @@ def main():
                     is_used = connections.get("D") != low_net or path is None
                     if path:
                         buffered.append(f"{name} ({' '.join(path)})")
+                    flops.append((name, connections.get("CLK"), is_used))
                 else:
                     inputs = {pin: net for pin, net in connections.items() if pin not in OUTPUT_PINS}
                     outputs = [pin for pin in connections if pin in OUTPUT_PINS]
@@ -194,8 +269,11 @@ def main():
                     free += 1
             if len(present) != count:
                 failures.append(f"{label}: {len(present)} {function}, the cluster set has {count}")
-            counts.append(f"{free}/{len(present)}")
+            counts[function] = f"{free}/{len(present)}"
+        counts = [counts[function] for function in functions]
         used_total += len(used)
+        if require_free:
+            failures += [f"{name}: used, and every spare of this layout must stay free" for name in used]
         x = sum(xs) / len(xs) if xs else 0.0
         y = sum(ys) / len(ys) if ys else 0.0
         lines.append(f"{label}  {x:7.1f} {y:7.1f} " + " ".join(f"{count:>6s}" for count in counts)

@@ -21,8 +21,11 @@ id_hit          nor2   id_n                          q:u_register_file.address[1
 # Response load on a register word
 # ----------------------------------------------------------------------------
 # ID is not a coefficient address, so the load is executing or a finished
-# coefficient wait.
-load_n          a21oi  q:u_register_file.coefficient_wait  q:u_frame_sequencer.coefficient_pipe[2]  q:u_register_file.executing
+# coefficient wait. executing is taken from a copy on a spare flop, which
+# loads the same D under the same reset, so that the drill also ties on a
+# cluster clock gate.
+executing_copy  flop   d:u_register_file.executing
+load_n          a21oi  q:u_register_file.coefficient_wait  q:u_frame_sequencer.coefficient_pipe[2]  executing_copy
 load            inv    load_n
 
 # ----------------------------------------------------------------------------

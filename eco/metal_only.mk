@@ -82,11 +82,20 @@ $(METAL_DIR)/%/route/$(DESIGN).def: $(METAL_DIR)/%/route/routed.def scripts/spli
 DRILL_DIR := $(METAL_DIR)/drill
 DRILL_DEF := $(DRILL_DIR)/route/$(DESIGN).def
 
+# The spliced layout is counted as B0's is, except that its used spares
+# stay used. The drill's flop must have its cluster's gate tied on.
+DRILL_COUNT := $(DRILL_DIR)/route/spares.rpt
+
+$(DRILL_COUNT): $(DRILL_DEF) scripts/spare_cells.py flow/spare_cells.tcl $(CELLS_DIR)/cells.mk
+	$(SPARE_CHECK) --def $< --report $@ > /dev/null || { grep '^FAIL' $@; exit 1; }
+
 .PHONY: metal-drill
-metal-drill: $(DRILL_DEF)
+metal-drill: $(DRILL_DEF) $(DRILL_COUNT)
 	@sed -n '/^cells/,/^$$/p' $(DRILL_DIR)/map/spares.rpt
+	@sed -n '/^clock gates tied on/,/^free flops/p' $(DRILL_DIR)/map/spares.rpt | sed '$$d'
 	@sed -n '/^nets spliced/,/^router violations/p' $(DRILL_DIR)/route/splice.rpt
 	@grep -E 'ANT-000[12]' $(DRILL_DIR)/route/route.log
+	@grep -E '^(spares used|spares:)' $(DRILL_COUNT)
 	@tail -1 $(DRILL_DIR)/route/splice.rpt
 
 # ============================================================================
@@ -97,7 +106,8 @@ metal-drill: $(DRILL_DEF)
 # routed DEF with a held net's wire moved one track, with a changed net's
 # segment drawn on Metal5, and with a spare moved one site, and a copy of
 # the router's report with a short on a changed net, must each fail the
-# splice.
+# splice. A copy of the spliced DEF whose used flop has its gate back on
+# tie-low must fail the count.
 DRILL_FAULT := $(DRILL_DIR)/fault
 DRILL_EXTRA := planted mux2 q:u_register_file.address[1] q:u_register_file.address[2] q:u_register_file.address[3]
 
@@ -149,6 +159,20 @@ $(DRILL_FAULT)/short.rpt: $(DRILL_DIR)/route/routed.def
 	{ cat $(DRILL_DIR)/route/drc.rpt; \
 	  printf 'violation type: Short\n\tsrcs: net:%s net:VSS\n\tbbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2\n' $$net; } > $@
 
+# The first gate that the drill tied on goes back to its cluster's tie-low
+GATE_OFF := if (/^    - (\S+)/) {$$net = $$1} \
+            if ($$net eq "$$ENV{CLUSTER}_high") {s/ \( \Q$$ENV{GATE}\E GATE \)//} \
+            s/^(    - \Q$$ENV{CLUSTER}\E_low )/$${1}( $$ENV{GATE} GATE ) /
+
+$(DRILL_FAULT)/gate_off.def: $(DRILL_DEF)
+	@mkdir -p $(@D)
+	gate=$$(awk '/^clock gates tied on/ {found = 1; next} found {print $$1; exit}' $(DRILL_DIR)/map/spares.rpt); \
+	test -n "$$gate" || { echo "metal-drill-fault: the drill tied on no clock gate"; exit 1; }; \
+	GATE=$$gate CLUSTER=$${gate%_gate_*} perl -pe '$(GATE_OFF)' $< > $@; \
+	test $$(grep -c -F "( $$gate GATE )" $@) -eq 1; \
+	grep -q -F -e "- $${gate%_gate_*}_low ( $$gate GATE )" $@; \
+	echo "$$gate back on $${gate%_gate_*}_low"
+
 DRILL_SPLICE_FAULTS := held_moved:held_moved.def:drc.rpt:'held net .* differs between the scratch and the routed DEF' \
                        held_layer:held_layer.def:drc.rpt:'drill_.*wiring on held layers changed' \
                        cell_moved:cell_moved.def:drc.rpt:'the scratch session changed the COMPONENTS section' \
@@ -156,7 +180,7 @@ DRILL_SPLICE_FAULTS := held_moved:held_moved.def:drc.rpt:'held net .* differs be
 
 .PHONY: metal-drill-fault
 metal-drill-fault: $(DRILL_FAULT)/exact.patch $(DRILL_FAULT)/held_moved.def $(DRILL_FAULT)/held_layer.def \
-                   $(DRILL_FAULT)/cell_moved.def $(DRILL_FAULT)/short.rpt $(DRILL_DEF)
+                   $(DRILL_FAULT)/cell_moved.def $(DRILL_FAULT)/short.rpt $(DRILL_FAULT)/gate_off.def $(DRILL_DEF)
 	$(call SPARE_PATCH,$(DRILL_FAULT)/exact.patch,$(DRILL_FAULT)/exact,$(METAL_START_DEF),drill_,$(DRILL_DIR)/map/excluded.txt) > $(DRILL_FAULT)/exact.log 2>&1 \
 	  || { cat $(DRILL_FAULT)/exact.log; echo "metal-drill-fault: the patch with exactly the free mux2 spares did not map"; exit 1; }
 	@if $(call SPARE_PATCH,$(DRILL_FAULT)/over.patch,$(DRILL_FAULT)/over,$(METAL_START_DEF),drill_,$(DRILL_DIR)/map/excluded.txt) \
@@ -174,7 +198,10 @@ metal-drill-fault: $(DRILL_FAULT)/exact.patch $(DRILL_FAULT)/held_moved.def $(DR
 	    || { cat $(DRILL_FAULT)/$$name.log; echo "metal-drill-fault: $$name failed for another reason"; exit 1; }; \
 	  echo "metal-drill-fault: $$name fails the splice as expected"; \
 	done
-	@echo "metal-drill-fault: the mapping fails on one mux2 too many, and the splice on each planted fault"
+	@if $(SPARE_CHECK) --def $(DRILL_FAULT)/gate_off.def --report $(DRILL_FAULT)/gate_off.rpt > /dev/null; then \
+	  echo "metal-drill-fault: the count passed a used flop whose gate is tied low"; exit 1; fi
+	grep -F "GATE not tied on while the cluster's flop is used" $(DRILL_FAULT)/gate_off.rpt
+	@echo "metal-drill-fault: the mapping fails on one mux2 too many, the splice on each planted fault, and the count on a used flop behind a gate tied low"
 
 # ============================================================================
 # Spare flops behind hold buffers
@@ -207,7 +234,8 @@ spare-flops: $(FLOPS_DIR)/map/spares.rpt $(FLOPS_DIR)/count.rpt
 	@sed -n '/^cells/,/^  flop/p' $<
 	@sed -n '/^free flops whose scan output/,/^$$/p' $<
 	cmp <($(call flops_mapped,$<)) <($(call flops_counted,$(FLOPS_DIR)/count.rpt))
-	@echo "spare-flops: every spare flop maps, $$($(call flops_mapped,$<) | wc -l) of them behind a hold buffer"
+	test "$$(awk '/^clock gates tied on/ {print $$5}' $<)" = "$$(awk '/^cells/ {found = 1; next} found && $$1 == "flop" {print $$2; exit}' $<)"
+	@echo "spare-flops: every spare flop maps and ties its cluster's gate on, $$($(call flops_mapped,$<) | wc -l) of them behind a hold buffer"
 
 # A functional load planted on a spare flop's scan path in a copy of the
 # kept layout must make that flop count as used: the next flop's D is moved

@@ -1,5 +1,5 @@
 # ============================================================================
-# drill.patch : ID revision 0x43485203 to 0x43485204 in spare cells
+# drill.patch : ID revision 4 and an ID access flag in spare cells
 # ============================================================================
 # Line: NET FUNCTION INPUT... (pins in the order A B, A1 A2 B1, A0 A1 S, A, D); an input is a patch net, q:REG (register output), d:REG (the net now on REG's D), gate:INST (clock gate enable) or low/high (cluster tie).
 # Line: connect REG PIN NET moves pin PIN of register REG onto patch net NET; a flop's net is its Q, which keeps its scan load.
@@ -21,11 +21,8 @@ id_hit          nor2   id_n                          q:u_register_file.address[1
 # Response load on a register word
 # ----------------------------------------------------------------------------
 # ID is not a coefficient address, so the load is executing or a finished
-# coefficient wait. executing is taken from a copy on a spare flop, which
-# loads the same D under the same reset, so that the drill also ties on a
-# cluster clock gate.
-executing_copy  flop   d:u_register_file.executing
-load_n          a21oi  q:u_register_file.coefficient_wait  q:u_frame_sequencer.coefficient_pipe[2]  executing_copy
+# coefficient wait.
+load_n          a21oi  q:u_register_file.coefficient_wait  q:u_frame_sequencer.coefficient_pipe[2]  q:u_register_file.executing
 load            inv    load_n
 
 # ----------------------------------------------------------------------------
@@ -39,8 +36,27 @@ read_bit_1      mux2   low                           d:u_register_file.response_
 read_bit_2      mux2   d:u_register_file.response_data[0]  d:u_register_file.response_data[2]  id_load_n
 
 # ----------------------------------------------------------------------------
+# FLAGS bit 17, set by a completed access of ID
+# ----------------------------------------------------------------------------
+# The flag is a spare flop, cleared by writing 1 to FLAGS bit 17, and a set
+# in the clearing cycle wins. A read of FLAGS loads it into bit 17, which
+# reads 0 in B0.
+flags_n         nand2  rest_zero                     q:u_register_file.address[1]
+flags_hit       nor2   flags_n                       q:u_register_file.address[2]
+writing_n       nand2  q:u_register_file.executing   q:u_register_file.write
+clear_bit_n     nand2  flags_hit                     q:u_register_file.data[17]
+keep_n          o21ai  writing_n                     clear_bit_n  id_accessed
+accessed_next   nand2  id_load_n                     keep_n
+id_accessed     flop   accessed_next
+flags_load_n    nand2  flags_hit                     load
+accessed_n      inv    id_accessed
+flag_read       nor2   accessed_n                    q:u_register_file.write
+read_bit_17     mux2   flag_read                     d:u_register_file.response_data[17]  flags_load_n
+
+# ----------------------------------------------------------------------------
 # Register inputs
 # ----------------------------------------------------------------------------
-connect  u_register_file.response_data[0]  D  read_bit_0
-connect  u_register_file.response_data[1]  D  read_bit_1
-connect  u_register_file.response_data[2]  D  read_bit_2
+connect  u_register_file.response_data[0]   D  read_bit_0
+connect  u_register_file.response_data[1]   D  read_bit_1
+connect  u_register_file.response_data[2]   D  read_bit_2
+connect  u_register_file.response_data[17]  D  read_bit_17

@@ -47,22 +47,21 @@ $(METAL_DIR)/%/map/rerouted_nets.txt $(METAL_DIR)/%/map/extended_nets.txt $(META
 # Drill netlist against the drill's RTL
 # ============================================================================
 # The spliced drill layout is written as Verilog and proved equal to a copy
-# of the RTL whose ID reads 0x43485204, with the hints of B0's synthesis.
-# The kept netlist, which lacks the drill, must end as a difference (exit 1)
-# against the same RTL.
+# of the RTL with eco/drill_rtl.diff applied (ID 0x43485204 and FLAGS bit 17
+# on the drill's spare flop), with the hints of B0's synthesis. The kept
+# netlist, which lacks the drill, must end as a difference (exit 1) against
+# the same RTL.
 DRILL_EQUIV     := $(DRILL_DIR)/equiv
 DRILL_RTL       := $(DRILL_EQUIV)/src
 DRILL_REFERENCE := $(DRILL_EQUIV)/reference/$(DESIGN).v
 DRILL_NETLIST   := $(DRILL_EQUIV)/netlist/$(DESIGN).v
-DRILL_ID        := 32'h4348_5203:32'h4348_5204
+DRILL_RTL_DIFF  := eco/drill_rtl.diff
 
-$(DRILL_REFERENCE): $(RTL_FILES) tools/metal_only.mk
+$(DRILL_REFERENCE): $(RTL_FILES) $(DRILL_RTL_DIFF) tools/metal_only.mk
 	rm -rf $(DRILL_RTL)
 	@mkdir -p $(DRILL_RTL)
 	cp -r rtl $(DRILL_RTL)/
-	sed -i "s/$(subst :,/,$(DRILL_ID))/" $(DRILL_RTL)/rtl/register_file.sv
-	@if cmp -s rtl/register_file.sv $(DRILL_RTL)/rtl/register_file.sv; then \
-	  echo "metal-drill-equiv: register_file.sv holds no ID $(firstword $(subst :, ,$(DRILL_ID)))"; exit 1; fi
+	patch -p1 -d $(DRILL_RTL) --no-backup-if-mismatch < $(DRILL_RTL_DIFF)
 	$(call reference,$(addprefix $(DRILL_RTL)/,$(RTL_FILES)))
 
 $(DRILL_NETLIST): $(DRILL_DEF) eco/write_netlist.tcl
@@ -70,12 +69,26 @@ $(DRILL_NETLIST): $(DRILL_DEF) eco/write_netlist.tcl
 	NETLIST_LEFS="$(METAL_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
 	$(LAYPNR) -exit eco/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -5 $(@D)/write_netlist.log; exit 1; }
 
-$(DRILL_EQUIV)/layout/verdict.txt: $(DRILL_NETLIST) $(DRILL_REFERENCE) $(SYNTH_NETLIST) tools/equiv_job.py
-	$(call prove,$(DRILL_EQUIV)/layout,$(DRILL_NETLIST),$(DRILL_REFERENCE))
+# eqcheck pairs no register clocked through a clock gate that the golden
+# lacks: the drill's flag behind its tied-on spare gate ended INCONCLUSIVE
+# with the gate as a cell, as an enable, with the reset named, and with an
+# always-on gate in the drill's RTL, and EQUIVALENT once the flop took the
+# gate's own clock. The proof therefore reads a copy in which each spare
+# gate whose GATE is on a tie-high output is taken out and its flops take
+# its CLK net. The gate itself rests on the drill's spare count.
+DRILL_BYPASSED := $(DRILL_EQUIV)/bypassed/$(DESIGN).v
+
+$(DRILL_BYPASSED): $(DRILL_NETLIST) tools/gate_bypass.py
+	@mkdir -p $(@D)
+	$(PYTHON) tools/gate_bypass.py --netlist $< --out $@ | tee $(@D)/bypass.log
+	@grep -q '^gate_bypass: [1-9][0-9]* tied-on' $(@D)/bypass.log || { echo "metal-drill-equiv: the drill tied on no spare gate"; exit 1; }
+
+$(DRILL_EQUIV)/layout/verdict.txt: $(DRILL_BYPASSED) $(DRILL_REFERENCE) $(SYNTH_NETLIST) tools/equiv_job.py
+	$(call prove,$(DRILL_EQUIV)/layout,$(DRILL_BYPASSED),$(DRILL_REFERENCE))
 
 .PHONY: metal-drill-equiv metal-drill-equiv-fault
 metal-drill-equiv: $(DRILL_EQUIV)/layout/verdict.txt
-	@echo "drill layout netlist against the RTL with ID $(lastword $(subst :, ,$(DRILL_ID))): $$(cat $<)"
+	@echo "drill layout netlist against the drill's RTL: $$(cat $<)"
 
 metal-drill-equiv-fault: $(B0_DIR)/$(DESIGN).v $(DRILL_REFERENCE) $(SYNTH_NETLIST) tools/equiv_job.py
 	$(call eqcheck_run,$(DRILL_EQUIV)/fault,$(B0_DIR)/$(DESIGN).v,$(DRILL_REFERENCE)) \

@@ -648,6 +648,7 @@ Inverter    ``sg13g2_inv_2``        1
 Buffer      ``sg13g2_buf_2``        1
 Delay       ``sg13g2_dlygate4sd1_1``  1
 Diode       ``sg13g2_antennanp``    2
+Clock gate  ``sg13g2_slgcp_1``      1
 Scan flop   ``sg13g2_sdfrbpq_1``    1
 Tie high    ``sg13g2_tiehi``        1
 Tie low     ``sg13g2_tielo``        1
@@ -655,14 +656,62 @@ Tie low     ``sg13g2_tielo``        1
 
 Gate inputs are tied to the cluster's tie-low net, outputs are left open,
 and the gates and tie nets are marked dont_touch so that repair keeps
-them. The flop is not marked, because the tree builder stops on a flop
-under dont_touch. It is a sink of the ``clk`` tree, its reset is the core's
-synchronized reset, and it sits in a scan chain with D tied low, so that
-using it rewires only D and its functional loads. Hold repair may put
-buffers on a spare flop's scan output. Such a flop still counts as free
-while its Q reaches only the next scan input, through buffers and delay
-cells, because using it adds loads to Q and leaves the scan path as it
-is.
+them. The flop's reset is the core's synchronized reset, and it sits in a
+scan chain with D tied low, so that using it rewires only D and its
+functional loads. Hold repair may put buffers on a spare flop's scan
+output. Such a flop still counts as free while its Q reaches only the next
+scan input, through buffers and delay cells, because using it adds loads
+to Q and leaves the scan path as it is.
+
+The flop is clocked by its cluster's own integrated clock gate. The pins of
+the gate are connected as below.
+
+=====  ==============================  ==========================================
+Pin    Net                             Reason
+=====  ==============================  ==========================================
+CLK    ``clk``                         a sink of the ``clk`` tree, built like
+                                       the design's other gates
+SCE    ``scan_en``                     the flop is clocked in shift, so every
+                                       chain keeps its length
+GATE   cluster tie-low                 an unused flop takes no clock in function
+GCLK   the cluster's flop only (CLK)
+=====  ==============================  ==========================================
+
+Neither the flop nor its gate is marked dont_touch, because the tree
+builder must rewire their clock pins. The power analysis of run W2
+estimates the saving of the gates at 0.36 mW at 137.5 MHz and 0.42 mW at
+160 MHz (saving 7).
+
+A change that uses a spare flop must tie that cluster's gate on in metal,
+by moving GATE from the tie-low net to the cluster's tie-high net, so that
+the flop loads on every ``clk`` edge. The spare mapping makes that move for
+every flop that it maps, and a flop counts as free only while its clock is
+on its gate's GCLK. A gate is free while GATE is on the tie-low net and
+GCLK clocks only the cluster's flop. The spare count fails on the
+following:
+
+* a cluster without its gate, or a flop clocked from anything but its
+  gate;
+* a gate tied on while its flop is unused, or a used flop whose gate is not
+  tied on;
+* GATE on a net that is neither the tie-low net nor a tie-high output;
+* CLK or SCE not driven from ``clk`` or ``scan_en`` through buffers and
+  inverter pairs.
+
+On B0's placed and final layouts every spare, the gates included, must be
+free. The equivalence proof of a metal-only change reads its netlist with
+each tied-on gate taken out and its flop on the gate's own clock, because
+the equivalence tool pairs no register behind a gate that the RTL lacks.
+The gate's tie then rests on the spare count.
+
+Sign-off's constrained check does not yet accept the gates. Its timer takes
+GCLK as constant from the tied GATE in both modes, although SCE follows
+``scan_en`` in shift, so each spare flop is unclocked there and the scan
+input of the flop after it in the chain (SCD) is reported as an
+unconstrained endpoint, 58 in func and 58 in shift. In func the flop is
+indeed unclocked. The router's own timer propagates the clock through the
+gate in shift, so the flow repairs those scan paths, but sign-off does not
+time them until the constraints account for the gates.
 
 The count follows from the cones that a register change needs. A new or
 changed read value decodes its word address from the captured address
@@ -685,10 +734,12 @@ the period, so the transition limit and not the delay sets the reach.
 
 In the B0 layout (run W2 in ``runs/``) the clusters hold 928 cells,
 2.36% of the 39,363 cells of the synthesized netlist, and 12,839 um2,
-1.11% of the standard-cell area. They count in the final utilization
-(56.44%) and in the base of the hold-buffer share (1.85%), not in the
-starting utilization (51.50%). ``make spares`` counts them by cluster and function
-and fails on a missing spare or a cell off the approved list.
+1.11% of the standard-cell area. The gates add 58 cells of 30.8 um2
+(1,789 um2) to those figures. The spares count in the final utilization
+(56.44% in W2) and in the base of the hold-buffer share (1.85%), not in
+the starting utilization (51.50%). ``make spares`` counts them by cluster
+and function and fails on a missing spare, a cell off the approved list or
+any of the gate faults above.
 
 16 ECO stage
 ============

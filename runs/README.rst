@@ -55,15 +55,12 @@ L2     069b53b   B0 layout checks, 160   +0.351    0.000     +0.036     -       
 W1     6196cdb   make signoff, FAIL      +0.351    0.000     +0.036     -         0      rtl, record; extra rules 0
 W2     9d270f1   sign-off, both, PASS    +0.351    0.000     +0.036     -         0      B0 recorded; 137.5: +1.374
 R5     8839849   make release, PASS      +0.351    0.000     +0.036     -         0      same DEF, extra rules 0, 81 min
-<<<<<<< HEAD
 H1     9a2b760   sign-off timing, 160    +0.386    0.000     +0.043     -         -      selects sized, gates placed
 J0     9a2b760   detailed placement      +0.143    0.000     -0.585     -         -      3,338 mm wire, 42.34 mW placed
 J1     9a2b760   detailed placement      -1.909    -195.928  -0.469     -         -      slice guides, 3,968 mm wire
 J2     9a2b760   detailed placement      +0.143    0.000     -0.504     -         -      bank guides, 43.25 mW placed
 J3     9a2b760   detailed placement      +0.143    0.000     -0.493     -         -      synthesis guide, 42.38 mW placed
-=======
 Q1     9813508+  placed power, B0 to C7  -         -         -          -         -      42.322 to 38.729 mW placed
->>>>>>> power-judge
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -79,19 +76,14 @@ at the fast corner. Their overflow is the number of gcell edges over the
 adjusted capacity at the end of global routing (one edge, by one track,
 which still has free tracks), and their DRC count is that of the kit's
 deck. D1 maps, routes and splices a drill patch on B0's kept database,
-<<<<<<< HEAD
 which no stepping takes. H1 is the flow of release 1.4 on B0's RTL, judged
 by sign-off's timing checks at 160 MHz in the ECO stage, hold at the fast
 corner. J0 to J3 are placements with and without transform guides, timed
 at 6.25 ns with ideal clocks, hold before the clock tree, and their power
-is the placed design's at 137.5 MHz. The records below give the reports
-behind each line.
-=======
-which no stepping takes. Q1 places B0 (9813508) and each power change on
-top of it, C1 to C7, and gives the workload power at 137.5 MHz at
-placement. The records below give the reports behind each
+is the placed design's at 137.5 MHz. Q1 places B0 (9813508) and each
+power change on top of it, C1 to C7, and gives the workload power at
+137.5 MHz at placement. The records below give the reports behind each
 line.
->>>>>>> power-judge
 
 2 Records
 =========
@@ -123,15 +115,12 @@ line.
 * ``w2_power_analysis.rst`` is the power analysis of run W2, written by
   ``scripts/power_analysis.py``.
 * ``r5_release.rst`` covers R5, the release run of version 1.3.
-<<<<<<< HEAD
 * ``h1_selects_and_gates.rst`` covers H1, the swap select drive and the
   clock gate placement of release 1.4.
 * ``h2_transform_guides.rst`` covers J0 to J3, the transform guides of
   release 1.4.
-=======
 * ``place_power.rst`` covers Q1, the placed power of B0 and of each power
   change of release 1.4 in order, written by ``scripts/place_power_runs.py``.
->>>>>>> power-judge
 
 ``signoff.csv`` holds the figures that run W2 recorded for each grade,
 against which every later run is compared.

@@ -530,7 +530,7 @@ $(FINAL_DIR)/spares.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/spare_cells.py flow/
 # A spare removed, a spare of a cell off the approved list, a cluster's clock
 # gate removed and a gate tied on with its flop unused, each planted in a
 # copy of the placed layout, must fail the count.
-SPARE_GATE_ON := if (/^    - spare_c10_low /) {$$low = 1} \
+SPARE_GATE_ON := if (/^    - spare_c10_flop_q /) {$$low = 1} \
                  if ($$low && s/ \( spare_c10_gate_0 GATE \)//) {$$low = 0} \
                  s/^(    - spare_c10_high )/$${1}( spare_c10_gate_0 GATE ) /
 

@@ -107,7 +107,7 @@ metal-drill: $(DRILL_DEF) $(DRILL_COUNT)
 # segment drawn on Metal5, and with a spare moved one site, and a copy of
 # the router's report with a short on a changed net, must each fail the
 # splice. A copy of the spliced DEF whose used flop has its gate back on
-# tie-low must fail the count.
+# its Q must fail the count.
 DRILL_FAULT := $(DRILL_DIR)/fault
 DRILL_EXTRA := planted mux2 q:u_register_file.address[1] q:u_register_file.address[2] q:u_register_file.address[3]
 
@@ -159,10 +159,10 @@ $(DRILL_FAULT)/short.rpt: $(DRILL_DIR)/route/routed.def
 	{ cat $(DRILL_DIR)/route/drc.rpt; \
 	  printf 'violation type: Short\n\tsrcs: net:%s net:VSS\n\tbbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2\n' $$net; } > $@
 
-# The first gate that the drill tied on goes back to its cluster's tie-low
+# The first gate that the drill tied on goes back to its flop's Q
 GATE_OFF := if (/^    - (\S+)/) {$$net = $$1} \
             if ($$net eq "$$ENV{CLUSTER}_high") {s/ \( \Q$$ENV{GATE}\E GATE \)//} \
-            s/^(    - \Q$$ENV{CLUSTER}\E_low )/$${1}( $$ENV{GATE} GATE ) /
+            s/^(    - \Q$$ENV{CLUSTER}\E_flop_q )/$${1}( $$ENV{GATE} GATE ) /
 
 $(DRILL_FAULT)/gate_off.def: $(DRILL_DEF)
 	@mkdir -p $(@D)
@@ -170,8 +170,8 @@ $(DRILL_FAULT)/gate_off.def: $(DRILL_DEF)
 	test -n "$$gate" || { echo "metal-drill-fault: the drill tied on no clock gate"; exit 1; }; \
 	GATE=$$gate CLUSTER=$${gate%_gate_*} perl -pe '$(GATE_OFF)' $< > $@; \
 	test $$(grep -c -F "( $$gate GATE )" $@) -eq 1; \
-	grep -q -F -e "- $${gate%_gate_*}_low ( $$gate GATE )" $@; \
-	echo "$$gate back on $${gate%_gate_*}_low"
+	grep -q -F -e "- $${gate%_gate_*}_flop_q ( $$gate GATE )" $@; \
+	echo "$$gate back on $${gate%_gate_*}_flop_q"
 
 DRILL_SPLICE_FAULTS := held_moved:held_moved.def:drc.rpt:'held net .* differs between the scratch and the routed DEF' \
                        held_layer:held_layer.def:drc.rpt:'drill_.*wiring on held layers changed' \

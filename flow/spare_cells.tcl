@@ -146,6 +146,7 @@ foreach row $rows {
     set low_net   [odb::dbNet_create $block ${prefix}_low]
     set high_net  [odb::dbNet_create $block ${prefix}_high]
     set gated_net [odb::dbNet_create $block ${prefix}_clock]
+    set q_net     [odb::dbNet_create $block ${prefix}_flop_q]
 
     # Cells side by side over two rows about the grid point
     set cursor_x [expr {$x - 14.0}]
@@ -180,16 +181,18 @@ foreach row $rows {
           diode {
           }
           gate {
-            # The enable stays on tie-low until a change uses the flop, so
-            # the flop takes no clock in function. The test enable keeps
-            # it clocked in shift, so the chains keep their length.
+            # The enable is the flop's own output, which the core reset
+            # clears, so the flop takes no clock in function until a change
+            # ties the enable high. On a tie cell the timer would take the
+            # gated clock as a constant in shift too, and leave the flop and
+            # the next scan input untimed. The test enable keeps the flop
+            # clocked in shift, so the chains keep their length.
             spare_connect $inst CLK  $clock_net
             spare_connect $inst SCE  $enable_net
-            spare_connect $inst GATE $low_net
+            spare_connect $inst GATE $q_net
             spare_connect $inst GCLK $gated_net
           }
           flop {
-            set q_net [odb::dbNet_create $block ${prefix}_flop_q]
             spare_connect $inst D       $low_net
             spare_connect $inst CLK     $gated_net
             spare_connect $inst RESET_B $core_reset

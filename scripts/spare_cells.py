@@ -75,10 +75,10 @@ def scan_path(net, driver, members, master_of, output_net, depth=0):
     return buffers if ends == 1 else None
 
 
-def judge_gate(name, connections, low_net, flops, tie_high, components, pins, members):
+def judge_gate(name, connections, flops, tie_high, components, pins, members):
     """Whether a cluster's clock gate is used, and what is wrong with it.
 
-    The gate is free while GATE is on the tie-low net and GCLK clocks only
+    The gate is free while GATE is on its flop's own Q and GCLK clocks only
     the cluster's flop. It must be tied high exactly when that flop is used.
     """
     failures = []
@@ -91,28 +91,30 @@ def judge_gate(name, connections, low_net, flops, tie_high, components, pins, me
             failures.append(f"{name}: {pin} is not driven from {port} through buffers")
 
     clock_net = connections.get("GCLK")
-    own = {(flop, "CLK") for flop, _, _ in flops}
+    own = {(flop, "CLK") for flop, _, _, _ in flops}
     extra = [f"{instance}/{pin}" for instance, pin in member_list(clock_net)
              if (instance, pin) != (name, "GCLK") and (instance, pin) not in own]
     if clock_net is None:
         failures.append(f"{name}: GCLK unconnected")
     if extra:
         failures.append(f"{name}: GCLK also clocks {' '.join(extra)}")
-    for flop, flop_clock, _ in flops:
+    for flop, flop_clock, _, _ in flops:
         if clock_net is None or flop_clock != clock_net:
             failures.append(f"{flop}: clock {flop_clock} is not the GCLK of {name}")
 
     gate_net = connections.get("GATE")
     tied_on = gate_net is not None and any(pin == "L_HI" and master_of(instance) == tie_high
                                            for instance, pin in member_list(gate_net))
-    flop_used = any(is_used for _, _, is_used in flops)
-    if gate_net != low_net and not tied_on:
-        failures.append(f"{name}: GATE on {gate_net}, neither the cluster's tie-low nor a tie-high")
+    flop_used = any(is_used for _, _, is_used, _ in flops)
+    own_q = {q_net for _, _, _, q_net in flops if q_net is not None}
+    held = gate_net in own_q
+    if not held and not tied_on:
+        failures.append(f"{name}: GATE on {gate_net}, neither its flop's Q nor a tie-high")
     elif tied_on and not flop_used:
         failures.append(f"{name}: GATE tied on while the cluster's flop is unused")
     elif flop_used and not tied_on:
         failures.append(f"{name}: GATE not tied on while the cluster's flop is used")
-    return gate_net != low_net or bool(extra), failures
+    return not held or bool(extra), failures
 
 
 def cluster_set(tcl_path):
@@ -241,7 +243,7 @@ def main():
                 elif function == "diode":
                     is_used = bool(connections)
                 elif function == "gate":
-                    is_used, faults = judge_gate(name, connections, low_net, flops, expected["tiehi"][0],
+                    is_used, faults = judge_gate(name, connections, flops, expected["tiehi"][0],
                                                  components, pins, members)
                     failures += faults
                 elif function == "flop":
@@ -250,13 +252,15 @@ def main():
                     if "SCD" not in connections or "SCE" not in connections:
                         failures.append(f"{name}: not in a scan chain")
                     q_net = connections.get("Q")
+                    # The cluster gate's enable hangs on Q while the flop is free
+                    own_gate = (f"{label}_gate_0", "GATE")
                     path = [] if q_net is None else scan_path(
-                        q_net, (name, "Q"), lambda net: members.get(net, []),
+                        q_net, (name, "Q"), lambda net: [member for member in members.get(net, []) if member != own_gate],
                         lambda cell: components.get(cell, (None,))[0], lambda cell: pins.get(cell, {}).get("X"))
                     is_used = connections.get("D") != low_net or path is None
                     if path:
                         buffered.append(f"{name} ({' '.join(path)})")
-                    flops.append((name, connections.get("CLK"), is_used))
+                    flops.append((name, connections.get("CLK"), is_used, q_net))
                 else:
                     inputs = {pin: net for pin, net in connections.items() if pin not in OUTPUT_PINS}
                     outputs = [pin for pin in connections if pin in OUTPUT_PINS]

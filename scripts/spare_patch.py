@@ -176,12 +176,13 @@ def read_spares(path, layout):
 
 # A spare is free while every input is on its cluster's tie-low net and its
 # output is open. A flop's Q may carry the scan path, through the buffers
-# that hold repair put there, because using the flop adds loads to Q and
-# leaves that path as it is. A flop also needs its clock on the GCLK of its
-# cluster's clock gate, which the mapping ties on.
+# that hold repair put there, and its cluster gate's enable, because using
+# the flop adds loads to Q and leaves that path as it is. A flop also needs
+# its clock on the GCLK of its cluster's clock gate, which the mapping ties
+# on. A free gate has its enable on its flop's Q.
 def is_free(spare, layout, gates):
     if spare["function"] == "gate":
-        return layout.net_of(spare["instance"], "GATE") == spare["cluster"] + "_low"
+        return layout.net_of(spare["instance"], "GATE") == spare["cluster"] + "_flop_q"
     if spare["function"] not in PINS:
         return False
     if spare["function"] == "flop":
@@ -204,7 +205,9 @@ def is_free(spare, layout, gates):
     driver = (spare["instance"], output)
     if spare["function"] != "flop":
         return all(pin == driver for pin in layout.nets[net]["pins"])
-    path = scan_path(net, driver, lambda name: layout.nets[name]["pins"] if name in layout.nets else [],
+    own_gate = (gates[spare["cluster"]]["instance"], "GATE")
+    path = scan_path(net, driver,
+                     lambda name: [pin for pin in layout.nets[name]["pins"] if pin != own_gate] if name in layout.nets else [],
                      layout.masters.get, lambda instance: layout.net_of(instance, "X"))
     if path is None:
         return False
@@ -426,7 +429,7 @@ def main():
     for connect in connects:
         layout.move_pin(connect["instance"], connect["pin"], names[connect["net"]])
 
-    # A used flop's clock gate goes from tie-low to its cluster's tie-high
+    # A used flop's clock gate goes from the flop's Q to its cluster's tie-high
     tied_on = []
     for cell in cells:
         spare = chosen[cell["net"]][0]

@@ -673,7 +673,7 @@ CLK    ``clk``                         a sink of the ``clk`` tree, built like
                                        the design's other gates
 SCE    ``scan_en``                     the flop is clocked in shift, so every
                                        chain keeps its length
-GATE   cluster tie-low                 an unused flop takes no clock in function
+GATE   the flop's own Q                an unused flop takes no clock in function
 GCLK   the cluster's flop only (CLK)
 =====  ==============================  ==========================================
 
@@ -682,19 +682,25 @@ builder must rewire their clock pins. The power analysis of run W2
 estimates the saving of the gates at 0.36 mW at 137.5 MHz and 0.42 mW at
 160 MHz (saving 7).
 
+The core reset clears the flop, so its gate stays shut in function. A
+scan load may leave a 1 in it, which opens the gate for one edge until D
+(tied low) clears it again. GATE is not put on the tie-low net, because the
+timer then takes GCLK as a constant in shift as well as in func, and the
+scan input after each spare flop is left unconstrained (trial T2 in
+``runs/``: 60 such endpoints in each mode).
+
 A change that uses a spare flop must tie that cluster's gate on in metal,
-by moving GATE from the tie-low net to the cluster's tie-high net, so that
+by moving GATE from the flop's Q to the cluster's tie-high net, so that
 the flop loads on every ``clk`` edge. The spare mapping makes that move for
 every flop that it maps, and a flop counts as free only while its clock is
-on its gate's GCLK. A gate is free while GATE is on the tie-low net and
-GCLK clocks only the cluster's flop. The spare count fails on the
-following:
+on its gate's GCLK. A gate is free while GATE is on its flop's Q and GCLK
+clocks only the cluster's flop. The spare count fails on the following:
 
 * a cluster without its gate, or a flop clocked from anything but its
   gate;
 * a gate tied on while its flop is unused, or a used flop whose gate is not
   tied on;
-* GATE on a net that is neither the tie-low net nor a tie-high output;
+* GATE on a net that is neither its flop's Q nor a tie-high output;
 * CLK or SCE not driven from ``clk`` or ``scan_en`` through buffers and
   inverter pairs.
 
@@ -703,15 +709,6 @@ free. The equivalence proof of a metal-only change reads its netlist with
 each tied-on gate taken out and its flop on the gate's own clock, because
 the equivalence tool pairs no register behind a gate that the RTL lacks.
 The gate's tie then rests on the spare count.
-
-Sign-off's constrained check does not yet accept the gates. Its timer takes
-GCLK as constant from the tied GATE in both modes, although SCE follows
-``scan_en`` in shift, so each spare flop is unclocked there and the scan
-input of the flop after it in the chain (SCD) is reported as an
-unconstrained endpoint, 58 in func and 58 in shift. In func the flop is
-indeed unclocked. The router's own timer propagates the clock through the
-gate in shift, so the flow repairs those scan paths, but sign-off does not
-time them until the constraints account for the gates.
 
 The count follows from the cones that a register change needs. A new or
 changed read value decodes its word address from the captured address

@@ -51,17 +51,10 @@ set failed 0
 foreach clock {clk pclk} {
   set arrivals {}
   set macros   {}
-  set held     {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set cell [string map {\\ {}} [$inst getName]]
     set late [rise_arrival $clock $pin]
-    # A spare flop's cluster gate is tied off until a metal change uses the
-    # flop, so in func mode the flop takes no clock edge
-    if {$late eq "" && [regexp {^spare_c[0-9]+_flop_[0-9]+$} $cell]} {
-      lappend held $cell
-      continue
-    }
     if {$late eq ""} {
       puts $report "FAIL  $clock: no rising arrival at [get_full_name $pin]"
       incr failed
@@ -89,7 +82,6 @@ foreach clock {clk pclk} {
   puts $report ""
   puts $report "clock $clock"
   puts $report [format "  registers     %8d" [dict size $arrivals]]
-  puts $report [format "  held spares   %8d (behind tied-off cluster gates, not in the skew)" [llength $held]]
   puts $report [format "  arrival       %8.3f to %.3f ns, mean %.3f ns" $low $high [mean $times]]
   puts $report [format "  earliest      %s" $earliest]
   puts $report [format "  latest        %s" $latest]

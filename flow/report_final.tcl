@@ -62,8 +62,8 @@ foreach {side scene} {max slow min slow min fast min shift_fast} {
 # Every clock gate's enable must be timed in both modes at both corners. An
 # enable from a port (in*_tvalid, out*_tready) is checked against the gate's
 # own clock arrival, which lies ahead of its registers' by the gated branch.
-# A spare cluster's gate has its enable on a tie cell, which has no timing
-# until a metal change ties it high from the cluster's tie-high.
+# A metal change that uses a spare flop ties its cluster gate's enable to a
+# tie-high cell, which has no timing.
 set gate_pins {}
 set tied_count 0
 foreach pin [get_pins -hierarchical -filter "lib_pin_name == GATE"] {

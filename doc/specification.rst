@@ -686,7 +686,7 @@ The core reset clears the flop, so its gate stays shut in function. A
 scan load may leave a 1 in it, which opens the gate for one edge until D
 (tied low) clears it again. GATE is not put on the tie-low net, because the
 timer then takes GCLK as a constant in shift as well as in func, and the
-scan input after each spare flop is left unconstrained (trial T2 in
+scan input after each spare flop is left unconstrained (trial U2 in
 ``runs/``: 60 such endpoints in each mode).
 
 A change that uses a spare flop must tie that cluster's gate on in metal,

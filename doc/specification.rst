@@ -747,8 +747,6 @@ detailed route and fill. Sign-off's timing checks at the 160 MHz grade
 reads that run's parasitics and constraints for every mode and corner. It
 then edits the layout as follows:
 
-* The driver of each butterfly's ``turn[0]`` net, and of each buffer net
-  behind it, is sized from drive 1 to drive 2, in both banks.
 * The driver of each net over its slew or load limit is sized up until the
   net is 10% under the limit, or given an ``sg13g2_buf_16`` beside it where
   the largest drive of its function is not enough.
@@ -765,9 +763,15 @@ three rounds of antenna repair, and the rows are filled again. Sign-off's
 timing checks then judge the final layout. The stage fails if a touched
 net is left unrouted, the router reports a violation, or the run after
 the ECO fails slack or electrical. Run M2 in ``runs/`` gives A0's figures.
-On B0's layout (runs L2 to W2) the stage sized the ``turn[0]`` drivers and
-put an ``sg13g2_buf_16`` beside a ``sg13g2_nand3_1`` whose net sign-off
-had at 1.092 ns.
+On release 1.3's layout (runs L2 to W2) the stage also sized every
+butterfly's ``turn[0]`` driver, and each buffer behind it, from drive 1 to
+drive 2, and put an ``sg13g2_buf_16`` beside a ``sg13g2_nand3_1`` whose
+net sign-off had at 1.092 ns. In release 1.4 the base flow sizes the
+``turn[0]`` trees instead, at the end of global routing, the last edit
+before detailed routing: each driver takes the smallest drive that keeps
+its slew at or under 0.2 ns at the slow corner on its global-route load
+(record H1). The ECO stage then mends only what sign-off's parasitics
+show.
 
 17 Clock gating
 ===============

@@ -10,15 +10,31 @@ endif
 # ============================================================================
 METAL_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# Each round maps the patch, holds every other net and routes the changed
-# ones. When the router finds no access point on a spare's pin (DRT-0073),
-# that spare is left out of the next round's mapping.
+# Each round maps the patch, holds every other net, routes the changed ones
+# and splices them. A round ends in one of two ways that leave spares out of
+# the next round's mapping:
+# - the router finds no access point on a spare's pin (DRT-0073), and that
+#   spare is left out;
+# - the splice finds an extended net's wiring on the held layers changed.
+#   The router may move an extended net's own wire to make way, and its
+#   holes in the blockages are open to every changed net, so another net can
+#   take them. The spares that the patch puts on that net are left out, so
+#   that its new branches start elsewhere.
+# The router's seed is fixed and the spares are left out in the order found,
+# so the rounds repeat exactly. Any other fault of the splice ends the loop.
 METAL_MAP    = $(METAL_DIR)/$*/map
 METAL_ROUTED = $(METAL_DIR)/$*/route
 
+# Spares on net $(1) in DEF $(2), one a line
+metal_net_spares = NET="$(1)" awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} \
+  nets && /^    - / {inside = ($$2 == ENVIRON["NET"])} \
+  nets && inside {for (i = 1; i < NF; i++) if ($$i == "(" && $$(i + 1) ~ /^spare_c/) print $$(i + 1)} \
+  nets && inside && /;[[:space:]]*$$/ {inside = 0}' $(2) | sort -u
+
 $(METAL_DIR)/%/route/routed.def $(METAL_DIR)/%/route/scratch.def $(METAL_DIR)/%/map/$(DESIGN).def \
 $(METAL_DIR)/%/map/rerouted_nets.txt $(METAL_DIR)/%/map/extended_nets.txt $(METAL_DIR)/%/map/excluded.txt: \
-    eco/%.patch $(METAL_START_DEF) $(METAL_SPARES) $(METAL_MAP_SCRIPTS) eco/hold_nets.tcl eco/route_nets.tcl
+    eco/%.patch $(METAL_START_DEF) $(METAL_SPARES) $(METAL_MAP_SCRIPTS) eco/hold_nets.tcl eco/route_nets.tcl \
+    scripts/splice_nets.py
 	@mkdir -p $(METAL_MAP) $(METAL_ROUTED)
 	: > $(METAL_MAP)/excluded.txt
 	@for round in $$(seq 1 $(METAL_ROUNDS)); do \
@@ -29,17 +45,38 @@ $(METAL_DIR)/%/map/rerouted_nets.txt $(METAL_DIR)/%/map/extended_nets.txt $(META
 	  SCRATCH_DEF=$(METAL_ROUTED)/scratch.def \
 	  $(LAYPNR) -exit eco/hold_nets.tcl > $(METAL_ROUTED)/hold.log 2>&1 || { tail -5 $(METAL_ROUTED)/hold.log; exit 1; }; \
 	  grep '^held nets' $(METAL_ROUTED)/hold.log; \
-	  if SCRATCH_LEFS="$(METAL_LEFS)" SCRATCH_DEF=$(METAL_ROUTED)/scratch.def \
+	  if ! SCRATCH_LEFS="$(METAL_LEFS)" SCRATCH_DEF=$(METAL_ROUTED)/scratch.def \
 	     SCRATCH_ROUTED_NETS=$(METAL_MAP)/rerouted_nets.txt SCRATCH_EXTENDED_NETS=$(METAL_MAP)/extended_nets.txt \
 	     SCRATCH_LAYERS=$(METAL_ROUTE_LAYERS) SCRATCH_TOP_LAYER=$(METAL_ROUTE_TOP) \
 	     SCRATCH_BLOCKAGE_MARGIN_UM=$(METAL_BLOCKAGE_UM) SCRATCH_DRC=$(METAL_ROUTED)/drc.rpt \
 	     SCRATCH_ANTENNA=$(METAL_ROUTED)/antenna.rpt SCRATCH_ROUTED_DEF=$(METAL_ROUTED)/routed.def \
 	     $(LAYPNR) -threads $(THREADS) -exit eco/route_nets.tcl > $(METAL_ROUTED)/route.log 2>&1; then \
-	    echo "round $$round routed, spares left out: $$(wc -l < $(METAL_MAP)/excluded.txt)"; exit 0; fi; \
-	  shut=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_c[0-9]*_[a-z0-9_]*\)\/.*/\1/p' $(METAL_ROUTED)/route.log); \
-	  if [ -z "$$shut" ]; then tail -5 $(METAL_ROUTED)/route.log; exit 1; fi; \
-	  echo "round $$round: $$shut has no pin access, mapped again without it"; \
-	  echo $$shut >> $(METAL_MAP)/excluded.txt; \
+	    shut=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_c[0-9]*_[a-z0-9_]*\)\/.*/\1/p' $(METAL_ROUTED)/route.log); \
+	    if [ -z "$$shut" ]; then tail -5 $(METAL_ROUTED)/route.log; exit 1; fi; \
+	    echo "round $$round: $$shut has no pin access, mapped again without it"; \
+	    echo $$shut >> $(METAL_MAP)/excluded.txt; \
+	    continue; \
+	  fi; \
+	  rm -f $(METAL_ROUTED)/round.rpt; \
+	  if $(call SPLICE,$(METAL_DIR)/$*,$(METAL_ROUTED)/routed.def,$(METAL_ROUTED)/drc.rpt,$(METAL_ROUTED)/round.def,$(METAL_ROUTED)/round.rpt) \
+	       > $(METAL_ROUTED)/round.log 2>&1; then \
+	    rm -f $(METAL_ROUTED)/round.def; \
+	    echo "round $$round routed and spliced, spares left out: $$(wc -l < $(METAL_MAP)/excluded.txt)"; exit 0; \
+	  fi; \
+	  faults=$$(grep '^FAIL' $(METAL_ROUTED)/round.rpt || true); \
+	  moved=$$(sed -n 's/^FAIL \(.*\): wiring on held layers changed .*/\1/p' $(METAL_ROUTED)/round.rpt); \
+	  if [ -z "$$faults" ] || [ "$$(grep -c . <<< "$$faults")" -ne "$$(grep -c . <<< "$$moved")" ]; then \
+	    cat $(METAL_ROUTED)/round.log; exit 1; fi; \
+	  for net in $$moved; do \
+	    grep -q -x -F "$$(sed 's/\\//g' <<< "$$net")" $(METAL_MAP)/extended_nets.txt \
+	      || { cat $(METAL_ROUTED)/round.log; exit 1; }; \
+	    spares=$$(comm -23 <($(call metal_net_spares,$$net,$(METAL_MAP)/$(DESIGN).def)) \
+	                       <($(call metal_net_spares,$$net,$(METAL_START_DEF)))); \
+	    if [ -z "$$spares" ]; then \
+	      cat $(METAL_ROUTED)/round.log; echo "no spare of the patch on $$net"; exit 1; fi; \
+	    echo "round $$round: held wiring of $$net changed, mapped again without" $$spares; \
+	    printf '%s\n' $$spares >> $(METAL_MAP)/excluded.txt; \
+	  done; \
 	done; \
 	echo "no routing after $(METAL_ROUNDS) rounds"; exit 1
 

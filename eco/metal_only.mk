@@ -47,9 +47,11 @@ SPARE_PATCH = mkdir -p $(2) && $(PYTHON) scripts/spare_patch.py --patch $(1) --d
                 --net-prefix $(4) --out-def $(2)/$(DESIGN).def --rerouted-nets $(2)/rerouted_nets.txt \
                 --extended-nets $(2)/extended_nets.txt --report $(2)/spares.rpt $(if $(5),--excluded $(5))
 
-# A patch is mapped, held and routed in rounds by tools/metal_only.mk: a
-# spare whose pin the held wiring shuts in is left out, and the patch is
-# mapped again. map/excluded.txt lists those spares.
+# A patch is mapped, held, routed and spliced in rounds by
+# tools/metal_only.mk. A spare whose pin the held wiring shuts in is left
+# out, and so are the patch's spares on an extended net whose held-layer
+# wiring the router changed. The patch is then mapped again, and
+# map/excluded.txt lists the spares left out.
 METAL_ROUNDS := 5
 
 # ============================================================================

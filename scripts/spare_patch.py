@@ -287,13 +287,13 @@ def main():
     parser.add_argument("--extended-nets", required=True)
     parser.add_argument("--net-prefix", required=True, help="start of the names of new nets")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--excluded", help="spares that the router found shut in, one a line")
+    parser.add_argument("--excluded", help="spares left out by earlier routing rounds, one a line")
     arguments = parser.parse_args()
 
     layout = Layout(arguments.layout)
     spares, gates = read_spares(arguments.spares, layout)
 
-    # Spares whose pins the held wiring shuts in take no patch cell
+    # Spares left out by earlier routing rounds take no patch cell
     excluded = []
     if arguments.excluded:
         with open(arguments.excluded) as handle:
@@ -463,7 +463,7 @@ def main():
     lines.append("free spares before mapping")
     lines.extend(f"  {function:<6} {count:3d}" for function, count in sorted(free_before.items()))
     buffered = [spare for spare in spares if spare["buffers"]]
-    lines.append(f"spares left out, shut in by held wiring {len(excluded)}")
+    lines.append(f"spares left out by the routing rounds {len(excluded)}")
     lines.extend(f"  {name}" for name in excluded)
     lines.append(f"clock gates tied on {len(tied_on)}")
     lines.extend(f"  {gate:<22} {flop:<22} GATE on {high}" for gate, flop, high in tied_on)

@@ -335,6 +335,10 @@ metal-only stepping. ``make metal-drill`` maps a drill patch (ID
 0x43485204) onto the kept layout's spares, routes its nets on Metal1 to
 Metal4 with every other net held, and splices the wiring in, so that
 Via4 and the layers above keep B0's masks. In run W1 the router found one
-spare inverter output shut in by held wiring. The mapping then leaves such
-a spare out and maps the patch again, so a later change should expect a
-few spares near dense wiring to be unusable (record D1).
+spare inverter output shut in by held wiring, and on release 1.4's layout
+it moved one extended net's Metal5 wire to make way for another (record
+D2). The patch is mapped, routed and spliced in rounds, and after such a
+round it is mapped again without the spare that was shut in, or without
+the patch's spares on the net whose held wiring moved. A later change
+should therefore expect a few spares near dense wiring to be unusable
+(records D1 and D2).

@@ -64,6 +64,7 @@ Q1     9813508+  placed power, B0 to C7  -         -         -          -       
 U1     89fa0f9+  sign-off part, 137.5    +1.431    0.000     +0.017     -         -      55.651 mW at 137.5 MHz
 U2     1b461c0+  sign-off, both, FAIL    +0.407    0.000     +0.067     -         0      constrained, record; 55.0 mW
 U3     5cfa4b9   sign-off, both, FAIL    +0.409    0.000     +0.020     -         0      record only; 54.98 / 63.92 mW
+D2     2649a54   drill and splice, 1.4   -         -         -          -         -      26 spares, 55 nets, 0 moved
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -86,7 +87,9 @@ at 6.25 ns with ideal clocks, hold before the clock tree, and their power
 is the placed design's at 137.5 MHz. Q1 places B0 (9813508) and each
 power change on top of it, C1 to C7, and gives the workload power at
 137.5 MHz at placement. U1 to U3 are trial layouts of release 1.4, U1
-with a part of sign-off at 137.5 MHz and WNS at that grade. The records
+with a part of sign-off at 137.5 MHz and WNS at that grade. D2 is the
+drill on release 1.4's kept layout, with the splice in each routing round.
+The records
 below give the reports behind each line.
 
 2 Records
@@ -124,6 +127,8 @@ below give the reports behind each line.
 * ``h2_transform_guides.rst`` covers J0 to J3, the transform guides of
   release 1.4.
 * ``u1_power_trials.rst`` covers U1 to U3, the trial layouts of release 1.4.
+* ``d2_drill_rounds.rst`` covers D2, the drill's splice on release 1.4's
+  layout.
 * ``place_power.rst`` covers Q1, the placed power of B0 and of each power
   change of release 1.4 in order, written by ``scripts/place_power_runs.py``.
 

@@ -63,10 +63,12 @@ No check stands open, so the project has no `signoff/pending` file, and
   registers do not fit the plan's bank estimate (records S1 and T2). It
   lies within the specification's `cells` limit. Synthesis also keeps 30
   write-data registers that nothing reads, for a later metal-only change.
-- The drill of the metal-only means (record D1) is mapped, routed and
-  proved, but not signed off. In run W1 the router found one spare
-  inverter output shut in by held wiring, so a later change must expect a
-  few spares near dense wiring to be unusable.
+- The drill of the metal-only means (records D1 and D2) is mapped, routed
+  and proved, but not signed off. The router found one spare inverter
+  output shut in by held wiring in run W1, and on release 1.4's layout it
+  moved one extended net's Metal5 wire for another, so that three spares
+  were left out. A later change must expect a few spares near dense wiring
+  to be unusable.
 - Sign-off prices each SRAM's clock pin from the duties of its enables
   taken as independent. From the accesses per frame and Liberty's energy
   per access the macros would draw about 8.5 mW more at 137.5 MHz (power

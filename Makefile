@@ -69,6 +69,7 @@ include eco/metal_only.mk
 include tools/metal_only.mk
 include formal/butterfly.mk
 include formal/rtl_difference.mk
+include formal/port_proof.mk
 include scripts/analysis.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
@@ -571,7 +572,7 @@ signoff-early: $(FLOW_DEF_PLACE)
 # Continuous integration
 # ============================================================================
 .PHONY: ci
-ci: model signoff-function rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
+ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-proof-fault bench-sim bench-fault first-index-fault \
     reset-state reset-state-fault place \
     audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
 
@@ -586,7 +587,8 @@ ci: model signoff-function rtl-difference rtl-difference-fault bench-sim bench-f
 SIGNOFF_CHECKS := final eco eco-fault figures audit check-floorplan spares equiv equiv-release equiv-release-fault \
                   simulations rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
-                  spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault
+                  spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault \
+                  port-proof port-proof-pdr port-proof-fault
 
 # The kit's extra DRC rules take about an hour on one core, and a release
 # leaves them out, so they run from their own configuration beside the two

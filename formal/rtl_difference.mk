@@ -1,10 +1,15 @@
 # ============================================================================
 # rtl_difference.mk : stepping B0 RTL proved against stepping A1
 # ============================================================================
+# The proof is of release 1.3's RTL as its commit holds it, not of rtl/.
+# make port-proof carries the chain from release 1.3 to the current RTL.
 B0_PROOF_DIR     := $(BUILD)/rtl_difference
 B0_A1_COMMIT     := 0d07689
 B0_A1_SOURCE     := $(B0_PROOF_DIR)/a1
 B0_A1_FILES_LIST := $(B0_A1_SOURCE)/files.txt
+B0_COMMIT        := b1e265d
+B0_SOURCE        := $(B0_PROOF_DIR)/b0
+B0_FILES_LIST    := $(B0_SOURCE)/files.txt
 B0_EXCLUDED      := u_register_file.response_data[0]
 B0_PROOF_S       := 600
 
@@ -28,6 +33,18 @@ $(B0_A1_FILES_LIST): formal/rtl_difference.mk
 	mv $@.tmp $@
 
 # ============================================================================
+# Stepping B0 from release 1.3
+# ============================================================================
+$(B0_FILES_LIST): formal/rtl_difference.mk
+	rm -rf $(B0_SOURCE)
+	@mkdir -p $(B0_SOURCE)
+	@git rev-parse --verify --quiet $(B0_COMMIT)^{commit} > /dev/null || \
+	  { echo "rtl-difference: commit $(B0_COMMIT) of release 1.3 is not in this checkout (a shallow clone needs git fetch --unshallow)"; exit 1; }
+	git archive $(B0_COMMIT) rtl design.json | tar -x -C $(B0_SOURCE)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(B0_SOURCE)/design.json"))["files"]))' > $@.tmp
+	mv $@.tmp $@
+
+# ============================================================================
 # Proof
 # ============================================================================
 # Both versions are elaborated alike and every register is cut into its
@@ -42,9 +59,9 @@ B0_PROOF = $(PYTHON) scripts/rtl_difference.py --top $(DESIGN) \
              --excluded $(B0_EXCLUDED) --timeout $(B0_PROOF_S) \
              --work $(1) --report $(1)/report.txt
 
-$(B0_PROOF_DIR)/proof/report.txt: $(B0_A1_FILES_LIST) $(RTL_FILES) scripts/rtl_difference.py
+$(B0_PROOF_DIR)/proof/report.txt: $(B0_A1_FILES_LIST) $(B0_FILES_LIST) scripts/rtl_difference.py
 	rm -rf $(@D)
-	$(call B0_PROOF,$(@D),$(RTL_FILES)) > /dev/null || { cat $@ 2>/dev/null; exit 1; }
+	$(call B0_PROOF,$(@D),$$(sed 's|^|$(B0_SOURCE)/|' $(B0_FILES_LIST))) > /dev/null || { cat $@ 2>/dev/null; exit 1; }
 
 .PHONY: rtl-difference rtl-difference-fault
 rtl-difference: $(B0_PROOF_DIR)/proof/report.txt
@@ -53,23 +70,23 @@ rtl-difference: $(B0_PROOF_DIR)/proof/report.txt
 # ============================================================================
 # Planted bits
 # ============================================================================
-# In copies of the RTL, ID bit 2 flipped and FLAGS bit 15 driven by
+# In copies of release 1.3's RTL, ID bit 2 flipped and FLAGS bit 15 driven by
 # COMMIT_APPLIED must each fail the proof on that read data bit alone.
 B0_FAULT_DIR := $(B0_PROOF_DIR)/fault
 B0_FAULTS    := id_bit2:2 flags_bit15:15
 
-rtl-difference-fault: $(B0_A1_FILES_LIST) $(RTL_FILES) scripts/rtl_difference.py
+rtl-difference-fault: $(B0_A1_FILES_LIST) $(B0_FILES_LIST) scripts/rtl_difference.py
 	@for fault in $(B0_FAULTS); do \
 	  name=$${fault%%:*}; bit=$${fault##*:}; folder=$(B0_FAULT_DIR)/$$name; \
-	  rm -rf $$folder; mkdir -p $$folder/src; cp -r rtl $$folder/src/; \
+	  rm -rf $$folder; mkdir -p $$folder/src; cp -r $(B0_SOURCE)/rtl $$folder/src/; \
 	  file=$$folder/src/rtl/register_file.sv; \
 	  case $$name in \
 	    id_bit2)     sed -i "s/32'h4348_5203/32'h4348_5207/" $$file ;; \
 	    flags_bit15) sed -i "s/{15'd0, commit_applied, 4'd0, /{15'd0, commit_applied, commit_applied, 3'd0, /" $$file ;; \
 	  esac; \
-	  if cmp -s $$file rtl/register_file.sv; then \
+	  if cmp -s $$file $(B0_SOURCE)/rtl/register_file.sv; then \
 	    echo "rtl-difference-fault: $$name changed nothing in register_file.sv"; exit 1; fi; \
-	  files=$$(for rtl_file in $(RTL_FILES); do echo $$folder/src/$$rtl_file; done); \
+	  files=$$(for rtl_file in $$(cat $(B0_FILES_LIST)); do echo $$folder/src/$$rtl_file; done); \
 	  if $(call B0_PROOF,$$folder/proof,$$files) > $$folder/proof.out 2>&1; then \
 	    echo "rtl-difference-fault: $$name passed the proof"; exit 1; fi; \
 	  differing=$$(grep -c '^FAIL  differs: ' $$folder/proof/report.txt || true); \

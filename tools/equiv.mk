@@ -124,35 +124,45 @@ equiv-fault: $(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/equiv_job.py
 # ============================================================================
 # Release 1.0
 # ============================================================================
-# The reference is built from the RTL of the release commit as git holds it,
-# with the three files of stepping B0's register change (ID 0x43485203 and
-# FLAGS bit 16) read from the current RTL, since that change is new function.
+# The proof is of release 1.3's RTL as its commit holds it, not of rtl/;
+# make port-proof carries the chain from release 1.3 to the current RTL.
+# The reference is built from the RTL of release 1.0 as git holds it, with
+# the three files of stepping B0's register change (ID 0x43485203 and
+# FLAGS bit 16) read from release 1.3, since that change is new function.
 # make rtl-difference proves it against stepping A1. The implementation is
-# the current RTL synthesized with the files that retime registers taken
-# from the release, since eqcheck proves no register that the new RTL adds
-# or moves; make equiv-butterfly proves the butterfly against the release
-# and the bench judges it. Every other change since the release, the lane,
-# accumulator and output stream restructuring of the 160 MHz grade, is
-# proved here.
+# release 1.3's RTL synthesized with the files that retime registers taken
+# from release 1.0, since eqcheck proves no register that the new RTL adds
+# or moves; make equiv-butterfly proves the butterfly against release 1.0
+# and the bench judges it. Every other change from release 1.0 to 1.3, the
+# lane, accumulator and output stream restructuring of the 160 MHz grade,
+# is proved here.
 EQUIV_RELEASE           := e5c667b
 EQUIV_RELEASE_RTL       := $(EQUIV_DIR)/release_rtl/$(EQUIV_RELEASE)
 EQUIV_RELEASE_REFERENCE := $(EQUIV_DIR)/release_reference/$(DESIGN).v
 EQUIV_RELEASE_RETIMED   := rtl/radix4_butterfly.sv
 EQUIV_RELEASE_CHANGED   := rtl/register_file.sv rtl/routing_stage.sv rtl/carrier_router.sv
+EQUIV_B0                := b1e265d
+EQUIV_B0_RTL            := $(EQUIV_DIR)/release_rtl/$(EQUIV_B0)
+EQUIV_B0_NAMES          := $(shell git show $(EQUIV_B0):design.json 2>/dev/null | \
+                             $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null)
 EQUIV_HYBRID_NETLIST    := $(EQUIV_DIR)/release_hybrid/$(DESIGN).v
-EQUIV_HYBRID_FILES       = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(EQUIV_RELEASE_RETIMED)),$(EQUIV_RELEASE_RTL)/$(file),$(file)))
+EQUIV_HYBRID_FILES       = $(foreach file,$(EQUIV_B0_NAMES),$(if $(filter $(file),$(EQUIV_RELEASE_RETIMED)),$(EQUIV_RELEASE_RTL)/$(file),$(EQUIV_B0_RTL)/$(file)))
 
 # $(1) folder of the release files. The reference's sources, for the shell.
 release_reference_files = $$(for file in $$(cat $(1)/files.txt); do \
-  case " $(EQUIV_RELEASE_CHANGED) " in *" $$file "*) echo $$file ;; *) echo $(1)/$$file ;; esac; done)
+  case " $(EQUIV_RELEASE_CHANGED) " in *" $$file "*) echo $(EQUIV_B0_RTL)/$$file ;; *) echo $(1)/$$file ;; esac; done)
 
 $(EQUIV_RELEASE_RTL)/files.txt: tools/release_rtl.py tools/equiv.mk
 	$(PYTHON) tools/release_rtl.py --commit $(EQUIV_RELEASE) --out $(@D)
 
-$(EQUIV_RELEASE_REFERENCE): $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_RELEASE_CHANGED)
+$(EQUIV_B0_RTL)/files.txt: tools/release_rtl.py tools/equiv.mk
+	$(PYTHON) tools/release_rtl.py --commit $(EQUIV_B0) --out $(@D)
+
+$(EQUIV_RELEASE_REFERENCE): $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_B0_RTL)/files.txt
 	$(call reference,$(call release_reference_files,$(EQUIV_RELEASE_RTL)))
 
-$(EQUIV_HYBRID_NETLIST): $(SYNTH_INPUTS) $(EQUIV_RELEASE_RTL)/files.txt
+$(EQUIV_HYBRID_NETLIST): $(SYNTH_INPUTS) $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_B0_RTL)/files.txt
+	@test -n "$(EQUIV_B0_NAMES)" || { echo "equiv-release: design.json of $(EQUIV_B0) cannot be read"; exit 1; }
 	$(call synthesize,8,$(EQUIV_HYBRID_FILES))
 
 $(EQUIV_DIR)/release/verdict.txt: $(EQUIV_HYBRID_NETLIST) $(EQUIV_RELEASE_REFERENCE) tools/equiv_job.py tools/equiv.mk
@@ -160,7 +170,7 @@ $(EQUIV_DIR)/release/verdict.txt: $(EQUIV_HYBRID_NETLIST) $(EQUIV_RELEASE_REFERE
 
 .PHONY: equiv-release
 equiv-release: $(EQUIV_DIR)/release/verdict.txt
-	@echo "RTL with release $(EQUIV_RELEASE)'s $(notdir $(EQUIV_RELEASE_RETIMED)) against release $(EQUIV_RELEASE) with B0's $(notdir $(EQUIV_RELEASE_CHANGED)): $$(cat $<)"
+	@echo "RTL of $(EQUIV_B0) with release $(EQUIV_RELEASE)'s $(notdir $(EQUIV_RELEASE_RETIMED)) against release $(EQUIV_RELEASE) with B0's $(notdir $(EQUIV_RELEASE_CHANGED)): $$(cat $<)"
 
 # ============================================================================
 # Altered release RTL
@@ -173,7 +183,7 @@ equiv-release: $(EQUIV_DIR)/release/verdict.txt
 EQUIV_RELEASE_FAULT := $(EQUIV_DIR)/release_fault
 EQUIV_ALTERED_SLAVE := $(EQUIV_RELEASE_FAULT)/rtl/rtl/apb_slave.sv
 
-$(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v: $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_RELEASE_CHANGED) tools/equiv.mk
+$(EQUIV_RELEASE_FAULT)/reference/$(DESIGN).v: $(EQUIV_RELEASE_RTL)/files.txt $(EQUIV_B0_RTL)/files.txt tools/equiv.mk
 	rm -rf $(EQUIV_RELEASE_FAULT)/rtl
 	@mkdir -p $(EQUIV_RELEASE_FAULT)
 	cp -r $(EQUIV_RELEASE_RTL) $(EQUIV_RELEASE_FAULT)/rtl

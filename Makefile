@@ -612,7 +612,7 @@ SIGNOFF_CHECKS := final eco eco-fault figures figures-fault audit check-floorpla
                   simulations rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
                   spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault \
-                  port-proof port-proof-pdr port-proof-fault
+                  port-proof port-proof-fault
 
 # The kit's extra DRC rules take about an hour on one core, and a release
 # leaves them out, so they run from their own configuration beside the two

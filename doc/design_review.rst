@@ -460,3 +460,121 @@ run or check that shows it.
        1 ps.
      - the views check of both grades (run R5); ``make views-fault``,
        whose planted arc sits at a port that is not its group's worst
+
+5 Power recovery of stepping B0
+===============================
+
+The plan for release 1.4 (clock gating of B0 from the power analysis of
+run W2) was read against the requirements, the sign-off command's notes on
+the lock, mutants and power, W2's power analysis and the landed RTL of the
+stream interfaces, register file, SRAM wrappers and transform register
+(P1 to P5). Release 1.3 as landed was read once more for Z1 to Z4, with no
+flow run for them. Each row names the fix and the run or check that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gated on the port valid alone, the skid buffer's head and tail
+       registers would miss loads that come a cycle or more after the
+       transfer, and ``pin_data`` would lose a held sample under
+       backpressure.
+     - serious
+     - ``pin_data`` is gated on ``in*_tvalid & ~hold``, and the head and
+       tail registers on exactly their own load terms. Only the
+       ``pin_data`` gate takes a port.
+     - the locked bench's workload and stalls runs; the port proof, with
+       ``pin_data`` equal while ``pin_sample`` is high
+   * - P2
+     - Gating ``out*_tdata`` on a sample to present would change the
+       port in cycles without a valid sample.
+     - serious
+     - The gate opens only while the load enable is high and the word at
+       the read pointer or the pointer has changed since the register
+       last loaded, so ``out*_tdata`` keeps B0's value in every cycle.
+       It saved 0.38 mW at placement (record Q1) and stays.
+     - the port proof against release 1.3; sign-off's mutants on the
+       new RTL
+   * - P3
+     - Gated on write strobes, the register file's capture and response
+       registers would return stale read data, and the sticky flags
+       would never set.
+     - serious
+     - Capture registers are gated on ``take`` and response registers on
+       the finish strobes, their existing load terms. FLAGS, the
+       handshake state and the synchronizers stay ungated.
+     - the registers, underrun_overrun and commit_applied runs of the
+       locked bench; the port proof
+   * - P4
+     - A unit proof of the gated read-data registers or transform read
+       ports at the unit's outputs fails, because B0 reloads them in
+       cycles that nothing uses.
+     - moderate
+     - The proof is made at the ports of the top level, from reset, with
+       every SRAM macro's array abstracted. The read-data gates open in
+       the cycle after any access, read or write, and the transform read
+       gate whenever its word can differ, so both registers equal B0's
+       in every cycle. The only conditional registers are ``pin_data``
+       and the SRAM address and write-data pins, each stated with its
+       condition in the proof's report. The case is partly wrong: the
+       kit's model changes read data on a write only with the read
+       enable high too, which the wrappers never drive, so read data
+       after a write is unchanged; gating on any access is exact either
+       way.
+     - ``make port-proof`` (k-induction, depth 20, closed at step 16)
+       and ``make port-proof-fault`` (an address gate narrowed to writes
+       and a ``pin_data`` condition widened to every cycle both fail)
+   * - P5
+     - A held-open enable that sign-off's mutant proof does not decide
+       counts as a survivor against the locked bench.
+     - moderate
+     - Every enable keeps the ports exact. Sign-off's mutants ran on the
+       new RTL before layout: 29 of 30 and 19 of 20 caught, bars 26 and
+       14. Both survivors take a reset away from release 1.3 logic
+       (``rtl/sync_cell.sv`` line 16, the request synchronizer's first
+       stage, and ``rtl/frame_sequencer.sv`` line 540,
+       ``analysis_stage_fetch``); no gate enable survives.
+     - sign-off's mutants check of both grades
+   * - Z1
+     - ``runs/signoff.csv`` still held A1's two configurations.
+     - minor
+     - Their rows are dropped, and the table holds ``carrier_router`` and
+       ``carrier_router_160`` only.
+     - the record check of both grades
+   * - Z2
+     - The analysis transform sits in the south half and the synthesis
+       transform in the north half, opposite the lines that they read and
+       write.
+     - moderate
+     - The power analysis measures the switching power of nets over
+       500 um by the units that they join: 1.48 mW at 137.5 MHz in run
+       W2, of which the transforms' nets to any other unit carry 0.72 mW
+       and to a delay line 0.002 mW, below six of the eleven savings.
+       Region guides were still tried at placement (record H2). Per-slice
+       guides cost 1.9 ns of setup, bank guides 11% of wire and 0.90 mW,
+       a synthesis guide alone 0.04 mW, so none is taken. The placement
+       picture marks each transform's place.
+     - the power record's long-net section; record H2
+   * - Z3
+     - The integration notes gave the chip sign-off's power, in which the
+       macros are about 13% low.
+     - moderate
+     - ``doc/integration.rst`` gives each grade a budget figure with the
+       macros priced from their accesses and Liberty's energies beside
+       sign-off's figure, and the IR drop scaled to it.
+     - the power record and the integration notes
+   * - Z4
+     - The ECO stage sized every butterfly's ``turn[0]`` driver up
+       whether or not it failed.
+     - minor
+     - The base flow sizes each ``turn[0]`` tree from its global-route
+       load before detailed routing (slew at most 0.2 ns at the slow
+       corner), and the ECO stage keeps no standing edit.
+     - record H1; the ECO stage's edit list of the release run

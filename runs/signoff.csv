@@ -4,34 +4,34 @@ carrier_router,bench_latency_cycles,529
 carrier_router,bench_sample_period_cycles,40
 carrier_router,bench_traffic_from_ns,64112
 carrier_router,bench_traffic_to_ns,138584
-carrier_router,cell_area_um2,1.15193e+06
+carrier_router,cell_area_um2,1.14101e+06
 carrier_router,core_area_um2,2.9628e+06
 carrier_router,die_area_um2,3.0586e+06
 carrier_router,excepted_endpoints,174
 carrier_router,exceptions,11
-carrier_router,hold_slack_ns,0.036304
+carrier_router,hold_slack_ns,0.019938
 carrier_router,max_delays_ns,27.2727
 carrier_router,period_ns,7.2727
-carrier_router,power_mw,63.9619
-carrier_router,setup_slack_ns,1.37385
-carrier_router,synth_cells,39363
-carrier_router,timed_endpoints,60885
-carrier_router,wire_length_um,3.44677e+06
+carrier_router,power_mw,54.9758
+carrier_router,setup_slack_ns,1.43141
+carrier_router,synth_cells,38948
+carrier_router,timed_endpoints,61469
+carrier_router,wire_length_um,3.42596e+06
 carrier_router_160,bench_cycles,20265
 carrier_router_160,bench_latency_cycles,529
 carrier_router_160,bench_sample_period_cycles,40
 carrier_router_160,bench_traffic_from_ns,61203
 carrier_router_160,bench_traffic_to_ns,125203
-carrier_router_160,cell_area_um2,1.15193e+06
+carrier_router_160,cell_area_um2,1.14101e+06
 carrier_router_160,core_area_um2,2.9628e+06
 carrier_router_160,die_area_um2,3.0586e+06
 carrier_router_160,excepted_endpoints,174
 carrier_router_160,exceptions,11
-carrier_router_160,hold_slack_ns,0.036304
+carrier_router_160,hold_slack_ns,0.019938
 carrier_router_160,max_delays_ns,26.25
 carrier_router_160,period_ns,6.25
-carrier_router_160,power_mw,74.3774
-carrier_router_160,setup_slack_ns,0.351153
-carrier_router_160,synth_cells,39363
-carrier_router_160,timed_endpoints,60885
-carrier_router_160,wire_length_um,3.44677e+06
+carrier_router_160,power_mw,63.9198
+carrier_router_160,setup_slack_ns,0.408713
+carrier_router_160,synth_cells,38948
+carrier_router_160,timed_endpoints,61469
+carrier_router_160,wire_length_um,3.42596e+06

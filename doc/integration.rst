@@ -18,9 +18,13 @@ named beside them (records in ``runs/``).
 One die serves two speed grades, which differ only in the ``clk`` period.
 This release is stepping B0 (all layers, ID 0x43485203), whose RTL holds
 FLAGS bit 16 COMMIT_APPLIED (``doc/interface.rst``), the change that
-release 1.2 carried as the metal-only stepping A1. B0 keeps the outline,
-pins, pin order, macros and straps of release 1.2. It was signed off at
-both grades in run W2 and in release run R5.
+release 1.2 carried as the metal-only stepping A1. Release 1.4 replaces
+release 1.3's layout of B0 with one whose registers are clock-gated
+(specification section 17), and draws 14% less workload power. Its
+function, register map, ID, outline, pins, pin order, macros and straps
+are those of release 1.3, so the pin order of section 3 and the register
+map of ``doc/interface.rst`` are unchanged. It was signed off at both
+grades in run W3 and in release run R6.
 
 ======================  ===============================  ===============================
 Item                    137.5 MHz grade                  160 MHz grade
@@ -30,10 +34,11 @@ clk period              7.2727 ns                        6.25 ns
 Sample rate per stream  3.4375 MS/s                      4.0 MS/s
 Func constraints view   ``<configuration>_func.sdc``     ``<configuration>_func.sdc``
 Scan ports in func      2.182 ns                         1.875 ns
-Setup, slow corner      +1.374 ns                        +0.351 ns
-Hold, fast corner       +0.036 ns                        +0.036 ns
-Workload power          64.0 mW                          74.4 mW
-IR drop per rail        0.053% (0.641 mV)                0.062% (0.746 mV)
+Setup, slow corner      +1.431 ns                        +0.409 ns
+Hold, fast corner       +0.020 ns                        +0.020 ns
+Workload power          55.0 mW (sign-off)               63.9 mW (sign-off)
+Power budget            63.7 mW (macros from accesses)   74.1 mW (macros from accesses)
+IR drop per rail        0.063% (0.757 mV)                0.073% (0.881 mV)
 ======================  ===============================  ===============================
 
 2 Outline and layers
@@ -120,15 +125,15 @@ every port in ``shift``                              clk, pclk   12.0        12.
 
 Hold budgets are 0 ns on every port. The stream budgets are the same in
 absolute time at both grades. The mean clock arrival from the clock port
-to the registers, in run W2 (the same at both grades), is the following. The chip's tree must
+to the registers, in run W3 (the same at both grades), is the following. The chip's tree must
 deliver its own clocks to the neighbours' registers at the same time, or
 add the difference to the budgets above.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.640     1.054        0.718
-pclk   0.314     0.200        0.136
+clk    1.522     0.974        0.665
+pclk   0.388     0.248        0.171
 =====  ========  ===========  ========
 
 6 Supply
@@ -140,10 +145,19 @@ wide at a pitch of 75.60 um. The first VSS strap spans x = 22.08 to
 left corner. The chip must feed every strap from its TopMetal2 grid.
 
 The static IR drop limit is 3% per rail for block and chip grid together.
-Fed ideally at its TopMetal1 straps, the block drops 0.746 mV (0.062%) at
-the 160 MHz grade's 74.4 mW of workload power and 0.641 mV (0.053%) at
-137.5 MHz (run W2), so 35.3 mV (2.94%) of each rail is left to the chip's
-grid up to the straps at the faster grade.
+Fed ideally at its TopMetal1 straps, the block drops 0.881 mV (0.073%) at
+the 160 MHz grade's 63.9 mW of workload power and 0.757 mV (0.063%) at
+137.5 MHz (run W3), both on VSS.
+
+Sign-off prices each SRAM's clock pin from the duties of its enables taken
+as independent, which puts the ten macros at 7.3 mW at 137.5 MHz and
+8.5 mW at 160 MHz. Priced from the accesses that the schedule makes and
+Liberty's energy per access they draw 16.0 and 18.6 mW (power record of
+run W3). The chip should budget the block at 63.7 mW at 137.5 MHz and
+74.1 mW at 160 MHz, sign-off's figure with the macros priced from their
+accesses. Scaled to that figure the drop is at most 1.021 mV (0.085%) on
+VSS at 160 MHz, a linear scaling of sign-off's static drop, so about
+34.9 mV (2.9%) of each rail is left to the chip's grid up to the straps.
 
 7 Scan
 ======
@@ -288,15 +302,14 @@ own clock path.
 10 Known weaknesses
 ===================
 
-* The design has 39,363 cells at synthesis, 19% over the planned 33,000
+* The design has 38,948 cells at synthesis, 18% over the planned 33,000
   (records S1 and T2), within the specification's cell limit.
 * The rows have no Metal5 straps (specification section 11). The IR figure
   assumes every TopMetal1 strap held at the supply.
-* Sign-off prices each SRAM's clock pin from the duties of its enables
-  taken as independent. Priced from the accesses per frame and Liberty's
-  energy per access, the ten macros would draw about 8.5 mW more at
-  137.5 MHz (power record P1). The IR drop would stay far within its
-  limit.
+* Sign-off's power figure prices the SRAM clock pins low (section 6). The
+  budget figure there prices them from their accesses, but it still
+  leaves out the macros' address and data pin power, and its IR drop is
+  scaled from sign-off's, not analysed again.
 
 11 DRC decks
 ============
@@ -320,14 +333,16 @@ Density was not checked by either deck.
 12 Spare cells and later metal-only steppings
 =============================================
 
-B0 holds 58 spare clusters (specification section 15), 928 cells, none of
-them used. Each cluster holds two NAND2, two NOR2, one each of AOI21,
+B0 holds 60 spare clusters (specification section 15), 1,020 cells, none
+of them used. Each cluster holds two NAND2, two NOR2, one each of AOI21,
 OAI21, MUX2, XOR2, inverter, buffer and delay cell, two antenna diodes, a
-scan flop and a tie pair. Every spare is free in the final layout (run
-W2), including the eight spare flops whose scan output passes a hold
-buffer, because a spare flop counts as free while its Q reaches only the
-next scan input. ``scripts/spare_cells.py`` gives the table per cluster
-for any layout.
+scan flop with its own clock gate, and a tie pair. The gate's enable is
+the flop's own output, which the core reset clears, and a change that
+uses the flop ties the enable high from the cluster's tie-high. Every
+spare is free in the final layout (run W3), including the six spare flops
+whose scan output passes a hold buffer, because a spare flop counts as
+free while its Q reaches only the next scan input and its own gate.
+``scripts/spare_cells.py`` gives the table per cluster for any layout.
 
 B0's final database is kept in ``build/b0/`` (database, DEF, GDS, netlist,
 SPEF, SDC, scan chain order and spare list) as the start of a later

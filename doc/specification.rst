@@ -590,16 +590,18 @@ release 1.0.
 
 Release 1.3 is stepping B0, on all layers, of the die, pins, macros and
 power straps of release 1.2. Its RTL is release 1.1's with A1's change
-written in, and it reads ID as 0x43485203. Release 1.2's two steppings
-remain below as history. Every stepping is signed off at both speed
-grades.
+written in, and it reads ID as 0x43485203. Release 1.4 is B0 with the
+clock gates of section 17: the same function, register map, ID, die,
+pins, pin order, macros and straps, and a new layout that replaces
+release 1.3's as B0's hand-off. Release 1.2's two steppings remain below
+as history. Every stepping is signed off at both speed grades.
 
 ========  =======  ===========  ==========  =====================================================
 Stepping  Release  Masks        ID          Sign-off configurations
 ========  =======  ===========  ==========  =====================================================
 A0        1.2      all layers   0x43485201  ``carrier_router``, ``carrier_router_160``
 A1        1.2      metal only   0x43485202  ``carrier_router_a1``, ``carrier_router_160_a1``
-B0        1.3      all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
+B0        1.3,1.4  all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
 ========  =======  ===========  ==========  =====================================================
 
 A0 has the RTL and function of release 1.1. Its layout adds the spare
@@ -729,14 +731,15 @@ spare of any cluster can drive a load anywhere in its cell of the grid. A
 path of six spare gates takes about 2 ns at the slow corner, well within
 the period, so the transition limit and not the delay sets the reach.
 
-In the B0 layout (run W2 in ``runs/``) the clusters hold 928 cells,
-2.36% of the 39,363 cells of the synthesized netlist, and 12,839 um2,
-1.11% of the standard-cell area. The gates add 58 cells of 30.8 um2
-(1,789 um2) to those figures. The spares count in the final utilization
-(56.44% in W2) and in the base of the hold-buffer share (1.85%), not in
-the starting utilization (51.50%). ``make spares`` counts them by cluster
-and function and fails on a missing spare, a cell off the approved list or
-any of the gate faults above.
+In release 1.4's layout (run W3 in ``runs/``) the rule gives 60 clusters,
+two more than release 1.3's 58, because the sequencer's registers spread
+further along the strip. They hold 1,020 cells, 2.62% of the 38,948 cells
+of the synthesized netlist, and 15,132 um2, 1.33% of the standard-cell
+area. The spares count in the final utilization (56.07%) and in the base
+of the hold-buffer share (1.88%), not in the starting utilization
+(51.29%). ``make spares`` counts them by cluster and function and fails on
+a missing spare, a cell off the approved list or any of the gate faults
+above.
 
 16 ECO stage
 ============

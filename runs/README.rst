@@ -60,7 +60,7 @@ J0     9a2b760   detailed placement      +0.143    0.000     -0.585     -       
 J1     9a2b760   detailed placement      -1.909    -195.928  -0.469     -         -      slice guides, 3,968 mm wire
 J2     9a2b760   detailed placement      +0.143    0.000     -0.504     -         -      bank guides, 43.25 mW placed
 J3     9a2b760   detailed placement      +0.143    0.000     -0.493     -         -      synthesis guide, 42.38 mW placed
-Q1     9813508+  placed power, B0 to C7  -         -         -          -         -      42.322 to 38.729 mW placed
+Q1     9813508+  placed power, B0 to C9  -         -         -          -         -      42.322 to 38.717 mW placed
 U1     89fa0f9+  sign-off part, 137.5    +1.431    0.000     +0.017     -         -      55.651 mW at 137.5 MHz
 U2     1b461c0+  sign-off, both, FAIL    +0.407    0.000     +0.067     -         0      constrained, record; 55.0 mW
 U3     5cfa4b9   sign-off, both, FAIL    +0.409    0.000     +0.020     -         0      record only; 54.98 / 63.92 mW
@@ -86,8 +86,9 @@ by sign-off's timing checks at 160 MHz in the ECO stage, hold at the fast
 corner. J0 to J3 are placements with and without transform guides, timed
 at 6.25 ns with ideal clocks, hold before the clock tree, and their power
 is the placed design's at 137.5 MHz. Q1 places B0 (9813508) and each
-power change on top of it, C1 to C7, and gives the workload power at
-137.5 MHz at placement. U1 to U3 are trial layouts of release 1.4, U1
+power change on top of it, C1 to C7 in the RTL, C8 the flow of record H1
+(commit 48a6ece, a merge whose subject the record repeats) and C9 the spare
+cluster gates, and gives the workload power at 137.5 MHz at placement. U1 to U3 are trial layouts of release 1.4, U1
 with a part of sign-off at 137.5 MHz and WNS at that grade. D2 is the
 drill on release 1.4's kept layout, with the splice in each routing round.
 The records

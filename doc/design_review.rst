@@ -528,8 +528,9 @@ it.
        enable high too, which the wrappers never drive, so read data
        after a write is unchanged; gating on any access is exact either
        way.
-     - ``make port-proof`` (k-induction, depth 20, closed at step 16)
-       and ``make port-proof-fault`` (an address gate narrowed to writes
+     - ``make port-proof`` (k-induction, depth 20, closed at step 16;
+       ``make port-proof-pdr`` also passes, in 17 minutes, outside the
+       release) and ``make port-proof-fault`` (an address gate narrowed to writes
        and a ``pin_data`` condition widened to every cycle both fail)
    * - P5
      - A held-open enable that sign-off's mutant proof does not decide

@@ -10,85 +10,128 @@ IHP SG13G2, on the fab's approved cell list, with ten SRAM macros. One die
 serves two speed grades: `clk` at 137.5 MHz (7.2727 ns) and at 160 MHz
 (6.25 ns).
 
-![Routed layout of stepping B0 with its clock wiring, run W2](doc/layout.png)
+![Routed layout of stepping B0, release 1.4, with its clock wiring, run W3](doc/layout.png)
 
-The picture shows the routed strip of stepping B0 (run W2) with the supply
-and signal wiring hidden: analysis lines and the coefficient memory along
-the north edge, synthesis lines and the routing buffer along the south
-edge, and the clock tree spread over the cell rows between them. The
-placement picture below, from the same layout, colours the units, the 58
-spare clusters and the 304 SRAM read-data registers.
+The picture shows the routed strip of stepping B0 in release 1.4 (run W3)
+with the supply and signal wiring hidden: analysis lines and the
+coefficient memory along the north edge, synthesis lines and the routing
+buffer along the south edge, and the clock tree spread over the cell rows
+between them. The placement picture below, from the same layout, colours
+the units, the 60 spare clusters and the 304 SRAM read-data registers, and
+marks each transform's centre.
 
-![Placement of stepping B0 by unit, with spares and read-data registers, run W2](doc/placement.png)
+![Placement of stepping B0 by unit, with spares and read-data registers, run W3](doc/placement.png)
 
 ## Status
 
-Release 1.3 is stepping B0 of the die of release 1.2, on all layers, and it
-is **signed off** at both speed grades. Its RTL is release 1.1's with the
-change of release 1.2's metal-only stepping A1 written in (ID 0x43485203,
-FLAGS bit 16 COMMIT_APPLIED). The whole sign-off run W2 on commit 9d270f1
-gave SIGNOFF PASS at both grades and recorded the figures, and the release
-run R5 (8839849) rebuilt B0 from a clean checkout to the same DEF and passed
-again under the release bars, with the kit's extra DRC rules clean on the
-same GDS. The figures name the run in [runs/](runs/README.rst) and its
-commit; where both grades share a figure it is given once.
+Release 1.4 is stepping B0 with clock gating, and it is **signed off** at
+both speed grades with the power goals of the specification's limits. Its
+function, register map, ID (0x43485203), die, pins, pin order, macros and
+straps are release 1.3's, and its layout replaces release 1.3's as B0's
+hand-off. The whole sign-off run W3 on commit 48241de gave SIGNOFF PASS at
+both grades and recorded the figures. RELEASE_RUN_SENTENCE The figures name the run in
+[runs/](runs/README.rst) and its commit; where both grades share a figure
+it is given once, and W2 is release 1.3's run.
 
 | Target | Limit | 137.5 MHz | 160 MHz | Run, commit |
 |---|---|---|---|---|
-| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | W2 (9d270f1); R5 (8839849) |
-| Sample period per stream | at most 40 cycles | 40 | 40 | W2 (9d270f1); R5 (8839849) |
-| Latency | at most 700 cycles | 529 | 529 | W2 (9d270f1); R5 (8839849) |
-| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.374 ns | +0.351 ns | W2 (9d270f1); R5 (8839849) |
-| Setup, shift | no negative slack | +19.272 ns | same | W2 (9d270f1); R5 (8839849) |
-| Hold, slow and fast, 50 ps | no negative slack | +0.204 ns slow, +0.036 ns fast | same | W2 (9d270f1); R5 (8839849) |
-| Transition | 1.0 ns on every net | no pin over its limit | same | W2 (9d270f1); R5 (8839849) |
-| Core clock skew | 0.6 ns | 0.177 ns (sign-off); 0.187 ns slow, 0.080 ns fast (own script) | same | W2 (9d270f1) |
-| SRAM clock offsets | 0 to 0.6 ns ahead | 0.17 to 0.43 ns | same | W2 (9d270f1) |
-| Read-data register to its data pin | within 75 um | 50.5 um at most | same | L2, W2 (9d270f1) |
-| Starting utilization in the frozen outline | 52% | 51.50% (56.44% final, spares included) | same | W2 (9d270f1) |
-| Spare cells | about 2% of the cells | 928 in 58 clusters (2.36% of 39,363), 12,839 um2 (1.11%), all free | same | W2 (9d270f1) |
-| Static IR drop | 3% per rail | 0.053% at 64.0 mW | 0.062% at 74.4 mW | W2 (9d270f1); R5 (8839849) |
-| Hold buffers | under 8% of cell area | 1.85% (spares in the base) | same | W2 (9d270f1) |
-| Cells outside the approved list | zero in every netlist | zero | same | W2 (9d270f1); R5 (8839849) |
-| DRC and LVS | clean | 0 markers (main rules), LVS clean; 0 markers with the extra rules | same | W2 (9d270f1); R5 (8839849) |
-| Timing models against sign-off | no port optimistic | every port 3.4 to 40.9 ps pessimistic, setup and hold, three corners | same | W2 layout (models of 8839849); R5 (8839849) |
-| Size | about 33,000 cells | 39,363 cells at synthesis | same | W2 (9d270f1) |
-| Mutants caught | 85% and 70% | 93.3% and 95% | same bench | W2 (9d270f1); R5 (8839849) |
-| Line and branch coverage | 90% | 100% and 99.1% | same bench | W2 (9d270f1); R5 (8839849) |
+| Workload power | at most 57.5 mW and 66.9 mW | 54.98 mW (63.96 in W2) | 63.92 mW (74.38 in W2) | W3 (48241de)RUN6 |
+| Power budget for the chip, macros from their accesses | none | 63.71 mW | 74.09 mW | W3 (48241de) |
+| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | W3 (48241de)RUN6 |
+| Sample period per stream | at most 40 cycles | 40 | 40 | W3 (48241de)RUN6 |
+| Latency | at most 700 cycles | 529 | 529 | W3 (48241de)RUN6 |
+| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.431 ns | +0.409 ns | W3 (48241de)RUN6 |
+| Setup, shift | no negative slack | +19.265 ns | same | W3 (48241de)RUN6 |
+| Hold, slow and fast, 50 ps | no negative slack | +0.171 ns slow, +0.020 ns fast | same | W3 (48241de)RUN6 |
+| Transition | 1.0 ns on every net | no pin over its limit | same | W3 (48241de)RUN6 |
+| Core clock skew | 0.6 ns | 0.340 ns (sign-off); 0.312 ns slow, 0.139 ns fast (own script) | same | W3 (48241de) |
+| SRAM clock offsets | 0 to 0.6 ns ahead | 0.19 to 0.31 ns | same | W3 (48241de) |
+| Read-data register to its data pin | within 75 um | 50.5 um at most | same | W3 (48241de) |
+| Starting utilization in the frozen outline | 52% | 51.29% (56.07% final, spares included) | same | W3 (48241de) |
+| Spare cells | about 2% of the cells | 1,020 in 60 clusters (2.62% of 38,948), 15,132 um2 (1.33%), all free | same | W3 (48241de) |
+| Static IR drop | 3% per rail | 0.063% at 55.0 mW | 0.073% at 63.9 mW | W3 (48241de)RUN6 |
+| Hold buffers | under 8% of cell area | 1.88% (spares in the base) | same | W3 (48241de) |
+| Cells outside the approved list | zero in every netlist | zero | same | W3 (48241de)RUN6 |
+| Clock gate enables | timed in func and shift | 393 of 393 at both corners | same | W3 (48241de) |
+| DRC and LVS | clean | DRCLINE | same | W3 (48241de)RUN6 |
+| Timing models against sign-off | no port optimistic | VIEWSLINE | same | RUN6ONLY |
+| Size | about 33,000 cells | 38,948 cells at synthesis | same | W3 (48241de) |
+| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | W3 (48241de)RUN6 |
+| Line and branch coverage | 90% | 100% and 99.1% | same bench | W3 (48241de)RUN6 |
+
+The power analysis of W3 ([record](runs/w3_power_analysis.rst)) compares
+every group and unit with W2 and finds each saving in the unit and group
+where its change was made; the macros' power from their accesses is
+unchanged (16.02 and 18.64 mW) and every SRAM port makes only the accesses
+that the schedule needs. The port proof (`make port-proof`) shows every
+output port equal to release 1.3's in every cycle from reset.
 
 No check stands open, so the project has no `signoff/pending` file, and
-`tb/pending` lists nothing. The points below are known and written down.
+`tb/pending` holds only the locked row. The points below are known and
+written down.
 
-- The design is 19% over the planned 33,000 cells, because the transform
-  registers do not fit the plan's bank estimate (records S1 and T2). It
-  lies within the specification's `cells` limit. Synthesis also keeps 30
-  write-data registers that nothing reads, for a later metal-only change.
+- The design is 18% over the planned 33,000 cells (38,948), within the
+  specification's `cells` limit. Synthesis also keeps 30 write-data
+  registers that nothing reads, for a later metal-only change.
+- Sign-off prices the SRAM clock pins from independent enable duties, so
+  its power figure holds the macros at 7.3 and 8.5 mW where their accesses
+  give 16.0 and 18.6 mW. The chip is given the budget figure above; its IR
+  drop is scaled from sign-off's, not analysed again, and it leaves out the
+  macros' address and data pin power.
+- The port proof assumes func mode (`scan_en` and `test_mode` low), cuts
+  the unchanged APB slave at its crossings, abstracts the SRAM arrays and
+  needs one lemma per output stream; shift mode is not covered. No planted
+  fault narrows the output register's gate, because its counterexample
+  needs a full frame, beyond the proof's depth.
+- The skew at the registers grew from 0.187 to 0.312 ns at the slow corner
+  (own script) with the gates placed beside their registers, within the
+  0.6 ns limit.
+- The layout has 60 spare clusters, two more than release 1.3, because the
+  rule of specification section 15 follows the placed sequencer registers.
 - The drill of the metal-only means (records D1 and D2) is mapped, routed
-  and proved, but not signed off. The router found one spare inverter
-  output shut in by held wiring in run W1, and on release 1.4's layout it
-  moved one extended net's Metal5 wire for another, so that three spares
-  were left out. A later change must expect a few spares near dense wiring
-  to be unusable.
-- Sign-off prices each SRAM's clock pin from the duties of its enables
-  taken as independent. From the accesses per frame and Liberty's energy
-  per access the macros would draw about 8.5 mW more at 137.5 MHz (power
-  analysis of run W2). The IR drop would stay far within its limit.
-- On B0's layout the ECO stage sized the `turn[0]` drivers, as it always
-  does, and mended one real slew miss (1.092 ns at sign-off) with a
-  buffer. Its setup and hold edits have run only on trial layout A7 and on
-  planted limits (records M1, M2).
-- The butterfly's sequential proof, now with its index-0 assumption
-  asserted in the RTL, says nothing of whether the sequencer keeps that
-  assumption beyond the bench's runs.
-- The IR drop is fed at every TopMetal1 strap of the block. The chip's grid
-  drop adds to it within the 3% (doc/integration.rst, section 6).
-- The rows have no Metal5 straps (specification section 11).
+  and proved, but not signed off. On this layout it splices in its fourth
+  round, after leaving out spares whose pins were shut in or whose new
+  branch moved another net's held wire; a larger change in a dense area
+  could run out of rounds.
+- The butterfly's sequential proof says nothing of whether the sequencer
+  keeps its index-0 assumption beyond the bench's runs.
+- The IR drop is fed at every TopMetal1 strap of the block; the rows have
+  no Metal5 straps (specification section 11).
 - The retimed registers' unreachable start states are argued from the RTL,
   not shown by a counterexample (record C1).
-- The bench is no longer locked. It must return to the lock, as B0's,
-  before any job that pushes speed, power or area.
+- The views' reserve and interpolation guard are estimates from the tables
+  and five points, not a proven bound.
+
+## Release 1.4
+
+Release 1.4 is commit RELEASECOMMIT; the commits after it add records and
+documents only. Rebuild it with `make release` in a checkout of that
+commit, with an empty `build/`. RELEASE14RUN
+
+Closed in this release: clock gating of B0 from the power analysis of run
+W2, each change judged at placement (record Q1) and in trial layouts (record
+U1): the stream input pin, head and tail registers, the SRAM address,
+write-data and read-data registers, the synthesis transform's read port,
+the output registers and the register file's capture and response
+registers (specification section 17), and a clock gate per spare cluster
+whose enable is its flop's own output (section 15). The analysis
+transform's read port stays ungated, because its gate cost 0.28 mW more
+than it saved. The flow places each gate beside its registers, removes
+any ungated buffer that serves one gate alone, and sizes the butterflies'
+`turn[0]` trees from their load before detailed routing, so the ECO stage
+keeps no standing edit (record H1). Region guides for the transforms were
+tried at placement and not taken (record H2). The port proof shows every
+output port equal to release 1.3's; the RTL difference proof against
+stepping A1 and the proof against release 1.0 now read release 1.3's RTL
+from its commit b1e265d. The final timing report times every clock gate's
+enable in both modes. The integration notes give the chip a power budget
+with the macros priced from their accesses. The review findings P1 to P5
+and Z1 to Z4 are in [doc/design_review.rst](doc/design_review.rst),
+section 5.
 
 ## Release 1.3
+
+Release 1.3's B0 layout is replaced by release 1.4's.
 
 Release 1.3 is commit 8839849; the commits after it add records and
 documents only. Rebuild it with `make release` in a checkout of that
@@ -149,7 +192,7 @@ under the release bars at 137.5 MHz.
 |---|---|
 | `rtl/` | SystemVerilog RTL of stepping B0, one module per file |
 | `tb/` | self-checking top-level testbench (twelve runs), scan shift and four-state reset benches |
-| `formal/` | sequential proof of the butterfly against release 1.0, RTL difference proof against stepping A1 |
+| `formal/` | port proof against release 1.3, sequential proof of the butterfly against release 1.0, RTL difference proof against stepping A1 |
 | `eco/` | metal-only means on the kept database: drill patch, scratch routing scripts, make include |
 | `model/` | bit-exact reference model, its check and the vector generator |
 | `tests/cases/` | vector sets written by the model |
@@ -177,16 +220,17 @@ make ci
 
 It runs the model check, the sign-off function checks (lock, design, bench,
 mutants and coverage, and the bench again at the 160 MHz grade's period),
-the proof that B0's RTL differs from stepping A1's only in ID bit 0 with
-its planted faults, the bench in the simulator at both grades with the
+the proof that release 1.3's RTL differs from stepping A1's only in ID
+bit 0, and the port proof of the current RTL against release 1.3's, each
+with its planted faults, the bench in the simulator at both grades with the
 planted FLAGS faults and the planted butterfly index fault, the four-state
 reset simulation, the flow through detailed placement with the
 approved-list audit, the floorplan and scan check, the spare count and the
 scan shift simulation (each also shown failing on a planted fault), the
 equivalence proofs of the synthesized and placed netlists, and the early
 sign-off run of both grades on the placed design. It needs the full git
-history, since the RTL difference proof reads stepping A1's RTL from
-release 1.2's commit.
+history, since the proofs read stepping A1's RTL from release 1.2's
+commit and B0's from release 1.3's.
 
 `make signoff` rebuilds every stage from a clean checkout: B0 to the GDS
 with its ECO stage, and B0's kept database with the drill of the

@@ -233,7 +233,7 @@ late                without the driver
 Clock to output,    the whole arc times 0.95, plus 5% of the mean arrival
 early               without the driver, less the clock pin correction
 Every table         what linear interpolation between its points can miss,
-                    on the unsafe side, and a reserve of 3 ps
+                    on the unsafe side, and a reserve of 4 ps
 ==================  ==========================================================
 
 The 5% of the mean arrival is the derate that sign-off puts on the port

@@ -254,21 +254,22 @@ parasitics and constraints as read, timed again and held to every port
 slack that sign-off's timing facts give, to 0.1 ps. A port whose model is
 more optimistic than sign-off by more than 1 ps fails. The table gives the
 pessimism left in each port group, from the least to the most of its ports,
-in ps (run W2's layout and its 137.5 MHz sign-off run; the 160 MHz run gives
-+3.4 to +40.9 ps over all groups). No port is optimistic.
+in ps (models of commit 962ae4b on release run R6's layout, against its
+137.5 MHz sign-off run; the 160 MHz run gives +4.3 to +43.1 ps over all
+groups). No port is optimistic.
 
 ==============  ======  ============  ============  ============
 Port group      Check   Slow          Typical       Fast
 ==============  ======  ============  ============  ============
-input streams   setup   3.4 to 37.2   4.8 to 25.6   4.8 to 19.1
-input streams   hold    5.3 to 31.6   6.3 to 23.7   5.3 to 17.6
-output streams  setup   5.9 to 37.5   6.6 to 25.6   5.5 to 19.1
-output streams  hold    5.3 to 29.5   5.7 to 21.9   5.2 to 17.0
-APB             setup   4.2 to 20.6   4.9 to 17.0   3.8 to 14.5
-APB             hold    5.8 to 16.5   5.4 to 15.2   4.0 to 13.2
-scan            setup   3.8 to 39.3   5.3 to 29.5   4.9 to 21.5
-scan            hold    5.6 to 31.3   6.9 to 23.0   6.1 to 17.7
-resets          setup   24.1 to 40.9  16.8 to 25.9  12.1 to 17.7
+input streams   setup   5.1 to 25.5   6.6 to 21.4   4.9 to 16.9
+input streams   hold    6.7 to 21.8   8.2 to 19.0   5.8 to 15.5
+output streams  setup   8.4 to 26.3   8.9 to 22.0   6.0 to 17.1
+output streams  hold    6.6 to 19.2   7.8 to 17.1   5.7 to 14.6
+APB             setup   4.9 to 14.4   4.6 to 12.5   4.3 to 10.5
+APB             hold    5.6 to 11.5   5.2 to 10.5   4.6 to 9.0
+scan            setup   4.6 to 34.7   6.3 to 22.3   4.8 to 17.8
+scan            hold    6.8 to 22.1   7.9 to 19.4   6.0 to 15.6
+resets          setup   26.5 to 43.1  18.7 to 26.6  13.7 to 17.9
 ==============  ======  ============  ============  ============
 
 The output stream group holds the ``out*_tready`` inputs, and the input
@@ -277,9 +278,12 @@ stream group the ``in*_tready`` outputs. The resets have no hold check.
 The same comparison runs at four other points, each applied to sign-off's
 layout and to the model alike, which the table lists. Before the reserve
 was added, ``out*_tready`` holds were up to 1.6 ps and the setup of
-``prdata[31]`` 2.9 ps optimistic at some of them. With it, the least
-pessimism of any port at any point is +0.2 ps and the most 42.3 ps
-(``make views-points``, run W2).
+``prdata[31]`` 2.9 ps optimistic at some of them on release 1.3's layout.
+With a 3 ps reserve, one ``out3_tready`` setup was still 0.6 ps optimistic
+at the fast corner at the slowest point on release 1.4's layout (run R6),
+so the reserve is now 4 ps. With it, the least pessimism of any port at
+any point is +0.5 ps and the most 43.6 ps (``make views-points``, models
+of 962ae4b on R6's layout).
 
 =========  ================  ==========  ==============  =========
 Point      Input driver      Input edge  Clock edge      Load
@@ -292,8 +296,8 @@ strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF
 
 The specified clock driver gives an edge of 0.083 ns at the clock pin. A
 sharper edge, 0.05 ns at the pin (the same check with ``--clock-slew
-0.05``, run by hand on run W2), leaves every port at least +0.1 ps
-pessimistic. The reserve and the interpolation guard are estimates from
+0.05``, run by hand with the models of 962ae4b on run R6's layout), leaves
+every port at least +0.9 ps pessimistic. The reserve and the interpolation guard are estimates from
 these points and the tables' own bends, not a proven bound. A chip that
 drives a clock through a weaker buffer than the specified one pays 5% of
 that buffer's extra delay on the port budgets' reference, on the chip's
@@ -324,8 +328,8 @@ runs.
 ==========================  ===================  ============================
 Deck                        Markers              Run
 ==========================  ===================  ============================
-Main rules, both grades     0                    R5 (``--release``)
-Extra rules                 0                    R5 (same GDS), W1 and L1
+Main rules, both grades     0                    R6 (``--release``), W3
+Extra rules                 0                    R6 (same GDS)
 ==========================  ===================  ============================
 
 Density was not checked by either deck.

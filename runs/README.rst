@@ -65,6 +65,8 @@ U1     89fa0f9+  sign-off part, 137.5    +1.431    0.000     +0.017     -       
 U2     1b461c0+  sign-off, both, FAIL    +0.407    0.000     +0.067     -         0      constrained, record; 55.0 mW
 U3     5cfa4b9   sign-off, both, FAIL    +0.409    0.000     +0.020     -         0      record only; 54.98 / 63.92 mW
 W3     48241de   sign-off, both, PASS    +0.409    0.000     +0.020     -         0      1.4 recorded; 137.5: +1.431
+R6     30a3d02   make release, PASS      +0.409    0.000     +0.020     -         0      same DEF, extra rules 0, 76 min
+R7     962ae4b   make release, PASS      +0.409    0.000     +0.020     -         0      same DEF, views reserve 4 ps, 78 min
 D2     2649a54   drill and splice, 1.4   -         -         -          -         -      26 spares, 55 nets, 0 moved
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
@@ -131,6 +133,7 @@ below give the reports behind each line.
 * ``u1_power_trials.rst`` covers U1 to U3, the trial layouts of release 1.4.
 * ``w3_power_signoff.rst`` covers W3, the recorded sign-off of release 1.4.
 * ``w3_power_analysis.rst`` is the power analysis of run W3 against W2.
+* ``r6_release.rst`` covers R6 and R7, the release runs of version 1.4.
 * ``d2_drill_rounds.rst`` covers D2, the drill's splice on release 1.4's
   layout.
 * ``place_power.rst`` covers Q1, the placed power of B0 and of each power

@@ -29,35 +29,38 @@ both speed grades with the power goals of the specification's limits. Its
 function, register map, ID (0x43485203), die, pins, pin order, macros and
 straps are release 1.3's, and its layout replaces release 1.3's as B0's
 hand-off. The whole sign-off run W3 on commit 48241de gave SIGNOFF PASS at
-both grades and recorded the figures. RELEASE_RUN_SENTENCE The figures name the run in
+both grades and recorded the figures. Release run R6 (30a3d02) rebuilt B0 from a clean checkout to the same DEF
+and passed under the release bars, with the kit's extra DRC rules clean on
+the same GDS, and release run R7 repeated it on the release commit 962ae4b
+after the timing models' reserve grew by 1 ps. The figures name the run in
 [runs/](runs/README.rst) and its commit; where both grades share a figure
 it is given once, and W2 is release 1.3's run.
 
 | Target | Limit | 137.5 MHz | 160 MHz | Run, commit |
 |---|---|---|---|---|
-| Workload power | at most 57.5 mW and 66.9 mW | 54.98 mW (63.96 in W2) | 63.92 mW (74.38 in W2) | W3 (48241de)RUN6 |
+| Workload power | at most 57.5 mW and 66.9 mW | 54.98 mW (63.96 in W2) | 63.92 mW (74.38 in W2) | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
 | Power budget for the chip, macros from their accesses | none | 63.71 mW | 74.09 mW | W3 (48241de) |
-| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | W3 (48241de)RUN6 |
-| Sample period per stream | at most 40 cycles | 40 | 40 | W3 (48241de)RUN6 |
-| Latency | at most 700 cycles | 529 | 529 | W3 (48241de)RUN6 |
-| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.431 ns | +0.409 ns | W3 (48241de)RUN6 |
-| Setup, shift | no negative slack | +19.265 ns | same | W3 (48241de)RUN6 |
-| Hold, slow and fast, 50 ps | no negative slack | +0.171 ns slow, +0.020 ns fast | same | W3 (48241de)RUN6 |
-| Transition | 1.0 ns on every net | no pin over its limit | same | W3 (48241de)RUN6 |
+| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Sample period per stream | at most 40 cycles | 40 | 40 | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Latency | at most 700 cycles | 529 | 529 | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.431 ns | +0.409 ns | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Setup, shift | no negative slack | +19.265 ns | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Hold, slow and fast, 50 ps | no negative slack | +0.171 ns slow, +0.020 ns fast | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Transition | 1.0 ns on every net | no pin over its limit | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
 | Core clock skew | 0.6 ns | 0.340 ns (sign-off); 0.312 ns slow, 0.139 ns fast (own script) | same | W3 (48241de) |
 | SRAM clock offsets | 0 to 0.6 ns ahead | 0.19 to 0.31 ns | same | W3 (48241de) |
 | Read-data register to its data pin | within 75 um | 50.5 um at most | same | W3 (48241de) |
 | Starting utilization in the frozen outline | 52% | 51.29% (56.07% final, spares included) | same | W3 (48241de) |
 | Spare cells | about 2% of the cells | 1,020 in 60 clusters (2.62% of 38,948), 15,132 um2 (1.33%), all free | same | W3 (48241de) |
-| Static IR drop | 3% per rail | 0.063% at 55.0 mW | 0.073% at 63.9 mW | W3 (48241de)RUN6 |
+| Static IR drop | 3% per rail | 0.063% at 55.0 mW | 0.073% at 63.9 mW | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
 | Hold buffers | under 8% of cell area | 1.88% (spares in the base) | same | W3 (48241de) |
-| Cells outside the approved list | zero in every netlist | zero | same | W3 (48241de)RUN6 |
+| Cells outside the approved list | zero in every netlist | zero | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
 | Clock gate enables | timed in func and shift | 393 of 393 at both corners | same | W3 (48241de) |
-| DRC and LVS | clean | DRCLINE | same | W3 (48241de)RUN6 |
-| Timing models against sign-off | no port optimistic | VIEWSLINE | same | RUN6ONLY |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean; 0 markers with the extra rules | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Timing models against sign-off | no port optimistic | every port 4.3 to 43.1 ps pessimistic, setup and hold, three corners; at least +0.5 ps at four other points | same | R6 layout, models of 962ae4b; R7 (962ae4b) |
 | Size | about 33,000 cells | 38,948 cells at synthesis | same | W3 (48241de) |
-| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | W3 (48241de)RUN6 |
-| Line and branch coverage | 90% | 100% and 99.1% | same bench | W3 (48241de)RUN6 |
+| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Line and branch coverage | 90% | 100% and 99.1% | same bench | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
 
 The power analysis of W3 ([record](runs/w3_power_analysis.rst)) compares
 every group and unit with W2 and finds each saving in the unit and group
@@ -104,9 +107,27 @@ written down.
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASECOMMIT; the commits after it add records and
+Release 1.4 is commit 962ae4b; the commits after it add records and
 documents only. Rebuild it with `make release` in a checkout of that
-commit, with an empty `build/`. RELEASE14RUN
+commit, with an empty `build/`. That rebuilds stepping B0 with its ECO stage,
+keeps B0's final database in `build/b0/`, runs the project's own checks
+(the port proof and the earlier proofs, simulations and planted faults,
+the drill of the metal-only means on the kept database), starts the kit's
+extra DRC rules on the final GDS, runs the sign-off of both grades with the
+release bars, builds and checks the hand-off views and writes the power
+analysis. Release run R6 ([record](runs/r6_release.rst)), on commit
+30a3d02 in a fresh clone with an empty build and HOME, ended with exit 0
+after 76 minutes. It rebuilt the DEF of run W3, gave SIGNOFF PASS under the
+release bars at both grades (30 checks each, record 20 of 20, goals 8 of 8
+with the power goals), found no marker with the kit's extra rules on the
+same GDS (50 minutes beside the grades), and passed the views check at both
+grades and four other points, with every planted fault failing. One
+`out3_tready` setup arc was 0.6 ps optimistic at the slowest point, within
+the check's 1 ps limit, so commit 962ae4b raised the models' reserve from
+3 to 4 ps. Release run R7 repeated the whole `make release` on 962ae4b.
+It ended with exit 0 after 78 minutes, rebuilt the same DEF, passed both
+grades under the release bars with no extra-rule marker, and passed the
+views check at both grades and the four other points.
 
 Closed in this release: clock gating of B0 from the power analysis of run
 W2, each change judged at placement (record Q1) and in trial layouts (record
@@ -235,9 +256,9 @@ commit and B0's from release 1.3's.
 `make signoff` rebuilds every stage from a clean checkout: B0 to the GDS
 with its ECO stage, and B0's kept database with the drill of the
 metal-only means on it. It runs the project's own checks, the proofs
-against earlier RTL (`make equiv-release` and `make equiv-butterfly`,
-which need release 1.0's commit in the history, and `make
-rtl-difference`), the whole sign-off at each grade beside the extra-rule
+against earlier RTL (`make port-proof` against release 1.3, `make
+equiv-release` and `make equiv-butterfly`, which need release 1.0's
+commit in the history, and `make rtl-difference`), the whole sign-off at each grade beside the extra-rule
 DRC run, then builds and checks the hand-off views against the DEF, the
 RTL and each grade's sign-off run, and writes the power analysis. `make
 release` does the same with the release bars. `make views` alone builds

@@ -13,6 +13,22 @@ THREADS     := 4
 LAYOUT_THREADS := 8
 PYTHON      ?= python3
 
+# Outline: the strip, or the compact hub's 2:1 outline, whose layout, runs
+# and hand-off go under build/compact. Both lay out the same synthesized
+# netlist.
+OUTLINE        ?= strip
+LAYOUT_BUILD   := $(if $(filter strip,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+OUTLINE_SUFFIX := $(if $(filter strip,$(OUTLINE)),,_$(OUTLINE))
+export OUTLINE
+
+ifeq ($(wildcard flow/outline_$(OUTLINE).txt)$(filter strip,$(OUTLINE)),)
+  $(error OUTLINE=$(OUTLINE) has no table flow/outline_$(OUTLINE).txt)
+endif
+
+# The last sign-off run of each grade on this outline's layout
+SIGNOFF_RUN     ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)
+SIGNOFF_RUN_160 ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160
+
 # The layout is built at the 160 MHz grade's period, and every tool that the
 # build runs reads the constraints at it. Sign-off sets each grade's own.
 export CLK_PERIOD_NS := 6.25
@@ -48,8 +64,8 @@ endif
 # Approved list
 # ============================================================================
 CELLS_DIR := $(BUILD)/cells
-AUDIT_DIR := $(BUILD)/audit
-FINAL_DIR := $(BUILD)/final
+AUDIT_DIR := $(LAYOUT_BUILD)/audit
+FINAL_DIR := $(LAYOUT_BUILD)/final
 FAULT_DIR := $(FINAL_DIR)/fault
 
 .PHONY: cells
@@ -191,8 +207,8 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 # the first grade's constraints, because their arcs do not depend on the clk
 # period, and the check holds them equal to models written at every other
 # grade.
-VIEW_GRADES      := carrier_router carrier_router_160
-VIEW_MODEL_GRADE := carrier_router
+VIEW_GRADES      := $(DESIGN)$(OUTLINE_SUFFIX) $(DESIGN)$(OUTLINE_SUFFIX)_160
+VIEW_MODEL_GRADE := $(DESIGN)$(OUTLINE_SUFFIX)
 
 # The final layout that the views are written from
 VIEW_FINAL_DIR   := $(FINAL_DIR)
@@ -235,7 +251,7 @@ $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(VIEW_FINA
 	@mkdir -p $(@D)
 	cp $< $@
 
-PIN_ORDER_DOC := doc/pin_order.rst
+PIN_ORDER_DOC := doc/pin_order$(OUTLINE_SUFFIX).rst
 
 $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.csv &: $(VIEW_FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $< --doc $(PIN_ORDER_DOC) --csv $(VIEWS_DIR)/pin_order.csv
@@ -264,11 +280,8 @@ $(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(D
 
 # Each grade's models and func constraints are compared with the last sign-off
 # run of that grade on this layout
-SIGNOFF_RUN     ?= $(BUILD)/signoff/carrier_router
-SIGNOFF_RUN_160 ?= $(BUILD)/signoff/carrier_router_160
-
-VIEW_RUN_carrier_router     = $(SIGNOFF_RUN)
-VIEW_RUN_carrier_router_160 = $(SIGNOFF_RUN_160)
+VIEW_RUN_$(DESIGN)$(OUTLINE_SUFFIX)     = $(SIGNOFF_RUN)
+VIEW_RUN_$(DESIGN)$(OUTLINE_SUFFIX)_160 = $(SIGNOFF_RUN_160)
 
 view_report = $(VIEWS_DIR)/check$(call grade_suffix,$(1)).rpt
 
@@ -401,8 +414,8 @@ $(VIEW_FAULTS): views-fault-%: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(VIEW_FAULT_D
 # Sign-off's parasitics and constraints as read, of each grade's last run, on
 # the final netlist: setup at slow in func and in shift, hold at fast in func
 # and in shift, each with the worst transition of its mode
-PATHS_DIR     := $(BUILD)/paths
-PATHS_DIR_160 := $(BUILD)/paths_160
+PATHS_DIR     := $(LAYOUT_BUILD)/paths
+PATHS_DIR_160 := $(LAYOUT_BUILD)/paths_160
 PATHS         := func_slow_setup shift_slow_setup func_fast_hold shift_fast_hold func_slow_hold
 
 PATHS_CORNER_slow := slow_1p08V_125C
@@ -468,13 +481,13 @@ audit-fault: $(CELLS_DIR)/cells.mk $(SYNTH_NETLIST)
 # ============================================================================
 # Floorplan and scan check
 # ============================================================================
-CHECK_ARGS = --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_DEF_FLOORPLAN) \
+CHECK_ARGS = --outline $(OUTLINE) --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_DEF_FLOORPLAN) \
              --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
-	  --placed $(FLOW_DEF_PLACE) --report $(BUILD)/check/floorplan.rpt
+	  --placed $(FLOW_DEF_PLACE) --report $(LAYOUT_BUILD)/check/floorplan.rpt
 
 # A macro turned over, a flow that routes on TopMetal2, a scan chain cut at
 # one flop, a second load on an SRAM read net and a read-data register moved
@@ -483,35 +496,35 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
-	@mkdir -p $(BUILD)/check/fault
-	sed -E '/u_analysis_line0[./]u_sram /s/\) N ;/) S ;/' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/turned_macro.def
-	sed -E 's/^(export MAX_ROUTING_LAYER *= *).*/\1TopMetal2/' flow/config.mk > $(BUILD)/check/fault/top_layer.mk
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	sed -E '/u_analysis_line0[./]u_sram /s/\) N ;/) S ;/' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/turned_macro.def
+	sed -E 's/^(export MAX_ROUTING_LAYER *= *).*/\1TopMetal2/' flow/config.mk > $(LAYOUT_BUILD)/check/fault/top_layer.mk
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
-	     --placed $(BUILD)/check/fault/turned_macro.def > $(BUILD)/check/fault/turned_macro.rpt; then \
+	     --placed $(LAYOUT_BUILD)/check/fault/turned_macro.def > $(LAYOUT_BUILD)/check/fault/turned_macro.rpt; then \
 	  echo "check-floorplan-fault: the turned macro passed"; exit 1; fi
-	grep '^FAIL  u_analysis_line0 place' $(BUILD)/check/fault/turned_macro.rpt
-	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config $(BUILD)/check/fault/top_layer.mk \
-	     --placed $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/top_layer.rpt; then \
+	grep '^FAIL  u_analysis_line0 place' $(LAYOUT_BUILD)/check/fault/turned_macro.rpt
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config $(LAYOUT_BUILD)/check/fault/top_layer.mk \
+	     --placed $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/top_layer.rpt; then \
 	  echo "check-floorplan-fault: routing on TopMetal2 passed"; exit 1; fi
-	grep '^FAIL  routing layers setting' $(BUILD)/check/fault/top_layer.rpt
-	sed -E '0,/\( [^ ]+ SCD \)/s///' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/cut_chain.def
+	grep '^FAIL  routing layers setting' $(LAYOUT_BUILD)/check/fault/top_layer.rpt
+	sed -E '0,/\( [^ ]+ SCD \)/s///' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/cut_chain.def
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
-	     --placed $(BUILD)/check/fault/cut_chain.def > $(BUILD)/check/fault/cut_chain.rpt; then \
+	     --placed $(LAYOUT_BUILD)/check/fault/cut_chain.def > $(LAYOUT_BUILD)/check/fault/cut_chain.rpt; then \
 	  echo "check-floorplan-fault: the cut chain passed"; exit 1; fi
-	grep '^FAIL  scan chain' $(BUILD)/check/fault/cut_chain.rpt
+	grep '^FAIL  scan chain' $(LAYOUT_BUILD)/check/fault/cut_chain.rpt
 	sed -E 's/(\( u_coefficients\.u_sram A_DOUT\[3\] \))/\1 ( u_coefficients.u_sram A_ADDR[0] )/' \
-	  $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/read_load.def
+	  $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/read_load.def
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
-	     --placed $(BUILD)/check/fault/read_load.def > $(BUILD)/check/fault/read_load.rpt; then \
+	     --placed $(LAYOUT_BUILD)/check/fault/read_load.def > $(LAYOUT_BUILD)/check/fault/read_load.rpt; then \
 	  echo "check-floorplan-fault: the second load on an SRAM read net passed"; exit 1; fi
-	grep '^FAIL  sram read nets' $(BUILD)/check/fault/read_load.rpt
+	grep '^FAIL  sram read nets' $(LAYOUT_BUILD)/check/fault/read_load.rpt
 	perl -pe 's/^(\s*- u_coefficients\.read_data\\\[3\\\]\$$_DFF_P_ \S+ .*?(?:PLACED|FIXED) \( )(\d+)/$$1.($$2+100000)/e' \
-	  $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/read_far.def
-	! cmp -s $(FLOW_DEF_PLACE) $(BUILD)/check/fault/read_far.def
+	  $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/read_far.def
+	! cmp -s $(FLOW_DEF_PLACE) $(LAYOUT_BUILD)/check/fault/read_far.def
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
-	     --placed $(BUILD)/check/fault/read_far.def > $(BUILD)/check/fault/read_far.rpt; then \
+	     --placed $(LAYOUT_BUILD)/check/fault/read_far.def > $(LAYOUT_BUILD)/check/fault/read_far.rpt; then \
 	  echo "check-floorplan-fault: a read-data register 100 um from its pin passed"; exit 1; fi
-	grep '^FAIL  sram read reach .*u_coefficients.read_data' $(BUILD)/check/fault/read_far.rpt
+	grep '^FAIL  sram read reach .*u_coefficients.read_data' $(LAYOUT_BUILD)/check/fault/read_far.rpt
 
 # ============================================================================
 # Spare cells
@@ -522,8 +535,8 @@ SPARE_CHECK = $(PYTHON) scripts/spare_cells.py --approved $(CELLS_DIR)/approved.
 
 .PHONY: spares spares-fault
 spares: $(FLOW_DEF_PLACE) scripts/spare_cells.py
-	@mkdir -p $(BUILD)/check
-	$(SPARE_CHECK) --all-free --def $(FLOW_DEF_PLACE) --report $(BUILD)/check/spares_place.rpt
+	@mkdir -p $(LAYOUT_BUILD)/check
+	$(SPARE_CHECK) --all-free --def $(FLOW_DEF_PLACE) --report $(LAYOUT_BUILD)/check/spares_place.rpt
 
 $(FINAL_DIR)/spares.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/spare_cells.py flow/spare_cells.tcl $(CELLS_DIR)/cells.mk
 	$(SPARE_CHECK) --all-free --def $< --report $@
@@ -541,32 +554,32 @@ SPARE_FAULTS := spare_removed:'spare_c10: 1 nand2' \
                 gate_on:'spare_c10_gate_0: GATE tied on while the cluster'"'"'s flop is unused'
 
 spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
-	@mkdir -p $(BUILD)/check/fault
-	sed '/^ *- spare_c10_nand2_1 /d' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/spare_removed.def
-	sed 's/^\( *- spare_c10_nor2_0 \)sg13g2_nor2_2 /\1sg13g2_nor4_1 /' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/spare_off_list.def
-	sed '/^ *- spare_c10_gate_0 /d' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/gate_removed.def
-	perl -pe '$(SPARE_GATE_ON)' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/gate_on.def
-	test $$(grep -c -F '( spare_c10_gate_0 GATE )' $(BUILD)/check/fault/gate_on.def) -eq 1
-	grep -q -F -e '- spare_c10_high ( spare_c10_gate_0 GATE )' $(BUILD)/check/fault/gate_on.def
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	sed '/^ *- spare_c10_nand2_1 /d' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/spare_removed.def
+	sed 's/^\( *- spare_c10_nor2_0 \)sg13g2_nor2_2 /\1sg13g2_nor4_1 /' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/spare_off_list.def
+	sed '/^ *- spare_c10_gate_0 /d' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/gate_removed.def
+	perl -pe '$(SPARE_GATE_ON)' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/gate_on.def
+	test $$(grep -c -F '( spare_c10_gate_0 GATE )' $(LAYOUT_BUILD)/check/fault/gate_on.def) -eq 1
+	grep -q -F -e '- spare_c10_high ( spare_c10_gate_0 GATE )' $(LAYOUT_BUILD)/check/fault/gate_on.def
 	@for planted in $(SPARE_FAULTS); do \
 	  file=$${planted%%:*}; says=$${planted#*:}; \
-	  if $(SPARE_CHECK) --all-free --def $(BUILD)/check/fault/$$file.def --report $(BUILD)/check/fault/$$file.rpt > /dev/null; then \
+	  if $(SPARE_CHECK) --all-free --def $(LAYOUT_BUILD)/check/fault/$$file.def --report $(LAYOUT_BUILD)/check/fault/$$file.rpt > /dev/null; then \
 	    echo "spares-fault: $$file.def passed the count"; exit 1; fi; \
-	  grep -F "FAIL  $$says" $(BUILD)/check/fault/$$file.rpt || { echo "spares-fault: $$file.def failed for another reason"; exit 1; }; \
+	  grep -F "FAIL  $$says" $(LAYOUT_BUILD)/check/fault/$$file.rpt || { echo "spares-fault: $$file.def failed for another reason"; exit 1; }; \
 	done
 	@echo "spares-fault: the removed spare, the cell off the list, the removed gate and the gate tied on fail as expected"
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/flow $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(BUILD)/check $(BUILD)/views $(FINAL_DIR) $(ECO_WORK)
+	rm -rf $(FLOW_WORK) $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(LAYOUT_BUILD)/check $(VIEWS_DIR) $(FINAL_DIR) $(ECO_WORK)
 
 # ============================================================================
 # Model, bench and sign-off
 # ============================================================================
 # One configuration for each speed grade, on the same layout
-SIGNOFF_CONFIG        := signoff/carrier_router.toml
-SIGNOFF_CONFIG_160    := signoff/carrier_router_160.toml
-SIGNOFF_OUT        := $(BUILD)/signoff
+SIGNOFF_CONFIG        := signoff/$(DESIGN)$(OUTLINE_SUFFIX).toml
+SIGNOFF_CONFIG_160    := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160.toml
+SIGNOFF_OUT        := $(LAYOUT_BUILD)/signoff
 
 .PHONY: model cases bench
 model:
@@ -617,9 +630,9 @@ SIGNOFF_CHECKS := final eco eco-fault figures figures-fault audit check-floorpla
 # The kit's extra DRC rules take about an hour on one core, and a release
 # leaves them out, so they run from their own configuration beside the two
 # grades, on the same GDS. Both runs' records must name the same GDS.
-SIGNOFF_CONFIG_DRC := signoff/carrier_router_drc.toml
-SIGNOFF_RUN_DRC    ?= $(BUILD)/signoff/carrier_router_drc
-SIGNOFF_GDS        := build/final/$(DESIGN).gds
+SIGNOFF_CONFIG_DRC := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_drc.toml
+SIGNOFF_RUN_DRC    ?= $(SIGNOFF_OUT)/$(DESIGN)$(OUTLINE_SUFFIX)_drc
+SIGNOFF_GDS        := $(patsubst $(PROJECT)/%,%,$(FINAL_DIR))/$(DESIGN).gds
 
 define signoff_grades
 	status=0; mkdir -p $(SIGNOFF_OUT); \

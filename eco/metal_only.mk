@@ -8,7 +8,7 @@
 # B0's final layout is kept under a folder of its own as the start that a
 # later metal-only stepping is built from and frozen against, so that no
 # later stage can overwrite it.
-B0_DIR   := $(BUILD)/b0
+B0_DIR   := $(LAYOUT_BUILD)/b0$(OUTLINE_SUFFIX)
 B0_FILES := $(B0_DIR)/$(DESIGN).odb $(foreach kind,def gds v spef sdc,$(B0_DIR)/$(DESIGN).$(kind)) \
             $(B0_DIR)/scan_chains.txt $(B0_DIR)/spares.txt
 
@@ -36,7 +36,7 @@ b0-keep: $(B0_FILES)
 # ============================================================================
 # A patch eco/NAME.patch is mapped onto the kept layout's free spares in
 # build/metal/NAME, and its new nets are named NAME_*.
-METAL_DIR         := $(BUILD)/metal
+METAL_DIR         := $(LAYOUT_BUILD)/metal
 METAL_START_DEF   := $(B0_DIR)/$(DESIGN).def
 METAL_SPARES      := $(B0_DIR)/spares.txt
 METAL_MAP_SCRIPTS := scripts/spare_patch.py scripts/spare_cells.py

@@ -52,6 +52,9 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_SETTINGS_DIR)/floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_SETTINGS_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
 
+# The compact outline takes its die and macro places from
+# flow/outline_compact.txt (OUTLINE=compact). Trial only:
+# ROUTING_ORIENTATION=MX turns its routing buffer's pins to the north.
 export MACRO_PLACE_HALO    = 40 40
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS_DIR)/pins.tcl

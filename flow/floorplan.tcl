@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Outline
 # ============================================================================
-# The die is the one frozen at release 1.0, 3457.92 x 884.52 um, which the
-# chip's floorplan holds for both speed grades. Its core was sized from the
+# The strip's die is the one frozen at release 1.0, 3457.92 x 884.52 um,
+# which the chip's floorplan holds for both speed grades. Its core was sized from the
 # 1.0 netlist at 52% starting utilization, and the utilization of this
 # netlist in it is reported, not used to size it.
 foreach lib [$db getLibs] {
@@ -47,6 +47,13 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 
 set die_width   3457.92
 set die_height  884.52
+
+# Another outline's die comes from its table
+set outline_name [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "strip"}]
+if {$outline_name ne "strip"} {
+  source [file join [file dirname [info script]] outline_table.tcl]
+  lassign [dict get [outline_table $outline_name] die] die_width die_height
+}
 set margin      $::env(CORE_MARGIN)
 set margin_x    [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($margin / $row_height) * $row_height}]
@@ -71,6 +78,15 @@ puts $outline [format "core            %10.3f x %.3f um" $core_width $core_heigh
 puts $outline [format "die             %10.3f x %.3f um" $die_width $die_height]
 puts $outline [format "utilization     %10.2f %% (target %s %%)" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
+
+# The core that the cells and macros would need at the target, as a 2:1
+# rectangle, rows and sites rounded up
+set needed_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set needed_rows  [expr {int(ceil(sqrt($needed_area / 2.0) / $row_height))}]
+set needed_sites [expr {int(ceil(sqrt(2.0 * $needed_area) / $site_width))}]
+puts $outline [format "2:1 core sized  %10d sites x %d rows (%.2f x %.2f um, %.2f %%)" $needed_sites $needed_rows \
+  [expr {$needed_sites * $site_width}] [expr {$needed_rows * $row_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($needed_sites * $site_width * $needed_rows * $row_height)}]]
 close $outline
 puts "outline: core $core_width x $core_height um, die $::env(DIE_AREA)"
 unset ::env(CORE_UTILIZATION)

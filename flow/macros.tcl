@@ -4,6 +4,7 @@
 # The analysis lines and the coefficient memory sit flush with the north
 # edge in R0, pins facing south to the logic. The synthesis lines and the
 # routing buffer sit flush with the south edge in MX, pins facing north.
+# Another outline's places come from its table.
 source [file join [file dirname [info script]] strip.tcl]
 
 set site_width 0.48
@@ -28,6 +29,20 @@ foreach {role path master row column side} $macro_roles {
   } else {
     set y $core_ly
     set orientation MX
+  }
+
+  # Another outline's table gives every place
+  if {$outline ne "strip"} {
+    lassign [dict get $macro_places $role] x y orientation
+    if {[info exists ::env(ROUTING_ORIENTATION)] && $role eq "routing"} {
+      set orientation $::env(ROUTING_ORIENTATION)
+    }
+    if {$orientation ni {R0 MX MY R180}} {
+      utl::error FLW 915 "macros: $role in $orientation, outside the kit's orientation family"
+    }
+    if {abs($x / $site_width - round($x / $site_width)) > 1e-6} {
+      utl::error FLW 916 "macros: $role at x $x um, off the 0.48 um grid"
+    }
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

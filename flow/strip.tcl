@@ -46,12 +46,22 @@ foreach {role path master row column side} $macro_roles {
 }
 
 # Column edges
-set routing_master [[dict get $macro_insts routing] getMaster]
-set centre_width [expr {[$routing_master getWidth] / double($dbu) + 2 * $halo}]
-set slice_width  [expr {($core_ux - $core_lx - $centre_width) / 4.0}]
-set columns [dict create \
-  slice0 [list $core_lx [expr {$core_lx + $slice_width}]] \
-  slice1 [list [expr {$core_lx + $slice_width}] [expr {$core_lx + 2 * $slice_width}]] \
-  centre [list [expr {$core_lx + 2 * $slice_width}] [expr {$core_ux - 2 * $slice_width}]] \
-  slice2 [list [expr {$core_ux - 2 * $slice_width}] [expr {$core_ux - $slice_width}]] \
-  slice3 [list [expr {$core_ux - $slice_width}] $core_ux]]
+# The strip's centre is as wide as the routing buffer and its halos. Another
+# outline takes its columns and macro places from a table of its own.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "strip"}]
+if {$outline eq "strip"} {
+  set routing_master [[dict get $macro_insts routing] getMaster]
+  set centre_width [expr {[$routing_master getWidth] / double($dbu) + 2 * $halo}]
+  set slice_width  [expr {($core_ux - $core_lx - $centre_width) / 4.0}]
+  set columns [dict create \
+    slice0 [list $core_lx [expr {$core_lx + $slice_width}]] \
+    slice1 [list [expr {$core_lx + $slice_width}] [expr {$core_lx + 2 * $slice_width}]] \
+    centre [list [expr {$core_lx + 2 * $slice_width}] [expr {$core_ux - 2 * $slice_width}]] \
+    slice2 [list [expr {$core_ux - 2 * $slice_width}] [expr {$core_ux - $slice_width}]] \
+    slice3 [list [expr {$core_ux - $slice_width}] $core_ux]]
+} else {
+  source [file join [file dirname [info script]] outline_table.tcl]
+  set table [outline_table $outline]
+  set columns [dict get $table columns]
+  set macro_places [dict get $table macros]
+}

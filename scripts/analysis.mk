@@ -10,8 +10,8 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # ============================================================================
 # One sign-off run of each grade on the same layout, compared with run W2's
 # baseline. The record names the runs that it read.
-POWER_DIR      := $(BUILD)/power
-POWER_RUNS     ?= $(BUILD)/signoff/carrier_router $(BUILD)/signoff/carrier_router_160
+POWER_DIR      := $(LAYOUT_BUILD)/power
+POWER_RUNS     ?= $(SIGNOFF_RUN) $(SIGNOFF_RUN_160)
 POWER_RECORD   ?= $(POWER_DIR)/power_analysis.rst
 POWER_BASELINE := runs/w2_power_baseline.json
 POWER_INPUTS   := scripts/power_analysis.py scripts/unit_placement.py scripts/power_changes.tsv
@@ -114,7 +114,7 @@ power-schedule-fault: $(FAULT_DEPENDENCIES)
 # ============================================================================
 # Units, spare cells and SRAM read-data registers of the final layout, beside
 # the routed picture
-PLACEMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
+PLACEMENT_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 
 doc/placement.png: $(PLACEMENT_DEF) scripts/placement_picture.py scripts/unit_placement.py
 	$(PICTURE_PYTHON) scripts/placement_picture.py --def $(PLACEMENT_DEF) $(ANALYSIS_LEFS) --picture $@

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : floorplan, pin and scan targets of the placed strip
+# check_floorplan.py : floorplan, pin and scan targets of a placed outline
 # ============================================================================
 
 import argparse
@@ -10,7 +10,8 @@ from pathlib import Path
 
 UTILIZATION_PCT = 52.0
 UTILIZATION_BAND_PCT = 1.0
-DIE_UM = (3457.92, 884.52)
+STRIP_DIE_UM = (3457.92, 884.52)
+ORIENTATION_FAMILY = {'N', 'S', 'FN', 'FS'}
 FLOP_MASTER = re.compile(r'^sg13g2_s?dfrbp')
 SRAM_READ_REACH_UM = 75.0
 DIE_BAND_UM = 0.01
@@ -42,6 +43,38 @@ MASTERS = {
 # ============================================================================
 # Readers
 # ============================================================================
+
+def read_outline(name):
+    # the strip's rules are built in, another outline's come from its table
+    if name == 'strip':
+        return None
+    path = Path(__file__).resolve().parent.parent / 'flow' / f'outline_{name}.txt'
+    if not path.exists():
+        raise SystemExit(f'outline {name}: no table {path}')
+    outline = {'name': name, 'columns': {}, 'macros': {}}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith('#'):
+            continue
+        if fields[0] == 'die' and len(fields) == 3:
+            outline['die'] = (float(fields[1]), float(fields[2]))
+        elif fields[0] == 'column' and len(fields) == 4:
+            outline['columns'][fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] == 'macro' and len(fields) == 5:
+            outline['macros'][fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
+        else:
+            raise SystemExit(f'outline {name}: unread line in {path}: {line}')
+    if 'die' not in outline or len(outline['columns']) != 5 or len(outline['macros']) != 10:
+        raise SystemExit(f'outline {name}: {path} lacks the die, five columns or ten macros')
+    return outline
+
+
+# Table roles against the macro's wrapper
+TABLE_ROLES = {'routing': 'u_routing_buffer', 'coefficients': 'u_coefficients',
+               **{f'analysis{k}': f'u_analysis_line{k}' for k in range(4)},
+               **{f'synthesis{k}': f'u_synthesis_line{k}' for k in range(4)}}
+TABLE_ORIENT = {'R0': 'N', 'MX': 'FS', 'MY': 'FN', 'R180': 'S'}
+
 
 def read_config(path):
     settings = {}
@@ -196,7 +229,7 @@ def check_settings(findings, settings):
                    f"{layers[0]} to {layers[1]} (target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]})")
 
 
-def check_utilization(findings, floorplan, masters, sizes):
+def check_utilization(findings, floorplan, masters, sizes, outline):
     lx, ly, ux, uy = core_box(floorplan)
     core_area = (ux - lx) * (uy - ly)
     cell_area = macro_area = 0.0
@@ -220,12 +253,13 @@ def check_utilization(findings, floorplan, masters, sizes):
                    f"cells, {macro_area / 1e6:.4f} mm2 macros)")
     die_lx, die_ly, die_ux, die_uy = floorplan['die']
     width, height = die_ux - die_lx, die_uy - die_ly
-    findings.check('outline', abs(width - DIE_UM[0]) <= DIE_BAND_UM and abs(height - DIE_UM[1]) <= DIE_BAND_UM,
-                   f"die {width:.2f} x {height:.2f} um (frozen {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f}), "
+    die_um = outline['die'] if outline else STRIP_DIE_UM
+    findings.check('outline', abs(width - die_um[0]) <= DIE_BAND_UM and abs(height - die_um[1]) <= DIE_BAND_UM,
+                   f"die {width:.2f} x {height:.2f} um (frozen {die_um[0]:.2f} x {die_um[1]:.2f}), "
                    f"core {ux - lx:.2f} x {uy - ly:.2f} um")
 
 
-def check_macros(findings, placed, sizes):
+def check_macros(findings, placed, sizes, outline):
     findings.check('cells placed', not placed['unplaced'],
                    f"{len(placed['components'])} placed, {len(placed['unplaced'])} unplaced")
     lx, ly, ux, uy = core_box(placed)
@@ -244,7 +278,8 @@ def check_macros(findings, placed, sizes):
         wanted = MASTERS[re.sub(r'\d$', '', role)]
         findings.check(f'master {role}', macro['master'] == wanted, macro['master'])
 
-    for row, names, orient, edge in (('north', NORTH_ROW, 'N', 'top'), ('south', SOUTH_ROW, 'FS', 'bottom')):
+    south_row = SOUTH_ROW if not outline else [name for name in SOUTH_ROW if name != 'u_routing_buffer']
+    for row, names, orient, edge in (('north', NORTH_ROW, 'N', 'top'), ('south', south_row, 'FS', 'bottom')):
         present = [name for name in names if name in macros]
         order = sorted(present, key=lambda name: macros[name]['x'])
         findings.check(f'{row} row order', order == present, ' '.join(order))
@@ -254,6 +289,30 @@ def check_macros(findings, placed, sizes):
             findings.check(f'{name} place', macro['orient'] == orient and flush and macro['status'] == 'FIXED',
                            f"{macro['orient']} {macro['status']} at ({macro['x']:.2f}, {macro['y']:.2f}), "
                            f"{'flush with' if flush else 'off'} the core's {edge} edge")
+
+    # Another outline: every macro at its table place, none turned by 90
+    # degrees, and the routing buffer centred in the logic band
+    if outline:
+        for role, (x, y, orientation) in sorted(outline['macros'].items()):
+            name = TABLE_ROLES[role]
+            if name not in macros:
+                continue
+            macro = macros[name]
+            at_place = abs(macro['x'] - x) < 0.01 and abs(macro['y'] - y) < 0.01
+            findings.check(f'{name} table place', at_place and macro['orient'] in ORIENTATION_FAMILY
+                           and macro['status'] == 'FIXED',
+                           f"{macro['orient']} {macro['status']} at ({macro['x']:.2f}, {macro['y']:.2f}), "
+                           f"table ({x:.2f}, {y:.2f}) {orientation}")
+        routing = macros.get('u_routing_buffer')
+        north = [macros[name]['y'] for name in NORTH_ROW if name in macros]
+        south = [macros[name]['y'] + macros[name]['height'] for name in south_row if name in macros]
+        if routing and north and south:
+            band_low, band_high = max(south) + HALO_UM, min(north) - HALO_UM
+            off_x = routing['x'] + routing['width'] / 2 - (lx + ux) / 2
+            off_y = routing['y'] + routing['height'] / 2 - (band_low + band_high) / 2
+            findings.check('u_routing_buffer centred', abs(off_x) <= 0.48 and abs(off_y) <= 3.78,
+                           f"{off_x:+.2f} um east and {off_y:+.2f} um north of the centre of the band "
+                           f"{band_low:.2f} to {band_high:.2f} um")
 
     # keep-outs: a hard blockage over each halo, and no cell inside one
     for role, macro in sorted(macros.items()):
@@ -281,7 +340,7 @@ def pin_edge(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(findings, placed, macros):
+def check_pins(findings, placed, macros, outline):
     die = placed['die']
     signal_pins = {name: pin for name, pin in placed['pins'].items() if not pin['special']}
     unplaced = [name for name, pin in signal_pins.items() if pin['x'] is None]
@@ -312,7 +371,10 @@ def check_pins(findings, placed, macros):
     slice_width = (ux - lx - centre) / 4.0
     slices = [(lx, lx + slice_width), (lx + slice_width, lx + 2 * slice_width),
               (ux - 2 * slice_width, ux - slice_width), (ux - slice_width, ux)]
-    for prefix, row, anchor in (('in', NORTH_ROW, 'u_analysis_line'), ('out', SOUTH_ROW, 'u_synthesis_line')):
+    if outline:
+        slices = [outline['columns'][f'slice{stream}'] for stream in range(4)]
+    south_row = SOUTH_ROW if not outline else [name for name in SOUTH_ROW if name != 'u_routing_buffer']
+    for prefix, row, anchor in (('in', NORTH_ROW, 'u_analysis_line'), ('out', south_row, 'u_synthesis_line')):
         present = [name for name in row if name in macros]
         for stream in range(4):
             pins = {name: pin for name, pin in signal_pins.items()
@@ -470,7 +532,8 @@ def check_sram_reads(findings, placed, sizes, read_pins):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description='Floorplan, pin and scan targets of the placed strip.')
+    parser = argparse.ArgumentParser(description='Floorplan, pin and scan targets of a placed outline.')
+    parser.add_argument('--outline', default='strip', help='strip, or an outline with a table in flow/')
     parser.add_argument('--config', required=True, help='flow settings (config.mk)')
     parser.add_argument('--netlist', required=True, help='synthesized netlist')
     parser.add_argument('--floorplan', required=True, help='floorplan DEF')
@@ -488,15 +551,17 @@ def main():
 
     findings = Findings()
     check_settings(findings, settings)
-    check_utilization(findings, floorplan, masters, sizes)
-    macros = check_macros(findings, placed, sizes)
-    check_pins(findings, placed, macros)
+    outline = read_outline(arguments.outline)
+    check_utilization(findings, floorplan, masters, sizes, outline)
+    macros = check_macros(findings, placed, sizes, outline)
+    check_pins(findings, placed, macros, outline)
     check_layers(findings, placed)
     check_scan(findings, placed)
     check_sram_reads(findings, placed, sizes, read_pins)
 
     verdict = 'FLOORPLAN CHECK FAIL' if findings.failed else 'FLOORPLAN CHECK PASS'
-    text = '\n'.join([f'placed design  {arguments.placed}', f'settings       {arguments.config}', '']
+    text = '\n'.join([f'placed design  {arguments.placed}', f'settings       {arguments.config}',
+                      f'outline        {arguments.outline}', '']
                      + findings.lines + ['', f'{findings.failed} failed', verdict]) + '\n'
     if arguments.report:
         Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)

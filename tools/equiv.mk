@@ -7,7 +7,7 @@ endif
 
 EQCHECK := eqcheck
 
-EQUIV_DIR       := $(BUILD)/equiv
+EQUIV_DIR       := $(LAYOUT_BUILD)/equiv
 EQUIV_REFERENCE := $(EQUIV_DIR)/reference/$(DESIGN).v
 EQUIV_LIBERTY   := $(SLOW_LIBERTY) $(SRAM_SLOW)
 EQUIV_LAYOUT_DB := $(FLOW_RESULTS)/3_place.odb

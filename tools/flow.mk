@@ -44,7 +44,7 @@ $(SYNTH_TRIAL): $(SYNTH_INPUTS)
 # ============================================================================
 # The stock flow runs with the router in place of OpenROAD and the netlist
 # above in place of its own synthesis; -o keeps it from remaking either file.
-FLOW_WORK    := $(BUILD)/flow
+FLOW_WORK    := $(LAYOUT_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
@@ -95,7 +95,8 @@ $(FLOW_WORK)/floorplan.inputs: flow/config.mk flow/floorplan.tcl flow/tracks.tcl
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl flow/sram_reads.tcl
+$(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl flow/sram_reads.tcl flow/outline_table.tcl \
+                           $(wildcard flow/outline_$(OUTLINE).txt)
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	touch $@
@@ -239,9 +240,9 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
-ECO_WORK    := $(BUILD)/eco
+ECO_WORK    := $(LAYOUT_BUILD)/eco
 
-ECO_SIGNOFF_CONFIG := signoff/carrier_router_160.toml
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160.toml
 ECO_LAYOUT         := $(ECO_WORK)/layout
 ECO_RUN_BASE       := $(ECO_WORK)/signoff_base
 ECO_RUN_FINAL      := $(ECO_WORK)/signoff_eco

@@ -6,7 +6,7 @@ ifndef FLOW_RESULTS
 endif
 
 POPPY   := poppy
-SIM_DIR := $(BUILD)/scan_sim
+SIM_DIR := $(LAYOUT_BUILD)/scan_sim
 
 # ============================================================================
 # Models and options

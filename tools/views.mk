@@ -8,7 +8,7 @@ ifndef VIEW_MODEL_GRADE
   $(error tools/views.mk reads the speed grades of the Makefile, so include it after they are set)
 endif
 
-VIEWS_DIR    := $(BUILD)/views
+VIEWS_DIR    := $(LAYOUT_BUILD)/views
 VIEWS_LOGS   := $(VIEWS_DIR)/logs
 VIEWS_ODB    ?= $(ECO_ODB_FINAL)
 VIEW_CORNERS := slow typical fast

@@ -608,10 +608,15 @@ signoff-early: $(FLOW_DEF_PLACE)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-.PHONY: ci
+.PHONY: ci ci-outline
 ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-proof-fault bench-sim bench-fault first-index-fault \
     reset-state reset-state-fault place \
     audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
+	$(MAKE) --no-print-directory OUTLINE=compact ci-outline
+
+# The compact outline's floorplan and placement, after the strip's have built
+# the shared synthesis
+ci-outline: place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault
 
 # ============================================================================
 # Whole sign-off
@@ -620,12 +625,19 @@ ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-p
 # stage, B0's kept database with the tests of the metal-only means on it,
 # the project's own checks, then the sign-off command at each speed grade,
 # the hand-off set and the power analysis. Every run is made even where one
-# before it fails, and any failure fails the target.
-SIGNOFF_CHECKS := final eco eco-fault figures figures-fault audit check-floorplan spares equiv equiv-release equiv-release-fault \
-                  simulations rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
+# before it fails, and any failure fails the target. The strip's run also
+# holds the checks of the RTL and the synthesized netlist, and the compact
+# outline's only those that read its own layout.
+OUTLINE_CHECKS := final eco eco-fault figures figures-fault audit check-floorplan check-floorplan-fault spares spares-fault \
+                  equiv-place scan-shift scan-shift-fault reset-state-layout \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
-                  spare-flops spare-flops-fault equiv-butterfly equiv-butterfly-fault \
-                  port-proof port-proof-fault
+                  spare-flops spare-flops-fault
+SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv equiv-release equiv-release-fault simulations \
+                  rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
+                  equiv-butterfly equiv-butterfly-fault port-proof port-proof-fault
+ifneq ($(OUTLINE),strip)
+  SIGNOFF_CHECKS := $(OUTLINE_CHECKS)
+endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release
 # leaves them out, so they run from their own configuration beside the two
@@ -648,12 +660,31 @@ define signoff_grades
 	exit $$status
 endef
 
-.PHONY: signoff
-signoff: $(SIGNOFF_CHECKS)
+.PHONY: signoff-outline release-outline
+signoff-outline: $(SIGNOFF_CHECKS)
 	$(call signoff_grades,)
 
-# The same from a clean checkout, with the release bars, under which nothing
-# may stand open
-.PHONY: release
-release: $(SIGNOFF_CHECKS)
+# The same with the release bars, under which nothing may stand open
+release-outline: $(SIGNOFF_CHECKS)
 	$(call signoff_grades,--release)
+
+# Both outlines side by side, once the shared synthesis is built. The
+# compact outline's log is shown when both have ended.
+OUTLINES := strip compact
+
+define both_outlines
+	status=0; mkdir -p $(BUILD)/compact; \
+	$(MAKE) --no-print-directory OUTLINE=compact $(1) > $(BUILD)/compact/$(1).log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory OUTLINE=strip $(1) || status=1; \
+	wait $$compact || status=1; \
+	echo "==== compact outline ($(BUILD)/compact/$(1).log)"; cat $(BUILD)/compact/$(1).log; \
+	exit $$status
+endef
+
+.PHONY: signoff release
+signoff: $(SYNTH_NETLIST) $(CELLS_DIR)/cells.mk
+	$(call both_outlines,signoff-outline)
+
+# From a clean checkout: both outlines with the release bars
+release: $(SYNTH_NETLIST) $(CELLS_DIR)/cells.mk
+	$(call both_outlines,release-outline)

@@ -1,0 +1,106 @@
+# ============================================================================
+# route_log.py : figures of laypnr's global-route log
+# ============================================================================
+import re
+from pathlib import Path
+
+RESOURCES = re.compile(r'^(\w+)\s+(Horizontal|Vertical)\s+(\d+)\s+(\d+)\s+([\d.]+)%$')
+CONGESTION = re.compile(r'^(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$')
+FIRST_OVERFLOW = re.compile(r'^\[INFO GRT-9038\] Overflow of the first routes: (\d+) tracks on (\d+) gcell edges')
+EXTRA_ITERATION = re.compile(r'^\[INFO GRT-0102\] Start extra iteration (\d+)/(\d+)$')
+TIGHTEST = re.compile(r'^\[INFO GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: '
+                      r'(\d+)% of what detailed routing can fill; ([\d.]+)% of the die is above 100%\.$')
+WIRE = re.compile(r'^\[INFO GRT-0018\] Total wirelength: (\d+) um$')
+NETS = re.compile(r'^\[INFO GRT-0014\] Routed nets: (\d+)$')
+WRITTEN = re.compile(r'^wrote (\S+/)?(congestion[\w-]*\.rpt) ')
+
+
+class LogError(Exception):
+    pass
+
+
+def read(path):
+    """Routing resources, the final congestion table, the tightest area and
+    the congestion reports in the order written. A section that is missing
+    or a line of a table that is not read raises LogError."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise LogError(f'cannot read {path}: {error.strerror}')
+
+    found = {'resources': [], 'layers': [], 'total': None, 'first_overflow': None, 'iterations': 0,
+             'tightest': None, 'wire_um': None, 'nets': None, 'reports': []}
+    number = 0
+
+    def table(start, pattern, name):
+        # Rows between the two rules under a heading
+        nonlocal number
+        rules = 0
+        rows = []
+        while number < len(lines):
+            line = lines[number].strip()
+            number += 1
+            if set(line) == {'-'}:
+                rules += 1
+                if rules == 2 and name != 'congestion':
+                    return rows
+                continue
+            if rules == 0:
+                continue
+            if rules == 2 and name == 'congestion':
+                total = re.match(r'^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$', line)
+                if not total:
+                    raise LogError(f'{path}:{number}: no Total line under the congestion table')
+                return rows, total.groups()
+            match = pattern.match(line)
+            if not match:
+                raise LogError(f'{path}:{number}: unread line of the {name} table: {line[:80]}')
+            rows.append(match.groups())
+        raise LogError(f'{path}:{start}: the {name} table does not end')
+
+    while number < len(lines):
+        line = lines[number].strip()
+        number += 1
+        if line.startswith('[INFO GRT-0053] Routing resources analysis') and not found['resources']:
+            found['resources'] = [{'layer': layer, 'direction': direction, 'original': int(original),
+                                   'derated': int(derated), 'reduction_pct': float(reduction)}
+                                  for layer, direction, original, derated, reduction
+                                  in table(number, RESOURCES, 'routing resources')]
+        elif line.startswith('[INFO GRT-0096] Final congestion report') and not found['layers']:
+            rows, total = table(number, CONGESTION, 'congestion')
+            found['layers'] = [{'layer': layer, 'resource': int(resource), 'demand': int(demand),
+                                'usage_pct': float(usage), 'overflow_h': int(horizontal),
+                                'overflow_v': int(vertical), 'overflow': int(overflow)}
+                               for layer, resource, demand, usage, horizontal, vertical, overflow in rows]
+            found['total'] = {'resource': int(total[0]), 'demand': int(total[1]), 'usage_pct': float(total[2]),
+                              'overflow_h': int(total[3]), 'overflow_v': int(total[4]), 'overflow': int(total[5])}
+        elif match := FIRST_OVERFLOW.match(line):
+            if found['first_overflow'] is None:
+                found['first_overflow'] = {'tracks': int(match.group(1)), 'edges': int(match.group(2))}
+        elif match := EXTRA_ITERATION.match(line):
+            if not found['layers']:
+                found['iterations'] = int(match.group(1))
+        elif line.startswith('[INFO GRT-9011]'):
+            match = TIGHTEST.match(line)
+            if not match:
+                raise LogError(f'{path}:{number}: unread tightest-area line: {line[:80]}')
+            if found['tightest'] is None:
+                box = [float(value) for value in match.groups()[:4]]
+                found['tightest'] = {'box_um': box, 'fill_pct': int(match.group(5)),
+                                     'above_pct': float(match.group(6))}
+        elif match := WIRE.match(line):
+            found['wire_um'] = found['wire_um'] or int(match.group(1))
+        elif match := NETS.match(line):
+            found['nets'] = found['nets'] or int(match.group(1))
+        elif match := WRITTEN.match(line):
+            found['reports'].append(match.group(2))
+
+    missing = [name for name, value in (('routing resources table', found['resources']),
+                                        ('final congestion report', found['layers']),
+                                        ('tightest area', found['tightest']),
+                                        ('total wirelength', found['wire_um']),
+                                        ('routed nets', found['nets']),
+                                        ('congestion report written', found['reports'])) if not value]
+    if missing:
+        raise LogError(f'{path}: no {", ".join(missing)}')
+    return found

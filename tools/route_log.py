@@ -1,5 +1,5 @@
 # ============================================================================
-# route_log.py : figures of laypnr's global-route log
+# route_log.py : laypnr's global-route log and congestion reports
 # ============================================================================
 import re
 from pathlib import Path
@@ -13,6 +13,11 @@ TIGHTEST = re.compile(r'^\[INFO GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) 
 WIRE = re.compile(r'^\[INFO GRT-0018\] Total wirelength: (\d+) um$')
 NETS = re.compile(r'^\[INFO GRT-0014\] Routed nets: (\d+)$')
 WRITTEN = re.compile(r'^wrote (\S+/)?(congestion[\w-]*\.rpt) ')
+# Reports of every few extra iterations of the first route
+ITERATION_REPORT = re.compile(r'^congestion-\d+\.rpt$')
+GCELL = re.compile(r'violation type: (Horizontal|Vertical) congestion\s*\n\s*srcs:(.*)\n'
+                   r'\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*\n'
+                   r'\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)')
 
 
 class LogError(Exception):
@@ -21,8 +26,9 @@ class LogError(Exception):
 
 def read(path):
     """Routing resources, the final congestion table, the tightest area and
-    the congestion reports in the order written. A section that is missing
-    or a line of a table that is not read raises LogError."""
+    the congestion reports of the route and its repairs in the order
+    written. A section that is missing or a line of a table that is not
+    read raises LogError."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -92,7 +98,7 @@ def read(path):
             found['wire_um'] = found['wire_um'] or int(match.group(1))
         elif match := NETS.match(line):
             found['nets'] = found['nets'] or int(match.group(1))
-        elif match := WRITTEN.match(line):
+        elif (match := WRITTEN.match(line)) and not ITERATION_REPORT.match(match.group(2)):
             found['reports'].append(match.group(2))
 
     missing = [name for name, value in (('routing resources table', found['resources']),
@@ -104,3 +110,23 @@ def read(path):
     if missing:
         raise LogError(f'{path}: no {", ".join(missing)}')
     return found
+
+
+def read_gcells(path):
+    """Gcell edges over capacity in one congestion report, most used first.
+    An empty report has none."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise LogError(f'cannot read {path}: {error.strerror}')
+    gcells = []
+    for match in GCELL.finditer(text):
+        direction, sources, capacity, usage, over = match.group(1, 2, 3, 4, 5)
+        gcells.append({'direction': direction, 'capacity': int(capacity), 'usage': int(usage),
+                       'over': int(over), 'box': [float(value) for value in match.group(6, 7, 8, 9)],
+                       'nets': len(re.findall(r'net:', sources))})
+    markers = text.count('violation type:')
+    if markers != len(gcells):
+        raise LogError(f'{path}: {markers} markers, {len(gcells)} read')
+    gcells.sort(key=lambda gcell: (-gcell['usage'] / max(gcell['capacity'], 1), -gcell['over']))
+    return gcells

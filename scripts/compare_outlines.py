@@ -32,8 +32,6 @@ HOLD_KINDS = {'hold', 'output hold', 'removal'}
 RESET_CLASS = 'asynchronous reset (recovery, removal)'
 CLASS_NAMES = [name for name, _ in endpoint_classes.CLASSES] + [RESET_CLASS]
 ROUTE_LOG = '5_1_grt.log'
-# Reports of every few extra iterations of the first global route, left out
-ITERATION_REPORT = re.compile(r'^congestion-\d+\.rpt$')
 
 
 class Fail(Exception):
@@ -289,37 +287,15 @@ def read_slack(path):
 # Global-route congestion
 # ============================================================================
 
-GCELL = re.compile(r'violation type: (Horizontal|Vertical) congestion\s*\n\s*srcs:(.*)\n'
-                   r'\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*\n'
-                   r'\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)')
-
-
-def read_gcells(path):
-    text = existing(path).read_text()
-    gcells = []
-    for match in GCELL.finditer(text):
-        direction, sources, capacity, usage, over = match.group(1, 2, 3, 4, 5)
-        gcells.append({'direction': direction, 'capacity': int(capacity), 'usage': int(usage),
-                       'over': int(over), 'box': [float(value) for value in match.group(6, 7, 8, 9)],
-                       'nets': len(re.findall(r'net:', sources))})
-    if text.count('violation type:') != len(gcells):
-        raise Fail(f'{shown(path)}: {text.count("violation type:")} markers, {len(gcells)} read')
-    gcells.sort(key=lambda gcell: (-gcell['usage'] / max(gcell['capacity'], 1), -gcell['over']))
-    return gcells
-
-
 def read_congestion(layout):
     try:
         log = route_log.read(layout['route_log'])
+        log['first_report'] = log['reports'][0]
+        log['last_report'] = log['reports'][-1]
+        log['first_gcells'] = route_log.read_gcells(existing(layout['route_reports'] / log['first_report']))
+        log['last_gcells'] = route_log.read_gcells(existing(layout['route_reports'] / log['last_report']))
     except route_log.LogError as error:
-        raise Fail(str(error).replace(str(layout['route_log']), shown(layout['route_log'])))
-    reports = [name for name in log['reports'] if not ITERATION_REPORT.match(name)]
-    if not reports:
-        raise Fail(f"{shown(layout['route_log'])}: no congestion report of the global route was written")
-    log['first_report'] = reports[0]
-    log['last_report'] = reports[-1]
-    log['first_gcells'] = read_gcells(layout['route_reports'] / reports[0])
-    log['last_gcells'] = read_gcells(layout['route_reports'] / reports[-1])
+        raise Fail(str(error).replace(str(Path.cwd()) + '/', ''))
     return log
 
 

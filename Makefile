@@ -88,6 +88,7 @@ include formal/rtl_difference.mk
 include formal/port_proof.mk
 include scripts/analysis.mk
 include scripts/place_power.mk
+include scripts/compare.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 

@@ -2,12 +2,13 @@
 # spare_cells.tcl : spare cell clusters for metal-only changes
 # ============================================================================
 # Clusters stand on a grid over the logic band between the north and south
-# macro rows, 150 um apart along two rows at a quarter and three quarters of
-# the band's height. Around the register file and map and around the
-# sequencer a cluster also stands midway between each pair, where control
-# changes land. Gate inputs sit on the cluster's tie-low net and outputs stay
-# open. The logic spares are kept from repair; the flop and its clock gate
-# are not, since the tree builder must rewire their clock pins.
+# macro rows, 150 um apart along as many rows as the band's height needs,
+# and in the pin channels between the macros of each row. Around the register file
+# and map and around the sequencer a cluster also stands midway between each
+# pair, where control changes land. Gate inputs sit on the cluster's
+# tie-low net and outputs stay open. The logic spares are kept from repair;
+# the flop and its clock gate are not, since the tree builder must rewire
+# their clock pins.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,22 +37,43 @@ set spare_masters {
 set core    [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
-set core_my [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
 
-# The band ends at the keep-outs that the macro placement left around the
-# north and south rows
-set band_ly [expr {[$core yMin] / double($dbu)}]
-set band_uy [expr {[$core yMax] / double($dbu)}]
+# Only keep-outs that reach the core's north or south edge end the band.
+# One that touches neither, such as a macro inside the band, is a hole.
+set band_ly  $core_ly
+set band_uy  $core_uy
+set keepouts {}
+set holes    {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {([$box yMin] + [$box yMax]) / 2.0 / $dbu < $core_my} {
+  set keepout [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  lappend keepouts $keepout
+  if {[$box yMin] <= [$core yMin]} {
     set band_ly [expr {max($band_ly, [$box yMax] / double($dbu))}]
-  } else {
+  } elseif {[$box yMax] >= [$core yMax]} {
     set band_uy [expr {min($band_uy, [$box yMin] / double($dbu))}]
+  } else {
+    lappend holes $keepout
   }
 }
-set band_height [expr {$band_uy - $band_ly}]
-set rows [list [expr {$band_ly + $band_height / 4.0}] [expr {$band_ly + 3.0 * $band_height / 4.0}]]
+set band_height [expr {$band_ly < $band_uy ? $band_uy - $band_ly : 0.0}]
+if {$band_height <= 0.0} {
+  utl::error FLW 965 [format "spare cells: no logic band between %.2f and %.2f um" $band_ly $band_uy]
+}
+
+# Rows follow the band's height. A spare output reaches 250 um of wire
+# (specification section 15), and half a pitch of it goes to the east-west
+# offset, which leaves 175 um above and below each row.
+set spare_reach 250.0
+set row_allowance [expr {$spare_reach - $spare_pitch / 2}]
+set row_count [expr {int(ceil($band_height / (2 * $row_allowance)))}]
+set rows {}
+for {set k 0} {$k < $row_count} {incr k} {
+  lappend rows [expr {$band_ly + (2 * $k + 1) * $band_height / (2 * $row_count)}]
+}
 
 # ============================================================================
 # Dense zones
@@ -103,6 +125,128 @@ for {set x [expr {$core_lx + $spare_pitch / 2}]} {$x < $core_ux - $spare_pitch /
 }
 
 # ============================================================================
+# Footprint
+# ============================================================================
+# Cells go side by side in rows 28 um wide from the grid point upwards
+set row_height    [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width    0.48
+set cluster_width 28.0
+
+set footprint_rows 1
+set placed_width   0.0
+foreach {function master_name count} $spare_masters {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 963 "spare cells: no master $master_name"
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set width [expr {[$master getWidth] / double($dbu)}]
+    if {$placed_width + $width > $cluster_width} {
+      incr footprint_rows
+      set placed_width 0.0
+    }
+    set placed_width [expr {$placed_width + $width}]
+  }
+}
+set footprint_height [expr {$footprint_rows * $row_height}]
+
+proc spare_keepout_hit {keepouts lx ly ux uy} {
+  foreach keepout $keepouts {
+    lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
+    if {$lx < $keepout_ux && $ux > $keepout_lx && $ly < $keepout_uy && $uy > $keepout_ly} {
+      return $keepout
+    }
+  }
+  return {}
+}
+
+# ============================================================================
+# Band clusters
+# ============================================================================
+# A footprint that meets a hole moves to just outside its nearer edge. When
+# both edges are about as near, the side alternates by column so that both
+# sides of the hole get clusters.
+set half_width [expr {$cluster_width / 2}]
+set places  {}
+set stepped 0
+foreach row $rows {
+  set index 0
+  foreach column $columns {
+    lassign $column x zone
+    set lx [expr {$x - $half_width}]
+    set ux [expr {$x + $half_width}]
+    set y  $row
+    set hole [spare_keepout_hit $holes $lx $y $ux [expr {$y + $footprint_height}]]
+    if {$hole ne ""} {
+      lassign $hole hole_lx hole_ly hole_ux hole_uy
+      set north [list north $hole_uy]
+      set south [list south [expr {$hole_ly - $footprint_height}]]
+      set rise  [expr {$hole_uy - $y}]
+      set fall  [expr {$y + $footprint_height - $hole_ly}]
+      if {abs($rise - $fall) < $row_height} {
+        set sides [expr {$index % 2 ? [list $north $south] : [list $south $north]}]
+      } elseif {$rise < $fall} {
+        set sides [list $north $south]
+      } else {
+        set sides [list $south $north]
+      }
+      set landed 0
+      foreach side $sides {
+        lassign $side direction side_y
+        if {[spare_keepout_hit $keepouts $lx $side_y $ux [expr {$side_y + $footprint_height}]] eq ""} {
+          utl::info FLW 966 [format "spare cells: cluster at %.2f um steps %s off the keep-out %s, %.2f to %.2f um" \
+            $x $direction $hole $y $side_y]
+          set y $side_y
+          set landed 1
+          incr stepped
+          break
+        }
+      }
+      if {!$landed} {
+        utl::error FLW 967 [format "spare cells: cluster at (%.2f, %.2f) um finds no room beside the keep-out %s" \
+          $x $y $hole]
+      }
+    }
+    lappend places [list $x $y $zone]
+    incr index
+  }
+}
+set band_clusters [llength $places]
+
+# ============================================================================
+# Pin channels
+# ============================================================================
+# Logic also lies between the macros of each row, beyond the band. Every
+# free stretch at least one cluster wide gets clusters at most a pitch apart
+# at the row's mid-height.
+foreach {channel_ly channel_uy} [list $core_ly $band_ly $band_uy $core_uy] {
+  if {$channel_uy - $channel_ly < $footprint_height} {
+    continue
+  }
+  set y [expr {($channel_ly + $channel_uy - $footprint_height) / 2}]
+  set blocked {}
+  foreach keepout $keepouts {
+    lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
+    if {$keepout_ly < $y + $footprint_height && $keepout_uy > $y} {
+      lappend blocked [list $keepout_lx $keepout_ux]
+    }
+  }
+  lappend blocked [list $core_ux $core_ux]
+  set free_lx $core_lx
+  foreach span [lsort -real -index 0 $blocked] {
+    lassign $span span_lx span_ux
+    set length [expr {$span_lx - $free_lx}]
+    if {$length >= $cluster_width} {
+      set count [expr {int(ceil($length / $spare_pitch))}]
+      for {set k 0} {$k < $count} {incr k} {
+        lappend places [list [expr {$free_lx + ($k + 0.5) * $length / $count}] $y channel]
+      }
+    }
+    set free_lx [expr {max($free_lx, $span_ux)}]
+  }
+}
+
+# ============================================================================
 # Clusters
 # ============================================================================
 # The core reset is the net on the reset pin of the register file's own
@@ -122,9 +266,6 @@ foreach {what net} [list "core reset" $core_reset clk $clock_net scan_en $enable
   }
 }
 
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set site_width 0.48
-
 proc spare_connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -139,90 +280,84 @@ puts $report "# cluster zone x_um y_um instance master function"
 
 set cluster 0
 set spare_count 0
-foreach row $rows {
-  foreach column $columns {
-    lassign $column x zone
-    set prefix   [format "spare_c%02d" $cluster]
-    set low_net   [odb::dbNet_create $block ${prefix}_low]
-    set high_net  [odb::dbNet_create $block ${prefix}_high]
-    set gated_net [odb::dbNet_create $block ${prefix}_clock]
-    set q_net     [odb::dbNet_create $block ${prefix}_flop_q]
+foreach place $places {
+  lassign $place x y zone
+  set prefix   [format "spare_c%02d" $cluster]
+  set low_net   [odb::dbNet_create $block ${prefix}_low]
+  set high_net  [odb::dbNet_create $block ${prefix}_high]
+  set gated_net [odb::dbNet_create $block ${prefix}_clock]
+  set q_net     [odb::dbNet_create $block ${prefix}_flop_q]
 
-    # Cells side by side over two rows about the grid point
-    set cursor_x [expr {$x - 14.0}]
-    set cursor_y $row
-    set placed_width 0.0
-    foreach {function master_name count} $spare_masters {
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} {
-        utl::error FLW 963 "spare cells: no master $master_name"
+  set cursor_x [expr {$x - $half_width}]
+  set cursor_y $y
+  set placed_width 0.0
+  foreach {function master_name count} $spare_masters {
+    set master [$db findMaster $master_name]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master ${prefix}_${function}_$k]
+      set width [expr {[$master getWidth] / double($dbu)}]
+      if {$placed_width + $width > $cluster_width} {
+        set cursor_x [expr {$x - $half_width}]
+        set cursor_y [expr {$cursor_y + $row_height}]
+        set placed_width 0.0
       }
-      for {set k 0} {$k < $count} {incr k} {
-        set inst [odb::dbInst_create $block $master ${prefix}_${function}_$k]
-        set width [expr {[$master getWidth] / double($dbu)}]
-        if {$placed_width + $width > 28.0} {
-          set cursor_x [expr {$x - 14.0}]
-          set cursor_y [expr {$cursor_y + $row_height}]
-          set placed_width 0.0
-        }
-        $inst setLocation [expr {round(round($cursor_x / $site_width) * $site_width * $dbu)}] \
-                          [expr {round($cursor_y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        set cursor_x [expr {$cursor_x + $width}]
-        set placed_width [expr {$placed_width + $width}]
+      $inst setLocation [expr {round(round($cursor_x / $site_width) * $site_width * $dbu)}] \
+                        [expr {round($cursor_y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set cursor_x [expr {$cursor_x + $width}]
+      set placed_width [expr {$placed_width + $width}]
 
-        switch $function {
-          tielo {
-            spare_connect $inst L_LO $low_net
-          }
-          tiehi {
-            spare_connect $inst L_HI $high_net
-          }
-          diode {
-          }
-          gate {
-            # The enable is the flop's own output, which the core reset
-            # clears, so the flop takes no clock in function until a change
-            # ties the enable high. On a tie cell the timer would take the
-            # gated clock as a constant in shift too, and leave the flop and
-            # the next scan input untimed. The test enable keeps the flop
-            # clocked in shift, so the chains keep their length.
-            spare_connect $inst CLK  $clock_net
-            spare_connect $inst SCE  $enable_net
-            spare_connect $inst GATE $q_net
-            spare_connect $inst GCLK $gated_net
-          }
-          flop {
-            spare_connect $inst D       $low_net
-            spare_connect $inst CLK     $gated_net
-            spare_connect $inst RESET_B $core_reset
-            spare_connect $inst SCE     $enable_net
-            spare_connect $inst Q       $q_net
-            spare_connect $inst SCD     $q_net
-          }
-          default {
-            foreach mterm [$master getMTerms] {
-              if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                spare_connect $inst [$mterm getName] $low_net
-              }
+      switch $function {
+        tielo {
+          spare_connect $inst L_LO $low_net
+        }
+        tiehi {
+          spare_connect $inst L_HI $high_net
+        }
+        diode {
+        }
+        gate {
+          # The enable is the flop's own output, which the core reset
+          # clears, so the flop takes no clock in function until a change
+          # ties the enable high. On a tie cell the timer would take the
+          # gated clock as a constant in shift too, and leave the flop and
+          # the next scan input untimed. The test enable keeps the flop
+          # clocked in shift, so the chains keep their length.
+          spare_connect $inst CLK  $clock_net
+          spare_connect $inst SCE  $enable_net
+          spare_connect $inst GATE $q_net
+          spare_connect $inst GCLK $gated_net
+        }
+        flop {
+          spare_connect $inst D       $low_net
+          spare_connect $inst CLK     $gated_net
+          spare_connect $inst RESET_B $core_reset
+          spare_connect $inst SCE     $enable_net
+          spare_connect $inst Q       $q_net
+          spare_connect $inst SCD     $q_net
+        }
+        default {
+          foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+              spare_connect $inst [$mterm getName] $low_net
             }
           }
         }
-        if {$function ni {flop gate}} {
-          $inst setDoNotTouch 1
-        }
-        puts $report [format "%s %-9s %8.2f %7.2f %-24s %-22s %s" $prefix $zone $x $row \
-          ${prefix}_${function}_$k $master_name $function]
-        incr spare_count
       }
+      if {$function ni {flop gate}} {
+        $inst setDoNotTouch 1
+      }
+      puts $report [format "%s %-9s %8.2f %7.2f %-24s %-22s %s" $prefix $zone $x $y \
+        ${prefix}_${function}_$k $master_name $function]
+      incr spare_count
     }
-    # Tie nets are kept once connected, so that repair leaves them alone
-    $low_net  setDoNotTouch 1
-    $high_net setDoNotTouch 1
-    incr cluster
   }
+  # Tie nets are kept once connected, so that repair leaves them alone
+  $low_net  setDoNotTouch 1
+  $high_net setDoNotTouch 1
+  incr cluster
 }
 close $report
 
-utl::info FLW 964 [format "spare cells: %d clusters, %d cells, band %.1f to %.1f um, zones %s" \
-  $cluster $spare_count $band_ly $band_uy $zones]
+utl::info FLW 964 [format "spare cells: %d clusters (%d in %d band rows, %d stepped off holes, %d in pin channels), %d cells, band %.1f to %.1f um, zones %s" \
+  $cluster $band_clusters $row_count $stepped [expr {$cluster - $band_clusters}] $spare_count $band_ly $band_uy $zones]

@@ -518,7 +518,8 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 # ============================================================================
 # Counted by cluster and function on the placed and on the final layout,
 # where every spare and every cluster's clock gate must be free
-SPARE_CHECK = $(PYTHON) scripts/spare_cells.py --approved $(CELLS_DIR)/approved.txt --lef $(CELL_LEF)
+SPARE_CHECK = $(PYTHON) scripts/spare_cells.py --approved $(CELLS_DIR)/approved.txt --lef $(CELL_LEF) \
+              $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 .PHONY: spares spares-fault
 spares: $(FLOW_DEF_PLACE) scripts/spare_cells.py
@@ -529,16 +530,19 @@ $(FINAL_DIR)/spares.rpt: $(FINAL_DIR)/$(DESIGN).def scripts/spare_cells.py flow/
 	$(SPARE_CHECK) --all-free --def $< --report $@
 
 # A spare removed, a spare of a cell off the approved list, a cluster's clock
-# gate removed and a gate tied on with its flop unused, each planted in a
-# copy of the placed layout, must fail the count.
+# gate removed, a gate tied on with its flop unused, and a register moved to
+# the core point farthest from every cluster, each planted in a copy of the
+# placed layout, must fail the count.
 SPARE_GATE_ON := if (/^    - spare_c10_flop_q /) {$$low = 1} \
                  if ($$low && s/ \( spare_c10_gate_0 GATE \)//) {$$low = 0} \
                  s/^(    - spare_c10_high )/$${1}( spare_c10_gate_0 GATE ) /
 
-SPARE_FAULTS := spare_removed:'spare_c10: 1 nand2' \
-                spare_off_list:'spare_c10_nor2_0: sg13g2_nor4_1 is not on the approved list' \
-                gate_removed:'spare_c10: 0 gate' \
-                gate_on:'spare_c10_gate_0: GATE tied on while the cluster'"'"'s flop is unused'
+SPARE_FAR_CELL := u_register_file.executing$$_DFF_PP0_
+SPARE_FAULTS   := spare_removed:'spare_c10: 1 nand2' \
+                  spare_off_list:'spare_c10_nor2_0: sg13g2_nor4_1 is not on the approved list' \
+                  gate_removed:'spare_c10: 0 gate' \
+                  gate_on:'spare_c10_gate_0: GATE tied on while the cluster'"'"'s flop is unused' \
+                  far_cell:'reach: $(SPARE_FAR_CELL) at'
 
 spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 	@mkdir -p $(BUILD)/check/fault
@@ -548,13 +552,17 @@ spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 	perl -pe '$(SPARE_GATE_ON)' $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/gate_on.def
 	test $$(grep -c -F '( spare_c10_gate_0 GATE )' $(BUILD)/check/fault/gate_on.def) -eq 1
 	grep -q -F -e '- spare_c10_high ( spare_c10_gate_0 GATE )' $(BUILD)/check/fault/gate_on.def
+	far=$$($(SPARE_CHECK) --farthest --def $(FLOW_DEF_PLACE) --report $(BUILD)/check/fault/far_cell.rpt); \
+	sed 's/^\(    - $(SPARE_FAR_CELL) sg13g2_sdfrbpq_1 + PLACED ( \)-*[0-9]* -*[0-9]*/\1'"$$far"'/' \
+	  $(FLOW_DEF_PLACE) > $(BUILD)/check/fault/far_cell.def; \
+	grep -q -F -e '- $(SPARE_FAR_CELL) sg13g2_sdfrbpq_1 + PLACED ( '"$$far"' )' $(BUILD)/check/fault/far_cell.def
 	@for planted in $(SPARE_FAULTS); do \
 	  file=$${planted%%:*}; says=$${planted#*:}; \
 	  if $(SPARE_CHECK) --all-free --def $(BUILD)/check/fault/$$file.def --report $(BUILD)/check/fault/$$file.rpt > /dev/null; then \
 	    echo "spares-fault: $$file.def passed the count"; exit 1; fi; \
 	  grep -F "FAIL  $$says" $(BUILD)/check/fault/$$file.rpt || { echo "spares-fault: $$file.def failed for another reason"; exit 1; }; \
 	done
-	@echo "spares-fault: the removed spare, the cell off the list, the removed gate and the gate tied on fail as expected"
+	@echo "spares-fault: the removed spare, the cell off the list, the removed gate, the gate tied on and the far register fail as expected"
 
 .PHONY: clean-flow
 clean-flow:

@@ -11,8 +11,13 @@ left the tie net, counts as used. A spare flop counts as used when its D left
 the tie net or its Q drives anything but the scan path. The cluster's clock
 gate is free while its enable is on the tie-low net and it clocks only the
 cluster's flop, and it must be tied high exactly when that flop is used.
+
+Every placed logic cell must also lie within the reach of its nearest
+cluster, measured from the cell's centre to the centroid of the cluster's
+cells as a Manhattan distance.
 """
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -20,6 +25,17 @@ from pathlib import Path
 
 SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 OUTPUT_PINS = {"Y", "X", "Q", "L_LO", "L_HI"}
+
+# Signal wire that a drive-1 spare output drives to 58 fF at the 0.9 ns
+# transition aim, less two pin loads, at 0.19 fF/um (specification section
+# 15). The placement script spaces its rows by the same figure.
+REACH_UM = 250.0
+REACH_BINS_UM = 50.0
+REACH_WORST_LISTED = 10
+REACH_FAILS_LISTED = 20
+
+# LEF classes that are not logic: macros, taps, fill and antenna diodes
+NOT_LOGIC = {"BLOCK", "CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP", "PAD", "COVER"}
 
 # Cells that hold repair puts on a scan path, input A and output X
 PATH_BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
@@ -133,6 +149,7 @@ def cluster_set(tcl_path):
 def read_def(def_path):
     text = Path(def_path).read_text()
     components = {}
+    orients = {}
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
     if not section:
         sys.exit(f"spare_cells: no COMPONENTS in {def_path}")
@@ -141,9 +158,11 @@ def read_def(def_path):
         if not match:
             continue
         name = match.group(1).replace("\\", "")
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(3))
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
         location = (int(place.group(1)), int(place.group(2))) if place else None
         components[name] = (match.group(2), location)
+        if place:
+            orients[name] = place.group(3)
 
     pins = defaultdict(dict)
     members = defaultdict(list)
@@ -160,16 +179,120 @@ def read_def(def_path):
             pins[inst.replace("\\", "")][pin] = net
             members[net].append((inst.replace("\\", ""), pin))
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    return components, pins, members, int(units.group(1)) if units else 1000
+    rows = [(int(x), int(y), int(count) * int(step))
+            for x, y, count, step in re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text)]
+    return components, pins, members, int(units.group(1)) if units else 1000, orients, rows
 
 
-def read_sizes(lef_paths):
-    sizes = {}
+def read_masters(lef_paths):
+    """Width, height and class of every macro in the LEF files."""
+    masters = {}
     for lef in lef_paths:
-        for macro, width, height in re.findall(r"\nMACRO (\S+).*?\n\s*SIZE ([\d.]+) BY ([\d.]+)",
-                                               Path(lef).read_text(), re.S):
-            sizes[macro] = float(width) * float(height)
-    return sizes
+        text = Path(lef).read_text()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"\n\s*CLASS\s+([A-Z]+(?:\s+[A-Z]+)?)\s*;", body)
+            if size and kind:
+                masters[name] = (float(size.group(1)), float(size.group(2)), " ".join(kind.group(1).split()))
+    return masters
+
+
+def centre(location, orient, size, dbu):
+    """Centre of a placed cell in um."""
+    width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+    return location[0] / dbu + width / 2, location[1] / dbu + height / 2
+
+
+def core_box(rows, dbu):
+    """Core area in um as the rows span it."""
+    heights = sorted({y for _, y, _ in rows})
+    pitch = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0)
+    return (min(x for x, _, _ in rows) / dbu, heights[0] / dbu,
+            max(x + length for x, _, length in rows) / dbu, (heights[-1] + pitch) / dbu)
+
+
+def planned_reach(tcl_path):
+    match = re.search(r"^set spare_reach\s+([\d.]+)", Path(tcl_path).read_text(), re.M)
+    return float(match.group(1)) if match else None
+
+
+def reach_check(components, orients, masters, centres, dbu):
+    """Distance of every placed logic cell to its nearest cluster.
+
+    Returns the distances with their cell and cluster, and the failures.
+    """
+    failures = []
+    distances = []
+    unknown = set()
+    for name, (master, location) in components.items():
+        if SPARE_NAME.match(name):
+            continue
+        if master not in masters:
+            unknown.add(master)
+            continue
+        width, height, kind = masters[master]
+        if kind in NOT_LOGIC:
+            continue
+        if location is None:
+            failures.append(f"reach: {name} is not placed")
+            continue
+        x, y = centre(location, orients.get(name, "N"), (width, height), dbu)
+        distance, cluster = min((abs(x - cluster_x) + abs(y - cluster_y), label)
+                                for label, (cluster_x, cluster_y) in centres.items())
+        distances.append((distance, name, cluster, x, y))
+    failures += [f"reach: master {master} is in no LEF, so its cells cannot be judged" for master in sorted(unknown)]
+    if not distances:
+        failures.append("reach: no placed logic cell found")
+    beyond = sorted((entry for entry in distances if entry[0] > REACH_UM), reverse=True)
+    if beyond:
+        failures.append(f"reach: {len(beyond)} logic cells lie beyond the {REACH_UM:g} um reach of their nearest "
+                        f"cluster, the {min(len(beyond), REACH_FAILS_LISTED)} farthest below")
+    failures += [f"reach: {name} at ({x:.1f}, {y:.1f}) lies {distance:.1f} um from {cluster}, "
+                 f"beyond the {REACH_UM:g} um reach" for distance, name, cluster, x, y in beyond[:REACH_FAILS_LISTED]]
+    return distances, failures
+
+
+def farthest_point(box, centres, step_um=10.0):
+    """Point of the core farthest from every cluster, on a grid that holds the core's edges."""
+    lx, ly, ux, uy = box
+    columns = max(1, math.ceil((ux - lx) / step_um))
+    rows = max(1, math.ceil((uy - ly) / step_um))
+    best = None
+    for i in range(columns + 1):
+        x = lx + (ux - lx) * i / columns
+        for j in range(rows + 1):
+            y = ly + (uy - ly) * j / rows
+            distance = min(abs(x - cluster_x) + abs(y - cluster_y) for cluster_x, cluster_y in centres.values())
+            if best is None or distance > best[0]:
+                best = (distance, x, y)
+    return best
+
+
+def reach_text(distances):
+    """Reach section of the report: worst cells, percentiles and a histogram."""
+    text = f"\nreach of the nearest cluster, cell centre to cluster centre, Manhattan, limit {REACH_UM:g} um\n"
+    if not distances:
+        return text + "logic cells            0\n"
+    ordered = sorted(distances)
+    worst = ordered[-1]
+    beyond = sum(1 for distance, *_ in ordered if distance > REACH_UM)
+    text += f"logic cells     {len(ordered):8d}\n"
+    text += f"worst           {worst[0]:8.1f} um  {worst[1]} at ({worst[3]:.1f}, {worst[4]:.1f}), nearest {worst[2]}\n"
+    text += f"beyond reach    {beyond:8d}\n"
+    percentiles = [(share, ordered[min(len(ordered) - 1, math.ceil(share / 100 * len(ordered)) - 1)][0])
+                   for share in (50, 90, 99, 99.9)]
+    text += "percentiles    " + "  ".join(f"{share:g}% {value:.1f}" for share, value in percentiles) + "\n"
+    text += "distance_um        cells\n"
+    bins = defaultdict(int)
+    for distance, *_ in ordered:
+        bins[int(distance // REACH_BINS_UM)] += 1
+    for index in range(max(bins) + 1):
+        low = index * REACH_BINS_UM
+        text += f"  {low:5.0f} to {low + REACH_BINS_UM:5.0f}  {bins[index]:8d}\n"
+    text += f"worst {min(REACH_WORST_LISTED, len(ordered))} cells\n"
+    for distance, name, cluster, x, y in reversed(ordered[-REACH_WORST_LISTED:]):
+        text += f"  {distance:6.1f}  {cluster:<10} ({x:7.1f}, {y:6.1f})  {name}\n"
+    return text
 
 
 def main():
@@ -180,14 +303,17 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report", required=True)
     parser.add_argument("--all-free", action="store_true", help="fail on any used spare")
+    parser.add_argument("--farthest", action="store_true",
+                        help="print the core point farthest from every cluster in DEF units, and stop")
     args = parser.parse_args()
     require_free = args.all_free
 
     expected = cluster_set(args.placement)
     approved = {line.split()[0] for line in Path(args.approved).read_text().splitlines()
                 if line.strip() and not line.startswith("#")}
-    components, pins, members, dbu = read_def(args.def_path)
-    sizes = read_sizes(args.lef)
+    components, pins, members, dbu, orients, rows = read_def(args.def_path)
+    masters = read_masters(args.lef)
+    sizes = {name: width * height for name, (width, height, _) in masters.items()}
 
     clusters = defaultdict(lambda: defaultdict(list))
     for name, (master, location) in components.items():
@@ -202,6 +328,7 @@ def main():
     spare_count = 0
     spare_area = 0.0
     functions = list(expected)
+    centres = {}
     lines.append("cluster  x_um    y_um    " + " ".join(f"{function:>6s}" for function in functions) + "   used")
 
     if not clusters:
@@ -216,7 +343,7 @@ def main():
         high_net = f"{label}_high"
         counts = {}
         used = []
-        xs, ys = [], []
+        points = []
         flops = []
         # The gate comes last, since it is judged by its cluster's flop
         for function in sorted(functions, key=lambda function: function == "gate"):
@@ -226,9 +353,10 @@ def main():
             for name, placed_master, location in present:
                 spare_count += 1
                 spare_area += sizes.get(placed_master, 0.0)
-                if location:
-                    xs.append(location[0] / dbu)
-                    ys.append(location[1] / dbu)
+                if location and placed_master in masters:
+                    points.append(centre(location, orients.get(name, "N"), masters[placed_master][:2], dbu))
+                elif location:
+                    failures.append(f"{name}: master {placed_master} is in no LEF, so its centre is unknown")
                 if placed_master != master:
                     failures.append(f"{name}: master {placed_master}, placement gives {master}")
                 if placed_master not in approved:
@@ -278,10 +406,28 @@ def main():
         used_total += len(used)
         if require_free:
             failures += [f"{name}: used, and every spare of this layout must stay free" for name in used]
-        x = sum(xs) / len(xs) if xs else 0.0
-        y = sum(ys) / len(ys) if ys else 0.0
+        x = sum(point[0] for point in points) / len(points) if points else 0.0
+        y = sum(point[1] for point in points) / len(points) if points else 0.0
+        if points:
+            centres[label] = (x, y)
         lines.append(f"{label}  {x:7.1f} {y:7.1f} " + " ".join(f"{count:>6s}" for count in counts)
                      + f"   {len(used)}" + (f" ({' '.join(used)})" if used else ""))
+
+    if args.farthest:
+        if not centres or not rows:
+            sys.exit(f"spare_cells: no clusters or no rows in {args.def_path}")
+        distance, x, y = farthest_point(core_box(rows, dbu), centres)
+        print(f"{round(x * dbu)} {round(y * dbu)}")
+        print(f"spare_cells: ({x:.2f}, {y:.2f}) um lies {distance:.1f} um from the nearest cluster", file=sys.stderr)
+        return 0
+
+    planned = planned_reach(args.placement)
+    if planned != REACH_UM:
+        failures.append(f"reach: {args.placement} spaces its rows for {planned} um, the check measures {REACH_UM:g} um")
+    distances, reach_failures = reach_check(components, orients, masters, centres, dbu) if centres else ([], [])
+    failures += reach_failures
+    if not centres:
+        failures.append("reach: no cluster has a placed cell to measure from")
 
     cell_count = sum(1 for name, (master, _) in components.items()
                      if not master.startswith("sg13g2_fill") and not master.startswith("sg13g2_decap"))
@@ -291,7 +437,8 @@ def main():
 
     with open(args.report, "w") as report:
         report.write(f"# generated by scripts/spare_cells.py from {args.def_path}\n")
-        report.write("# free/placed spares of each function; used spares are named\n")
+        report.write("# free/placed spares of each function; used spares are named; x_um and y_um give\n")
+        report.write("# the centre of the cluster's cells\n")
         report.write("\n".join(lines) + "\n\n")
         report.write(f"clusters        {len(clusters):8d}\n")
         report.write(f"spare cells     {spare_count:8d}  {100.0 * spare_count / max(cell_count, 1):5.2f}% "
@@ -301,6 +448,7 @@ def main():
                          f"of {cell_area:.1f} um2 of standard cells (fill aside)\n")
         report.write(f"spares used     {used_total:8d}\n")
         report.write(f"flops buffered  {len(buffered):8d}" + "".join(f"\n  {entry}" for entry in buffered) + "\n")
+        report.write(reach_text(distances))
         for failure in failures:
             report.write(f"FAIL  {failure}\n")
         report.write("spares: FAIL\n" if failures else "spares: PASS\n")

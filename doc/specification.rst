@@ -627,34 +627,37 @@ state of read data bit 0, where ID differs.
 ==============
 
 Spare clusters are placed after global placement and before the clock
-tree, on a grid over the logic band between the keep-outs of the north and
-south macro rows (188.3 to 714.4 um). The grid has two rows at a quarter
-and three quarters of the band's height and a cluster every 150 um along
-each row. Around the register file and map and around the sequencer a
-cluster also stands midway between each pair, which doubles the density
-there. Each of these zones spans its units' placed registers from the
-tenth to the ninetieth percentile in x, widened by 75 um.
+tree. Most of them stand on a grid over the logic band, which runs between
+the keep-outs that touch the core's south and north edges (188.3 to
+714.4 um on the strip). The grid has a cluster every 150 um along each of
+its rows, and the number of rows follows from the band's height and the
+reach of a spare, as given below. Around the register file and map and
+around the sequencer a cluster also stands midway between each pair, which
+doubles the density there. Each of these zones spans its units' placed
+registers from the tenth to the ninetieth percentile in x, widened by
+75 um. The other clusters stand in the pin channels between the macros of
+each row.
 
 Each cluster holds the cells below, all on the approved list.
 
-==========  ======================  =====
-Function    Cell                    Count
-==========  ======================  =====
-NAND2       ``sg13g2_nand2_2``      2
-NOR2        ``sg13g2_nor2_2``       2
-AOI21       ``sg13g2_a21oi_2``      1
-OAI21       ``sg13g2_o21ai_1``      1
-MUX2        ``sg13g2_mux2_2``       1
-XOR2        ``sg13g2_xor2_1``       1
-Inverter    ``sg13g2_inv_2``        1
-Buffer      ``sg13g2_buf_2``        1
+==========  ========================  =====
+Function    Cell                      Count
+==========  ========================  =====
+NAND2       ``sg13g2_nand2_2``        2
+NOR2        ``sg13g2_nor2_2``         2
+AOI21       ``sg13g2_a21oi_2``        1
+OAI21       ``sg13g2_o21ai_1``        1
+MUX2        ``sg13g2_mux2_2``         1
+XOR2        ``sg13g2_xor2_1``         1
+Inverter    ``sg13g2_inv_2``          1
+Buffer      ``sg13g2_buf_2``          1
 Delay       ``sg13g2_dlygate4sd1_1``  1
-Diode       ``sg13g2_antennanp``    2
-Clock gate  ``sg13g2_slgcp_1``      1
-Scan flop   ``sg13g2_sdfrbpq_1``    1
-Tie high    ``sg13g2_tiehi``        1
-Tie low     ``sg13g2_tielo``        1
-==========  ======================  =====
+Diode       ``sg13g2_antennanp``      2
+Clock gate  ``sg13g2_slgcp_1``        1
+Scan flop   ``sg13g2_sdfrbpq_1``      1
+Tie high    ``sg13g2_tiehi``          1
+Tie low     ``sg13g2_tielo``          1
+==========  ========================  =====
 
 Gate inputs are tied to the cluster's tie-low net, outputs are left open,
 and the gates and tie nets are marked dont_touch so that repair keeps
@@ -719,27 +722,79 @@ for a second address that shares the upper bits), and needs one gate for
 each read-data bit that it changes. A new sticky bit adds one flop and
 three gates. Such a change is about 25 gates. The twelve clusters of the
 register zone hold 132 logic gates and twelve flops within reach of the
-register file, five such changes, and the other 46 clusters hold 506 more.
+register file, five such changes, and on the strip the other 66 clusters
+hold 726 more (trial S5).
 
-The spacing follows from the weakest spare output at 6.25 ns. A drive-1
+The grid follows from the weakest spare output at 6.25 ns. A drive-1
 output (``sg13g2_o21ai_1``, ``sg13g2_xor2_1``) reaches the 0.9 ns aim of
 the transition repair, 10% under the limit, at about 58 fF at the slow
-corner. Less two pin loads, that is about 250 um of signal wire at
-0.19 fF/um, the flow's wire estimate scaled by the slow corner's 1.12. No
-point of the band is more than 75 + 131.5 = 206.5 um from a cluster, so a
-spare of any cluster can drive a load anywhere in its cell of the grid. A
-path of six spare gates takes about 2 ns at the slow corner, well within
-the period, so the transition limit and not the delay sets the reach.
+corner. Less two pin loads, that is a reach of about 250 um of signal wire
+at 0.19 fF/um, the flow's wire estimate scaled by the slow corner's 1.12.
+The reach is measured as a Manhattan distance from the centre of a
+cluster, the centroid of its cells. A path of six spare gates takes about
+2 ns at the slow corner, well within the period, so the transition limit
+and not the delay sets the reach.
 
-In release 1.4's layout (run W3 in ``runs/``) the rule gives 60 clusters,
-two more than release 1.3's 58, because the sequencer's registers spread
-further along the strip. They hold 1,020 cells, 2.62% of the 38,948 cells
-of the synthesized netlist, and 15,132 um2, 1.33% of the standard-cell
-area. The spares count in the final utilization (56.07%) and in the base
-of the hold-buffer share (1.88%), not in the starting utilization
-(51.29%). ``make spares`` counts them by cluster and function and fails on
-a missing spare, a cell off the approved list or any of the gate faults
-above.
+Half the 150 um pitch is spent east to west, which leaves 175 um of the
+reach above and below each row. A band of height H therefore gets
+n = ceil(H / 350 um) rows, and row k (counted from 0) lies
+(2k + 1) H / (2n) above the band's south edge. The table below gives the
+rows of the two outlines and the distance from the nearest grid point to
+the point of the band farthest from one, away from holes.
+
+================  ============  ====  =============  =====================
+Outline           Band height   Rows  Row positions  Farthest point
+================  ============  ====  =============  =====================
+Strip             526.1 um      2     1/4, 3/4       75 + 131.5 = 206.5 um
+Compact           about 892 um  3     1/6, 1/2, 5/6  75 + 148.7 = 223.7 um
+================  ============  ====  =============  =====================
+
+A keep-out that touches neither the south nor the north edge of the core,
+such as that of a macro placed inside the band, does not end the band. It
+is a hole. A cluster whose footprint (28 um wide and three rows tall)
+meets a hole moves north or south to just outside the hole's nearer edge.
+Where the two edges are equally near, within one row, the side alternates
+from column to column, so that both sides of the hole get clusters. A
+cluster never lands in a keep-out, and the flow stops where neither side is
+free.
+
+Logic also lies beyond the band, in the pin channels between the macros of
+each row, where the stream registers and port buffers sit beside their
+pins. Each macro row therefore gets clusters at its mid-height, halfway
+between the band's edge and the core's edge, along every stretch free of
+keep-outs that is at least one cluster wide. They are spaced evenly, at
+most 150 um apart, and numbered after the band's clusters, so that the
+band's clusters keep their names and places. On the strip the four south
+channels hold two clusters each and the four north channels 10 in all.
+
+``make spares`` counts the spares of the placed layout by cluster and
+function, and the final count does the same on the final layout. Each
+fails on a missing spare, a cell off the approved list, any of the gate
+faults above, or a placed logic cell whose centre lies more than 250 um
+from the centre of its nearest cluster. Logic cells are all cells but
+macros, taps, fill, spares and antenna diodes. The report gives the worst
+distance with its cell, the number of cells beyond the reach, percentiles,
+a histogram and the centre of every cluster. ``make spares-fault`` moves
+one register of a copy of the placed layout to the core point farthest
+from every cluster, and the count must fail it with the reach message.
+
+Release 1.4's layout (run W3 in ``runs/``) has 60 clusters, all in the
+band. On its placement, as run R7 rebuilt it, 1,496 of 47,903 logic cells
+lie beyond the reach, the worst at 375.4 um. All of them lie outside the
+band (825 south of it and 671 north), most of them stream interface logic
+and port buffers in the channels between the macros. Trial S5 placed the strip again with
+the channel clusters. Its 78 clusters (60 in the band on W3's grid points
+and 18 in the channels) hold 1,326 cells, 3.40% of the 38,948 cells of the
+synthesized netlist, and 19,672 um2, 1.82% of the placed standard-cell
+area. No logic cell lies beyond the reach, and the worst lies 225.5 um
+from its cluster, a read-data register of synthesis line 3 in the strip
+between that line's keep-out and the band. The channel clusters change
+the strip's layout from W3's.
+
+The spares count in the final utilization and in the base of the
+hold-buffer share, not in the starting utilization (51.29%). With W3's 60
+clusters these were 56.07% and 1.88%. Trial S5 ends at placement, so both
+figures are not yet measured with 78 clusters.
 
 16 ECO stage
 ============

@@ -163,9 +163,9 @@ proc spare_keepout_hit {keepouts lx ly ux uy} {
 # ============================================================================
 # Band clusters
 # ============================================================================
-# A footprint that meets a hole moves to just outside its nearer edge. When
-# both edges are about as near, the side alternates by column so that both
-# sides of the hole get clusters.
+# A footprint that meets a hole moves to just outside the edge nearer its
+# grid point. When both edges are within a row of equally near, the side
+# alternates by column so that both sides of the hole get clusters.
 set half_width [expr {$cluster_width / 2}]
 set places  {}
 set stepped 0
@@ -182,7 +182,7 @@ foreach row $rows {
       set north [list north $hole_uy]
       set south [list south [expr {$hole_ly - $footprint_height}]]
       set rise  [expr {$hole_uy - $y}]
-      set fall  [expr {$y + $footprint_height - $hole_ly}]
+      set fall  [expr {$y - $hole_ly}]
       if {abs($rise - $fall) < $row_height} {
         set sides [expr {$index % 2 ? [list $north $south] : [list $south $north]}]
       } elseif {$rise < $fall} {

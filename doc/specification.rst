@@ -751,12 +751,12 @@ Compact           about 892 um  3     1/6, 1/2, 5/6  75 + 148.7 = 223.7 um
 
 A keep-out that touches neither the south nor the north edge of the core,
 such as that of a macro placed inside the band, does not end the band. It
-is a hole. A cluster whose footprint (28 um wide and three rows tall)
-meets a hole moves north or south to just outside the hole's nearer edge.
-Where the two edges are equally near, within one row, the side alternates
-from column to column, so that both sides of the hole get clusters. A
-cluster never lands in a keep-out, and the flow stops where neither side is
-free.
+is a hole. A cluster whose footprint (28 um wide and three rows tall,
+upwards from its grid point) meets a hole moves north or south to just
+outside the edge nearer its grid point. Where the two edges are equally
+near, within one row, the side alternates from column to column, so that
+both sides of the hole get clusters. A cluster never lands in a keep-out,
+and the flow stops where neither side is free.
 
 Logic also lies beyond the band, in the pin channels between the macros of
 each row, where the stream registers and port buffers sit beside their
@@ -790,6 +790,16 @@ area. No logic cell lies beyond the reach, and the worst lies 225.5 um
 from its cluster, a read-data register of synthesis line 3 in the strip
 between that line's keep-out and the band. The channel clusters change
 the strip's layout from W3's.
+
+Trial S5 also placed the compact outline. Its band runs from 170.1 to
+1,062.2 um, with the routing buffer's keep-out as a hole from 508.1 to
+725.1 um. The 73 clusters are 63 in three band rows, six of which step off
+the hole (three to each side), and 10 in the channels. The worst logic
+cell lies 241.1 um from its cluster, and none lies beyond the reach.
+Placed with the earlier rule, which sorted every keep-out to an edge by
+the core's middle, the compact band ended at the hole's south edge and
+all 42 clusters lay south of it, so that 21,466 of 47,572 logic cells lay
+beyond the reach, the worst at 865.3 um.
 
 The spares count in the final utilization and in the base of the
 hold-buffer share, not in the starting utilization (51.29%). With W3's 60

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import os
 import json
 import re
 import statistics
@@ -14,6 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import unit_placement  # noqa: E402
+from checkout_path import shown  # noqa: E402
 
 FRAME_CYCLES = 320
 SUM_TOLERANCE = 0.01
@@ -1258,17 +1258,6 @@ def bullet(text):
     return ['* ' + lines[0]] + ['  ' + line for line in lines[1:]]
 
 
-def shown(path):
-    # Paths under the working folder or the kit's roots, as a reader types them
-    path = os.path.abspath(path)
-    for variable in ('FLOW_HOME', 'PDK_ROOT'):
-        root = os.environ.get(variable)
-        if root and path.startswith(os.path.abspath(root) + '/'):
-            return f'${variable}' + path[len(os.path.abspath(root)):]
-    here = os.getcwd() + '/'
-    return path[len(here):] if path.startswith(here) else path
-
-
 def budget_section(number, runs):
     text = heading(f'{number} Budget figure for the chip')
     text += paragraph('The budget figure is sign-off\'s power_mw with sign-off\'s macro figure replaced by the '
@@ -1508,7 +1497,7 @@ def macro_section(number, runs, baseline, changes):
     kinds = gate_kinds(run)
     lines = []
     for kind in sorted(set(kinds) | set(base['gate_kinds']),
-                       key=lambda kind: -(kinds.get(kind) or base['gate_kinds'][kind])['registers']):
+                       key=lambda kind: (-(kinds.get(kind) or base['gate_kinds'][kind])['registers'], kind)):
         old, new = base['gate_kinds'].get(kind), kinds.get(kind)
         lines.append([kind] + [str(entry['gates']) if entry else '-' for entry in (old, new)]
                      + [str(entry['registers']) if entry else '-' for entry in (old, new)]
@@ -1554,7 +1543,7 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
     text += table(['Item'] + grades, lines, 'The runs and what the script took from them are the following.')
     for run in runs:
         for warning in run['warnings']:
-            text += paragraph(f"{run['folder']}/power/clocks.log carries a warning: {warning}")
+            text += paragraph(f"{shown(run['folder'])}/power/clocks.log carries a warning: {warning}")
 
     # Groups
     text += heading('2 Power by group')
@@ -1668,7 +1657,7 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
                       f"ungated scan flops whose other pins do not toggle in the window).")
     kinds = gate_kinds(run)
     lines = []
-    for kind in sorted(kinds, key=lambda kind: -kinds[kind]['registers']):
+    for kind in sorted(kinds, key=lambda kind: (-kinds[kind]['registers'], kind)):
         entry = kinds[kind]
         lines.append([kind, str(entry['gates']), str(entry['registers']), f"{entry['duty_min']:.4f}",
                       f"{entry['duty_mean']:.4f}", f"{entry['duty_max']:.4f}", f"{entry['passes']:.4f}"])
@@ -1925,7 +1914,7 @@ def main():
                                     f"sign-off's macro_power_mw {mw(run['signoff_macro_total'])} mW"))
             run['savings'], run['left'] = savings(run)
             run['changes'] = changed_registers(run, changes)
-    except Fail as error:
+    except (Fail, ValueError) as error:
         print(f'FAIL  {error}')
         return 1
     for run in runs:
@@ -1937,15 +1926,16 @@ def main():
             print(f'{verdict}  {line}')
     failed = any(verdict != 'PASS' for verdict, _ in checks)
 
-    command = ['$PYTHON_EXE scripts/power_analysis.py'] + [f'--run {shown(folder)}' for folder in arguments.run] \
-        + [f'--lef {shown(lef)}' for lef in arguments.lef] + [f'--record {shown(arguments.record)}']
-    if arguments.baseline:
-        command.append(f'--baseline {shown(arguments.baseline)}')
-    if arguments.write_baseline:
-        command += [f'--write-baseline {shown(arguments.write_baseline)}', f'--baseline-name {arguments.baseline_name}']
     try:
+        command = ['$PYTHON_EXE scripts/power_analysis.py'] + [f'--run {shown(folder)}' for folder in arguments.run] \
+            + [f'--lef {shown(lef)}' for lef in arguments.lef] + [f'--record {shown(arguments.record)}']
+        if arguments.baseline:
+            command.append(f'--baseline {shown(arguments.baseline)}')
+        if arguments.write_baseline:
+            command += [f'--write-baseline {shown(arguments.write_baseline)}',
+                        f'--baseline-name {arguments.baseline_name}']
         write_record(arguments.record, runs, command, time.monotonic() - start, baseline, changes, checks)
-    except Fail as error:
+    except (Fail, ValueError) as error:
         print(f'FAIL  {error}')
         return 1
     print(f'power_analysis: record in {arguments.record}')

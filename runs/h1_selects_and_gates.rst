@@ -11,10 +11,10 @@ their drive from their load before detailed routing, in place of the ECO
 stage's standing edit, and every clock gate is placed at the centroid of
 its registers after global placement. H1 ran ``make final``, then ``make
 selects clock-group clock-group-fault``, with 4 placement and 8 layout
-threads in a fresh build folder (``/var/cache/carrier_router/power-flow/h1``)
-on commit 9a2b760 and the make targets of the commit after it. An earlier
-build of the same scripts gave the same final DEF (md5 4f5c1153...). Run W2
-(``/var/cache/carrier_router/w2``) is the reference. Slack and slew in
+threads on commit 9a2b760 and the make targets of the commit after it.
+Its ``build`` pointed at a fresh folder of its own. An earlier build of
+the same scripts gave the same final DEF (md5 4f5c1153...). Run W2 is the
+reference. Slack and slew in
 sections 1 and 2 are the flow's own timing at the slow corner, ``func``
 constraints at 6.25 ns, from ``make selects``.
 
@@ -176,8 +176,8 @@ The RTL changes of release 1.4 (six commits up to 89fa0f9, gates on the
 stream inputs, SRAM requests and read data, transform read ports, output
 registers and register file) were merged into commit 9a2b760 in a scratch
 checkout, and the base flow ran to its final stage with ``make finish``
-and ``make clock-group`` (build folder
-``/var/cache/carrier_router/power-flow/trial14``). The constraints were
+and ``make clock-group``, with ``build`` pointed at a folder of its own.
+The constraints were
 B0's. The netlist has 337 clock gates. The first run stopped after the
 tree, on one ungated buffer that served the routing stage's active map
 gate (384 registers) alone. That buffer is now removed by the check

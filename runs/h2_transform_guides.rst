@@ -26,9 +26,9 @@ transform's cells are its named cells and the unnamed cells whose fan-out
 cone reaches it first, as in ``flow/slice_regions.tcl``. About 2,600 cells
 and 66,000 um2 fall to each transform.
 
-Four placements ran with ``make place`` at 4 threads, each in a build
-folder of its own under ``/var/cache/carrier_router/power-flow`` (``g0`` to
-``g3``), with the clock gate placement of run H1. They ran on the working
+Four placements ran with ``make place`` at 4 threads, each with ``build``
+pointed at a folder of its own (``g0`` to ``g3``), with the clock gate
+placement of run H1. They ran on the working
 tree that became commit 9a2b760, and J1 placed again on that commit
 (``g1b``) gave the same DEF.
 

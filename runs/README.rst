@@ -133,6 +133,9 @@ below give the reports behind each line.
 * ``u1_power_trials.rst`` covers U1 to U3, the trial layouts of release 1.4.
 * ``w3_power_signoff.rst`` covers W3, the recorded sign-off of release 1.4.
 * ``w3_power_analysis.rst`` is the power analysis of run W3 against W2.
+* ``w3_hold_paths.rst`` names run W3's worst hold paths at the fast corner
+  with their clock arrivals and cause, against W2, written from
+  ``make hold-paths``.
 * ``r6_release.rst`` covers R6 and R7, the release runs of version 1.4.
 * ``d2_drill_rounds.rst`` covers D2, the drill's splice on release 1.4's
   layout.

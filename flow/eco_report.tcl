@@ -5,6 +5,7 @@
 # ECO. Endpoint slack is also read from each sign-off run's own endpoint
 # list (timing/MODE/CORNER/sta.tsv), which is the figure that signs off.
 source [file join [file dirname [info script]] eco_timing.tcl]
+source [file join [file dirname [info script]] .. scripts checkout_path.tcl]
 
 proc read_lines {file} {
   set channel [open $file]
@@ -102,12 +103,12 @@ foreach line $route {
 }
 
 set channel [open $::env(ECO_REPORT) w]
-puts $channel "layout after    $::env(ECO_ODB)"
-puts $channel "sign-off before $::env(ECO_BASE_RUN)  $verdict_base"
+puts $channel "layout after    [checkout_path $::env(ECO_ODB)]"
+puts $channel "sign-off before [checkout_path $::env(ECO_BASE_RUN)]  $verdict_base"
 foreach failure [signoff_failures $::env(ECO_BASE_RUN)] {
   puts $channel "  [join $failure {  }]"
 }
-puts $channel "sign-off after  $::env(ECO_SIGNOFF_RUN)  $verdict_final"
+puts $channel "sign-off after  [checkout_path $::env(ECO_SIGNOFF_RUN)]  $verdict_final"
 foreach failure [signoff_failures $::env(ECO_SIGNOFF_RUN)] {
   puts $channel "  [join $failure {  }]"
 }

@@ -4,6 +4,8 @@
 # Sign-off's own modes, func and shift, on the routed layout with the flow's
 # one extraction at both corners. Sign-off extracts again with each corner's
 # own RC, so its slack differs from these figures.
+source [file join [file dirname [info script]] .. scripts checkout_path.tcl]
+
 foreach lef $::env(REPORT_LEFS) {
   read_lef $lef
 }
@@ -35,8 +37,8 @@ set_mode func
 # Slack by scene
 # ============================================================================
 set report [open $::env(REPORT_FILE) w]
-puts $report "layout          $::env(REPORT_DEF)"
-puts $report "parasitics      $::env(REPORT_SPEF), both corners"
+puts $report "layout          [checkout_path $::env(REPORT_DEF)]"
+puts $report "parasitics      [checkout_path $::env(REPORT_SPEF)], both corners"
 puts $report ""
 puts $report [format "%-12s %10s %10s %10s %10s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 foreach scene [get_scenes] {

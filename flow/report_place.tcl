@@ -1,6 +1,8 @@
 # ============================================================================
 # report_place.tcl : placed timing at the slow corner by unit
 # ============================================================================
+source [file join [file dirname [info script]] .. scripts checkout_path.tcl]
+
 foreach liberty $::env(TIMING_LIBERTY) {
   read_liberty $liberty
 }
@@ -10,8 +12,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set report [open $::env(TIMING_REPORT) w]
-puts $report "placed design   $::env(TIMING_ODB)"
-puts $report "constraints     $::env(TIMING_SDC), slow corner, ideal clocks, placement parasitics"
+puts $report "placed design   [checkout_path $::env(TIMING_ODB)]"
+puts $report "constraints     [checkout_path $::env(TIMING_SDC)], slow corner, ideal clocks, placement parasitics"
 puts $report [format "setup WNS       %.3f ns" [worst_slack -max]]
 puts $report [format "setup TNS       %.3f ns" [total_negative_slack -max]]
 puts $report [format "hold WNS        %.3f ns (before the clock tree and hold repair)" [worst_slack -min]]

@@ -1,6 +1,8 @@
 # ============================================================================
 # report_selects.tcl : butterfly swap selects and add paths
 # ============================================================================
+source [file join [file dirname [info script]] .. scripts checkout_path.tcl]
+
 foreach liberty $::env(SELECT_LIBERTY) {
   read_liberty $liberty
 }
@@ -12,7 +14,7 @@ if {$::env(SELECT_CLOCKS) eq "propagated"} {
 }
 if {[info exists ::env(SELECT_SPEF)] && $::env(SELECT_SPEF) ne ""} {
   read_spef $::env(SELECT_SPEF)
-  set parasitics "extracted, $::env(SELECT_SPEF)"
+  set parasitics "extracted, [checkout_path $::env(SELECT_SPEF)]"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -30,9 +32,9 @@ proc worst_slack_of {paths} {
 }
 
 set report [open $::env(SELECT_REPORT) w]
-puts $report "layout       $::env(SELECT_ODB)"
+puts $report "layout       [checkout_path $::env(SELECT_ODB)]"
 puts $report "parasitics   $parasitics"
-puts $report "constraints  $::env(SELECT_SDC), slow corner, $::env(SELECT_CLOCKS) clocks"
+puts $report "constraints  [checkout_path $::env(SELECT_SDC)], slow corner, $::env(SELECT_CLOCKS) clocks"
 puts $report ""
 
 # ============================================================================

@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from checkout_path import shown
+
 UTILIZATION_PCT = 52.0
 UTILIZATION_BAND_PCT = 1.0
 STRIP_DIE_UM = (3457.92, 884.52)
@@ -560,7 +562,7 @@ def main():
     check_sram_reads(findings, placed, sizes, read_pins)
 
     verdict = 'FLOORPLAN CHECK FAIL' if findings.failed else 'FLOORPLAN CHECK PASS'
-    text = '\n'.join([f'placed design  {arguments.placed}', f'settings       {arguments.config}',
+    text = '\n'.join([f'placed design  {shown(arguments.placed)}', f'settings       {shown(arguments.config)}',
                       f'outline        {arguments.outline}', '']
                      + findings.lines + ['', f'{findings.failed} failed', verdict]) + '\n'
     if arguments.report:

@@ -11,6 +11,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from checkout_path import shown
 from pin_order import Failure, read_def_pins
 
 CORNERS = ['slow', 'typical', 'fast']
@@ -822,7 +823,7 @@ def check_sdc_signoff(findings, path, signoff):
     for label, names in (('only in the view', sorted(view - read)), ('only in sign-off', sorted(read - view))):
         if names:
             detail += f', {len(names)} {label} ("{names[0][:90]}")'
-    findings.check('sdc func against sign-off', view == read, detail + f', {effective}')
+    findings.check('sdc func against sign-off', view == read, detail + f', {shown(effective)}')
 
 
 # A model written at another clk period may differ in the last printed

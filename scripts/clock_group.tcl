@@ -2,6 +2,7 @@
 # clock_group.tcl : clock tree buffers, load and wire by gate
 # ============================================================================
 source [file join [file dirname [info script]] .. flow clock_tree.tcl]
+source [file join [file dirname [info script]] checkout_path.tcl]
 
 foreach liberty $::env(CLOCK_LIBERTY) {
   read_liberty $liberty
@@ -61,8 +62,8 @@ proc add_wire {total lengths} {
 # Walk of every clock root
 # ============================================================================
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "layout  $layout"
-puts $report "loads   input pin capacitance from [lindex $::env(CLOCK_LIBERTY) 0] and the macros' Liberty"
+puts $report "layout  [checkout_path $layout]"
+puts $report "loads   input pin capacitance from [checkout_path [lindex $::env(CLOCK_LIBERTY) 0]] and the macros' Liberty"
 puts $report ""
 
 set failed 0

@@ -5,6 +5,8 @@
 # edge-triggered registers at one corner. SRAM clock pins are no registers of
 # the tree: each is reported against the mean of its wrapper's registers,
 # which it should lead by 0 to 0.6 ns. Run with one corner's libraries.
+source [file join [file dirname [info script]] checkout_path.tcl]
+
 set skew_limit   0.60
 set early_limit  0.60
 
@@ -19,7 +21,7 @@ read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   read_spef $::env(SKEW_SPEF)
-  set parasitics "extracted ($::env(SKEW_SPEF))"
+  set parasitics "extracted ([checkout_path $::env(SKEW_SPEF)])"
 } else {
   source $::env(SKEW_RC)
   estimate_parasitics -placement
@@ -40,9 +42,9 @@ proc mean {values} {
 }
 
 set report [open $::env(SKEW_REPORT) w]
-puts $report "layout          $::env(SKEW_DEF)"
+puts $report "layout          [checkout_path $::env(SKEW_DEF)]"
 puts $report "corner          $::env(SKEW_CORNER), parasitics $parasitics"
-puts $report "constraints     $::env(SKEW_SDC), clocks propagated"
+puts $report "constraints     [checkout_path $::env(SKEW_SDC)], clocks propagated"
 set failed 0
 
 # ============================================================================

@@ -3,6 +3,8 @@
 # ============================================================================
 # Hold repair names every cell that it adds hold*. The share counts them
 # against all standard cells, fill and macros left out.
+source [file join [file dirname [info script]] checkout_path.tcl]
+
 set share_limit 8.0
 
 foreach lef $::env(HOLD_LEFS) {
@@ -34,7 +36,7 @@ if {$cell_area == 0.0} {
 set share [expr {100.0 * $hold_area / $cell_area}]
 
 set report [open $::env(HOLD_REPORT) w]
-puts $report "layout          $::env(HOLD_DEF)"
+puts $report "layout          [checkout_path $::env(HOLD_DEF)]"
 puts $report [format "cell area       %12.1f um2 (standard cells, fill left out)" $cell_area]
 puts $report [format "hold cells      %12.1f um2" $hold_area]
 dict for {name count} $hold_masters {

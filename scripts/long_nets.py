@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import unit_placement  # noqa: E402
+from checkout_path import shown  # noqa: E402
 
 KIND_TITLES = {kind: title for kind, title, _ in unit_placement.STREAM_KINDS + unit_placement.CENTRE_KINDS}
 
@@ -101,7 +102,7 @@ def main():
         return 1
 
     rows = sorted(pairs.items(), key=lambda item: -item[1][1])
-    lines = [f'placed design   {arguments.def_path}',
+    lines = [f'placed design   {shown(arguments.def_path)}',
              'length          half-perimeter of the pins, cell centres and port positions',
              f'all nets        {total / 1000:.1f} mm',
              f'nets over {arguments.limit:.0f} um {long_count}, {long_total / 1000:.1f} mm',

@@ -5,6 +5,8 @@
 # one mode and corner, on the final netlist, and writes the paths that the
 # run record quotes.
 
+source [file join [file dirname [info script]] checkout_path.tcl]
+
 foreach liberty $::env(PATHS_LIBERTY) {
   read_liberty $liberty
 }
@@ -43,8 +45,8 @@ proc section {title args} {
 
 # Run and period ahead of the excerpts, since each grade has its own run
 set channel [open $report w]
-puts $channel "constraints $::env(PATHS_SDC)"
-puts $channel "parasitics  $::env(PATHS_SPEF)"
+puts $channel "constraints [checkout_path $::env(PATHS_SDC)]"
+puts $channel "parasitics  [checkout_path $::env(PATHS_SPEF)]"
 puts $channel "clk period  [get_property [get_clocks clk] period] ns"
 close $channel
 

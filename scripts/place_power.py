@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import power_analysis  # noqa: E402
+from checkout_path import shown  # noqa: E402
 import unit_placement  # noqa: E402
 
 GROUPS = ['clock', 'sequential', 'combinational', 'macro', 'leakage']
@@ -269,8 +270,8 @@ def command_report(arguments):
 
     width = max(len(key) for key in UNIT_KEYS)
     lines = [f'placed power  {arguments.name}',
-             f'layout        {arguments.placed}',
-             f'bench log     {arguments.bench_log}',
+             f'layout        {shown(arguments.placed)}',
+             f'bench log     {shown(arguments.bench_log)}',
              f'corner        {arguments.corner}, placement parasitics, ideal clocks',
              f'period ns     {figures["period_ns"]}',
              f'window ns     {figures["traffic_from_ns"]} {figures["traffic_to_ns"]}',

@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from checkout_path import shown
+
 SCAN_FLOP = re.compile(r'^sg13g2_sdf')
 NEGATIVE_LATCH = re.compile(r'^sg13g2_dll')
 POSITIVE_LATCH = re.compile(r'^sg13g2_dlh')
@@ -422,7 +424,7 @@ def main():
         return 1
 
     width = max([len(first) for _, _, _, first, _ in summary] + [5])
-    lines = [f'netlist     {arguments.netlist} (top {netlist.top})', f'order file  {arguments.order}', '',
+    lines = [f'netlist     {shown(arguments.netlist)} (top {netlist.top})', f'order file  {shown(arguments.order)}', '',
              f'{"chain":<6} {"cycles":>6} {"cells":>6}  {"first":<{width}}  last']
     lines += [f'{chain:<6} {cycles:>6} {cells:>6}  {first:<{width}}  {last}'
               for chain, cycles, cells, first, last in summary]

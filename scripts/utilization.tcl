@@ -2,6 +2,8 @@
 # utilization.tcl : standard cells and macros over the core
 # ============================================================================
 # Fill is left out. The core is the extent of the rows.
+source [file join [file dirname [info script]] checkout_path.tcl]
+
 foreach lef $::env(UTIL_LEFS) {
   read_lef $lef
 }
@@ -36,7 +38,7 @@ if {$core_area == 0.0} {
 }
 
 set report [open $::env(UTIL_REPORT) w]
-puts $report "layout          $::env(UTIL_DEF)"
+puts $report "layout          [checkout_path $::env(UTIL_DEF)]"
 puts $report [format "core            %10.2f x %.2f um, %.4f mm2" $core_width $core_height [expr {$core_area / 1e6}]]
 puts $report [format "standard cells  %10.4f mm2 in %d cells, %d fill cells left out" [expr {$cell_area / 1e6}] $cells $fill]
 puts $report [format "macros          %10.4f mm2" [expr {$macro_area / 1e6}]]

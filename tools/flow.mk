@@ -288,10 +288,13 @@ $(ECO_RUN_BASE)/items.tsv: $(ECO_LAYOUT)/$(DESIGN).def $(ECO_LAYOUT)/$(DESIGN).g
                            $(wildcard constraints/*.sdc)
 	$(call eco_signoff,-D layout=$(ECO_LAYOUT))
 
+# The edit report prints the layout and run as given, so they are given
+# relative to the checkout
 $(ECO_ODB_EDIT): $(FLOW_RESULTS)/6_final.odb $(ECO_RUN_BASE)/items.tsv flow/eco_edit.tcl flow/eco_timing.tcl \
                  $(CELLS_DIR)/cells.mk
 	@mkdir -p $(@D) $(ECO_REPORTS) $(ECO_LOGS)
-	$(ECO_SETTINGS) ECO_ODB=$< ECO_SIGNOFF_RUN=$(ECO_RUN_BASE) ECO_SIGNOFF_ITEMS=$(ECO_RUN_BASE)/items.tsv \
+	$(ECO_SETTINGS) ECO_ODB=$(<:$(PROJECT)/%=%) ECO_SIGNOFF_RUN=$(ECO_RUN_BASE:$(PROJECT)/%=%) \
+	ECO_SIGNOFF_ITEMS=$(ECO_RUN_BASE)/items.tsv \
 	ECO_APPROVED=$(CELLS_DIR)/approved.txt ECO_DONT_USE="$$(sed -n 's/^APPROVED_DONT_USE *:= *//p' $(CELLS_DIR)/cells.mk)" \
 	ECO_MENDS=$(ECO_REPORTS)/eco_mends.tsv ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
 	ECO_EDIT_REPORT=$(ECO_REPORTS)/eco_edit.rpt ECO_OUT_ODB=$@ \

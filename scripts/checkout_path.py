@@ -21,7 +21,7 @@ def shown(path):
 
     # A build folder that links elsewhere is named through its link
     build = os.path.realpath(os.path.join(checkout, 'build'))
-    real = os.path.realpath(path)
-    if real.startswith(build + '/'):
-        return 'build/' + real[len(build) + 1:]
+    for name in (absolute, os.path.realpath(path)):
+        if name.startswith(build + '/'):
+            return 'build/' + name[len(build) + 1:]
     raise ValueError(f'{path} lies outside the checkout and its build folder')

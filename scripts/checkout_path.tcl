@@ -18,9 +18,10 @@ proc checkout_path {path} {
     }
   }
   set build [file dirname [file normalize [file join $here build file]]]
-  set name [file normalize $absolute]
-  if {[string first $build/ $name] == 0} {
-    return build/[string range $name [string length $build/] end]
+  foreach name [list $absolute [file normalize $absolute]] {
+    if {[string first $build/ $name] == 0} {
+      return build/[string range $name [string length $build/] end]
+    }
   }
   error "$path lies outside the checkout and its build folder"
 }

@@ -16,6 +16,7 @@ HOLD_PATHS_INPUTS  := $(FINAL_DIR)/$(DESIGN).v scripts/hold_paths.tcl scripts/ho
 .PHONY: hold-paths hold-paths-fault
 hold-paths: $(foreach mode,$(HOLD_PATHS_MODES),$(HOLD_PATHS_DIR)/hold_fast_$(mode).rpt $(HOLD_PATHS_DIR_160)/hold_fast_$(mode).rpt)
 	@grep -E '^(PASS|FAIL)  worst hold slack' $^
+	@! grep -l '^FAIL' $^
 
 # $(1) sign-off run. The report fails where the worst slack differs from
 # the run's own figure.
@@ -29,6 +30,9 @@ define hold_paths
 	$(PYTHON) scripts/hold_paths.py --paths $(@:.rpt=.json) --register-paths $(@:.rpt=_registers.json) --run $(1) \
 	  --netlist $(FINAL_DIR)/$(DESIGN).v --mode $* --corner $(HOLD_PATHS_CORNER) --count $(HOLD_PATHS_COUNT) --report $@
 endef
+
+# A report that fails stays for reading, and fails the target on every call
+.PRECIOUS: $(HOLD_PATHS_DIR)/hold_fast_%.rpt $(HOLD_PATHS_DIR_160)/hold_fast_%.rpt
 
 $(HOLD_PATHS_DIR)/hold_fast_%.rpt: $(HOLD_PATHS_INPUTS) $(SIGNOFF_RUN)/report.json
 	$(call hold_paths,$(SIGNOFF_RUN))

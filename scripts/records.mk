@@ -19,7 +19,7 @@ RECORD_FAULT_DIR := $(BUILD)/check/records
 records-paths-fault:
 	rm -rf $(RECORD_FAULT_DIR) && mkdir -p $(RECORD_FAULT_DIR)
 	cp -r $(RECORD_FOLDERS) $(RECORD_FAULT_DIR)/
-	sed -i '$$a Folder ``/var/cache/carrier_router/w3/signoff``.' $(RECORD_FAULT_DIR)/runs/README.rst
+	sed -i '$$a Folder ``/data/runs/w3/build/signoff``.' $(RECORD_FAULT_DIR)/runs/README.rst
 	@if $(MAKE) --no-print-directory -C $(RECORD_FAULT_DIR) -f $(PROJECT)/scripts/records.mk records-paths \
 	     > $(RECORD_FAULT_DIR)/check.log 2>&1; then \
 	  cat $(RECORD_FAULT_DIR)/check.log; echo "records-paths-fault: the planted path passed"; exit 1; fi

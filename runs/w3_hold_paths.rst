@@ -18,8 +18,8 @@ Sign-off's own report was read first. The ``hold.rpt`` of W3's
 ``timing/func/fast_1p32V_m40C`` folder lists the five worst paths of each
 path group with their clock paths, and its ``clk`` group holds the same
 five endpoints and slacks as section 2. It gives no table of clock
-arrivals and no cause, and the SRAM pins hide every register endpoint
-behind them.
+arrivals and no cause, and since SRAM pins lead the list, it shows no
+register endpoint.
 
 1 Cause
 =======
@@ -27,9 +27,9 @@ behind them.
 The five worst hold endpoints of W3 are SRAM inputs: four on the routing
 buffer's port A (address bits 5, 1 and 2 and data bit 30) and one data
 input of synthesis line 2. Their cause is a short data path against the
-macro's own hold time of 0.31 to 0.37 ns at the fast corner. The capture
-clock at ``A_CLK`` is at most 0.031 ns later than the launch, so clock
-spread is not the cause of any of them.
+macro's own hold time of 0.31 to 0.37 ns at the fast corner. Clock spread
+causes none of them, because the capture clock at ``A_CLK`` is at most
+0.031 ns later than the launch.
 
 The worst endpoint moved from synthesis line 2 in W2 to the routing
 buffer in W3. In release 1.4 the routing buffer's write address and data
@@ -183,8 +183,8 @@ folders, and ``make -f Makefile -f scripts/hold_paths.mk hold-paths`` ran
 with the final netlist and both ``report.json`` files marked as old
 (``-o``), so that nothing was rebuilt. W2 ran the same way with
 ``LAYOUT_BUILD``, ``FINAL_DIR``, ``SIGNOFF_RUN`` and ``SIGNOFF_RUN_160``
-set to ``build/w2``, whose ``final`` and ``signoff`` pointed at W2's
-folders. Each timing session took about 18 s.
+set to the matching folders under ``build/w2``, whose ``final`` and
+``signoff`` pointed at W2's own. Each timing session took about 18 s.
 
 The following was not done or not checked:
 

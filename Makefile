@@ -89,6 +89,8 @@ include formal/port_proof.mk
 include scripts/analysis.mk
 include scripts/place_power.mk
 include scripts/compare.mk
+include scripts/hold_paths.mk
+include scripts/records.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v
 
@@ -620,7 +622,7 @@ signoff-early: $(FLOW_DEF_PLACE)
 .PHONY: ci ci-outline
 ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-proof-fault bench-sim bench-fault first-index-fault \
     reset-state reset-state-fault place \
-    audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early
+    audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early records-paths records-paths-fault
 	$(MAKE) --no-print-directory OUTLINE=compact ci-outline
 
 # The compact outline's floorplan and placement, after the strip's have built
@@ -660,7 +662,7 @@ define signoff_grades
 	signoff run $(SIGNOFF_CONFIG_DRC) -j 4 --only drc --out $(SIGNOFF_RUN_DRC) > $(SIGNOFF_RUN_DRC).log 2>&1 & extra=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(1) --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_160) -j 8 $(1) --out $(SIGNOFF_RUN_160) || status=1; \
-	$(MAKE) --no-print-directory views views-fault paths power-analysis power-analysis-fault || status=1; \
+	$(MAKE) --no-print-directory views views-fault paths hold-paths power-analysis power-analysis-fault || status=1; \
 	wait $$extra || status=1; \
 	cat $(SIGNOFF_RUN_DRC).log; \
 	$(PYTHON) -c 'import json, sys; digests = [json.load(open(run + "/report.json"))["inputs"].get(sys.argv[1]) for run in sys.argv[2:]]; \

@@ -892,3 +892,70 @@ gate's enable against the gate's own clock arrival, which leads its
 registers' by the gated branch. The final timing report lists every
 gate's enable slack in both modes at both corners and fails on an
 untimed enable.
+
+18 Compact outline
+==================
+
+The compact hub gives the block a slot twice as wide as it is high, with
+the same neighbours on the same edges: the link deframer north, the
+converter interface south, APB and test west and nothing east. The
+compact outline lays out the synthesized netlist of the strip in that slot.
+The RTL, function, register map, ID, bench, macros, ports and both speed
+grades are the strip's, and the strip stays the block's main layout. Each
+outline has its own sign-off configurations (``carrier_router`` and
+``carrier_router_160`` for the strip, ``carrier_router_compact`` and
+``carrier_router_compact_160`` for the compact outline) and its own
+hand-off set. ``make OUTLINE=compact`` builds the compact layout under
+``build/compact``.
+
+The core is sized from the scan-mapped cells and the macros at just under
+52% starting utilization, as a 2:1 rectangle with sites and rows rounded
+up (record K1 in ``runs/``).
+
+======================  ======================================
+Item                    Value
+======================  ======================================
+Die                     2437.92 x 1232.28 um, 3.004 mm2
+Core                    2417.76 x 1209.60 um (5,037 sites, 320 rows)
+Starting utilization    51.97%
+Logic band              170.12 to 1062.16 um
+======================  ======================================
+
+The columns follow the north row. A stream slice is an analysis line and
+its two 40 um halos, the centre is the coefficient memory and its halos,
+and the width that is left goes to the four pin channels. The places are
+the table ``flow/outline_compact.txt``.
+
+=============  ====================  ==========================================
+Column         West to east, um      Macros
+=============  ====================  ==========================================
+slice 0        10.08 to 535.32       analysis line 0 (R0), synthesis line 0 (MX)
+slice 1        535.32 to 1060.56     analysis line 1 (R0), synthesis line 1 (MX)
+centre         1060.56 to 1377.36    coefficient memory (R0)
+slice 2        1377.36 to 1902.60    analysis line 2 (R0), synthesis line 2 (MX)
+slice 3        1902.60 to 2427.84    analysis line 3 (R0), synthesis line 3 (MX)
+=============  ====================  ==========================================
+
+The analysis lines and the coefficient memory sit flush with the north
+edge and the synthesis lines flush with the south edge, on the same sides
+of their slices as in the strip. The routing buffer does not fit in the
+south row, so it is centred in the logic band at (867.36, 548.10) um. It is
+mirrored (MX), with its pins facing north, because the placer puts the
+synthesis transforms that read it north of it. Beside the unmirrored place
+that gave 0.7% less wire and 0.397 ns more slack at global route (record
+K1). With its halos it is a 783 by 217 um wall that only Metal4 and Metal5
+cross. Every macro keeps the kit's orientation family, and none is turned
+by 90 degrees.
+
+The pins keep the strip's edges and order. Each stream's 34 pins sit in
+the channel beside its analysis or synthesis line, ``clk`` and ``rst_n``
+beside the coefficient memory, and APB and test on the west edge between
+analysis line 0 and synthesis line 0. The pin order table of the compact
+outline, ``doc/pin_order_compact.rst``, is generated from its final DEF.
+
+The power grid, the ``clk`` tree and SRAM clock offsets, the read-data
+registers at their pins, the clock gates beside their registers, the eight
+scan chains and the ECO stage use the strip's scripts, with the outline's
+table as their input. The spare clusters follow section 15 with three
+rows in the taller band, and the routing buffer's keep-out is a hole that
+clusters step off.

@@ -579,3 +579,87 @@ it.
        load before detailed routing (slew at most 0.2 ns at the slow
        corner), and the ECO stage keeps no standing edit.
      - record H1; the ECO stage's edit list of the release run
+
+6 Compact outline of stepping B0
+================================
+
+The plan for release 1.5 (a compact 2:1 outline of B0 beside the strip)
+was read against the requirements, the specification's floorplan, pin,
+clock, grid and spare sections, the strip's floorplan, macro, pin and spare
+scripts, the SRAM LEFs and the strip's limits (CO1 to CO4). Release 1.4 as
+landed was read once more for RV1 and RV2, with no flow run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CO1
+     - Two cluster rows leave logic about 298 um from a cluster in the
+       892 um compact band, and the spare script sorted every keep-out
+       north or south by the core's middle, so the routing buffer's
+       keep-out became a band edge. The spare count only counted cells.
+     - serious
+     - Rows follow the band's height (two for the strip, three here), a
+       keep-out that touches neither core edge is a hole that clusters
+       step off, and clusters also stand in the pin channels. ``make
+       spares`` fails on a logic cell farther than the 250 um reach of
+       specification section 15 from its nearest cluster, with a planted
+       cell at the farthest point. The channel clusters change the
+       strip's layout too (1,496 cells beyond the reach on the strip
+       before), so the strip is signed off again in run W4.
+     - trial S5; ``make spares`` and ``spares-fault`` on both outlines;
+       runs W4 and X1
+   * - CO2
+     - The planned die could not be built (319.13 rows), and the nearest
+       legal die gave 52.12%.
+     - serious
+     - Sites and rows are rounded up: 2,437.92 x 1,232.28 um, 320 rows,
+       51.97% starting utilization, inside the locked windows.
+     - record K1; the floorplan script's sizing line and the floorplan
+       check's utilization and outline items
+   * - CO3
+     - The routing buffer's mid-band place had no orientation, and its
+       alternative at the east end of the south row was infeasible.
+     - serious
+     - The buffer is centred in the band in the kit's orientation family.
+       R0 and the mirrored place were built to global route. The placer
+       puts the synthesis transforms north of the buffer in both, so the
+       mirrored place (pins north) routed 0.7% less wire with 0.397 ns
+       more 160 MHz slack and is taken. The plan's R0 is the one not
+       taken.
+     - record K1; the floorplan check's table place, orientation and
+       centring items
+   * - CO4
+     - The slice widths did not add up, and the strip's column rule gives
+       slices narrower than an analysis line.
+     - serious
+     - The compact outline has its own column rule from the north row
+       (496.64 um slices plus 28.60 um of channel each, a 316.80 um
+       centre) and a table of macro places. The strip keeps its own rule,
+       and its placed DEF stayed unchanged with the outline-aware scripts.
+     - record K1; the floorplan check's stream pin items; the stream port
+       budgets of both compact grades in run X1
+   * - RV1
+     - Run records named the machine's absolute folders.
+     - minor
+     - Generators print folders relative to the checkout, and the records
+       of W3's power analysis, H1 and H2 were written again that way.
+       ``make records-paths`` fails on a machine path in ``runs/`` or
+       ``doc/``, with a planted path.
+     - CI's records-paths and records-paths-fault
+   * - RV2
+     - Fast-corner hold fell to +0.020 ns in run W3 while the skew
+       doubled, and no record named the worst hold paths.
+     - moderate
+     - ``make hold-paths`` lists the worst fast-corner hold paths with
+       launch and capture arrivals and their cause, for every outline's
+       sign-off runs. In W3 the five worst are SRAM inputs with short data
+       paths against the macro's hold time, not the gated subtree spread;
+       the spread shows at register endpoints (capture 0.128 to 0.185 ns
+       late, +0.055 ns at least).
+     - record W3 hold paths; the hold-path lists of runs W4 and X1

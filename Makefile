@@ -196,7 +196,7 @@ figures-fault: $(FAULT_DIR)/clock_skew.rpt $(FAULT_DIR)/hold_share.rpt $(FAULT_D
 	@echo "figures-fault: the planted skew, hold cells and open gate enable fail as expected"
 
 # Picture of the routed strip for the documents
-doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
+doc/layout$(OUTLINE_SUFFIX).png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def \
 	IMAGE_WIDTH=1000 IMAGE_FILE=$(PROJECT)/$@ openroad -exit flow/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 

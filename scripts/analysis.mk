@@ -116,5 +116,5 @@ power-schedule-fault: $(FAULT_DEPENDENCIES)
 # the routed picture
 PLACEMENT_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 
-doc/placement.png: $(PLACEMENT_DEF) scripts/placement_picture.py scripts/unit_placement.py
+doc/placement$(OUTLINE_SUFFIX).png: $(PLACEMENT_DEF) scripts/placement_picture.py scripts/unit_placement.py
 	$(PICTURE_PYTHON) scripts/placement_picture.py --def $(PLACEMENT_DEF) $(ANALYSIS_LEFS) --picture $@

@@ -33,6 +33,8 @@ KINDS = [
 OTHER = 0xdddddd
 SPARE = 0x000000
 READ_DATA = 0xe41a1c
+WALL = 0x6a3d9a
+HALO_UM = 40.0
 # Spares and read-data registers are drawn at least this size, so that
 # each shows at the picture's scale
 SPARE_SIZE_UM = 7.0
@@ -143,11 +145,17 @@ def draw(path, width, netlist, classes, owner, units, spares, reads, core, centr
     lx, ly, ux, uy = core
     outline = layer('outline', 0x000000, hollow=True)
     top.shapes(outline).insert(box(lx, ly, ux, uy))
+    walls = False
     for cell, kind in enumerate(classes):
         if kind != 'macro':
             continue
         x0, y0, x1, y1 = netlist.box(cell)
         top.shapes(outline).insert(box(x0, y0, x1, y1))
+        # A macro inside the band is a wall with its keep-out
+        if y0 > ly + 1 and y1 < uy - 1:
+            top.shapes(layer('wall', WALL, hollow=True)).insert(
+                box(x0 - HALO_UM, y0 - HALO_UM, x1 + HALO_UM, y1 + HALO_UM))
+            walls = True
         name = unit_placement.unescape(netlist.names[cell])
         for pattern, title in MACRO_NAMES:
             if match := re.fullmatch(pattern, name):
@@ -164,7 +172,10 @@ def draw(path, width, netlist, classes, owner, units, spares, reads, core, centr
                                                               'analysis mark'),
                                                              ('Synthesis transform centroid, S0 to S3',
                                                               'synthesis mark')]
-    rows_per_column = 6
+    if walls:
+        entries.append(('Keep-out of a macro inside the band', 'wall'))
+    columns = max(1, int((ux - lx) // column_width))
+    rows_per_column = max(6, -(-len(entries) // columns))
     legend_top = ly - 40
     for index, (title, key) in enumerate(entries):
         x = lx + column_width * (index // rows_per_column)

@@ -229,7 +229,7 @@ $(FLOPS_DIR)/count.rpt: $(METAL_START_DEF) $(METAL_MAP_SCRIPTS) $(CELLS_DIR)/cel
 
 # Buffered flop names, one a line, as the mapping and the count give them
 flops_mapped  = sed -n '/^free flops whose scan output passes a buffer/,/^$$/p' $(1) | awk 'NR > 1 && NF {print $$1}'
-flops_counted = sed -n '/^flops buffered/,/^spares:/p' $(1) | awk 'NR > 1 && !/^spares:/ && !/^FAIL/ {print $$1}'
+flops_counted = sed -n '/^flops buffered/,/^$$/p' $(1) | awk 'NR > 1 && NF && !/^FAIL/ {print $$1}'
 
 .PHONY: spare-flops
 spare-flops: $(FLOPS_DIR)/map/spares.rpt $(FLOPS_DIR)/count.rpt

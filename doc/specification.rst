@@ -802,9 +802,12 @@ all 42 clusters lay south of it, so that 21,466 of 47,572 logic cells lay
 beyond the reach, the worst at 865.3 um.
 
 The spares count in the final utilization and in the base of the
-hold-buffer share, not in the starting utilization (51.29%). With W3's 60
-clusters these were 56.07% and 1.88%. Trial S5 ends at placement, so both
-figures are not yet measured with 78 clusters.
+hold-buffer share, not in the starting utilization (51.29% on the strip,
+51.97% on the compact outline). With W3's 60 clusters these were 56.07%
+and 1.88%. On the final layouts of release 1.5 they are 56.16% and 1.85%
+on the strip (run W4, 78 clusters, worst logic cell 225.8 um from its
+cluster) and 57.00% and 2.05% on the compact outline (run X1, 73
+clusters, worst 243.0 um), with every spare free.
 
 16 ECO stage
 ============
@@ -865,8 +868,8 @@ Registers                                Gates  Enable
 =======================================  =====  ============================================================
 Stream input ``pin_data``                4      ``in*_tvalid`` and not ``hold``
 Stream input head and tail data          8      their own move and pop terms
-SRAM address pins, single-port          9      the memory enable
-SRAM write-data pins, single-port        9      the write enable
+SRAM address pins, single-port           9      the memory enable
+SRAM write-data pins, single-port         9      the write enable
 Routing buffer write address and data    1      the write enable
 Routing buffer read address              1      the read enable
 SRAM read-data registers                 10     an access of that port in the cycle before
@@ -874,7 +877,7 @@ Synthesis transform read ports           4      read word moved, its word writte
 Output register ``out*_tdata``           4      load enable, once the word at the read pointer or the pointer has changed
 Register file request capture            1      ``take``
 Register file response                   1      the finish strobes
-Spare flops, one per cluster             58     tied low, tied high by a change that uses the flop
+Spare flops, one per cluster             78     their own Q, tied high by a change that uses the flop
 =======================================  =====  ============================================================
 
 The SRAM read data changes only on a clock edge with the macro's enable

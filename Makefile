@@ -257,7 +257,7 @@ $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(VIEW_FINA
 PIN_ORDER_DOC := doc/pin_order$(OUTLINE_SUFFIX).rst
 
 $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.csv &: $(VIEW_FINAL_DIR)/$(DESIGN).def scripts/pin_order.py
-	$(PYTHON) scripts/pin_order.py --def $< --doc $(PIN_ORDER_DOC) --csv $(VIEWS_DIR)/pin_order.csv
+	$(PYTHON) scripts/pin_order.py --def $< --outline $(OUTLINE) --doc $(PIN_ORDER_DOC) --csv $(VIEWS_DIR)/pin_order.csv
 
 # Approved list and one audit report per netlist, synthesis to the final
 # route and the hand-off netlist

@@ -17,9 +17,14 @@ POWER_BASELINE := runs/w2_power_baseline.json
 POWER_INPUTS   := scripts/power_analysis.py scripts/unit_placement.py scripts/power_changes.tsv
 POWER_ANALYSIS  = $(PYTHON) scripts/power_analysis.py $(ANALYSIS_LEFS)
 
+# Another outline lays out the same netlist, so each of its grades is held
+# to W2's configuration of that grade
+POWER_HELD := $(if $(OUTLINE_SUFFIX),--held-to $(DESIGN)$(OUTLINE_SUFFIX)=$(DESIGN) \
+                --held-to $(DESIGN)$(OUTLINE_SUFFIX)_160=$(DESIGN)_160)
+
 .PHONY: power-analysis power-baseline
 power-analysis: $(POWER_INPUTS) $(POWER_BASELINE) $(addsuffix /report.json,$(POWER_RUNS))
-	$(POWER_ANALYSIS) $(foreach run,$(POWER_RUNS),--run $(run)) --baseline $(POWER_BASELINE) \
+	$(POWER_ANALYSIS) $(foreach run,$(POWER_RUNS),--run $(run)) --baseline $(POWER_BASELINE) $(POWER_HELD) \
 	  --record $(POWER_RECORD)
 
 # Run W2's record and the baseline that later runs are compared with, both
@@ -37,7 +42,7 @@ power-baseline: $(POWER_INPUTS) $(addsuffix /report.json,$(W2_RUNS))
 # again. The analysis must fail on it with the named check.
 POWER_FAULT_DIR    := $(POWER_DIR)/fault
 POWER_FAULT_SOURCE := $(abspath $(firstword $(POWER_RUNS)))
-POWER_FAULTS       := power-sum-fault power-measure-fault power-macro-fault power-schedule-fault
+POWER_FAULTS       := power-sum-fault power-measure-fault power-macro-fault power-schedule-fault power-held-fault
 
 .PHONY: power-analysis-fault $(POWER_FAULTS)
 power-analysis-fault: $(POWER_FAULTS)
@@ -53,7 +58,7 @@ endef
 
 # The analysis must fail on the copy, with a line for each pattern
 define fault_expect
-	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_DIR)/$(1) --baseline $(POWER_BASELINE) \
+	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_DIR)/$(1) --baseline $(POWER_BASELINE) $(POWER_HELD) \
 	     --record $(POWER_FAULT_DIR)/$(1).rst > $(POWER_FAULT_DIR)/$(1).txt; then \
 	  cat $(POWER_FAULT_DIR)/$(1).txt; echo "$@: the analysis passed"; exit 1; fi
 	grep '$(2)' $(POWER_FAULT_DIR)/$(1).txt
@@ -108,6 +113,18 @@ power-schedule-fault: $(FAULT_DEPENDENCIES)
 	     {print} END {exit !found}' \
 	  $(POWER_FAULT_SOURCE)/activity/activity.tcl > $(POWER_FAULT_DIR)/extra_reads/activity/activity.tcl
 	$(call fault_expect,extra_reads,^FAIL  SRAM ports of .*: 1 differ)
+
+# The first run held to W2's configuration of the other grade must fail the
+# measure on the clk period.
+power-held-fault: $(FAULT_DEPENDENCIES)
+	@mkdir -p $(POWER_FAULT_DIR)
+	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_SOURCE) --baseline $(POWER_BASELINE) \
+	     --held-to $(DESIGN)$(OUTLINE_SUFFIX)=$(DESIGN)_160 \
+	     --record $(POWER_FAULT_DIR)/other_grade.rst > $(POWER_FAULT_DIR)/other_grade.txt; then \
+	  cat $(POWER_FAULT_DIR)/other_grade.txt; echo "$@: the analysis passed"; exit 1; fi
+	grep '^FAIL  measure of $(DESIGN)$(OUTLINE_SUFFIX) (as $(DESIGN)_160) against run W2: .*clk period ns' \
+	  $(POWER_FAULT_DIR)/other_grade.txt
+	@echo "$@: fails as expected"
 
 # ============================================================================
 # Placement picture

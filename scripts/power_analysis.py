@@ -1160,14 +1160,31 @@ def write_baseline(path, runs, name, command):
     Path(path).write_text(json.dumps(data, indent=1) + '\n')
 
 
-def read_baseline(path):
+def read_baseline(path, held=()):
     try:
         data = json.loads(read_file(path))
     except json.JSONDecodeError as error:
         raise Fail(f'{path}: not JSON ({error})')
     if not isinstance(data.get('configurations'), dict) or not data.get('run'):
         raise Fail(f'{path}: no run or configurations')
+
+    # A configuration of another outline is held to the baseline's of its grade
+    data['held'] = {}
+    for item in held:
+        name, _, base = item.partition('=')
+        if not name or base not in data['configurations']:
+            raise Fail(f'--held-to {item}: give a configuration and one of run {data["run"]}\'s '
+                       f'({", ".join(sorted(data["configurations"]))})')
+        data['held'][name] = base
     return data
+
+
+def configuration(baseline, name):
+    return baseline['configurations'].get(baseline['held'].get(name, name))
+
+
+def held_note(baseline, name):
+    return f" (as {baseline['held'][name]})" if name in baseline['held'] else ''
 
 
 MEASURE_ITEMS = [('Workload run', 'workload'), ('Window ns', 'window_ns'), ('Window from ns', 'from_ns'),
@@ -1185,17 +1202,18 @@ def same(value, other):
 def compare(run, baseline):
     # Checks of one run against the baseline: (verdict, text)
     name = run['report']['name']
-    base = baseline['configurations'].get(name)
+    base = configuration(baseline, name)
     label = baseline['run']
     if base is None:
         return [('FAIL', f'{name}: run {label} has no configuration of that name in the baseline')]
     checks = []
     differs = [f"{title} {run['measure'][key]} against {base['measure'].get(key)}" for title, key in MEASURE_ITEMS
                if not same(run['measure'][key], base['measure'].get(key))]
+    subject = f'{name}{held_note(baseline, name)}'
     checks.append(('FAIL' if differs else 'PASS',
-                   f'measure of {name} against run {label}: ' + ('; '.join(differs) if differs else
-                                                                  'the same workload run, window, corner, '
-                                                                  'activity source and parasitics')))
+                   f'measure of {subject} against run {label}: ' + ('; '.join(differs) if differs else
+                                                                     'the same workload run, window, corner, '
+                                                                     'activity source and parasitics')))
     risen = []
     for macro, entry in base['macros'].items():
         new = sum(access['estimate'] for access in run['accesses'] if access['macro'].replace('.u_sram', '') == macro)
@@ -1206,7 +1224,7 @@ def compare(run, baseline):
     if total > base['macro_accesses_mw'] * (1 + MACRO_TOLERANCE) + 1e-6 and not risen:
         risen.append('the sum')
     checks.append(('FAIL' if risen or missing else 'PASS',
-                   f"macros of {name} priced from their accesses: {total:.3f} mW against run {label}'s "
+                   f"macros of {subject} priced from their accesses: {total:.3f} mW against run {label}'s "
                    f"{base['macro_accesses_mw']:.3f} mW"
                    + (f" (risen: {', '.join(risen)})" if risen else '')
                    + (f" (missing: {' '.join(missing)})" if missing else '')))
@@ -1384,11 +1402,18 @@ def measure_section(number, runs, baseline, changes):
                       'corner, activity source and parasitics corner. Each item below is read from the run '
                       f'(report.json, activity/run.log and its command, power/power.tcl) and from the baseline '
                       f'of run {label}, and any difference fails the script.')
+    held = [(run['report']['name'], baseline['held'][run['report']['name']]) for run in runs
+            if run['report']['name'] in baseline['held']]
+    if held:
+        text += paragraph(f'These runs lay out the same netlist as run {label} in another outline, so each '
+                          f'configuration is held to run {label}\'s configuration of its own grade ('
+                          + ', '.join(f'{name} to {base}' for name, base in held) + '). The measure must be '
+                          'the same, and the groups and units of the sections below differ by the layout alone.')
     lines = []
     for title, key in MEASURE_ITEMS:
         cells = [title]
         for run in runs:
-            base = baseline['configurations'].get(run['report']['name'], {}).get('measure', {})
+            base = (configuration(baseline, run['report']['name']) or {}).get('measure', {})
             cells += [str(base.get(key, 'missing')), str(run['measure'][key]),
                       'same' if same(run['measure'][key], base.get(key)) else 'DIFFERS']
         lines.append(cells)
@@ -1408,7 +1433,7 @@ def comparison_section(number, runs, baseline, changes):
     text = heading(f'{number} Groups and units against run {label}')
     titles = dict((key, title) for key, title, _ in UNITS)
     titles.update(OTHER_UNITS)
-    bases = [baseline['configurations'][run['report']['name']] for run in runs]
+    bases = [configuration(baseline, run['report']['name']) for run in runs]
     header = ['Group'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Difference')]
     lines = []
     for group in GROUPS + ['leakage']:
@@ -1449,7 +1474,7 @@ def change_section(number, runs, baseline, changes):
                       f'The estimate is that of run {label}\'s analysis for the change.')
     titles = dict((key, title) for key, title, _ in UNITS)
     for run in runs:
-        base = baseline['configurations'][run['report']['name']]
+        base = configuration(baseline, run['report']['name'])
         lines = []
         for change in changes:
             old = base['changes'].get(change['change'])
@@ -1475,7 +1500,7 @@ def macro_section(number, runs, baseline, changes):
     text += paragraph(f'The macros\' power from their accesses and Liberty\'s energies (section 5) must not '
                       f'rise against run {label}. A macro more than {100 * MACRO_TOLERANCE:g}% above its figure '
                       'in the baseline fails the script.')
-    bases = [baseline['configurations'][run['report']['name']] for run in runs]
+    bases = [configuration(baseline, run['report']['name']) for run in runs]
     lines = []
     for macro in sorted(bases[0]['macros']):
         cells = [macro]
@@ -1812,7 +1837,8 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
     for section in (budget_section, long_net_section):
         text += section(number, runs)
         number += 1
-    if baseline is not None:
+    # A run without a configuration in the baseline has failed its checks already
+    if baseline is not None and all(configuration(baseline, run['report']['name']) for run in runs):
         for section in (measure_section, comparison_section, change_section, macro_section):
             text += section(number, runs, baseline, changes)
             number += 1
@@ -1882,6 +1908,8 @@ def main():
     parser.add_argument('--baseline', help='baseline of an earlier run to compare with')
     parser.add_argument('--write-baseline', help='baseline to write from these runs')
     parser.add_argument('--baseline-name', help='name of the run that the written baseline holds')
+    parser.add_argument('--held-to', action='append', default=[], metavar='CONFIGURATION=BASELINE',
+                        help='compare a configuration with the baseline\'s configuration of that name, repeated')
     arguments = parser.parse_args()
     if arguments.write_baseline and not arguments.baseline_name:
         parser.error('--write-baseline needs --baseline-name')
@@ -1897,7 +1925,7 @@ def main():
     runs = []
     try:
         changes = read_changes(arguments.changes)
-        baseline = read_baseline(arguments.baseline) if arguments.baseline else None
+        baseline = read_baseline(arguments.baseline, arguments.held_to) if arguments.baseline else None
         for folder in arguments.run:
             run = analyse(Path(folder), masters)
             runs.append(run)
@@ -1931,6 +1959,7 @@ def main():
             + [f'--lef {shown(lef)}' for lef in arguments.lef] + [f'--record {shown(arguments.record)}']
         if arguments.baseline:
             command.append(f'--baseline {shown(arguments.baseline)}')
+            command += [f'--held-to {item}' for item in arguments.held_to]
         if arguments.write_baseline:
             command += [f'--write-baseline {shown(arguments.write_baseline)}',
                         f'--baseline-name {arguments.baseline_name}']

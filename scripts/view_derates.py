@@ -326,11 +326,13 @@ CHECKS = {'setup_rising': 'setup', 'hold_rising': 'hold'}
 
 # Every point also carries a reserve on its unsafe side. The per-point
 # derates and the interpolation guard left a port up to 2.9 ps optimistic
-# at drivers and edges between the table points on the layout of run W2,
-# and with a 3 ps reserve one out*_tready setup was still 0.6 ps optimistic
-# at the slowest point on release 1.4's layout (release run R6), so the
-# reserve is 4 ps.
-RESERVE = 0.004
+# at drivers and edges between the table points on the layout of run W2.
+# With a 3 ps reserve one out*_tready setup was still 0.6 ps optimistic at
+# the slowest point on release 1.4's layout (release run R6), and with 4 ps
+# the compact outline's out2_tready hold was 1.1 ps optimistic at the
+# strong point (run X1), where 468 um of wire lie between the pin and its
+# input buffer. The reserve is 6 ps.
+RESERVE = 0.006
 CLOCK_AXES = ('related_pin_transition', 'input_net_transition')
 
 

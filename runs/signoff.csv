@@ -4,34 +4,70 @@ carrier_router,bench_latency_cycles,529
 carrier_router,bench_sample_period_cycles,40
 carrier_router,bench_traffic_from_ns,64112
 carrier_router,bench_traffic_to_ns,138584
-carrier_router,cell_area_um2,1.14101e+06
+carrier_router,cell_area_um2,1.14375e+06
 carrier_router,core_area_um2,2.9628e+06
 carrier_router,die_area_um2,3.0586e+06
 carrier_router,excepted_endpoints,174
 carrier_router,exceptions,11
-carrier_router,hold_slack_ns,0.019938
+carrier_router,hold_slack_ns,0.035361
 carrier_router,max_delays_ns,27.2727
 carrier_router,period_ns,7.2727
-carrier_router,power_mw,54.9758
-carrier_router,setup_slack_ns,1.43141
+carrier_router,power_mw,55.1303
+carrier_router,setup_slack_ns,1.4556
 carrier_router,synth_cells,38948
-carrier_router,timed_endpoints,61469
-carrier_router,wire_length_um,3.42596e+06
+carrier_router,timed_endpoints,61613
+carrier_router,wire_length_um,3.44666e+06
 carrier_router_160,bench_cycles,20265
 carrier_router_160,bench_latency_cycles,529
 carrier_router_160,bench_sample_period_cycles,40
 carrier_router_160,bench_traffic_from_ns,61203
 carrier_router_160,bench_traffic_to_ns,125203
-carrier_router_160,cell_area_um2,1.14101e+06
+carrier_router_160,cell_area_um2,1.14375e+06
 carrier_router_160,core_area_um2,2.9628e+06
 carrier_router_160,die_area_um2,3.0586e+06
 carrier_router_160,excepted_endpoints,174
 carrier_router_160,exceptions,11
-carrier_router_160,hold_slack_ns,0.019938
+carrier_router_160,hold_slack_ns,0.035361
 carrier_router_160,max_delays_ns,26.25
 carrier_router_160,period_ns,6.25
-carrier_router_160,power_mw,63.9198
-carrier_router_160,setup_slack_ns,0.408713
+carrier_router_160,power_mw,64.0976
+carrier_router_160,setup_slack_ns,0.432903
 carrier_router_160,synth_cells,38948
-carrier_router_160,timed_endpoints,61469
-carrier_router_160,wire_length_um,3.42596e+06
+carrier_router_160,timed_endpoints,61613
+carrier_router_160,wire_length_um,3.44666e+06
+carrier_router_compact,bench_cycles,19282
+carrier_router_compact,bench_latency_cycles,529
+carrier_router_compact,bench_sample_period_cycles,40
+carrier_router_compact,bench_traffic_from_ns,64112
+carrier_router_compact,bench_traffic_to_ns,138584
+carrier_router_compact,cell_area_um2,1.14655e+06
+carrier_router_compact,core_area_um2,2.92452e+06
+carrier_router_compact,die_area_um2,3.0042e+06
+carrier_router_compact,excepted_endpoints,174
+carrier_router_compact,exceptions,11
+carrier_router_compact,hold_slack_ns,0.028347
+carrier_router_compact,max_delays_ns,27.2727
+carrier_router_compact,period_ns,7.2727
+carrier_router_compact,power_mw,55.2684
+carrier_router_compact,setup_slack_ns,1.36707
+carrier_router_compact,synth_cells,38948
+carrier_router_compact,timed_endpoints,61573
+carrier_router_compact,wire_length_um,3.33263e+06
+carrier_router_compact_160,bench_cycles,20265
+carrier_router_compact_160,bench_latency_cycles,529
+carrier_router_compact_160,bench_sample_period_cycles,40
+carrier_router_compact_160,bench_traffic_from_ns,61203
+carrier_router_compact_160,bench_traffic_to_ns,125203
+carrier_router_compact_160,cell_area_um2,1.14655e+06
+carrier_router_compact_160,core_area_um2,2.92452e+06
+carrier_router_compact_160,die_area_um2,3.0042e+06
+carrier_router_compact_160,excepted_endpoints,174
+carrier_router_compact_160,exceptions,11
+carrier_router_compact_160,hold_slack_ns,0.028347
+carrier_router_compact_160,max_delays_ns,26.25
+carrier_router_compact_160,period_ns,6.25
+carrier_router_compact_160,power_mw,64.2614
+carrier_router_compact_160,setup_slack_ns,0.344375
+carrier_router_compact_160,synth_cells,38948
+carrier_router_compact_160,timed_endpoints,61573
+carrier_router_compact_160,wire_length_um,3.33263e+06

@@ -20,6 +20,9 @@ GCELL = re.compile(r'violation type: (Horizontal|Vertical) congestion\s*\n\s*src
                    r'\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)')
 
 
+EDGES_OVER = re.compile(r'^\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by \d+ tracks')
+
+
 class LogError(Exception):
     pass
 
@@ -35,7 +38,7 @@ def read(path):
         raise LogError(f'cannot read {path}: {error.strerror}')
 
     found = {'resources': [], 'layers': [], 'total': None, 'first_overflow': None, 'iterations': 0,
-             'tightest': None, 'wire_um': None, 'nets': None, 'reports': []}
+             'tightest': None, 'wire_um': None, 'nets': None, 'reports': [], 'edges_over': 0}
     number = 0
 
     def table(start, pattern, name):
@@ -94,6 +97,11 @@ def read(path):
                 box = [float(value) for value in match.groups()[:4]]
                 found['tightest'] = {'box_um': box, 'fill_pct': int(match.group(5)),
                                      'above_pct': float(match.group(6))}
+        elif line.startswith('[INFO GRT-9010]'):
+            match = EDGES_OVER.match(line)
+            if not match:
+                raise LogError(f'{path}:{number}: unread line of edges over capacity: {line[:80]}')
+            found['edges_over'] += int(match.group(1))
         elif match := WIRE.match(line):
             found['wire_um'] = found['wire_um'] or int(match.group(1))
         elif match := NETS.match(line):
@@ -105,8 +113,12 @@ def read(path):
                                         ('final congestion report', found['layers']),
                                         ('tightest area', found['tightest']),
                                         ('total wirelength', found['wire_um']),
-                                        ('routed nets', found['nets']),
-                                        ('congestion report written', found['reports'])) if not value]
+                                        ('routed nets', found['nets'])) if not value]
+    # The router writes a congestion report only where a gcell stays over
+    # capacity, so none is missing only while the final table has no
+    # overflow and no pass left an edge over its adjusted capacity
+    if not found['reports'] and (found['total'] is None or found['total']['overflow'] or found['edges_over']):
+        missing.append('congestion report written')
     if missing:
         raise LogError(f'{path}: no {", ".join(missing)}')
     return found

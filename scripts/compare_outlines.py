@@ -290,10 +290,15 @@ def read_slack(path):
 def read_congestion(layout):
     try:
         log = route_log.read(layout['route_log'])
-        log['first_report'] = log['reports'][0]
-        log['last_report'] = log['reports'][-1]
-        log['first_gcells'] = route_log.read_gcells(existing(layout['route_reports'] / log['first_report']))
-        log['last_gcells'] = route_log.read_gcells(existing(layout['route_reports'] / log['last_report']))
+        if log['reports']:
+            log['first_report'] = log['reports'][0]
+            log['last_report'] = log['reports'][-1]
+            log['first_gcells'] = route_log.read_gcells(existing(layout['route_reports'] / log['first_report']))
+            log['last_gcells'] = route_log.read_gcells(existing(layout['route_reports'] / log['last_report']))
+        else:
+            # No gcell stayed over capacity, so the router wrote no report
+            log['first_report'] = log['last_report'] = 'none written, no overflow'
+            log['first_gcells'] = log['last_gcells'] = []
     except route_log.LogError as error:
         raise Fail(str(error).replace(str(Path.cwd()) + '/', ''))
     return log

@@ -6,18 +6,20 @@ C5: compact outline against the strip
 =====================================
 
 Release 1.5 lays out stepping B0's netlist of release 1.4 a second time, in
-the compact hub's 2:1 slot. The die is about 2,438 by 1,232 um, against the
+the compact hub's 2:1 slot. The die is 2,437.92 by 1,232.28 um, against the
 strip's 3,457.92 by 884.52 um. The north edge keeps the four analysis lines
 and the coefficient memory, the south edge keeps the four synthesis lines,
-and the routing buffer stands in the middle of the logic band in R0 with its
-pins facing south. Only Metal4 and Metal5 cross it. The logic band is about
-892 um tall against the strip's 526 um, so the long wires of the strip
-(coefficient broadcast, routing-buffer writes and reads, sequencer selects)
-become shorter east to west and longer north to south.
+and the routing buffer stands in the middle of the logic band, mirrored,
+with its pins facing north (record K1). Only Metal4 and Metal5 cross it.
+The logic band is 892 um tall against the strip's 526 um, so the long wires
+of the strip become shorter east to west and longer north to south.
 
-This record compares the two layouts at both grades. The strip is release
-1.4's layout of run R7, whose final DEF is that of run W3. The compact
-layout has not been built yet, so the record holds none of its figures.
+This record compares the two layouts at both grades: the strip of run W4
+and the compact outline of run X1, both built and signed off on commit
+32c19a5 with the same netlist, flow settings and spare rule. The tables
+are in ``c5_outline_compare.rst``, written by ``make outline-compare`` and
+committed as generated. The causes below were read from those tables, the
+placement pictures and the worst paths.
 
 1 Method
 ========
@@ -51,14 +53,72 @@ global-route log and one with the log emptied, and both must fail.
 2 Comparison
 ============
 
-This section will hold the tables of ``make outline-compare`` on the
-compact layout's sign-off runs, with the cause of each difference that
-decides something.
+The main figures of the two layouts are the following.
+
+===========================================  ====================  ====================
+Figure                                       Strip (W4)            Compact (X1)
+===========================================  ====================  ====================
+Routed wire                                  3,446.7 mm            3,332.6 mm
+Metal3 and Metal5 (horizontal)               2,017.6 mm            1,723.6 mm
+Metal2 and Metal4 (vertical)                 1,429.1 mm            1,609.1 mm
+Ungated clk tree buffers                     296                   346
+clk load                                     45,190 fF             46,938 fF
+Clock network power, 137.5 and 160 MHz       10.76 and 12.50 mW    11.47 and 13.32 mW
+Workload power, 137.5 and 160 MHz            55.13 and 64.10 mW    55.27 and 64.26 mW
+Setup, slow corner, func, 137.5 and 160 MHz  +1.456 and +0.433 ns  +1.367 and +0.344 ns
+Hold, fast corner                            +0.035 ns             +0.028 ns
+Overflow of the first global routes          1,716 tracks          3,553 tracks
+Gcell edges over capacity at the end         0                     1 (1 track)
+Nets over 500 um                             911, 583.1 mm         643, 405.9 mm
+===========================================  ====================  ====================
+
+Wire. The compact outline routes 3.3% less wire. Its horizontal layers
+carry 14.6% less and its vertical layers 12.6% more, because the band is
+taller and the columns narrower, so that the transforms, lanes and delay
+lines sit closer east to west and farther apart north to south. The nets
+over 500 um fall by 29%, most of them within the synthesis transforms,
+the lanes and the analysis transforms, whose cells spread less far along
+the narrower band.
+
+Clock. The tree has 50 more ungated buffers and 3.9% more load for the
+same registers, with its wire within 0.3% of the strip's. The extra
+buffers and load were not traced to a place in the tree. The clock
+network draws 0.70 and 0.82 mW more, and the
+combinational logic 0.51 and 0.59 mW less, for shorter data wires. The
+total is 0.14 and 0.16 mW over the strip's and stays under both power
+goals (57.5 and 66.9 mW).
+
+Timing. The worst setup path of the strip is an analysis line's read path,
+and that of the compact outline a butterfly sum in the synthesis transform
+of stream 2 (``turn[0]`` to ``final_im[17]``, +0.344 ns at 160 MHz). The
+placer puts the synthesis transforms north of the routing buffer and the
+analysis transforms south of it, opposite the lines that they read and
+write, as it did in the strip (design review Z2). Lane, crossbar and
+sequencer paths gain 0.2 to 0.4 ns from the shorter east-west spans. The
+worst fast-corner hold paths of both layouts are SRAM inputs with short
+data paths against the macro's hold time (section 2 of the run record of
+W4 and X1).
+
+Congestion. The compact outline starts its global route from twice the
+strip's overflow and ends with one vertical gcell edge over capacity by one
+track at (849.6, 432.0) um, in the channel below the west end of the
+routing buffer's wall, where the nets that pass the wall turn north. Its
+Metal2 usage is 38.6% against 34.9%. Detailed routing and sign-off found
+no violation in either layout.
+
+Stream 2's output interface. In the compact outline the placer puts
+stream 2's output unit in the middle of the band, beside the east end of
+the routing buffer, about 500 um from its pins on the south edge (the pair
+"stream out, ports" with 26 long nets). The port budgets hold at both
+grades, but ``out2_tready``'s input wire is 468 um long, and the views
+check found that port's hold model 1.1 ps optimistic at its strongest
+driver point with the models' reserve of release 1.4. The reserve is now
+6 ps (section 9 of the compact integration notes).
 
 3 Generator check
 =================
 
-The script was run with both labels on one folder holding run R7's final
+Before the compact layout existed, the script was run with both labels on one folder holding run R7's final
 files, flow logs and reports and its two sign-off runs, and a clock group
 report made from R7's final database. Every row of every table came out
 with no difference. The strip's power_mw, power by group and by unit, worst

@@ -21,7 +21,7 @@ the pin coordinates and the figures of the layout differ. The outline
 itself is derived in the specification, section 18.
 
 One die serves both speed grades. The layout was signed off at both
-grades in run X1 (commit 84fb5a1), whose power record is in ``runs/``, and
+grades in run X1 (commit 32c19a5), whose power record is in ``runs/``, and
 every figure below comes from that run unless another is named. Both
 configurations gave SIGNOFF PASS on their locked limits, without the
 release bars. The main figures are given below.
@@ -233,7 +233,7 @@ from synthesis to the hand-off has no cell outside the approved list.
 =================================
 
 The models are built as the strip's are, with sign-off's 5% early and late
-derates and the 4 ps reserve at every point of every table (Integration of
+derates and the 6 ps reserve at every point of every table (Integration of
 the router block, section 9), and are meant to be timed as they stand.
 ``make views OUTLINE=compact`` compares every port, for setup and hold, at
 every corner and at each grade, with sign-off's own timing of that port
@@ -241,21 +241,21 @@ and fails a port whose model is more optimistic than sign-off by more than
 1 ps. The table gives the pessimism left in each port group, from the
 least to the most of its ports, in ps, for the models of run X1's layout
 against its 137.5 MHz sign-off run. The 160 MHz run gives the same ranges,
-+4.3 to +36.3 ps over all groups, and no port is optimistic at either
++6.3 to +38.3 ps over all groups, and no port is optimistic at either
 grade.
 
 ==============  ======  ============  ============  ============
 Port group      Check   Slow          Typical       Fast
 ==============  ======  ============  ============  ============
-input streams   setup   5.6 to 24.4   5.8 to 20.7   4.6 to 16.0
-input streams   hold    6.8 to 20.7   7.1 to 18.6   5.3 to 14.7
-output streams  setup   8.8 to 25.3   7.9 to 21.5   6.1 to 16.8
-output streams  hold    6.9 to 18.3   6.7 to 16.9   5.0 to 13.4
-APB             setup   4.9 to 14.0   4.7 to 12.3   4.3 to 10.5
-APB             hold    5.7 to 11.1   5.1 to 10.1   4.6 to 8.7
-scan            setup   5.5 to 25.1   5.6 to 21.5   4.6 to 16.7
-scan            hold    6.9 to 20.7   6.9 to 18.7   5.5 to 14.8
-resets          setup   26.3 to 36.3  18.5 to 23.5  13.7 to 16.4
+input streams   setup   7.6 to 26.5   7.8 to 22.8   6.6 to 18.1
+input streams   hold    8.7 to 22.7   9.0 to 20.6   7.2 to 16.7
+output streams  setup   10.8 to 27.4  9.9 to 23.6   8.1 to 18.9
+output streams  hold    8.8 to 20.3   8.6 to 18.9   6.9 to 15.4
+APB             setup   6.9 to 16.1   6.7 to 14.4   6.3 to 12.6
+APB             hold    7.6 to 13.1   7.0 to 12.1   6.5 to 10.7
+scan            setup   7.5 to 27.2   7.6 to 23.6   6.6 to 18.8
+scan            hold    8.8 to 22.7   8.8 to 20.7   7.4 to 16.8
+resets          setup   28.3 to 38.3  20.5 to 25.5  15.7 to 18.4
 ==============  ======  ============  ============  ============
 
 The output stream group holds the ``out*_tready`` inputs, and the input
@@ -267,27 +267,26 @@ sign-off's layout and to the model alike. The least and most pessimism of
 any port at each point are given below (``make views-points
 OUTLINE=compact`` on run X1's layout, models of the 137.5 MHz grade).
 
-=========  ================  ==========  ==============  =========  ==========  ==========  ==========================
-Point      Input driver      Input edge  Clock edge      Load       Least ps    Most ps     Result
-=========  ================  ==========  ==============  =========  ==========  ==========  ==========================
-slower     ``sg13g2_buf_1``  0.4 ns      0.5 ns at pin   80 fF      +1.7        +32.8       pass
-slowest    ``sg13g2_buf_1``  0.9 ns      0.9 ns at pin   200 fF     +1.7        +32.3       pass
-middle     ``sg13g2_buf_2``  0.2 ns      0.25 ns at pin  40 fF      -0.8        +35.4       pass, within the 1 ps limit
-strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF       -1.1        +36.9       fail
-=========  ================  ==========  ==============  =========  ==========  ==========  ==========================
+=========  ================  ==========  ==============  =========  ==========  ==========
+Point      Input driver      Input edge  Clock edge      Load       Least ps    Most ps
+=========  ================  ==========  ==============  =========  ==========  ==========
+slower     ``sg13g2_buf_1``  0.4 ns      0.5 ns at pin   80 fF      +3.7        +34.8
+slowest    ``sg13g2_buf_1``  0.9 ns      0.9 ns at pin   200 fF     +3.7        +34.3
+middle     ``sg13g2_buf_2``  0.2 ns      0.25 ns at pin  40 fF      +1.2        +37.4
+strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF       +0.9        +38.9
+=========  ================  ==========  ==============  =========  ==========  ==========
 
-The least pessimism at every point is that of the ``out2_tready`` hold
-check. At the strong point its model is 1.1 ps optimistic at the slow
-corner, so the check fails there, and at the middle point it is 0.8 ps
-optimistic at the slow corner, within the check's limit but not at least
-as pessimistic as sign-off. Every other port is at least +3.5 ps
-pessimistic at every point. The input buffer of ``out2_tready`` lies about
-468 um from its pin, while the first cell of every other input but the
-clocks lies within 234 um of its pin, because the output interface of
-stream 2 was placed in the middle of the band (section 12). Until the
-layout or the model is mended, the chip should add 1.1 ps, the most
-optimism found, to the hold requirement of ``out2_tready``. That figure is
-an estimate from these points, not a bound.
+Every port passes at every point. The least pessimism at the middle and
+strong points is that of the ``out2_tready`` hold check. With release
+1.4's reserve of 4 ps that arc was 1.1 ps optimistic at the strong point,
+beyond the check's 1 ps limit, and 0.8 ps optimistic at the middle point.
+The input buffer of ``out2_tready`` lies about 468 um from its pin, while
+the first cell of every other input but the clocks lies within 234 um of
+its pin, because the output interface of stream 2 was placed in the middle
+of the band (section 12). The reserve of every model of both outlines was
+therefore raised to 6 ps. The chip needs no margin of its own on top of
+the models, but the pessimism left at the strong point is an estimate from
+these five points, not a bound.
 
 11 Spare cells
 ==============
@@ -305,10 +304,9 @@ cluster for the layout.
 
 The following was found on run X1's layout, or was not checked.
 
-* The ``out2_tready`` hold model is 1.1 ps optimistic at the strong point
-  of section 10, so ``make views OUTLINE=compact`` ends with an error after
-  both grades' checks have passed. The limits and the models' reserve are
-  the strip's and were not changed for the compact outline.
+* The ``out2_tready`` hold model has the least pessimism of any port,
+  +0.9 ps at the strong point of section 10, after the reserve of every
+  model was raised from 4 to 6 ps for it.
 * The output interface of stream 2 lies in the middle of the band. The
   nearest cell on the net of an ``out2_*`` pin lies 519 um from the pin on
   the median (562 um at most), against 26 to 78 um for the other streams'

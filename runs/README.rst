@@ -68,6 +68,11 @@ W3     48241de   sign-off, both, PASS    +0.409    0.000     +0.020     -       
 R6     30a3d02   make release, PASS      +0.409    0.000     +0.020     -         0      same DEF, extra rules 0, 76 min
 R7     962ae4b   make release, PASS      +0.409    0.000     +0.020     -         0      same DEF, views reserve 4 ps, 78 min
 D2     2649a54   drill and splice, 1.4   -         -         -          -         -      26 spares, 55 nets, 0 moved
+S5     76c6403   placement, both         +0.143    0.000     -          -         -      spare reach 225.5 / 241.1 um
+K1     e9df15d   global route, compact   +0.305    0.000     -          1         -      MX taken; R0 -0.092 ns
+W4     32c19a5   sign-off, both, PASS    +0.433    0.000     +0.035     0         0      strip, 78 clusters; +1.456
+X1     32c19a5   sign-off, both, PASS    +0.344    0.000     +0.028     1         0      compact, 2437.92 x 1232.28
+C5     0b33382+  outline comparison      -         -         -          -         -      W4 against X1, both grades
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -93,6 +98,12 @@ power change on top of it, C1 to C7 in the RTL, C8 the flow of record H1
 cluster gates, and gives the workload power at 137.5 MHz at placement. U1 to U3 are trial layouts of release 1.4, U1
 with a part of sign-off at 137.5 MHz and WNS at that grade. D2 is the
 drill on release 1.4's kept layout, with the splice in each routing round.
+S5 placed both outlines with the spare rule of release 1.5 (WNS at
+6.25 ns with ideal clocks, strip figure). K1 built the compact outline to
+global route with the routing buffer in R0 and mirrored, WNS at 160 MHz
+with global-route parasitics. W4 and X1 give the 160 MHz figures, hold at
+the fast corner, and their overflow is the number of gcell edges over
+capacity at the end of global routing.
 The records
 below give the reports behind each line.
 
@@ -145,5 +156,15 @@ below give the reports behind each line.
   compact outline's sign-off at both grades, against W2, written by
   ``scripts/power_analysis.py`` (``make power-analysis OUTLINE=compact``).
 
-``signoff.csv`` holds the figures that run W2 recorded for each grade,
-against which every later run is compared.
+* ``s5_spare_reach.rst`` covers S5, the spare rule of release 1.5 and its
+  reach on both outlines.
+* ``k1_compact_floorplan.rst`` covers K1, the compact outline's die,
+  columns and the routing buffer's orientation.
+* ``w4_x1_signoff.rst`` covers W4 and X1, the sign-off of both outlines
+  at both grades, with their fast-corner hold paths.
+* ``c5_compact_outline.rst`` covers C5, the compact outline against the
+  strip, with the tables of ``c5_outline_compare.rst`` written by
+  ``scripts/compare_outlines.py`` (``make outline-compare``).
+
+``signoff.csv`` holds the figures that runs W4 and X1 recorded for each
+outline and grade, against which every later run is compared.

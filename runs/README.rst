@@ -152,6 +152,9 @@ below give the reports behind each line.
   layout.
 * ``place_power.rst`` covers Q1, the placed power of B0 and of each power
   change of release 1.4 in order, written by ``scripts/place_power_runs.py``.
+* ``w4_power_analysis.rst`` is the power analysis of run W4, the strip
+  with the channel spare clusters, against W2, written by
+  ``scripts/power_analysis.py`` (``make power-analysis``).
 * ``x1_compact_power_analysis.rst`` is the power analysis of run X1, the
   compact outline's sign-off at both grades, against W2, written by
   ``scripts/power_analysis.py`` (``make power-analysis OUTLINE=compact``).

@@ -10,92 +10,121 @@ IHP SG13G2, on the fab's approved cell list, with ten SRAM macros. One die
 serves two speed grades: `clk` at 137.5 MHz (7.2727 ns) and at 160 MHz
 (6.25 ns).
 
-![Routed layout of stepping B0, release 1.4, with its clock wiring, run W3](doc/layout.png)
+The block has two outlines. The strip (3457.92 x 884.52 um) is the main
+layout and its hand-off. The compact outline (2437.92 x 1232.28 um) lays out
+the same synthesized netlist in the compact hub's 2:1 slot, with its own
+sign-off configurations and hand-off set. `make` builds the strip, and
+`make OUTLINE=compact` the compact outline under `build/compact`.
 
-The picture shows the routed strip of stepping B0 in release 1.4 (run W3)
-with the supply and signal wiring hidden: analysis lines and the
-coefficient memory along the north edge, synthesis lines and the routing
-buffer along the south edge, and the clock tree spread over the cell rows
-between them. The placement picture below, from the same layout, colours
-the units, the 60 spare clusters and the 304 SRAM read-data registers, and
-marks each transform's centre.
+![Routed strip of stepping B0, release 1.5, run W4](doc/layout.png)
 
-![Placement of stepping B0 by unit, with spares and read-data registers, run W3](doc/placement.png)
+The picture shows the routed strip of release 1.5 (run W4) with the supply
+and signal wiring hidden: analysis lines and the coefficient memory along
+the north edge, synthesis lines and the routing buffer along the south
+edge, and the clock tree over the cell rows between them. The placement
+picture below, from the same layout, colours the units, the 78 spare
+clusters and the 304 SRAM read-data registers, and marks each transform's
+centre.
+
+![Placement of the strip by unit, with spares and read-data registers, run W4](doc/placement.png)
+
+The compact outline keeps the analysis lines and the coefficient memory on
+the north edge and the synthesis lines on the south edge. The routing
+buffer is centred in the logic band, mirrored so that its pins face north,
+and with its keep-out it is a wall that only Metal4 and Metal5 cross.
+
+![Routed compact outline, run X1](doc/layout_compact.png)
+
+![Placement of the compact outline by unit, with the routing buffer's keep-out, spares and read-data registers, run X1](doc/placement_compact.png)
 
 ## Status
 
-Release 1.4 is stepping B0 with clock gating, and it is **signed off** at
-both speed grades with the power goals of the specification's limits. Its
-function, register map, ID (0x43485203), die, pins, pin order, macros and
-straps are release 1.3's, and its layout replaces release 1.3's as B0's
-hand-off. The whole sign-off run W3 on commit 48241de gave SIGNOFF PASS at
-both grades and recorded the figures. Release run R6 (30a3d02) rebuilt B0 from a clean checkout to the same DEF
-and passed under the release bars, with the kit's extra DRC rules clean on
-the same GDS, and release run R7 repeated it on the release commit 962ae4b
-after the timing models' reserve grew by 1 ps. The figures name the run in
+Release 1.5 adds the compact outline of stepping B0 beside the strip, and
+both are **signed off** at both speed grades with the power goals of the
+specification's limits. The function, register map, ID (0x43485203),
+ports, macros and synthesized netlist are release 1.4's. The strip's
+layout changed from release 1.4's only by 18 spare clusters in its pin
+channels (specification section 15), so its pins, pin order, die and
+straps are unchanged. Runs W4 (strip) and X1 (compact), both on commit
+32c19a5, gave SIGNOFF PASS at both grades and recorded the figures
+([record](runs/w4_x1_signoff.rst)). The figures name the run in
 [runs/](runs/README.rst) and its commit; where both grades share a figure
-it is given once, and W2 is release 1.3's run.
+it is given once.
 
-| Target | Limit | 137.5 MHz | 160 MHz | Run, commit |
-|---|---|---|---|---|
-| Workload power | at most 57.5 mW and 66.9 mW | 54.98 mW (63.96 in W2) | 63.92 mW (74.38 in W2) | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Power budget for the chip, macros from their accesses | none | 63.71 mW | 74.09 mW | W3 (48241de) |
-| Die outline | 3457.92 x 884.52 um, at most 3,058,600 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Sample period per stream | at most 40 cycles | 40 | 40 | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Latency | at most 700 cycles | 529 | 529 | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.431 ns | +0.409 ns | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Setup, shift | no negative slack | +19.265 ns | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Hold, slow and fast, 50 ps | no negative slack | +0.171 ns slow, +0.020 ns fast | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Transition | 1.0 ns on every net | no pin over its limit | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Core clock skew | 0.6 ns | 0.340 ns (sign-off); 0.312 ns slow, 0.139 ns fast (own script) | same | W3 (48241de) |
-| SRAM clock offsets | 0 to 0.6 ns ahead | 0.19 to 0.31 ns | same | W3 (48241de) |
-| Read-data register to its data pin | within 75 um | 50.5 um at most | same | W3 (48241de) |
-| Starting utilization in the frozen outline | 52% | 51.29% (56.07% final, spares included) | same | W3 (48241de) |
-| Spare cells | about 2% of the cells | 1,020 in 60 clusters (2.62% of 38,948), 15,132 um2 (1.33%), all free | same | W3 (48241de) |
-| Static IR drop | 3% per rail | 0.063% at 55.0 mW | 0.073% at 63.9 mW | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Hold buffers | under 8% of cell area | 1.88% (spares in the base) | same | W3 (48241de) |
-| Cells outside the approved list | zero in every netlist | zero | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Clock gate enables | timed in func and shift | 393 of 393 at both corners | same | W3 (48241de) |
-| DRC and LVS | clean | 0 markers (main rules), LVS clean; 0 markers with the extra rules | same | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Timing models against sign-off | no port optimistic | every port 4.3 to 43.1 ps pessimistic, setup and hold, three corners; at least +0.5 ps at four other points | same | R6 layout, models of 962ae4b; R7 (962ae4b) |
-| Size | about 33,000 cells | 38,948 cells at synthesis | same | W3 (48241de) |
-| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
-| Line and branch coverage | 90% | 100% and 99.1% | same bench | W3 (48241de); R6 (30a3d02), R7 (962ae4b) |
+| Target | Limit | Strip, 137.5 MHz | Strip, 160 MHz | Compact, 137.5 MHz | Compact, 160 MHz | Run, commit |
+|---|---|---|---|---|---|---|
+| Die outline | strip 3457.92 x 884.52 um; compact 2,400 to 2,460 by 1,200 to 1,245 um, at most 3,024,000 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | 2437.92 x 1232.28 um, 3,004,206 um2 | same | W4, X1 (32c19a5) |
+| Workload power | at most 57.5 mW and 66.9 mW | 55.13 mW | 64.10 mW | 55.27 mW | 64.26 mW | W4, X1 (32c19a5) |
+| Power budget for the chip, macros from their accesses | none | 63.87 mW | 74.26 mW | 64.00 mW | 74.43 mW | W4, X1 (32c19a5) |
+| Sample period per stream, latency | at most 40 and 700 cycles | 40, 529 | same | 40, 529 | same | W4, X1 (32c19a5) |
+| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.456 ns | +0.433 ns | +1.367 ns | +0.344 ns | W4, X1 (32c19a5) |
+| Setup, shift | no negative slack | +19.276 ns | same | +19.372 ns | same | W4, X1 (32c19a5) |
+| Hold, slow and fast, 50 ps | no negative slack | +0.225 ns slow, +0.035 ns fast | same | +0.181 ns slow, +0.028 ns fast | same | W4, X1 (32c19a5) |
+| Transition | 1.0 ns on every net | no pin over its limit | same | no pin over its limit | same | W4, X1 (32c19a5) |
+| Core clock skew | 0.6 ns | 0.307 ns (sign-off); 0.288 slow, 0.126 fast (own) | same | 0.357 ns (sign-off); 0.350 slow, 0.140 fast (own) | same | W4, X1 (32c19a5) |
+| SRAM clock offsets | 0 to 0.6 ns ahead | 0.23 to 0.45 ns | same | 0.14 to 0.36 ns | same | W4, X1 (32c19a5) |
+| Read-data register to its data pin | within 75 um | 50.5 um at most | same | 50.5 um at most | same | W4, X1 (32c19a5) |
+| Starting utilization | 52% | 51.29% (56.16% final) | same | 51.97% (57.00% final) | same | W4, X1 (32c19a5) |
+| Spare cells | about 2% of the cells, each logic cell within 250 um of a cluster | 1,326 in 78 clusters, all free, 225.8 um at most | same | 1,241 in 73 clusters, all free, 243.0 um at most | same | W4, X1 (32c19a5) |
+| Static IR drop | 3% per rail | 0.057% | 0.066% | 0.058% | 0.067% | W4, X1 (32c19a5) |
+| Hold buffers | under 8% of cell area | 1.85% | same | 2.05% | same | W4, X1 (32c19a5) |
+| Cells outside the approved list | zero in every netlist | zero | same | zero | same | W4, X1 (32c19a5) |
+| Clock gate enables | timed in func and shift | 411 of 411 | same | 406 of 406 | same | W4, X1 (32c19a5) |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean | same | 0 markers (main rules), LVS clean | same | W4, X1 (32c19a5) |
+| Timing models against sign-off | no port optimistic | see release 1.5 | same | +6.3 ps least at sign-off, +0.9 ps least at four other points | same | X1 layout, models of 527768e |
+| Size | about 33,000 cells | 38,948 cells at synthesis | same | same netlist | same | W4, X1 (32c19a5) |
+| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | 96.7% and 95% | same bench | W4, X1 (32c19a5) |
+| Line and branch coverage | 90% | 100% and 99.1% | same bench | 100% and 99.1% | same bench | W4, X1 (32c19a5) |
 
-The power analysis of W3 ([record](runs/w3_power_analysis.rst)) compares
-every group and unit with W2 and finds each saving in the unit and group
-where its change was made; the macros' power from their accesses is
-unchanged (16.02 and 18.64 mW) and every SRAM port makes only the accesses
-that the schedule needs. The port proof (`make port-proof`) shows every
-output port equal to release 1.3's in every cycle from reset.
+The compact outline against the strip ([record C5](runs/c5_compact_outline.rst),
+tables written by `make outline-compare`) is the following.
+
+| Figure | Strip (W4) | Compact (X1) |
+|---|---|---|
+| Die area | 3,058,599 um2 | 3,004,206 um2 (-1.8%) |
+| Routed wire | 3.447 m | 3.333 m (-3.3%) |
+| Horizontal (Metal3, Metal5) and vertical (Metal2, Metal4) wire | 2.018 m and 1.429 m | 1.724 m and 1.609 m |
+| Ungated `clk` tree buffers, `clk` load | 296, 45,190 fF | 346, 46,938 fF |
+| Clock network power, 137.5 and 160 MHz | 10.76 and 12.50 mW | 11.47 and 13.32 mW |
+| Workload power, 137.5 and 160 MHz | 55.13 and 64.10 mW | 55.27 and 64.26 mW |
+| Worst setup path, 160 MHz | SRAM read, +0.433 ns | butterfly sum, +0.344 ns |
+| Global route: first overflow, edges over capacity at the end | 1,716 tracks, 0 | 3,553 tracks, 1 |
+| Nets over 500 um | 911 (583 mm) | 643 (406 mm) |
 
 No check stands open, so the project has no `signoff/pending` file, and
 `tb/pending` holds only the locked row. The points below are known and
 written down.
 
+- In the compact outline the placer puts stream 2's output interface in
+  the middle of the band, about 500 um from its pins, and `out2_tready`'s
+  input wire is 468 um long. The port budgets hold, but with the models'
+  reserve of release 1.4 that port's hold model was 1.1 ps optimistic at
+  the strongest driver point of the views check, so the reserve of every
+  model is now 6 ps (+0.9 ps least pessimism left there).
+- In both outlines the placer puts the synthesis transforms north and the
+  analysis transforms south, opposite the lines that they read and write
+  (design review Z2). The compact outline's worst setup path is a butterfly
+  sum of the synthesis transform of stream 2.
+- The compact outline's global route ends with one vertical gcell edge
+  over capacity by one track, beside the routing buffer's wall; detailed
+  routing is clean.
 - The design is 18% over the planned 33,000 cells (38,948), within the
   specification's `cells` limit. Synthesis also keeps 30 write-data
   registers that nothing reads, for a later metal-only change.
 - Sign-off prices the SRAM clock pins from independent enable duties, so
   its power figure holds the macros at 7.3 and 8.5 mW where their accesses
-  give 16.0 and 18.6 mW. The chip is given the budget figure above; its IR
-  drop is scaled from sign-off's, not analysed again, and it leaves out the
-  macros' address and data pin power.
+  give 16.0 and 18.6 mW. The chip is given the budget figures above; their
+  IR drop is scaled from sign-off's, not analysed again, and they leave
+  out the macros' address and data pin power.
 - The port proof assumes func mode (`scan_en` and `test_mode` low), cuts
   the unchanged APB slave at its crossings, abstracts the SRAM arrays and
   needs one lemma per output stream; shift mode is not covered. No planted
   fault narrows the output register's gate, because its counterexample
   needs a full frame, beyond the proof's depth.
-- The skew at the registers grew from 0.187 to 0.312 ns at the slow corner
-  (own script) with the gates placed beside their registers, within the
-  0.6 ns limit.
-- The layout has 60 spare clusters, two more than release 1.3, because the
-  rule of specification section 15 follows the placed sequencer registers.
+- The spare reach is measured as a Manhattan distance between cell and
+  cluster centres, not as routed wire.
 - The drill of the metal-only means (records D1 and D2) is mapped, routed
-  and proved, but not signed off. On this layout it splices in its fourth
-  round, after leaving out spares whose pins were shut in or whose new
-  branch moved another net's held wire; a larger change in a dense area
-  could run out of rounds.
+  and proved on both outlines' kept databases, but not signed off.
 - The butterfly's sequential proof says nothing of whether the sequencer
   keeps its index-0 assumption beyond the bench's runs.
 - The IR drop is fed at every TopMetal1 strap of the block; the rows have
@@ -105,10 +134,35 @@ written down.
 - The views' reserve and interpolation guard are estimates from the tables
   and five points, not a proven bound.
 
+## Release 1.5
+
+Release 1.5 is the strip and the compact outline of stepping B0. Rebuild
+it with `make release` in a fresh checkout with an empty `build/`. That
+builds the shared synthesis, then both outlines side by side, each with
+its ECO stage, kept final database (`build/b0`, `build/compact/b0_compact`),
+project checks and planted faults, drill of the metal-only means, the
+kit's extra DRC rules on its GDS beside the sign-off of both grades with
+the release bars, hand-off views and their check, and power analysis.
+The RTL and synthesized-netlist proofs run with the strip.
+
+Closed in this release: the compact outline's die, sized at just under
+52% with sites and rows rounded up (record K1); its own column rule and
+macro table, with the routing buffer centred in the band and mirrored
+after a comparison at global route; the spare rule for both outlines
+(rows by the band's height, holes, clusters in the pin channels) with a
+reach check of 250 um and its planted fault (record S5); the comparison of
+the two outlines (record C5); the worst fast-corner hold paths with their
+clock arrivals (`make hold-paths`, record W3 hold paths and record W4 and
+X1); records that name folders relative to the checkout, with a check in
+CI; the compact outline's pin order ([doc/pin_order_compact.rst](doc/pin_order_compact.rst)),
+integration notes ([doc/integration_compact.rst](doc/integration_compact.rst))
+and power record. The review findings CO1 to CO4, RV1 and RV2 are in
+[doc/design_review.rst](doc/design_review.rst), section 6.
+
 ## Release 1.4
 
-Release 1.4 is commit 962ae4b; the commits after it add records and
-documents only. Rebuild it with `make release` in a checkout of that
+Release 1.4 is commit 962ae4b; the commits after it up to 667a231 add
+records and documents only. Rebuild it with `make release` in a checkout of that
 commit, with an empty `build/`. That rebuilds stepping B0 with its ECO stage,
 keeps B0's final database in `build/b0/`, runs the project's own checks
 (the port proof and the earlier proofs, simulations and planted faults,

@@ -272,10 +272,10 @@ under the release bars at 137.5 MHz.
 | `model/` | bit-exact reference model, its check and the vector generator |
 | `tests/cases/` | vector sets written by the model |
 | `constraints/` | SDC for the layout flow and for the modes `func` and `shift` |
-| `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, clock tree, repair, routing, ECO stage, views |
+| `flow/` | layout settings and hooks: floorplan, the compact outline's table, macros, pins, power grid, scan, clock tree, repair, routing, ECO stage, views |
 | `scripts/` | approved cell list and audit, floorplan and scan check, skew, hold share, spares, views check, power analysis, pictures |
 | `tools/` | the tool layer: synthesis script, make includes, versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration of each grade and of the extra DRC rules, and the specification's limits |
+| `signoff/` | sign-off configuration of each outline and grade and of the extra DRC rules, and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | table and records of the implementation runs |
 
@@ -299,25 +299,33 @@ the proof that release 1.3's RTL differs from stepping A1's only in ID
 bit 0, and the port proof of the current RTL against release 1.3's, each
 with its planted faults, the bench in the simulator at both grades with the
 planted FLAGS faults and the planted butterfly index fault, the four-state
-reset simulation, the flow through detailed placement with the
-approved-list audit, the floorplan and scan check, the spare count and the
-scan shift simulation (each also shown failing on a planted fault), the
-equivalence proofs of the synthesized and placed netlists, and the early
-sign-off run of both grades on the placed design. It needs the full git
-history, since the proofs read stepping A1's RTL from release 1.2's
-commit and B0's from release 1.3's.
+reset simulation, the strip's flow through detailed placement with the
+approved-list audit, the floorplan and scan check, the spare count and
+reach and the scan shift simulation (each also shown failing on a planted
+fault), the equivalence proofs of the synthesized and placed netlists, the
+early sign-off run of both grades on the placed design, and the check that
+no record names a folder of the machine. It then places the compact
+outline and runs its audit, floorplan, spare and placement checks with
+their faults. It needs the full git history, since the proofs read
+stepping A1's RTL from release 1.2's commit and B0's from release 1.3's.
 
-`make signoff` rebuilds every stage from a clean checkout: B0 to the GDS
-with its ECO stage, and B0's kept database with the drill of the
-metal-only means on it. It runs the project's own checks, the proofs
+`make signoff` rebuilds every stage of both outlines from a clean
+checkout, side by side once the shared synthesis is built: each outline to
+the GDS with its ECO stage, its kept database with the drill of the
+metal-only means on it, the project's own checks, the whole sign-off at
+each grade beside the extra-rule DRC run, the hand-off views checked
+against the DEF, the RTL and each grade's sign-off run, the worst hold
+paths and the power analysis. The strip's run also holds the proofs
 against earlier RTL (`make port-proof` against release 1.3, `make
-equiv-release` and `make equiv-butterfly`, which need release 1.0's
-commit in the history, and `make rtl-difference`), the whole sign-off at each grade beside the extra-rule
-DRC run, then builds and checks the hand-off views against the DEF, the
-RTL and each grade's sign-off run, and writes the power analysis. `make
-release` does the same with the release bars. `make views` alone builds
-the views for chip integration (GDS, LEF, netlist, func SDC of each grade
-and the shift SDC, Liberty and SPEF at three corners, pin order, scan
-chain order and the audit of every netlist), described in
-[doc/integration.rst](doc/integration.rst) with the pin order in
-[doc/pin_order.rst](doc/pin_order.rst).
+equiv-release` and `make equiv-butterfly`, which need release 1.0's commit
+in the history, and `make rtl-difference`) and the checks of the
+synthesized netlist. `make release` does the same with the release bars.
+`make views` alone builds the strip's views for chip integration (GDS,
+LEF, netlist, func SDC of each grade and the shift SDC, Liberty and SPEF
+at three corners, pin order, scan chain order and the audit of every
+netlist), described in [doc/integration.rst](doc/integration.rst) with the
+pin order in [doc/pin_order.rst](doc/pin_order.rst); `make views
+OUTLINE=compact` builds the compact outline's, described in
+[doc/integration_compact.rst](doc/integration_compact.rst) and
+[doc/pin_order_compact.rst](doc/pin_order_compact.rst). `make
+outline-compare` writes the comparison of the two outlines.

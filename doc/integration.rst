@@ -18,13 +18,16 @@ named beside them (records in ``runs/``).
 One die serves two speed grades, which differ only in the ``clk`` period.
 This release is stepping B0 (all layers, ID 0x43485203), whose RTL holds
 FLAGS bit 16 COMMIT_APPLIED (``doc/interface.rst``), the change that
-release 1.2 carried as the metal-only stepping A1. Release 1.4 replaces
+release 1.2 carried as the metal-only stepping A1. Release 1.4 replaced
 release 1.3's layout of B0 with one whose registers are clock-gated
-(specification section 17), and draws 14% less workload power. Its
-function, register map, ID, outline, pins, pin order, macros and straps
-are those of release 1.3, so the pin order of section 3 and the register
-map of ``doc/interface.rst`` are unchanged. It was signed off at both
-grades in run W3 and in release run R6.
+(specification section 17). Release 1.5 adds spare clusters in the pin
+channels (specification section 15) and changes nothing else in the strip.
+Its function, register map, ID, outline, pins, pin order, macros and
+straps are those of release 1.3, so the pin order of section 3 and the
+register map of ``doc/interface.rst`` are unchanged. It was signed off at
+both grades in run W4. The compact hub's outline of the same block has
+notes of its own (Integration of the router block in the compact
+outline).
 
 ======================  ===============================  ===============================
 Item                    137.5 MHz grade                  160 MHz grade
@@ -34,11 +37,11 @@ clk period              7.2727 ns                        6.25 ns
 Sample rate per stream  3.4375 MS/s                      4.0 MS/s
 Func constraints view   ``<configuration>_func.sdc``     ``<configuration>_func.sdc``
 Scan ports in func      2.182 ns                         1.875 ns
-Setup, slow corner      +1.431 ns                        +0.409 ns
-Hold, fast corner       +0.020 ns                        +0.020 ns
-Workload power          55.0 mW (sign-off)               63.9 mW (sign-off)
-Power budget            63.7 mW (macros from accesses)   74.1 mW (macros from accesses)
-IR drop per rail        0.063% (0.757 mV)                0.073% (0.881 mV)
+Setup, slow corner      +1.456 ns                        +0.433 ns
+Hold, fast corner       +0.035 ns                        +0.035 ns
+Workload power          55.1 mW (sign-off)               64.1 mW (sign-off)
+Power budget            63.9 mW (macros from accesses)   74.3 mW (macros from accesses)
+IR drop per rail        0.057% (0.684 mV)                0.066% (0.795 mV)
 ======================  ===============================  ===============================
 
 2 Outline and layers
@@ -145,19 +148,19 @@ wide at a pitch of 75.60 um. The first VSS strap spans x = 22.08 to
 left corner. The chip must feed every strap from its TopMetal2 grid.
 
 The static IR drop limit is 3% per rail for block and chip grid together.
-Fed ideally at its TopMetal1 straps, the block drops 0.881 mV (0.073%) at
-the 160 MHz grade's 63.9 mW of workload power and 0.757 mV (0.063%) at
-137.5 MHz (run W3), both on VSS.
+Fed ideally at its TopMetal1 straps, the block drops 0.795 mV (0.066%) at
+the 160 MHz grade's 64.1 mW of workload power and 0.684 mV (0.057%) at
+137.5 MHz (run W4), both on VSS.
 
 Sign-off prices each SRAM's clock pin from the duties of its enables taken
 as independent, which puts the ten macros at 7.3 mW at 137.5 MHz and
 8.5 mW at 160 MHz. Priced from the accesses that the schedule makes and
 Liberty's energy per access they draw 16.0 and 18.6 mW (power record of
-run W3). The chip should budget the block at 63.7 mW at 137.5 MHz and
-74.1 mW at 160 MHz, sign-off's figure with the macros priced from their
-accesses. Scaled to that figure the drop is at most 1.021 mV (0.085%) on
+run W4). The chip should budget the block at 63.9 mW at 137.5 MHz and
+74.3 mW at 160 MHz, sign-off's figure with the macros priced from their
+accesses. Scaled to that figure the drop is at most 0.921 mV (0.077%) on
 VSS at 160 MHz, a linear scaling of sign-off's static drop, so about
-34.9 mV (2.9%) of each rail is left to the chip's grid up to the straps.
+35.1 mV (2.9%) of each rail is left to the chip's grid up to the straps.
 
 7 Scan
 ======
@@ -165,7 +168,7 @@ VSS at 160 MHz, a linear scaling of sign-off's static drop, so about
 Scan is entered with ``test_mode`` = 1, which bypasses the reset
 synchronizers. ``scan_en`` = 1 shifts and 0 captures. Both clocks are
 driven from one 40 ns source in shift. There are eight chains, from
-``scan_in[i]`` to ``scan_out[i]``, of 1,408 to 1,409 flops, the 58 spare
+``scan_in[i]`` to ``scan_out[i]``, of 1,415 to 1,416 flops, the 78 spare
 flops among them, plus the lockup latch in chain 0. Chain 0 starts with
 the ``pclk`` flops, followed by a lockup latch (``sg13g2_dllrq_1``,
 open while ``pclk`` is low) and then ``clk`` flops. The order of every
@@ -337,14 +340,15 @@ Density was not checked by either deck.
 12 Spare cells and later metal-only steppings
 =============================================
 
-B0 holds 60 spare clusters (specification section 15), 1,020 cells, none
-of them used. Each cluster holds two NAND2, two NOR2, one each of AOI21,
+B0 holds 78 spare clusters (specification section 15), 1,326 cells, none
+of them used, 60 in the logic band and 18 in the pin channels, so that no
+logic cell lies more than 250 um from a cluster (225.8 um at most). Each cluster holds two NAND2, two NOR2, one each of AOI21,
 OAI21, MUX2, XOR2, inverter, buffer and delay cell, two antenna diodes, a
 scan flop with its own clock gate, and a tie pair. The gate's enable is
 the flop's own output, which the core reset clears, and a change that
 uses the flop ties the enable high from the cluster's tie-high. Every
-spare is free in the final layout (run W3), including the six spare flops
-whose scan output passes a hold buffer, because a spare flop counts as
+spare is free in the final layout (run W4), including the eight spare
+flops whose scan output passes a hold buffer, because a spare flop counts as
 free while its Q reaches only the next scan input and its own gate.
 ``scripts/spare_cells.py`` gives the table per cluster for any layout.
 
@@ -356,7 +360,7 @@ Metal4 with every other net held, and splices the wiring in, so that
 Via4 and the layers above keep B0's masks. In run W1 the router found one
 spare inverter output shut in by held wiring, and on release 1.4's layout
 it moved one extended net's Metal5 wire to make way for another (record
-D2). The patch is mapped, routed and spliced in rounds, and after such a
+D2). On release 1.5's layout the drill spliced in its first round. The patch is mapped, routed and spliced in rounds, and after such a
 round it is mapped again without the spare that was shut in, or without
 the patch's spares on the net whose held wiring moved. A later change
 should therefore expect a few spares near dense wiring to be unusable

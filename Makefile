@@ -29,6 +29,9 @@ endif
 SIGNOFF_RUN     ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)
 SIGNOFF_RUN_160 ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160
 
+# Plain make builds the outline's final layout
+.DEFAULT_GOAL := final
+
 # The layout is built at the 160 MHz grade's period, and every tool that the
 # build runs reads the constraints at it. Sign-off sets each grade's own.
 export CLK_PERIOD_NS := 6.25

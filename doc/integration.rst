@@ -128,15 +128,17 @@ every port in ``shift``                              clk, pclk   12.0        12.
 
 Hold budgets are 0 ns on every port. The stream budgets are the same in
 absolute time at both grades. The mean clock arrival from the clock port
-to the registers, in run W3 (the same at both grades), is the following. The chip's tree must
+to the registers behind the specified clock driver (``sg13g2_buf_8``), on
+run W4's layout as release run R8's views read it (the same at both
+grades), is the following. The chip's tree must
 deliver its own clocks to the neighbours' registers at the same time, or
 add the difference to the budgets above.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.522     0.974        0.665
-pclk   0.388     0.248        0.171
+clk    1.610     1.031        0.701
+pclk   0.392     0.251        0.175
 =====  ========  ===========  ========
 
 6 Supply
@@ -236,7 +238,7 @@ late                without the driver
 Clock to output,    the whole arc times 0.95, plus 5% of the mean arrival
 early               without the driver, less the clock pin correction
 Every table         what linear interpolation between its points can miss,
-                    on the unsafe side, and a reserve of 4 ps
+                    on the unsafe side, and a reserve of 6 ps
 ==================  ==========================================================
 
 The 5% of the mean arrival is the derate that sign-off puts on the port
@@ -257,22 +259,22 @@ parasitics and constraints as read, timed again and held to every port
 slack that sign-off's timing facts give, to 0.1 ps. A port whose model is
 more optimistic than sign-off by more than 1 ps fails. The table gives the
 pessimism left in each port group, from the least to the most of its ports,
-in ps (models of commit 962ae4b on release run R6's layout, against its
-137.5 MHz sign-off run; the 160 MHz run gives +4.3 to +43.1 ps over all
+in ps (models of release run R8 on run W4's layout, against its
+137.5 MHz sign-off run; the 160 MHz run gives +5.9 to +41.6 ps over all
 groups). No port is optimistic.
 
 ==============  ======  ============  ============  ============
 Port group      Check   Slow          Typical       Fast
 ==============  ======  ============  ============  ============
-input streams   setup   5.1 to 25.5   6.6 to 21.4   4.9 to 16.9
-input streams   hold    6.7 to 21.8   8.2 to 19.0   5.8 to 15.5
-output streams  setup   8.4 to 26.3   8.9 to 22.0   6.0 to 17.1
-output streams  hold    6.6 to 19.2   7.8 to 17.1   5.7 to 14.6
-APB             setup   4.9 to 14.4   4.6 to 12.5   4.3 to 10.5
-APB             hold    5.6 to 11.5   5.2 to 10.5   4.6 to 9.0
-scan            setup   4.6 to 34.7   6.3 to 22.3   4.8 to 17.8
-scan            hold    6.8 to 22.1   7.9 to 19.4   6.0 to 15.6
-resets          setup   26.5 to 43.1  18.7 to 26.6  13.7 to 17.9
+input streams   setup   6.4 to 28.2   8.6 to 23.7   6.9 to 19.2
+input streams   hold    8.3 to 24.5   10.3 to 21.2  7.9 to 17.6
+output streams  setup   9.8 to 29.2   10.8 to 24.4  8.6 to 19.5
+output streams  hold    8.0 to 21.5   10.0 to 19.3  7.9 to 16.3
+APB             setup   6.7 to 14.8   6.5 to 13.5   6.2 to 11.9
+APB             hold    7.3 to 12.0   6.9 to 11.4   6.3 to 10.2
+scan            setup   5.9 to 29.8   8.4 to 24.7   6.9 to 19.9
+scan            hold    8.4 to 24.9   10.1 to 21.4  8.1 to 17.5
+resets          setup   29.4 to 41.6  21.4 to 26.5  16.2 to 18.6
 ==============  ======  ============  ============  ============
 
 The output stream group holds the ``out*_tready`` inputs, and the input
@@ -284,9 +286,10 @@ was added, ``out*_tready`` holds were up to 1.6 ps and the setup of
 ``prdata[31]`` 2.9 ps optimistic at some of them on release 1.3's layout.
 With a 3 ps reserve, one ``out3_tready`` setup was still 0.6 ps optimistic
 at the fast corner at the slowest point on release 1.4's layout (run R6),
-so the reserve is now 4 ps. With it, the least pessimism of any port at
-any point is +0.5 ps and the most 43.6 ps (``make views-points``, models
-of 962ae4b on R6's layout).
+and with 4 ps the compact outline's ``out2_tready`` hold was 1.1 ps
+optimistic at the strong point (run X1), so the reserve is now 6 ps. With
+it, the least pessimism of any port of the strip at any point is +3.5 ps
+and the most 42.9 ps (``make views-points`` in release run R8).
 
 =========  ================  ==========  ==============  =========
 Point      Input driver      Input edge  Clock edge      Load
@@ -299,8 +302,9 @@ strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF
 
 The specified clock driver gives an edge of 0.083 ns at the clock pin. A
 sharper edge, 0.05 ns at the pin (the same check with ``--clock-slew
-0.05``, run by hand with the models of 962ae4b on run R6's layout), leaves
-every port at least +0.9 ps pessimistic. The reserve and the interpolation guard are estimates from
+0.05``, run by hand with the models of 962ae4b on run R6's layout, with
+the reserve of 4 ps), left every port at least +0.9 ps pessimistic, and
+was not run again with 6 ps. The reserve and the interpolation guard are estimates from
 these points and the tables' own bends, not a proven bound. A chip that
 drives a clock through a weaker buffer than the specified one pays 5% of
 that buffer's extra delay on the port budgets' reference, on the chip's
@@ -331,8 +335,8 @@ runs.
 ==========================  ===================  ============================
 Deck                        Markers              Run
 ==========================  ===================  ============================
-Main rules, both grades     0                    R6 (``--release``), W3
-Extra rules                 0                    R6 (same GDS)
+Main rules, both grades     0                    R8 (``--release``), W4
+Extra rules                 0                    R8 (same GDS)
 ==========================  ===================  ============================
 
 Density was not checked by either deck.

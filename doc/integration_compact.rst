@@ -136,8 +136,9 @@ block, with the minimum lengths of the specification, section 8.
 The port budgets, their drivers, loads and uncertainties are those of the
 strip (Integration of the router block, section 5), and every budget counts
 from the mean clock arrival at the block's registers. That arrival belongs
-to the layout, so the compact outline has its own, given below. It is the
-same at both grades. The chip's tree must deliver its own clocks to the
+to the layout, so the compact outline has its own, given below, behind
+the specified clock driver (``sg13g2_buf_8``). It is the same at both
+grades. The chip's tree must deliver its own clocks to the
 neighbours' registers at the same time, or add the difference to the
 budgets.
 
@@ -312,8 +313,9 @@ The following was found on run X1's layout, or was not checked.
   the median (562 um at most), against 26 to 78 um for the other streams'
   pins. Sign-off passes with it at both grades.
 * Sign-off's drc with the kit's extra rules (configuration
-  ``carrier_router_compact_drc``) was not run on run X1's GDS. The main
-  rules gave no marker in either grade's run.
+  ``carrier_router_compact_drc``) did not run in run X1. Release run R8
+  ran it on the same GDS as both compact grades' release runs and found
+  no marker.
 * The rows have no Metal5 straps, as in the strip. The IR figures assume
   every TopMetal1 strap held at the supply.
 * The power budget of section 7 prices the macros' clock pins from their

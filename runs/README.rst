@@ -73,6 +73,7 @@ K1     e9df15d   global route, compact   +0.305    0.000     -          1       
 W4     32c19a5   sign-off, both, PASS    +0.433    0.000     +0.035     0         0      strip, 78 clusters; +1.456
 X1     32c19a5   sign-off, both, PASS    +0.344    0.000     +0.028     1         0      compact, 2437.92 x 1232.28
 C5     0b33382+  outline comparison      -         -         -          -         -      W4 against X1, both grades
+R8     0b33382   make release, PASS      +0.433    0.000     +0.035     0         0      both outlines, same DEFs, 85 min
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -165,6 +166,7 @@ below give the reports behind each line.
   columns and the routing buffer's orientation.
 * ``w4_x1_signoff.rst`` covers W4 and X1, the sign-off of both outlines
   at both grades, with their fast-corner hold paths.
+* ``r8_release.rst`` covers R8, the release run of version 1.5.
 * ``c5_compact_outline.rst`` covers C5, the compact outline against the
   strip, with the tables of ``c5_outline_compare.rst`` written by
   ``scripts/compare_outlines.py`` (``make outline-compare``).

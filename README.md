@@ -47,7 +47,10 @@ layout changed from release 1.4's only by 18 spare clusters in its pin
 channels (specification section 15), so its pins, pin order, die and
 straps are unchanged. Runs W4 (strip) and X1 (compact), both on commit
 32c19a5, gave SIGNOFF PASS at both grades and recorded the figures
-([record](runs/w4_x1_signoff.rst)). The figures name the run in
+([record](runs/w4_x1_signoff.rst)). Release run R8 on commit 0b33382
+([record](runs/r8_release.rst)) rebuilt both layouts from a fresh clone to
+the same DEFs and passed all four configurations under the release bars,
+with the kit's extra DRC rules clean on both GDS files. The figures name the run in
 [runs/](runs/README.rst) and its commit; where both grades share a figure
 it is given once.
 
@@ -70,8 +73,8 @@ it is given once.
 | Hold buffers | under 8% of cell area | 1.85% | same | 2.05% | same | W4, X1 (32c19a5) |
 | Cells outside the approved list | zero in every netlist | zero | same | zero | same | W4, X1 (32c19a5) |
 | Clock gate enables | timed in func and shift | 411 of 411 | same | 406 of 406 | same | W4, X1 (32c19a5) |
-| DRC and LVS | clean | 0 markers (main rules), LVS clean | same | 0 markers (main rules), LVS clean | same | W4, X1 (32c19a5) |
-| Timing models against sign-off | no port optimistic | see release 1.5 | same | +6.3 ps least at sign-off, +0.9 ps least at four other points | same | X1 layout, models of 527768e |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS clean | same | 0 markers (main and extra rules), LVS clean | same | W4, X1 (32c19a5); extra rules R8 (0b33382) |
+| Timing models against sign-off | no port optimistic | +5.9 ps least at sign-off, +3.5 ps least at four other points | same | +6.3 ps least at sign-off, +0.9 ps least at four other points | same | R8 (0b33382) |
 | Size | about 33,000 cells | 38,948 cells at synthesis | same | same netlist | same | W4, X1 (32c19a5) |
 | Mutants caught | 85% and 70% | 96.7% and 95% | same bench | 96.7% and 95% | same bench | W4, X1 (32c19a5) |
 | Line and branch coverage | 90% | 100% and 99.1% | same bench | 100% and 99.1% | same bench | W4, X1 (32c19a5) |
@@ -144,6 +147,18 @@ project checks and planted faults, drill of the metal-only means, the
 kit's extra DRC rules on its GDS beside the sign-off of both grades with
 the release bars, hand-off views and their check, and power analysis.
 The RTL and synthesized-netlist proofs run with the strip.
+
+Release 1.5 is commit 0b33382. Release run R8 ran `make release` on it in
+a fresh clone with an empty build and HOME and ended with exit 0 after 85
+minutes: both final DEFs equal those of runs W4 and X1, all four
+configurations gave SIGNOFF PASS with `--release` (30 checks each, record
+20 of 20, goals 8 of 8 with the power goals and the compact die window),
+the kit's extra rules found no marker on either GDS (the same GDS as its
+outline's two grades), the views check passed at both grades and at four
+other points for both outlines, and every planted fault failed. CI on the
+same commit passed in 951 s. The commits after it add records and
+documents, the comparison's reading of a global route without a
+congestion report, and make's default goal.
 
 Closed in this release: the compact outline's die, sized at just under
 52% with sites and rows rounded up (record K1); its own column rule and

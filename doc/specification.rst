@@ -962,3 +962,21 @@ scan chains and the ECO stage use the strip's scripts, with the outline's
 table as their input. The spare clusters follow section 15 with three
 rows in the taller band, and the routing buffer's keep-out is a hole that
 clusters step off.
+
+19 Stepping C0
+==============
+
+19.1 Memories
+-------------
+
+19.2 Outline
+------------
+
+19.3 Port proof against B0
+--------------------------
+
+19.4 Benches
+------------
+
+19.5 Stream port reach
+----------------------

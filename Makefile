@@ -6,18 +6,36 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 PROJECT     := $(abspath .)
-BUILD       := $(PROJECT)/build
 DESIGN      := carrier_router
 THREADS     := 4
 # Clock tree, routing and the final stage
 LAYOUT_THREADS := 8
 PYTHON      ?= python3
 
-# Outline: the strip, or the compact hub's 2:1 outline, whose layout, runs
-# and hand-off go under build/compact. Both lay out the same synthesized
-# netlist.
+# Stepping: B0, or C0 with six memories. C0 has its own design description,
+# netlist, outline, layout, sign-off and hand-off, all under build/c0, and
+# its build leaves B0's files as they were.
+STEPPING ?= b0
+ifeq ($(STEPPING),c0)
+  BUILD       := $(PROJECT)/build/c0
+  DESIGN_FILE := design_c0.json
+  OUTLINE     := c0
+else ifeq ($(STEPPING),b0)
+  BUILD       := $(PROJECT)/build
+  DESIGN_FILE := design.json
+  ifeq ($(OUTLINE),c0)
+    $(error OUTLINE=c0 is stepping C0's outline: give STEPPING=c0)
+  endif
+else
+  $(error STEPPING=$(STEPPING) is neither b0 nor c0)
+endif
+export STEPPING
+
+# Outline: B0's strip, or the compact hub's 2:1 outline, whose layout, runs
+# and hand-off go under build/compact. Both lay out B0's synthesized
+# netlist. C0's outline has its own table and folder.
 OUTLINE        ?= strip
-LAYOUT_BUILD   := $(if $(filter strip,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+LAYOUT_BUILD   := $(if $(filter strip c0,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
 OUTLINE_SUFFIX := $(if $(filter strip,$(OUTLINE)),,_$(OUTLINE))
 export OUTLINE
 
@@ -45,9 +63,7 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS        := RM_IHPSG13_1P_256x32_c2_bm_bist \
-                RM_IHPSG13_2P_256x32_c2_bm_bist \
-                RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAMS        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))' 2>/dev/null)
 SRAM_LEFS    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_SLOW    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 FAST_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -56,17 +72,18 @@ SRAM_FAST    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.
 # ============================================================================
 # Sources
 # ============================================================================
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 FLOW_SDC  := constraints/carrier_router.sdc
 
 ifeq ($(strip $(RTL_FILES)),)
-  $(warning design.json lists no RTL files, so synthesis cannot run)
+  $(warning $(DESIGN_FILE) lists no RTL files, so synthesis cannot run)
 endif
 
 # ============================================================================
 # Approved list
 # ============================================================================
-CELLS_DIR := $(BUILD)/cells
+# One approved list serves both steppings
+CELLS_DIR := $(PROJECT)/build/cells
 AUDIT_DIR := $(LAYOUT_BUILD)/audit
 FINAL_DIR := $(LAYOUT_BUILD)/final
 FAULT_DIR := $(FINAL_DIR)/fault

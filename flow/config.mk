@@ -13,15 +13,27 @@ include $(PROJECT_DIR)/build/cells/cells.mk
 export DESIGN_NAME         = carrier_router
 export PLATFORM            = ihp-sg13g2
 export SDC_FILE            = $(PROJECT_DIR)/constraints/carrier_router.sdc
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/carrier_router.v
+
+# Stepping C0 (STEPPING=c0) has its own netlist and memories
+ifeq ($(STEPPING),c0)
+  export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/c0/synth/carrier_router.v
+else
+  export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/carrier_router.v
+endif
 
 # ============================================================================
 # Macros
 # ============================================================================
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS    = RM_IHPSG13_1P_256x32_c2_bm_bist \
-           RM_IHPSG13_2P_256x32_c2_bm_bist \
-           RM_IHPSG13_1P_256x16_c2_bm_bist
+ifeq ($(STEPPING),c0)
+  SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+          RM_IHPSG13_1P_256x32_c2_bm_bist \
+          RM_IHPSG13_1P_256x16_c2_bm_bist
+else
+  SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+          RM_IHPSG13_2P_256x32_c2_bm_bist \
+          RM_IHPSG13_1P_256x16_c2_bm_bist
+endif
 
 export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

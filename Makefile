@@ -517,15 +517,17 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 # 100 um east (fixed, as the flow leaves it), each planted in a copy, must
 # fail the check.
 
+TURNED_MACRO := $(if $(filter c0,$(STEPPING)),u_analysis_pair0,u_analysis_line0)
+
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	@mkdir -p $(LAYOUT_BUILD)/check/fault
-	sed -E '/u_analysis_line0[./]u_sram /s/\) N ;/) S ;/' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/turned_macro.def
+	sed -E '/$(TURNED_MACRO)[./]u_sram /s/\) N ;/) S ;/' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/turned_macro.def
 	sed -E 's/^(export MAX_ROUTING_LAYER *= *).*/\1TopMetal2/' flow/config.mk > $(LAYOUT_BUILD)/check/fault/top_layer.mk
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
 	     --placed $(LAYOUT_BUILD)/check/fault/turned_macro.def > $(LAYOUT_BUILD)/check/fault/turned_macro.rpt; then \
 	  echo "check-floorplan-fault: the turned macro passed"; exit 1; fi
-	grep '^FAIL  u_analysis_line0 place' $(LAYOUT_BUILD)/check/fault/turned_macro.rpt
+	grep '^FAIL  $(TURNED_MACRO) place' $(LAYOUT_BUILD)/check/fault/turned_macro.rpt
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config $(LAYOUT_BUILD)/check/fault/top_layer.mk \
 	     --placed $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/top_layer.rpt; then \
 	  echo "check-floorplan-fault: routing on TopMetal2 passed"; exit 1; fi

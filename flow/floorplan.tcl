@@ -80,11 +80,12 @@ puts $outline [format "utilization     %10.2f %% (target %s %%)" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 
 # The core that the cells and macros would need at the target, as a 2:1
-# rectangle, rows and sites rounded up
+# rectangle (4:1 for stepping C0), rows and sites rounded up
+set aspect [expr {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0" ? 4 : 2}]
 set needed_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set needed_rows  [expr {int(ceil(sqrt($needed_area / 2.0) / $row_height))}]
-set needed_sites [expr {int(ceil(sqrt(2.0 * $needed_area) / $site_width))}]
-puts $outline [format "2:1 core sized  %10d sites x %d rows (%.2f x %.2f um, %.2f %%)" $needed_sites $needed_rows \
+set needed_rows  [expr {int(ceil(sqrt($needed_area / double($aspect)) / $row_height))}]
+set needed_sites [expr {int(ceil(sqrt($aspect * $needed_area) / $site_width))}]
+puts $outline [format "%d:1 core sized  %10d sites x %d rows (%.2f x %.2f um, %.2f %%)" $aspect $needed_sites $needed_rows \
   [expr {$needed_sites * $site_width}] [expr {$needed_rows * $row_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($needed_sites * $site_width * $needed_rows * $row_height)}]]
 close $outline

@@ -37,8 +37,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # ============================================================================
 # The SRAM supply pins run upright on Metal4, so Metal5 straps cross each
 # macro and take them up to TopMetal1.
-define_pdn_grid -name sram -macro -voltage_domains CORE \
-  -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} \
+set sram_cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0"} {
+  set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+}
+define_pdn_grid -name sram -macro -voltage_domains CORE -cells $sram_cells \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -spacing 2.00 -pitch 12.00 -offset 4.00

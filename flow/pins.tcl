@@ -26,6 +26,29 @@ set pin_order {
                                               test_mode scan_en scan_in[7:0] scan_out[7:0]}
 }
 
+# Stepping C0: each stream's pins sit in the channel beside its own half of
+# its pair, stream 0 west and stream 1 east of pair 0, stream 2 west and
+# stream 3 east of pair 1. The order along each edge is B0's.
+set pin_columns {}
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0"} {
+  set pin_order {
+    north  analysis_pair0   west     spread    {in0_tvalid in0_tready in0_tdata[0:31]}
+    north  analysis_pair0   east     spread    {in1_tvalid in1_tready in1_tdata[0:31]}
+    north  coefficients     west     against   {clk rst_n}
+    north  analysis_pair1   west     spread    {in2_tdata[31:0] in2_tready in2_tvalid}
+    north  analysis_pair1   east     spread    {in3_tdata[31:0] in3_tready in3_tvalid}
+    south  synthesis_pair0  west     spread    {out0_tvalid out0_tready out0_tdata[0:31]}
+    south  synthesis_pair0  east     spread    {out1_tvalid out1_tready out1_tdata[0:31]}
+    south  synthesis_pair1  west     spread    {out2_tdata[31:0] out2_tready out2_tvalid}
+    south  synthesis_pair1  east     spread    {out3_tdata[31:0] out3_tready out3_tvalid}
+    west   analysis_pair0   south    spread    {pclk presetn psel penable pwrite pready pslverr
+                                                paddr[11:0] pwdata[31:0] prdata[31:0]
+                                                test_mode scan_en scan_in[7:0] scan_out[7:0]}
+  }
+  set pin_columns {in0_tvalid slice0 in1_tvalid slice1 in2_tdata[31:0] slice2 in3_tdata[31:0] slice3
+                   out0_tvalid slice0 out1_tvalid slice1 out2_tdata[31:0] slice2 out3_tdata[31:0] slice3}
+}
+
 # ============================================================================
 # Pin geometry
 # ============================================================================
@@ -70,7 +93,7 @@ foreach {edge anchor side placing group} $pin_order {
 
   # The free span along the edge beside the anchor
   if {$edge eq "west"} {
-    set south_macro [dict get $macro_insts synthesis0]
+    set south_macro [dict get $macro_insts [expr {[dict exists $macro_insts synthesis0] ? "synthesis0" : "synthesis_pair0"}]]
     set span_low  [expr {[[$south_macro getBBox] yMax] / double($dbu) + $clearance}]
     set span_high [expr {$macro_ly - $clearance}]
   } else {
@@ -78,6 +101,9 @@ foreach {edge anchor side placing group} $pin_order {
       if {$role eq $anchor} {
         lassign [dict get $columns $slice] column_lx column_ux
       }
+    }
+    if {[dict exists $pin_columns [lindex $group 0]]} {
+      lassign [dict get $columns [dict get $pin_columns [lindex $group 0]]] column_lx column_ux
     }
     if {$side eq "east"} {
       set span_low  [expr {$macro_ux + $clearance}]

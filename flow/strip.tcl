@@ -27,6 +27,20 @@ set macro_roles {
   synthesis3   u_synthesis_line3 RM_IHPSG13_1P_256x32_c2_bm_bist south slice3 east
 }
 
+# Stepping C0 packs two streams' lines into one 256x64 pair and puts the
+# routing buffer on one single-port 256x32. Its places come from its table,
+# so the rows, columns and sides here only name the pair's first slice.
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0"} {
+  set macro_roles {
+    analysis_pair0  u_analysis_pair0  RM_IHPSG13_1P_256x64_c2_bm_bist north slice0 west
+    coefficients    u_coefficients    RM_IHPSG13_1P_256x16_c2_bm_bist north centre middle
+    analysis_pair1  u_analysis_pair1  RM_IHPSG13_1P_256x64_c2_bm_bist north slice2 west
+    synthesis_pair0 u_synthesis_pair0 RM_IHPSG13_1P_256x64_c2_bm_bist south slice0 west
+    routing         u_routing_buffer  RM_IHPSG13_1P_256x32_c2_bm_bist south centre middle
+    synthesis_pair1 u_synthesis_pair1 RM_IHPSG13_1P_256x64_c2_bm_bist south slice2 west
+  }
+}
+
 # Each role's instance, found by master and by the wrapper in its path
 set macro_insts {}
 foreach {role path master row column side} $macro_roles {

@@ -41,6 +41,17 @@ MASTERS = {
     'u_coefficients': 'RM_IHPSG13_1P_256x16_c2_bm_bist',
 }
 
+# Stepping C0: two streams' lines in each 256x64 pair, the routing buffer on
+# a single-port 256x32 in the south row
+C0_NORTH_ROW = ['u_analysis_pair0', 'u_coefficients', 'u_analysis_pair1']
+C0_SOUTH_ROW = ['u_synthesis_pair0', 'u_routing_buffer', 'u_synthesis_pair1']
+C0_MASTERS = {
+    'u_analysis_pair': 'RM_IHPSG13_1P_256x64_c2_bm_bist',
+    'u_synthesis_pair': 'RM_IHPSG13_1P_256x64_c2_bm_bist',
+    'u_routing_buffer': 'RM_IHPSG13_1P_256x32_c2_bm_bist',
+    'u_coefficients': 'RM_IHPSG13_1P_256x16_c2_bm_bist',
+}
+
 
 # ============================================================================
 # Readers
@@ -66,15 +77,18 @@ def read_outline(name):
             outline['macros'][fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
         else:
             raise SystemExit(f'outline {name}: unread line in {path}: {line}')
-    if 'die' not in outline or len(outline['columns']) != 5 or len(outline['macros']) != 10:
-        raise SystemExit(f'outline {name}: {path} lacks the die, five columns or ten macros')
+    macro_count = 6 if name == 'c0' else 10
+    if 'die' not in outline or len(outline['columns']) != 5 or len(outline['macros']) != macro_count:
+        raise SystemExit(f'outline {name}: {path} lacks the die, five columns or {macro_count} macros')
     return outline
 
 
 # Table roles against the macro's wrapper
 TABLE_ROLES = {'routing': 'u_routing_buffer', 'coefficients': 'u_coefficients',
                **{f'analysis{k}': f'u_analysis_line{k}' for k in range(4)},
-               **{f'synthesis{k}': f'u_synthesis_line{k}' for k in range(4)}}
+               **{f'synthesis{k}': f'u_synthesis_line{k}' for k in range(4)},
+               **{f'analysis_pair{k}': f'u_analysis_pair{k}' for k in range(2)},
+               **{f'synthesis_pair{k}': f'u_synthesis_pair{k}' for k in range(2)}}
 TABLE_ORIENT = {'R0': 'N', 'MX': 'FS', 'MY': 'FN', 'R180': 'S'}
 
 
@@ -215,8 +229,8 @@ def core_box(design):
 
 
 def macro_role(name):
-    match = re.search(r'(?:^|[./])(u_analysis_line\d|u_synthesis_line\d|u_routing_buffer|u_coefficients)(?:[./]|$)',
-                      name)
+    match = re.search(r'(?:^|[./])(u_analysis_line\d|u_synthesis_line\d|u_analysis_pair\d|u_synthesis_pair\d'
+                      r'|u_routing_buffer|u_coefficients)(?:[./]|$)', name)
     return match.group(1) if match else None
 
 
@@ -271,17 +285,20 @@ def check_macros(findings, placed, sizes, outline):
         if role and component['master'].startswith('RM_IHPSG13'):
             width, height, _ = sizes[component['master']]
             macros[role] = dict(component, name=name, width=width, height=height)
-    expected = NORTH_ROW + SOUTH_ROW
+    c0 = bool(outline) and outline['name'] == 'c0'
+    north_row, full_south_row, masters = (C0_NORTH_ROW, C0_SOUTH_ROW, C0_MASTERS) if c0 \
+        else (NORTH_ROW, SOUTH_ROW, MASTERS)
+    expected = north_row + full_south_row
     findings.check('macros found', sorted(macros) == sorted(expected),
                    f"{len(macros)} of {len(expected)}" + (
                        f", missing {' '.join(sorted(set(expected) - set(macros)))}"
                        if set(expected) - set(macros) else ''))
     for role, macro in sorted(macros.items()):
-        wanted = MASTERS[re.sub(r'\d$', '', role)]
+        wanted = masters[re.sub(r'\d$', '', role)]
         findings.check(f'master {role}', macro['master'] == wanted, macro['master'])
 
-    south_row = SOUTH_ROW if not outline else [name for name in SOUTH_ROW if name != 'u_routing_buffer']
-    for row, names, orient, edge in (('north', NORTH_ROW, 'N', 'top'), ('south', south_row, 'FS', 'bottom')):
+    south_row = full_south_row if not outline or c0 else [name for name in SOUTH_ROW if name != 'u_routing_buffer']
+    for row, names, orient, edge in (('north', north_row, 'N', 'top'), ('south', south_row, 'FS', 'bottom')):
         present = [name for name in names if name in macros]
         order = sorted(present, key=lambda name: macros[name]['x'])
         findings.check(f'{row} row order', order == present, ' '.join(order))
@@ -305,8 +322,8 @@ def check_macros(findings, placed, sizes, outline):
                            and macro['status'] == 'FIXED',
                            f"{macro['orient']} {macro['status']} at ({macro['x']:.2f}, {macro['y']:.2f}), "
                            f"table ({x:.2f}, {y:.2f}) {orientation}")
-        routing = macros.get('u_routing_buffer')
-        north = [macros[name]['y'] for name in NORTH_ROW if name in macros]
+        routing = macros.get('u_routing_buffer') if not c0 else None
+        north = [macros[name]['y'] for name in north_row if name in macros]
         south = [macros[name]['y'] + macros[name]['height'] for name in south_row if name in macros]
         if routing and north and south:
             band_low, band_high = max(south) + HALO_UM, min(north) - HALO_UM
@@ -368,6 +385,7 @@ def check_pins(findings, placed, macros, outline):
     # in the free edge of their own slice, never over a macro
     if 'u_routing_buffer' not in macros:
         return
+    c0 = bool(outline) and outline['name'] == 'c0'
     lx, ly, ux, uy = core_box(placed)
     centre = macros['u_routing_buffer']['width'] + 2 * HALO_UM
     slice_width = (ux - lx - centre) / 4.0
@@ -376,7 +394,10 @@ def check_pins(findings, placed, macros, outline):
     if outline:
         slices = [outline['columns'][f'slice{stream}'] for stream in range(4)]
     south_row = SOUTH_ROW if not outline else [name for name in SOUTH_ROW if name != 'u_routing_buffer']
-    for prefix, row, anchor in (('in', NORTH_ROW, 'u_analysis_line'), ('out', south_row, 'u_synthesis_line')):
+    rows = (('in', NORTH_ROW, 'u_analysis_line'), ('out', south_row, 'u_synthesis_line'))
+    if c0:
+        rows = (('in', C0_NORTH_ROW, 'u_analysis_pair'), ('out', C0_SOUTH_ROW, 'u_synthesis_pair'))
+    for prefix, row, anchor in rows:
         present = [name for name in row if name in macros]
         for stream in range(4):
             pins = {name: pin for name, pin in signal_pins.items()
@@ -385,9 +406,16 @@ def check_pins(findings, placed, macros, outline):
                     if any(macros[m]['x'] <= pin['x'] <= macros[m]['x'] + macros[m]['width'] for m in present)]
             low, high = slices[stream]
             astray = [name for name, pin in pins.items() if not low <= pin['x'] <= high]
-            findings.check(f'{prefix}{stream} beside {anchor}{stream}', pins and not over and not astray,
+            # in C0 a stream's channel lies beside its own half of its pair
+            beside = f'{anchor}{stream // 2} {"west" if stream % 2 == 0 else "east"}' if c0 else f'{anchor}{stream}'
+            if c0 and f'{anchor}{stream // 2}' in macros:
+                pair = macros[f'{anchor}{stream // 2}']
+                edge = pair['x'] if stream % 2 == 0 else pair['x'] + pair['width']
+                astray += [name for name, pin in pins.items()
+                           if (pin['x'] > edge if stream % 2 == 0 else pin['x'] < edge)]
+            findings.check(f'{prefix}{stream} beside {beside}', pins and not over and not astray,
                            f"{len(pins)} pins, {len(over)} over a macro, {len(astray)} outside slice {stream} "
-                           f"({low:.1f} to {high:.1f} um)")
+                           f"({low:.1f} to {high:.1f} um)" + (" or on the far side of the pair" if c0 else ''))
     coefficients = macros.get('u_coefficients')
     if coefficients:
         pins = {name: signal_pins[name] for name in ('clk', 'rst_n') if name in signal_pins}

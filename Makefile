@@ -639,10 +639,58 @@ signoff-early: $(FLOW_DEF_PLACE)
 	signoff run $(SIGNOFF_CONFIG_160) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early_160
 
 # ============================================================================
+# B0 left as built
+# ============================================================================
+# B0's synthesized netlist and both final DEFs, as signed off, must come out
+# of every build unchanged, C0's included. CI builds the netlist alone.
+B0_DIGESTS := synth/carrier_router.v:8acc098654b8aac2fd826004b621e003 \
+              final/carrier_router.def:8bdbbd2e4f4f1c0a08c03050eb626565 \
+              compact/final/carrier_router.def:710700097ca07ecfb8fed2d6f249ddb5
+B0_DIGESTS_CI := $(firstword $(B0_DIGESTS))
+
+# $(1) file:md5 pairs under build/
+define check_digests
+	@status=0; for pair in $(1); do \
+	  file=$(PROJECT)/build/$${pair%%:*}; wanted=$${pair#*:}; \
+	  [ -f $$file ] || { echo "FAIL  build/$${pair%%:*} missing"; status=1; continue; }; \
+	  found=$$(md5sum < $$file | cut -c1-32); \
+	  if [ $$found = $$wanted ]; then echo "PASS  build/$${pair%%:*} $$found"; \
+	  else echo "FAIL  build/$${pair%%:*} $$found, signed off $$wanted"; status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: b0-unchanged b0-unchanged-ci b0-unchanged-fault
+b0-unchanged:
+	$(call check_digests,$(B0_DIGESTS))
+
+b0-unchanged-ci:
+	$(call check_digests,$(B0_DIGESTS_CI))
+
+# The netlist's digest with its last digit changed must fail
+b0-unchanged-fault:
+	@if $(MAKE) --no-print-directory b0-unchanged-ci \
+	     B0_DIGESTS_CI=$$(echo '$(B0_DIGESTS_CI)' | sed 's/.$$/x/') > /dev/null; then \
+	  echo "b0-unchanged-fault: a changed digest passed"; exit 1; fi
+	@echo "b0-unchanged-fault: the changed digest fails as expected"
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
-.PHONY: ci ci-outline
-ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-proof-fault bench-sim bench-fault first-index-fault \
+# B0's chain, with the compact outline's placement after it, and C0's chain
+# side by side. C0's log is shown when both have ended, and B0's netlist is
+# then checked against its signed-off digest.
+.PHONY: ci ci-b0 ci-outline ci-c0
+ci:
+	@test $(STEPPING) = b0 || { echo "ci: run from B0's settings, it starts C0's chain itself"; exit 1; }
+	status=0; mkdir -p $(PROJECT)/build/c0; \
+	$(MAKE) --no-print-directory STEPPING=c0 ci-c0 > $(PROJECT)/build/c0/ci.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory ci-b0 || status=1; \
+	wait $$c0 || status=1; \
+	echo "==== stepping C0 (build/c0/ci.log)"; cat $(PROJECT)/build/c0/ci.log; \
+	$(MAKE) --no-print-directory b0-unchanged-ci b0-unchanged-fault || status=1; \
+	exit $$status
+
+ci-b0: model signoff-function rtl-difference rtl-difference-fault port-proof port-proof-fault bench-sim bench-fault first-index-fault \
     reset-state reset-state-fault place \
     audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early records-paths records-paths-fault
 	$(MAKE) --no-print-directory OUTLINE=compact ci-outline
@@ -650,6 +698,9 @@ ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-p
 # The compact outline's floorplan and placement, after the strip's have built
 # the shared synthesis
 ci-outline: place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault
+
+# C0's function checks, netlist, floorplan and placement
+ci-c0: signoff-function place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault
 
 # ============================================================================
 # Whole sign-off
@@ -668,8 +719,13 @@ OUTLINE_CHECKS := final eco eco-fault figures figures-fault audit check-floorpla
 SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv equiv-release equiv-release-fault simulations \
                   rtl-difference rtl-difference-fault bench-sim bench-fault first-index-fault \
                   equiv-butterfly equiv-butterfly-fault port-proof port-proof-fault
-ifneq ($(OUTLINE),strip)
+ifeq ($(OUTLINE),compact)
   SIGNOFF_CHECKS := $(OUTLINE_CHECKS)
+endif
+
+# C0's own netlist is proved against its RTL, and its RTL against B0's
+ifeq ($(STEPPING),c0)
+  SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv
 endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release
@@ -679,11 +735,14 @@ SIGNOFF_CONFIG_DRC := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_drc.toml
 SIGNOFF_RUN_DRC    ?= $(SIGNOFF_OUT)/$(DESIGN)$(OUTLINE_SUFFIX)_drc
 SIGNOFF_GDS        := $(patsubst $(PROJECT)/%,%,$(FINAL_DIR))/$(DESIGN).gds
 
+SIGNOFF_JOBS ?= 8
+DRC_JOBS     ?= 4
+
 define signoff_grades
 	status=0; mkdir -p $(SIGNOFF_OUT); \
-	signoff run $(SIGNOFF_CONFIG_DRC) -j 4 --only drc --out $(SIGNOFF_RUN_DRC) > $(SIGNOFF_RUN_DRC).log 2>&1 & extra=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(1) --out $(SIGNOFF_RUN) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_160) -j 8 $(1) --out $(SIGNOFF_RUN_160) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_DRC) -j $(DRC_JOBS) --only drc --out $(SIGNOFF_RUN_DRC) > $(SIGNOFF_RUN_DRC).log 2>&1 & extra=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(1) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_160) -j $(SIGNOFF_JOBS) $(1) --out $(SIGNOFF_RUN_160) || status=1; \
 	$(MAKE) --no-print-directory views views-fault paths hold-paths power-analysis power-analysis-fault || status=1; \
 	wait $$extra || status=1; \
 	cat $(SIGNOFF_RUN_DRC).log; \
@@ -701,23 +760,31 @@ signoff-outline: $(SIGNOFF_CHECKS)
 release-outline: $(SIGNOFF_CHECKS)
 	$(call signoff_grades,--release)
 
-# Both outlines side by side, once the shared synthesis is built. The
-# compact outline's log is shown when both have ended.
-OUTLINES := strip compact
-
-define both_outlines
-	status=0; mkdir -p $(BUILD)/compact; \
-	$(MAKE) --no-print-directory OUTLINE=compact $(1) > $(BUILD)/compact/$(1).log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory OUTLINE=strip $(1) || status=1; \
+# The three layouts side by side: B0's strip and compact outline, once B0's
+# synthesis is built, and C0, which builds its own. Each layout's two grades
+# run at SIGNOFF_JOBS threads and its extra-rule DRC at DRC_JOBS, so the
+# sign-off phase asks 3 x (3 + 2) = 15 threads. The logs of the compact
+# outline and C0 are shown when all three have ended, and B0's netlist and
+# DEFs are then checked against their signed-off digests.
+define all_layouts
+	@test $(STEPPING) = b0 || { echo "$@: run from B0's settings, it starts C0's layout itself"; exit 1; }
+	status=0; mkdir -p $(BUILD)/compact $(BUILD)/c0; start=$$SECONDS; \
+	$(MAKE) --no-print-directory OUTLINE=compact SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) > $(BUILD)/compact/$(1).log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory STEPPING=c0 SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) > $(BUILD)/c0/$(1).log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory OUTLINE=strip SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) || status=1; \
 	wait $$compact || status=1; \
+	wait $$c0 || status=1; \
 	echo "==== compact outline ($(BUILD)/compact/$(1).log)"; cat $(BUILD)/compact/$(1).log; \
+	echo "==== stepping C0 ($(BUILD)/c0/$(1).log)"; cat $(BUILD)/c0/$(1).log; \
+	$(MAKE) --no-print-directory b0-unchanged b0-unchanged-fault || status=1; \
+	echo "$(1): three layouts in $$(( (SECONDS - start) / 60 )) min"; \
 	exit $$status
 endef
 
 .PHONY: signoff release
 signoff: $(SYNTH_NETLIST) $(CELLS_DIR)/cells.mk
-	$(call both_outlines,signoff-outline)
+	$(call all_layouts,signoff-outline)
 
-# From a clean checkout: both outlines with the release bars
+# From a clean checkout: the three layouts with the release bars
 release: $(SYNTH_NETLIST) $(CELLS_DIR)/cells.mk
-	$(call both_outlines,release-outline)
+	$(call all_layouts,release-outline)

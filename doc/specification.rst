@@ -578,6 +578,18 @@ die_area_um2        3,058,599
 core_area_um2       2,962,799
 ==================  ==============================
 
+Stepping C0 froze its RTL at release 1.6 with its own outline, which holds
+for both speed grades (section 19.2).
+
+==================  ==============================
+Item                C0 frozen value
+==================  ==============================
+Die                 3356.16 x 858.06 um
+Core                3336.00 x 835.38 um
+die_area_um2        2,879,787
+core_area_um2       2,786,828
+==================  ==============================
+
 For the 160 MHz grade of release 1.1 the RTL changed without changing its
 function (record T2 in ``runs/``). The lane's accumulate add and result
 stage and the output stream's credit update were restructured, and the
@@ -601,8 +613,12 @@ Stepping  Release  Masks        ID          Sign-off configurations
 ========  =======  ===========  ==========  =====================================================
 A0        1.2      all layers   0x43485201  ``carrier_router``, ``carrier_router_160``
 A1        1.2      metal only   0x43485202  ``carrier_router_a1``, ``carrier_router_160_a1``
-B0        1.3,1.4  all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
+B0        1.3-1.6  all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
+C0        1.6      all layers   0x43485203  ``carrier_router_c0``, ``carrier_router_c0_160``
 ========  =======  ===========  ==========  =====================================================
+
+C0 is B0 with six memories in place of ten (section 19). It reads the same
+ID as B0, because software sees no difference between them.
 
 A0 has the RTL and function of release 1.1. Its layout adds the spare
 clusters of section 15, places every SRAM read-data register at its
@@ -966,11 +982,106 @@ clusters step off.
 19 Stepping C0
 ==============
 
+Stepping C0 is the cost-down derivative of B0. Its function, ports,
+register map, ID (0x43485203), bench and both speed grades are B0's, and
+in func mode every port carries B0's value in every cycle (section 19.3).
+Only the memories and the wrappers that address them differ. B0 stays the
+block's main stepping in both its outlines. C0 is a third layout beside
+them, from its own design description (``design_c0.json`` and
+``design_c0_160.json``), synthesized netlist, sign-off configurations
+(``carrier_router_c0`` and ``carrier_router_c0_160``) and build folder.
+``make STEPPING=c0`` builds it under ``build/c0``, and a C0 build leaves
+B0's netlist and DEFs as they were (``make b0-unchanged``).
+
 19.1 Memories
 -------------
 
+B0's schedule accesses its four analysis lines in lockstep, with one
+address and one write slot for all four, and its four synthesis lines
+likewise. C0 therefore keeps B0's words and addresses and packs two
+streams' lines into one 256x64 macro, the lower stream in bits 31:0. The
+routing buffer is written in cycles 236 to 299 and read in cycles 1 to 64,
+so its two ports never meet, and C0 takes both through one single-port
+macro at B0's addresses.
+
+==========================  ================================  ================================================
+Instance                    Macro                             Content
+==========================  ================================  ================================================
+``u_analysis_pair0``        RM_IHPSG13_1P_256x64_c2_bm_bist   analysis lines of streams 0 (31:0) and 1 (63:32)
+``u_analysis_pair1``        RM_IHPSG13_1P_256x64_c2_bm_bist   analysis lines of streams 2 (31:0) and 3 (63:32)
+``u_synthesis_pair0``       RM_IHPSG13_1P_256x64_c2_bm_bist   synthesis lines of streams 0 and 1, as above
+``u_synthesis_pair1``       RM_IHPSG13_1P_256x64_c2_bm_bist   synthesis lines of streams 2 and 3, as above
+``u_routing_buffer``        RM_IHPSG13_1P_256x32_c2_bm_bist   B0's two pages at B0's addresses, one port
+``u_coefficients``          RM_IHPSG13_1P_256x16_c2_bm_bist   unchanged
+==========================  ================================  ================================================
+
+A pair's wrapper is B0's single-port wrapper at twice the width. Every
+write writes both halves with all-ones masks, a missing sample as zero,
+and the clear pass writes the same zeros. The routing buffer's wrapper
+keeps B0's two-port interface. Its address register loads the write
+address in a write and the read address in a read, the write takes the
+port if both requests came together, and the read-data register loads
+only after a read, as B0's does. Every wrapper registers the request next
+to the macro, registers the read data after it (64 registers to a pair)
+and ties the BIST inputs inactive and the delay inputs to 1.
+
+The six macros take 450,338 um2 against B0's 520,302 um2. A 256x64 access
+costs within 5% of a 256x32 access in the kit's Liberty, so the delay
+lines make half as many macro accesses for the same work. At the slow
+corner a 256x64 gives its read data 0.025 ns later than a 256x32, and the
+single-port buffer 0.13 ns earlier than the two-port one.
+
 19.2 Outline
 ------------
+
+C0 is a 4:1 strip with B0's neighbours, edges and pin order, sized from its
+own scan-mapped cells and its macros at 52% starting utilization, rows and
+sites rounded up. The floorplan stage derives the size and reports it
+(``outline.rpt``), and the floorplan check measures the starting
+utilization in the die of the table ``flow/outline_c0.txt``.
+
+======================  ==============================================
+Item                    Value
+======================  ==============================================
+Scan-mapped cells       996,138 um2 (11,194 flops)
+Macros                  450,338 um2
+Core                    3336.00 x 835.38 um (6,950 sites, 221 rows)
+Die                     3356.16 x 858.06 um, 2,879,787 um2
+Starting utilization    51.90%
+Logic band              170.12 to 687.94 um
+======================  ==============================================
+
+The centre column is as wide as the routing buffer and its halos, and the
+four stream slices share the rest. Each pair spans the slices of its two
+streams, with its 40 um halos, and the 277.6 um left in each slice is the
+pin channel beside that stream's half of the pair.
+
+=============  ====================  =====================================================
+Column         West to east, um      Macros
+=============  ====================  =====================================================
+slice 0        10.08 to 719.92       west half of analysis pair 0 and synthesis pair 0
+slice 1        719.92 to 1429.76     east half of analysis pair 0 and synthesis pair 0
+centre         1429.76 to 1926.40    coefficient memory (R0), routing buffer (MX)
+slice 2        1926.40 to 2636.24    west half of analysis pair 1 and synthesis pair 1
+slice 3        2636.24 to 3346.08    east half of analysis pair 1 and synthesis pair 1
+=============  ====================  =====================================================
+
+The analysis pairs and the coefficient memory sit flush with the north
+edge in R0, pins facing south, and the synthesis pairs and the routing
+buffer flush with the south edge in MX, pins facing north, each memory
+centred where the table puts it. Stream 0's pins lie west of its pair and
+stream 1's east of it, stream 2's west of pair 1 and stream 3's east, so
+each stream's 34 pins sit beside the half of the pair that holds its line.
+``clk`` and ``rst_n`` sit beside the coefficient memory, and APB and test on
+the west edge between the two rows. No pin lies over a macro. The pin
+order table ``doc/pin_order_c0.rst`` is generated from C0's final DEF.
+
+The power grid, the ``clk`` tree and SRAM clock offsets, the read-data
+registers at their pins, the clock gates beside their registers, the
+eight scan chains stitched by location, the spare clusters of section 15
+with two rows in the band and the pin-channel clusters, the reach check,
+the ECO stage, the kept final database and the drill all use B0's scripts,
+with C0's table as their input.
 
 19.3 Port proof against B0
 --------------------------

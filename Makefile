@@ -600,6 +600,44 @@ spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 	done
 	@echo "spares-fault: the removed spare, the cell off the list, the removed gate, the gate tied on and the far register fail as expected"
 
+# ============================================================================
+# Stream port reach
+# ============================================================================
+# Every stream port's boundary registers and pin wire against the limits of
+# the specification, on the placed and on the final layout
+PORT_REACH = $(PYTHON) scripts/port_reach.py --liberty $(SLOW_LIBERTY) \
+             $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+
+.PHONY: port-reach port-reach-final port-reach-fault
+port-reach: $(FLOW_DEF_PLACE) scripts/port_reach.py
+	$(PORT_REACH) --def $< --report $(LAYOUT_BUILD)/check/port_reach_place.rpt
+
+port-reach-final: $(FINAL_DIR)/$(DESIGN).def scripts/port_reach.py
+	$(PORT_REACH) --def $< --report $(FINAL_DIR)/port_reach.rpt
+
+# The register of one output port, and the cell on one input pin's net,
+# each moved to the die corner farthest from its pin in a copy of the
+# placed layout, must fail the check
+PORT_REACH_FAULTS := out0_tdata[0]:register:'register g_stream[0].u_stream_out.out_tdata[0]' \
+                     in0_tvalid:wire:'pin wire to '
+PORT_REACH_MOVE   := s/^(\s*- \Q$$ENV{PLANTED_CELL}\E \S+ .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+/$${1}$$ENV{PLANTED_AT}/
+
+port-reach-fault: $(FLOW_DEF_PLACE) scripts/port_reach.py
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	@for planted in $(PORT_REACH_FAULTS); do \
+	  port=$${planted%%:*}; rest=$${planted#*:}; kind=$${rest%%:*}; says=$${rest#*:}; \
+	  copy=$(LAYOUT_BUILD)/check/fault/port_reach_$$kind.def; \
+	  moved=$$($(PORT_REACH) --def $(FLOW_DEF_PLACE) --report $(LAYOUT_BUILD)/check/fault/port_reach_$$kind.plant \
+	           --plant "$$port" $$kind) || exit 1; \
+	  PLANTED_CELL=$${moved%% *} PLANTED_AT="$${moved#* }" perl -pe '$(PORT_REACH_MOVE)' $(FLOW_DEF_PLACE) > $$copy; \
+	  if cmp -s $(FLOW_DEF_PLACE) $$copy; then echo "port-reach-fault: $$kind: no cell moved"; exit 1; fi; \
+	  echo "port-reach-fault: $${moved%% *} of $$port moved to $${moved#* }"; \
+	  if $(PORT_REACH) --def $$copy --report $${copy%.def}.rpt > /dev/null; then \
+	    echo "port-reach-fault: the moved $$kind of $$port passed"; exit 1; fi; \
+	  grep -F "FAIL  $$port: $$says" $${copy%.def}.rpt || { echo "port-reach-fault: $$kind copy failed for another reason"; exit 1; }; \
+	done
+	@echo "port-reach-fault: the far register and the long pin wire fail as expected"
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(LAYOUT_BUILD)/check $(VIEWS_DIR) $(FINAL_DIR) $(ECO_WORK)

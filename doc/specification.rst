@@ -980,3 +980,106 @@ clusters step off.
 
 19.5 Stream port reach
 ----------------------
+
+Each stream port is registered next to its pin: ``in*_tdata`` and
+``in*_tvalid`` are captured in pin registers, ``in*_tready`` leaves from a
+register, and ``out*_tdata``, ``out*_tvalid`` and the load of the output
+register that ``out*_tready`` selects sit in the output interface
+(section 6). A placement check holds every bit of every stream port of
+every layout, B0's strip and compact outline and C0, to two distances:
+
+* the register reach, the Manhattan distance from the pin's placed point
+  to the centre of the farthest boundary register of the port. An input's
+  boundary registers are those that its fan-out reaches through
+  combinational cells and buffers, clock gates included, and an output's
+  are those of its fan-in;
+* the pin wire, the distance from the pin to the farthest cell on the
+  pin's own net, the wire that has no cell of the block between the pin
+  and the neighbour.
+
+The limits come from the 160 MHz grade, where a port path has least room.
+
+==========  ========  =============================================
+Distance    Limit     Set by
+==========  ========  =============================================
+Register    1,100 um  setup of ``out*_tready`` at the slow corner
+Pin wire    400 um    the timing models' hold at the fast corner
+==========  ========  =============================================
+
+The locked limits keep the neighbours' budgets at 3.3 ns into the block
+and 2.9 ns out of it at both grades. At 6.25 ns with 0.22 ns of setup
+uncertainty, an input therefore has 2.73 ns inside the block and an output
+3.13 ns, counted from the mean clock arrival at the port registers, against
+3.75 and 4.15 ns at 137.5 MHz. The tightest is ``out*_tready``, which
+passes the output interface's load and credit logic before its registers.
+Its fixed part is taken from the path ``out2_tready`` to
+``read_pointer[3]`` of run X1 at 160 MHz and the slow corner, with the 5%
+derate, as below.
+
+================================================  ========
+Item                                              ns
+================================================  ========
+Block's share of the input budget                 2.73
+Input buffer                                      -0.22
+Load and credit logic, six gates                  -0.98
+Setup of the scan flop                            -0.34
+Register clock ahead of the mean (half the        -0.15
+tree's 0.30 ns skew bound)
+Setup margin that repair keeps                    -0.20
+Left for wire                                     0.84
+================================================  ========
+
+With repeaters at the slow corner, on the flow's wire estimate scaled by
+1.12 (0.19 fF/um, 2.3 ohm/um), a wire costs about 0.54 ps/um with
+``sg13g2_buf_8`` spaced about 600 um apart and 0.70 ps/um with
+``sg13g2_buf_4`` spaced about 800 um apart. With ``sg13g2_buf_4`` and the
+5% derate, 0.84 ns reaches about 1,150 um, and the limit is 1,100 um.
+The other ports have more room. An output leaves 3.13 ns less the scan
+flop's clock to output (0.53 ns), the output buffer into 20 fF (about
+0.2 ns) and the same two reserves, about 2.0 ns or 2,700 um, and the pin
+registers of ``in*_tdata`` and ``in*_tvalid`` have about 1.8 ns. Hold at
+the fast corner sets no upper reach, because every stream input has a
+minimum input delay of 0 ns and a longer wire only adds delay. A register
+close to its pin is mended by hold repair instead.
+
+The pin wire is bounded by the timing models. A model lumps the pin wire
+into the pin's capacitance. Driven by the strongest driver that the
+specification allows (``sg13g2_buf_8``, about 260 ohm at the fast corner),
+a long wire's own resistance (about 1.8 ohm/um there) shields part of its
+capacitance, so the chip's timer gives the driver too long a delay, which
+is optimistic for hold. The error grows with the wire's resistance times
+its capacitance, as the square of its length. On run X1 the 468 um pin
+wire of ``out2_tready`` made its hold model 5.1 ps optimistic before the
+reserve, 1.1 ps beyond the 4 ps reserve of release 1.4. Keeping the error
+within those 4 ps, so that the models' 6 ps reserve keeps 2 ps in hand,
+gives 468 um x (4 / 5.1)^0.5 = 414 um, and the limit is 400 um. At the
+slow corner the neighbour's ``sg13g2_buf_4`` drives 400 um in about
+0.13 ns with an edge of about 0.14 ns, well within the budget and the
+1.0 ns transition limit.
+
+``make port-reach`` checks the placed DEF of the layout that ``OUTLINE``
+or ``STEPPING`` names, and ``make port-reach-final`` its final DEF. Each
+fails on a port beyond either limit, a port with no register in its cone,
+a stream pin that is missing or not placed, and a cell without a LEF. The
+report gives the worst register and pin wire of each stream's input and
+output interface, by direction, and the registers of every port. ``make
+port-reach-fault`` moves the register of ``out0_tdata[0]``, and in a second
+copy of the placed layout the cell on the net of ``in0_tvalid``, to the die
+corner farthest from the pin, and each copy must fail with that port.
+
+The table gives the worst of each final layout.
+
+=================  ===  ===========================  ===========================  =======
+Layout             Run  Register, worst              Pin wire, worst              Verdict
+=================  ===  ===========================  ===========================  =======
+Strip              W4   765.6 um, ``out2_tdata``     380.5 um, ``out2_tready``    pass
+Compact, unguided  X1   837.1 um, ``out2_tdata``     565.4 um, ``out2_tdata``     fail
+=================  ===  ===========================  ===========================  =======
+
+On the strip the output interface of stream 2 lies in the east of its
+slice, above synthesis line 2, up to 766 um from its pins. Its output
+buffers lie within 251 um of the pins and ``out2_tready``'s input buffer
+within 381 um, so both distances pass. On the compact outline of run X1
+the placer took the same interface to the middle of the band, and the pin
+wires of all 32 ``out2_tdata`` bits (480 to 565 um) and of ``out2_tready``
+(471 um) break the pin wire limit.

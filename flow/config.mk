@@ -79,6 +79,12 @@ export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# An outline with a guide table (flow/guides_OUTLINE.txt) guides its stream
+# interfaces to their pins for global placement; the strip has none
+ifneq ($(wildcard $(FLOW_SETTINGS_DIR)/guides_$(OUTLINE).txt),)
+  export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/stream_guides.tcl
+endif
+
 # Read-data registers go to their macro pins and spare clusters are placed
 # on the global placement, and the chains, spare flops included, are
 # stitched on it before repair buffers them

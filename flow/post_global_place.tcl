@@ -6,6 +6,9 @@ set hook_dir [file dirname [info script]]
 # Transform guides, where the flow sets them, hold for global placement only
 source [file join $hook_dir transform_guides_release.tcl]
 
+# Stream guides of the outline's table, likewise
+source [file join $hook_dir stream_guides_release.tcl]
+
 # Read-data registers to their macro pins
 source [file join $hook_dir sram_read_place.tcl]
 

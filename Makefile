@@ -680,12 +680,14 @@ signoff-early: $(FLOW_DEF_PLACE)
 .PHONY: ci ci-outline
 ci: model signoff-function rtl-difference rtl-difference-fault port-proof port-proof-fault bench-sim bench-fault first-index-fault \
     reset-state reset-state-fault place \
-    audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early records-paths records-paths-fault
+    audit-place audit-fault check-floorplan check-floorplan-fault spares spares-fault port-reach port-reach-fault \
+    check-place-fault scan-shift scan-shift-fault equiv equiv-fault signoff-early records-paths records-paths-fault
 	$(MAKE) --no-print-directory OUTLINE=compact ci-outline
 
 # The compact outline's floorplan and placement, after the strip's have built
 # the shared synthesis
-ci-outline: place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault
+ci-outline: place audit-place check-floorplan check-floorplan-fault spares spares-fault port-reach port-reach-fault \
+            check-place-fault
 
 # ============================================================================
 # Whole sign-off
@@ -698,7 +700,7 @@ ci-outline: place audit-place check-floorplan check-floorplan-fault spares spare
 # holds the checks of the RTL and the synthesized netlist, and the compact
 # outline's only those that read its own layout.
 OUTLINE_CHECKS := final eco eco-fault figures figures-fault audit check-floorplan check-floorplan-fault spares spares-fault \
-                  equiv-place scan-shift scan-shift-fault reset-state-layout \
+                  port-reach port-reach-final port-reach-fault equiv-place scan-shift scan-shift-fault reset-state-layout \
                   b0-keep metal-drill metal-drill-fault metal-drill-equiv metal-drill-equiv-fault \
                   spare-flops spare-flops-fault
 SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv equiv-release equiv-release-fault simulations \

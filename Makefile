@@ -740,7 +740,8 @@ ci-outline: place audit-place check-floorplan check-floorplan-fault spares spare
             check-place-fault
 
 # C0's function checks, netlist, floorplan and placement
-ci-c0: signoff-function place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault
+ci-c0: signoff-function place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault \
+       port-reach port-reach-fault
 
 # ============================================================================
 # Whole sign-off

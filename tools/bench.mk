@@ -7,11 +7,11 @@ endif
 
 BENCH_DIR     := $(BUILD)/bench_sim
 BENCH_SOURCES := tb/apb_master.sv tb/stream_source.sv tb/stream_sink.sv tb/carrier_router_tb.sv
-BENCH_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_PERIODS := 7.2727 6.25
 
 ifeq ($(strip $(BENCH_RUNS)),)
-  $(warning design.json lists no bench runs)
+  $(warning $(DESIGN_FILE) lists no bench runs)
 endif
 
 # $(1) run folder, $(2) RTL files, $(3) run, $(4) clk period. A run passes on

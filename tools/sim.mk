@@ -14,8 +14,8 @@ SIM_DIR := $(LAYOUT_BUILD)/scan_sim
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(SRAM_DIR)/verilog
 CELL_MODELS  := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
-SRAM_MODELS  := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+SRAM_MODELS  := $(if $(filter RM_IHPSG13_1P_%,$(SRAMS)),$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+                $(if $(filter RM_IHPSG13_2P_%,$(SRAMS)),$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
                 $(foreach sram,$(SRAMS),$(SRAM_VERILOG)/$(sram).v)
 KIT_MODELS   := $(CELL_MODELS) $(SRAM_MODELS)
 
@@ -149,13 +149,20 @@ define reset_runs
 	done;
 endef
 
-.PHONY: reset-state reset-state-layout reset-state-fault
+.PHONY: reset-state reset-state-rtl reset-state-layout reset-state-fault
 reset-state: $(SYNTH_NETLIST)
 	@failed=0; \
 	$(call reset_runs,$(SIM_DIR)/reset/rtl,$(RTL_SOURCES),$(SIM_OPTIONS)) \
 	$(call reset_runs,$(SIM_DIR)/reset/synth,$(KIT_MODELS) $(SYNTH_NETLIST),$(NETLIST_OPTIONS)) \
 	if [ $$failed -ne 0 ]; then echo "reset-state: FAIL"; exit 1; fi; \
 	echo "reset-state: PASS"
+
+# The RTL runs alone, with no synthesis first
+reset-state-rtl:
+	@failed=0; \
+	$(call reset_runs,$(SIM_DIR)/reset/rtl,$(RTL_SOURCES),$(SIM_OPTIONS)) \
+	if [ $$failed -ne 0 ]; then echo "reset-state-rtl: FAIL"; exit 1; fi; \
+	echo "reset-state-rtl: PASS"
 
 reset-state-layout:
 	@$(call layout_netlist) \

@@ -620,8 +620,14 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
+# The bench runner reads B0's design description, so C0's runs go through
+# bench-sim and signoff-function instead.
 bench:
+ifeq ($(STEPPING),c0)
+	@echo "bench: tb/run.sh builds B0's RTL; run make STEPPING=c0 bench-sim or signoff-function for C0"; exit 1
+else
 	tb/run.sh
+endif
 
 # Function checks of the sign-off on the RTL alone, coverage from the RTL
 # freeze on. The 160 MHz grade runs the same bench at its own period.

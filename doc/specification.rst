@@ -978,5 +978,53 @@ clusters step off.
 19.4 Benches
 ------------
 
+C0 runs B0's locked bench unchanged, because its ports carry B0's values
+in every cycle. ``make STEPPING=c0`` sets ``DESIGN_FILE`` to C0's design
+description, and every bench target takes its RTL files, its bench runs
+and its SRAM models from that file, so C0's runs read the 256x64 model and
+no two-port model. Their results go under ``build/c0``. The bench runner
+``tb/run.sh`` reads B0's design description and stays B0's, so
+``make STEPPING=c0 bench`` stops with an error.
+
+The benches below run on C0.
+
+=======================================  ===========================================  ================================
+Bench                                    Command                                      Design
+=======================================  ===========================================  ================================
+Sign-off bench, coverage and mutants     ``signoff run`` with ``carrier_router_c0``   RTL
+                                         and ``carrier_router_c0_160``
+Router testbench, every run, both        ``make STEPPING=c0 bench-sim``               RTL
+grades
+Flag and butterfly index faults          ``bench-fault``, ``first-index-fault``       RTL with a planted fault
+Four-state reset                         ``reset-state``, ``reset-state-rtl``,        RTL, synthesized and final
+                                         ``reset-state-layout``                       netlists
+Missing reset clear                      ``reset-state-fault``                        RTL with a planted fault
+Scan shift through C0's own chains       ``scan-shift``, ``scan-shift-fault``         final netlist and chain order
+=======================================  ===========================================  ================================
+
+Sign-off's function checks gave the figures below on C0's RTL (run B3 in
+``runs/``).
+
+========================  ====================  ====================  ===========
+Figure                    137.5 MHz             160 MHz               Bar
+========================  ====================  ====================  ===========
+Bench runs passed         12 of 12              12 of 12              all
+Sample period             40 cycles             40 cycles             40
+Latency                   529 cycles            529 cycles            700
+Lines covered             659 of 659 (100%)     659 of 659 (100%)     90%
+Branches covered          232 of 234 (99.1%)    232 of 234 (99.1%)    90%
+Mutants caught, all       28 of 30 (93.3%)      28 of 30 (93.3%)      85%
+Mutants caught, control   18 of 20 (90%)        18 of 20 (90%)        70%
+========================  ====================  ====================  ===========
+
+The two branches not taken are the ``test_mode`` arms of the reset
+synchronizer, which no func-mode run selects. The four surviving mutants
+change no port under resets of the specified length. Two hold the
+read-data register of a synthesis pair open in every cycle, and the macro
+changes its read data only on an access edge, after which the register
+loads in either case. The other two are the request synchronizer's first
+stage and one sequencer register left without reset, as in B0's own draw.
+Run B3 lists each with its place.
+
 19.5 Stream port reach
 ----------------------

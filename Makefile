@@ -104,6 +104,7 @@ include tools/bench.mk
 include eco/metal_only.mk
 include tools/metal_only.mk
 include formal/butterfly.mk
+include formal/read_gate.mk
 include formal/rtl_difference.mk
 include formal/port_proof.mk
 include scripts/analysis.mk

@@ -100,9 +100,25 @@ No.    Draw     Place and mutation                                              
 =====  =======  ==============================================================  ======================================================
 
 Sign-off's proof could not replace mutants 13 and 109, because it cuts the
-macro out and then lets its read data change on any edge. The argument for
-them rests on the kit's behavioural model, read for this record. None of
-the four was proved here.
+macro out and then lets its read data change on any edge. A proof of the
+project's own now covers them (commit 514ca00). ``make read-gate-proof``
+takes the pair wrapper and a copy with the mutation, joins both to one
+macro modelled by the proofs' port model (read data changes only on an edge
+with the enable and read enable high, as in the kit's behavioural model),
+holds ``scan_en`` low and leaves every other input free. The read data of
+the two is equal from the second edge of a clear on, proved by PDR and by
+k-induction at depth 8, each in under a second. Every reset clears the
+wrapper for longer than that. ``make read-gate-proof-fault`` alters the
+copy so that its gate never opens after a clear, and PDR fails on it:
+
+.. code-block:: text
+
+   held_open_pdr: PASS, expected PASS
+   held_open_induction: PASS, expected PASS
+   fault_pdr: FAIL, expected FAIL
+     failed assertion read_gate_miter._witness_.check_189 at read_gate_miter.sv:54.7-54.43 step 5
+
+Mutants 19 and 106 rest on the reasoning in the table and were not proved.
 
 4 Project benches on C0
 =======================

@@ -1022,9 +1022,10 @@ synchronizer, which no func-mode run selects. The four surviving mutants
 change no port under resets of the specified length. Two hold the
 read-data register of a synthesis pair open in every cycle, and the macro
 changes its read data only on an access edge, after which the register
-loads in either case. The other two are the request synchronizer's first
-stage and one sequencer register left without reset, as in B0's own draw.
-Run B3 lists each with its place.
+loads in either case. ``make read-gate-proof`` proves the pair wrapper's
+read data unchanged by this from the second edge of a clear on. The other
+two are the request synchronizer's first stage and one sequencer register
+left without reset, as in B0's own draw. Run B3 lists each with its place.
 
 19.5 Stream port reach
 ----------------------

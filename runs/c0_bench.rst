@@ -9,14 +9,15 @@ B3: benches, coverage and mutants on stepping C0
 ======
 
 C0 keeps B0's function at every port, so the locked bench runs unchanged on
-C0's RTL. Before this run the project's own bench targets read the bench
-runs from B0's design description and always loaded the two-port SRAM
-model. They now take ``DESIGN_FILE`` from the Makefile, which
-``STEPPING=c0`` sets to C0's design description (commit 8907bd0), so the
-runs read C0's files and the 256x64 model. The bench runner in ``tb/``
-reads B0's design description and cannot be changed, so ``make bench``
-under ``STEPPING=c0`` now stops with an error instead of building B0
-(commit aaf1e81).
+C0's RTL. ``STEPPING=c0`` sets ``DESIGN_FILE`` to C0's design description,
+and the bench targets already took their RTL files and macro models from
+it (commit 0bd0574). They still read the bench runs from B0's design
+description and always loaded the kit's two-port core model. Both now
+follow ``DESIGN_FILE`` and its macro list, and ``reset-state-rtl`` runs the
+four-state reset on the RTL without synthesis (commit 8907bd0). The bench
+runner in ``tb/`` reads B0's design description and cannot be changed, so
+``make bench`` under ``STEPPING=c0`` now stops with an error instead of
+building B0 (commit aaf1e81).
 
 Sign-off's function checks ran at both grades, one at a time at 4 threads,
 each into its own folder:

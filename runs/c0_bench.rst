@@ -148,9 +148,11 @@ Target                     Input                                       Result
 
 The synthesized netlist came from ``make STEPPING=c0 reset-state`` in this
 checkout and has the same md5 as the main build's. The final netlist and
-chain order were taken from C0's first layout in the main build (netlist
-md5 a9aedbbf), before that layout had been signed off, and the scan
-targets read them through ``SCAN_NETLIST`` and ``SCAN_ORDER``:
+chain order were taken from C0's layout in the main build, before that
+layout had been signed off, and the scan targets read them through
+``SCAN_NETLIST`` and ``SCAN_ORDER``. The layout was built twice while this
+run went on, and the three layout targets ran on both builds (netlist md5
+a9aedbbf, then 0994e608) with the same results. On the second:
 
 .. code-block:: text
 
@@ -160,9 +162,20 @@ targets read them through ``SCAN_NETLIST`` and ``SCAN_ORDER``:
    SCAN SHIFT PASS: 8 chains, 1665 shift cycles
 
 B0's final netlist from the same build gave chains of 1,415 to 1,416 flops
-and passed both scan targets. C0's chains hold 11,270 flops against B0's
-11,327, which is 57 fewer, about the flops of the four wrappers and the
-buffer's second port that C0 removes.
+and passed both scan targets. The table counts the flops in the chains,
+spare flops apart.
+
+==================  ==========  ===========  ===========
+Chain order         Flops       Spare flops  Logic flops
+==================  ==========  ===========  ===========
+B0, final           11,327      78           11,249
+C0, first build     11,270      76           11,194
+C0, second build    11,268      74           11,194
+==================  ==========  ===========  ===========
+
+C0 chains 55 logic flops fewer than B0, about what the four removed
+wrappers and the buffer's second port account for. The flop names were not
+compared one by one.
 
 5 Not run
 =========
@@ -171,10 +184,12 @@ buffer's second port that C0 removes.
   The design check passed at both grades (14 of 14 items) in runs of its
   own, and ``signoff lock`` against the locked copies passed.
 * ``tb/run.sh`` does not run C0, by design.
-* The scan shift and the layout reset ran on C0's first layout. They must
-  be run again on the layout that C0 signs off.
-* ``make ci`` still runs B0's bench targets alone. The C0 targets are not
-  in CI yet.
+* The scan shift and the layout reset ran on C0's layout before its
+  sign-off. They must be run again on the layout that C0 signs off.
+* C0's CI chain and sign-off checks do not yet list ``bench-sim``,
+  ``bench-fault``, ``first-index-fault``, ``reset-state``,
+  ``reset-state-fault`` and the read-gate proof with its fault. Together
+  they take under two minutes.
 * The equivalence include (``tools/equiv.mk``) and the placed-power include
   still read B0's design description. They are not bench targets, and C0's
   clocks are B0's.

@@ -747,8 +747,9 @@ ci-outline: place audit-place check-floorplan check-floorplan-fault spares spare
             check-place-fault
 
 # C0's function checks, netlist, floorplan and placement
-ci-c0: signoff-function place audit-place check-floorplan check-floorplan-fault spares spares-fault check-place-fault \
-       port-reach port-reach-fault
+ci-c0: signoff-function bench-sim bench-fault first-index-fault reset-state reset-state-fault \
+       read-gate-proof read-gate-proof-fault place audit-place check-floorplan check-floorplan-fault \
+       spares spares-fault check-place-fault port-reach port-reach-fault
 
 # ============================================================================
 # Whole sign-off
@@ -773,7 +774,8 @@ endif
 
 # C0's own netlist is proved against its RTL, and its RTL against B0's
 ifeq ($(STEPPING),c0)
-  SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv
+  SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv simulations bench-sim bench-fault first-index-fault \
+                    read-gate-proof read-gate-proof-fault
 endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release

@@ -663,3 +663,59 @@ landed was read once more for RV1 and RV2, with no flow run for them.
        the spread shows at register endpoints (capture 0.128 to 0.185 ns
        late, +0.055 ns at least).
      - record W3 hold paths; the hold-path lists of runs W4 and X1
+
+7 Stepping C0
+=============
+
+The first plan for release 1.6, a 7% cut of B0's standard cells in a
+smaller strip, was read against B0's registers and frame schedule and
+withdrawn (AR1 to AR5). Its replacement, stepping C0 with six memories,
+was read against the RTL, the benches, the port proof, the build and CI
+(DM1 to DM4). Release 1.5 as landed was read once more for RC1, with no
+flow run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR1
+     - About 8,400 of the 11,300 scan flops are fixed by the function, the
+       widths and the schedule, and the two butterflies of a stream cannot
+       be shared, so a 7% cut of the standard cells cannot be found; the
+       realistic saving is 0.02 to 0.04 mm2.
+     - withdrawn
+     - The plan was withdrawn. C0 takes its area from the memories, and
+       B0's standard cells are left as they are.
+     - specification section 19.1
+   * - AR2
+     - The floorplan cut and the sign-off goal were on different bases
+       (hold buffers, spares and repair stay).
+     - withdrawn
+     - Withdrawn with AR1. C0's cell area is held to B0's within 1% by the
+       specification's limit, and its die comes from the macros.
+     - goal ``cell_area_um2`` of both C0 configurations
+   * - AR3
+     - The die goals were locked before the cut existed, with less than a
+       row of room in height.
+     - withdrawn
+     - Withdrawn with AR1. C0's die is derived from known areas, and its
+       goals allow one more row and a few more sites.
+     - the floorplan stage's sizing report and the die goals
+   * - AR4
+     - The compact outline would have failed its floorplan check on a
+       smaller netlist.
+     - withdrawn
+     - Withdrawn with AR1. The compact outline keeps B0's netlist.
+     - ``make b0-unchanged``
+   * - AR5
+     - The port proof matches registers by name and could not follow
+       removed or shared registers.
+     - withdrawn
+     - Withdrawn with AR1. C0 removes no register of B0's units, and its
+       proof relates macro pins (DM1).
+     - ``make c0-proof``

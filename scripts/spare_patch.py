@@ -306,10 +306,13 @@ def main():
     for spare in spares:
         if spare["instance"] in excluded:
             spare["free"] = False
-    # A flop whose gate is shut in cannot be clocked
+    # A flop whose gate is shut in cannot be clocked, nor one whose cluster's
+    # tie-high is, since a used flop's gate is tied on from it
+    shut_ties = {spare["cluster"] for spare in spares if spare["function"] == "tiehi" and spare["instance"] in excluded}
     for spare in spares:
         gate = gates.get(spare["cluster"])
-        if spare["function"] == "flop" and gate is not None and gate["instance"] in excluded:
+        if spare["function"] == "flop" and (gate is not None and gate["instance"] in excluded
+                                            or spare["cluster"] in shut_ties):
             spare["free"] = False
     free_before = {spare["function"]: 0 for spare in spares if spare["function"] in PINS or spare["function"] == "gate"}
     for spare in spares:

@@ -35,6 +35,42 @@ carrier_router_160,setup_slack_ns,0.432903
 carrier_router_160,synth_cells,38948
 carrier_router_160,timed_endpoints,61613
 carrier_router_160,wire_length_um,3.44666e+06
+carrier_router_c0,bench_cycles,19282
+carrier_router_c0,bench_latency_cycles,529
+carrier_router_c0,bench_sample_period_cycles,40
+carrier_router_c0,bench_traffic_from_ns,64112
+carrier_router_c0,bench_traffic_to_ns,138584
+carrier_router_c0,cell_area_um2,1.15151e+06
+carrier_router_c0,core_area_um2,2.78683e+06
+carrier_router_c0,die_area_um2,2.87979e+06
+carrier_router_c0,excepted_endpoints,174
+carrier_router_c0,exceptions,11
+carrier_router_c0,hold_slack_ns,0.045956
+carrier_router_c0,max_delays_ns,27.2727
+carrier_router_c0,period_ns,7.2727
+carrier_router_c0,power_mw,55.1284
+carrier_router_c0,setup_slack_ns,1.35386
+carrier_router_c0,synth_cells,38829
+carrier_router_c0,timed_endpoints,61164
+carrier_router_c0,wire_length_um,3.34297e+06
+carrier_router_c0_160,bench_cycles,20265
+carrier_router_c0_160,bench_latency_cycles,529
+carrier_router_c0_160,bench_sample_period_cycles,40
+carrier_router_c0_160,bench_traffic_from_ns,61203
+carrier_router_c0_160,bench_traffic_to_ns,125203
+carrier_router_c0_160,cell_area_um2,1.15151e+06
+carrier_router_c0_160,core_area_um2,2.78683e+06
+carrier_router_c0_160,die_area_um2,2.87979e+06
+carrier_router_c0_160,excepted_endpoints,174
+carrier_router_c0_160,exceptions,11
+carrier_router_c0_160,hold_slack_ns,0.045956
+carrier_router_c0_160,max_delays_ns,26.25
+carrier_router_c0_160,period_ns,6.25
+carrier_router_c0_160,power_mw,64.1004
+carrier_router_c0_160,setup_slack_ns,0.331158
+carrier_router_c0_160,synth_cells,38829
+carrier_router_c0_160,timed_endpoints,61164
+carrier_router_c0_160,wire_length_um,3.34297e+06
 carrier_router_compact,bench_cycles,19282
 carrier_router_compact,bench_latency_cycles,529
 carrier_router_compact,bench_sample_period_cycles,40

@@ -106,6 +106,7 @@ include tools/metal_only.mk
 include formal/butterfly.mk
 include formal/rtl_difference.mk
 include formal/port_proof.mk
+include formal/c0_proof.mk
 include scripts/analysis.mk
 include scripts/place_power.mk
 include scripts/compare.mk

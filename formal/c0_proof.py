@@ -7,6 +7,7 @@ import argparse
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -185,13 +186,29 @@ def simulate(arguments, cycles):
             f"sim -clock clk -n {cycles} -zinit -assert -fst {os.path.join(work, 'simulation.fst')}", ""]))
     log = os.path.join(work, "simulation.log")
     return subprocess.Popen(["yosys", "-l", log, "-s", script], stdout=open(log + ".out", "w"),
-                            stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp")), time.time()
+                            stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp"),
+                            start_new_session=True), time.time()
 
 
 # ============================================================================
 # Proof
 # ============================================================================
+# An outer time limit ends this script with SIGTERM: the solver and
+# simulator runs, each in its own session, go with it
+SESSIONS = []
+
+
+def stop_sessions(signal_number, frame):
+    for process in SESSIONS:
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+    sys.exit(128 + signal_number)
+
+
 def main():
+    signal.signal(signal.SIGTERM, stop_sessions)
     arguments = parse_arguments()
     os.makedirs(arguments.work, exist_ok=True)
     failed = []
@@ -267,7 +284,7 @@ def main():
             failed.append(f"{place} cannot be read")
             continue
 
-        def signal(match, place=place):
+        def lemma_signal(match, place=place):
             side_name, name = match.group(1), match.group(2)
             side = sides[side_name]
             bits = base.find_signal(side.module, name)
@@ -280,7 +297,7 @@ def main():
             return base.escaped(f"{side_name}.lemma.{name}")
 
         pattern = re.compile(r"\b(b0|c0)\.([A-Za-z_][\w.\[\]]*[\w\]])")
-        lemma_checks.append((fields[0], pattern.sub(signal, fields[1]), fields[1]))
+        lemma_checks.append((fields[0], pattern.sub(lemma_signal, fields[1]), fields[1]))
     for side_name, ports in lemma_ports.items():
         for name, bits in ports.items():
             sides[side_name].add_port(f"lemma.{name}", "output", bits)
@@ -595,15 +612,31 @@ def main():
     if arguments.simulate and not failed:
         write_bench(os.path.join(arguments.work, "bench.sv"), declarations, stimulus, arguments.seed)
         simulation = simulate(arguments, arguments.simulate)
+        SESSIONS.append(simulation[0])
 
     results = {}
+    simulated = None
     if not failed:
         runs = {}
         for task in engines:
             log = open(os.path.join(arguments.work, f"{task}.out"), "w")
             runs[task] = (subprocess.Popen(["sby", "-f", "-d", os.path.join(arguments.work, task), sby, task],
-                                           stdout=log, stderr=subprocess.STDOUT,
+                                           stdout=log, stderr=subprocess.STDOUT, start_new_session=True,
                                            env=dict(os.environ, TMPDIR="/tmp")), time.time())
+            SESSIONS.append(runs[task][0])
+
+        # The simulation runs beside them and is waited for first, so that its
+        # own time is measured
+        if simulation:
+            process, simulation_started = simulation
+            try:
+                simulation_status = process.wait(timeout=arguments.timeout)
+            except subprocess.TimeoutExpired:
+                process.kill()
+                simulation_status = "killed after the time-out"
+            simulated = read_simulation(os.path.join(arguments.work, "simulation.log"), used, simulation_status,
+                                        time.time() - simulation_started)
+
         for task, (process, task_started) in runs.items():
             try:
                 status = process.wait(timeout=max(arguments.timeout + 300 - (time.time() - task_started), 1))
@@ -613,17 +646,8 @@ def main():
             verdict, detail, seconds = base.read_verdict(os.path.join(arguments.work, f"{task}.out"), used)
             results[task] = (verdict, status, seconds if seconds is not None else time.time() - task_started, detail)
 
-    simulated = None
-    if simulation:
-        process, simulation_started = simulation
-        try:
-            status = process.wait(timeout=arguments.timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            status = "killed after the time-out"
-        simulated = read_simulation(os.path.join(arguments.work, "simulation.log"), used, status,
-                                    time.time() - simulation_started)
-        results["simulation"] = (simulated[0], status, simulated[2], simulated[1])
+    if simulated:
+        results["simulation"] = (simulated[0], simulation_status, simulated[2], simulated[1])
         engines["simulation"] = ("sim", f"{arguments.simulate} cycles")
 
     # A counterexample under any engine fails; otherwise a prove task must pass

@@ -975,6 +975,112 @@ clusters step off.
 19.3 Port proof against B0
 --------------------------
 
+In func mode stepping C0 is proved equal to B0 at every output port in
+every ``clk`` cycle from the end of reset, for any content of the SRAM
+arrays. B0 and C0 are elaborated side by side and driven by the same
+inputs. Every register that both hold under one name outside the changed
+SRAM wrappers is one register: C0's copy reads B0's state, and its next
+state is asserted equal to B0's. The registers of the two pair wrappers and
+of the routing buffer's wrapper keep their own state in each version and
+are related through the macro pins. Reset never clears the arrays, so the
+proof relates pins, not memory words. The macro map below gives each C0
+port and the B0 ports that it stands for.
+
+==========================================  ==========================================================
+C0 macro port                               B0 macro ports
+==========================================  ==========================================================
+``u_analysis_pair0.u_sram`` A               ``u_analysis_line0`` A (bits 31:0), ``u_analysis_line1`` A (bits 63:32)
+``u_analysis_pair1.u_sram`` A               ``u_analysis_line2`` A (bits 31:0), ``u_analysis_line3`` A (bits 63:32)
+``u_synthesis_pair0.u_sram`` A              ``u_synthesis_line0`` A (bits 31:0), ``u_synthesis_line1`` A (bits 63:32)
+``u_synthesis_pair1.u_sram`` A              ``u_synthesis_line2`` A (bits 31:0), ``u_synthesis_line3`` A (bits 63:32)
+``u_routing_buffer.u_sram`` A (1P 256x32)   ``u_routing_buffer.u_sram`` A (write port) and B (read port) of the 2P 256x32
+``u_coefficients.u_sram`` A                 ``u_coefficients.u_sram`` A
+==========================================  ==========================================================
+
+Each pin is compared only where the macro samples it, as the table below
+states. ``CLK`` and ``DLY`` are equal in every cycle, and ``BIST_EN`` is low
+on every port of both versions, so the other BIST pins are not compared.
+
+==============  ==============================  ====================================  ====================
+C0 pin          Pair                            Routing buffer                        Coefficients
+==============  ==============================  ====================================  ====================
+``A_MEN``       both lines' ``MEN``, always     B0 ``A_MEN`` or ``B_MEN``, always       B0's, always
+``A_WEN``       both lines', while enabled      the enabled B0 port's                 B0's, while enabled
+``A_REN``       both lines', while enabled      the enabled B0 port's                 B0's, while enabled
+``A_ADDR``      both lines', while enabled      the enabled B0 port's                 B0's, while enabled
+``A_DIN``       line 2k in 31:0, line 2k+1 in   the enabled B0 port's, while it       B0's, while writing
+                63:32, each half while writing  writes
+``A_BM``        as ``A_DIN``                    as ``A_DIN``                          as ``A_DIN``
+``A_DOUT``      driven from the two lines'      driven from B0's ``B_DOUT``             driven from B0's
+                read words side by side
+==============  ==============================  ====================================  ====================
+
+Three more assertions hold on B0 itself: the two lines of a pair show
+equal ``MEN`` in every cycle and equal ``WEN``, ``REN`` and ``ADDR`` while
+enabled, the routing buffer's ports A and B are never enabled in the same
+cycle, and port A never reads. Each B0 port's read data comes from a model
+that changes only on an edge with ``MEN`` and ``REN`` high, to a free word
+(to the written bits on a write-through), so the argument holds for any
+array content. Ten lemmas, proved with the rest, state that each pair's and
+the buffer's read-data register and access flag equal their B0 images, so
+that induction closes. The proof's conditions follow.
+
+=======================  ====================================================================
+Item                     Value
+=======================  ====================================================================
+Mode                     func: ``scan_en`` and ``test_mode`` held at 0
+Reset                    ``rst_n`` low in cycles 0 to 7 (its minimum), assertions from cycle 8
+Other inputs             free in every cycle, ``presetn``, ``pclk`` and later ``rst_n`` pulses included
+APB slave                cut at its pins, the same RTL in both (checked), outputs free and shared
+Clock gates              latch and AND model, gated registers as enabled registers on ``clk``
+Registers without reset  shared ones equal at the end of the reset window, as an equivalence
+                         check maps them; wrapper registers start from any value
+Array content            any, the power-up content included
+Depth and engines        20; k-induction (smtbmc with Yices) and PDR (ABC)
+Simulation               the same miter, 1,000 cycles from reset, CONTROL start at cycle 20,
+                         random data, every mapped B0 port seen reading and writing nonzero data
+=======================  ====================================================================
+
+``make c0-proof-ci`` runs k-induction and the simulation side by side on
+three threads within a 300 s wall limit, and fails on a counterexample, an
+undecided task or the limit. ``make c0-proof`` runs k-induction and PDR.
+Either writes its report under ``build/c0_proof``. A proof that does not
+finish is reported as open, never as passed. Both engines prove it, and
+k-induction closes at step 16 of 20 (run record 'C0 port proof against
+B0').
+
+Shift mode is not covered. C0's scan chains hold about 55 fewer flops and
+12 fewer clock gates than B0's, so ``scan_out`` cannot match B0's and is
+left to C0's own scan-shift bench. The proof takes the kit's behavioural
+model of the macros as given (read data changes only on an enabled read)
+and says nothing about their timing. The order of the routing buffer's
+write and read requests in its single port, and the ``~write_enable`` term
+of its read enable, change nothing that can be seen, because B0 never
+enables both ports in one cycle. The proof passes with either changed,
+and neither is a planted fault.
+
+``make c0-proof-fault`` plants one fault for each correspondence, each in a
+copy of one C0 file, and runs it like CI's proof. Every fault must end with
+a counterexample from reset that names its own check. The solver finds
+the faults that show in the clear pass within its depth of 20. The others
+first show after the 256-cycle clear pass and are found by the simulation.
+
+====================  ==========================================  ====================================
+Fault                 Change                                      Check that fails first
+====================  ==========================================  ====================================
+pair_enable           pair ``MEN`` taken from the read term       pair ``A_MEN``
+pair_write_enable     pair ``WEN`` high on reads too              pair ``A_WEN``
+pair_address          pair address loaded on writes only          pair ``A_ADDR``
+pair_data_low         lower halves from the other pair's streams  pair ``A_DIN`` bits 31:0
+pair_data_high        upper halves from the other pair's streams  pair ``A_DIN`` bits 63:32
+pair_read_swap        read data taken with the halves swapped     pair read-data lemma
+synthesis_data_swap   synthesis pair 1 writes streams 3 and 2     synthesis pair 1 ``A_DIN``
+                      in each other's halves
+buffer_enable         buffer ``MEN`` set by writes only           buffer ``A_MEN``
+buffer_port           buffer address from the other port          buffer ``A_ADDR`` against port A
+buffer_read_enable    buffer ``REN`` high on writes too           buffer ``A_REN`` against port A
+====================  ==========================================  ====================================
+
 19.4 Benches
 ------------
 

@@ -749,7 +749,7 @@ ci-outline: place audit-place check-floorplan check-floorplan-fault spares spare
 
 # C0's function checks, netlist, floorplan and placement
 ci-c0: signoff-function bench-sim bench-fault first-index-fault reset-state reset-state-fault \
-       read-gate-proof read-gate-proof-fault place audit-place check-floorplan check-floorplan-fault \
+       read-gate-proof read-gate-proof-fault c0-proof-ci place audit-place check-floorplan check-floorplan-fault \
        spares spares-fault check-place-fault port-reach port-reach-fault
 
 # ============================================================================
@@ -776,7 +776,7 @@ endif
 # C0's own netlist is proved against its RTL, and its RTL against B0's
 ifeq ($(STEPPING),c0)
   SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv simulations bench-sim bench-fault first-index-fault \
-                    read-gate-proof read-gate-proof-fault
+                    read-gate-proof read-gate-proof-fault c0-proof c0-proof-fault
 endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release

@@ -16,7 +16,23 @@ report_scenes $::env(REPORTS_DIR)/4_cts_before_repair.rpt "tree built, before re
 # ============================================================================
 # Setup and hold in both modes at both corners. Hold takes the delay cell and
 # the buffers of the approved list, with the margin that the SRAM inputs need.
+# Where the flow settings hold the spare flops, each keeps its cell, so that
+# its cluster keeps its set, and repair buffers a long scan hop from it
+# instead of resizing it. They are held only for the repair, because the
+# tree builder and the metal-only changes must edit them.
+set spare_flops {}
+if {[info exists ::env(SPARE_FLOPS_HELD)] && $::env(SPARE_FLOPS_HELD)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c*_flop_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend spare_flops $inst
+    }
+  }
+}
 repair_timing_helper
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 estimate_parasitics -placement
 

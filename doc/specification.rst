@@ -1074,6 +1074,7 @@ Layout             Run  Register, worst              Pin wire, worst            
 =================  ===  ===========================  ===========================  =======
 Strip              W4   765.6 um, ``out2_tdata``     380.5 um, ``out2_tready``    pass
 Compact, unguided  X1   837.1 um, ``out2_tdata``     565.4 um, ``out2_tdata``     fail
+Compact, guided    X2   356.8 um, ``out2_tdata``     331.3 um, ``out3_tdata``     pass
 =================  ===  ===========================  ===========================  =======
 
 On the strip the output interface of stream 2 lies in the east of its
@@ -1083,3 +1084,26 @@ within 381 um, so both distances pass. On the compact outline of run X1
 the placer took the same interface to the middle of the band, and the pin
 wires of all 32 ``out2_tdata`` bits (480 to 565 um) and of ``out2_tready``
 (471 um) break the pin wire limit.
+
+The compact outline therefore guides the boundary registers of each
+stream's output ports to their pins for global placement. Its own guide
+table (``flow/guides_compact.txt``) gives each stream a region 200 um wide,
+centred on the stream's output pins, from the south core edge to 225 um
+above it, past the synthesis lines and their halos. The region holds the
+43 registers that the check counts for the stream's output ports (the 32
+data and the valid output registers, and the credit, read pointer,
+read-word flag and output gate registers that ``out*_tready`` reaches),
+and it is removed before legalization, so that legalization, repair and
+the clock tree treat those registers like any other cell. The strip has no
+guide table. On the compact layout of run X2, ``out2_tready``'s pin wire
+is 260 um and the worst register of any stream port lies 357 um from its
+pin.
+
+The guides change the placement around them, and with it the zones of
+section 15 (70 clusters on the compact outline, against 73 in run X1) and
+the order of the scan chains. Two band clusters beside the routing buffer's
+keep-out then had scan hops across it, and repair after the clock tree
+resized their flops to ``sg13g2_sdfrbpq_2``, which took them out of their
+clusters' set. Repair on the compact outline therefore leaves every spare
+flop's cell as it is and buffers such a hop instead. The strip keeps the
+repair of its signed-off layout.

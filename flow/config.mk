@@ -131,10 +131,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC_FILE         = $(SDC_FILE)
 
 # On the compact outline that repair leaves the spare flops' cells as they
-# are and buffers their scan hops instead. In trial Y2 two zone clusters
-# stepped off the routing buffer's keep-out, and repair resized their flops for
-# scan hops across it. The strip keeps the repair of its signed-off layout,
-# which this setting would change.
+# are and buffers their scan hops instead. In trial Y2 two clusters beside
+# the routing buffer's keep-out had scan hops across it, and repair resized
+# their flops. The strip keeps the repair of its signed-off layout, which
+# this setting would change.
 ifeq ($(OUTLINE),compact)
   export SPARE_FLOPS_HELD = 1
 endif

@@ -6,10 +6,11 @@
 
 An input port's registers are those that its fan-out cone reaches through
 combinational cells and buffers, and an output port's are those of its
-fan-in cone. The distance is Manhattan, from the pin's placed point to the
-centre of the register, and a port is judged by its farthest register. The
-report also gives the farthest cell on the pin's own net, which is the
-wire that the neighbour drives or that faces its load.
+fan-in cone. The register reach is the Manhattan distance from the pin's
+placed point to the centre of the farthest of them. The pin wire is the
+distance from the pin to the farthest cell on the pin's own net, the wire
+that the neighbour drives, or that faces its load, with no cell of the
+block between. Either beyond its limit fails the port.
 """
 import argparse
 import re

@@ -1046,8 +1046,7 @@ three threads within a 300 s wall limit, and fails on a counterexample, an
 undecided task or the limit. ``make c0-proof`` runs k-induction and PDR.
 Either writes its report under ``build/c0_proof``. A proof that does not
 finish is reported as open, never as passed. Both engines prove it, and
-k-induction closes at step 16 of 20 (run record 'C0 port proof against
-B0').
+k-induction closes at step 16 of 20 (run CP1).
 
 Shift mode is not covered. C0's scan chains hold about 55 fewer flops and
 12 fewer clock gates than B0's, so ``scan_out`` cannot match B0's and is

@@ -74,6 +74,7 @@ W4     32c19a5   sign-off, both, PASS    +0.433    0.000     +0.035     0       
 X1     32c19a5   sign-off, both, PASS    +0.344    0.000     +0.028     1         0      compact, 2437.92 x 1232.28
 C5     0b33382+  outline comparison      -         -         -          -         -      W4 against X1, both grades
 R8     0b33382   make release, PASS      +0.433    0.000     +0.035     0         0      both outlines, same DEFs, 85 min
+CP1    12ec9e3   C0 port proof, PASS     -         -         -          -         -      k-induction and PDR; 10 faults fail
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -170,6 +171,8 @@ below give the reports behind each line.
 * ``c5_compact_outline.rst`` covers C5, the compact outline against the
   strip, with the tables of ``c5_outline_compare.rst`` written by
   ``scripts/compare_outlines.py`` (``make outline-compare``).
+* ``c0_proof.rst`` covers CP1, stepping C0 proved against B0 at the ports,
+  with its planted faults.
 
 ``signoff.csv`` holds the figures that runs W4 and X1 recorded for each
 outline and grade, against which every later run is compared.

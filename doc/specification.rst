@@ -1038,7 +1038,8 @@ Registers without reset  shared ones equal at the end of the reset window, as an
 Array content            any, the power-up content included
 Depth and engines        20; k-induction (smtbmc with Yices) and PDR (ABC)
 Simulation               the same miter, 1,000 cycles from reset, CONTROL start at cycle 20,
-                         random data, every mapped B0 port seen reading and writing nonzero data
+                         random data; by its end every B0 port that reads has read, and every
+                         delay line and buffer port that writes has written nonzero data
 =======================  ====================================================================
 
 ``make c0-proof-ci`` runs k-induction and the simulation side by side on

@@ -1149,7 +1149,8 @@ Registers without reset  shared ones equal at the end of the reset window, as an
 Array content            any, the power-up content included
 Depth and engines        20; k-induction (smtbmc with Yices) and PDR (ABC)
 Simulation               the same miter, 1,000 cycles from reset, CONTROL start at cycle 20,
-                         random data, every mapped B0 port seen reading and writing nonzero data
+                         random data; by its end every B0 port that reads has read, and every
+                         delay line and buffer port that writes has written nonzero data
 =======================  ====================================================================
 
 ``make c0-proof-ci`` runs k-induction and the simulation side by side on
@@ -1157,8 +1158,7 @@ three threads within a 300 s wall limit, and fails on a counterexample, an
 undecided task or the limit. ``make c0-proof`` runs k-induction and PDR.
 Either writes its report under ``build/c0_proof``. A proof that does not
 finish is reported as open, never as passed. Both engines prove it, and
-k-induction closes at step 16 of 20 (run record 'C0 port proof against
-B0').
+k-induction closes at step 16 of 20 (run CP1).
 
 Shift mode is not covered. C0's scan chains hold about 55 fewer flops and
 12 fewer clock gates than B0's, so ``scan_out`` cannot match B0's and is

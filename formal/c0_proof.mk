@@ -28,6 +28,10 @@ C0_PROOF_CYCLES     := 1000
 C0_PROOF_STIMULUS   := formal/c0_stimulus.txt
 C0_PROOF_CI_S       := 240
 C0_PROOF_CI_WALL_S  := 300
+# A fault that the solver leaves undecided ends at its 240 s limit, and the
+# release runs the faults beside two other layouts, so their wall limit has
+# room for a loaded machine (synthesis_data_swap took 248 s alone).
+C0_FAULT_WALL_S     := 600
 C0_PROOF_FULL_S     := 3600
 
 # The kit's clock gate is replaced by its latch and AND model in both
@@ -146,7 +150,7 @@ $(C0_FAULT_DIR)/%/report.txt: $(C0_PROOF_B0_RTL) $(C0_PROOF_C0_RTL) $(C0_PROOF_S
 	sed -e '$(C0_FAULT_EDIT_$*)' $(C0_FAULT_FILE_$*) > $(@D)/$(C0_FAULT_FILE_$*)
 	@! cmp -s $(C0_FAULT_FILE_$*) $(@D)/$(C0_FAULT_FILE_$*) || \
 	  { echo "c0-proof-fault: $* changes nothing in $(C0_FAULT_FILE_$*)"; exit 1; }
-	@if timeout --kill-after=10 $(C0_PROOF_CI_WALL_S) \
+	@if timeout --kill-after=10 $(C0_FAULT_WALL_S) \
 	     $(call C0_PROOF,$(@D),$(call c0_fault_rtl,$*),induction,$(C0_PROOF_CI_S),$(C0_PROOF_CYCLES)) > $(@D)/stdout.txt 2>&1; then \
 	  cat $@; echo "c0-proof-fault: $* passed the proof"; exit 1; fi
 	@[ -f $@ ] || { tail -n 20 $(@D)/stdout.txt; echo "c0-proof-fault: $* wrote no report"; exit 1; }

@@ -76,6 +76,7 @@ C5     0b33382+  outline comparison      -         -         -          -       
 R8     0b33382   make release, PASS      +0.433    0.000     +0.035     0         0      both outlines, same DEFs, 85 min
 B3     aaf1e81   C0 bench and mutants    -         -         -          -         -      -
 CP1    12ec9e3   C0 port proof, PASS     -         -         -          -         -      k-induction and PDR; 10 faults fail
+CS1    e9e1183   sign-off, both, PASS    +0.331    0.000     +0.046     1         0      C0, 3356.16 x 858.06; +1.354
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -176,6 +177,8 @@ below give the reports behind each line.
   stepping C0 at both grades, with B0's on the same commit.
 * ``c0_proof.rst`` covers CP1, stepping C0 proved against B0 at the ports,
   with its planted faults.
+* ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
+  its sign-off at both grades, with its placement trials P1 to P3.
 
 ``signoff.csv`` holds the figures that runs W4 and X1 recorded for each
 outline and grade, against which every later run is compared.

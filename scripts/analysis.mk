@@ -17,15 +17,22 @@ POWER_BASELINE := runs/w2_power_baseline.json
 POWER_INPUTS   := scripts/power_analysis.py scripts/unit_placement.py scripts/power_changes.tsv
 POWER_ANALYSIS  = $(PYTHON) scripts/power_analysis.py $(ANALYSIS_LEFS)
 
-# Another outline lays out the same netlist, so each of its grades is held
-# to W2's configuration of that grade
+# Another outline lays out the same netlist, and stepping C0 runs the same
+# bench and workload, so each of their grades is held to W2's configuration
+# of that grade
 POWER_HELD := $(if $(OUTLINE_SUFFIX),--held-to $(DESIGN)$(OUTLINE_SUFFIX)=$(DESIGN) \
                 --held-to $(DESIGN)$(OUTLINE_SUFFIX)_160=$(DESIGN)_160)
 
+# C0's groups and units are also set against B0's strip, as run W4's power
+# record gives them
+POWER_REFERENCE_RECORD := runs/w4_power_analysis.rst
+POWER_REFERENCE        := $(if $(filter c0,$(STEPPING)),--reference W4=$(POWER_REFERENCE_RECORD))
+
 .PHONY: power-analysis power-baseline
-power-analysis: $(POWER_INPUTS) $(POWER_BASELINE) $(addsuffix /report.json,$(POWER_RUNS))
+power-analysis: $(POWER_INPUTS) $(POWER_BASELINE) $(addsuffix /report.json,$(POWER_RUNS)) \
+                $(if $(POWER_REFERENCE),$(POWER_REFERENCE_RECORD))
 	$(POWER_ANALYSIS) $(foreach run,$(POWER_RUNS),--run $(run)) --baseline $(POWER_BASELINE) $(POWER_HELD) \
-	  --record $(POWER_RECORD)
+	  $(POWER_REFERENCE) --record $(POWER_RECORD)
 
 # Run W2's record and the baseline that later runs are compared with, both
 # committed. W2's two sign-off runs stay in the build folder.
@@ -42,7 +49,8 @@ power-baseline: $(POWER_INPUTS) $(addsuffix /report.json,$(W2_RUNS))
 # again. The analysis must fail on it with the named check.
 POWER_FAULT_DIR    := $(POWER_DIR)/fault
 POWER_FAULT_SOURCE := $(abspath $(firstword $(POWER_RUNS)))
-POWER_FAULTS       := power-sum-fault power-measure-fault power-macro-fault power-schedule-fault power-held-fault
+POWER_FAULTS       := power-sum-fault power-measure-fault power-macro-fault power-schedule-fault power-held-fault \
+                      $(if $(POWER_REFERENCE),power-reference-fault)
 
 .PHONY: power-analysis-fault $(POWER_FAULTS)
 power-analysis-fault: $(POWER_FAULTS)
@@ -105,11 +113,14 @@ power-macro-fault: $(FAULT_DEPENDENCIES)
 	  > $(POWER_FAULT_DIR)/dearer_read/power/$$(cat $(POWER_DIR)/coefficient_library)
 	$(call fault_expect,dearer_read,^FAIL  macros of .* priced from their accesses: .*risen: u_coefficients)
 
-# The routing buffer's read port enabled in a quarter of the cycles (80
+# The routing buffer's read enable high in a quarter of the cycles (80
 # reads a frame against 64) must fail the accesses that the schedule needs.
+# B0 reads through port B, C0's single-port buffer through port A.
+SCHEDULE_FAULT_PIN := $(if $(filter c0,$(STEPPING)),A_REN,B_REN)
+
 power-schedule-fault: $(FAULT_DEPENDENCIES)
 	$(call fault_copy,extra_reads,activity/activity.tcl)
-	awk '/u_routing_stage\.u_routing_buffer\.u_sram\.B_REN\)/ {sub(/ [0-9.e+-]+\}$$/, " 0.25}"); found = 1} \
+	awk '/u_routing_stage\.u_routing_buffer\.u_sram\.$(SCHEDULE_FAULT_PIN)\)/ {sub(/ [0-9.e+-]+\}$$/, " 0.25}"); found = 1} \
 	     {print} END {exit !found}' \
 	  $(POWER_FAULT_SOURCE)/activity/activity.tcl > $(POWER_FAULT_DIR)/extra_reads/activity/activity.tcl
 	$(call fault_expect,extra_reads,^FAIL  SRAM ports of .*: 1 differ)
@@ -124,6 +135,19 @@ power-held-fault: $(FAULT_DEPENDENCIES)
 	  cat $(POWER_FAULT_DIR)/other_grade.txt; echo "$@: the analysis passed"; exit 1; fi
 	grep '^FAIL  measure of $(DESIGN)$(OUTLINE_SUFFIX) (as $(DESIGN)_160) against run W2: .*clk period ns' \
 	  $(POWER_FAULT_DIR)/other_grade.txt
+	@echo "$@: fails as expected"
+
+# The reference record with one of its checks turned to FAIL must fail the
+# analysis, since its figures then rest on an unchecked measure.
+power-reference-fault: $(FAULT_DEPENDENCIES) $(POWER_REFERENCE_RECORD)
+	@mkdir -p $(POWER_FAULT_DIR)
+	awk '!done && /^PASS +measure of / {sub(/^PASS/, "FAIL"); done = 1} {print} END {exit !done}' \
+	  $(POWER_REFERENCE_RECORD) > $(POWER_FAULT_DIR)/failed_reference.rst
+	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_SOURCE) --baseline $(POWER_BASELINE) $(POWER_HELD) \
+	     --reference W4=$(POWER_FAULT_DIR)/failed_reference.rst \
+	     --record $(POWER_FAULT_DIR)/failed_reference_record.rst > $(POWER_FAULT_DIR)/failed_reference.txt; then \
+	  cat $(POWER_FAULT_DIR)/failed_reference.txt; echo "$@: the analysis passed"; exit 1; fi
+	grep '^FAIL  record of run W4: 1 of [0-9]* checks failed (measure of ' $(POWER_FAULT_DIR)/failed_reference.txt
 	@echo "$@: fails as expected"
 
 # ============================================================================

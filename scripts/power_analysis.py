@@ -28,7 +28,8 @@ UNITS = [
     ('registers',  'Transform registers',
      r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.u_register\.'),
     ('butterfly',  'Butterflies and drain',         r'u_(analysis|synthesis)_bank\.g_stream\[\d+\]\.u_transform\.'),
-    ('lines',      'Delay lines',                   r'u_(analysis|synthesis)_bank\.u_(analysis|synthesis)_line\d+\.'),
+    ('lines',      'Delay lines',
+     r'u_(analysis|synthesis)_bank\.u_(analysis|synthesis)_(line|pair)\d+\.'),
     ('banks',      'Bank write and export paths',   r'u_(analysis|synthesis)_bank\.'),
     ('routing',    'Routing stage',                 r'u_routing_stage\.'),
     ('coefficients', 'Coefficient memory',          r'u_coefficients\.'),
@@ -49,12 +50,36 @@ FLOP_MASTER = re.compile(r'^sg13g2_sdf')
 # 3.7, 4 and 5): 16 branches of 8 taps per analysis line, 8 outputs of 16
 # taps per synthesis line, 8 samples written into each analysis line, 16
 # transform outputs into each synthesis line, 64 slots each way through the
-# routing buffer, and both prototypes read once per frame.
+# routing buffer, and both prototypes read once per frame. The first entry
+# whose instance and macro match binds.
 NEEDED = [
-    (r'u_analysis_bank\.u_analysis_line\d+\.u_sram', {'A': (128, 8)}),
-    (r'u_synthesis_bank\.u_synthesis_line\d+\.u_sram', {'A': (128, 16)}),
-    (r'u_routing_stage\.u_routing_buffer\.u_sram', {'A': (0, 64), 'B': (64, 0)}),
-    (r'u_coefficients\.u_sram', {'A': (256, 0)}),
+    (r'u_analysis_bank\.u_analysis_line\d+\.u_sram', r'\w+', {'A': (128, 8)}),
+    (r'u_synthesis_bank\.u_synthesis_line\d+\.u_sram', r'\w+', {'A': (128, 16)}),
+    (r'u_routing_stage\.u_routing_buffer\.u_sram', r'RM_IHPSG13_2P_\w+', {'A': (0, 64), 'B': (64, 0)}),
+    (r'u_coefficients\.u_sram', r'\w+', {'A': (256, 0)}),
+
+    # Stepping C0: a pair holds two lines side by side in one word and is
+    # accessed in lockstep, so it makes one line's accesses. The single-port
+    # buffer takes the writes of cycles 236 to 299 and the reads of cycles 1
+    # to 64 through port A.
+    (r'u_analysis_bank\.u_analysis_pair\d+\.u_sram', r'\w+', {'A': (128, 8)}),
+    (r'u_synthesis_bank\.u_synthesis_pair\d+\.u_sram', r'\w+', {'A': (128, 16)}),
+    (r'u_routing_stage\.u_routing_buffer\.u_sram', r'RM_IHPSG13_1P_\w+', {'A': (64, 64)}),
+]
+
+# Macros of stepping C0 priced against the B0 macros whose accesses each
+# one takes. Every other macro is priced against its own name.
+MACRO_SOURCES = [
+    (re.compile(r'u_(analysis|synthesis)_bank\.u_(analysis|synthesis)_pair(\d+)'),
+     lambda m: [f'u_{m[1]}_bank.u_{m[2]}_line{2 * int(m[3]) + half}' for half in (0, 1)]),
+]
+
+# Units of the long-net tables beside those of the placement picture, for
+# the pairs of stepping C0, whose cells match no stream's unit
+PAIR_UNITS = [
+    {'key': (f'{bank} pair', pair), 'title': f'{bank.capitalize()} pair {pair}',
+     'pattern': re.compile(rf'^u_{bank}_bank\.u_{bank}_pair{pair}\.')}
+    for bank in ('analysis', 'synthesis') for pair in (0, 1)
 ]
 
 LANE_OPERAND = re.compile(r'^u_mac_array\.g_slice\[(\d+)\]\.g_lane\[(\d+)\]\.operand\[(\d+)\]\$')
@@ -587,7 +612,7 @@ def long_nets(folder, layout, design, instances, activity, corner, wire_length):
         raise Fail(f'{spef}: no parasitics for {len(missing)} long nets ({" ".join(missing[:3])})')
 
     # Units of the placement picture, traced through unnamed cells to named ones
-    table = unit_placement.unit_table()
+    table = unit_placement.unit_table() + PAIR_UNITS
     titles = {unit['key']: unit['title'] for unit in table}
     classes, named = unit_placement.classify(netlist, table)
     walkable = [kind == 'unnamed' for kind in classes]
@@ -812,7 +837,8 @@ def analyse(folder, masters):
         cell_name = instances[name]['cell']
         if cell_name not in macro_energy:
             continue
-        needed = next((table for pattern, table in NEEDED if re.fullmatch(pattern, name)), None)
+        needed = next((table for pattern, macro, table in NEEDED
+                       if re.fullmatch(pattern, name) and re.fullmatch(macro, cell_name)), None)
         if needed is None:
             raise Fail(f'{folder}: no schedule need is known for macro {name}')
         for port, energy in macro_energy[cell_name].items():
@@ -891,7 +917,7 @@ def analyse(folder, masters):
 
 # Ungated registers that a clock gate on a known enable could hold. Each
 # word gets one gate. The enable is the named pin's share of cycles high.
-WRAPPER = (r'(?P<wrapper>u_(?:analysis|synthesis)_bank\.u_(?:analysis|synthesis)_line\d+'
+WRAPPER = (r'(?P<wrapper>u_(?:analysis|synthesis)_bank\.u_(?:analysis|synthesis)_(?:line|pair)\d+'
            r'|u_coefficients|u_routing_stage\.u_routing_buffer)')
 GATED = [
     ('write data', 'SRAM write-data registers, gated by the write enable', 'RTL',
@@ -1215,20 +1241,49 @@ def compare(run, baseline):
                                                                      'the same workload run, window, corner, '
                                                                      'activity source and parasitics')))
     risen = []
-    for macro, entry in base['macros'].items():
-        new = sum(access['estimate'] for access in run['accesses'] if access['macro'].replace('.u_sram', '') == macro)
-        if new * 1e3 > entry['accesses_mw'] * (1 + MACRO_TOLERANCE) + 1e-6:
-            risen.append(f"{macro} {new * 1e3 - entry['accesses_mw']:+.3f} mW")
-    missing = sorted(set(base['macros']) - {access['macro'].replace('.u_sram', '') for access in run['accesses']})
+    groups, missing, unknown = macro_groups(run, base)
+    for macro, sources, new in groups:
+        if not sources or macro in unknown:
+            continue
+        old = sum(base['macros'][source]['accesses_mw'] for source in sources)
+        if new * 1e3 > old * (1 + MACRO_TOLERANCE) + 1e-6:
+            risen.append(f"{macro} {new * 1e3 - old:+.3f} mW")
     total = run['access_total'] * 1e3
     if total > base['macro_accesses_mw'] * (1 + MACRO_TOLERANCE) + 1e-6 and not risen:
         risen.append('the sum')
-    checks.append(('FAIL' if risen or missing else 'PASS',
+    checks.append(('FAIL' if risen or missing or unknown else 'PASS',
                    f"macros of {subject} priced from their accesses: {total:.3f} mW against run {label}'s "
                    f"{base['macro_accesses_mw']:.3f} mW"
                    + (f" (risen: {', '.join(risen)})" if risen else '')
-                   + (f" (missing: {' '.join(missing)})" if missing else '')))
+                   + (f" (missing: {' '.join(missing)})" if missing else '')
+                   + (f" (not in run {label}: {' '.join(unknown)})" if unknown else '')))
     return checks
+
+
+def macro_sources(macro):
+    for pattern, sources in MACRO_SOURCES:
+        if match := pattern.fullmatch(macro):
+            return sources(match)
+    return [macro]
+
+
+def macro_groups(run, base):
+    # Each macro of the run with the baseline macros that it is priced
+    # against and its price, in the baseline's order. A baseline macro that
+    # no macro takes is listed with no price.
+    estimates = {}
+    for access in run['accesses']:
+        macro = access['macro'].replace('.u_sram', '')
+        estimates[macro] = estimates.get(macro, 0.0) + access['estimate']
+    order = sorted(base['macros'])
+    groups = [(macro, macro_sources(macro), estimate) for macro, estimate in estimates.items()]
+    unknown = [macro for macro, sources, _ in groups if any(source not in base['macros'] for source in sources)]
+    taken = {source for _, sources, _ in groups for source in sources}
+    missing = [macro for macro in order if macro not in taken]
+    groups += [(macro, [], 0.0) for macro in missing]
+    groups.sort(key=lambda group: min([order.index(source) for source in group[1] if source in order]
+                                      or [order.index(group[0]) if group[0] in order else len(order)]))
+    return groups, missing, unknown
 
 
 def schedule_check(run):
@@ -1263,6 +1318,18 @@ def table(header, lines, intro):
         unit_placement.wrap(intro) + [''] + unit_placement.rst_table(header, lines, None)
 
 
+def count_word(count):
+    return {4: 'four', 6: 'six', 8: 'eight', 10: 'ten'}.get(count, str(count))
+
+
+def line_wrappers(run):
+    # The delay-line wrappers of the run's stepping, counted by their macros
+    kinds = Counter('pair' if '_pair' in name else 'line' for name in run['signoff_macro']
+                    if re.match(r'u_(analysis|synthesis)_bank\.', name))
+    kind, count = kinds.most_common(1)[0] if kinds else ('line', 0)
+    return f'{count_word(count)} {kind} wrappers'
+
+
 def heading(text, rule='='):
     return [text, rule * len(text), '']
 
@@ -1285,8 +1352,8 @@ def budget_section(number, runs):
                       'internal power of their address and data pins. The IR drop at the budget figure is '
                       'sign-off\'s static drop of the same run, per rail, times the budget over power_mw. It '
                       'is a linear scaling of a static drop, not a new analysis, and it spreads the added '
-                      'current as sign-off spread its own, although the added current is drawn at the ten '
-                      'macros.')
+                      'current as sign-off spread its own, although the added current is drawn at the '
+                      f"{count_word(len(runs[0]['signoff_macro']))} macros.")
     lines = [['Sign-off power_mw'] + [mw(run['power']) for run in runs],
              ['Sign-off macro figure'] + [mw(run['signoff_macro_total']) for run in runs],
              ['  of which output switching'] + [mw(sum(run['instances'][name]['switching']
@@ -1501,13 +1568,21 @@ def macro_section(number, runs, baseline, changes):
                       f'rise against run {label}. A macro more than {100 * MACRO_TOLERANCE:g}% above its figure '
                       'in the baseline fails the script.')
     bases = [configuration(baseline, run['report']['name']) for run in runs]
+    groups = macro_groups(runs[0], bases[0])[0]
+    merged = [(macro, sources) for macro, sources, _ in groups if sources != [macro]]
+    if any(sources for _, sources in merged):
+        text += paragraph(f'A macro that takes the accesses of several of run {label}\'s macros is priced '
+                          f'against their sum: '
+                          + ', '.join(f"{macro} against {' and '.join(sources)}"
+                                      for macro, sources in merged if sources) + '.')
     lines = []
-    for macro in sorted(bases[0]['macros']):
+    for macro, sources, _ in groups:
         cells = [macro]
         for run, base in zip(runs, bases):
             new = sum(access['estimate'] for access in run['accesses']
                       if access['macro'].replace('.u_sram', '') == macro) * 1e3
-            old = base['macros'][macro]['accesses_mw']
+            old = sum(base['macros'][source]['accesses_mw'] for source in (sources or [macro])
+                      if source in base['macros'])
             cells += [f'{old:.3f}', f'{new:.3f}', signed(new - old)]
         lines.append(cells)
     cells = ['Sum']
@@ -1534,7 +1609,150 @@ def macro_section(number, runs, baseline, changes):
     return text
 
 
-def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
+# ============================================================================
+# Record of another layout
+# ============================================================================
+
+TABLE_RULE = re.compile(r'^=+( +=+)+$')
+
+
+def record_table(lines, index, path):
+    # Simple table from the first rule at or after index: header and rows
+    while index < len(lines) and not TABLE_RULE.match(lines[index]):
+        index += 1
+    if index + 2 >= len(lines) or lines[index + 2] != lines[index]:
+        raise Fail(f'{path}:{index + 1}: no table')
+    rule = lines[index]
+    starts = [match.start() for match in re.finditer(r'=+', rule)]
+
+    def cells(line):
+        return [line[start:end].strip() for start, end in zip(starts, starts[1:] + [len(line)])]
+
+    header = cells(lines[index + 1])
+    rows = []
+    index += 3
+    while index < len(lines) and lines[index] != rule:
+        rows.append(cells(lines[index]))
+        index += 1
+    if index == len(lines):
+        raise Fail(f'{path}: a table has no closing rule')
+    return header, rows
+
+
+def record_line(lines, pattern, path):
+    found = [index for index, line in enumerate(lines) if re.fullmatch(pattern, line)]
+    if len(found) != 1:
+        raise Fail(f'{path}: {len(found)} lines match "{pattern}"')
+    return found[0]
+
+
+def read_reference(item):
+    # Groups, units, budget and checks of another layout's power record
+    name, _, path = item.partition('=')
+    if not name or not path:
+        raise Fail(f'--reference {item}: give a run name and its power record')
+    lines = read_file(path).splitlines()
+    title = next((line for line in lines if line.startswith('Power analysis of ')), None)
+    if title is None:
+        raise Fail(f'{path}: no title of a power record')
+
+    def number(text, where):
+        try:
+            return float(text)
+        except ValueError:
+            raise Fail(f'{path}: {where}: {text!r} is not a figure')
+
+    header, rows = record_table(lines, record_line(lines, r'\d+ Power by group', path), path)
+    grades = {cell[:-3]: column for column, cell in enumerate(header) if cell.endswith(' MHz mW')}
+    if not grades:
+        raise Fail(f'{path}: the group table names no grade')
+    reference = {'name': name, 'path': path, 'title': title,
+                 'grades': {grade: {'groups': {}, 'units': {}, 'budget': {}} for grade in grades}}
+    for row in rows:
+        for grade, column in grades.items():
+            if row[column]:
+                reference['grades'][grade]['groups'][row[0]] = number(row[column], f'group {row[0]}')
+
+    for grade in grades:
+        header, rows = record_table(
+            lines, record_line(lines, rf'The units at {re.escape(grade)} are the following, in mW\.', path), path)
+        if 'Total mW' not in header:
+            raise Fail(f'{path}: the unit table at {grade} has no total')
+        for row in rows:
+            reference['grades'][grade]['units'][row[0]] = number(row[header.index('Total mW')], f'unit {row[0]}')
+
+    header, rows = record_table(lines, record_line(lines, r'\d+ Budget figure for the chip', path), path)
+    for row in rows:
+        for grade in grades:
+            if grade not in header:
+                raise Fail(f'{path}: the budget table has no column {grade}')
+            value = re.match(r'[\d.]+', row[header.index(grade)])
+            if value:
+                reference['grades'][grade]['budget'][row[0]] = float(value.group(0))
+
+    header, rows = record_table(lines, record_line(lines, r'\d+ Checks', path), path)
+    reference['checks'] = [(row[0], row[1]) for row in rows]
+    if not any(check.startswith('measure of ') for _, check in reference['checks']):
+        raise Fail(f'{path}: the record holds its runs to no measure')
+    return reference
+
+
+def reference_checks(reference):
+    checks = reference['checks']
+    failed = [check for verdict, check in checks if verdict != 'PASS']
+    text = (f"{len(failed)} of {len(checks)} checks failed ({'; '.join(failed)})" if failed else
+            f"all {len(checks)} checks passed, the measure among them")
+    return [('FAIL' if failed else 'PASS', f"record of run {reference['name']}: {text}")]
+
+
+def reference_section(number, runs, reference):
+    label = reference['name']
+    text = heading(f'{number} Groups and units against run {label}')
+    text += paragraph(f"The figures of run {label} are read from its own power record ({reference['title']}), "
+                      'which this script wrote from that run\'s sign-off runs. Its checks all passed there, '
+                      'the measure among them, so both are priced on the same workload run, window, corner, '
+                      'activity source and parasitics corner. Sign-off prices the macros by its own '
+                      'when-conditions, and the budget figure by their accesses (sections 5 and 8).')
+    for run in runs:
+        if grade(run) not in reference['grades']:
+            raise Fail(f"{reference['path']}: no figures at {grade(run)}")
+    entries = [reference['grades'][grade(run)] for run in runs]
+    header = ['Group'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Difference')]
+
+    def cells(old, new):
+        return [f'{old:.3f}', f'{new:.3f}', signed(new - old)] if old is not None else ['-', f'{new:.3f}', '-']
+
+    lines = []
+    for group in GROUPS + ['leakage']:
+        row = [GROUP_TITLES[group]]
+        for run, entry in zip(runs, entries):
+            new = (run['leakage'] if group == 'leakage' else run['dynamic'][group]) * 1e3
+            row += cells(entry['groups'].get(GROUP_TITLES[group]), new)
+        lines.append(row)
+    for title, key in (('Sign-off power_mw', 'power'), ('Macros priced from their accesses', 'access_total'),
+                       ('Budget figure', 'budget')):
+        row = [title]
+        for run, entry in zip(runs, entries):
+            row += cells(entry['budget'].get(title), run[key] * 1e3)
+        lines.append(row)
+    text += table(header, lines, f'Every group, sign-off\'s power and the budget figure at both grades against '
+                                 f'run {label} are given below, in mW.')
+
+    titles = dict((key, title) for key, title, _ in UNITS)
+    titles.update(OTHER_UNITS)
+    lines = []
+    for key in [key for key, _, _ in UNITS] + [key for key, _ in OTHER_UNITS]:
+        row = [titles[key]]
+        for run, entry in zip(runs, entries):
+            row += cells(entry['units'].get(titles[key]), sum(run['by_unit'].get(key, {}).values()) * 1e3)
+        lines.append(row)
+    text += table(['Unit'] + header[1:], lines,
+                  f'Every unit at both grades against run {label} is given below, in mW, with the units and '
+                  f'attribution rules of section 3. A unit that run {label}\'s record does not list is shown as -.')
+    return text
+
+
+def write_record(path, runs, command, seconds_taken, baseline, changes, checks, reference=None):
     text = ['.. ' + '=' * 74, f'.. {Path(path).name} : power by group and unit of sign-off runs', '.. ' + '=' * 74,
             '.. Written by scripts/power_analysis.py from the runs of section 1.', '']
     title = 'Power analysis of ' + ' and '.join(run['report']['name'] for run in runs)
@@ -1613,8 +1831,8 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
                       'clock reaches, in proportion to their number, and keep their clock group. The lanes '
                       'are the mac_lane instances, and the lane operands the rest of the multiply array '
                       '(operand and coefficient registers and the operand select). The butterflies carry '
-                      'their transform unit\'s drain and write select, and the delay lines are the eight '
-                      'line wrappers with their macros.')
+                      'their transform unit\'s drain and write select, and the delay lines are the '
+                      f"{line_wrappers(runs[0])} with their macros.")
     census_names = {'named': 'by name', 'forward': 'by fan-out cone', 'backward': 'by fan-in cone',
                     'even, backward': 'fan-out split evenly, by fan-in cone', 'scan tree': 'scan port trees',
                     'clock tree': 'clock tree, split by sinks', 'fill': 'fill and decap',
@@ -1699,7 +1917,11 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
                       '4 and 5). An analysis line is read for 16 branches of 8 taps and written with the 8 '
                       'samples of the frame, a synthesis line is read for 8 outputs of 16 taps and written '
                       'with the 16 transform outputs, the routing buffer takes and gives the 64 slots, and the '
-                      'coefficient memory is read for both prototypes of 128 taps.')
+                      'coefficient memory is read for both prototypes of 128 taps.'
+                      + (' A pair holds the lines of two streams side by side in each word and is read and '
+                         'written in lockstep, so it makes the accesses of one line. The routing buffer is a '
+                         'single-port macro that takes the 64 writes (cycles 236 to 299) and the 64 reads '
+                         '(cycles 1 to 64) through port A.' if 'pair' in line_wrappers(run) else ''))
     lines = []
     for access in run['accesses']:
         lines.append([access['macro'].replace('.u_sram', ''), access['port'], f"{access['reads']:.2f}",
@@ -1842,6 +2064,9 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks):
         for section in (measure_section, comparison_section, change_section, macro_section):
             text += section(number, runs, baseline, changes)
             number += 1
+    if reference is not None:
+        text += reference_section(number, runs, reference)
+        number += 1
 
     # Checks
     text += heading(f'{number} Checks')
@@ -1908,6 +2133,8 @@ def main():
     parser.add_argument('--baseline', help='baseline of an earlier run to compare with')
     parser.add_argument('--write-baseline', help='baseline to write from these runs')
     parser.add_argument('--baseline-name', help='name of the run that the written baseline holds')
+    parser.add_argument('--reference', metavar='RUN=RECORD',
+                        help='power record of another layout to compare groups and units with')
     parser.add_argument('--held-to', action='append', default=[], metavar='CONFIGURATION=BASELINE',
                         help='compare a configuration with the baseline\'s configuration of that name, repeated')
     arguments = parser.parse_args()
@@ -1926,6 +2153,7 @@ def main():
     try:
         changes = read_changes(arguments.changes)
         baseline = read_baseline(arguments.baseline, arguments.held_to) if arguments.baseline else None
+        reference = read_reference(arguments.reference) if arguments.reference else None
         for folder in arguments.run:
             run = analyse(Path(folder), masters)
             runs.append(run)
@@ -1949,6 +2177,8 @@ def main():
         checks.append(schedule_check(run))
         if baseline is not None:
             checks.extend(compare(run, baseline))
+    if reference is not None:
+        checks.extend(reference_checks(reference))
     for verdict, line in checks:
         if not line.startswith('groups of '):
             print(f'{verdict}  {line}')
@@ -1960,10 +2190,13 @@ def main():
         if arguments.baseline:
             command.append(f'--baseline {shown(arguments.baseline)}')
             command += [f'--held-to {item}' for item in arguments.held_to]
+        if arguments.reference:
+            command.append(f'--reference {arguments.reference}')
         if arguments.write_baseline:
             command += [f'--write-baseline {shown(arguments.write_baseline)}',
                         f'--baseline-name {arguments.baseline_name}']
-        write_record(arguments.record, runs, command, time.monotonic() - start, baseline, changes, checks)
+        write_record(arguments.record, runs, command, time.monotonic() - start, baseline, changes, checks,
+                     reference)
     except (Fail, ValueError) as error:
         print(f'FAIL  {error}')
         return 1

@@ -22,9 +22,8 @@ outline keep their own notes (Integration of the router block, and
 Integration of the router block in the compact outline).
 
 One die serves both speed grades. C0's final layout (commit e9e1183, final
-DEF sha256 80d098fe) was signed off at both grades in run C1, stepping
-C0's own sign-off, which is not the release 1.0 run of that name in the
-run table. Every figure below comes from run C1 unless another is named.
+DEF sha256 80d098fe) was signed off at both grades in run CS1, and every
+figure below comes from that run unless another is named.
 Both configurations gave SIGNOFF PASS on their locked limits, without the
 release bars. The main figures are given below.
 
@@ -121,7 +120,7 @@ south       stream 3 outputs, east of synthesis pair 1            34           x
 west        APB, then test                                        101          y 715.26 to 142.80
 ==========  ====================================================  ===========  ==================
 
-Each stream's boundary registers are placed near its pins. On run C1's
+Each stream's boundary registers are placed near its pins. On run CS1's
 layout the longest wire from a stream pin to its first cell is 302.0 um
 (``out0_tready``) and the farthest boundary register lies 436.8 um from
 its pin (``in0_tvalid``), within the specification's limits of 400 and
@@ -201,7 +200,7 @@ VSS drop at the budget              1.216 mV        1.411 mV
 The drop at the budget is at most 1.411 mV (0.118%) on VSS at 160 MHz, a
 linear scaling of sign-off's static drop, so about 34.6 mV (2.9%) of each
 rail is left to the chip's grid up to the straps. The power analysis of
-run C1 (Power analysis of carrier_router_c0 and carrier_router_c0_160)
+run CS1 (Power analysis of carrier_router_c0 and carrier_router_c0_160)
 gives every group and unit against B0's strip.
 
 8 Scan
@@ -247,7 +246,7 @@ The views are written and checked as the strip's are (Integration of the
 router block, section 8). Each timing model is written in a session of
 its own with only its corner's libraries loaded, so the fast model carries
 the fast delays: its latest clock-to-output after ``clk`` is 1.408 ns
-against 2.117 ns at typical and 3.405 ns at slow. Run C1's sign-off
+against 2.117 ns at typical and 3.405 ns at slow. Run CS1's sign-off
 parasitics carry the same corner scaling of the nominal extraction
 (capacitance times 1.12 at slow and 0.88 at fast) that the slow and fast
 SPEF views take. Every netlist from synthesis to the hand-off has no cell
@@ -264,7 +263,7 @@ every corner and at each grade, with sign-off's own timing of that port
 and fails a port whose model is more optimistic than sign-off by more than
 1 ps. The table gives the pessimism left in each port group, from the
 least to the most of its ports, in ps, for the models of C0's layout
-against run C1 at 137.5 MHz. The 160 MHz run gives +6.4 to +34.1 ps over
+against run CS1 at 137.5 MHz. The 160 MHz run gives +6.4 to +34.1 ps over
 all groups, and no port is optimistic at either grade.
 
 ==============  ======  ============  ============  ============
@@ -288,7 +287,7 @@ The same comparison runs at the strip's four other points of driver,
 edge and load (Integration of the router block, section 9), applied to
 sign-off's layout and to the model alike. The least and most pessimism of
 any port at each point are given below (``make STEPPING=c0 views-points``
-on C0's layout, models of the 137.5 MHz grade against run C1 at that
+on C0's layout, models of the 137.5 MHz grade against run CS1 at that
 grade).
 
 =========  ================  ==========  ==============  =========  ==========  ==========
@@ -304,7 +303,7 @@ strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF       +4.3        
 ==============
 
 C0's layout holds 74 spare clusters (specification section 15), 1,258
-cells, none of them used in run C1's layout. Two rows of 28 clusters
+cells, none of them used in run CS1's layout. Two rows of 28 clusters
 cover the logic band, and 18 clusters stand in the pin channels, 10 on the
 north side and 8 on the south side. No placed logic cell lies farther
 from its nearest cluster than the specification's 250 um reach, and the
@@ -315,7 +314,7 @@ through hold buffers and count as free, as in B0.
 12 Known weaknesses
 ===================
 
-The following was found on run C1's layout, or was not checked.
+The following was found on run CS1's layout, or was not checked.
 
 * The specification (section 19.1) takes a 256x64 access to cost within
   5% of a 256x32 access. In the kit's typical Liberty, as sign-off's power
@@ -327,9 +326,9 @@ The following was found on run C1's layout, or was not checked.
   160 MHz, 0.372 and 0.400 mW under the goals of 55.5 and 64.5 mW and
   within 0.002 mW of B0's strip (run W4). C0 saves die area, not power.
   Its clock network draws 0.56 and 0.66 mW more than B0's strip and its
-  registers 0.37 and 0.43 mW less (power analysis of run C1, section 14).
+  registers 0.37 and 0.43 mW less (power analysis of run CS1, section 14).
 * Sign-off's drc with the kit's extra rules (configuration
-  ``carrier_router_c0_drc``) did not run in run C1, so the final GDS has
+  ``carrier_router_c0_drc``) did not run in run CS1, so the final GDS has
   been checked with the main rules only.
 * The rows have no Metal5 straps, as in the strip. The IR figures assume
   every TopMetal1 strap held at the supply.

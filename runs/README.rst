@@ -159,9 +159,9 @@ below give the reports behind each line.
 * ``x1_compact_power_analysis.rst`` is the power analysis of run X1, the
   compact outline's sign-off at both grades, against W2, written by
   ``scripts/power_analysis.py`` (``make power-analysis OUTLINE=compact``).
-* ``c0_power_analysis.rst`` is the power analysis of stepping C0's sign-off
-  at both grades (carrier_router_c0 and carrier_router_c0_160), held to
-  W2's measure and set against W4 by group and unit, written by
+* ``c0_power_analysis.rst`` is the power analysis of run CS1, stepping
+  C0's sign-off at both grades, held to W2's measure and set against W4
+  by group and unit, written by
   ``scripts/power_analysis.py`` (``make power-analysis STEPPING=c0``).
 
 * ``s5_spare_reach.rst`` covers S5, the spare rule of release 1.5 and its

@@ -1025,11 +1025,13 @@ only after a read, as B0's does. Every wrapper registers the request next
 to the macro, registers the read data after it (64 registers to a pair)
 and ties the BIST inputs inactive and the delay inputs to 1.
 
-The six macros take 450,338 um2 against B0's 520,302 um2. A 256x64 access
-costs within 5% of a 256x32 access in the kit's Liberty, so the delay
-lines make half as many macro accesses for the same work. At the slow
-corner a 256x64 gives its read data 0.025 ns later than a 256x32, and the
-single-port buffer 0.13 ns earlier than the two-port one.
+The six macros take 450,338 um2 against B0's 520,302 um2. The delay lines
+make half as many macro accesses for the same work, but in the kit's
+typical Liberty a 256x64 read takes 49.63 pJ against a 256x32's 26.01 pJ,
+and a write 63.44 pJ against 33.45 pJ, so the pairs save little energy
+(C0's power record). At the slow corner a 256x64 gives its read data
+0.025 ns later than a 256x32, and the single-port buffer 0.13 ns earlier
+than the two-port one.
 
 19.2 Outline
 ------------

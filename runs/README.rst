@@ -74,6 +74,9 @@ W4     32c19a5   sign-off, both, PASS    +0.433    0.000     +0.035     0       
 X1     32c19a5   sign-off, both, PASS    +0.344    0.000     +0.028     1         0      compact, 2437.92 x 1232.28
 C5     0b33382+  outline comparison      -         -         -          -         -      W4 against X1, both grades
 R8     0b33382   make release, PASS      +0.433    0.000     +0.035     0         0      both outlines, same DEFs, 85 min
+Y1     0bd0574+  placement, compact      -         -         -          -         -      unit guides, pin wire 528.7 um
+Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
+X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -104,7 +107,11 @@ S5 placed both outlines with the spare rule of release 1.5 (WNS at
 global route with the routing buffer in R0 and mirrored, WNS at 160 MHz
 with global-route parasitics. W4 and X1 give the 160 MHz figures, hold at
 the fast corner, and their overflow is the number of gcell edges over
-capacity at the end of global routing.
+capacity at the end of global routing. Y1 and Y2 are trials of the
+compact outline's stream guides, Y2 judged by sign-off's timing checks at
+160 MHz before the ECO stage, and X2 is the compact outline placed again
+with them, signed off at both grades without the record, with its
+160 MHz figures.
 The records
 below give the reports behind each line.
 
@@ -167,6 +174,8 @@ below give the reports behind each line.
 * ``w4_x1_signoff.rst`` covers W4 and X1, the sign-off of both outlines
   at both grades, with their fast-corner hold paths.
 * ``r8_release.rst`` covers R8, the release run of version 1.5.
+* ``rc1_port_reach.rst`` covers Y1, Y2 and X2, the stream port reach
+  check and the compact outline placed again with its stream guides.
 * ``c5_compact_outline.rst`` covers C5, the compact outline against the
   strip, with the tables of ``c5_outline_compare.rst`` written by
   ``scripts/compare_outlines.py`` (``make outline-compare``).

@@ -189,7 +189,8 @@ The strip's final DEF, built with plain ``make`` at the default threads
 (``THREADS=4``, ``LAYOUT_THREADS=8``), alone on the machine, stays run
 W4's: 8bdbbd2e4f4f1c0a08c03050eb626565 on commit 0880e97 (the guides,
 from the synthesis of this session), and again on commit 1b63978 (the
-held spare flops) from a fresh synthesis in a folder of its own. The
+held spare flops) and on commit 8472db3 (this record), each from a fresh
+synthesis in a folder of its own. The
 synthesized netlist is the integration build's (md5 8acc0986...). A
 rebuild of run X1 at four layout threads gave X1's DEF
 (710700097ca07ecfb8fed2d6f249ddb5), which was built at eight.

@@ -12,7 +12,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import unit_placement  # noqa: E402
 from checkout_path import shown  # noqa: E402
 
-KIND_TITLES = {kind: title for kind, title, _ in unit_placement.STREAM_KINDS + unit_placement.CENTRE_KINDS}
+KIND_TITLES = {kind: title for kind, title, _ in
+               unit_placement.STREAM_KINDS + unit_placement.PAIR_KINDS + unit_placement.CENTRE_KINDS}
 
 
 def kind_title(key):
@@ -22,7 +23,8 @@ def kind_title(key):
         return 'ports'
     kind = key[0]
     title = KIND_TITLES[kind]
-    return title.replace(' {s}', '').replace(' {a}, {b}', '').replace(', rest', '').lower()
+    return title.replace(' {s}', '').replace(' {a}, {b}', '').replace(' {p} (streams {a}, {b})', '') \
+        .replace(', rest', '').lower()
 
 
 def far_title(source, target):
@@ -31,7 +33,7 @@ def far_title(source, target):
         return 'own unit'
     title = kind_title(target)
     if isinstance(source, tuple) and isinstance(target, tuple) and source[0] == target[0]:
-        return f'{title}, other stream'
+        return f"{title}, other {'pair' if source[0].endswith('pair') else 'stream'}"
     return title
 
 
@@ -48,7 +50,7 @@ def point_of(netlist, design, end):
 def measure(def_path, lefs, length_limit):
     masters = unit_placement.read_lef(lefs)
     design = unit_placement.read_def(def_path)
-    units = unit_placement.unit_table()
+    units = unit_placement.unit_table(unit_placement.paired(design))
     netlist = unit_placement.Netlist(design, masters)
     classes, named = unit_placement.classify(netlist, units)
     owner, _ = unit_placement.attribute(netlist, classes, named)

@@ -20,6 +20,8 @@ KINDS = [
     ('synthesis',       'Synthesis transform',   0xa6dba0),
     ('analysis line',   'Analysis line wrapper', 0x4eb3d3),
     ('synthesis line',  'Synthesis line wrapper', 0x5aae61),
+    ('analysis pair',   'Analysis pair wrapper', 0x4eb3d3),
+    ('synthesis pair',  'Synthesis pair wrapper', 0x5aae61),
     ('stream in',       'Stream in',             0xc2a5cf),
     ('stream out',      'Stream out',            0xdfc27d),
     ('routing map',     'Routing map',           0xf1b6da),
@@ -44,6 +46,8 @@ TRANSFORM_MARKS = [('analysis', 'A', 0x08519c), ('synthesis', 'S', 0x006d2c)]
 MARK_SIZE_UM = 44.0
 MACRO_NAMES = [(r'u_analysis_bank\.u_analysis_line(\d)\.u_sram', 'analysis line {}'),
                (r'u_synthesis_bank\.u_synthesis_line(\d)\.u_sram', 'synthesis line {}'),
+               (r'u_analysis_bank\.u_analysis_pair(\d)\.u_sram', 'analysis pair {0} (streams {1}, {2})'),
+               (r'u_synthesis_bank\.u_synthesis_pair(\d)\.u_sram', 'synthesis pair {0} (streams {1}, {2})'),
                (r'u_routing_stage\.u_routing_buffer\.u_sram', 'routing buffer'),
                (r'u_coefficients\.u_sram', 'coefficients')]
 
@@ -106,7 +110,8 @@ def draw(path, width, netlist, classes, owner, units, spares, reads, core, centr
 
     # Cells: units first, highlights on top
     kind_of = {unit['key']: unit['kind'] for unit in units}
-    for kind, _, colour in KINDS:
+    kinds = [entry for entry in KINDS if entry[0] in set(kind_of.values())]
+    for kind, _, colour in kinds:
         layer(kind, colour)
     layer('other', OTHER)
     for cell, kind in enumerate(classes):
@@ -159,13 +164,16 @@ def draw(path, width, netlist, classes, owner, units, spares, reads, core, centr
         name = unit_placement.unescape(netlist.names[cell])
         for pattern, title in MACRO_NAMES:
             if match := re.fullmatch(pattern, name):
-                label(title.format(*match.groups()).upper(), (x0 + x1) / 2, (y0 + y1) / 2 - 10, 20, centred=True)
+                # A pair holds the streams 2p and 2p + 1
+                numbers = [int(group) for group in match.groups()]
+                numbers += [2 * numbers[0], 2 * numbers[0] + 1] if numbers else []
+                label(title.format(*numbers).upper(), (x0 + x1) / 2, (y0 + y1) / 2 - 10, 20, centred=True)
 
     # Legend below the core
     size = 26
     pitch_y = 42
     column_width = 820
-    entries = [(title, kind) for kind, title, _ in KINDS] + [('Clock tree and other cells', 'other'),
+    entries = [(title, kind) for kind, title, _ in kinds] + [('Clock tree and other cells', 'other'),
                                                              ('Spare cells', 'spare'),
                                                              ('SRAM read-data registers', 'read data'),
                                                              ('Analysis transform centroid, A0 to A3',
@@ -231,7 +239,7 @@ def main():
         print(f'placement_picture: {error}', file=sys.stderr)
         return 1
     core = unit_placement.core_box(design)
-    units = unit_placement.unit_table()
+    units = unit_placement.unit_table(unit_placement.paired(design))
     netlist = unit_placement.Netlist(design, masters)
     classes, named = unit_placement.classify(netlist, units)
     owner, _ = unit_placement.attribute(netlist, classes, named)

@@ -38,9 +38,20 @@ WHOLE_UNITS = [
     ('Routing stage', 'u_routing_stage', 'centre', [('routing map', None), ('routing stage', None)]),
 ]
 
+# Stepping C0 keeps the delay lines of two streams in one memory pair, and
+# each pair spans the slices of both its streams
+PAIRS = 2
+LINE_KINDS = ('analysis line', 'synthesis line')
+PAIR_KINDS = [
+    ('analysis pair',  'Analysis pair {p} (streams {a}, {b})',  r'u_analysis_bank\.u_analysis_pair{p}'),
+    ('synthesis pair', 'Synthesis pair {p} (streams {a}, {b})', r'u_synthesis_bank\.u_synthesis_pair{p}'),
+]
+
 # Macro of each stream slice and of the centre column
 LINE_MACROS = {'analysis': 'u_analysis_bank.u_analysis_line{s}.u_sram',
                'synthesis': 'u_synthesis_bank.u_synthesis_line{s}.u_sram'}
+PAIR_MACROS = {'analysis': 'u_analysis_bank.u_analysis_pair{p}.u_sram',
+               'synthesis': 'u_synthesis_bank.u_synthesis_pair{p}.u_sram'}
 ROUTING_MACRO = 'u_routing_stage.u_routing_buffer.u_sram'
 COEFFICIENT_MACRO = 'u_coefficients.u_sram'
 
@@ -313,16 +324,30 @@ def find_columns(design, masters):
     keep_out = min(around, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
     halo = routing[0] - keep_out[0]
 
-    lines = {(kind, stream): macro(pattern.format(s=stream))
-             for kind, pattern in LINE_MACROS.items() for stream in range(STREAMS)}
-    edges = [lx, lines['analysis', 1][0], routing[0] - halo, routing[2] + halo, lines['analysis', 2][2], ux]
+    if paired(design):
+        # A pair's two slices meet under its middle
+        pairs = {(kind, pair): macro(pattern.format(p=pair))
+                 for kind, pattern in PAIR_MACROS.items() for pair in range(PAIRS)}
+        middle = [(pairs['analysis', pair][0] + pairs['analysis', pair][2]) / 2 for pair in range(PAIRS)]
+        edges = [lx, middle[0], routing[0] - halo, routing[2] + halo, middle[1], ux]
+    else:
+        lines = {(kind, stream): macro(pattern.format(s=stream))
+                 for kind, pattern in LINE_MACROS.items() for stream in range(STREAMS)}
+        edges = [lx, lines['analysis', 1][0], routing[0] - halo, routing[2] + halo, lines['analysis', 2][2], ux]
     columns = {name: (edges[index], edges[index + 1]) for index, name in enumerate(COLUMNS)}
 
-    for (kind, stream), box in lines.items():
-        low, high = columns[SLICE_COLUMN[stream]]
-        if box[0] < low - 0.01 or box[2] > high + 0.01:
-            raise SystemExit(f'unit_placement: {LINE_MACROS[kind].format(s=stream)} lies outside '
-                             f'{SLICE_COLUMN[stream]} ({low:.2f} to {high:.2f} um)')
+    if paired(design):
+        for (kind, pair), box in pairs.items():
+            low, high = columns[SLICE_COLUMN[2 * pair]][0], columns[SLICE_COLUMN[2 * pair + 1]][1]
+            if box[0] < low - 0.01 or box[2] > high + 0.01:
+                raise SystemExit(f'unit_placement: {PAIR_MACROS[kind].format(p=pair)} lies outside slices '
+                                 f'{2 * pair} and {2 * pair + 1} ({low:.2f} to {high:.2f} um)')
+    else:
+        for (kind, stream), box in lines.items():
+            low, high = columns[SLICE_COLUMN[stream]]
+            if box[0] < low - 0.01 or box[2] > high + 0.01:
+                raise SystemExit(f'unit_placement: {LINE_MACROS[kind].format(s=stream)} lies outside '
+                                 f'{SLICE_COLUMN[stream]} ({low:.2f} to {high:.2f} um)')
     centre = columns['centre']
     coefficients = macro(COEFFICIENT_MACRO)
     if coefficients[0] < centre[0] or coefficients[2] > centre[1]:
@@ -342,15 +367,32 @@ def column_of(x, columns):
 # Units
 # ============================================================================
 
-def unit_table():
+def paired(design):
+    return PAIR_MACROS['analysis'].format(p=0) in design['components']
+
+
+def stream_kinds(paired_lines=False):
+    return [entry for entry in STREAM_KINDS if not (paired_lines and entry[0] in LINE_KINDS)]
+
+
+def unit_table(paired_lines=False):
     units = []
     for stream in range(STREAMS):
-        for kind, title, pattern in STREAM_KINDS:
+        for kind, title, pattern in stream_kinds(paired_lines):
             units.append({'key': (kind, stream), 'kind': kind, 'stream': stream,
                           'title': title.format(s=stream, a=2 * stream, b=2 * stream + 1),
                           'instance': pattern.format(s=stream).replace('\\', ''),
                           'pattern': re.compile('^' + pattern.format(s=stream) + r'\.'),
                           'home': SLICE_COLUMN[stream]})
+    # A pair's home is both its slices, so it counts in neither column alone
+    for pair in range(PAIRS if paired_lines else 0):
+        for kind, title, pattern in PAIR_KINDS:
+            units.append({'key': (kind, pair), 'kind': kind, 'stream': None, 'pair': pair,
+                          'title': title.format(p=pair, a=2 * pair, b=2 * pair + 1),
+                          'instance': pattern.format(p=pair).replace('\\', ''),
+                          'pattern': re.compile('^' + pattern.format(p=pair) + r'\.'),
+                          'home': f'slices {2 * pair}, {2 * pair + 1}',
+                          'homes': [SLICE_COLUMN[2 * pair], SLICE_COLUMN[2 * pair + 1]]})
     for kind, title, pattern in CENTRE_KINDS:
         units.append({'key': (kind, None), 'kind': kind, 'stream': None, 'title': title,
                       'instance': pattern.replace('\\', '').replace('[d+]', '[*]'),
@@ -549,14 +591,16 @@ def measure(netlist, classes, owner, units, columns):
         named_columns = Counter(column_of(netlist.center(cell)[0], columns) for cell in members
                                 if classes[cell] == 'named')
         most, most_count = by_column.most_common(1)[0]
+        homes = unit.get('homes', [unit['home']])
         rows.append(dict(unit, cells=len(members),
                          named=sum(1 for cell in members if classes[cell] == 'named'),
                          box=(min(b[0] for b in boxes), min(b[1] for b in boxes),
                               max(b[2] for b in boxes), max(b[3] for b in boxes)),
                          centroid=(sum(x for x, _ in centres) / len(centres),
                                    sum(y for _, y in centres) / len(centres)),
-                         home_share=100.0 * by_column[unit['home']] / len(members),
-                         named_home_share=100.0 * named_columns[unit['home']] / max(1, sum(named_columns.values())),
+                         home_share=100.0 * sum(by_column[home] for home in homes) / len(members),
+                         named_home_share=100.0 * sum(named_columns[home] for home in homes)
+                         / max(1, sum(named_columns.values())),
                          most=most, most_share=100.0 * most_count / len(members),
                          columns=by_column))
     return rows
@@ -781,6 +825,8 @@ def write_report(path, def_path, columns, halo, classes, rule, trees, census, ro
         lines.append((column, f'{high - low:.0f}', f'{cells:,}', f'{inside:,}', f'{100.0 * inside / cells:.1f}',
                       f'{placed:,}', f"{census[column]['flops']:,}",
                       f"{census[column]['flops'] / (high - low):.2f}", f"{census[column]['clock tree']:,}"))
+    if any('homes' in row for row in rows):
+        text += wrap('A memory pair spans two slices, so its cells count among the units of neither.') + ['']
     text += rst_table(['Column', 'Width um', 'Cells of its units', 'Of them inside', 'Inside %', 'Unit cells in it',
                        'Flops in it', 'Flops per um', 'Clock tree cells'],
                       lines, 'The columns hold the unit cells, the flops and the clock tree cells as below.')
@@ -831,7 +877,7 @@ def write_report(path, def_path, columns, halo, classes, rule, trees, census, ro
 # ============================================================================
 
 KIND_HUES = {'lanes': 0.0, 'analysis': 0.60, 'synthesis': 0.33, 'stream in': 0.78, 'stream out': 0.08,
-             'analysis line': 0.52, 'synthesis line': 0.16}
+             'analysis line': 0.52, 'synthesis line': 0.16, 'analysis pair': 0.52, 'synthesis pair': 0.16}
 CENTRE_COLOURS = {'routing map': 0x000000, 'routing stage': 0xd81b9a, 'frame sequencer': 0x6d4c41,
                   'register file': 0x00796b, 'apb slave': 0xf06292, 'coefficients': 0x607d8b, 'core reset': 0x757575}
 UNATTRIBUTED = 0xc8c8c8
@@ -840,10 +886,10 @@ LEGEND_NAMES = {'lanes': 'lane pair', 'analysis': 'analysis transform', 'synthes
                 'synthesis line': 'synthesis line'}
 
 
-def colour(kind, stream):
-    if stream is None:
+def colour(kind, stream, pair=None):
+    if stream is None and pair is None:
         return CENTRE_COLOURS[kind]
-    lightness = (0.30, 0.44, 0.58, 0.72)[stream]
+    lightness = (0.30, 0.44, 0.58, 0.72)[stream] if pair is None else (0.34, 0.62)[pair]
     red, green, blue = colorsys.hls_to_rgb(KIND_HUES[kind], lightness, 0.80)
     return (int(red * 255) << 16) | (int(green * 255) << 8) | int(blue * 255)
 
@@ -875,7 +921,7 @@ def draw(path, width, netlist, classes, owner, units, columns, core):
 
     # Cells by unit
     for unit in units:
-        layer(unit['key'], colour(unit['kind'], unit['stream']))
+        layer(unit['key'], colour(unit['kind'], unit['stream'], unit.get('pair')))
     for cell, kind in enumerate(classes):
         if kind not in ('named', 'unnamed'):
             continue
@@ -902,13 +948,14 @@ def draw(path, width, netlist, classes, owner, units, columns, core):
     pitch_y = 42
     text_height = 26
     legend_top = ly - 60
-    names = [LEGEND_NAMES[kind].upper() for kind, _, _ in STREAM_KINDS]
+    kinds = stream_kinds(any('pair' in unit for unit in units))
+    names = [LEGEND_NAMES[kind].upper() for kind, _, _ in kinds]
     widest = max(text_generator.text(name, layout.dbu, text_height).bbox().width() for name in names)
     swatch_x = lx + widest / 1000.0 + 40
     label('STREAM', swatch_x - 180, legend_top + 6, text_height)
     for stream in range(STREAMS):
         label(str(stream), swatch_x + 6 + 70 * stream, legend_top + 6, text_height)
-    for index, (kind, _, _) in enumerate(STREAM_KINDS):
+    for index, (kind, _, _) in enumerate(kinds):
         y = legend_top - (index + 1) * pitch_y
         label(names[index], lx, y, text_height)
         for stream in range(STREAMS):
@@ -916,19 +963,20 @@ def draw(path, width, netlist, classes, owner, units, columns, core):
             top.shapes(layers[(kind, stream)][0]).insert(box(x, y - 2, x + size, y + size - 2))
     column_x = swatch_x + 70 * STREAMS + 200
     centre_entries = [(title, (kind, None)) for kind, title, _ in CENTRE_KINDS] + [('Unattributed', 'unattributed')]
+    centre_entries += [(unit['title'], unit['key']) for unit in units if 'pair' in unit]
     for index, (title, key) in enumerate(centre_entries):
         x = column_x + 720 * (index // 4)
         y = legend_top - (index % 4 + 1) * pitch_y
         target = layers[key][0] if key in layers else layer(key, UNATTRIBUTED)
         top.shapes(target).insert(box(x, y - 2, x + size, y + size - 2))
         label(title.upper(), x + 46, y, text_height)
-    x = column_x + 720 * 2
+    x = column_x + 720 * -(-len(centre_entries) // 4)
     y = legend_top - pitch_y
     top.shapes(outline).insert(box(x, y - 2, x + size, y + size - 2))
     label('MACRO', x + 46, y, text_height)
     top.shapes(layer('edges', 0x000000)).insert(box(x + 11.5, y - 2 - pitch_y, x + 14.5, y + size - 2 - pitch_y))
     label('COLUMN EDGE', x + 46, y - pitch_y, text_height)
-    bottom = legend_top - (len(STREAM_KINDS) + 1) * pitch_y
+    bottom = legend_top - (max(len(kinds), 4) + 1) * pitch_y
 
     view = lay.LayoutView()
     view.set_config('background-color', '#ffffff')
@@ -976,7 +1024,7 @@ def main():
         return 1
     columns, halo, core = find_columns(design, masters)
 
-    units = unit_table()
+    units = unit_table(paired(design))
     titles = {unit['key']: unit['title'] for unit in units}
     netlist = Netlist(design, masters)
     classes, named = classify(netlist, units)

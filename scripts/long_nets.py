@@ -23,7 +23,7 @@ def kind_title(key):
         return 'ports'
     kind = key[0]
     title = KIND_TITLES[kind]
-    return title.replace(' {s}', '').replace(' {a}, {b}', '').replace(' {p} (streams {a}, {b})', '') \
+    return title.replace(' {p} (streams {a}, {b})', '').replace(' {s}', '').replace(' {a}, {b}', '') \
         .replace(', rest', '').lower()
 
 

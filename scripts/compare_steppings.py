@@ -313,6 +313,15 @@ def main():
             raise Fail('the two layouts\' sign-off runs are not at the same clk periods')
         if layouts[0]['hash'] == layouts[1]['hash']:
             raise Fail('both layouts have the same final DEF')
+
+        # A run lists the DEF's digest as it ends, so a DEF written again
+        # while the run was timing passes that check
+        for layout in layouts:
+            for run in layout['runs']:
+                exported = run['folder'] / 'layout' / 'final.def'
+                if layout['def'].stat().st_mtime > exported.stat().st_mtime:
+                    raise Fail(f"{shown(layout['def'])} is newer than the layout that {shown(run['folder'])} "
+                               'exported, so the run may have read an earlier DEF')
         for layout in layouts:
             print(f"read     {layout['label']}: {shown(layout['folder'])}, DEF {layout['hash'][:16]}, "
                   + ', '.join(f"{run['name']} at {run['grade']}" for run in layout['runs']))

@@ -16,12 +16,13 @@ their pins and signs off at both grades (SIGNOFF PASS, 29 checks, with
 ``--record``).
 
 This record compares it with B0's strip of run W4, whose DEF the build
-reproduces unchanged. The tables are in ``c0_b0_compare.rst``, written by
-``make compare-c0`` (``scripts/compare_steppings.py``) from both layouts'
-final files, flow logs and sign-off runs, and committed as generated. The
-causes below were read from those tables, the pictures
-``doc/layout_c0.png`` and ``doc/placement_c0.png``, the unit placement
-script's tables and the worst paths.
+reproduces unchanged. The tables are in the generated record 'Steppings B0
+and C0 compared', written by ``make compare-c0``
+(``scripts/compare_steppings.py``) from both layouts' final files, flow
+logs and sign-off runs, and committed as generated. The causes below were
+read from those tables, the pictures ``doc/layout_c0.png`` and
+``doc/placement_c0.png``, the unit placement script's tables and the worst
+paths.
 
 1 Before and after
 ==================
@@ -66,12 +67,12 @@ cells end mostly on scan inputs inside the transforms: 342 repaired
 endpoints in the analysis transforms against 10, and 184 in the synthesis
 transforms against 99. These are scan stitches between transform words
 whose capture clock, behind another word gate, arrives up to about 0.12 ns
-later (``c0_hold_paths.rst``, section 3). Why the stitching by location
-gives C0 so many more of them than B0 was not traced. The core was sized
-at 52% from C0's own scan-mapped cells and macros, so it is 5.9% smaller
-than B0's, and after the tree, repair and spares the utilization ends at
-57.48% against 56.16%. The cell area stays under the limit of 1,155,000
-um2 by 3,491 um2.
+later (record 'C0: hold paths at the fast corner', section 3). Why the
+stitching by location gives C0 so many more of them than B0 was not
+traced. The core was sized at 52% from C0's own scan-mapped cells and
+macros, so it is 5.9% smaller than B0's, and after the tree, repair and
+spares the utilization ends at 57.48% against 56.16%. The cell area stays
+under the limit of 1,155,000 um2 by 3,491 um2.
 
 Wire. C0 routes 3.0% less wire. The strip is 102 um shorter and 26 um
 lower, and the nets over 500 um fall by a fifth, most of them inside the
@@ -97,9 +98,9 @@ kit's Liberty (49.6 against 26.0 pJ for a read and 63.4 against 33.4 pJ
 for a write at the typical corner, and the same ratio at the slow and fast
 corners). The delay lines' access energy therefore falls only from 29.85
 to 28.45 nJ a frame, and all macros from their accesses come to 15.42 mW
-against 16.02 mW, 0.60 mW less. Section 15 of the architecture takes the
-256x64 access as within 5% of a 256x32 access, which the kit's Liberty
-does not bear out.
+against 16.02 mW, 0.60 mW less. The specification (section 19.1) gives the
+same energies, and C0's power record prices the pairs against the B0 lines
+that they replace.
 
 Timing. Setup falls from +1.456 to +1.354 ns at 137.5 MHz and from +0.433
 to +0.331 ns at 160 MHz. C0's worst path runs from the frame sequencer's
@@ -109,9 +110,9 @@ end with the register file and the routing map, and slice 3's lanes at the
 east end. The SRAM read path follows at +1.426 ns (B0 +1.456 ns), 0.030 ns
 less, as the 256x64's 0.025 ns longer clock to read data predicts. Hold at
 the fast corner rises from +0.035 to +0.046 ns, now set by the scan input
-of chain 1 (record ``c0_hold_paths.rst``). The reset's recovery checks
-lose 1.29 ns (+3.035 against +4.327 ns at 137.5 MHz) and stay far from
-binding.
+of chain 1 (record 'C0: hold paths at the fast corner'). The reset's
+recovery checks lose 1.29 ns (+3.035 against +4.327 ns at 137.5 MHz) and
+stay far from binding.
 
 Congestion. The first global route of C0 overflowed by 2,549 tracks on
 1,666 gcell edges, against 1,716 on 1,324, and one Metal2 edge stays one

@@ -280,17 +280,17 @@ under the release bars at 137.5 MHz.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL of stepping B0, one module per file |
+| `rtl/` | SystemVerilog RTL of stepping B0, one module per file, and in `rtl/c0/` stepping C0's memory wrappers and the banks that address them |
 | `tb/` | self-checking top-level testbench (twelve runs), scan shift and four-state reset benches |
-| `formal/` | port proof against release 1.3, sequential proof of the butterfly against release 1.0, RTL difference proof against stepping A1 |
+| `formal/` | port proof against release 1.3, C0's port proof against B0, read-gate proof of C0's pair wrapper, sequential proof of the butterfly against release 1.0, RTL difference proof against stepping A1 |
 | `eco/` | metal-only means on the kept database: drill patch, scratch routing scripts, make include |
 | `model/` | bit-exact reference model, its check and the vector generator |
 | `tests/cases/` | vector sets written by the model |
 | `constraints/` | SDC for the layout flow and for the modes `func` and `shift` |
-| `flow/` | layout settings and hooks: floorplan, the compact outline's table, macros, pins, power grid, scan, clock tree, repair, routing, ECO stage, views |
+| `flow/` | layout settings and hooks: floorplan, the tables and stream guides of the compact outline and of C0, macros, pins, power grid, scan, clock tree, repair, routing, ECO stage, views |
 | `scripts/` | approved cell list and audit, floorplan and scan check, skew, hold share, spares, views check, power analysis, pictures |
 | `tools/` | the tool layer: synthesis script, make includes, versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration of each outline and grade and of the extra DRC rules, and the specification's limits |
+| `signoff/` | sign-off configuration of each layout and grade and of the extra DRC rules, C0's common settings, and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | table and records of the implementation runs |
 
@@ -321,11 +321,21 @@ fault), the equivalence proofs of the synthesized and placed netlists, the
 early sign-off run of both grades on the placed design, and the check that
 no record names a folder of the machine. It then places the compact
 outline and runs its audit, floorplan, spare and placement checks with
-their faults. It needs the full git history, since the proofs read
-stepping A1's RTL from release 1.2's commit and B0's from release 1.3's.
+their faults. Beside B0's chain, from the start, it runs stepping C0's
+chain (`make STEPPING=c0 ci-c0`, log in `build/c0/ci.log`): the sign-off
+function checks on C0's RTL, the bench in the simulator with its planted
+faults, the four-state reset simulation, the read-gate proof of the pair
+wrapper, the port proof of C0 against B0 under its 300 s wall limit, and
+C0's synthesis and placement with the audit, floorplan, spare, placement
+and stream port reach checks and their faults. When both have ended, B0's
+synthesized netlist is checked against its signed-off digest (`make
+b0-unchanged-ci`, with a planted digest). It needs the full git history,
+since the proofs read stepping A1's RTL from release 1.2's commit and B0's
+from release 1.3's.
 
-`make signoff` rebuilds every stage of both outlines from a clean
-checkout, side by side once the shared synthesis is built: each outline to
+`make signoff` rebuilds every stage of the three layouts from a clean
+checkout, side by side: B0's strip and compact outline once B0's synthesis
+is built, and stepping C0 from its own synthesis. Each layout goes to
 the GDS with its ECO stage, its kept database with the drill of the
 metal-only means on it, the project's own checks, the whole sign-off at
 each grade beside the extra-rule DRC run, the hand-off views checked
@@ -334,7 +344,12 @@ paths and the power analysis. The strip's run also holds the proofs
 against earlier RTL (`make port-proof` against release 1.3, `make
 equiv-release` and `make equiv-butterfly`, which need release 1.0's commit
 in the history, and `make rtl-difference`) and the checks of the
-synthesized netlist. `make release` does the same with the release bars.
+synthesized netlist, and C0's run holds C0's netlist proof, its benches
+and its port proof against B0 with the planted faults. In the sign-off
+phase each layout runs its two grades at three threads and its extra-rule
+DRC at two, 15 threads in all. At the end B0's netlist and both B0 DEFs
+are checked against their signed-off digests (`make b0-unchanged`).
+`make release` does the same with the release bars.
 `make views` alone builds the strip's views for chip integration (GDS,
 LEF, netlist, func SDC of each grade and the shift SDC, Liberty and SPEF
 at three corners, pin order, scan chain order and the audit of every
@@ -342,5 +357,8 @@ netlist), described in [doc/integration.rst](doc/integration.rst) with the
 pin order in [doc/pin_order.rst](doc/pin_order.rst); `make views
 OUTLINE=compact` builds the compact outline's, described in
 [doc/integration_compact.rst](doc/integration_compact.rst) and
-[doc/pin_order_compact.rst](doc/pin_order_compact.rst). `make
-outline-compare` writes the comparison of the two outlines.
+[doc/pin_order_compact.rst](doc/pin_order_compact.rst); `make views
+STEPPING=c0` builds C0's, described in [doc/integration_c0.rst](doc/integration_c0.rst)
+and [doc/pin_order_c0.rst](doc/pin_order_c0.rst). `make outline-compare`
+writes the comparison of B0's two outlines, and `make compare-c0` that of
+C0 with B0's strip.

@@ -691,7 +691,7 @@ signoff-early: $(FLOW_DEF_PLACE)
 # of every build unchanged, C0's included. CI builds the netlist alone.
 B0_DIGESTS := synth/carrier_router.v:8acc098654b8aac2fd826004b621e003 \
               final/carrier_router.def:8bdbbd2e4f4f1c0a08c03050eb626565 \
-              compact/final/carrier_router.def:710700097ca07ecfb8fed2d6f249ddb5
+              compact/final/carrier_router.def:0d6461a07f2954413a9e5908f98ddbcd
 B0_DIGESTS_CI := $(firstword $(B0_DIGESTS))
 
 # $(1) file:md5 pairs under build/

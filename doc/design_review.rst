@@ -719,3 +719,72 @@ flow run for it.
      - Withdrawn with AR1. C0 removes no register of B0's units, and its
        proof relates macro pins (DM1).
      - ``make c0-proof``
+   * - DM1
+     - The planned proof invariant failed at reset, because reset never
+       clears the arrays, and the existing port proof matched macros by
+       instance name and could not run on C0.
+     - serious
+     - C0's proof relates macro pins: each pair's enables, write enable
+       and address equal both B0 lines', its write data is theirs side by
+       side, and the single-port buffer's pins equal B0's port A or B when
+       that port is enabled, with assertions on B0 that its two ports are
+       never enabled together and that a pair's two lines agree. Read data
+       is driven from B0's free words, so any array content is covered. It
+       is a sequential proof from reset in func mode at depth 20, with a
+       macro map, its assumptions written down and one planted fault for
+       each correspondence (specification section 19.3). k-induction
+       closes at step 16 and PDR agrees. Shift is left to C0's scan-shift
+       bench.
+     - ``make c0-proof``, ``c0-proof-ci`` (CI, 300 s wall limit) and
+       ``c0-proof-fault``; record CP1
+   * - DM2
+     - The locked bench runner took B0's design description and macro
+       models, so C0 would not elaborate.
+     - serious
+     - C0 has its own design descriptions (``design_c0.json`` and
+       ``design_c0_160.json``) listing its wrappers and the 256x64 model,
+       and sign-off's bench, FIGURE lines and mutants run from them. The
+       project's bench targets take the design file from ``STEPPING``, and
+       ``tb/run.sh`` stays B0's (``make STEPPING=c0 bench`` stops and names
+       the targets that serve C0).
+     - sign-off's bench, coverage and mutants on both C0 configurations
+       (record B3, run CS1); ``make STEPPING=c0 bench-sim``
+   * - DM3
+     - Built as an outline, C0 would have placed B0's netlist or
+       overwritten it, since the outline switch changed only the layout
+       folder and table.
+     - serious
+     - C0 is a variant (``STEPPING=c0``) with its own design description,
+       netlist, common sign-off settings with the 256x64 among the macros,
+       outline table and build folder ``build/c0``. ``make b0-unchanged``
+       compares B0's netlist and both B0 DEFs with their signed-off
+       digests after the release builds all three layouts, and CI checks
+       B0's netlist after running both chains, each with a planted digest.
+     - ``make b0-unchanged`` and ``b0-unchanged-fault`` in the release run;
+       ``b0-unchanged-ci`` in CI
+   * - DM4
+     - CI took 951 s for B0 alone, and C0's bench and mutants add about
+       580 s before its synthesis, placement and proof.
+     - serious
+     - CI runs B0's chain and C0's chain side by side, C0's proof runs
+       under a 300 s wall limit there with PDR and the planted faults left
+       to the release, and the release states its thread split (three
+       threads for each layout's grades and two for its extra-rule DRC).
+     - the CI rehearsal and the release run (record R9)
+   * - RC1
+     - In the compact outline stream 2's output interface sat mid-band,
+       about 500 um from its pins, with a 468 um input wire on
+       ``out2_tready``, and release 1.5 answered with a larger reserve on
+       every model instead of a placement at the pins.
+     - moderate
+     - A placement check measures every stream port of every layout: the
+       register reach to its first or last register (1,100 um) and the
+       wire from the pin to its first cell (400 um), both derived in
+       specification section 19.5, with planted faults. The compact
+       outline's output interfaces and C0's input and output interfaces
+       are guided to their pins for global placement. The compact outline
+       was placed again (``out2_tready``'s wire 471 to 260 um, DEF md5
+       0d6461a0... against X1's 71070009...) and signed off again at both
+       grades (run X3); the strip passes unchanged.
+     - ``make port-reach``, ``port-reach-final`` and ``port-reach-fault`` on
+       the three layouts; records Y1, Y2, X2 and X3

@@ -76,34 +76,34 @@ carrier_router_compact,bench_latency_cycles,529
 carrier_router_compact,bench_sample_period_cycles,40
 carrier_router_compact,bench_traffic_from_ns,64112
 carrier_router_compact,bench_traffic_to_ns,138584
-carrier_router_compact,cell_area_um2,1.14655e+06
+carrier_router_compact,cell_area_um2,1.14267e+06
 carrier_router_compact,core_area_um2,2.92452e+06
 carrier_router_compact,die_area_um2,3.0042e+06
 carrier_router_compact,excepted_endpoints,174
 carrier_router_compact,exceptions,11
-carrier_router_compact,hold_slack_ns,0.028347
+carrier_router_compact,hold_slack_ns,0.0502
 carrier_router_compact,max_delays_ns,27.2727
 carrier_router_compact,period_ns,7.2727
-carrier_router_compact,power_mw,55.2684
-carrier_router_compact,setup_slack_ns,1.36707
+carrier_router_compact,power_mw,54.752
+carrier_router_compact,setup_slack_ns,1.45462
 carrier_router_compact,synth_cells,38948
-carrier_router_compact,timed_endpoints,61573
-carrier_router_compact,wire_length_um,3.33263e+06
+carrier_router_compact,timed_endpoints,61549
+carrier_router_compact,wire_length_um,3.2817e+06
 carrier_router_compact_160,bench_cycles,20265
 carrier_router_compact_160,bench_latency_cycles,529
 carrier_router_compact_160,bench_sample_period_cycles,40
 carrier_router_compact_160,bench_traffic_from_ns,61203
 carrier_router_compact_160,bench_traffic_to_ns,125203
-carrier_router_compact_160,cell_area_um2,1.14655e+06
+carrier_router_compact_160,cell_area_um2,1.14267e+06
 carrier_router_compact_160,core_area_um2,2.92452e+06
 carrier_router_compact_160,die_area_um2,3.0042e+06
 carrier_router_compact_160,excepted_endpoints,174
 carrier_router_compact_160,exceptions,11
-carrier_router_compact_160,hold_slack_ns,0.028347
+carrier_router_compact_160,hold_slack_ns,0.0502
 carrier_router_compact_160,max_delays_ns,26.25
 carrier_router_compact_160,period_ns,6.25
-carrier_router_compact_160,power_mw,64.2614
-carrier_router_compact_160,setup_slack_ns,0.344375
+carrier_router_compact_160,power_mw,63.6577
+carrier_router_compact_160,setup_slack_ns,0.431917
 carrier_router_compact_160,synth_cells,38948
-carrier_router_compact_160,timed_endpoints,61573
-carrier_router_compact_160,wire_length_um,3.33263e+06
+carrier_router_compact_160,timed_endpoints,61549
+carrier_router_compact_160,wire_length_um,3.2817e+06

@@ -10,132 +10,165 @@ IHP SG13G2, on the fab's approved cell list, with ten SRAM macros. One die
 serves two speed grades: `clk` at 137.5 MHz (7.2727 ns) and at 160 MHz
 (6.25 ns).
 
-The block has two outlines. The strip (3457.92 x 884.52 um) is the main
-layout and its hand-off. The compact outline (2437.92 x 1232.28 um) lays out
-the same synthesized netlist in the compact hub's 2:1 slot, with its own
-sign-off configurations and hand-off set. `make` builds the strip, and
-`make OUTLINE=compact` the compact outline under `build/compact`.
+The block has two steppings in three layouts. Stepping B0 is the mission's
+block in its strip (3457.92 x 884.52 um), the main layout and its hand-off,
+and in the compact hub's 2:1 outline (2437.92 x 1232.28 um), which lays out
+the same synthesized netlist. Stepping C0 is the cost-down derivative: B0's
+function, ports, register map, ID, bench and grades, with the eight delay
+lines packed two streams to a 256x64 macro and the routing buffer on one
+single-port macro, six macros in all, in its own 4:1 strip
+(3356.16 x 858.06 um). `make` builds B0's strip, `make OUTLINE=compact` the
+compact outline under `build/compact`, and `make STEPPING=c0` stepping C0
+from its own design description under `build/c0`.
 
-![Routed strip of stepping B0, release 1.5, run W4](doc/layout.png)
+![Routed strip of stepping B0, run W4](doc/layout.png)
 
-The picture shows the routed strip of release 1.5 (run W4) with the supply
-and signal wiring hidden: analysis lines and the coefficient memory along
-the north edge, synthesis lines and the routing buffer along the south
-edge, and the clock tree over the cell rows between them. The placement
-picture below, from the same layout, colours the units, the 78 spare
-clusters and the 304 SRAM read-data registers, and marks each transform's
-centre.
+The picture shows the routed strip of B0 (run W4) with the supply and
+signal wiring hidden: analysis lines and the coefficient memory along the
+north edge, synthesis lines and the routing buffer along the south edge,
+and the clock tree over the cell rows between them. The placement picture
+below, from the same layout, colours the units, the 78 spare clusters and
+the 304 SRAM read-data registers, and marks each transform's centre.
 
 ![Placement of the strip by unit, with spares and read-data registers, run W4](doc/placement.png)
 
 The compact outline keeps the analysis lines and the coefficient memory on
 the north edge and the synthesis lines on the south edge. The routing
 buffer is centred in the logic band, mirrored so that its pins face north,
-and with its keep-out it is a wall that only Metal4 and Metal5 cross.
+and with its keep-out it is a wall that only Metal4 and Metal5 cross. Each
+stream's output interface is guided to its pins (run X3).
 
-![Routed compact outline, run X1](doc/layout_compact.png)
+![Routed compact outline, run X3](doc/layout_compact.png)
 
-![Placement of the compact outline by unit, with the routing buffer's keep-out, spares and read-data registers, run X1](doc/placement_compact.png)
+![Placement of the compact outline by unit, with the routing buffer's keep-out, spares and read-data registers, run X3](doc/placement_compact.png)
+
+Stepping C0 holds the two analysis pairs and the coefficient memory on the
+north edge and the two synthesis pairs and the single-port routing buffer
+on the south edge. Each stream's pins sit in the channel beside its own
+half of its pair, and every stream's boundary registers are guided to
+them.
+
+![Routed layout of stepping C0, run CS1](doc/layout_c0.png)
+
+![Placement of stepping C0 by unit, with spares and read-data registers, run CS1](doc/placement_c0.png)
 
 ## Status
 
-Release 1.5 adds the compact outline of stepping B0 beside the strip, and
-both are **signed off** at both speed grades with the power goals of the
-specification's limits. The function, register map, ID (0x43485203),
-ports, macros and synthesized netlist are release 1.4's. The strip's
-layout changed from release 1.4's only by 18 spare clusters in its pin
-channels (specification section 15), so its pins, pin order, die and
-straps are unchanged. Runs W4 (strip) and X1 (compact), both on commit
-32c19a5, gave SIGNOFF PASS at both grades and recorded the figures
-([record](runs/w4_x1_signoff.rst)). Release run R8 on commit 0b33382
-([record](runs/r8_release.rst)) rebuilt both layouts from a fresh clone to
-the same DEFs and passed all four configurations under the release bars,
-with the kit's extra DRC rules clean on both GDS files. The figures name the run in
+Release 1.6 adds stepping C0 beside B0's two layouts, and all three are
+**signed off** at both speed grades within the goals of the specification's
+limits. B0's strip is release 1.5's layout, rebuilt to run W4's DEF. B0's
+compact outline was placed again so that each stream's output interface
+lies at its pins (finding RC1), and run X3 signed it off again at both
+grades. Run CS1 signed off C0 at both grades within its die, cell-area and
+power goals. Release run R9 rebuilt the three layouts from a fresh clone
+([record](runs/r9_release.rst)). The figures name the run in
 [runs/](runs/README.rst) and its commit; where both grades share a figure
 it is given once.
 
-| Target | Limit | Strip, 137.5 MHz | Strip, 160 MHz | Compact, 137.5 MHz | Compact, 160 MHz | Run, commit |
-|---|---|---|---|---|---|---|
-| Die outline | strip 3457.92 x 884.52 um; compact 2,400 to 2,460 by 1,200 to 1,245 um, at most 3,024,000 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | 2437.92 x 1232.28 um, 3,004,206 um2 | same | W4, X1 (32c19a5) |
-| Workload power | at most 57.5 mW and 66.9 mW | 55.13 mW | 64.10 mW | 55.27 mW | 64.26 mW | W4, X1 (32c19a5) |
-| Power budget for the chip, macros from their accesses | none | 63.87 mW | 74.26 mW | 64.00 mW | 74.43 mW | W4, X1 (32c19a5) |
-| Sample period per stream, latency | at most 40 and 700 cycles | 40, 529 | same | 40, 529 | same | W4, X1 (32c19a5) |
-| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.456 ns | +0.433 ns | +1.367 ns | +0.344 ns | W4, X1 (32c19a5) |
-| Setup, shift | no negative slack | +19.276 ns | same | +19.372 ns | same | W4, X1 (32c19a5) |
-| Hold, slow and fast, 50 ps | no negative slack | +0.225 ns slow, +0.035 ns fast | same | +0.181 ns slow, +0.028 ns fast | same | W4, X1 (32c19a5) |
-| Transition | 1.0 ns on every net | no pin over its limit | same | no pin over its limit | same | W4, X1 (32c19a5) |
-| Core clock skew | 0.6 ns | 0.307 ns (sign-off); 0.288 slow, 0.126 fast (own) | same | 0.357 ns (sign-off); 0.350 slow, 0.140 fast (own) | same | W4, X1 (32c19a5) |
-| SRAM clock offsets | 0 to 0.6 ns ahead | 0.23 to 0.45 ns | same | 0.14 to 0.36 ns | same | W4, X1 (32c19a5) |
-| Read-data register to its data pin | within 75 um | 50.5 um at most | same | 50.5 um at most | same | W4, X1 (32c19a5) |
-| Starting utilization | 52% | 51.29% (56.16% final) | same | 51.97% (57.00% final) | same | W4, X1 (32c19a5) |
-| Spare cells | about 2% of the cells, each logic cell within 250 um of a cluster | 1,326 in 78 clusters, all free, 225.8 um at most | same | 1,241 in 73 clusters, all free, 243.0 um at most | same | W4, X1 (32c19a5) |
-| Static IR drop | 3% per rail | 0.057% | 0.066% | 0.058% | 0.067% | W4, X1 (32c19a5) |
-| Hold buffers | under 8% of cell area | 1.85% | same | 2.05% | same | W4, X1 (32c19a5) |
-| Cells outside the approved list | zero in every netlist | zero | same | zero | same | W4, X1 (32c19a5) |
-| Clock gate enables | timed in func and shift | 411 of 411 | same | 406 of 406 | same | W4, X1 (32c19a5) |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS clean | same | 0 markers (main and extra rules), LVS clean | same | W4, X1 (32c19a5); extra rules R8 (0b33382) |
-| Timing models against sign-off | no port optimistic | +5.9 ps least at sign-off, +3.5 ps least at four other points | same | +6.3 ps least at sign-off, +0.9 ps least at four other points | same | R8 (0b33382) |
-| Size | about 33,000 cells | 38,948 cells at synthesis | same | same netlist | same | W4, X1 (32c19a5) |
-| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | 96.7% and 95% | same bench | W4, X1 (32c19a5) |
-| Line and branch coverage | 90% | 100% and 99.1% | same bench | 100% and 99.1% | same bench | W4, X1 (32c19a5) |
+| Target | Limit | B0 strip, 137.5 MHz | B0 strip, 160 MHz | Compact, 137.5 MHz | Compact, 160 MHz | C0, 137.5 MHz | C0, 160 MHz |
+|---|---|---|---|---|---|---|---|
+| Run, commit | | W4 (32c19a5) | W4 | X3 (50e7c0d) | X3 | CS1 (e9e1183) | CS1 |
+| Die outline | strip 3457.92 x 884.52 um; compact 2,400 to 2,460 by 1,200 to 1,245 um, at most 3,024,000 um2; C0 3,340 to 3,380 by 852 to 866 um, at most 2,920,000 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | 2437.92 x 1232.28 um, 3,004,206 um2 | same | 3356.16 x 858.06 um, 2,879,787 um2 | same |
+| Workload power | B0 at most 57.5 and 66.9 mW; C0 at most 55.5 and 64.5 mW | 55.13 mW | 64.10 mW | 54.75 mW | 63.66 mW | 55.13 mW | 64.10 mW |
+| Standard cell area | C0 at most 1,155,000 um2 | 1,143,745 um2 | same | 1,142,671 um2 | same | 1,151,509 um2 | same |
+| Power budget for the chip, macros from their accesses | none | 63.87 mW | 74.26 mW | see [integration notes](doc/integration_compact.rst) | same | 63.24 mW | 73.53 mW |
+| Sample period per stream, latency | at most 40 and 700 cycles | 40, 529 | same | 40, 529 | same | 40, 529 | same |
+| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.456 ns | +0.433 ns | +1.455 ns | +0.432 ns | +1.354 ns | +0.331 ns |
+| Setup, shift | no negative slack | +19.276 ns | same | +19.345 ns | same | +19.209 ns | same |
+| Hold, slow and fast, 50 ps | no negative slack | +0.225 ns slow, +0.035 ns fast | same | +0.245 ns slow, +0.050 ns fast | same | +0.218 ns slow, +0.046 ns fast | same |
+| Transition | 1.0 ns on every net | no pin over its limit | same | no pin over its limit | same | no pin over its limit | same |
+| Core clock skew | 0.6 ns | 0.307 ns (sign-off); 0.288 slow, 0.126 fast (own) | same | 0.393 ns (sign-off); 0.376 slow, 0.167 fast (own) | same | 0.275 ns (sign-off); 0.227 slow, 0.094 fast (own) | same |
+| SRAM clock offsets | 0 to 0.6 ns ahead | 0.23 to 0.45 ns | same | 0.11 to 0.38 ns | same | 0.11 to 0.36 ns | same |
+| Read-data register to its data pin | within 75 um | 50.5 um at most | same | 50.5 um at most | same | 49.8 um at most | same |
+| Stream port reach | register 1,100 um, pin wire 400 um | 766 um, 381 um | same | 357 um, 331 um | same | 437 um, 302 um | same |
+| Starting utilization | 52% | 51.29% (56.16% final) | same | 51.97% (56.86% final) | same | 51.90% (57.48% final) | same |
+| Spare cells | about 2% of the cells, each logic cell within 250 um of a cluster | 1,326 in 78 clusters, all free, 225.8 um at most | same | 1,190 in 70 clusters, all free, 245.7 um at most | same | 1,258 in 74 clusters, all free, 233.6 um at most | same |
+| Static IR drop | 3% per rail | 0.057% | 0.066% | 0.057% | 0.066% | 0.088% | 0.103% |
+| Hold buffers | under 8% of cell area | 1.85% | same | 1.97% | same | 2.67% | same |
+| Cells outside the approved list | zero in every netlist | zero | same | zero | same | zero | same |
+| Clock gate enables | timed in func and shift | 411 of 411 | same | 403 of 403 | same | 395 of 395 | same |
+| DRC and LVS | clean | 0 markers, LVS clean | same | 0 markers, LVS clean | same | 0 markers, LVS clean | same |
+| Size | about 33,000 cells | 38,948 cells at synthesis | same | same netlist | same | 38,829 cells at synthesis | same |
+| Mutants caught | 85% and 70% | 96.7% and 95% | same bench | 96.7% and 95% | same bench | 93.3% and 90% | same bench |
+| Line and branch coverage | 90% | 100% and 99.1% | same bench | 100% and 99.1% | same bench | 100% and 99.1% | same bench |
 
-The compact outline against the strip ([record C5](runs/c5_compact_outline.rst),
-tables written by `make outline-compare`) is the following.
+The DRC row counts the main deck in each run and the kit's extra rules in
+the release run's own configuration for each layout (record R9).
 
-| Figure | Strip (W4) | Compact (X1) |
+C0 against B0's strip ([record](runs/c0_layout.rst), tables in
+[runs/c0_b0_compare.rst](runs/c0_b0_compare.rst) written by `make
+compare-c0`) is the following, at 160 MHz where the grade matters.
+
+| Figure | B0 strip (W4) | C0 (CS1) |
 |---|---|---|
-| Die area | 3,058,599 um2 | 3,004,206 um2 (-1.8%) |
-| Routed wire | 3.447 m | 3.333 m (-3.3%) |
-| Horizontal (Metal3, Metal5) and vertical (Metal2, Metal4) wire | 2.018 m and 1.429 m | 1.724 m and 1.609 m |
-| Ungated `clk` tree buffers, `clk` load | 296, 45,190 fF | 346, 46,938 fF |
-| Clock network power, 137.5 and 160 MHz | 10.76 and 12.50 mW | 11.47 and 13.32 mW |
-| Workload power, 137.5 and 160 MHz | 55.13 and 64.10 mW | 55.27 and 64.26 mW |
-| Worst setup path, 160 MHz | SRAM read, +0.433 ns | butterfly sum, +0.344 ns |
-| Global route: first overflow, edges over capacity at the end | 1,716 tracks, 0 | 3,553 tracks, 1 |
-| Nets over 500 um | 911 (583 mm) | 643 (406 mm) |
+| Macros, macro area | 10, 520,302 um2 | 6, 450,338 um2 (-13.4%) |
+| Die area | 3,058,599 um2 | 2,879,787 um2 (-5.8%) |
+| Standard cell area | 1,143,745 um2 | 1,151,509 um2 (+0.7%) |
+| Routed wire | 3.447 m | 3.343 m (-3.0%) |
+| `clk` tree buffers ungated and behind gates, clock gates | 296, 1,702, 411 | 335, 1,741, 395 |
+| `clk` insertion and skew at sign-off | 1.610 and 0.307 ns | 1.576 and 0.275 ns |
+| Workload power at sign-off, 137.5 and 160 MHz | 55.13 and 64.10 mW | 55.13 and 64.10 mW |
+| Macros priced from their accesses, 137.5 and 160 MHz | 16.02 and 18.64 mW | 15.42 and 17.95 mW |
+| Worst setup path, 160 MHz | SRAM read, +0.433 ns | sequencer to lane operands across the strip, +0.331 ns |
+| Global route: first overflow, edges over adjusted capacity at the end | 1,716 tracks, 0 | 2,549 tracks, 1 |
+| Nets over 500 um | 911 | 726 |
 
 No check stands open, so the project has no `signoff/pending` file, and
 `tb/pending` holds only the locked row. The points below are known and
 written down.
 
-- In the compact outline the placer puts stream 2's output interface in
-  the middle of the band, about 500 um from its pins, and `out2_tready`'s
-  input wire is 468 um long. The port budgets hold, but with the models'
-  reserve of release 1.4 that port's hold model was 1.1 ps optimistic at
-  the strongest driver point of the views check, so the reserve of every
-  model is now 6 ps (+0.9 ps least pessimism left there).
-- In both outlines the placer puts the synthesis transforms north and the
-  analysis transforms south, opposite the lines that they read and write
-  (design review Z2). The compact outline's worst setup path is a butterfly
-  sum of the synthesis transform of stream 2.
-- The compact outline's global route ends with one vertical gcell edge
-  over capacity by one track, beside the routing buffer's wall; detailed
-  routing is clean.
-- The design is 18% over the planned 33,000 cells (38,948), within the
-  specification's `cells` limit. Synthesis also keeps 30 write-data
-  registers that nothing reads, for a later metal-only change.
+- C0 saves die and macro area but almost no power. The kit's Liberty gives
+  a 256x64 access about 1.9 times the energy of a 256x32 access, so
+  halving the delay lines' accesses saves 0.6 to 0.7 mW of macro power, and
+  C0's clock network draws about as much more. C0's workload power is
+  0.37 and 0.40 mW under its goals, and its cell area 0.3% under its goal.
+- C0's standard cells are 0.7% over B0's, mostly through 1,196 more hold
+  cells on scan stitches inside the transforms; why the stitching puts
+  more there than in B0 was not traced.
+- In all three layouts the placer puts the routing map, register file,
+  APB slave and frame sequencer at the west end and the transforms and
+  lanes as in B0 (design review Z2). C0's worst setup path runs from the
+  sequencer at the west end to lane operands in slice 3.
+- The global routes of the compact outline and of C0 end with one gcell
+  edge one track over its adjusted capacity, which still has free tracks;
+  detailed routing is clean.
+- The stream port reach's pin-wire limit of 400 um rests on one measured
+  point (run X1's `out2_tready`); the register limit follows from the
+  160 MHz budget. On B0's strip stream 2's output registers stay 766 um
+  from their pins, within the limit.
+- The design is 18% over the planned 33,000 cells (38,948 for B0 and
+  38,829 for C0), within the specification's `cells` limit. Synthesis keeps
+  30 write-data registers that nothing reads, for a later metal-only
+  change.
 - Sign-off prices the SRAM clock pins from independent enable duties, so
   its power figure holds the macros at 7.3 and 8.5 mW where their accesses
-  give 16.0 and 18.6 mW. The chip is given the budget figures above; their
-  IR drop is scaled from sign-off's, not analysed again, and they leave
-  out the macros' address and data pin power.
-- The port proof assumes func mode (`scan_en` and `test_mode` low), cuts
-  the unchanged APB slave at its crossings, abstracts the SRAM arrays and
-  needs one lemma per output stream; shift mode is not covered. No planted
-  fault narrows the output register's gate, because its counterexample
-  needs a full frame, beyond the proof's depth.
+  give 15 to 19 mW. The chip is given the budget figures above; their IR
+  drop is scaled from sign-off's, not analysed again, and they leave out
+  the macros' address and data pin power.
+- The port proofs assume func mode (`scan_en` and `test_mode` low), cut
+  the unchanged APB slave at its crossings and take the kit's SRAM model as
+  the macros' function. C0's proof against B0 leaves shift to C0's own
+  scan-shift bench. Seven of its ten planted faults are found by the
+  proof's 1,000-cycle simulation rather than the solver, because they show
+  only after the 256-cycle clear pass.
+- Two of C0's surviving mutants (read-data flags of the pair wrapper)
+  are proved harmless by `make read-gate-proof`; two others (a
+  synchronizer's reset and the sequencer's fetch flag, which also survive
+  on B0) rest on reasoning (record B3).
 - The spare reach is measured as a Manhattan distance between cell and
   cluster centres, not as routed wire.
-- The drill of the metal-only means (records D1 and D2) is mapped, routed
-  and proved on both outlines' kept databases, but not signed off.
+- The drill of the metal-only means is mapped, routed and proved on the
+  three layouts' kept databases, but not signed off. On C0's layout it
+  needed three rounds, leaving two shut-in tie-high cells out.
 - The butterfly's sequential proof says nothing of whether the sequencer
   keeps its index-0 assumption beyond the bench's runs.
 - The IR drop is fed at every TopMetal1 strap of the block; the rows have
   no Metal5 straps (specification section 11).
 - The retimed registers' unreachable start states are argued from the RTL,
   not shown by a counterexample (record C1).
-- The views' reserve and interpolation guard are estimates from the tables
-  and five points, not a proven bound.
+- The views' reserve (6 ps) and interpolation guard are estimates from the
+  tables and five points, not a proven bound; the 0.05 ns clock-edge point
+  was not run again with 6 ps.
 
 ## Release 1.5
 

@@ -1343,6 +1343,7 @@ Layout             Run  Register, worst              Pin wire, worst            
 Strip              W4   765.6 um, ``out2_tdata``     380.5 um, ``out2_tready``    pass
 Compact, unguided  X1   837.1 um, ``out2_tdata``     565.4 um, ``out2_tdata``     fail
 Compact, guided    X2   356.8 um, ``out2_tdata``     331.3 um, ``out3_tdata``     pass
+C0, guided         CS1  436.8 um, ``in0_tvalid``     302.0 um, ``out0_tready``    pass
 =================  ===  ===========================  ===========================  =======
 
 On the strip the output interface of stream 2 lies in the east of its
@@ -1375,3 +1376,14 @@ resized their flops to ``sg13g2_sdfrbpq_2``, which took them out of their
 clusters' set. Repair on the compact outline therefore leaves every spare
 flop's cell as it is and buffers such a hop instead. The strip keeps the
 repair of its signed-off layout.
+
+Stepping C0 guides the boundary registers of both sides of every stream
+to its pins (``flow/guides_c0.txt``), each region 200 um wide, centred on
+the stream's pins, and 190 um deep from the north or south core edge,
+31 um past the row of pairs and its halos. Unguided, C0's placement put
+stream 2's output interface over synthesis pair 1, with 535 um of pin
+wire, and ``in0_tvalid``'s input buffer 424 um from its pin. Regions as
+wide as the pin channels and 225 um deep still left the input buffers of
+``out0_tready`` and ``out3_tready`` at 404 and 435 um, in the regions' far
+corners from their pins (record CS1). C0's repair keeps B0's strip rule
+for the spare flops, and its spare count passes.

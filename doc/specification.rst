@@ -977,7 +977,9 @@ registers at their pins, the clock gates beside their registers, the eight
 scan chains and the ECO stage use the strip's scripts, with the outline's
 table as their input. The spare clusters follow section 15 with three
 rows in the taller band, and the routing buffer's keep-out is a hole that
-clusters step off.
+clusters step off. Since release 1.6 each stream's output interface is guided
+to its pins for global placement, and repair after the clock tree leaves
+the spare flops' cells as they are (section 19.5).
 
 19 Stepping C0
 ==============

@@ -33,9 +33,9 @@ the north edge and the synthesis lines on the south edge. The routing
 buffer is centred in the logic band, mirrored so that its pins face north,
 and with its keep-out it is a wall that only Metal4 and Metal5 cross.
 
-![Routed compact outline, run X1](doc/layout_compact.png)
+![Routed compact outline, run X3](doc/layout_compact.png)
 
-![Placement of the compact outline by unit, with the routing buffer's keep-out, spares and read-data registers, run X1](doc/placement_compact.png)
+![Placement of the compact outline by unit, with the routing buffer's keep-out, spares and read-data registers, run X3](doc/placement_compact.png)
 
 ## Status
 

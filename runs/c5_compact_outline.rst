@@ -16,10 +16,13 @@ of the strip become shorter east to west and longer north to south.
 
 This record compares the two layouts at both grades: the strip of run W4
 and the compact outline of run X1, both built and signed off on commit
-32c19a5 with the same netlist, flow settings and spare rule. The tables
-are in ``c5_outline_compare.rst``, written by ``make outline-compare`` and
-committed as generated. The causes below were read from those tables, the
-placement pictures and the worst paths.
+32c19a5 with the same netlist, flow settings and spare rule. The causes
+below were read from the tables that ``c5_outline_compare.rst`` held for
+X1 (commit b000fa1), the placement pictures and the worst paths. That file
+is written by ``make outline-compare`` and committed as generated, and it
+now holds the strip of W4 against the compact outline of run X3, which
+was placed again with its stream guides (record of Y1, Y2 and X2).
+Section 2 keeps X1's figures, and section 5 sets X3's beside them.
 
 1 Method
 ========
@@ -140,3 +143,48 @@ The comparison leaves the following unchecked:
   the macros priced from their accesses.
 * A clock group report is taken as that of its layout when it is newer
   than the final DEF. Its database is not compared with the DEF.
+
+5 Run X3
+========
+
+Run X3 is the recorded sign-off of the compact outline placed again for
+design review RC1, on the final DEF with md5 0d6461a0... (run X2's). The
+comparison was written again with the strip of W4 and X3's two sign-off
+runs, and its two planted faults failed again. The main figures of
+section 2 are the following, with X1's beside them.
+
+===========================================  ====================  ====================  ====================
+Figure                                       Strip (W4)            Compact (X1)          Compact (X3)
+===========================================  ====================  ====================  ====================
+Routed wire                                  3,446.7 mm            3,332.6 mm            3,281.7 mm
+Metal3 and Metal5 (horizontal)               2,017.6 mm            1,723.6 mm            1,731.5 mm
+Metal2 and Metal4 (vertical)                 1,429.1 mm            1,609.1 mm            1,550.2 mm
+Ungated clk tree buffers                     296                   346                   357
+clk load                                     45,190 fF             46,938 fF             47,432 fF
+Clock network power, 137.5 and 160 MHz       10.76 and 12.50 mW    11.47 and 13.32 mW    11.13 and 12.93 mW
+Workload power, 137.5 and 160 MHz            55.13 and 64.10 mW    55.27 and 64.26 mW    54.75 and 63.66 mW
+Setup, slow corner, func, 137.5 and 160 MHz  +1.456 and +0.433 ns  +1.367 and +0.344 ns  +1.455 and +0.432 ns
+Hold, fast corner                            +0.035 ns             +0.028 ns             +0.050 ns
+Overflow of the first global routes          1,716 tracks          3,553 tracks          2,743 tracks
+Gcell edges over capacity at the end         0                     1 (1 track)           1 (1 track)
+Nets over 500 um                             911, 583.1 mm         643, 405.9 mm         565, 364.3 mm
+===========================================  ====================  ====================  ====================
+
+With the output interfaces at their pins, the compact outline routes 4.8%
+less wire than the strip, against 3.3% for X1, and the Metal4 wire falls
+from 833.6 to 783.5 mm. The pair "stream out, ports" (26 long nets in X1)
+no longer appears among the long nets. A pair "stream out, analysis
+transform" with 25 nets and 15.1 mm now does. No net of the final DEF
+joins a ``u_stream_out`` cell to an analysis transform cell directly, so
+these nets count under stream out by the cone rule of their driver, and
+they were not traced further.
+
+The worst setup path at both grades is now an SRAM read of synthesis
+line 2 (``A_DOUT[27]`` to ``read_data[27]``, +0.432 ns at 160 MHz), within
+1 ps of the strip's worst, where X1's was a butterfly sum. The butterfly
+sums of X3 have +0.509 ns at 160 MHz. The clock network draws 0.37 and
+0.43 mW more than the strip's, with 61 more ungated buffers and 5.0% more
+load, and the total is 0.38 and 0.44 mW under the strip's. The one gcell
+edge left over its adjusted capacity after global routing is a horizontal
+one at (1843.2, 792.0) um, in the band north-east of the routing
+buffer, where X1's lay below the west end of the wall.

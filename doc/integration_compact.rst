@@ -20,9 +20,11 @@ and interface documents apply unchanged. Only the die, the macro places,
 the pin coordinates and the figures of the layout differ. The outline
 itself is derived in the specification, section 18.
 
-One die serves both speed grades. The layout was signed off at both
-grades in run X1 (commit 32c19a5), whose power record is in ``runs/``, and
-every figure below comes from that run unless another is named. Both
+One die serves both speed grades. The layout is the one placed again so
+that each stream's output interface sits at its pins (final DEF md5
+0d6461a07f2954413a9e5908f98ddbcd), and it was signed off at both grades
+with the record in run X3, whose power record is in ``runs/``. Every
+figure below comes from that run unless another is named. Both
 configurations gave SIGNOFF PASS on their locked limits, without the
 release bars. The main figures are given below.
 
@@ -34,11 +36,11 @@ clk period              7.2727 ns                            6.25 ns
 Sample rate per stream  3.4375 MS/s                          4.0 MS/s
 Func constraints view   ``<configuration>_func.sdc``         ``<configuration>_func.sdc``
 Scan ports in func      2.182 ns                             1.875 ns
-Setup, slow corner      +1.367 ns                            +0.344 ns
-Hold, fast corner       +0.028 ns                            +0.028 ns
-Workload power          55.3 mW (sign-off)                   64.3 mW (sign-off)
-Power budget            64.0 mW (macros from accesses)       74.4 mW (macros from accesses)
-IR drop per rail        0.058% (0.695 mV)                    0.067% (0.809 mV)
+Setup, slow corner      +1.455 ns                            +0.432 ns
+Hold, fast corner       +0.050 ns                            +0.050 ns
+Workload power          54.8 mW (sign-off)                   63.7 mW (sign-off)
+Power budget            63.5 mW (macros from accesses)       73.8 mW (macros from accesses)
+IR drop per rail        0.057% (0.681 mV)                    0.066% (0.793 mV)
 ======================  ===================================  ===================================
 
 2 Outline and layers
@@ -116,7 +118,8 @@ west        APB, then test                                        101          y
 
 North and south orders run from west to east and the west order from
 north to south, as in the strip's notes (Integration of the router block,
-section 3). The document "Pin order of the router block in the compact
+section 3). The layout of run X3 keeps every pin of run X1 at the same
+place on the same layer. The document "Pin order of the router block in the compact
 outline" gives every pin with its layer and centre, generated from the
 final DEF, and ``make views OUTLINE=compact`` writes the same list as
 ``pin_order.csv``.
@@ -145,8 +148,8 @@ budgets.
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.572     0.996        0.668
-pclk   0.409     0.261        0.181
+clk    1.377     0.883        0.601
+pclk   0.486     0.312        0.217
 =====  ========  ===========  ========
 
 7 Supply
@@ -158,9 +161,9 @@ Each rail has 32 TopMetal1 straps over the full height of the die,
 left corner. The chip must feed every strap from its TopMetal2 grid.
 
 The static IR drop limit is 3% per rail for block and chip grid together.
-Fed ideally at its TopMetal1 straps, the block drops at most 0.809 mV
-(0.067%) on VDD at the 160 MHz grade's 64.3 mW of workload power and
-0.695 mV (0.058%) on VDD at 137.5 MHz.
+Fed ideally at its TopMetal1 straps, the block drops at most 0.793 mV
+(0.066%) on VDD at the 160 MHz grade's 63.7 mW of workload power and
+0.681 mV (0.057%) on VDD at 137.5 MHz.
 
 Sign-off prices the SRAM clock pins from the duties of their enables taken
 as independent, which puts the ten macros at 7.3 mW at 137.5 MHz and
@@ -173,25 +176,25 @@ macros priced from their accesses and the drop scaled to that figure.
 ==================================  ==============  ==============
 Item                                137.5 MHz       160 MHz
 ==================================  ==============  ==============
-Sign-off workload power             55.268 mW       64.261 mW
-Macros, sign-off                    7.284 mW        8.474 mW
+Sign-off workload power             54.752 mW       63.658 mW
+Macros, sign-off                    7.283 mW        8.474 mW
 Macros, priced from their accesses  16.019 mW       18.640 mW
-Budget                              64.004 mW       74.427 mW
-VDD drop at the budget              0.805 mV        0.937 mV
-VSS drop at the budget              0.775 mV        0.901 mV
+Budget                              63.487 mW       73.823 mW
+VDD drop at the budget              0.790 mV        0.920 mV
+VSS drop at the budget              0.717 mV        0.834 mV
 ==================================  ==============  ==============
 
-The drop at the budget is at most 0.937 mV (0.078%) on VDD at 160 MHz, a
-linear scaling of sign-off's static drop, so about 35.0 mV (2.9%) of each
+The drop at the budget is at most 0.920 mV (0.077%) on VDD at 160 MHz, a
+linear scaling of sign-off's static drop, so about 35.1 mV (2.9%) of each
 rail is left to the chip's grid up to the straps.
 
 8 Scan
 ======
 
 Scan works as in the strip (Integration of the router block, section 7).
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,415
-to 1,416 flops each, the 73 spare flops among them, plus the lockup latch
-in chain 0. The order of every chain is in the ``scan_chains.txt`` view,
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,414
+to 1,415 flops each, 11,319 in all with the 70 spare flops among them,
+plus the lockup latch in chain 0. The order of every chain is in the ``scan_chains.txt`` view,
 which differs from the strip's because the chains are stitched by
 location.
 
@@ -225,7 +228,7 @@ View                                     Content                                
 =======================================  ======================================  ===============================================
 
 The views are written and checked as the strip's are (Integration of the
-router block, section 8). Run X1's sign-off parasitics carry the same
+router block, section 8). Run X3's sign-off parasitics carry the same
 corner scaling of the nominal extraction (capacitance times 1.12 at slow
 and 0.88 at fast) that the slow and fast SPEF views take. Every netlist
 from synthesis to the hand-off has no cell outside the approved list.
@@ -240,23 +243,23 @@ the router block, section 9), and are meant to be timed as they stand.
 every corner and at each grade, with sign-off's own timing of that port
 and fails a port whose model is more optimistic than sign-off by more than
 1 ps. The table gives the pessimism left in each port group, from the
-least to the most of its ports, in ps, for the models of run X1's layout
+least to the most of its ports, in ps, for the models of run X3's layout
 against its 137.5 MHz sign-off run. The 160 MHz run gives the same ranges,
-+6.3 to +38.3 ps over all groups, and no port is optimistic at either
++6.4 to +36.3 ps over all groups, and no port is optimistic at either
 grade.
 
 ==============  ======  ============  ============  ============
 Port group      Check   Slow          Typical       Fast
 ==============  ======  ============  ============  ============
-input streams   setup   7.6 to 26.5   7.8 to 22.8   6.6 to 18.1
-input streams   hold    8.7 to 22.7   9.0 to 20.6   7.2 to 16.7
-output streams  setup   10.8 to 27.4  9.9 to 23.6   8.1 to 18.9
-output streams  hold    8.8 to 20.3   8.6 to 18.9   6.9 to 15.4
-APB             setup   6.9 to 16.1   6.7 to 14.4   6.3 to 12.6
-APB             hold    7.6 to 13.1   7.0 to 12.1   6.5 to 10.7
-scan            setup   7.5 to 27.2   7.6 to 23.6   6.6 to 18.8
-scan            hold    8.8 to 22.7   8.8 to 20.7   7.4 to 16.8
-resets          setup   28.3 to 38.3  20.5 to 25.5  15.7 to 18.4
+input streams   setup   7.2 to 25.8   7.6 to 22.8   6.8 to 18.1
+input streams   hold    8.7 to 22.3   8.8 to 20.6   7.6 to 16.6
+output streams  setup   9.9 to 26.9   9.8 to 23.1   8.0 to 18.4
+output streams  hold    8.2 to 20.2   8.8 to 18.8   7.4 to 15.6
+APB             setup   7.2 to 18.6   6.9 to 16.5   6.4 to 14.0
+APB             hold    8.1 to 15.2   7.5 to 14.0   6.7 to 12.2
+scan            setup   6.9 to 29.6   7.8 to 25.0   7.0 to 18.9
+scan            hold    8.8 to 22.4   8.9 to 20.4   7.6 to 16.6
+resets          setup   29.8 to 36.3  21.3 to 24.2  16.1 to 17.6
 ==============  ======  ============  ============  ============
 
 The output stream group holds the ``out*_tready`` inputs, and the input
@@ -265,57 +268,81 @@ stream group the ``in*_tready`` outputs. The resets have no hold check.
 The same comparison runs at the strip's four other points of driver,
 edge and load (Integration of the router block, section 9), applied to
 sign-off's layout and to the model alike. The least and most pessimism of
-any port at each point are given below (``make views-points
-OUTLINE=compact`` on run X1's layout, models of the 137.5 MHz grade).
+any port at each point are given below (``make views OUTLINE=compact`` on
+run X3's layout, models of the 137.5 MHz grade).
 
 =========  ================  ==========  ==============  =========  ==========  ==========
 Point      Input driver      Input edge  Clock edge      Load       Least ps    Most ps
 =========  ================  ==========  ==============  =========  ==========  ==========
-slower     ``sg13g2_buf_1``  0.4 ns      0.5 ns at pin   80 fF      +3.7        +34.8
-slowest    ``sg13g2_buf_1``  0.9 ns      0.9 ns at pin   200 fF     +3.7        +34.3
-middle     ``sg13g2_buf_2``  0.2 ns      0.25 ns at pin  40 fF      +1.2        +37.4
-strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF       +0.9        +38.9
+slower     ``sg13g2_buf_1``  0.4 ns      0.5 ns at pin   80 fF      +6.5        +32.2
+slowest    ``sg13g2_buf_1``  0.9 ns      0.9 ns at pin   200 fF     +3.8        +28.2
+middle     ``sg13g2_buf_2``  0.2 ns      0.25 ns at pin  40 fF      +6.0        +35.4
+strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF       +6.1        +37.0
 =========  ================  ==========  ==============  =========  ==========  ==========
 
-Every port passes at every point. The least pessimism at the middle and
-strong points is that of the ``out2_tready`` hold check. With release
-1.4's reserve of 4 ps that arc was 1.1 ps optimistic at the strong point,
-beyond the check's 1 ps limit, and 0.8 ps optimistic at the middle point.
-The input buffer of ``out2_tready`` lies about 468 um from its pin, while
-the first cell of every other input but the clocks lies within 234 um of
-its pin, because the output interface of stream 2 was placed in the middle
-of the band (section 12). The reserve of every model of both outlines was
-therefore raised to 6 ps. The chip needs no margin of its own on top of
-the models, but the pessimism left at the strong point is an estimate from
-these five points, not a bound.
+Every port passes at every point. The least pessimism is that of a
+``scan_out`` setup arc at the fast corner at the slowest point
+(``scan_out[6]``), of the ``in0_tvalid`` hold arc at the slower and strong
+points and of the ``out3_tready`` hold arc at the middle point. On run
+X1's layout the ``out2_tready`` hold arc had the least at the middle and
+strong points (+0.9 ps at the strong point with the 6 ps reserve), because
+its input wire was 468 um long. In run X3 that wire is 260 um (section
+12), and the arc keeps +7.1 ps at the fast corner at the strong point and
++6.4 ps at the middle point. The models keep the reserve of 6 ps that was
+set for X1. The chip needs no margin of its own on top of the models, but
+the pessimism left at the strongest driver is an estimate from these five
+points, not a bound.
 
 11 Spare cells
 ==============
 
-The compact layout holds 73 spare clusters (specification section 15),
-1,241 cells, none of them used in run X1. Three rows of clusters cover the
-logic band, six clusters step off the routing buffer's keep-out and ten
-stand in the pin channels. No placed logic cell lies farther from its
+The compact layout holds 70 spare clusters (specification section 15),
+1,190 cells, none of them used in run X3. Three rows of clusters cover the
+logic band (20, 20 and 14 clusters), six clusters of the middle row step
+off the routing buffer's keep-out, three north of it and three south, and
+ten stand in the pin channels. No placed logic cell lies farther from its
 nearest cluster than the specification's 250 um reach, and the farthest
-lies 243.0 um from it. ``scripts/spare_cells.py`` gives the table per
-cluster for the layout.
+lies 245.7 um from it. Seven spare flops reach their scan neighbours
+through a buffer that repair inserted, and every spare and cluster gate is
+free. ``scripts/spare_cells.py`` gives the table per cluster for the
+layout.
 
-12 Known weaknesses
+12 Stream port reach
+====================
+
+Each stream's boundary registers lie near its pins. The placement check of
+the specification (section 19.5) measures, for every stream port, the
+register reach to the farthest register of the port and the pin wire to
+the farthest cell on the pin's own net, against limits of 1,100 um and
+400 um. On run X3's final layout no port exceeds either limit. The worst
+port of each interface, register reach then pin wire, is given below in um.
+
+========  ===============  ===============
+Stream    Input            Output
+========  ===============  ===============
+0         253.7, 237.8     344.6, 266.6
+1         249.4, 203.5     348.6, 245.3
+2         276.7, 214.1     356.8, 260.4
+3         270.7, 224.2     349.0, 331.3
+========  ===============  ===============
+
+The output interface of stream 2 was placed in the middle of the band in
+run X1, up to 837.1 um from its pins with a pin wire of 565.4 um. Its
+output ports' registers are now guided to their pins for global placement,
+and ``out2_tready``'s pin wire is 260.4 um.
+
+13 Known weaknesses
 ===================
 
-The following was found on run X1's layout, or was not checked.
+The following was found on run X3's layout, or was not checked.
 
-* The ``out2_tready`` hold model has the least pessimism of any port,
-  +0.9 ps at the strong point of section 10, after the reserve of every
-  model was raised from 4 to 6 ps for it.
-* The output interface of stream 2 lies in the middle of the band. The
-  nearest cell on the net of an ``out2_*`` pin lies 519 um from the pin on
-  the median (562 um at most), against 26 to 78 um for the other streams'
-  pins. Sign-off passes with it at both grades.
+* The least pessimism of any model is +3.8 ps, a ``scan_out`` setup arc at
+  the slowest point of section 10. The reserve of 6 ps that was set for
+  X1's ``out2_tready`` stays and was not reviewed for X3.
 * Sign-off's drc with the kit's extra rules (configuration
-  ``carrier_router_compact_drc``) did not run in run X1. Release run R8
-  ran it on the same GDS as both compact grades' release runs and found
-  no marker.
+  ``carrier_router_compact_drc``) did not run in run X3. Release run R8
+  ran it on X1's GDS and found no marker, but X3's GDS has not been
+  checked with those rules.
 * The rows have no Metal5 straps, as in the strip. The IR figures assume
   every TopMetal1 strap held at the supply.
 * The power budget of section 7 prices the macros' clock pins from their

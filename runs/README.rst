@@ -80,6 +80,7 @@ CS1    e9e1183   sign-off, both, PASS    +0.331    0.000     +0.046     1       
 Y1     0bd0574+  placement, compact      -         -         -          -         -      unit guides, pin wire 528.7 um
 Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
+X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -114,7 +115,8 @@ capacity at the end of global routing. Y1 and Y2 are trials of the
 compact outline's stream guides, Y2 judged by sign-off's timing checks at
 160 MHz before the ECO stage, and X2 is the compact outline placed again
 with them, signed off at both grades without the record, with its
-160 MHz figures.
+160 MHz figures. X3 is the recorded sign-off of X2's layout at both
+grades, with its 160 MHz figures and hold at the fast corner.
 The records
 below give the reports behind each line.
 
@@ -183,6 +185,12 @@ below give the reports behind each line.
 * ``r8_release.rst`` covers R8, the release run of version 1.5.
 * ``rc1_port_reach.rst`` covers Y1, Y2 and X2, the stream port reach
   check and the compact outline placed again with its stream guides.
+* ``x3_compact_signoff.rst`` covers X3, the recorded sign-off of the
+  compact outline placed again, against X1 and X2, with its fast-corner
+  hold paths and the project checks on its layout.
+* ``x3_compact_power_analysis.rst`` is the power analysis of run X3
+  against W2, written by ``scripts/power_analysis.py`` (``make
+  power-analysis OUTLINE=compact``).
 * ``c5_compact_outline.rst`` covers C5, the compact outline against the
   strip, with the tables of ``c5_outline_compare.rst`` written by
   ``scripts/compare_outlines.py`` (``make outline-compare``).
@@ -193,5 +201,5 @@ below give the reports behind each line.
 * ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
   its sign-off at both grades, with its placement trials P1 to P3.
 
-``signoff.csv`` holds the figures that runs W4 and X1 recorded for each
+``signoff.csv`` holds the figures that runs W4 and X3 recorded for each
 outline and grade, against which every later run is compared.

@@ -297,10 +297,10 @@ points, not a bound.
 ==============
 
 The compact layout holds 70 spare clusters (specification section 15),
-1,190 cells, none of them used in run X3. Three rows of clusters cover the
-logic band (20, 20 and 14 clusters), six clusters of the middle row step
-off the routing buffer's keep-out, three north of it and three south, and
-ten stand in the pin channels. No placed logic cell lies farther from its
+1,190 cells, none of them used in run X3. Three rows of 20 clusters cover
+the logic band, six clusters of the middle row step off the routing
+buffer's keep-out (three north of it and three south), and ten stand in
+the pin channels. No placed logic cell lies farther from its
 nearest cluster than the specification's 250 um reach, and the farthest
 lies 245.7 um from it. Seven spare flops reach their scan neighbours
 through a buffer that repair inserted, and every spare and cluster gate is

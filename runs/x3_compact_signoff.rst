@@ -74,8 +74,8 @@ synthesis line 2 (``A_DOUT[27]`` to ``read_data[27]``) where X1's was a
 butterfly sum of stream 2's synthesis transform. The power is 0.52 and
 0.60 mW lower than X1's. By group most of it is in the clock network
 (0.33 and 0.39 mW), and by unit in the lanes (0.60 mW at 137.5 MHz, whose
-share of the clock tree fell by 0.50 mW). Sign-off's skew grew by 36 ps and stays within
-the specification's 0.6 ns.
+share of the clock tree fell by 0.50 mW). Sign-off's skew grew by 36 ps
+and stays within the specification's 0.6 ns.
 
 3 Hold paths
 ============
@@ -101,8 +101,8 @@ the shift mode give the same list.
 ==  ===============================================  ========  ========  ========  ========
 
 Each launches from the line's own ``address_pin`` or ``write_data_pin``
-register behind its address or write-data gate. X1's worst were data
-inputs of synthesis line 2 at +0.028 to +0.035 ns. With the SRAM pins left
+register behind its address or write-data gate. Four of X1's five worst
+were data inputs of synthesis line 2 (+0.028 to +0.035 ns). With the SRAM pins left
 out, the five worst are register paths with the capture clock 0.11 to
 0.17 ns later through another gated branch (+0.0775 to +0.0854 ns), four
 of them scan stitches and one a lane result into an output word of

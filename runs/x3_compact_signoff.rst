@@ -132,8 +132,18 @@ Check                                             Result on X3
 ``spares``, ``spares-fault``                      70 clusters, 1,190 cells, all free;
                                                   245.7 um reach at most
 ``scan-shift``, ``scan-shift-fault``              8 chains, 1,671 shift cycles
+``reset-state-layout``                            no unknown output after reset, pclk
+                                                  phases 3.0, 11.7 and 17.3 ns
+``equiv-place``                                   placed netlist equivalent to the
+                                                  synthesized one
+``b0-keep``, ``metal-drill``,                     27 spares, 54 nets spliced, 0 held nets
+``metal-drill-fault``                             moved; spliced in round 2
+``metal-drill-equiv``,                            drill netlist equivalent to the drill's
+``metal-drill-equiv-fault``                       RTL; the kept netlist fails against it
+``spare-flops``, ``spare-flops-fault``            every spare flop maps, 7 behind a hold
+                                                  buffer
 ``eco``                                           no edit, verdict PASS
-``figures``                                       skew, hold buffers, utilization, spares pass
+``figures``                                       skew, hold buffers, utilization, spares
 ``b0-unchanged``                                  netlist and both DEFs at their digests
 ``records-paths``, ``records-paths-fault``        no machine path in runs/ and doc/
 ================================================  ==========================================
@@ -142,9 +152,21 @@ The SRAM clocks of the final layout lead their wrappers' registers by
 0.11 to 0.38 ns at the slow corner, within 0 to 0.6 ns. Own skew is 0.376
 and 0.167 ns at the slow and fast corners, and hold buffers take 1.97% of
 the cell area. ``eco`` and ``figures`` read the reports that the
-integration build wrote into ``build/compact``, and build nothing. The pin order document, written again from X3's
-DEF, is unchanged. The routed and placement pictures were drawn again from
-it.
+integration build wrote into ``build/compact``, and build nothing. The pin
+order document, written again from X3's DEF, is unchanged. The routed and
+placement pictures were drawn again from it.
+
+The metal-only drill needed a second round on X3, where X1 spliced in
+round 1. In round 1 the spare ``spare_c21_mux2_0`` had no pin access, and
+the patch was mapped again without it::
+
+   round 1: spare_c21_mux2_0 has no pin access, mapped again without it
+   round 2 routed and spliced, spares left out: 1
+   nets spliced 54: 38 routed anew, 16 extended
+   held nets 53014, moved 0
+
+The drill allows five rounds, so it passes. The pin access of
+the other spares was checked only by the drill's own mapping.
 
 5 Not run
 =========
@@ -153,7 +175,7 @@ The following was not run on X3, or not here.
 
 * Sign-off's drc with the kit's extra rules did not run on X3's GDS. The
   release bars were not applied.
-* The metal-only drill, spare flops, four-state reset and placed
-  equivalence checks of the outline checks did not run on X3's layout.
+* The checks of section 4 ran one at a time, not as ``make
+  signoff-outline``, and the drill's timing, DRC and LVS were not run.
 * ``runs/signoff.csv`` is written by sign-off's record in the integration
   checkout and is not part of this record's commit.

@@ -71,7 +71,7 @@ it is given once.
 | Die outline | strip 3457.92 x 884.52 um; compact 2,400 to 2,460 by 1,200 to 1,245 um, at most 3,024,000 um2; C0 3,340 to 3,380 by 852 to 866 um, at most 2,920,000 um2 | 3457.92 x 884.52 um, 3,058,599 um2 | same | 2437.92 x 1232.28 um, 3,004,206 um2 | same | 3356.16 x 858.06 um, 2,879,787 um2 | same |
 | Workload power | B0 at most 57.5 and 66.9 mW; C0 at most 55.5 and 64.5 mW | 55.13 mW | 64.10 mW | 54.75 mW | 63.66 mW | 55.13 mW | 64.10 mW |
 | Standard cell area | C0 at most 1,155,000 um2 | 1,143,745 um2 | same | 1,142,671 um2 | same | 1,151,509 um2 | same |
-| Power budget for the chip, macros from their accesses | none | 63.87 mW | 74.26 mW | see [integration notes](doc/integration_compact.rst) | same | 63.24 mW | 73.53 mW |
+| Power budget for the chip, macros from their accesses | none | 63.87 mW | 74.26 mW | 63.49 mW | 73.82 mW | 63.24 mW | 73.53 mW |
 | Sample period per stream, latency | at most 40 and 700 cycles | 40, 529 | same | 40, 529 | same | 40, 529 | same |
 | Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.456 ns | +0.433 ns | +1.455 ns | +0.432 ns | +1.354 ns | +0.331 ns |
 | Setup, shift | no negative slack | +19.276 ns | same | +19.345 ns | same | +19.209 ns | same |

@@ -823,7 +823,10 @@ hold-buffer share, not in the starting utilization (51.29% on the strip,
 and 1.88%. On the final layouts of release 1.5 they are 56.16% and 1.85%
 on the strip (run W4, 78 clusters, worst logic cell 225.8 um from its
 cluster) and 57.00% and 2.05% on the compact outline (run X1, 73
-clusters, worst 243.0 um), with every spare free.
+clusters, worst 243.0 um), with every spare free. In release 1.6 the
+compact outline, placed again with its stream guides, has 56.86% and
+1.97% (run X3, 70 clusters, worst 245.7 um), and stepping C0 57.48% and
+2.67% (run CS1, 74 clusters, worst 233.6 um), every spare free.
 
 16 ECO stage
 ============

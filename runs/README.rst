@@ -78,6 +78,7 @@ B3     aaf1e81   C0 bench and mutants    -         -         -          -       
 CP1    12ec9e3   C0 port proof, PASS     -         -         -          -         -      k-induction and PDR; 10 faults fail
 CS1    e9e1183   sign-off, both, PASS    +0.331    0.000     +0.046     1         0      C0, 3356.16 x 858.06; +1.354
 CI1    50e7c0d   CI rehearsal, PASS      -         -         -          -         -      B0 and C0 chains, 941 s
+R9     2035a44   make release, PASS      +0.331    0.000     +0.035     1         0      three layouts, same DEFs, 139 min
 Y1     0bd0574+  placement, compact      -         -         -          -         -      unit guides, pin wire 528.7 um
 Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
@@ -199,10 +200,12 @@ below give the reports behind each line.
   stepping C0 at both grades, with B0's on the same commit.
 * ``c0_proof.rst`` covers CP1, stepping C0 proved against B0 at the ports,
   with its planted faults.
+* ``r9_release.rst`` covers R9, the release run of version 1.6 with the
+  three layouts.
 * ``ci1_rehearsal.rst`` covers CI1, the CI rehearsal with B0's and C0's
   chains side by side.
 * ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
   its sign-off at both grades, with its placement trials P1 to P3.
 
-``signoff.csv`` holds the figures that runs W4 and X3 recorded for each
-outline and grade, against which every later run is compared.
+``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
+each layout and grade, against which every later run is compared.

@@ -60,7 +60,9 @@ limits. B0's strip is release 1.5's layout, rebuilt to run W4's DEF. B0's
 compact outline was placed again so that each stream's output interface
 lies at its pins (finding RC1), and run X3 signed it off again at both
 grades. Run CS1 signed off C0 at both grades within its die, cell-area and
-power goals. Release run R9 rebuilt the three layouts from a fresh clone
+power goals. Release run R9 on commit 2035a44 rebuilt the three layouts from a fresh
+clone to the same DEFs and passed all six configurations under the
+release bars, with the kit's extra DRC rules clean on the three GDS files
 ([record](runs/r9_release.rst)). The figures name the run in
 [runs/](runs/README.rst) and its commit; where both grades share a figure
 it is given once.
@@ -169,6 +171,54 @@ written down.
 - The views' reserve (6 ps) and interpolation guard are estimates from the
   tables and five points, not a proven bound; the 0.05 ns clock-edge point
   was not run again with 6 ps.
+
+## Release 1.6
+
+Release 1.6 adds stepping C0 and places B0's compact outline again at its
+pins. Rebuild it with `make release` in a fresh checkout with an empty
+`build/`. That builds B0's synthesis, then the three layouts side by side:
+B0's strip and compact outline from B0's netlist and C0 from its own, each
+with its ECO stage, kept final database, project checks and planted
+faults, drill of the metal-only means, the kit's extra DRC rules on its
+GDS beside the sign-off of both grades with the release bars, hand-off
+views and their check, and power analysis. B0's RTL proofs run with the
+strip and C0's proof against B0 with C0. In the sign-off phase each layout
+runs its grades at three threads and its extra-rule DRC at two (15 threads
+in all; the flows run at four and eight threads each, as signed off). At
+the end B0's netlist and both B0 DEFs are checked against their signed-off
+digests.
+
+Release 1.6 is commit 2035a44. Release run R9 ([record](runs/r9_release.rst))
+ran `make release` on it in a fresh clone with an empty build and HOME and
+ended with exit 0 after 139 minutes: the three final DEFs equal those of
+runs W4, X3 and CS1, B0's netlist and DEFs passed their digest check, all
+six configurations gave SIGNOFF PASS with `--release` (30 checks each,
+record 20 of 20, goals 8 of 8 for B0 and 9 of 9 for C0), the kit's extra
+rules found no marker on any of the three GDS files (89 to 104 minutes
+each, the longest part of the run), the views check passed at both grades
+and at four other points for every layout, and every planted fault
+failed. The CI rehearsal CI1 ([record](runs/ci1_rehearsal.rst)), with B0's
+and C0's chains side by side, passed in 941 s. The commits after 2035a44
+add records and documents only.
+
+Closed in this release: stepping C0 (specification section 19) with its
+own design descriptions, wrappers (two streams to a 256x64 pair, the
+routing buffer's two ports on one single-port 256x32), netlist, 4:1 outline
+sized at 51.90% from its own cells, macro table, pin channels beside each
+stream's half of its pair, stream guides, sign-off configurations and
+hand-off set ([doc/integration_c0.rst](doc/integration_c0.rst),
+[doc/pin_order_c0.rst](doc/pin_order_c0.rst)); C0's proof against B0 at
+the ports by a macro-pin correspondence, with a planted fault for each
+correspondence (record CP1); the locked bench, its figures and sign-off's
+mutants on C0's RTL, with the project's benches following `STEPPING`
+(record B3); C0 against B0's strip (records C0 layout and C0 B0 compare),
+C0's hold paths and power record; the stream port reach check on every
+layout with its planted faults (specification section 19.5), and the
+compact outline placed again to meet it (records RC1 and X3); the check
+that a C0 build leaves B0's netlist and DEFs as they were; CI with both
+chains side by side (record CI1). The review findings DM1 to DM4 and RC1,
+and the withdrawn area plan AR1 to AR5, are in
+[doc/design_review.rst](doc/design_review.rst), section 7.
 
 ## Release 1.5
 

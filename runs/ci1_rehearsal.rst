@@ -37,3 +37,8 @@ rehearsals, so C0's chain beside it adds little to CI's length.
 Sign-off's lock check reported not applicable in the clone, because the
 clone has no specification lock folder beside it. The lock was compared in
 the working checkout (``signoff lock``).
+
+A second rehearsal on commit 6c0651a, after the release run R9 and with
+nothing else running, passed with exit 0 after 840 s. The commits between
+50e7c0d and 6c0651a change records, documents and the tool layer's README
+only.

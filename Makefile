@@ -12,30 +12,35 @@ THREADS     := 4
 LAYOUT_THREADS := 8
 PYTHON      ?= python3
 
-# Stepping: B0, or C0 with six memories. C0 has its own design description,
-# netlist, outline, layout, sign-off and hand-off, all under build/c0, and
-# its build leaves B0's files as they were.
+# Stepping: B0, C0 with six memories, or C1, C0's 175 MHz successor in C0's
+# die. C0 and C1 each have their own design descriptions, netlist, outline,
+# layout, sign-off and hand-off, under build/c0 and build/c1, and their
+# builds leave B0's files as they were.
 STEPPING ?= b0
 ifeq ($(STEPPING),c0)
   BUILD       := $(PROJECT)/build/c0
   DESIGN_FILE := design_c0.json
   OUTLINE     := c0
+else ifeq ($(STEPPING),c1)
+  BUILD       := $(PROJECT)/build/c1
+  DESIGN_FILE := design_c1.json
+  OUTLINE     := c1
 else ifeq ($(STEPPING),b0)
   BUILD       := $(PROJECT)/build
   DESIGN_FILE := design.json
-  ifeq ($(OUTLINE),c0)
-    $(error OUTLINE=c0 is stepping C0's outline: give STEPPING=c0)
+  ifneq ($(filter c0 c1,$(OUTLINE)),)
+    $(error OUTLINE=$(OUTLINE) is stepping $(OUTLINE)'s outline: give STEPPING=$(OUTLINE))
   endif
 else
-  $(error STEPPING=$(STEPPING) is neither b0 nor c0)
+  $(error STEPPING=$(STEPPING) is neither b0, c0 nor c1)
 endif
 export STEPPING
 
 # Outline: B0's strip, or the compact hub's 2:1 outline, whose layout, runs
 # and hand-off go under build/compact. Both lay out B0's synthesized
-# netlist. C0's outline has its own table and folder.
+# netlist. C0's and C1's outlines have their own tables and folders.
 OUTLINE        ?= strip
-LAYOUT_BUILD   := $(if $(filter strip c0,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+LAYOUT_BUILD   := $(if $(filter strip c0 c1,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
 OUTLINE_SUFFIX := $(if $(filter strip,$(OUTLINE)),,_$(OUTLINE))
 export OUTLINE
 
@@ -46,13 +51,18 @@ endif
 # The last sign-off run of each grade on this outline's layout
 SIGNOFF_RUN     ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)
 SIGNOFF_RUN_160 ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160
+SIGNOFF_RUN_175 ?= $(LAYOUT_BUILD)/signoff/$(DESIGN)$(OUTLINE_SUFFIX)_175
+
+# Stepping C1 has a third grade, 175 MHz, signed off on the same layout
+GRADE_175 := $(if $(filter c1,$(STEPPING)),_175)
 
 # Plain make builds the outline's final layout
 .DEFAULT_GOAL := final
 
-# The layout is built at the 160 MHz grade's period, and every tool that the
-# build runs reads the constraints at it. Sign-off sets each grade's own.
-export CLK_PERIOD_NS := 6.25
+# The layout is built at the 160 MHz grade's period, C1's at the 175 MHz
+# grade's, and every tool that the build runs reads the constraints at it.
+# Sign-off sets each grade's own.
+export CLK_PERIOD_NS := $(if $(GRADE_175),5.714,6.25)
 
 # ============================================================================
 # Kit
@@ -232,7 +242,8 @@ doc/layout$(OUTLINE_SUFFIX).png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tc
 # the first grade's constraints, because their arcs do not depend on the clk
 # period, and the check holds them equal to models written at every other
 # grade.
-VIEW_GRADES      := $(DESIGN)$(OUTLINE_SUFFIX) $(DESIGN)$(OUTLINE_SUFFIX)_160
+VIEW_GRADES      := $(DESIGN)$(OUTLINE_SUFFIX) $(DESIGN)$(OUTLINE_SUFFIX)_160 \
+                    $(if $(GRADE_175),$(DESIGN)$(OUTLINE_SUFFIX)_175)
 VIEW_MODEL_GRADE := $(DESIGN)$(OUTLINE_SUFFIX)
 
 # The final layout that the views are written from
@@ -307,6 +318,7 @@ $(VIEW_AUDIT_DIR)/summary.txt: $(CELLS_DIR)/cells.mk $(AUDITED) $(VIEWS_DIR)/$(D
 # run of that grade on this layout
 VIEW_RUN_$(DESIGN)$(OUTLINE_SUFFIX)     = $(SIGNOFF_RUN)
 VIEW_RUN_$(DESIGN)$(OUTLINE_SUFFIX)_160 = $(SIGNOFF_RUN_160)
+VIEW_RUN_$(DESIGN)$(OUTLINE_SUFFIX)_175 = $(SIGNOFF_RUN_175)
 
 view_report = $(VIEWS_DIR)/check$(call grade_suffix,$(1)).rpt
 
@@ -441,13 +453,15 @@ $(VIEW_FAULTS): views-fault-%: $(VIEW_FILES) $(VIEW_GRADE_MODELS) $(VIEW_FAULT_D
 # and in shift, each with the worst transition of its mode
 PATHS_DIR     := $(LAYOUT_BUILD)/paths
 PATHS_DIR_160 := $(LAYOUT_BUILD)/paths_160
+PATHS_DIR_175 := $(LAYOUT_BUILD)/paths_175
 PATHS         := func_slow_setup shift_slow_setup func_fast_hold shift_fast_hold func_slow_hold
 
 PATHS_CORNER_slow := slow_1p08V_125C
 PATHS_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: paths
-paths: $(foreach run,$(PATHS),$(PATHS_DIR)/$(run).rpt $(PATHS_DIR_160)/$(run).rpt)
+paths: $(foreach run,$(PATHS),$(PATHS_DIR)/$(run).rpt $(PATHS_DIR_160)/$(run).rpt \
+         $(if $(GRADE_175),$(PATHS_DIR_175)/$(run).rpt))
 
 # A new sign-off run rewrites its report.json, so the excerpts follow it
 define path_excerpts
@@ -466,6 +480,9 @@ $(PATHS_DIR)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl $(SIGNOFF
 
 $(PATHS_DIR_160)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl $(SIGNOFF_RUN_160)/report.json
 	$(call path_excerpts,$(SIGNOFF_RUN_160))
+
+$(PATHS_DIR_175)/%.rpt: $(FINAL_DIR)/$(DESIGN).v scripts/path_excerpts.tcl $(SIGNOFF_RUN_175)/report.json
+	$(call path_excerpts,$(SIGNOFF_RUN_175))
 
 # ============================================================================
 # Audit
@@ -519,7 +536,7 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 # 100 um east (fixed, as the flow leaves it), each planted in a copy, must
 # fail the check.
 
-TURNED_MACRO := $(if $(filter c0,$(STEPPING)),u_analysis_pair0,u_analysis_line0)
+TURNED_MACRO := $(if $(filter c0 c1,$(STEPPING)),u_analysis_pair0,u_analysis_line0)
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
@@ -652,6 +669,7 @@ clean-flow:
 # One configuration for each speed grade, on the same layout
 SIGNOFF_CONFIG        := signoff/$(DESIGN)$(OUTLINE_SUFFIX).toml
 SIGNOFF_CONFIG_160    := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160.toml
+SIGNOFF_CONFIG_175    := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_175.toml
 SIGNOFF_OUT        := $(LAYOUT_BUILD)/signoff
 
 .PHONY: model cases bench
@@ -662,11 +680,11 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The bench runner reads B0's design description, so C0's runs go through
-# bench-sim and signoff-function instead.
+# The bench runner reads B0's design description, so C0's and C1's runs go
+# through bench-sim and signoff-function instead.
 bench:
-ifeq ($(STEPPING),c0)
-	@echo "bench: tb/run.sh builds B0's RTL; run make STEPPING=c0 bench-sim or signoff-function for C0"; exit 1
+ifneq ($(filter c0 c1,$(STEPPING)),)
+	@echo "bench: tb/run.sh builds B0's RTL; run make STEPPING=$(STEPPING) bench-sim or signoff-function for $(STEPPING)"; exit 1
 else
 	tb/run.sh
 endif
@@ -677,12 +695,14 @@ endif
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
+	$(if $(GRADE_175),signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench --out $(SIGNOFF_OUT)/function_175)
 
 # Constraints of the placed design in every mode and corner, for each grade
 .PHONY: signoff-early
 signoff-early: $(FLOW_DEF_PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early
 	signoff run $(SIGNOFF_CONFIG_160) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early_160
+	$(if $(GRADE_175),signoff run $(SIGNOFF_CONFIG_175) --early $(FLOW_DEF_PLACE) --out $(SIGNOFF_OUT)/early_175)
 
 # ============================================================================
 # B0 left as built
@@ -722,17 +742,18 @@ b0-unchanged-fault:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# B0's chain, with the compact outline's placement after it, and C0's chain
-# side by side. C0's log is shown when both have ended, and B0's netlist is
-# then checked against its signed-off digest.
-.PHONY: ci ci-b0 ci-outline ci-c0
+# B0's chain, with the compact outline's placement after it, and C1's chain
+# side by side. C1's chain also runs C0's proof against B0, which with C1's
+# proof against C0 ties C1 to B0, and which builds nothing under build/c0. C1's log is shown when both have ended,
+# and B0's netlist is then checked against its signed-off digest.
+.PHONY: ci ci-b0 ci-outline ci-c0 ci-c1
 ci:
-	@test $(STEPPING) = b0 || { echo "ci: run from B0's settings, it starts C0's chain itself"; exit 1; }
-	status=0; mkdir -p $(PROJECT)/build/c0; \
-	$(MAKE) --no-print-directory STEPPING=c0 ci-c0 > $(PROJECT)/build/c0/ci.log 2>&1 & c0=$$!; \
+	@test $(STEPPING) = b0 || { echo "ci: run from B0's settings, it starts C1's chain itself"; exit 1; }
+	status=0; mkdir -p $(PROJECT)/build/c1; \
+	$(MAKE) --no-print-directory STEPPING=c1 ci-c1 > $(PROJECT)/build/c1/ci.log 2>&1 & c1=$$!; \
 	$(MAKE) --no-print-directory ci-b0 || status=1; \
-	wait $$c0 || status=1; \
-	echo "==== stepping C0 (build/c0/ci.log)"; cat $(PROJECT)/build/c0/ci.log; \
+	wait $$c1 || status=1; \
+	echo "==== stepping C1 (build/c1/ci.log)"; cat $(PROJECT)/build/c1/ci.log; \
 	$(MAKE) --no-print-directory b0-unchanged-ci b0-unchanged-fault || status=1; \
 	exit $$status
 
@@ -747,10 +768,17 @@ ci-b0: model signoff-function rtl-difference rtl-difference-fault port-proof por
 ci-outline: place audit-place check-floorplan check-floorplan-fault spares spares-fault port-reach port-reach-fault \
             check-place-fault
 
-# C0's function checks, netlist, floorplan and placement
+# C0's function checks, netlist, floorplan and placement (release 1.6's CI
+# chain, kept runnable as make STEPPING=c0 ci-c0)
 ci-c0: signoff-function bench-sim bench-fault first-index-fault reset-state reset-state-fault \
        read-gate-proof read-gate-proof-fault c0-proof-ci place audit-place check-floorplan check-floorplan-fault \
        spares spares-fault check-place-fault port-reach port-reach-fault
+
+# C1's function checks, both proofs, netlist, floorplan and placement with
+# the drop-in and control-unit checks
+ci-c1: signoff-function bench-sim bench-fault first-index-fault reset-state reset-state-fault \
+       read-gate-proof read-gate-proof-fault c0-proof-ci c1-proof-ci place audit-place check-floorplan check-floorplan-fault \
+       spares spares-fault check-place-fault port-reach port-reach-fault drop-in drop-in-fault unit-place unit-place-fault
 
 # ============================================================================
 # Whole sign-off
@@ -779,6 +807,15 @@ ifeq ($(STEPPING),c0)
                     read-gate-proof read-gate-proof-fault c0-proof c0-proof-fault
 endif
 
+# C1's own netlist is proved against its RTL, and its RTL against C0's. Its
+# layout is also checked as a drop-in for C0's and for its control units'
+# places.
+ifeq ($(STEPPING),c1)
+  SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv simulations bench-sim bench-fault first-index-fault \
+                    read-gate-proof read-gate-proof-fault c1-proof c1-proof-fault \
+                    drop-in drop-in-fault unit-place unit-place-fault
+endif
+
 # The kit's extra DRC rules take about an hour on one core, and a release
 # leaves them out, so they run from their own configuration beside the two
 # grades, on the same GDS. Both runs' records must name the same GDS.
@@ -794,12 +831,13 @@ define signoff_grades
 	signoff run $(SIGNOFF_CONFIG_DRC) -j $(DRC_JOBS) --only drc --out $(SIGNOFF_RUN_DRC) > $(SIGNOFF_RUN_DRC).log 2>&1 & extra=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(1) --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_160) -j $(SIGNOFF_JOBS) $(1) --out $(SIGNOFF_RUN_160) || status=1; \
+	$(if $(GRADE_175),signoff run $(SIGNOFF_CONFIG_175) -j $(SIGNOFF_JOBS) $(1) --out $(SIGNOFF_RUN_175) || status=1;) \
 	$(MAKE) --no-print-directory views views-fault paths hold-paths power-analysis power-analysis-fault || status=1; \
 	wait $$extra || status=1; \
 	cat $(SIGNOFF_RUN_DRC).log; \
 	$(PYTHON) -c 'import json, sys; digests = [json.load(open(run + "/report.json"))["inputs"].get(sys.argv[1]) for run in sys.argv[2:]]; \
-	  print("GDS of the extra-rule run and of both grades:", *digests); sys.exit(not digests[0] or len(set(digests)) != 1)' \
-	  $(SIGNOFF_GDS) $(SIGNOFF_RUN_DRC) $(SIGNOFF_RUN) $(SIGNOFF_RUN_160) || status=1; \
+	  print("GDS of the extra-rule run and of every grade:", *digests); sys.exit(not digests[0] or len(set(digests)) != 1)' \
+	  $(SIGNOFF_GDS) $(SIGNOFF_RUN_DRC) $(SIGNOFF_RUN) $(SIGNOFF_RUN_160) $(if $(GRADE_175),$(SIGNOFF_RUN_175)) || status=1; \
 	exit $$status
 endef
 
@@ -812,21 +850,27 @@ release-outline: $(SIGNOFF_CHECKS)
 	$(call signoff_grades,--release)
 
 # The three layouts side by side: B0's strip and compact outline, once B0's
-# synthesis is built, and C0, which builds its own. Each layout's two grades
-# run at SIGNOFF_JOBS threads and its extra-rule DRC at DRC_JOBS, so the
+# synthesis is built, and the released derivative (DERIVATIVE, C1 or C0),
+# which builds its own. Each layout's grades run one after another at
+# SIGNOFF_JOBS threads beside its extra-rule DRC at DRC_JOBS, so the
 # sign-off phase asks 3 x (3 + 2) = 15 threads. The logs of the compact
-# outline and C0 are shown when all three have ended, and B0's netlist and
-# DEFs are then checked against their signed-off digests.
+# outline and the derivative are shown when all three have ended, and B0's
+# netlist and DEFs are then checked against their signed-off digests.
+DERIVATIVE ?= c1
+ifeq ($(filter c0 c1,$(DERIVATIVE)),)
+  $(error DERIVATIVE=$(DERIVATIVE) is neither c0 nor c1)
+endif
+
 define all_layouts
-	@test $(STEPPING) = b0 || { echo "$@: run from B0's settings, it starts C0's layout itself"; exit 1; }
-	status=0; mkdir -p $(BUILD)/compact $(BUILD)/c0; start=$$SECONDS; \
+	@test $(STEPPING) = b0 || { echo "$@: run from B0's settings, it starts the derivative's layout itself"; exit 1; }
+	status=0; mkdir -p $(BUILD)/compact $(BUILD)/$(DERIVATIVE); start=$$SECONDS; \
 	$(MAKE) --no-print-directory OUTLINE=compact SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) > $(BUILD)/compact/$(1).log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory STEPPING=c0 SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) > $(BUILD)/c0/$(1).log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory STEPPING=$(DERIVATIVE) SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) > $(BUILD)/$(DERIVATIVE)/$(1).log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory OUTLINE=strip SIGNOFF_JOBS=3 DRC_JOBS=2 $(1) || status=1; \
 	wait $$compact || status=1; \
-	wait $$c0 || status=1; \
+	wait $$derivative || status=1; \
 	echo "==== compact outline ($(BUILD)/compact/$(1).log)"; cat $(BUILD)/compact/$(1).log; \
-	echo "==== stepping C0 ($(BUILD)/c0/$(1).log)"; cat $(BUILD)/c0/$(1).log; \
+	echo "==== stepping $(DERIVATIVE) ($(BUILD)/$(DERIVATIVE)/$(1).log)"; cat $(BUILD)/$(DERIVATIVE)/$(1).log; \
 	$(MAKE) --no-print-directory b0-unchanged b0-unchanged-fault || status=1; \
 	echo "$(1): three layouts in $$(( (SECONDS - start) / 60 )) min"; \
 	exit $$status

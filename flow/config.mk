@@ -14,9 +14,10 @@ export DESIGN_NAME         = carrier_router
 export PLATFORM            = ihp-sg13g2
 export SDC_FILE            = $(PROJECT_DIR)/constraints/carrier_router.sdc
 
-# Stepping C0 (STEPPING=c0) has its own netlist and memories
-ifeq ($(STEPPING),c0)
-  export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/c0/synth/carrier_router.v
+# Steppings C0 and C1 (STEPPING=c0, c1) have their own netlists, and share
+# C0's memories
+ifneq ($(filter c0 c1,$(STEPPING)),)
+  export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/$(STEPPING)/synth/carrier_router.v
 else
   export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/carrier_router.v
 endif
@@ -25,7 +26,7 @@ endif
 # Macros
 # ============================================================================
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-ifeq ($(STEPPING),c0)
+ifneq ($(filter c0 c1,$(STEPPING)),)
   SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist \
           RM_IHPSG13_1P_256x32_c2_bm_bist \
           RM_IHPSG13_1P_256x16_c2_bm_bist

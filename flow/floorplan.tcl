@@ -81,7 +81,7 @@ puts $outline [format "utilization     %10.2f %% (target %s %%)" \
 
 # The core that the cells and macros would need at the target, as a 2:1
 # rectangle (4:1 for stepping C0), rows and sites rounded up
-set aspect [expr {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0" ? 4 : 2}]
+set aspect [expr {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1} ? 4 : 2}]
 set needed_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set needed_rows  [expr {int(ceil(sqrt($needed_area / double($aspect)) / $row_height))}]
 set needed_sites [expr {int(ceil(sqrt($aspect * $needed_area) / $site_width))}]

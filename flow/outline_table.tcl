@@ -34,7 +34,7 @@ proc outline_table {outline} {
       utl::error FLW 913 "outline $outline: no $key in $path"
     }
   }
-  set macro_count [expr {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0" ? 6 : 10}]
+  set macro_count [expr {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1} ? 6 : 10}]
   if {[dict size [dict get $table columns]] != 5 || [dict size [dict get $table macros]] != $macro_count} {
     utl::error FLW 914 "outline $outline: [dict size [dict get $table columns]] columns and\
       [dict size [dict get $table macros]] macros in $path"

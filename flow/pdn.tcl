@@ -38,7 +38,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAM supply pins run upright on Metal4, so Metal5 straps cross each
 # macro and take them up to TopMetal1.
 set sram_cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
-if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0"} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1}} {
   set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 }
 define_pdn_grid -name sram -macro -voltage_domains CORE -cells $sram_cells \

@@ -30,7 +30,7 @@ set pin_order {
 # its pair, stream 0 west and stream 1 east of pair 0, stream 2 west and
 # stream 3 east of pair 1. The order along each edge is B0's.
 set pin_columns {}
-if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0"} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1}} {
   set pin_order {
     north  analysis_pair0   west     spread    {in0_tvalid in0_tready in0_tdata[0:31]}
     north  analysis_pair0   east     spread    {in1_tvalid in1_tready in1_tdata[0:31]}

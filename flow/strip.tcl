@@ -30,7 +30,7 @@ set macro_roles {
 # Stepping C0 packs two streams' lines into one 256x64 pair and puts the
 # routing buffer on one single-port 256x32. Its places come from its table,
 # so the rows, columns and sides here only name the pair's first slice.
-if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "c0"} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1}} {
   set macro_roles {
     analysis_pair0  u_analysis_pair0  RM_IHPSG13_1P_256x64_c2_bm_bist north slice0 west
     coefficients    u_coefficients    RM_IHPSG13_1P_256x16_c2_bm_bist north centre middle

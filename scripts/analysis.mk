@@ -11,7 +11,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # One sign-off run of each grade on the same layout, compared with run W2's
 # baseline. The record names the runs that it read.
 POWER_DIR      := $(LAYOUT_BUILD)/power
-POWER_RUNS     ?= $(SIGNOFF_RUN) $(SIGNOFF_RUN_160)
+POWER_RUNS     ?= $(SIGNOFF_RUN) $(SIGNOFF_RUN_160) $(if $(GRADE_175),$(SIGNOFF_RUN_175))
 POWER_RECORD   ?= $(POWER_DIR)/power_analysis.rst
 POWER_BASELINE := runs/w2_power_baseline.json
 POWER_INPUTS   := scripts/power_analysis.py scripts/unit_placement.py scripts/power_changes.tsv
@@ -116,7 +116,7 @@ power-macro-fault: $(FAULT_DEPENDENCIES)
 # The routing buffer's read enable high in a quarter of the cycles (80
 # reads a frame against 64) must fail the accesses that the schedule needs.
 # B0 reads through port B, C0's single-port buffer through port A.
-SCHEDULE_FAULT_PIN := $(if $(filter c0,$(STEPPING)),A_REN,B_REN)
+SCHEDULE_FAULT_PIN := $(if $(filter c0 c1,$(STEPPING)),A_REN,B_REN)
 
 power-schedule-fault: $(FAULT_DEPENDENCIES)
 	$(call fault_copy,extra_reads,activity/activity.tcl)

@@ -77,7 +77,7 @@ def read_outline(name):
             outline['macros'][fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
         else:
             raise SystemExit(f'outline {name}: unread line in {path}: {line}')
-    macro_count = 6 if name == 'c0' else 10
+    macro_count = 6 if name in ('c0', 'c1') else 10
     if 'die' not in outline or len(outline['columns']) != 5 or len(outline['macros']) != macro_count:
         raise SystemExit(f'outline {name}: {path} lacks the die, five columns or {macro_count} macros')
     return outline
@@ -285,7 +285,7 @@ def check_macros(findings, placed, sizes, outline):
         if role and component['master'].startswith('RM_IHPSG13'):
             width, height, _ = sizes[component['master']]
             macros[role] = dict(component, name=name, width=width, height=height)
-    c0 = bool(outline) and outline['name'] == 'c0'
+    c0 = bool(outline) and outline['name'] in ('c0', 'c1')
     north_row, full_south_row, masters = (C0_NORTH_ROW, C0_SOUTH_ROW, C0_MASTERS) if c0 \
         else (NORTH_ROW, SOUTH_ROW, MASTERS)
     expected = north_row + full_south_row
@@ -385,7 +385,7 @@ def check_pins(findings, placed, macros, outline):
     # in the free edge of their own slice, never over a macro
     if 'u_routing_buffer' not in macros:
         return
-    c0 = bool(outline) and outline['name'] == 'c0'
+    c0 = bool(outline) and outline['name'] in ('c0', 'c1')
     lx, ly, ux, uy = core_box(placed)
     centre = macros['u_routing_buffer']['width'] + 2 * HALO_UM
     slice_width = (ux - lx - centre) / 4.0

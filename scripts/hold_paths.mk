@@ -11,10 +11,12 @@ HOLD_PATHS_CORNER  := fast_1p32V_m40C
 HOLD_PATHS_MODES   := func shift
 HOLD_PATHS_DIR     := $(LAYOUT_BUILD)/paths
 HOLD_PATHS_DIR_160 := $(LAYOUT_BUILD)/paths_160
+HOLD_PATHS_DIR_175 := $(LAYOUT_BUILD)/paths_175
 HOLD_PATHS_INPUTS  := $(FINAL_DIR)/$(DESIGN).v scripts/hold_paths.tcl scripts/hold_paths.py scripts/checkout_path.py
 
 .PHONY: hold-paths hold-paths-fault
-hold-paths: $(foreach mode,$(HOLD_PATHS_MODES),$(HOLD_PATHS_DIR)/hold_fast_$(mode).rpt $(HOLD_PATHS_DIR_160)/hold_fast_$(mode).rpt)
+hold-paths: $(foreach mode,$(HOLD_PATHS_MODES),$(HOLD_PATHS_DIR)/hold_fast_$(mode).rpt $(HOLD_PATHS_DIR_160)/hold_fast_$(mode).rpt \
+              $(if $(GRADE_175),$(HOLD_PATHS_DIR_175)/hold_fast_$(mode).rpt))
 	@grep -E '^(PASS|FAIL)  worst hold slack' $^
 	@! grep -l '^FAIL' $^
 
@@ -32,13 +34,16 @@ define hold_paths
 endef
 
 # A report that fails stays for reading, and fails the target on every call
-.PRECIOUS: $(HOLD_PATHS_DIR)/hold_fast_%.rpt $(HOLD_PATHS_DIR_160)/hold_fast_%.rpt
+.PRECIOUS: $(HOLD_PATHS_DIR)/hold_fast_%.rpt $(HOLD_PATHS_DIR_160)/hold_fast_%.rpt $(HOLD_PATHS_DIR_175)/hold_fast_%.rpt
 
 $(HOLD_PATHS_DIR)/hold_fast_%.rpt: $(HOLD_PATHS_INPUTS) $(SIGNOFF_RUN)/report.json
 	$(call hold_paths,$(SIGNOFF_RUN))
 
 $(HOLD_PATHS_DIR_160)/hold_fast_%.rpt: $(HOLD_PATHS_INPUTS) $(SIGNOFF_RUN_160)/report.json
 	$(call hold_paths,$(SIGNOFF_RUN_160))
+
+$(HOLD_PATHS_DIR_175)/hold_fast_%.rpt: $(HOLD_PATHS_INPUTS) $(SIGNOFF_RUN_175)/report.json
+	$(call hold_paths,$(SIGNOFF_RUN_175))
 
 # The run's hold figure made 10 ps worse, in a copy of its report.json, must
 # fail the comparison with the paths of the first report

@@ -168,9 +168,9 @@ def write_doc(path, source, outline, units, die, edges, straps):
     signals = sum(len(pins) for pins in edges.values())
     title = 'Pin order of the router block'
     block = 'The block ``carrier_router``'
-    if outline == 'c0':
-        title += ' of stepping C0'
-        block = 'In stepping C0 the block ``carrier_router``'
+    if outline in ('c0', 'c1'):
+        title += f' of stepping {outline.upper()}'
+        block = f'In stepping {outline.upper()} the block ``carrier_router``'
     elif outline != 'strip':
         title += f' in the {outline} outline'
         block = f'In the {outline} outline the block ``carrier_router``'

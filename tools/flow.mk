@@ -12,10 +12,16 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_TRIAL   := $(SYNTH_DIR)/lanes4/$(DESIGN).v
 SYNTH_INPUTS  := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(CELLS_DIR)/cells.mk
 
+# Synthesis maps at the 160 MHz grade's period for every stepping, C1's too:
+# C1's netlist may grow by only 2,675 um2 over C0's to start at 52% or less
+# in C0's die, so its layout closes the shorter period.
+SYNTH_PERIOD_NS ?= 6.25
+
 # $(1) lanes, $(2) sources if not the design's. The standard cells' slow
 # Liberty comes first, since it sets the units.
 define synthesize
 	@mkdir -p $(@D)
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) \
 	SYNTH_TOP=$(DESIGN) \
 	SYNTH_LANES=$(1) \
 	SYNTH_FILES="$(or $(2),$(RTL_FILES))" \
@@ -245,7 +251,8 @@ ECO_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_WORK    := $(LAYOUT_BUILD)/eco
 
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)$(OUTLINE_SUFFIX)_160.toml
+# The grade that the layout is built at: 160 MHz, or 175 MHz for stepping C1
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)$(OUTLINE_SUFFIX)$(or $(GRADE_175),_160).toml
 ECO_LAYOUT         := $(ECO_WORK)/layout
 ECO_RUN_BASE       := $(ECO_WORK)/signoff_base
 ECO_RUN_FINAL      := $(ECO_WORK)/signoff_eco

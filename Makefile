@@ -690,12 +690,14 @@ else
 endif
 
 # Function checks of the sign-off on the RTL alone, coverage from the RTL
-# freeze on. The 160 MHz grade runs the same bench at its own period.
+# freeze on. The 160 and 175 MHz grades run the same bench at their own
+# periods.
+SIGNOFF_FUNCTION_175 = signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench --out $(SIGNOFF_OUT)/function_175
 .PHONY: signoff-function
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
-	$(if $(GRADE_175),signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench --out $(SIGNOFF_OUT)/function_175)
+	$(if $(GRADE_175),$(SIGNOFF_FUNCTION_175))
 
 # Constraints of the placed design in every mode and corner, for each grade
 .PHONY: signoff-early

@@ -1392,3 +1392,46 @@ wide as the pin channels and 225 um deep still left the input buffers of
 ``out0_tready`` and ``out3_tready`` at 404 and 435 um, in the regions' far
 corners from their pins (record CS1). C0's repair keeps B0's strip rule
 for the spare flops, and its spare count passes.
+
+20 Stepping C1
+==============
+
+Stepping C1 is C0's successor for the hub's wideband variant, which runs
+the router at 175 MHz with one sample every 40 cycles (4.375 MS/s a
+stream). It keeps C0's function, ports, register map, ID (0x43485203) and
+bench, and in ``func`` mode every port has C0's value in every cycle. Its
+one layout takes C0's die, pin coordinates and TopMetal1 straps, so that
+the chip takes it in C0's place, and it is signed off at 137.5, 160 and
+175 MHz.
+
+=========================  ==============  ==============  ==============
+Item                       137.5 MHz       160 MHz         175 MHz
+=========================  ==============  ==============  ==============
+Configuration              carrier_router  carrier_router  carrier_router
+                           _c1             _c1_160         _c1_175
+``clk`` period             7.2727 ns       6.25 ns         5.714 ns
+Workload power goal        55.5 mW         64.5 mW         70.6 mW
+=========================  ==============  ==============  ==============
+
+The layout is built, repaired and routed at 5.714 ns, and the two slower
+grades are signed off on it. Synthesis maps at 6.25 ns, as for C0, so that
+the netlist grows by no more than 2,675 um2 over C0's, the room that a
+starting utilization of 52% leaves in C0's die.
+
+20.1 Stream port reach at 175 MHz
+---------------------------------
+
+20.2 Control units along the data flow
+--------------------------------------
+
+20.3 RTL change and proof against C0
+------------------------------------
+
+20.4 Benches
+------------
+
+20.5 Hold cells
+---------------
+
+20.6 Drop-in for C0
+-------------------

@@ -5,6 +5,7 @@
 # again before repair.
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir sram_clocks.tcl]
+source [file join $hook_dir clock_root_fanout.tcl]
 source [file join $hook_dir modes.tcl]
 source [file join $hook_dir clock_gate_check.tcl]
 

@@ -125,7 +125,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) flow/pdn.tcl
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	$(ORFS) place
 
-$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/modes.tcl \
+$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_root_fanout.tcl flow/modes.tcl \
                          flow/clock_gate_check.tcl flow/clock_tree.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb

@@ -122,6 +122,7 @@ include scripts/analysis.mk
 include scripts/place_power.mk
 include scripts/compare.mk
 include scripts/hold_paths.mk
+include scripts/grade_timing.mk
 include scripts/records.mk
 
 AUDITED := $(SYNTH_NETLIST) $(FLOW_DEFS) $(FLOW_NETLISTS) $(ECO_RESULTS)/6_final.v

@@ -83,6 +83,7 @@ Y1     0bd0574+  placement, compact      -         -         -          -       
 Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
+T3     738e9fd   C0 layout at 5.714 ns   -0.205    -         -          -         -      352 endpoints under 0.20 ns
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -138,6 +139,7 @@ below give the reports behind each line.
 * ``g1_slice_regions.rst`` covers G1.
 * ``r1_release.rst`` covers R1, the release run of version 1.0.
 * ``t1_baseline_160.rst`` covers T1.
+* ``t3_c0_at_175.rst`` covers T3, C0's layout timed at 175 MHz.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.

@@ -84,6 +84,7 @@ Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1       
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
 T3     738e9fd   C0 layout at 5.714 ns   -0.205    -         -          -         -      352 endpoints under 0.20 ns
+CI2    b6dbda1+  CI rehearsal, PASS      -         -         -          -         -      B0 and C1 chains, 779 s
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -140,6 +141,7 @@ below give the reports behind each line.
 * ``r1_release.rst`` covers R1, the release run of version 1.0.
 * ``t1_baseline_160.rst`` covers T1.
 * ``t3_c0_at_175.rst`` covers T3, C0's layout timed at 175 MHz.
+* ``ci2_rehearsal.rst`` covers CI2, the CI rehearsal before C1's RTL.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.

@@ -12,21 +12,30 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # baseline. The record names the runs that it read.
 POWER_DIR      := $(LAYOUT_BUILD)/power
 POWER_RUNS     ?= $(SIGNOFF_RUN) $(SIGNOFF_RUN_160) $(if $(GRADE_175),$(SIGNOFF_RUN_175))
-POWER_RECORD   ?= $(POWER_DIR)/power_analysis.rst
+# C1's record is written into runs/ beside C0's, which it is set against
+POWER_RECORD   ?= $(if $(GRADE_175),runs/c1_power_analysis.rst,$(POWER_DIR)/power_analysis.rst)
 POWER_BASELINE := runs/w2_power_baseline.json
 POWER_INPUTS   := scripts/power_analysis.py scripts/unit_placement.py scripts/power_changes.tsv
 POWER_ANALYSIS  = $(PYTHON) scripts/power_analysis.py $(ANALYSIS_LEFS)
 
-# Another outline lays out the same netlist, and stepping C0 runs the same
-# bench and workload, so each of their grades is held to W2's configuration
-# of that grade
+# Another outline lays out the same netlist, and steppings C0 and C1 run the
+# same bench and workload, so each of their grades is held to W2's
+# configuration of that grade
 POWER_HELD := $(if $(OUTLINE_SUFFIX),--held-to $(DESIGN)$(OUTLINE_SUFFIX)=$(DESIGN) \
                 --held-to $(DESIGN)$(OUTLINE_SUFFIX)_160=$(DESIGN)_160)
 
+# W2 has no 175 MHz configuration. C1's 175 MHz run is held to W2's 160 MHz
+# one in cycles: the same workload and window of 32 frames at its own period,
+# with W2's figures carried to 175 MHz.
+POWER_HELD += $(if $(GRADE_175),--held-in-cycles $(DESIGN)$(OUTLINE_SUFFIX)_175=$(DESIGN)_160)
+
 # C0's groups and units are also set against B0's strip, as run W4's power
-# record gives them
-POWER_REFERENCE_RECORD := runs/w4_power_analysis.rst
-POWER_REFERENCE        := $(if $(filter c0,$(STEPPING)),--reference W4=$(POWER_REFERENCE_RECORD))
+# record gives them, and C1's against C0's of run CS1. C0 has no 175 MHz
+# grade, so its 160 MHz figures are carried there, as C1's power goal is.
+POWER_REFERENCE_NAME   := $(if $(filter c1,$(STEPPING)),CS1,W4)
+POWER_REFERENCE_RECORD := $(if $(filter c1,$(STEPPING)),runs/c0_power_analysis.rst,runs/w4_power_analysis.rst)
+POWER_REFERENCE        := $(if $(filter c0 c1,$(STEPPING)),--reference $(POWER_REFERENCE_NAME)=$(POWER_REFERENCE_RECORD)) \
+                          $(if $(GRADE_175),--reference-carried 175=160)
 
 .PHONY: power-analysis power-baseline
 power-analysis: $(POWER_INPUTS) $(POWER_BASELINE) $(addsuffix /report.json,$(POWER_RUNS)) \
@@ -50,7 +59,7 @@ power-baseline: $(POWER_INPUTS) $(addsuffix /report.json,$(W2_RUNS))
 POWER_FAULT_DIR    := $(POWER_DIR)/fault
 POWER_FAULT_SOURCE := $(abspath $(firstword $(POWER_RUNS)))
 POWER_FAULTS       := power-sum-fault power-measure-fault power-macro-fault power-schedule-fault power-held-fault \
-                      $(if $(POWER_REFERENCE),power-reference-fault)
+                      $(if $(POWER_REFERENCE),power-reference-fault) $(if $(GRADE_175),power-cycles-fault)
 
 .PHONY: power-analysis-fault $(POWER_FAULTS)
 power-analysis-fault: $(POWER_FAULTS)
@@ -144,11 +153,36 @@ power-reference-fault: $(FAULT_DEPENDENCIES) $(POWER_REFERENCE_RECORD)
 	awk '!done && /^PASS +measure of / {sub(/^PASS/, "FAIL"); done = 1} {print} END {exit !done}' \
 	  $(POWER_REFERENCE_RECORD) > $(POWER_FAULT_DIR)/failed_reference.rst
 	@if $(POWER_ANALYSIS) --run $(POWER_FAULT_SOURCE) --baseline $(POWER_BASELINE) $(POWER_HELD) \
-	     --reference W4=$(POWER_FAULT_DIR)/failed_reference.rst \
+	     --reference $(POWER_REFERENCE_NAME)=$(POWER_FAULT_DIR)/failed_reference.rst \
 	     --record $(POWER_FAULT_DIR)/failed_reference_record.rst > $(POWER_FAULT_DIR)/failed_reference.txt; then \
 	  cat $(POWER_FAULT_DIR)/failed_reference.txt; echo "$@: the analysis passed"; exit 1; fi
-	grep '^FAIL  record of run W4: 1 of [0-9]* checks failed (measure of ' $(POWER_FAULT_DIR)/failed_reference.txt
+	grep '^FAIL  record of run $(POWER_REFERENCE_NAME): 1 of [0-9]* checks failed (measure of ' \
+	  $(POWER_FAULT_DIR)/failed_reference.txt
 	@echo "$@: fails as expected"
+
+# The 175 MHz run with its bench window one frame shorter, in its report and
+# in its workload run's own traffic lines, must fail the window in cycles
+# against W2's 160 MHz configuration and nothing else.
+POWER_FAULT_SOURCE_175 := $(abspath $(lastword $(POWER_RUNS)))
+
+power-cycles-fault: $(POWER_INPUTS) $(POWER_BASELINE) $(lastword $(POWER_RUNS))/report.json
+	rm -rf $(POWER_FAULT_DIR)/short_frames
+	mkdir -p $(POWER_FAULT_DIR)
+	cp -rs $(POWER_FAULT_SOURCE_175) $(POWER_FAULT_DIR)/short_frames
+	rm $(POWER_FAULT_DIR)/short_frames/report.json $(POWER_FAULT_DIR)/short_frames/activity/run.log
+	$(PYTHON) -c 'import json, re, sys; \
+	  report = json.load(open(sys.argv[1])); power = report["checks"]["power"]; \
+	  cut = round(320 * report["figures"]["period_clk_ns"]); power["figures"]["workload_ns"]["value"] -= cut; \
+	  power["notes"] = [re.sub(r"to ([\d.]+) ns", lambda m: "to %g ns" % (float(m.group(1)) - cut), note) \
+	                    for note in power["notes"]]; \
+	  json.dump(report, open(sys.argv[2], "w")); \
+	  log = open(sys.argv[3]).read(); \
+	  log = re.sub(r"^FIGURE traffic_to_ns (\d+)$$", lambda m: "FIGURE traffic_to_ns %d" % (int(m.group(1)) - cut), \
+	               log, flags=re.M); \
+	  open(sys.argv[4], "w").write(log)' \
+	  $(POWER_FAULT_SOURCE_175)/report.json $(POWER_FAULT_DIR)/short_frames/report.json \
+	  $(POWER_FAULT_SOURCE_175)/activity/run.log $(POWER_FAULT_DIR)/short_frames/activity/run.log
+	$(call fault_expect,short_frames,^FAIL  measure of .* in cycles. against run W2: Window ns [0-9.]* against [0-9.]*; Window cycles [0-9.]* against [0-9.]*$$)
 
 # ============================================================================
 # Placement picture

@@ -132,8 +132,11 @@ def read_report(folder):
     wire_length = report.get('figures', {}).get('wire_length_um')
     if not isinstance(wire_length, (int, float)) or wire_length <= 0:
         raise Fail(f'{path}: no figure wire_length_um')
+    period = report.get('figures', {}).get('period_clk_ns')
+    if not isinstance(period, (int, float)) or period <= 0:
+        raise Fail(f'{path}: no figure period_clk_ns')
     return {'name': report.get('name'), 'verdict': report.get('verdict'), 'release': report.get('release'),
-            'version': report.get('version'),
+            'version': report.get('version'), 'period_clk_ns': period,
             'status': power.get('status'), 'figures': figures, 'notes': power.get('notes', []),
             'mode': corner.group(1), 'corner': corner.group(2), 'workload': workload.group(1),
             'annotated': float(annotated.group(1)), 'def_hash': def_hash, 'ir': read_ir(report, path),
@@ -181,6 +184,9 @@ def read_measure(folder, report, session):
     if abs(end - start - report['figures']['workload_ns']) > 1.0:
         raise Fail(f"{folder}: the window note gives {end - start:.0f} ns, workload_ns "
                    f"{report['figures']['workload_ns']:.0f} ns")
+    traffic = [re.findall(rf'^FIGURE traffic_{end}_ns (\d+)$', log, re.M) for end in ('from', 'to')]
+    if any(len(found) != 1 for found in traffic):
+        raise Fail(f"{folder / 'activity' / 'run.log'}: no single FIGURE traffic_from_ns and traffic_to_ns")
     corner = re.fullmatch(r'(\w+)\.spef', session['spef'])
     if not corner:
         raise Fail(f"{folder}: parasitics {session['spef']} name no corner")
@@ -189,7 +195,8 @@ def read_measure(folder, report, session):
             'period_ns': float(arguments['period_ns']), 'mode': report['mode'], 'corner': report['corner'],
             'activity': f'{view.group(1)} simulation without cell delays' if 'without cell delays' in delays
                         else f"{view.group(1)} simulation, {delays.replace('activity comes from ', '')}",
-            'parasitics': corner.group(1)}
+            'parasitics': corner.group(1), 'signoff_period_ns': report['period_clk_ns'],
+            'bench_window_ns': (float(traffic[0][0]), float(traffic[1][0]))}
 
 
 def read_instances(folder):
@@ -1146,7 +1153,7 @@ def summary(run):
     pairs = net_pairs(run['long_nets']['rows'], kind=True)
     return {
         'period_ns': run['period'],
-        'measure': run['measure'],
+        'measure': {key: value for key, value in run['measure'].items() if key not in RUN_ONLY_MEASURE},
         'power_mw': milliwatts(run['power']),
         'groups_mw': {group: milliwatts(run['leakage'] if group == 'leakage' else run['dynamic'][group])
                       for group in GROUPS + ['leakage']},
@@ -1186,7 +1193,7 @@ def write_baseline(path, runs, name, command):
     Path(path).write_text(json.dumps(data, indent=1) + '\n')
 
 
-def read_baseline(path, held=()):
+def read_baseline(path, held=(), in_cycles=()):
     try:
         data = json.loads(read_file(path))
     except json.JSONDecodeError as error:
@@ -1194,22 +1201,87 @@ def read_baseline(path, held=()):
     if not isinstance(data.get('configurations'), dict) or not data.get('run'):
         raise Fail(f'{path}: no run or configurations')
 
-    # A configuration of another outline is held to the baseline's of its grade
+    # A configuration of another outline is held to the baseline's of its
+    # grade, and a grade that the baseline lacks to one of its grades in
+    # cycles
     data['held'] = {}
-    for item in held:
+    data['in_cycles'] = {}
+    for item, option, kept in [(item, '--held-to', data['held']) for item in held] + \
+                              [(item, '--held-in-cycles', data['in_cycles']) for item in in_cycles]:
         name, _, base = item.partition('=')
         if not name or base not in data['configurations']:
-            raise Fail(f'--held-to {item}: give a configuration and one of run {data["run"]}\'s '
+            raise Fail(f'{option} {item}: give a configuration and one of run {data["run"]}\'s '
                        f'({", ".join(sorted(data["configurations"]))})')
-        data['held'][name] = base
+        if name in data['held'] or name in data['in_cycles']:
+            raise Fail(f'{option} {item}: {name} is already held to another configuration')
+        kept[name] = base
+    data['scaled'] = {}
     return data
 
 
-def configuration(baseline, name):
+# Keys of the measure that a run reads for the checks alone
+RUN_ONLY_MEASURE = ('signoff_period_ns', 'bench_window_ns')
+
+# Figures of a baseline configuration that scale with the clk frequency at
+# the same accesses and toggles per cycle
+SCALED_KEYS = ('power_mw', 'macro_signoff_mw', 'macro_accesses_mw', 'budget_mw', 'signoff_mw', 'accesses_mw',
+               'switching_mw', 'wire_mw', 'mw')
+
+
+def scaled(value, ratio, key=None):
+    if isinstance(value, dict):
+        if key in ('groups_mw', 'units_mw', 'savings_mw'):
+            return {name: scaled(item, ratio, 'units_mw' if key == 'units_mw' and isinstance(item, dict) else name)
+                    if isinstance(item, dict) else (item if name == 'leakage' else item * ratio)
+                    for name, item in value.items()}
+        return {name: scaled(item, ratio, name) for name, item in value.items()}
+    if isinstance(value, list):
+        return [scaled(item, ratio, key) for item in value]
+    if isinstance(value, (int, float)) and key in SCALED_KEYS:
+        return value * ratio
+    return value
+
+
+def in_cycles(baseline, run):
+    # The baseline's configuration carried to the run's own clk period: the
+    # same workload, window in cycles, corner, activity and parasitics, the
+    # window in ns from the run's own bench, and every dynamic figure in mW
+    # at the run's clk frequency
+    name = run['report']['name']
+    if name not in baseline['scaled']:
+        base = baseline['configurations'][baseline['in_cycles'][name]]
+        period = run['measure']['signoff_period_ns']
+        ratio = base['measure']['period_ns'] / period
+        carried = scaled({key: value for key, value in base.items() if key not in ('measure', 'ir')}, ratio)
+        carried['period_ns'] = period
+        carried['ratio'] = ratio
+        carried['ir'] = base['ir']
+        bench_from, bench_to = run['measure']['bench_window_ns']
+        carried['measure'] = dict(base['measure'], period_ns=period, from_ns=bench_from, to_ns=bench_to,
+                                  window_ns=round(base['measure']['cycles'] * period, 1))
+        baseline['scaled'][name] = carried
+    return baseline['scaled'][name]
+
+
+def configuration(baseline, run):
+    name = run['report']['name']
+    if name in baseline['in_cycles']:
+        return in_cycles(baseline, run)
     return baseline['configurations'].get(baseline['held'].get(name, name))
 
 
+def base_label(baseline, run):
+    # Column title of the baseline's figures beside a run
+    name = run['report']['name']
+    if name in baseline['in_cycles']:
+        period = baseline['configurations'][baseline['in_cycles'][name]]['period_ns']
+        return f"{baseline['run']} {1e3 / period:.4g} MHz at {grade(run)}"
+    return f"{baseline['run']} {grade(run)}"
+
+
 def held_note(baseline, name):
+    if name in baseline['in_cycles']:
+        return f" (as {baseline['in_cycles'][name]} in cycles)"
     return f" (as {baseline['held'][name]})" if name in baseline['held'] else ''
 
 
@@ -1218,6 +1290,10 @@ MEASURE_ITEMS = [('Workload run', 'workload'), ('Window ns', 'window_ns'), ('Win
                  ('Mode', 'mode'), ('Corner', 'corner'), ('Activity source', 'activity'),
                  ('Parasitics corner', 'parasitics')]
 
+# A configuration held in cycles keeps the baseline's window within half a
+# cycle, since the bench gives its traffic window in whole ns at both ends
+CYCLES_TOLERANCE = 0.5
+
 
 def same(value, other):
     if isinstance(value, (int, float)) and isinstance(other, (int, float)):
@@ -1225,16 +1301,30 @@ def same(value, other):
     return value == other
 
 
+def measure_agrees(run, base, key, baseline):
+    value, other = run['measure'][key], base['measure'].get(key)
+    if run['report']['name'] in baseline['in_cycles'] and isinstance(other, (int, float)):
+        if key == 'cycles':
+            return abs(value - other) <= CYCLES_TOLERANCE
+        if key == 'window_ns':
+            return abs(value - other) <= CYCLES_TOLERANCE * base['period_ns']
+    return same(value, other)
+
+
 def compare(run, baseline):
     # Checks of one run against the baseline: (verdict, text)
     name = run['report']['name']
-    base = configuration(baseline, name)
+    base = configuration(baseline, run)
     label = baseline['run']
     if base is None:
         return [('FAIL', f'{name}: run {label} has no configuration of that name in the baseline')]
     checks = []
     differs = [f"{title} {run['measure'][key]} against {base['measure'].get(key)}" for title, key in MEASURE_ITEMS
-               if not same(run['measure'][key], base['measure'].get(key))]
+               if not measure_agrees(run, base, key, baseline)]
+    # The activity run's clk period must be the one that the configuration signs off
+    if not same(run['measure']['period_ns'], run['measure']['signoff_period_ns']):
+        differs.append(f"clk period ns {run['measure']['period_ns']} against sign-off's "
+                       f"{run['measure']['signoff_period_ns']}")
     subject = f'{name}{held_note(baseline, name)}'
     checks.append(('FAIL' if differs else 'PASS',
                    f'measure of {subject} against run {label}: ' + ('; '.join(differs) if differs else
@@ -1310,7 +1400,7 @@ def signed(value):
 
 
 def grade(run):
-    return f'{1e3 / run["period"]:.5g} MHz'
+    return f'{1e3 / run["period"]:.4g} MHz'
 
 
 def table(header, lines, intro):
@@ -1472,19 +1562,35 @@ def measure_section(number, runs, baseline, changes):
     held = [(run['report']['name'], baseline['held'][run['report']['name']]) for run in runs
             if run['report']['name'] in baseline['held']]
     if held:
-        text += paragraph(f'These runs lay out the same netlist as run {label} in another outline, so each '
-                          f'configuration is held to run {label}\'s configuration of its own grade ('
+        text += paragraph(f'These runs lay out the same netlist as run {label} in another outline, or run the '
+                          'same bench and workload on another stepping, so each configuration is held to run '
+                          f'{label}\'s configuration of its own grade ('
                           + ', '.join(f'{name} to {base}' for name, base in held) + '). The measure must be '
-                          'the same, and the groups and units of the sections below differ by the layout alone.')
+                          'the same, and the groups and units of the sections below differ by the netlist and '
+                          'layout alone.')
+    carried = [(run, baseline['in_cycles'][run['report']['name']]) for run in runs
+               if run['report']['name'] in baseline['in_cycles']]
+    for run, base_name in carried:
+        base = configuration(baseline, run)
+        text += paragraph(
+            f"Run {label} has no configuration at {grade(run)}, so {run['report']['name']} is held to "
+            f"{base_name} in cycles: the same workload run, a window of the same {base['measure']['cycles']:.3f} "
+            f'cycles of clk within {CYCLES_TOLERANCE:g} cycle, and the same mode, corner, activity source and '
+            f"parasitics corner. Its window in ns is that cycle count at its own {base['period_ns']:g} ns, and "
+            'its ends must be the FIGURE traffic_from_ns and traffic_to_ns lines of its own workload run. The '
+            'activity run\'s clk period must be the one that sign-off signs the configuration off at. Every '
+            f"dynamic figure of {base_name} in the sections below is carried to {grade(run)} by the ratio of "
+            f"the clk periods ({base['ratio']:.4f}), which holds its accesses and toggles per cycle, and "
+            'leakage is left as it is.')
     lines = []
     for title, key in MEASURE_ITEMS:
         cells = [title]
         for run in runs:
-            base = (configuration(baseline, run['report']['name']) or {}).get('measure', {})
-            cells += [str(base.get(key, 'missing')), str(run['measure'][key]),
-                      'same' if same(run['measure'][key], base.get(key)) else 'DIFFERS']
+            base = configuration(baseline, run) or {'measure': {}}
+            cells += [str(base['measure'].get(key, 'missing')), str(run['measure'][key]),
+                      'same' if base['measure'] and measure_agrees(run, base, key, baseline) else 'DIFFERS']
         lines.append(cells)
-    header = ['Item'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Verdict')]
+    header = ['Item'] + [value for run in runs for value in (base_label(baseline, run), 'This run', 'Verdict')]
     text += table(header, lines, 'The measure of each grade is the following.')
     return text
 
@@ -1500,8 +1606,8 @@ def comparison_section(number, runs, baseline, changes):
     text = heading(f'{number} Groups and units against run {label}')
     titles = dict((key, title) for key, title, _ in UNITS)
     titles.update(OTHER_UNITS)
-    bases = [configuration(baseline, run['report']['name']) for run in runs]
-    header = ['Group'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Difference')]
+    bases = [configuration(baseline, run) for run in runs]
+    header = ['Group'] + [value for run in runs for value in (base_label(baseline, run), 'This run', 'Difference')]
     lines = []
     for group in GROUPS + ['leakage']:
         cells = [GROUP_TITLES[group]]
@@ -1513,7 +1619,7 @@ def comparison_section(number, runs, baseline, changes):
     for run, base in zip(runs, bases):
         cells += [f"{base['power_mw']:.3f}", f"{run['power'] * 1e3:.3f}", signed(run['power'] * 1e3 - base['power_mw'])]
     lines.append(cells)
-    text += table(header, lines, f'Every group at both grades against run {label} is given below, in mW.')
+    text += table(header, lines, f'Every group at each grade against run {label} is given below, in mW.')
     units = [key for key, _, _ in UNITS] + [key for key, _ in OTHER_UNITS]
     lines = []
     for unit in units:
@@ -1524,7 +1630,7 @@ def comparison_section(number, runs, baseline, changes):
             cells += [f'{old:.3f}', f'{new:.3f}', signed(new - old)]
         lines.append(cells)
     text += table(['Unit'] + header[1:], lines,
-                  f'Every unit at both grades against run {label} is given below, in mW, with the units and '
+                  f'Every unit at each grade against run {label} is given below, in mW, with the units and '
                   'attribution rules of section 3.')
     return text
 
@@ -1541,7 +1647,7 @@ def change_section(number, runs, baseline, changes):
                       f'The estimate is that of run {label}\'s analysis for the change.')
     titles = dict((key, title) for key, title, _ in UNITS)
     for run in runs:
-        base = configuration(baseline, run['report']['name'])
+        base = configuration(baseline, run)
         lines = []
         for change in changes:
             old = base['changes'].get(change['change'])
@@ -1567,7 +1673,7 @@ def macro_section(number, runs, baseline, changes):
     text += paragraph(f'The macros\' power from their accesses and Liberty\'s energies (section 5) must not '
                       f'rise against run {label}. A macro more than {100 * MACRO_TOLERANCE:g}% above its figure '
                       'in the baseline fails the script.')
-    bases = [configuration(baseline, run['report']['name']) for run in runs]
+    bases = [configuration(baseline, run) for run in runs]
     groups = macro_groups(runs[0], bases[0])[0]
     merged = [(macro, sources) for macro, sources, _ in groups if sources != [macro]]
     if any(sources for _, sources in merged):
@@ -1590,7 +1696,7 @@ def macro_section(number, runs, baseline, changes):
         cells += [f"{base['macro_accesses_mw']:.3f}", f"{run['access_total'] * 1e3:.3f}",
                   signed(run['access_total'] * 1e3 - base['macro_accesses_mw'])]
     lines.append(cells)
-    text += table(['Macro'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run',
+    text += table(['Macro'] + [value for run in runs for value in (base_label(baseline, run), 'This run',
                                                                       'Difference')], lines,
                   'The macros priced from their accesses are the following, in mW.')
     run, base = runs[-1], bases[-1]
@@ -1646,7 +1752,7 @@ def record_line(lines, pattern, path):
     return found[0]
 
 
-def read_reference(item):
+def read_reference(item, carried=()):
     # Groups, units, budget and checks of another layout's power record
     name, _, path = item.partition('=')
     if not name or not path:
@@ -1692,6 +1798,13 @@ def read_reference(item):
 
     header, rows = record_table(lines, record_line(lines, r'\d+ Checks', path), path)
     reference['checks'] = [(row[0], row[1]) for row in rows]
+    reference['carried'] = {}
+    for pair in carried:
+        target, _, source = pair.partition('=')
+        if not re.fullmatch(r'[\d.]+', target) or f'{source} MHz' not in grades:
+            raise Fail(f'--reference-carried {pair}: give a grade in MHz and one of the record\'s '
+                       f'({", ".join(grades)})')
+        reference['carried'][f'{target} MHz'] = f'{source} MHz'
     if not any(check.startswith('measure of ') for _, check in reference['checks']):
         raise Fail(f'{path}: the record holds its runs to no measure')
     return reference
@@ -1705,6 +1818,27 @@ def reference_checks(reference):
     return [('FAIL' if failed else 'PASS', f"record of run {reference['name']}: {text}")]
 
 
+def reference_entry(reference, run):
+    # The reference's figures at the run's grade, or carried from the grade
+    # that --reference-carried names for it
+    found = reference['grades'].get(grade(run))
+    if found is not None:
+        return found, f"{reference['name']} {grade(run)}"
+    source = reference['carried'].get(grade(run))
+    if source is None or source not in reference['grades']:
+        raise Fail(f"{reference['path']}: no figures at {grade(run)}")
+    ratio = float(grade(run).split()[0]) / float(source.split()[0])
+    base = reference['grades'][source]
+    leakage = base['groups'].get(GROUP_TITLES['leakage'], 0.0)
+    entry = {'source': source, 'ratio': ratio,
+             'groups': {group: value if group == GROUP_TITLES['leakage'] else value * ratio
+                        for group, value in base['groups'].items()},
+             'units': {unit: value * ratio for unit, value in base['units'].items()},
+             'budget': {item: (value - leakage) * ratio + leakage if item != 'Macros priced from their accesses'
+                        else value * ratio for item, value in base['budget'].items()}}
+    return entry, f"{reference['name']} {source} at {grade(run)}"
+
+
 def reference_section(number, runs, reference):
     label = reference['name']
     text = heading(f'{number} Groups and units against run {label}')
@@ -1713,11 +1847,20 @@ def reference_section(number, runs, reference):
                       'the measure among them, so both are priced on the same workload run, window, corner, '
                       'activity source and parasitics corner. Sign-off prices the macros by its own '
                       'when-conditions, and the budget figure by their accesses (sections 5 and 8).')
+    entries, titles = [], []
     for run in runs:
-        if grade(run) not in reference['grades']:
-            raise Fail(f"{reference['path']}: no figures at {grade(run)}")
-    entries = [reference['grades'][grade(run)] for run in runs]
-    header = ['Group'] + [value for run in runs for value in (f'{label} {grade(run)}', 'This run', 'Difference')]
+        entry, title = reference_entry(reference, run)
+        entries.append(entry)
+        titles.append(title)
+    for run, entry in zip(runs, entries):
+        if 'ratio' in entry:
+            text += paragraph(
+                f"Run {label} has no figures at {grade(run)}, so its {entry['source']} figures are carried "
+                f"there by the ratio of the clk frequencies ({entry['ratio']:.4f}), as the power goal of that "
+                'grade is carried from the part that it replaces. Leakage is left as it is in the groups, '
+                'sign-off\'s power and the budget figure, and the units are carried whole, with their share of '
+                'leakage.')
+    header = ['Group'] + [value for run, title in zip(runs, titles) for value in (title, 'This run', 'Difference')]
 
     def cells(old, new):
         return [f'{old:.3f}', f'{new:.3f}', signed(new - old)] if old is not None else ['-', f'{new:.3f}', '-']
@@ -1735,7 +1878,7 @@ def reference_section(number, runs, reference):
         for run, entry in zip(runs, entries):
             row += cells(entry['budget'].get(title), run[key] * 1e3)
         lines.append(row)
-    text += table(header, lines, f'Every group, sign-off\'s power and the budget figure at both grades against '
+    text += table(header, lines, f'Every group, sign-off\'s power and the budget figure at each grade against '
                                  f'run {label} are given below, in mW.')
 
     titles = dict((key, title) for key, title, _ in UNITS)
@@ -1747,7 +1890,7 @@ def reference_section(number, runs, reference):
             row += cells(entry['units'].get(titles[key]), sum(run['by_unit'].get(key, {}).values()) * 1e3)
         lines.append(row)
     text += table(['Unit'] + header[1:], lines,
-                  f'Every unit at both grades against run {label} is given below, in mW, with the units and '
+                  f'Every unit at each grade against run {label} is given below, in mW, with the units and '
                   f'attribution rules of section 3. A unit that run {label}\'s record does not list is shown as -.')
     return text
 
@@ -2060,7 +2203,7 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks, 
         text += section(number, runs)
         number += 1
     # A run without a configuration in the baseline has failed its checks already
-    if baseline is not None and all(configuration(baseline, run['report']['name']) for run in runs):
+    if baseline is not None and all(configuration(baseline, run) for run in runs):
         for section in (measure_section, comparison_section, change_section, macro_section):
             text += section(number, runs, baseline, changes)
             number += 1
@@ -2100,6 +2243,14 @@ def write_record(path, runs, command, seconds_taken, baseline, changes, checks, 
     if baseline is not None:
         text += bullet(f"The figures of run {baseline['run']} are read from its baseline, not from its run "
                        'folders.')
+    carried = [run for run in runs if baseline is not None and run['report']['name'] in baseline['in_cycles']]
+    carried += [run for run in runs if reference is not None and grade(run) not in reference['grades']
+                and run not in carried]
+    if carried:
+        text += bullet('A figure carried to another grade by the ratio of the clk periods assumes the same '
+                       'toggles and accesses per cycle. The APB slave runs on pclk, whose period is the same at '
+                       'every grade, so its carried figure lies above the one a run at that grade would give '
+                       f"(at {', '.join(grade(run) for run in carried)}).")
     text += ['']
     text += paragraph(f'The script took {seconds_taken:.0f} s. The command was:')
     text += ['.. code-block:: bash', '', f'   {command[0]} \\'] + [f'     {part} \\' for part in command[1:-1]] \
@@ -2137,6 +2288,11 @@ def main():
                         help='power record of another layout to compare groups and units with')
     parser.add_argument('--held-to', action='append', default=[], metavar='CONFIGURATION=BASELINE',
                         help='compare a configuration with the baseline\'s configuration of that name, repeated')
+    parser.add_argument('--held-in-cycles', action='append', default=[], metavar='CONFIGURATION=BASELINE',
+                        help='hold a configuration at another clk period to the baseline\'s configuration in '
+                             'cycles, repeated')
+    parser.add_argument('--reference-carried', action='append', default=[], metavar='MHZ=MHZ',
+                        help='carry the reference\'s figures of the second grade to the first, repeated')
     arguments = parser.parse_args()
     if arguments.write_baseline and not arguments.baseline_name:
         parser.error('--write-baseline needs --baseline-name')
@@ -2152,8 +2308,10 @@ def main():
     runs = []
     try:
         changes = read_changes(arguments.changes)
-        baseline = read_baseline(arguments.baseline, arguments.held_to) if arguments.baseline else None
-        reference = read_reference(arguments.reference) if arguments.reference else None
+        baseline = read_baseline(arguments.baseline, arguments.held_to, arguments.held_in_cycles) \
+            if arguments.baseline else None
+        reference = read_reference(arguments.reference, arguments.reference_carried) \
+            if arguments.reference else None
         for folder in arguments.run:
             run = analyse(Path(folder), masters)
             runs.append(run)
@@ -2190,8 +2348,10 @@ def main():
         if arguments.baseline:
             command.append(f'--baseline {shown(arguments.baseline)}')
             command += [f'--held-to {item}' for item in arguments.held_to]
+            command += [f'--held-in-cycles {item}' for item in arguments.held_in_cycles]
         if arguments.reference:
             command.append(f'--reference {arguments.reference}')
+            command += [f'--reference-carried {item}' for item in arguments.reference_carried]
         if arguments.write_baseline:
             command += [f'--write-baseline {shown(arguments.write_baseline)}',
                         f'--baseline-name {arguments.baseline_name}']

@@ -5,8 +5,11 @@ ifndef PLACE_POWER_DIR
   $(error tools/place_power.mk reads the settings of scripts/place_power.mk, so include that file)
 endif
 
-# The placed database as Verilog
-$(PLACE_POWER_NETLIST): $(FLOW_RESULTS)/3_place.odb
+# A settings file without a stage reads the placed database
+PLACE_POWER_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+# The placed or clock tree database as Verilog
+$(PLACE_POWER_NETLIST): $(PLACE_POWER_ODB)
 	@mkdir -p $(@D)
 	NETLIST_ODB=$< NETLIST_OUT=$@.tmp $(LAYPNR) -exit flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || { tail -5 $(@D)/write_netlist.log; exit 1; }
@@ -36,7 +39,7 @@ $(PLACE_POWER_DIR)/%/activity.saif: $(PLACE_POWER_DIR)/%/window.txt
 	mv $@.tmp $@
 
 # Power at the typical corner on placement parasitics
-$(PLACE_POWER_DIR)/%/instances.tsv: $(FLOW_RESULTS)/3_place.odb $(PLACE_POWER_DIR)/%/activity.tsv \
+$(PLACE_POWER_DIR)/%/instances.tsv: $(PLACE_POWER_ODB) $(PLACE_POWER_DIR)/%/activity.tsv \
                                     $(PLACE_POWER_HOME)/scripts/place_power.tcl $(wildcard constraints/*.sdc)
 	POWER_LIBERTY="$(PLACE_POWER_LIBERTY)" POWER_ODB=$< POWER_SDC=constraints/func.sdc \
 	CLK_PERIOD_NS=$(PLACE_POWER_PERIOD_$*) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ACTIVITY=$(@D)/activity.tsv \

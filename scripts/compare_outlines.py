@@ -111,7 +111,7 @@ def read_inputs(label, folder, runs, design, stage):
                        f"({layout['hash'][:16]})")
         layout['runs'].append({'folder': run, 'name': report.get('name'), 'verdict': report.get('verdict'),
                                'release': report.get('release'), 'period': float(period),
-                               'grade': f'{1e3 / period:.5g} MHz', 'figures': report['figures'],
+                               'grade': f'{1e3 / period:.4g} MHz', 'figures': report['figures'],
                                'sta': corner_folders(run)})
     layout['runs'].sort(key=lambda entry: -entry['period'])
     if len({entry['period'] for entry in layout['runs']}) != len(runs):

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_steppings.py : B0's strip and stepping C0 side by side
+# compare_steppings.py : two steppings' layouts side by side
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 import time
@@ -14,7 +15,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import compare_outlines as outlines  # noqa: E402
 import power_analysis  # noqa: E402
 import unit_placement  # noqa: E402
+import endpoint_classes  # noqa: E402
 from compare_outlines import Fail, change, heading, paragraph, shown, table  # noqa: E402
+from compare_outlines import congestion_section  # noqa: E402
 
 # Sign-off's clock figures of each grade, with their units' digits
 CLOCK_FIGURES = [('Insertion delay, mean ns', 'clock_latency_ns', 3), ('Skew ns', 'clock_skew_ns', 3),
@@ -267,6 +270,272 @@ def power_section(number, layouts):
     return text
 
 
+# ============================================================================
+# Stepping C1 against C0
+# ============================================================================
+
+# Registers that select every lane's operands: C0's one operand-stage kind
+# register in the sequencer and C1's copy in each slice
+OPERAND_KIND = re.compile(r'^(u_frame_sequencer\.stage_kind\[3\]|u_mac_array\.g_slice\[\d+\]\.operand_kind)\[\d+\]')
+CONTROL_KINDS = ['routing map', 'routing stage', 'frame sequencer', 'register file', 'apb slave', 'coefficients',
+                 'core reset']
+
+
+def paired_view(layout, periods):
+    # The layout with the runs, and their figures, of the given periods only
+    keep = [index for index, run in enumerate(layout['runs']) if run['period'] in periods]
+    view = dict(layout)
+    for key in ('runs', 'slack', 'power', 'clock_figures'):
+        view[key] = [layout[key][index] for index in keep]
+    return view
+
+
+def read_places(layout, masters):
+    # Each control unit's cells and the operand kind registers on the final DEF
+    try:
+        design = unit_placement.read_def(layout['def'])
+        columns, halo, core = unit_placement.find_columns(design, masters)
+        units = unit_placement.unit_table(unit_placement.paired(design))
+        netlist = unit_placement.Netlist(design, masters)
+        classes, named = unit_placement.classify(netlist, units)
+        owner, _ = unit_placement.attribute(netlist, classes, named)
+        rows = unit_placement.measure(netlist, classes, owner, units, columns)
+    except unit_placement.DefError as error:
+        raise Fail(str(error))
+    except SystemExit as error:
+        raise Fail(str(error.code))
+    component = design['components'][unit_placement.ROUTING_MACRO]
+    master = masters[component['master']]
+    buffer_centre = (component['x'] + master['width'] / 2, component['y'] + master['height'] / 2)
+    kinds = [netlist.center(cell) + (unit_placement.unescape(name),)
+             for cell, name in enumerate(netlist.names) if OPERAND_KIND.match(unit_placement.unescape(name))]
+    if not kinds:
+        raise Fail(f"{shown(layout['def'])}: no operand kind register")
+    return {'rows': rows, 'columns': columns, 'core': core, 'buffer': buffer_centre, 'kinds': kinds}
+
+
+def read_grade_timing(label, folder, period):
+    # Setup endpoints below the margin, sorted into classes, of one layout
+    # timed at another grade's period
+    found = {}
+    for mode in ('func', 'shift'):
+        path = Path(folder) / f'{mode}.tsv'
+        if not path.exists():
+            raise Fail(f'grade timing of {label}: {shown(path)} is missing')
+        try:
+            header, setups, slews = endpoint_classes.read(path)
+        except SystemExit as error:
+            raise Fail(str(error.code))
+        stated = re.search(r'clk period ([\d.]+) ns, margin ([\d.]+) ns', header)
+        # Shift mode times clk at the scan clock's period
+        if not stated or (mode == 'func' and abs(float(stated.group(1)) - period) > 1e-4):
+            raise Fail(f'{shown(path)}: the header "{header}" names no clk period of {period:g} ns')
+        classes = defaultdict(list)
+        for slack, end, start in setups:
+            name = endpoint_classes.classify(end, start)
+            if name is None:
+                raise Fail(f'{shown(path)}: no class takes {end} from {start}')
+            classes[name].append((slack, end, start))
+        found[mode] = {'margin': float(stated.group(2)), 'classes': classes, 'slews': slews,
+                       'folder': Path(folder)}
+    return found
+
+
+def c1_layout_section(number, layouts, extra):
+    text = layout_section(number, layouts['paired'])
+    lines = [[run['grade'], shown(run['folder']), run['verdict'] + (' (release bars)' if run['release'] else '')]
+             for run in extra]
+    if lines:
+        text += table(f"{layouts['all'][1]['label']} is also signed off at a grade that "
+                      f"{layouts['all'][0]['label']} has no run at, on the same layout.",
+                      ['Grade', 'Sign-off run', 'Verdict'], lines)
+    return text
+
+
+def c1_clock_section(number, layouts, extra):
+    text = clock_section(number, layouts['paired'])
+    c1 = layouts['all'][1]
+    lines = []
+    for run in extra:
+        figures = c1['clock_figures'][c1['runs'].index(run)]
+        for title, key, digits in CLOCK_FIGURES:
+            lines.append([f"{run['grade']}, {title[0].lower()}{title[1:]}", f'{figures[key]:,.{digits}f}'])
+    if lines:
+        text += table(f"Sign-off's clock figures of {c1['label']} at the grades that {layouts['all'][0]['label']} "
+                      'has no run at are the following.', ['Grade, figure', c1['label']], lines)
+    return text
+
+
+def c1_power_section(number, layouts, extra):
+    text = power_section(number, layouts['paired'])
+    c0, c1 = layouts['all']
+    if not extra:
+        return text
+    fastest = min(c0['runs'], key=lambda run: run['period'])
+    base = c0['power'][c0['runs'].index(fastest)]
+    for run in extra:
+        ratio = fastest['period'] / run['period']
+        entry = c1['power'][c1['runs'].index(run)]
+        text += paragraph(f"{c0['label']} has no run at {run['grade']}, so its {fastest['grade']} figures are "
+                          f'carried there by the ratio of the clk periods ({ratio:.4f}), as the power goal of '
+                          'that grade is, with leakage left as it is. The APB slave runs on pclk, whose period is '
+                          'the same at every grade, so its carried figure lies above what a run would give.')
+        header = ['Group', f"{c0['label']} {fastest['grade']} at {run['grade']} mW", f"{c1['label']} mW",
+                  'Change mW']
+        lines = []
+        for group in power_analysis.GROUPS + ['leakage']:
+            old = base['groups'][group] * (1 if group == 'leakage' else ratio)
+            new = entry['groups'][group]
+            lines.append([power_analysis.GROUP_TITLES[group], f'{old:.3f}', f'{new:.3f}', change(old, new, 3, False)])
+        leakage = base['groups']['leakage']
+        for title, key in (('Macros from accesses', 'access_total'), ('Total (power_mw)', 'power'),
+                           ('Block, macros from accesses', 'budget')):
+            old = base[key] * ratio if key == 'access_total' else (base[key] - leakage) * ratio + leakage
+            lines.append([title, f'{old:.3f}', f'{entry[key]:.3f}', change(old, entry[key], 3, False)])
+        text += table(f"The power by group at {run['grade']} is the following.", header, lines)
+        titles = dict((key, title) for key, title, _ in power_analysis.UNITS)
+        titles.update(power_analysis.OTHER_UNITS)
+        lines = []
+        for key in [key for key, _, _ in power_analysis.UNITS] + [key for key, _ in power_analysis.OTHER_UNITS]:
+            if key not in entry['units'] and key not in base['units']:
+                continue
+            old, new = base['units'].get(key, 0.0) * ratio, entry['units'].get(key, 0.0)
+            lines.append([titles[key], f'{old:.3f}', f'{new:.3f}', change(old, new, 3, False)])
+        text += table(f"The power by unit at {run['grade']}, all groups and leakage together and carried whole, is "
+                      'the following.', ['Unit'] + header[1:], lines)
+    return text
+
+
+def c1_slack_section(number, layouts, extra, timing):
+    text = outlines.slack_section(number, layouts['paired'])
+    c0, c1 = layouts['all']
+    for run in extra:
+        text += paragraph(
+            f"At {run['grade']} {c0['label']} has no sign-off run, so both layouts are timed at that grade's "
+            f"{run['period']:g} ns by the grade timing script (make grade-timing) on a sign-off run's netlist "
+            'and slow-corner parasitics: '
+            + ' and '.join(f"{label} on {shown(entry['func']['folder'])}" for label, entry in timing.items())
+            + '. It lists every setup endpoint below its margin with the sign-off uncertainty, sorted into the '
+            'classes of the endpoint classes script.')
+        margin = next(iter(timing.values()))['func']['margin']
+        lines = []
+        for name, _ in endpoint_classes.CLASSES:
+            line = [name]
+            for label in (c0['label'], c1['label']):
+                rows = sorted(timing[label]['func']['classes'].get(name, []))
+                line += [str(len(rows)), f'{rows[0][0]:+.3f}' if rows else '-']
+            sign = c1['slack'][c1['runs'].index(run)][('func', 'slow')]['worst']['setup'].get(name)
+            line.append(f'{sign[0]:+.3f}' if sign else 'no path')
+            lines.append(line)
+        line = ['All classes']
+        for label in (c0['label'], c1['label']):
+            rows = [row for entries in timing[label]['func']['classes'].values() for row in entries]
+            line += [str(len(rows)), f'{min(rows)[0]:+.3f}' if rows else '-']
+        line.append(f"{min(entry[0] for entry in c1['slack'][c1['runs'].index(run)][('func', 'slow')]['worst']['setup'].values()):+.3f}")
+        lines.append(line)
+        text += table(f"In func mode at {run['grade']}, the endpoints below {margin:.2f} ns and the worst setup "
+                      'slack of each class are the following, in ns, with the worst slack of each class in '
+                      f"{c1['label']}'s own sign-off run beside them.",
+                      ['Class (func)', f"{c0['label']} below", f"{c0['label']} worst", f"{c1['label']} below",
+                       f"{c1['label']} worst", f"{c1['label']} sign-off"], lines)
+        lines = []
+        for label in (c0['label'], c1['label']):
+            rows = sorted(row for entries in timing[label]['func']['classes'].values() for row in entries)[:3]
+            for slack, end, start in rows:
+                lines.append([label, f'{slack:+.3f}', start, end])
+        if lines:
+            text += table(f"The three worst endpoints of each layout at {run['grade']} are the following.",
+                          ['Layout', 'Slack ns', 'Startpoint', 'Endpoint'], lines)
+    return text
+
+
+def c1_places_section(number, layouts):
+    text = heading(f'{number} Places of the control units')
+    c0, c1 = layouts['all']
+    text += paragraph('Each unit\'s cells are found on the final DEF by the unit placement script\'s rules, with '
+                      'unnamed cells taken by the cone rule, and the strip is cut into its five columns at the '
+                      'macros. A unit\'s place is the mean of its cell centres, and its home share the share of its '
+                      'cells in the column where the floorplan puts it.')
+    lines = []
+    for kind in CONTROL_KINDS + ['lanes']:
+        for row0 in [row for row in c0['places']['rows'] if row['kind'] == kind]:
+            row1 = next((row for row in c1['places']['rows'] if row['key'] == row0['key']), None)
+            if row1 is None:
+                raise Fail(f"layout {c1['label']}: no unit {row0['title']}")
+            line = [row0['title'], row0['home']]
+            for row in (row0, row1):
+                line += [f"{row['cells']:,}", f"{row['centroid'][0]:,.0f}", f"{row['most']} {row['most_share']:.0f} %",
+                         f"{row['home_share']:.1f}"]
+            line.append(f"{row1['centroid'][0] - row0['centroid'][0]:+,.0f}")
+            lines.append(line)
+    text += table('The control units and the lanes of each slice are placed as follows. Places are in um from '
+                  'the die origin along the strip, and the move is that of the mean place.',
+                  ['Unit', 'Home'] + [value for label in (c0['label'], c1['label'])
+                                      for value in (f'{label} cells', 'x um', 'Most in', 'Home %')] + ['Move um'],
+                  lines)
+
+    def distance(places, kind, point):
+        row = next(row for row in places['rows'] if row['kind'] == kind)
+        return math.hypot(row['centroid'][0] - point[0], row['centroid'][1] - point[1])
+
+    lines = []
+    middle = {label: ((entry['places']['core'][0] + entry['places']['core'][2]) / 2,) for label, entry in
+              ((c0['label'], c0), (c1['label'], c1))}
+    lines.append(['Routing map to the routing buffer\'s centre um']
+                 + [f"{distance(layout['places'], 'routing map', layout['places']['buffer']):,.0f}"
+                    for layout in (c0, c1)])
+    lines.append(['Frame sequencer to the middle of the core, along the strip um']
+                 + [f"{abs(next(row for row in layout['places']['rows'] if row['kind'] == 'frame sequencer')['centroid'][0] - middle[layout['label']][0]):,.0f}"
+                    for layout in (c0, c1)])
+    lines.append(['Operand kind registers'] + [str(len(layout['places']['kinds'])) for layout in (c0, c1)])
+    lines.append(['Their columns'] + [', '.join(f'{count} in {column}' for column, count in sorted(Counter(
+        unit_placement.column_of(x, layout['places']['columns']) for x, _, _ in layout['places']['kinds']).items()))
+        for layout in (c0, c1)])
+    text += table('The distances that the control-unit placement rules measure are the following, with the '
+                  'registers that select the lanes\' operands (C0\'s operand-stage kind register in the '
+                  'sequencer, C1\'s copy in each slice).', ['Figure', c0['label'], c1['label']], lines)
+    return text
+
+
+def c1_hold_section(number, layouts, hold):
+    text = heading(f'{number} Hold cells by unit')
+    if hold.get('missing'):
+        text += paragraph(f"Not measured: {hold['missing']}. The record is incomplete, and the script that "
+                          'wrote it exits with an error.')
+        return text
+    text += paragraph(f"The hold cells of each final DEF are counted by unit by the hold cell script "
+                      f"({hold['command']}). Its report is the following.")
+    text += ['::', ''] + ['   ' + line if line else '' for line in hold['report'].splitlines()] + ['']
+    return text
+
+
+def write_c1_record(path, layouts, extra, timing, hold, command, seconds):
+    name = Path(path).name
+    c0, c1 = layouts['all']
+    text = ['.. ' + '=' * 74, f'.. {name} : stepping {c1["label"]} against stepping {c0["label"]}', '.. ' + '=' * 74,
+            '.. Written by scripts/compare_steppings.py. Do not edit, run it again.', '']
+    title = f"Steppings {c0['label']} and {c1['label']} compared"
+    text += ['=' * len(title), title, '=' * len(title), '']
+    sections = [lambda number: c1_layout_section(number, layouts, extra),
+                lambda number: c1_slack_section(number, layouts, extra, timing),
+                lambda number: c1_places_section(number, layouts),
+                lambda number: congestion_section(number, layouts['paired']),
+                lambda number: outlines.wire_section(number, layouts['paired']),
+                lambda number: c1_clock_section(number, layouts, extra),
+                lambda number: c1_power_section(number, layouts, extra),
+                lambda number: c1_hold_section(number, layouts, hold),
+                lambda number: outlines.long_net_section(number, layouts['paired'])]
+    for number, section in enumerate(sections, 1):
+        text += section(number)
+    text += heading(f'{len(sections) + 1} Command')
+    text += paragraph(f'The script took {seconds:.0f} s. The command was:')
+    shell = [('   ' if index == 0 else '     ') + line + (' \\' if index < len(command) - 1 else '')
+             for index, line in enumerate(command)]
+    text += ['.. code-block:: bash', ''] + shell + ['']
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text('\n'.join(text).rstrip() + '\n')
+
+
 def write_record(path, layouts, command, seconds):
     name = Path(path).name
     text = ['.. ' + '=' * 74, f'.. {name} : stepping B0\'s strip and stepping C0 compared', '.. ' + '=' * 74,
@@ -292,36 +561,52 @@ def write_record(path, layouts, command, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description='Two steppings\' layouts compared.')
-    parser.add_argument('--layout', nargs=4, action='append', required=True,
-                        metavar=('LABEL', 'FOLDER', 'RUN', 'RUN'),
-                        help='label, build folder and the sign-off runs of both grades; given twice')
+    parser.add_argument('--layout', nargs='+', action='append', required=True,
+                        metavar='LABEL FOLDER RUN',
+                        help='label, build folder and the sign-off run of every grade; given twice, the older '
+                             'stepping first')
     parser.add_argument('--lef', action='append', required=True,
                         help='cell LEF and the macro LEFs of both steppings, repeated')
     parser.add_argument('--design', default='carrier_router', help='top module, the name of the final files')
     parser.add_argument('--stage', default='ihp-sg13g2/carrier_router/base',
                         help='platform, design and variant folders of the flow\'s logs and reports')
     parser.add_argument('--record', required=True, help='reStructuredText record to write')
+    parser.add_argument('--grade-timing', action='append', default=[], metavar='LABEL=FOLDER',
+                        help='grade timing folder of a layout at the grade that only the newer stepping has')
+    parser.add_argument('--hold-cells', metavar='REPORT', help='hold cells by unit of both layouts')
+    parser.add_argument('--hold-cells-command', default='', help='command that wrote the hold cell report')
+    parser.add_argument('--hold-cells-missing', metavar='REASON',
+                        help='why there is no hold cell report; the record says so and the script fails')
     arguments = parser.parse_args()
-    if len(arguments.layout) != 2:
-        parser.error('--layout must be given twice')
+    if len(arguments.layout) != 2 or any(len(item) < 3 for item in arguments.layout):
+        parser.error('--layout must be given twice, each with a label, a folder and at least one run')
+    newer = len(arguments.layout[1]) > len(arguments.layout[0])
 
     start = time.monotonic()
     try:
         layouts = [outlines.read_inputs(label, folder, runs, arguments.design, arguments.stage)
                    for label, folder, *runs in arguments.layout]
-        if [run['period'] for run in layouts[0]['runs']] != [run['period'] for run in layouts[1]['runs']]:
+        periods = [[run['period'] for run in layout['runs']] for layout in layouts]
+        if not newer and periods[0] != periods[1]:
             raise Fail('the two layouts\' sign-off runs are not at the same clk periods')
+        if newer and not set(periods[0]) < set(periods[1]):
+            raise Fail(f"{layouts[0]['label']}'s grades are not all among {layouts[1]['label']}'s")
         if layouts[0]['hash'] == layouts[1]['hash']:
             raise Fail('both layouts have the same final DEF')
+        if newer and (arguments.hold_cells is None) == (arguments.hold_cells_missing is None):
+            raise Fail('give either --hold-cells or --hold-cells-missing')
 
         # A run lists the DEF's digest as it ends, so a DEF written again
-        # while the run was timing passes that check
+        # while the run was timing passes that check. A DEF written again
+        # after the run ended has the digest that the run listed, so the
+        # same content.
         for layout in layouts:
             for run in layout['runs']:
-                exported = run['folder'] / 'layout' / 'final.def'
-                if layout['def'].stat().st_mtime > exported.stat().st_mtime:
-                    raise Fail(f"{shown(layout['def'])} is newer than the layout that {shown(run['folder'])} "
-                               'exported, so the run may have read an earlier DEF')
+                exported = (run['folder'] / 'layout' / 'final.def').stat().st_mtime
+                ended = (run['folder'] / 'report.json').stat().st_mtime
+                if exported < layout['def'].stat().st_mtime <= ended:
+                    raise Fail(f"{shown(layout['def'])} was written while {shown(run['folder'])} ran, after "
+                               'it exported its layout, so the run may have read an earlier DEF')
         for layout in layouts:
             print(f"read     {layout['label']}: {shown(layout['folder'])}, DEF {layout['hash'][:16]}, "
                   + ', '.join(f"{run['name']} at {run['grade']}" for run in layout['runs']))
@@ -389,11 +674,45 @@ def main():
                for label, folder, *runs in arguments.layout] \
             + [f'--lef {shown(lef)}' for lef in arguments.lef] \
             + [f'--design {arguments.design} --stage {arguments.stage}', f'--record {shown(arguments.record)}']
-        write_record(arguments.record, layouts, command, time.monotonic() - start)
+        if not newer:
+            write_record(arguments.record, layouts, command, time.monotonic() - start)
+            print(f'compare_steppings: record in {shown(arguments.record)}')
+            return 0
+
+        # The newer stepping's extra grade, its control units and hold cells
+        extra = [run for run in layouts[1]['runs'] if run['period'] not in periods[0]]
+        views = {'all': layouts, 'paired': [paired_view(layout, periods[0]) for layout in layouts]}
+        for layout in layouts:
+            layout['places'] = read_places(layout, masters)
+            print(f"places   {layout['label']}: {len(layout['places']['rows'])} units, "
+                  f"{len(layout['places']['kinds'])} operand kind registers")
+        given = dict(item.partition('=')[::2] for item in arguments.grade_timing)
+        timing = {}
+        for run in extra:
+            for layout in layouts:
+                if layout['label'] not in given:
+                    raise Fail(f"no --grade-timing for {layout['label']} at {run['grade']}")
+                timing[layout['label']] = read_grade_timing(layout['label'], given[layout['label']], run['period'])
+                rows = [row for entries in timing[layout['label']]['func']['classes'].values() for row in entries]
+                print(f"grade    {layout['label']} at {run['grade']}: {len(rows)} endpoints below the margin"
+                      + (f", worst {min(rows)[0]:+.3f} ns" if rows else ''))
+        hold = {'missing': arguments.hold_cells_missing}
+        if arguments.hold_cells:
+            report = outlines.existing(arguments.hold_cells).read_text()
+            if not report.strip():
+                raise Fail(f'{shown(arguments.hold_cells)} is empty')
+            hold = {'report': report, 'command': arguments.hold_cells_command or shown(arguments.hold_cells)}
+        command += [f'--grade-timing {item}' for item in arguments.grade_timing]
+        command += [f'--hold-cells {shown(arguments.hold_cells)}'] if arguments.hold_cells else \
+            [f"--hold-cells-missing '{arguments.hold_cells_missing}'"]
+        write_c1_record(arguments.record, views, extra, timing, hold, command, time.monotonic() - start)
+        print(f'compare_steppings: record in {shown(arguments.record)}')
+        if hold.get('missing'):
+            print(f"FAIL  hold cells by unit not measured: {hold['missing']}")
+            return 1
     except Fail as error:
         print(f'FAIL  {error}')
         return 1
-    print(f'compare_steppings: record in {shown(arguments.record)}')
     return 0
 
 

@@ -123,8 +123,8 @@ def clock_figures(layout):
 def layout_section(number, layouts):
     text = heading(f'{number} Layouts and macros')
     text += paragraph('Each layout is read from its final DEF, the clock group report beside it, the '
-                      'global-route log and congestion reports of the stock flow, and the two sign-off runs of '
-                      'each grade. Each sign-off run must list the DEF of its own layout among its inputs.')
+                      'global-route log and congestion reports of the stock flow, and the sign-off run of each '
+                      'grade. Each sign-off run must list the DEF of its own layout among its inputs.')
     labels = [layout['label'] for layout in layouts]
     lines = [['Folder'] + [shown(layout['folder']) for layout in layouts],
              ['Final DEF sha256'] + [layout['hash'][:16] for layout in layouts]]

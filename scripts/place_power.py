@@ -268,11 +268,23 @@ def command_report(arguments):
     if strange:
         raise Fail(f'{arguments.placed}: cells of units without a title: {strange}')
 
+    # Hold cells that repair inserted, with their own power and area
+    hold = [name for name in instances if power_analysis.HOLD.fullmatch(name)]
+    hold_area = 0.0
+    for name in hold:
+        master = masters.get(design['components'][name]['master']) if name in design['components'] else None
+        if master is None:
+            raise Fail(f'{arguments.placed}: hold cell {name} has no master in the LEFs given')
+        hold_area += master['width'] * master['height']
+    hold_power = sum(instances[name]['total'] for name in hold)
+
     width = max(len(key) for key in UNIT_KEYS)
+    clocks_text = 'ideal clocks' if arguments.stage == 'place' else 'clock tree built'
     lines = [f'placed power  {arguments.name}',
+             f'stage         {arguments.stage}',
              f'layout        {shown(arguments.placed)}',
              f'bench log     {shown(arguments.bench_log)}',
-             f'corner        {arguments.corner}, placement parasitics, ideal clocks',
+             f'corner        {arguments.corner}, placement parasitics, {clocks_text}',
              f'period ns     {figures["period_ns"]}',
              f'window ns     {figures["traffic_from_ns"]} {figures["traffic_to_ns"]}',
              f'activity ns   {activity["duration_ns"]:.3f}',
@@ -280,6 +292,7 @@ def command_report(arguments):
              f'nets          {activity["nets"]} annotated, {activity["unknown_nets"]} unknown all window',
              f'pins          {unannotated} without activity, output and clock ports',
              f'instances     {len(instances)}',
+             f'hold cells    {len(hold)} cells, {hold_area:.1f} um2, {hold_power * 1e3:.6f} mW',
              f'workload      sample_period_cycles {figures["sample_period_cycles"]} '
              f'latency_cycles {figures["latency_cycles"]}',
              '']
@@ -303,7 +316,8 @@ def command_report(arguments):
 # Record of several commits
 # ============================================================================
 
-REPORT_HEADER = {'placed power': r'(\S+)', 'period ns': r'([\d.]+)', 'window ns': r'(\d+) (\d+)',
+REPORT_HEADER = {'placed power': r'(\S+)', 'stage': r'(place|cts)', 'period ns': r'([\d.]+)',
+                 'window ns': r'(\d+) (\d+)', 'hold cells': r'(\d+) cells, ([\d.]+) um2, (-?\d+\.\d{6}) mW',
                  'activity ns': r'([\d.]+)', 'cycles': r'(\d+)',
                  'nets': r'(\d+) annotated, (\d+) unknown all window',
                  'pins': r'(\d+) without activity, output and clock ports', 'instances': r'(\d+)',
@@ -351,7 +365,7 @@ def read_report(path):
     return {'header': header, 'groups': groups, 'units': units, 'total': total}
 
 
-def read_variant(folder, grades):
+def variant_file(folder):
     folder = Path(folder)
     try:
         variant = json.loads(read_text(folder / 'variant.json'))
@@ -360,9 +374,29 @@ def read_variant(folder, grades):
     for key in ('label', 'commit', 'subject', 'units'):
         if key not in variant:
             raise Fail(f'{folder / "variant.json"}: no {key}')
+    return variant
+
+
+def variant_stages(folder):
+    return variant_file(folder).get('measured', ['place'])
+
+
+def read_variant(folder, grades, stages=None):
+    # Reports of every grade, at each stage that the commit was measured at,
+    # from the stage's folder below the commit's build folder
+    folder = Path(folder)
+    variant = variant_file(folder)
     variant['folder'] = folder
-    variant['grades'] = {grade: read_report(folder / 'build' / 'placed_power' / grade / 'power.rpt')
-                         for grade in grades}
+    variant['stage_grades'] = {}
+    for stage, power in (stages or {'place': 'placed_power'}).items():
+        variant['stage_grades'][stage] = {}
+        for grade in grades:
+            report = read_report(folder / 'build' / power / grade / 'power.rpt')
+            if report['header'].get('stage', (stage,))[0] != stage:
+                raise Fail(f'{folder / "build" / power / grade / "power.rpt"}: a report of stage '
+                           f'{report["header"]["stage"][0]}, not {stage}')
+            variant['stage_grades'][stage][grade] = report
+    variant['grades'] = variant['stage_grades'].get('place') or next(iter(variant['stage_grades'].values()))
     return variant
 
 
@@ -528,12 +562,213 @@ def write_record(path, variants, grades, command):
     Path(path).write_text('\n'.join(text).rstrip() + '\n')
 
 
+def stage_step(base, change, grade, stage):
+    # One change against the baseline at one grade and stage
+    old, new = base['stage_grades'][stage][grade], change['stage_grades'][stage][grade]
+    keys = change['units']
+    others = [(new['units'][unit]['total'] - old['units'][unit]['total'], unit)
+              for unit in UNIT_KEYS if unit not in keys]
+    elsewhere = max(others, key=lambda other: abs(other[0]))
+    hold_old, hold_new = old['header']['hold cells'], new['header']['hold cells']
+    return {'label': change['label'], 'commit': change['commit'][:7],
+            'title': ' + '.join(UNIT_TITLES[key] for key in keys),
+            'before': old['total'], 'after': new['total'], 'total': new['total'] - old['total'],
+            **{group: new['groups'][group] - old['groups'][group] for group in GROUPS},
+            'unit_before': unit_sum(old, keys), 'unit_after': unit_sum(new, keys),
+            'unit': unit_sum(new, keys) - unit_sum(old, keys),
+            'elsewhere': elsewhere[0], 'elsewhere_unit': UNIT_TITLES[elsewhere[1]],
+            'hold_cells': (int(hold_old[0]), int(hold_new[0])), 'hold_area': (float(hold_old[1]), float(hold_new[1])),
+            'hold_mw': (float(hold_old[2]), float(hold_new[2]))}
+
+
+def write_stepping_record(path, variants, grades, command, pending=()):
+    # Each change of a stepping against one baseline, at every grade
+    table, heading, paragraph = power_analysis.table, power_analysis.heading, power_analysis.paragraph
+    base, changes = variants[0], variants[1:]
+    by_label = {variant['label']: variant for variant in variants}
+    for change in changes:
+        reference = by_label.get(change.get('against', base['label']))
+        if reference is None:
+            raise Fail(f"{change['label']} is set against {change['against']}, which was not measured")
+        change['reference'] = reference
+    titles = [grade_title(grade) for grade in grades]
+    text = ['.. ' + '=' * 74, f'.. {Path(path).name} : placed workload power of stepping C1\'s changes',
+            '.. ' + '=' * 74, f'.. Generated by {command}', '']
+    title = 'Placed power of stepping C1\'s changes'
+    text += ['=' * len(title), title, '=' * len(title), '']
+
+    text += heading('1 Method')
+    threads = base.get('threads')
+    text += paragraph(
+        f"The baseline is commit {base['commit'][:7]} of the integration line: C0's RTL with C0's placement "
+        'rules, laid out at the 175 MHz grade\'s period of 5.714 ns. Each change lives on a branch of its own, '
+        'so each is set against the baseline and not against the change before it. Their differences do not '
+        'add up exactly, because every commit is placed again and the changes interact. A change that needs '
+        'another one is measured on the merge of its branch into the other\'s (a commit that no branch holds, '
+        'named A+B with both parents in the runs table) and set against that other change.')
+    text += paragraph(
+        'Each commit is checked out into its own worktree with its own build folder, and its own flow runs '
+        'with STEPPING=c1 through placement (make place)'
+        + (f' on {threads} threads' if threads else '') + ', one commit at a time. This checkout\'s make '
+        'place-power, pointed at that build folder, then writes the placed database as a netlist, runs the '
+        'testbench\'s workload run on it without cell delays from an unknown start at the clk period of each '
+        'grade (' + ', '.join(f'{PERIODS[grade]} ns' for grade in grades) + '), records the activity over the '
+        'run\'s own traffic window, and prices it at the typical corner typ_1p20V_25C with placement '
+        'parasitics, as the record of the power changes of release 1.4 does (Placed power of the power changes, '
+        'section 1). Groups and units follow the rules of the power analysis of run W2.')
+    text += paragraph(
+        'Hold cells are inserted by the repair after the clock tree, so placement holds none. A change that '
+        'acts on them is run further through the clock tree stage (make cts), and so is the baseline, and both '
+        'are priced on the clock tree database in the same way, with placement parasitics and the tree built. '
+        'Its price is the difference of the totals at that stage, with the hold cells\' count, area and own '
+        'power beside it. Most hold cells sit on scan stitches, which do not toggle in func mode, so their own '
+        'power is small. The input pins that they hang on their drivers\' nets are charged to those drivers, '
+        'and the total difference carries that part, with the effect of a new tree and repair.')
+    text += paragraph(
+        'At placement the clocks are ideal with a zero edge, and the clk and pclk nets from their ports are not '
+        'priced, because the timer charges a net\'s switching to the cell that drives it. The clock network '
+        'group then holds only the clock gates, and the figures lie well under sign-off\'s. They compare commits '
+        'on one footing.')
+
+    text += heading('2 Runs')
+    lines = []
+    for variant in variants:
+        main = variant['grades'][grades[0]]['header']
+        times = variant.get('stages', {})
+        lines.append([variant['label'], variant.get('revision', ''), variant['commit'][:7],
+                      ', '.join(variant['stage_grades']), main['instances'][0],
+                      ' / '.join(f"{variant['grades'][grade]['header']['window ns'][0]}-"
+                                 f"{variant['grades'][grade]['header']['window ns'][1]}" for grade in grades),
+                      f"{main['workload'][0]}, {main['workload'][1]}",
+                      ' / '.join(minutes(times.get(stage, {}).get('flow')) for stage in variant['stage_grades']),
+                      ' / '.join(minutes(times.get(stage, {}).get('power')) for stage in variant['stage_grades'])])
+    text += table(['Change', 'Revision', 'Commit', 'Stages', 'Instances', 'Window ns, ' + ' / '.join(titles),
+                   'Period, latency', 'Flow min', 'Power min'], lines,
+                  'The runs are the following, with the placed instances, the workload run\'s traffic window at '
+                  'each grade, its sample period and latency in cycles at 137.5 MHz, and the wall time of the '
+                  'commit\'s flow and of the power targets (every grade) at each stage.')
+    lines = [[variant['label'], variant['commit'][:7], variant['subject']] for variant in variants]
+    text += table(['Change', 'Commit', 'Subject'], lines, 'The commits carry these subjects.')
+    if pending:
+        lines = [[revision, reason] for revision, reason in pending]
+        text += table(['Change', 'Reason'], lines,
+                      'These changes were asked for and not measured, for the reason given.')
+
+    number = 3
+    for stage in ('place', 'cts'):
+        priced = [change for change in changes if stage in change['stage_grades']]
+        for change in priced:
+            if stage not in change['reference']['stage_grades']:
+                raise Fail(f"{change['label']} is priced at {stage}, and {change['reference']['label']} was not")
+        if not priced:
+            continue
+        stage_title = 'placement' if stage == 'place' else 'the clock tree stage'
+        text += heading(f'{number} Changes at {stage_title}')
+        number += 1
+        estimate = []
+        for change in priced:
+            steps = [stage_step(change['reference'], change, grade, stage) for grade in grades]
+            estimate.append([change['label'], change['commit'][:7], change['reference']['label'], steps[0]['title']]
+                            + [f"{step['total']:+.3f}" for step in steps]
+                            + [f"{step['unit']:+.3f}" for step in steps])
+        text += table(['Change', 'Commit', 'Against', 'Units'] + [f'Total {title}' for title in titles]
+                      + [f'Unit {title}' for title in titles], estimate,
+                      f'Each change against the baseline, or the change it needs, at {stage_title} gives the '
+                      'following estimate at every '
+                      'grade, in mW: the difference of the whole block, and that of the units in which the change '
+                      'was made.')
+        for grade, grade_name in zip(grades, titles):
+            lines = []
+            for change in priced:
+                step = stage_step(change['reference'], change, grade, stage)
+                lines.append([step['label'], step['commit'], change['reference']['label'],
+                              f"{step['before']:.3f}", f"{step['after']:.3f}",
+                              f"{step['total']:+.3f}", f"{step['sequential']:+.3f}", f"{step['clock']:+.3f}",
+                              f"{step['combinational']:+.3f}", f"{step['macro']:+.3f}",
+                              f"{step['unit_before']:.3f}", f"{step['unit_after']:.3f}", f"{step['unit']:+.3f}",
+                              f"{step['elsewhere']:+.3f}",
+                              f"{step['hold_cells'][0]} / {step['hold_cells'][1]}",
+                              f"{step['hold_mw'][1] - step['hold_mw'][0]:+.3f}"])
+            text += table(['Change', 'Commit', 'Against', 'Before', 'After', 'Difference', 'Registers', 'Clock network',
+                           'Combinational', 'Macros', 'Unit before', 'Unit after', 'Unit difference',
+                           'Largest elsewhere', 'Hold cells', 'Hold cells mW'], lines,
+                          f'At {grade_name} the changes at {stage_title} are the following, '
+                          'in mW. The group columns are differences, the unit columns hold the units in which the '
+                          'change was made, and the largest elsewhere is the largest move of any other unit.')
+        text += paragraph('The flow is deterministic, so a commit that changes nothing that the stage sees gives '
+                          'the same figures. Any change is placed again as a whole, and a unit that it did not '
+                          'touch still moves. A difference of a change\'s own units that is no larger than the '
+                          'largest move elsewhere cannot be told apart from that movement.')
+        for change in priced:
+            steps = [stage_step(change['reference'], change, grade, stage) for grade in grades]
+            step = steps[-1]
+            if all(abs(entry['total']) < 5e-7 and entry['hold_cells'][0] == entry['hold_cells'][1]
+                   for entry in steps):
+                text += power_analysis.bullet(
+                    f"{change['label']} gives {change['reference']['label']}'s figures at every grade to the last "
+                    f'digit, with the same hold cells, so its commit changes nothing that {stage_title} '
+                    'sees.') + ['']
+            elif abs(step['unit']) <= abs(step['elsewhere']):
+                text += power_analysis.bullet(
+                    f"{change['label']} moves its own units by {step['unit']:+.3f} mW at {titles[-1]}, no more "
+                    f"than {step['elsewhere_unit']} moves ({step['elsewhere']:+.3f} mW), so at "
+                    f'{stage_title} this change is within the scatter. Its whole difference '
+                    f"({step['total']:+.3f} mW) is the placement's answer to it, spread over the strip.") + ['']
+    if not changes:
+        text += heading(f'{number} Changes')
+        number += 1
+        text += paragraph('No change has been measured yet, so only the baseline stands below.')
+
+    for stage in ('place', 'cts'):
+        measured = [variant for variant in variants if stage in variant['stage_grades']]
+        if len(measured) < 1 or (stage == 'cts' and len(measured) < 2):
+            continue
+        stage_title = 'placement' if stage == 'place' else 'clock tree stage'
+        for grade, grade_name in zip(grades, titles):
+            text += heading(f'{number} Groups and units, {stage_title}, {grade_name}')
+            number += 1
+            labels = [variant['label'] for variant in measured]
+            reports = [variant['stage_grades'][stage][grade] for variant in measured]
+            lines = [[GROUP_TITLES[group]] + [f"{report['groups'][group]:.3f}" for report in reports]
+                     for group in GROUPS]
+            lines.append(['Total'] + [f"{report['total']:.3f}" for report in reports])
+            lines.append(['Hold cells'] + [f"{report['header']['hold cells'][0]}" for report in reports])
+            lines.append(['Hold cells mW'] + [f"{float(report['header']['hold cells'][2]):.3f}"
+                                              for report in reports])
+            text += table(['Group mW'] + labels, lines, f'The groups at {grade_name} are the following.')
+            lines = [[UNIT_TITLES[unit]] + [f"{report['units'][unit]['total']:.3f}" for report in reports]
+                     for unit in UNIT_KEYS if any(report['units'][unit]['total'] for report in reports)]
+            text += table(['Unit mW'] + labels, lines,
+                          'The units are the following. Units with no power in any run are left out.')
+
+    text += heading(f'{number} Not measured')
+    text += paragraph(
+        'These figures stop at placement, or at the clock tree stage for a change priced there. Routing, the '
+        'routed parasitics and sign-off\'s own power check were not run for these commits. At placement the '
+        'clock network group holds only the clock gates. The SRAMs are priced by the kit\'s typical Liberty as '
+        'the timer reads it, not from their accesses. The proofs, the mutants and the testbench\'s other runs '
+        'belong to each change\'s own branch and were not run here, apart from the workload run on each placed '
+        'netlist at every grade, which must pass for its figures to count. The constraints and the bench that '
+        'price each commit are this checkout\'s, which every commit listed shares. A branch that starts from an '
+        'earlier commit of the integration line than the baseline also differs from it by the commits in '
+        'between.')
+    Path(path).write_text('\n'.join(text).rstrip() + '\n')
+
+
+PERIODS = {'carrier_router': 7.2727, 'carrier_router_160': 6.25, 'carrier_router_c1': 7.2727,
+           'carrier_router_c1_160': 6.25, 'carrier_router_c1_175': 5.714}
+
+
 def grade_title(grade):
-    return '160 MHz' if grade.endswith('_160') else '137.5 MHz'
+    return {'_160': '160 MHz', '_175': '175 MHz'}.get(grade[-4:], '137.5 MHz')
 
 
 def command_record(arguments):
-    variants = [read_variant(folder, arguments.grade) for folder in arguments.variant]
+    power = {'place': 'placed_power', 'cts': 'cts_power'}[arguments.stage]
+    variants = [read_variant(folder, arguments.grade, stages={arguments.stage: power})
+                for folder in arguments.variant]
+    for variant in variants:
+        variant['grades'] = variant['stage_grades'][arguments.stage]
     write_record(arguments.record, variants, arguments.grade, arguments.generated_by)
     print(f'record of {len(variants)} runs in {arguments.record}')
 
@@ -566,6 +801,8 @@ def main():
     report.add_argument('--instances', required=True)
     report.add_argument('--unannotated', required=True)
     report.add_argument('--placed', required=True, help='placed DEF')
+    report.add_argument('--stage', choices=['place', 'cts'], default='place',
+                        help='stage of the DEF: placement or the clock tree')
     report.add_argument('--lef', action='append', required=True)
     report.add_argument('--design', required=True, help='design description with the clock ports')
     report.add_argument('--corner', required=True)
@@ -576,6 +813,7 @@ def main():
                         help='folder of one commit, baseline first, with variant.json and build/placed_power')
     record.add_argument('--grade', action='append', required=True, help='grade folder, first the main grade')
     record.add_argument('--record', required=True)
+    record.add_argument('--stage', choices=['place', 'cts'], default='place', help='stage of the reports')
     record.add_argument('--generated-by', required=True, help='command line that the record names')
 
     arguments = parser.parse_args()

@@ -140,9 +140,10 @@ ifeq ($(OUTLINE),compact)
   export SPARE_FLOPS_HELD = 1
 endif
 
-# On C1 the reset bypass multiplexers keep their cells, because setup repair
-# at 5.714 ns rebuilt one into gates that let rst_n reach clk registers in
-# func mode (run N20). B0 and C0 keep the repair of their signed-off layouts.
+# On C1 the reset bypass multiplexers keep their cells through each repair
+# after the clock tree, because the repair after global routing at 5.714 ns
+# rebuilt one into gates that let rst_n reach clk registers in func mode
+# (run N20). B0 and C0 keep the repair of their signed-off layouts.
 ifeq ($(STEPPING),c1)
   export RESET_BYPASS_HELD = 1
 endif

@@ -11,3 +11,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 source [file join [file dirname [info script]] modes.tcl]
+
+# Reset bypass multiplexers held for the repair after global routing
+if {[info exists ::env(RESET_BYPASS_HELD)] && $::env(RESET_BYPASS_HELD)} {
+  set ::reset_bypass_hold 1
+  source [file join [file dirname [info script]] reset_bypass.tcl]
+}

@@ -30,7 +30,15 @@ if {[info exists ::env(SPARE_FLOPS_HELD)] && $::env(SPARE_FLOPS_HELD)} {
     }
   }
 }
+if {[info exists ::env(RESET_BYPASS_HELD)] && $::env(RESET_BYPASS_HELD)} {
+  set ::reset_bypass_hold 1
+  source [file join $hook_dir reset_bypass.tcl]
+}
 repair_timing_helper
+if {[info exists ::env(RESET_BYPASS_HELD)] && $::env(RESET_BYPASS_HELD)} {
+  set ::reset_bypass_hold 0
+  source [file join $hook_dir reset_bypass.tcl]
+}
 foreach inst $spare_flops {
   $inst setDoNotTouch 0
 }

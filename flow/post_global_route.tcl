@@ -4,6 +4,11 @@
 # Butterfly swap selects from their global-route load. Repair at this stage
 # resizes and rebuffers those trees again, so they are sized after it, as
 # the last edit before detailed routing.
+if {[info exists ::env(RESET_BYPASS_HELD)] && $::env(RESET_BYPASS_HELD)} {
+  set ::reset_bypass_hold 0
+  source [file join [file dirname [info script]] reset_bypass.tcl]
+}
+
 global_route -start_incremental
 source [file join [file dirname [info script]] select_drive.tcl]
 detailed_placement

@@ -72,8 +72,3 @@ dict for {change count} $swapped {
 puts $report [format "%-40s %7d" "scan flops" $total]
 close $report
 utl::info FLW 903 "scan swap: $total flops to scan twins"
-
-# Reset bypass multiplexers held where the flow settings ask
-if {[info exists ::env(RESET_BYPASS_HELD)] && $::env(RESET_BYPASS_HELD)} {
-  source [file join [file dirname [info script]] reset_bypass.tcl]
-}

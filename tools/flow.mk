@@ -95,7 +95,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # Hooks that the stock flow does not track restart their own stage
-$(FLOW_WORK)/floorplan.inputs: flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/reset_bypass.tcl \
+$(FLOW_WORK)/floorplan.inputs: flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl \
                                flow/scan_cells.tcl flow/outline_table.tcl $(CELLS_DIR)/cells.mk \
                                $(wildcard flow/outline_$(OUTLINE).txt)
 	@mkdir -p $(@D)
@@ -125,13 +125,13 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) flow/pdn.tcl
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	$(ORFS) place
 
-$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_root_fanout.tcl flow/modes.tcl \
+$(FLOW_WORK)/cts.inputs: flow/cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_root_fanout.tcl flow/reset_bypass.tcl flow/modes.tcl \
                          flow/clock_gate_check.tcl flow/clock_tree.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(FLOW_WORK)/grt.inputs: flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl flow/select_drive.tcl
+$(FLOW_WORK)/grt.inputs: flow/global_route.tcl flow/post_global_route.tcl flow/reset_bypass.tcl flow/modes.tcl flow/select_drive.tcl
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@

@@ -625,8 +625,9 @@ spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 # Stream port reach
 # ============================================================================
 # Every stream port's boundary registers and pin wire against the limits of
-# the specification, on the placed and on the final layout
-PORT_REACH = $(PYTHON) scripts/port_reach.py --liberty $(SLOW_LIBERTY) \
+# the specification, on the placed and on the final layout. The register
+# limit is the stepping's own, 400 um for C1 at 175 MHz.
+PORT_REACH = $(PYTHON) scripts/port_reach.py --stepping $(STEPPING) --liberty $(SLOW_LIBERTY) \
              $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
 
 .PHONY: port-reach port-reach-final port-reach-fault

@@ -1421,6 +1421,55 @@ starting utilization of 52% leaves in C0's die.
 20.1 Stream port reach at 175 MHz
 ---------------------------------
 
+C1 is held to the two distances of section 19.5 on its placed and final
+layouts. The pin wire limit stays 400 um, because it is set by the timing
+models' hold at the fast corner, which does not depend on the period. The
+register limit is derived again from the 175 MHz budget in the same way.
+At 5.714 ns with 0.22 ns of setup uncertainty an input keeps 2.194 ns
+inside the block, 0.536 ns less than at 160 MHz, while the fixed items of
+the ``out*_tready`` path stay those of run X1 at the slow corner with the
+5% derate. The layout keeps the tree builder's 0.30 ns skew bound and
+repair's 0.20 ns setup margin at 5.714 ns, so the table below keeps both
+reserves.
+
+================================================  ========  ========
+Item                                              160 MHz   175 MHz
+                                                  ns        ns
+================================================  ========  ========
+Block's share of the input budget                 2.73      2.194
+Input buffer                                      -0.22     -0.22
+Load and credit logic, six gates                  -0.98     -0.98
+Setup of the scan flop                            -0.34     -0.34
+Register clock early, half the 0.30 ns skew       -0.15     -0.15
+Setup margin that repair keeps                    -0.20     -0.20
+Left for wire                                     0.84      0.304
+================================================  ========  ========
+
+At the wire cost of section 19.5 with ``sg13g2_buf_4`` and the 5% derate
+(0.70 ps/um, 0.735 ps/um derated), 0.304 ns reaches about 414 um, and the
+register limit of C1 is 400 um. With ``sg13g2_buf_8`` the same time would
+reach about 535 um, which repair cannot be relied on to choose. The other
+ports keep more room. An output has 5.714 - 2.9 - 0.22 = 2.594 ns inside
+the block, which less the scan flop's clock to output, the output buffer
+and the two reserves leaves about 1.5 ns (2,000 um), and the pin registers
+of ``in*_tdata`` and ``in*_tvalid`` keep about 1.28 ns (1,700 um). As for
+B0 and C0, the check applies the one register limit to every stream port,
+so that the guides hold both sides of each stream near its pins. The
+limits of each stepping are as follows.
+
+=========  ========  ========  ==========================================
+Stepping   Register  Pin wire  Set by
+=========  ========  ========  ==========================================
+B0, C0     1,100 um  400 um    160 MHz, section 19.5
+C1         400 um    400 um    175 MHz for the register, section 19.5 for
+                               the pin wire
+=========  ========  ========  ==========================================
+
+``make STEPPING=c1 port-reach`` and ``port-reach-final`` apply C1's limits,
+and the report states the limits that it applied. C0's final layout of
+run CS1 fails them, with seven ports beyond 400 um (``in0_tvalid`` at
+436.8 um the worst).
+
 20.2 Control units along the data flow
 --------------------------------------
 

@@ -20,10 +20,11 @@ from pathlib import Path
 
 from checkout_path import shown
 
-# Specification section 19.5: the setup budget of the tightest stream port
-# path at 160 MHz sets the register reach, and the timing models' hold at
-# the fast corner the pin wire
-REGISTER_REACH_UM = 1100.0
+# Register reach by stepping, set by the setup budget of the tightest stream
+# port path at the stepping's fastest grade, with the specification section
+# that derives it. The timing models' hold at the fast corner sets the pin
+# wire, whatever the period.
+REGISTER_REACH_UM = {'b0': (1100.0, '19.5'), 'c0': (1100.0, '19.5'), 'c1': (400.0, '20.1')}
 PIN_WIRE_UM = 400.0
 
 STREAM_PORT = re.compile(r'^(in|out)(\d+)_(tdata|tvalid|tready)(?:\[(\d+)\])?$')
@@ -293,9 +294,11 @@ def measure(layout):
     return rows
 
 
-def report_lines(rows, layout, def_path):
+def report_lines(rows, layout, def_path, stepping):
+    register_limit, section = REGISTER_REACH_UM[stepping]
     lines = [f'port reach of {shown(def_path)}',
-             f'limits: register {REGISTER_REACH_UM:.0f} um, pin wire {PIN_WIRE_UM:.0f} um (specification section 19.5)',
+             f'limits of stepping {stepping.upper()}: register {register_limit:.0f} um (specification section '
+             f'{section}), pin wire {PIN_WIRE_UM:.0f} um (section 19.5)',
              '']
 
     # Worst of each stream interface and direction
@@ -325,8 +328,8 @@ def report_lines(rows, layout, def_path):
     lines.append('')
 
     failures = [f'FAIL  {row["port"]}: register {row["farthest"][1]}/{row["farthest"][2]} at '
-                f'{row["farthest"][0]:.1f} um, beyond {REGISTER_REACH_UM:.0f} um'
-                for row in rows if row['farthest'][0] > REGISTER_REACH_UM]
+                f'{row["farthest"][0]:.1f} um, beyond {register_limit:.0f} um'
+                for row in rows if row['farthest'][0] > register_limit]
     failures += [f'FAIL  {row["port"]}: pin wire to {row["wire"][1]} {row["wire"][0]:.1f} um, beyond {PIN_WIRE_UM:.0f} um'
                  for row in rows if row['wire'][0] > PIN_WIRE_UM]
     failures += [f'FAIL  {problem}' for problem in dict.fromkeys(layout.problems)]
@@ -336,7 +339,7 @@ def report_lines(rows, layout, def_path):
         wire = max(rows, key=lambda row: row['wire'][0])
         lines.append(f'worst register {register["port"]} at {register["farthest"][0]:.1f} um, '
                      f'worst pin wire {wire["port"]} at {wire["wire"][0]:.1f} um, '
-                     f'{sum(row["farthest"][0] > REGISTER_REACH_UM or row["wire"][0] > PIN_WIRE_UM for row in rows)} '
+                     f'{sum(row["farthest"][0] > register_limit or row["wire"][0] > PIN_WIRE_UM for row in rows)} '
                      f'of {len(rows)} ports beyond a limit')
     failed = bool(failures) or not rows
     lines.append(f'port reach: {"FAIL" if failed else "PASS"}')
@@ -372,6 +375,8 @@ def main():
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--liberty', action='append', required=True, help='Liberty that names the sequential cells')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--stepping', required=True, choices=sorted(REGISTER_REACH_UM),
+                        help='stepping whose register reach applies')
     parser.add_argument('--plant', nargs=2, metavar=('PORT', 'KIND'),
                         help='print the farthest register (KIND register) or pin wire cell (KIND wire) of PORT, '
                              'as the DEF names it, and the die corner farthest from its pin in DEF units')
@@ -379,7 +384,7 @@ def main():
 
     layout = Layout(arguments.def_path, arguments.lef, arguments.liberty)
     rows = measure(layout)
-    lines, failed = report_lines(rows, layout, arguments.def_path)
+    lines, failed = report_lines(rows, layout, arguments.def_path, arguments.stepping)
     Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.report).write_text('\n'.join(lines) + '\n')
 

@@ -660,6 +660,74 @@ port-reach-fault: $(FLOW_DEF_PLACE) scripts/port_reach.py
 	done
 	@echo "port-reach-fault: the far register and the long pin wire fail as expected"
 
+# ============================================================================
+# Drop-in for C0
+# ============================================================================
+# C1 must keep C0's die, pins and TopMetal1 straps exactly. C0's table is
+# written from its hand-off LEF and checked item for item against its final
+# DEF. The target reads both files as they stand and builds neither, so a
+# missing one fails.
+FOOTPRINT    = $(PYTHON) scripts/footprint.py
+C0_FOOTPRINT := flow/c0_footprint.txt
+
+.PHONY: c0-footprint drop-in drop-in-final drop-in-fault drop-in-final-fault
+c0-footprint:
+	@test $(STEPPING) = c0 || { echo "c0-footprint: C0's table is written with STEPPING=c0"; exit 1; }
+	$(FOOTPRINT) write --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def --table $(C0_FOOTPRINT) \
+	  --target 'make STEPPING=c0 c0-footprint'
+
+# C1's placed DEF in CI, and its final DEF and hand-off LEF at sign-off
+drop-in: $(FLOW_DEF_PLACE) scripts/footprint.py $(C0_FOOTPRINT)
+	@test $(STEPPING) = c1 || { echo "drop-in: only stepping C1 is held to C0's footprint"; exit 1; }
+	$(FOOTPRINT) check --table $(C0_FOOTPRINT) --def $< --report $(LAYOUT_BUILD)/check/drop_in_place.rpt
+
+drop-in-final: $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef scripts/footprint.py $(C0_FOOTPRINT)
+	@test $(STEPPING) = c1 || { echo "drop-in-final: only stepping C1 is held to C0's footprint"; exit 1; }
+	status=0; \
+	$(FOOTPRINT) check --table $(C0_FOOTPRINT) --def $(FINAL_DIR)/$(DESIGN).def \
+	  --report $(FINAL_DIR)/drop_in_def.rpt || status=1; \
+	$(FOOTPRINT) check --table $(C0_FOOTPRINT) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	  --report $(VIEWS_DIR)/drop_in_lef.rpt || status=1; \
+	exit $$status
+
+# One pin moved by one track and one TopMetal1 strap shifted by one track,
+# each in its own copy, must each fail with that item alone, and so must a
+# copy of the table with one line that cannot be read.
+DROP_IN_PIN   := in0_tdata[0]
+DROP_IN_STRAP := VDD
+
+# $(1) copy, $(2) its report, $(3) the item the report must fail with, $(4)
+# the number of differences
+define drop_in_fails
+	if $(FOOTPRINT) check --table $(C0_FOOTPRINT) $(1) --report $(2) > /dev/null; then \
+	  echo "drop-in-fault: $(3) passed"; exit 1; fi; \
+	grep -F 'FAIL  $(3)' $(2) | head -3; \
+	grep -qx '$(4) differences' $(2) || { echo "drop-in-fault: $(2) does not fail with $(3) alone"; exit 1; }
+endef
+
+drop-in-fault: $(FLOW_DEF_PLACE) scripts/footprint.py $(C0_FOOTPRINT)
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	@fault=$(LAYOUT_BUILD)/check/fault; \
+	$(FOOTPRINT) plant --def $< --pin '$(DROP_IN_PIN)' --out $$fault/drop_in_pin.def; \
+	$(call drop_in_fails,--def $$fault/drop_in_pin.def,$$fault/drop_in_pin.rpt,pin $(DROP_IN_PIN):,1); \
+	$(FOOTPRINT) plant --def $< --strap $(DROP_IN_STRAP) --out $$fault/drop_in_strap.def; \
+	$(call drop_in_fails,--def $$fault/drop_in_strap.def,$$fault/drop_in_strap.rpt,strap $(DROP_IN_STRAP):,2); \
+	sed '0,/^pin /s/^pin /pin-/' $(C0_FOOTPRINT) > $$fault/c0_footprint_garbled.txt; \
+	if $(FOOTPRINT) check --table $$fault/c0_footprint_garbled.txt --def $< --report $$fault/drop_in_table.rpt \
+	     > $$fault/drop_in_table.log; then echo "drop-in-fault: the garbled table passed"; exit 1; fi; \
+	grep -F 'not read: pin-' $$fault/drop_in_table.log
+	@echo "drop-in-fault: the moved pin, the shifted strap and the garbled table fail as expected"
+
+# The same two faults in copies of the hand-off LEF, with the final DEF's tracks
+drop-in-final-fault: $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef scripts/footprint.py $(C0_FOOTPRINT)
+	@mkdir -p $(FINAL_DIR)/fault
+	@fault=$(FINAL_DIR)/fault; lef=$(VIEWS_DIR)/$(DESIGN).lef; tracks=$(FINAL_DIR)/$(DESIGN).def; \
+	$(FOOTPRINT) plant --lef $$lef --tracks $$tracks --pin '$(DROP_IN_PIN)' --out $$fault/drop_in_pin.lef; \
+	$(call drop_in_fails,--lef $$fault/drop_in_pin.lef,$$fault/drop_in_pin_lef.rpt,pin $(DROP_IN_PIN):,1); \
+	$(FOOTPRINT) plant --lef $$lef --tracks $$tracks --strap $(DROP_IN_STRAP) --out $$fault/drop_in_strap.lef; \
+	$(call drop_in_fails,--lef $$fault/drop_in_strap.lef,$$fault/drop_in_strap_lef.rpt,strap $(DROP_IN_STRAP):,3)
+	@echo "drop-in-final-fault: the moved pin and the shifted strap of the hand-off LEF fail as expected"
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(LAYOUT_BUILD)/check $(VIEWS_DIR) $(FINAL_DIR) $(ECO_WORK)
@@ -816,7 +884,7 @@ endif
 ifeq ($(STEPPING),c1)
   SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv simulations bench-sim bench-fault first-index-fault \
                     read-gate-proof read-gate-proof-fault c1-proof c1-proof-fault \
-                    drop-in drop-in-fault unit-place unit-place-fault
+                    drop-in drop-in-fault drop-in-final drop-in-final-fault unit-place unit-place-fault
 endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release

@@ -1470,6 +1470,25 @@ and the report states the limits that it applied. C0's final layout of
 run CS1 fails them, with seven ports beyond 400 um (``in0_tvalid`` at
 436.8 um the worst).
 
+C1's stream guides (``flow/guides_c1.txt``) keep the form of C0's and are
+160 um wide and 150 um deep. A stream's 34 pins span 289 um, so in C0's
+regions of 200 by 190 um a register near a far corner lay about 209 um
+across and 198 um deep from the pin at the other end of the span, and C1's
+first placement ended with four ports just beyond 400 um. The narrower
+region stays within 80 um of the pins' centre, and at 150 um it ends
+inside the pin channel, 9 um short of the row of pairs and its halos, which
+bounds a guided register's reach at about 386 um before legalization. The
+guided placement gives the following worst figures.
+
+======================  ===  ==============================  ===========================  =======
+Placement               Run  Register, worst                 Pin wire, worst              Verdict
+======================  ===  ==============================  ===========================  =======
+C0's guides, 200 x 190  N10  406.6 um, ``in0_tvalid``        391.1 um, ``in0_tvalid``     fail
+C1's guides, 160 x 150  N13  357.5 um, ``out0_tdata[30]``    309.0 um, ``in0_tvalid``     pass
+======================  ===  ==============================  ===========================  =======
+
+The final layout with C1's guides has not yet been measured.
+
 20.2 Control units along the data flow
 --------------------------------------
 
@@ -1484,3 +1503,52 @@ run CS1 fails them, with seven ports beyond 400 um (``in0_tvalid`` at
 
 20.6 Drop-in for C0
 -------------------
+
+C1 takes C0's place in the chip's floorplan, so its die, every pin and
+every TopMetal1 strap must equal C0's exactly, in DEF units (1,000 to the
+micron). The reference is C0's hand-off LEF from the layout of run CS1.
+``scripts/footprint.py`` reads it, checks it item for item against C0's
+final DEF, and writes the table ``flow/c0_footprint.txt`` (``make
+STEPPING=c0 c0-footprint``), which is committed with its generator and
+names both files with their md5. The table holds the following items.
+
+=================  ===========================================  ==========================
+Item               C0                                           Read from the LEF as
+=================  ===========================================  ==========================
+Die                3,356.16 by 858.06 um                        ``SIZE``
+Signal pins        375, each with its direction, use, layer     ``PIN`` rectangles
+                   and rectangle, 274 on Metal2 and 101 on
+                   Metal3
+Supply pins        ``VDD`` and ``VSS``, 132 TopMetal1           ``PIN`` rectangles
+                   rectangles each
+TopMetal1 straps   88, 44 of each net, 3.2 um wide over the     supply pin rectangles of
+                   die's full height                            the die's full height
+=================  ===========================================  ==========================
+
+A DEF gives the same items from ``DIEAREA``, from ``PINS`` with each
+rectangle placed and turned by its pin's point and orientation, and from
+the TopMetal1 stripes of ``SPECIALNETS``. The straps on lower layers lie
+under the abstract's obstructions and are not part of the footprint.
+
+``make STEPPING=c1 drop-in`` holds C1's placed DEF to the table, and CI runs
+it after placement. ``make STEPPING=c1 drop-in-final`` holds C1's final DEF
+and its hand-off LEF to it and is part of sign-off, so the abstract that
+the chip receives is checked as well as the layout. Each lists every
+difference with its coordinates: a pin missing or added, a direction or use
+changed, each rectangle found on one side only, and each strap missing or
+added. Any difference fails, and so do a missing file and any line of the
+table, of ``PINS``, of ``SPECIALNETS`` or of the LEF macro that cannot be
+read.
+
+``make drop-in-fault`` moves ``in0_tdata[0]`` by one Metal2 track (0.48 um)
+in one copy of the placed DEF and shifts the east ``VDD`` strap by one
+TopMetal1 track (2.28 um) in another, and each copy must fail with that
+item alone. A copy of the table with one unreadable line must fail as
+well. ``make drop-in-final-fault`` plants the same pin and strap in copies
+of the hand-off LEF.
+
+C1's first layout (C0's RTL laid out at 5.714 ns) matches C0 with no
+difference on its placed DEF (run N10) and its final DEF, and so does the
+guided placement of run N13. C1 has no hand-off LEF yet, so the LEF path of
+``drop-in-final`` and its faults was run on a copy of C0's own LEF, which
+passed, while its moved pin and shifted strap failed.

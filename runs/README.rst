@@ -83,6 +83,11 @@ Y1     0bd0574+  placement, compact      -         -         -          -       
 Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
+N10    6c99ef1   detailed placement      -0.295    -83.108   -0.651     -         -      C1, reach 406.6 um, fails
+N11    6c99ef1+  detailed placement      -0.283    -82.218   -0.650     -         -      guides 200 x 150, 379.5 um
+N12    6c99ef1+  detailed placement      -0.283    -82.391   -0.652     -         -      guides 200 x 130, 362.9 um
+N13    e68622b   detailed placement      -0.283    -82.215   -0.620     -         -      guides 160 x 150, 357.5 um
+N14    6c99ef1+  detailed placement      -0.283    -82.218   -0.630     -         -      guides 160 x 130, 344.7 um
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -119,6 +124,10 @@ compact outline's stream guides, Y2 judged by sign-off's timing checks at
 with them, signed off at both grades without the record, with its
 160 MHz figures. X3 is the recorded sign-off of X2's layout at both
 grades, with its 160 MHz figures and hold at the fast corner.
+N10 to N14 place stepping C1's first layout with C0's stream guides and
+four tighter ones, timed at 5.714 ns in ``func`` with ideal clocks, hold
+before the clock tree, and their area column gives the worst register
+reach of a stream port against C1's limit of 400 um.
 The records
 below give the reports behind each line.
 
@@ -206,6 +215,8 @@ below give the reports behind each line.
   chains side by side.
 * ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
   its sign-off at both grades, with its placement trials P1 to P3.
+* ``n10_c1_port_reach.rst`` covers N10 to N14, stepping C1's stream guides
+  against the port reach of 175 MHz, and its drop-in check against C0.
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
 each layout and grade, against which every later run is compared.

@@ -1487,7 +1487,8 @@ C0's guides, 200 x 190  N10  406.6 um, ``in0_tvalid``        391.1 um, ``in0_tva
 C1's guides, 160 x 150  N13  357.5 um, ``out0_tdata[30]``    309.0 um, ``in0_tvalid``     pass
 ======================  ===  ==============================  ===========================  =======
 
-The final layout with C1's guides has not yet been measured.
+On the final layout of run N15, made from that placement, the worst
+register and pin wire are unchanged at 357.5 and 309.0 um.
 
 20.2 Control units along the data flow
 --------------------------------------
@@ -1548,7 +1549,5 @@ well. ``make drop-in-final-fault`` plants the same pin and strap in copies
 of the hand-off LEF.
 
 C1's first layout (C0's RTL laid out at 5.714 ns) matches C0 with no
-difference on its placed DEF (run N10) and its final DEF, and so does the
-guided placement of run N13. C1 has no hand-off LEF yet, so the LEF path of
-``drop-in-final`` and its faults was run on a copy of C0's own LEF, which
-passed, while its moved pin and shifted strap failed.
+difference on its placed DEF (run N10) and its final DEF, and so do the
+guided placement of run N13 and the final DEF and hand-off LEF of run N15.

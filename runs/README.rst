@@ -88,6 +88,7 @@ N11    6c99ef1+  detailed placement      -0.283    -82.218   -0.650     -       
 N12    6c99ef1+  detailed placement      -0.283    -82.391   -0.652     -         -      guides 200 x 130, 362.9 um
 N13    e68622b   detailed placement      -0.283    -82.215   -0.620     -         -      guides 160 x 150, 357.5 um
 N14    6c99ef1+  detailed placement      -0.283    -82.218   -0.630     -         -      guides 160 x 130, 344.7 um
+N15    e68622b   final, 175 MHz slack    +0.115    0.000     +0.068     0         -      final reach 357.5 um
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -127,7 +128,9 @@ grades, with its 160 MHz figures and hold at the fast corner.
 N10 to N14 place stepping C1's first layout with C0's stream guides and
 four tighter ones, timed at 5.714 ns in ``func`` with ideal clocks, hold
 before the clock tree, and their area column gives the worst register
-reach of a stream port against C1's limit of 400 um.
+reach of a stream port against C1's limit of 400 um. N15 is N13 taken to
+the final layout, with the figures of sign-off's slack check at 175 MHz
+that the ECO stage runs.
 The records
 below give the reports behind each line.
 
@@ -215,7 +218,7 @@ below give the reports behind each line.
   chains side by side.
 * ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
   its sign-off at both grades, with its placement trials P1 to P3.
-* ``n10_c1_port_reach.rst`` covers N10 to N14, stepping C1's stream guides
+* ``n10_c1_port_reach.rst`` covers N10 to N15, stepping C1's stream guides
   against the port reach of 175 MHz, and its drop-in check against C0.
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for

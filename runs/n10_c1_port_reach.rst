@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ================================================================
-N10 to N14: C1's stream guides at 175 MHz, and its drop-in check
+N10 to N15: C1's stream guides at 175 MHz, and its drop-in check
 ================================================================
 
 1 Cause
@@ -85,7 +85,9 @@ as good as N10 in every column, with 42.5 um of register reach in hand and
 the ``out*_tready`` slack up by 0.138 ns. N14 keeps more reach in hand, but
 its flow TNS and its data endpoints are worse than N10's, so it was not
 taken. N13's guides are committed, and N13's placement was made again
-from the committed table with an identical DEF.
+from the committed table with an identical DEF. N15 took that placement on
+through the clock tree, routing and the ECO stage (``make STEPPING=c1
+final``, 6 min 43 s on three threads).
 
 3 Result
 ========
@@ -112,6 +114,32 @@ N13's report ends with these lines::
    worst register out0_tdata[30] at 357.5 um, worst pin wire in0_tvalid at 309.0 um, 0 of 272 ports beyond a limit
    port reach: PASS
 
+The final layouts compare as below. The first is C1's first layout with
+C0's guides as copied from the integration build, and its sign-off figures
+are those of the ECO stage's own run of sign-off's slack and electrical
+checks at 175 MHz on the routed base layout. N15's ECO stage found nothing
+to mend, so its final layout is that base layout.
+
+==========================  =====================  =====================
+Figure                      First layout           N15
+==========================  =====================  =====================
+Port reach, final DEF       412.0 um, fail, 5      357.5 um, pass
+Pin wire, final DEF         391.1 um               309.0 um
+Setup slack, 175 MHz        +0.093 ns              +0.115 ns
+Hold slack, 175 MHz         +0.058 ns              +0.068 ns
+Electrical checks           fail, ``pclk`` fanout  pass
+                            15 (at most 8)
+Global route wire           4,335,178 um           4,295,254 um
+Congestion at the end       0 edges over           0 edges over
+==========================  =====================  =====================
+
+The first layout's ``pclk`` fanout is unrelated to the stream guides, and
+the clock tree stage's fix for it is not in this checkout's history, so
+N15 passing it says nothing about that fix. The five ports of the first
+layout's final DEF are the four of N10 and ``in3_tvalid`` (402.2 um), and
+its worst is now ``in3_tready`` at 412.0 um, 8.0 um farther than when
+placed. N15's worst register and pin wire stayed as placed.
+
 On N13's placement ``make STEPPING=c1 port-reach-fault`` failed both
 planted copies (4,139.5 um for the moved register of ``out0_tdata[0]`` and
 4,149.4 um of pin wire for ``in0_tvalid``), and ``spares`` and
@@ -131,27 +159,30 @@ R9, whose C0 final DEF has the md5 of run CS1's (2fdc6d37).
 
 ``make STEPPING=c1 drop-in`` found no difference on N10's and on N13's
 placed DEF, and the same check passed on the final DEF of C1's first
-layout. ``drop-in-fault`` failed as planned on N13's placement::
+layout. ``make STEPPING=c1 drop-in-final`` passed on N15's final DEF and on
+the hand-off LEF written from it, C1's first. ``drop-in-fault`` failed as
+planned on N13's placement::
 
    FAIL  pin in0_tdata[0]: Metal2 ( 41660 857260 ) ( 41860 858060 ) in C0, Metal2 ( 42140 857260 ) ( 42340 858060 ) in the layout
    FAIL  strap VDD: TopMetal1 ( 3279280 0 ) ( 3282480 858060 ) missing from the layout
    FAIL  strap VDD: TopMetal1 ( 3281560 0 ) ( 3284760 858060 ) in the layout only
 
-and the table with one unreadable line failed as not read. C1 has no
-hand-off LEF yet, so ``drop-in-final`` and ``drop-in-final-fault`` were run
-once with a copy of C0's LEF in its place. The LEF passed, the pin moved
-by 0.48 um failed with one difference, and the strap shifted by 2.28 um
-failed with three (the supply pin's rectangle and the strap, missing and
-added). A pin statement with an unknown keyword and a missing DEF each
-failed as well.
+and the table with one unreadable line failed as not read.
+``drop-in-final-fault`` on N15's LEF failed the pin moved by 0.48 um with
+one difference and the strap shifted by 2.28 um with three (the supply
+pin's rectangle and the strap, missing and added). Before N15 the same two
+targets had been run once with a copy of C0's LEF in place of C1's, with
+the same results. A pin statement with an unknown keyword and a missing
+DEF each failed as well.
 
 5 Not run or open
 =================
 
-* The guided layout was not taken past placement. Its clock tree, routing,
-  ``port-reach-final``, ``drop-in-final`` on C1's own LEF and sign-off are
-  still to be run, and the final reach can differ from the placed one by
-  what repair and legalization move.
+* N15 ran only the sign-off checks that the ECO stage runs (slack and
+  electrical at 175 MHz). Its whole sign-off at the three grades, its
+  other hand-off views and the extra-rule DRC were not run, and N15 was
+  built from this checkout's flow, which lacks the clock tree stage's
+  later fix for the clock port fanout.
 * The flow's placed WNS and TNS were not repeated with another placement
   seed, so the spread that section 2 puts down to the reset and
   scan-enable trees is judged from five trials only.

@@ -55,8 +55,8 @@ def to_units(text, units, where):
 # LEF abstract
 # ============================================================================
 
-def read_lef(path, macro=None):
-    """Footprint of the one block macro (or the named one) in a LEF file."""
+def read_lef(path):
+    """Footprint of the first macro in a LEF file, the block of a hand-off abstract."""
     lines = Path(path).read_text().splitlines()
     footprint = Footprint()
     units = None
@@ -68,20 +68,19 @@ def read_lef(path, macro=None):
     # Library header up to the macro
     while index < len(lines):
         words = lines[index].split()
-        if words[:3] == ['DATABASE', 'MICRONS', words[2] if len(words) > 2 else '']:
+        if len(words) >= 3 and words[:2] == ['DATABASE', 'MICRONS']:
             units = int(words[2].rstrip(';'))
-        if words[:1] == ['MACRO'] and (macro is None or words[1] == macro):
+        if words[:1] == ['MACRO']:
             break
         index += 1
     if index == len(lines):
-        fail(f'no MACRO {macro or ""}'.strip())
+        fail('no MACRO')
     if units is None:
         fail('no DATABASE MICRONS before the macro')
     name = lines[index].split()[1]
     footprint.units = units
     index += 1
 
-    origin = (0, 0)
     while index < len(lines):
         words = lines[index].replace(';', ' ; ').split()
         if not words or words[0].startswith('#'):

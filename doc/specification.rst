@@ -1421,6 +1421,75 @@ starting utilization of 52% leaves in C0's die.
 20.1 Stream port reach at 175 MHz
 ---------------------------------
 
+C1 is held to the two distances of section 19.5 on its placed and final
+layouts. The pin wire limit stays 400 um, because it is set by the timing
+models' hold at the fast corner, which does not depend on the period. The
+register limit is derived again from the 175 MHz budget in the same way.
+At 5.714 ns with 0.22 ns of setup uncertainty an input keeps 2.194 ns
+inside the block, 0.536 ns less than at 160 MHz, while the fixed items of
+the ``out*_tready`` path stay those of run X1 at the slow corner with the
+5% derate. The layout keeps the tree builder's 0.30 ns skew bound and
+repair's 0.20 ns setup margin at 5.714 ns, so the table below keeps both
+reserves.
+
+================================================  ========  ========
+Item                                              160 MHz   175 MHz
+                                                  ns        ns
+================================================  ========  ========
+Block's share of the input budget                 2.73      2.194
+Input buffer                                      -0.22     -0.22
+Load and credit logic, six gates                  -0.98     -0.98
+Setup of the scan flop                            -0.34     -0.34
+Register clock early, half the 0.30 ns skew       -0.15     -0.15
+Setup margin that repair keeps                    -0.20     -0.20
+Left for wire                                     0.84      0.304
+================================================  ========  ========
+
+At the wire cost of section 19.5 with ``sg13g2_buf_4`` and the 5% derate
+(0.70 ps/um, 0.735 ps/um derated), 0.304 ns reaches about 414 um, and the
+register limit of C1 is 400 um. With ``sg13g2_buf_8`` the same time would
+reach about 535 um, which repair cannot be relied on to choose. The other
+ports keep more room. An output has 5.714 - 2.9 - 0.22 = 2.594 ns inside
+the block, which less the scan flop's clock to output, the output buffer
+and the two reserves leaves about 1.5 ns (2,000 um), and the pin registers
+of ``in*_tdata`` and ``in*_tvalid`` keep about 1.28 ns (1,700 um). As for
+B0 and C0, the check applies the one register limit to every stream port,
+so that the guides hold both sides of each stream near its pins. The
+limits of each stepping are as follows.
+
+=========  ========  ========  ==========================================
+Stepping   Register  Pin wire  Set by
+=========  ========  ========  ==========================================
+B0, C0     1,100 um  400 um    160 MHz, section 19.5
+C1         400 um    400 um    175 MHz for the register, section 19.5 for
+                               the pin wire
+=========  ========  ========  ==========================================
+
+``make STEPPING=c1 port-reach`` and ``port-reach-final`` apply C1's limits,
+and the report states the limits that it applied. C0's final layout of
+run CS1 fails them, with seven ports beyond 400 um (``in0_tvalid`` at
+436.8 um the worst).
+
+C1's stream guides (``flow/guides_c1.txt``) keep the form of C0's and are
+160 um wide and 150 um deep. A stream's 34 pins span 289 um, so in C0's
+regions of 200 by 190 um a register near a far corner lay about 209 um
+across and 198 um deep from the pin at the other end of the span, and C1's
+first placement ended with four ports just beyond 400 um. The narrower
+region stays within 80 um of the pins' centre, and at 150 um it ends
+inside the pin channel, 9 um short of the row of pairs and its halos, which
+bounds a guided register's reach at about 386 um before legalization. The
+guided placement gives the following worst figures.
+
+======================  ===  ==============================  ===========================  =======
+Placement               Run  Register, worst                 Pin wire, worst              Verdict
+======================  ===  ==============================  ===========================  =======
+C0's guides, 200 x 190  N10  406.6 um, ``in0_tvalid``        391.1 um, ``in0_tvalid``     fail
+C1's guides, 160 x 150  N13  357.5 um, ``out0_tdata[30]``    309.0 um, ``in0_tvalid``     pass
+======================  ===  ==============================  ===========================  =======
+
+On the final layout of run N15, made from that placement, the worst
+register and pin wire are unchanged at 357.5 and 309.0 um.
+
 20.2 Control units along the data flow
 --------------------------------------
 
@@ -1435,3 +1504,50 @@ starting utilization of 52% leaves in C0's die.
 
 20.6 Drop-in for C0
 -------------------
+
+C1 takes C0's place in the chip's floorplan, so its die, every pin and
+every TopMetal1 strap must equal C0's exactly, in DEF units (1,000 to the
+micron). The reference is C0's hand-off LEF from the layout of run CS1.
+``scripts/footprint.py`` reads it, checks it item for item against C0's
+final DEF, and writes the table ``flow/c0_footprint.txt`` (``make
+STEPPING=c0 c0-footprint``), which is committed with its generator and
+names both files with their md5. The table holds the following items.
+
+=================  ===========================================  ==========================
+Item               C0                                           Read from the LEF as
+=================  ===========================================  ==========================
+Die                3,356.16 by 858.06 um                        ``SIZE``
+Signal pins        375, each with its direction, use, layer     ``PIN`` rectangles
+                   and rectangle, 274 on Metal2 and 101 on
+                   Metal3
+Supply pins        ``VDD`` and ``VSS``, 132 TopMetal1           ``PIN`` rectangles
+                   rectangles each
+TopMetal1 straps   88, 44 of each net, 3.2 um wide over the     supply pin rectangles of
+                   die's full height                            the die's full height
+=================  ===========================================  ==========================
+
+A DEF gives the same items from ``DIEAREA``, from ``PINS`` with each
+rectangle placed and turned by its pin's point and orientation, and from
+the TopMetal1 stripes of ``SPECIALNETS``. The straps on lower layers lie
+under the abstract's obstructions and are not part of the footprint.
+
+``make STEPPING=c1 drop-in`` holds C1's placed DEF to the table, and CI runs
+it after placement. ``make STEPPING=c1 drop-in-final`` holds C1's final DEF
+and its hand-off LEF to it and is part of sign-off, so the abstract that
+the chip receives is checked as well as the layout. Each lists every
+difference with its coordinates: a pin missing or added, a direction or use
+changed, each rectangle found on one side only, and each strap missing or
+added. Any difference fails, and so do a missing file and any line of the
+table, of ``PINS``, of ``SPECIALNETS`` or of the LEF macro that cannot be
+read.
+
+``make drop-in-fault`` moves ``in0_tdata[0]`` by one Metal2 track (0.48 um)
+in one copy of the placed DEF and shifts the east ``VDD`` strap by one
+TopMetal1 track (2.28 um) in another, and each copy must fail with that
+item alone. A copy of the table with one unreadable line must fail as
+well. ``make drop-in-final-fault`` plants the same pin and strap in copies
+of the hand-off LEF.
+
+C1's first layout (C0's RTL laid out at 5.714 ns) matches C0 with no
+difference on its placed DEF (run N10) and its final DEF, and so do the
+guided placement of run N13 and the final DEF and hand-off LEF of run N15.

@@ -11,26 +11,40 @@
 # the port buffering at placement skips a port whose load is held.
 set block [ord::get_db_block]
 
-set reset_nets {}
-foreach port {rst_n presetn} {
-  set net [$block findNet $port]
-  if {$net eq "NULL"} {
-    utl::error FLW 995 "reset bypass: no net $port"
+# Port behind a net, through the buffers that placement and repair add
+proc reset_bypass_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  lappend reset_nets [$net getName]
+  return ""
 }
 
 set held {}
-foreach iterm [[$block findNet test_mode] getITerms] {
-  set inst [$iterm getInst]
-  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "S"} {
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[reset_bypass_port [[$inst findITerm S] getNet]] ne "test_mode"} {
     continue
   }
   foreach input {A0 A1} {
-    set net [[$inst findITerm $input] getNet]
-    if {$net ne "NULL" && [$net getName] in $reset_nets} {
+    if {[reset_bypass_port [[$inst findITerm $input] getNet]] in {rst_n presetn}} {
       $inst setDoNotTouch $::reset_bypass_hold
       lappend held [$inst getName]
+      break
     }
   }
 }

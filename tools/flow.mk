@@ -111,7 +111,9 @@ $(FLOW_WORK)/macro.inputs: flow/strip.tcl flow/macros.tcl flow/pins.tcl flow/sra
 $(FLOW_WORK)/place.inputs: flow/post_global_place.tcl flow/sram_read_place.tcl flow/spare_cells.tcl \
                            flow/clock_gate_place.tcl flow/clock_tree.tcl flow/scan_stitch.tcl flow/scan_cells.tcl \
                            flow/stream_guides.tcl flow/stream_guides_release.tcl flow/stream_guide_table.tcl \
-                           $(wildcard flow/guides_$(OUTLINE).txt)
+                           flow/global_place_guides.tcl flow/unit_guides.tcl flow/unit_guides_release.tcl \
+                           flow/unit_guide_table.tcl $(wildcard flow/guides_$(OUTLINE).txt) \
+                           $(wildcard flow/units_$(OUTLINE).txt)
 	@mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@

@@ -86,6 +86,15 @@ ifneq ($(wildcard $(FLOW_SETTINGS_DIR)/guides_$(OUTLINE).txt),)
   export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/stream_guides.tcl
 endif
 
+# An outline with a unit table (flow/units_OUTLINE.txt, stepping C1 alone)
+# also guides its control units along the data flow, after the stream
+# guides. UNIT_COPIES=skip leaves out the operand-kind copies, for a netlist
+# that has none; a build folder must be fresh when it changes.
+ifneq ($(wildcard $(FLOW_SETTINGS_DIR)/units_$(OUTLINE).txt),)
+  export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/global_place_guides.tcl
+  export UNIT_COPIES ?= check
+endif
+
 # Read-data registers go to their macro pins and spare clusters are placed
 # on the global placement, and the chains, spare flops included, are
 # stitched on it before repair buffers them

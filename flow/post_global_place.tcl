@@ -9,6 +9,9 @@ source [file join $hook_dir transform_guides_release.tcl]
 # Stream guides of the outline's table, likewise
 source [file join $hook_dir stream_guides_release.tcl]
 
+# Unit guides of the outline's unit table, likewise
+source [file join $hook_dir unit_guides_release.tcl]
+
 # Read-data registers to their macro pins
 source [file join $hook_dir sram_read_place.tcl]
 

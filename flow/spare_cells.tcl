@@ -88,7 +88,7 @@ proc spare_zone {block dbu patterns widen} {
     }
     set name [$inst getName]
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {[unit_name_match $pattern $name]} {
         set box [$inst getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         break
@@ -104,9 +104,20 @@ proc spare_zone {block dbu patterns widen} {
                [expr {[lindex $xs [expr {int(0.9 * $last)}]] + $widen}]]
 }
 
-set zones [list \
-  registers [spare_zone $block $dbu {u_register_file.* u_apb_slave.* u_routing_stage.g_entry*} [expr {$spare_pitch / 2}]] \
-  sequencer [spare_zone $block $dbu {u_frame_sequencer.*} [expr {$spare_pitch / 2}]]]
+# An outline with a unit table takes its zones from that table, since its
+# map lies apart from the register file, beside the routing buffer
+source [file join [file dirname [info script]] unit_guide_table.tcl]
+set zone_patterns [unit_zone_table]
+if {[llength $zone_patterns] == 0} {
+  set zone_patterns {
+    registers {u_register_file.* u_apb_slave.* u_routing_stage.g_entry*}
+    sequencer {u_frame_sequencer.*}
+  }
+}
+set zones {}
+foreach {zone patterns} $zone_patterns {
+  lappend zones $zone [spare_zone $block $dbu $patterns [expr {$spare_pitch / 2}]]
+}
 
 # ============================================================================
 # Grid

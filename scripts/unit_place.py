@@ -216,7 +216,13 @@ def main():
                         help="write a copy of the DEF with the unit's cells moved one slice")
     arguments = parser.parse_args()
 
-    lines = [f'layout   {shown(arguments.def_path)}', f'table    {shown(arguments.table)}']
+    def named(path):
+        try:
+            return shown(path)
+        except ValueError:
+            return path
+
+    lines = [f'layout   {named(arguments.def_path)}', f'table    {named(arguments.table)}']
     status = 0
     try:
         masters = unit_placement.read_lef(arguments.lef)

@@ -42,7 +42,7 @@ proc unit_table_lines {} {
 }
 
 # Unit rules in table order, {s} and {c} expanded, as dicts of rule, unit,
-# place, fill, limit and pattern. Copy rules are left out under
+# place, fill, limit, cone and pattern. Copy rules are left out under
 # UNIT_COPIES=skip.
 proc unit_guide_table {} {
   set path [unit_table_path]
@@ -52,9 +52,9 @@ proc unit_guide_table {} {
     if {$kind eq "zone"} {
       continue
     }
-    if {$kind ni {unit copy} || [llength $line] != 6
+    if {$kind ni {unit copy} || [llength $line] != 7
         || ![string is double -strict [lindex $line 3]] || [lindex $line 3] <= 0 || [lindex $line 3] > 1
-        || ![string is double -strict [lindex $line 4]]
+        || ![string is double -strict [lindex $line 4]] || [lindex $line 5] ni {yes no}
         || ![regexp {^(buffer|middle|west|slice\{s\})$} [lindex $line 2]]} {
       utl::error FLW 1111 "unit guides: unread line '$line' in $path"
     }
@@ -67,8 +67,9 @@ proc unit_guide_table {} {
     foreach slice $slices {
       foreach lane $lanes {
         set expanded [string map [list \{s\} $slice \{c\} $lane] $line]
-        lassign $expanded rule unit place fill limit pattern
-        lappend rules [dict create rule $rule unit $unit place $place fill $fill limit $limit pattern $pattern]
+        lassign $expanded rule unit place fill limit cone pattern
+        lappend rules [dict create rule $rule unit $unit place $place fill $fill limit $limit cone $cone \
+                         pattern $pattern]
       }
     }
   }

@@ -49,6 +49,49 @@ foreach rule $rules {
   }
 }
 
+# Unnamed logic driven by the registers of a cone rule, up to the next
+# register, macro or named cell, clock and scan pins not followed
+foreach rule $rules {
+  if {[dict get $rule cone] ne "yes"} {
+    continue
+  }
+  set unit [dict get $rule unit]
+  array unset taken
+  foreach other [dict values $members] {
+    foreach inst $other {
+      set taken($inst) 1
+    }
+  }
+  set frontier [dict get $members $unit]
+  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          set master [$cell getMaster]
+          if {[info exists taken($cell)] || ![$sink isInputSignal] || [$master isBlock] || [$master isSequential]
+              || [string first . [$cell getName]] >= 0 || [[$sink getMTerm] getName] in {SCD SCE}} {
+            continue
+          }
+          set taken($cell) 1
+          dict lappend members $unit $cell
+          dict set areas $unit [expr {[dict get $areas $unit] + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+          lappend following $cell
+        }
+      }
+    }
+    set frontier $following
+  }
+}
+
 # ============================================================================
 # Places
 # ============================================================================
@@ -98,9 +141,14 @@ proc unit_guide_box {place area fill} {
   set side   [expr {min(sqrt($needed), ($band_uy - $band_ly) / 2)}]
   switch -regexp -matchvar found -- $place {
     {^buffer$} {
-      set width  [expr {$buffer_ux - $buffer_lx}]
-      set height [expr {min($needed / $width, ($band_uy - $band_ly) / 2)}]
-      return [list $buffer_lx $band_ly $buffer_ux [expr {$band_ly + $height}]]
+      lassign [dict get $columns centre] column_lx column_ux
+      if {$buffer_lx < $column_lx || $buffer_ux > $column_ux} {
+        utl::error FLW 1118 "unit guides: the routing buffer lies outside the centre column"
+      }
+      set height [expr {min($needed / ($column_ux - $column_lx), ($band_uy - $band_ly) / 2)}]
+      set half   [expr {max($column_ux - $column_lx, $needed / $height) / 2}]
+      set middle [expr {($buffer_lx + $buffer_ux) / 2}]
+      return [list [expr {$middle - $half}] $band_ly [expr {$middle + $half}] [expr {$band_ly + $height}]]
     }
     {^middle$} {
       set middle [expr {($core_lx + $core_ux) / 2}]
@@ -112,12 +160,11 @@ proc unit_guide_box {place area fill} {
     }
     {^slice([0-3])$} {
       lassign [dict get $columns slice[lindex $found 1]] column_lx column_ux
-      set middle [expr {($column_lx + $column_ux) / 2}]
-      return [list [expr {$middle - $side / 2}] [expr {$band_middle - $side / 2}] \
-                   [expr {$middle + $side / 2}] [expr {$band_middle + $side / 2}]]
+      set height [expr {min($needed / ($column_ux - $column_lx), ($band_uy - $band_ly) / 2)}]
+      return [list $column_lx [expr {$band_middle - $height / 2}] $column_ux [expr {$band_middle + $height / 2}]]
     }
   }
-  utl::error FLW 1118 "unit guides: unknown place $place"
+  utl::error FLW 1123 "unit guides: unknown place $place"
 }
 
 # ============================================================================

@@ -38,7 +38,8 @@ def read_rules(path, copies):
         words = line.split()
         if not words or words[0].startswith('#') or words[0] == 'zone':
             continue
-        if words[0] not in ('unit', 'copy') or len(words) != 6 or not PLACES.match(words[2]):
+        if words[0] not in ('unit', 'copy') or len(words) != 7 or not PLACES.match(words[2]) \
+                or words[5] not in ('yes', 'no'):
             raise CheckError(f'{path}:{number}: unread line: {line.strip()}')
         try:
             fill, limit = float(words[3]), float(words[4])
@@ -56,8 +57,8 @@ def read_rules(path, copies):
                 def expand(text):
                     return text.replace('{s}', str(slice_number)).replace('{c}', str(lane))
                 rules.append({'rule': words[0], 'unit': expand(words[1]), 'place': expand(words[2]),
-                              'limit': limit, 'pattern': expand(words[5]),
-                              'match': re.compile('^' + re.escape(expand(words[5])).replace(r'\*', '.*') + '$')})
+                              'limit': limit, 'pattern': expand(words[6]),
+                              'match': re.compile('^' + re.escape(expand(words[6])).replace(r'\*', '.*') + '$')})
     if not rules:
         raise CheckError(f'{path}: no unit rule')
     return rules, skipped

@@ -1424,6 +1424,81 @@ starting utilization of 52% leaves in C0's die.
 20.2 Control units along the data flow
 --------------------------------------
 
+C1 places each control unit beside the units that it serves, so that no
+control signal crosses the strip to reach its loads (findings FD1 to FD3 of
+the design review). The outline's unit table (``flow/units_c1.txt``) names
+the cells of each unit by an instance pattern and gives the unit a place.
+For global placement alone, after the stream guides, the cells of each
+place get a region sized from their area over a fill share, and every
+region is removed before legalization, as the stream guides are. The
+routing map's region also holds the unnamed logic that its registers
+drive, up to the next register, because a region that held the map's
+registers alone pushed its lookup and read-back multiplexers to the
+region's edge, where global routing overflowed.
+
+The rules and their limits are the following.
+
+==========================  =======================================  ===============================  ======
+Unit                        Instances                                Measure                          Limit
+==========================  =======================================  ===============================  ======
+Operand-kind copy, slice s  ``u_mac_array.g_slice[s].operand_kind``  share of its cells in slice s    100 %
+Lane c of slice s           ``u_mac_array.g_slice[s].g_lane[c]``     share of its cells in slice s    90 %
+Routing map                 ``u_routing_stage.g_entry[*]``           90th percentile distance to the  550 um
+                                                                     routing buffer's pin edge
+Frame sequencer             ``u_frame_sequencer``                    centroid's offset from the       248 um
+                                                                     strip's middle
+Register file, APB slave    ``u_register_file``, ``u_apb_slave``     90th percentile distance from    355 um
+                                                                     the west core edge
+==========================  =======================================  ===============================  ======
+
+The limits follow from C1's die (section 19.2). The core runs from 10.08
+to 3,346.08 um, so the strip's middle lies at x = 1,678.08 um, and the
+logic band between the macro keep-outs runs from 170.12 to 687.94 um
+(517.8 um). The centre column is 496.64 um wide and each slice 709.84 um.
+
+* The map supplies the routing buffer's read address in every read slot
+  and is written from the register file over a full cycle, so it belongs
+  beside the buffer's pins: in the centre column, in the south half of the
+  band. The buffer is placed MX with its pins facing north, and its pin
+  edge lies at y = 130.12 um. The point of that area farthest from the
+  middle of the pin edge lies half the column (248.3 um) to the side and
+  the halo (40 um) and half the band (258.9 um) above it, 547.2 um in
+  all, so the limit is 550 um.
+* The sequencer's centroid must lie over the centre column, within half
+  its width (248 um) of the strip's middle. Its broadcasts then reach
+  either end of the strip within 1,668 + 248 = 1,916 um.
+* A copy is the two registers that select the operands of its slice's two
+  lanes. A register outside the slice brings back the select wire across a
+  slice edge that the copy removes, so every cell of the copy must lie in
+  its slice.
+* A lane's 200 or so registers spread over about 200 um of its slice. At
+  90 %, a lane that crosses its slice's edge by a tenth of that passes,
+  and one whose bulk lies in the next slice fails.
+* The register file and the APB slave stay in the west half of slice 0
+  (355 um), beside the APB pins on the west edge.
+
+A unit's cells are those whose instance names match its pattern, which
+are its registers, clock gates and the cells that synthesis names after
+them. Unnamed logic is not counted. A cell belongs to the first rule that
+it matches, in the table's order, and lies in a slice when its centre
+does. ``make STEPPING=c1 unit-place`` checks the placed DEF and
+``unit-place-final`` the final DEF. Each fails on a rule beyond its limit,
+a pattern that matches no cell, an unreadable table, outline table, DEF or
+LEF, a cell whose master the LEF lacks, and a missing routing buffer. The
+copy rules can be left out only by ``UNIT_COPIES=skip``, for a netlist
+that has no copies, and the report then lists them as skipped and says so
+in its verdict. ``make STEPPING=c1 unit-place-fault`` moves the map's
+cells, and in a second copy of the placed layout those of lane 0 of slice
+2, one slice width along the strip, and each copy must fail with that
+unit.
+
+The dense spare zones of section 15 take their units from the same table
+on C1: the register file and APB slave, the map, and the sequencer, each
+zone spanning its own registers. The doubled clusters therefore follow the
+map and the sequencer to the centre column, and a third zone stays at the
+west edge. Global routing of C1 must end with no gcell edge over its
+adjusted capacity.
+
 20.3 RTL change and proof against C0
 ------------------------------------
 

@@ -83,6 +83,12 @@ Y1     0bd0574+  placement, compact      -         -         -          -       
 Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
+N4     9408f92   global route, C1        +0.091    0.000     +0.214     0         -      4,335.2 mm wire, no unit guide
+N5     e19f966+  global route, C1        +0.066    0.000     +0.219     31        -      4,614.7 mm, square unit guides
+N6     e19f966+  global route, C1        +0.124    0.000     +0.202     32        -      4,612.7 mm, guides across slices
+N7     6f48257+  global route, C1        +0.125    0.000     +0.180     28        -      4,739.5 mm, map guide at 0.25
+N8     6f48257+  global route, C1        +0.125    0.000     +0.178     1         -      4,580.8 mm, map with its logic
+N9     44c0fa5   global route, C1        +0.050    0.000     +0.224     0         -      4,538.0 mm, lanes at 0.35
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -118,7 +124,11 @@ compact outline's stream guides, Y2 judged by sign-off's timing checks at
 160 MHz before the ECO stage, and X2 is the compact outline placed again
 with them, signed off at both grades without the record, with its
 160 MHz figures. X3 is the recorded sign-off of X2's layout at both
-grades, with its 160 MHz figures and hold at the fast corner.
+grades, with its 160 MHz figures and hold at the fast corner. N4 to N9
+are stepping C1 on C0's RTL, built to global route at 5.714 ns: WNS and
+hold are the flow's figures after global routing and repair at the slow
+corner, the overflow the gcell edges over capacity at its end, and N5 to
+N8 ran with trial settings in the working tree that were not kept.
 The records
 below give the reports behind each line.
 
@@ -206,6 +216,8 @@ below give the reports behind each line.
   chains side by side.
 * ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
   its sign-off at both grades, with its placement trials P1 to P3.
+* ``n4_c1_units.rst`` covers N4 to N9, stepping C1's control units guided
+  along the data flow, judged at placement and global route.
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
 each layout and grade, against which every later run is compared.

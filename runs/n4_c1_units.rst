@@ -134,6 +134,10 @@ where C0's one register zone spanned the west end with the map.
   N8 ran on trial settings in the working tree (commits e19f966 to
   6f48257), not kept. N8's placed DEF was not kept, so its units' places
   are not given.
+* C0's flow was placed again from this tree (``make STEPPING=c0 place``),
+  and its placed DEF has the md5 of C0's placed DEF before the change
+  (1d630870). B0's layout was not rebuilt. Its flow has no unit table, so
+  it runs the same unchanged paths as C0's.
 * ``make STEPPING=c1 unit-place-fault`` moved the map 709.84 um east and
   lane 0 of slice 2 709.84 um west in copies of N9's placed DEF, and both
   copies failed with their unit (the map at 1,206.0 um, the lane with

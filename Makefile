@@ -885,7 +885,7 @@ endif
 ifeq ($(STEPPING),c1)
   SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv simulations bench-sim bench-fault first-index-fault \
                     read-gate-proof read-gate-proof-fault c1-proof c1-proof-fault \
-                    drop-in drop-in-fault drop-in-final drop-in-final-fault unit-place unit-place-fault
+                    drop-in drop-in-fault drop-in-final drop-in-final-fault unit-place unit-place-final unit-place-fault
 endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release

@@ -91,6 +91,12 @@ N12    6c99ef1+  detailed placement      -0.283    -82.391   -0.652     -       
 N13    e68622b   detailed placement      -0.283    -82.215   -0.620     -         -      guides 160 x 150, 357.5 um
 N14    6c99ef1+  detailed placement      -0.283    -82.218   -0.630     -         -      guides 160 x 130, 344.7 um
 N15    e68622b   final, 175 MHz slack    +0.115    0.000     +0.068     0         -      final reach 357.5 um
+N4     9408f92   global route, C1        +0.091    0.000     +0.214     0         -      4,335.2 mm wire, no unit guide
+N5     e19f966+  global route, C1        +0.066    0.000     +0.219     31        -      4,614.7 mm, square unit guides
+N6     e19f966+  global route, C1        +0.124    0.000     +0.202     32        -      4,612.7 mm, guides across slices
+N7     6f48257+  global route, C1        +0.125    0.000     +0.180     28        -      4,739.5 mm, map guide at 0.25
+N8     6f48257+  global route, C1        +0.125    0.000     +0.178     1         -      4,580.8 mm, map with its logic
+N9     44c0fa5   global route, C1        +0.050    0.000     +0.224     0         -      4,538.0 mm, lanes at 0.35
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -133,6 +139,11 @@ before the clock tree, and their area column gives the worst register
 reach of a stream port against C1's limit of 400 um. N15 is N13 taken to
 the final layout, with the figures of sign-off's slack check at 175 MHz
 that the ECO stage runs.
+grades, with its 160 MHz figures and hold at the fast corner. N4 to N9
+are stepping C1 on C0's RTL, built to global route at 5.714 ns: WNS and
+hold are the flow's figures after global routing and repair at the slow
+corner, the overflow the gcell edges over capacity at its end, and N5 to
+N8 ran with trial settings in the working tree that were not kept.
 The records
 below give the reports behind each line.
 
@@ -224,6 +235,8 @@ below give the reports behind each line.
   its sign-off at both grades, with its placement trials P1 to P3.
 * ``n10_c1_port_reach.rst`` covers N10 to N15, stepping C1's stream guides
   against the port reach of 175 MHz, and its drop-in check against C0.
+* ``n4_c1_units.rst`` covers N4 to N9, stepping C1's control units guided
+  along the data flow, judged at placement and global route.
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
 each layout and grade, against which every later run is compared.

@@ -122,6 +122,7 @@ include scripts/analysis.mk
 include scripts/place_power.mk
 include scripts/compare.mk
 include scripts/hold_paths.mk
+include scripts/hold_cells.mk
 include scripts/grade_timing.mk
 include scripts/records.mk
 

@@ -91,6 +91,13 @@ endif
 # stitched on it before repair buffers them
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/post_global_place.tcl
 
+# Trial only, off in every stepping (run J6): SCAN_GATE_GROUPS=1 stitches
+# the flops behind each clock gate one after another. On C1 it took the
+# transforms' scan-stitch hold cells from 26 to 3 but tripled the scan link
+# length (174.4 to 486.8 mm), because every word of a transform register
+# spans the whole register.
+export SCAN_GATE_GROUPS ?= 0
+
 # Trial only, off in the signed-off flow: SLICE_REGIONS=1 fences each
 # stream's units into its slice for global placement and releases the
 # fences before the chains are stitched

@@ -12,6 +12,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] scan_cells.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set chain_count  8
 set column_width 20.0
@@ -58,10 +59,92 @@ if {[llength $pclk_points] != [dict size $pclk_flops]} {
 # ============================================================================
 # Path and cuts
 # ============================================================================
+proc serpentine {points} {
+  return [lsort -integer -index 0 [lsort -real -index 1 $points]]
+}
+
+# Clock gate that drives a flop's clock pin through buffers, or "" for an
+# ungated flop
+proc scan_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set kind [clock_cell_kind [$cell getMaster]]
+    if {$kind eq "gate"} {
+      return [$cell getName]
+    }
+    if {$kind ne "buffer"} {
+      return ""
+    }
+    set net NULL
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# With SCAN_GATE_GROUPS set, the flops behind one clock gate are stitched
+# one after another. The serpentine then runs over the ungated flops and the
+# centroids of the gate groups, and each group is walked from the end nearer
+# to the last flop before it. Location alone links flops of different words
+# of a transform register, and where the tree hangs those word gates on
+# different top branches, hold repair buffers the links.
+proc gate_grouped {points column_width} {
+  set groups {}
+  set items {}
+  foreach point $points {
+    set gate [scan_clock_gate [lindex $point 2]]
+    if {$gate eq ""} {
+      lappend items [list {*}[lrange $point 0 1] [list $point]]
+    } else {
+      dict lappend groups $gate $point
+    }
+  }
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $members {
+      set sum_x [expr {$sum_x + [lindex $point 3]}]
+      set sum_y [expr {$sum_y + [lindex $point 4]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set column [expr {int(floor($x / $column_width))}]
+    lappend items [list $column [expr {$column % 2 ? -$y : $y}] [serpentine $members]]
+  }
+
+  set ordered {}
+  foreach item [serpentine $items] {
+    set members [lindex $item 2]
+    if {[llength $ordered] && [llength $members] > 1} {
+      lassign [lrange [lindex $ordered end] 3 4] last_x last_y
+      set head [lindex $members 0]
+      set tail [lindex $members end]
+      set to_head [expr {abs([lindex $head 3] - $last_x) + abs([lindex $head 4] - $last_y)}]
+      set to_tail [expr {abs([lindex $tail 3] - $last_x) + abs([lindex $tail 4] - $last_y)}]
+      if {$to_tail < $to_head} {
+        set members [lreverse $members]
+      }
+    }
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
+set gate_groups [expr {[info exists ::env(SCAN_GATE_GROUPS)] && $::env(SCAN_GATE_GROUPS)}]
 set path {}
 foreach points [list $pclk_points $clk_points] {
-  foreach point [lsort -integer -index 0 [lsort -real -index 1 $points]] {
-    lappend path $point
+  if {$gate_groups} {
+    lappend path {*}[gate_grouped $points $column_width]
+  } else {
+    lappend path {*}[serpentine $points]
   }
 }
 set pclk_count [llength $pclk_points]

@@ -36,3 +36,51 @@ hold-cells-fault: scripts/hold_cells.py
 	  grep -E "^FAIL  FAULT: $$says" $(HOLD_CELLS_FAULT)/$$kind.rpt || { echo "hold-cells-fault: $$kind copy failed for another reason"; exit 1; }; \
 	done
 	@echo "hold-cells-fault: the dangling hold cell and the cut layout fail as expected"
+
+# ============================================================================
+# Transform scan links
+# ============================================================================
+# The hold path into every scan pin of the transforms, timed as the repairs
+# saw it on the tree stage's database and as sign-off's parasitics give it
+# on the final netlist, with the gates and tree branches of both ends
+STITCH_DIR := $(LAYOUT_BUILD)/check/stitch_trace
+STITCH_PINS = awk '$$4 == "flop" && $$5 ~ /u_transform/ {print $$5 "/SCD"}' $(1) > $@ && test -s $@
+
+$(STITCH_DIR)/stage_pins.txt: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(call STITCH_PINS,$(FLOW_RESULTS)/scan_chains.txt)
+
+$(STITCH_DIR)/signoff_pins.txt: $(FINAL_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	$(call STITCH_PINS,$<)
+
+$(STITCH_DIR)/stage_grt.json: $(STITCH_DIR)/stage_pins.txt $(FLOW_RESULTS)/4_cts.odb scripts/stitch_stage.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/stitch_stage.tcl STITCH_PINS=$< \
+	  STITCH_OUT=$(STITCH_DIR)/stage > $(STITCH_DIR)/stage.log 2>&1 || { tail -5 $(STITCH_DIR)/stage.log; exit 1; }
+	grep -q '^stitch paths written' $(STITCH_DIR)/stage.log
+
+$(STITCH_DIR)/signoff.json: $(STITCH_DIR)/signoff_pins.txt $(FINAL_DIR)/$(DESIGN).v $(SIGNOFF_RUN)/report.json \
+                            scripts/stitch_clocks.tcl
+	STITCH_LIBERTY="$(CORNER_LIBERTY_fast)" STITCH_NETLIST=$(FINAL_DIR)/$(DESIGN).v STITCH_TOP=$(DESIGN) \
+	STITCH_SPEF=$(SIGNOFF_RUN)/parasitics/$(HOLD_PATHS_CORNER).spef \
+	STITCH_SDC=$(SIGNOFF_RUN)/timing/func/$(HOLD_PATHS_CORNER)/effective.sdc \
+	STITCH_PINS=$< STITCH_JSON=$@ \
+	sta -no_init -no_splash -exit scripts/stitch_clocks.tcl > $(STITCH_DIR)/signoff.log 2>&1 || { tail -5 $(STITCH_DIR)/signoff.log; exit 1; }
+	grep -q '^stitch paths written' $(STITCH_DIR)/signoff.log
+
+.PHONY: stitch-trace stitch-trace-signoff stitch-trace-fault
+stitch-trace: $(STITCH_DIR)/stage_grt.json $(FLOW_DEF_CTS) scripts/stitch_trace.py
+	$(PYTHON) scripts/stitch_trace.py --view place=$(STITCH_DIR)/stage_place.json,$(FLOW_DEF_CTS) \
+	  --view grt=$(STITCH_DIR)/stage_grt.json,$(FLOW_DEF_CTS) --report $(STITCH_DIR)/stage.rpt
+
+stitch-trace-signoff: $(STITCH_DIR)/signoff.json scripts/stitch_trace.py
+	$(PYTHON) scripts/stitch_trace.py --view signoff=$<,$(FINAL_DIR)/$(DESIGN).def --report $(STITCH_DIR)/signoff.rpt
+
+# Paths that hold no transform link must fail the trace
+stitch-trace-fault: scripts/stitch_trace.py
+	@mkdir -p $(STITCH_DIR)/fault
+	echo '{"checks": []}' > $(STITCH_DIR)/fault/empty.json
+	@if $(PYTHON) scripts/stitch_trace.py --view empty=$(STITCH_DIR)/fault/empty.json,$(FINAL_DIR)/$(DESIGN).def \
+	     --report $(STITCH_DIR)/fault/empty.rpt > /dev/null; then echo "stitch-trace-fault: no links passed"; exit 1; fi
+	grep '^FAIL  .*no scan link inside a transform' $(STITCH_DIR)/fault/empty.rpt
+	@echo "stitch-trace-fault: a trace without transform links fails as expected"

@@ -85,6 +85,9 @@ X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1       
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
 T3     738e9fd   C0 layout at 5.714 ns   -0.205    -         -          -         -      352 endpoints under 0.20 ns
 CI2    b6dbda1+  CI rehearsal, PASS      -         -         -          -         -      B0 and C1 chains, 779 s
+J4     111a488   hold cells by unit      -         -         -          -         -      B0 2,485, C0 3,681, C1 1,866
+J5     560711c+  global route, C1        +0.090    0.000     +0.228     1         -      1,826 hold cells, 26 on stitches
+J6     560711c+  global route, C1        +0.107    0.000     +0.223     2         -      gate groups, 486.8 mm scan links
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -121,6 +124,11 @@ compact outline's stream guides, Y2 judged by sign-off's timing checks at
 with them, signed off at both grades without the record, with its
 160 MHz figures. X3 is the recorded sign-off of X2's layout at both
 grades, with its 160 MHz figures and hold at the fast corner.
+J4 counts the hold cells of the final layouts of W4, CS1 and C1's first
+layout by unit and traces the transforms' scan stitches. J5 and J6 are
+C1's layout to global routing at 5.714 ns, with global-route parasitics,
+J5 stitched by location and J6 with the flops of each clock gate stitched
+together (not taken).
 The records
 below give the reports behind each line.
 
@@ -142,6 +150,8 @@ below give the reports behind each line.
 * ``t1_baseline_160.rst`` covers T1.
 * ``t3_c0_at_175.rst`` covers T3, C0's layout timed at 175 MHz.
 * ``ci2_rehearsal.rst`` covers CI2, the CI rehearsal before C1's RTL.
+* ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
+  transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.

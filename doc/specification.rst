@@ -1433,5 +1433,44 @@ starting utilization of 52% leaves in C0's die.
 20.5 Hold cells
 ---------------
 
+Hold repair adds its cells after the tree is built and again at global
+routing, both with a margin of 0.1 ns. ``make hold-cells`` counts them on a
+layout by the unit of the pins they serve and by the kind of net, scan
+stitch or functional. C0 carries 1,196 more than B0's strip, 628 of them on
+scan links inside the transforms. Such a link joins the flops of two words
+of one transform register, because every word spans its whole register.
+The sixteen word gates of a register lie within about 70 um of each other,
+and where a top branch of the tree passes between them the links that
+cross it see up to 0.18 ns of skew in the global-route estimate. In C0
+three registers were split at the first branch level and two more at the
+second, and the repair at global routing buffered 425 of their links with
+601 cells.
+
+C1 keeps C0's stitching by location. Stitching the flops of each gate
+together took C1's transform stitch cells from 26 to 3 but nearly tripled
+the scan link length, which costs more power in ``func`` than the cells it
+saves. C1's first layout hangs every register's word gates under one
+first-level branch, so the mechanism is absent there, but it rests on the
+tree and not on a rule. The following table compares the steppings by unit
+group, counted in run J4 on the final layouts of runs W4 and CS1 and in
+run J5 on C1's layout at global routing.
+
+==========================  =======  =======  =======
+Hold cells                  B0       C0       C1
+==========================  =======  =======  =======
+Transforms                  109      737      26
+Other scan stitches         35       66       9
+Delay lines                 1,524    1,822    1,225
+Stream ports and inputs     345      402      288
+Register file and APB       329      414      264
+Every other unit            143      240      14
+Total                       2,485    3,681    1,826
+Area, um2                   21,198   30,792   15,764
+==========================  =======  =======  =======
+
+Rows other than the first two count functional and shared cells alone.
+``make stitch-trace`` gives, for a new layout, the shared tree depth and
+the skew of every transform link as the two repairs see them.
+
 20.6 Drop-in for C0
 -------------------

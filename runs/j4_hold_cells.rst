@@ -28,25 +28,25 @@ integration build (C0's RTL at 5.714 ns, md5 ed434d1b, built before the
 clock-port fanout change 103a394). The table gives scan, functional and
 total counts, with shared cells in the total only.
 
-========================  =====  =====  =====  =====  =====  =====  =====  =====  =====
-Unit                      B0                   C0                   C1, first layout
-------------------------  -------------------  -------------------  -------------------
-\                         scan   func   total  scan   func   total  scan   func   total
-========================  =====  =====  =====  =====  =====  =====  =====  =====  =====
-Analysis transforms       10     0      10     412    0      419    23     0      23
-Synthesis transforms      99     0      99     315    0      318    3      0      3
-Analysis delay lines      0      841    841    17     829    846    0      609    609
-Synthesis delay lines     3      678    686    0      993    993    0      607    610
-Multiply array            5      1      7      16     3      19     4      0      6
-Routing stage             5      96     102    5      163    169    0      12     12
-Stream inputs             4      314    318    4      281    285    6      294    301
-Stream outputs            16     0      16     11     0      11     0      2      3
-Coefficient memory        0      21     21     9      54     63     0      1      1
-Register file, APB        0      329    329    0      414    414    0      296    296
-Ports, spares, other      2      54     56     4      140    144    2      0      2
-Total                     144    2,334  2,485  793    2,877  3,681  38     1,821  1,866
-Area, um2                                21,198               30,792               16,088
-========================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Unit                      B0                      C0                      C1, first
+------------------------  ----------------------  ----------------------  ----------------------
+\                         scan    func    total   scan    func    total   scan    func    total
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Analysis transforms       10      0       10      412     0       419     23      0       23
+Synthesis transforms      99      0       99      315     0       318     3       0       3
+Analysis delay lines      0       841     841     17      829     846     0       609     609
+Synthesis delay lines     3       678     686     0       993     993     0       607     610
+Multiply array            5       1       7       16      3       19      4       0       6
+Routing stage             5       96      102     5       163     169     0       12      12
+Stream inputs             4       314     318     4       281     285     6       294     301
+Stream outputs            16      0       16      11      0       11      0       2       3
+Coefficient memory        0       21      21      9       54      63      0       1       1
+Register file, APB        0       329     329     0       414     414     0       296     296
+Ports, spares, other      2       54      56      4       140     144     2       0       2
+Total                     144     2,334   2,485   793     2,877   3,681   38      1,821   1,866
+Area, um2                                 21,198                  30,792                  16,088
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 C0's 1,196 more cells than B0 are 628 in the transforms and 568
 functional, most of those into the synthesis delay lines (+307), the
@@ -110,15 +110,16 @@ each. C1's first layout splits none at the first level.
 The branches differ most in the global-route estimate. On the clock path
 of analysis transform 0, word 1, the wire from ``clkbuf_1_0_0_clk`` to
 ``clkbuf_3_3__f_clk`` took 0.059 ns at global routing against 0.041 ns at
-placement, and the flop's clock arrived 0.089 ns later than at placement. Every
-one of C0's 425 links under the repair margin at global routing has a
-shared depth of 1 or 2, and the repair at that stage added 601 cells to
+placement, and the flop's clock arrived 0.089 ns later than at placement.
+Every one of C0's 425 links under the repair margin at global routing has
+a shared depth of 1 or 2, and the repair at that stage added 601 cells to
 them. Sign-off's extraction puts only 30 of the same links under 0.1 ns,
 so most of these cells answer the global-route estimate of the top branch
 wires rather than the routed tree. In short, C0's extra transform cells
-come from word gates of one register on different top branches, which the
-stitching by location links about 600 times a split register, timed with
-a global-route skew between those branches of up to 0.18 ns.
+come from registers whose word gates hang on different top branches, from
+the 500 to 550 two-gate links that the stitching by location makes in each
+register, and from a global-route skew of up to 0.18 ns between those
+branches.
 
 3 Stitch trial
 ==============
@@ -126,16 +127,16 @@ a global-route skew between those branches of up to 0.18 ns.
 J6 set ``SCAN_GATE_GROUPS=1``, which stitches the flops behind each clock
 gate one after another. The serpentine runs over the ungated flops and the
 centroids of the gate groups, and each group is walked from the end nearer
-to the flop before it. A cheaper order that sorts each 20 um column tile by
-the gate's place was tried first on C0's placed flops and gates, off line.
-With tiles of 10 to 80 um it left the links that cross a top branch at
-1,396 to 1,720 against 1,665, for 98 to 188 mm of transform link wire
-against 90.8 mm, since the gates of one register lie too close together
-for their place to tell the branch. Gate groups took that figure to 51,
-and the wire to 329.5 mm. J5 and J6 ran ``make STEPPING=c1 cts grt`` from
-the same synthesized netlist, with 3 threads, on commit 560711c with the
-stitch script of commit 535295f. The figures are from the tree stage and global
-routing.
+to the flop before it. A cheaper order was tried first on C0's placed
+flops and gates, off line: the flops of each tile of a serpentine column
+(20 um wide, 10 to 80 um tall) sorted by the place of their gate. It left
+the links that cross a top branch at 1,396 to 1,720 against 1,665, for 98
+to 188 mm of transform link wire against 90.8 mm, since the gates of one
+register lie too close together for their place to tell the branch. Gate
+groups took that figure to 51, and the wire to 329.5 mm. J5 and J6 ran
+``make STEPPING=c1 cts grt`` from the same synthesized netlist, with 3
+threads, on commit 560711c with the stitch script of commit 535295f. The
+figures are from the tree stage and global routing.
 
 =======================================  =============  ===============
 Figure                                   J5, location   J6, gate groups
@@ -148,7 +149,7 @@ Hold cell area, um2                      15,763.5       16,019.3
 Scan link length, mm                     174.4          486.8
 Global-route wire, mm                    4,327.9        4,577.5
 Edges over capacity at global routing    1              2
-Tree skew at the slow corner, ps         104.2          93.9
+Tree skew from the tree builder, ps      104.2          93.9
 Setup WNS at global routing, slow, ns    +0.090         +0.107
 Hold WNS at global routing, fast, ns     +0.100         +0.099
 =======================================  =============  ===============

@@ -97,6 +97,9 @@ N6     e19f966+  global route, C1        +0.124    0.000     +0.202     32      
 N7     6f48257+  global route, C1        +0.125    0.000     +0.180     28        -      4,739.5 mm, map guide at 0.25
 N8     6f48257+  global route, C1        +0.125    0.000     +0.178     1         -      4,580.8 mm, map with its logic
 N9     44c0fa5   global route, C1        +0.050    0.000     +0.224     0         -      4,538.0 mm, lanes at 0.35
+J4     111a488   hold cells by unit      -         -         -          -         -      B0 2,485, C0 3,681, C1 1,866
+J5     560711c+  global route, C1        +0.090    0.000     +0.228     1         -      1,826 hold cells, 26 on stitches
+J6     560711c+  global route, C1        +0.107    0.000     +0.223     2         -      gate groups, 486.8 mm scan links
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -144,6 +147,11 @@ are stepping C1 on C0's RTL, built to global route at 5.714 ns: WNS and
 hold are the flow's figures after global routing and repair at the slow
 corner, the overflow the gcell edges over capacity at its end, and N5 to
 N8 ran with trial settings in the working tree that were not kept.
+J4 counts the hold cells of the final layouts of W4, CS1 and C1's first
+layout by unit and traces the transforms' scan stitches. J5 and J6 are
+C1's layout to global routing at 5.714 ns, with global-route parasitics,
+J5 stitched by location and J6 with the flops of each clock gate stitched
+together (not taken).
 The records
 below give the reports behind each line.
 
@@ -165,6 +173,8 @@ below give the reports behind each line.
 * ``t1_baseline_160.rst`` covers T1.
 * ``t3_c0_at_175.rst`` covers T3, C0's layout timed at 175 MHz.
 * ``ci2_rehearsal.rst`` covers CI2, the CI rehearsal before C1's RTL.
+* ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
+  transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.

@@ -8,7 +8,8 @@ endif
 BENCH_DIR     := $(BUILD)/bench_sim
 BENCH_SOURCES := tb/apb_master.sv tb/stream_source.sv tb/stream_sink.sv tb/carrier_router_tb.sv
 BENCH_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' 2>/dev/null)
-BENCH_PERIODS := 7.2727 6.25
+# Stepping C1 runs its 175 MHz grade too
+BENCH_PERIODS := 7.2727 6.25 $(if $(GRADE_175),5.714)
 
 ifeq ($(strip $(BENCH_RUNS)),)
   $(warning $(DESIGN_FILE) lists no bench runs)
@@ -22,7 +23,7 @@ define bench_run
 endef
 
 # ============================================================================
-# Every run at both grades
+# Every run at every grade
 # ============================================================================
 .PHONY: bench-sim
 bench-sim:
@@ -42,7 +43,7 @@ bench-sim:
 # Flag faults
 # ============================================================================
 # Each fault is planted in a copy of the RTL, and the commit_applied run
-# must fail on it at both grades with the message named here: the clear winning over a set
+# must fail on it at every grade with the message named here: the clear winning over a set
 # in its cycle, a clear by any FLAGS write, and the flag set when COMMIT is
 # taken instead of when the map is copied.
 BENCH_FAULT_DIR := $(BENCH_DIR)/fault

@@ -118,6 +118,7 @@ include formal/read_gate.mk
 include formal/rtl_difference.mk
 include formal/port_proof.mk
 include formal/c0_proof.mk
+include formal/c1_proof.mk
 include scripts/analysis.mk
 include scripts/place_power.mk
 include scripts/compare.mk

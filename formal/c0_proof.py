@@ -78,7 +78,9 @@ def parse_arguments():
     parser.add_argument("--liberty", action="append", default=[], help="Liberty of the SRAM macros")
     parser.add_argument("--cut", action="append", default=[], help="module taken out at its pins")
     parser.add_argument("--macro-map", required=True)
-    parser.add_argument("--lemmas", required=True)
+    parser.add_argument("--lemmas", help="invariants over both versions, which let induction close")
+    parser.add_argument("--correspondence", help="registers new in the revision, each with the reference register it equals")
+    parser.add_argument("--names", default="B0,C0", metavar="REFERENCE,REVISED", help="steppings named in the report")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE", help="input held in every cycle")
     parser.add_argument("--reset", required=True, metavar="PORT=VALUE", help="reset input and its active level")
     parser.add_argument("--reset-cycles", type=int, required=True)
@@ -207,9 +209,13 @@ def stop_sessions(signal_number, frame):
     sys.exit(128 + signal_number)
 
 
-def main():
+# The sides keep the keys b0 and c0 for the reference and the revision, and
+# the report names them as --names says
+def main(argument=ARGUMENT):
     signal.signal(signal.SIGTERM, stop_sessions)
     arguments = parse_arguments()
+    reference_name, revised_name = arguments.names.split(",")
+    shown = {"b0": reference_name, "c0": revised_name}
     os.makedirs(arguments.work, exist_ok=True)
     failed = []
     started = time.time()
@@ -243,7 +249,7 @@ def main():
             continue
         theirs = fields[2].split()
         if (fields[1] == "same" and len(theirs) != 1) or (fields[1] != "same" and len(theirs) < 2):
-            failed.append(f"{place}: {fields[1]} takes {'one B0 port' if fields[1] == 'same' else 'two or more B0 ports'}")
+            failed.append(f"{place}: {fields[1]} takes {'one' if fields[1] == 'same' else 'two or more'} {reference_name} port{'' if fields[1] == 'same' else 's'}")
             continue
         mapping.append((port_of(fields[0]), fields[1], [port_of(text) for text in theirs]))
 
@@ -257,6 +263,23 @@ def main():
     def in_wrapper(name):
         return any(name.startswith(scope + ".") for scope in wrappers)
 
+    # Registers new in the revision, each equal to one reference register
+    copies = {}
+    for place, fields in (read_table(arguments.correspondence, 2) if arguments.correspondence else []):
+        if len(fields) != 2 or fields[0] in copies:
+            failed.append(f"{place} cannot be read, or names its register twice")
+            continue
+        copy, original = fields
+        if copy not in c0.registers or copy in b0.registers:
+            failed.append(f"{place}: {copy} is not a register of {revised_name} alone")
+        elif original not in b0.registers:
+            failed.append(f"{place}: {original} is not a register of {reference_name}")
+        elif (b0.register(original)["type"] != c0.register(copy)["type"]
+              or b0.register(original)["parameters"] != c0.register(copy)["parameters"]):
+            failed.append(f"{place}: {copy} differs from {original} in type, width or reset value")
+        else:
+            copies[copy] = original
+
     shared, apart = [], {"b0": [], "c0": []}
     for name in sorted(set(b0.registers) | set(c0.registers)):
         if in_wrapper(name):
@@ -264,8 +287,10 @@ def main():
                 if name in side.registers:
                     apart[side_name].append(name)
             continue
+        if name in copies:
+            continue
         if name not in c0.registers or name not in b0.registers:
-            failed.append(f"register {name} is only in {'b0' if name in b0.registers else 'c0'}, outside the mapped wrappers")
+            failed.append(f"register {name} is only in {shown['b0' if name in b0.registers else 'c0']}, outside the mapped wrappers")
             continue
         ours, theirs = b0.register(name), c0.register(name)
         if ours["type"] != theirs["type"] or ours["parameters"] != theirs["parameters"]:
@@ -275,11 +300,14 @@ def main():
     for name in shared:
         b0.expose_register(name)
         c0.cut_register(name)
+    for copy, original in copies.items():
+        b0.expose_register(original)
+        c0.cut_register(copy)
 
     # Lemmas over full names in both versions
     lemma_checks = []
     lemma_ports = {"b0": {}, "c0": {}}
-    for place, fields in read_table(arguments.lemmas, 2):
+    for place, fields in (read_table(arguments.lemmas, 2) if arguments.lemmas else []):
         if len(fields) != 2:
             failed.append(f"{place} cannot be read")
             continue
@@ -312,10 +340,10 @@ def main():
             elif kind in arguments.cut:
                 cut[name] = side.evert(name)
             else:
-                failed.append(f"{side_name}: cell {name} of type {kind} is neither a macro nor a cut module")
+                failed.append(f"{shown[side_name]}: cell {name} of type {kind} is neither a macro nor a cut module")
         remaining = [name for name, cell in side.module["cells"].items() if not cell["type"].startswith("$")]
         if remaining:
-            failed.append(f"{side_name}: cells left unexplained: {', '.join(remaining)}")
+            failed.append(f"{shown[side_name]}: cells left unexplained: {', '.join(remaining)}")
 
     # Every macro port appears in the map exactly once
     ports = {side_name: {} for side_name in sides}
@@ -326,7 +354,7 @@ def main():
                 if function.startswith("BIST_"):
                     function = "BIST"
                 elif function not in PIN_FUNCTIONS:
-                    failed.append(f"{side_name}: macro pin {cell}.{pin} has no rule")
+                    failed.append(f"{shown[side_name]}: macro pin {cell}.{pin} has no rule")
                 ports[side_name].setdefault((cell, prefix), {})[pin.split("_", 1)[1]] = (direction, width)
     named = {"b0": [], "c0": []}
     for ours, _, theirs in mapping:
@@ -335,11 +363,11 @@ def main():
     for side_name in sides:
         for port in named[side_name]:
             if port not in ports[side_name]:
-                failed.append(f"macro map names {side_name} port {'.'.join(port)}, which {side_name} does not have")
+                failed.append(f"macro map names {shown[side_name]} port {'.'.join(port)}, which {shown[side_name]} does not have")
         for port in ports[side_name]:
             count = named[side_name].count(port)
             if count != 1:
-                failed.append(f"{side_name} macro port {'.'.join(port)} appears {count} times in the macro map")
+                failed.append(f"{shown[side_name]} macro port {'.'.join(port)} appears {count} times in the macro map")
 
     # Write both modules
     for side_name, side in sides.items():
@@ -382,6 +410,8 @@ def main():
             drive(side_name, name, base.escaped("clk") if name == "clk" else base.escaped("in." + name))
     for name in shared:
         drive("c0", f"{name}.Q", base.escaped(f"b0.{name}.Q"))
+    for copy, original in copies.items():
+        drive("c0", f"{copy}.Q", base.escaped(f"b0.{original}.Q"))
 
     cycle_bits = max(arguments.reset_cycles.bit_length(), 1) + 1
     body = [f"  reg [{cycle_bits - 1}:0] cycle = 0;",
@@ -462,7 +492,7 @@ def main():
                           f"{pin('c0', ours, function)}[{low + width - 1}:{low}] == {pin('b0', port, function)}", writing)
                     low += width
                 if low != ports["c0"][ours][function][1]:
-                    failed.append(f"{name}.{function} is not as wide as its B0 ports together")
+                    failed.append(f"{name}.{function} is not as wide as its {reference_name} ports together")
             drive("c0", f"{ours[0]}.{ours[1]}_DOUT", "{" + ", ".join(model[port] for port in reversed(theirs)) + "}")
         else:
             enables = [pin("b0", port, "MEN") for port in theirs]
@@ -507,10 +537,11 @@ def main():
     for name in sorted(top_outputs):
         check("port", name, f"{base.escaped('b0.' + name)} == {base.escaped('c0.' + name)}")
 
-    # Next state of every shared register
-    for name in shared:
-        cell = b0.register(name)
-        ours = lambda pin_name: base.escaped(f"b0.{name}.{pin_name}")
+    # Next state of every shared register, and of every copy against its
+    # original
+    for name, original in [(name, name) for name in shared] + list(copies.items()):
+        cell = b0.register(original)
+        ours = lambda pin_name: base.escaped(f"b0.{original}.{pin_name}")
         theirs = lambda pin_name: base.escaped(f"c0.{name}.{pin_name}")
         if cell["type"] == "$aldff":
             active = "" if cell["parameters"]["ALOAD_POLARITY"].endswith("1") else "!"
@@ -529,7 +560,7 @@ def main():
         driven = {re.match(r"\s*\.\\(\S+) ", text).group(1) for text in connections[side_name]}
         for name, port in side.module["ports"].items():
             if port["direction"] == "input" and name not in driven:
-                failed.append(f"{side_name}: input {name} is not driven in the miter")
+                failed.append(f"{shown[side_name]}: input {name} is not driven in the miter")
 
     # Simulation only: every mapped B0 port must have been used before the end
     if arguments.simulate:
@@ -551,7 +582,7 @@ def main():
                     body.append(f"  always @(posedge {base.escaped('clk')}) if (checking && ({expression})) {flag} <= 1'b1;")
                     text = f"{base.label('reach', f'{port[0]}.{port[1]}.{event}', used)}: assert ({flag});"
                     body.append(f"  always @* if (simulated == {last}) {text}")
-                    used[list(used)[-1]] = f"simulation reaches a {'read' if event == 'read' else 'write of nonzero data'} on B0 port {port[0]}.{port[1]}"
+                    used[list(used)[-1]] = f"simulation reaches a {'read' if event == 'read' else 'write of nonzero data'} on {reference_name} port {port[0]}.{port[1]}"
         body.append("`endif")
 
     lines = ["module miter (", ",\n".join(declarations), ");"] + wires
@@ -572,7 +603,7 @@ def main():
     for item in arguments.engine:
         task, mode, engine = item.split(":", 2)
         engines[task] = (mode, engine)
-    sby = os.path.join(arguments.work, "c0_proof.sby")
+    sby = os.path.join(arguments.work, f"{revised_name.lower()}_proof.sby")
     with open(sby, "w") as handle:
         handle.write("\n".join(
             ["[tasks]"] + list(engines) + [""]
@@ -665,20 +696,27 @@ def main():
     # ==========================================================================
     # Report
     # ==========================================================================
-    report = [f"C0 proof: {arguments.top} of stepping C0 against B0 at every output port", ""]
-    report += ARGUMENT.splitlines() + [""]
-    report.append("Macro map (C0 port <- B0 ports, lower half first)")
+    report = [f"{revised_name} proof: {arguments.top} of stepping {revised_name} against {reference_name} at every output port", ""]
+    report += argument.splitlines() + [""]
+    report.append(f"Macro map ({revised_name} port <- {reference_name} ports, lower half first)")
     for name, relation, theirs in map_lines:
         report.append(f"  {name:<44} {relation:<6} {' '.join(theirs)}")
     report.append("")
+    if copies:
+        report.append(f"Register correspondence ({revised_name} register = {reference_name} register)")
+        for copy, original in copies.items():
+            report.append(f"  {copy:<44} = {original}")
+        report.append("")
     report.append("Run")
     report.append(f"  reset               {reset_port} = {reset_level} in cycles 0 to {arguments.reset_cycles - 1}, "
                   f"assertions checked from cycle {arguments.reset_cycles}, inputs free from then on")
     report.append(f"  held inputs         {', '.join(f'{p} = {v}' for p, v in sorted(holds.items())) or 'none'}")
     report.append(f"  cut modules         {', '.join(arguments.cut) or 'none'}")
-    report.append(f"  macro ports         B0 {len(ports['b0'])}, C0 {len(ports['c0'])}, read data from free words")
+    report.append(f"  macro ports         {reference_name} {len(ports['b0'])}, {revised_name} {len(ports['c0'])}, read data from free words")
     report.append(f"  shared registers    {len(shared)} ({sum(len(b0.register(n)['connections']['Q']) for n in shared)} bits)")
-    report.append(f"  wrapper registers   B0 {len(apart['b0'])}, C0 {len(apart['c0'])}, kept apart")
+    report.append(f"  wrapper registers   {reference_name} {len(apart['b0'])}, {revised_name} {len(apart['c0'])}, kept apart")
+    if arguments.correspondence:
+        report.append(f"  copied registers    {len(copies)}, each cut and read from its original")
     if arguments.simulate:
         report.append(f"  simulation          {arguments.simulate} cycles from reset, stimulus {arguments.stimulus or 'none'}, "
                       f"seed {arguments.seed}, other inputs random")
@@ -696,7 +734,7 @@ def main():
     report.append("")
     for message in failed:
         report.append(f"FAIL  {message}")
-    report.append("C0 PROOF " + ("PASS" if not failed else "FAIL"))
+    report.append(f"{revised_name} PROOF " + ("PASS" if not failed else "FAIL"))
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))

@@ -692,12 +692,12 @@ endif
 
 # Function checks of the sign-off on the RTL alone, coverage from the RTL
 # freeze on. The 160 and 175 MHz grades run the same bench at their own
-# periods.
-SIGNOFF_FUNCTION_175 = signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench --out $(SIGNOFF_OUT)/function_175
+# periods. Each run takes THREADS cores.
+SIGNOFF_FUNCTION_175 = signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function_175
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
-	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function_160
 	$(if $(GRADE_175),$(SIGNOFF_FUNCTION_175))
 
 # Constraints of the placed design in every mode and corner, for each grade

@@ -1427,6 +1427,86 @@ starting utilization of 52% leaves in C0's die.
 20.3 RTL change and proof against C0
 ------------------------------------
 
+C0's operand-stage kind (``u_frame_sequencer.stage_kind[3]``) selects the
+operand source of all four slices from one place, and its wire across the
+strip is C0's worst path class at 5.714 ns. C1 keeps a copy of it in each
+slice of the multiply array. The sequencer exports the kind one stage
+earlier (``operand_kind_next``, its ``stage_kind[2]``), and each slice loads
+it on every ``clk`` edge into its own ``operand_kind``, which ``reset_n``
+clears to 0 as it clears ``stage_kind[3]``. Each copy therefore equals
+``stage_kind[3]`` in every cycle, and only its own slice's source select
+reads it. The copies lie inside ``g_slice[s]``, so each falls in its
+slice's region. No other register, port or schedule changes, and no
+multicycle or false path is added.
+
+The copies are listed below. Each is 2 bits wide.
+
+=============================================  ======================================
+Register                                       Equals in every cycle
+=============================================  ======================================
+``u_mac_array.g_slice[0].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+``u_mac_array.g_slice[1].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+``u_mac_array.g_slice[2].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+``u_mac_array.g_slice[3].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+=============================================  ======================================
+
+``stage_kind[3]`` stays for the later stages and for the twiddle select of
+the coefficient broadcast, which has no copy and is closed by placement
+and drive. The eight flops
+add 504.4 um2 of scan-mapped cell area to C0's 996,138.3 um2, within the
+2,675 um2 that 52% in C0's die allows, and start at 51.92% (run Q2).
+
+In func mode C1 is proved equal to C0 at every output port in every
+``clk`` cycle from the end of reset, for any content of the SRAM arrays.
+C0 and C1 are elaborated side by side under the same inputs. Every
+register that both hold under one name is one register: C1's copy reads
+C0's state, and its next state, asynchronous load and load value included,
+is asserted equal to C0's. Each ``operand_kind`` copy is related in the
+same way to ``stage_kind[3]`` of C0, as the table above states. The six
+macros are the same in both, and each C1 macro port is related to the
+same C0 port, its pins compared where the macro samples them and its read
+data taken from the same model. The conditions follow.
+
+=======================  ====================================================================
+Item                     Value
+=======================  ====================================================================
+Mode                     func: ``scan_en`` and ``test_mode`` held at 0
+Reset                    ``rst_n`` low in cycles 0 to 7 (its minimum), assertions from cycle 8
+Other inputs             free in every cycle, ``presetn``, ``pclk`` and later ``rst_n`` pulses included
+APB slave                cut at its pins, the same RTL in both (checked), outputs free and shared
+Clock gates              latch and AND model, gated registers as enabled registers on ``clk``
+Registers without reset  equal at the end of the reset window, as an equivalence check maps them
+Array content            any, the power-up content included
+Depth and engines        20; k-induction (smtbmc with Yices) and PDR (ABC)
+Simulation               the same miter, 1,000 cycles from reset, CONTROL start at cycle 20,
+                         random data; by its end every C0 port that reads has read
+=======================  ====================================================================
+
+``make c1-proof-ci`` runs k-induction and the simulation side by side on
+three threads within a 300 s wall limit, and fails on a counterexample, an
+undecided task or the limit. ``make c1-proof`` runs k-induction and PDR.
+Either writes its report under ``build/c1/proof``. A proof that does not
+finish is reported as open, never as passed. Both engines prove it, and
+k-induction closes at its first step (run Q2). With C0's proof against B0
+(section 19.3) this ties C1 to B0 at the ports. Shift mode is not covered,
+because C1's chains hold the eight copy flops.
+
+``make c1-proof-fault`` plants one fault for each RTL change, each in a
+copy of one C1 file, and runs it like CI's proof. Every fault must end
+with a counterexample from reset that names the next-state check of a
+copy. The reset fault fails in the solver. The others first show when
+the kinds change after the 256-cycle clear pass and are found by the
+simulation.
+
+================  ====================================================  ===========================
+Fault             Change                                                Check that fails first
+================  ====================================================  ===========================
+sequencer_stage   copies loaded from ``stage_kind[1]``, a stage early   slice 0 ``operand_kind``
+copy_load         slice 3's copy never loads                            slice 3 ``operand_kind``
+copy_reset        slice 3's copy resets to 3                            slice 3 ``operand_kind``
+top_swap          kind bits swapped between sequencer and array         slice 0 ``operand_kind``
+================  ====================================================  ===========================
+
 20.4 Benches
 ------------
 

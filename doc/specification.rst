@@ -1510,6 +1510,54 @@ top_swap          kind bits swapped between sequencer and array         slice 0 
 20.4 Benches
 ------------
 
+C1 runs C0's locked bench unchanged, because its ports carry C0's values
+in every cycle. ``make STEPPING=c1`` sets ``DESIGN_FILE`` to C1's design
+description, and every bench target takes its RTL files, its bench runs
+and its SRAM models from that file, with the three files of ``rtl/c1`` in
+place of the originals. Under ``STEPPING=c1`` the router bench and its flag
+faults run at 5.714 ns as well as at 7.2727 and 6.25 ns, and sign-off's
+function checks run the bench at all three grades. Their results go under
+``build/c1``.
+
+The benches below run on C1.
+
+=======================================  ===========================================  ================================
+Bench                                    Command                                      Design
+=======================================  ===========================================  ================================
+Sign-off bench at each grade, coverage   ``make STEPPING=c1 signoff-function``        RTL
+and mutants at 137.5 MHz
+Router testbench, every run, three       ``make STEPPING=c1 bench-sim``               RTL
+grades
+Flag and butterfly index faults          ``bench-fault``, ``first-index-fault``       RTL with a planted fault
+Four-state reset                         ``reset-state``, ``reset-state-layout``      RTL, synthesized and final
+                                                                                      netlists
+Missing reset clear                      ``reset-state-fault``                        RTL with a planted fault
+Pair read-data gate held open            ``read-gate-proof``,                         C0's pair wrapper, kept by C1
+                                         ``read-gate-proof-fault``
+Scan shift through C1's own chains       ``scan-shift``, ``scan-shift-fault``         final netlist and chain order
+=======================================  ===========================================  ================================
+
+Sign-off's function checks gave the figures below on C1's RTL (run E3).
+
+========================  ==================  ==================  ==================  ===========
+Figure                    137.5 MHz           160 MHz             175 MHz             Bar
+========================  ==================  ==================  ==================  ===========
+Bench runs passed         12 of 12            12 of 12            12 of 12            all
+Sample period             40 cycles           40 cycles           40 cycles           40
+Latency                   529 cycles          529 cycles          529 cycles          700
+Lines covered             664 of 664 (100%)   -                   -                   90%
+Branches covered          234 of 236 (99.2%)  -                   -                   90%
+Mutants caught, all       28 of 30 (93.3%)    -                   -                   85%
+Mutants caught, control   18 of 20 (90%)      -                   -                   70%
+========================  ==================  ==================  ==================  ===========
+
+The two branches not taken are the ``test_mode`` arms of the reset
+synchronizer, as in C0. The draw and its four survivors are C0's
+(section 19.4), each at its place in C1's files, and none lies in the
+copies, whose faults the proof of section 20.3 plants. C1's layout
+benches (the layout's four-state reset and the scan shift) had not run
+when these figures were taken.
+
 20.5 Hold cells
 ---------------
 

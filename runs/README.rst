@@ -84,6 +84,7 @@ Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1       
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
 Q2     918e386   C1 port proof, PASS     -         -         -          -         -      +504.4 um2 scan-mapped; 4 faults fail
+E3     da833b3   C1 bench and mutants    -         -         -          -         -      three grades; 664 of 664 lines
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -210,6 +211,8 @@ below give the reports behind each line.
 * ``q2_c1_proof.rst`` covers Q2, stepping C1's copies of the operand-stage
   kind, their synthesis against C0's netlist, and C1 proved against C0 at
   the ports with its planted faults.
+* ``e3_c1_bench.rst`` covers E3, the benches, coverage and mutants of
+  stepping C1 at its three grades, against C0's.
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
 each layout and grade, against which every later run is compared.

@@ -120,24 +120,26 @@ Depth and engines        20; k-induction (smtbmc with Yices), and PDR (ABC) in t
 Simulation               1,000 cycles from reset under ``formal/c0_stimulus.txt``, CI and faults
 =======================  ====================================================================
 
-Every run below was made on three threads on the sources of commit
-918e386.
+Every run below was made on three threads. The faults ran on commit
+918e386, and the two proofs on c8110c4, whose proof sources and RTL are
+918e386's. The proofs' first runs, on the same RTL before the commit,
+passed in 78 and 47 s.
 
 .. code-block:: text
 
    shared registers    855 (11110 bits)
    wrapper registers   C0 0, C1 0, kept apart
    copied registers    4, each cut and read from its original
-   induction    prove  smtbmc yices        20 PASS              28  induction closed at step 20, counted down from the depth
-   simulation   sim    1000 cycles       1000 PASS              70
-   pdr          prove  abc pdr             20 PASS              28
+   induction    prove  smtbmc yices        20 PASS              38  induction closed at step 20, counted down from the depth
+   simulation   sim    1000 cycles       1000 PASS              88
+   pdr          prove  abc pdr             20 PASS              31
    C1 PROOF PASS
 
 =========================  ==========================================  ============  =========
 Target                     Tasks                                       Verdict       Wall time
 =========================  ==========================================  ============  =========
-``make c1-proof-ci``       k-induction depth 20, simulation 1,000      PASS          78 s
-``make c1-proof``          k-induction and PDR, depth 20               PASS          47 s
+``make c1-proof-ci``       k-induction depth 20, simulation 1,000      PASS          94 s
+``make c1-proof``          k-induction and PDR, depth 20               PASS          50 s
 ``make c1-proof-fault``    four faults, each like ``c1-proof-ci``      all fail      250 s
 =========================  ==========================================  ============  =========
 

@@ -1421,8 +1421,152 @@ starting utilization of 52% leaves in C0's die.
 20.1 Stream port reach at 175 MHz
 ---------------------------------
 
+C1 is held to the two distances of section 19.5 on its placed and final
+layouts. The pin wire limit stays 400 um, because it is set by the timing
+models' hold at the fast corner, which does not depend on the period. The
+register limit is derived again from the 175 MHz budget in the same way.
+At 5.714 ns with 0.22 ns of setup uncertainty an input keeps 2.194 ns
+inside the block, 0.536 ns less than at 160 MHz, while the fixed items of
+the ``out*_tready`` path stay those of run X1 at the slow corner with the
+5% derate. The layout keeps the tree builder's 0.30 ns skew bound and
+repair's 0.20 ns setup margin at 5.714 ns, so the table below keeps both
+reserves.
+
+================================================  ========  ========
+Item                                              160 MHz   175 MHz
+                                                  ns        ns
+================================================  ========  ========
+Block's share of the input budget                 2.73      2.194
+Input buffer                                      -0.22     -0.22
+Load and credit logic, six gates                  -0.98     -0.98
+Setup of the scan flop                            -0.34     -0.34
+Register clock early, half the 0.30 ns skew       -0.15     -0.15
+Setup margin that repair keeps                    -0.20     -0.20
+Left for wire                                     0.84      0.304
+================================================  ========  ========
+
+At the wire cost of section 19.5 with ``sg13g2_buf_4`` and the 5% derate
+(0.70 ps/um, 0.735 ps/um derated), 0.304 ns reaches about 414 um, and the
+register limit of C1 is 400 um. With ``sg13g2_buf_8`` the same time would
+reach about 535 um, which repair cannot be relied on to choose. The other
+ports keep more room. An output has 5.714 - 2.9 - 0.22 = 2.594 ns inside
+the block, which less the scan flop's clock to output, the output buffer
+and the two reserves leaves about 1.5 ns (2,000 um), and the pin registers
+of ``in*_tdata`` and ``in*_tvalid`` keep about 1.28 ns (1,700 um). As for
+B0 and C0, the check applies the one register limit to every stream port,
+so that the guides hold both sides of each stream near its pins. The
+limits of each stepping are as follows.
+
+=========  ========  ========  ==========================================
+Stepping   Register  Pin wire  Set by
+=========  ========  ========  ==========================================
+B0, C0     1,100 um  400 um    160 MHz, section 19.5
+C1         400 um    400 um    175 MHz for the register, section 19.5 for
+                               the pin wire
+=========  ========  ========  ==========================================
+
+``make STEPPING=c1 port-reach`` and ``port-reach-final`` apply C1's limits,
+and the report states the limits that it applied. C0's final layout of
+run CS1 fails them, with seven ports beyond 400 um (``in0_tvalid`` at
+436.8 um the worst).
+
+C1's stream guides (``flow/guides_c1.txt``) keep the form of C0's and are
+160 um wide and 150 um deep. A stream's 34 pins span 289 um, so in C0's
+regions of 200 by 190 um a register near a far corner lay about 209 um
+across and 198 um deep from the pin at the other end of the span, and C1's
+first placement ended with four ports just beyond 400 um. The narrower
+region stays within 80 um of the pins' centre, and at 150 um it ends
+inside the pin channel, 9 um short of the row of pairs and its halos, which
+bounds a guided register's reach at about 386 um before legalization. The
+guided placement gives the following worst figures.
+
+======================  ===  ==============================  ===========================  =======
+Placement               Run  Register, worst                 Pin wire, worst              Verdict
+======================  ===  ==============================  ===========================  =======
+C0's guides, 200 x 190  N10  406.6 um, ``in0_tvalid``        391.1 um, ``in0_tvalid``     fail
+C1's guides, 160 x 150  N13  357.5 um, ``out0_tdata[30]``    309.0 um, ``in0_tvalid``     pass
+======================  ===  ==============================  ===========================  =======
+
+On the final layout of run N15, made from that placement, the worst
+register and pin wire are unchanged at 357.5 and 309.0 um.
+
 20.2 Control units along the data flow
 --------------------------------------
+
+C1 places each control unit beside the units that it serves, so that no
+control signal crosses the strip to reach its loads (findings FD1 to FD3 of
+the design review). The outline's unit table (``flow/units_c1.txt``) names
+the cells of each unit by an instance pattern and gives the unit a place.
+For global placement alone, after the stream guides, the cells of each
+place get a region sized from their area over a fill share, and every
+region is removed before legalization, as the stream guides are. The
+routing map's region also holds the unnamed logic that its registers
+drive, up to the next register, because a region that held the map's
+registers alone pushed its lookup and read-back multiplexers to the
+region's edge, where global routing overflowed.
+
+The rules and their limits are the following.
+
+==========================  =======================================  ===============================  ======
+Unit                        Instances                                Measure                          Limit
+==========================  =======================================  ===============================  ======
+Operand-kind copy, slice s  ``u_mac_array.g_slice[s].operand_kind``  share of its cells in slice s    100 %
+Lane c of slice s           ``u_mac_array.g_slice[s].g_lane[c]``     share of its cells in slice s    90 %
+Routing map                 ``u_routing_stage.g_entry[*]``           90th percentile distance to the  550 um
+                                                                     routing buffer's pin edge
+Frame sequencer             ``u_frame_sequencer``                    centroid's offset from the       248 um
+                                                                     strip's middle
+Register file, APB slave    ``u_register_file``, ``u_apb_slave``     90th percentile distance from    355 um
+                                                                     the west core edge
+==========================  =======================================  ===============================  ======
+
+The limits follow from C1's die (section 19.2). The core runs from 10.08
+to 3,346.08 um, so the strip's middle lies at x = 1,678.08 um, and the
+logic band between the macro keep-outs runs from 170.12 to 687.94 um
+(517.8 um). The centre column is 496.64 um wide and each slice 709.84 um.
+
+* The map supplies the routing buffer's read address in every read slot
+  and is written from the register file over a full cycle, so it belongs
+  beside the buffer's pins: in the centre column, in the south half of the
+  band. The buffer is placed MX with its pins facing north, and its pin
+  edge lies at y = 130.12 um. The point of that area farthest from the
+  middle of the pin edge lies half the column (248.3 um) to the side and
+  the halo (40 um) and half the band (258.9 um) above it, 547.2 um in
+  all, so the limit is 550 um.
+* The sequencer's centroid must lie over the centre column, within half
+  its width (248 um) of the strip's middle. Its broadcasts then reach
+  either end of the strip within 1,668 + 248 = 1,916 um.
+* A copy is the two registers that select the operands of its slice's two
+  lanes. A register outside the slice brings back the select wire across a
+  slice edge that the copy removes, so every cell of the copy must lie in
+  its slice.
+* A lane's 200 or so registers spread over about 200 um of its slice. At
+  90 %, a lane that crosses its slice's edge by a tenth of that passes,
+  and one whose bulk lies in the next slice fails.
+* The register file and the APB slave stay in the west half of slice 0
+  (355 um), beside the APB pins on the west edge.
+
+A unit's cells are those whose instance names match its pattern, which
+are its registers, clock gates and the cells that synthesis names after
+them. Unnamed logic is not counted. A cell belongs to the first rule that
+it matches, in the table's order, and lies in a slice when its centre
+does. ``make STEPPING=c1 unit-place`` checks the placed DEF and
+``unit-place-final`` the final DEF. Each fails on a rule beyond its limit,
+a pattern that matches no cell, an unreadable table, outline table, DEF or
+LEF, a cell whose master the LEF lacks, and a missing routing buffer. The
+copy rules can be left out only by ``UNIT_COPIES=skip``, for a netlist
+that has no copies, and the report then lists them as skipped and says so
+in its verdict. ``make STEPPING=c1 unit-place-fault`` moves the map's
+cells, and in a second copy of the placed layout those of lane 0 of slice
+2, one slice width along the strip, and each copy must fail with that
+unit.
+
+The dense spare zones of section 15 take their units from the same table
+on C1: the register file and APB slave, the map, and the sequencer, each
+zone spanning its own registers. The doubled clusters therefore follow the
+map and the sequencer to the centre column, and a third zone stays at the
+west edge. Global routing of C1 must end with no gcell edge over its
+adjusted capacity.
 
 20.3 RTL change and proof against C0
 ------------------------------------
@@ -1563,3 +1707,50 @@ when these figures were taken.
 
 20.6 Drop-in for C0
 -------------------
+
+C1 takes C0's place in the chip's floorplan, so its die, every pin and
+every TopMetal1 strap must equal C0's exactly, in DEF units (1,000 to the
+micron). The reference is C0's hand-off LEF from the layout of run CS1.
+``scripts/footprint.py`` reads it, checks it item for item against C0's
+final DEF, and writes the table ``flow/c0_footprint.txt`` (``make
+STEPPING=c0 c0-footprint``), which is committed with its generator and
+names both files with their md5. The table holds the following items.
+
+=================  ===========================================  ==========================
+Item               C0                                           Read from the LEF as
+=================  ===========================================  ==========================
+Die                3,356.16 by 858.06 um                        ``SIZE``
+Signal pins        375, each with its direction, use, layer     ``PIN`` rectangles
+                   and rectangle, 274 on Metal2 and 101 on
+                   Metal3
+Supply pins        ``VDD`` and ``VSS``, 132 TopMetal1           ``PIN`` rectangles
+                   rectangles each
+TopMetal1 straps   88, 44 of each net, 3.2 um wide over the     supply pin rectangles of
+                   die's full height                            the die's full height
+=================  ===========================================  ==========================
+
+A DEF gives the same items from ``DIEAREA``, from ``PINS`` with each
+rectangle placed and turned by its pin's point and orientation, and from
+the TopMetal1 stripes of ``SPECIALNETS``. The straps on lower layers lie
+under the abstract's obstructions and are not part of the footprint.
+
+``make STEPPING=c1 drop-in`` holds C1's placed DEF to the table, and CI runs
+it after placement. ``make STEPPING=c1 drop-in-final`` holds C1's final DEF
+and its hand-off LEF to it and is part of sign-off, so the abstract that
+the chip receives is checked as well as the layout. Each lists every
+difference with its coordinates: a pin missing or added, a direction or use
+changed, each rectangle found on one side only, and each strap missing or
+added. Any difference fails, and so do a missing file and any line of the
+table, of ``PINS``, of ``SPECIALNETS`` or of the LEF macro that cannot be
+read.
+
+``make drop-in-fault`` moves ``in0_tdata[0]`` by one Metal2 track (0.48 um)
+in one copy of the placed DEF and shifts the east ``VDD`` strap by one
+TopMetal1 track (2.28 um) in another, and each copy must fail with that
+item alone. A copy of the table with one unreadable line must fail as
+well. ``make drop-in-final-fault`` plants the same pin and strap in copies
+of the hand-off LEF.
+
+C1's first layout (C0's RTL laid out at 5.714 ns) matches C0 with no
+difference on its placed DEF (run N10) and its final DEF, and so do the
+guided placement of run N13 and the final DEF and hand-off LEF of run N15.

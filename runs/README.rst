@@ -83,6 +83,20 @@ Y1     0bd0574+  placement, compact      -         -         -          -       
 Y2     0bd0574+  final, compact          +0.266    0.000     +0.029     1         -      spare count fails, 2 flops
 X2     1b63978   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact, port reach 356.8 um
 X3     d4d13e0   sign-off, both, PASS    +0.432    0.000     +0.050     1         0      compact recorded; +1.455
+T3     738e9fd   C0 layout at 5.714 ns   -0.205    -         -          -         -      352 endpoints under 0.20 ns
+CI2    b6dbda1+  CI rehearsal, PASS      -         -         -          -         -      B0 and C1 chains, 779 s
+N10    6c99ef1   detailed placement      -0.295    -83.108   -0.651     -         -      C1, reach 406.6 um, fails
+N11    6c99ef1+  detailed placement      -0.283    -82.218   -0.650     -         -      guides 200 x 150, 379.5 um
+N12    6c99ef1+  detailed placement      -0.283    -82.391   -0.652     -         -      guides 200 x 130, 362.9 um
+N13    e68622b   detailed placement      -0.283    -82.215   -0.620     -         -      guides 160 x 150, 357.5 um
+N14    6c99ef1+  detailed placement      -0.283    -82.218   -0.630     -         -      guides 160 x 130, 344.7 um
+N15    e68622b   final, 175 MHz slack    +0.115    0.000     +0.068     0         -      final reach 357.5 um
+N4     9408f92   global route, C1        +0.091    0.000     +0.214     0         -      4,335.2 mm wire, no unit guide
+N5     e19f966+  global route, C1        +0.066    0.000     +0.219     31        -      4,614.7 mm, square unit guides
+N6     e19f966+  global route, C1        +0.124    0.000     +0.202     32        -      4,612.7 mm, guides across slices
+N7     6f48257+  global route, C1        +0.125    0.000     +0.180     28        -      4,739.5 mm, map guide at 0.25
+N8     6f48257+  global route, C1        +0.125    0.000     +0.178     1         -      4,580.8 mm, map with its logic
+N9     44c0fa5   global route, C1        +0.050    0.000     +0.224     0         -      4,538.0 mm, lanes at 0.35
 Q2     918e386   C1 port proof, PASS     -         -         -          -         -      +504.4 um2 scan-mapped; 4 faults fail
 E3     da833b3   C1 bench and mutants    -         -         -          -         -      three grades; 664 of 664 lines
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
@@ -121,6 +135,17 @@ compact outline's stream guides, Y2 judged by sign-off's timing checks at
 with them, signed off at both grades without the record, with its
 160 MHz figures. X3 is the recorded sign-off of X2's layout at both
 grades, with its 160 MHz figures and hold at the fast corner.
+N10 to N14 place stepping C1's first layout with C0's stream guides and
+four tighter ones, timed at 5.714 ns in ``func`` with ideal clocks, hold
+before the clock tree, and their area column gives the worst register
+reach of a stream port against C1's limit of 400 um. N15 is N13 taken to
+the final layout, with the figures of sign-off's slack check at 175 MHz
+that the ECO stage runs.
+grades, with its 160 MHz figures and hold at the fast corner. N4 to N9
+are stepping C1 on C0's RTL, built to global route at 5.714 ns: WNS and
+hold are the flow's figures after global routing and repair at the slow
+corner, the overflow the gcell edges over capacity at its end, and N5 to
+N8 ran with trial settings in the working tree that were not kept.
 The records
 below give the reports behind each line.
 
@@ -140,6 +165,8 @@ below give the reports behind each line.
 * ``g1_slice_regions.rst`` covers G1.
 * ``r1_release.rst`` covers R1, the release run of version 1.0.
 * ``t1_baseline_160.rst`` covers T1.
+* ``t3_c0_at_175.rst`` covers T3, C0's layout timed at 175 MHz.
+* ``ci2_rehearsal.rst`` covers CI2, the CI rehearsal before C1's RTL.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.
 * ``c2_closure_160.rst`` covers A1 to A7 and C2.
 * ``r2_release.rst`` covers R2, the release run of version 1.1.
@@ -208,6 +235,10 @@ below give the reports behind each line.
   chains side by side.
 * ``cs1_c0_signoff.rst`` covers CS1, the first layout of stepping C0 and
   its sign-off at both grades, with its placement trials P1 to P3.
+* ``n10_c1_port_reach.rst`` covers N10 to N15, stepping C1's stream guides
+  against the port reach of 175 MHz, and its drop-in check against C0.
+* ``n4_c1_units.rst`` covers N4 to N9, stepping C1's control units guided
+  along the data flow, judged at placement and global route.
 * ``q2_c1_proof.rst`` covers Q2, stepping C1's copies of the operand-stage
   kind, their synthesis against C0's netlist, and C1 proved against C0 at
   the ports with its planted faults.

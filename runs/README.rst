@@ -100,6 +100,8 @@ N9     44c0fa5   global route, C1        +0.050    0.000     +0.224     0       
 J4     111a488   hold cells by unit      -         -         -          -         -      B0 2,485, C0 3,681, C1 1,866
 J5     560711c+  global route, C1        +0.090    0.000     +0.228     1         -      1,826 hold cells, 26 on stitches
 J6     560711c+  global route, C1        +0.107    0.000     +0.223     2         -      gate groups, 486.8 mm scan links
+Q2     918e386   C1 port proof, PASS     -         -         -          -         -      +504.4 um2 scan-mapped; 4 faults fail
+E3     da833b3   C1 bench and mutants    -         -         -          -         -      three grades; 664 of 664 lines
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -247,6 +249,11 @@ below give the reports behind each line.
   against the port reach of 175 MHz, and its drop-in check against C0.
 * ``n4_c1_units.rst`` covers N4 to N9, stepping C1's control units guided
   along the data flow, judged at placement and global route.
+* ``q2_c1_proof.rst`` covers Q2, stepping C1's copies of the operand-stage
+  kind, their synthesis against C0's netlist, and C1 proved against C0 at
+  the ports with its planted faults.
+* ``e3_c1_bench.rst`` covers E3, the benches, coverage and mutants of
+  stepping C1 at its three grades, against C0's.
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
 each layout and grade, against which every later run is compared.

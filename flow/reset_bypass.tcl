@@ -24,12 +24,31 @@ proc reset_bypass_port {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [sta::find_liberty_cell [[[$driver getInst] getMaster] getName]]
+    if {$cell eq "NULL" || $cell eq "" || ![get_property $cell is_buffer]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+# A repair in between can put delay cells before the multiplexers, so the
+# cells held for it are set free by name
+if {!$::reset_bypass_hold && [info exists ::reset_bypass_cells]} {
+  foreach name $::reset_bypass_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 998 "reset bypass: held multiplexer $name is gone"
+    }
+    $inst setDoNotTouch 0
+  }
+  utl::info FLW 997 "reset bypass: [llength $::reset_bypass_cells] multiplexers set free: [join $::reset_bypass_cells {, }]"
+  unset ::reset_bypass_cells
+  return
 }
 
 set held {}
@@ -50,5 +69,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $held] != 3} {
   utl::error FLW 996 "reset bypass: [llength $held] multiplexers found, 3 expected (core reset, core clear, APB reset)"
+}
+if {$::reset_bypass_hold} {
+  set ::reset_bypass_cells $held
 }
 utl::info FLW 997 "reset bypass: [llength $held] multiplexers [expr {$::reset_bypass_hold ? "held" : "set free"}]: [join $held {, }]"

@@ -736,6 +736,40 @@ clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(LAYOUT_BUILD)/check $(VIEWS_DIR) $(FINAL_DIR) $(ECO_WORK)
 
 # ============================================================================
+# Control units along the data flow
+# ============================================================================
+# Each rule of the outline's unit table against its limit, on the placed and
+# on the final layout. UNIT_COPIES=skip leaves out the operand-kind copies,
+# for a netlist that has none, and the report says so.
+UNIT_TABLE  := flow/units_$(OUTLINE).txt
+UNIT_COPIES ?= check
+UNIT_PLACE   = $(PYTHON) scripts/unit_place.py $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+               --table $(UNIT_TABLE) --outline flow/outline_$(OUTLINE).txt --copies $(UNIT_COPIES)
+
+.PHONY: unit-place unit-place-final unit-place-fault
+unit-place: $(FLOW_DEF_PLACE) scripts/unit_place.py $(UNIT_TABLE)
+	$(UNIT_PLACE) --def $< --report $(LAYOUT_BUILD)/check/unit_place.rpt
+
+unit-place-final: $(FINAL_DIR)/$(DESIGN).def scripts/unit_place.py $(UNIT_TABLE)
+	$(UNIT_PLACE) --def $< --report $(FINAL_DIR)/unit_place.rpt
+
+# The map's cells and one lane's cells, each moved one slice width along the
+# strip in a copy of the placed layout, must fail the check with that
+# unit
+UNIT_PLACE_FAULTS := map lane2.0
+
+unit-place-fault: $(FLOW_DEF_PLACE) scripts/unit_place.py $(UNIT_TABLE)
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	@for unit in $(UNIT_PLACE_FAULTS); do \
+	  copy=$(LAYOUT_BUILD)/check/fault/unit_place_$$unit.def; \
+	  $(UNIT_PLACE) --def $< --plant $$unit $$copy || exit 1; \
+	  if $(UNIT_PLACE) --def $$copy --report $${copy%.def}.rpt > /dev/null; then \
+	    echo "unit-place-fault: the moved $$unit passed"; exit 1; fi; \
+	  grep -F "FAIL  $$unit: " $${copy%.def}.rpt || { echo "unit-place-fault: the moved $$unit failed for another reason"; exit 1; }; \
+	done
+	@echo "unit-place-fault: the moved map and lane fail as expected"
+
+# ============================================================================
 # Model, bench and sign-off
 # ============================================================================
 # One configuration for each speed grade, on the same layout

@@ -9,68 +9,51 @@
 # crossing into clk registers. The multiplexers are therefore held for each
 # repair, and set free again after it (::reset_bypass_hold 1 or 0), because
 # the port buffering at placement skips a port whose load is held.
+# ::reset_bypass_hold find, at the floorplan, only finds them.
 set block [ord::get_db_block]
 
-# Port behind a net, through the buffers that placement and repair add
-proc reset_bypass_port {net} {
-  while {$net ne "NULL"} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      return [[lindex $bterms 0] getName]
+# The multiplexers are found at the floorplan, where the select and the
+# reset inputs are still the ports' own nets, and their names are kept in
+# the results folder. Later stages take them by name, since buffers and
+# delay cells stand between them and the ports by then.
+set names_file [file join $::env(RESULTS_DIR) reset_bypass.txt]
+
+if {$::reset_bypass_hold eq "find"} {
+  set held {}
+  foreach iterm [[$block findNet test_mode] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "S"} {
+      continue
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    foreach input {A0 A1} {
+      set net [[$inst findITerm $input] getNet]
+      if {$net ne "NULL" && [$net getName] in {rst_n presetn}} {
+        lappend held [$inst getName]
+        break
       }
     }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [sta::find_liberty_cell [[[$driver getInst] getMaster] getName]]
-    if {$cell eq "NULL" || $cell eq "" || ![get_property $cell is_buffer]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return ""
-}
-
-# A repair in between can put delay cells before the multiplexers, so the
-# cells held for it are set free by name
-if {!$::reset_bypass_hold && [info exists ::reset_bypass_cells]} {
-  foreach name $::reset_bypass_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 998 "reset bypass: held multiplexer $name is gone"
-    }
-    $inst setDoNotTouch 0
+  if {[llength $held] != 3} {
+    utl::error FLW 996 "reset bypass: [llength $held] multiplexers found, 3 expected (core reset, core clear, APB reset)"
   }
-  utl::info FLW 997 "reset bypass: [llength $::reset_bypass_cells] multiplexers set free: [join $::reset_bypass_cells {, }]"
-  unset ::reset_bypass_cells
+  set names [open $names_file w]
+  puts $names [join $held \n]
+  close $names
+  utl::info FLW 997 "reset bypass: [llength $held] multiplexers found: [join $held {, }]"
   return
 }
 
-set held {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[reset_bypass_port [[$inst findITerm S] getNet]] ne "test_mode"} {
-    continue
-  }
-  foreach input {A0 A1} {
-    if {[reset_bypass_port [[$inst findITerm $input] getNet]] in {rst_n presetn}} {
-      $inst setDoNotTouch $::reset_bypass_hold
-      lappend held [$inst getName]
-      break
-    }
-  }
+if {![file exists $names_file]} {
+  utl::error FLW 998 "reset bypass: no $names_file from the floorplan"
 }
-if {[llength $held] != 3} {
-  utl::error FLW 996 "reset bypass: [llength $held] multiplexers found, 3 expected (core reset, core clear, APB reset)"
-}
-if {$::reset_bypass_hold} {
-  set ::reset_bypass_cells $held
+set names [open $names_file]
+set held [split [string trim [read $names]] \n]
+close $names
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 999 "reset bypass: multiplexer $name is gone"
+  }
+  $inst setDoNotTouch $::reset_bypass_hold
 }
 utl::info FLW 997 "reset bypass: [llength $held] multiplexers [expr {$::reset_bypass_hold ? "held" : "set free"}]: [join $held {, }]"

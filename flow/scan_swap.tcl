@@ -72,3 +72,9 @@ dict for {change count} $swapped {
 puts $report [format "%-40s %7d" "scan flops" $total]
 close $report
 utl::info FLW 903 "scan swap: $total flops to scan twins"
+
+# Reset bypass multiplexers found for the repairs to hold
+if {[info exists ::env(RESET_BYPASS_HELD)] && $::env(RESET_BYPASS_HELD)} {
+  set ::reset_bypass_hold find
+  source [file join [file dirname [info script]] reset_bypass.tcl]
+}

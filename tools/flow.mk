@@ -95,7 +95,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # Hooks that the stock flow does not track restart their own stage
-$(FLOW_WORK)/floorplan.inputs: flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl \
+$(FLOW_WORK)/floorplan.inputs: flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/reset_bypass.tcl \
                                flow/scan_cells.tcl flow/outline_table.tcl $(CELLS_DIR)/cells.mk \
                                $(wildcard flow/outline_$(OUTLINE).txt)
 	@mkdir -p $(@D)

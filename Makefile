@@ -118,10 +118,12 @@ include formal/read_gate.mk
 include formal/rtl_difference.mk
 include formal/port_proof.mk
 include formal/c0_proof.mk
+include formal/c1_proof.mk
 include scripts/analysis.mk
 include scripts/place_power.mk
 include scripts/compare.mk
 include scripts/hold_paths.mk
+include scripts/hold_cells.mk
 include scripts/grade_timing.mk
 include scripts/records.mk
 
@@ -626,8 +628,9 @@ spares-fault: $(FLOW_DEF_PLACE) scripts/spare_cells.py
 # Stream port reach
 # ============================================================================
 # Every stream port's boundary registers and pin wire against the limits of
-# the specification, on the placed and on the final layout
-PORT_REACH = $(PYTHON) scripts/port_reach.py --liberty $(SLOW_LIBERTY) \
+# the specification, on the placed and on the final layout. The register
+# limit is the stepping's own, 400 um for C1 at 175 MHz.
+PORT_REACH = $(PYTHON) scripts/port_reach.py --stepping $(STEPPING) --liberty $(SLOW_LIBERTY) \
              $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
 
 .PHONY: port-reach port-reach-final port-reach-fault
@@ -660,9 +663,111 @@ port-reach-fault: $(FLOW_DEF_PLACE) scripts/port_reach.py
 	done
 	@echo "port-reach-fault: the far register and the long pin wire fail as expected"
 
+# ============================================================================
+# Drop-in for C0
+# ============================================================================
+# C1 must keep C0's die, pins and TopMetal1 straps exactly. C0's table is
+# written from its hand-off LEF and checked item for item against its final
+# DEF. The target reads both files as they stand and builds neither, so a
+# missing one fails.
+FOOTPRINT    = $(PYTHON) scripts/footprint.py
+C0_FOOTPRINT := flow/c0_footprint.txt
+
+.PHONY: c0-footprint drop-in drop-in-final drop-in-fault drop-in-final-fault
+c0-footprint:
+	@test $(STEPPING) = c0 || { echo "c0-footprint: C0's table is written with STEPPING=c0"; exit 1; }
+	$(FOOTPRINT) write --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def --table $(C0_FOOTPRINT) \
+	  --target 'make STEPPING=c0 c0-footprint'
+
+# C1's placed DEF in CI, and its final DEF and hand-off LEF at sign-off
+drop-in: $(FLOW_DEF_PLACE) scripts/footprint.py $(C0_FOOTPRINT)
+	@test $(STEPPING) = c1 || { echo "drop-in: only stepping C1 is held to C0's footprint"; exit 1; }
+	$(FOOTPRINT) check --table $(C0_FOOTPRINT) --def $< --report $(LAYOUT_BUILD)/check/drop_in_place.rpt
+
+drop-in-final: $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef scripts/footprint.py $(C0_FOOTPRINT)
+	@test $(STEPPING) = c1 || { echo "drop-in-final: only stepping C1 is held to C0's footprint"; exit 1; }
+	status=0; \
+	$(FOOTPRINT) check --table $(C0_FOOTPRINT) --def $(FINAL_DIR)/$(DESIGN).def \
+	  --report $(FINAL_DIR)/drop_in_def.rpt || status=1; \
+	$(FOOTPRINT) check --table $(C0_FOOTPRINT) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	  --report $(VIEWS_DIR)/drop_in_lef.rpt || status=1; \
+	exit $$status
+
+# One pin moved by one track and one TopMetal1 strap shifted by one track,
+# each in its own copy, must each fail with that item alone, and so must a
+# copy of the table with one line that cannot be read.
+DROP_IN_PIN   := in0_tdata[0]
+DROP_IN_STRAP := VDD
+
+# $(1) copy, $(2) its report, $(3) the item the report must fail with, $(4)
+# the number of differences
+define drop_in_fails
+	if $(FOOTPRINT) check --table $(C0_FOOTPRINT) $(1) --report $(2) > /dev/null; then \
+	  echo "drop-in-fault: $(3) passed"; exit 1; fi; \
+	grep -F 'FAIL  $(3)' $(2) | head -3; \
+	grep -qx '$(4) differences' $(2) || { echo "drop-in-fault: $(2) does not fail with $(3) alone"; exit 1; }
+endef
+
+drop-in-fault: $(FLOW_DEF_PLACE) scripts/footprint.py $(C0_FOOTPRINT)
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	@fault=$(LAYOUT_BUILD)/check/fault; \
+	$(FOOTPRINT) plant --def $< --pin '$(DROP_IN_PIN)' --out $$fault/drop_in_pin.def; \
+	$(call drop_in_fails,--def $$fault/drop_in_pin.def,$$fault/drop_in_pin.rpt,pin $(DROP_IN_PIN):,1); \
+	$(FOOTPRINT) plant --def $< --strap $(DROP_IN_STRAP) --out $$fault/drop_in_strap.def; \
+	$(call drop_in_fails,--def $$fault/drop_in_strap.def,$$fault/drop_in_strap.rpt,strap $(DROP_IN_STRAP):,2); \
+	sed '0,/^pin /s/^pin /pin-/' $(C0_FOOTPRINT) > $$fault/c0_footprint_garbled.txt; \
+	if $(FOOTPRINT) check --table $$fault/c0_footprint_garbled.txt --def $< --report $$fault/drop_in_table.rpt \
+	     > $$fault/drop_in_table.log; then echo "drop-in-fault: the garbled table passed"; exit 1; fi; \
+	grep -F 'not read: pin-' $$fault/drop_in_table.log
+	@echo "drop-in-fault: the moved pin, the shifted strap and the garbled table fail as expected"
+
+# The same two faults in copies of the hand-off LEF, with the final DEF's tracks
+drop-in-final-fault: $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef scripts/footprint.py $(C0_FOOTPRINT)
+	@mkdir -p $(FINAL_DIR)/fault
+	@fault=$(FINAL_DIR)/fault; lef=$(VIEWS_DIR)/$(DESIGN).lef; tracks=$(FINAL_DIR)/$(DESIGN).def; \
+	$(FOOTPRINT) plant --lef $$lef --tracks $$tracks --pin '$(DROP_IN_PIN)' --out $$fault/drop_in_pin.lef; \
+	$(call drop_in_fails,--lef $$fault/drop_in_pin.lef,$$fault/drop_in_pin_lef.rpt,pin $(DROP_IN_PIN):,1); \
+	$(FOOTPRINT) plant --lef $$lef --tracks $$tracks --strap $(DROP_IN_STRAP) --out $$fault/drop_in_strap.lef; \
+	$(call drop_in_fails,--lef $$fault/drop_in_strap.lef,$$fault/drop_in_strap_lef.rpt,strap $(DROP_IN_STRAP):,3)
+	@echo "drop-in-final-fault: the moved pin and the shifted strap of the hand-off LEF fail as expected"
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)/synth $(CELLS_DIR) $(AUDIT_DIR) $(LAYOUT_BUILD)/check $(VIEWS_DIR) $(FINAL_DIR) $(ECO_WORK)
+
+# ============================================================================
+# Control units along the data flow
+# ============================================================================
+# Each rule of the outline's unit table against its limit, on the placed and
+# on the final layout. UNIT_COPIES=skip leaves out the operand-kind copies,
+# for a netlist that has none, and the report says so.
+UNIT_TABLE  := flow/units_$(OUTLINE).txt
+UNIT_COPIES ?= check
+UNIT_PLACE   = $(PYTHON) scripts/unit_place.py $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+               --table $(UNIT_TABLE) --outline flow/outline_$(OUTLINE).txt --copies $(UNIT_COPIES)
+
+.PHONY: unit-place unit-place-final unit-place-fault
+unit-place: $(FLOW_DEF_PLACE) scripts/unit_place.py $(UNIT_TABLE)
+	$(UNIT_PLACE) --def $< --report $(LAYOUT_BUILD)/check/unit_place.rpt
+
+unit-place-final: $(FINAL_DIR)/$(DESIGN).def scripts/unit_place.py $(UNIT_TABLE)
+	$(UNIT_PLACE) --def $< --report $(FINAL_DIR)/unit_place.rpt
+
+# The map's cells and one lane's cells, each moved one slice width along the
+# strip in a copy of the placed layout, must fail the check with that
+# unit
+UNIT_PLACE_FAULTS := map lane2.0
+
+unit-place-fault: $(FLOW_DEF_PLACE) scripts/unit_place.py $(UNIT_TABLE)
+	@mkdir -p $(LAYOUT_BUILD)/check/fault
+	@for unit in $(UNIT_PLACE_FAULTS); do \
+	  copy=$(LAYOUT_BUILD)/check/fault/unit_place_$$unit.def; \
+	  $(UNIT_PLACE) --def $< --plant $$unit $$copy || exit 1; \
+	  if $(UNIT_PLACE) --def $$copy --report $${copy%.def}.rpt > /dev/null; then \
+	    echo "unit-place-fault: the moved $$unit passed"; exit 1; fi; \
+	  grep -F "FAIL  $$unit: " $${copy%.def}.rpt || { echo "unit-place-fault: the moved $$unit failed for another reason"; exit 1; }; \
+	done
+	@echo "unit-place-fault: the moved map and lane fail as expected"
 
 # ============================================================================
 # Model, bench and sign-off
@@ -692,12 +797,12 @@ endif
 
 # Function checks of the sign-off on the RTL alone, coverage from the RTL
 # freeze on. The 160 and 175 MHz grades run the same bench at their own
-# periods.
-SIGNOFF_FUNCTION_175 = signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench --out $(SIGNOFF_OUT)/function_175
+# periods. Each run takes THREADS cores.
+SIGNOFF_FUNCTION_175 = signoff run $(SIGNOFF_CONFIG_175) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function_175
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
-	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench --out $(SIGNOFF_OUT)/function_160
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG_160) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function_160
 	$(if $(GRADE_175),$(SIGNOFF_FUNCTION_175))
 
 # Constraints of the placed design in every mode and corner, for each grade
@@ -816,7 +921,7 @@ endif
 ifeq ($(STEPPING),c1)
   SIGNOFF_CHECKS := $(OUTLINE_CHECKS) equiv simulations bench-sim bench-fault first-index-fault \
                     read-gate-proof read-gate-proof-fault c1-proof c1-proof-fault \
-                    drop-in drop-in-fault unit-place unit-place-fault
+                    drop-in drop-in-fault drop-in-final drop-in-final-fault unit-place unit-place-final unit-place-fault
 endif
 
 # The kit's extra DRC rules take about an hour on one core, and a release

@@ -1421,17 +1421,375 @@ starting utilization of 52% leaves in C0's die.
 20.1 Stream port reach at 175 MHz
 ---------------------------------
 
+C1 is held to the two distances of section 19.5 on its placed and final
+layouts. The pin wire limit stays 400 um, because it is set by the timing
+models' hold at the fast corner, which does not depend on the period. The
+register limit is derived again from the 175 MHz budget in the same way.
+At 5.714 ns with 0.22 ns of setup uncertainty an input keeps 2.194 ns
+inside the block, 0.536 ns less than at 160 MHz, while the fixed items of
+the ``out*_tready`` path stay those of run X1 at the slow corner with the
+5% derate. The layout keeps the tree builder's 0.30 ns skew bound and
+repair's 0.20 ns setup margin at 5.714 ns, so the table below keeps both
+reserves.
+
+================================================  ========  ========
+Item                                              160 MHz   175 MHz
+                                                  ns        ns
+================================================  ========  ========
+Block's share of the input budget                 2.73      2.194
+Input buffer                                      -0.22     -0.22
+Load and credit logic, six gates                  -0.98     -0.98
+Setup of the scan flop                            -0.34     -0.34
+Register clock early, half the 0.30 ns skew       -0.15     -0.15
+Setup margin that repair keeps                    -0.20     -0.20
+Left for wire                                     0.84      0.304
+================================================  ========  ========
+
+At the wire cost of section 19.5 with ``sg13g2_buf_4`` and the 5% derate
+(0.70 ps/um, 0.735 ps/um derated), 0.304 ns reaches about 414 um, and the
+register limit of C1 is 400 um. With ``sg13g2_buf_8`` the same time would
+reach about 535 um, which repair cannot be relied on to choose. The other
+ports keep more room. An output has 5.714 - 2.9 - 0.22 = 2.594 ns inside
+the block, which less the scan flop's clock to output, the output buffer
+and the two reserves leaves about 1.5 ns (2,000 um), and the pin registers
+of ``in*_tdata`` and ``in*_tvalid`` keep about 1.28 ns (1,700 um). As for
+B0 and C0, the check applies the one register limit to every stream port,
+so that the guides hold both sides of each stream near its pins. The
+limits of each stepping are as follows.
+
+=========  ========  ========  ==========================================
+Stepping   Register  Pin wire  Set by
+=========  ========  ========  ==========================================
+B0, C0     1,100 um  400 um    160 MHz, section 19.5
+C1         400 um    400 um    175 MHz for the register, section 19.5 for
+                               the pin wire
+=========  ========  ========  ==========================================
+
+``make STEPPING=c1 port-reach`` and ``port-reach-final`` apply C1's limits,
+and the report states the limits that it applied. C0's final layout of
+run CS1 fails them, with seven ports beyond 400 um (``in0_tvalid`` at
+436.8 um the worst).
+
+C1's stream guides (``flow/guides_c1.txt``) keep the form of C0's and are
+160 um wide and 150 um deep. A stream's 34 pins span 289 um, so in C0's
+regions of 200 by 190 um a register near a far corner lay about 209 um
+across and 198 um deep from the pin at the other end of the span, and C1's
+first placement ended with four ports just beyond 400 um. The narrower
+region stays within 80 um of the pins' centre, and at 150 um it ends
+inside the pin channel, 9 um short of the row of pairs and its halos, which
+bounds a guided register's reach at about 386 um before legalization. The
+guided placement gives the following worst figures.
+
+======================  ===  ==============================  ===========================  =======
+Placement               Run  Register, worst                 Pin wire, worst              Verdict
+======================  ===  ==============================  ===========================  =======
+C0's guides, 200 x 190  N10  406.6 um, ``in0_tvalid``        391.1 um, ``in0_tvalid``     fail
+C1's guides, 160 x 150  N13  357.5 um, ``out0_tdata[30]``    309.0 um, ``in0_tvalid``     pass
+======================  ===  ==============================  ===========================  =======
+
+On the final layout of run N15, made from that placement, the worst
+register and pin wire are unchanged at 357.5 and 309.0 um.
+
 20.2 Control units along the data flow
 --------------------------------------
+
+C1 places each control unit beside the units that it serves, so that no
+control signal crosses the strip to reach its loads (findings FD1 to FD3 of
+the design review). The outline's unit table (``flow/units_c1.txt``) names
+the cells of each unit by an instance pattern and gives the unit a place.
+For global placement alone, after the stream guides, the cells of each
+place get a region sized from their area over a fill share, and every
+region is removed before legalization, as the stream guides are. The
+routing map's region also holds the unnamed logic that its registers
+drive, up to the next register, because a region that held the map's
+registers alone pushed its lookup and read-back multiplexers to the
+region's edge, where global routing overflowed.
+
+The rules and their limits are the following.
+
+==========================  =======================================  ===============================  ======
+Unit                        Instances                                Measure                          Limit
+==========================  =======================================  ===============================  ======
+Operand-kind copy, slice s  ``u_mac_array.g_slice[s].operand_kind``  share of its cells in slice s    100 %
+Lane c of slice s           ``u_mac_array.g_slice[s].g_lane[c]``     share of its cells in slice s    90 %
+Routing map                 ``u_routing_stage.g_entry[*]``           90th percentile distance to the  550 um
+                                                                     routing buffer's pin edge
+Frame sequencer             ``u_frame_sequencer``                    centroid's offset from the       248 um
+                                                                     strip's middle
+Register file, APB slave    ``u_register_file``, ``u_apb_slave``     90th percentile distance from    355 um
+                                                                     the west core edge
+==========================  =======================================  ===============================  ======
+
+The limits follow from C1's die (section 19.2). The core runs from 10.08
+to 3,346.08 um, so the strip's middle lies at x = 1,678.08 um, and the
+logic band between the macro keep-outs runs from 170.12 to 687.94 um
+(517.8 um). The centre column is 496.64 um wide and each slice 709.84 um.
+
+* The map supplies the routing buffer's read address in every read slot
+  and is written from the register file over a full cycle, so it belongs
+  beside the buffer's pins: in the centre column, in the south half of the
+  band. The buffer is placed MX with its pins facing north, and its pin
+  edge lies at y = 130.12 um. The point of that area farthest from the
+  middle of the pin edge lies half the column (248.3 um) to the side and
+  the halo (40 um) and half the band (258.9 um) above it, 547.2 um in
+  all, so the limit is 550 um.
+* The sequencer's centroid must lie over the centre column, within half
+  its width (248 um) of the strip's middle. Its broadcasts then reach
+  either end of the strip within 1,668 + 248 = 1,916 um.
+* A copy is the two registers that select the operands of its slice's two
+  lanes. A register outside the slice brings back the select wire across a
+  slice edge that the copy removes, so every cell of the copy must lie in
+  its slice.
+* A lane's 200 or so registers spread over about 200 um of its slice. At
+  90 %, a lane that crosses its slice's edge by a tenth of that passes,
+  and one whose bulk lies in the next slice fails.
+* The register file and the APB slave stay in the west half of slice 0
+  (355 um), beside the APB pins on the west edge.
+
+A unit's cells are those whose instance names match its pattern, which
+are its registers, clock gates and the cells that synthesis names after
+them. Unnamed logic is not counted. A cell belongs to the first rule that
+it matches, in the table's order, and lies in a slice when its centre
+does. ``make STEPPING=c1 unit-place`` checks the placed DEF and
+``unit-place-final`` the final DEF. Each fails on a rule beyond its limit,
+a pattern that matches no cell, an unreadable table, outline table, DEF or
+LEF, a cell whose master the LEF lacks, and a missing routing buffer. The
+copy rules can be left out only by ``UNIT_COPIES=skip``, for a netlist
+that has no copies, and the report then lists them as skipped and says so
+in its verdict. ``make STEPPING=c1 unit-place-fault`` moves the map's
+cells, and in a second copy of the placed layout those of lane 0 of slice
+2, one slice width along the strip, and each copy must fail with that
+unit.
+
+The dense spare zones of section 15 take their units from the same table
+on C1: the register file and APB slave, the map, and the sequencer, each
+zone spanning its own registers. The doubled clusters therefore follow the
+map and the sequencer to the centre column, and a third zone stays at the
+west edge. Global routing of C1 must end with no gcell edge over its
+adjusted capacity.
 
 20.3 RTL change and proof against C0
 ------------------------------------
 
+C0's operand-stage kind (``u_frame_sequencer.stage_kind[3]``) selects the
+operand source of all four slices from one place, and its wire across the
+strip is C0's worst path class at 5.714 ns. C1 keeps a copy of it in each
+slice of the multiply array. The sequencer exports the kind one stage
+earlier (``operand_kind_next``, its ``stage_kind[2]``), and each slice loads
+it on every ``clk`` edge into its own ``operand_kind``, which ``reset_n``
+clears to 0 as it clears ``stage_kind[3]``. Each copy therefore equals
+``stage_kind[3]`` in every cycle, and only its own slice's source select
+reads it. The copies lie inside ``g_slice[s]``, so each falls in its
+slice's region. No other register, port or schedule changes, and no
+multicycle or false path is added.
+
+The copies are listed below. Each is 2 bits wide.
+
+=============================================  ======================================
+Register                                       Equals in every cycle
+=============================================  ======================================
+``u_mac_array.g_slice[0].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+``u_mac_array.g_slice[1].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+``u_mac_array.g_slice[2].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+``u_mac_array.g_slice[3].operand_kind``        ``u_frame_sequencer.stage_kind[3]``
+=============================================  ======================================
+
+``stage_kind[3]`` stays for the later stages and for the twiddle select of
+the coefficient broadcast, which has no copy and is closed by placement
+and drive. The eight flops
+add 504.4 um2 of scan-mapped cell area to C0's 996,138.3 um2, within the
+2,675 um2 that 52% in C0's die allows, and start at 51.92% (run Q2).
+
+In func mode C1 is proved equal to C0 at every output port in every
+``clk`` cycle from the end of reset, for any content of the SRAM arrays.
+C0 and C1 are elaborated side by side under the same inputs. Every
+register that both hold under one name is one register: C1's copy reads
+C0's state, and its next state, asynchronous load and load value included,
+is asserted equal to C0's. Each ``operand_kind`` copy is related in the
+same way to ``stage_kind[3]`` of C0, as the table above states. The six
+macros are the same in both, and each C1 macro port is related to the
+same C0 port, its pins compared where the macro samples them and its read
+data taken from the same model. The conditions follow.
+
+=======================  ====================================================================
+Item                     Value
+=======================  ====================================================================
+Mode                     func: ``scan_en`` and ``test_mode`` held at 0
+Reset                    ``rst_n`` low in cycles 0 to 7 (its minimum), assertions from cycle 8
+Other inputs             free in every cycle, ``presetn``, ``pclk`` and later ``rst_n`` pulses included
+APB slave                cut at its pins, the same RTL in both (checked), outputs free and shared
+Clock gates              latch and AND model, gated registers as enabled registers on ``clk``
+Registers without reset  equal at the end of the reset window, as an equivalence check maps them
+Array content            any, the power-up content included
+Depth and engines        20; k-induction (smtbmc with Yices) and PDR (ABC)
+Simulation               the same miter, 1,000 cycles from reset, CONTROL start at cycle 20,
+                         random data; by its end every C0 port that reads has read
+=======================  ====================================================================
+
+``make c1-proof-ci`` runs k-induction and the simulation side by side on
+three threads within a 300 s wall limit, and fails on a counterexample, an
+undecided task or the limit. ``make c1-proof`` runs k-induction and PDR.
+Either writes its report under ``build/c1/proof``. A proof that does not
+finish is reported as open, never as passed. Both engines prove it, and
+k-induction closes at its first step (run Q2). With C0's proof against B0
+(section 19.3) this ties C1 to B0 at the ports. Shift mode is not covered,
+because C1's chains hold the eight copy flops.
+
+``make c1-proof-fault`` plants one fault for each RTL change, each in a
+copy of one C1 file, and runs it like CI's proof. Every fault must end
+with a counterexample from reset that names the next-state check of a
+copy. The reset fault fails in the solver. The others first show when
+the kinds change after the 256-cycle clear pass and are found by the
+simulation.
+
+================  ====================================================  ===========================
+Fault             Change                                                Check that fails first
+================  ====================================================  ===========================
+sequencer_stage   copies loaded from ``stage_kind[1]``, a stage early   slice 0 ``operand_kind``
+copy_load         slice 3's copy never loads                            slice 3 ``operand_kind``
+copy_reset        slice 3's copy resets to 3                            slice 3 ``operand_kind``
+top_swap          kind bits swapped between sequencer and array         slice 0 ``operand_kind``
+================  ====================================================  ===========================
+
 20.4 Benches
 ------------
+
+C1 runs C0's locked bench unchanged, because its ports carry C0's values
+in every cycle. ``make STEPPING=c1`` sets ``DESIGN_FILE`` to C1's design
+description, and every bench target takes its RTL files, its bench runs
+and its SRAM models from that file, with the three files of ``rtl/c1`` in
+place of the originals. Under ``STEPPING=c1`` the router bench and its flag
+faults run at 5.714 ns as well as at 7.2727 and 6.25 ns, and sign-off's
+function checks run the bench at all three grades. Their results go under
+``build/c1``.
+
+The benches below run on C1.
+
+=======================================  ===========================================  ================================
+Bench                                    Command                                      Design
+=======================================  ===========================================  ================================
+Sign-off bench at each grade, coverage   ``make STEPPING=c1 signoff-function``        RTL
+and mutants at 137.5 MHz
+Router testbench, every run, three       ``make STEPPING=c1 bench-sim``               RTL
+grades
+Flag and butterfly index faults          ``bench-fault``, ``first-index-fault``       RTL with a planted fault
+Four-state reset                         ``reset-state``, ``reset-state-layout``      RTL, synthesized and final
+                                                                                      netlists
+Missing reset clear                      ``reset-state-fault``                        RTL with a planted fault
+Pair read-data gate held open            ``read-gate-proof``,                         C0's pair wrapper, kept by C1
+                                         ``read-gate-proof-fault``
+Scan shift through C1's own chains       ``scan-shift``, ``scan-shift-fault``         final netlist and chain order
+=======================================  ===========================================  ================================
+
+Sign-off's function checks gave the figures below on C1's RTL (run E3).
+
+========================  ==================  ==================  ==================  ===========
+Figure                    137.5 MHz           160 MHz             175 MHz             Bar
+========================  ==================  ==================  ==================  ===========
+Bench runs passed         12 of 12            12 of 12            12 of 12            all
+Sample period             40 cycles           40 cycles           40 cycles           40
+Latency                   529 cycles          529 cycles          529 cycles          700
+Lines covered             664 of 664 (100%)   -                   -                   90%
+Branches covered          234 of 236 (99.2%)  -                   -                   90%
+Mutants caught, all       28 of 30 (93.3%)    -                   -                   85%
+Mutants caught, control   18 of 20 (90%)      -                   -                   70%
+========================  ==================  ==================  ==================  ===========
+
+The two branches not taken are the ``test_mode`` arms of the reset
+synchronizer, as in C0. The draw and its four survivors are C0's
+(section 19.4), each at its place in C1's files, and none lies in the
+copies, whose faults the proof of section 20.3 plants. C1's layout
+benches (the layout's four-state reset and the scan shift) had not run
+when these figures were taken.
 
 20.5 Hold cells
 ---------------
 
+Hold repair adds its cells after the tree is built and again at global
+routing, both with a margin of 0.1 ns. ``make hold-cells`` counts them on a
+layout by the unit of the pins they serve and by the kind of net, scan
+stitch or functional. C0 carries 1,196 more than B0's strip, 628 of them on
+scan links inside the transforms. Such a link joins the flops of two words
+of one transform register, because every word spans its whole register.
+The sixteen word gates of a register lie within about 70 um of each other,
+and where a top branch of the tree passes between them the links that
+cross it see up to 0.18 ns of skew in the global-route estimate. In C0
+three registers were split at the first branch level and two more at the
+second, and the repair at global routing buffered 425 of their links with
+601 cells.
+
+C1 keeps C0's stitching by location. Stitching the flops of each gate
+together took C1's transform stitch cells from 26 to 3 but nearly tripled
+the scan link length, which costs more power in ``func`` than the cells it
+saves. C1's first layout hangs every register's word gates under one
+first-level branch, so the mechanism is absent there, but it rests on the
+tree and not on a rule. The following table compares the steppings by unit
+group, counted in run J4 on the final layouts of runs W4 and CS1 and in
+run J5 on C1's layout at global routing.
+
+==========================  =======  =======  =======
+Hold cells                  B0       C0       C1
+==========================  =======  =======  =======
+Transforms                  109      737      26
+Other scan stitches         35       66       9
+Delay lines                 1,524    1,822    1,225
+Stream ports and inputs     345      402      288
+Register file and APB       329      414      264
+Every other unit            143      240      14
+Total                       2,485    3,681    1,826
+Area, um2                   21,198   30,792   15,764
+==========================  =======  =======  =======
+
+Rows other than the first two count functional and shared cells alone.
+``make stitch-trace`` gives, for a new layout, the shared tree depth and
+the skew of every transform link as the two repairs see them.
+
 20.6 Drop-in for C0
 -------------------
+
+C1 takes C0's place in the chip's floorplan, so its die, every pin and
+every TopMetal1 strap must equal C0's exactly, in DEF units (1,000 to the
+micron). The reference is C0's hand-off LEF from the layout of run CS1.
+``scripts/footprint.py`` reads it, checks it item for item against C0's
+final DEF, and writes the table ``flow/c0_footprint.txt`` (``make
+STEPPING=c0 c0-footprint``), which is committed with its generator and
+names both files with their md5. The table holds the following items.
+
+=================  ===========================================  ==========================
+Item               C0                                           Read from the LEF as
+=================  ===========================================  ==========================
+Die                3,356.16 by 858.06 um                        ``SIZE``
+Signal pins        375, each with its direction, use, layer     ``PIN`` rectangles
+                   and rectangle, 274 on Metal2 and 101 on
+                   Metal3
+Supply pins        ``VDD`` and ``VSS``, 132 TopMetal1           ``PIN`` rectangles
+                   rectangles each
+TopMetal1 straps   88, 44 of each net, 3.2 um wide over the     supply pin rectangles of
+                   die's full height                            the die's full height
+=================  ===========================================  ==========================
+
+A DEF gives the same items from ``DIEAREA``, from ``PINS`` with each
+rectangle placed and turned by its pin's point and orientation, and from
+the TopMetal1 stripes of ``SPECIALNETS``. The straps on lower layers lie
+under the abstract's obstructions and are not part of the footprint.
+
+``make STEPPING=c1 drop-in`` holds C1's placed DEF to the table, and CI runs
+it after placement. ``make STEPPING=c1 drop-in-final`` holds C1's final DEF
+and its hand-off LEF to it and is part of sign-off, so the abstract that
+the chip receives is checked as well as the layout. Each lists every
+difference with its coordinates: a pin missing or added, a direction or use
+changed, each rectangle found on one side only, and each strap missing or
+added. Any difference fails, and so do a missing file and any line of the
+table, of ``PINS``, of ``SPECIALNETS`` or of the LEF macro that cannot be
+read.
+
+``make drop-in-fault`` moves ``in0_tdata[0]`` by one Metal2 track (0.48 um)
+in one copy of the placed DEF and shifts the east ``VDD`` strap by one
+TopMetal1 track (2.28 um) in another, and each copy must fail with that
+item alone. A copy of the table with one unreadable line must fail as
+well. ``make drop-in-final-fault`` plants the same pin and strap in copies
+of the hand-off LEF.
+
+C1's first layout (C0's RTL laid out at 5.714 ns) matches C0 with no
+difference on its placed DEF (run N10) and its final DEF, and so do the
+guided placement of run N13 and the final DEF and hand-off LEF of run N15.

@@ -102,7 +102,10 @@ def read_power(run, masters, cache):
                       'corner': analysis['measure']['corner'], 'frames': analysis['frames'],
                       'accesses': analysis['accesses'], 'signoff_macro': analysis['signoff_macro'],
                       'signoff_macro_total': analysis['signoff_macro_total'] * 1e3,
-                      'access_total': analysis['access_total'] * 1e3, 'budget': analysis['budget'] * 1e3}
+                      'access_total': analysis['access_total'] * 1e3, 'budget': analysis['budget'] * 1e3,
+                      'hold': (sum(count for (kind, _), (count, _) in analysis['repair'].items() if kind == 'hold'),
+                               sum(watts for (kind, _), (_, watts) in analysis['repair'].items()
+                                   if kind == 'hold') * 1e3)}
     return cache[key]
 
 
@@ -506,6 +509,18 @@ def c1_hold_section(number, layouts, hold):
     text += paragraph(f"The hold cells of each final DEF are counted by unit by the hold cell script "
                       f"({hold['command']}). Its report is the following.")
     text += ['::', ''] + ['   ' + line if line else '' for line in hold['report'].splitlines()] + ['']
+    c0, c1 = layouts['all']
+    lines = []
+    for run, entry in zip(c1['runs'], c1['power']):
+        old = next((power for other, power in zip(c0['runs'], c0['power']) if other['period'] == run['period']), None)
+        lines.append([run['grade']] + ([str(old['hold'][0]), f"{old['hold'][1]:.3f}"] if old else ['-', '-'])
+                     + [str(entry['hold'][0]), f"{entry['hold'][1]:.3f}"]
+                     + ([change(old['hold'][1], entry['hold'][1], 3, False)] if old else ['-']))
+    text += table('Sign-off prices the hold cells (instances named hold by the repair) at each grade as '
+                  'follows, in mW, with their internal, switching and leakage power. The switching of their '
+                  'input pins is charged to the cells that drive them and is not in these figures.',
+                  ['Grade', f"{c0['label']} cells", f"{c0['label']} mW", f"{c1['label']} cells",
+                   f"{c1['label']} mW", 'Change mW'], lines)
     return text
 
 

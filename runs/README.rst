@@ -102,6 +102,7 @@ J5     560711c+  global route, C1        +0.090    0.000     +0.228     1       
 J6     560711c+  global route, C1        +0.107    0.000     +0.223     2         -      gate groups, 486.8 mm scan links
 Q2     918e386   C1 port proof, PASS     -         -         -          -         -      +504.4 um2 scan-mapped; 4 faults fail
 E3     da833b3   C1 bench and mutants    -         -         -          -         -      three grades; 664 of 664 lines
+N40    560711c+  placed power, C1        -         -         -          -         -      together +1.173 mW at 175
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -154,6 +155,12 @@ layout by unit and traces the transforms' scan stitches. J5 and J6 are
 C1's layout to global routing at 5.714 ns, with global-route parasitics,
 J5 stitched by location and J6 with the flops of each clock gate stitched
 together (not taken).
+N40 places C1's baseline (560711c, C0's RTL with C0's placement rules at
+5.714 ns) and each change of stepping C1 in a worktree of its own, and gives
+the workload power at placement at 137.5, 160 and 175 MHz of each change
+against the baseline, of the unit guides against the operand-kind copies
+that they need, and of the changes together as landed (9a8329e); the hold
+cell branch is also priced at the clock tree stage.
 The records
 below give the reports behind each line.
 
@@ -254,6 +261,9 @@ below give the reports behind each line.
   the ports with its planted faults.
 * ``e3_c1_bench.rst`` covers E3, the benches, coverage and mutants of
   stepping C1 at its three grades, against C0's.
+* ``c1_place_power.rst`` covers N40, the placed power of stepping C1's
+  changes at three grades, written by ``scripts/place_power_runs.py``
+  (``make STEPPING=c1 place-power-changes``).
 
 ``signoff.csv`` holds the figures that runs W4, X3 and CS1 recorded for
 each layout and grade, against which every later run is compared.

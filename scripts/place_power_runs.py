@@ -6,8 +6,10 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
+import tempfile
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -46,9 +48,29 @@ def resolve(revision, base_label):
     if len(commits) != 2:
         raise place_power.Fail(f'--change {revision}: merge at most two revisions')
     result = subprocess.run(['git', 'merge-tree', '--write-tree', *commits], cwd=HOME, capture_output=True, text=True)
-    if result.returncode != 0:
-        raise place_power.Fail(f'{revision}: the two revisions do not merge without conflicts\n{result.stdout[:400]}')
-    tree = result.stdout.split()[0]
+    tree = result.stdout.split()[0] if result.stdout else ''
+    if result.returncode == 1:
+        # A conflict in records or documents takes the first revision's file.
+        # A conflict in a file that placement reads fails.
+        ours = {}
+        for line in result.stdout.splitlines()[1:]:
+            match = re.fullmatch(r'(\d+) ([0-9a-f]+) ([123])\t(.+)', line)
+            if match and match.group(3) == '2':
+                ours[match.group(4)] = (match.group(1), match.group(2))
+        design = [path for path in ours if any(path == top or path.startswith(top + '/') for top in DESIGN_PATHS)]
+        if not ours or design:
+            raise place_power.Fail(f'{revision}: the two revisions conflict in {" ".join(design) or "files not listed"}')
+        index = Path(tempfile.mkdtemp()) / 'index'
+        environment = dict(os.environ, GIT_INDEX_FILE=str(index))
+        git_steps = [['read-tree', tree]] + [['update-index', '--cacheinfo', f'{mode},{blob},{path}']
+                                             for path, (mode, blob) in ours.items()] + [['write-tree']]
+        for step in git_steps:
+            done = subprocess.run(['git', *step], cwd=HOME, capture_output=True, text=True, env=environment)
+            if done.returncode != 0:
+                raise place_power.Fail(f'{revision}: git {step[0]}: {done.stderr.strip()}')
+        tree = done.stdout.strip()
+    elif result.returncode != 0:
+        raise place_power.Fail(f'{revision}: git merge-tree ended with exit {result.returncode}')
     message = f'Merge {parts[1]} ({commits[1][:7]}) into {parts[0]} ({commits[0][:7]}) for the placed power'
     # The later parent's date makes the same merge the same commit
     date = max(git('log', '-1', '--format=%cI', commit) for commit in commits)

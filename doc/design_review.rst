@@ -788,3 +788,110 @@ flow run for it.
        grades (run X3); the strip passes unchanged.
      - ``make port-reach``, ``port-reach-final`` and ``port-reach-fault`` on
        the three layouts; records Y1, Y2, X2 and X3
+
+8 Stepping C1
+=============
+
+Release 1.6 as landed was read for FD1 to FD5, with no flow run for them.
+The plan for C1, a 175 MHz grade of the cost-down strip in C0's die, was
+then read against C0's measured slack, utilization, power and port reach,
+and its four serious faults (SP1 to SP4) were fixed in the plan before any
+work on C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - The cell-area allowance could not be spent: C0's logic draws about
+       28 uW per 1,000 um2 at 137.5 MHz, and its power margins were 0.37,
+       0.40 and about 0.49 mW at the three grades.
+     - serious
+     - The release rule uses C1's own limits, every RTL and layout change
+       carries a power estimate at the three grades, and the savings are
+       named: C1's layout carries about half of C0's hold cells, and the
+       control units lie by their loads.
+     - the placed-power record of C1's changes and the power record of
+       C1's sign-off at each grade
+   * - SP2
+     - A C1 that is not a drop-in could replace C0 (a die 17 sites wider
+       passes the window with other pins and straps), the netlist had
+       2,675 um2 of room under 52%, and a failed C1 left ``make release``
+       nothing to ship.
+     - serious
+     - C0's die is the locked goal, the drop-in check holds C1's pins and
+       TopMetal1 straps to a table written from C0's hand-off LEF, the
+       copies add 504.4 um2 (51.92% start), and ``make release`` builds
+       the derivative that ``DERIVATIVE`` names, C1 or C0.
+     - ``make drop-in``, ``drop-in-final`` and their faults; the floorplan
+       check's start utilization; ``make release DERIVATIVE=c0``
+   * - SP3
+     - A per-slice coefficient copy had no legal form: from the macro's
+       data output it breaks the read-data reach and read budget, and from
+       the read-data register it adds a stage.
+     - serious
+     - No coefficient copy. The broadcast is closed by placement and drive,
+       and the schedule in cycles stays C0's.
+     - C1's proof against C0 (record Q2) and C1's slack by class
+   * - SP4
+     - The port reach limit derived again at 175 MHz (about 400 um) fails
+       C0's own placement (437 um at ``in0_tvalid``).
+     - serious
+     - The limit is derived in specification section 20.1 (400 um), the
+       port reach check takes it for C1, and C1's stream guides are 160 by
+       150 um (357.5 um at most, record N10).
+     - ``make port-reach``, ``port-reach-final`` and ``port-reach-fault`` on
+       C1
+   * - FD1
+     - C0's worst setup path at both grades starts at the sequencer's one
+       operand-stage kind register at the west end and ends at slice 3's
+       lane 0.
+     - moderate
+     - A copy of the register in every multiply slice, loaded from the
+       same next state, in its slice, and the sequencer at the strip's
+       middle (18.7 um from it as placed in run N24).
+     - C1's proof against C0 and its faults; the control-unit placement
+       check; C1's slack by class
+   * - FD2
+     - The routing map lies in slice 0, about 1,500 um from the routing
+       buffer, in a west end at 94% of its fill, and the last global-route
+       edge stays over capacity.
+     - moderate
+     - The map is guided beside the buffer (522.2 um at its 90th
+       percentile against a 550 um limit, record N20), and the west end is
+       no longer the tightest area. Global routing still ends with one
+       edge one track over its adjusted capacity, elsewhere and with free
+       tracks, in every C1 run at the release thread counts; this stays
+       open.
+     - the control-unit placement check; records N4 and N20
+   * - FD3
+     - C0's slice 2 holds no lane.
+     - minor
+     - Two lanes in each slice, every lane with all its registers in its
+       slice.
+     - the control-unit placement check
+   * - FD4
+     - C0 carries 1,196 more hold cells than B0 on transform scan
+       stitches, cause not traced.
+     - minor
+     - Traced (record J4): a top branch of the clock tree passes between a
+       transform register's word gates, and the links across it see up to
+       0.18 ns of skew in the global-route estimate. The cause is in the
+       tree, not in the stitch order, so C1 keeps stitching by location;
+       stitching by gate (trial J6) saved 23 cells and tripled the scan
+       wire. C1's tree does not split the registers, which is not held by
+       a rule.
+     - ``make hold-cells`` and ``stitch-trace`` on each layout
+   * - FD5
+     - The plan said a 256x64 access costs within 5% of a 256x32 access;
+       the kit's Liberty gives about 1.9 times.
+     - minor
+     - Wrong in the plan only. The specification already states the
+       measured energies (section 19.1), and nothing in the project
+       changes.
+     - specification section 19.1

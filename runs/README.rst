@@ -103,6 +103,12 @@ J6     560711c+  global route, C1        +0.107    0.000     +0.223     2       
 Q2     918e386   C1 port proof, PASS     -         -         -          -         -      +504.4 um2 scan-mapped; 4 faults fail
 E3     da833b3   C1 bench and mutants    -         -         -          -         -      three grades; 664 of 664 lines
 N40    560711c+  placed power, C1        -         -         -          -         -      together +1.173 mW at 175
+N3     1167504   sign-off, 175 MHz       +0.093    0.000     +0.058     1         0      C0's RTL at 5.714 ns; pclk fanout
+N20    9408f92   sign-off, 175 MHz       +0.127    0.000     +0.057     1         0      crossings fail, bypass rebuilt
+N22    411ec17   final, 175 MHz slack    +0.155    0.000     +0.059     1         -      map 550.6 um, fails
+N23    411ec17+  global route            -         -         -          1         -      map fill 0.45, 484.5 um
+N24    060191b   final, 175 MHz slack    +0.160    0.000     +0.055     1         -      map fill 0.40, 522.2 um
+N25    e406fa6+  global route            +0.044    0.000     +0.224     1         -      map fill 0.42, 505.5 um
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -182,6 +188,8 @@ below give the reports behind each line.
 * ``t1_baseline_160.rst`` covers T1.
 * ``t3_c0_at_175.rst`` covers T3, C0's layout timed at 175 MHz.
 * ``ci2_rehearsal.rst`` covers CI2, the CI rehearsal before C1's RTL.
+* ``n20_c1_closure.rst`` covers N3 and N20 to N25, stepping C1's layouts at
+  5.714 ns.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
   transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.

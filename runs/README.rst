@@ -109,6 +109,7 @@ N22    411ec17   final, 175 MHz slack    +0.155    0.000     +0.059     1       
 N23    411ec17+  global route            -         -         -          1         -      map fill 0.45, 484.5 um
 N24    060191b   final, 175 MHz slack    +0.160    0.000     +0.055     1         -      map fill 0.40, 522.2 um
 N25    e406fa6+  global route            +0.044    0.000     +0.224     1         -      map fill 0.42, 505.5 um
+N30    060191b   sign-off, three, PASS   +0.160    0.000     +0.055     1         -      C1, 175 MHz; +0.696 at 160
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -190,6 +191,7 @@ below give the reports behind each line.
 * ``ci2_rehearsal.rst`` covers CI2, the CI rehearsal before C1's RTL.
 * ``n20_c1_closure.rst`` covers N3 and N20 to N25, stepping C1's layouts at
   5.714 ns.
+* ``n30_c1_signoff.rst`` covers N30, stepping C1's sign-off at three grades.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
   transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.

@@ -45,11 +45,12 @@ is 0.365 ns better than C0's, since the layout is built at 5.714 ns.
 
 The project's own checks ran on the same layout beside the sign-off
 (``make STEPPING=c1`` with the targets of C1's sign-off list): the ECO
-stage's fault, figures and their faults (skew 0.283 ns slow and 0.117 ns
-fast, hold cells 1.38% of cell area), audit, floorplan and scan check
+stage's fault, figures and their faults (skew 0.304 ns slow and 0.137 ns
+fast, hold cells 1.41% of cell area), audit, floorplan and scan check
 (51.92% start, 8 chains of 1,409 to 1,410 flops, read-data reach 49.8 um),
-spares and their reach, port reach at 400 um (357.5 um register, 309.0 um
-pin wire on the placed layout), the placed and final equivalence, scan
+spares and their reach, port reach at 400 um (376.9 um register, 320.3 um
+pin wire on the placed layout, 376.2 and 321.2 um on the final one), the
+placed and final equivalence, scan
 shift and its fault, the four-state reset state on the layout, the kept
 database and the drill with their faults, the spare flops, the netlist's
 equivalence, gate-level simulations, the bench and its faults, the read

@@ -606,19 +606,26 @@ written in, and it reads ID as 0x43485203. Release 1.4 is B0 with the
 clock gates of section 17: the same function, register map, ID, die,
 pins, pin order, macros and straps, and a new layout that replaces
 release 1.3's as B0's hand-off. Release 1.2's two steppings remain below
-as history. Every stepping is signed off at both speed grades.
+as history. Every stepping is signed off at both speed grades, and C1 at
+175 MHz as well.
 
 ========  =======  ===========  ==========  =====================================================
 Stepping  Release  Masks        ID          Sign-off configurations
 ========  =======  ===========  ==========  =====================================================
 A0        1.2      all layers   0x43485201  ``carrier_router``, ``carrier_router_160``
 A1        1.2      metal only   0x43485202  ``carrier_router_a1``, ``carrier_router_160_a1``
-B0        1.3-1.6  all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
+B0        1.3-1.7  all layers   0x43485203  ``carrier_router``, ``carrier_router_160``
 C0        1.6      all layers   0x43485203  ``carrier_router_c0``, ``carrier_router_c0_160``
+C1        1.7      all layers   0x43485203  ``carrier_router_c1``, ``carrier_router_c1_160``,
+                                            ``carrier_router_c1_175``
 ========  =======  ===========  ==========  =====================================================
 
 C0 is B0 with six memories in place of ten (section 19). It reads the same
-ID as B0, because software sees no difference between them.
+ID as B0, because software sees no difference between them. C1 is C0 with
+a copy of the operand-stage kind register in every multiply slice, laid
+out in C0's die for a third grade at 175 MHz (section 20), and reads the
+same ID, since the grade is set by test. Release 1.7 ships C1 in C0's
+place, and C0 stays buildable.
 
 A0 has the RTL and function of release 1.1. Its layout adds the spare
 clusters of section 15, places every SRAM read-data register at its

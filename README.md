@@ -10,16 +10,24 @@ IHP SG13G2, on the fab's approved cell list, with ten SRAM macros. One die
 serves two speed grades: `clk` at 137.5 MHz (7.2727 ns) and at 160 MHz
 (6.25 ns).
 
-The block has two steppings in three layouts. Stepping B0 is the mission's
+The block has three steppings in four layouts. Stepping B0 is the mission's
 block in its strip (3457.92 x 884.52 um), the main layout and its hand-off,
 and in the compact hub's 2:1 outline (2437.92 x 1232.28 um), which lays out
-the same synthesized netlist. Stepping C0 is the cost-down derivative: B0's
-function, ports, register map, ID, bench and grades, with the eight delay
-lines packed two streams to a 256x64 macro and the routing buffer on one
-single-port macro, six macros in all, in its own 4:1 strip
-(3356.16 x 858.06 um). `make` builds B0's strip, `make OUTLINE=compact` the
-compact outline under `build/compact`, and `make STEPPING=c0` stepping C0
-from its own design description under `build/c0`.
+the same synthesized netlist. Stepping C0 is the cost-down derivative of
+release 1.6: B0's function, ports, register map, ID, bench and grades, with
+the eight delay lines packed two streams to a 256x64 macro and the routing
+buffer on one single-port macro, six macros in all, in its own 4:1 strip
+(3356.16 x 858.06 um). Stepping C1 is C0's successor for the hub's
+wideband variant and the released derivative of release 1.7. It keeps C0's
+function, ports, register map, ID and bench, and it is a drop-in for C0:
+C0's die, pin coordinates and TopMetal1 straps exactly. Its one layout is
+built at 5.714 ns and signed off at three grades, 137.5, 160 and 175 MHz.
+Each multiply slice holds its own copy of the sequencer's operand-stage
+kind register, and the control units are placed along the data flow.
+`make` builds B0's strip, `make OUTLINE=compact` the compact outline under
+`build/compact`, `make STEPPING=c1` stepping C1 under `build/c1` and `make
+STEPPING=c0` stepping C0 under `build/c0`, each from its own design
+description.
 
 ![Routed strip of stepping B0, run W4](doc/layout.png)
 
@@ -52,20 +60,26 @@ them.
 
 ![Placement of stepping C0 by unit, with spares and read-data registers, run CS1](doc/placement_c0.png)
 
+Stepping C1 keeps C0's macros, pins and straps. The routing map sits beside
+the routing buffer, the frame sequencer at the middle of the strip, each
+slice holds its two lanes and its own operand-kind copy, and the register
+file and APB slave stay at the west edge by the APB pins.
+
+![Routed layout of stepping C1, run N30](doc/layout_c1.png)
+
+![Placement of stepping C1 by unit, with spares and read-data registers, run N30](doc/placement_c1.png)
+
 ## Status
 
-Release 1.6 adds stepping C0 beside B0's two layouts, and all three are
-**signed off** at both speed grades within the goals of the specification's
-limits. B0's strip is release 1.5's layout, rebuilt to run W4's DEF. B0's
-compact outline was placed again so that each stream's output interface
-lies at its pins (finding RC1), and run X3 signed it off again at both
-grades. Run CS1 signed off C0 at both grades within its die, cell-area and
-power goals. Release run R9 on commit 2035a44 rebuilt the three layouts from a fresh
-clone to the same DEFs and passed all six configurations under the
-release bars, with the kit's extra DRC rules clean on the three GDS files
-([record](runs/r9_release.rst)). The figures name the run in
-[runs/](runs/README.rst) and its commit; where both grades share a figure
-it is given once.
+Release 1.7 adds stepping C1 and releases it in C0's place, beside B0's
+two layouts, which are release 1.6's (DEFs of runs W4 and X3). Run N30
+signed off C1's layout at 137.5, 160 and 175 MHz within the goals of its
+limits, and C1 passes the drop-in check against C0's footprint, so
+`make release` builds C1 (`DERIVATIVE=c1`). C0 stays buildable and
+runnable with `make STEPPING=c0`, and `make release DERIVATIVE=c0` would
+release it in C1's place. The figures name the run in
+[runs/](runs/README.rst) and its commit; where grades share a figure it is
+given once. B0's and C0's figures are those of release 1.6.
 
 | Target | Limit | B0 strip, 137.5 MHz | B0 strip, 160 MHz | Compact, 137.5 MHz | Compact, 160 MHz | C0, 137.5 MHz | C0, 160 MHz |
 |---|---|---|---|---|---|---|---|
@@ -96,6 +110,36 @@ it is given once.
 
 The DRC row counts the main deck in each run and the kit's extra rules in
 the release run's own configuration for each layout (record R9).
+
+Stepping C1's figures at its three grades are the following ([record
+N30](runs/n30_c1_signoff.rst)).
+
+| Target | Limit | C1, 137.5 MHz | C1, 160 MHz | C1, 175 MHz |
+|---|---|---|---|---|
+| Run, commit | | N30 (layout 060191b) | N30 | N30 |
+| Die outline | C0's die, 3,356.0 to 3,356.4 by 857.9 to 858.2 um, at most 2,880,000 um2; C0's pins and TopMetal1 straps | 3356.16 x 858.06 um, 2,879,787 um2; drop-in check 0 differences | same | same |
+| Workload power | at most 55.5, 64.5 and 70.6 mW | 54.84 mW | 63.77 mW | 69.72 mW |
+| Standard cell area | at most 1,170,000 um2 | 1,141,339 um2 | same | same |
+| Sample period per stream, latency | at most 40 and 700 cycles | 40, 529 | same | same |
+| Setup, slow corner, func, 5% OCV, 220 ps | no negative slack | +1.719 ns | +0.696 ns | +0.160 ns |
+| Setup, shift | no negative slack | +19.303 ns | same | same |
+| Hold, slow and fast, 50 ps | no negative slack | +0.189 ns slow, +0.055 ns fast | same | same |
+| Transition | 1.0 ns on every net | no pin over its limit | same | same |
+| Core clock skew | 0.6 ns | 0.324 ns (sign-off); 0.304 slow, 0.137 fast (own) | same | same |
+| SRAM clock offsets | 0 to 0.6 ns ahead | 0.50 to 0.56 ns | same | same |
+| Read-data register to its data pin | within 75 um | 49.8 um at most | same | same |
+| Stream port reach | register 400 um (175 MHz, specification 20.1), pin wire 400 um | 376.2 um, 321.2 um | same | same |
+| Control units | specification 20.2 | map 521.0 um (550), sequencer 20.7 um (248), copies and lanes 100% in their slices | same | same |
+| Starting utilization | 52% | 51.92% (57.11% final) | same | same |
+| Spare cells | about 2% of the cells, each logic cell within 250 um of a cluster | 1,258 in 74 clusters, all free, 235.8 um at most | same | same |
+| Static IR drop | 3% per rail | 0.066% | 0.077% | 0.084% |
+| Hold buffers | under 8% of cell area | 1.41% | same | same |
+| Cells outside the approved list | zero in every netlist | zero | same | same |
+| Clock gate enables | timed in func and shift | 395 of 395 | same | same |
+| DRC and LVS | clean | 0 markers, LVS clean | same | same |
+| Size | about 33,000 cells | 38,935 cells at synthesis | same | same |
+| Mutants caught | 85% and 70% | 93.3% and 90% (record E3) | same bench | same bench |
+| Line and branch coverage | 90% | 100% and 99.2% (record E3) | same bench | same bench |
 
 C0 against B0's strip ([record](runs/c0_layout.rst), tables in
 [runs/c0_b0_compare.rst](runs/c0_b0_compare.rst) written by `make
@@ -171,6 +215,51 @@ written down.
 - The views' reserve (6 ps) and interpolation guard are estimates from the
   tables and five points, not a proven bound; the 0.05 ns clock-edge point
   was not run again with 6 ps.
+
+## Release 1.7
+
+Release 1.7 adds stepping C1, C0's 175 MHz successor, and releases it in
+C0's place. Rebuild it with `make release` in a fresh checkout with an
+empty `build/`. That builds B0's synthesis, then the three layouts side by
+side: B0's strip and compact outline from B0's netlist and C1 from its own
+(`DERIVATIVE=c1`), each with its ECO stage, kept final database, project
+checks and planted faults, drill of the metal-only means, the kit's extra
+DRC rules on its GDS beside the sign-off of its grades with the release
+bars (two for B0's layouts, three for C1), hand-off views and their check,
+and power analysis. B0's RTL proofs run with the strip, and C1's proof
+against C0 and C0's proof against B0 with C1. In the sign-off phase each
+layout runs its grades one after another at three threads beside its
+extra-rule DRC at two (15 threads in all; the flows run at four and eight
+threads each, as signed off). At the end B0's netlist and both B0 DEFs are
+checked against their signed-off digests. `make release DERIVATIVE=c0`
+would build and sign off C0 in C1's place.
+
+@RELEASE_RUN@
+
+Closed in this release: stepping C1 (specification section 20) with its
+own design descriptions at its three periods, netlist, sign-off
+configurations, layout built at 5.714 ns and hand-off set
+([doc/integration_c1.rst](doc/integration_c1.rst), `doc/pin_order_c1.rst`
+written by `make STEPPING=c1 views`); C0's layout timed at 5.714 ns with
+its endpoints by class and cause (record T3, `make grade-timing`); a copy
+of the operand-stage kind register in every multiply slice, proved equal
+to C0 at every port from reset with a planted fault for each change
+(record Q2, `make c1-proof`), and the locked bench, its figures and
+sign-off's mutants on C1 at each grade (record E3); the stream port reach
+derived again at 175 MHz (400 um, specification 20.1) with C1's stream
+guides tightened to meet it; the drop-in check against a table written
+from C0's hand-off LEF (`make drop-in`, `drop-in-final`, specification
+20.6); the control units along the data flow (map by the routing buffer,
+sequencer at the middle, two lanes and one copy in each slice, register
+file and APB slave at the west edge) with a placement check against
+limits that specification 20.2 derives (records N4 and N20); the hold
+cells by unit on B0, C0 and C1 and the cause of C0's extra transform cells
+(record J4); the placed power of each C1 change at the three grades
+(record N40) and C1's power record held to W2's measure; clock ports held
+to the fanout limit after the tree, and C1's reset bypass multiplexers
+held through the repairs (record N20); CI with B0's and C1's chains side
+by side (records CI2 and CI3). The review findings SP1 to SP4 and FD1 to
+FD5 are in [doc/design_review.rst](doc/design_review.rst), section 8.
 
 ## Release 1.6
 

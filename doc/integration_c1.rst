@@ -104,8 +104,8 @@ Each SRAM sits behind its wrapper's ``u_sram`` instance, and the macro
 names are RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist
 and RM_IHPSG13_1P_256x16_c2_bm_bist. The six macros take 450,338 um2.
 
-Each macro's clock pin is placed ahead of its wrapper's registers by its
-own read budget, within the specification's 0 to 0.6 ns. At the slow
+Each macro's clock arrives ahead of its wrapper's registers by an offset
+taken from its own read budget, within the specification's 0 to 0.6 ns. At the slow
 corner the six macros lie 0.496 to 0.559 ns ahead, and at the fast corner
 0.210 to 0.235 ns. The farthest read-data register lies 49.8 um from its
 data pin, within the specification's 75 um.
@@ -140,8 +140,8 @@ the 132 TopMetal1 rectangles of each supply pin and the 88 TopMetal1
 straps in DEF units, read from C0's hand-off LEF of run CS1
 (specification, section 20.6). ``make STEPPING=c1 drop-in`` holds the
 placed DEF to the table, and ``make STEPPING=c1 drop-in-final`` holds the
-final DEF and the hand-off LEF to it. Any difference fails. C1's final DEF
-of run N24 gives 0 differences. The hand-off LEF is held to the same
+final DEF and the hand-off LEF to it. Any difference fails. C1's placed
+and final DEFs of run N24 give 0 differences. The hand-off LEF is held to the same
 table by ``make STEPPING=c1 drop-in-final`` once the views are written,
 and that half of the check had not run on run N24's views when these
 notes were written.
@@ -289,8 +289,9 @@ block of stepping C0, section 9). The timing models are written once, from
 the 137.5 MHz grade's constraints, because their arcs do not depend on the
 ``clk`` period, and the check holds them equal to models written at the
 160 and 175 MHz grades. Each model is written in a session of its own
-with only its corner's libraries loaded. Every netlist from synthesis to
-the final route of run N24 has no cell outside the approved list.
+with only its corner's libraries loaded. Every netlist of run N24, from
+synthesis to the final netlist after the ECO stage, has no cell outside
+the approved list.
 
 10 Timing models against sign-off
 =================================

@@ -141,10 +141,8 @@ straps in DEF units, read from C0's hand-off LEF of run CS1
 (specification, section 20.6). ``make STEPPING=c1 drop-in`` holds the
 placed DEF to the table, and ``make STEPPING=c1 drop-in-final`` holds the
 final DEF and the hand-off LEF to it. Any difference fails. C1's placed
-and final DEFs of run N24 give 0 differences. The hand-off LEF is held to the same
-table by ``make STEPPING=c1 drop-in-final`` once the views are written,
-and that half of the check had not run on run N24's views when these
-notes were written.
+and final DEFs of run N24 and the hand-off LEF written from them give 0
+differences.
 
 North and south orders run from west to east and the west order from
 north to south, as in the strip's notes (Integration of the router block,
@@ -177,19 +175,20 @@ budgets are the same in absolute time at every grade, and the scan ports
 in func mode get 30% of the ``clk`` period, as the table in section 1
 gives. Every budget counts from the mean clock arrival at the block's
 registers. That arrival belongs to the layout, so C1 has its own, given
-below behind the specified clock driver (``sg13g2_buf_8``) as run N30
-measured it. It is the same at the three grades. The chip's tree must
+below behind the specified clock driver (``sg13g2_buf_8``) as C1's views
+read it. It is the same at the three grades and agrees with run N30's
+own figure within 0.5 ps. The chip's tree must
 deliver its own clocks to the neighbours' registers at the same time, or
 add the difference to the budgets.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns
 =====  ========  ===========  ========
-clk    1.548     0.983        0.662
+clk    1.548     0.984        0.662
 pclk   0.311     0.200        0.138
 =====  ========  ===========  ========
 
-C1's ``clk`` arrives 0.028, 0.032 and 0.035 ns earlier than C0's (run
+C1's ``clk`` arrives 0.028, 0.031 and 0.035 ns earlier than C0's (run
 CS1) at the slow, typical and fast corners, and its ``pclk`` up to
 0.008 ns earlier. A chip whose tree was balanced to C0's arrival keeps
 that much less time for its paths into C1's inputs and that much more for
@@ -257,7 +256,10 @@ eight chains in 1,666 shift cycles on the final layout.
 ``make STEPPING=c1 views`` builds the hand-off views from C1's final
 layout into ``build/c1/views/`` and checks them against each grade's own
 sign-off run (``check_c1.rpt`` for 137.5 MHz, ``check_c1_160.rpt`` for
-160 MHz and ``check_c1_175.rpt`` for 175 MHz). The file names are those of
+160 MHz and ``check_c1_175.rpt`` for 175 MHz). On commit 3490bb3 it wrote
+them from run N24's layout, and every item passed against run N30 at
+each grade (68 items at 137.5 MHz and 71 at each of the other two, which
+add the models written at their own grade). The file names are those of
 C0's views, so a chip that takes both steppings must keep them in
 separate folders. The table lists each view and what it is checked
 against.
@@ -289,9 +291,9 @@ block of stepping C0, section 9). The timing models are written once, from
 the 137.5 MHz grade's constraints, because their arcs do not depend on the
 ``clk`` period, and the check holds them equal to models written at the
 160 and 175 MHz grades. Each model is written in a session of its own
-with only its corner's libraries loaded. Every netlist of run N24, from
-synthesis to the final netlist after the ECO stage, has no cell outside
-the approved list.
+with only its corner's libraries loaded, so the fast model carries the
+fast delays. Every netlist of run N24, from synthesis to the hand-off
+netlist, has no cell outside the approved list.
 
 10 Timing models against sign-off
 =================================
@@ -304,11 +306,41 @@ every corner and at each of the three grades, with sign-off's own timing
 of that port and fails a port whose model is more optimistic than
 sign-off by more than 1 ps. ``make STEPPING=c1 views-points`` repeats the
 comparison at the strip's four other points of driver, edge and load.
-C1's views had not been written from run N24's layout when these notes
-were written, so the pessimism left in each port group is not given here.
-The check reports give it for each grade (``check_c1.rpt``,
-``check_c1_160.rpt`` and ``check_c1_175.rpt``) and for each point
-(``points/<point>.rpt``).
+The table gives the pessimism left in each port group, from the least to
+the most of its ports, in ps, for the models of C1's layout against run
+N30 at 137.5 MHz. The 160 and 175 MHz grades give +6.6 to +38.5 ps over
+all groups, and no port is optimistic at any grade.
+
+==============  ======  ============  ============  ============
+Port group      Check   Slow          Typical       Fast
+==============  ======  ============  ============  ============
+input streams   setup   7.2 to 28.0   8.1 to 24.3   6.7 to 19.1
+input streams   hold    8.8 to 24.1   9.6 to 21.9   7.5 to 17.6
+output streams  setup   8.1 to 28.6   8.9 to 24.7   7.0 to 19.3
+output streams  hold    8.3 to 23.5   9.2 to 21.2   7.5 to 17.3
+APB             setup   7.6 to 22.0   7.7 to 19.2   6.8 to 17.0
+APB             hold    8.8 to 18.4   8.2 to 17.3   6.7 to 15.5
+scan            setup   7.2 to 30.0   7.7 to 25.6   6.6 to 19.9
+scan            hold    9.3 to 24.6   9.7 to 22.3   7.9 to 17.7
+resets          setup   27.8 to 38.5  20.2 to 25.2  15.5 to 17.7
+==============  ======  ============  ============  ============
+
+The output stream group holds the ``out*_tready`` inputs, and the input
+stream group the ``in*_tready`` outputs. The resets have no hold check.
+
+The same comparison at the four other points of driver, edge and load
+gives the least and most pessimism of any port below (``make STEPPING=c1
+views-points``, models of the 137.5 MHz grade against run N30 at that
+grade).
+
+=========  ================  ==========  ==============  =========  ==========  ==========
+Point      Input driver      Input edge  Clock edge      Load       Least ps    Most ps
+=========  ================  ==========  ==============  =========  ==========  ==========
+slower     ``sg13g2_buf_1``  0.4 ns      0.5 ns at pin   80 fF      +5.5        +34.9
+slowest    ``sg13g2_buf_1``  0.9 ns      0.9 ns at pin   200 fF     +5.3        +30.9
+middle     ``sg13g2_buf_2``  0.2 ns      0.25 ns at pin  40 fF      +4.7        +37.6
+strong     ``sg13g2_buf_8``  0 ns        0.1 ns at pin   5 fF       +5.9        +39.9
+=========  ================  ==========  ==============  =========  ==========  ==========
 
 11 Spare cells
 ==============
@@ -333,9 +365,6 @@ The following was found on run N24's layout, or was not checked.
 * Sign-off's drc with the kit's extra rules (configuration
   ``carrier_router_c1_drc``) was still running on the final GDS when these
   notes were written, so the GDS is checked here with the main rules only.
-* The views, their check at the three grades, the drop-in check of the
-  hand-off LEF and the audit of the hand-off netlist had not run on run
-  N24's layout when these notes were written (sections 4, 9 and 10).
 * The 175 MHz grade has +0.160 ns of setup slack, on an SRAM read, and the
   macros' clock pins lie up to 0.559 ns ahead of their registers at the
   slow corner, against the specification's ceiling of 0.6 ns, so little
@@ -360,3 +389,7 @@ The following was found on run N24's layout, or was not checked.
 * The stream port reach's pin-wire limit of 400 um rests on one measured
   point, as for C0, and C1's farthest boundary register lies 23.8 um inside
   its limit.
+* Every port passes at the four points of section 10, but the pessimism
+  left there is an estimate from five points, not a bound. The least is
+  +4.7 ps, on the ``out0_tready`` hold arc at the typical corner at the
+  middle point.

@@ -267,8 +267,8 @@ against.
 =======================================  ======================================  ===============================================
 View                                     Content                                 Checked against
 =======================================  ======================================  ===============================================
-``carrier_router.gds``                   routed layout, the final GDS            the DEF's die; sign-off's drc (main rules) and
-                                                                                 lvs
+``carrier_router.gds``                   routed layout, the final GDS            the DEF's die; sign-off's drc (main and extra
+                                                                                 rules) and lvs
 ``carrier_router.lef``                   abstract: pins, obstructions, straps    the DEF's pins, shapes and die; the RTL's ports;
                                                                                  C0's footprint table
 ``carrier_router.v``                     final netlist                           the RTL's ports; audit against the cell list
@@ -363,8 +363,9 @@ The following was found on run N24's layout, or was not checked.
 
 * Run N30 signed off the three grades without the release bars.
 * Sign-off's drc with the kit's extra rules (configuration
-  ``carrier_router_c1_drc``) was still running on the final GDS when these
-  notes were written, so the GDS is checked here with the main rules only.
+  ``carrier_router_c1_drc``, beside run N30) ran 862 rules on the final
+  GDS with no marker, but it takes the SRAM macros as the kit's black
+  boxes and does not check density.
 * The 175 MHz grade has +0.160 ns of setup slack, on an SRAM read, and the
   macros' clock pins lie up to 0.559 ns ahead of their registers at the
   slow corner, against the specification's ceiling of 0.6 ns, so little

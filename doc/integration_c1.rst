@@ -177,9 +177,9 @@ gives. Every budget counts from the mean clock arrival at the block's
 registers. That arrival belongs to the layout, so C1 has its own, given
 below behind the specified clock driver (``sg13g2_buf_8``) as C1's views
 read it. It is the same at the three grades and agrees with run N30's
-own figure within 0.5 ps. The chip's tree must
-deliver its own clocks to the neighbours' registers at the same time, or
-add the difference to the budgets.
+own figure within 0.5 ps. The chip's tree must deliver its own clocks to
+the neighbours' registers at the same time, or add the difference to the
+budgets.
 
 =====  ========  ===========  ========
 Clock  Slow ns   Typical ns   Fast ns

@@ -41,7 +41,7 @@ Scan ports in func      2.182 ns                        1.875 ns                
 Setup, slow corner      +1.719 ns                       +0.696 ns                       +0.160 ns
 Hold, fast corner       +0.055 ns                       +0.055 ns                       +0.055 ns
 Workload power          54.8 mW (sign-off, goal 55.5)   63.8 mW (sign-off, goal 64.5)   69.7 mW (sign-off, goal 70.6)
-Power budget            not given (section 7)           not given (section 7)           not given (section 7)
+Power budget            62.9 mW (macros from accesses)  73.2 mW (macros from accesses)  80.0 mW (macros from accesses)
 IR drop per rail        0.066% (0.795 mV)               0.077% (0.926 mV)               0.084% (1.012 mV)
 ======================  ==============================  ==============================  ==============================
 
@@ -216,14 +216,13 @@ VSS drop               0.795 mV         0.926 mV         1.012 mV
 =====================  ===============  ===============  ===============
 
 Sign-off prices the SRAM clock pins from the duties of their enables taken
-as independent, which puts the six macros at 7.318, 8.515 and 9.313 mW at
-the three grades. The accesses that the schedule makes, priced from
-Liberty's energy per access, cost about twice as much, as C0's power
-analysis showed (15.4 and 17.9 mW at 137.5 and 160 MHz, run CS1), and C1
-makes C0's accesses in C0's schedule. The chip should budget the block
-with sign-off's macro figure replaced by the macros priced from their
-accesses and the drop scaled to that figure. The known part of that
-budget is given below.
+as independent, which puts the six macros at 7.3, 8.5 and 9.3 mW at the
+three grades. Priced from the accesses that the schedule makes and
+Liberty's energy per access, they draw 15.4, 17.9 and 19.6 mW, the same
+as C0's at the two old grades, because C1 makes C0's accesses in C0's
+schedule. The chip should budget the block as follows, with sign-off's
+macro figure replaced by the macros priced from their accesses and the
+drop scaled to that figure.
 
 ==================================  ==============  ==============  ==============
 Item                                137.5 MHz       160 MHz         175 MHz
@@ -231,12 +230,18 @@ Item                                137.5 MHz       160 MHz         175 MHz
 Sign-off workload power             54.843 mW       63.768 mW       69.722 mW
 Power goal of the specification     55.5 mW         64.5 mW         70.6 mW
 Macros, sign-off                    7.318 mW        8.515 mW        9.313 mW
+Macros, priced from their accesses  15.424 mW       17.948 mW       19.631 mW
+Budget                              62.949 mW       73.201 mW       80.040 mW
+VDD drop at the budget              0.871 mV        1.014 mV        1.109 mV
+VSS drop at the budget              0.912 mV        1.063 mV        1.162 mV
 ==================================  ==============  ==============  ==============
 
-C1's power analysis (``make STEPPING=c1 power-analysis``) had not been
-written for run N30 when these notes were written, so the macros priced
-from their accesses, the budget and the drop at the budget are not given
-here.
+The drop at the budget is at most 1.162 mV (0.097%) on VSS at 175 MHz, a
+linear scaling of sign-off's static drop, so about 34.8 mV (2.9%) of each
+rail is left to the chip's grid up to the straps. At 137.5 and 160 MHz the
+budget is 0.286 and 0.333 mW under C0's. The power analysis of run N30
+(Power analysis of carrier_router_c1 and carrier_router_c1_160 and
+carrier_router_c1_175, commit 29f65fb) gives every group and unit.
 
 8 Scan
 ======
@@ -373,10 +378,9 @@ The following was found on run N24's layout, or was not checked.
 * Sign-off's workload power is 54.843, 63.768 and 69.722 mW at the three
   grades, 0.657, 0.732 and 0.878 mW under the goals, and 0.285 and
   0.332 mW under C0's at 137.5 and 160 MHz (run CS1).
-* The power budget of section 7 is incomplete, because C1's power analysis
-  had not been written. When it is, its budget will still leave out the
-  macros' address and data pin power, and its IR drop will be scaled from
-  sign-off's, not analysed again.
+* The power budget of section 7 prices the macros' clock pins from their
+  accesses, but it leaves out the macros' address and data pin power, and
+  its IR drop is scaled from sign-off's, not analysed again.
 * The rows have no Metal5 straps, as in C0. The IR figures assume every
   TopMetal1 strap held at the supply.
 * C1's final layout carries 1,807 hold cells (16,148 um2, 1.41% of the

@@ -110,6 +110,8 @@ N23    411ec17+  global route            -         -         -          1       
 N24    060191b   final, 175 MHz slack    +0.160    0.000     +0.055     1         -      map fill 0.40, 522.2 um
 N25    e406fa6+  global route            +0.044    0.000     +0.224     1         -      map fill 0.42, 505.5 um
 N30    060191b   sign-off, three, PASS   +0.160    0.000     +0.055     1         -      C1, 175 MHz; +0.696 at 160
+CI3    3490bb3   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,315 s
+CI4    0b11172   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,153 s
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -192,6 +194,8 @@ below give the reports behind each line.
 * ``n20_c1_closure.rst`` covers N3 and N20 to N25, stepping C1's layouts at
   5.714 ns.
 * ``n30_c1_signoff.rst`` covers N30, stepping C1's sign-off at three grades.
+* ``ci3_rehearsal.rst`` covers CI3 and CI4, the CI rehearsals with C1's whole
+  chain.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
   transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.

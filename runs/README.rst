@@ -194,6 +194,7 @@ below give the reports behind each line.
 * ``n20_c1_closure.rst`` covers N3 and N20 to N25, stepping C1's layouts at
   5.714 ns.
 * ``n30_c1_signoff.rst`` covers N30, stepping C1's sign-off at three grades.
+* ``n30_c1_paths.rst`` gives C1's slack by class and worst paths in run N30.
 * ``ci3_rehearsal.rst`` covers CI3 and CI4, the CI rehearsals with C1's whole
   chain.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the

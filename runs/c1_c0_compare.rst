@@ -629,7 +629,7 @@ stream out           analysis transform                 28       16.4   1       
 10 Command
 ==========
 
-The script took 93 s. The command was:
+The script took 107 s. The command was:
 
 .. code-block:: bash
 
@@ -643,6 +643,6 @@ The script took 93 s. The command was:
      --lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
      --design carrier_router --stage ihp-sg13g2/carrier_router/base \
      --record runs/c1_c0_compare.rst \
-     --grade-timing C0=/work/main/build/c1/compare/c1_c0/timing_C0 \
-     --grade-timing C1=/work/main/build/c1/compare/c1_c0/timing_C1 \
+     --grade-timing C0=build/c1/compare/c1_c0/timing_C0 \
+     --grade-timing C1=build/c1/compare/c1_c0/timing_C1 \
      --hold-cells build/c1/compare/c1_c0/hold_cells.rpt

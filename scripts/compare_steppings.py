@@ -717,7 +717,7 @@ def main():
             if not report.strip():
                 raise Fail(f'{shown(arguments.hold_cells)} is empty')
             hold = {'report': report, 'command': arguments.hold_cells_command or shown(arguments.hold_cells)}
-        command += [f'--grade-timing {item}' for item in arguments.grade_timing]
+        command += [f"--grade-timing {item.partition('=')[0]}={shown(item.partition('=')[2])}" for item in arguments.grade_timing]
         command += [f'--hold-cells {shown(arguments.hold_cells)}'] if arguments.hold_cells else \
             [f"--hold-cells-missing '{arguments.hold_cells_missing}'"]
         write_c1_record(arguments.record, views, extra, timing, hold, command, time.monotonic() - start)

@@ -103,5 +103,5 @@ The router stops once the only overflow left has free tracks. The
 control-unit guides' own trials reached none (record N4, runs N4 and N9,
 at four threads), but no setting of this flow reaches it for every layout,
 so the one edge stays open. Detailed routing is clean in every routed run,
-and the west end, at 94% in C0, is no longer the tightest area (86% at
+and the west end, at 94% in C0, is no longer the tightest area (84% at
 most in N24, in slice 1).

@@ -141,6 +141,31 @@ N30](runs/n30_c1_signoff.rst)).
 | Mutants caught | 85% and 70% | 93.3% and 90% (record E3) | same bench | same bench |
 | Line and branch coverage | 90% | 100% and 99.2% (record E3) | same bench | same bench |
 
+The DRC row of C1 counts the main deck of run N30 and the kit's extra rules
+in C1's own configuration beside it, on the same GDS.
+
+C1 against C0 ([record](runs/c1_c0_compare.rst) written by `make
+STEPPING=c1 compare-c1`, with [slack by class](runs/n30_c1_paths.rst) and
+the [placed power of each change](runs/c1_place_power.rst)) is the
+following.
+
+| Figure | C0 (CS1) | C1 (N30) |
+|---|---|---|
+| Die, macros, pins and TopMetal1 straps | 3356.16 x 858.06 um, 6 macros | the same, drop-in check 0 differences |
+| Standard cell area | 1,151,509 um2 | 1,141,339 um2 (-0.9%) |
+| Hold cells (`make hold-cells`) | 3,681, 737 on transform stitches, 30,792 um2 | 1,807, 94 on transform stitches, 16,148 um2 |
+| Workload power at sign-off, 137.5 and 160 MHz | 55.13 and 64.10 mW | 54.84 and 63.77 mW |
+| Workload power at 175 MHz | not signed off (64.10 mW x 175/160 = 70.11 mW) | 69.72 mW |
+| Budget with the macros priced from their accesses, 137.5, 160, 175 MHz | 63.24 and 73.53 mW | 62.95, 73.20 and 80.04 mW |
+| Setup, 137.5 and 160 MHz | +1.354 and +0.331 ns | +1.719 and +0.696 ns |
+| Setup at 175 MHz | -0.205 ns timed at 5.714 ns (record T3), operand crossbar | +0.160 ns, SRAM read |
+| Routing map to the routing buffer, sequencer to the middle | about 1,500 um (in slice 0), at the west end | 521.0 um at its 90th percentile, 20.7 um |
+| Lanes in slice 2 | none | two, all their registers in the slice |
+| Routed wire | 3.343 m | 3.527 m (+5.5%) |
+| `clk` tree cells and gates, tree wire | 2,471, 387.4 mm | 2,379, 377.7 mm |
+| Nets over 500 um | 726 | 815 |
+| Global route, tightest area, edges over adjusted capacity at the end | 94% at the west end, 1 | 84% in slice 1, 1 |
+
 C0 against B0's strip ([record](runs/c0_layout.rst), tables in
 [runs/c0_b0_compare.rst](runs/c0_b0_compare.rst) written by `make
 compare-c0`) is the following, at 160 MHz where the grade matters.
@@ -163,49 +188,75 @@ No check stands open, so the project has no `signoff/pending` file, and
 `tb/pending` holds only the locked row. The points below are known and
 written down.
 
-- C0 saves die and macro area but almost no power. The kit's Liberty gives
-  a 256x64 access about 1.9 times the energy of a 256x32 access, so
-  halving the delay lines' accesses saves 0.6 to 0.7 mW of macro power, and
-  C0's clock network draws about as much more. C0's workload power is
-  0.37 and 0.40 mW under its goals, and its cell area 0.3% under its goal.
-- C0's standard cells are 0.7% over B0's, mostly through 1,196 more hold
-  cells on scan stitches inside the transforms; why the stitching puts
-  more there than in B0 was not traced.
-- In all three layouts the placer puts the routing map, register file,
-  APB slave and frame sequencer at the west end and the transforms and
-  lanes as in B0 (design review Z2). C0's worst setup path runs from the
-  sequencer at the west end to lane operands in slice 3.
+- C1's global route ends with one gcell edge one track over its adjusted
+  capacity, which still has free tracks, in every C1 layout at the release
+  thread counts (records N20 and N4). The edge moved with every change and
+  is no longer at the west end; detailed routing is clean. Finding FD2
+  asked for none, so that part of it stays open.
+- C1's power is 0.66, 0.73 and 0.88 mW under its goals at 137.5, 160 and
+  175 MHz. At placement the operand-kind copies cost about 0.3 to 0.4 mW
+  and the unit guides another 0.6 to 0.8 mW across the grades (record
+  N40), paid for by the hold cells and cell area that C1's layout saves
+  against C0's; the unit guides lengthen the routed wire by 5.5%.
+- At 175 MHz C1's worst paths are SRAM reads at +0.160 ns, with the macros
+  clocked 0.50 to 0.56 ns ahead of their registers against the 0.6 ns that
+  the specification allows. The routing map lies 521 um from the routing
+  buffer's pins against its 550 um limit.
+- C1 keeps four operand-kind copies (eight flops, +504.4 um2), one per
+  slice, where the plan counted six flops.
+- Finding FD4's cause is in the clock tree, not the stitch order (record
+  J4), so C1 keeps stitching by location. C1's layout carries 94 hold
+  cells on transform stitches against C0's 737, but no rule keeps the tree
+  from splitting a transform register's word gates in a later layout.
+- C1's proof against C0 assumes func mode and the kit's SRAM model as the
+  macros' function, and three of its four planted faults are found only by
+  its 1,000-cycle simulation, because they show after the 256-cycle clear
+  pass (record Q2).
+- C1's reset bypass multiplexers are held through the repairs by name,
+  because one repair rebuilt a bypass into gates that let `rst_n` reach
+  clk registers in func mode (record N20). B0 and C0 keep their signed-off
+  repair.
+- The 400 um register reach of 175 MHz is held on every stream port of
+  C1, although only `out*_tready` needs it.
+- CI with B0's and C1's chains was rehearsed only on a loaded machine:
+  13.0 minutes before C1's RTL (CI2) and 19.2 and 21.9 minutes with C1's
+  whole chain (CI4, CI3). B0's chain, unchanged since release 1.6, sets
+  the length.
+- C0 (release 1.6) saves die and macro area but almost no power against
+  B0, since the kit's Liberty gives a 256x64 access about 1.9 times the
+  energy of a 256x32 access. C1 keeps C0's macros.
+- In B0's layouts the placer puts the routing map, register file, APB
+  slave and frame sequencer at the west end (design review Z2); C1 places
+  them along the data flow.
 - The global routes of the compact outline and of C0 end with one gcell
   edge one track over its adjusted capacity, which still has free tracks;
   detailed routing is clean.
 - The stream port reach's pin-wire limit of 400 um rests on one measured
-  point (run X1's `out2_tready`); the register limit follows from the
-  160 MHz budget. On B0's strip stream 2's output registers stay 766 um
-  from their pins, within the limit.
-- The design is 18% over the planned 33,000 cells (38,948 for B0 and
-  38,829 for C0), within the specification's `cells` limit. Synthesis keeps
-  30 write-data registers that nothing reads, for a later metal-only
-  change.
+  point (run X1's `out2_tready`). On B0's strip stream 2's output
+  registers stay 766 um from their pins, within the 160 MHz limit.
+- The design is 18% over the planned 33,000 cells (38,948 for B0, 38,829
+  for C0 and 38,935 for C1), within the specification's `cells` limit.
+  Synthesis keeps 30 write-data registers that nothing reads, for a later
+  metal-only change.
 - Sign-off prices the SRAM clock pins from independent enable duties, so
-  its power figure holds the macros at 7.3 and 8.5 mW where their accesses
-  give 15 to 19 mW. The chip is given the budget figures above; their IR
+  its power figure holds the macros at 7.3 to 9.3 mW where their accesses
+  give 15 to 20 mW. The chip is given the budget figures above; their IR
   drop is scaled from sign-off's, not analysed again, and they leave out
   the macros' address and data pin power.
 - The port proofs assume func mode (`scan_en` and `test_mode` low), cut
   the unchanged APB slave at its crossings and take the kit's SRAM model as
-  the macros' function. C0's proof against B0 leaves shift to C0's own
-  scan-shift bench. Seven of its ten planted faults are found by the
-  proof's 1,000-cycle simulation rather than the solver, because they show
-  only after the 256-cycle clear pass.
-- Two of C0's surviving mutants (read-data flags of the pair wrapper)
-  are proved harmless by `make read-gate-proof`; two others (a
+  the macros' function. C0's proof against B0 and C1's against C0 leave
+  shift to the steppings' own scan-shift benches. Seven of C0's ten
+  planted faults are found by the proof's simulation rather than the
+  solver.
+- Two surviving mutants of C0 and C1 (read-data flags of the pair
+  wrapper) are proved harmless by `make read-gate-proof`; two others (a
   synchronizer's reset and the sequencer's fetch flag, which also survive
-  on B0) rest on reasoning (record B3).
+  on B0) rest on reasoning (records B3 and E3).
 - The spare reach is measured as a Manhattan distance between cell and
   cluster centres, not as routed wire.
-- The drill of the metal-only means is mapped, routed and proved on the
-  three layouts' kept databases, but not signed off. On C0's layout it
-  needed three rounds, leaving two shut-in tie-high cells out.
+- The drill of the metal-only means is mapped, routed and proved on each
+  layout's kept database, but not signed off.
 - The butterfly's sequential proof says nothing of whether the sequencer
   keeps its index-0 assumption beyond the bench's runs.
 - The IR drop is fed at every TopMetal1 strap of the block; the rows have
@@ -234,7 +285,11 @@ threads each, as signed off). At the end B0's netlist and both B0 DEFs are
 checked against their signed-off digests. `make release DERIVATIVE=c0`
 would build and sign off C0 in C1's place.
 
-@RELEASE_RUN@
+Release 1.7 is commit 0b11172. Run N30 ([record](runs/n30_c1_signoff.rst))
+signed off C1's layout with `--record` at the three grades, and release
+run R10 runs `make release` on that commit in a fresh clone with an empty
+build and HOME; its record is [runs/r10_release.rst](runs/r10_release.rst).
+The commits after 0b11172 add records and documents only.
 
 Closed in this release: stepping C1 (specification section 20) with its
 own design descriptions at its three periods, netlist, sign-off

@@ -1751,6 +1751,12 @@ Rows other than the first two count functional and shared cells alone.
 ``make stitch-trace`` gives, for a new layout, the shared tree depth and
 the skew of every transform link as the two repairs see them.
 
+C1's signed-off layout (run N30, record C1 against C0) carries 1,807 hold
+cells (16,148 um2, 1.41% of its cell area), 94 of them on transform scan
+stitches, against C0's 3,681 and 737. The 94 were not traced with ``make
+stitch-trace``, so whether a tree branch splits a transform register in
+that layout is not known.
+
 20.6 Drop-in for C0
 -------------------
 

@@ -884,8 +884,9 @@ work on C1.
        0.18 ns of skew in the global-route estimate. The cause is in the
        tree, not in the stitch order, so C1 keeps stitching by location;
        stitching by gate (trial J6) saved 23 cells and tripled the scan
-       wire. C1's tree does not split the registers, which is not held by
-       a rule.
+       wire. C1's signed-off layout carries 94 transform stitch cells
+       against C0's 737 (1,807 hold cells in all against 3,681), which no
+       rule holds, and those 94 were not traced.
      - ``make hold-cells`` and ``stitch-trace`` on each layout
    * - FD5
      - The plan said a 256x64 access costs within 5% of a 256x32 access;

@@ -11,7 +11,10 @@ a checkout of commit 9a8329e, whose later commits change no input of the
 layout. The grades ran one after another at eight threads, 175 MHz first,
 and the extra-rule DRC ran beside them from ``carrier_router_c1_drc`` at
 three threads on the same GDS. Every grade gave SIGNOFF PASS with 29 checks
-within its goals.
+within its goals. The extra-rule DRC passed with no marker in 3,375 s on
+the GDS that the three grades read (sha256 de9c7c47...); as a DRC-only
+configuration its verdict is PARTIAL, with the SRAMs as black boxes and
+density not checked.
 
 ::
 

@@ -112,6 +112,7 @@ N25    e406fa6+  global route            +0.044    0.000     +0.224     1       
 N30    060191b   sign-off, three, PASS   +0.160    0.000     +0.055     1         -      C1, 175 MHz; +0.696 at 160
 CI3    3490bb3   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,315 s
 CI4    0b11172   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,153 s
+N41    7504247   C0's flow, final        -         -         -          -         -      C0 rebuilt, DEF md5 2fdc6d37
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -195,6 +196,9 @@ below give the reports behind each line.
   5.714 ns.
 * ``n30_c1_signoff.rst`` covers N30, stepping C1's sign-off at three grades.
 * ``n30_c1_paths.rst`` gives C1's slack by class and worst paths in run N30.
+* N41 (no record of its own): ``make STEPPING=c0 final`` in a fresh worktree
+  of this release rebuilt C0's final DEF of run CS1 (md5 2fdc6d37...) and
+  its netlist.
 * ``ci3_rehearsal.rst`` covers CI3 and CI4, the CI rehearsals with C1's whole
   chain.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the

@@ -76,8 +76,9 @@ two layouts, which are release 1.6's (DEFs of runs W4 and X3). Run N30
 signed off C1's layout at 137.5, 160 and 175 MHz within the goals of its
 limits, and C1 passes the drop-in check against C0's footprint, so
 `make release` builds C1 (`DERIVATIVE=c1`). C0 stays buildable and
-runnable with `make STEPPING=c0`, and `make release DERIVATIVE=c0` would
-release it in C1's place. The figures name the run in
+runnable with `make STEPPING=c0`, which rebuilt run CS1's final DEF on
+commit 7504247 (run N41), and `make release DERIVATIVE=c0` would release it in
+C1's place. The figures name the run in
 [runs/](runs/README.rst) and its commit; where grades share a figure it is
 given once. B0's and C0's figures are those of release 1.6.
 

@@ -113,6 +113,7 @@ N30    060191b   sign-off, three, PASS   +0.160    0.000     +0.055     1       
 CI3    3490bb3   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,315 s
 CI4    0b11172   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,153 s
 N41    7504247   C0's flow, final        -         -         -          -         -      C0 rebuilt, DEF md5 2fdc6d37
+R10    0b11172   make release, PASS      +0.160    0.000     +0.035     1         0      three layouts, same DEFs, 149 min
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -201,6 +202,7 @@ below give the reports behind each line.
   its netlist.
 * ``ci3_rehearsal.rst`` covers CI3 and CI4, the CI rehearsals with C1's whole
   chain.
+* ``r10_release.rst`` covers R10, the release run of version 1.7.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
   transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.

@@ -72,9 +72,11 @@ file and APB slave stay at the west edge by the APB pins.
 ## Status
 
 Release 1.7 adds stepping C1 and releases it in C0's place, beside B0's
-two layouts, which are release 1.6's (DEFs of runs W4 and X3). Run N30
-signed off C1's layout at 137.5, 160 and 175 MHz within the goals of its
-limits, and C1 passes the drop-in check against C0's footprint, so
+two layouts, which are release 1.6's (DEFs of runs W4 and X3). All three
+layouts are **signed off**. Run N30 signed off C1's layout at 137.5, 160
+and 175 MHz within the goals of its limits, release run R10 passed all
+seven configurations under the release bars ([record](runs/r10_release.rst)),
+and C1 passes the drop-in check against C0's footprint, so
 `make release` builds C1 (`DERIVATIVE=c1`). C0 stays buildable and
 runnable with `make STEPPING=c0`, which rebuilt run CS1's final DEF on
 commit 7504247 (run N41), and `make release DERIVATIVE=c0` would release it in
@@ -287,10 +289,17 @@ checked against their signed-off digests. `make release DERIVATIVE=c0`
 would build and sign off C0 in C1's place.
 
 Release 1.7 is commit 0b11172. Run N30 ([record](runs/n30_c1_signoff.rst))
-signed off C1's layout with `--record` at the three grades, and release
-run R10 runs `make release` on that commit in a fresh clone with an empty
-build and HOME; its record is [runs/r10_release.rst](runs/r10_release.rst).
-The commits after 0b11172 add records and documents only.
+signed off C1's layout with `--record` at the three grades. Release run
+R10 ([record](runs/r10_release.rst)) ran `make release` on 0b11172 in a
+fresh clone with an empty build and HOME and ended with exit 0 after 149
+minutes: the three final DEFs equal those of runs W4, X3 and N24, B0's
+netlist and DEFs passed their digest check, all seven configurations gave
+SIGNOFF PASS with `--release` (30 checks each, record 20 of 20, goals 8
+of 8 for B0 and 9 of 9 for C1), the kit's extra rules found no marker on
+any of the three GDS files (106 to 123 minutes each), the views check
+passed at every grade and at four other points for every layout, and
+every planted fault failed. The commits after 0b11172 add records,
+documents and the `tools/` README only.
 
 Closed in this release: stepping C1 (specification section 20) with its
 own design descriptions at its three periods, netlist, sign-off

@@ -299,7 +299,9 @@ of 8 for B0 and 9 of 9 for C1), the kit's extra rules found no marker on
 any of the three GDS files (106 to 123 minutes each), the views check
 passed at every grade and at four other points for every layout, and
 every planted fault failed. The commits after 0b11172 add records,
-documents and the `tools/` README only.
+documents and the `tools/` README, and make the comparison script print
+its grade timing folders relative to the checkout; none changes an input
+of the layouts or the checks of the release.
 
 Closed in this release: stepping C1 (specification section 20) with its
 own design descriptions at its three periods, netlist, sign-off

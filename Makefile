@@ -535,9 +535,9 @@ check-floorplan: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	  --placed $(FLOW_DEF_PLACE) --report $(LAYOUT_BUILD)/check/floorplan.rpt
 
 # A macro turned over, a flow that routes on TopMetal2, a scan chain cut at
-# one flop, a second load on an SRAM read net and a read-data register moved
-# 100 um east (fixed, as the flow leaves it), each planted in a copy, must
-# fail the check.
+# one flop, the stitching removed (no SCD pin on any net), a second load on
+# an SRAM read net and a read-data register moved 100 um east (fixed, as the
+# flow leaves it), each planted in a copy, must fail the check.
 
 TURNED_MACRO := $(if $(filter c0 c1,$(STEPPING)),u_analysis_pair0,u_analysis_line0)
 
@@ -559,6 +559,13 @@ check-floorplan-fault: $(FLOW_DEF_FLOORPLAN) $(FLOW_DEF_PLACE)
 	     --placed $(LAYOUT_BUILD)/check/fault/cut_chain.def > $(LAYOUT_BUILD)/check/fault/cut_chain.rpt; then \
 	  echo "check-floorplan-fault: the cut chain passed"; exit 1; fi
 	grep '^FAIL  scan chain' $(LAYOUT_BUILD)/check/fault/cut_chain.rpt
+	sed -E 's/ \( [^ ]+ SCD \)//g' $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/unstitched.def
+	@if grep -q ' SCD )' $(LAYOUT_BUILD)/check/fault/unstitched.def; then \
+	  echo "check-floorplan-fault: an SCD connection is left in the unstitched copy"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \
+	     --placed $(LAYOUT_BUILD)/check/fault/unstitched.def > $(LAYOUT_BUILD)/check/fault/unstitched.rpt; then \
+	  echo "check-floorplan-fault: the placed DEF without chains passed"; exit 1; fi
+	grep '^FAIL  scan chains .*none stitched' $(LAYOUT_BUILD)/check/fault/unstitched.rpt
 	sed -E 's/(\( u_coefficients\.u_sram A_DOUT\[3\] \))/\1 ( u_coefficients.u_sram A_ADDR[0] )/' \
 	  $(FLOW_DEF_PLACE) > $(LAYOUT_BUILD)/check/fault/read_load.def
 	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --config flow/config.mk \

@@ -215,9 +215,6 @@ class Findings:
         if not passed:
             self.failed += 1
 
-    def skip(self, name, detail):
-        self.lines.append(f"SKIP  {name:24s} {detail}")
-
 
 def core_box(design):
     rows = design['rows']
@@ -481,8 +478,11 @@ def check_scan(findings, placed):
                 stops += next_stops(pin_net.get((name, data_out)), depth + 1)
         return stops
 
+    # The flow stitches the chains at placement, so a placed DEF in which no
+    # scan_in port reaches an SCD pin has lost its chains
     if not any(stop[1] for port in ports for stop in next_stops(placed['pins'][port]['net'])):
-        findings.skip('scan chains', f"not stitched yet: no scan_in port reaches an SCD pin, lengths unchecked")
+        findings.check('scan chains', False, f"none stitched: no scan_in port of {len(ports)} reaches an SCD pin")
+        findings.check('scan chain lengths', False, f"0 of {len(scan)} scan flops on a chain")
         return
 
     lengths = []

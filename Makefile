@@ -858,17 +858,23 @@ b0-unchanged-fault:
 # Continuous integration
 # ============================================================================
 # B0's chain, with the compact outline's placement after it, and C1's chain
-# side by side. C1's chain also runs C0's proof against B0, which with C1's
-# proof against C0 ties C1 to B0, and which builds nothing under build/c0. C1's log is shown when both have ended,
-# and B0's netlist is then checked against its signed-off digest.
-.PHONY: ci ci-b0 ci-outline ci-c0 ci-c1
+# in two parts beside it: its function checks and proofs, and its netlist,
+# placement and the checks of the placed layout. C1's function part also runs
+# C0's proof against B0, which with C1's proof against C0 ties C1 to B0, and
+# which builds nothing under build/c0. Each chain runs its tools at THREADS
+# cores, so CI asks 3 x 4 = 12. C1's logs are shown when all three have
+# ended, and B0's netlist is then checked against its signed-off digest.
+.PHONY: ci ci-b0 ci-outline ci-c0 ci-c1 ci-c1-function ci-c1-layout
 ci:
 	@test $(STEPPING) = b0 || { echo "ci: run from B0's settings, it starts C1's chain itself"; exit 1; }
 	status=0; mkdir -p $(PROJECT)/build/c1; \
-	$(MAKE) --no-print-directory STEPPING=c1 ci-c1 > $(PROJECT)/build/c1/ci.log 2>&1 & c1=$$!; \
+	$(MAKE) --no-print-directory STEPPING=c1 ci-c1-function > $(PROJECT)/build/c1/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory STEPPING=c1 ci-c1-layout > $(PROJECT)/build/c1/ci_layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory ci-b0 || status=1; \
-	wait $$c1 || status=1; \
-	echo "==== stepping C1 (build/c1/ci.log)"; cat $(PROJECT)/build/c1/ci.log; \
+	wait $$function || { status=1; echo "ci: C1's function checks failed"; }; \
+	wait $$layout || { status=1; echo "ci: C1's layout checks failed"; }; \
+	echo "==== stepping C1, function checks (build/c1/ci_function.log)"; cat $(PROJECT)/build/c1/ci_function.log; \
+	echo "==== stepping C1, netlist and layout checks (build/c1/ci_layout.log)"; cat $(PROJECT)/build/c1/ci_layout.log; \
 	$(MAKE) --no-print-directory b0-unchanged-ci b0-unchanged-fault || status=1; \
 	exit $$status
 
@@ -889,11 +895,21 @@ ci-c0: signoff-function bench-sim bench-fault first-index-fault reset-state rese
        read-gate-proof read-gate-proof-fault c0-proof-ci place audit-place check-floorplan check-floorplan-fault \
        spares spares-fault check-place-fault port-reach port-reach-fault
 
-# C1's function checks, both proofs, netlist, floorplan and placement with
-# the drop-in and control-unit checks
-ci-c1: signoff-function bench-sim bench-fault first-index-fault reset-state reset-state-fault \
-       read-gate-proof read-gate-proof-fault c0-proof-ci c1-proof-ci place audit-place check-floorplan check-floorplan-fault \
-       spares spares-fault check-place-fault port-reach port-reach-fault drop-in drop-in-fault unit-place unit-place-fault
+# C1's chain, which make ci runs as its two parts side by side. The function
+# part: the sign-off's bench, mutants and coverage, the project's bench and
+# faults, the reset fault, the read-gate proof and both proofs. The layout
+# part: synthesis and placement, the four-state reset runs, the floorplan,
+# spare, port reach, drop-in and control-unit checks with their faults, the
+# proofs of the synthesized and placed netlists against C1's RTL, the early
+# sign-off at all three grades, and the scan shift on the placed netlist.
+ci-c1: ci-c1-function ci-c1-layout
+
+ci-c1-function: signoff-function bench-sim bench-fault first-index-fault reset-state-fault \
+       read-gate-proof read-gate-proof-fault c0-proof-ci c1-proof-ci
+
+ci-c1-layout: place reset-state audit-place check-floorplan check-floorplan-fault \
+       spares spares-fault check-place-fault port-reach port-reach-fault drop-in drop-in-fault unit-place unit-place-fault \
+       equiv equiv-fault signoff-early scan-shift scan-shift-fault
 
 # ============================================================================
 # Whole sign-off

@@ -560,21 +560,39 @@ fault), the equivalence proofs of the synthesized and placed netlists, the
 early sign-off run of both grades on the placed design, and the check that
 no record names a folder of the machine. It then places the compact
 outline and runs its audit, floorplan, spare and placement checks with
-their faults. Beside B0's chain, from the start, it runs stepping C0's
-chain (`make STEPPING=c0 ci-c0`, log in `build/c0/ci.log`): the sign-off
-function checks on C0's RTL, the bench in the simulator with its planted
-faults, the four-state reset simulation, the read-gate proof of the pair
-wrapper, the port proof of C0 against B0 under its 300 s wall limit, and
-C0's synthesis and placement with the audit, floorplan, spare, placement
-and stream port reach checks and their faults. When both have ended, B0's
+their faults. Beside B0's chain, from the start, it runs stepping C1's
+chain in two parts, each a make of its own with its log under `build/c1/`
+(`make STEPPING=c1 ci-c1` runs both parts one after the other):
+
+- `ci-c1-function` (log `ci_function.log`): the sign-off function checks
+  on C1's RTL (lock, design, bench, mutants and coverage, and the bench at
+  the 160 and 175 MHz grades' periods), the bench in the simulator at all
+  three grades with its planted faults, the four-state reset fault, the
+  read-gate proof of the pair wrapper with its faults, the port proof of
+  C0 against B0 and that of C1 against C0, each under its 300 s wall
+  limit.
+- `ci-c1-layout` (log `ci_layout.log`): C1's synthesis and placement, the
+  four-state reset simulation of the RTL and the synthesized netlist, the
+  approved-list audit, the floorplan and scan check, the spare count and
+  reach, the placement check, the stream port reach, the drop-in check
+  against C0's footprint and the control-unit placement check (each also
+  shown failing on a planted fault), the equivalence proofs of C1's
+  synthesized and placed netlists against C1's RTL with the altered
+  netlist that must fail, the early sign-off run of all three grades on
+  the placed design, and the scan shift simulation of the placed netlist
+  with its swapped chains.
+
+The floorplan and scan check fails a placed design whose chains are not
+stitched. When all three have ended, C1's two logs are shown and B0's
 synthesized netlist is checked against its signed-off digest (`make
-b0-unchanged-ci`, with a planted digest). It needs the full git history,
-since the proofs read stepping A1's RTL from release 1.2's commit and B0's
-from release 1.3's.
+b0-unchanged-ci`, with a planted digest). Each chain runs its tools at four
+threads. It needs the full git history, since the proofs read stepping
+A1's RTL from release 1.2's commit and B0's from release 1.3's.
 
 `make signoff` rebuilds every stage of the three layouts from a clean
 checkout, side by side: B0's strip and compact outline once B0's synthesis
-is built, and stepping C0 from its own synthesis. Each layout goes to
+is built, and the released derivative from its own synthesis (stepping C1,
+or C0 with `DERIVATIVE=c0`). Each layout goes to
 the GDS with its ECO stage, its kept database with the drill of the
 metal-only means on it, the project's own checks, the whole sign-off at
 each grade beside the extra-rule DRC run, the hand-off views checked
@@ -583,9 +601,10 @@ paths and the power analysis. The strip's run also holds the proofs
 against earlier RTL (`make port-proof` against release 1.3, `make
 equiv-release` and `make equiv-butterfly`, which need release 1.0's commit
 in the history, and `make rtl-difference`) and the checks of the
-synthesized netlist, and C0's run holds C0's netlist proof, its benches
-and its port proof against B0 with the planted faults. In the sign-off
-phase each layout runs its two grades at three threads and its extra-rule
+synthesized netlist, and the derivative's run holds its netlist proof, its
+benches and its port proof against the stepping before it with the planted
+faults, and C1's the drop-in and control-unit checks. In the sign-off
+phase each layout runs its grades (C1 has three) at three threads and its extra-rule
 DRC at two, 15 threads in all. At the end B0's netlist and both B0 DEFs
 are checked against their signed-off digests (`make b0-unchanged`).
 `make release` does the same with the release bars.
@@ -598,6 +617,8 @@ OUTLINE=compact` builds the compact outline's, described in
 [doc/integration_compact.rst](doc/integration_compact.rst) and
 [doc/pin_order_compact.rst](doc/pin_order_compact.rst); `make views
 STEPPING=c0` builds C0's, described in [doc/integration_c0.rst](doc/integration_c0.rst)
-and [doc/pin_order_c0.rst](doc/pin_order_c0.rst). `make outline-compare`
-writes the comparison of B0's two outlines, and `make compare-c0` that of
-C0 with B0's strip.
+and [doc/pin_order_c0.rst](doc/pin_order_c0.rst), and `make views
+STEPPING=c1` C1's, described in [doc/integration_c1.rst](doc/integration_c1.rst)
+and [doc/pin_order_c1.rst](doc/pin_order_c1.rst). `make outline-compare`
+writes the comparison of B0's two outlines, `make compare-c0` that of C0
+with B0's strip, and `make compare-c1` that of C1 with C0.

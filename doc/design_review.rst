@@ -112,7 +112,7 @@ it. The last column names the test or run that shows the fix.
        and the asynchronous reset of the other flops follows two edges
        later. The minimum reset length includes both steps.
      - bench runs ``reset_in_coef`` and ``core_reset`` (handshakes low
-       from the fourth edge); four-state reset simulation
+       from the third edge after the fall); four-state reset simulation
    * - R13
      - ``presetn`` clears the request while the first ``clk`` synchronizer
        stage already holds it. The handshake then looks idle and the

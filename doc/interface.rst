@@ -48,13 +48,18 @@ accepts a transfer while the logic behind it is in reset.
 2 APB access
 ============
 
-The slave follows APB3. Every access has wait states, because it crosses
-to the ``clk`` domain and back. A register access takes seven ``pclk``
-cycles from its setup phase, and a coefficient access eight. The slave
+The slave follows APB3. Every access has wait states, because it crosses to
+the ``clk`` domain and back. With two or more idle ``pclk`` cycles before
+its setup phase, a register access takes seven ``pclk`` cycles from that
+phase at 137.5 MHz and six or seven at 160 and 175 MHz. A coefficient
+access takes eight at 137.5 MHz and seven or eight at the faster grades.
+An access that follows sooner can start up
+to two ``pclk`` edges late (the specification, section 7.1). A coefficient
+access refused with ``PSLVERR`` takes as long as a register access, and one
+refused because the ``clk`` domain is in reset ends sooner. The slave
 starts a request from any cycle in which ``PSEL`` and ``PENABLE`` are high
 and the handshake is idle, so an access whose setup phase fell in an APB
-reset is still served.
-``PREADY`` is low while ``presetn`` is asserted.
+reset is still served. ``PREADY`` is low while ``presetn`` is asserted.
 
 An access completes with ``PSLVERR`` high, no effect and ``PRDATA`` of zero
 when it
@@ -114,14 +119,15 @@ COEF           15:0   VALUE              none   ``h[l]`` for l below 128, ``g[l 
 The map active at the start of period ``P`` routes frame ``P - 2``, so a
 commit applied at the start of period ``COMMIT_PERIOD`` takes effect from
 frame ``COMMIT_PERIOD - 2``. A commit while the sequencer is stopped is
-applied in the next cycle, and one during the clear pass at the start of
-period 0. Both record a COMMIT_PERIOD of zero.
+applied in the next cycle, and one during the clear pass, or written
+together with START, at the start of period 0. Both record a COMMIT_PERIOD
+of zero.
 
 The boundary cycle is the last cycle of a period or of the clear pass, and
-the copy is made at the clock edge that ends it. A commit still pending
-when the sequencer stops is applied in the next cycle, with a
-COMMIT_PERIOD of zero. After a STOP, PERIOD holds the last period that ran
-until START begins the next clear pass.
+the copy is made at the clock edge that ends it. A commit pending at the
+boundary at which a STOP takes effect is not copied at that boundary but in
+the next cycle, with a COMMIT_PERIOD of zero. After a STOP, PERIOD holds
+the last period that ran until START begins the next clear pass.
 
 COMMIT_APPLIED is set by the clock edge that makes the copy, at the boundary
 for a commit while running and in the next cycle for one while stopped. A
@@ -131,14 +137,16 @@ less often than once a period can read it instead of COMMIT_PENDING to learn
 that its map took effect.
 
 START is ignored while the sequencer runs or clears. STOP is ignored while
-it is stopped. A STOP during the clear pass takes effect at its end, so
+it is stopped, so START and STOP in one write while stopped start the
+sequencer. A STOP during the clear pass takes effect at its end, so
 period 0 does not start. COEF reads return the value sign-extended to 32
 bits.
 
 4 Outcomes where accesses meet
 ==============================
 
-The register file takes one APB request at a time, in one ``clk`` cycle. The
+The register file takes one APB request at a time, in one ``clk`` cycle. A
+request is taken, in the table, in the cycle in which it executes. The
 table gives the outcome wherever a request can meet another request, an
 internal event or a reset on the same register or resource.
 
@@ -146,18 +154,24 @@ internal event or a reset on the same register or resource.
 Case                                           Outcome
 =============================================  ================================================================
 COMMIT taken in the boundary cycle             applied at the following boundary, one period later
+STOP taken in the boundary cycle               takes effect at the following boundary
 MAP_SHADOW write taken in the boundary cycle   not part of the copy made at that boundary
 MAP_SHADOW write while COMMIT_PENDING          included in the copy if taken before the boundary cycle
 Flag set and W1C clear in one cycle            the flag stays set, COMMIT_APPLIED included
 COEF access while running or clearing          PSLVERR, no effect; the sequencer's reads are unchanged
 Two output slots map one input slot            allowed; both carry the carrier
-Access when the ``clk`` domain is in reset     PSLVERR, no effect
+Access when the ``clk`` domain is in reset     PSLVERR, no effect. The domain is in reset for every access
+                                               whose setup phase begins after ``rst_n`` falls
 Access in flight when ``rst_n`` asserts        may or may not take effect, whatever its response; no other
                                                register or coefficient word changes; it is never served
                                                after the reset
 Access in flight when ``presetn`` asserts      may or may not take effect; if it does, with its own address
                                                and data; no other register or coefficient word changes
-First access after ``presetn`` rises           served normally
+Access held by the master through ``presetn``  served again once the handshake is idle after the release,
+                                               so a write may take effect twice
+First access after ``presetn`` rises           served normally, with its request edge at the fifth ``pclk``
+                                               edge after the rise or later (the sixth when the rise comes
+                                               too close to the first edge)
 Access after ``rst_n`` rises                   may return PSLVERR if its setup phase begins within 4 ``pclk``
                                                cycles of the rise; served normally from the fifth cycle on
 Input sample missing in its write slot         zero is written, UNDERRUN of the stream is set

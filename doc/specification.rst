@@ -281,8 +281,9 @@ Samples already in the output FIFOs are still delivered, because the
 output slots go on while the sequencer is stopped. They pause during the
 clear pass. A later START runs
 the clear pass again and restarts from period 0 with empty skid buffers and
-FIFOs. A sample already presented on an output stays there until it is
-taken, because AXI4-Stream forbids withdrawing it.
+FIFOs and with the output credits at zero. It discards every output sample
+not yet presented, but a sample already presented on an output stays there
+until it is taken, because AXI4-Stream forbids withdrawing it.
 
 6 Streams
 =========
@@ -290,24 +291,27 @@ taken, because AXI4-Stream forbids withdrawing it.
 6.1 Input streams
 -----------------
 
-Each input stream has a two-entry skid buffer behind its pin registers.
+Each input stream has a two-entry skid buffer behind its pin registers, so
+up to three accepted samples wait for their write slots.
 ``in*_tready`` is high while the sequencer runs and the buffer has room for
 another sample, and it is low while the sequencer is stopped or clearing.
 ``in*_tready`` rises in the first cycle of period 0. Sample ``n = 8P + q``
 is taken from the skid buffer in its write slot, cycle ``40 q + 39`` of
-period ``P``. A sample must be accepted at the port at least four cycles
-before its write slot to be written in it. When the buffer is empty in a write slot, zero is written for
-that sample and the underrun flag of the stream is set.
+period ``P``. A sample accepted two or more cycles before its write slot
+is written in it, and one accepted in the cycle before waits for the next
+slot. When the buffer is empty in a write slot, zero is written for that
+sample and the underrun flag of the stream is set.
 
 6.2 Output streams
 ------------------
 
 Each output stream has an eight-entry FIFO and an output register, and
 presents at most one sample in each 40-cycle slot. The slots of every output
-stream start at cycle 0 of each period. At each slot boundary, one credit
-is added (up to eight) if the FIFO or the output register holds a sample,
-and each sample that leaves uses one credit. A sample is presented when it
-is in the output register and a credit is left. A slot missed while
+stream start at cycle 0 of each period. One credit is added in the first
+cycle of each slot if the FIFO or the output register holds a sample in
+that cycle, up to eight with a presented sample counted. A sample moves
+from the FIFO to the output register, where it is presented, only while a
+credit is left, and it takes that credit. A slot missed while
 ``out*_tready`` is low is therefore kept as credit, and the stream catches
 up at up to one sample per cycle once ``out*_tready`` is high again.
 
@@ -330,8 +334,9 @@ carries one sample every 40 cycles.
 ===========
 
 The register file is in the ``clk`` domain and is reached from APB through a
-four-phase request and acknowledge handshake. ``doc/interface.rst`` gives the
-map, each field and the outcome of every access that can meet another.
+four-phase request and acknowledge handshake. The interface description
+gives the map, each field and the outcome of every access that can meet
+another.
 
 FLAGS bit 16, COMMIT_APPLIED, is sticky and write-one-to-clear like the
 stream flags. It is set in the cycle in which MAP_SHADOW is copied to
@@ -362,17 +367,20 @@ edge after the request edge, or at the second when the request reaches it
 after, or too close to, the first. The constraints bound the request path
 by one ``clk`` period, so no later edge can take it. A register write
 therefore takes effect at the 4th or 5th ``clk`` edge after its request
-edge, and the APB side cannot tell which.
+edge, and the APB side cannot tell which. A read returns the state after
+the 3rd or 4th ``clk`` edge after its request edge.
 
 The access phase begins one ``pclk`` period before the request edge, which
-holds 2 or 3 ``clk`` edges at 137.5 MHz and 3 or 4 at 160 MHz. Counted from
-the start of the access phase, a write takes effect as the table gives.
+holds 2 or 3 ``clk`` edges at 137.5 MHz and 3 or 4 at 160 and 175 MHz.
+Counted from the start of the access phase, a write takes effect as the
+table gives.
 
 =========  ===========  ======================  ==========================
 Grade      clk period   clk periods in 20 ns    Write takes effect at
 =========  ===========  ======================  ==========================
 137.5 MHz  7.2727 ns    2.75                    6th to 8th ``clk`` edge
 160 MHz    6.25 ns      3.2                     7th to 9th ``clk`` edge
+175 MHz    5.714 ns     3.5                     7th to 9th ``clk`` edge
 =========  ===========  ======================  ==========================
 
 The request falls one ``pclk`` edge before an access completes, the
@@ -388,7 +396,8 @@ followed by the set, one at the copy edge meets it and the flag stays set,
 and one after the copy edge clears the flag. With the copy edge as the
 n-th ``clk`` edge after the clear's request edge, the flag stays set for
 n of 5 or more, may read either way for n = 4, and is cleared for n of 3
-or less. ``doc/interface.rst`` gives the same rule for MAP_SHADOW writes.
+or less. The interface description (section 4) gives the same rule for
+MAP_SHADOW writes.
 
 8 Clocks, resets and modes
 ==========================
@@ -409,12 +418,14 @@ pclk   pclk   20 ns (async)      40 ns         APB slave and its side of the han
 --------------
 
 ``rst_n`` resets the ``clk`` domain. Its assertion and release are both
-synchronized to ``clk``. Two ``clk`` edges after ``rst_n`` falls, a
-synchronous clear stops every SRAM enable, every ``in*_tready`` and every
-``out*_tvalid``. Two edges later the asynchronous reset of every other
-``clk`` flop asserts. A write to a macro can therefore not be cut in the
-middle of its cycle, and the neighbours see the stream handshakes end on a
-clock edge. Release follows the same two steps in the same order.
+synchronized to ``clk``. The synchronous clear asserts two ``clk`` edges
+after ``rst_n`` falls, so every SRAM enable, ``in*_tready`` and
+``out*_tvalid`` is low from the third edge (the fourth when the fall comes
+too close to the first edge). Two edges after the clear the asynchronous
+reset of every other ``clk`` flop asserts. A write to a macro can therefore
+not be cut in the middle of its cycle, and the neighbours see the stream
+handshakes end on a clock edge. Release follows the same two steps in the
+same order.
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles and 4 ``pclk`` cycles,
 whichever is longer (80 ns in ``func``). ``clk`` must run during the reset.
@@ -422,8 +433,8 @@ whichever is longer (80 ns in ``func``). ``clk`` must run during the reset.
 A core reset alone stops the sequencer, sets both maps to the identity
 (``map[o] = o``), clears the flags and the period counters, empties the skid
 buffers and FIFOs, and leaves the coefficient memory and the delay lines
-unchanged. The APB slave keeps running and answers as ``doc/interface.rst``
-states.
+unchanged. The APB slave keeps running and answers as the interface
+description (section 4) states.
 
 8.3 APB reset
 -------------

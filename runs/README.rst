@@ -114,6 +114,7 @@ CI3    3490bb3   CI rehearsal, PASS      -         -         -          -       
 CI4    0b11172   CI rehearsal, PASS      -         -         -          -         -      B0 and whole C1 chain, 1,153 s
 N41    7504247   C0's flow, final        -         -         -          -         -      C0 rebuilt, DEF md5 2fdc6d37
 R10    0b11172   make release, PASS      +0.160    0.000     +0.035     1         0      three layouts, same DEFs, 149 min
+CI5    c380086   CI rehearsal, PASS      -         -         -          -         -      C1 proofs, early, shift; 1,150 s
 =====  ========  ======================  ========  ========  =========  ========  =====  ==========================
 
 G1 gives the flow's figures at global route for refinement R, hold at the
@@ -203,6 +204,8 @@ below give the reports behind each line.
 * ``ci3_rehearsal.rst`` covers CI3 and CI4, the CI rehearsals with C1's whole
   chain.
 * ``r10_release.rst`` covers R10, the release run of version 1.7.
+* ``ci5_rehearsal.rst`` covers CI5, the CI rehearsal with C1's netlist
+  proofs, early sign-off and scan shift.
 * ``j4_hold_cells.rst`` covers J4 to J6, the hold cells by unit and the
   transforms' scan stitches.
 * ``t2_rtl_changes.rst`` covers the RTL changes of the 160 MHz grade.

@@ -221,10 +221,16 @@ written down.
   repair.
 - The 400 um register reach of 175 MHz is held on every stream port of
   C1, although only `out*_tready` needs it.
-- CI with B0's and C1's chains was rehearsed only on a loaded machine:
-  13.0 minutes before C1's RTL (CI2) and 19.2 and 21.9 minutes with C1's
-  whole chain (CI4, CI3). B0's chain, unchanged since release 1.6, sets
-  the length.
+- CI takes about 19 minutes, against its 20 minute aim: 1,150 s in
+  rehearsal CI5 on an otherwise idle machine, with C1's netlist proofs,
+  early sign-off and scan shift ([record](runs/ci5_rehearsal.rst)). B0's
+  chain, unchanged since release 1.6, sets the length, and slows beside
+  C1's two parts (13.0 minutes in CI2, beside C1's shorter chain).
+- The APB access lengths per grade in the interface description hold
+  while the acknowledge crossing, from its clk register to the first pclk
+  synchronizer flop, is shorter than 3.6 ns at 137.5 MHz. The constraints
+  bound that crossing only by one pclk period, and its delay in the
+  layouts was not read.
 - C0 (release 1.6) saves die and macro area but almost no power against
   B0, since the kit's Liberty gives a 256x64 access about 1.9 times the
   energy of a 256x32 access. C1 keeps C0's macros.

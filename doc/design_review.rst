@@ -766,11 +766,13 @@ flow run for it.
      - CI took 951 s for B0 alone, and C0's bench and mutants add about
        580 s before its synthesis, placement and proof.
      - serious
-     - CI runs B0's chain and C0's chain side by side, C0's proof runs
-       under a 300 s wall limit there with PDR and the planted faults left
-       to the release, and the release states its thread split (three
+     - CI runs B0's chain and the released derivative's side by side
+       (C0's in release 1.6, C1's as two parts now), the derivative's proof
+       runs under a 300 s wall limit there with PDR and the planted faults
+       left to the release, and the release states its thread split (three
        threads for each layout's grades and two for its extra-rule DRC).
-     - the CI rehearsal and the release run (record R9)
+     - the CI rehearsals (records CI1 and CI5) and the release run
+       (record R9)
    * - RC1
      - In the compact outline stream 2's output interface sat mid-band,
        about 500 um from its pins, with a 468 um input wire on

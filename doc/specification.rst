@@ -277,13 +277,13 @@ pass. The coefficient memory is not cleared.
 
 A STOP command takes effect at the next period boundary. The sequencer then
 stops, every ``in*_tready`` falls and no new output sample is produced.
-Samples already in the output FIFOs are still delivered, because the
-output slots go on while the sequencer is stopped. They pause during the
-clear pass. A later START runs
-the clear pass again and restarts from period 0 with empty skid buffers and
-FIFOs and with the output credits at zero. It discards every output sample
-not yet presented, but a sample already presented on an output stays there
-until it is taken, because AXI4-Stream forbids withdrawing it.
+Samples already in the output FIFOs are still delivered, because the output
+slots go on while the sequencer is stopped. They pause during the clear
+pass. A later START runs the clear pass again and restarts from period 0
+with empty skid buffers and FIFOs and with the output credits at zero. It
+discards every output sample not yet presented, but a sample already
+presented on an output stays there until it is taken, because AXI4-Stream
+forbids withdrawing it.
 
 6 Streams
 =========
@@ -292,15 +292,15 @@ until it is taken, because AXI4-Stream forbids withdrawing it.
 -----------------
 
 Each input stream has a two-entry skid buffer behind its pin registers, so
-up to three accepted samples wait for their write slots.
-``in*_tready`` is high while the sequencer runs and the buffer has room for
-another sample, and it is low while the sequencer is stopped or clearing.
-``in*_tready`` rises in the first cycle of period 0. Sample ``n = 8P + q``
-is taken from the skid buffer in its write slot, cycle ``40 q + 39`` of
-period ``P``. A sample accepted two or more cycles before its write slot
-is written in it, and one accepted in the cycle before waits for the next
-slot. When the buffer is empty in a write slot, zero is written for that
-sample and the underrun flag of the stream is set.
+up to three accepted samples wait for their write slots. ``in*_tready`` is
+high while the sequencer runs and the buffer has room for another sample,
+and it is low while the sequencer is stopped or clearing. ``in*_tready``
+rises in the first cycle of period 0. Sample ``n = 8P + q`` is taken from
+the skid buffer in its write slot, cycle ``40 q + 39`` of period ``P``. A
+sample accepted two or more cycles before its write slot is written in it,
+and one accepted in the cycle before waits for the next slot. When the
+buffer is empty in a write slot, zero is written for that sample and the
+underrun flag of the stream is set.
 
 6.2 Output streams
 ------------------

@@ -169,9 +169,9 @@ Access in flight when ``presetn`` asserts      may or may not take effect; if it
                                                and data; no other register or coefficient word changes
 Access held by the master through ``presetn``  served again once the handshake is idle after the release,
                                                so a write may take effect twice
-First access after ``presetn`` rises           served normally, with its request edge at the fifth ``pclk``
-                                               edge after the rise or later (the sixth when the rise comes
-                                               too close to the first edge)
+First access after ``presetn`` rises           served normally, with its request edge at the later of its own
+                                               request edge and the fifth ``pclk`` edge after the rise (the
+                                               sixth when the rise comes too close to the first edge)
 Access after ``rst_n`` rises                   may return PSLVERR if its setup phase begins within 4 ``pclk``
                                                cycles of the rise; served normally from the fifth cycle on
 Input sample missing in its write slot         zero is written, UNDERRUN of the stream is set
